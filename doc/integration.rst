@@ -1,0 +1,167 @@
+Integration notes
+=================
+
+``bse`` is a hard block of one level with a core of about 2872 um by 1916 um (estimate,
+from the outline of the design plan), with its long edge to the south. The pin formatter and the
+pattern memory controller abut its south edge, which carries the 64 lanes and the
+descriptor port. Clocks, resets, AXI4-Lite and scan enter from the north. The ports and
+registers are defined in the Interface specification. These notes give the pin placement
+and what the chip must provide.
+
+Pin placement
+-------------
+
+The order and edge of each pin are set by the pin-order file, which the flow reads when
+it places the pins. Signal pins are on Metal2 at the die edge. The LEF built from the
+routed block is the reference for their coordinates.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Position
+     - Pins
+   * - Lane 0 at the west end, then lanes 1 to 63
+     - For each lane ``l``: ``lane_data[l]``, ``lane_enable[l]``,
+       ``lane_vernier[2l]``, ``lane_vernier[2l+1]``, ``reply_high[l]``, ``reply_low[l]``
+   * - East end, beside the memory controller
+     - Descriptor port: ``desc_valid``, ``desc_first``, ``desc_data[63:0]``,
+       ``desc_ready``, with ``desc_room[ENGINES-1:0]`` at the east end
+
+At 8 engines the south edge carries 459 pins. Their spans and pitches for the estimated
+outline are given in the design plan, section Pin edges.
+
+The north edge carries the clocks, resets, AXI4-Lite and scan pins (136 in all), grouped
+towards the north-east corner, where the host interface sits.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Scan shift
+   * - ``clk_core``
+     - 128 MHz (7.8125 ns)
+     - 25 MHz from the tester
+   * - ``clk_axi``
+     - 64 MHz (15.625 ns), from the same source as ``clk_core``, rising on every second
+       rising edge of ``clk_core`` and edge-aligned with it at the pins
+     - the same 25 MHz clock as ``clk_core``, edge-aligned
+
+The block relies on this phase. Its bridge between the two domains has no synchronizer,
+and its transfers between them are timed as one core period. The constraints place the
+rising edges of both clocks at the same time at their pins. A phase error between the two
+pins is taken directly from the margin of those transfers, and a ``clk_axi`` that is not
+derived from the source of ``clk_core`` is not supported. Which of the two ``clk_core``
+edges coincides with a ``clk_axi`` edge is free, because the block tracks it.
+
+Resets
+------
+
+Both resets are active low and may be driven asynchronously to the clocks. Inside the
+block each is asserted and released synchronously through a two-stage synchronizer on its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles (8 ``clk_core`` cycles)
+
+Each reset may be applied alone. The effect of each, and of both together, is given in
+the Interface specification, section Clocks and resets. In scan shift (``test_mode`` = 1)
+the reset pins act on the registers directly and must be held inactive by the tester
+while it shifts.
+
+Descriptor source
+-----------------
+
+The pattern memory controller drives the descriptor port at ``clk_core``. A frame is one
+header word followed by the payload words that the header counts. The source must keep
+the following rules.
+
+* A frame for engine ``e`` is started only while ``desc_room[e]`` is 1. A source that
+  keeps this rule is not held by a full region, and a slow or silent engine does not
+  stop traffic for the others.
+* The words of a frame are sent in order, with no word of another frame between them.
+  Idle cycles (``desc_valid`` low) between them are allowed.
+* Each header is marked with ``desc_first`` = 1 and each payload word with
+  ``desc_first`` = 0.
+* ``desc_valid``, ``desc_first`` and ``desc_data`` stay stable until the word is taken.
+
+``desc_ready`` can still fall briefly for a payload word while a bank's write buffer is
+full. A frame cut by a core reset is discarded up to the next header, so the source
+restarts with a header after the reset. Framing errors are counted and do not hold the
+port. The header format and the error cases are in the Interface specification, section
+Descriptor port.
+
+Boundary timing
+---------------
+
+The external delays of each port group, which are the chip's share of the cycle, are
+given in the design plan, section Port budgets, with the input drive and output load that
+the block's constraints assume. Each port is registered inside the block, and the chip
+sees no path through it.
+
+Supply
+------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are vertical
+TopMetal1 straps that run the height of the block, 4.0 um wide and repeated every 75.6 um
+for each net. The block has no shape on TopMetal2, which is left to the chip's grid.
+
+The chip's horizontal TopMetal2 straps are expected to cross the block's TopMetal1 pins
+at a pitch of 100 um. The block's sign-off feeds its grid at those crossing points and
+nowhere else, and its static IR result (at most 2% per rail) holds for that feed. A chip
+grid with a wider pitch needs the block's IR check repeated at the chip's crossing
+points. The kit's TM2.bR spacing between the chip's TopMetal2 straps is the chip's
+to keep.
+
+Scan and test
+-------------
+
+The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
+25 MHz on both clock pins. ``scan_en`` enables shift and opens all clock gates.
+``test_mode`` makes the reset pins act directly on the registers. In functional operation
+both must be 0. Chain lengths are to be filled by the flow.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - State
+   * - GDS
+     - Routed block with the SRAM macros merged
+     - to be filled by the flow
+   * - LEF
+     - Outline, pins, obstructions on Metal1 to Metal5 and the TopMetal1 supply pins
+     - to be filled by the flow
+   * - Liberty
+     - Timing model of the block at the slow, typical and fast corners
+     - to be filled by the flow
+   * - Netlist
+     - Scan-inserted gate-level netlist
+     - to be filled by the flow
+   * - SPEF
+     - Parasitics of the routed block
+     - to be filled by the flow
+   * - SDC
+     - Constraints for the functional and scan shift modes, each carrying the long-life
+       derate
+     - written, not yet checked by a sign-off run
+   * - Pin-order file
+     - Pin order and edges described above
+     - written for 8 engines
+   * - Clock trunk record
+     - Trunk layers and widths and the worst clock transition
+     - to be filled by the flow
