@@ -1,0 +1,84 @@
+include = "signoff/bse.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/flow/results/1_synth.v"
+def = "build/flow/results/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bse_shift.sdc"]
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*", "*.u_macro/B_DOUT*"]
+reason = "the SRAM Liberty gives the data outputs a max_capacitance of 6.4e-14 pF, 64 fF written in farads, which no load meets"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "each reset pin is asserted and released through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes each reset pin straight to its domain, and the tester holds the pins while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for their scan twins and stitched into eight chains by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_axi flops to the clk_core flops"
