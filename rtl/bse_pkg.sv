@@ -1,0 +1,69 @@
+package bse_pkg;
+
+  // microword operations
+  localparam logic [3:0] OP_JUMP = 4'd0;
+  localparam logic [3:0] OP_WAIT = 4'd1;
+  localparam logic [3:0] OP_FIELD = 4'd2;
+  localparam logic [3:0] OP_PAYLOAD = 4'd3;
+  localparam logic [3:0] OP_CRC = 4'd4;
+  localparam logic [3:0] OP_CRC_INIT = 4'd5;
+  localparam logic [3:0] OP_FRAME = 4'd6;
+  localparam logic [3:0] OP_RELEASE = 4'd7;
+  localparam logic [3:0] OP_ARM = 4'd8;
+  localparam logic [3:0] OP_DRIVE = 4'd9;
+  localparam logic [3:0] OP_COUNT = 4'd10;
+  localparam logic [3:0] OP_LOOP = 4'd11;
+  localparam logic [3:0] OP_SIGNAL = 4'd12;
+  localparam logic [3:0] OP_CAPTURE = 4'd13;
+  localparam logic [3:0] OP_HALT = 4'd14;
+  localparam logic [3:0] OP_RESERVED = 4'd15;
+
+  // branch and wait conditions
+  localparam logic [3:0] COND_ALWAYS = 4'd0;
+  localparam logic [3:0] COND_ACK = 4'd1;
+  localparam logic [3:0] COND_NAK = 4'd2;
+  localparam logic [3:0] COND_ERROR = 4'd3;
+  localparam logic [3:0] COND_TIMEOUT = 4'd4;
+  localparam logic [3:0] COND_MATCH = 4'd5;
+  localparam logic [3:0] COND_CRC_OK = 4'd6;
+  localparam logic [3:0] COND_COUNT_ZERO = 4'd7;
+  localparam logic [3:0] COND_FRAME_READY = 4'd8;
+  localparam logic [3:0] COND_TX_IDLE = 4'd9;
+  localparam logic [3:0] COND_RESPONSE = 4'd10;
+  localparam logic [3:0] COND_NOT_ACK = 4'd11;
+  localparam logic [3:0] COND_NOT_CRC_OK = 4'd12;
+  localparam logic [3:0] COND_COUNT_NONZERO = 4'd13;
+  localparam logic [3:0] COND_NOT_MATCH = 4'd14;
+  localparam logic [3:0] COND_NEVER = 4'd15;
+
+  // line codes
+  localparam logic [1:0] LINE_NRZ = 2'd0;
+  localparam logic [1:0] LINE_NRZI = 2'd1;
+  localparam logic [1:0] LINE_MANCHESTER = 2'd2;
+  localparam logic [1:0] LINE_8B10B = 2'd3;
+
+  // payload words per engine: transmit ring below R/2, capture ring above
+  function automatic int ring_words(input int engines);
+    int words;
+    words = 1;
+    for (int i = 0; i < 11; i++) begin
+      if (words * 2 <= 2048 / engines) begin
+        words = words * 2;
+      end
+    end
+    return words;
+  endfunction
+
+  // header entries per engine region
+  function automatic int queue_entries(input int engines);
+    int entries;
+    entries = 1;
+    for (int i = 0; i < 9; i++) begin
+      if (entries * 2 <= 512 / engines) begin
+        entries = entries * 2;
+      end
+    end
+    return entries;
+  endfunction
+
+endpackage

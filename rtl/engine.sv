@@ -1,0 +1,315 @@
+module engine #(
+  parameter int ENGINES = 8,
+  parameter int RING_WORDS = 256
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic run,
+  input  logic [7:0] start_addr,
+  input  logic [1:0] line_code,
+  input  logic line_stuff,
+  input  logic [1:0] line_width,
+  input  logic [31:0] crc_poly,
+  input  logic [31:0] crc_init,
+  input  logic [31:0] crc_xor,
+  input  logic [4:0] crc_width,
+  input  logic [31:0] rx_pattern,
+  input  logic [31:0] rx_mask,
+  input  logic [2:0] rx_ack_lane,
+  input  logic rx_ack_level,
+  input  logic [31:0] rx_residue,
+  input  logic [15:0] vernier,
+  output logic [7:0] status_pc,
+  output logic status_halted,
+  output logic status_bad_op,
+  output logic status_capture_lost,
+  output logic status_frame_held,
+  output logic [4:0] status_flags,
+  output logic [7:0] event_set,
+  output logic active,
+  output logic [15:0] capture_count,
+  input  logic ucode_req,
+  input  logic ucode_write,
+  input  logic [7:0] ucode_addr,
+  input  logic [47:0] ucode_wdata,
+  output logic ucode_ack,
+  output logic [47:0] ucode_rdata,
+  input  logic header_valid,
+  input  logic [63:0] header_data,
+  output logic header_take,
+  output logic release_valid,
+  output logic [6:0] release_words,
+  output logic read_req,
+  output logic [$clog2(RING_WORDS)-1:0] read_addr,
+  input  logic read_grant,
+  input  logic read_valid,
+  input  logic [63:0] read_data,
+  output logic capture_valid,
+  output logic [$clog2(RING_WORDS)-1:0] capture_addr,
+  output logic [63:0] capture_data,
+  input  logic capture_grant,
+  output logic [7:0] lane_data,
+  output logic [7:0] lane_enable,
+  output logic [15:0] lane_vernier,
+  input  logic [7:0] reply_high,
+  input  logic [7:0] reply_low
+);
+
+  // The gate stays open for this many cycles after run falls, long enough to clear every
+  // buffer, request and pulse synchronously before the clock stops.
+  localparam logic [1:0] DRAIN_CYCLES = 2'd3;
+
+  logic gated_clk;
+  logic gate_enable;
+  logic run_q;
+  logic start;
+  logic [1:0] drain;
+
+  logic [5:0] crc_length;
+  logic [4:0] crc_shift;
+  logic [31:0] poly_aligned;
+  logic [31:0] init_aligned;
+  logic [31:0] xor_aligned;
+  logic [31:0] residue_aligned;
+  logic [7:0][31:0] step_next;
+  logic [7:0][31:0] crc_steps;
+
+  logic command_valid;
+  logic [1:0] command_kind;
+  logic [31:0] command_value;
+  logic [5:0] command_length;
+  logic command_crc;
+  logic command_raw;
+  logic command_control;
+  logic command_init;
+  logic [6:0] command_words;
+  logic [$clog2(RING_WORDS)-2:0] command_base;
+  logic command_full;
+  logic job_active;
+  logic reader_busy;
+  logic expander_idle;
+  logic encoder_idle;
+
+  logic arm;
+  logic capture_command;
+  logic [31:0] operand;
+  logic crc_ok;
+
+  logic field_valid;
+  logic field_drive;
+  logic [7:0] field_bits;
+  logic [3:0] field_count;
+  logic field_raw;
+  logic field_control;
+  logic [7:0] field_idle;
+  logic field_ready;
+
+  function automatic logic [31:0] advance_step(input logic [31:0] value, input logic [31:0] poly);
+    return {value[30:0], 1'b0} ^ (value[31] ? poly : 32'd0);
+  endfunction
+
+  // clock gate
+  assign gate_enable = !rst_n || run || drain != 2'd0 || ucode_req || ucode_ack;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      drain <= 2'd0;
+    end else begin
+      run_q <= run;
+      if (run) begin
+        drain <= DRAIN_CYCLES;
+      end else if (drain != 2'd0) begin
+        drain <= drain - 2'd1;
+      end
+    end
+  end
+
+  assign start = run && !run_q;
+
+  // CRC configuration, left-aligned so that bit 31 is the top bit at every width
+  assign crc_length = crc_width == 5'd0 ? 6'd32 : {1'b0, crc_width};
+  assign crc_shift = 5'd0 - crc_width;
+  assign poly_aligned = crc_poly << crc_shift;
+  assign init_aligned = crc_init << crc_shift;
+  assign xor_aligned = crc_xor << crc_shift;
+  assign residue_aligned = rx_residue << crc_shift;
+
+  // Entry m is the polynomial advanced by m zero bits. Both CRC units share the registered
+  // table, which keeps the table's chain of XORs out of the sample-to-flag path. The table
+  // is built over three cycles (entry 0, entries 1 to 3, entries 4 to 7), so a CRC_POLY or
+  // CRC_WIDTH write reaches the CRC units up to three cycles after the other configuration.
+  always_comb begin
+    step_next[0] = poly_aligned;
+    step_next[1] = advance_step(crc_steps[0], crc_steps[0]);
+    step_next[2] = advance_step(step_next[1], crc_steps[0]);
+    step_next[3] = advance_step(step_next[2], crc_steps[0]);
+    step_next[4] = advance_step(crc_steps[3], crc_steps[0]);
+    step_next[5] = advance_step(step_next[4], crc_steps[0]);
+    step_next[6] = advance_step(step_next[5], crc_steps[0]);
+    step_next[7] = advance_step(step_next[6], crc_steps[0]);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      crc_steps <= '0;
+    end else begin
+      crc_steps <= step_next;
+    end
+  end
+
+  sequencer #(
+    .RING_WORDS(RING_WORDS)
+  ) u_sequencer (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .run(run),
+    .start(start),
+    .start_addr(start_addr),
+    .flags(status_flags),
+    .crc_ok(crc_ok),
+    .tx_idle(expander_idle && encoder_idle),
+    .header_valid(header_valid),
+    .header_data(header_data),
+    .command_full(command_full),
+    .job_active(job_active),
+    .reader_busy(reader_busy),
+    .command_valid(command_valid),
+    .command_kind(command_kind),
+    .command_value(command_value),
+    .command_length(command_length),
+    .command_crc(command_crc),
+    .command_raw(command_raw),
+    .command_control(command_control),
+    .command_init(command_init),
+    .command_words(command_words),
+    .command_base(command_base),
+    .arm(arm),
+    .capture_command(capture_command),
+    .operand(operand),
+    .status_pc(status_pc),
+    .status_halted(status_halted),
+    .status_bad_op(status_bad_op),
+    .status_frame_held(status_frame_held),
+    .active(active),
+    .event_set(event_set),
+    .header_take(header_take),
+    .release_valid(release_valid),
+    .release_words(release_words),
+    .ucode_req(ucode_req),
+    .ucode_write(ucode_write),
+    .ucode_addr(ucode_addr),
+    .ucode_wdata(ucode_wdata),
+    .ucode_ack(ucode_ack),
+    .ucode_rdata(ucode_rdata)
+  );
+
+  field_expander #(
+    .RING_WORDS(RING_WORDS)
+  ) u_field_expander (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .run(run),
+    .start(start),
+    .line_code(line_code),
+    .line_width(line_width),
+    .crc_steps(crc_steps),
+    .crc_init_aligned(init_aligned),
+    .crc_xor_aligned(xor_aligned),
+    .crc_length(crc_length),
+    .command_valid(command_valid),
+    .command_kind(command_kind),
+    .command_value(command_value),
+    .command_length(command_length),
+    .command_crc(command_crc),
+    .command_raw(command_raw),
+    .command_control(command_control),
+    .command_init(command_init),
+    .command_words(command_words),
+    .command_base(command_base),
+    .command_full(command_full),
+    .job_active(job_active),
+    .reader_busy(reader_busy),
+    .idle(expander_idle),
+    .read_req(read_req),
+    .read_addr(read_addr),
+    .read_grant(read_grant),
+    .read_valid(read_valid),
+    .read_data(read_data),
+    .field_valid(field_valid),
+    .field_drive(field_drive),
+    .field_bits(field_bits),
+    .field_count(field_count),
+    .field_raw(field_raw),
+    .field_control(field_control),
+    .field_idle(field_idle),
+    .field_ready(field_ready)
+  );
+
+  line_encoder u_line_encoder (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .run(run),
+    .start(start),
+    .line_code(line_code),
+    .line_stuff(line_stuff),
+    .line_width(line_width),
+    .field_valid(field_valid),
+    .field_drive(field_drive),
+    .field_bits(field_bits),
+    .field_count(field_count),
+    .field_raw(field_raw),
+    .field_control(field_control),
+    .field_idle(field_idle),
+    .field_ready(field_ready),
+    .idle(encoder_idle),
+    .lane_data(lane_data),
+    .lane_enable(lane_enable)
+  );
+
+  response_monitor #(
+    .RING_WORDS(RING_WORDS)
+  ) u_response_monitor (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .run(run),
+    .start(start),
+    .line_width(line_width),
+    .rx_pattern(rx_pattern),
+    .rx_mask(rx_mask),
+    .rx_ack_lane(rx_ack_lane),
+    .rx_ack_level(rx_ack_level),
+    .crc_steps(crc_steps),
+    .crc_init_aligned(init_aligned),
+    .crc_residue_aligned(residue_aligned),
+    .reply_high(reply_high),
+    .reply_low(reply_low),
+    .arm(arm),
+    .capture_command(capture_command),
+    .operand(operand),
+    .flags(status_flags),
+    .crc_ok(crc_ok),
+    .capture_valid(capture_valid),
+    .capture_addr(capture_addr),
+    .capture_data(capture_data),
+    .capture_grant(capture_grant),
+    .capture_count(capture_count),
+    .capture_lost(status_capture_lost)
+  );
+
+  // VERNIER passes straight from its configuration register, so it follows writes while
+  // the engine clock is stopped
+  assign lane_vernier = vernier;
+
+  // each region has room for its transmit and capture rings in the payload store
+  ring_fits_store: assert property (@(posedge clk) RING_WORDS * ENGINES <= 2048);
+
+endmodule

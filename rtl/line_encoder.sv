@@ -1,0 +1,269 @@
+module line_encoder
+  import bse_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic run,
+  input  logic start,
+  input  logic [1:0] line_code,
+  input  logic line_stuff,
+  input  logic [1:0] line_width,
+
+  // field register
+  input  logic field_valid,
+  input  logic field_drive,
+  input  logic [7:0] field_bits,
+  input  logic [3:0] field_count,
+  input  logic field_raw,
+  input  logic field_control,
+  input  logic [7:0] field_idle,
+  output logic field_ready,
+
+  output logic idle,
+  output logic [7:0] lane_data,
+  output logic [7:0] lane_enable
+);
+
+  localparam int DEPTH = 4;
+
+  logic [3:0] lanes;
+  logic [2:0] lane_limit;
+  logic coded;
+  logic stuffing;
+
+  logic [7:0] drive_enable;
+  logic [7:0] drive_idle;
+  logic [7:0] idle_level;
+  logic drive_accept;
+  logic data_ready;
+  logic drained;
+  logic sending_any;
+  logic lane_busy;
+
+  logic [17:0] gear_bits;
+  logic [4:0] gear_count;
+  logic disparity;
+  logic [9:0] code_group;
+  logic disparity_after;
+  logic gear_append;
+  logic [17:0] gear_merged;
+  logic [4:0] gear_total;
+  logic [3:0] gear_emit;
+
+  logic [7:0] chunk_bits;
+  logic [3:0] chunk_count;
+  logic chunk_raw;
+  logic [2:0] position;
+
+  logic [7:0][DEPTH-1:0] queue_bit;
+  logic [7:0][DEPTH-1:0] queue_raw;
+  logic [7:0][2:0] queue_count;
+  logic [7:0] half_pending;
+  logic [7:0] half_bit;
+  logic [7:0] stuff_pending;
+  logic [7:0][2:0] ones;
+  logic [7:0] level;
+
+  logic [7:0] in_valid;
+  logic [7:0] in_bit;
+  logic [7:0] take;
+  logic [7:0] stuff_now;
+  logic [7:0] from_queue;
+  logic [7:0] has_bit;
+  logic [7:0] bit_value;
+  logic [7:0] bit_raw;
+  logic [7:0] send;
+  logic [7:0] line_bit;
+  logic [7:0] pop;
+  logic [7:0] push;
+  logic [7:0] out;
+  logic [7:0] room;
+  logic [7:0] empty;
+
+  assign lanes = 4'd1 << line_width;
+  assign lane_limit = 3'(lanes - 4'd1);
+  assign coded = line_code == LINE_8B10B;
+  assign stuffing = line_stuff && !coded;
+
+  // acceptance of the field register
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      room[i] = queue_count[i] != 3'(DEPTH);
+      empty[i] = queue_count[i] == 3'd0;
+    end
+  end
+
+  assign drained = &empty && stuff_pending == 8'd0 && half_pending == 8'd0 && gear_count == 5'd0;
+  assign data_ready = coded ? gear_count < 5'(lanes) : &room;
+  assign field_ready = field_drive ? drained : data_ready;
+  assign drive_accept = field_valid && field_drive && drained;
+  assign idle_level = drive_accept ? field_idle : drive_idle;
+
+  // 8b/10b gearbox: code groups queue here and leave W bits a cycle
+  encoder_8b10b u_encoder (
+    .data(field_bits),
+    .control(field_control),
+    .disparity(disparity),
+    .code(code_group),
+    .disparity_next(disparity_after)
+  );
+
+  assign gear_append = coded && field_valid && !field_drive && gear_count < 5'(lanes);
+  assign gear_merged = gear_append ? gear_bits | ({code_group, 8'd0} >> gear_count) : gear_bits;
+  assign gear_total = gear_count + (gear_append ? 5'd10 : 5'd0);
+  assign gear_emit = gear_total < 5'(lanes) ? gear_total[3:0] : lanes;
+
+  // bits below the queued ones stay zero, so a new code group can be ORed in
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      gear_count <= 5'd0;
+      gear_bits <= 18'd0;
+    end else begin
+      gear_count <= gear_total - 5'(gear_emit);
+      gear_bits <= gear_merged << lanes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      disparity <= 1'b0;
+    end else if (run && gear_append) begin
+      disparity <= disparity_after;
+    end
+  end
+
+  // stream bits dealt over lanes 0 to W-1, bit k of the stream to lane k mod W
+  always_comb begin
+    if (coded) begin
+      chunk_bits = gear_merged[17:10];
+      chunk_count = gear_emit;
+      chunk_raw = 1'b1;
+    end else begin
+      chunk_bits = field_bits;
+      chunk_count = (field_valid && !field_drive && data_ready) ? field_count : 4'd0;
+      chunk_raw = field_raw;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] offset;
+      offset = (3'(i) - position) & lane_limit;
+      in_valid[i] = 4'(i) < lanes && 4'(offset) < chunk_count;
+      in_bit[i] = chunk_bits[3'd7 - offset];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      position <= 3'd0;
+    end else begin
+      position <= (position + chunk_count[2:0]) & lane_limit;
+    end
+  end
+
+  // per-lane bit queue, stuffing and coding
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      take[i] = !half_pending[i] && !stuff_pending[i];
+      stuff_now[i] = stuff_pending[i] && !half_pending[i];
+      from_queue[i] = !empty[i];
+      has_bit[i] = take[i] && (from_queue[i] || in_valid[i]);
+      bit_value[i] = from_queue[i] ? queue_bit[i][0] : in_bit[i];
+      bit_raw[i] = from_queue[i] ? queue_raw[i][0] : chunk_raw;
+      send[i] = has_bit[i] || stuff_now[i];
+      line_bit[i] = !stuff_now[i] && bit_value[i];
+      pop[i] = take[i] && from_queue[i];
+      push[i] = in_valid[i] && !(take[i] && !from_queue[i]);
+      case (line_code)
+        LINE_MANCHESTER: out[i] = half_pending[i] ? half_bit[i] : (send[i] ? !line_bit[i] : idle_level[i]);
+        LINE_NRZI: out[i] = send[i] ? (line_bit[i] ? level[i] : !level[i]) : idle_level[i];
+        LINE_NRZ: out[i] = send[i] ? line_bit[i] : idle_level[i];
+        LINE_8B10B: out[i] = send[i] ? line_bit[i] : idle_level[i];
+      endcase
+    end
+  end
+
+  assign sending_any = (send | half_pending) != 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      queue_count <= '0;
+      half_pending <= 8'd0;
+      stuff_pending <= 8'd0;
+      ones <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        queue_count[i] <= queue_count[i] + 3'(push[i]) - 3'(pop[i]);
+        half_pending[i] <= line_code == LINE_MANCHESTER && !half_pending[i] && send[i];
+        if (stuff_now[i]) begin
+          stuff_pending[i] <= 1'b0;
+          ones[i] <= 3'd0;
+        end else if (has_bit[i] && !bit_raw[i] && stuffing) begin
+          if (!bit_value[i]) begin
+            ones[i] <= 3'd0;
+          end else if (ones[i] == 3'd4) begin
+            stuff_pending[i] <= 1'b1;
+            ones[i] <= 3'd0;
+          end else begin
+            ones[i] <= ones[i] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      half_bit[i] <= line_bit[i];
+      for (int k = 0; k < DEPTH; k++) begin
+        if (pop[i]) begin
+          if (k < DEPTH - 1 && 3'(k + 1) < queue_count[i]) begin
+            queue_bit[i][k] <= queue_bit[i][k + 1];
+            queue_raw[i][k] <= queue_raw[i][k + 1];
+          end else if (push[i] && 3'(k + 1) == queue_count[i]) begin
+            queue_bit[i][k] <= in_bit[i];
+            queue_raw[i][k] <= chunk_raw;
+          end
+        end else if (push[i] && 3'(k) == queue_count[i]) begin
+          queue_bit[i][k] <= in_bit[i];
+          queue_raw[i][k] <= chunk_raw;
+        end
+      end
+    end
+  end
+
+  // encoder register, drive state and NRZI levels
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      drive_enable <= 8'd0;
+      drive_idle <= 8'd0;
+      lane_data <= 8'd0;
+      level <= 8'd0;
+      lane_busy <= 1'b0;
+    end else if (!run) begin
+      lane_data <= drive_idle;
+      level <= drive_idle;
+      lane_busy <= 1'b0;
+    end else begin
+      if (drive_accept) begin
+        drive_enable <= field_bits;
+        drive_idle <= field_idle;
+      end
+      lane_data <= out;
+      for (int i = 0; i < 8; i++) begin
+        level[i] <= send[i] ? out[i] : idle_level[i];
+      end
+      lane_busy <= sending_any;
+    end
+  end
+
+  assign lane_enable = drive_enable;
+
+  // nothing queued and no data bit left in the encoder register
+  assign idle = drained && !lane_busy;
+
+  // assertions are held off until the synchronized reset has a known value
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (push & ~pop & ~room) == 8'd0);
+
+endmodule

@@ -1,0 +1,339 @@
+module payload_store #(
+  parameter int ENGINES = 8,
+  parameter int RING_WORDS = 256
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [ENGINES-1:0] read_req,
+  input  logic [ENGINES-1:0][$clog2(RING_WORDS)-1:0] read_addr,
+  output logic [ENGINES-1:0] read_grant,
+  output logic [ENGINES-1:0] read_valid,
+  output logic [ENGINES-1:0][63:0] read_data,
+  input  logic [ENGINES-1:0] capture_valid,
+  input  logic [ENGINES-1:0][$clog2(RING_WORDS)-1:0] capture_addr,
+  input  logic [ENGINES-1:0][63:0] capture_data,
+  output logic [ENGINES-1:0] capture_grant,
+  input  logic pw_valid,
+  input  logic [10:0] pw_addr,
+  input  logic [63:0] pw_data,
+  output logic pw_ready,
+  output logic [3:0] pw_written,
+  input  logic axi_read_req,
+  input  logic [10:0] axi_read_addr,
+  output logic axi_read_ack,
+  output logic [63:0] axi_read_data
+);
+
+  localparam int RING_BITS = $clog2(RING_WORDS);
+  localparam int ENGINE_BITS = $clog2(ENGINES);
+  localparam int ROWS_PER_ENGINE = RING_WORDS / 4;
+
+  // physical row of an engine word: (e*R + w) / 4
+  function automatic logic [8:0] engine_row(input int e, input logic [RING_BITS-1:2] word_row);
+    return 9'(e * ROWS_PER_ENGINE) + 9'(word_row);
+  endfunction
+
+  // port write buffers, two entries per bank
+  logic [3:0][1:0][8:0] buffer_row;
+  logic [3:0][1:0][63:0] buffer_data;
+  logic [3:0] buffer_head;
+  logic [3:0] buffer_tail;
+  logic [3:0][1:0] buffer_count;
+  logic [3:0] buffer_push;
+  logic [3:0] buffer_pop;
+
+  // Engine requests are taken into registers beside the banks before they are arbitrated, so
+  // that no path runs from an engine through the arbiters and back to an engine.
+  logic [ENGINES-1:0] read_held_q;
+  logic [ENGINES-1:0][RING_BITS-1:0] read_held_addr_q;
+  logic [ENGINES-1:0] capture_held_q;
+  logic [ENGINES-1:0][RING_BITS-1:0] capture_held_addr_q;
+  logic [ENGINES-1:0][63:0] capture_held_data_q;
+
+  // capture ages: older_q[i][j] is set while engine i's held capture word is older than engine j's
+  logic [ENGINES-1:0][ENGINES-1:0] older_q;
+
+  // read round-robin, last engine served per bank
+  logic [3:0][ENGINE_BITS-1:0] last_reader_q;
+
+  // AXI read in flight
+  logic axi_issued_q;
+  logic axi_active;
+
+  // bank requests
+  logic [3:0] bank_ready;
+  logic [3:0] bank_request;
+  logic [3:0] bank_write;
+  logic [3:0][8:0] bank_row;
+  logic [3:0][63:0] bank_write_data;
+  logic [3:0] bank_read_valid;
+  logic [3:0][63:0] bank_read_data;
+
+  // read tags, aligned with the wrapper's read data
+  logic [3:0] tag_axi;
+  logic [3:0][ENGINE_BITS-1:0] tag_engine;
+  logic [3:0][3:0] tag_axi_q;
+  logic [3:0][3:0][ENGINE_BITS-1:0] tag_engine_q;
+
+  logic [3:0][ENGINES-1:0] capture_select;
+  logic [3:0][ENGINES-1:0] read_select;
+  logic [3:0] port_select;
+  logic [3:0] axi_select;
+  logic [ENGINES-1:0] capture_issued;
+  logic [ENGINES-1:0] read_issued;
+
+  assign read_grant = read_req & ~read_held_q;
+  assign capture_grant = capture_valid & ~capture_held_q;
+  assign axi_active = axi_read_req && !axi_issued_q;
+
+  // per bank priority: capture write, engine read, port write, AXI read
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [ENGINES-1:0] capture_hit;
+      logic [ENGINES-1:0] read_hit;
+      logic found;
+
+      for (int e = 0; e < ENGINES; e++) begin
+        capture_hit[e] = capture_held_q[e] && capture_held_addr_q[e][1:0] == 2'(b);
+        read_hit[e] = read_held_q[e] && read_held_addr_q[e][1:0] == 2'(b);
+      end
+
+      // oldest capture word first
+      capture_select[b] = '0;
+      for (int j = 0; j < ENGINES; j++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int i = 0; i < ENGINES; i++) begin
+          if (i != j && capture_hit[i] && older_q[i][j]) begin
+            blocked = 1'b1;
+          end
+        end
+        capture_select[b][j] = bank_ready[b] && capture_hit[j] && !blocked;
+      end
+
+      // round-robin: engines after the last one served, then from engine 0
+      read_select[b] = '0;
+      found = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!found && read_hit[e] && ENGINE_BITS'(e) > last_reader_q[b]) begin
+          read_select[b][e] = bank_ready[b] && capture_hit == '0;
+          found = 1'b1;
+        end
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!found && read_hit[e]) begin
+          read_select[b][e] = bank_ready[b] && capture_hit == '0;
+          found = 1'b1;
+        end
+      end
+
+      port_select[b] = bank_ready[b] && capture_hit == '0 && read_hit == '0 && buffer_count[b] != 2'd0;
+      axi_select[b] = bank_ready[b] && capture_hit == '0 && read_hit == '0 && buffer_count[b] == 2'd0
+                      && axi_active && axi_read_addr[1:0] == 2'(b);
+    end
+  end
+
+  // bank commands
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_request[b] = capture_select[b] != '0 || read_select[b] != '0 || port_select[b] || axi_select[b];
+      bank_write[b] = capture_select[b] != '0 || port_select[b];
+      bank_row[b] = '0;
+      bank_write_data[b] = '0;
+      tag_axi[b] = axi_select[b];
+      tag_engine[b] = '0;
+      if (port_select[b]) begin
+        bank_row[b] = buffer_row[b][buffer_head[b]];
+        bank_write_data[b] = buffer_data[b][buffer_head[b]];
+      end
+      if (axi_select[b]) begin
+        bank_row[b] = axi_read_addr[10:2];
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (capture_select[b][e]) begin
+          bank_row[b] = engine_row(e, capture_held_addr_q[e][RING_BITS-1:2]);
+          bank_write_data[b] = capture_held_data_q[e];
+        end
+        if (read_select[b][e]) begin
+          bank_row[b] = engine_row(e, read_held_addr_q[e][RING_BITS-1:2]);
+          tag_engine[b] = ENGINE_BITS'(e);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    capture_issued = '0;
+    read_issued = '0;
+    for (int b = 0; b < 4; b++) begin
+      capture_issued = capture_issued | capture_select[b];
+      read_issued = read_issued | read_select[b];
+    end
+  end
+
+  // held requests; a word taken in the same cycle as another is younger than those already held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held_q <= '0;
+      capture_held_q <= '0;
+      older_q <= '0;
+    end else begin
+      read_held_q <= (read_held_q & ~read_issued) | read_grant;
+      capture_held_q <= (capture_held_q & ~capture_issued) | capture_grant;
+      for (int i = 0; i < ENGINES; i++) begin
+        for (int j = 0; j < ENGINES; j++) begin
+          if (capture_grant[i] && capture_grant[j]) begin
+            older_q[i][j] <= i < j;
+          end else if (capture_grant[j]) begin
+            older_q[i][j] <= 1'b1;
+          end else if (capture_grant[i]) begin
+            older_q[i][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (read_grant[e]) begin
+        read_held_addr_q[e] <= read_addr[e];
+      end
+      if (capture_grant[e]) begin
+        capture_held_addr_q[e] <= capture_addr[e];
+        capture_held_data_q[e] <= capture_data[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_reader_q <= '0;
+      axi_issued_q <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          if (read_select[b][e]) begin
+            last_reader_q[b] <= ENGINE_BITS'(e);
+          end
+        end
+      end
+      axi_issued_q <= axi_read_req && (axi_issued_q || axi_select != '0);
+    end
+  end
+
+  // port write buffers
+  assign pw_ready = buffer_count[pw_addr[1:0]] != 2'd2;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      buffer_push[b] = pw_valid && pw_ready && pw_addr[1:0] == 2'(b);
+      buffer_pop[b] = port_select[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+      pw_written <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (buffer_push[b]) begin
+          buffer_tail[b] <= !buffer_tail[b];
+        end
+        if (buffer_pop[b]) begin
+          buffer_head[b] <= !buffer_head[b];
+        end
+        buffer_count[b] <= buffer_count[b] + 2'(buffer_push[b]) - 2'(buffer_pop[b]);
+      end
+      pw_written <= buffer_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (buffer_push[b]) begin
+        buffer_row[b][buffer_tail[b]] <= pw_addr[10:2];
+        buffer_data[b][buffer_tail[b]] <= pw_data;
+      end
+    end
+  end
+
+  // banks
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    sram_1p_512x64 u_bank (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(bank_request[b]),
+      .write(bank_write[b]),
+      .address(bank_row[b]),
+      .write_data(bank_write_data[b]),
+      .ready(bank_ready[b]),
+      .read_valid(bank_read_valid[b]),
+      .read_data(bank_read_data[b])
+    );
+  end
+
+  // tag pipeline over the four cycles of a read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_axi_q <= '0;
+      tag_engine_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        tag_axi_q[b] <= {tag_axi_q[b][2:0], tag_axi[b]};
+        tag_engine_q[b] <= {tag_engine_q[b][2:0], tag_engine[b]};
+      end
+    end
+  end
+
+  // read return, registered per engine and for the AXI side
+  logic [3:0] return_axi;
+  logic [3:0][ENGINES-1:0] return_engine;
+  logic [ENGINES-1:0] return_valid;
+  logic [ENGINES-1:0][63:0] return_data;
+  logic [63:0] return_axi_data;
+
+  always_comb begin
+    return_valid = '0;
+    return_data = '0;
+    return_axi_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      return_axi[b] = bank_read_valid[b] && tag_axi_q[b][3];
+      for (int e = 0; e < ENGINES; e++) begin
+        return_engine[b][e] = bank_read_valid[b] && !tag_axi_q[b][3] && tag_engine_q[b][3] == ENGINE_BITS'(e);
+        if (return_engine[b][e]) begin
+          return_valid[e] = 1'b1;
+          return_data[e] = bank_read_data[b];
+        end
+      end
+      if (return_axi[b]) begin
+        return_axi_data = bank_read_data[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      axi_read_ack <= 1'b0;
+    end else begin
+      read_valid <= return_valid;
+      axi_read_ack <= return_axi != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (return_valid[e]) begin
+        read_data[e] <= return_data[e];
+      end
+    end
+    if (return_axi != '0) begin
+      axi_read_data <= return_axi_data;
+    end
+  end
+
+endmodule
