@@ -169,9 +169,9 @@ Descriptor port
 A word is transferred at a rising edge of ``clk_core`` where ``desc_valid`` and
 ``desc_ready`` are both 1. The source keeps ``desc_valid``, ``desc_first`` and
 ``desc_data`` stable until the transfer. ``desc_ready`` and ``desc_room`` come from
-registers. ``desc_room[e]`` counts a frame for engine ``e`` as soon as its header is
-transferred, so it can fall in the cycle after that transfer. It is 0 while a header for
-engine ``e`` waits in the port's input register.
+registers. ``desc_room[e]`` falls in the cycle after a header for engine ``e`` is
+transferred and stays 0 for at least two cycles, until that frame's header entry and payload
+words are reserved. It then shows the room left after them.
 
 A frame is one header word (``desc_first`` = 1) followed by the payload words that the
 header counts (``desc_first`` = 0).
@@ -268,7 +268,11 @@ with the transmit CRC, a line encoder for its eight engine lanes and a response 
 with the receive CRC. The engine runs while its bit in ``ENGINE_RUN`` is 1. Writing
 the bit from 0 to 1 starts the sequencer at ``START`` with cleared flags, counters and
 monitor. Writing it to 0 stops the engine at once, empties its command and bit buffers,
-drops the current frame without releasing it, and sets its lanes to the idle state below.
+releases the current frame once its queued payload reads have returned, and sets its lanes to
+the idle state below. A stopped engine keeps its program counter, flags, ``STATUS`` and
+``CAPTURE_PTR`` until it is started again, and its transmit ring position, so the next ``FRAME``
+after a restart takes the next queued header. An engine must stay stopped for at least 8
+cycles before it is started again.
 A stopped engine's clock is gated off except while an AXI4-Lite access reaches its
 microcode.
 
@@ -310,9 +314,10 @@ Sequencer timing
      - Stalls until ``cond`` holds, then goes on.
    * - 2
      - ``FIELD``
-     - Queues a field of ``target[5:0]`` bits (1 to 32; 0 means 32), sent most significant
-       bit first. ``target[7:6]`` selects the source: 0 ``operand``, 1 the header's
-       ``value``, 2 the header's ``tag`` (16 bits, zero-extended on the left). ``cond[0]``
+     - Queues a field of ``target[4:0]`` bits (1 to 31, and 0 for 32; ``target[5]`` is
+       ignored), sent most significant bit first. ``target[7:6]`` selects the source: 0 and 3
+       ``operand``, 1 the header's ``value``, 2 the header's ``tag`` (16 bits, zero-extended on
+       the left). ``cond[0]``
        includes the field in the transmit CRC. ``cond[1]`` sends it raw, without bit
        stuffing. ``cond[2]`` marks it as an 8b/10b control character (a K code; its
        length must be 8).
@@ -331,8 +336,9 @@ Sequencer timing
        still included in the old value.
    * - 6
      - ``FRAME``
-     - Releases the current frame, if any, then takes the next header from the engine's
-       region. Stalls while the region is empty.
+     - Releases the current frame, if any, once its queued payload has been read, then takes
+       the next header from the engine's region. Only the take stalls while the region is
+       empty, so the release is never held back by an empty region.
    * - 7
      - ``RELEASE``
      - Frees the current frame's payload words in the transmit ring. Stalls until every
@@ -396,7 +402,10 @@ Sequencer timing
      - the loop counter is 0
    * - 8
      - ``FRAME_READY``
-     - the engine's header region holds a header
+     - a header waits in the engine's head register. After a ``FRAME`` takes one, the next is
+       fetched from the header store, which serves one engine every two cycles. The condition
+       can therefore read false for up to ``5 + 2*(ENGINES - 1)`` cycles while the region still
+       holds headers
    * - 9
      - ``TX_IDLE``
      - no stream word is queued and every lane has sent its last bit
@@ -440,8 +449,9 @@ Bit stream and line codes
      Fields must then be whole bytes. Bit stuffing does not apply.
 
    With ``LINE.stuff`` set (not with 8b/10b), a lane inserts a 0 after five consecutive
-   1 data bits, before NRZI or Manchester coding. Raw fields are not stuffed and do not
-   count towards the run of ones. Lanes whose bits are stuffed fall behind the others, and
+   1 data bits, before NRZI or Manchester coding. Raw fields are not stuffed, and their bits neither count
+   towards the run of ones nor end it. The stuffed 0 follows the fifth 1 at once, also at the
+   end of a field. Lanes whose bits are stuffed fall behind the others, and
    a lane that is ahead does not wait for them.
 
    A ``DRIVE`` word takes effect at the lanes in order with the bits around it: its enable and
@@ -483,6 +493,11 @@ Response monitor
    ``reply_*`` in cycle ``c - 1``, and sample ``n`` the one presented in cycle ``c - 1 + n``.
    TIMEOUT is set with the flags of sample ``T - 1`` (``T`` = ``operand[23:0]``) when no
    other flag has been set by then.
+
+   ``ARM`` also clears the match history. An invalid sample enters the history, the receive
+   CRC and the capture as its ``reply_high`` bit. The window closes when TIMEOUT sets, and in
+   sample mode after sample ``D``. In match mode an invalid level sets ERROR at any time until
+   the next ``ARM``, body included.
 
    The flags are sticky until the next ``ARM``. Each flag, and the CRC comparison, is
    registered one cycle after the reply sample reaches the engine, so a reply that is
@@ -677,7 +692,7 @@ Access rules
      takes effect when its high half (+4) is written. It writes the low half from the last
      write to +0 of any microcode word, held in one staging register.
    * Configuration registers of a running engine may be written. The new value is used
-     from the cycle after the write, also in the middle of a frame.
+     within three cycles of the write, also in the middle of a frame.
    * The payload window can only be read. A write there is answered SLVERR. A read competes
      with the engines at the lowest priority and waits for a free bank cycle, with no upper
      bound while the bank is fully loaded.

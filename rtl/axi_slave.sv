@@ -58,6 +58,19 @@ module axi_slave (
   logic read_refuse;
   logic read_done;
   logic read_slot_free;
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
+
+  // Handshakes are masked with the reset of this domain, because the registers behind them
+  // are only cleared at the edge after the internal reset asserts.
+  assign s_axi_awready = awready_q && rst_n;
+  assign s_axi_wready = wready_q && rst_n;
+  assign s_axi_bvalid = bvalid_q && rst_n;
+  assign s_axi_arready = arready_q && rst_n;
+  assign s_axi_rvalid = rvalid_q && rst_n;
 
   // phase reference for the core side
   always_ff @(posedge clk) begin
@@ -86,9 +99,9 @@ module axi_slave (
       write_wait_q <= 1'b0;
       write_stale_q <= 1'b0;
       write_request <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axi_bresp <= 2'd0;
     end else begin
       write_request <= write_start;
@@ -118,17 +131,17 @@ module axi_slave (
       // A transfer that the core can no longer answer, because its reset is asserted, is
       // refused here, also while its request is on its way.
       if (write_refuse) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         s_axi_bresp <= SLVERR;
       end else if (write_done) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         s_axi_bresp <= write_status;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
 
-      s_axi_awready <= core_rst_n && !write_busy && write_slot_free && !address_full;
-      s_axi_wready <= core_rst_n && !write_busy && write_slot_free && !data_full;
+      awready_q <= core_rst_n && !write_busy && write_slot_free && !address_full;
+      wready_q <= core_rst_n && !write_busy && write_slot_free && !data_full;
     end
   end
 
@@ -156,8 +169,8 @@ module axi_slave (
       read_full_q <= 1'b0;
       read_wait_q <= 1'b0;
       read_request <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rresp <= 2'd0;
       s_axi_rdata <= '0;
     end else begin
@@ -176,18 +189,18 @@ module axi_slave (
       end
 
       if (read_refuse) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axi_rresp <= SLVERR;
         s_axi_rdata <= '0;
       end else if (read_done) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         s_axi_rresp <= read_status;
         s_axi_rdata <= read_result;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
 
-      s_axi_arready <= core_rst_n && !read_busy && read_slot_free && !read_full;
+      arready_q <= core_rst_n && !read_busy && read_slot_free && !read_full;
     end
   end
 

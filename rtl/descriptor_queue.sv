@@ -40,6 +40,8 @@ module descriptor_queue #(
   } frame_state_t;
 
   // port input register and skid register
+  logic ready_q;
+  logic [ENGINES-1:0] room_q;
   logic port_valid_q;
   logic port_first_q;
   logic [63:0] port_data_q;
@@ -79,6 +81,7 @@ module descriptor_queue #(
   logic [PENDING-1:0][63:0] pending_header_q;
   logic [PENDING-1:0][3:0][1:0] pending_remaining_q;
   logic [3:0][1:0] outstanding_q;
+  logic pending_pop;
 
   // decoded word in the input register
   logic [ENGINE_BITS-1:0] header_engine;
@@ -147,7 +150,7 @@ module descriptor_queue #(
       if (port_first_q) begin
         if (frame_state_q == PAYLOAD) begin
           // The open frame is dropped in this cycle and the new header waits for the next one,
-          // so that the rollback and a new reservation never meet on one engine.
+          // so that the dropped frame's words come back before a new reservation is made.
           cut_frame = 1'b1;
           error_event = 1'b1;
         end else if (header_bad) begin
@@ -194,26 +197,30 @@ module descriptor_queue #(
   end
 
   // port input register, skid register and ready
+  // The outputs are masked with the reset, which asserts one edge before these registers clear.
+  assign desc_ready = ready_q && rst_n;
+  assign desc_room = room_q & {ENGINES{rst_n}};
+
   assign port_arrive = desc_valid && desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      desc_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       if (skid_valid_q) begin
         if (port_take) begin
           port_valid_q <= 1'b1;
           skid_valid_q <= 1'b0;
         end
-        desc_ready <= port_take;
+        ready_q <= port_take;
       end else if (!port_valid_q || port_take) begin
         port_valid_q <= port_arrive;
-        desc_ready <= 1'b1;
+        ready_q <= 1'b1;
       end else begin
         skid_valid_q <= port_arrive;
-        desc_ready <= !port_arrive;
+        ready_q <= !port_arrive;
       end
     end
   end
@@ -329,8 +336,6 @@ module descriptor_queue #(
   end
 
   // pending headers, written to the store in order once their banks have drained
-  logic pending_pop;
-
   assign pending_pop = pending_count_q != 3'd0 && pending_remaining_q[pending_head_q] == '0;
 
   always_ff @(posedge clk) begin
@@ -371,8 +376,16 @@ module descriptor_queue #(
 
   // header store write
   assign store_write = pending_pop;
-  assign store_write_address = 9'(pending_engine_q[pending_head_q]) * 9'(QUEUE_ENTRIES) + 9'(tail_q[pending_engine_q[pending_head_q]]);
   assign store_write_data = pending_header_q[pending_head_q];
+
+  always_comb begin
+    store_write_address = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (pending_engine_q[pending_head_q] == ENGINE_BITS'(e)) begin
+        store_write_address = 9'(e * QUEUE_ENTRIES) + 9'(tail_q[e]);
+      end
+    end
+  end
 
   // dispatch: round-robin over engines whose head register is empty or being taken. The choice is
   // registered and issued in the next cycle, which the read port would spend idle anyway.
@@ -417,7 +430,15 @@ module descriptor_queue #(
   end
 
   assign store_read = fetch_valid_q && store_read_ready == 2'b11;
-  assign store_read_address = 9'(fetch_engine_q) * 9'(QUEUE_ENTRIES) + 9'(head_q[fetch_engine_q]);
+
+  always_comb begin
+    store_read_address = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (fetch_engine_q == ENGINE_BITS'(e)) begin
+        store_read_address = 9'(e * QUEUE_ENTRIES) + 9'(head_q[e]);
+      end
+    end
+  end
 
   // region pointers and counts
   always_ff @(posedge clk) begin
@@ -518,7 +539,7 @@ module descriptor_queue #(
   // is on its way through the input registers and not yet reserved
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_room <= '0;
+      room_q <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         logic arriving;
@@ -526,7 +547,7 @@ module descriptor_queue #(
         arriving = port_arrive && desc_first && desc_data[63:60] == 4'(e);
         waiting = (port_valid_q && port_first_q && port_engine_q[e])
                   || (skid_valid_q && skid_first_q && skid_data_q[63:60] == 4'(e));
-        desc_room[e] <= reserved_q[e] < (ENTRY_BITS + 1)'(QUEUE_ENTRIES)
+        room_q[e] <= reserved_q[e] < (ENTRY_BITS + 1)'(QUEUE_ENTRIES)
                         && free_words_q[e] >= (TX_BITS + 1)'(MAX_WORDS)
                         && !arriving
                         && !waiting;

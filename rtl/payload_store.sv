@@ -82,6 +82,13 @@ module payload_store #(
   logic [ENGINES-1:0] capture_issued;
   logic [ENGINES-1:0] read_issued;
 
+  // read return
+  logic [3:0] return_axi;
+  logic [3:0][ENGINES-1:0] return_engine;
+  logic [ENGINES-1:0] return_valid;
+  logic [ENGINES-1:0][63:0] return_data;
+  logic [63:0] return_axi_data;
+
   assign read_grant = read_req & ~read_held_q;
   assign capture_grant = capture_valid & ~capture_held_q;
   assign axi_active = axi_read_req && !axi_issued_q;
@@ -290,12 +297,6 @@ module payload_store #(
   end
 
   // read return, registered per engine and for the AXI side
-  logic [3:0] return_axi;
-  logic [3:0][ENGINES-1:0] return_engine;
-  logic [ENGINES-1:0] return_valid;
-  logic [ENGINES-1:0][63:0] return_data;
-  logic [63:0] return_axi_data;
-
   always_comb begin
     return_valid = '0;
     return_data = '0;

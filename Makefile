@@ -1,0 +1,25 @@
+include Makefile.flow
+-include Makefile.checks
+
+SIGNOFF_CONFIG = signoff/bse.toml
+
+.PHONY: all test ci sizes signoff
+
+all: place
+
+# function: lock, design, bench and mutants on the RTL
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+
+# elaboration and synthesis at the ends of the sizing range
+sizes: synth
+	$(MAKE) -f Makefile.flow synth ENGINES=9 FLOW_DIR=build/sizes/e9
+	$(MAKE) -f Makefile.flow synth ENGINES=8 FLOW_DIR=build/sizes/e8
+	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
+
+# continuous integration
+ci: test sizes check-floorplan check-floorplan-bad early
+
+# whole sign-off of the routed block with the project's own checks
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
