@@ -1,0 +1,127 @@
+Project checks
+==============
+
+The sign-off command judges function, equivalence, timing, the layout and the decks. The scripts below
+measure the targets that it leaves out, on the RTL and on the final layout (``6_final.def`` and
+``6_final.gds`` of the layout flow). Each prints one ``PASS`` or ``FAIL`` line with its figures and exits
+non-zero when it fails. A missing input, a tool error or output that the script can't read is a failure
+too. ``make checks`` runs every check, and ``make checks-bad`` runs each on its bad input in
+``tests/cases`` and fails unless every one of them fails there, on the faults that its expected list
+names. Work files go to ``build/checks``. The tools that run each step are named on the Tools page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Measures
+     - Limit
+   * - ``check-scan-shift``
+     - ``scripts/check_scan_shift.sh``
+     - Shift through each of the 8 chains
+     - Exactly the chain length
+   * - ``check-reset-x``
+     - ``scripts/check_reset_x.sh``
+     - Control outputs after reset, in four states
+     - Never unknown
+   * - ``check-clock-transition``
+     - ``scripts/check_clock_transition.sh``
+     - Slew at every clock-tree pin
+     - 0.4 ns at each corner and mode
+   * - ``check-clock-trunk``
+     - ``scripts/check_clock_trunk.tcl``
+     - Layers, widths and spacing of the trunk
+     - Metal4 and Metal5, 0.40 um wide, 0.42 um apart
+   * - ``check-layout-figures``
+     - ``scripts/check_layout_figures.sh``
+     - Derate as read, standard-cell utilization, clock skew, TopMetal2
+     - See Layout figures
+
+Scan shift
+----------
+
+The netlist is written from the final DEF without fill and decap cells. The simulator runs it in four
+states with cell models made from the cells' Liberty. The clock gate's function is a state table there,
+which the models leave out, so ``tb/clock_gate_cell.v`` supplies it. SRAMs take the kit's models.
+``tb/scan_shift_tb.sv`` holds ``scan_en`` and ``test_mode`` at 1 and both reset pins high, and drives both
+clock pins with one 25 MHz clock. It shifts a pseudo-random sequence into every chain at once, as many
+bits as the longest chain plus 256. A chain passes when its first known bit leaves ``scan_out`` after
+exactly the number of flops that the flow's chain report gives, and every later bit matches. The flops
+start unknown, so a chain that is one flop short or long fails on the first test and a broken or inverted
+one on the second. The lockup latch of the last chain is simulated as a latch open while ``clk_axi`` is
+low, and adds no shift.
+
+Cells have no delay in this simulation, and every flop takes its data before any flop output changes, so
+clock skew is not simulated. Shift timing is judged by sign-off in mode ``shift``.
+
+Control outputs after reset
+---------------------------
+
+``tb/reset_x_tb.sv`` runs the RTL at the flow's ``ENGINES`` in four states, from a start in which every
+register is unknown. Both reset pins are held low for 8 core cycles, the minimum length of
+``rst_axi_n``, and the clocks keep running with every input idle. ``desc_ready``, ``desc_room``,
+``lane_enable``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
+``s_axi_rvalid`` are sampled in every core cycle from the last cycle of the reset pulse for 300 cycles, and
+none may be unknown or floating.
+
+Parasitics
+----------
+
+The layout checks share one extraction of the final layout with the platform's rules. Capacitance is
+taken 12% over nominal at the slow corner and 12% under at the fast one, the spread that sign-off applies
+to the same rules. ``CHECK_SPEF_DIR=build/signoff/bse/parasitics`` on the make command line reads
+sign-off's own files instead. A check fails when the parasitics are older than the layout.
+
+Clock transition
+----------------
+
+The clock tree is traced from each clock port through buffers, inverters, muxes and clock gates to the
+clock pins of registers, latches and SRAMs. The largest rising or falling slew at every pin of it is read
+at each of the three corners (slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C), in each mode with its
+own SDC, and none may exceed the specification's 0.4 ns. The SRAMs take their -55 C views at the fast
+corner. A clock net without wires fails the check, because its slew would be read without wires. The
+worst figure is written to ``build/checks/clock_transition/summary.txt`` for the clock trunk record.
+
+Clock trunk
+-----------
+
+The trunk is every ``clk_core`` net from the clock pin to the clock pin of an engine clock gate, through
+buffers and inverters. The ungated regions branch off these nets. Every wire segment of the trunk must
+lie on Metal4 or Metal5, vias aside, and be at least twice the least width of its layer in the technology
+LEF (0.40 um). Metal of another net on the same layer, wires, vias and supply straps alike, must stay at
+least twice the least spacing away (0.42 um). The check writes the Clock trunk record from the figures
+that it measures and from the clock transition summary.
+
+Layout figures
+--------------
+
+==========================  =============================================================================
+Item                        Passes when
+==========================  =============================================================================
+``derate_MODE``             the timer, after reading the mode's SDC, holds a late derate of 1.13 on cells
+                            and 1.05 on nets and an early derate of 0.95 on both, for every cell and net,
+                            and no derate on named objects
+``utilization_floorplan``   standard cells, fill and decap aside, cover at most the planned 62% of the
+                            core less the macros and their halos (10 um beside, 20 um above and below)
+``utilization_layout``      the same on the final layout
+``skew_clk_core``           the clock pins of ``clk_core`` arrive within 0.40 ns of each other at the slow
+                            corner
+``skew_clk_axi``            the same for ``clk_axi``
+``skew_both_clocks``        the same over both clocks, which are timed together
+``top_metal2``              the GDS holds no shape on the TopMetal2 layer of the kit's stream map
+``tm2_br``                  no TopMetal2 line of the kit's TM2.bR width is closer than its spacing to other
+                            TopMetal2 over more than its parallel run (5 um, 5 um and 50 um)
+==========================  =============================================================================
+
+Insertion delay and skew are read without derates and with the SPEF of the slow corner, at the clock pin
+of every register, latch and SRAM. Both are printed for each clock.
+
+The skew bound comes from the microcode read, which is the tightest one-cycle path that the plan sizes.
+Its derated read at the slowest point leaves 1.20 ns of the 7.58 ns cycle for the route from the SRAM's
+pins to the microword register and for clock skew. The bound gives the skew 0.40 ns of it. The derate on
+clock branches that launch and capture do not share costs 0.018 ns for each 0.1 ns of such branch, or
+0.36 ns where the branches part at the clock pin and the insertion delay is 2 ns. That leaves 0.44 ns
+for the route.
+
+The TopMetal2 items measure the GDS, so they pass on a layout without TopMetal2 only after reading every
+shape of the layer.
