@@ -52,10 +52,11 @@ Core reset alone
    registers, which return to the reset values in the register tables. SRAM contents
    (microcode, queued headers, payload) are kept but are unreachable until reloaded, since
    the pointers are cleared. While the internal core reset is asserted, ``desc_ready`` is
-   low and ``desc_room`` is zero. An AXI4-Lite transfer that was accepted before the core
-   reset is answered with SLVERR (read data 0). New AXI4-Lite transfers are not accepted
-   (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low) until the internal
-   core reset is released.
+   low and ``desc_room`` is zero. The AXI4-Lite side learns of the core reset at its next
+   ``clk_axi`` edge, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from at
+   most two ``clk_core`` cycles after the internal core reset asserts until it is released. A
+   transfer accepted before they fall, and not yet answered by the core, is answered with SLVERR
+   (read data 0). No transfer is lost or acts on the core in reset.
 
 AXI4-Lite reset alone
    Clears the AXI4-Lite protocol logic and the AXI side of the bridge. ``s_axi_bvalid``
