@@ -56,12 +56,14 @@ module engine #(
   input  logic [7:0] reply_low
 );
 
-  // The gate stays open for this many cycles after run falls, long enough to clear every
-  // buffer, request and pulse synchronously before the clock stops.
+  // The gate stays open for this many cycles after run falls and after the release of a
+  // stopped frame, long enough to clear every buffer, request and pulse synchronously
+  // before the clock stops.
   localparam logic [1:0] DRAIN_CYCLES = 2'd3;
 
   logic gated_clk;
   logic gate_enable;
+  logic release_pending;
   logic run_q;
   logic start;
   logic [1:0] drain;
@@ -125,7 +127,7 @@ module engine #(
       drain <= 2'd0;
     end else begin
       run_q <= run;
-      if (run) begin
+      if (run || release_pending) begin
         drain <= DRAIN_CYCLES;
       end else if (drain != 2'd0) begin
         drain <= drain - 2'd1;
@@ -204,6 +206,7 @@ module engine #(
     .header_take(header_take),
     .release_valid(release_valid),
     .release_words(release_words),
+    .release_pending(release_pending),
     .ucode_req(ucode_req),
     .ucode_write(ucode_write),
     .ucode_addr(ucode_addr),

@@ -111,6 +111,9 @@ module field_expander
   logic [RING_BITS-1:0] job_addr;
   logic [RING_BITS-1:0] request_addr;
   logic [1:0] inflight;
+  logic [1:0] inflight_next;
+  logic stale;
+  logic read_taken;
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
   logic issue;
@@ -308,7 +311,6 @@ module field_expander
       job_addr <= '0;
       read_req <= 1'b0;
       request_addr <= '0;
-      inflight <= 2'd0;
     end else begin
       if (command_valid && command_kind == KIND_PAYLOAD) begin
         job_left <= command_words;
@@ -323,9 +325,24 @@ module field_expander
       end else if (read_grant) begin
         read_req <= 1'b0;
       end
-      inflight <= inflight + 2'(read_req && read_grant) - 2'(read_valid);
     end
   end
+
+  // Reads granted before a stop, the last one possibly in the stop cycle, still return and may
+  // do so after a restart, so they are counted through the stop and their words dropped.
+  assign inflight_next = inflight + 2'(read_req && read_grant) - 2'(read_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight <= 2'd0;
+      stale <= 1'b0;
+    end else begin
+      inflight <= inflight_next;
+      stale <= (stale || !run) && inflight_next != 2'd0;
+    end
+  end
+
+  assign read_taken = read_valid && !stale;
 
   assign read_addr = {1'b0, request_addr};
   assign job_active = job_left != 7'd0;
@@ -336,7 +353,7 @@ module field_expander
     if (!rst_n || !run) begin
       payload_count <= 2'd0;
     end else begin
-      payload_count <= payload_count + 2'(read_valid) - 2'(payload_take);
+      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take);
     end
   end
 
@@ -344,18 +361,19 @@ module field_expander
 
   always_ff @(posedge clk) begin
     if (payload_take) begin
-      payload_word[0] <= (read_valid && payload_count == 2'd1) ? read_data : payload_word[1];
-    end else if (read_valid && payload_count == 2'd0) begin
+      payload_word[0] <= (read_taken && payload_count == 2'd1) ? read_data : payload_word[1];
+    end else if (read_taken && payload_count == 2'd0) begin
       payload_word[0] <= read_data;
     end
-    if (read_valid && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
+    if (read_taken && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
       payload_word[1] <= read_data;
     end
   end
 
   buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) buffer_push |-> buffer_count != 3'd4);
-  read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) read_valid |-> inflight != 2'd0);
-  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) read_valid |-> (payload_count != 2'd2 || payload_take));
+  read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
+  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) read_taken |-> (payload_count != 2'd2 || payload_take));
+  stale_without_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> !job_active && !read_req);
   one_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (command_valid && command_kind == KIND_PAYLOAD) |-> job_left == 7'd0);
 
 endmodule

@@ -49,6 +49,7 @@ module response_monitor #(
   logic [31:0] history_next;
 
   logic window;
+  logic armed;
   logic sample_mode;
   logic body;
   logic [6:0] delay;
@@ -100,16 +101,19 @@ module response_monitor #(
   assign ack_bit = reply_high[rx_ack_lane];
   assign set_ack = ack_point && ack_valid && ack_bit == rx_ack_level;
   assign set_nak = ack_point && ack_valid && ack_bit != rx_ack_level;
-  assign set_error = sample_mode ? ack_point && !ack_valid : window && (active & ~level_valid) != 8'd0;
+  assign set_error = sample_mode ? ack_point && !ack_valid : armed && (active & ~level_valid) != 8'd0;
   assign set_match = window && !sample_mode && !body && ((history_next ^ rx_pattern) & rx_mask) == 32'd0;
   assign set_timeout = window && timeout_left == 24'd1 && flags == 5'd0
                        && !(set_ack || set_nak || set_error || set_match);
   assign body_sample = window && body;
 
   // window state
+  // In match mode an invalid level sets ERROR until the next ARM, also after TIMEOUT has
+  // closed the window, so armed outlives the window.
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       window <= 1'b0;
+      armed <= 1'b0;
       sample_mode <= 1'b0;
       body <= 1'b0;
       delay <= 7'd0;
@@ -117,6 +121,7 @@ module response_monitor #(
       history <= 32'd0;
     end else if (arm) begin
       window <= 1'b1;
+      armed <= 1'b1;
       sample_mode <= operand[31];
       body <= 1'b0;
       delay <= operand[30:24];

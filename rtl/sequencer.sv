@@ -48,6 +48,7 @@ module sequencer
   output logic header_take,
   output logic release_valid,
   output logic [6:0] release_words,
+  output logic release_pending,
 
   // microcode access
   input  logic ucode_req,
@@ -94,6 +95,8 @@ module sequencer
   logic proceed;
   logic branch;
   logic stopping;
+  logic frame_release;
+  logic stop_release;
   logic releasing;
   logic advance;
   logic fetch;
@@ -145,7 +148,7 @@ module sequencer
       OP_CRC: blocked = command_full;
       OP_DRIVE: blocked = command_full;
       OP_PAYLOAD: blocked = payload_now && (command_full || job_active);
-      OP_FRAME: blocked = !header_ready || (frame_held && reader_busy);
+      OP_FRAME: blocked = !header_ready || release_pending || (frame_held && reader_busy);
       OP_RELEASE: blocked = frame_held && reader_busy;
       default: blocked = 1'b0;
     endcase
@@ -240,32 +243,36 @@ module sequencer
   end
 
   // current frame and transmit ring read pointer
-  // FRAME releases the held frame as soon as its payload has been read, and only the take
-  // of the next header waits for the region, so an idle engine holds no ring words.
-  assign releasing = executing && (op == OP_FRAME || op == OP_RELEASE) && frame_held && !reader_busy;
+  // A stop releases the frame only once the reads already granted have returned, because the
+  // ring may be rewritten from the release on. FRAME waits for it to keep frame_words intact.
+  assign frame_release = executing && (op == OP_FRAME || op == OP_RELEASE) && frame_held && !reader_busy;
+  assign stop_release = release_pending && !reader_busy;
+  assign releasing = frame_release || stop_release;
   assign header_words = header_data[58:52];
   assign header_unused = ^{header_data[63:59], header_data[51:48]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_held <= 1'b0;
+      release_pending <= 1'b0;
       ring_pointer <= '0;
       header_take <= 1'b0;
       release_valid <= 1'b0;
       release_words <= 7'd0;
-    end else if (!run) begin
-      frame_held <= 1'b0;
-      header_take <= 1'b0;
-      release_valid <= 1'b0;
     end else begin
       header_take <= proceed && op == OP_FRAME;
       release_valid <= releasing;
       release_words <= frame_words;
-      if (proceed && op == OP_FRAME) begin
-        frame_held <= 1'b1;
-        ring_pointer <= ring_pointer + RING_BITS'(header_words);
-      end else if (releasing) begin
+      release_pending <= (release_pending && !stop_release) || (!run && frame_held);
+      if (!run) begin
         frame_held <= 1'b0;
+      end else if (proceed && op == OP_FRAME) begin
+        frame_held <= 1'b1;
+      end else if (frame_release) begin
+        frame_held <= 1'b0;
+      end
+      if (proceed && op == OP_FRAME) begin
+        ring_pointer <= ring_pointer + RING_BITS'(header_words);
       end
     end
   end
