@@ -2,11 +2,11 @@ Layout flow
 ===========
 
 The bus stimulus engine ``bse`` is laid out flat, as one level, on IHP SG13G2. The flow synthesizes the
-RTL listed in ``design.json``, derives the outline from the netlist, places the 14 SRAMs in rows that
-face the engine tiers, places the pins from the committed pin-order file, swaps every flop for its scan
-twin, builds the power grid and places the cells. Each stage writes a DEF that the next stage reads, so
-a stage can be run again from the one before. The tools that run each stage are named in
-``tools/README.rst``.
+RTL listed in ``design.json``, derives the outline from the netlist, places the 10 SRAMs in rows around
+one tier of four engines, places the pins from the committed pin-order file, swaps every flop for its
+scan twin, builds the power grid, places the cells, builds the clock trees, routes, fills the rows and
+streams the layout to GDS. Each stage writes a DEF that the next stage reads, so a stage can be run again
+from the one before. The tools that run each stage are named in ``tools/README.rst``.
 
 Views
 -----
@@ -14,8 +14,17 @@ Views
 Layout and sign-off read the same views. The technology LEF, the cell LEF, the cell Liberty and the
 wire values are those of the open flow's IHP platform, and each SRAM takes the platform's view where
 there is one and the kit's otherwise. The kit's own technology LEF names the TopVia1 generate rule
-differently, and a grid built with it can't be read back by sign-off. Timing in the flow is at the slow
-corner (1.08 V, 125 C) with the long-life derate of the constraints.
+differently, and a grid built with it can't be read back by sign-off. Placement is timed at the slow
+corner (1.08 V, 125 C) with the long-life derate of the constraints. From the clock tree on, the fast
+corner (1.32 V, -40 C, with the SRAMs' -55 C views) is loaded beside it for hold.
+
+The platform's single-port SRAM Liberty gives the data outputs a max_capacitance of 6.4e-14 in a file
+counted in picofarads, 64 fF written in farads, which no load meets. The flow reads run-time copies in
+``build/flow/views`` with 0.064 pF, the limit that sign-off holds these pins to, so that the repairs keep
+the read data nets under it. The functional constraints hold ``scan_en`` and ``test_mode`` at 0, and the
+timer leaves a constant net out of every repair. The flow frees both from case analysis after reading
+the constraints, so that their nets get buffer trees within the slew and fanout limits and the scan
+chains get hold repair. Neither has an input delay, so no path is timed from them.
 
 Outline
 -------
@@ -23,68 +32,94 @@ Outline
 The core area is the cell area of the synthesized netlist, counted with the scan twin of every flop,
 plus the SRAM area, divided by the starting utilization of 62%. The core is 1.5 times as wide as it is
 high, with the long edge south. Its width is rounded up to whole sites (0.48 um) and its height to whole
-rows (3.78 um). The die adds 10.08 um at the sides and 11.34 um (three rows) at the bottom and top for
-the pins. The block has no power ring, because the chip's TopMetal2 straps land on the block's TopMetal1
-straps.
+rows (3.78 um). The die adds 40.32 um at the sides, so that wires can pass the ends of the macro rows
+outside the core, and as much at the bottom and top as keeps the die at 1.5:1. The block has no power
+ring, because the chip's TopMetal2 straps land on the block's TopMetal1 straps.
 
-At ``ENGINES`` = 8 and the RTL of the last run the figures are as follows.
+At ``ENGINES`` = 4 and the RTL of the last run the figures are as follows.
 
 =====================  =====================================
 Figure                 Value
 =====================  =====================================
-Cell area              2,582,412 um2 (scan twins included)
-SRAM area              1,468,509 um2 (14 macros)
-Core                   3131.04 x 2090.34 um, 6.545 mm2
-Die                    3151.20 x 2113.02 um, 6.659 mm2
-Utilization            61.9% of the core
+Cell area              1,442,746 um2 (scan twins included)
+SRAM area              1,185,109 um2 (10 macros)
+Core                   2521.92 x 1682.10 um, 4.242 mm2
+Die                    2602.56 x 1735.02 um, 4.516 mm2
+Utilization            62.0% of the core
 =====================  =====================================
 
-The die stays under the specification's 7 mm2 as long as the cell area stays under about 2.9 mm2.
+The die stays under the specification's 7 mm2 as long as the cell area stays under about 2.6 mm2.
 
 Macro rows
 ----------
 
 The SRAMs are never rotated, so their Metal2 signal pins lie along a horizontal edge and their Metal4
-supply bars stay upright under the horizontal Metal5 straps. Each row's pins face the engine tier that
-uses them. Macros are found by master name and by the generate index in their instance name
-(``gen_engine[e]``, ``gen_bank[b]``, ``u_store_low`` and ``u_store_high``), and the floorplan stage stops
-if a macro has no place in the plan, as it does at ``ENGINES`` = 9.
+supply bars stay upright under the horizontal Metal5 straps. Macros are found by master name and by the
+generate index in their instance name (``gen_engine[e]``, ``gen_bank[b]``, ``u_store_low`` and
+``u_store_high``). The floorplan stage stops if a macro has no place in the plan, as it does above four
+engines.
 
-The south band holds the lane and reply port registers and both crossbars, and takes 300/1915 of the
-core height as in the plan, rounded to whole rows. The two payload rows sit back to back midway between
-the microcode rows, which gives both engine tiers the same height. The north microcode row is packed to
-the west with channels of the least width, leaving the north-east corner to the AXI4-Lite slave and the
-configuration registers below the clock and bus pins. The table gives the rows of the last run in core
-coordinates (um).
+The rows follow the data flow. The lane outputs, the reply inputs and the descriptor port leave the
+south edge, so the south band holds their port registers, both crossbars and, at its east end, the
+descriptor port steering. Each sequencer reads its own microcode SRAM in a one-cycle loop, so the
+microcode row faces the engine tier from below with one SRAM under each engine. Every engine reads every
+payload bank, because the words are interleaved over the four banks. Row A therefore faces the engine
+tier from above with banks 0 and 1, and row B stands back to back with it, so that banks 2 and 3 are one
+row further away rather than across a second tier. The header queue sits at the east end of both payload
+rows, nearest the descriptor steering. The AXI4-Lite slave sits in the north band under its pins at the
+north-east corner, while the register file stays in the engine tier beside the engines that its
+configuration registers drive, so the bridge between them crosses the payload rows. The rows of the last
+run are given below in die coordinates (um).
 
-================  ===============  =============================================  ======  =========
-Rows (y)          x of the macros  Contents                                       Orient  Pins face
-================  ===============  =============================================  ======  =========
-11.3 to 340.2                      south band
-340.2 to 459.0    158.9, 904.8,    microcode SRAMs of engines 0 to 3              MX      north
-                  1650.2, 2395.7
-479.0 to 971.2                     tier 1, engines 0 to 3
-991.2 to 1210.9   229.4, 1232.6,   payload banks 0 and 1, queue SRAM low (east)   R0      south
-                  2236.3
-1230.9 to 1450.7  229.4, 1232.6,   payload banks 2 and 3, queue SRAM high (east)  MX      north
-                  2236.3
-1470.7 to 1962.9                   tier 2, engines 4 to 7
-1982.9 to 2101.7  49.9, 686.4,     microcode SRAMs of engines 4 to 7              R0      south
-                  1322.9, 1959.4
-================  ===============  =============================================  ======  =========
+==================  =======================  ===============================================  ======  =========
+Rows (y)            x of the macros          Contents                                         Orient  Pins face
+==================  =======================  ===============================================  ======  =========
+26.5 to 245.7                                south band                                       
+245.7 to 364.5      40.3, 678.2, 1315.7,     microcode SRAMs of engines 0 to 3                MX      north
+                    1965.6
+384.5 to 1058.9                              engine tier, engines 0 to 3 from west to east
+1078.9 to 1298.7    40.3, 924.0, 1876.3      payload banks 0 and 1, queue SRAM low (east)     R0      south
+1318.7 to 1538.5    40.3, 924.0, 1876.3      payload banks 2 and 3, queue SRAM high (east)    MX      north
+1558.5 to 1708.6                             north band: AXI4-Lite slave, queue logic,
+                                             port registers of banks 2 and 3
+==================  =======================  ===============================================  ======  =========
 
-The payload banks (191.34 um high) and the taller queue SRAMs (219.77 um) are aligned on the edge where
-the two payload rows meet. The north-east corner beside the north microcode row is 585 um wide.
+The south band takes 13% of the core height, sized for the 0.30 mm2 of cells that the placement puts
+there at about 60% density, and the north band 10%. The engine tier gets the rest, 674 um, which the
+cells of the engines, their configuration registers and the payload store fill to about 63%. The payload
+banks (191.34 um high) and the taller queue SRAMs (219.77 um) are aligned on the edge where the two
+payload rows meet.
 
 Halos and channels
 ------------------
 
-Rows are cut 10 um beside each macro and 20 um above and below it, and no cell stands in that halo.
-Macros side by side in a row are at least 40 um apart. The south microcode row and the payload rows
-share their spare width equally between the macros and the core edges, which gives channels of 148.8 um
-and 219.2 um. A soft placement blockage keeps the middle 40 um of each channel between two macros free
-of cells, for the wires between the tiers and the south band. The two payload rows are 20 um apart,
-back to back, with no cells between them.
+Rows are cut 10 um beside each macro and 20 um above and below it, and no cell stands in that halo. The
+two payload rows are 20 um apart, back to back, with no cells between them. Each row of macros is flush
+with the core edges, and the die margin carries the wires past its ends. Its spare width goes to the
+channels between the macros, each at least 40 um wide.
+
+The four microcode SRAMs fill 95% of the core width, so every wire between the south band and the
+engine tier passes three channels or the die margins. Global routing counted about 660 such wires in
+the first placement, against about 410 tracks. Besides the wider die margin, three changes bring the
+demand under the capacity.
+
+* Row pieces shorter than 60 um, which are those left in the channels, are removed. The channels then
+  hold no rails, whose via stacks to TopMetal1 would block their Metal2 and Metal4 tracks.
+* The 64 select registers of the reply crossbar are held at the mouths of the microcode channels during
+  global placement, each engine's at the channel nearest its SRAM. The mux trees of the crossbar then
+  stay in the south band, and 64 select outputs cross the row in place of 128 reply bits.
+* The east channel of each row, which carries the descriptor port's wires and the header queue's, takes
+  a larger share of the spare width.
+
+==============  =====================  =========================
+Row             Channel weights        Channels (last run)
+==============  =====================  =========================
+Microcode       1.0, 1.0, 1.3          41.44, 40.96, 53.44 um
+Payload A, B    1.0, 1.7               99.20, 167.84 um
+==============  =====================  =========================
+
+The payload channels are wide enough to keep rows of their own, which take buffers of the nets that
+cross the payload rows.
 
 Pins
 ----
@@ -95,7 +130,7 @@ by ``scripts/pin_order.tcl`` for the chosen ``ENGINES``. All pins are on Metal2.
 ===========  ======  ==================================================================================
 Edge         Pins    Order from west to east
 ===========  ======  ==================================================================================
-south        459     for each lane from 0: ``lane_data``, ``lane_enable``, both ``lane_vernier`` bits,
+south        455     for each lane from 0: ``lane_data``, ``lane_enable``, both ``lane_vernier`` bits,
                      ``reply_high``, ``reply_low``; then ``desc_valid``, ``desc_first``, ``desc_data``,
                      ``desc_ready``, ``desc_room``
 north        136     ``scan_in`` and ``scan_out`` pairs, ``scan_en``, ``test_mode``, the AXI4-Lite read
@@ -103,7 +138,7 @@ north        136     ``scan_in`` and ``scan_out`` pairs, ``scan_en``, ``test_mod
 ===========  ======  ==================================================================================
 
 The south pins are spread evenly over the edge, 20 um from each corner, at a pitch of whole Metal2
-tracks (6.72 um in the last run, 40.32 um per lane). The north pins stand 4.8 um apart and end 20 um from
+tracks (5.28 um in the last run, 31.68 um per lane). The north pins stand 4.8 um apart and end 20 um from
 the north-east corner, with ``clk_core`` nearest to it.
 
 Power grid
@@ -122,8 +157,7 @@ of the single-port SRAMs reach only 38.83 um in from the pin edge (47.05 um on t
 VDDARRAY! takes the rest of the height. A strap of 2 um lies fully on such a bar wherever it starts if
 the pitch is under 38.83 - 2 = 36.83 um, so the 30.24 um pitch (8 rows) lands at least one VDD strap on
 every short bar, in R0 and in MX. The cell area has no Metal5 straps, because they would run parallel
-to the Metal1 rails with no via between them. Nothing is drawn on TopMetal2. Signals are routed on
-Metal1 to Metal5, and clock nets that reach no register on Metal4 and Metal5.
+to the Metal1 rails with no via between them. Nothing is drawn on TopMetal2.
 
 Scan
 ----
@@ -135,15 +169,69 @@ a serpentine of 60 um bands over the die, cut so that the chains differ by one f
 ``clk_axi`` flops lead the last chain, and a lockup latch (``sg13g2_dllrq_1``, open while ``clk_axi`` is
 low, reset tied high) passes their last bit to the first ``clk_core`` flop. No chain ends on the first
 stage of a reset synchronizer. Each ``scan_out`` port leaves its tie cell for the last flop of its chain.
+``scan_en`` reaches the 11,367 scan enables (flops and clock gates) through a buffer tree that the
+placement repair builds, with a fanout of 8 at most.
 
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.72. After the scan chains are stitched,
-every port gets a buffer, the design rules are repaired, the cells are legalized, and the rules are
-repaired and the cells legalized once more, because legalizing breaks a few slew limits again. Setup
-is then repaired on ideal clocks and the cells are legalized a last time. Hold is left to the stages
-after the clock tree.
+Global placement is timing and routability driven at a target density of 0.72, with the reply crossbar's
+select registers held at the microcode channels as described above. The registers of the AXI4-Lite slave
+are held in the north band under the AXI4-Lite pins, because left free two thirds of them followed the
+register file into the engine tier and the bus crossed the payload rows at the width of the ports. The netlist has one tie cell of
+each value for all tied pins, and global placement buffers their nets into trees across the die. After
+global placement each pin on such a tree gets a tie cell of its own, placed beside it, and the trees are
+taken out (13,359 pins in the last run). After the scan chains are stitched, every port gets a buffer,
+which each later stage sets dont_touch, because sign-off wants a buffer at each port and timing repair
+takes out buffers in a path's way. Both changes are made after global placement on purpose: made before
+it, they change the placement, and its global route overflowed. The design rules are repaired, the
+cells are legalized, and the rules are repaired and the cells legalized once more, because legalizing
+breaks a few slew limits again. Every repair of slew and load keeps a fifth of each limit in hand, because the routed
+wires of nets that cross the macro rows come out longer than their estimates. Setup is then repaired on
+ideal clocks and the cells are legalized a last time. Hold is left to the stages after the clock tree.
+
+Clock tree
+----------
+
+The tree builder builds both trees with ``sg13g2_buf_16`` at the root, buffers of sizes 2 to 16 below,
+clusters of 8 sinks at most (the kit's fanout limit binds clock pins too) and a skew bound of 0.15 ns. It
+aims at a clock slew of 0.30 ns, under the specification's 0.4 ns, because the routed upper levels come
+out slower than their estimate at the slow corner. Where the builder hangs an engine clock gate on a
+leaf net among registers, the gate gets a buffer of its own, driven from the leaf buffer's input, so its
+clock runs to the gate on trunk nets alone.
+
+The ``clk_core`` trunk is every net from the ``clk_core`` pin down to an engine clock gate
+(``gen_engine[e].u_engine.u_clock_gate.u_cell``), with the branches that leave it for the ungated regions.
+These nets take the rule ``clock_trunk``, 0.40 um wide and 0.42 um apart on Metal4 and Metal5, twice the
+least width and spacing. Clock nets that reach no register are routed on Metal4 and Metal5. Where no
+Metal4 track is free above a cell's pin, the detailed router reaches the pin with a short piece of Metal3
+or a tapered end at the least width (16 pieces of up to 4.1 um in the last run).
+
+``clk_axi`` has its own small tree in the north-east corner, which ends far earlier than the ``clk_core``
+tree. Buffers (``sg13g2_buf_4``) are added after the ``clk_axi`` pin until the mean latency of the
+``clk_axi`` registers at the bridge meets that of the ``clk_core`` registers they exchange data with, to
+half a buffer's delay. The last run took 10 buffers, for 1.653 ns against 1.648 ns (early derate).
+
+After the tree the SDC is read again with propagated clocks. Setup is repaired at the slow corner, and
+hold at the slow and fast corners with 0.15 ns in hand. Hold into the SRAMs' data inputs, whose hold time
+is 0.37 ns at the fast corner, binds, and 0.10 ns in hand left it 5 ps short at sign-off.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, within the specification's Metal1 to Metal5, and Metal1 is left
+to the cells' pins and rails. Global routing leaves 30% of Metal2 and Metal3 and 15% of Metal4 and Metal5
+unused in its capacity for the detailed router. After global routing, the design rules, setup and hold
+are repaired again on the routed estimates, and the changed nets are routed again. Antenna violations
+are repaired with ``sg13g2_antennanp`` diodes, keeping 30% below the allowed ratios, before the detailed
+route, and the detailed router cures what is left. The rows are then filled with fill cells alone,
+because decap cells placed beside routed wires break the kit's rule M1.b. The final DEF is written
+before the parasitics are extracted for the last timing report.
+
+The layout is streamed by KLayout from the final DEF with the technology's layer map, the cells' GDS
+and each SRAM's GDS. The map puts each pin on its layer's drawing and pin datatypes (``Metal2`` 10/0
+and 10/2) with its name on datatype 25, so no pin shape needs copying before the kit's DRC. A small
+picture of the final layout, with the cells coloured by unit, is written to ``runs/bse_layout.png``.
 
 Stages
 ------
@@ -151,17 +239,22 @@ Stages
 ``Makefile.flow`` holds the targets. Results go to ``build/flow/results``, reports to
 ``build/flow/reports`` and logs to ``build/flow/logs``.
 
-===================  ====================================================  ======================================
+===================  ====================================================  ==========================================
 Target               Reads                                                 Writes
-===================  ====================================================  ======================================
+===================  ====================================================  ==========================================
 ``synth``            ``design.json``, the RTL, ``bse_func.sdc``            ``1_synth.v``, cell and timing reports
 ``floorplan``        ``1_synth.v``, ``pin_order.csv``                      ``2_1_floorplan.def``, ``2_2_pdn.def``
 ``place``            ``2_2_pdn.def``                                       ``3_1_global.def``, ``3_place.def``
+``cts``              ``3_place.def``                                       ``4_cts.def``
+``route``            ``4_cts.def``                                         ``5_1_global.def``, ``5_route.def``,
+                                                                           ``6_final.def``, ``6_final.spef``
+``gds``              ``6_final.def``, the cells' and SRAMs' GDS            ``6_final.gds``
+``image``            ``6_final.def``                                       ``runs/bse_layout.png``
 ``check-floorplan``  ``2_1_floorplan.def``, ``3_place.def``, the settings  ``check_floorplan.txt``
 ``early``            ``3_place.def``, ``signoff/bse.toml``                 ``build/flow/early``
-===================  ====================================================  ======================================
+===================  ====================================================  ==========================================
 
-``ENGINES`` (8) and ``THREADS`` (8) can be given on the make command line.
+``ENGINES`` (4) and ``THREADS`` (8) can be given on the make command line.
 
 Floorplan check
 ---------------

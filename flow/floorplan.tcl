@@ -19,6 +19,10 @@ set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_width / $aspect_ratio / $row_height))}]
+
+# the die keeps the aspect ratio, so the margin at the top and bottom follows from the one at the sides
+set die_height [expr {($sites * $site_width + 2 * $core_margin_x) / $aspect_ratio}]
+set core_margin_y [expr {round(($die_height - $rows * $row_height) / 2.0 / 0.42) * 0.42}]
 set core_x1 [expr {$core_margin_x + $sites * $site_width}]
 set core_y1 [expr {$core_margin_y + $rows * $row_height}]
 initialize_floorplan -site CoreSite \
@@ -40,7 +44,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-align_tracks
 
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] pins.tcl]

@@ -6,14 +6,58 @@ foreach lef $sram_lefs {
     read_lef $lef
 }
 
-read_liberty $cell_lib
-foreach lib $sram_libs {
-    read_liberty $lib
-}
-
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $results $reports
+
+# the platform's SRAM Liberty gives the data outputs a max_capacitance of 6.4e-14, 64 fF written in
+# farads in a file counted in picofarads, which no load meets and which leaves the repairs nothing to
+# aim at. The flow reads a run-time copy with 0.064, the limit that sign-off holds these pins to.
+set views [file join [file dirname $results] views]
+file mkdir $views
+proc sram_view {path} {
+    set copy [file join $::views [file tail $path]]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set channel [open $copy w]
+    puts -nonewline $channel [string map {"max_capacitance  : \"6.4e-14\"" "max_capacitance  : 0.064"} $text]
+    close $channel
+    return $copy
+}
+set sram_libs [lmap lib $sram_libs {sram_view $lib}]
+set sram_fast_libs [lmap lib $sram_fast_libs {sram_view $lib}]
+
+# the stages after the clock tree time hold at the fast corner too
+if {[info exists corners] && "fast" in $corners} {
+    define_corners slow fast
+    read_liberty -corner slow $cell_lib
+    foreach lib $sram_libs {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner fast $cell_fast_lib
+    foreach lib $sram_fast_libs {
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty $cell_lib
+    foreach lib $sram_libs {
+        read_liberty $lib
+    }
+}
+
+# the buffers that placement puts on the ports are kept from the later repairs, which take out a buffer
+# that stands in a path's way, because sign-off wants one at each port. A DEF holds no dont_touch, so
+# each stage after placement marks them anew.
+proc keep_port_buffers {} {
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set_dont_touch [[$iterm getInst] getName] }
+        }
+    }
+}
 
 if {[info exists ::env(FLOW_DEF)]} {
     read_def $::env(FLOW_DEF)
@@ -24,4 +68,9 @@ if {[info exists ::env(FLOW_DEF)]} {
 
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+
+# scan_en and test_mode are held at 0 in the functional constraints, which would leave their nets out of
+# the repairs. They are freed in the flow, so that both get buffer trees within the slew and fanout
+# limits and the chains get hold repair. Neither has an input delay, so no path is timed from them.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells

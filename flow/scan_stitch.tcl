@@ -113,6 +113,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $port connect $net
     if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         set driver [[lindex [$old getITerms] 0] getInst]
+        $driver setDoNotTouch 0
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $old
     }

@@ -11,20 +11,29 @@ set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_2P_512x32_c2_bm_bist
 }
+set cell_fast_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set klayout_tech $platform/sg13g2.lyt
+
+# the kit characterizes the SRAMs' fast views at -55 C only, which is the pessimistic side for hold.
 set sram_lefs {}
 set sram_libs {}
+set sram_fast_libs {}
+set sram_gds {}
 foreach master $sram_masters {
     set folder $platform
     if {![file exists $folder/lef/$master.lef]} { set folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram }
     lappend sram_lefs $folder/lef/$master.lef
     lappend sram_libs $folder/lib/${master}_slow_1p08V_125C.lib
+    lappend sram_fast_libs $folder/lib/${master}_fast_1p32V_m55C.lib
+    lappend sram_gds $folder/gds/$master.gds
 }
 
 # floorplan
 set target_utilization 0.62
 set aspect_ratio 1.5
-set core_margin_x 10.08
-set core_margin_y 11.34
+# the margin at the sides carries wires past the ends of the macro rows as well as the pins
+set core_margin_x 40.32
 set site_width 0.48
 set row_height 3.78
 
@@ -32,8 +41,13 @@ set row_height 3.78
 set macro_halo_x 10.0
 set macro_halo_y 20.0
 set min_channel 40.0
-set routing_channel 40.0
-set south_band_share [expr {300.0 / 1915.0}]
+# the east channel of each row carries the descriptor port's wires and the header queue's, and is
+# widened to match the crossings that global routing counted there
+set microcode_channel_weights {1.0 1.0 1.3}
+set payload_channel_weights {1.0 1.7}
+set min_row_piece 60.0
+set south_band_share 0.13
+set north_band_share 0.10
 
 # pins
 set pin_layer Metal2
@@ -48,13 +62,42 @@ set strap_pitch 30.24
 set top_strap_width 4.0
 set top_strap_pitch 75.6
 
-# routing
-set signal_layers Metal1-Metal5
-set clock_layers Metal4-Metal5
-
 # placement
 set place_density 0.72
 set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
+
+# repair
+# slew and load are repaired with a fifth of each limit in hand, because the routed wires of nets that
+# cross the macro rows come out longer than their estimates.
+set slew_margin 20
+set cap_margin 20
+
+# clock tree
+# the kit's Liberty limits every pin to a fanout of 8, clock pins too, so no leaf cluster is larger.
+set clock_cluster_size 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_slew 0.30
+set clock_max_skew 0.15
+set trunk_layers Metal4:Metal5
+set trunk_width 0.40
+set trunk_spacing 0.42
+set hold_margin 0.15
+set axi_delay_buffer sg13g2_buf_4
+
+# routing
+# signals stay on Metal2 to Metal5, below the specification's top of Metal5, and Metal1 is left to the
+# cells' pins and rails. Clock nets that reach no register take Metal4 and Metal5.
+set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set extraction_rules $platform/rcx_patterns.rules
+
+# fill
+# decap cells placed beside routed wires break the kit's rule M1.b, so the rows are filled with fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan_chains 8

@@ -16,6 +16,13 @@ module reset_sync (
   end
 
   // scan shift drives the domain straight from the pin
-  assign reset_n = test_mode ? reset_pin_n : stage_second;
+  // The bypass is a kit mux cell, because a mux built from gates keeps a term from the pin that
+  // holding test_mode at 0 does not block, and the timer then sees the raw pin reach the ports.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage_second),
+    .A1(reset_pin_n),
+    .S(test_mode),
+    .X(reset_n)
+  );
 
 endmodule

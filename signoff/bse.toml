@@ -4,7 +4,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/3_place.def"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
 
 [[mode]]
 name = "func"

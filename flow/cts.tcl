@@ -1,0 +1,141 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] read.tcl]
+keep_port_buffers
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# clock trees
+# the tree is built to a sharper clock slew than the specification's 0.4 ns, because the routed upper
+# levels come out slower than their estimate at the slow corner.
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+set tree_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]} {
+    source $::env(FLOW_HOOKS)/cts.tcl
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_options
+report_cts -out_file $reports/cts_tree.txt
+
+# engine clock gates
+# the tree builder hangs each clock gate on a leaf net among registers, whose wires may take any signal
+# layer. Each gate gets a buffer of its own, of the leaf buffer's size and driven from the leaf buffer's
+# input, so its clock keeps its latency and runs to the gate on trunk nets alone.
+set block [ord::get_db_block]
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set feeds 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set clock_pin [$gate findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set leaf_buffer [net_driver $leaf]
+    set registers 0
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {$registers == 0 || $leaf_buffer eq ""} continue
+    set feed [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_gate_feed_$feeds"]
+    set feed_net [odb::dbNet_create $block "clock_gate_feed_$feeds"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$feed findITerm X] connect $feed_net
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    set box [$gate getBBox]
+    $feed setLocation [$box xMin] [$box yMin]
+    $feed setPlacementStatus PLACED
+    incr feeds
+}
+puts "clock gate feeds: $feeds"
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+estimate_parasitics -placement
+
+# clk_axi against clk_core at the bridge
+# the tree builder balances each clock alone, and the small clk_axi tree ends far earlier than the
+# clk_core tree, which would break hold on every transfer from the AXI side. Buffers after the clk_axi
+# pin delay its whole tree until its mean latency at the bridge meets that of clk_core.
+proc bridge_latency {from to} {
+    set ends [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
+        -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1]
+    set sum 0.0
+    foreach path_end $ends { set sum [expr {$sum + [$path_end target_clk_delay]}] }
+    return [expr {[llength $ends] ? $sum / [llength $ends] * 1e9 : 0.0}]
+}
+
+set axi_pin [lindex [[lindex [[$block findBTerm clk_axi] getBPins] 0] getBoxes] 0]
+set axi_x [ord::dbu_to_microns [$axi_pin xMin]]
+set axi_y [expr {[ord::dbu_to_microns [$axi_pin yMin]] - 30.0}]
+set record [open $reports/cts_bridge.txt w]
+set step 0.0
+set previous ""
+for {set count 0} {$count <= 40} {incr count} {
+    set core_latency [bridge_latency clk_axi clk_core]
+    set axi_latency [bridge_latency clk_core clk_axi]
+    if {$previous ne ""} { set step [expr {$axi_latency - $previous}] }
+    puts $record [format "buffers %d clk_core %.3f ns clk_axi %.3f ns" $count $core_latency $axi_latency]
+    if {$core_latency - $axi_latency <= $step / 2.0} break
+    insert_buffer -net clk_axi -buffer_cell $axi_delay_buffer -buffer_name clk_axi_delay -net_name clk_axi_delayed \
+        -location [list $axi_x [expr {$axi_y - 6.0 * $count}]]
+    estimate_parasitics -placement
+    set previous $axi_latency
+}
+close $record
+
+# clk_core trunk: every net from the port down to an engine clock gate, with the branches that leave
+# it for the ungated regions, at twice the least width and spacing
+create_ndr -name clock_trunk -width [list $trunk_layers $trunk_width] -spacing [list $trunk_layers $trunk_spacing]
+set trunk_drivers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [dict exists $trunk_drivers [$driver getName]]} break
+        dict set trunk_drivers [$driver getName] $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set trunk_nets [list [[$block findBTerm clk_core] getNet]]
+dict for {name driver} $trunk_drivers {
+    lappend trunk_nets [[$driver findITerm X] getNet]
+}
+set record [open $reports/cts_trunk.txt w]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts $record "[$net getName] [llength [$net getITerms]]"
+}
+close $record
+
+# repair on the built tree
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+estimate_parasitics -placement
+set record [open $reports/cts_wns.txt w]
+puts $record "tree: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts $record "repair: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+close $record
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields {slew cap fanout} > $reports/cts_paths.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -corner fast > $reports/cts_hold_paths.txt
+report_clock_skew > $reports/cts_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+report_design_area > $reports/cts_area.txt
+
+write_def $results/4_cts.def

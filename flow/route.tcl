@@ -1,0 +1,54 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read.tcl]
+keep_port_buffers
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+set record [open $reports/route_wns.txt w]
+puts $record "global route: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+
+# repair on the global routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+puts $record "repair: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+
+# antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $reports/route_antennas_global.txt
+write_def $results/5_1_global.def
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.txt
+write_def $results/5_route.def
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_def $results/6_final.def
+
+# timing on extracted wires, after the final DEF is written
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+puts $record "extracted: setup [format %.3f [sta::worst_slack -max -corner slow]] tns [format %.3f [sta::total_negative_slack -max -corner slow]] hold slow [format %.3f [sta::worst_slack -min -corner slow]] hold fast [format %.3f [sta::worst_slack -min -corner fast]]"
+close $record
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -corner slow -fields {slew cap fanout} > $reports/route_paths.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -corner fast > $reports/route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
+report_clock_skew > $reports/route_skew.txt
+report_design_area > $reports/route_area.txt

@@ -1,0 +1,14 @@
+run,date,stage,timing_from,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,cells,record
+r4_two_tier_rows,2026-12-25,placement,placement estimate,0.461,0.000,,global route 15% of die short (21700 gcell edges),,1560602,105854,floorplan_single_tier.rst
+fp1_single_tier,2026-12-25,global route (stopped),placement estimate,0.608,0.000,,1609 after repair (4783 gcell edges short),,1547170,104601,floorplan_single_tier.rst
+fp2_open_channels,2026-12-25,global route,placement estimate,0.834,0.000,,0 (51 tracks over adjusted capacity),,1537748,103588,floorplan_single_tier.rst
+route_a,2026-12-25,detailed route,global route estimate,0.651,0.000,0.100,0,0,1569955,106239,clock_slew.rst
+route_b,2026-12-25,detailed route,sign-off,0.483,0.000,0.0004,0,0,,,electrical_repair.rst
+route_c,2026-12-25,detailed route,sign-off (setup met),,0.000,-0.0048,0,0,,,electrical_repair.rst
+route_d,2026-12-25,detailed route (failed),global route estimate,-0.229,-0.521,0.114,10% of die short (8377 gcell edges),57187,,,electrical_repair.rst
+route_e,2026-12-25,global route (stopped),placement estimate,0.661,0.000,0.150,9% of die short (6006 gcell edges),,,,electrical_repair.rst
+route_f,2026-12-25,global route (stopped),placement estimate,0.604,0.000,0.150,18% of die short (11456 gcell edges),,,,electrical_repair.rst
+route_g,2026-12-25,detailed route,flow extraction (sign-off slack met),0.734,0.000,0.063,0,0,1591575,108497,electrical_repair.rst
+route_h,2026-12-25,detailed route,sign-off,-1.074,-4.982,0.0007,0,0,1596177,109288,reset_bypass_path.rst
+route_i,2026-12-25,gds,sign-off,-1.064,-5.012,0.018,0,0,1600613,109565,electrical_repair.rst
+route_j,2026-12-25,gds,sign-off,-0.979,-4.786,0.032,0,0,1604516,109707,final_layout.rst
