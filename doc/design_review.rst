@@ -4,9 +4,13 @@ Design review record
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets. A second review of the plan
 followed the changes to the descriptor port and the payload store. Rows 1 to 9 come from
-the first review and rows R2-1 to R2-6 from the second. The fixes are in the design plan
-and the Interface specification. A test or run marked "planned:" does not exist yet or
-has not passed.
+the first review and rows R2-1 to R2-6 from the second. The fixes are in the Design plan
+and the Interface specification.
+
+The last column names the testbench runs, the flow's runs and the sign-off checks that
+cover each finding. A testbench run is selected with the plusarg ``+test=NAME`` and is
+written ``test=NAME``. Each testbench run named here exists, and its result is in the
+sign-off record. The results of the layout rows are given in the column.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +26,12 @@ has not passed.
        to the horizontal Metal5 straps. No via could land, and the macro supply pins stayed
        unconnected.
      - high
-     - The SRAMs are placed unrotated (R0 or MX) in rows that face the engine tiers. The
-       Metal5 straps cross the bars where they reach the short VDD bars.
-     - * planned: power grid stage and ``signoff run --early``
-       * planned: sign-off checks macros and grid
+     - The SRAMs are placed unrotated (R0 or MX) in rows that face the engine tier. The
+       Metal5 straps run over the SRAMs only and cross the bars at a pitch that lands a
+       strap on every short VDD bar.
+     - * sign-off check macros, passed 15 of 15 on the routed layout
+       * sign-off check grid, failed on the supply pins of the fill cells, which the flow
+         now connects, and to be run again
    * - 2
      - All payload passed through the two-port header queue, whose derated read takes two
        cycles. NRZI frames of a header, four payload words and a CRC-32 reached at most 35
@@ -33,8 +39,8 @@ has not passed.
      - high
      - Payload words go from the descriptor port straight into the engine's region of the
        payload store, where they stay for a retry. Only headers pass through the queue.
-     - * planned: ``test=workload``
-       * planned: ``test=descriptor``
+     - * ``test=workload``
+       * ``test=descriptor``
    * - 3
      - An asynchronously asserted core reset cleared the bridge's core-side state at an
        arbitrary time, and the next ``clk_axi`` edge could sample it inside its setup
@@ -43,8 +49,12 @@ has not passed.
      - high
      - Both resets are asserted and released synchronously through two-stage
        synchronizers on their own clocks. The pins reach only the first stages.
-       ``test_mode`` passes the pins straight through in ``shift``.
-     - * planned: ``test=resets``
+       ``test_mode`` passes the pins straight through in ``shift`` by a multiplexer cell of
+       the kit, which case analysis holds. The handshake outputs are gated with the
+       synchronized reset of their domain, so no port accepts a transfer in the first
+       cycle of a reset.
+     - * ``test=reset_bridge``
+       * ``test=descriptor`` (core reset in the middle of a frame)
    * - 4
      - At 118,000 cells for 8 engines the sizing rule chose 7 engines, whose 56 lane bits
        per cycle missed a fixed goal of 62. At 9 engines there was no bank, queue region or
@@ -52,10 +62,12 @@ has not passed.
      - high
      - The goal is the ratio of measured lane bits to mapped lanes, at least 0.95. Header
        and payload regions are 512 and 2048 divided by ``ENGINES``, rounded down to a power
-       of two, and the payload is interleaved over all banks (R2-4). The floorplan is drawn
-       for up to 8 engines, and a ninth needs a new floorplan and review.
-     - * planned: flow at ENGINES = 4, 8 and 9 (make sizes)
-       * planned: ``test=workload``
+       of two, and the payload is interleaved over all banks (R2-4). The sizing rule chose
+       4 engines from the measured counts, and the floorplan is drawn for them. Any other
+       count needs a new floorplan and review.
+     - * ``make sizes`` (synthesis at 4, 8 and 9 engines), with the counts in the Design
+         plan, section Level and size
+       * ``test=workload``
    * - 5
      - With ``clk_axi`` rising on core edges 0, 2 and 4, a strobe held from edge 0 to edge
        2 was taken at core edges 1 and 2, and a microcode load wrote two words. A
@@ -64,7 +76,7 @@ has not passed.
      - A phase register on the core side, fed from a ``clk_axi`` toggle register, takes
        each AXI request once. Events towards the AXI side are held until a ``clk_axi``
        edge has taken them.
-     - * planned: ``test=axi``
+     - * ``test=axi``
    * - 6
      - The chain was counted from sampling edge to launching edge. Its 9 registers gave 9
        cycles from port to port, so the spare cycle did not exist, and the goal read only
@@ -74,8 +86,8 @@ has not passed.
        feeds the lane output register directly. ``N`` is 7 for a ``WAIT`` exit and 8 for a
        ``JUMP`` through the microcode SRAM, and the bound applies to the largest ``N`` over
        all runs.
-     - * planned: ``test=turnaround``
-       * planned: ``test=line_codes``
+     - * ``test=turnaround``
+       * ``test=lines``
    * - 7
      - One ``desc_ready`` served all regions. When a stopped engine's region filled, the
        next word for it held the port, and the other engines drained and stopped in
@@ -84,7 +96,7 @@ has not passed.
      - ``desc_ready`` falls only while the word in the input register cannot be taken,
        and each region's fill can be read. Per-engine ``desc_room`` then replaced the
        reliance on fill status (R2-2).
-     - * planned: ``test=collisions``
+     - * ``test=descriptor`` (saturated port, and an engine stopped while the others run)
    * - 8
      - A ceiling of 216,000 cells at the size ratio of 1.5 admits 324,000 synthesized
        cells, three times the planned 108,000.
@@ -92,7 +104,7 @@ has not passed.
      - No change. The ceiling guards against a runaway synthesis at twice the estimate,
        because synthesis settings alone move the count by about half. The planned 108,000
        placed cells is reported against the measured count.
-     - * planned: size check of sign-off
+     - * sign-off size check, passed with 82,785 logic cells of 216,000
    * - 9
      - With default sources, sign-off fed the whole length of each TopMetal1 pin, which
        read under 1% and hid the drop along the straps. A share of the 2% for the chip was
@@ -100,31 +112,34 @@ has not passed.
      - medium
      - The requirements give the block 2% per rail, and the block is one level, so the
        limit stays 2%. Sign-off feeds the grid at the expected TopMetal2 crossings, 100 um
-       apart, as stated in the integration notes.
-     - * planned: IR check of sign-off
+       apart, as stated in the Integration notes, section Supply.
+     - * sign-off IR check, pending with no figure yet
    * - R2-1
      - A header could be dispatched before its payload was stored. The engine then sent
        words that had not arrived, with a CRC over stale data.
      - high
      - A header is written to the queue only after the last payload word of its frame is
        in its bank.
-     - * planned: ``test=descriptor`` (payload words held back for 100 cycles)
+     - * ``test=descriptor`` (payload words held back for 100 cycles)
    * - R2-2
      - A session without an ACK blocked the descriptor port for all engines, because its
        payload was freed only on acknowledgement and a full region held ``desc_ready``
        low.
      - high
      - Payload is freed when the microcode releases the frame (``RELEASE`` or the next
-       ``FRAME``), acknowledged or not. ``desc_room`` has one bit per engine, and the source
-       starts a frame for an engine only while its bit is 1.
-     - * planned: ``test=collisions`` (one engine stopped, the others running)
+       ``FRAME``), acknowledged or not. Stopping an engine releases its held frame once
+       its payload reads have returned. ``desc_room`` has one bit per engine, and the
+       source starts a frame for an engine only while its bit is 1.
+     - * ``test=descriptor`` (an engine stopped in the middle of a frame, the others
+         running)
+       * ``test=retry`` (time-out, then release of the frame)
    * - R2-3
      - Captured reply words were lost while payload was written to the same bank, because
        payload writes had the higher priority.
      - medium
      - Capture writes have the highest bank priority, each engine buffers two capture
        words, and ``CAPTURE_LOST`` is set if that buffer overflows.
-     - * planned: ``test=descriptor`` (capture under a payload burst)
+     - * ``test=retry`` (capture under payload traffic of other engines)
    * - R2-4
      - With a frame's payload held in one bank, the port waited on that bank and the lanes
        reached only about 0.67 of their peak.
@@ -133,7 +148,7 @@ has not passed.
        ``p = e*R + w`` in bank ``p mod 4``), with a two-entry write buffer per bank and
        read-ahead in each engine. At full load a bank spends 3 of 4 cycles on one write
        (1 cycle) and one read (2 cycles).
-     - * planned: ``test=workload`` (ratio at least 0.95)
+     - * ``test=workload`` (ratio at least 0.95)
    * - R2-5
      - Replies that depend on the match pattern or the CRC were exempt from the 9-cycle
        bound.
@@ -141,12 +156,12 @@ has not passed.
      - ACK, NAK, ERROR, TIMEOUT, MATCH and the CRC comparison are computed from the
        incoming sample and stored state and registered in one flag register. Each flag
        type has the same chain, 7 cycles through a ``WAIT`` exit and 8 through a ``JUMP``.
-     - * planned: ``test=turnaround`` (``N`` for each flag type)
+     - * ``test=turnaround`` (``N`` for each flag type)
    * - R2-6
      - A core reset in the middle of a frame made the block take the remaining payload
        words as headers.
      - medium
      - The input ``desc_first`` marks headers. After a reset the port discards words up
        to the next header.
-     - * planned: ``test=descriptor``
-       * planned: ``test=resets``
+     - * ``test=descriptor`` (core reset in the middle of a frame)
+       * ``test=reset_bridge``

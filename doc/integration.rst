@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``bse`` is a hard block of one level with a core of about 2872 um by 1916 um (estimate,
-from the outline of the design plan), with its long edge to the south. The pin formatter and the
-pattern memory controller abut its south edge, which carries the 64 lanes and the
-descriptor port. Clocks, resets, AXI4-Lite and scan enter from the north. The ports and
-registers are defined in the Interface specification. These notes give the pin placement
-and what the chip must provide.
+``bse`` is a hard block of one level with four engines. Its die is 2602.56 um by
+1735.02 um (4.516 mm2, run ``route_j``), with its long edge to the south. The pin
+formatter and the pattern memory controller abut its south edge, which carries the 64
+lanes and the descriptor port. Clocks, resets, AXI4-Lite and scan enter from the north.
+The ports and registers are defined in the Interface specification. These notes give the
+pin placement and what the chip must provide.
 
 Pin placement
 -------------
@@ -21,17 +21,19 @@ routed block is the reference for their coordinates.
    * - Position
      - Pins
    * - Lane 0 at the west end, then lanes 1 to 63
-     - For each lane ``l``: ``lane_data[l]``, ``lane_enable[l]``,
-       ``lane_vernier[2l]``, ``lane_vernier[2l+1]``, ``reply_high[l]``, ``reply_low[l]``
+     - For each lane ``l``, ``lane_data[l]``, ``lane_enable[l]``, ``lane_vernier[2l]``,
+       ``lane_vernier[2l+1]``, ``reply_high[l]`` and ``reply_low[l]``
    * - East end, beside the memory controller
-     - Descriptor port: ``desc_valid``, ``desc_first``, ``desc_data[63:0]``,
-       ``desc_ready``, with ``desc_room[ENGINES-1:0]`` at the east end
+     - Descriptor port with ``desc_valid``, ``desc_first``, ``desc_data[63:0]`` and
+       ``desc_ready``, and ``desc_room[ENGINES-1:0]`` at the east end
 
-At 8 engines the south edge carries 459 pins. Their spans and pitches for the estimated
-outline are given in the design plan, section Pin edges.
+At 4 engines the south edge carries 455 pins at a pitch of 5.28 um. Lane 0 starts
+20.16 um from the south-west corner, and the descriptor port ends about 185 um short of
+the south-east corner. The derivation is given in the Design plan, section Pin edges.
 
-The north edge carries the clocks, resets, AXI4-Lite and scan pins (136 in all), grouped
-towards the north-east corner, where the host interface sits.
+The north edge carries the clocks, resets, AXI4-Lite and scan pins (136 in all) at a
+pitch of 4.8 um, ending 20 um from the north-east corner, where the AXI4-Lite slave
+sits.
 
 Clocks
 ------
@@ -75,9 +77,11 @@ own clock.
      - 4 ``clk_axi`` cycles (8 ``clk_core`` cycles)
 
 Each reset may be applied alone. The effect of each, and of both together, is given in
-the Interface specification, section Clocks and resets. In scan shift (``test_mode`` = 1)
-the reset pins act on the registers directly and must be held inactive by the tester
-while it shifts.
+the Interface specification, section Clocks and resets. The handshake outputs
+(``desc_ready``, ``desc_room`` and the AXI4-Lite readies and valids) are gated with the
+synchronized reset of their domain, so no port accepts a transfer in the first cycle of a
+reset. In scan shift (``test_mode`` = 1) the reset pins act on the registers directly
+and must be held inactive by the tester while it shifts.
 
 Descriptor source
 -----------------
@@ -96,16 +100,18 @@ the following rules.
 * ``desc_valid``, ``desc_first`` and ``desc_data`` stay stable until the word is taken.
 
 ``desc_ready`` can still fall briefly for a payload word while a bank's write buffer is
-full. A frame cut by a core reset is discarded up to the next header, so the source
-restarts with a header after the reset. Framing errors are counted and do not hold the
-port. The header format and the error cases are in the Interface specification, section
-Descriptor port.
+full. When an engine is stopped, the frame that it holds is released once its payload
+reads have returned, and its ``desc_room`` bit then reflects the freed words. Headers
+still queued for a stopped engine wait for its restart. A frame cut by a core reset is
+discarded up to the next header, so the source restarts with a header after the reset.
+Framing errors are counted and do not hold the port. The header format and the error
+cases are in the Interface specification, section Descriptor port.
 
 Boundary timing
 ---------------
 
 The external delays of each port group, which are the chip's share of the cycle, are
-given in the design plan, section Port budgets, with the input drive and output load that
+given in the Design plan, section Port budgets, with the input drive and output load that
 the block's constraints assume. Each port is registered inside the block, and the chip
 sees no path through it.
 
@@ -114,7 +120,9 @@ Supply
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are vertical
 TopMetal1 straps that run the height of the block, 4.0 um wide and repeated every 75.6 um
-for each net. The block has no shape on TopMetal2, which is left to the chip's grid.
+for each net. They feed the cell area's Metal1 rails directly. Metal5 straps run over the
+SRAMs only and connect the macros' supply bars to TopMetal1. The block has no shape on
+TopMetal2, which is left to the chip's grid.
 
 The chip's horizontal TopMetal2 straps are expected to cross the block's TopMetal1 pins
 at a pitch of 100 um. The block's sign-off feeds its grid at those crossing points and
@@ -127,12 +135,17 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
-25 MHz on both clock pins. ``scan_en`` enables shift and opens all clock gates.
-``test_mode`` makes the reset pins act directly on the registers. In functional operation
-both must be 0. Chain lengths are to be filled by the flow.
+25 MHz on both clock pins. The chains differ in length by one flop at most, and the
+flow's chain report gives the lengths. ``scan_en`` enables shift and opens all clock
+gates. ``test_mode`` makes the reset pins act directly on the registers. In functional
+operation both must be 0.
 
 Hand-off views
 --------------
+
+The layout of run ``route_j`` is routed and streamed, but it is not signed off. Its
+setup misses on the reset bypass path, whose multiplexer the RTL now takes from the kit
+(Design plan, sections Resets and Targets and checks).
 
 .. list-table::
    :header-rows: 1
@@ -142,26 +155,26 @@ Hand-off views
      - State
    * - GDS
      - Routed block with the SRAM macros merged
-     - to be filled by the flow
+     - streamed by run ``route_j``, not signed off
    * - LEF
      - Outline, pins, obstructions on Metal1 to Metal5 and the TopMetal1 supply pins
-     - to be filled by the flow
+     - not yet written by the flow
    * - Liberty
      - Timing model of the block at the slow, typical and fast corners
-     - to be filled by the flow
+     - not yet written by the flow
    * - Netlist
      - Scan-inserted gate-level netlist
-     - to be filled by the flow
+     - to be written from the final DEF
    * - SPEF
      - Parasitics of the routed block
-     - to be filled by the flow
+     - extracted by run ``route_j``
    * - SDC
      - Constraints for the functional and scan shift modes, each carrying the long-life
        derate
-     - written, not yet checked by a sign-off run
+     - read by the sign-off timing of run ``route_j``
    * - Pin-order file
      - Pin order and edges described above
-     - written for 8 engines
+     - written for 4 engines
    * - Clock trunk record
      - Trunk layers and widths and the worst clock transition
-     - to be filled by the flow
+     - written by the project's trunk check from the final layout

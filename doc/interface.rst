@@ -7,7 +7,7 @@ streams on up to eight lanes, and samples the device's replies on the same lanes
 document defines what is seen at the ports and in the registers. A testbench and a
 reference model are written from it alone.
 
-``ENGINES`` is the only parameter of ``bse`` (4 to 9, 8 in the product). Each engine
+``ENGINES`` is the only parameter of ``bse`` (4 to 9, 4 in the product, the value that the plan's sizing rule gives). Each engine
 owns eight engine lanes, numbered ``8*e + i`` for engine ``e`` and engine lane ``i``.
 
 Clocks and resets

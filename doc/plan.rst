@@ -2,31 +2,97 @@ Design plan
 ===========
 
 The bus stimulus engine ``bse`` generates the protocol sessions of the pattern
-generator. Its channel engines (``ENGINES`` of them, 8 in the product) each run one
+generator. Its channel engines (``ENGINES`` of them, 4 in the product) each run one
 session from a microcode SRAM, expand frame descriptors into serial fields on up to
 eight of the 64 lanes, and react to the device's replies within the specification's
 bound of 9 core cycles. The block runs at 128 MHz and is closed flat on IHP SG13G2 at
-the long-life grade, with about 108,000 standard cells and 14 SRAM macros.
+the long-life grade, with 10 SRAM macros in one tier of engines.
 
 The ports and registers are defined in the Interface specification. This plan gives the
 structure behind them, the floorplan and clocking, and the sizes and margins that follow
 from them. Figures taken from the kit's views (SRAM data sheets, Liberty and LEF) or from
-the requirements' area estimate are marked as estimates. They stand until the flow's
-runs replace them. The findings of the reviews of this plan, with their fixes, are kept
-in the Design review record.
+the requirements' area estimate are marked as estimates. Figures from the layout flow
+name the run that made them, and the runs are described in the Layout flow and in the
+run records. The findings of the reviews of this plan, with their fixes, are kept in the
+Design review record.
 
 Level and size
 --------------
 
 The design has one level, ``bse``, and it is not partitioned. The reply-to-lane path
-crosses both crossbars and an engine, and 108,000 cells with 14 SRAMs fit one sign-off
+crosses both crossbars and an engine, and the block at the chosen size fits one sign-off
 run at 130 nm.
 
 ``ENGINES`` sets the number of engines, of microcode SRAMs and of concurrent sessions.
-Its range is 4 to 9, and all values in it elaborate. The value is fixed once, after the
-first synthesis, at the one whose placed cell count comes nearest 108,000. The floorplan
-below is drawn for up to 8 engines. A ninth engine needs a fifth microcode SRAM placed
-outside the rows below, and the plan must then be reviewed again.
+Its range is 4 to 9, and all values in it elaborate. The value is fixed at the one whose
+placed cell count comes nearest 108,000. The synthesis runs of the flow and its
+placement stage gave the counts below. The synthesis counts at 4, 8 and 9 engines are
+those of ``make sizes``, and the placed components include the SRAM macros.
+
+.. list-table:: Size by engine count
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Synthesized cells
+     - Placed components
+   * - 4
+     - 89,960 (11,363 registers)
+     - 105,864
+   * - 5
+     - 109,275
+     - 127,859
+   * - 8
+     - 165,933
+     - 192,191
+   * - 9
+     - 186,307
+     - not placed
+
+The placed count at 4 engines lies 2,136 below 108,000 and the count at 5 engines
+19,859 above it, so ``ENGINES`` is 4.
+
+Each unit was also synthesized alone in area mode, which shows where the cells go.
+
+.. list-table:: Cells per unit, synthesized alone
+   :header-rows: 1
+
+   * - Unit
+     - At 8 engines
+     - At 4 engines
+   * - ``engine`` (one)
+     - 10.7k
+     - not run
+   * - ``lane_crossbar``
+     - 28.1k
+     - 11.2k
+   * - ``host_interface``
+     - 16.6k
+     - 12.1k
+   * - ``payload_store``
+     - 13.4k
+     - 8.8k
+   * - ``reply_crossbar``
+     - 9.4k
+     - 4.8k
+   * - ``descriptor_queue``
+     - 7.9k
+     - 5.3k
+
+The first estimate of this plan was about 108,000 cells at 8 engines. It left out the
+two crossbars, the interleaving of the payload store and the registers of the host
+interface. The units that hold them take 67,500 cells at 8 engines, and all four grow
+with the engine count. At 8 engines the block needs 192,191 placed components, while one
+sign-off run at 130 nm handles about 150,000 on the sign-off machine. Eight engines
+therefore do not fit one sign-off run.
+
+The product block has 4 engines, 10 SRAMs (4 microcode, 4 payload and 2 queue) and 32
+engine lanes. The lane crossbar still drives all 64 lanes, each from any of the 32 engine
+lanes, so the lane ports keep their full width. The throughput peak is 32 lanes, half the
+64 of the ports.
+
+The floorplan below is drawn for one tier of 4 engines, and the floorplan stage of the
+flow stops above 4 engines because a fifth microcode SRAM has no place in it. Any other
+engine count needs a new floorplan and a new review of this plan.
 
 The store sizes follow from ``ENGINES`` by the rules of the Interface specification
 (sections Descriptor port and Payload store).
@@ -39,7 +105,7 @@ The store sizes follow from ``ENGINES`` by the rules of the Interface specificat
      - Payload region ``R`` (words)
      - Transmit ring (words)
      - Payload words in use
-   * - 4
+   * - 4 (product)
      - 128
      - 512
      - 256
@@ -187,10 +253,20 @@ Resets
 ``rst_core_n`` and ``rst_axi_n`` are active low. Each is asserted and released
 synchronously through a two-stage synchronizer on its own clock, and the raw pin reaches
 only the synchronizer's first stage. A reset of one domain therefore cannot change a
-register that the other domain or a port samples at an arbitrary time. In ``shift``,
-``test_mode`` passes the pins straight to the registers through the synchronizer
-wrapper. The behaviour of each reset alone and of both together, and their minimum
-lengths, are given in the Interface specification, section Clocks and resets.
+register that the other domain or a port samples at an arbitrary time. The behaviour of
+each reset alone and of both together, and their minimum lengths, are given in the
+Interface specification, section Clocks and resets.
+
+In ``shift``, ``test_mode`` passes the pins straight to the registers through a bypass in
+each synchronizer. The bypass is a multiplexer cell of the kit (``sg13g2_mux2_1``), whose
+select the functional constraints hold at 0 by case analysis. A multiplexer built of gates
+by synthesis kept a term from the raw pin that the case analysis did not block, and the
+timer then saw a path from ``rst_axi_n`` to the AXI4-Lite outputs (record Reset pin to
+AXI4-Lite outputs, runs ``route_h`` to ``route_j``).
+
+The handshake outputs (``desc_ready``, ``desc_room`` and the AXI4-Lite readies and
+valids) are gated with the synchronized reset of their domain. No port therefore accepts
+a transfer in the first cycle of a reset, while the logic behind it is in reset.
 
 Units and pipeline
 ------------------
@@ -211,7 +287,7 @@ Units and pipeline
        used as one 512x64 store with one region per engine, dispatch of headers to the
        engines
    * - ``engine``
-     - ``ENGINES``
+     - ``ENGINES`` (4)
      - ``sequencer``, ``field_expander``, ``crc_unit`` (transmit), ``line_encoder``,
        ``response_monitor`` with a second ``crc_unit`` (receive)
    * - ``payload_store``
@@ -221,10 +297,12 @@ Units and pipeline
        AXI readback
    * - ``lane_crossbar``
      - 1
-     - For each lane, one of the ``ENGINES`` x 8 engine lane outputs (4 bits each)
+     - For each of the 64 lanes, one of the ``ENGINES`` x 8 engine lane outputs (4 bits
+       each)
    * - ``reply_crossbar``
      - 1
-     - For each engine lane input, one of the 64 lanes (2 bits each)
+     - For each of the ``ENGINES`` x 8 engine lane inputs, one of the 64 lanes (2 bits
+       each)
    * - wrappers
      -
      - SRAMs, clock gates and reset synchronizers, each behind a wrapper module
@@ -323,7 +401,7 @@ Memories
      - Read
    * - Microcode
      - RM_IHPSG13_1P_256x48_c2_bm_bist
-     - ``ENGINES``
+     - ``ENGINES`` (4)
      - 596.48 x 118.78
      - 5.26 to 5.51 ns
      - 5.94 to 6.23 ns
@@ -386,9 +464,8 @@ values. All SRAM signal pins are on Metal2 along one long edge, with address and
 at its middle. The supply pins are vertical Metal4 bars, and the VDD bars nearest the pin
 edge are only 38.8 um long.
 
-The 14 macros cover 8 x 0.0708 + 4 x 0.1501 + 2 x 0.1507 = 1.468 mm2. The requirements
-assumed 1.36 mm2, with the two-port macro at about 0.10 mm2, where the data sheet gives
-0.151 mm2. At 9 engines the total is 1.539 mm2.
+The 10 macros cover 4 x 0.0708 + 4 x 0.1501 + 2 x 0.1507 = 1.185 mm2. The requirements
+took the two-port macro at about 0.10 mm2, where the data sheet gives 0.151 mm2.
 
 Payload store and bank budget
 -----------------------------
@@ -400,157 +477,179 @@ consecutive banks. A read holds its bank for two cycles and a write for one. The
 priorities are those of the same section, with capture writes first and AXI readback
 last.
 
-The budget is worked per bank over 8 cycles, at full transmit load (all 8 engines sending
+The budget is worked per bank over 8 cycles, at full transmit load (every engine sending
 on 8 lanes at one bit per cycle with NRZ or NRZI, the line codes that read payload
 fastest). Each engine then reads one 64-bit word in 8 cycles, and each word read was
-written once.
+written once. The budget is given for the 4 engines of the product and for 8 engines,
+where the banks reach full load.
 
 .. list-table:: Bank cycles per bank in 8 cycles
    :header-rows: 1
 
    * - Use
-     - Accesses
-     - Bank cycles
-   * - Engine payload reads (8 engines over 4 banks)
+     - At 4 engines
+     - At 8 engines
+   * - Engine payload reads (one access holds 2 cycles)
      - 2
      - 4
    * - Descriptor payload writes (one per word read)
-     - 2
+     - 1
      - 2
    * - Total at full transmit load
-     - 4
+     - 3 of 8
      - 6 of 8
-   * - Capture writes with all 64 lanes capturing
-     - 2
+   * - Capture writes with all engine lanes capturing
+     - 1
      - 2
    * - AXI readback
-     -
-     - cycles left over
+     - the 4 cycles left over
+     - none at full load
 
-At full transmit load a bank is busy in 3 of 4 cycles. The two free cycles carry capture
-writes at up to the full reply rate of 64 lanes. When all engines transmit and capture at
-full rate at once, the bank is busy in every cycle, and AXI readback waits.
+At 4 engines a bank is busy in 3 of 8 cycles at full transmit load and in 4 of 8 when
+every engine also captures at its full rate. AXI readback then has half of the bank
+cycles. At 8 engines the same loads fill every cycle of the bank, and AXI readback waits.
 
 The interleaving is needed at the descriptor port rather than in the average. The port
 writes one word per cycle in frame order. When a frame was held in one bank, the port had
-to wait for that bank's free cycles, which at full read load are one in two, and it stood
-still for all other engines meanwhile. This limited the lanes to about 0.67 of their
-peak. With interleaving, a burst at the port gives each bank one write in 4 cycles, which
-the two-entry write buffer absorbs while a read is in progress. Each engine reads its
-payload ahead of its bit stream, to avoid a gap on the lanes while it waits behind other
-requests to the same bank.
+to wait for that bank's free cycles, which at the full read load of 8 engines are one in
+two, and it stood still for all other engines meanwhile. This limited the lanes to about
+0.67 of their peak. With interleaving, a burst at the port gives each bank one write in 4
+cycles, which the two-entry write buffer absorbs while a read is in progress. Each engine
+reads its payload ahead of its bit stream, to avoid a gap on the lanes while it waits
+behind other requests to the same bank.
 
 Capture writes come first because the device cannot be stalled, and the two capture
 words that each engine buffers cover the wait for a bank. Payload is freed on release of
 its frame rather than on acknowledgement, to avoid a silent device filling more than the
-ring of its engine. A header is queued only after its payload is in the banks, to avoid
-an engine sending words that have not arrived.
+ring of its engine. Stopping an engine releases the frame that it holds once the payload
+reads that it has issued have returned, so the frame that it was sending does not keep
+its words in the ring. A header is queued only after its payload is in the banks, to avoid an engine
+sending words that have not arrived.
 
 Header queue
 ------------
 
 The header store delivers one header every two cycles, because its read takes two
-cycles. The payload does not pass through it. With 8 engines at full demand, each engine
-can start a frame every 16 cycles on average, which is a frame of 128 lane bits on 8
+cycles. The payload does not pass through it. With 4 engines at full demand, each engine
+can start a frame every 8 cycles on average, which is a frame of 64 lane bits on 8
 lanes. Shorter frames are limited by dispatch.
 
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.5:1 with the long edge south. The starting
-utilization of 62% counts cells and macros together over the core, as sign-off does.
+The outline is a rectangle of aspect 1.5:1 with the long edge south. The utilization of
+62% counts cells and macros together over the core, as sign-off does. The flow derives
+the outline from each synthesized netlist, counted with the scan twin of every flop. The
+figures below are those of run ``route_j``.
 
-.. list-table:: Outline (estimate, recomputed at RTL freeze)
+.. list-table:: Outline (run ``route_j``)
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells (requirements' estimate)
-     - 1.94 mm2
+   * - Standard cells with scan twins
+     - 1.443 mm2 (1,442,746 um2)
    * - SRAM macros
-     - 1.468 mm2
-   * - Core area at 62%, (1.94 + 1.468) / 0.62
-     - 5.50 mm2
-   * - Height, square root of (5.50 / 1.5)
-     - 1915 um (1916.46 um in whole rows of 3.78 um)
-   * - Width, 1.5 x height
-     - 2872 um (2871.84 um in whole sites of 0.48 um)
-   * - Cell density in the area left by the macros, 1.94 / (5.50 - 1.468)
-     - 48%
+     - 1.185 mm2
+   * - Core area at 62%, (1.443 + 1.185) / 0.62
+     - 4.238 mm2
+   * - Width, square root of (1.5 x 4.238 mm2)
+     - 2521.45 um (2521.92 um in whole sites of 0.48 um)
+   * - Height, width / 1.5
+     - 1680.97 um (1682.10 um in whole rows of 3.78 um)
+   * - Core as built
+     - 2521.92 x 1682.10 um, 4.242 mm2, 61.95% utilization
+   * - Die, the core with 40.32 um at each side and the same aspect
+     - 2602.56 x 1735.02 um, 4.516 mm2
+   * - Cell density in the area left by the macros, 1.443 / (4.242 - 1.185)
+     - 47%
    * - Margin to the 7 mm2 limit
-     - 1.50 mm2
+     - 2.48 mm2
 
-The outline is recomputed from the synthesized and scan-inserted netlist at RTL freeze
-and must stay under 7 mm2.
+The margin of 40.32 um at the sides lets wires pass the ends of the macro rows outside the
+core. The block has no power ring, because the chip's TopMetal2 straps land on the
+block's TopMetal1 straps.
 
 The macros are placed unrotated (R0 or MX). Their Metal2 signal pins then lie on a
 horizontal edge, and their vertical Metal4 supply bars can be crossed by horizontal
-Metal5 straps. They form rows that face the engine tiers between them. The rows are
-placed from the macro heights, with halos of 10 um beside and 20 um above and below each
-macro, and the two payload rows sit midway between the microcode rows so that both tiers
-get the same height.
+Metal5 straps. The rows follow the data flow. The lane, reply and descriptor ports leave
+the south edge, so a south band holds their port registers, both crossbars and, at its
+east end, the descriptor steering. Each sequencer reads its own microcode SRAM in a
+one-cycle loop, so the microcode row faces the engine tier from below with one SRAM under
+each engine. Every engine reads every payload bank, because the words are interleaved.
+Payload row A therefore faces the engine tier from above with banks 0 and 1, and row B
+stands back to back with it, so that banks 2 and 3 are one row further away. The header
+queue sits at the east end of both payload rows, nearest the descriptor steering.
 
-.. list-table:: Rows from south to north (core coordinates for the estimated outline)
+.. list-table:: Rows from south to north (die coordinates, run ``route_j``)
    :header-rows: 1
 
    * - y (um)
      - Contents
+     - Orientation
      - Macro pins face
-   * - 0 to 299
-     - South band: lane and reply port registers, both crossbars, descriptor port
-       register and steering at the east end
+   * - 26.5 to 245.7
+     - South band with the lane and reply port registers, both crossbars, and the
+       descriptor port register and steering at the east end
      -
-   * - 299 to 417
-     - Microcode SRAMs of engines 0 to 3 (MX), one above each engine, 97 um apart
+     -
+   * - 245.7 to 364.5
+     - Microcode SRAMs of engines 0 to 3, at x = 40.3, 678.2, 1315.7 and 1965.6 um
+     - MX
      - north
-   * - 437 to 878
-     - Tier 1: engines 0 to 3, each about 718 um wide
+   * - 384.5 to 1058.9
+     - Engine tier with engines 0 to 3 from west to east and the configuration registers
+       of the host interface beside them
      -
-   * - 878 to 1098
-     - Payload banks 0 and 1 and queue SRAM 0 at the east end (R0), top-aligned, 154 um
-       apart
+     -
+   * - 1078.9 to 1298.7
+     - Payload row A with banks 0 and 1 and queue SRAM low at the east end, at x = 40.3,
+       924.0 and 1876.3 um
+     - R0
      - south
-   * - 1118 to 1337
-     - Payload banks 2 and 3 and queue SRAM 1 at the east end (MX), bottom-aligned, back
-       to back with the row below
+   * - 1318.7 to 1538.5
+     - Payload row B with banks 2 and 3 and queue SRAM high at the east end, at the same x
+     - MX
      - north
-   * - 1357 to 1778
-     - Tier 2: engines 4 to 7
+   * - 1558.5 to 1708.6
+     - North band with the AXI4-Lite slave under its pins, queue logic and the port
+       registers of banks 2 and 3
      -
-   * - 1798 to 1916
-     - Microcode SRAMs of engines 4 to 7 (R0), packed to the west with 40 um channels,
-       leaving about 326 um at the north-east corner for the host interface
-     - south
+     -
 
-Each engine lies between its microcode SRAM and the payload rows, with the sequencer at
-the microcode address pins. Because the payload is interleaved, each engine reads all
-four banks. Banks 0 and 1 face tier 1 and banks 2 and 3 face tier 2. The read data of
-each pair therefore crosses the payload rows to the other tier. The header queue and
-dispatch sit at the east end of the payload rows, above the descriptor steering.
+The south band takes 13% of the core height and the north band 10%. The engine tier
+gets the remaining 674 um. The payload banks (191.34 um high) and the taller queue SRAMs
+(219.77 um) are aligned on the edge where the two payload rows meet. Rows of cells are cut
+10 um beside each macro and 20 um above and below it, and each row of macros is flush with
+the core edges. The spare width of each row goes to channels between the macros, each at
+least 40 um wide.
 
-The traffic of tier 2 reaches the south band through the vertical channels of the
-payload rows and the south microcode row. Tier 2 sends 4 x 8 x 4 = 128 lane signals south
-and receives 4 x 8 x 2 = 64 reply signals. With Metal2 and Metal4 as the vertical layers
-at a pitch of 0.48 um, a 40 um channel holds about 160 tracks before straps and the clock
-trunk. The payload rows leave 617 um of their width free and the south microcode row
-486 um, enough for these signals and for the payload read data that crosses between the
-tiers. Soft blockages keep the middle of each channel free of cells for these wires.
+The four microcode SRAMs fill 95% of the core width, so every wire between the south band
+and the engine tier passes one of their three channels or the die margins. These
+channels therefore hold no rows of cells, whose rails and via stacks would block routing
+tracks. The wider payload channels keep rows, which take buffers of the nets that cross
+the payload rows. The select registers of the reply crossbar are held at the mouths of the microcode
+channels during global placement, so that 64 select outputs cross the row in place of
+128 reply bits. The east channel of each row carries the descriptor port and the header
+queue and takes a larger share of the spare width. The channel widths and their weights
+are given in the Layout flow, section Halos and channels, and the arrangements tried are
+in the record Floorplan for four engines.
 
 A placement script finds the macros by master name and instance and places them with
 their halos. A second script places the pins from the pin-order file. Signals are routed
-on Metal1 to Metal5, the supply grid uses Metal1, Metal5 and TopMetal1, and nothing is
-drawn on TopMetal2.
+on Metal2 to Metal5, and Metal1 is left to the cells' pins and rails. The supply grid uses
+Metal1, Metal5 and TopMetal1, and nothing is drawn on TopMetal2.
 
 Pin edges
 ---------
 
-All pins are on Metal2 at the die edge. The die is the core with a margin of 10.08 um on
-each side, 2892 um wide for the estimated outline.
+All pins are on Metal2 at the die edge. At ``ENGINES`` = 4 the pin-order file places 455
+pins on the south edge and 136 on the north edge.
 
-The 459 south pins are spread at one pitch over the edge less 20 um at each corner. This
-gives 2852 / 458 = 6.23 um, which rounds down to 12 Metal2 tracks, or 5.76 um. A lane
-then takes 6 x 5.76 = 34.56 um, the lanes run from x = 20 um to 2232 um, and the
-descriptor port follows up to x = 2658 um.
+The south pins are spread at one pitch over the die width less 20 um at each corner.
+This gives 2562.56 / 454 = 5.64 um, which rounds down to 11 Metal2 tracks, or 5.28 um. A
+lane then takes 6 x 5.28 = 31.68 um, the lanes run from x = 20.16 um to 2042.40 um, and
+the descriptor port follows up to x = 2417.28 um.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -563,37 +662,55 @@ descriptor port follows up to x = 2658 um.
      - For each lane ``lane_data``, ``lane_enable``, the two ``lane_vernier`` bits,
        ``reply_high``, ``reply_low``
    * - Descriptor port
-     - 75 at 8 engines
+     - 71
      - ``desc_valid``, ``desc_first``, ``desc_data`` (64), ``desc_ready``, then one
        ``desc_room`` bit per engine at the east end
 
-The south edge carries 455 pins at 4 engines and 460 at 9. A pitch of 12 tracks leaves
-room to fan the pins in to the port registers of the south band.
+A pitch of 11 tracks leaves room to fan the pins in to the port registers of the south
+band.
 
-The north edge carries the 136 remaining pins (18 scan, 114 AXI4-Lite, two resets and
-two clocks, in that order from west to east) at a pitch of 4.8 um. They span 648 um and
-end 20 um from the north-east corner. About 330 um of that span lies above the easternmost
-microcode SRAM of the north row, whose outline blocks Metal1 to Metal4, so those pins
-reach the host interface over the macro on Metal5.
+The north edge carries the remaining pins (18 scan, 114 AXI4-Lite, two resets and two
+clocks, in that order from west to east) at a pitch of 4.8 um. They span 648 um and end
+20 um from the north-east corner, above the north band that holds the AXI4-Lite slave.
 
 Clock tree
 ----------
 
-The ``clk_core`` trunk runs from its pin at the north-east corner on Metal5 along each
-tier and on Metal4 through the macro channels. It ends at the clock gate of each engine
-and at the roots of the ungated regions (south band, payload rows with the queue, and the
-north-east corner). Trunk nets use a non-default rule of twice the minimum width and
-spacing, which in this kit is 0.40 um wide and 0.42 um apart on both Metal4 and Metal5.
-The leaf trees below the gates are built by the clock tree builder.
+The ``clk_core`` pin is the nearest to the north-east corner. The trunk is every net from
+that pin down to the clock gate of each engine, with the branches that leave it for the
+ungated regions. It crosses the payload rows to the engine tier on Metal4 and Metal5 with
+a non-default rule of twice the minimum width and spacing, which in this kit is 0.40 um
+wide and 0.42 um apart on both layers. The leaf trees below the gates are built by the
+clock tree builder to a slew of 0.30 ns, which leaves a quarter of the 0.4 ns limit for
+routing.
 
-The ``clk_axi`` tree is small and placed in the north-east corner. Its insertion delay is
-matched to that of ``clk_core`` at the bridge registers. Each clock gate is an
-``sg13g2_slgcp_1`` behind the clock gate wrapper, with its test enable on ``scan_en``.
+The ``clk_axi`` tree is small and placed in the north-east corner. Buffers after its pin
+match its insertion delay to that of ``clk_core`` at the bridge registers. Each clock gate
+is an ``sg13g2_slgcp_1`` behind the clock gate wrapper, with its test enable on
+``scan_en``.
 
 The worst transition at any pin of either clock tree (buffers, gates, muxes and register
 clock pins) must be at most 0.4 ns at each corner and mode. A project script reads it
-on the final layout, and ``make signoff`` fails where a pin is over. Insertion delay,
-skew and the worst transition are to be filled by the flow.
+on the final layout, and ``make signoff`` fails where a pin is over.
+
+.. list-table:: Clock trees (run ``route_j``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``clk_core`` insertion delay and skew at sign-off
+     - 1.96 ns and 0.239 ns
+   * - ``clk_axi`` at the bridge registers
+     - 1.653 ns against 1.648 ns for ``clk_core``, with 10 buffers after the pin
+   * - Worst clock transition, slow, typical and fast corners
+     - 0.266, 0.209 and 0.178 ns
+   * - Trunk on Metal4 and Metal5 at 0.40 um
+     - 1174 um and 2729 um
+
+The trunk check of ``route_j`` failed. Where no Metal4 track is free above a pin, the
+router reaches it with short pieces of Metal2 and Metal3 (16 pieces, the longest 4.08 um),
+and near the clock pins of a queue SRAM it tapers the root net to the least width. The
+failure is described in the record Layout to GDS on the RTL of 11:13.
 
 Power grid
 ----------
@@ -625,8 +742,8 @@ connected to ``VDD`` inside the block.
      - 75.6 um
      - the whole block
 
-The Metal1 rails are fed from the TopMetal1 straps through via stacks where they cross.
-Metal5 straps are not used over the cells, because they would run parallel to the rails
+The cell area is fed from the TopMetal1 straps to the Metal1 rails through via stacks
+where they cross. It has no Metal5 straps, because they would run parallel to the rails
 with no crossing at which a via could land. Over the SRAMs the Metal5 straps cross the
 macros' vertical Metal4 supply bars and connect up to TopMetal1. Most VDD bars reach only
 38.83 um in from the pin edge (47.05 um on the two-port macro). A 30.24 um pitch with
@@ -641,8 +758,9 @@ the limit is 24 mV on ``VDD`` and 24 mV on ``VSS``.
 
 The chip's TopMetal2 straps are expected to cross the block's TopMetal1 pins 100 um
 apart. The sign-off run feeds the grid at those crossing points rather than along the
-whole length of each pin, which would hide the drop along the straps. The block has
-about 38 TopMetal1 straps per net, each fed at 19 points over the 1916 um height.
+whole length of each pin, which would hide the drop along the straps. Over the core
+width of 2522 um the block has about 33 TopMetal1 straps per net, each fed at about 17
+points.
 
 .. list-table:: SRAM load at the typical corner (estimate from the data sheets)
    :header-rows: 1
@@ -650,39 +768,38 @@ about 38 TopMetal1 straps per net, each fed at 19 points over the 1916 um height
    * - Load
      - Access rate
      - Power
-   * - Microcode SRAMs, 8 x 55.1 pJ per access
+   * - Microcode SRAMs, 4 x 55.1 pJ per access
      - one read per cycle
-     - 56.5 mW
+     - 28.2 mW
    * - Payload banks, 4 x 91.4 pJ per access
-     - at most 6 accesses per 8 cycles
-     - 35.1 mW
+     - at most 3 accesses per 8 cycles at full transmit and capture load
+     - 17.5 mW
    * - Queue SRAMs, 2 x 47.6 pJ per port access
      - at most one access per cycle each
      - 12.2 mW
    * - Total for the SRAMs
      -
-     - 104 mW
+     - 58 mW
 
-The largest single loads are a microcode SRAM at 5.9 mA and a payload bank at 7.3 mA.
-The standard-cell power is not estimated here and comes from the power analysis of the
-workload run. If it equals the SRAMs' share, the block draws about 0.21 W, or 173 mA at
-1.20 V, spread over 38 x 19 = 722 feed points per net. At that power the cells draw about
-0.02 uA per um2, and the distributed parts of the grid stay far below the limit. A Metal1
-rail (0.31 ohm per um) between straps 75.6 um apart drops under 0.1 mV, and so does a
-TopMetal1 strap (0.005 ohm per um) between feed points 100 um apart. The budget is
-therefore taken mainly by the via stacks and the SRAM connections, whose resistance
-depends on the cut counts of the routed grid. The static drop is checked by sign-off on
-the routed block.
+The largest single load is a microcode SRAM at 5.9 mA. The standard-cell power is not
+estimated here and comes from the power analysis of the workload run. If it equals the
+SRAMs' share, the block draws about 0.12 W, or 97 mA at 1.20 V, spread over 33 x 17 = 561
+feed points per net. At that power the cells draw about 0.02 uA per um2, and the
+distributed parts of the grid stay far below the limit. A Metal1 rail (0.31 ohm per um)
+between straps 75.6 um apart drops under 0.1 mV, and so does a TopMetal1 strap
+(0.005 ohm per um) between feed points 100 um apart. The budget is therefore taken mainly
+by the via stacks and the SRAM connections, whose resistance depends on the cut counts of
+the routed grid. The static drop is checked by sign-off on the routed block.
 
 Scan and test
 -------------
 
-The design has full scan in 8 chains of about equal length, stitched by location after
-the first global placement. A lockup latch is inserted where a chain passes from one
+The design has full scan in 8 chains, stitched by location after global placement and
+differing by one flop at most. A lockup latch is inserted where a chain passes from one
 clock tree to the other. No chain ends on the first stage of a synchronizer. In
 ``shift``, ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens all clock
-gates. The chain lengths are to be filled by the flow. The scan ports are declared in the
-RTL, and ``scan_out`` is held low until scan insertion drives it.
+gates. The flow's chain report gives the chain lengths. The scan ports are declared in
+the RTL, and ``scan_out`` is held low until scan insertion drives it.
 
 Throughput goal
 ---------------
@@ -691,22 +808,23 @@ The sustained workload runs all engines at once, each sending back-to-back frame
 lanes, with replies from a modelled device. It prints ``FIGURE lane_bits_per_cycle X``,
 the encoded frame bits on all lanes divided by the cycles of the measurement window, and
 ``FIGURE lane_bits_peak P``, the number of lanes mapped in the run (8 per engine, at most
-64, with the engine count taken from the ``ID`` register). The goal is ``X / P`` at least
-0.95. The same run gives the activity for power analysis.
+64, with the engine count taken from the ``ID`` register). At 4 engines ``P`` is 32. The
+goal is ``X / P`` at least 0.95. The same run gives the activity for power analysis.
 
 Three rates of the design bound the frames with which the goal can be reached.
 
-* The descriptor port takes one word per cycle, which equals the 64-lane peak. Each frame
-  also needs a header word, so the port keeps 64 lanes busy only if each frame carries at
-  least 64 lane bits that do not come from payload (fields, CRC, stuffing and line-code
-  overhead).
-* Dispatch delivers one header every two cycles. At 8 engines a frame must therefore
-  last at least 16 cycles on average.
-* The payload banks carry full transmit load with one cycle in four to spare, as worked
-  above.
+* The descriptor port takes one word of 64 bits per cycle, twice the 32-lane peak. Each
+  frame also needs a header word, so the port bounds only frames without payload, which
+  must carry at least 32 lane bits each.
+* Dispatch delivers one header every two cycles. At 4 engines a frame must therefore
+  last at least 8 cycles on average.
+* The payload banks carry full transmit load in 3 of 8 cycles, as worked above.
 
 Targets and checks
 ------------------
+
+Results that a run has produced name that run. The testbench results are kept in the
+sign-off record.
 
 .. list-table::
    :header-rows: 1
@@ -718,36 +836,49 @@ Targets and checks
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - to be filled by the flow
+     - ``route_j`` missed setup by 0.979 ns on the reset bypass path alone and met hold
+       by 0.032 ns. The bypass is now a kit multiplexer cell, and the timing is to be run
+       again on a layout with it.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
-     - to be filled by the testbench
+     - The runs exist, and the result is in the sign-off record.
    * - Lane throughput ratio
      - at least 0.95
      - workload run
-     - to be filled by the testbench
+     - The run exists, and the result is in the sign-off record.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
-     - to be filled by the flow
+     - Passed in ``route_j``, worst 0.266 ns.
    * - Clock trunks
      - Metal4 and Metal5, twice minimum width and spacing
      - project script
-     - to be filled by the flow
+     - Failed in ``route_j``, as described under Clock tree.
+   * - SRAM supply pins connected
+     - every supply pin of every macro
+     - sign-off macros and grid checks
+     - The macros check passed 15 of 15 on the routed layout. The grid check failed on
+       the supply pins of the fill cells, which the flow now connects, and is to be run
+       again.
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - to be filled by the flow
+     - The IR check of sign-off is pending and has not yet given a figure.
+   * - Cell count
+     - at most 216,000 logic cells, twice the planned 108,000
+     - sign-off size check
+     - Passed with 82,785 logic cells.
    * - Outline
      - under 7 mm2
      - sign-off figures
-     - 5.50 mm2 (estimate)
+     - 4.516 mm2 in ``route_j``.
    * - TopMetal2 shapes
      - none
      - project script
-     - to be filled by the flow
+     - The flow draws no TopMetal2. The check exists, and its result is in the sign-off
+       record.
 
-Project scripts also hold the placed design to the floorplan and scan targets:
-standard-cell utilization, keep-outs, pin sides and order, macro orientation, routing
-layers, chain count and length, and the long-life derate in the SDC as read.
+Project scripts also hold the placed design to the floorplan and scan targets. They
+check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,
+routing layers, chain count and length, and the long-life derate in the SDC as read.

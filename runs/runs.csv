@@ -12,3 +12,6 @@ route_g,2026-12-25,detailed route,flow extraction (sign-off slack met),0.734,0.0
 route_h,2026-12-25,detailed route,sign-off,-1.074,-4.982,0.0007,0,0,1596177,109288,reset_bypass_path.rst
 route_i,2026-12-25,gds,sign-off,-1.064,-5.012,0.018,0,0,1600613,109565,electrical_repair.rst
 route_j,2026-12-25,gds,sign-off,-0.979,-4.786,0.032,0,0,1604516,109707,final_layout.rst
+size_e4,2026-12-25,placement,placement estimate,0.461,0.000,,,,,105854,sizing.rst
+size_e5,2026-12-25,placement,placement estimate,0.492,0.000,,,,,127848,sizing.rst
+size_e8,2026-12-25,placement,placement estimate,0.577,0.000,,,,,192177,sizing.rst
