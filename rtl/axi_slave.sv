@@ -1,6 +1,7 @@
 module axi_slave (
   input  logic clk,
   input  logic rst_n,
+  input  logic synchronized_n,
   input  logic core_rst_n,
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
@@ -65,12 +66,14 @@ module axi_slave (
   logic rvalid_q;
 
   // Handshakes are masked with the reset of this domain, because the registers behind them
-  // are only cleared at the edge after the internal reset asserts.
-  assign s_axi_awready = awready_q && rst_n;
-  assign s_axi_wready = wready_q && rst_n;
-  assign s_axi_bvalid = bvalid_q && rst_n;
-  assign s_axi_arready = arready_q && rst_n;
-  assign s_axi_rvalid = rvalid_q && rst_n;
+  // are only cleared at the edge after the internal reset asserts. The mask takes the
+  // synchronizer's last stage without the scan bypass, so the raw pin has no path to the ports
+  // within the 7.8 ns that the bus leaves outside the block.
+  assign s_axi_awready = awready_q && synchronized_n;
+  assign s_axi_wready = wready_q && synchronized_n;
+  assign s_axi_bvalid = bvalid_q && synchronized_n;
+  assign s_axi_arready = arready_q && synchronized_n;
+  assign s_axi_rvalid = rvalid_q && synchronized_n;
 
   // phase reference for the core side
   always_ff @(posedge clk) begin

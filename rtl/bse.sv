@@ -45,6 +45,7 @@ module bse #(
 
   logic core_rst_n;
   logic axi_rst_n;
+  logic axi_synchronized_n;
 
   // configuration per engine
   logic [ENGINES-1:0] engine_run;
@@ -131,14 +132,16 @@ module bse #(
     .clk(clk_core),
     .reset_pin_n(rst_core_n),
     .test_mode(test_mode),
-    .reset_n(core_rst_n)
+    .reset_n(core_rst_n),
+    .synchronized_n()
   );
 
   reset_sync u_axi_reset (
     .clk(clk_axi),
     .reset_pin_n(rst_axi_n),
     .test_mode(test_mode),
-    .reset_n(axi_rst_n)
+    .reset_n(axi_rst_n),
+    .synchronized_n(axi_synchronized_n)
   );
 
   host_interface #(
@@ -148,6 +151,7 @@ module bse #(
     .clk_axi(clk_axi),
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
+    .axi_synchronized_n(axi_synchronized_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),

@@ -5,6 +5,7 @@ module host_interface #(
   input  logic clk_axi,
   input  logic core_rst_n,
   input  logic axi_rst_n,
+  input  logic axi_synchronized_n,
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
   input  logic [15:0] s_axi_awaddr,
@@ -82,6 +83,7 @@ module host_interface #(
   axi_slave u_axi_slave (
     .clk(clk_axi),
     .rst_n(axi_rst_n),
+    .synchronized_n(axi_synchronized_n),
     .core_rst_n(core_rst_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

@@ -2,7 +2,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_pin_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic synchronized_n
 );
 
   logic stage_first;
@@ -15,9 +16,11 @@ module reset_sync (
     stage_second <= stage_first;
   end
 
+  assign synchronized_n = stage_second;
+
   // scan shift drives the domain straight from the pin
-  // The bypass is a kit mux cell, because a mux built from gates keeps a term from the pin that
-  // holding test_mode at 0 does not block, and the timer then sees the raw pin reach the ports.
+  // The bypass is a kit mux cell, so that synthesis cannot build it with a consensus term from
+  // the pin, which the timer would keep as a path in functional mode.
   sg13g2_mux2_1 u_bypass (
     .A0(stage_second),
     .A1(reset_pin_n),

@@ -31,7 +31,10 @@ for master in $views; do
     models="$models $sram_folder/$master.v"
 done
 
-timeout 600 $SIM_RUN reset_x_tb tb/reset_x_tb.sv tb/clock_gate_cell.v $sources $models \
+cell_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+cells="-v $cell_folder/sg13g2_stdcell.v -v $cell_folder/sg13g2_udp.v"
+
+timeout 600 $SIM_RUN reset_x_tb tb/reset_x_tb.sv tb/clock_gate_cell.v $sources $models $cells \
     > "$out/simulation.log" 2>&1
 status=$?
 grep -E ' is unknown in ' "$out/simulation.log"

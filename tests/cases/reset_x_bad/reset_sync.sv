@@ -2,7 +2,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_pin_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic synchronized_n
 );
 
   logic stage_first;
@@ -14,6 +15,7 @@ module reset_sync (
     stage_second <= stage_second;
   end
 
+  assign synchronized_n = stage_second;
   assign reset_n = test_mode ? reset_pin_n : stage_second;
 
 endmodule
