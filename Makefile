@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/bse.toml
 
 .PHONY: all test ci sizes signoff
 
-all: place
+all: gds
 
 # function: lock, design, bench and mutants on the RTL
 test:
@@ -18,8 +18,8 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration
-ci: test sizes check-floorplan check-floorplan-bad early
+ci: test sizes gds check-floorplan check-floorplan-bad early check-reset-x checks-bad
 
 # whole sign-off of the routed block with the project's own checks
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status

@@ -1,11 +1,7 @@
 source [file join [file dirname [info script]] read.tcl]
 
 # supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
+source [file join [file dirname [info script]] supply.tcl]
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -37,6 +37,9 @@ write_def $results/5_route.def
 
 # fill
 filler_placement $fill_cells
+
+# The connection rules live in the database, and the DEF between stages does not carry them.
+source [file join [file dirname [info script]] supply.tcl]
 global_connect
 check_placement -verbose
 write_def $results/6_final.def

@@ -67,11 +67,6 @@ from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "each reset pin is asserted and released through a two-stage synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode takes each reset pin straight to its domain, and the tester holds the pins while it shifts"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -83,3 +78,8 @@ reason = "flops are swapped for their scan twins and stitched into eight chains 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk_axi flops to the clk_core flops"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset within a word is ignored, as the interface specification states"
