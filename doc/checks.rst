@@ -9,6 +9,11 @@ too. ``make checks`` runs every check, and ``make checks-bad`` runs each on its 
 ``tests/cases`` and fails unless every one of them fails there, on the faults that its expected list
 names. Work files go to ``build/checks``. The tools that run each step are named on the Tools page.
 
+The bad layout of the layout checks, ``tests/cases/layout_bad/layout.def``, is written by
+``make_layout.tcl`` beside it, which ``make bad-layout`` runs. It places and routes a netlist of 46 scan
+flops behind one clock gate of drive 1, with the clocks on Metal3 and Metal4 at the least width, and adds
+two planted wires to the routed DEF, each under a comment.
+
 .. list-table::
    :header-rows: 1
 
@@ -31,7 +36,7 @@ names. Work files go to ``build/checks``. The tools that run each step are named
    * - ``check-clock-trunk``
      - ``scripts/check_clock_trunk.tcl``
      - Layers, widths and spacing of the trunk
-     - Metal4 and Metal5, 0.40 um wide, 0.42 um apart
+     - Metal4 and Metal5, 0.40 um wide, 0.42 um apart, beyond 5 um of a pin
    * - ``check-layout-figures``
      - ``scripts/check_layout_figures.sh``
      - Derate as read, standard-cell utilization, clock skew, TopMetal2
@@ -91,6 +96,23 @@ lie on Metal4 or Metal5, vias aside, and be at least twice the least width of it
 LEF (0.40 um). Metal of another net on the same layer, wires, vias and supply straps alike, must stay at
 least twice the least spacing away (0.42 um). The check writes the Clock trunk record from the figures
 that it measures and from the clock transition summary.
+
+The clock pin of a clock gate is on Metal1, as are a buffer's pins, so every trunk net leaves Metal4
+and Metal5 at each of its pins. The via stack there, the short jogs on Metal2 and Metal3 that take it to
+a free trunk track, and the router's taper of the wire to the least width at the pin are pin access, not
+trunk. A piece of metal off Metal4 and Metal5, or under 0.40 um wide, is taken as pin access when every
+part of it lies within 5 um of the box of a pin of its own net (a clock gate's clock pin, a buffer's pin
+or the ``clk_core`` port). Pin access is held to neither the layer, the width nor the spacing rule. For
+each layer the check reports the number of such pieces, the longest, and on Metal4 and Metal5 the nearest
+metal of another net. Any piece that reaches farther from the pins fails the check, and the record names
+every trunk net that is joined by pin access alone.
+
+The 5 um come from the track and cell geometry. A trunk wire 0.40 um wide with 0.42 um clear on each side
+keeps the centre line of a least-width wire 0.72 um from its own, so it takes its Metal4 track (pitch
+0.48 um) and the track on each side. Where no such window of three free tracks lies over a pin, the via
+stack jogs on Metal2 or Metal3 to the nearest one. 5 um spans ten Metal4 tracks on each side of the pin,
+room for three such windows, and more than the height of a cell row (3.78 um), so a jog into the next row
+is covered as well.
 
 Layout figures
 --------------

@@ -108,66 +108,132 @@ proc special_shapes {net} {
     return $shapes
 }
 
-# trunk segments, vias aside
-# a via stack that reaches a pin may need short pieces of metal between its vias, off the trunk layers or
-# at the least width, where the vias do not stack exactly. A piece of at most one routing pitch that
-# touches a via of its own net counts as part of the via; anything longer is held to the trunk rules.
-set via_piece [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
-proc touches_via {shape vias} {
-    lassign $shape layer_name x0 y0 x1 y1
-    foreach via $vias {
-        lassign $via via_layer vx0 vy0 vx1 vy1
-        if {$via_layer eq $layer_name && $x0 <= $vx1 && $vx0 <= $x1 && $y0 <= $vy1 && $vy0 <= $y1} { return 1 }
+# pin access
+# a clock gate's CLK pin is on Metal1, so every trunk net must leave Metal4 and Metal5 at its pins. Metal
+# off those layers or under the width that lies wholly within 5 um of the net's pins is counted as pin
+# access and held to neither the layer, width nor spacing rule.
+set pin_access 5.0
+set zone_reach [expr {round($pin_access * $dbu_per_micron)}]
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    return 0
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
 }
+
+# reach of a shape from its net's pins
+# the distance to the nearest pin box is piecewise linear along the run, so its peak lies at an end or
+# where two of its lines cross.
+proc pin_reach {shape pins} {
+    lassign $shape layer_name x0 y0 x1 y1
+    if {[llength $pins] == 0} { return "" }
+    if {$x1 - $x0 < $y1 - $y0} {
+        set pins [lmap pin $pins {lassign $pin a b c d; list $b $a $d $c}]
+        lassign [list $y0 $x0 $y1 $x1] x0 y0 x1 y1
+    }
+    set lines {}
+    foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        lappend lines [list $px0 $px1 [expr {max($py0 - $y0, $y1 - $py1, 0)}]]
+    }
+    set points [list $x0 $x1]
+    foreach first $lines {
+        lassign $first a b c
+        foreach second $lines {
+            lassign $second a2 - c2
+            lappend points [expr {($a2 + $b) / 2.0}] [expr {$a - $c2}] [expr {$b + $c2}]
+        }
+    }
+    set reach 0
+    foreach t $points {
+        if {$t < $x0 || $t > $x1} continue
+        set least ""
+        foreach line $lines {
+            lassign $line a b c
+            set distance [expr {max($a - $t, $t - $b, $c)}]
+            if {$least eq "" || $distance < $least} { set least $distance }
+        }
+        set reach [expr {max($reach, $least)}]
+    }
+    return $reach
+}
+
+# trunk segments, vias aside
 set segments {}
 set length {}
 set widths {}
 set off_layer {}
 set narrow {}
 set unrouted {}
-set via_pieces 0
-set longest_piece 0
+set access_count {}
+set access_longest {}
+set access_items {}
+set access_nets {}
 dict for {name net} $trunk {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend unrouted $name
         continue
     }
-    set shapes [wire_shapes $wire]
-    set vias [lsearch -all -inline -index 5 $shapes 1]
-    foreach shape $shapes {
+    set pins [pin_boxes $net]
+    set trunk_run 0
+    set access_run 0
+    set faults [expr {[llength $off_layer] + [llength $narrow]}]
+    foreach shape [wire_shapes $wire] {
         lassign $shape layer_name x0 y0 x1 y1 via
-        lappend segments [list $layer_name $name $x0 $y0 $x1 $y1]
-        if {$via} continue
         set width [expr {min($x1 - $x0, $y1 - $y0)}]
         set run [expr {max($x1 - $x0, $y1 - $y0) - $width}]
         set off [expr {$layer_name ni $trunk_layer_names}]
-        if {($off || $width < [dict get $least_width $layer_name]) && $run <= $via_piece && [touches_via $shape $vias]} {
-            incr via_pieces
-            set longest_piece [expr {max($longest_piece, $run)}]
+        set thin [expr {!$off && $width < [dict get $least_width $layer_name]}]
+        set reach [expr {$off || $thin ? [pin_reach $shape $pins] : ""}]
+        set access [expr {$reach ne "" && $reach <= $zone_reach}]
+        if {$via} {
+            if {!$off} { lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 $access] }
             continue
         }
+        if {$access} {
+            incr access_run $run
+            dict incr access_count $layer_name
+            if {![dict exists $access_longest $layer_name] || $run > [dict get $access_longest $layer_name]} {
+                dict set access_longest $layer_name $run
+            }
+            lappend access_items [format "%s on %s, %.2f um wide, %.2f um at (%.1f, %.1f), reaching %.2f um from the pins" \
+                $name $layer_name [um $width] [um $run] [um $x0] [um $y0] [um $reach]]
+            if {!$off} { lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 1] }
+            continue
+        }
+        set where [expr {$reach eq "" ? "" : [format ", reaching %.2f um from the pins" [um $reach]]}]
         if {$off} {
-            lappend off_layer [format "%s on %s, %.2f um at (%.1f, %.1f)" $name $layer_name [um $run] [um $x0] [um $y0]]
+            lappend off_layer [list $run $name [format " on %s, %.2f um at (%.1f, %.1f)%s" $layer_name [um $run] [um $x0] [um $y0] $where]]
             continue
         }
+        lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 0]
+        incr trunk_run $run
         dict incr length $layer_name $run
         dict incr widths $layer_name,[format %.2f [um $width]] $run
-        if {$width < [dict get $least_width $layer_name]} {
-            lappend narrow [format "%s %.2f um wide on %s at (%.1f, %.1f)" $name [um $width] $layer_name [um $x0] [um $y0]]
+        if {$thin} {
+            lappend narrow [list $run $name [format " %.2f um wide on %s, %.2f um at (%.1f, %.1f)%s" [um $width] $layer_name [um $run] [um $x0] [um $y0] $where]]
         }
     }
+    if {$trunk_run == 0 && [llength $off_layer] + [llength $narrow] == $faults} {
+        lappend access_nets [list $name [format "%.1f" [um $access_run]]]
+    }
 }
+set off_layer [lsort -decreasing -real -index 0 $off_layer]
+set narrow [lsort -decreasing -real -index 0 $narrow]
 
 # spacing: the nearest metal of another net on the same trunk layer, wires, vias and straps alike,
-# found through bins of 10 um around the trunk metal
+# found through bins of 10 um around the trunk metal. Pin-access pieces are measured but not held to it.
 set bin [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins {}
 foreach segment $segments {
     lassign $segment layer_name name x0 y0 x1 y1
-    if {$layer_name ni $trunk_layer_names} continue
     set reach [dict get $least_spacing $layer_name]
     for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
         for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
@@ -191,18 +257,19 @@ proc near_trunk {net_name shapes} {
             }
         }
         foreach segment $candidates {
-            lassign $segment layer trunk_name sx0 sy0 sx1 sy1
+            lassign $segment layer trunk_name sx0 sy0 sx1 sy1 access
             if {$trunk_name eq $net_name} continue
             set dx [gap $x0 $x1 $sx0 $sx1]
             set dy [gap $y0 $y1 $sy0 $sy1]
             set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-            if {![dict exists $nearest $layer_name] || $distance < [dict get $nearest $layer_name]} {
-                dict set nearest $layer_name $distance
+            set key "$layer_name $access"
+            if {![dict exists $nearest $key] || $distance < [dict get $nearest $key]} {
+                dict set nearest $key $distance
             }
             set pair "$trunk_name $net_name"
-            if {$distance < $reach && (![dict exists $close $pair] || $distance < [lindex [dict get $close $pair] 0])} {
-                dict set close $pair [list $distance [format "%s and %s %.3f um apart on %s at (%.1f, %.1f)" \
-                    $trunk_name $net_name [um $distance] $layer_name [um $sx0] [um $sy0]]]
+            if {!$access && $distance < $reach && (![dict exists $close $pair] || $distance < [lindex [dict get $close $pair] 0])} {
+                dict set close $pair [list $distance $trunk_name $net_name [format " %.3f um apart on %s at (%.1f, %.1f)" \
+                    [um $distance] $layer_name [um $sx0] [um $sy0]]]
             }
         }
     }
@@ -242,14 +309,35 @@ foreach key {worst_ns worst_at runs over} {
 }
 
 # figures
-set problems [expr {[llength $unrouted] + [llength $off_layer] + [llength $narrow] + [dict size $close]}]
-set report [open $::env(CHECK_OUT)/clock_trunk.txt w]
-puts $report "trunk nets [dict size $trunk], clock gates $gates, via pieces $via_pieces"
-dict for {name net} $trunk { puts $report "trunk: $name" }
-foreach list_name {unrouted off_layer narrow} {
-    foreach item [set $list_name] { puts $report "$list_name: $item" }
+proc close_text {item {quote ""}} {
+    lassign $item distance trunk_name net_name rest
+    return "$quote$trunk_name$quote and $quote$net_name$quote$rest"
 }
-dict for {pair item} $close { puts $report "close: [lindex $item 1]" }
+proc count_of {count noun} {
+    if {$count == 1} { return "1 $noun" }
+    return "$count ${noun}s"
+}
+proc width_range {least most} {
+    if {$least eq $most} { return $least }
+    return "$least to $most"
+}
+proc nearest_text {key} {
+    if {![dict exists $::nearest $key]} { return "none within 10" }
+    return [format %.2f [um [dict get $::nearest $key]]]
+}
+
+set problems [expr {[llength $unrouted] + [llength $off_layer] + [llength $narrow] + [dict size $close]}]
+set access_total [tcl::mathop::+ 0 {*}[dict values $access_count]]
+set report [open $::env(CHECK_OUT)/clock_trunk.txt w]
+puts $report "trunk nets [dict size $trunk], clock gates $gates, pin-access pieces $access_total within $pin_access um of a pin"
+dict for {name net} $trunk { puts $report "trunk: $name" }
+foreach item $unrouted { puts $report "unrouted: $item" }
+foreach list_name {off_layer narrow} {
+    foreach item [set $list_name] { puts $report "$list_name: [join [lrange $item 1 end] {}]" }
+}
+dict for {pair item} $close { puts $report "close: [close_text $item]" }
+foreach item $access_items { puts $report "pin access: $item" }
+foreach item $access_nets { puts $report "pin access alone: [lindex $item 0], [lindex $item 1] um" }
 close $report
 
 set layer_rows {}
@@ -263,18 +351,34 @@ foreach layer_name $trunk_layer_names {
         if {$least eq "" || $width < $least} { set least $width }
         if {$most eq "" || $width > $most} { set most $width }
     }
-    set spacing [expr {[dict exists $nearest $layer_name] ? [format %.2f [um [dict get $nearest $layer_name]]] : "none within 10"}]
-    lappend layer_rows [list $layer_name [format %.0f [um [dict get $length $layer_name]]] $least $most \
-        [format %.2f [um [dict get $least_width $layer_name]]] $spacing [format %.2f [um [dict get $least_spacing $layer_name]]]]
+    lappend layer_rows [list $layer_name [format %.0f [um [dict get $length $layer_name]]] [width_range $least $most] \
+        [format %.2f [um [dict get $least_width $layer_name]]] [nearest_text "$layer_name 0"] \
+        [format %.2f [um [dict get $least_spacing $layer_name]]]]
 }
+set access_rows {}
+foreach layer [$tech getLayers] {
+    set layer_name [$layer getName]
+    if {![dict exists $access_count $layer_name]} continue
+    set spacing [expr {$layer_name in $trunk_layer_names ? [nearest_text "$layer_name 1"] : ""}]
+    lappend access_rows [list $layer_name [dict get $access_count $layer_name] \
+        [format %.2f [um [dict get $access_longest $layer_name]]] $spacing]
+}
+
 foreach row $layer_rows {
-    lassign $row layer_name run least most width_limit spacing spacing_limit
-    puts "$layer_name: $run um of trunk, $least to $most um wide (at least $width_limit), other metal $spacing um away (at least $spacing_limit)"
+    lassign $row layer_name run width width_limit spacing spacing_limit
+    puts "$layer_name: $run um of trunk, $width um wide (at least $width_limit), other metal $spacing um away (at least $spacing_limit)"
 }
-foreach list_name {unrouted off_layer narrow} {
-    foreach item [lrange [set $list_name] 0 4] { puts "    $list_name: $item" }
+foreach row $access_rows {
+    lassign $row layer_name count longest spacing
+    set kind [expr {$spacing eq "" ? "" : " under the least width"}]
+    set near [expr {$spacing eq "" ? "" : ", other metal $spacing um away"}]
+    puts "$layer_name pin access: [count_of $count piece]$kind within $pin_access um of a pin, the longest $longest um$near"
 }
-foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts "    close: [lindex $item 1]" }
+foreach item [lrange $unrouted 0 4] { puts "    unrouted: $item" }
+foreach list_name {off_layer narrow} {
+    foreach item [lrange [set $list_name] 0 4] { puts "    $list_name: [join [lrange $item 1 end] {}]" }
+}
+foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts "    close: [close_text $item]" }
 
 # the one-page record
 set page [open $::env(CHECK_RECORD) w]
@@ -296,31 +400,59 @@ puts $page "     - Least width (um)"
 puts $page "     - Nearest other metal (um)"
 puts $page "     - Least spacing (um)"
 foreach row $layer_rows {
-    lassign $row layer_name run least most width_limit spacing spacing_limit
-    puts $page "   * - $layer_name"
-    puts $page "     - $run"
-    if {$least eq $most} {
-        puts $page "     - $least"
-    } else {
-        puts $page "     - $least to $most"
-    }
-    puts $page "     - $width_limit"
-    puts $page "     - $spacing"
-    puts $page "     - $spacing_limit"
+    puts $page "   * - [lindex $row 0]"
+    foreach value [lrange $row 1 end] { puts $page "     - $value" }
 }
 puts $page ""
 puts $page "The least width and spacing are twice those of the technology LEF. Vias are not counted as trunk"
-puts $page "segments, nor are pieces of metal of at most one routing pitch (0.48 um) that join the vias of a stack"
-puts $page [format "(%d such pieces, the longest %.2f um). The spacing is measured from every wire, via and strap of" $via_pieces [um $longest_piece]]
-puts $page "another net on the same layer, within 10 um of the trunk."
+puts $page "segments. The spacing is measured from every wire, via and strap of another net on the same layer,"
+puts $page "within 10 um of the trunk."
+puts $page ""
+puts $page "A clock gate's clock pin is on Metal1, so every trunk net leaves Metal4 and Metal5 at its pins. Metal off"
+puts $page "those layers or under the least width is taken as pin access, and not as trunk, where every part of it"
+puts $page "lies within $pin_access um of a pin of its own net, as the Clock trunk section of the Project checks describes."
+if {[llength $access_rows] == 0} {
+    puts $page "The layout has no such piece."
+} else {
+    puts $page ""
+    puts $page ".. list-table:: Pin access"
+    puts $page "   :header-rows: 1"
+    puts $page ""
+    puts $page "   * - Layer"
+    puts $page "     - Pieces"
+    puts $page "     - Longest (um)"
+    puts $page "     - Nearest other metal (um)"
+    foreach row $access_rows {
+        lassign $row layer_name count longest spacing
+        puts $page "   * - $layer_name"
+        puts $page "     - $count"
+        puts $page "     - $longest"
+        puts $page "     - [expr {$spacing eq "" ? "not measured" : $spacing}]"
+    }
+}
+set access_names [lmap item $access_nets {format "``%s`` (%s um)" {*}$item}]
+if {[llength $access_names] == 1} {
+    puts $page ""
+    puts $page "The net [lindex $access_names 0] joins its pins by pin access alone, with no run on Metal4 or Metal5."
+} elseif {[llength $access_names] > 1} {
+    puts $page ""
+    puts $page "These nets join their pins by pin access alone, with no run on Metal4 or Metal5:"
+    puts $page "[join [lrange $access_names 0 end-1] {, }] and [lindex $access_names end]."
+}
 puts $page ""
 if {$problems == 0} {
-    puts $page "Every trunk segment lies on Metal4 or Metal5 at no less than the least width, and no metal of another"
-    puts $page "net comes closer than the least spacing."
+    puts $page "Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and"
+    puts $page "no metal of another net comes closer than the least spacing."
 } else {
-    puts $page [format "The trunk has %d segments off Metal4 and Metal5, %d segments under the least width, %d pairs of" \
-        [llength $off_layer] [llength $narrow] [dict size $close]]
-    puts $page "nets closer than the least spacing and [llength $unrouted] unrouted nets. They are listed in the check's report."
+    puts $page "Outside the pin access, the trunk has [count_of [llength $off_layer] segment] off Metal4 and Metal5,"
+    puts $page "[count_of [llength $narrow] segment] under the least width, [count_of [dict size $close] pair] of nets closer than the"
+    puts $page "least spacing and [count_of [llength $unrouted] {unrouted net}]. The first of each kind are:"
+    puts $page ""
+    foreach item [lrange $unrouted 0 4] { puts $page "- ``$item`` is not routed." }
+    foreach list_name {off_layer narrow} {
+        foreach item [lrange [set $list_name] 0 4] { puts $page "- ``[lindex $item 1]``[lindex $item 2]." }
+    }
+    foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts $page "- [close_text $item ``]." }
 }
 puts $page ""
 puts $page "The worst clock transition at any clock-tree pin, over [dict get $transition runs] corners and modes, is"
@@ -328,9 +460,10 @@ puts $page "[dict get $transition worst_ns] ns at [dict get $transition worst_at
 puts $page "[dict get $transition over] readings over the limit."
 close $page
 
+set layers_used [join [lmap row $layer_rows {lindex $row 0}] { and }]
 if {$problems == 0} {
-    puts "PASS clock_trunk: [dict size $trunk] trunk nets to $gates clock gates on [join [lmap row $layer_rows {lindex $row 0}] { and }], at least the least width and spacing"
+    puts "PASS clock_trunk: [count_of [dict size $trunk] {trunk net}] to [count_of $gates {clock gate}] on $layers_used, at least the least width and spacing, [count_of $access_total {pin-access piece}] within $pin_access um of a pin"
 } else {
-    puts "FAIL clock_trunk: [llength $off_layer] segments off Metal4 and Metal5, [llength $narrow] too narrow, [dict size $close] net pairs too close, [llength $unrouted] nets unrouted"
+    puts "FAIL clock_trunk: outside the pin access, [count_of [llength $off_layer] segment] off Metal4 and Metal5, [llength $narrow] too narrow, [count_of [dict size $close] {net pair}] too close, [llength $unrouted] unrouted"
     exit 1
 }
