@@ -204,8 +204,10 @@ The ``clk_core`` trunk is every net from the ``clk_core`` pin down to an engine 
 (``gen_engine[e].u_engine.u_clock_gate.u_cell``), with the branches that leave it for the ungated regions.
 These nets take the rule ``clock_trunk``, 0.40 um wide and 0.42 um apart on Metal4 and Metal5, twice the
 least width and spacing. Clock nets that reach no register are routed on Metal4 and Metal5. Where no
-Metal4 track is free above a cell's pin, the detailed router reaches the pin with a short piece of Metal3
-or a tapered end at the least width (16 pieces of up to 4.1 um in the last run).
+Metal4 track is free above a cell's pin, the detailed router reaches the pin with a short piece of Metal2
+or Metal3 or a tapered end at the least width (36 pieces within 5 um of a pin in the last run). Where the
+pins of a trunk net lie close together, as those of the clock gates of engines 1 and 2 and their buffer
+do, the router joins them on Metal2 and Metal3.
 
 ``clk_axi`` has its own small tree in the north-east corner, which ends far earlier than the ``clk_core``
 tree. Buffers (``sg13g2_buf_4``) are added after the ``clk_axi`` pin until the mean latency of the
@@ -224,7 +226,10 @@ to the cells' pins and rails. Global routing leaves 30% of Metal2 and Metal3 and
 unused in its capacity for the detailed router. After global routing, the design rules, setup and hold
 are repaired again on the routed estimates, and the changed nets are routed again. Antenna violations
 are repaired with ``sg13g2_antennanp`` diodes, keeping 30% below the allowed ratios, before the detailed
-route, and the detailed router cures what is left. The rows are then filled with fill cells alone,
+route, and the detailed router cures what is left. The detailed router takes a few nets far round the
+ends of the macro rows, longer than their global routes, so the routed wires are extracted, slew and load
+are repaired once more with the same margins, and the nets whose cells changed or moved are routed again
+(16 nets in the last run). The rows are then filled with fill cells alone,
 because decap cells placed beside routed wires break the kit's rule M1.b. The final DEF is written
 before the parasitics are extracted for the last timing report.
 
@@ -246,8 +251,9 @@ Target               Reads                                                 Write
 ``floorplan``        ``1_synth.v``, ``pin_order.csv``                      ``2_1_floorplan.def``, ``2_2_pdn.def``
 ``place``            ``2_2_pdn.def``                                       ``3_1_global.def``, ``3_place.def``
 ``cts``              ``3_place.def``                                       ``4_cts.def``
-``route``            ``4_cts.def``                                         ``5_1_global.def``, ``5_route.def``,
-                                                                           ``6_final.def``, ``6_final.spef``
+``route``            ``4_cts.def``                                         ``5_1_global.def``, ``5_route.spef``,
+                                                                           ``5_route.def``, ``6_final.def``,
+                                                                           ``6_final.spef``
 ``gds``              ``6_final.def``, the cells' and SRAMs' GDS            ``6_final.gds``
 ``image``            ``6_final.def``                                       ``runs/bse_layout.png``
 ``check-floorplan``  ``2_1_floorplan.def``, ``3_place.def``, the settings  ``check_floorplan.txt``

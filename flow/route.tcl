@@ -32,6 +32,41 @@ write_def $results/5_1_global.def
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# repair on the routed wires
+# the detailed router takes a few nets round the ends of the macro rows, far longer than their global
+# routes, so slew and load are repaired once more on the extracted wires and the changed nets routed again.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set state {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend state "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $state]
+    }
+    return $pins
+}
+set before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+set after [net_pins]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts $record "routed repair: $rerouted nets routed again"
 check_antennas -report_file $reports/route_antennas.txt
 write_def $results/5_route.def
 
