@@ -3,7 +3,7 @@ include Makefile.flow
 
 SIGNOFF_CONFIG = signoff/bse.toml
 
-.PHONY: all test ci sizes signoff
+.PHONY: all test ci sizes signoff power-sources
 
 all: gds
 
@@ -23,3 +23,7 @@ ci: test sizes gds check-floorplan check-floorplan-bad early check-reset-x check
 # whole sign-off of the routed block with the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
+
+# feed points of the grid at the chip's TopMetal2 crossings, for the sign-off drop check
+power-sources: $(RESULTS)/6_final.def
+	python3 scripts/power_sources.py $< > signoff/power_sources.toml

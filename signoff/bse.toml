@@ -1,4 +1,4 @@
-include = "signoff/bse.limits.toml"
+include = ["signoff/bse.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
