@@ -125,7 +125,9 @@ SRAMs only and connect the macros' supply bars to TopMetal1. The block has no sh
 TopMetal2, which is left to the chip's grid.
 
 The chip's horizontal TopMetal2 straps are expected to cross the block's TopMetal1 pins
-at a pitch of 100 um. The block's sign-off feeds its grid at those crossing points and
+at a pitch of 100 um for each net, the ``VDD`` straps at y = 25 um + k x 100 um and the
+``VSS`` straps at y = 75 um + k x 100 um from the block's origin. The block's sign-off
+feeds its grid at those crossing points and
 nowhere else, and its static IR result (at most 2% per rail) holds for that feed. A chip
 grid with a wider pitch needs the block's IR check repeated at the chip's crossing
 points. The kit's TM2.bR spacing between the chip's TopMetal2 straps is the chip's
