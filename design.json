@@ -25,25 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.8125, "target_ns": 7.8125},
-    {"port": "clk_axi", "period_ns": 15.625, "target_ns": 15.625}
+    {
+      "port": "clk_core",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 15.625,
+      "target_ns": 15.625
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bse_tb",
-    "files": ["tb/bse_model.sv", "tb/bse_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/bse_model.sv",
+      "tb/bse_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=turnaround",
+      "+test=lines",
+      "+test=sequencer",
+      "+test=axi",
+      "+test=retry",
+      "+test=descriptor",
+      "+test=reset_bridge"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/bse_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/bse_func.sdc"]},
-  "goal": {"figure": "lane_throughput_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/bse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_throughput_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
