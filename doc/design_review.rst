@@ -30,8 +30,8 @@ sign-off record. The results of the layout rows are given in the column.
        Metal5 straps run over the SRAMs only and cross the bars at a pitch that lands a
        strap on every short VDD bar.
      - * sign-off check macros, passed 15 of 15 on the routed layout
-       * sign-off check grid, failed on the supply pins of the fill cells, which the flow
-         now connects, and to be run again
+       * sign-off check grid, passed 7 of 7 in run ``signoff_route_k`` after the fill
+         cells were connected
    * - 2
      - All payload passed through the two-port header queue, whose derated read takes two
        cycles. NRZI frames of a header, four payload words and a CRC-32 reached at most 35
@@ -104,7 +104,7 @@ sign-off record. The results of the layout rows are given in the column.
      - No change. The ceiling guards against a runaway synthesis at twice the estimate,
        because synthesis settings alone move the count by about half. The planned 108,000
        placed cells is reported against the measured count.
-     - * sign-off size check, passed with 82,785 logic cells of 216,000
+     - * sign-off size check, passed with 83,808 logic cells of 216,000 (run ``signoff_route_k``)
    * - 9
      - With default sources, sign-off fed the whole length of each TopMetal1 pin, which
        read under 1% and hid the drop along the straps. A share of the 2% for the chip was
@@ -113,7 +113,8 @@ sign-off record. The results of the layout rows are given in the column.
      - The requirements give the block 2% per rail, and the block is one level, so the
        limit stays 2%. Sign-off feeds the grid at the expected TopMetal2 crossings, 100 um
        apart, as stated in the Integration notes, section Supply.
-     - * sign-off IR check, pending with no figure yet
+     - * sign-off IR check fed at the expected TopMetal2 crossings, passed with 0.074% on
+         ``VDD`` and 0.053% on ``VSS`` (run ``signoff_route_k_function``)
    * - R2-1
      - A header could be dispatched before its payload was stored. The engine then sent
        words that had not arrived, with a CRC over stale data.
