@@ -836,48 +836,46 @@ sign-off record.
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - ``route_j`` missed setup by 0.979 ns on the reset bypass path alone and met hold
-       by 0.032 ns. The bypass is now a kit multiplexer cell, and the timing is to be run
-       again on a layout with it.
+     - Met in ``signoff_route_k``: setup +0.338 ns at the slow corner, hold +0.059 ns at
+       the fast corner.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
-     - The runs exist, and the result is in the sign-off record.
+     - 7 after a ``WAIT`` and 8 after a ``JUMP`` for every flag and line code, but the
+       ``TIMEOUT`` case of NRZI on one lane fails the turnaround run, so the goal is open.
    * - Lane throughput ratio
      - at least 0.95
      - workload run
-     - The run exists, and the result is in the sign-off record.
+     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_k``.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
-     - Passed in ``route_j``, worst 0.266 ns.
+     - Passed on the layout of ``route_k``, worst 0.265 ns at the slow corner.
    * - Clock trunks
      - Metal4 and Metal5, twice minimum width and spacing
      - project script
-     - Failed in ``route_j``, as described under Clock tree.
+     - Failed on the layout of ``route_k`` on one net, which runs 34 um on Metal2 beyond
+       the pin-access zone (Clock trunk record).
    * - SRAM supply pins connected
      - every supply pin of every macro
      - sign-off macros and grid checks
-     - The macros check passed 15 of 15 on the routed layout. The grid check failed on
-       the supply pins of the fill cells, which the flow now connects, and is to be run
-       again.
+     - Both passed in ``signoff_route_k`` (macros 15 of 15, grid 7 of 7).
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - The IR check of sign-off is pending and has not yet given a figure.
+     - 0.074% on ``VDD`` and 0.053% on ``VSS`` in ``signoff_route_k_function``.
    * - Cell count
      - at most 216,000 logic cells, twice the planned 108,000
      - sign-off size check
-     - Passed with 82,785 logic cells.
+     - Passed with 83,808 logic cells in ``signoff_route_k``.
    * - Outline
      - under 7 mm2
      - sign-off figures
-     - 4.516 mm2 in ``route_j``.
+     - 4.519 mm2 in ``signoff_route_k``.
    * - TopMetal2 shapes
      - none
      - project script
-     - The flow draws no TopMetal2. The check exists, and its result is in the sign-off
-       record.
+     - None on the layout of ``route_k`` (layout figures check).
 
 Project scripts also hold the placed design to the floorplan and scan targets. They
 check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,
