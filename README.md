@@ -16,7 +16,7 @@ SRAMs rather than the 14 of an eight-engine block.
 ![Layout of bse](runs/bse_layout.png)
 
 **Status: not signed off.** The last whole sign-off run ended in SIGNOFF FAIL. Every open item is listed
-in `signoff/pending` and `tb/pending` with its figure, and summarized below.
+in `signoff/pending` with its figure, and summarized below.
 
 ## Targets and results
 
