@@ -152,8 +152,7 @@
     value = 8'($urandom);
     case (code)
       CODE_NRZ: value[7] = 1'b1;
-      CODE_NRZI: value = 8'h00;
-      CODE_MANCHESTER: value[7] = 1'b0;
+      CODE_NRZI, CODE_MANCHESTER: value[7] = 1'b0;
       default: value[4:0] = neutral[$urandom_range(7)];
     endcase
     return value;
@@ -161,7 +160,27 @@
 
   localparam bit [31:0] MATCH_PATTERN = 32'hB38F_4E1D;
 
-  // each timed field must find the lanes empty, so the waits cover one 8-bit field
+  // the first cycle after a given one in which a lane of the engine leaves an idle level of 0
+  task automatic wait_activity(int e, longint after, int limit, string what, output longint at);
+    int waited;
+    waited = 0;
+    at = -1;
+    while (at < 0 && waited < limit) begin
+      foreach (activity[e][i])
+        if (activity[e][i] > after) begin
+          at = activity[e][i];
+          break;
+        end
+      if (at < 0) begin
+        tick();
+        waited++;
+      end
+    end
+    if (at < 0)
+      fail($sformatf("%s: no lane activity after cycle %0d", what, after));
+  endtask
+
+  // each timed field must find the lanes idle from the reply on, so the waits cover one 8-bit field
   function automatic void turnaround_timing(bit [1:0] code, int width, int e, output int nops_nak,
                                             output int delay_ack, output int delay_error, output int timeout);
     int lane_cycles;
@@ -170,10 +189,10 @@
       CODE_8B10B: lane_cycles = (10 + width - 1) / width;
       default: lane_cycles = (8 + width - 1) / width;
     endcase
-    nops_nak = lane_cycles + 1 + e % 2;
+    nops_nak = lane_cycles + 3 + e % 2;
     delay_ack = lane_cycles + 2 + e % 3;
-    delay_error = lane_cycles + 1 + e % 2;
-    timeout = lane_cycles + 2 + e % 4;
+    delay_error = lane_cycles + 2 + e % 2;
+    timeout = lane_cycles + 3 + e % 4;
   endfunction
 
   // exact reply-to-lane figures for every flag in one line code and width
@@ -282,13 +301,14 @@
     longint p5;
     bit body[$];
     string what;
+    longint shown;
 
     what = $sformatf("code %0d width %0d", code, width);
     count = 32 / width;
     turnaround_timing(code, width, e, nops_nak, delay_ack, delay_error, timeout);
 
-    wait_mark((100 * (e + 4 * batch) + 1) << 8, 4000, {what, " marker"});
-    p0 = mark_seen((100 * (e + 4 * batch) + 1) << 8) + 24 + count;
+    wait_activity(e, cycle, 4000, {what, " marker"}, p0);
+    p0 = p0 + 24 + count;
     p1 = p0 + 4 + delay_ack;
     p2 = p1 + 3 + nops_nak;
     p3 = p2 + 5 + delay_error;
@@ -311,18 +331,18 @@
     present_pattern(e, width, MATCH_PATTERN, p5);
     present_stream(e, width, body, p5 + 1);
 
-    wait_mark((100 * (e + 4 * batch) + 2) << 8, 200 + 2 * count, {what, " after MATCH"});
-    turnaround({"WAIT MATCH ", what}, p0, mark_seen((100 * (e + 4 * batch) + 2) << 8), 7);
-    wait_mark((100 * (e + 4 * batch) + 3) << 8, 200, {what, " after ACK"});
-    turnaround({"WAIT ACK ", what}, p1, mark_seen((100 * (e + 4 * batch) + 3) << 8), 7);
-    wait_mark((100 * (e + 4 * batch) + 4) << 8, 200, {what, " after NAK"});
-    turnaround({"JUMP NAK ", what}, p2, mark_seen((100 * (e + 4 * batch) + 4) << 8), 8);
-    wait_mark((100 * (e + 4 * batch) + 5) << 8, 200, {what, " after ERROR"});
-    turnaround({"WAIT ERROR ", what}, p3, mark_seen((100 * (e + 4 * batch) + 5) << 8), 7);
-    wait_mark((100 * (e + 4 * batch) + 6) << 8, 200, {what, " after TIMEOUT"});
-    turnaround({"WAIT TIMEOUT ", what}, p4, mark_seen((100 * (e + 4 * batch) + 6) << 8), 7);
-    wait_mark((100 * (e + 4 * batch) + 7) << 8, 400, {what, " after CRC_OK"});
-    turnaround({"JUMP CRC_OK ", what}, p5 + body.size() / width, mark_seen((100 * (e + 4 * batch) + 7) << 8), 8);
+    wait_activity(e, p0, 200 + 2 * count, {what, " after MATCH"}, shown);
+    turnaround({"WAIT MATCH ", what}, p0, shown, 7);
+    wait_activity(e, p1, 200, {what, " after ACK"}, shown);
+    turnaround({"WAIT ACK ", what}, p1, shown, 7);
+    wait_activity(e, p2, 200, {what, " after NAK"}, shown);
+    turnaround({"JUMP NAK ", what}, p2, shown, 8);
+    wait_activity(e, p3, 200, {what, " after ERROR"}, shown);
+    turnaround({"WAIT ERROR ", what}, p3, shown, 7);
+    wait_activity(e, p4, 200, {what, " after TIMEOUT"}, shown);
+    turnaround({"WAIT TIMEOUT ", what}, p4, shown, 7);
+    wait_activity(e, p5 + body.size() / width, 400, {what, " after CRC_OK"}, shown);
+    turnaround({"JUMP CRC_OK ", what}, p5 + body.size() / width, shown, 8);
   endtask
 
   task automatic test_turnaround();
