@@ -7,9 +7,9 @@ SIGNOFF_CONFIG = signoff/bse.toml
 
 all: gds
 
-# function: lock, design, bench and mutants on the RTL
+# function: lock, design, bench, coverage and mutants on the RTL
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # elaboration and synthesis at the ends of the sizing range
 sizes: synth

@@ -841,8 +841,8 @@ sign-off record.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
-     - 7 after a ``WAIT`` and 8 after a ``JUMP`` for every flag and line code, but the
-       ``TIMEOUT`` case of NRZI on one lane fails the turnaround run, so the goal is open.
+     - 8 at most (7 after a ``WAIT``, 8 after a ``JUMP``) for every flag and line code, in
+       ``bench_turnaround_fix``.
    * - Lane throughput ratio
      - at least 0.95
      - workload run

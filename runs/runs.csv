@@ -18,3 +18,4 @@ size_e8,2026-12-25,placement,placement estimate,0.577,0.000,,,,,192177,sizing.rs
 route_k,2026-12-25,gds,sign-off,0.338,0.000,0.059,0,0,1610113,110737,routed_repair.rst
 signoff_route_k,2026-12-25,sign-off (whole),sign-off,0.338,0.000,0.059,0,0,1610113,110737,signoff_route_k.rst
 signoff_route_k_function,2026-12-25,sign-off (function and timing groups),sign-off,0.338,0.000,0.059,,,1610113,110737,signoff_route_k.rst
+bench_turnaround_fix,2026-12-25,sign-off (bench coverage mutants goals gatesim),sign-off,,,,,,,,signoff_route_k.rst

@@ -52,3 +52,36 @@ Largest reply-to-lane count                 8 (bench version of that run)
 
 Not run here: the project's own checks, which ran on the same layout (scan shift, reset X, clock
 transition and layout figures passed; the clock trunk check failed on one net).
+
+Turnaround fix
+--------------
+
+Run ``bench_turnaround_fix``: the function groups again on the same RTL and layout, after a change to
+the testbench alone. The turnaround run had found the first bit after each wait by a marker in the
+field's data, which in NRZI on one lane can equal the idle level for several bits. It now times each
+turnaround from the first cycle in which a lane of the engine leaves its idle level.
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed
+   coverage  lines 99.11 % (at least 90), 1448 of 1461 covered
+   coverage  branches 98.258 % (at least 90), 677 of 689 covered
+   OPEN  mutants      all 70 % (at least 85), 21 of 30 caught; control 75 % (at least 70), 15 of 20 caught
+   PASS  goals        2 of 2 items passed
+   figures: bench_lane_bits_per_cycle=32 bench_lane_bits_peak=32 bench_reply_to_lane_cycles=8
+
+======================================  ===================  ======================
+Figure                                  signoff_route_k      bench_turnaround_fix
+======================================  ===================  ======================
+Bench runs passing                      7 of 8               8 of 8
+Largest reply-to-lane count             not measured         8
+Line / branch coverage                  not measured         99.1% / 98.3%
+Mutants caught, all / control           not measured         21 of 30 / 15 of 20
+======================================  ===================  ======================
+
+The surviving mutants need better tests: the reset bypass pin in functional mode, an engine clock gate
+enable held high, two 8b/10b code-group terms, a reply crossbar bit held high, the microcode read enable
+held high and a register decode constant are not seen at any output by the current runs.
+
+The gate-level runs were repeated after the fix: ``gatesim 16 of 16 items passed``, so every run passes
+on the synthesized and the final netlists from three random starts and from all ones.

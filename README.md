@@ -15,8 +15,9 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-**Status: not signed off.** The last whole sign-off run ended in SIGNOFF FAIL. Every open item is listed
-in `signoff/pending` with its figure, and summarized below.
+**Status: not signed off.** The last whole sign-off run ended in SIGNOFF FAIL on testbench items that
+have since been fixed. Two items remain open and are listed in `signoff/pending` with their figures:
+the mutant score (21 of 30 caught, against 85%) and the project's clock trunk check (one net).
 
 ## Targets and results
 
@@ -39,11 +40,13 @@ from the project's own checks on the same layout, unless the row names another r
 | Outline | rectangle at 1.5:1, long edge south, under 7 mm2 | 2603.52 x 1735.86 um, 4.52 mm2 | signoff_route_k |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (routing check passed; no TopMetal2 shape) | signoff_route_k, layout figures check |
 | Static IR drop | at most 2% per rail | 0.074% VDD and 0.053% VSS fed at the expected TopMetal2 crossings (0.072% fed over the whole pins) | signoff_route_k, signoff_route_k_function |
-| Reply input to dependent lane output | at most 9 core cycles | 7 after a WAIT and 8 after a JUMP for every flag and line code, except the TIMEOUT case of NRZI on one lane, which fails (94) | signoff_route_k_function |
+| Reply input to dependent lane output | at most 9 core cycles | 8 at most: 7 after a WAIT and 8 after a JUMP, for every flag and line code | bench_turnaround_fix |
 | Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_route_k |
 | Size | about 108,000 placed cells | 110,737 placed cells at 4 engines, 10 SRAMs | signoff_route_k |
 | DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_route_k |
-| Testbench, coverage, mutants | every run passes, 90% coverage, mutants caught | 7 of 8 runs pass on RTL and both netlists; coverage and mutants not measured while a run fails | signoff_route_k_function |
+| Testbench | every run passes on the RTL and both netlists | 8 of 8 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | bench_turnaround_fix |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | bench_turnaround_fix |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | **not met**: 21 of 30 (70%); control 15 of 20 (75%) | bench_turnaround_fix |
 
 ## Building and testing
 
