@@ -68,7 +68,8 @@
       "+test=axi",
       "+test=retry",
       "+test=descriptor",
-      "+test=reset_bridge"
+      "+test=reset_bridge",
+      "+test=collisions"
     ]
   },
   "spec": "doc/interface.rst",

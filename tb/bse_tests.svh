@@ -1420,6 +1420,315 @@
     check_payload_words(0, 6, "ring after the core reset");
   endtask
 
+  function automatic void present_pattern_at(int first_lane, int width, bit [31:0] pattern, longint last);
+    int count;
+    count = 32 / width;
+    for (int j = 0; j < 32; j++)
+      present(last - count + 1 + j / width, first_lane + j % width, pattern[31 - j] ? LEVEL_1 : LEVEL_0);
+    for (int i = 0; i < width; i++)
+      present(last + 1, first_lane + i, LEVEL_0);
+  endfunction
+
+  task automatic test_collisions();
+    bit [47:0] m[$];
+    bit [47:0] kept[$];
+    bit [31:0] value;
+    bit [31:0] pattern_old;
+    bit [31:0] pattern_new;
+    longint old_end;
+    longint new_end;
+    longint shown;
+    int queued;
+    int fell_at;
+    int p;
+
+    power_on();
+
+    // engine 0 on its own lanes, engine 1 also reversed on lanes 26 to 31, engine 2 on two sets of lanes,
+    // engine lane 3 on eight lanes, one lane beyond the engine lanes and one disabled
+    for (int k = 0; k < 24; k++)
+      map_lane(k, k);
+    for (int l = 26; l < 32; l++)
+      map_lane(l, 8 + (31 - l));
+    for (int l = 32; l < 40; l++)
+      map_lane(l, 3);
+    map_lane(24, 100);
+    map_lane(25, 5, 0);
+    for (int k = 16; k < 24; k++)
+      map_lane(24 + k, k);
+    for (int k = 24; k < 32; k++)
+      map_lane(32 + k, k);
+    for (int k = 0; k < ENGINE_LANES; k++)
+      reg_write(reply_map_reg(k), (k >= 16 && k < 24) ? 24 + k : k);
+    for (int e = 0; e < ENGINES; e++)
+      reg_write(engine_reg(e, R_VERNIER), $urandom);
+
+    // engines 0 and 1 stream with acknowledges; engine 3 stays stopped while its region fills
+    frame_words_min = 40;
+    frame_words_max = 64;
+    start_workload_engines(2, 60);
+    start_simple(3, 8, 30);
+    generate_mask[3] = 1'b1;
+    desc_generate = 1'b1;
+
+    // engine 2 waits for a pattern that is changed while it runs
+    pattern_old = 32'hC0DE_1234;
+    pattern_new = 32'h9A5F_0E71;
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_arm(0, 0, 0));
+    m.push_back(i_field(8, 32'hA5));
+    m.push_back(i_wait(C_MATCH));
+    m.push_back(i_field(8, 32'hC3));
+    m.push_back(i_halt());
+    engines[2].arm_outcomes = '{OUT_MATCH};
+    set_line(2, CODE_NRZ, 1);
+    reg_write(engine_reg(2, R_RX_PATTERN), pattern_old);
+    reg_write(engine_reg(2, R_RX_MASK), 32'hFFFF_FFFF);
+    load_program(2, m, 0, 0);
+    kept = m;
+
+    set_run(8'h07);
+    wait_activity(2, cycle, 2000, "engine 2 marker", shown);
+    tick(20);
+    reg_write(engine_reg(2, R_RX_PATTERN), pattern_new);
+    old_end = cycle + 40;
+    new_end = old_end + 60;
+    present_pattern_at(40, 1, pattern_old, old_end);
+    present_pattern_at(40, 1, pattern_new, new_end);
+    wait_activity(2, old_end, 200, "engine 2 after the new pattern", shown);
+    if (shown != new_end + 7)
+      fail($sformatf("engine 2 answered in cycle %0d, the new pattern ended in cycle %0d", shown, new_end));
+
+    // microcode and configuration of running engines
+    expect_response(microcode_reg(0, 2), 1, RESP_SLVERR);
+    expect_response(microcode_reg(0, 2) + 4, 1, RESP_SLVERR);
+    expect_response(microcode_reg(1, 0), 0, RESP_SLVERR);
+    reg_write(engine_reg(0, R_VERNIER), $urandom);
+    reg_write(engine_reg(1, R_VERNIER), $urandom, 4'h2);
+
+    // the payload window shares the banks with the engines' reads and the port's writes
+    tick(1500);
+    for (int n = 0; n < 8; n++) begin
+      p = 3 * ENGINE_WORDS + n * 7;
+      if (port.written.exists(p)) begin
+        reg_check(payload_reg(p), port.memory[p][31:0], 32'hFFFF_FFFF, "payload window under traffic");
+        reg_check(payload_reg(p) + 4, port.memory[p][63:32], 32'hFFFF_FFFF, "payload window under traffic");
+      end
+    end
+
+    // the stopped engine's region is full; the others went on
+    desc_generate = 1'b0;
+    generate_mask[3] = 1'b0;
+    wait_desc_idle();
+    tick(20);
+    if (desc_room[3] !== 1'b0)
+      fail($sformatf("desc_room[3] is 1 with %0d free words", engines[3].queue_free_words()));
+    if (desc_room[1:0] !== 2'b11 && engines[0].queue_free_words() >= 64 && engines[1].queue_free_words() >= 64)
+      fail($sformatf("desc_room %b for the running engines", desc_room));
+    check_queue(3, "of the stopped engine");
+    if (engines[0].taken < 3 || engines[1].taken < 3)
+      fail("the running engines did not go on while engine 3's region was full");
+
+    // region entries: headers without payload until the region is full, one more is held
+    reg_check(A_ENGINE_ACTIVE, 32'h3, 32'h0000_000F, "ENGINE_ACTIVE with engine 2 halted");
+    queued = 0;
+    fell_at = -1;
+    while (fell_at < 0 && queued < REGION_ENTRIES + 8) begin
+      send_frame(make_frame(2, 0));
+      wait_desc_idle();
+      queued++;
+      tick(3);
+      if (desc_room[2] === 1'b0)
+        fell_at = queued;
+    end
+    note($sformatf("desc_room[2] fell after %0d headers", fell_at));
+    if (fell_at != REGION_ENTRIES && fell_at != REGION_ENTRIES + 1)
+      fail($sformatf("desc_room[2] fell after %0d headers, the region holds %0d", fell_at, REGION_ENTRIES));
+    send_frame(make_frame(2, 0));
+    send_frame(make_frame(2, 0));
+    tick(60);
+    if (desc_queue.size() == 0)
+      fail("headers for a full region were taken");
+
+    // stopping engine 2 and giving it a draining program lets the held headers in
+    set_run(8'h03);
+    tick(10);
+    m.delete();
+    m.push_back(i_frame());
+    m.push_back(i_jump(C_ALWAYS, 8'd0));
+    m.push_back(i_nop());
+    load_program(2, m, 0, 0);
+    set_run(8'h07);
+    wait_desc_idle();
+    tick(400);
+    check_queue(2, "after draining");
+
+    // the stopped engine takes its frames once started; the refused writes left engine 0's program alone
+    set_run(8'h0F);
+    tick(200);
+    set_run(8'h0E);
+    tick(10);
+    stream_program(kept, 60);
+    reg_check(microcode_reg(0, 2), kept[2][31:0], 32'hFFFF_FFFF, "microcode after refused writes");
+    reg_check(microcode_reg(0, 2) + 4, kept[2][47:32], 32'hFFFF_FFFF, "microcode after refused writes");
+    wait_lanes_done(8'h0E, 20000, "collisions");
+  endtask
+
+  // AXI traffic that a reset may cut: every answer it gets must still be right
+  bit background_on;
+
+  task automatic background_axi();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit ok;
+    while (background_on) begin
+      axi_read(A_ID, data, resp, ok, -1, 0);
+      if (ok && !(resp == RESP_OKAY && data == ID_VALUE) && !(resp == RESP_SLVERR && data == 0))
+        fail($sformatf("ID read under resets: %08h response %0d", data, resp));
+      axi_write(engine_reg(3, R_RX_RESIDUE), $urandom, 4'hF, resp, ok, $urandom_range(2), 1, -1, 0);
+      if (ok && resp != RESP_OKAY && resp != RESP_SLVERR)
+        fail($sformatf("write under resets: response %0d", resp));
+    end
+  endtask
+
+  task automatic axi_random_activity(int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      s_axi_awvalid = 1'($urandom);
+      s_axi_awaddr = 16'hC000 | 16'($urandom);
+      s_axi_wvalid = 1'($urandom);
+      s_axi_wdata = $urandom;
+      s_axi_wstrb = 4'($urandom);
+      s_axi_arvalid = 1'($urandom);
+      s_axi_araddr = 16'hC000 | 16'($urandom);
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+  endtask
+
+  task automatic restart_traffic(int count);
+    map_identity(0, count - 1);
+    start_workload_engines(count, 20);
+    desc_generate = 1'b1;
+    set_run(8'((1 << count) - 1));
+  endtask
+
+  task automatic test_reset_traffic();
+    int count;
+    bit [47:0] m[$];
+    int p;
+    bit [63:0] kept_words[int];
+
+    power_on();
+    count = ENGINES;
+    frame_words_min = 4;
+    frame_words_max = 16;
+    restart_traffic(count);
+    tick(600);
+
+    // AXI reset alone in mid-traffic: the engines and the port go on
+    background_on = 1'b1;
+    fork
+      background_axi();
+      begin
+        tick(37);
+        axi_reset_pulse(4);
+        wait_axi_released(2);
+        tick(150);
+        background_on = 1'b0;
+      end
+    join
+    for (int e = 0; e < count; e++) begin
+      reg_check(engine_reg(e, R_LINE), engine_regs[e][R_LINE / 4], 32'hFFFF_FFFF, "LINE after the AXI reset");
+      reg_check(engine_reg(e, R_CRC_POLY), engine_regs[e][R_CRC_POLY / 4], 32'hFFFF_FFFF, "CRC_POLY after the AXI reset");
+    end
+    reg_check(A_ENGINE_RUN, (1 << count) - 1, 32'hFFFF_FFFF, "ENGINE_RUN after the AXI reset");
+
+    // core reset alone in the middle of a frame on the port, with AXI traffic
+    desc_generate = 1'b0;
+    while (!(desc_offering && !desc_first && desc_queue.size() > 3))
+      tick();
+    for (int w = 0; w < 8; w++)
+      if (port.written.exists(w))
+        kept_words[w] = port.memory[w];
+    background_on = 1'b1;
+    fork
+      background_axi();
+      begin
+        core_reset_pulse(4);
+        wait_core_released(2);
+        tick(60);
+        background_on = 1'b0;
+      end
+    join
+    wait_desc_idle();
+    tick(4);
+    reg_check(A_FRAME_ERRORS, port.frame_errors, 32'hFFFF_FFFF, "FRAME_ERRORS after the cut frame");
+    stream_program(m, 20);
+    foreach (m[i])
+      reg_check(microcode_reg(0, i), m[i][31:0], 32'hFFFF_FFFF, "microcode kept through the core reset");
+    foreach (kept_words[w]) begin
+      reg_check(payload_reg(w), kept_words[w][31:0], 32'hFFFF_FFFF, "payload kept through the core reset");
+      reg_check(payload_reg(w) + 4, kept_words[w][63:32], 32'hFFFF_FFFF, "payload kept through the core reset");
+    end
+    check_reset_values("after a core reset in mid-traffic");
+
+    // both resets together at their minimum lengths
+    restart_traffic(count);
+    tick(500);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (4) @(negedge clk_core);
+    rst_axi_n = 1'b1;
+    desc_generate = 1'b0;
+    wait_core_released(2);
+    wait_axi_released(2);
+    wait_desc_idle();
+    tick(4);
+    reg_check(A_ENGINE_RUN, 0, 32'hFFFF_FFFF, "ENGINE_RUN after both resets");
+
+    // random activity on every input, then both resets
+    restart_traffic(count);
+    tick(300);
+    desc_generate = 1'b0;
+    desc_hold_limit = 100000;
+    desc_random = 1'b1;
+    reply_random = 1'b1;
+    axi_random_activity(60);
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    axi_random_activity(3);
+    desc_random = 1'b0;
+    desc_valid = 1'b0;
+    reply_random = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    desc_queue.delete();
+    desc_offering = 1'b0;
+    repeat (6) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    wait_core_released(2);
+    wait_axi_released(4);
+    desc_hold_limit = 8;
+    check_controls_known("after resets from random activity");
+    if (desc_room !== {ENGINES{1'b1}} || desc_ready !== 1'b1)
+      fail($sformatf("port after resets from random activity: desc_room %b desc_ready %b", desc_room, desc_ready));
+    check_reset_values("after resets from random activity");
+    restart_traffic(count);
+    tick(600);
+    desc_generate = 1'b0;
+    wait_desc_idle();
+    wait_lanes_done(8'((1 << count) - 1), 20000, "traffic after the resets");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1429,6 +1738,8 @@
       "axi": test_axi();
       "retry": test_retry();
       "descriptor": test_descriptor();
+      "collisions": test_collisions();
+      "reset_traffic": test_reset_traffic();
       "reset_bridge": test_reset_bridge();
       default: begin
         fail($sformatf("unknown test %s", name));

@@ -15,9 +15,11 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-**Status: not signed off.** The last whole sign-off run ended in SIGNOFF FAIL on testbench items that
-have since been fixed. Two items remain open and are listed in `signoff/pending` with their figures:
-the mutant score (21 of 30 caught, against 85%) and the project's clock trunk check (one net).
+**Status: not signed off.** Every layout, timing, logic and deck check of the last whole sign-off run
+passed. Open items are listed in `signoff/pending` with their figures: the testbench's collisions run
+fails (the descriptor port takes two headers beyond a full region), so coverage and mutants are not
+measured with it (without it, coverage was 99.1% of lines and mutants 21 of 30 against 85%), and the
+project's clock trunk check fails on one net.
 
 ## Targets and results
 
@@ -44,9 +46,9 @@ from the project's own checks on the same layout, unless the row names another r
 | Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_route_k |
 | Size | about 108,000 placed cells | 110,737 placed cells at 4 engines, 10 SRAMs | signoff_route_k |
 | DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_route_k |
-| Testbench | every run passes on the RTL and both netlists | 8 of 8 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | bench_turnaround_fix |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | bench_turnaround_fix |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | **not met**: 21 of 30 (70%); control 15 of 20 (75%) | bench_turnaround_fix |
+| Testbench | every run passes on the RTL and both netlists | **not met**: test=collisions fails; the other 8 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | bench_turnaround_fix |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches with the 8 passing runs | bench_turnaround_fix |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | **not met**: 21 of 30 (70%); control 15 of 20 (75%), with the 8 passing runs | bench_turnaround_fix |
 
 ## Building and testing
 
