@@ -69,7 +69,8 @@
       "+test=retry",
       "+test=descriptor",
       "+test=reset_bridge",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/interface.rst",

@@ -547,6 +547,7 @@ package bse_model_pkg;
       events = 0;
       arm_outcomes.delete();
       jump_outcomes.delete();
+      mark_outcome.delete();
       clear_config();
       for (int i = 0; i < 8; i++) begin
         base[i] += items[i].size();
@@ -656,6 +657,8 @@ package bse_model_pkg;
       running = 0;
       current = null;
       byte_count = 0;
+      arm_outcomes.delete();
+      mark_outcome.delete();
       push_stop();
     endfunction
 

@@ -103,8 +103,7 @@ module bse_tb;
   bit axi_reset_now;
   bit axi_reset_prev;
   bit reset_acted;
-  longint core_release_cycle;
-  longint axi_release_cycle;
+  bit axi_reset_acted;
   int axi_epoch;
   int core_epoch;
 
@@ -126,9 +125,6 @@ module bse_tb;
   longint start_until[ENGINES];
   bit [63:0] capture_shadow[int];
   int capture_count[ENGINES];
-  bit lanes_checked;
-  bit lanes_zero;
-  longint lane_bits_total;
 
   // descriptor source
   typedef struct {
@@ -146,7 +142,6 @@ module bse_tb;
   int desc_hold_limit;
   int desc_hold;
   bit desc_random;
-  longint desc_first_cycle[$];
   longint last_desc_cycle;
   bit desc_saturate;
   bit behind_full_header;
@@ -180,7 +175,6 @@ module bse_tb;
   int ack_lane_of[ENGINES];
   bit ack_level_of[ENGINES];
   bit device_follow[ENGINES];
-  int device_marks[ENGINES][$];
 
   // AXI master and monitor
   longint aw_count;
@@ -191,7 +185,6 @@ module bse_tb;
   bit [1:0] last_bresp;
   bit [1:0] last_rresp;
   bit [31:0] last_rdata;
-  bit axi_random;
   bit prev_bvalid;
   bit prev_bready;
   bit [1:0] prev_bresp;
@@ -199,11 +192,8 @@ module bse_tb;
   bit prev_rready;
   bit [1:0] prev_rresp;
   bit [31:0] prev_rdata;
-  bit axi_watch;
   longint axi_started;
   bit axi_dropped;
-  bit write_busy;
-  bit read_busy;
   longint last_aw_cycle;
   longint last_w_cycle;
   bit desc_offer_full;
@@ -251,15 +241,11 @@ module bse_tb;
     axi_reset_now = 1'b0;
     axi_reset_prev = 1'b0;
     reset_acted = 1'b0;
-    core_release_cycle = -1;
-    axi_release_cycle = -1;
+    axi_reset_acted = 1'b0;
     axi_epoch = 0;
     core_epoch = 0;
     engine_run = 8'h00;
     staging_low = 32'h0;
-    lanes_checked = 1'b0;
-    lanes_zero = 1'b1;
-    lane_bits_total = 0;
     desc_offering = 1'b0;
     desc_gap_count = 0;
     desc_transfers = 0;
@@ -282,7 +268,6 @@ module bse_tb;
     last_bresp = 2'b00;
     last_rresp = 2'b00;
     last_rdata = 32'h0;
-    axi_random = 1'b0;
     prev_bvalid = 1'b0;
     prev_bready = 1'b0;
     prev_bresp = 2'b00;
@@ -290,11 +275,8 @@ module bse_tb;
     prev_rready = 1'b0;
     prev_rresp = 2'b00;
     prev_rdata = 32'h0;
-    axi_watch = 1'b0;
     axi_started = -1;
     axi_dropped = 1'b0;
-    write_busy = 1'b0;
-    read_busy = 1'b0;
     last_aw_cycle = -1;
     last_w_cycle = -1;
     desc_offer_full = 1'b0;
@@ -349,8 +331,6 @@ module bse_tb;
 
     if (core_reset_now && cycle >= 2)
       reset_acted = 1'b1;
-    if (core_reset_prev && !core_reset_now)
-      core_release_cycle = cycle;
 
     if (reset_acted && core_reset_now) begin
       if (desc_ready !== 1'b0)
@@ -372,8 +352,6 @@ module bse_tb;
       desc_transfers++;
       if (!desc_random)
         port.word(desc_first, desc_data);
-      if (desc_first)
-        desc_first_cycle.push_back(cycle);
       if (desc_first)
         behind_full_header = desc_offer_full;
       if (desc_first) begin
@@ -412,7 +390,6 @@ module bse_tb;
       start_until[e] = -1;
       capture_count[e] = 0;
       device_follow[e] = 1'b0;
-      device_marks[e].delete();
       room_low_until[e] = -1;
     end
     port.reset();
@@ -426,7 +403,6 @@ module bse_tb;
       lane_map_old[l] = 8'h00;
       lane_map_until[l] = -1;
     end
-    lanes_zero = 1'b1;
     core_epoch++;
   endfunction
 
@@ -559,8 +535,6 @@ module bse_tb;
     axi_reset_now = !axi_sync2;
     axi_sync2 = axi_sync1;
     axi_sync1 = rst_axi_n;
-    if (axi_reset_prev && !axi_reset_now)
-      axi_release_cycle = cycle;
 
     aw_hs = s_axi_awvalid && s_axi_awready === 1'b1;
     w_hs = s_axi_wvalid && s_axi_wready === 1'b1;
@@ -568,7 +542,9 @@ module bse_tb;
     b_hs = s_axi_bvalid === 1'b1 && s_axi_bready;
     r_hs = s_axi_rvalid === 1'b1 && s_axi_rready;
 
-    if (!reset_acted)
+    if (axi_reset_now)
+      axi_reset_acted = 1'b1;
+    if (!reset_acted || !axi_reset_acted)
       return;
 
     if (axi_reset_now) begin
@@ -673,7 +649,6 @@ module bse_tb;
     for (int i = 0; i < f.words; i++)
       desc_queue.push_back('{1'b0, {$urandom, $urandom}, 0});
     generated_frames[e]++;
-    generated_frames[0] = generated_frames[0];
   endfunction
 
   function automatic void drive_descriptor();
@@ -753,9 +728,9 @@ module bse_tb;
   endfunction
 
   // AXI master; 0 in ok when an AXI reset dropped the transfer
-  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
-                           output bit [1:0] resp, output bit ok, input int order = 0, input int delay = 0,
-                           input int phase = -1, input int bready_delay = 0);
+  task automatic axi_write_run(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                               output bit [1:0] resp, output bit ok, input int order, input int delay,
+                               input int phase, input int bready_delay);
     longint aw_start;
     longint w_start;
     longint b_start;
@@ -767,9 +742,6 @@ module bse_tb;
 
     ok = 1'b0;
     resp = 2'b11;
-    while (write_busy)
-      @(negedge clk_core);
-    write_busy = 1'b1;
     level = (phase < 0) ? int'($urandom_range(1)) : phase;
     if (level == 2)
       @(negedge clk_core);
@@ -801,7 +773,6 @@ module bse_tb;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         s_axi_bready = 1'b0;
-        write_busy = 1'b0;
         return;
       end
       if (s_axi_awvalid && aw_count != aw_start) begin
@@ -825,7 +796,6 @@ module bse_tb;
         fail($sformatf("AXI write to %04h not accepted", address));
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
-        write_busy = 1'b0;
         return;
       end
     end
@@ -839,24 +809,21 @@ module bse_tb;
       waited++;
       if (axi_epoch != epoch) begin
         s_axi_bready = 1'b0;
-        write_busy = 1'b0;
         return;
       end
       if (waited > 4000) begin
         fail($sformatf("no B response for the write to %04h", address));
         s_axi_bready = 1'b0;
-        write_busy = 1'b0;
         return;
       end
     end
     s_axi_bready = 1'b0;
     resp = last_bresp;
     ok = 1'b1;
-    write_busy = 1'b0;
   endtask
 
-  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp,
-                          output bit ok, input int phase = -1, input int rready_delay = 0);
+  task automatic axi_read_run(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp,
+                              output bit ok, input int phase, input int rready_delay);
     longint ar_start;
     longint r_start;
     int epoch;
@@ -866,9 +833,6 @@ module bse_tb;
     ok = 1'b0;
     resp = 2'b11;
     data = 32'h0;
-    while (read_busy)
-      @(negedge clk_core);
-    read_busy = 1'b1;
     level = (phase < 0) ? int'($urandom_range(1)) : phase;
     if (level == 2)
       @(negedge clk_core);
@@ -889,13 +853,11 @@ module bse_tb;
       if (axi_epoch != epoch) begin
         s_axi_arvalid = 1'b0;
         s_axi_rready = 1'b0;
-        read_busy = 1'b0;
         return;
       end
       if (waited > 4000) begin
         fail($sformatf("AXI read of %04h not accepted", address));
         s_axi_arvalid = 1'b0;
-        read_busy = 1'b0;
         return;
       end
     end
@@ -908,13 +870,11 @@ module bse_tb;
       waited++;
       if (axi_epoch != epoch) begin
         s_axi_rready = 1'b0;
-        read_busy = 1'b0;
         return;
       end
       if (waited > 4000) begin
         fail($sformatf("no R response for the read of %04h", address));
         s_axi_rready = 1'b0;
-        read_busy = 1'b0;
         return;
       end
     end
@@ -922,7 +882,99 @@ module bse_tb;
     resp = last_rresp;
     data = last_rdata;
     ok = 1'b1;
-    read_busy = 1'b0;
+  endtask
+
+  // one process per AXI channel pair runs the accesses, so that a call site is only a request and a wait
+  typedef struct {
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int order;
+    int delay;
+    int phase;
+    int ready_delay;
+    bit managed;
+    bit compare;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    string what;
+  } axi_request_t;
+
+  axi_request_t write_requests[$];
+  axi_request_t read_requests[$];
+  int write_issued;
+  int write_finished;
+  int read_issued;
+  int read_finished;
+  bit [1:0] write_resp[int];
+  bit write_ok[int];
+  bit [1:0] read_resp[int];
+  bit read_ok[int];
+  bit [31:0] read_data[int];
+
+  initial begin
+    axi_request_t request;
+    bit [1:0] resp;
+    bit ok;
+    write_finished = 0;
+    forever begin
+      wait (write_requests.size() != 0);
+      request = write_requests.pop_front();
+      if (request.managed)
+        managed_write(request);
+      else
+        axi_write_run(request.address, request.data, request.strobe, resp, ok, request.order, request.delay,
+                      request.phase, request.ready_delay);
+      write_resp[write_finished] = resp;
+      write_ok[write_finished] = ok;
+      write_finished++;
+    end
+  end
+
+  initial begin
+    axi_request_t request;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit ok;
+    read_finished = 0;
+    forever begin
+      wait (read_requests.size() != 0);
+      request = read_requests.pop_front();
+      axi_read_run(request.address, data, resp, ok, request.phase, request.ready_delay);
+      if (request.managed)
+        judge_read(request, data, resp, ok);
+      read_data[read_finished] = data;
+      read_resp[read_finished] = resp;
+      read_ok[read_finished] = ok;
+      read_finished++;
+    end
+  end
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] resp, output bit ok, input int order = 0, input int delay = 0,
+                           input int phase = -1, input int bready_delay = 0);
+    int ticket;
+    ticket = write_issued++;
+    write_requests.push_back('{address, data, strobe, order, delay, phase, bready_delay, 1'b0, 1'b0, 32'h0, 32'h0, ""});
+    wait (write_finished > ticket);
+    resp = write_resp[ticket];
+    ok = write_ok[ticket];
+    write_resp.delete(ticket);
+    write_ok.delete(ticket);
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp,
+                          output bit ok, input int phase = -1, input int rready_delay = 0);
+    int ticket;
+    ticket = read_issued++;
+    read_requests.push_back('{address, 32'h0, 4'h0, 0, 0, phase, rready_delay, 1'b0, 1'b0, 32'h0, 32'h0, ""});
+    wait (read_finished > ticket);
+    data = read_data[ticket];
+    resp = read_resp[ticket];
+    ok = read_ok[ticket];
+    read_data.delete(ticket);
+    read_resp.delete(ticket);
+    read_ok.delete(ticket);
   endtask
 
   // register shadow: the response and effect of a write
@@ -1038,41 +1090,66 @@ module bse_tb;
     endcase
   endfunction
 
-  task automatic reg_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF,
-                           input int order = 0, input int phase = -1);
+  task automatic managed_write(axi_request_t request);
     bit [1:0] resp;
     bit [1:0] expected;
     bit ok;
-    expected = write_response(address);
+    expected = write_response(request.address);
     if (expected == RESP_OKAY)
-      open_windows(address, data, strobe);
-    axi_write(address, data, strobe, resp, ok, order, $urandom_range(3), phase, int'($urandom_range(2)) - 1);
+      open_windows(request.address, request.data, request.strobe);
+    axi_write_run(request.address, request.data, request.strobe, resp, ok, request.order, request.delay,
+                  request.phase, request.ready_delay);
     if (!ok)
       return;
     if (resp !== expected)
-      fail($sformatf("write %04h: response %0d, expected %0d", address, resp, expected));
+      fail($sformatf("write %04h: response %0d, expected %0d", request.address, resp, expected));
     if (expected == RESP_OKAY) begin
-      apply_write(address, data, strobe);
-      close_windows(address);
+      apply_write(request.address, request.data, request.strobe);
+      close_windows(request.address);
     end
   endtask
 
-  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
-    bit [1:0] resp;
-    bit ok;
-    axi_read(address, data, resp, ok, -1, int'($urandom_range(2)) - 1);
-    if (ok && resp !== read_response(address))
-      fail($sformatf("read %04h: response %0d, expected %0d", address, resp, read_response(address)));
+  function automatic void judge_read(axi_request_t request, bit [31:0] data, bit [1:0] resp, bit ok);
+    if (ok && resp !== read_response(request.address))
+      fail($sformatf("read %04h: response %0d, expected %0d", request.address, resp, read_response(request.address)));
     if (ok && resp != RESP_OKAY && data !== 32'h0)
-      fail($sformatf("read %04h: refused but data %08h", address, data));
+      fail($sformatf("read %04h: refused but data %08h", request.address, data));
+    if (request.compare && (data & request.mask) !== (request.expected & request.mask))
+      fail($sformatf("read %04h %s: %08h, expected %08h (mask %08h)", request.address, request.what, data,
+                     request.expected, request.mask));
+  endfunction
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF,
+                           input int order = 0, input int phase = -1);
+    int ticket;
+    ticket = write_issued++;
+    write_requests.push_back('{address, data, strobe, order, $urandom_range(3), phase, int'($urandom_range(2)) - 1,
+                               1'b1, 1'b0, 32'h0, 32'h0, ""});
+    wait (write_finished > ticket);
+    write_resp.delete(ticket);
+    write_ok.delete(ticket);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    int ticket;
+    ticket = read_issued++;
+    read_requests.push_back('{address, 32'h0, 4'h0, 0, 0, -1, int'($urandom_range(2)) - 1, 1'b1, 1'b0, 32'h0, 32'h0, ""});
+    wait (read_finished > ticket);
+    data = read_data[ticket];
+    read_data.delete(ticket);
+    read_resp.delete(ticket);
+    read_ok.delete(ticket);
   endtask
 
   task automatic reg_check(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask = 32'hFFFF_FFFF,
                            input string what = "");
-    bit [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("read %04h %s: %08h, expected %08h (mask %08h)", address, what, data, expected, mask));
+    int ticket;
+    ticket = read_issued++;
+    read_requests.push_back('{address, 32'h0, 4'h0, 0, 0, -1, int'($urandom_range(2)) - 1, 1'b1, 1'b1, expected, mask, what});
+    wait (read_finished > ticket);
+    read_data.delete(ticket);
+    read_resp.delete(ticket);
+    read_ok.delete(ticket);
   endtask
 
   // the expected read value of a register, where the model knows it at rest
