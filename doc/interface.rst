@@ -169,8 +169,10 @@ Descriptor port
 
 A word is transferred at a rising edge of ``clk_core`` where ``desc_valid`` and
 ``desc_ready`` are both 1. The source keeps ``desc_valid``, ``desc_first`` and
-``desc_data`` stable until the transfer. ``desc_ready`` and ``desc_room`` come from
-registers. ``desc_room[e]`` falls in the cycle after a header for engine ``e`` is
+``desc_data`` stable until the transfer. ``desc_room`` comes from registers.
+``desc_ready`` is decided in the cycle from registers alone, with no path from an input: it is
+1 when the port's input register is empty or its word is taken at the next edge, so no word is
+transferred behind a word that waits. ``desc_room[e]`` falls in the cycle after a header for engine ``e`` is
 transferred and stays 0 for at least two cycles, until that frame's header entry and payload
 words are reserved. It then shows the room left after them.
 
@@ -216,8 +218,10 @@ Flow control
    engine never stops traffic for the others.
 
 Framing errors
-   Each of the following discards words and increments ``FRAME_ERRORS``. The port never
-   holds ``desc_ready`` low for them.
+   Each of the following discards words and increments ``FRAME_ERRORS``. The port holds
+   ``desc_ready`` low for them in one case only: a header that ends an open frame is taken
+   in the same cycle unless it needs the dropped frame's header entry or payload words, and
+   then it waits one cycle for them.
 
    * A payload word (``desc_first`` = 0) while a header is expected is discarded. After
      reset the port expects a header, so the rest of a frame that was cut by a core reset

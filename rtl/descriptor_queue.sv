@@ -39,19 +39,13 @@ module descriptor_queue #(
     DISCARD
   } frame_state_t;
 
-  // port input register and skid register
-  logic ready_q;
+  // port input register
   logic [ENGINES-1:0] room_q;
   logic port_valid_q;
   logic port_first_q;
   logic [63:0] port_data_q;
   logic [ENGINES-1:0] port_engine_q;
   logic port_bad_q;
-  logic port_load;
-  logic [63:0] port_load_data;
-  logic skid_valid_q;
-  logic skid_first_q;
-  logic [63:0] skid_data_q;
   logic port_arrive;
   logic port_take;
 
@@ -94,7 +88,9 @@ module descriptor_queue #(
   logic frame_complete;
   logic [ENGINE_BITS-1:0] complete_engine;
   logic [63:0] complete_header;
-  logic error_event;
+  logic stray_payload;
+  logic bad_header;
+  logic [1:0] error_count;
   logic accept_header;
   logic cut_frame;
   logic payload_last;
@@ -140,7 +136,8 @@ module descriptor_queue #(
   // framing: one word of the input register per cycle
   always_comb begin
     port_take = 1'b0;
-    error_event = 1'b0;
+    stray_payload = 1'b0;
+    bad_header = 1'b0;
     accept_header = 1'b0;
     cut_frame = 1'b0;
     payload_write = 1'b0;
@@ -148,13 +145,12 @@ module descriptor_queue #(
     pw_valid = 1'b0;
     if (port_valid_q) begin
       if (port_first_q) begin
-        if (frame_state_q == PAYLOAD) begin
-          // The open frame is dropped in this cycle and the new header waits for the next one,
-          // so that the dropped frame's words come back before a new reservation is made.
-          cut_frame = 1'b1;
-          error_event = 1'b1;
-        end else if (header_bad) begin
-          error_event = 1'b1;
+        // A header that arrives while payload words are expected drops the open frame; its
+        // header entry and words return at this edge. The new header is taken at the same edge
+        // when it fits without them, and otherwise in the next cycle.
+        cut_frame = frame_state_q == PAYLOAD;
+        if (header_bad) begin
+          bad_header = 1'b1;
           port_take = 1'b1;
         end else if (header_fits) begin
           accept_header = 1'b1;
@@ -163,7 +159,7 @@ module descriptor_queue #(
       end else begin
         case (frame_state_q)
           EXPECT_HEADER: begin
-            error_event = 1'b1;
+            stray_payload = 1'b1;
             port_take = 1'b1;
           end
           PAYLOAD: begin
@@ -196,9 +192,12 @@ module descriptor_queue #(
     end
   end
 
-  // port input register, skid register and ready
-  // The outputs are masked with the reset, which asserts one edge before these registers clear.
-  assign desc_ready = ready_q && rst_n;
+  // port input register and ready
+  // desc_ready is decided from registers alone: the input register is empty, or its word is
+  // taken in this cycle. A word that cannot be taken therefore holds the port at once, and no
+  // word is transferred behind it. The outputs are masked with the reset, which asserts one edge
+  // before these registers clear.
+  assign desc_ready = (!port_valid_q || port_take) && rst_n;
   assign desc_room = room_q & {ENGINES{rst_n}};
 
   assign port_arrive = desc_valid && desc_ready;
@@ -206,41 +205,20 @@ module descriptor_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      ready_q <= 1'b0;
-    end else begin
-      if (skid_valid_q) begin
-        if (port_take) begin
-          port_valid_q <= 1'b1;
-          skid_valid_q <= 1'b0;
-        end
-        ready_q <= port_take;
-      end else if (!port_valid_q || port_take) begin
-        port_valid_q <= port_arrive;
-        ready_q <= 1'b1;
-      end else begin
-        skid_valid_q <= port_arrive;
-        ready_q <= !port_arrive;
-      end
+    end else if (!port_valid_q || port_take) begin
+      port_valid_q <= port_arrive;
     end
   end
 
-  assign port_load = skid_valid_q ? port_take : (!port_valid_q || port_take) && port_arrive;
-  assign port_load_data = skid_valid_q ? skid_data_q : desc_data;
-
   // the header's engine and validity are decoded on the way into the input register
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_first_q <= skid_valid_q ? skid_first_q : desc_first;
-      port_data_q <= port_load_data;
-      port_bad_q <= port_load_data[59:52] > 8'(MAX_WORDS) || port_load_data[63:60] >= 4'(ENGINES);
+    if (port_arrive) begin
+      port_first_q <= desc_first;
+      port_data_q <= desc_data;
+      port_bad_q <= desc_data[59:52] > 8'(MAX_WORDS) || desc_data[63:60] >= 4'(ENGINES);
       for (int e = 0; e < ENGINES; e++) begin
-        port_engine_q[e] <= port_load_data[63:60] == 4'(e);
+        port_engine_q[e] <= desc_data[63:60] == 4'(e);
       end
-    end
-    if (!skid_valid_q && port_valid_q && !port_take && port_arrive) begin
-      skid_first_q <= desc_first;
-      skid_data_q <= desc_data;
     end
   end
 
@@ -253,9 +231,7 @@ module descriptor_queue #(
       frame_remaining_q <= '0;
       frame_pointer_q <= '0;
     end else begin
-      if (cut_frame) begin
-        frame_state_q <= EXPECT_HEADER;
-      end else if (port_take && port_first_q) begin
+      if (port_take && port_first_q) begin
         if (header_bad) begin
           frame_state_q <= DISCARD;
         end else if (header_words == 7'd0) begin
@@ -271,6 +247,8 @@ module descriptor_queue #(
             end
           end
         end
+      end else if (cut_frame) begin
+        frame_state_q <= EXPECT_HEADER;
       end else if (payload_write) begin
         frame_remaining_q <= frame_remaining_q - 7'd1;
         frame_pointer_q <= frame_pointer_q + TX_BITS'(1);
@@ -545,8 +523,7 @@ module descriptor_queue #(
         logic arriving;
         logic waiting;
         arriving = port_arrive && desc_first && desc_data[63:60] == 4'(e);
-        waiting = (port_valid_q && port_first_q && port_engine_q[e])
-                  || (skid_valid_q && skid_first_q && skid_data_q[63:60] == 4'(e));
+        waiting = port_valid_q && port_first_q && port_engine_q[e];
         room_q[e] <= reserved_q[e] < (ENTRY_BITS + 1)'(QUEUE_ENTRIES)
                         && free_words_q[e] >= (TX_BITS + 1)'(MAX_WORDS)
                         && !arriving
@@ -555,14 +532,18 @@ module descriptor_queue #(
     end
   end
 
-  // framing errors, saturating
+  // framing errors, saturating; a cut frame and a bad header that cuts it count as two
+  assign error_count = 2'(stray_payload) + 2'(bad_header) + 2'(cut_frame);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_errors <= '0;
     end else if (frame_errors_clear) begin
-      frame_errors <= 16'(error_event);
-    end else if (error_event && frame_errors != 16'hffff) begin
-      frame_errors <= frame_errors + 16'd1;
+      frame_errors <= 16'(error_count);
+    end else if (frame_errors > 16'hffff - 16'(error_count)) begin
+      frame_errors <= 16'hffff;
+    end else begin
+      frame_errors <= frame_errors + 16'(error_count);
     end
   end
 
