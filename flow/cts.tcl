@@ -18,9 +18,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts -out_file $reports/cts_tree.txt
 
 # engine clock gates
-# the tree builder hangs each clock gate on a leaf net among registers, whose wires may take any signal
-# layer. Each gate gets a buffer of its own, of the leaf buffer's size and driven from the leaf buffer's
-# input, so its clock keeps its latency and runs to the gate on trunk nets alone.
+# the global router keeps the clock layer range only for nets that drive buffers alone: a net that
+# reaches a clock gate's clock pin counts as a leaf and may take any signal layer. Each gate therefore
+# gets a buffer of its own beside it, of its driver's size and driven from its driver's input, so its
+# clock keeps its latency, the one short net into the gate stays within its pins' reach, and every
+# longer net of the trunk drives buffers only. A gate already alone on a net from a driver beside it
+# is left as it is; a driver that loses its last load is removed.
 set block [ord::get_db_block]
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -28,27 +31,44 @@ proc net_driver {net} {
     }
     return ""
 }
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+set feed_reach [ord::microns_to_dbu 4.0]
 set feeds 0
 foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set clock_pin [$gate findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set leaf_buffer [net_driver $leaf]
-    set registers 0
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} { incr registers }
-    }
-    if {$registers == 0 || $leaf_buffer eq ""} continue
-    set feed [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_gate_feed_$feeds"]
+    set net [$clock_pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set gate_box [$gate getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$gate_box xMin] - [$driver_box xMin]) + abs([$gate_box yMin] - [$driver_box yMin])}]
+    if {[llength [net_loads $net]] == 1 && $distance <= $feed_reach} continue
+    set feed [odb::dbInst_create $block [$driver getMaster] "clock_gate_feed_$feeds"]
     set feed_net [odb::dbNet_create $block "clock_gate_feed_$feeds"]
     $feed_net setSigType CLOCK
-    [$feed findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$feed findITerm X] connect $feed_net
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set driver_input $iterm }
+        if {[$iterm isOutputSignal]} { set driver_output $iterm }
+    }
+    [$feed findITerm [[$driver_input getMTerm] getName]] connect [$driver_input getNet]
+    [$feed findITerm [[$driver_output getMTerm] getName]] connect $feed_net
     $clock_pin disconnect
     $clock_pin connect $feed_net
-    set box [$gate getBBox]
-    $feed setLocation [$box xMin] [$box yMin]
+    $feed setLocation [$gate_box xMin] [$gate_box yMin]
     $feed setPlacementStatus PLACED
+    if {[llength [net_loads $net]] == 0} {
+        $driver_input disconnect
+        $driver_output disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
     incr feeds
 }
 puts "clock gate feeds: $feeds"
