@@ -15,3 +15,24 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SIM_RUN = poppy sim --threads $(CHECK_THREADS) -G ENGINES=$(ENGINES) --top
 SIM_GATE_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify --top
 LAYOUT_CHECK_RUN = openroad -no_init -threads $(CHECK_THREADS) -exit
+
+# equivalence of the final netlist with the RTL: eqcheck, at four threads and a budget of ten minutes
+EQUIV_DIR ?= build/equiv
+EQUIV_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=600 ENGINES=$(ENGINES) \
+	EQUIV_NETLIST_RUN="$(LAYOUT_CHECK_RUN)" tools/equiv.sh
+
+.PHONY: equiv equiv-bad
+
+# This file is read before Makefile.flow names the results folder, so the prerequisites are expanded
+# a second time, and the default goal is handed back to the makefile that includes this one.
+.SECONDEXPANSION:
+default_goal := $(.DEFAULT_GOAL)
+
+equiv: $$(RESULTS)/6_final.def
+	$(EQUIV_RUN) $< $(EQUIV_DIR)/final
+
+# the same proof on the final netlist with one AND2 gate made an OR2, which must end in a difference
+equiv-bad: $$(RESULTS)/6_final.def
+	$(EQUIV_RUN) --bad tests/cases/equiv_bad/change_gate.py $< $(EQUIV_DIR)/bad
+
+.DEFAULT_GOAL := $(default_goal)

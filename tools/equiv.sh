@@ -1,0 +1,136 @@
+#!/bin/bash
+# tools/equiv.sh [--bad CHANGE_SCRIPT] FINAL_DEF WORK_DIR
+set -uo pipefail
+
+change_script=""
+if [ "${1:-}" = "--bad" ]; then
+    change_script=$2
+    shift 2
+fi
+final_def=$1
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET:-600}
+engines=${ENGINES:-4}
+repo=$(pwd)
+check=equiv
+if [ -n "$change_script" ]; then check=equiv-bad; fi
+
+fail() {
+    echo "FAIL $check: $*"
+    exit 1
+}
+
+# eqcheck refuses a path through a symbolic link and inputs in its own folder
+work=$(realpath -m "$2") || fail "no real path for $2"
+rm -rf "$work"
+mkdir -p "$work/inputs" || fail "cannot make $work/inputs"
+
+# libraries of the cells and SRAMs, slow corner
+libraries=$(tclsh <<'EOF'
+source flow/settings.tcl
+foreach lib [list $cell_lib {*}$sram_libs] {
+    puts [file normalize $lib]
+}
+EOF
+) || fail "cannot read the libraries from flow/settings.tcl"
+lib_options=()
+lib_list=""
+for lib in $libraries; do
+    lib=$(realpath -e "$lib") || fail "missing library $lib"
+    lib_options+=(--lib "$lib")
+    lib_list="$lib_list${lib_list:+, }'$lib'"
+done
+
+# reference from the RTL, without the scan outputs that the RTL ties low
+sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
+    fail "cannot read the sources from design.json"
+(cd "$work" && gatesyn ref --top bse -G ENGINES="$engines" "${lib_options[@]}" --remove-port scan_out \
+    --threads "$threads" --findings inputs/ref_findings.txt -o inputs/ref.v \
+    $(for file in $sources; do echo "$repo/$file"; done)) > "$work/ref.log" 2>&1 ||
+    fail "reference not written, see $work/ref.log"
+if grep -q '^stop' "$work/inputs/ref_findings.txt"; then
+    fail "reference stopped, see $work/inputs/ref_findings.txt"
+fi
+
+# netlist of the final layout, copied first because the flow may rewrite it
+cp "$final_def" "$work/inputs/final.def" || fail "cannot copy $final_def"
+CHECK_DEF="$work/inputs/final.def" CHECK_NETLIST_OUT="$work/inputs/final.v" \
+    ${EQUIV_NETLIST_RUN:-openroad -no_init -threads $threads -exit} scripts/write_layout_netlist.tcl \
+    > "$work/netlist.log" 2>&1 || fail "netlist not written, see $work/netlist.log"
+rm -f "$work/inputs/final.def"
+
+# scan_out off a copy of the netlist as well
+python3 - "$work/inputs/final.v" "$work/inputs/netlist.v" <<'EOF' || fail "scan_out not removed from the netlist"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header, ports = re.subn(r",\s*scan_out\b|\bscan_out\s*,", "", text[:header_end], count=1)
+text, outputs = re.subn(r"^(\s*)output (\[7:0\] scan_out;)$", r"\1wire \2", header + text[header_end:], count=1, flags=re.M)
+if ports != 1 or outputs != 1:
+    sys.exit("scan_out not found in the netlist header")
+open(sys.argv[2], "w").write(text)
+EOF
+
+candidate=inputs/netlist.v
+if [ -n "$change_script" ]; then
+    python3 "$change_script" "$work/inputs/netlist.v" "$work/inputs/netlist_bad.v" || fail "the netlist was not changed"
+    candidate=inputs/netlist_bad.v
+fi
+
+# Registers are free under mode replace, because synthesis drops register bits that nothing reads
+# and a paired proof then stops on them. Two clocks and the clock gates need control_rule off.
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['$candidate', 'inputs/ref.v.boxes']
+verilog_design1_top: 'bse'
+verilog_design2_top: 'bse'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_axi']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+no_guess: true
+threads: $threads
+budget_wall_s: $budget
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+# the outer time-out covers a run that overstays its own budget
+(cd "$work" && timeout $((budget + 300)) eqcheck --config job.yaml) > "$work/output.txt" 2>&1
+status=$?
+grep -E 'Verdict|Found difference|diagnosis' "$work/output.txt" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'
+
+summary=none
+if [ -f "$work/report.json" ]; then
+    summary=$(python3 - "$work/report.json" <<'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+compared = report["comparison"]["compare_points_compared"]
+print(report["verdict"], f'{report["resources"]["wall_s"]:.0f}', compared)
+EOF
+    ) || summary=unreadable
+fi
+read -r verdict seconds compared <<< "$summary"
+
+if [ $status -eq 124 ]; then
+    fail "time-out after $((budget + 300)) s"
+fi
+if [ -z "$change_script" ]; then
+    if [ $status -ne 0 ] || [ "$verdict" != "EQUIVALENT" ]; then
+        fail "exit $status, verdict $verdict, see $work/output.txt"
+    fi
+    echo "PASS equiv: equivalent in $seconds s, $compared points compared"
+else
+    if [ $status -ne 1 ] || [ "$verdict" != "NOT-EQUIVALENT" ]; then
+        fail "the changed netlist gave exit $status, verdict $verdict, where a difference is expected"
+    fi
+    echo "PASS equiv-bad: the changed netlist is not equivalent ($seconds s)"
+fi
