@@ -58,11 +58,12 @@ gives their versions and which tool runs each step. Everything else is in this r
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, `signoff run --early` on the placed DEF, the floorplan check, and each project check on its bad input |
+| `make ci` | the test command of continuous integration: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, `signoff run --early` on the placed DEF, the floorplan check, each project check on its bad input, and the equivalence check on the final netlist and on its bad copy |
 | `make test` | lock, design, bench and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks |
 | `make checks` | the project's own checks on the routed layout (scan shift, reset X, clock transition, clock trunk, layout figures) |
+| `make equiv` | the equivalence check of the routed netlist against the RTL, in `build/equiv` (see `tools/README.rst`) |
 
 `build/` may be a link to a folder elsewhere. Each stage writes a DEF that the next one reads, so a
 stage can be run again from the one before it.
