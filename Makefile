@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := all
+
 include Makefile.flow
 -include Makefile.checks
 
