@@ -16,13 +16,13 @@ to 4 clock gates.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 1167
+     - 1084
      - 0.40
      - 0.40
-     - 0.49
+     - 0.51
      - 0.42
    * - Metal5
-     - 2527
+     - 2232
      - 0.40
      - 0.40
      - 0.48
@@ -44,27 +44,24 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 9
-     - 2.22
+     - 8
+     - 5.34
      - not measured
    * - Metal3
-     - 24
-     - 1.81
+     - 21
+     - 2.76
      - not measured
    * - Metal4
-     - 3
-     - 2.31
-     - 0.21
+     - 1
+     - 0.08
+     - 0.62
 
-Outside the pin access, the trunk has 4 segments off Metal4 and Metal5,
-0 segments under the least width, 0 pairs of nets closer than the
-least spacing and 0 unrouted nets. The first of each kind are:
+These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
+``clock_gate_feed_0`` (9.9 um), ``clock_gate_feed_1`` (4.4 um), ``clock_gate_feed_2`` (4.4 um) and ``clock_gate_feed_3`` (4.4 um).
 
-- ``clknet_leaf_0_clk_core`` on Metal2, 23.82 um at (826.0, 850.5), reaching 16.34 um from the pins.
-- ``clknet_leaf_0_clk_core`` on Metal3, 13.32 um at (810.9, 848.3), reaching 6.92 um from the pins.
-- ``clknet_leaf_0_clk_core`` on Metal2, 7.02 um at (826.5, 874.3), reaching 8.18 um from the pins.
-- ``clknet_leaf_0_clk_core`` on Metal2, 0.48 um at (826.0, 874.3), reaching 8.18 um from the pins.
+Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
+no metal of another net comes closer than the least spacing.
 
 The worst clock transition at any clock-tree pin, over 6 corners and modes, is
-0.265 ns at clkbuf_3_1_0__000579_/A in func at slow_1p08V_125C, against the specification's 0.4 ns, with
+0.363 ns at clkbuf_3_3_0__000580_/A in func at slow_1p08V_125C, against the specification's 0.4 ns, with
 0 readings over the limit.
