@@ -52,7 +52,9 @@ Core reset alone
    registers, which return to the reset values in the register tables. SRAM contents
    (microcode, queued headers, payload) are kept but are unreachable until reloaded, since
    the pointers are cleared. While the internal core reset is asserted, ``desc_ready`` is
-   low and ``desc_room`` is zero. The AXI4-Lite side learns of the core reset at its next
+   low and ``desc_room`` is zero. The lane outputs come from registers that the internal
+   core reset clears at its first ``clk_core`` edge, so they are 0 from the second cycle
+   of the internal reset on. The AXI4-Lite side learns of the core reset at its next
    ``clk_axi`` edge, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from at
    most two ``clk_core`` cycles after the internal core reset asserts until it is released. A
    transfer accepted before they fall, and not yet answered by the core, is answered with SLVERR

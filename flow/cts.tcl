@@ -51,7 +51,7 @@ foreach gate [$block getInsts] {
     set distance [expr {abs([$gate_box xMin] - [$driver_box xMin]) + abs([$gate_box yMin] - [$driver_box yMin])}]
     if {[llength [net_loads $net]] == 1 && $distance <= $feed_reach} continue
     set feed [odb::dbInst_create $block [$driver getMaster] "clock_gate_feed_$feeds"]
-    set feed_net [odb::dbNet_create $block "clock_gate_feed_$feeds"]
+    set feed_net [odb::dbNet_create $block "clock_gate_clock_$feeds"]
     $feed_net setSigType CLOCK
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} { set driver_input $iterm }

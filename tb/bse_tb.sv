@@ -103,6 +103,7 @@ module bse_tb;
   bit axi_reset_now;
   bit axi_reset_prev;
   bit reset_acted;
+  bit lanes_cleared;
   bit axi_reset_acted;
   int axi_epoch;
   int core_epoch;
@@ -241,6 +242,7 @@ module bse_tb;
     axi_reset_now = 1'b0;
     axi_reset_prev = 1'b0;
     reset_acted = 1'b0;
+    lanes_cleared = 1'b0;
     axi_reset_acted = 1'b0;
     axi_epoch = 0;
     core_epoch = 0;
@@ -331,6 +333,8 @@ module bse_tb;
 
     if (core_reset_now && cycle >= 2)
       reset_acted = 1'b1;
+    if (core_reset_prev && core_reset_now && cycle >= 3)
+      lanes_cleared = 1'b1;
 
     if (reset_acted && core_reset_now) begin
       if (desc_ready !== 1'b0)
@@ -372,7 +376,7 @@ module bse_tb;
     if (core_reset_prev && core_reset_now)
       core_reset_models();
 
-    if (reset_acted)
+    if (lanes_cleared)
       check_lanes();
     device_update();
   endfunction
