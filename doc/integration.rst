@@ -145,38 +145,64 @@ operation both must be 0.
 Hand-off views
 --------------
 
-The layout of run ``route_j`` is routed and streamed, but it is not signed off. Its
-setup misses on the reset bypass path, whose multiplexer the RTL now takes from the kit
-(Design plan, sections Resets and Targets and checks).
+``make views`` writes the views of the routed block into ``build/flow/handoff``. Every view is
+taken from one copy of the final DEF, so that a flow run in the meantime cannot mix two layouts.
+A sanity step then fails the target when a view is missing or empty, when the abstract's pins or
+size differ from the layout's, when a timing view is not at its corner's voltage, or when a mode's
+constraints lack the long-life derate. The views are written from the last routed layout whether or
+not it is signed off.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-     - State
-   * - GDS
-     - Routed block with the SRAM macros merged
-     - streamed by run ``route_j``, not signed off
-   * - LEF
-     - Outline, pins, obstructions on Metal1 to Metal5 and the TopMetal1 supply pins
-     - not yet written by the flow
-   * - Liberty
-     - Timing model of the block at the slow, typical and fast corners
-     - not yet written by the flow
-   * - Netlist
-     - Scan-inserted gate-level netlist
-     - to be written from the final DEF
-   * - SPEF
-     - Parasitics of the routed block
-     - extracted by run ``route_j``
-   * - SDC
-     - Constraints for the functional and scan shift modes, each carrying the long-life
-       derate
-     - read by the sign-off timing of run ``route_j``
-   * - Pin-order file
+     - How built
+   * - ``bse.gds``
+     - Routed block with the cell and SRAM layouts merged
+     - the flow's final GDS, streamed by KLayout from the final DEF
+   * - ``bse.lef``
+     - Abstract with the die as its size, every pin with its shapes and antenna areas, and an
+       obstruction over the whole die on each layer that the block uses (Metal1 to TopMetal1)
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``bse.v``
+     - Scan-inserted gate-level netlist of the final layout, without fill cells and supply
+       connections
+     - ``write_verilog``, with the fill and decap cells removed
+   * - ``bse_slow_1p08V_125C.spef``, ``bse_typ_1p20V_25C.spef``, ``bse_fast_1p32V_m40C.spef``
+     - Parasitics of the routed block at each corner
+     - ``extract_parasitics`` in OpenROAD with the platform's rules, scaled for each corner as
+       given in Project checks, section Parasitics
+   * - ``bse_slow_1p08V_125C.lib``, ``bse_typ_1p20V_25C.lib``, ``bse_fast_1p32V_m40C.lib``
+     - Timing model of the block as one cell ``bse`` at each corner, with clock-to-output arcs,
+       setup and hold at the inputs, clock tree latency, minimum pulse width and period
+     - ``write_timing_model`` from the functional constraints and the corner's parasitics, with
+       one corner loaded in each session
+   * - ``bse_func.sdc``, ``bse_shift.sdc``
+     - Constraints of the functional and scan shift modes, each carrying the long-life derate
+     - the block's mode constraints read on the routed layout at the slow corner and written
+       back by ``write_sdc``
+   * - ``flow/pin_order.csv``
      - Pin order and edges described above
-     - written for 4 engines
+     - ``make pin-order``, for 4 engines
    * - Clock trunk record
      - Trunk layers and widths and the worst clock transition
-     - written by the project's trunk check from the final layout
+     - the project's trunk check, from the final layout
+
+The timing views model the functional mode. They are written without the input driving cell of
+the block's constraints, because a model counts that cell's delay into every arc, the clock
+pins' as well, and the chip times its own drivers. Every clock-to-output arc is given twice, the
+late delay in a plain timing group and the early delay in a group marked ``sdf_cond : "1'b1"``.
+
+The late derate of the long-life grade is contained in the setup and hold checks of the timing
+views, and in their minimum pulse width and period. It is not contained in the clock-to-output
+arcs or the clock tree latency, so the chip's constraints must derate the ``bse`` instance as
+they derate their own cells.
+
+The mode constraints are self-contained. Every port delay is written with a register clock pin
+near the mean arrival of the routed clock tree as its reference (``-reference_pin``), as the
+block's sign-off timed it.
+
+OpenSTA warns about the internal nodes of the nets ``clock_gate_feed_0`` to
+``clock_gate_feed_3`` when it reads the parasitics, and drops them, because each of these nets
+has the name of the buffer that drives it. The nets are short (below 2 fF and 100 ohm each).
