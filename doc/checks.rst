@@ -41,6 +41,10 @@ two planted wires to the routed DEF, each under a comment.
      - ``scripts/check_layout_figures.sh``
      - Derate as read, standard-cell utilization, clock skew, TopMetal2
      - See Layout figures
+   * - ``check-route``
+     - ``scripts/check_route.sh``
+     - Constraints, SRAM and cell placement, supplies, routing, router violations and slack after detailed routing
+     - See Route
 
 Scan shift
 ----------
@@ -147,3 +151,58 @@ for the route.
 
 The TopMetal2 items measure the GDS, so they pass on a layout without TopMetal2 only after reading every
 shape of the layer.
+
+Route
+-----
+
+The route check holds the final layout to what continuous integration asks of a routed block. It reads
+the final DEF with the cells' and SRAMs' Liberty at the slow and fast corners and the parasitics of both
+(see Parasitics), once for each mode with that mode's SDC. The layout items are measured in the session
+of mode ``func``. Each item prints its figure on a ``PASS`` or ``FAIL`` line, and the check fails when one
+item fails.
+
+==========================  =============================================================================
+Item                        Passes when
+==========================  =============================================================================
+``sdc_MODE``                the mode's SDC is read without a warning, where a warning that an object is
+                            not found, or that a command is left with no object, counts as a constraint
+                            that matches nothing
+``unconstrained_MODE``      the timer finds no unconstrained endpoint
+``setup_MODE_slow``         the worst setup slack at the slow corner is at least 0
+``hold_MODE_CORNER``        the worst hold slack at the slow and at the fast corner is at least 0
+``macros``                  every SRAM lies in the core, at a location on the 0.005 um manufacturing
+                            grid, in R0 or MX, and clear of every other SRAM and of its halo (10 um
+                            beside, 20 um above and below)
+``placement``               the placement check of the cells reports no fault
+``supply``                  every power pin is on VDD and every ground pin on VSS, on every instance,
+                            the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` included
+``grid_VDD``, ``grid_VSS``  every shape of the supply net is connected
+``routing``                 every signal net of two or more pins has wires, and a wire or via of the net
+                            touches each of its pins on one of the pin's layers
+``router_drc``              the router's report of the last detailed route, ``reports/route_drc.rpt``,
+                            lists no violation
+==========================  =============================================================================
+
+A negative slack is printed as ``LISTED`` instead of ``FAIL`` where ``signoff/pending`` holds a row whose
+key contains ``slack``, and then fails nothing. Without that file the slack items of each mode fail as
+``pending_MODE``. Every other item fails on any finding.
+
+The SDC of each mode is read with its messages kept in ``build/checks/route/sdc_MODE.log``, and any other
+warning or an error while it is read fails the item too. The timer's list of unconstrained endpoints must
+agree with the count above it, or the item fails as unread.
+
+The router writes an empty report for a clean route. To avoid passing on a report of an earlier run, the
+report must not be older than ``5_1_global.def``, which the route stage writes just before the detailed
+route, and every line of it must be a violation's type, sources or box.
+
+The routing item looks for a wire at each pin, not along the wire between pins, so a route that touches
+every pin but is broken on its way is not found by it.
+
+``make check-route-bad`` builds its bad layout anew with ``tests/cases/route_bad/make_layout.tcl``. The
+script places two microcode SRAMs and a short register path, adds a supply grid and routes them. It then
+removes the wires of one net, moves a buffer 10.5 sites away from its wires, moves one SRAM onto the other
+at R180 and 0.002 um off the grid, disconnects ``VDDARRAY!`` of the other SRAM and adds a VDD shape that
+touches nothing. The functional SDC beside it names a port that the block does not have, leaves the output
+``spare`` without an output delay and sets clock uncertainties that no path meets. Its router report holds
+one short, and its list of open items has no slack row. The shift SDC is clean, so the items of mode
+``shift`` must pass.

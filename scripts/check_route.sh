@@ -1,0 +1,66 @@
+#!/bin/bash
+# inputs from the environment: CHECK_DEF, CHECK_SPEF_DIR, CHECK_MODES (pairs of mode and SDC, the main mode
+# first), CHECK_DRC_REPORT, CHECK_ROUTE_START (optional), CHECK_PENDING, CHECK_OUT, LAYOUT_CHECK_RUN
+set -u
+
+fail() {
+    echo "FAIL route: $*"
+    exit 1
+}
+
+def=${CHECK_DEF:-build/flow/results/6_final.def}
+spef_dir=${CHECK_SPEF_DIR:-build/checks/parasitics}
+modes=${CHECK_MODES:-func constraints/bse_func.sdc shift constraints/bse_shift.sdc}
+drc_report=${CHECK_DRC_REPORT:-build/flow/reports/route_drc.rpt}
+pending=${CHECK_PENDING:-signoff/pending}
+out=${CHECK_OUT:-build/checks/route}
+mkdir -p "$out" || fail "can't make $out"
+rm -f "$out"/*.log "$out"/*.rpt
+[ -n "${LAYOUT_CHECK_RUN:-}" ] || fail "LAYOUT_CHECK_RUN names no layout tool"
+[ -r "$def" ] || fail "the layout $def is missing"
+for corner in slow_1p08V_125C fast_1p32V_m40C; do
+    spef=$spef_dir/$corner.spef
+    [ -r "$spef" ] || fail "the parasitics $spef are missing"
+    [ "$spef" -nt "$def" ] || fail "the parasitics $spef are older than $def"
+done
+
+# one session for each mode, since a mode's SDC can't be taken back. The layout items run in the first.
+items=""
+set -- $modes
+[ $# -ge 2 ] && [ $(($# % 2)) -eq 0 ] || fail "CHECK_MODES holds no pairs of mode and SDC"
+main=1
+while [ $# -ge 2 ]; do
+    mode=$1
+    sdc=$2
+    shift 2
+    [ -r "$sdc" ] || fail "the SDC $sdc of mode $mode is missing"
+    log=$out/$mode.log
+    if [ $main -eq 1 ]; then
+        CHECK_DEF=$def CHECK_SDC=$sdc CHECK_MODE=$mode CHECK_SPEF_DIR=$spef_dir CHECK_PENDING=$pending CHECK_OUT=$out \
+            CHECK_DRC_REPORT=$drc_report timeout 3600 $LAYOUT_CHECK_RUN scripts/check_route.tcl > "$log" 2>&1
+        status=$?
+    else
+        env -u CHECK_DRC_REPORT CHECK_DEF=$def CHECK_SDC=$sdc CHECK_MODE=$mode CHECK_SPEF_DIR=$spef_dir \
+            CHECK_PENDING=$pending CHECK_OUT=$out timeout 3600 $LAYOUT_CHECK_RUN scripts/check_route.tcl > "$log" 2>&1
+        status=$?
+    fi
+    grep -q "^ITEM DONE $mode$" "$log" && [ $status -eq 0 ] || {
+        grep '^ITEM ' "$log" | grep -v '^ITEM DONE' | sed 's/^ITEM //'
+        fail "mode $mode did not run to its end (status $status), see $log"
+    }
+    items="$items$(grep '^ITEM ' "$log" | grep -v '^ITEM DONE')"$'\n'
+    main=0
+done
+
+echo -n "$items" | sed 's/^ITEM //'
+total=$(echo "$items" | grep -cE '^ITEM (PASS|FAIL|LISTED) ')
+failed=$(echo "$items" | grep -c '^ITEM FAIL ')
+listed=$(echo "$items" | grep -c '^ITEM LISTED ')
+if [ "$failed" -gt 0 ]; then
+    echo "FAIL route: $failed of $total items failed: $(echo "$items" | sed -n 's/^ITEM FAIL \([^:]*\):.*/\1/p' | tr '\n' ' ')"
+    exit 1
+elif [ "$listed" -gt 0 ]; then
+    echo "PASS route: $((total - listed)) of $total items passed, $listed negative slacks listed as open items in $pending"
+else
+    echo "PASS route: all $total items passed"
+fi
