@@ -202,7 +202,3 @@ they derate their own cells.
 The mode constraints are self-contained. Every port delay is written with a register clock pin
 near the mean arrival of the routed clock tree as its reference (``-reference_pin``), as the
 block's sign-off timed it.
-
-OpenSTA warns about the internal nodes of the nets ``clock_gate_feed_0`` to
-``clock_gate_feed_3`` when it reads the parasitics, and drops them, because each of these nets
-has the name of the buffer that drives it. The nets are short (below 2 fF and 100 ohm each).
