@@ -62,7 +62,8 @@ gives their versions and which tool runs each step. Everything else is in this r
 | `make test` | lock, design, bench and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks |
-| `make checks` | the project's own checks on the routed layout (scan shift, reset X, clock transition, clock trunk, layout figures) |
+| `make checks` | the project's own checks on the routed layout (scan shift, reset X, clock transition, clock trunk, layout figures, route) |
+| `make check-route` | constraints, SRAM and cell placement, supplies, routing, router violations and slack of the routed layout, in both modes, where a negative slack passes only if `signoff/pending` lists it |
 | `make equiv` | the equivalence check of the routed netlist against the RTL, in `build/equiv` (see `tools/README.rst`) |
 | `make views` | the hand-off views of the routed block (GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC for each mode) in `build/flow/handoff`, with a sanity check of them; `make views-bad` runs that check on its bad input |
 
