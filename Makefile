@@ -20,7 +20,7 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration
-ci: test sizes gds check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad
+ci: test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad views views-bad
 
 # whole sign-off of the routed block with the project's own checks
 signoff: gds

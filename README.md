@@ -58,7 +58,7 @@ gives their versions and which tool runs each step. Everything else is in this r
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, `signoff run --early` on the placed DEF, the floorplan check, each project check on its bad input, and the equivalence check on the final netlist and on its bad copy |
+| `make ci` | the test command of continuous integration: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, the route check on it, `signoff run --early` on the placed DEF, the floorplan check, each project check on its bad input, the equivalence check on the final netlist and on its bad copy, and the hand-off views with their sanity check |
 | `make test` | lock, design, bench and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks |
