@@ -56,9 +56,12 @@ set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 
 # resets
 # the reset pins are asynchronous to both clocks and reach only the first stage of their synchronizer
-# in this mode. Their delay is bounded to one core period and hold is not checked on a synchronizer input.
+# in this mode. Each gets an input delay of zero on its own clock, so that the timer has a startpoint,
+# and its delay is bounded to one core period. Hold is kept, since in shift mode the same pins are
+# timed as synchronous inputs of that stage, and the flow repairs this mode only.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_axi 0.0 [get_ports rst_axi_n]
 set_max_delay -ignore_clock_latency 7.8125 -from [get_ports {rst_core_n rst_axi_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 
 # payload and header queue SRAMs
 # the wrappers sram_1p_512x64 and sram_2p_512x32 capture a read in the second cycle after it and keep the
