@@ -39,9 +39,12 @@ proc net_loads {net} {
     return $loads
 }
 set feed_reach [ord::microns_to_dbu 4.0]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+}
 set feeds 0
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
     set driver [net_driver $net]

@@ -55,6 +55,8 @@ proc net_pins {} {
 set before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 set after [net_pins]
 set rerouted 0

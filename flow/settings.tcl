@@ -95,6 +95,13 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set extraction_rules $platform/rcx_patterns.rules
 
+# repair on the routed wires
+# the flow extracts at nominal capacitance, and sign-off reads the slow corner 12% over it and the fast
+# corner 12% under. That cost up to 0.40 ns of setup on wire-heavy paths and 0.05 ns of hold at SRAM
+# inputs (run route_m), so the last repair keeps these margins.
+set routed_setup_margin 0.45
+set routed_hold_margin 0.10
+
 # fill
 # decap cells placed beside routed wires break the kit's rule M1.b, so the rows are filled with fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
