@@ -195,67 +195,82 @@ package bse_model_pkg;
     return crc & crc_mask(width);
   endfunction
 
-  // 8b/10b code groups, IEEE 802.3 clause 36, written abcdei and fghj as they are sent
-  function automatic bit [5:0] code_6b(int x);
+  // 8b/10b code groups, IEEE 802.3 clause 36, written abcdei and fghj as they are sent; both running
+  // disparity columns are typed in rather than derived by complement
+  typedef struct {
+    bit [5:0] minus;
+    bit [5:0] plus;
+  } six_entry_t;
+
+  typedef struct {
+    bit [3:0] minus;
+    bit [3:0] plus;
+  } four_entry_t;
+
+  function automatic six_entry_t code_6b(int x);
     case (x)
-      0: return 6'b100111;
-      1: return 6'b011101;
-      2: return 6'b101101;
-      3: return 6'b110001;
-      4: return 6'b110101;
-      5: return 6'b101001;
-      6: return 6'b011001;
-      7: return 6'b111000;
-      8: return 6'b111001;
-      9: return 6'b100101;
-      10: return 6'b010101;
-      11: return 6'b110100;
-      12: return 6'b001101;
-      13: return 6'b101100;
-      14: return 6'b011100;
-      15: return 6'b010111;
-      16: return 6'b011011;
-      17: return 6'b100011;
-      18: return 6'b010011;
-      19: return 6'b110010;
-      20: return 6'b001011;
-      21: return 6'b101010;
-      22: return 6'b011010;
-      23: return 6'b111010;
-      24: return 6'b110011;
-      25: return 6'b100110;
-      26: return 6'b010110;
-      27: return 6'b110110;
-      28: return 6'b001110;
-      29: return 6'b101110;
-      30: return 6'b011110;
-      default: return 6'b101011;
+      0: return '{6'b100111, 6'b011000};
+      1: return '{6'b011101, 6'b100010};
+      2: return '{6'b101101, 6'b010010};
+      3: return '{6'b110001, 6'b110001};
+      4: return '{6'b110101, 6'b001010};
+      5: return '{6'b101001, 6'b101001};
+      6: return '{6'b011001, 6'b011001};
+      7: return '{6'b111000, 6'b000111};
+      8: return '{6'b111001, 6'b000110};
+      9: return '{6'b100101, 6'b100101};
+      10: return '{6'b010101, 6'b010101};
+      11: return '{6'b110100, 6'b110100};
+      12: return '{6'b001101, 6'b001101};
+      13: return '{6'b101100, 6'b101100};
+      14: return '{6'b011100, 6'b011100};
+      15: return '{6'b010111, 6'b101000};
+      16: return '{6'b011011, 6'b100100};
+      17: return '{6'b100011, 6'b100011};
+      18: return '{6'b010011, 6'b010011};
+      19: return '{6'b110010, 6'b110010};
+      20: return '{6'b001011, 6'b001011};
+      21: return '{6'b101010, 6'b101010};
+      22: return '{6'b011010, 6'b011010};
+      23: return '{6'b111010, 6'b000101};
+      24: return '{6'b110011, 6'b001100};
+      25: return '{6'b100110, 6'b100110};
+      26: return '{6'b010110, 6'b010110};
+      27: return '{6'b110110, 6'b001001};
+      28: return '{6'b001110, 6'b001110};
+      29: return '{6'b101110, 6'b010001};
+      30: return '{6'b011110, 6'b100001};
+      default: return '{6'b101011, 6'b010100};
     endcase
   endfunction
 
-  function automatic bit [3:0] code_4b(int y);
+  localparam six_entry_t K28_6B = '{6'b001111, 6'b110000};
+
+  // y = 8 is the alternate D.x.A7
+  function automatic four_entry_t code_4b(int y);
     case (y)
-      0: return 4'b1011;
-      1: return 4'b1001;
-      2: return 4'b0101;
-      3: return 4'b1100;
-      4: return 4'b1101;
-      5: return 4'b1010;
-      6: return 4'b0110;
-      default: return 4'b1110;
+      0: return '{4'b1011, 4'b0100};
+      1: return '{4'b1001, 4'b1001};
+      2: return '{4'b0101, 4'b0101};
+      3: return '{4'b1100, 4'b0011};
+      4: return '{4'b1101, 4'b0010};
+      5: return '{4'b1010, 4'b1010};
+      6: return '{4'b0110, 4'b0110};
+      7: return '{4'b1110, 4'b0001};
+      default: return '{4'b0111, 4'b1000};
     endcase
   endfunction
 
-  function automatic bit [3:0] code_4b_k(int y);
+  function automatic four_entry_t code_4b_k(int y);
     case (y)
-      0: return 4'b1011;
-      1: return 4'b0110;
-      2: return 4'b1010;
-      3: return 4'b1100;
-      4: return 4'b1101;
-      5: return 4'b0101;
-      6: return 4'b1001;
-      default: return 4'b0111;
+      0: return '{4'b1011, 4'b0100};
+      1: return '{4'b0110, 4'b1001};
+      2: return '{4'b1010, 4'b0101};
+      3: return '{4'b1100, 4'b0011};
+      4: return '{4'b1101, 4'b0010};
+      5: return '{4'b0101, 4'b1010};
+      6: return '{4'b1001, 4'b0110};
+      default: return '{4'b0111, 4'b1000};
     endcase
   endfunction
 
@@ -267,45 +282,36 @@ package bse_model_pkg;
     return count;
   endfunction
 
+  // the control characters that clause 36 defines
+  function automatic bit valid_control(bit [7:0] data);
+    return data[4:0] == 28 || (data[7:5] == 7 && data[4:0] inside {23, 27, 29, 30});
+  endfunction
+
   // positive is 1; returns {a..j} with a in bit 9
   function automatic bit [9:0] encode_8b10b(bit [7:0] data, bit k, ref bit positive);
     int x;
     int y;
+    six_entry_t six_entry;
+    four_entry_t four_entry;
     bit [5:0] six;
     bit [3:0] four;
-    bit alternate;
     x = data[4:0];
     y = data[7:5];
 
-    if (k && x == 28)
-      six = 6'b001111;
-    else
-      six = code_6b(x);
-    if (positive && (ones({4'b0, six}) != 3 || six == 6'b111000))
-      six = ~six;
-    if (ones({4'b0, six}) > 3)
-      positive = 1;
-    else if (ones({4'b0, six}) < 3)
-      positive = 0;
+    six_entry = (k && x == 28) ? K28_6B : code_6b(x);
+    six = positive ? six_entry.plus : six_entry.minus;
+    if (ones({4'b0, six}) != 3)
+      positive = !positive;
 
-    if (k) begin
-      four = code_4b_k(y);
-      if (positive)
-        four = ~four;
-    end else if (y == 7) begin
-      alternate = positive ? (x == 11 || x == 13 || x == 14) : (x == 17 || x == 18 || x == 20);
-      four = alternate ? 4'b0111 : 4'b1110;
-      if (positive)
-        four = ~four;
-    end else begin
-      four = code_4b(y);
-      if (positive && (ones({6'b0, four}) != 2 || four == 4'b1100))
-        four = ~four;
-    end
-    if (ones({6'b0, four}) > 2)
-      positive = 1;
-    else if (ones({6'b0, four}) < 2)
-      positive = 0;
+    if (k)
+      four_entry = code_4b_k(y);
+    else if (y == 7 && (positive ? x inside {11, 13, 14} : x inside {17, 18, 20}))
+      four_entry = code_4b(8);
+    else
+      four_entry = code_4b(y);
+    four = positive ? four_entry.plus : four_entry.minus;
+    if (ones({6'b0, four}) != 2)
+      positive = !positive;
 
     return {six, four};
   endfunction

@@ -492,7 +492,144 @@
       set_run(8'h00);
       tick(10);
     end
+    lines_tables();
     reg_check(A_FRAME_ERRORS, 0, 32'hFFFF_FFFF, "FRAME_ERRORS after the line rounds");
+  endtask
+
+  // a byte sequence in which every data code group, or every control one, appears in both running
+  // disparities; a byte that only moves the disparity is a data byte
+  function automatic void disparity_walk(ref bit [8:0] sequence_out[$], input bit control);
+    bit done[2][256];
+    bit wanted[256];
+    int left[2];
+    bit positive;
+    bit next_positive;
+    int pick;
+
+    left = '{0, 0};
+    for (int b = 0; b < 256; b++) begin
+      wanted[b] = control ? valid_control(8'(b)) : 1'b1;
+      for (int d = 0; d < 2; d++) begin
+        done[d][b] = !wanted[b];
+        left[d] += wanted[b];
+      end
+    end
+    positive = 1'b0;
+    sequence_out.delete();
+    while (left[0] + left[1] != 0) begin
+      pick = -1;
+      for (int b = 0; b < 256 && pick < 0; b++)
+        if (!done[positive][b]) begin
+          next_positive = positive;
+          void'(encode_8b10b(8'(b), control, next_positive));
+          if (left[next_positive] > (next_positive == positive ? 1 : 0) || left[0] + left[1] == 1)
+            pick = b;
+        end
+      for (int b = 0; b < 256 && pick < 0; b++)
+        if (!done[positive][b])
+          pick = b;
+      if (pick >= 0) begin
+        done[positive][pick] = 1'b1;
+        left[positive]--;
+        sequence_out.push_back({control, 8'(pick)});
+        void'(encode_8b10b(8'(pick), control, positive));
+        continue;
+      end
+      for (int b = 0; b < 256 && pick < 0; b++) begin
+        next_positive = positive;
+        void'(encode_8b10b(8'(b), 1'b0, next_positive));
+        if (next_positive != positive)
+          pick = b;
+      end
+      sequence_out.push_back({1'b0, 8'(pick)});
+      void'(encode_8b10b(8'(pick), 1'b0, positive));
+    end
+  endfunction
+
+  // every data code group in both disparities as payload, then every control code group as fields
+  task automatic code_table_engine(int e, int width);
+    bit [8:0] data_walk[$];
+    bit [8:0] control_walk[$];
+    bit [63:0] words[$];
+    bit [47:0] m[$];
+    frame_t f;
+    int frames;
+
+    disparity_walk(data_walk, 1'b0);
+    disparity_walk(control_walk, 1'b1);
+    while (data_walk.size() % 8 != 0)
+      data_walk.push_back({1'b0, 8'($urandom)});
+    for (int i = 0; i < data_walk.size(); i += 8)
+      words.push_back({data_walk[i][7:0], data_walk[i + 1][7:0], data_walk[i + 2][7:0], data_walk[i + 3][7:0],
+                       data_walk[i + 4][7:0], data_walk[i + 5][7:0], data_walk[i + 6][7:0], data_walk[i + 7][7:0]});
+    frames = (words.size() + MAX_WORDS - 1) / MAX_WORDS;
+
+    m.push_back(i_drive(8'hFF, 8'h00));
+    for (int i = 0; i < frames; i++) begin
+      m.push_back(i_frame());
+      m.push_back(i_payload());
+    end
+    foreach (control_walk[i])
+      m.push_back(i_field(8, control_walk[i][7:0], SRC_OPERAND, 0, 0, control_walk[i][8]));
+    m.push_back(i_halt());
+    set_line(e, CODE_8B10B, width);
+    load_program(e, m, 0, 0);
+
+    for (int i = 0; i < frames; i++) begin
+      f = new();
+      f.engine = e;
+      f.tag = 16'($urandom);
+      f.value = $urandom;
+      for (int w = i * MAX_WORDS; w < words.size() && w < (i + 1) * MAX_WORDS; w++)
+        f.payload.push_back(words[w]);
+      f.words = f.payload.size();
+      send_frame(f);
+    end
+  endtask
+
+  // runs of ones, raw and stuffed, deep enough to fill every lane's bit queue
+  task automatic stuffing_engine(int e, bit [1:0] code, int width);
+    bit [47:0] m[$];
+    bit [31:0] value;
+    int length;
+    m.push_back(i_drive(8'hFF, 8'($urandom)));
+    for (int i = 0; i < 48; i++) begin
+      length = $urandom_range(1, 24);
+      value = 32'hFFFF_FFFF;
+      for (int b = 0; b < length; b++)
+        if ($urandom_range(7) == 0)
+          value[b] = 1'b0;
+      m.push_back(i_field(length, value, SRC_OPERAND, 0, $urandom_range(2) == 0));
+    end
+    m.push_back(i_halt());
+    set_line(e, code, width, 1'b1);
+    load_program(e, m, 0, 0);
+  endtask
+
+  task automatic lines_tables();
+    bit [1:0] codes[3] = '{CODE_MANCHESTER, CODE_NRZ, CODE_NRZI};
+
+    // every code group, the widths spread over the engines
+    for (int e = 0; e < ENGINES; e++)
+      code_table_engine(e, 1 << (e % 4));
+    set_run(8'hFF);
+    wait_desc_idle();
+    wait_lanes_done(8'hFF, 20000, "8b/10b code groups");
+    tick(10);
+    for (int e = 0; e < ENGINES; e++)
+      check_status(e, "after the code groups");
+    set_run(8'h00);
+    tick(10);
+
+    // bit stuffing; Manchester keeps the queues full
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < ENGINES; e++)
+        stuffing_engine(e, codes[round], 1 << ((e + 4 - round) % 4));
+      set_run(8'hFF);
+      wait_lanes_done(8'hFF, 20000, $sformatf("stuffing round %0d", round));
+      set_run(8'h00);
+      tick(10);
+    end
   endtask
 
   task automatic wait_event(int e, bit [7:0] bits, int limit, string what, output bit [31:0] value);
