@@ -467,6 +467,7 @@ package bse_model_pkg;
     bit frame_released;
     bit [7:0] events;
     bit capture_on;
+    bit armed;
     int executed;
     string error;
 
@@ -541,6 +542,7 @@ package bse_model_pkg;
     // core reset: engine stops and every pointer clears; microcode stays
     function void core_reset();
       running = 0;
+      armed = 0;
       halted = 0;
       bad_op = 0;
       current = null;
@@ -623,6 +625,7 @@ package bse_model_pkg;
       flags = OUT_NONE;
       frame_released = 0;
       capture_on = 0;
+      armed = 0;
       current = null;
       attempt = 0;
       executed = 0;
@@ -878,6 +881,7 @@ package bse_model_pkg;
         end
         OP_RELEASE: release_current();
         OP_ARM: begin
+          armed = 1;
           flags = OUT_NONE;
           if (arm_outcomes.size() != 0)
             flags = arm_outcomes.pop_front();

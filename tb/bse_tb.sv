@@ -1222,8 +1222,12 @@ module bse_tb;
   localparam bit [31:0] STATUS_KNOWN = 32'h0000_0B00;
   localparam bit [31:0] QUEUE_EMPTY = (RING_WORDS / 4 > 255 ? 255 : RING_WORDS / 4) << 16;
 
+  // the flags are known to be clear until the first ARM after a start
+  localparam bit [31:0] STATUS_FLAGS = 32'h0001_F000;
+
   task automatic check_status(int e, string what = "");
-    reg_check(engine_reg(e, R_STATUS), status_of(e), STATUS_KNOWN, $sformatf("STATUS of engine %0d %s", e, what));
+    reg_check(engine_reg(e, R_STATUS), status_of(e), STATUS_KNOWN | (engines[e].armed ? 32'h0 : STATUS_FLAGS),
+              $sformatf("STATUS of engine %0d %s", e, what));
   endtask
 
   task automatic check_queue(int e, string what = "");

@@ -1424,6 +1424,194 @@
     check_payload_words(0, 6, "retry ring");
     if (engines[0].taken != 3)
       fail($sformatf("engine 0 took %0d frames, expected 3", engines[0].taken));
+    monitor_phase();
+  endtask
+
+  // one engine's eight reply lanes as the reply map routes them, a group per cycle, lane 0 first
+  function automatic void present_mapped(int e, bit [31:0] pattern, longint last);
+    for (int j = 0; j < 32; j++)
+      present(last - 3 + j / 8, reply_map[8 * e + j % 8], pattern[31 - j] ? LEVEL_1 : LEVEL_0);
+    for (int i = 0; i < 8; i++)
+      present(last + 1, reply_map[8 * e + i], LEVEL_0);
+  endfunction
+
+  localparam bit [31:0] FLAG_ERROR = 32'h0000_4000;
+  localparam bit [31:0] FLAG_TIMEOUT = 32'h0000_8000;
+  localparam bit [31:0] FLAG_MATCH = 32'h0001_0000;
+  localparam int WINDOW_SAMPLES = 40;
+
+  // holds the flags for a few hundred cycles, so that a read sees them before the next ARM
+  function automatic void pause_program(ref bit [47:0] m[$], input bit [7:0] start);
+    m.push_back(i_count(100));
+    m.push_back(i_loop(8'(start + m.size())));
+    m.push_back(i_nop());
+  endfunction
+
+  task automatic check_flags(int e, bit [31:0] expected, string what);
+    reg_check(engine_reg(e, R_STATUS), expected, STATUS_FLAGS, $sformatf("flags of engine %0d %s", e, what));
+  endtask
+
+  // a single invalid sample on one engine lane
+  task automatic present_invalid(int e, int lane);
+    present(cycle + 4, reply_map[8 * e + lane], LEVEL_MID);
+    present(cycle + 5, reply_map[8 * e + lane], LEVEL_0);
+  endtask
+
+  // match windows through a reversed reply map; the ARM executes four cycles before its marker
+  task automatic monitor_windows(int e, bit [31:0] pattern, longint from);
+    bit [31:0] value;
+    longint marker;
+    int lane;
+    lane = (3 * e + 1) % 8;
+
+    wait_activity(e, from, 400, "first window marker", marker);
+    present_mapped(e, pattern, marker + 20);
+    wait_event(e, 8'h04, 60, "MATCH through the reply map", value);
+    check_flags(e, FLAG_MATCH, "after a match with valid levels");
+    present_invalid(e, lane);
+    wait_event(e, 8'h08, 60, "ERROR in the reply body", value);
+    check_flags(e, FLAG_MATCH | FLAG_ERROR, "after an invalid level in the body");
+
+    // the match in the last sample of the window wins over the time-out
+    wait_activity(e, marker, 400, "second window marker", marker);
+    present_mapped(e, pattern, marker - 4 - 1 + WINDOW_SAMPLES - 1);
+    wait_event(e, 8'h10, 60, "match in the last sample", value);
+    check_flags(e, FLAG_MATCH, "after a match in sample T - 1");
+
+    // one sample later the window has closed
+    wait_activity(e, marker, 400, "third window marker", marker);
+    present_mapped(e, pattern, marker - 4 - 1 + WINDOW_SAMPLES);
+    wait_event(e, 8'h20, 60, "time-out before a late match", value);
+    tick(8);
+    check_flags(e, FLAG_TIMEOUT, "after a match in sample T");
+    present_invalid(e, lane);
+    wait_event(e, 8'h40, 60, "ERROR after the time-out", value);
+    check_flags(e, FLAG_TIMEOUT | FLAG_ERROR, "after an invalid level behind the time-out");
+  endtask
+
+  task automatic monitor_phase();
+    bit [47:0] m[$];
+    bit [31:0] value;
+    bit [31:0] patterns[ENGINES];
+    bit [63:0] body[ENGINES][$];
+    longint start;
+
+    set_run(8'h00);
+    tick(10);
+    for (int e = 0; e < ENGINES; e++) begin
+      device_follow[e] = 1'b0;
+      engines[e].outcome_by_rule = 1'b0;
+      reg_write(engine_reg(e, R_EVENT), 32'hFF);
+      set_line(e, CODE_NRZ, 8);
+    end
+    for (int l = 0; l < LANES; l++)
+      reply_level[l] = LEVEL_0;
+
+    // a window left open by a stop
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_arm(0, 0, 0));
+    m.push_back(i_signal(8'h01));
+    m.push_back(i_wait(C_NEVER));
+    for (int e = 0; e < ENGINES; e++) begin
+      reg_write(engine_reg(e, R_RX_PATTERN), 32'h8421_1248 << e);
+      reg_write(engine_reg(e, R_RX_MASK), 32'hFFFF_FFFF);
+      engines[e].arm_outcomes = '{OUT_NONE};
+      load_program(e, m, 0, 0);
+    end
+    set_run(8'hFF);
+    for (int e = 0; e < ENGINES; e++)
+      wait_event(e, 8'h01, 40, "armed", value);
+    tick(10);
+    for (int e = 0; e < ENGINES; e++)
+      check_flags(e, 0, "with a window open and no reply");
+    set_run(8'h00);
+    tick(10);
+
+    // started again without ARM: invalid levels and the pattern set no flag
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_signal(8'h02));
+    m.push_back(i_wait(C_NEVER));
+    for (int e = 0; e < ENGINES; e++)
+      load_program(e, m, 8'h20, 0);
+    for (int l = 0; l < LANES; l++)
+      reply_level[l] = LEVEL_MID;
+    set_run(8'hFF);
+    for (int e = 0; e < ENGINES; e++)
+      wait_event(e, 8'h02, 40, "started without ARM", value);
+    for (int e = 0; e < ENGINES; e++)
+      present_mapped(e, 32'h8421_1248 << e, cycle + 10);
+    tick(20);
+    for (int e = 0; e < ENGINES; e++)
+      check_status(e, "started without ARM");
+    set_run(8'h00);
+    tick(10);
+    for (int l = 0; l < LANES; l++)
+      reply_level[l] = LEVEL_0;
+
+    // every engine lane reads another lane, and sees both levels on it
+    for (int k = 0; k < ENGINE_LANES; k++)
+      reg_write(reply_map_reg(k), LANES - 1 - k);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_arm(0, 0, 0));
+    m.push_back(i_field(8, visible_byte(CODE_NRZ)));
+    m.push_back(i_wait(C_MATCH));
+    m.push_back(i_signal(8'h04));
+    m.push_back(i_wait(C_ERROR));
+    m.push_back(i_signal(8'h08));
+    pause_program(m, 8'h40);
+    m.push_back(i_arm(0, 0, WINDOW_SAMPLES));
+    m.push_back(i_field(8, visible_byte(CODE_NRZ)));
+    m.push_back(i_wait(C_RESPONSE));
+    m.push_back(i_signal(8'h10));
+    pause_program(m, 8'h40);
+    m.push_back(i_arm(0, 0, WINDOW_SAMPLES));
+    m.push_back(i_field(8, visible_byte(CODE_NRZ)));
+    m.push_back(i_wait(C_TIMEOUT));
+    m.push_back(i_signal(8'h20));
+    m.push_back(i_wait(C_ERROR));
+    m.push_back(i_signal(8'h40));
+    m.push_back(i_halt());
+    for (int e = 0; e < ENGINES; e++) begin
+      patterns[e] = (32'hA55A_3CC3 << (8 * e)) | (32'hA55A_3CC3 >> (32 - 8 * e));
+      reg_write(engine_reg(e, R_RX_PATTERN), patterns[e]);
+      reg_write(engine_reg(e, R_RX_MASK), 32'hFFFF_FFFF);
+      reg_write(engine_reg(e, R_EVENT), 32'hFF);
+      engines[e].arm_outcomes = '{OUT_MATCH | OUT_ERROR, OUT_MATCH, OUT_TIMEOUT | OUT_ERROR};
+      load_program(e, m, 8'h40, 0);
+    end
+    start = cycle;
+    set_run(8'hFF);
+    fork
+      monitor_windows(0, patterns[0], start);
+      monitor_windows(1, patterns[1], start);
+      monitor_windows(2, patterns[2], start);
+      monitor_windows(3, patterns[3], start);
+    join
+    wait_lanes_done(8'hFF, 2000, "match windows");
+    set_run(8'h00);
+    tick(10);
+
+    // capture on engines 0 and 1
+    map_identity();
+    for (int e = 0; e < 2; e++) begin
+      reg_write(engine_reg(e, R_EVENT), 32'hFF);
+      for (int i = 0; i < 2; i++)
+        body[e].push_back({$urandom, $urandom});
+    end
+    capture_engine(0, 4, 128 / 4, 40);
+    capture_engine(1, 2, 96 / 2, 41);
+    set_run(8'h03);
+    fork
+      capture_replies(0, 4, body[0], 128, 40);
+      capture_replies(1, 2, body[1], 96, 41);
+    join
+    wait_lanes_done(8'h03, 2000, "capture on engines 0 and 1");
+    tick(10);
+    for (int e = 0; e < 2; e++)
+      check_status(e, "after capture");
   endtask
 
   task automatic test_descriptor();
