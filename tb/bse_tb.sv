@@ -92,7 +92,8 @@ module bse_tb;
       @(negedge clk_core);
   endtask
 
-  // reset synchronizers as the specification describes them, for judging the ports
+  // reset synchronizers as the specification describes them, for judging the ports; test mode
+  // passes the pins straight through
   bit core_sync1;
   bit core_sync2;
   bit core_reset_now;
@@ -327,7 +328,7 @@ module bse_tb;
   function automatic void monitor_core();
     core_reset_prev2 = core_reset_prev;
     core_reset_prev = core_reset_now;
-    core_reset_now = !core_sync2;
+    core_reset_now = test_mode ? !rst_core_n : !core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = rst_core_n;
 
@@ -536,7 +537,7 @@ module bse_tb;
     bit r_hs;
 
     axi_reset_prev = axi_reset_now;
-    axi_reset_now = !axi_sync2;
+    axi_reset_now = test_mode ? !rst_axi_n : !axi_sync2;
     axi_sync2 = axi_sync1;
     axi_sync1 = rst_axi_n;
 

@@ -1113,6 +1113,22 @@
       fail($sformatf("%0d B responses for two writes", b_count - b_before));
     apply_write(engine_reg(1, R_CRC_POLY), 32'h2468_ACE0, 4'hF);
     reg_check(engine_reg(1, R_CRC_POLY), 32'h2468_ACE0, 32'hFFFF_FFFF, "after two writes with a held response");
+
+    // test mode passes both reset pins straight through: with the pins high the port works as
+    // in functional operation, and the core reset pin holds the descriptor port in the same cycle
+    test_mode = 1'b1;
+    tick(4);
+    value = $urandom;
+    reg_write(engine_reg(2, R_RX_MASK), value);
+    reg_check(engine_reg(2, R_RX_MASK), value, 32'hFFFF_FFFF, "RX_MASK written in test mode");
+    reg_check(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+    core_reset_pulse(4);
+    wait_core_released(2);
+    reg_check(engine_reg(2, R_RX_MASK), 0, 32'hFFFF_FFFF, "RX_MASK after a core reset in test mode");
+    reg_check(A_ENGINE_RUN, 0, 32'hFFFF_FFFF, "ENGINE_RUN after a core reset in test mode");
+    test_mode = 1'b0;
+    tick(4);
+    reg_check(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
   endtask
 
   // one access and one reset, the pin falling a given number of cycles after the access starts
@@ -1179,6 +1195,35 @@
     reg_check(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a reset");
   endtask
 
+  // a write whose address or data is taken before a core reset, and the other half after it
+  task automatic split_write_case(int order);
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit ok;
+    longint handshakes;
+
+    address = engine_reg(2, R_RX_RESIDUE);
+    value = $urandom | 32'h1;
+    handshakes = (order == 1) ? aw_count : w_count;
+    fork
+      axi_write(address, value, 4'hF, resp, ok, order, 40, 0, -1);
+      begin
+        while (((order == 1) ? aw_count : w_count) == handshakes)
+          tick();
+        core_reset_pulse(4);
+      end
+    join
+    wait_core_released(2);
+    if (!ok || resp !== RESP_SLVERR)
+      fail($sformatf("write split by a core reset (order %0d): ok %0d response %0d, expected SLVERR", order, ok, resp));
+    reg_read(address, data);
+    if (data !== 32'h0)
+      fail($sformatf("write split by a core reset (order %0d) reached the register: %08h", order, data));
+    engine_regs[2][R_RX_RESIDUE / 4] = data;
+  endtask
+
   task automatic test_reset_bridge();
     bit [31:0] value;
     bit [31:0] data;
@@ -1191,6 +1236,8 @@
       for (int write = 0; write < 2; write++)
         for (int offset = 0; offset < 14; offset++)
           bridge_reset_case(kind, write[0], offset);
+    split_write_case(1);
+    split_write_case(2);
 
     // accesses offered in the first cycle after each pin rises
     for (int kind = 0; kind < 3; kind++) begin
