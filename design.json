@@ -70,7 +70,8 @@
       "+test=descriptor",
       "+test=reset_bridge",
       "+test=collisions",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=dispatch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1795,6 +1795,68 @@
     check_payload_words(0, 6, "ring after the core reset");
   endtask
 
+  // headers queued in every region, taken as fast as each engine can
+  // The loop tries a FRAME every four cycles, and each FRAME's tag shows on the lanes in one cycle.
+  // FRAME_READY may read false for 5 + 2 * (ENGINES - 1) cycles after a take, so two tags are at
+  // most one cycle more than that apart.
+  task automatic test_dispatch();
+    bit [47:0] m[$];
+    frame_t f;
+    longint start;
+    longint shown[$];
+    int headers;
+    int bound;
+    int gap;
+    int widest;
+    longint after;
+
+    headers = 12;
+    bound = 1 + 5 + 2 * (ENGINES - 1);
+    power_on();
+    map_identity();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    m.push_back(i_field(8, 0, SRC_TAG));
+    m.push_back(i_jump(C_ALWAYS, 8'd1));
+    m.push_back(i_nop());
+    for (int e = 0; e < ENGINES; e++) begin
+      set_line(e, CODE_NRZ, 8);
+      load_program(e, m, 0, 0);
+      for (int i = 0; i < headers; i++) begin
+        f = make_frame(e, 0);
+        f.tag[7] = 1'b1;
+        send_frame(f);
+      end
+    end
+    wait_desc_idle();
+    tick(20);
+    start = cycle;
+    set_run(8'hFF);
+    wait_lanes_done(8'hFF, 4000, "dispatch");
+    for (int e = 0; e < ENGINES; e++) begin
+      shown.delete();
+      foreach (activity[e][i])
+        if (activity[e][i] > start)
+          shown.push_back(activity[e][i]);
+      if (shown.size() != headers) begin
+        fail($sformatf("engine %0d showed %0d of its %0d frames", e, shown.size(), headers));
+        continue;
+      end
+      widest = 0;
+      for (int i = 1; i < headers; i++) begin
+        gap = int'(shown[i] - shown[i - 1]);
+        if (gap > widest) begin
+          widest = gap;
+          after = shown[i - 1];
+        end
+      end
+      note($sformatf("engine %0d: frames at most %0d cycles apart", e, widest));
+      if (widest > bound)
+        fail($sformatf("engine %0d: tags in cycles %0d and %0d, so FRAME_READY read false for %0d cycles after a take with headers queued; the bound is %0d",
+                       e, after, after + widest, widest - 1, bound - 1));
+    end
+  endtask
+
   task automatic poll_queue_empty(int e, int limit);
     bit [31:0] value;
     int waited;
@@ -2138,6 +2200,7 @@
       "collisions": test_collisions();
       "reset_traffic": test_reset_traffic();
       "reset_bridge": test_reset_bridge();
+      "dispatch": test_dispatch();
       default: begin
         fail($sformatf("unknown test %s", name));
       end
