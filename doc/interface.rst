@@ -91,7 +91,9 @@ Scan and test ports
    * - ``test_mode``
      - in
      - 0 in functional operation. When 1, both reset synchronizers pass their reset pin
-       straight through.
+       straight through to the registers. The port handshakes are still masked by the
+       synchronizers' last stages, two edges after a pin, so the reset rules of the ports
+       in section Clocks and resets hold in functional operation only.
    * - ``scan_in[7:0]``
      - in
      - Scan chain inputs, one per chain.
@@ -411,8 +413,8 @@ Sequencer timing
      - ``FRAME_READY``
      - a header waits in the engine's head register. After a ``FRAME`` takes one, the next is
        fetched from the header store, which serves one engine every two cycles. The condition
-       can therefore read false for up to ``5 + 2*(ENGINES - 1)`` cycles while the region still
-       holds headers
+       can therefore read false for up to ``6 + 2*(ENGINES - 1)`` cycles while the region still
+       holds headers (6 for an engine that is served at once)
    * - 9
      - ``TX_IDLE``
      - no stream word is queued and every lane has sent its last bit

@@ -1797,7 +1797,7 @@
 
   // headers queued in every region, taken as fast as each engine can
   // The loop tries a FRAME every four cycles, and each FRAME's tag shows on the lanes in one cycle.
-  // FRAME_READY may read false for 5 + 2 * (ENGINES - 1) cycles after a take, so two tags are at
+  // FRAME_READY may read false for 6 + 2 * (ENGINES - 1) cycles after a take, so two tags are at
   // most one cycle more than that apart.
   task automatic test_dispatch();
     bit [47:0] m[$];
@@ -1811,7 +1811,7 @@
     longint after;
 
     headers = 12;
-    bound = 1 + 5 + 2 * (ENGINES - 1);
+    bound = 1 + 6 + 2 * (ENGINES - 1);
     power_on();
     map_identity();
     m.push_back(i_drive(8'hFF, 8'h00));
