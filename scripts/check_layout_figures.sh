@@ -25,32 +25,25 @@ for file in "$def" "$floorplan" "$spef"; do
 done
 [ "$spef" -nt "$def" ] || fail "the parasitics $spef are older than $def"
 
-items=""
-set -- $modes
-[ $# -ge 2 ] && [ $(($# % 2)) -eq 0 ] || fail "CHECK_MODES holds no pairs of mode and SDC"
-main=1
-while [ $# -ge 2 ]; do
-    mode=$1
-    sdc=$2
-    shift 2
-    [ -r "$sdc" ] || fail "the SDC $sdc of mode $mode is missing"
-    log=$out/$mode.log
+# the figures of the layout are read in the session of the first mode, the derate in every one
+run_mode() {
     if [ $main -eq 1 ]; then
+        expected=6
         CHECK_DEF=$def CHECK_SDC=$sdc CHECK_MODE=$mode CHECK_OUT=$out CHECK_FLOORPLAN_DEF=$floorplan CHECK_SPEF=$spef \
             CHECK_SKEW_LIMIT=$skew_limit timeout 1800 $LAYOUT_CHECK_RUN scripts/layout_figures.tcl > "$log" 2>&1
-        status=$?
-        expected=6
     else
+        expected=1
         CHECK_DEF=$def CHECK_SDC=$sdc CHECK_MODE=$mode CHECK_OUT=$out \
             timeout 1800 $LAYOUT_CHECK_RUN scripts/layout_figures.tcl > "$log" 2>&1
-        status=$?
-        expected=1
     fi
-    found=$(grep -c '^ITEM ' "$log")
-    [ $status -eq 0 ] && [ "$found" -eq $expected ] || fail "mode $mode did not run (status $status), see $log"
-    items="$items$(grep '^ITEM ' "$log")"$'\n'
-    main=0
-done
+}
+
+mode_complete() {
+    [ $status -eq 0 ] && [ "$(grep -c '^ITEM ' "$log")" -eq $expected ]
+}
+
+source "$(dirname "$0")/mode_sessions.sh"
+each_mode "$modes"
 
 CHECK_GDS=$gds timeout 1800 "$PYTHON_EXE" scripts/check_top_metal2.py > "$out/top_metal2.log" 2>&1
 status=$?

@@ -24,33 +24,23 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
     [ "$spef" -nt "$def" ] || fail "the parasitics $spef are older than $def"
 done
 
-# one session for each mode, since a mode's SDC can't be taken back. The layout items run in the first.
-items=""
-set -- $modes
-[ $# -ge 2 ] && [ $(($# % 2)) -eq 0 ] || fail "CHECK_MODES holds no pairs of mode and SDC"
-main=1
-while [ $# -ge 2 ]; do
-    mode=$1
-    sdc=$2
-    shift 2
-    [ -r "$sdc" ] || fail "the SDC $sdc of mode $mode is missing"
-    log=$out/$mode.log
+# the layout items run in the session of the first mode
+run_mode() {
     if [ $main -eq 1 ]; then
         CHECK_DEF=$def CHECK_SDC=$sdc CHECK_MODE=$mode CHECK_SPEF_DIR=$spef_dir CHECK_PENDING=$pending CHECK_OUT=$out \
             CHECK_DRC_REPORT=$drc_report timeout 3600 $LAYOUT_CHECK_RUN scripts/check_route.tcl > "$log" 2>&1
-        status=$?
     else
         env -u CHECK_DRC_REPORT CHECK_DEF=$def CHECK_SDC=$sdc CHECK_MODE=$mode CHECK_SPEF_DIR=$spef_dir \
             CHECK_PENDING=$pending CHECK_OUT=$out timeout 3600 $LAYOUT_CHECK_RUN scripts/check_route.tcl > "$log" 2>&1
-        status=$?
     fi
-    grep -q "^ITEM DONE $mode$" "$log" && [ $status -eq 0 ] || {
-        grep '^ITEM ' "$log" | grep -v '^ITEM DONE' | sed 's/^ITEM //'
-        fail "mode $mode did not run to its end (status $status), see $log"
-    }
-    items="$items$(grep '^ITEM ' "$log" | grep -v '^ITEM DONE')"$'\n'
-    main=0
-done
+}
+
+mode_complete() {
+    grep -q "^ITEM DONE $mode$" "$log" && [ $status -eq 0 ]
+}
+
+source "$(dirname "$0")/mode_sessions.sh"
+each_mode "$modes"
 
 echo -n "$items" | sed 's/^ITEM //'
 total=$(echo "$items" | grep -cE '^ITEM (PASS|FAIL|LISTED) ')
