@@ -68,15 +68,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 # supply grid
 source flow/supply.tcl
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4.0}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4.0}]
-add_pdn_connect -grid sram -layers [list Metal4 $strap_layer]
-add_pdn_connect -grid sram -layers [list $strap_layer TopMetal1]
+source flow/grid.tcl
 pdngen
 
 # placement and routing
