@@ -3,7 +3,7 @@ Clock trunk record
 
 This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand.
 The trunk is every ``clk_core`` net from the clock pin to the clock pin of an engine clock gate, through
-buffers and inverters. The ungated regions branch off these nets. The layout holds 7 trunk nets
+buffers and inverters. The ungated regions branch off these nets. The layout holds 9 trunk nets
 to 4 clock gates.
 
 .. list-table:: Trunk layers
@@ -16,13 +16,13 @@ to 4 clock gates.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 1084
+     - 1961
      - 0.40
      - 0.40
-     - 0.51
+     - 0.49
      - 0.42
    * - Metal5
-     - 2232
+     - 2879
      - 0.40
      - 0.40
      - 0.48
@@ -44,24 +44,24 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 8
-     - 5.34
+     - 9
+     - 0.74
      - not measured
    * - Metal3
-     - 21
-     - 2.76
+     - 31
+     - 4.08
      - not measured
    * - Metal4
-     - 1
-     - 0.08
-     - 0.62
+     - 3
+     - 2.31
+     - 0.59
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_feed_0`` (9.9 um), ``clock_gate_feed_1`` (4.4 um), ``clock_gate_feed_2`` (4.4 um) and ``clock_gate_feed_3`` (4.4 um).
+``clock_gate_clock_0`` (4.4 um), ``clock_gate_clock_1`` (6.3 um), ``clock_gate_clock_2`` (4.4 um) and ``clock_gate_clock_3`` (5.5 um).
 
 Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
 no metal of another net comes closer than the least spacing.
 
 The worst clock transition at any clock-tree pin, over 6 corners and modes, is
-0.363 ns at clkbuf_3_3_0__000580_/A in func at slow_1p08V_125C, against the specification's 0.4 ns, with
+0.311 ns at clkbuf_5_10_0_clk_core/A in func at slow_1p08V_125C, against the specification's 0.4 ns, with
 0 readings over the limit.

@@ -29,8 +29,8 @@ sign-off record. The results of the layout rows are given in the column.
      - The SRAMs are placed unrotated (R0 or MX) in rows that face the engine tier. The
        Metal5 straps run over the SRAMs only and cross the bars at a pitch that lands a
        strap on every short VDD bar.
-     - * sign-off check macros, passed 15 of 15 on the routed layout
-       * sign-off check grid, passed 7 of 7 in run ``signoff_route_k`` after the fill
+     - * sign-off check macros, passed 15 of 15 on the routed layout (run ``signoff_route_n_a``)
+       * sign-off check grid, passed 7 of 7 in run ``signoff_route_n_a`` after the fill
          cells were connected
    * - 2
      - All payload passed through the two-port header queue, whose derated read takes two
@@ -97,6 +97,8 @@ sign-off record. The results of the layout rows are given in the column.
        and each region's fill can be read. Per-engine ``desc_room`` then replaced the
        reliance on fill status (R2-2).
      - * ``test=descriptor`` (saturated port, and an engine stopped while the others run)
+       * ``test=collisions`` (a halted engine's region filled with headers: the port holds
+         the next header for it at once, and the other engines go on)
    * - 8
      - A ceiling of 216,000 cells at the size ratio of 1.5 admits 324,000 synthesized
        cells, three times the planned 108,000.
@@ -104,7 +106,7 @@ sign-off record. The results of the layout rows are given in the column.
      - No change. The ceiling guards against a runaway synthesis at twice the estimate,
        because synthesis settings alone move the count by about half. The planned 108,000
        placed cells is reported against the measured count.
-     - * sign-off size check, passed with 83,808 logic cells of 216,000 (run ``signoff_route_k``)
+     - * sign-off size check, passed with 83,734 logic cells of 216,000 (run ``signoff_route_n_a``)
    * - 9
      - With default sources, sign-off fed the whole length of each TopMetal1 pin, which
        read under 1% and hid the drop along the straps. A share of the 2% for the chip was
@@ -113,8 +115,8 @@ sign-off record. The results of the layout rows are given in the column.
      - The requirements give the block 2% per rail, and the block is one level, so the
        limit stays 2%. Sign-off feeds the grid at the expected TopMetal2 crossings, 100 um
        apart, as stated in the Integration notes, section Supply.
-     - * sign-off IR check fed at the expected TopMetal2 crossings, passed with 0.074% on
-         ``VDD`` and 0.053% on ``VSS`` (run ``signoff_route_k_function``)
+     - * sign-off IR check fed at the expected TopMetal2 crossings, passed with 0.067% on
+         ``VDD`` and 0.049% on ``VSS`` (run ``signoff_route_n_a``)
    * - R2-1
      - A header could be dispatched before its payload was stored. The engine then sent
        words that had not arrived, with a CRC over stale data.
@@ -134,6 +136,7 @@ sign-off record. The results of the layout rows are given in the column.
      - * ``test=descriptor`` (an engine stopped in the middle of a frame, the others
          running)
        * ``test=retry`` (time-out, then release of the frame)
+       * ``test=collisions`` (the other engines run while a halted engine's region is full)
    * - R2-3
      - Captured reply words were lost while payload was written to the same bank, because
        payload writes had the higher priority.

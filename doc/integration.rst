@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``bse`` is a hard block of one level with four engines. Its die is 2602.56 um by
-1735.02 um (4.516 mm2, run ``route_j``), with its long edge to the south. The pin
+``bse`` is a hard block of one level with four engines. Its die is 2601.12 um by
+1734.18 um (4.511 mm2, run ``route_n``), with its long edge to the south. The pin
 formatter and the pattern memory controller abut its south edge, which carries the 64
 lanes and the descriptor port. Clocks, resets, AXI4-Lite and scan enter from the north.
 The ports and registers are defined in the Interface specification. These notes give the

@@ -540,31 +540,33 @@ Floorplan
 The outline is a rectangle of aspect 1.5:1 with the long edge south. The utilization of
 62% counts cells and macros together over the core, as sign-off does. The flow derives
 the outline from each synthesized netlist, counted with the scan twin of every flop. The
-figures below are those of run ``route_j``.
+figures below are those of run ``route_n``, on the frozen RTL.
 
-.. list-table:: Outline (run ``route_j``)
+.. list-table:: Outline (run ``route_n``)
    :header-rows: 1
 
    * - Quantity
      - Value
+   * - Standard cells as synthesized (90,353 cells)
+     - 1.275 mm2 (1,275,056 um2)
    * - Standard cells with scan twins
-     - 1.443 mm2 (1,442,746 um2)
-   * - SRAM macros
-     - 1.185 mm2
-   * - Core area at 62%, (1.443 + 1.185) / 0.62
-     - 4.238 mm2
-   * - Width, square root of (1.5 x 4.238 mm2)
-     - 2521.45 um (2521.92 um in whole sites of 0.48 um)
+     - 1.440 mm2 (1,439,912 um2)
+   * - SRAM macros (10)
+     - 1.185 mm2 (1,185,110 um2)
+   * - Core area at 62%, (1.440 + 1.185) / 0.62
+     - 4.234 mm2
+   * - Width, square root of (1.5 x 4.234 mm2)
+     - 2520.09 um (2520.48 um in whole sites of 0.48 um)
    * - Height, width / 1.5
-     - 1680.97 um (1682.10 um in whole rows of 3.78 um)
+     - 1680.06 um (1678.32 um in whole rows of 3.78 um)
    * - Core as built
-     - 2521.92 x 1682.10 um, 4.242 mm2, 61.95% utilization
+     - 2520.48 x 1678.32 um, 4.230 mm2, 62.05% utilization
    * - Die, the core with 40.32 um at each side and the same aspect
-     - 2602.56 x 1735.02 um, 4.516 mm2
-   * - Cell density in the area left by the macros, 1.443 / (4.242 - 1.185)
+     - 2601.12 x 1734.18 um, 4.511 mm2
+   * - Cell density in the area left by the macros, 1.440 / (4.230 - 1.185)
      - 47%
    * - Margin to the 7 mm2 limit
-     - 2.48 mm2
+     - 2.49 mm2
 
 The margin of 40.32 um at the sides lets wires pass the ends of the macro rows outside the
 core. The block has no power ring, because the chip's TopMetal2 straps land on the
@@ -693,24 +695,27 @@ The worst transition at any pin of either clock tree (buffers, gates, muxes and 
 clock pins) must be at most 0.4 ns at each corner and mode. A project script reads it
 on the final layout, and ``make signoff`` fails where a pin is over.
 
-.. list-table:: Clock trees (run ``route_j``)
+.. list-table:: Clock trees (run ``route_n``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``clk_core`` insertion delay and skew at sign-off
-     - 1.96 ns and 0.239 ns
+     - 2.26 ns and 0.293 ns
    * - ``clk_axi`` at the bridge registers
-     - 1.653 ns against 1.648 ns for ``clk_core``, with 10 buffers after the pin
+     - 1.887 ns against 1.912 ns for ``clk_core``, with 12 buffers after the pin
    * - Worst clock transition, slow, typical and fast corners
-     - 0.266, 0.209 and 0.178 ns
+     - 0.311, 0.203 and 0.142 ns
    * - Trunk on Metal4 and Metal5 at 0.40 um
-     - 1174 um and 2729 um
+     - 1961 um and 2879 um
 
-The trunk check of ``route_j`` failed. Where no Metal4 track is free above a pin, the
-router reaches it with short pieces of Metal2 and Metal3 (16 pieces, the longest 4.08 um),
-and near the clock pins of a queue SRAM it tapers the root net to the least width. The
-failure is described in the record Layout to GDS on the RTL of 11:13.
+The global router keeps the clock layers only for nets that drive buffers alone. A net that
+reaches the clock pin of a gate counts as a leaf and may take any signal layer. Each clock
+gate therefore has a buffer of its own beside it, driven from the input of the buffer that
+the tree builder chose for it, so the net into the gate is at most 10 um long and every
+longer trunk net drives buffers only. The trunk check measures Metal off Metal4 and Metal5
+only beyond 5 um from a pin, which is the reach of a pin's via stack (Project checks,
+section Clock trunk).
 
 Power grid
 ----------
@@ -836,47 +841,60 @@ sign-off record.
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - Met in ``signoff_route_k``: setup +0.338 ns at the slow corner, hold +0.059 ns at
+     - Met in ``signoff_route_n_a``: setup +0.429 ns at the slow corner, hold +0.128 ns at
        the fast corner.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
      - 8 at most (7 after a ``WAIT``, 8 after a ``JUMP``) for every flag and line code, in
-       ``bench_turnaround_fix``.
+       ``signoff_route_n_a``.
    * - Lane throughput ratio
      - at least 0.95
      - workload run
-     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_k``.
+     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_n_a``.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
-     - Passed on the layout of ``route_k``, worst 0.265 ns at the slow corner.
+     - Passed on the layout of ``route_n``, worst 0.311 ns at the slow corner.
    * - Clock trunks
      - Metal4 and Metal5, twice minimum width and spacing
      - project script
-     - Failed on the layout of ``route_k`` on one net, which runs 34 um on Metal2 beyond
-       the pin-access zone (Clock trunk record).
+     - Passed on the layout of ``route_n`` (Clock trunk record).
    * - SRAM supply pins connected
      - every supply pin of every macro
      - sign-off macros and grid checks
-     - Both passed in ``signoff_route_k`` (macros 15 of 15, grid 7 of 7).
+     - Both passed in ``signoff_route_n_a`` (macros 15 of 15, grid 7 of 7).
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - 0.074% on ``VDD`` and 0.053% on ``VSS`` in ``signoff_route_k_function``.
+     - 0.067% on ``VDD`` and 0.049% on ``VSS`` in ``signoff_route_n_a``.
    * - Cell count
      - at most 216,000 logic cells, twice the planned 108,000
      - sign-off size check
-     - Passed with 83,808 logic cells in ``signoff_route_k``.
+     - Passed with 83,734 logic cells in ``signoff_route_n_a``.
    * - Outline
      - under 7 mm2
      - sign-off figures
-     - 4.519 mm2 in ``signoff_route_k``.
+     - 4.511 mm2 in ``signoff_route_n_a``.
    * - TopMetal2 shapes
      - none
      - project script
-     - None on the layout of ``route_k`` (layout figures check).
+     - None on the layout of ``route_n`` (layout figures check).
 
 Project scripts also hold the placed design to the floorplan and scan targets. They
 check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,
 routing layers, chain count and length, and the long-life derate in the SDC as read.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``53dbcce``. Its last change made the descriptor port hold
+``desc_ready`` low while the word in its input register waits, which the collisions run
+required. The routed runs after it called for changes to the constraints and the layout
+flow only. A later change to the RTL needs a reason from a report, a review or a failing
+test, and it is listed here with that reason.
+
+The outline of the frozen RTL is given in the table of section Floorplan (run
+``route_n``). At 62% starting utilization and an aspect of 1.5:1, 1.440 mm2 of standard
+cells with their scan twins and 1.185 mm2 of SRAM give a core of 2520.48 x 1678.32 um
+(4.230 mm2) and a die of 2601.12 x 1734.18 um (4.511 mm2).

@@ -19,3 +19,6 @@ route_k,2026-12-25,gds,sign-off,0.338,0.000,0.059,0,0,1610113,110737,routed_repa
 signoff_route_k,2026-12-25,sign-off (whole),sign-off,0.338,0.000,0.059,0,0,1610113,110737,signoff_route_k.rst
 signoff_route_k_function,2026-12-25,sign-off (function and timing groups),sign-off,0.338,0.000,0.059,,,1610113,110737,signoff_route_k.rst
 bench_turnaround_fix,2026-12-25,sign-off (bench coverage mutants goals gatesim),sign-off,,,,,,,,signoff_route_k.rst
+route_l,2026-12-25,gds,sign-off (timing groups),0.208,0.000,0.022,0,0,,,route_n.rst
+route_m,2026-12-25,gds,sign-off (timing groups),-0.115,-0.115,-0.047,0,0,,,route_n.rst
+route_n,2026-12-25,gds,sign-off (timing groups),0.429,0.000,0.128,0,0,,,route_n.rst

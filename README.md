@@ -15,40 +15,44 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-**Status: not signed off.** Every layout, timing, logic and deck check of the last whole sign-off run
-passed. Open items are listed in `signoff/pending` with their figures: the testbench's collisions run
-fails (the descriptor port takes two headers beyond a full region), so coverage and mutants are not
-measured with it (without it, coverage was 99.1% of lines and mutants 21 of 30 against 85%), and the
-project's clock trunk check fails on one net.
+**Status: not signed off.** The RTL is frozen at commit `53dbcce` (Design plan, section RTL
+freeze). A whole sign-off run of the frozen RTL's layout (`signoff_route_n`) is the sign-off record;
+until a run ends in SIGNOFF PASS the block is not signed off. `signoff/pending` is empty: no known
+miss is open.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff_route_k` on the routed layout of run `route_k`, and
-from the project's own checks on the same layout, unless the row names another run.
+Figures are from the whole sign-off run `signoff_route_n_a` on the routed layout of run `route_n`, and
+from the project's own checks on the same layout, unless the row names another run. Runs `mut2` and
+`gates_s4` repeated the function groups on that layout with the final testbench.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met, setup slack +0.338 ns | signoff_route_k |
-| Hold, slow and fast corners | slack at least 0 | met, +0.240 ns slow, +0.059 ns fast | signoff_route_k |
-| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_route_k |
-| Scan shift | 25 MHz, 8 chains | setup slack +16.9 ns; 8 chains of 1,421 to 1,422 flops shift correctly | signoff_route_k, scan shift check |
-| Uncertainty | 0.23 ns setup, 0.05 ns hold | as specified in both modes (sdc check passed) | signoff_route_k |
-| Port budgets | lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_route_k |
-| Data transition | at most 0.8 ns | met (electrical check passed) | signoff_route_k |
-| Clock transition at every clock-tree pin | at most 0.4 ns | 0.265 ns slow, 0.210 ns typical, 0.181 ns fast, both modes | clock transition check |
-| Clock trunks | Metal4 and Metal5, twice minimum width and spacing | **not met**: one net runs 34 um on Metal2 beyond the pin-access zone; the rest is on Metal4 and Metal5 at 0.40 um | clock trunk check, `doc/clock_trunk.rst` |
-| Clock gating | one gate per engine | 4 gates | route_k |
-| Starting utilization | 62% | 61.95% at the floorplan | route_k |
-| Outline | rectangle at 1.5:1, long edge south, under 7 mm2 | 2603.52 x 1735.86 um, 4.52 mm2 | signoff_route_k |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (routing check passed; no TopMetal2 shape) | signoff_route_k, layout figures check |
-| Static IR drop | at most 2% per rail | 0.074% VDD and 0.053% VSS fed at the expected TopMetal2 crossings (0.072% fed over the whole pins) | signoff_route_k, signoff_route_k_function |
-| Reply input to dependent lane output | at most 9 core cycles | 8 at most: 7 after a WAIT and 8 after a JUMP, for every flag and line code | bench_turnaround_fix |
-| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_route_k |
-| Size | about 108,000 placed cells | 110,737 placed cells at 4 engines, 10 SRAMs | signoff_route_k |
-| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_route_k |
-| Testbench | every run passes on the RTL and both netlists | **not met**: test=collisions fails; the other 8 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | bench_turnaround_fix |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches with the 8 passing runs | bench_turnaround_fix |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | **not met**: 21 of 30 (70%); control 15 of 20 (75%), with the 8 passing runs | bench_turnaround_fix |
+| Core clock, slow corner, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met, setup slack +0.429 ns | signoff_route_n_a |
+| Hold, slow and fast corners | slack at least 0 | met, +0.351 ns slow, +0.128 ns fast | signoff_route_n_a |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_route_n_a |
+| Scan shift | 25 MHz, 8 chains | setup slack +16.0 ns, hold +0.128 ns; 8 chains of 1,413 to 1,414 flops shift correctly | signoff_route_n_a, scan shift check |
+| Uncertainty | 0.23 ns setup, 0.05 ns hold | as specified in both modes (sdc check passed) | signoff_route_n_a |
+| Port budgets | lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_route_n_a |
+| Data transition | at most 0.8 ns | met (electrical check passed) | signoff_route_n_a |
+| Clock transition at every clock-tree pin | at most 0.4 ns | 0.311 ns slow, 0.203 ns typical, 0.142 ns fast, both modes | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing | met: 1961 um on Metal4 and 2879 um on Metal5 at 0.40 um, 0.48 um from other metal | clock trunk check, `doc/clock_trunk.rst` |
+| Clock skew and insertion delay | skew at most 0.4 ns | 0.293 ns, insertion delay 2.26 ns (slow) | signoff_route_n_a |
+| Clock gating | one gate per engine | 4 gates, each with its own feed buffer | route_n |
+| Starting utilization | 62% | 62.05% at the floorplan | route_n |
+| Outline | rectangle at 1.5:1, long edge south, under 7 mm2 | 2601.12 x 1734.18 um, 4.51 mm2 | signoff_route_n_a |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (routing check passed; no TopMetal2 shape) | signoff_route_n_a, layout figures check |
+| Static IR drop | at most 2% per rail | 0.067% on VDD (0.80 mV) and 0.049% on VSS (0.59 mV), fed at the expected TopMetal2 crossings | signoff_route_n_a |
+| Power on the workload | reported | 77.3 mW (typical corner) | signoff_route_n_a |
+| Reply input to dependent lane output | at most 9 core cycles | 8 at most: 7 after a WAIT and 8 after a JUMP, for every flag and line code | signoff_route_n_a |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_route_n_a |
+| Size | about 108,000 placed cells | 113,397 placed cells (83,734 logic cells) at 4 engines, 10 SRAMs | signoff_route_n_a |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_route_n_a |
+| Router | no violation, no overflow, no unrouted net | 0 violations, 0 overflow, every net routed (route check) | route_n |
+| Equivalence | final netlist equal to the RTL | equivalent, 2,946 points compared | equivalence check on route_n |
+| Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | bench_s4, gates_s4 |
+| Coverage | 90% of lines and branches | 98.96% of lines, 98.22% of branches | mut2 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 (93%); control 19 of 20 (95%) | mut2 |
 
 ## Building and testing
 
