@@ -29,8 +29,8 @@ sign-off record. The results of the layout rows are given in the column.
      - The SRAMs are placed unrotated (R0 or MX) in rows that face the engine tier. The
        Metal5 straps run over the SRAMs only and cross the bars at a pitch that lands a
        strap on every short VDD bar.
-     - * sign-off check macros, passed 15 of 15 on the routed layout (run ``signoff_route_n_a``)
-       * sign-off check grid, passed 7 of 7 in run ``signoff_route_n_a`` after the fill
+     - * sign-off check macros, passed 15 of 15 on the routed layout (run ``signoff_route_n``)
+       * sign-off check grid, passed 7 of 7 in run ``signoff_route_n`` after the fill
          cells were connected
    * - 2
      - All payload passed through the two-port header queue, whose derated read takes two
@@ -106,7 +106,7 @@ sign-off record. The results of the layout rows are given in the column.
      - No change. The ceiling guards against a runaway synthesis at twice the estimate,
        because synthesis settings alone move the count by about half. The planned 108,000
        placed cells is reported against the measured count.
-     - * sign-off size check, passed with 83,734 logic cells of 216,000 (run ``signoff_route_n_a``)
+     - * sign-off size check, passed with 83,734 logic cells of 216,000 (run ``signoff_route_n``)
    * - 9
      - With default sources, sign-off fed the whole length of each TopMetal1 pin, which
        read under 1% and hid the drop along the straps. A share of the 2% for the chip was
@@ -116,7 +116,7 @@ sign-off record. The results of the layout rows are given in the column.
        limit stays 2%. Sign-off feeds the grid at the expected TopMetal2 crossings, 100 um
        apart, as stated in the Integration notes, section Supply.
      - * sign-off IR check fed at the expected TopMetal2 crossings, passed with 0.067% on
-         ``VDD`` and 0.049% on ``VSS`` (run ``signoff_route_n_a``)
+         ``VDD`` and 0.049% on ``VSS`` (run ``signoff_route_n``)
    * - R2-1
      - A header could be dispatched before its payload was stored. The engine then sent
        words that had not arrived, with a CRC over stale data.

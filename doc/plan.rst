@@ -841,17 +841,17 @@ sign-off record.
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - Met in ``signoff_route_n_a``: setup +0.429 ns at the slow corner, hold +0.128 ns at
+     - Met in ``signoff_route_n``: setup +0.429 ns at the slow corner, hold +0.128 ns at
        the fast corner.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
      - 8 at most (7 after a ``WAIT``, 8 after a ``JUMP``) for every flag and line code, in
-       ``signoff_route_n_a``.
+       ``signoff_route_n``.
    * - Lane throughput ratio
      - at least 0.95
      - workload run
-     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_n_a``.
+     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_n``.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
@@ -863,19 +863,19 @@ sign-off record.
    * - SRAM supply pins connected
      - every supply pin of every macro
      - sign-off macros and grid checks
-     - Both passed in ``signoff_route_n_a`` (macros 15 of 15, grid 7 of 7).
+     - Both passed in ``signoff_route_n`` (macros 15 of 15, grid 7 of 7).
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - 0.067% on ``VDD`` and 0.049% on ``VSS`` in ``signoff_route_n_a``.
+     - 0.067% on ``VDD`` and 0.049% on ``VSS`` in ``signoff_route_n``.
    * - Cell count
      - at most 216,000 logic cells, twice the planned 108,000
      - sign-off size check
-     - Passed with 83,734 logic cells in ``signoff_route_n_a``.
+     - Passed with 83,734 logic cells in ``signoff_route_n``.
    * - Outline
      - under 7 mm2
      - sign-off figures
-     - 4.511 mm2 in ``signoff_route_n_a``.
+     - 4.511 mm2 in ``signoff_route_n``.
    * - TopMetal2 shapes
      - none
      - project script

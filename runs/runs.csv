@@ -22,3 +22,9 @@ bench_turnaround_fix,2026-12-25,sign-off (bench coverage mutants goals gatesim),
 route_l,2026-12-25,gds,sign-off (timing groups),0.208,0.000,0.022,0,0,,,route_n.rst
 route_m,2026-12-25,gds,sign-off (timing groups),-0.115,-0.115,-0.047,0,0,,,route_n.rst
 route_n,2026-12-25,gds,sign-off (timing groups),0.429,0.000,0.128,0,0,,,route_n.rst
+signoff_route_n_a,2026-12-25,sign-off (whole),sign-off,0.429,0.000,0.128,0,0,1632967,113397,signoff_route_n.rst
+record_n,2026-12-25,sign-off (figure groups with --record),sign-off,0.429,0.000,0.128,,0,1632967,113397,signoff_route_n.rst
+mut2,2026-12-25,sign-off (coverage mutants),,,,,,,,,signoff_route_n.rst
+gates_s4,2026-12-25,sign-off (gatesim),,,,,,,,,signoff_route_n.rst
+bench_s4,2026-12-25,sign-off (design bench),,,,,,,,,signoff_route_n.rst
+signoff_route_n,2026-12-25,sign-off (whole),sign-off,0.429,0.000,0.128,0,0,1632967,113397,signoff_route_n.rst

@@ -4,7 +4,8 @@ Whole sign-off of route_n
 Runs ``signoff_route_n_a`` and ``signoff_route_n``: the sign-off command on the routed layout of run
 ``route_n`` (frozen RTL, four engines), in both modes at the three corners, with DRC and LVS by the
 kit's decks. The first run used the testbench of commit ``d9e8699``, the second the final testbench of
-commit ``b2c750a`` with its eleven runs. The layout is the same in both.
+commit ``b2c750a`` with its eleven runs and the record of commit ``30edef4``. The layout is the same
+in both.
 
 First run
 ---------
@@ -55,11 +56,12 @@ The project's own checks passed on the same layout: scan shift, reset X, clock t
 Final testbench
 ---------------
 
-With the eleven runs of the final testbench on the same layout, run ``mut2`` measured coverage and
-mutants, and run ``gates_s4`` the gate-level runs.
+With the eleven runs of the final testbench, run ``bench_s4`` ran the bench on the RTL, run ``mut2``
+measured coverage and mutants, and run ``gates_s4`` ran the bench on the netlists of the same layout.
 
 .. code-block:: text
 
+   PASS  bench        15 of 15 items passed   (11 runs, largest reply-to-lane count 8)
    PASS  coverage     3 of 3 items passed     (98.96% of lines, 98.22% of branches)
    PASS  mutants      2 of 2 items passed     (28 of 30, 19 of 20 in control logic)
    PASS  gatesim      22 of 22 items passed
@@ -74,4 +76,22 @@ the choice and the read. The specification gives no exact order, so no test chec
 Second run
 ----------
 
-RESULT_OF_SECOND_RUN
+The second run had the final testbench, an empty ``signoff/pending`` and the renewed record.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed, 3207 s
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS bse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every layout figure equals that of the first run. Coverage was 98.96% of lines and 98.22% of branches,
+and the mutants 28 of 30 (93%) over all modules and 19 of 20 (95%) in control logic, the same three
+survivors as above. The DRC check ran the kit's 862 KLayout rules with the SRAMs as black boxes, and
+it did not check density. Not applicable: frozen and rebuilt (the configuration names no frozen
+netlist and no committed view), levels (no hardened block) and faults (none listed).

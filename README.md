@@ -15,44 +15,57 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit `53dbcce` (Design plan, section RTL
-freeze). A whole sign-off run of the frozen RTL's layout (`signoff_route_n`) is the sign-off record;
-until a run ends in SIGNOFF PASS the block is not signed off. `signoff/pending` is empty: no known
-miss is open.
+**Status: signed off.** The whole sign-off run `signoff_route_n` on the routed layout of run `route_n`
+ended in SIGNOFF PASS, with 30 checks passed in both modes at every corner and `signoff/pending`
+empty (record `runs/signoff_route_n.rst`). The RTL is frozen at commit `53dbcce` (Design plan, section
+RTL freeze). Later commits change only scripts and documents, and the flow rebuilds the same final DEF.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff_route_n_a` on the routed layout of run `route_n`, and
-from the project's own checks on the same layout, unless the row names another run. Runs `mut2` and
-`gates_s4` repeated the function groups on that layout with the final testbench.
+Figures are from the whole sign-off run `signoff_route_n` and from the project's own checks on the same
+layout, unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met, setup slack +0.429 ns | signoff_route_n_a |
-| Hold, slow and fast corners | slack at least 0 | met, +0.351 ns slow, +0.128 ns fast | signoff_route_n_a |
-| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_route_n_a |
-| Scan shift | 25 MHz, 8 chains | setup slack +16.0 ns, hold +0.128 ns; 8 chains of 1,413 to 1,414 flops shift correctly | signoff_route_n_a, scan shift check |
-| Uncertainty | 0.23 ns setup, 0.05 ns hold | as specified in both modes (sdc check passed) | signoff_route_n_a |
-| Port budgets | lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_route_n_a |
-| Data transition | at most 0.8 ns | met (electrical check passed) | signoff_route_n_a |
+| Core clock, slow corner, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met, setup slack +0.429 ns | signoff_route_n |
+| Hold, slow and fast corners | slack at least 0 | met, +0.351 ns slow, +0.128 ns fast | signoff_route_n |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_route_n |
+| Scan shift | 25 MHz, 8 chains | setup slack +16.0 ns, hold +0.128 ns; 8 chains of 1,413 to 1,414 flops shift correctly | signoff_route_n, scan shift check |
+| Uncertainty | 0.23 ns setup, 0.05 ns hold | as specified in both modes (sdc check passed) | signoff_route_n |
+| Port budgets | lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_route_n |
+| Data transition | at most 0.8 ns | met (electrical check passed) | signoff_route_n |
 | Clock transition at every clock-tree pin | at most 0.4 ns | 0.311 ns slow, 0.203 ns typical, 0.142 ns fast, both modes | clock transition check |
 | Clock trunks | Metal4 and Metal5, twice minimum width and spacing | met: 1961 um on Metal4 and 2879 um on Metal5 at 0.40 um, 0.48 um from other metal | clock trunk check, `doc/clock_trunk.rst` |
-| Clock skew and insertion delay | skew at most 0.4 ns | 0.293 ns, insertion delay 2.26 ns (slow) | signoff_route_n_a |
+| Clock skew and insertion delay | skew at most 0.4 ns | 0.293 ns, insertion delay 2.26 ns (slow) | signoff_route_n |
 | Clock gating | one gate per engine | 4 gates, each with its own feed buffer | route_n |
 | Starting utilization | 62% | 62.05% at the floorplan | route_n |
-| Outline | rectangle at 1.5:1, long edge south, under 7 mm2 | 2601.12 x 1734.18 um, 4.51 mm2 | signoff_route_n_a |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (routing check passed; no TopMetal2 shape) | signoff_route_n_a, layout figures check |
-| Static IR drop | at most 2% per rail | 0.067% on VDD (0.80 mV) and 0.049% on VSS (0.59 mV), fed at the expected TopMetal2 crossings | signoff_route_n_a |
-| Power on the workload | reported | 77.3 mW (typical corner) | signoff_route_n_a |
-| Reply input to dependent lane output | at most 9 core cycles | 8 at most: 7 after a WAIT and 8 after a JUMP, for every flag and line code | signoff_route_n_a |
-| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_route_n_a |
-| Size | about 108,000 placed cells | 113,397 placed cells (83,734 logic cells) at 4 engines, 10 SRAMs | signoff_route_n_a |
-| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_route_n_a |
+| Outline | rectangle at 1.5:1, long edge south, under 7 mm2 | 2601.12 x 1734.18 um, 4.51 mm2 | signoff_route_n |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (routing check passed; no TopMetal2 shape) | signoff_route_n, layout figures check |
+| Static IR drop | at most 2% per rail | 0.067% on VDD (0.80 mV) and 0.049% on VSS (0.59 mV), fed at the expected TopMetal2 crossings | signoff_route_n |
+| Power on the workload | reported | 77.3 mW (typical corner) | signoff_route_n |
+| Reply input to dependent lane output | at most 9 core cycles | 8 at most: 7 after a WAIT and 8 after a JUMP, for every flag and line code | signoff_route_n |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_route_n |
+| Size | about 108,000 placed cells | 113,397 placed cells (83,734 logic cells) at 4 engines, 10 SRAMs | signoff_route_n |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_route_n |
 | Router | no violation, no overflow, no unrouted net | 0 violations, 0 overflow, every net routed (route check) | route_n |
 | Equivalence | final netlist equal to the RTL | equivalent, 2,946 points compared | equivalence check on route_n |
-| Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | bench_s4, gates_s4 |
-| Coverage | 90% of lines and branches | 98.96% of lines, 98.22% of branches | mut2 |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 (93%); control 19 of 20 (95%) | mut2 |
+| Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | signoff_route_n |
+| Coverage | 90% of lines and branches | 98.96% of lines, 98.22% of branches | signoff_route_n |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 (93%); control 19 of 20 (95%) | signoff_route_n |
+
+## Known limits
+
+- Three mutants survive, and none was proved harmless: a register decode constant, engine 3's clock
+  gate held open and the dispatch's round-robin pointer inverted. Their reasons are in
+  `runs/signoff_route_n.rst`.
+- The interface specification's bound on `FRAME_READY` after a `FRAME` was corrected to the RTL's
+  `6 + 2*(ENGINES - 1)` cycles, one more than the plan gave, rather than the RTL changed.
+- In test mode the reset pins reach the registers directly, but the port handshakes still follow the
+  synchronized resets, so the ports' reset rules hold in functional operation only.
+- The equivalence check holds `scan_en` and `test_mode` at 0 and leaves glitches and clock crossings to
+  sign-off. Sign-off's DRC treats the SRAMs as black boxes and does not check density.
+- The block has 4 engines and 10 SRAMs, not the 8 engines and 14 SRAMs of the first estimate, whose
+  192,000 placed cells would not fit one sign-off run (Design plan, section Level and size).
 
 ## Building and testing
 
