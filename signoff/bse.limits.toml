@@ -68,3 +68,7 @@ min = 0.95
 [[goal]]
 figure = "bench_max_reply_to_lane_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 4511000
