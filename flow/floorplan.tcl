@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] read.tcl]
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# outline from the synthesized netlist with its scan twins
+# fixed outline
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
+
+# utilization of the netlist with its scan twins
 set block [ord::get_db_block]
 set cell_area 0.0
 set sram_area 0.0
@@ -15,20 +18,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width / $aspect_ratio / $row_height))}]
-
-# the die keeps the aspect ratio, so the margin at the top and bottom follows from the one at the sides
-set die_height [expr {($sites * $site_width + 2 * $core_margin_x) / $aspect_ratio}]
-set core_margin_y [expr {round(($die_height - $rows * $row_height) / 2.0 / 0.42) * 0.42}]
-set core_x1 [expr {$core_margin_x + $sites * $site_width}]
-set core_y1 [expr {$core_margin_y + $rows * $row_height}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]] \
-    -core_area [list $core_margin_x $core_margin_y $core_x1 $core_y1]
-
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set outline [open $reports/floorplan_outline.txt w]
@@ -36,8 +25,16 @@ puts $outline [format "cell_area_um2 %.1f" $cell_area]
 puts $outline [format "sram_area_um2 %.1f" $sram_area]
 puts $outline [format "core_um %.2f %.2f %.2f %.2f" {*}[lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $v}]]
 puts $outline [format "die_um %.2f %.2f %.2f %.2f" {*}[lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $v}]]
-puts $outline [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $sram_area) / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]]
+set utilization [expr {100.0 * ($cell_area + $sram_area) / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]
+puts $outline [format "utilization_pct %.2f" $utilization]
 close $outline
+puts [format "floorplan: cells and SRAMs fill %.2f%% of the fixed core, planned %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+
+# a netlist more than one point over the planned density no longer fits the outline
+if {$utilization > 100.0 * $target_utilization + 1.0} {
+    puts [format "FAIL floorplan: %.2f%% of the core is more than one point over the planned %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+    exit 1
+}
 
 # tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
