@@ -22,6 +22,12 @@ set_load 0.010 [all_outputs]
 set_max_transition 0.8 [current_design]
 set_max_transition -clock_path 0.4 [all_clocks]
 
+# the platform's SRAM Liberty writes the read data's max_capacitance as 6.4e-14 in a file counted in
+# picofarads. The kit's own figure for these pins is 0.064 pF.
+set sram_macros [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"]
+set_max_capacitance 0.064 [get_pins -of_objects $sram_macros -filter "name =~ A_DOUT*"]
+set_max_capacitance 0.064 [get_pins -of_objects $sram_macros -filter "name =~ B_DOUT*"]
+
 source /opt/signoff/sdc.tcl
 
 # clk_core: scan chains

@@ -50,7 +50,7 @@ load_ff = 10
 
 [[timing.macro_pin]]
 name = ["*.u_macro/A_DOUT*", "*.u_macro/B_DOUT*"]
-reason = "the SRAM Liberty gives the data outputs a max_capacitance of 6.4e-14 pF, 64 fF written in farads, which no load meets"
+reason = "the platform's SRAM Liberty writes the read data's max_capacitance as 6.4e-14 in a file counted in pF, which no load meets; both mode SDCs set the kit's 0.064 pF on these pins"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
