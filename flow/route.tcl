@@ -28,17 +28,41 @@ puts $record "repair: setup [format %.3f [sta::worst_slack -max]] tns [format %.
 # antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $reports/route_antennas_global.txt
+
+# decoupling capacitance
+# decap cells go in ahead of the detailed route, so that the router keeps its wires clear of their
+# Metal1. Placed beside routed wires they broke the kit's rule M1.b.
+source [file join [file dirname [info script]] supply.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 write_def $results/5_1_global.def
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
+# parasitics at each corner
+# the extraction rules are nominal. Sign-off extracts with the same rules and takes the capacitance 12%
+# over nominal at the slow corner and 12% under at the fast one, so each corner here reads a copy of the
+# nominal file with that capacitance unit.
+proc read_corner_parasitics {spef} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner factor} $::extraction_spread {
+        set copy [file rootname $spef]_$corner.spef
+        set channel [open $copy w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
+        close $channel
+        read_spef -corner $corner $copy
+    }
+}
+
 # repair on the routed wires
 # the detailed router takes a few nets round the ends of the macro rows, far longer than their global
-# routes, so slew and load are repaired once more on the extracted wires and the changed nets routed again.
+# routes, so slew, load and timing are repaired once more on the extracted wires and the changed nets
+# routed again.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/5_route.spef
-read_spef $results/5_route.spef
+read_corner_parasitics $results/5_route.spef
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -75,8 +99,6 @@ write_def $results/5_route.def
 # fill
 filler_placement $fill_cells
 
-# The connection rules live in the database, and the DEF between stages does not carry them.
-source [file join [file dirname [info script]] supply.tcl]
 global_connect
 check_placement -verbose
 write_def $results/6_final.def
@@ -84,11 +106,15 @@ write_def $results/6_final.def
 # timing on extracted wires, after the final DEF is written
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_corner_parasitics $results/6_final.spef
 puts $record "extracted: setup [format %.3f [sta::worst_slack -max -corner slow]] tns [format %.3f [sta::total_negative_slack -max -corner slow]] hold slow [format %.3f [sta::worst_slack -min -corner slow]] hold fast [format %.3f [sta::worst_slack -min -corner fast]]"
 close $record
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -corner slow -fields {slew cap fanout} > $reports/route_paths.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -corner fast > $reports/route_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner slow > $reports/route_endpoints_setup_slow.txt
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner fast > $reports/route_endpoints_setup_fast.txt
+report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner slow > $reports/route_endpoints_hold_slow.txt
+report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner fast > $reports/route_endpoints_hold_fast.txt
 report_clock_skew > $reports/route_skew.txt
 report_design_area > $reports/route_area.txt

@@ -97,16 +97,24 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set extraction_rules $platform/rcx_patterns.rules
+set extraction_spread {slow 1.12 fast 0.88}
 
 # repair on the routed wires
-# the flow extracts at nominal capacitance, and sign-off reads the slow corner 12% over it and the fast
-# corner 12% under. That cost up to 0.40 ns of setup on wire-heavy paths and 0.05 ns of hold at SRAM
-# inputs (run route_m), so the last repair keeps these margins.
-set routed_setup_margin 0.45
-set routed_hold_margin 0.10
+# the last repair reads each corner's capacitance as sign-off does. Over the endpoints that both
+# listed, the flow still read up to 0.080 ns more setup slack and 0.037 ns more hold slack than
+# sign-off (run route_o), from the timers' own delay calculation, and the margins cover that.
+set routed_setup_margin 0.10
+set routed_hold_margin 0.05
+
+# decoupling
+# the capacitance of each decap cell between its supplies in pF, from scripts/decap_capacitance.sh at the
+# typical corner. The target is derived in the Design plan, section Power grid.
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 1000.0
+set decap_clock_reach 10.0
+set decap_register_bin 50.0
 
 # fill
-# decap cells placed beside routed wires break the kit's rule M1.b, so the rows are filled with fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
