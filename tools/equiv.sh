@@ -127,10 +127,24 @@ if [ -z "$change_script" ]; then
     if [ $status -ne 0 ] || [ "$verdict" != "EQUIVALENT" ]; then
         fail "exit $status, verdict $verdict, see $work/output.txt"
     fi
-    echo "PASS equiv: equivalent in $seconds s, $compared points compared"
+    result="PASS equiv: equivalent in $seconds s, $compared points compared"
 else
     if [ $status -ne 1 ] || [ "$verdict" != "NOT-EQUIVALENT" ]; then
         fail "the changed netlist gave exit $status, verdict $verdict, where a difference is expected"
     fi
-    echo "PASS equiv-bad: the changed netlist is not equivalent ($seconds s)"
+    result="PASS equiv-bad: the changed netlist is not equivalent ($seconds s)"
 fi
+
+# registers without a partner, from a second run that pairs them by name and stops where one has none
+sed -e 's/^mode: replace$/mode: strict\nregisters: paired/' -e 's/^report_json: .*/report_json: pairing.json/' \
+    -e 's/^log_file: .*/log_file: pairing.log/' "$work/job.yaml" > "$work/pairing.yaml"
+grep -q '^registers: paired$' "$work/pairing.yaml" || fail "the pairing job was not written"
+(cd "$work" && timeout $((budget + 300)) eqcheck --config pairing.yaml) > "$work/pairing_output.txt" 2>&1
+status=$?
+if [ $status -eq 124 ]; then
+    fail "pairing run: time-out after $((budget + 300)) s"
+fi
+python3 tools/equiv_unpaired.py "$work/inputs/ref.v" "$work/$candidate" "$work/pairing.json" \
+    "${EQUIV_UNPAIRED:-tools/equiv_unpaired.txt}" "$work/unpaired.txt" ||
+    fail "registers without a partner are not those of ${EQUIV_UNPAIRED:-tools/equiv_unpaired.txt}, see $work/pairing_output.txt"
+echo "$result"

@@ -21,7 +21,7 @@ EQUIV_DIR ?= build/equiv
 EQUIV_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=600 ENGINES=$(ENGINES) \
 	EQUIV_NETLIST_RUN="$(LAYOUT_CHECK_RUN)" tools/equiv.sh
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-unpaired-bad
 
 # This file is read before Makefile.flow names the results folder, so the prerequisites are expanded
 # a second time, and the default goal is handed back to the makefile that includes this one.
@@ -34,5 +34,17 @@ equiv: $$(RESULTS)/6_final.def
 # the same proof on the final netlist with one AND2 gate made an OR2, which must end in a difference
 equiv-bad: $$(RESULTS)/6_final.def
 	$(EQUIV_RUN) --bad tests/cases/equiv_bad/change_gate.py $< $(EQUIV_DIR)/bad
+
+# the same proof against a list of unpaired registers that lacks one name, which must fail on that name
+equiv-unpaired-bad: $$(RESULTS)/6_final.def
+	@mkdir -p $(EQUIV_DIR)
+	@EQUIV_UNPAIRED=tests/cases/equiv_unpaired_bad/unpaired.txt $(EQUIV_RUN) $< $(EQUIV_DIR)/unpaired_bad \
+	    > $(EQUIV_DIR)/unpaired_bad.txt 2>&1; \
+	status=$$?; cat $(EQUIV_DIR)/unpaired_bad.txt; \
+	if [ $$status -eq 0 ]; then echo "FAIL equiv-unpaired-bad: the incomplete list passed"; exit 1; fi; \
+	while read -r line; do \
+	    grep -qF -- "$$line" $(EQUIV_DIR)/unpaired_bad.txt || { echo "FAIL equiv-unpaired-bad: missed $$line"; exit 1; }; \
+	done < tests/cases/equiv_unpaired_bad/expected.txt; \
+	echo "PASS equiv-unpaired-bad: the incomplete list failed as expected"
 
 .DEFAULT_GOAL := $(default_goal)

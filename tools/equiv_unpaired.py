@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+# tools/equiv_unpaired.py REFERENCE NETLIST PAIRING_REPORT EXPECTED_LIST OUTPUT_LIST
+import json
+import re
+import sys
+
+REGISTER = re.compile(r"\\\$\w*dff\w*\s+#\(.*?\)\s*(\S+)\s*\((.*?)\);", re.S)
+Q_PIN = re.compile(r"\.Q\(\s*(\\\S+|\w+)\s*\)")
+WIRE = re.compile(r"^\s*wire\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
+NETLIST_REGISTER = re.compile(r"^\s*sg13g2_\w+\s+\\?(\S+?)\$_[A-Z0-9_]+_\s", re.M)
+GOLDEN_BIT = re.compile(r"(\S+?)\[(\d+)\]$")
+NAME = re.compile(r"[A-Za-z_][\w\[\].$]*$")
+GROUP = re.compile(r"\[(\w+)\]\s+(\S.*)$")
+
+
+class Unread(Exception):
+    pass
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def reference_bits(path):
+    text = open(path).read()
+    ranges = {}
+    for high, low, name in WIRE.findall(text):
+        ranges[plain(name)] = (int(high), int(low)) if high else None
+    cells = {}
+    for cell, pins in REGISTER.findall(text):
+        match = Q_PIN.search(pins)
+        if not match or plain(match.group(1)) not in ranges:
+            raise Unread(f"register {cell} of the reference drives no plain wire")
+        wire = plain(match.group(1))
+        if ranges[wire] is None:
+            cells[cell] = [wire]
+        else:
+            high, low = ranges[wire]
+            step = 1 if high >= low else -1
+            cells[cell] = [f"{wire}[{bit}]" for bit in range(low, high + step, step)]
+    return cells
+
+
+def netlist_registers(path):
+    return set(NETLIST_REGISTER.findall(open(path).read()))
+
+
+def golden_name(cells, register):
+    if register in cells and len(cells[register]) == 1:
+        return cells[register][0]
+    match = GOLDEN_BIT.match(register)
+    if not match or match.group(1) not in cells or int(match.group(2)) >= len(cells[match.group(1)]):
+        raise Unread(f"register {register} of the pairing report is not in the reference")
+    return cells[match.group(1)][int(match.group(2))]
+
+
+def unpaired(cells, path):
+    try:
+        report = json.load(open(path))
+        exit_code = report["exit_code"]
+        stores = [int(count) for count in report["counted"]["stores"]]
+        if len(stores) != 2:
+            raise Unread(f"{len(stores)} store counts in the pairing report, where two are expected")
+        if exit_code == 0:
+            entries = report.get("diagnosis", {}).get("unmatched", [])
+        elif exit_code in (1, 2) and "unmatched-registers" in [reason["code"] for reason in report["reasons"]]:
+            entries = report["diagnosis"]["unmatched"]
+        else:
+            raise Unread(f"the pairing run ended with exit {exit_code}, verdict {report['verdict']}, "
+                         "and no list of registers without a partner")
+        found = set()
+        for entry in entries:
+            if entry["design"] == "golden":
+                found.add(("rtl", golden_name(cells, entry["register"])))
+            elif entry["design"] == "candidate":
+                found.add(("netlist", entry["register"]))
+            else:
+                raise Unread(f"unknown design {entry['design']} in the pairing report")
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unread(f"pairing report {path} not read ({error!r})")
+    if len(found) != len(entries):
+        raise Unread("the pairing report names one register twice")
+    return found, stores
+
+
+def expected_list(path):
+    listed = {}
+    group = None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unread(f"expected list not read ({error})")
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = GROUP.match(line)
+        if match:
+            group = match.group(1)
+            continue
+        fields = line.split()
+        if group is None or len(fields) != 2 or fields[0] not in ("rtl", "netlist") or not NAME.match(fields[1]):
+            raise Unread(f"{path} line {number} not read: {line}")
+        if tuple(fields) in listed:
+            raise Unread(f"{path} line {number} lists {fields[1]} twice")
+        listed[tuple(fields)] = group
+    return listed
+
+
+def count(entries, side):
+    return sum(1 for entry in entries if entry[0] == side)
+
+
+def described(entries):
+    rtl = count(entries, "rtl")
+    netlist = count(entries, "netlist")
+    return (f"{rtl} RTL register bit{'s' * (rtl != 1)} and "
+            f"{netlist} netlist register{'s' * (netlist != 1)}")
+
+
+def main():
+    if len(sys.argv) != 6:
+        sys.exit("usage: equiv_unpaired.py REFERENCE NETLIST PAIRING_REPORT EXPECTED_LIST OUTPUT_LIST")
+    reference, netlist, report, expected, output = sys.argv[1:]
+
+    try:
+        cells = reference_bits(reference)
+        found, stores = unpaired(cells, report)
+        listed = expected_list(expected)
+
+        # the pairing is one to one, so the stores left over on both sides must balance
+        if stores[0] - count(found, "rtl") != stores[1] - count(found, "netlist"):
+            raise Unread(f"{count(found, 'rtl')} and {count(found, 'netlist')} unpaired of {stores[0]} and "
+                         f"{stores[1]} stores do not balance, so the list is incomplete")
+
+        # the same RTL bits by name, from the register names that synthesis keeps
+        by_name = {bit for bits in cells.values() for bit in bits} - netlist_registers(netlist)
+        if by_name != {name for side, name in found if side == "rtl"}:
+            raise Unread(f"{len(by_name)} RTL register bits have no netlist register of their name, but the "
+                         f"pairing run leaves {count(found, 'rtl')} unpaired")
+    except Unread as error:
+        print(f"FAIL unpaired: {error}")
+        return 1
+
+    with open(output, "w") as file:
+        file.write(f"# {described(found)} without a partner, written by tools/equiv_unpaired.py from {report}\n")
+        for side, name in sorted(found, key=lambda entry: (entry[0] != "rtl", entry[1])):
+            file.write(f"{side} {name} {listed.get((side, name), 'unlisted')}\n")
+
+    groups = {}
+    for entry, group in listed.items():
+        if entry in found:
+            groups[group] = groups.get(group, 0) + 1
+    summary = ", ".join(f"{group} {number}" for group, number in groups.items())
+    missing = sorted(found - listed.keys())
+    extra = sorted(listed.keys() - found)
+    if missing or extra:
+        print(f"FAIL unpaired: {described(found)} without a partner, where {expected} lists {described(listed)}")
+        for side, name in missing:
+            print(f"not listed: {side} {name}")
+        for side, name in extra:
+            print(f"listed but paired: {side} {name}")
+        return 1
+    print(f"PASS unpaired: {described(found)} without a partner, as listed ({summary})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
