@@ -21,10 +21,14 @@ two planted wires to the routed DEF, each under a comment.
      - Script
      - Measures
      - Limit
+   * - ``scan-chains``
+     - ``scripts/scan_chains.tcl``
+     - The 8 chains traced from ``scan_in`` to ``scan_out``
+     - Every scan flop on exactly one chain
    * - ``check-scan-shift``
      - ``scripts/check_scan_shift.sh``
      - Shift through each of the 8 chains
-     - Exactly the chain length
+     - As the chain definition gives
    * - ``check-reset-x``
      - ``scripts/check_reset_x.sh``
      - Control outputs after reset, in four states
@@ -46,22 +50,90 @@ two planted wires to the routed DEF, each under a comment.
      - Constraints, SRAM and cell placement, supplies, routing, router violations and slack after detailed routing
      - See Route
 
+Scan chain definition
+---------------------
+
+``make scan-chains`` writes the scan chains of the final layout to ``handoff/bse_scan_chains.txt``
+below the flow's folder, for the chip's test flow and for the scan shift check. ``scripts/scan_chains.tcl``
+reads the final DEF and traces each chain forward from ``scan_in[k]``, through buffers and inverters,
+from the scan data pin of each scan flop and the data pin of each lockup latch to the next, until it
+reaches ``scan_out[k]``. The clock of each cell is traced back to a clock port through buffers,
+inverters and clock gates. The values of ``scan_en`` and ``test_mode`` in shift are the case analysis of
+the shift constraints.
+
+The file is plain text with one record a line and fields separated by spaces. A line that begins with
+``#`` is a comment. Cells are listed in shift order, position 1 next to ``scan_in``. Every cell takes
+its bit at the rising edge of its clock port, so a chain of length n shifts a bit from ``scan_in`` to
+``scan_out`` in n cycles. A lockup latch adds no cycle. Instance names are those of the netlist without
+the escape of Verilog.
+
+============================================  ===========================================================
+Record                                        Meaning
+============================================  ===========================================================
+``design NAME``                               the module of the block (``bse``)
+``shift PORT VALUE``                          the value that ``scan_en`` or ``test_mode`` holds in shift
+``chain K SCAN_IN SCAN_OUT LENGTH INVERTED``  chain K, its ports and its number of cells. INVERTED is 1
+                                              where ``scan_out`` gives the complement of the bit that
+                                              entered at ``scan_in``
+``cell K POSITION CLOCK INVERTED NAME``       a scan flop of chain K on clock port CLOCK. INVERTED is 1
+                                              where it holds the complement of the bit that entered
+``lockup K POSITION CLOCK INVERTED NAME``     a lockup latch between cells POSITION and POSITION + 1 of
+                                              chain K, open while CLOCK is low
+============================================  ===========================================================
+
+On the final layout of ``route_n`` the chains hold 1,413 or 1,414 cells, none inverted. Chain 7 begins
+with the 116 flops of ``clk_axi`` and passes the lockup latch ``scan_lockup_7`` after cell 116.
+
+The script writes no file and fails on any of these faults: a missing clock, scan or test port, a chain
+that forks, ends nowhere or at another chain's output, a cell reached from two chains, a scan flop on no
+chain, a flop left without its scan twin, a scan enable that is not ``scan_en`` or is off in shift, a
+clock that is not a clock port's or is inverted, a clock gate that ``scan_en`` does not open, a change of
+clock without a lockup latch, a latch that is not open while the clock of the flop before it is low, and
+an asynchronous reset or set that is not held high in shift.
+
 Scan shift
 ----------
 
+``make check-scan-shift`` writes the chain definition first and then simulates the netlist of the final
+layout against it. ``scripts/check_scan_shift.sh`` turns the definition into an include of
+``tb/scan_shift_tb.sv`` with the chain lengths, the ports, the shift values of ``scan_en`` and
+``test_mode``, and the name, position, clock and inversion of every cell and latch, each read at its
+``Q`` pin by a hierarchical reference. A record that it can't read, a chain that it lists twice or one
+whose cells do not match its length fails the check before the simulation.
+
 The netlist is written from the final DEF without fill and decap cells. The simulator runs it in four
 states with cell models made from the cells' Liberty. The clock gate's function is a state table there,
-which the models leave out, so ``tb/clock_gate_cell.v`` supplies it. SRAMs take the kit's models.
-``tb/scan_shift_tb.sv`` holds ``scan_en`` and ``test_mode`` at 1 and both reset pins high, and drives both
-clock pins with one 25 MHz clock. It shifts a pseudo-random sequence into every chain at once, as many
-bits as the longest chain plus 256. A chain passes when its first known bit leaves ``scan_out`` after
-exactly the number of flops that the flow's chain report gives, and every later bit matches. The flops
-start unknown, so a chain that is one flop short or long fails on the first test and a broken or inverted
-one on the second. The lockup latch of the last chain is simulated as a latch open while ``clk_axi`` is
-low, and adds no shift.
+which the models leave out, so ``tb/clock_gate_cell.v`` supplies it. SRAMs take the kit's models. The
+testbench holds both reset pins high and drives both clock pins with one 25 MHz clock. It shifts a
+pseudo-random sequence into every chain at once, as many bits as the longest chain plus 256, and then
+as many alternating bits as the longest chain. Each chain must pass four tests:
+
+* its first known bit leaves ``scan_out`` after exactly its length, and every later bit matches,
+* at each of the last 16 shifts of the random bits, every cell holds the bit of its position and every
+  lockup latch the bit of the cell after it,
+* with the alternating bits loaded, one cycle of ``clk_core`` alone and then one of ``clk_axi`` alone
+  move exactly the cells of that clock by one position, so each cell is on the clock that the definition
+  gives,
+* in those two cycles, a latch of the pulsed clock holds the old bit of the cell before it, and a latch
+  of the clock held low passes that cell's new bit.
+
+The flops start unknown, so a chain that is one flop short or long fails the first test, and a broken or
+inverted one the first or second. The random bits come from a 16-bit register of period 65,535, whose
+state 16 successive bits fix, so a cell listed in the place of another cell of its chain always fails
+the second test. A wrong value of ``scan_en`` fails every chain. A wrong value of ``test_mode`` fails
+none, because in shift it only selects the reset bypass of the two synchronizers, and the reset pins are
+held high.
 
 Cells have no delay in this simulation, and every flop takes its data before any flop output changes, so
 clock skew is not simulated. Shift timing is judged by sign-off in mode ``shift``.
+
+``make check-scan-shift-bad`` runs the check on ``tests/cases/scan_shift_bad``, a netlist of 8 short
+chains against their definition, in which one chain has a flop more than its definition and another
+ends on a tie cell. It then runs ``check-scan-chains-bad``, which traces ``broken.v`` of
+``tests/cases/scan_chains_bad`` with one fault of each kind above and must fail on each, and which
+simulates the good ``netlist.v`` beside it against ``scan_chains.txt``, a definition with two cells
+swapped, a missing inversion, a wrong clock, a chain one cell short and a lockup latch one cell early,
+each under a comment. Chains 0, 1 and 5 of that definition are right and must pass.
 
 Control outputs after reset
 ---------------------------
@@ -206,3 +278,65 @@ touches nothing. The functional SDC beside it names a port that the block does n
 ``spare`` without an output delay and sets clock uncertainties that no path meets. Its router report holds
 one short, and its list of open items has no slack row. The shift SDC is clean, so the items of mode
 ``shift`` must pass.
+
+Equivalence
+-----------
+
+The equivalence check proves the netlist of the final layout equal to the RTL at the flow's ``ENGINES``,
+in functional mode, with ``scan_en`` and ``test_mode`` held at 0. It compares the output bits and the
+pins of the SRAMs, and it does not pair registers one to one. Every power-up state of the netlist must
+act as some power-up state of the RTL, so a register that synthesis removed, or one that only the layout
+added, needs no partner for the proof to hold. Glitches on clocks and resets and the crossings between
+``clk_core`` and ``clk_axi`` are left to the sign-off command, and scan shift to the scan shift check.
+
+A second run pairs the registers by name and lists those that have no partner. ``make equiv`` writes
+that list to ``unpaired.txt`` in its run folder and fails unless it holds exactly the names of
+``tools/equiv_unpaired.txt``, where every group has its reason. It also fails when the list cannot be
+read, when the unpaired registers of the RTL and of the netlist do not leave the same number of paired
+registers on both sides, or when a comparison of register names alone finds other RTL bits.
+``make equiv-unpaired-bad`` runs the check against a copy of the list without ``u_payload.older_q[5]``
+and passes only when the check fails on that name.
+
+On the final layout of ``route_n`` the proof compares 2,946 points, 302 output bits and 2,632 SRAM pins
+among them. The RTL holds 11,361 register bits and the netlist 11,308 flip-flops and one lockup latch,
+beside the four clock gates, which pair. 53 RTL bits and the latch have no partner, so the register
+counts differ by 52. Synthesis keeps registers one to one with the RTL but removes a bit on which nothing
+that is read depends, and every unpaired RTL bit is of that kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Bits
+     - Reason
+   * - ``history_top``
+     - ``gen_engine[e].u_engine.u_response_monitor.history[31]``
+     - 4
+     - Every update shifts the match history by 1, 2, 4 or 8 lanes, so bit 31 never reaches the pattern
+       comparison
+   * - ``header_fields``
+     - ``u_queue.header_data``, bits 48 to 51 and 59 to 63 of each engine's 64
+     - 36
+     - The sequencer reads only ``words[6:0]``, ``tag`` and ``value`` of a queued header
+   * - ``header_read``
+     - ``u_queue.u_store_high.read_data[19:16]`` and ``[31:27]``
+     - 9
+     - They load only the header bits above
+   * - ``older_self``
+     - ``u_payload.older_q`` bits 0, 5, 10 and 15 (``older_q[i][i]``)
+     - 4
+     - An engine's age against itself is constant 0, and the capture order compares only different
+       engines
+   * - ``scan_lockup``
+     - ``scan_lockup_7`` of the netlist
+     - 1
+     - The lockup latch of scan chain 7 lies on the scan path alone
+
+None of these registers reaches an output or an SRAM pin, and the proof covers every such point with them
+unpaired, so none is a risk to function. The header bits that go are those that the Interface
+specification (section Descriptor port) lets the engine ignore. ``engine`` only selects the header region
+that the header is written to, a header whose ``words`` is over 64 is discarded at the port, so bit 59 is
+0 in every queued header, and bits 51:48 are reserved. The header SRAMs still store these bits. The RTL's shift reads
+``history[31]`` by its form, so synthesis removes it only after proving that nothing needed depends on
+it. The list holds at 4 engines and grows by 11 bits with each further engine.
