@@ -239,9 +239,24 @@ Framing errors
 Header queue and dispatch
    The header store holds 512 entries of 64 bits in two 512x32 two-port SRAMs. Each engine
    owns a region of ``512 / ENGINES`` entries rounded down to a power of two (64 at 8
-   engines). Headers for one engine leave in the order they arrived. A read of the store
-   takes two cycles, and dispatch serves the engines' empty head registers in round-robin
-   order.
+   engines). Headers for one engine leave in the order they arrived. The header of a frame
+   with ``words`` = 0 that is transferred at the end of cycle ``t`` is in the store from cycle
+   ``t + 3``, unless an earlier header still waits for its payload words to reach their banks.
+
+   Dispatch fetches headers from the store into the engines' head registers. An engine is
+   eligible in a cycle when its region holds a header that has not been fetched, no fetch for
+   it is under way, and its head register is empty or is being taken by a ``FRAME`` that
+   executed in the cycle before. In each cycle except the one after a pick, in which the fetch
+   is issued, dispatch picks one of the eligible engines if there is any. The pick is the
+   eligible engine with the lowest number above the engine picked last or, when there is
+   none, the eligible engine with the lowest number. After a core reset, engine 0 counts as
+   picked last. A header that is picked in cycle ``c`` is in the head register from cycle
+   ``c + 6``, where ``FRAME_READY`` reads it. An eligible engine is therefore picked within
+   ``ENGINES - 1`` picks of other engines.
+
+   For example, after a core reset, headers with ``words`` = 0 for engines 3, 1 and 2 that
+   are transferred in cycles ``t``, ``t + 1`` and ``t + 2`` reach the head registers of
+   engine 3 in cycle ``t + 9``, engine 1 in cycle ``t + 11`` and engine 2 in cycle ``t + 13``.
 
 Payload store
 -------------
@@ -282,8 +297,24 @@ the idle state below. A stopped engine keeps its program counter, flags, ``STATU
 ``CAPTURE_PTR`` until it is started again, and its transmit ring position, so the next ``FRAME``
 after a restart takes the next queued header. An engine must stay stopped for at least 8
 cycles before it is started again.
-A stopped engine's clock is gated off except while an AXI4-Lite access reaches its
-microcode.
+
+Clock gating
+   Each engine takes ``clk_core`` through a clock gate of its own. The gate passes every
+   rising edge while the internal core reset is asserted and while the engine's
+   ``ENGINE_RUN`` bit is 1, also when the sequencer waits or has halted. After the edge at
+   which the bit falls, three more edges are passed to clear the engine's buffers, requests
+   and pulses. An engine that holds a current frame when it stops releases the frame at the
+   second edge after the bit falls, or later while payload reads of the frame are
+   outstanding, and three more edges are passed after the release. A microcode read and a
+   write of a microcode high half (+4) each pass exactly three edges to the addressed engine
+   while the access is in progress. A write of a low half only loads the staging register and
+   passes no edge, and an access to any other register passes none by itself. The engine's
+   clock is stopped at every other edge, so an engine that is idle after reset, or stopped
+   and drained, receives no edge. ``scan_en`` = 1 opens every gate.
+
+   The gating is not seen at the ports. A ``CRC_POLY`` or ``CRC_WIDTH`` write to a stopped
+   engine reaches its CRC table in the first three edges after a start, before the first
+   field can use it.
 
 Sequencer timing
    The sequencer issues one microword per cycle. The microword register holds the word
@@ -705,6 +736,11 @@ Access rules
    * The payload window can only be read. A write there is answered SLVERR. A read competes
      with the engines at the lowest priority and waits for a free bank cycle, with no upper
      bound while the bank is fully loaded.
+   * A read-write register reads back the bits that it holds, as last written with the byte
+     strobes applied, and 0 in every bit that its row does not name. A read-only register
+     reads its current value in the same way.
    * An address in no row of the map, an engine block or microcode window of an engine at
      or above ``ENGINES``, a ``REPLY_MAP`` entry at or above ``8*ENGINES`` and an offset of an
-     engine block not in its table are unmapped (DECERR).
+     engine block not in its table are unmapped (DECERR). The ``REPLY_MAP`` window (0x0600 to
+     0x07FC) therefore holds ``8*ENGINES`` entries followed by unmapped words. A read of an
+     unmapped address returns 0, and a write to one changes no register.

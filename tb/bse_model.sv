@@ -246,30 +246,17 @@ package bse_model_pkg;
 
   localparam six_entry_t K28_6B = '{6'b001111, 6'b110000};
 
-  // y = 8 is the alternate D.x.A7
-  function automatic four_entry_t code_4b(int y);
+  // y = 8 is the alternate D.x.A7, which every K.x.7 uses
+  function automatic four_entry_t code_4b(int y, bit k);
     case (y)
       0: return '{4'b1011, 4'b0100};
-      1: return '{4'b1001, 4'b1001};
-      2: return '{4'b0101, 4'b0101};
+      1: return k ? '{4'b0110, 4'b1001} : '{4'b1001, 4'b1001};
+      2: return k ? '{4'b1010, 4'b0101} : '{4'b0101, 4'b0101};
       3: return '{4'b1100, 4'b0011};
       4: return '{4'b1101, 4'b0010};
-      5: return '{4'b1010, 4'b1010};
-      6: return '{4'b0110, 4'b0110};
-      7: return '{4'b1110, 4'b0001};
-      default: return '{4'b0111, 4'b1000};
-    endcase
-  endfunction
-
-  function automatic four_entry_t code_4b_k(int y);
-    case (y)
-      0: return '{4'b1011, 4'b0100};
-      1: return '{4'b0110, 4'b1001};
-      2: return '{4'b1010, 4'b0101};
-      3: return '{4'b1100, 4'b0011};
-      4: return '{4'b1101, 4'b0010};
-      5: return '{4'b0101, 4'b1010};
-      6: return '{4'b1001, 4'b0110};
+      5: return k ? '{4'b0101, 4'b1010} : '{4'b1010, 4'b1010};
+      6: return k ? '{4'b1001, 4'b0110} : '{4'b0110, 4'b0110};
+      7: return k ? '{4'b0111, 4'b1000} : '{4'b1110, 4'b0001};
       default: return '{4'b0111, 4'b1000};
     endcase
   endfunction
@@ -303,12 +290,10 @@ package bse_model_pkg;
     if (ones({4'b0, six}) != 3)
       positive = !positive;
 
-    if (k)
-      four_entry = code_4b_k(y);
-    else if (y == 7 && (positive ? x inside {11, 13, 14} : x inside {17, 18, 20}))
-      four_entry = code_4b(8);
+    if (!k && y == 7 && (positive ? x inside {11, 13, 14} : x inside {17, 18, 20}))
+      four_entry = code_4b(8, k);
     else
-      four_entry = code_4b(y);
+      four_entry = code_4b(y, k);
     four = positive ? four_entry.plus : four_entry.minus;
     if (ones({6'b0, four}) != 2)
       positive = !positive;

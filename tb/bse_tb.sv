@@ -150,6 +150,12 @@ module bse_tb;
   bit [63:0] last_header;
   longint last_header_cycle;
   bit [ENGINES-1:0] last_header_room;
+  typedef struct {
+    longint at;
+    int engine;
+  } arrival_t;
+  arrival_t header_arrivals[$];
+  bit record_arrivals;
   bit [ENGINES-1:0] offer_room;
   int frame_words_min;
   int frame_words_max;
@@ -283,6 +289,7 @@ module bse_tb;
     last_aw_cycle = -1;
     last_w_cycle = -1;
     desc_offer_full = 1'b0;
+    record_arrivals = 1'b0;
     port = new();
     for (int e = 0; e < ENGINES; e++) begin
       engines[e] = new(e);
@@ -363,6 +370,8 @@ module bse_tb;
         last_header = desc_data;
         last_header_cycle = cycle;
         last_header_room = offer_room;
+        if (record_arrivals)
+          header_arrivals.push_back('{cycle, int'(desc_data[63:60])});
       end
       last_desc_cycle = cycle;
       desc_hold = 0;

@@ -950,6 +950,21 @@
       reg_write(reply_map_reg(k), $urandom, 4'($urandom_range(15)));
       reg_check(reply_map_reg(k), expected_value(reply_map_reg(k)), 32'hFFFF_FFFF, "REPLY_MAP");
     end
+
+    // every word of the REPLY_MAP window, written and read back
+    // Words from 8 * ENGINES up are unmapped, and no write there may reach an entry or an engine
+    // register.
+    for (int k = 0; k < 128; k++) begin
+      reg_write(reply_map_reg(k), $urandom, 4'($urandom_range(1, 15)));
+      reg_check(reply_map_reg(k), expected_value(reply_map_reg(k)), 32'hFFFF_FFFF,
+                $sformatf("REPLY_MAP window word %0d", k));
+    end
+    for (int k = 0; k < ENGINE_LANES; k++)
+      reg_check(reply_map_reg(k), expected_value(reply_map_reg(k)), 32'hFFFF_FFFF, "REPLY_MAP after the window");
+    for (int e = 0; e < ENGINES; e++)
+      for (int offset = 0; offset <= R_VERNIER; offset += 4)
+        reg_check(engine_reg(e, offset), expected_value(engine_reg(e, offset)), 32'hFFFF_FFFF,
+                  $sformatf("engine %0d offset %02h after the REPLY_MAP window", e, offset));
     reg_write(A_ENGINE_RUN, 32'hFFFF_FF00);
     reg_check(A_ENGINE_RUN, 0, 32'hFFFF_FFFF, "ENGINE_RUN after writing the bits above the engines");
 
@@ -1795,6 +1810,133 @@
     check_payload_words(0, 6, "ring after the core reset");
   endtask
 
+  function automatic string cycle_list(longint cycles[$]);
+    string text;
+    text = "";
+    foreach (cycles[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", cycles[i])};
+    return (cycles.size() == 0) ? "none" : text;
+  endfunction
+
+  // dispatch as the interface specification orders it, for zero-word headers and the program of
+  // dispatch_order below
+  longint dispatch_fills[ENGINES][$];
+
+  function automatic void predict_dispatch(arrival_t arrivals[$], ref int last);
+    int stored[ENGINES];
+    longint ready_from[ENGINES];
+    longint at;
+    int left;
+    int pick;
+    bit issuing;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      dispatch_fills[e].delete();
+      stored[e] = 0;
+      ready_from[e] = 0;
+    end
+    left = arrivals.size();
+    if (left == 0)
+      return;
+    at = arrivals[0].at + 3;
+    issuing = 1'b0;
+    while (left > 0) begin
+      foreach (arrivals[i])
+        if (arrivals[i].at + 3 == at)
+          stored[arrivals[i].engine]++;
+      if (issuing)
+        issuing = 1'b0;
+      else begin
+        pick = -1;
+        for (int n = 1; n <= ENGINES && pick < 0; n++)
+          if (stored[(last + n) % ENGINES] > 0 && at >= ready_from[(last + n) % ENGINES])
+            pick = (last + n) % ENGINES;
+        if (pick >= 0) begin
+          stored[pick]--;
+          left--;
+          dispatch_fills[pick].push_back(at + 6);
+          // FRAME executes two cycles after the fill, and the engine is eligible in the cycle after it
+          ready_from[pick] = at + 9;
+          last = pick;
+          issuing = 1'b1;
+        end
+      end
+      at++;
+    end
+  endfunction
+
+  // Every engine waits for FRAME_READY and marks it with a one-cycle pulse on its lanes, four
+  // cycles after the header reaches the head register. Headers of random rounds arrive in
+  // consecutive cycles, so engines become eligible while a fetch is being issued. The engines are
+  // left running, because a stop cannot tell the model whether the last FRAME was reached.
+  task automatic dispatch_order(int rounds);
+    bit [47:0] m[$];
+    arrival_t arrivals[$];
+    longint from;
+    longint shown[$];
+    longint expected[$];
+    longint last_fill;
+    int last;
+    int headers;
+
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_wait(C_FRAME_READY));
+    m.push_back(i_field(8, 32'hFF));
+    m.push_back(i_frame());
+    m.push_back(i_jump(C_ALWAYS, 8'd1));
+    m.push_back(i_nop());
+    for (int e = 0; e < ENGINES; e++) begin
+      set_line(e, CODE_NRZ, 8);
+      load_program(e, m, 0, 0);
+    end
+    set_run(8'hFF);
+    tick(20);
+
+    // a core reset leaves engine 0 as the last pick
+    last = 0;
+    for (int round = 0; round < rounds; round++) begin
+      from = cycle;
+      header_arrivals.delete();
+      record_arrivals = 1'b1;
+      if (round == 0) begin
+        send_frame(make_frame(ENGINES - 1, 0));
+        send_frame(make_frame(1, 0));
+        send_frame(make_frame(2, 0));
+      end else begin
+        headers = 2 + $urandom_range(2 * ENGINES);
+        for (int i = 0; i < headers; i++)
+          send_frame(make_frame($urandom_range(ENGINES - 1), 0), ($urandom_range(3) == 0) ? $urandom_range(1, 2) : 0);
+      end
+      wait_desc_idle();
+      record_arrivals = 1'b0;
+      arrivals = header_arrivals;
+      predict_dispatch(arrivals, last);
+      last_fill = 0;
+      for (int e = 0; e < ENGINES; e++)
+        foreach (dispatch_fills[e][i])
+          if (dispatch_fills[e][i] > last_fill)
+            last_fill = dispatch_fills[e][i];
+      wait_cycle(last_fill + 12);
+      for (int e = 0; e < ENGINES; e++) begin
+        shown.delete();
+        expected.delete();
+        foreach (activity[e][i])
+          if (activity[e][i] > from)
+            shown.push_back(activity[e][i]);
+        foreach (dispatch_fills[e][i])
+          expected.push_back(dispatch_fills[e][i] + 4);
+        if (shown != expected)
+          fail($sformatf("dispatch round %0d: engine %0d marked its headers in cycles %s, the dispatch order gives %s",
+                         round, e, cycle_list(shown), cycle_list(expected)));
+      end
+      if (round == 0)
+        note($sformatf("dispatch after reset: headers for engines %0d, 1, 2 arrive in cycles %0d to %0d and fill the head registers in cycles %0d, %0d, %0d",
+                       ENGINES - 1, arrivals[0].at, arrivals[arrivals.size() - 1].at, dispatch_fills[ENGINES - 1][0],
+                       dispatch_fills[1][0], dispatch_fills[2][0]));
+    end
+    wait_lanes_done(8'hFF, 2000, "dispatch order");
+  endtask
+
   // headers queued in every region, taken as fast as each engine can
   // The loop tries a FRAME every four cycles, and each FRAME's tag shows on the lanes in one cycle.
   // FRAME_READY may read false for 6 + 2 * (ENGINES - 1) cycles after a take, so two tags are at
@@ -1813,6 +1955,10 @@
     headers = 12;
     bound = 1 + 6 + 2 * (ENGINES - 1);
     power_on();
+    map_identity();
+    dispatch_order(40);
+    core_reset_pulse(4);
+    wait_core_released(2);
     map_identity();
     m.push_back(i_drive(8'hFF, 8'h00));
     m.push_back(i_frame());
