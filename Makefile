@@ -19,8 +19,17 @@ sizes: synth
 	$(MAKE) -f Makefile.flow synth ENGINES=8 FLOW_DIR=build/sizes/e8
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
-# continuous integration
-ci: test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad views views-bad
+# continuous integration, one stage after another, each with its time
+CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad equiv-unpaired-bad views views-bad compare-views compare-views-bad
+
+ci:
+	@mkdir -p build
+	@rm -f build/ci_times.txt
+	@for stage in $(CI_STAGES); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$stage || { echo "ci: stage $$stage failed"; exit 1; }; \
+	    echo "ci: $$stage $$(( $$(date +%s) - start )) s" | tee -a build/ci_times.txt; \
+	done
 
 # whole sign-off of the routed block with the project's own checks
 signoff: gds

@@ -29,7 +29,7 @@ set folder $::env(CHECK_VIEWS)
 set corners {slow_1p08V_125C 1.08 typ_1p20V_25C 1.20 fast_1p32V_m40C 1.32}
 
 # every view present and not empty
-set views {bse.gds bse.lef bse.v bse_func.sdc bse_shift.sdc}
+set views {bse.gds bse.lef bse.v bse_func.sdc bse_shift.sdc bse_pin_order.csv bse_scan_chains.txt}
 foreach {corner voltage} $corners {
     lappend views bse_$corner.lib bse_$corner.spef
 }
