@@ -134,26 +134,6 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 keep_port_buffers
-
-# port buffers beside their pins
-# timing-driven global placement can leave the one buffer of a port far up its net (577 um from
-# desc_data[20]), and the timing views then give that wire to the chip as pin capacitance. Each port's
-# buffer is moved to its pin before the repairs, which then buffer the net behind it.
-set core [$block getCoreArea]
-set moved 0
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [string match clk_* [$term getName]]} continue
-    set loads [lmap iterm [$net getITerms] {$iterm getInst}]
-    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
-    set buffer [lindex $loads 0]
-    set pin [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    incr moved
-}
-puts "port buffers: $moved moved beside their pins"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 

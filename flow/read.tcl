@@ -47,26 +47,15 @@ if {[info exists corners] && "fast" in $corners} {
 }
 
 # the buffers that placement puts on the ports are kept from the later repairs, which take out a buffer
-# that stands in a path's way, because sign-off wants one at each port. The net between a port and its
-# buffer is kept too. Otherwise setup repair replaced a few input buffers by new ones far up the net
-# (577 um from desc_data[20]), and the timing views then gave that wire to the chip as pin capacitance,
-# which hid up to 26 ps of hold. A DEF holds no dont_touch, so each stage after placement marks them anew.
+# that stands in a path's way, because sign-off wants one at each port. A DEF holds no dont_touch, so
+# each stage after placement marks them anew.
 proc keep_port_buffers {} {
     foreach term [[ord::get_db_block] getBTerms] {
         set net [$term getNet]
         if {$net eq "NULL"} continue
-        set buffers 0
-        set others 0
         foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                set_dont_touch [[$iterm getInst] getName]
-                incr buffers
-            } elseif {$master ne $::antenna_diode} {
-                incr others
-            }
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set_dont_touch [[$iterm getInst] getName] }
         }
-        if {$buffers == 1 && $others == 0 && ![string match clk_* [$term getName]]} { set_dont_touch [get_nets -of_objects [get_ports [$term getName]]] }
     }
 }
 
