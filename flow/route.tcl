@@ -81,6 +81,10 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
+
+# a hold buffer put at the driver of a long net leaves the net's slew to it, so slew and load are
+# repaired once more (hold3880 drove 510 um at 1.17 ns in run route_p)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 set after [net_pins]
 set rerouted 0
