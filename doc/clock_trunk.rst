@@ -62,6 +62,55 @@ These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
 Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
 no metal of another net comes closer than the least spacing.
 
-The worst clock transition at any clock-tree pin, over 6 corners and modes, is
-0.311 ns at clkbuf_5_10_0_clk_core/A in func at slow_1p08V_125C, against the specification's 0.4 ns, with
+The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,
+inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its
+own for each corner and mode. Its worst reading in each is given below, against the specification's 0.4 ns.
+
+.. list-table:: Worst clock transition
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock-tree pins
+     - Worst transition (ns)
+     - At
+     - Over the limit
+   * - func
+     - slow_1p08V_125C
+     - 14999
+     - 0.306
+     - ``clkbuf_5_10_0_clk_core/A``
+     - 0
+   * - func
+     - typ_1p20V_25C
+     - 14999
+     - 0.200
+     - ``clkbuf_5_10_0_clk_core/A``
+     - 0
+   * - func
+     - fast_1p32V_m40C
+     - 14999
+     - 0.140
+     - ``clkbuf_5_10_0_clk_core/A``
+     - 0
+   * - shift
+     - slow_1p08V_125C
+     - 14999
+     - 0.306
+     - ``clkbuf_5_10_0_clk_core/A``
+     - 0
+   * - shift
+     - typ_1p20V_25C
+     - 14999
+     - 0.200
+     - ``clkbuf_5_10_0_clk_core/A``
+     - 0
+   * - shift
+     - fast_1p32V_m40C
+     - 14999
+     - 0.140
+     - ``clkbuf_5_10_0_clk_core/A``
+     - 0
+
+The worst of the 6 readings is 0.306 ns at clkbuf_5_10_0_clk_core/A in func at slow_1p08V_125C, with
 0 readings over the limit.

@@ -1,5 +1,5 @@
-# inputs from the environment: CHECK_DEF, CHECK_TRANSITION (the clock transition summary), CHECK_RECORD
-# (the page to write), CHECK_OUT
+# inputs from the environment: CHECK_DEF, CHECK_TRANSITION (the clock transition summary, with the logs of
+# its runs beside it), CHECK_RECORD (the page to write), CHECK_OUT
 source flow/settings.tcl
 
 proc fail {text} {
@@ -296,18 +296,6 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} { near_trunk [$net getName] [special_shapes $net] }
 }
 
-# worst clock transition, from the clock transition check
-if {![file readable $::env(CHECK_TRANSITION)]} { fail "the clock transition summary $::env(CHECK_TRANSITION) is missing" }
-set summary [open $::env(CHECK_TRANSITION)]
-set transition {}
-foreach line [split [read $summary] \n] {
-    if {[regexp {^(\S+) (.*)$} $line -> key value]} { dict set transition $key $value }
-}
-close $summary
-foreach key {worst_ns worst_at runs over} {
-    if {![dict exists $transition $key]} { fail "the clock transition summary has no $key" }
-}
-
 # figures
 proc close_text {item {quote ""}} {
     lassign $item distance trunk_name net_name rest
@@ -380,7 +368,56 @@ foreach list_name {off_layer narrow} {
 }
 foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts "    close: [close_text $item]" }
 
+# worst clock transition at each corner and mode, from the clock transition check's summary and the
+# result line of each of its runs, which lie beside the summary. Figures older than the layout are refused,
+# since they would stand on the page under this layout's trunk.
+set corner_order {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+proc read_transitions {summary_path layout_path} {
+    global corner_order
+    if {![file readable $summary_path]} { error "the clock transition summary $summary_path is missing" }
+    if {[file mtime $summary_path] < [file mtime $layout_path]} { error "the clock transition summary $summary_path is older than $layout_path" }
+    set channel [open $summary_path]
+    set summary {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+) (.*)$} $line -> key value]} { dict set summary $key $value }
+    }
+    close $channel
+    foreach key {worst_ns worst_at runs over} {
+        if {![dict exists $summary $key]} { error "the clock transition summary has no $key" }
+    }
+    set runs {}
+    foreach log [glob -nocomplain -directory [file dirname $summary_path] *.log] {
+        if {![regexp {^(.+?)_((?:slow|typ|fast)_[^_]+_[^_]+)\.log$} [file tail $log] -> mode corner]} continue
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^RESULT pins=(\d+) .* worst=([0-9.]+) over=(\d+) at=(\S+)} $text -> pins worst over pin]} {
+            error "the clock transition run $log has no result line"
+        }
+        lappend runs [list $mode [lsearch $corner_order $corner] $corner $pins $worst $pin $over]
+    }
+    if {[llength $runs] != [dict get $summary runs]} {
+        error "[llength $runs] clock transition runs lie beside $summary_path, where the summary counts [dict get $summary runs]"
+    }
+    set runs [lsort -integer -index 1 $runs]
+    return [list $summary [lsort -index 0 $runs]]
+}
+if {[catch {read_transitions $::env(CHECK_TRANSITION) $::env(CHECK_DEF)} transition]} {
+    puts "FAIL clock_trunk: $transition"
+    set transition ""
+}
+
+set layers_used [join [lmap row $layer_rows {lindex $row 0}] { and }]
+if {$problems} {
+    puts "FAIL clock_trunk: outside the pin access, [count_of [llength $off_layer] segment] off Metal4 and Metal5, [llength $narrow] too narrow, [count_of [dict size $close] {net pair}] too close, [llength $unrouted] unrouted"
+}
+if {$transition eq ""} {
+    puts "FAIL clock_trunk: $::env(CHECK_RECORD) is not written without the clock transition figures"
+    exit 1
+}
+
 # the one-page record
+lassign $transition summary transition_runs
 set page [open $::env(CHECK_RECORD) w]
 puts $page "Clock trunk record"
 puts $page "=================="
@@ -455,15 +492,32 @@ if {$problems == 0} {
     foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts $page "- [close_text $item ``]." }
 }
 puts $page ""
-puts $page "The worst clock transition at any clock-tree pin, over [dict get $transition runs] corners and modes, is"
-puts $page "[dict get $transition worst_ns] ns at [dict get $transition worst_at], against the specification's 0.4 ns, with"
-puts $page "[dict get $transition over] readings over the limit."
+puts $page "The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,"
+puts $page "inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its"
+puts $page "own for each corner and mode. Its worst reading in each is given below, against the specification's 0.4 ns."
+puts $page ""
+puts $page ".. list-table:: Worst clock transition"
+puts $page "   :header-rows: 1"
+puts $page ""
+puts $page "   * - Mode"
+puts $page "     - Corner"
+puts $page "     - Clock-tree pins"
+puts $page "     - Worst transition (ns)"
+puts $page "     - At"
+puts $page "     - Over the limit"
+foreach run $transition_runs {
+    lassign $run mode rank corner pins worst pin over
+    puts $page "   * - $mode"
+    puts $page "     - $corner"
+    puts $page "     - $pins"
+    puts $page "     - $worst"
+    puts $page "     - ``$pin``"
+    puts $page "     - $over"
+}
+puts $page ""
+puts $page "The worst of the [dict get $summary runs] readings is [dict get $summary worst_ns] ns at [dict get $summary worst_at], with"
+puts $page "[dict get $summary over] readings over the limit."
 close $page
 
-set layers_used [join [lmap row $layer_rows {lindex $row 0}] { and }]
-if {$problems == 0} {
-    puts "PASS clock_trunk: [count_of [dict size $trunk] {trunk net}] to [count_of $gates {clock gate}] on $layers_used, at least the least width and spacing, [count_of $access_total {pin-access piece}] within $pin_access um of a pin"
-} else {
-    puts "FAIL clock_trunk: outside the pin access, [count_of [llength $off_layer] segment] off Metal4 and Metal5, [llength $narrow] too narrow, [count_of [dict size $close] {net pair}] too close, [llength $unrouted] unrouted"
-    exit 1
-}
+if {$problems} { exit 1 }
+puts "PASS clock_trunk: [count_of [dict size $trunk] {trunk net}] to [count_of $gates {clock gate}] on $layers_used, at least the least width and spacing, [count_of $access_total {pin-access piece}] within $pin_access um of a pin"
