@@ -5,7 +5,7 @@ include Makefile.flow
 
 SIGNOFF_CONFIG = signoff/bse.toml
 
-.PHONY: all test ci sizes signoff power-sources
+.PHONY: all test ci sizes signoff power-sources correlation
 
 all: gds
 
@@ -34,6 +34,26 @@ ci:
 # whole sign-off of the routed block with the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
+
+# endpoint slack of the flow's timer on the flow's corner parasitics against sign-off's timer on the
+# parasitics of the last whole sign-off run, at the slow and fast corners
+CORRELATION_DIR = build/correlation
+SIGNOFF_PARASITICS ?= build/signoff/bse/parasitics
+
+correlation: $(RESULTS)/6_final.def
+	@mkdir -p $(CORRELATION_DIR)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    short=$${corner%%_*}; \
+	    CHECK_DEF=$< CHECK_CORNER=$$corner CHECK_SDC=constraints/bse_func.sdc CHECK_SPEF=$(RESULTS)/6_final_$$short.spef \
+	        CHECK_OUT=$(CORRELATION_DIR)/flow/$$corner $(PNR_RUN) scripts/endpoint_slack.tcl \
+	        > $(CORRELATION_DIR)/flow_$$corner.log 2>&1 || { echo "FAIL correlation: see $(CORRELATION_DIR)/flow_$$corner.log"; exit 1; }; \
+	    CHECK_DEF=$< CHECK_CORNER=$$corner CHECK_SDC=constraints/bse_func.sdc CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	        CHECK_OUT=$(CORRELATION_DIR)/signoff/$$corner $(LAYOUT_CHECK_RUN) scripts/endpoint_slack.tcl \
+	        > $(CORRELATION_DIR)/signoff_$$corner.log 2>&1 || { echo "FAIL correlation: see $(CORRELATION_DIR)/signoff_$$corner.log"; exit 1; }; \
+	done
+	python3 scripts/timing_correlation.py $(CORRELATION_DIR)/flow $(CORRELATION_DIR)/signoff \
+	    slow_1p08V_125C,fast_1p32V_m40C "Endpoint slack, flow against sign-off" > $(CORRELATION_DIR)/correlation.rst
+	@grep -E 'worst slack|Over the' $(CORRELATION_DIR)/correlation.rst
 
 # feed points of the grid at the chip's TopMetal2 crossings, for the sign-off drop check
 power-sources: $(RESULTS)/6_final.def

@@ -30,6 +30,6 @@ read_spef $::env(CHECK_SPEF)
 
 # the worst endpoints of each path group, one path each
 file mkdir $::env(CHECK_OUT)
-report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 > $::env(CHECK_OUT)/setup.txt
-report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 > $::env(CHECK_OUT)/hold.txt
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format end -digits 3 > $::env(CHECK_OUT)/setup.txt
+report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -format end -digits 3 > $::env(CHECK_OUT)/hold.txt
 puts "endpoint slack: setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]] in $::env(CHECK_OUT)"

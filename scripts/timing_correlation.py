@@ -31,24 +31,28 @@ def main():
     flow, signoff, corners, title = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3].split(","), sys.argv[4]
     print(title)
     print("=" * len(title))
+    print("\nDiff is sign-off's slack less the flow's, so a negative figure is slack that the flow reads and sign-off does not.")
     for corner in corners:
         for check in ("setup", "hold"):
             ours, theirs = endpoints(flow / corner / f"{check}.txt"), endpoints(signoff / corner / f"{check}.txt")
             worst = sorted(theirs, key=theirs.get)[:10]
             print(f"\n{check.capitalize()}, {corner}: worst slack flow {min(ours.values()):+.3f} ns, sign-off {min(theirs.values()):+.3f} ns\n")
             width = max(len(name) for name in worst)
-            rule = f"{'=' * width}  ========  ========  ========"
+            rule = f"{'=' * width}  ==========  ========  ========"
             print(rule)
-            print(f"{'Endpoint':<{width}}  Flow      Sign-off  Diff")
+            print(f"{'Endpoint':<{width}}  Flow        Sign-off  Diff")
             print(rule)
             for name in worst:
                 flow_text = f"{ours[name]:+.3f}" if name in ours else "not listed"
                 diff_text = f"{theirs[name] - ours[name]:+.3f}" if name in ours else ""
-                print(f"{name:<{width}}  {flow_text:<8}  {theirs[name]:+.3f}    {diff_text}")
+                print(f"{name:<{width}}  {flow_text:<10}  {theirs[name]:+.3f}    {diff_text}".rstrip())
             print(rule)
             common = ours.keys() & theirs.keys()
-            optimistic = min(theirs[name] - ours[name] for name in common)
-            print(f"\nOver the {len(common)} endpoints that both list, the flow reads at most {-optimistic:.3f} ns more slack than sign-off.")
+            most = max(ours[name] - theirs[name] for name in common)
+            if most > 0:
+                print(f"\nOver the {len(common)} endpoints that both list, the flow reads at most {most:.3f} ns more slack than sign-off.")
+            else:
+                print(f"\nOver the {len(common)} endpoints that both list, the flow reads no more slack than sign-off.")
 
 
 main()
