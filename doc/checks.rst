@@ -33,6 +33,10 @@ two planted wires to the routed DEF, each under a comment.
      - ``scripts/check_reset_x.sh``
      - Control outputs after reset, in four states
      - Never unknown
+   * - ``check-clock-gating``
+     - ``scripts/check_clock_gating.sh``
+     - Edges of each engine's gated clock in every state, on the RTL
+     - As the clock gating rule gives
    * - ``check-clock-transition``
      - ``scripts/check_clock_transition.sh``
      - Slew at every clock-tree pin
@@ -49,6 +53,10 @@ two planted wires to the routed DEF, each under a comment.
      - ``scripts/check_route.sh``
      - Constraints, SRAM and cell placement, supplies, routing, router violations and slack after detailed routing
      - See Route
+   * - ``compare-views``
+     - ``scripts/compare_views.tcl``
+     - Each timing view against the flat routed block at the ports
+     - 20 ps optimistic where the check binds, 40 ps elsewhere, 100 ps pessimistic
 
 Scan chain definition
 ---------------------
@@ -144,6 +152,94 @@ register is unknown. Both reset pins are held low for 8 core cycles, the minimum
 ``lane_enable``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
 ``s_axi_rvalid`` are sampled in every core cycle from the last cycle of the reset pulse for 300 cycles, and
 none may be unknown or floating.
+
+Engine clock gating
+-------------------
+
+``tb/clock_gating_tb.sv`` runs the RTL at the flow's ``ENGINES`` in four states and counts the rising
+edges of every engine's gated clock (``gen_engine[e].u_engine.gated_clk``, read by a hierarchical
+reference). Each count is compared with the rule of the Interface specification (section Engine, item
+Clock gating). The block is driven from its ports alone, through AXI4-Lite accesses, descriptor frames,
+``scan_en`` and ``rst_core_n``. ``engine_run`` is read inside the block only to find the clock edge at
+which an ``ENGINE_RUN`` write takes effect, and the counts of a start or a stop begin just after that
+edge. Every engine is counted in every window, so an edge that reaches the wrong engine fails the check
+as well as one that is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Window
+     - Engine in the state
+     - Every other engine
+   * - Idle after reset, or stopped and drained
+     - 100 cycles
+     - 0
+     - 0
+   * - Microcode read, or write of a high half
+     - The access, then 8 cycles
+     - 3, then 0
+     - 0
+   * - Microcode write of a low half, engine register write and read
+     - The access, then 8 cycles
+     - 0
+     - 0
+   * - Microcode read above ``ENGINES``, ``ENGINE_RUN``, ``LANE_MAP``, ``REPLY_MAP`` and payload accesses
+     - The access, then 8 cycles
+     - 0
+     - 0
+   * - Running, waiting on ``NEVER``
+     - 100 cycles from the start, 100 more, a microcode read of the next engine and one of itself
+     - Every edge
+     - 0, and 3 for the engine read
+   * - Every engine halted
+     - 40 cycles from the start, then 100
+     - Every edge
+     - Every edge
+   * - Stopped
+     - 40 cycles from the edge at which its bit falls
+     - 3
+     - 0
+   * - Stopped while it holds a frame whose payload it never reads
+     - 40 cycles from that edge
+     - 5
+     - 0
+   * - Stopped while it sends a payload of 64 words on 8 lanes
+     - 40 cycles from that edge
+     - 5 or more
+     - 0
+   * - ``scan_en`` = 1, engines idle
+     - 50 cycles
+     - Every edge
+     - Every edge
+   * - ``rst_core_n`` low for 8 cycles, engines idle
+     - From the fall of the pin, 48 cycles
+     - 8
+     - 8
+   * - The same with engine 0 running
+     - From the fall of the pin, 48 cycles
+     - 10
+     - 8
+
+Each state is confirmed at the ports as well. ``ENGINE_ACTIVE`` shows the waiting engine
+and no halted one, ``STATUS.halted`` is set on every halted engine, ``QUEUE`` holds the queued header of
+each stopped engine, and ``STATUS`` bit 11 shows the held frame before the stop and its release after it.
+Microcode access responses are checked too (SLVERR for a running engine, DECERR above ``ENGINES``).
+The run of ``make check-clock-gating`` at 4 engines checks 512 counts in 6,792 cycles and takes about a
+second.
+
+The rule bounds the release of a frame with payload reads outstanding from below only, so a stop in a
+payload is held to 5 edges or more. The four engines stop 2 cycles apart in the 8-cycle period of the
+payload reads, and the PASS line prints their counts, which were 7, 5, 11 and 9 in the run above. The
+counts are taken over windows, so an edge that comes a cycle early or late inside its window is not
+found, apart from the start and stop windows, which begin at the edge itself. An enable that leaves out
+the acknowledge of a microcode access passes, because the acknowledge is never high without the request.
+The check runs on the RTL with the clock gate model of ``tb/clock_gate_cell.v`` and without delays, so
+it does not see a glitch on a gated clock or the gates of the netlist.
+
+``make check-clock-gating-bad`` runs the check with ``tests/cases/clock_gating_bad/clock_gate.sv`` in
+place of the RTL's clock gate wrapper. It holds the enable of engine 3's gate at 1 and leaves the other
+engines' gates as they are, and the check must fail on engine 3 alone.
 
 Parasitics
 ----------
@@ -340,3 +436,29 @@ that the header is written to, a header whose ``words`` is over 64 is discarded 
 0 in every queued header, and bits 51:48 are reserved. The header SRAMs still store these bits. The RTL's shift reads
 ``history[31]`` by its form, so synthesis removes it only after proving that nothing needed depends on
 it. The list holds at 4 engines and grows by 11 bits with each further engine.
+
+Timing views against the flat block
+-----------------------------------
+
+``make compare-views`` compares each corner's timing view with the routed block timed flat.
+``scripts/compare_views.tcl`` times one side in each session, with one corner loaded. The flat side
+reads the final layout, the corner's Liberty and SPEF of the hand-off folder and the functional
+constraints, with propagated clocks. The view side reads the corner's Liberty view as the one cell of a
+wrapper netlist with the same constraints and the block's derate. Both sides give the late and early
+clock-to-output of every output, the latest and earliest arrival that setup and hold allow at every
+input, and the shortest and longest insertion delay of each clock. The flat figures of a corner are
+kept, so that a new view is compared without timing the layout again.
+
+A difference that would hide a miss (optimistic) fails above 20 ps at the corner where the check binds,
+the slow corner for setup and late clock-to-output and the fast corner for hold and early
+clock-to-output, and above 40 ps at the other corners. A difference of the clock latency fails above
+20 ps either way, and a pessimistic one above 100 ps. A port that one side times and the other does
+not fails too. The setup of the reset pins is not compared, because they are bounded by a maximum
+delay that ignores the clock latency. The differences that remain on the release layout are listed
+with their reasons in the Integration notes, section Boundary timing. The shift mode is not compared,
+because the views are written from the functional constraints alone.
+
+``make compare-views-bad`` writes a copy of the fast view with one arc of each kind drifted
+(``tests/cases/views_compare_bad/drifts.txt``): a late clock-to-output arc scaled by 0.92, an early one
+by 1.1, a setup check by 1.2, a hold check by 0.9 and the ``clk_axi`` tree latency by 1.05. The compare
+must fail on each of them.

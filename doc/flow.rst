@@ -2,7 +2,7 @@ Layout flow
 ===========
 
 The bus stimulus engine ``bse`` is laid out flat, as one level, on IHP SG13G2. The flow synthesizes the
-RTL listed in ``design.json``, derives the outline from the netlist, places the 10 SRAMs in rows around
+RTL listed in ``design.json``, sets the fixed outline, places the 10 SRAMs in rows around
 one tier of four engines, places the pins from the committed pin-order file, swaps every flop for its
 scan twin, builds the power grid, places the cells, builds the clock trees, routes, fills the rows and
 streams the layout to GDS. Each stage writes a DEF that the next stage reads, so a stage can be run again
@@ -20,8 +20,8 @@ corner (1.32 V, -40 C, with the SRAMs' -55 C views) is loaded beside it for hold
 
 The platform's single-port SRAM Liberty gives the data outputs a max_capacitance of 6.4e-14 in a file
 counted in picofarads, 64 fF written in farads, which no load meets. The flow reads run-time copies in
-``build/flow/views`` with 0.064 pF, the limit that sign-off holds these pins to, so that the repairs keep
-the read data nets under it. The functional constraints hold ``scan_en`` and ``test_mode`` at 0, and the
+``build/flow/views`` with 0.064 pF, the kit's figure, so that the repairs keep the read data nets under
+it. Both mode constraints set the same limit on these pins. The functional constraints hold ``scan_en`` and ``test_mode`` at 0, and the
 timer leaves a constant net out of every repair. The flow frees both from case analysis after reading
 the constraints, so that their nets get buffer trees within the slew and fanout limits and the scan
 chains get hold repair. Neither has an input delay, so no path is timed from them.
@@ -29,26 +29,27 @@ chains get hold repair. Neither has an input delay, so no path is timed from the
 Outline
 -------
 
-The core area is the cell area of the synthesized netlist, counted with the scan twin of every flop,
-plus the SRAM area, divided by the starting utilization of 62%. The core is 1.5 times as wide as it is
-high, with the long edge south. Its width is rounded up to whole sites (0.48 um) and its height to whole
-rows (3.78 um). The die adds 40.32 um at the sides, so that wires can pass the ends of the macro rows
-outside the core, and as much at the bottom and top as keeps the die at 1.5:1. The block has no power
-ring, because the chip's TopMetal2 straps land on the block's TopMetal1 straps.
+The die and core are fixed figures of ``flow/settings.tcl``. They were derived once from the netlist of
+the frozen RTL (Design plan, section Floorplan): the cell area, counted with the scan twin of every flop,
+plus the SRAM area, divided by the starting utilization of 62%, on a core 1.5 times as wide as it is high
+with the long edge south, in whole sites (0.48 um) and rows (3.78 um). The die adds 40.32 um at the
+sides, so that wires can pass the ends of the macro rows outside the core, and as much at the bottom and
+top as keeps the die at 1.5:1. The block has no power ring, because the chip's TopMetal2 straps land on
+the block's TopMetal1 straps.
 
-At ``ENGINES`` = 4 and the RTL of the last run the figures are as follows.
+The floorplan stage counts the netlist in the fixed core and writes the figures to
+``floorplan_outline.txt``. It stops when cells and SRAMs fill more than 63% of the core, one point over
+the plan, because the placement density and the routed utilization then have no margin left.
 
 =====================  =====================================
-Figure                 Value
+Figure (run route_o)   Value
 =====================  =====================================
-Cell area              1,442,746 um2 (scan twins included)
-SRAM area              1,185,109 um2 (10 macros)
-Core                   2521.92 x 1682.10 um, 4.242 mm2
-Die                    2602.56 x 1735.02 um, 4.516 mm2
-Utilization            62.0% of the core
+Cell area              1,439,912 um2 (scan twins included)
+SRAM area              1,185,110 um2 (10 macros)
+Core                   2520.48 x 1678.32 um, 4.230 mm2
+Die                    2601.12 x 1734.18 um, 4.511 mm2
+Utilization            62.05% of the core
 =====================  =====================================
-
-The die stays under the specification's 7 mm2 as long as the cell area stays under about 2.6 mm2.
 
 Macro rows
 ----------
@@ -227,11 +228,25 @@ unused in its capacity for the detailed router. After global routing, the design
 are repaired again on the routed estimates, and the changed nets are routed again. Antenna violations
 are repaired with ``sg13g2_antennanp`` diodes, keeping 30% below the allowed ratios, before the detailed
 route, and the detailed router cures what is left. The detailed router takes a few nets far round the
-ends of the macro rows, longer than their global routes, so the routed wires are extracted, slew and load
-are repaired once more with the same margins, and the nets whose cells changed or moved are routed again
-(16 nets in the last run). The rows are then filled with fill cells alone,
-because decap cells placed beside routed wires break the kit's rule M1.b. The final DEF is written
-before the parasitics are extracted for the last timing report.
+ends of the macro rows, longer than their global routes.
+
+Decap cells are placed after the antenna repair and before the detailed route, so that the router keeps
+its wires clear of their Metal1. Placed beside routed wires they broke the kit's rule M1.b. Every gap in
+the rows is first filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells. They are kept in order,
+those within 10 um of a clock driver first and then those in the 50 um bins with the most registers,
+until they reach 1,000 pF, and the rest are taken out again (``flow/decap.tcl``; Design plan, section
+Power grid).
+
+After the detailed route the wires are extracted with the platform's rules, which are nominal. Sign-off
+extracts with the same rules and reads the capacitance 12% over nominal at the slow corner and 12% under
+at the fast one, so the flow reads a copy of the nominal parasitics for each corner with that
+capacitance. Slew, load, setup and hold are repaired once more on them, with 0.10 ns of setup and
+0.05 ns of hold in hand, slew and load are repaired once more after the hold repair, and the nets whose
+cells changed or moved are routed again (187 nets in run ``route_q``). The margins cover the largest
+difference that was left between the flow's timer and sign-off's, 0.078 ns of setup at the endpoints
+within 0.5 ns of failing and 0.039 ns of hold (run ``route_q``, ``make correlation``). The
+rows are then filled with fill cells. The final DEF is written before the parasitics are extracted for
+the last timing report, which reads them at each corner in the same way.
 
 The layout is streamed by KLayout from the final DEF with the technology's layer map, the cells' GDS
 and each SRAM's GDS. The map puts each pin on its layer's drawing and pin datatypes (``Metal2`` 10/0

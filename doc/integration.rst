@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``bse`` is a hard block of one level with four engines. Its die is 2601.12 um by
-1734.18 um (4.511 mm2, run ``route_n``), with its long edge to the south. The pin
+1734.18 um (4.511 mm2, a fixed outline since run ``route_o``), with its long edge to the south. The pin
 formatter and the pattern memory controller abut its south edge, which carries the 64
 lanes and the descriptor port. Clocks, resets, AXI4-Lite and scan enter from the north.
 The ports and registers are defined in the Interface specification. These notes give the
@@ -11,8 +11,9 @@ pin placement and what the chip must provide.
 Pin placement
 -------------
 
-The order and edge of each pin are set by the pin-order file, which the flow reads when
-it places the pins. Signal pins are on Metal2 at the die edge. The LEF built from the
+The order and edge of each pin are set by the pin-order file (``flow/pin_order.csv``,
+copied to the hand-off folder as ``bse_pin_order.csv``), which the flow reads when it
+places the pins. Signal pins are on Metal2 at the die edge. The LEF built from the
 routed block is the reference for their coordinates.
 
 .. list-table:: South edge, west to east
@@ -59,6 +60,29 @@ pins is taken directly from the margin of those transfers, and a ``clk_axi`` tha
 derived from the source of ``clk_core`` is not supported. Which of the two ``clk_core``
 edges coincides with a ``clk_axi`` edge is free, because the block tracks it.
 
+The clock trees start at the pins. Their insertion delay, from the pin to the clock pins of
+the registers and SRAMs, is given in the timing views without the derate. The figures of
+run ``route_p`` are as follows.
+
+.. list-table:: Insertion delay (run ``route_p``, without derate)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, shortest to longest
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 2.038 to 2.353 ns
+     - 1.306 to 1.546 ns
+     - 0.883 to 1.074 ns
+   * - ``clk_axi``
+     - 2.026 to 2.040 ns
+     - 1.257 to 1.272 ns
+     - 0.848 to 0.862 ns
+
+The ``clk_axi`` tree is balanced to the ``clk_core`` registers that it exchanges data
+with, so the two pins must be driven edge-aligned, with no added skew between them.
+
 Resets
 ------
 
@@ -76,7 +100,10 @@ own clock.
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles (8 ``clk_core`` cycles)
 
-Each reset may be applied alone. The effect of each, and of both together, is given in
+A power-up sequence applies both resets with both clocks running, holds them for at
+least the times above, and releases them in either order. The internal reset of each
+domain is released two edges of its clock after its pin rises (Interface specification,
+section Clocks and resets). Each reset may be applied alone. The effect of each, and of both together, is given in
 the Interface specification, section Clocks and resets. The handshake outputs
 (``desc_ready``, ``desc_room`` and the AXI4-Lite readies and valids) are gated with the
 synchronized reset of their domain, so no port accepts a transfer in the first cycle of a
@@ -113,7 +140,63 @@ Boundary timing
 The external delays of each port group, which are the chip's share of the cycle, are
 given in the Design plan, section Port budgets, with the input drive and output load that
 the block's constraints assume. Each port is registered inside the block, and the chip
-sees no path through it.
+sees no path through it. The budgets count from the mean clock arrival at the port
+registers: every port delay of the mode constraints names a register clock pin near that
+mean as its reference (``-reference_pin``), so the chip must time the block with
+propagated clocks, from the timing views or from the netlist and SPEF.
+
+The block was signed off with the long-life derate below on every cell and net. The chip
+must apply the same derate to the ``bse`` instance.
+
+.. list-table:: Derate
+   :header-rows: 1
+
+   * - Side
+     - Cells
+     - Nets
+   * - Late
+     - 1.13
+     - 1.05
+   * - Early
+     - 0.95
+     - 0.95
+
+The timing views contain the derate in their setup, hold, pulse width and period checks,
+not in their clock-to-output arcs or clock latency. Applied by the chip, the late cell
+derate therefore falls on the whole of each clock-to-output arc, the block's wires
+included. ``make compare-views`` times each view as one cell and the flat routed block
+with the same constraints, per corner, and compares them at every port (Project checks,
+section Timing views against the flat block). On run ``route_p`` every view is within its
+tolerance, with these differences left.
+
+.. list-table:: Views against the flat block (run ``route_p``, functional mode)
+   :header-rows: 1
+
+   * - Figure
+     - Largest difference (view less flat)
+     - Reason
+   * - Late clock-to-output
+     - +0.051 ns slow, +0.044 ns typical, +0.036 ns fast (pessimistic)
+     - the chip's late derate of 1.13 falls on the block's wires, which flat timing derates by 1.05
+   * - Early clock-to-output
+     - +0.007 ns
+     - interpolation in the views' tables
+   * - Setup at the inputs
+     - -0.046 ns at ``desc_data[20]`` (pessimistic)
+     - input slew and load of the view's tables against the routed net
+   * - Hold at the inputs
+     - +0.046 ns at ``desc_valid`` (pessimistic), -0.034 ns at ``desc_data[20]`` at the
+       slow corner (optimistic), -0.020 ns at the fast corner
+     - not resolved. The largest optimistic differences are at three descriptor inputs, at
+       the slow and typical corners, where hold does not bind
+   * - Clock latency
+     - +0.007 ns
+     - interpolation in the views' tables
+   * - Setup at ``rst_core_n`` and ``rst_axi_n``
+     - not compared
+     - the pins are asynchronous and bounded by a maximum delay of one core period that
+       ignores clock latency, which a setup arc cannot express. The chip bounds them in the
+       same way
 
 Supply
 ------
@@ -130,15 +213,32 @@ at a pitch of 100 um for each net, the ``VDD`` straps at y = 25 um + k x 100 um 
 feeds its grid at those crossing points and
 nowhere else, and its static IR result (at most 2% per rail) holds for that feed. A chip
 grid with a wider pitch needs the block's IR check repeated at the chip's crossing
-points. The kit's TM2.bR spacing between the chip's TopMetal2 straps is the chip's
-to keep.
+points.
+
+The block draws no shape on TopMetal2. The chip's TopMetal2 straps over it must keep the
+kit's rule TM2.bR, at least 5 um between a TopMetal2 line 5 um wide or more and its
+neighbour where they run side by side for more than 50 um. The block's own layout check
+found no such pair inside the block.
+
+What the chip provides
+----------------------
+
+* the TopMetal2 supply straps over the block at the crossing points above,
+* metal fill and the density checks of every layer, which the block's DRC did not run,
+* the clocks edge-aligned at the pins and the resets, as given above,
+* the derate above on the ``bse`` instance,
+* the scan pins and the values of ``scan_en`` and ``test_mode`` in each test mode.
 
 Scan and test
 -------------
 
 The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
-25 MHz on both clock pins. The chains differ in length by one flop at most, and the
-flow's chain report gives the lengths. ``scan_en`` enables shift and opens all clock
+25 MHz on both clock pins. The chains differ in length by one flop at most. The scan chain
+definition in the hand-off folder (``bse_scan_chains.txt``) lists every chain's ports,
+length and cells in shift order with their clocks, the lockup latch of chain 7 between its
+116 ``clk_axi`` flops and the ``clk_core`` flops after them, and the values of ``scan_en``
+and ``test_mode`` in shift. Its format is given in the Project checks, section Scan chain
+definition. ``scan_en`` enables shift and opens all clock
 gates. ``test_mode`` makes the reset pins act directly on the registers. In functional
 operation both must be 0.
 
@@ -182,23 +282,33 @@ not it is signed off.
      - Constraints of the functional and scan shift modes, each carrying the long-life derate
      - the block's mode constraints read on the routed layout at the slow corner and written
        back by ``write_sdc``
-   * - ``flow/pin_order.csv``
+   * - ``bse_pin_order.csv``
      - Pin order and edges described above
-     - ``make pin-order``, for 4 engines
-   * - Clock trunk record
-     - Trunk layers and widths and the worst clock transition
-     - the project's trunk check, from the final layout
+     - a copy of ``flow/pin_order.csv``, which ``make pin-order`` writes for 4 engines
+   * - ``bse_scan_chains.txt``
+     - Scan chain definition, described above
+     - ``scripts/scan_chains.tcl``, traced through the final DEF
+   * - Clock trunk record (``doc/clock_trunk.rst``)
+     - Trunk layers, widths and spacing, and the worst clock transition in each mode and corner
+     - the project's trunk and clock transition checks, from the final layout
 
 The timing views model the functional mode. They are written without the input driving cell of
 the block's constraints, because a model counts that cell's delay into every arc, the clock
 pins' as well, and the chip times its own drivers. Every clock-to-output arc is given twice, the
 late delay in a plain timing group and the early delay in a group marked ``sdf_cond : "1'b1"``.
 
-The late derate of the long-life grade is contained in the setup and hold checks of the timing
-views, and in their minimum pulse width and period. It is not contained in the clock-to-output
-arcs or the clock tree latency, so the chip's constraints must derate the ``bse`` instance as
-they derate their own cells.
-
 The mode constraints are self-contained. Every port delay is written with a register clock pin
 near the mean arrival of the routed clock tree as its reference (``-reference_pin``), as the
 block's sign-off timed it.
+
+Known limits
+------------
+
+* The timing views cover the functional mode only. In scan shift the reset pins reach the
+  registers directly, and those paths are not in the views. Shift timing is closed in the
+  block's own sign-off.
+* In test mode the port handshakes follow the synchronized resets, so the ports' reset rules
+  hold in functional operation only.
+* The block's DRC treats the SRAMs as black boxes and checks no density.
+* Hold at three descriptor inputs reads up to 34 ps early in the slow timing view, for a cause
+  not found (section Boundary timing).

@@ -538,9 +538,12 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect 1.5:1 with the long edge south. The utilization of
-62% counts cells and macros together over the core, as sign-off does. The flow derives
-the outline from each synthesized netlist, counted with the scan twin of every flop. The
-figures below are those of run ``route_n``, on the frozen RTL.
+62% counts cells and macros together over the core, as sign-off does. The outline was
+derived once from the netlist of the frozen RTL, counted with the scan twin of every flop,
+and the die and core are fixed figures of the flow's settings from then on, so that a new
+synthesis moves no row or pin. The floorplan stage reports the utilization that a netlist
+gives in the fixed core and stops when it is more than one point over 62%. The figures
+below are those of run ``route_n``, on the frozen RTL.
 
 .. list-table:: Outline (run ``route_n``)
    :header-rows: 1
@@ -795,6 +798,54 @@ between straps 75.6 um apart drops under 0.1 mV, and so does a TopMetal1 strap
 (0.005 ohm per um) between feed points 100 um apart. The budget is therefore taken mainly
 by the via stacks and the SRAM connections, whose resistance depends on the cut counts of
 the routed grid. The static drop is checked by sign-off on the routed block.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock network switches in full at every ``clk_core`` edge, within a few hundred
+picoseconds. Its 17.7 mW at the typical corner (``signoff_route_n``) is a switched
+capacitance of 17.7 mW / (1.2 V\ :sup:`2` x 128 MHz) = 96 pF. By charge sharing, a local
+droop of at most 10% of the supply needs nine times that beside it, 0.87 nF, and the
+target is 1.0 nF of placed decap cells. The registers' own internal power (51.4 mW) also
+falls at the edge but is spread over 11,300 flops, and is left to the grid and to the
+capacitance of the cells that do not switch. Dynamic drop is not analysed.
+
+Each cell's capacitance between ``VDD`` and ``VSS`` comes from a small-signal simulation
+of its transistors with the kit's models at 1.2 V (``scripts/decap_capacitance.sh``).
+
+.. list-table:: Decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Size
+     - Capacitance (ss, tt, ff)
+   * - ``sg13g2_decap_8``
+     - 3.36 x 3.78 um
+     - 34.4, 35.5, 36.5 fF
+   * - ``sg13g2_decap_4``
+     - 1.92 x 3.78 um
+     - 17.4, 17.9, 18.5 fF
+
+The cells are placed after global routing and before the detailed route, so the router
+keeps its wires clear of their Metal1 (placed beside routed wires they broke the kit's rule
+M1.b). Every gap in the rows is first filled with decap cells. They are then kept in
+order, those within 10 um of a clock buffer, clock gate or other clock driver first, and
+then those in the 50 um bins with the most registers, until the target is reached. The
+rest are taken out, and their gaps get fill cells after the detailed route.
+
+.. list-table:: Decap in run ``route_o``
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells
+     - 23,498 ``sg13g2_decap_8`` and 9,264 ``sg13g2_decap_4``
+   * - Within 10 um of a clock driver
+     - 9,910 cells
+   * - Capacitance between ``VDD`` and ``VSS``, the block's one rail pair
+     - 0.970 nF (ss), 0.999 nF (tt), 1.029 nF (ff)
+   * - Area
+     - 0.366 mm2, 18.4% of the placed standard-cell area and 8.6% of the core
 
 Scan and test
 -------------

@@ -100,9 +100,9 @@ set extraction_rules $platform/rcx_patterns.rules
 set extraction_spread {slow 1.12 fast 0.88}
 
 # repair on the routed wires
-# the last repair reads each corner's capacitance as sign-off does. Over the endpoints that both
-# listed, the flow still read up to 0.080 ns more setup slack and 0.037 ns more hold slack than
-# sign-off (run route_o), from the timers' own delay calculation, and the margins cover that.
+# the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow
+# still read up to 0.078 ns more setup slack than sign-off, and 0.039 ns more hold slack (run route_q),
+# from the timers' own delay calculation, and the margins cover that.
 set routed_setup_margin 0.10
 set routed_hold_margin 0.05
 
