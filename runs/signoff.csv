@@ -3,18 +3,18 @@ bse,bench_cycles,13029
 bse,bench_lane_bits_peak,32
 bse,bench_lane_bits_per_cycle,32
 bse,bench_reply_to_lane_cycles,8
-bse,cell_area_um2,1.63297e+06
+bse,cell_area_um2,1.61753e+06
 bse,core_area_um2,4.23017e+06
 bse,die_area_um2,4.51081e+06
 bse,excepted_endpoints,626
 bse,exceptions,7
-bse,hold_slack_ns,0.128463
+bse,hold_slack_ns,0.064775
 bse,lane_throughput_ratio,1
 bse,max_delays_ns,7.8125
 bse,multicycles,3
 bse,period_ns,7.8125
-bse,power_mw,77.3306
-bse,setup_slack_ns,0.428687
+bse,power_mw,77.0983
+bse,setup_slack_ns,0.156416
 bse,synth_cells,90343
 bse,timed_endpoints,47152
-bse,wire_length_um,6.83758e+06
+bse,wire_length_um,6.79249e+06
