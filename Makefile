@@ -20,7 +20,7 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration, one stage after another, each with its time
-CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad equiv-unpaired-bad views views-bad compare-views compare-views-bad
+CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad equiv-unpaired-bad views views-bad compare-views compare-views-bad prove-mutant prove-mutant-bad
 
 ci:
 	@mkdir -p build

@@ -1,0 +1,70 @@
+#!/bin/bash
+# inputs from the environment: MUTANT_CASE, a folder with change.patch and mutant.txt, CHECK_OUT and ENGINES
+set -u
+
+fail() {
+    echo "FAIL mutant_proof: $*"
+    exit 1
+}
+
+case_folder=${MUTANT_CASE:-tests/cases/mutant_decode_engine}
+out=${CHECK_OUT:-build/checks/mutant_proof}
+export ENGINES=${ENGINES:-4}
+[ -r "$case_folder/change.patch" ] || fail "$case_folder/change.patch is missing"
+[ -r "$case_folder/mutant.txt" ] || fail "$case_folder/mutant.txt is missing"
+rm -rf "$out" && mkdir -p "$out/rtl" || fail "can't make $out"
+
+# the RTL copy with the change
+cp rtl/*.sv "$out/rtl/" || fail "can't copy the RTL"
+patch -s -d "$out" -p1 < "$case_folder/change.patch" || fail "the change does not apply to the RTL"
+changed=""
+for file in rtl/*.sv; do
+    cmp -s "$file" "$out/$file" || changed="$changed $file"
+done
+[ $(echo $changed | wc -w) -eq 1 ] || fail "the change must touch one RTL file, it touches:$changed"
+changed=${changed# }
+[ $(diff "$changed" "$out/$changed" | grep -c '^[<>]') -eq 2 ] || fail "the change must replace one line"
+echo "changed line: $(diff "$changed" "$out/$changed" | grep '^>' | sed 's/^> *//')"
+
+# the netlist change that the source change stands for
+while read -r key value; do
+    case $key in
+        cell_type) export MUTANT_CELL_TYPE=$value ;;
+        cell_src) export MUTANT_CELL_SRC=$value ;;
+        cell_width) export MUTANT_CELL_WIDTH=$value ;;
+        port) export MUTANT_PORT=$value ;;
+        bit) export MUTANT_BIT=$value ;;
+        ''|'#'*) ;;
+        *) fail "$case_folder/mutant.txt: unknown key $key" ;;
+    esac
+done < "$case_folder/mutant.txt"
+for name in MUTANT_CELL_TYPE MUTANT_CELL_SRC MUTANT_CELL_WIDTH MUTANT_PORT MUTANT_BIT; do
+    [ -n "${!name:-}" ] || fail "$case_folder/mutant.txt names no ${name#MUTANT_}"
+done
+export MUTANT_OUT=$out MUTANT_ORIGINAL=$changed MUTANT_SOURCE=$out/$changed
+export MUTANT_MODULE=$(basename "$changed" .sv)
+
+# abc inside Yosys can hang where TMPDIR is long, so both steps run with /tmp
+TMPDIR=/tmp timeout 600 yosys -c scripts/prove_mutant.tcl > "$out/netlists.log" 2>&1
+status=$?
+grep -E '^(netlist change|source change|FAIL mutant_proof)' "$out/netlists.log"
+grep -q '^FAIL mutant_proof' "$out/netlists.log" && exit 1
+[ $status -eq 0 ] || fail "the netlists were not written (status $status), see $out/netlists.log"
+grep -q '^source change matches the netlist change' "$out/netlists.log" || fail "no verdict on the change, see $out/netlists.log"
+cmp -s <(grep -E '^(input|output)' "$out/original.map") <(grep -E '^(input|output)' "$out/mutant.map") \
+    || fail "the ports of the two netlists differ"
+
+# sequential equivalence from the all-zero state, for every input sequence
+start=$(date +%s)
+TMPDIR=/tmp timeout 900 yosys-abc -c "dsec $out/original.aig $out/mutant.aig" > "$out/dsec.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+latches=$(grep -E '^\s+[0-9]+\s+\$_DFF_P_' "$out/original.stat" | awk '{print $1}')
+if grep -q 'Networks are equivalent' "$out/dsec.log"; then
+    echo "PASS mutant_proof: $MUTANT_MODULE at ENGINES=$ENGINES equal to the original with the change, $latches registers, $seconds s"
+elif grep -q 'NOT EQUIVALENT' "$out/dsec.log"; then
+    grep 'NOT EQUIVALENT' "$out/dsec.log"
+    fail "$MUTANT_MODULE with the change differs from the original, $seconds s"
+else
+    fail "no answer after $seconds s (status $status), see $out/dsec.log"
+fi
