@@ -42,19 +42,19 @@ parasitics and timer (``scripts/endpoint_slack.tcl``) and writes the table
 extraction at both corners, as that flow did, and gave 0.038 ns more setup slack than the flow's own
 report of that run.
 
-=======================================  ====================  ====================
-Figure                                   route_n               route_q
-=======================================  ====================  ====================
-Routed margins, setup and hold           0.45 ns, 0.10 ns      0.10 ns, 0.05 ns
-Nets changed by the last repair          4,675                 187
-Setup, slow, flow / sign-off             +0.492 / +0.429 ns    +0.117 / +0.156 ns
-Hold, fast, flow / sign-off              +0.139 / +0.128 ns    +0.053 / +0.065 ns
-Most setup slack over sign-off, slow     0.495 ns              0.104 ns
-Most hold slack over sign-off, fast      0.044 ns              0.039 ns
-Placed cells (logic cells)               113,397 (83,734)      111,644 (83,734)
-Standard-cell area, fill and decap aside 1,632,967 um2         1,617,534 um2
-Power on the workload (typical)          77.3 mW               77.1 mW
-=======================================  ====================  ====================
+=========================================  ====================  ====================
+Figure                                     route_n               route_q
+=========================================  ====================  ====================
+Routed margins, setup and hold             0.45 ns, 0.10 ns      0.10 ns, 0.05 ns
+Nets changed by the last repair            4,675                 187
+Setup, slow, flow / sign-off               +0.492 / +0.429 ns    +0.117 / +0.156 ns
+Hold, fast, flow / sign-off                +0.139 / +0.128 ns    +0.053 / +0.065 ns
+Most setup slack over sign-off, slow       0.495 ns              0.104 ns
+Most hold slack over sign-off, fast        0.044 ns              0.039 ns
+Placed cells (logic cells)                 113,397 (83,734)      111,644 (83,734)
+Standard-cell area, fill and decap aside   1,632,967 um2         1,617,534 um2
+Power on the workload (typical)            77.3 mW               77.1 mW
+=========================================  ====================  ====================
 
 The ten worst endpoints of each check and corner, both ways, are in ``runs/route_q_correlation.rst``.
 

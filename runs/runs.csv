@@ -28,3 +28,11 @@ mut2,2026-12-25,sign-off (coverage mutants),,,,,,,,,signoff_route_n.rst
 gates_s4,2026-12-25,sign-off (gatesim),,,,,,,,,signoff_route_n.rst
 bench_s4,2026-12-25,sign-off (design bench),,,,,,,,,signoff_route_n.rst
 signoff_route_n,2026-12-25,sign-off (whole),sign-off,0.429,0.000,0.128,0,0,1632967,113397,signoff_route_n.rst
+route_o,2026-12-25,route,flow (corner parasitics),0.117,0.000,0.053,0,0,1617532,111644,route_q.rst
+signoff_route_o,2026-12-25,sign-off (whole; record check failed on route_n's figures),sign-off,0.156,0.000,0.065,0,0,1617532,111644,route_q.rst
+route_p,2026-12-25,route (not kept: clock skew 0.444 ns),sign-off (slack and electrical only),0.323,0.000,0.101,0,,1616774,111409,route_q.rst
+route_q,2026-12-25,route,flow (corner parasitics),0.117,0.000,0.053,0,0,1617534,111644,route_q.rst
+record_q,2026-12-25,sign-off (figure groups with --record),sign-off,0.156,0.000,0.065,,,1617534,111644,route_q.rst
+mutants_q,2026-12-25,sign-off (lock design bench coverage mutants),,,,,,,,,mutants_q.rst
+ci_q,2026-12-25,continuous integration (.ci/run from a clean checkout; 1272 s),,,,,,,,,README.md
+signoff_route_q,2026-12-25,sign-off (whole; make signoff from a clean checkout of 477dd63),sign-off,0.156,0.000,0.065,0,0,1617534,111644,signoff_route_q.rst
