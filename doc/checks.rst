@@ -89,7 +89,7 @@ Record                                        Meaning
                                               chain K, open while CLOCK is low
 ============================================  ===========================================================
 
-On the final layout of ``route_n`` the chains hold 1,413 or 1,414 cells, none inverted. Chain 7 begins
+On the final layout of ``route_q`` the chains hold 1,413 or 1,414 cells, none inverted. Chain 7 begins
 with the 116 flops of ``clk_axi`` and passes the lockup latch ``scan_lockup_7`` after cell 116.
 
 The script writes no file and fails on any of these faults: a missing clock, scan or test port, a chain
@@ -393,7 +393,7 @@ registers on both sides, or when a comparison of register names alone finds othe
 ``make equiv-unpaired-bad`` runs the check against a copy of the list without ``u_payload.older_q[5]``
 and passes only when the check fails on that name.
 
-On the final layout of ``route_n`` the proof compares 2,946 points, 302 output bits and 2,632 SRAM pins
+On the final layout of ``route_q`` the proof compares 2,946 points, 302 output bits and 2,632 SRAM pins
 among them. The RTL holds 11,361 register bits and the netlist 11,308 flip-flops and one lockup latch,
 beside the four clock gates, which pair. 53 RTL bits and the latch have no partner, so the register
 counts differ by 52. Synthesis keeps registers one to one with the RTL but removes a bit on which nothing

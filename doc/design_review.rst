@@ -4,7 +4,8 @@ Design review record
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets. A second review of the plan
 followed the changes to the descriptor port and the payload store. Rows 1 to 9 come from
-the first review and rows R2-1 to R2-6 from the second. The fixes are in the Design plan
+the first review and rows R2-1 to R2-6 from the second. Rows R3-1 to R3-6 come from a read
+of the signed-off layout of run ``route_n`` and of the project's records. The fixes are in the Design plan
 and the Interface specification.
 
 The last column names the testbench runs, the flow's runs and the sign-off checks that
@@ -169,3 +170,47 @@ sign-off record. The results of the layout rows are given in the column.
        to the next header.
      - * ``test=descriptor`` (core reset in the middle of a frame)
        * ``test=reset_bridge``
+   * - R3-1
+     - The flow derived the outline from the netlist's cell area on every run, so a new
+       synthesis moved the outline, the rows and every pin.
+     - medium
+     - The die and core are fixed figures of the flow's settings, derived once from the
+       frozen RTL. The floorplan stage reports the utilization and stops more than one
+       point over 62%.
+     - * run ``route_q`` (62.05%; a core cut to 2359.68 um stopped at 66.28%)
+   * - R3-2
+     - The last repair read a nominal extraction and kept a flat 0.45 ns of setup and
+       0.10 ns of hold for sign-off's corners, and changed 4,675 nets.
+     - medium
+     - The flow reads each corner's parasitics as sign-off does, with margins of 0.10 ns
+       and 0.05 ns that cover the difference left between the timers.
+     - * ``make correlation`` (``runs/route_q_correlation.rst``)
+       * sign-off check slack, passed in run ``signoff_route_q``
+   * - R3-3
+     - The SRAM read-data pins were listed for the SDC's capacitance limit, and neither
+       mode's SDC set one.
+     - medium
+     - Both mode SDCs set the kit's 0.064 pF on every ``A_DOUT`` and ``B_DOUT`` pin.
+     - * sign-off check electrical, capacitance items (worst pin ``A_DOUT[25]``, 50.15 fF
+         of 64) in run ``signoff_route_q``
+   * - R3-4
+     - The rows held no decap cells.
+     - medium
+     - 1,000 pF of decap cells are placed before the detailed route, beside the clock tree
+       first, then where registers are densest.
+     - * sign-off checks drc and lvs, passed in run ``signoff_route_q``
+   * - R3-5
+     - Three mutants survived with no test: a register decode constant, engine 3's clock
+       gate held open and the dispatch pointer inverted.
+     - medium
+     - The dispatch order and the clock gating rule are specified and tested, and the
+       decode mutant is proved to change no output.
+     - * ``test=dispatch``, ``test=axi``
+       * ``make check-clock-gating``, ``make prove-mutant`` (run ``mutants_q``)
+   * - R3-6
+     - The time of continuous integration was not recorded.
+     - low
+     - ``make ci`` writes each stage's time, and the README gives the times of a run from a
+       clean checkout.
+     - * run ``ci_q`` (README, section Continuous integration)
+

@@ -62,9 +62,9 @@ edges coincides with a ``clk_axi`` edge is free, because the block tracks it.
 
 The clock trees start at the pins. Their insertion delay, from the pin to the clock pins of
 the registers and SRAMs, is given in the timing views without the derate. The figures of
-run ``route_p`` are as follows.
+run ``route_q`` are as follows.
 
-.. list-table:: Insertion delay (run ``route_p``, without derate)
+.. list-table:: Insertion delay (run ``route_q``, without derate)
    :header-rows: 1
 
    * - Clock
@@ -72,13 +72,13 @@ run ``route_p`` are as follows.
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.038 to 2.353 ns
-     - 1.306 to 1.546 ns
-     - 0.883 to 1.074 ns
+     - 2.035 to 2.343 ns
+     - 1.305 to 1.539 ns
+     - 0.882 to 1.069 ns
    * - ``clk_axi``
-     - 2.026 to 2.040 ns
-     - 1.257 to 1.272 ns
-     - 0.848 to 0.862 ns
+     - 2.029 to 2.044 ns
+     - 1.259 to 1.274 ns
+     - 0.849 to 0.863 ns
 
 The ``clk_axi`` tree is balanced to the ``clk_core`` registers that it exchanges data
 with, so the two pins must be driven edge-aligned, with no added skew between them.
@@ -166,29 +166,33 @@ not in their clock-to-output arcs or clock latency. Applied by the chip, the lat
 derate therefore falls on the whole of each clock-to-output arc, the block's wires
 included. ``make compare-views`` times each view as one cell and the flat routed block
 with the same constraints, per corner, and compares them at every port (Project checks,
-section Timing views against the flat block). On run ``route_p`` every view is within its
+section Timing views against the flat block). On run ``route_q`` every view is within its
 tolerance, with these differences left.
 
-.. list-table:: Views against the flat block (run ``route_p``, functional mode)
+.. list-table:: Views against the flat block (run ``route_q``, functional mode)
    :header-rows: 1
 
    * - Figure
      - Largest difference (view less flat)
      - Reason
    * - Late clock-to-output
-     - +0.051 ns slow, +0.044 ns typical, +0.036 ns fast (pessimistic)
+     - +0.052 ns slow, +0.046 ns typical, +0.039 ns fast (pessimistic)
      - the chip's late derate of 1.13 falls on the block's wires, which flat timing derates by 1.05
    * - Early clock-to-output
      - +0.007 ns
      - interpolation in the views' tables
    * - Setup at the inputs
-     - -0.046 ns at ``desc_data[20]`` (pessimistic)
+     - -0.035 ns at ``desc_data[20]`` (pessimistic)
      - input slew and load of the view's tables against the routed net
    * - Hold at the inputs
-     - +0.046 ns at ``desc_valid`` (pessimistic), -0.034 ns at ``desc_data[20]`` at the
-       slow corner (optimistic), -0.020 ns at the fast corner
-     - not resolved. The largest optimistic differences are at three descriptor inputs, at
-       the slow and typical corners, where hold does not bind
+     - +0.046 ns at ``desc_valid`` (pessimistic); -0.026 ns at ``desc_data[20]`` at the
+       slow corner, -0.021 ns at ``desc_first`` at the typical corner and -0.018 ns at the
+       fast corner (optimistic)
+     - the buffers of four descriptor inputs lie up to 577 um up their nets, and the views
+       give that wire as pin capacitance (up to 0.175 pF). With the buffers moved to the
+       pins (run ``route_p``, not kept) a difference of the same size stayed, so the cause
+       is not fully found. Hold binds at the fast corner, where the difference is within
+       20 ps
    * - Clock latency
      - +0.007 ns
      - interpolation in the views' tables
@@ -310,5 +314,5 @@ Known limits
 * In test mode the port handshakes follow the synchronized resets, so the ports' reset rules
   hold in functional operation only.
 * The block's DRC treats the SRAMs as black boxes and checks no density.
-* Hold at three descriptor inputs reads up to 34 ps early in the slow timing view, for a cause
-  not found (section Boundary timing).
+* Hold at the descriptor inputs reads up to 26 ps early in the slow timing view, for a cause
+  not fully found (section Boundary timing).

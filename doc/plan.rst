@@ -698,17 +698,17 @@ The worst transition at any pin of either clock tree (buffers, gates, muxes and 
 clock pins) must be at most 0.4 ns at each corner and mode. A project script reads it
 on the final layout, and ``make signoff`` fails where a pin is over.
 
-.. list-table:: Clock trees (run ``route_n``)
+.. list-table:: Clock trees (run ``route_q``, except where named)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``clk_core`` insertion delay and skew at sign-off
-     - 2.26 ns and 0.293 ns
-   * - ``clk_axi`` at the bridge registers
+     - 2.26 ns and 0.291 ns
+   * - ``clk_axi`` at the bridge registers (run ``route_n``)
      - 1.887 ns against 1.912 ns for ``clk_core``, with 12 buffers after the pin
    * - Worst clock transition, slow, typical and fast corners
-     - 0.311, 0.203 and 0.142 ns
+     - 0.306, 0.200 and 0.140 ns
    * - Trunk on Metal4 and Metal5 at 0.40 um
      - 1961 um and 2879 um
 
@@ -892,45 +892,45 @@ sign-off record.
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - Met in ``signoff_route_n``: setup +0.429 ns at the slow corner, hold +0.128 ns at
+     - Met in ``signoff_route_q``: setup +0.156 ns at the slow corner, hold +0.065 ns at
        the fast corner.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
      - 8 at most (7 after a ``WAIT``, 8 after a ``JUMP``) for every flag and line code, in
-       ``signoff_route_n``.
+       ``signoff_route_q``.
    * - Lane throughput ratio
      - at least 0.95
      - workload run
-     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_n``.
+     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_q``.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
-     - Passed on the layout of ``route_n``, worst 0.311 ns at the slow corner.
+     - Passed on the layout of ``route_q``, worst 0.306 ns at the slow corner.
    * - Clock trunks
      - Metal4 and Metal5, twice minimum width and spacing
      - project script
-     - Passed on the layout of ``route_n`` (Clock trunk record).
+     - Passed on the layout of ``route_q`` (Clock trunk record).
    * - SRAM supply pins connected
      - every supply pin of every macro
      - sign-off macros and grid checks
-     - Both passed in ``signoff_route_n`` (macros 15 of 15, grid 7 of 7).
+     - Both passed in ``signoff_route_q`` (macros 15 of 15, grid 7 of 7).
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - 0.067% on ``VDD`` and 0.049% on ``VSS`` in ``signoff_route_n``.
+     - 0.072% on ``VDD`` and 0.050% on ``VSS`` in ``signoff_route_q``.
    * - Cell count
      - at most 216,000 logic cells, twice the planned 108,000
      - sign-off size check
-     - Passed with 83,734 logic cells in ``signoff_route_n``.
+     - Passed with 83,734 logic cells in ``signoff_route_q``.
    * - Outline
-     - under 7 mm2
-     - sign-off figures
-     - 4.511 mm2 in ``signoff_route_n``.
+     - under 7 mm2; goal of the locked limits at most 4,511,000 um2
+     - sign-off figures and goals
+     - 4.511 mm2 (4,510,800 um2), fixed in the flow's settings, in ``signoff_route_q``.
    * - TopMetal2 shapes
      - none
      - project script
-     - None on the layout of ``route_n`` (layout figures check).
+     - None on the layout of ``route_q`` (layout figures check).
 
 Project scripts also hold the placed design to the floorplan and scan targets. They
 check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,
