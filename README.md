@@ -85,7 +85,9 @@ layout (run `route_q`, commit `477dd63`), unless the row names another run.
 - The block has 4 engines and 10 SRAMs, not the 8 engines and 14 SRAMs of the first estimate, whose
   192,000 placed cells would not fit one sign-off run (Design plan, section Level and size).
 - `duplicates` still lists the layout-reading preambles of the checking scripts, the shell preamble
-  that the simulation checks share, and the small netlists of the checks' bad inputs.
+  and the AXI4-Lite tasks that the reset X and clock gating checks share, and the small netlists of
+  the checks' bad inputs. They were left as they are so that the release commit is the one that its
+  sign-off run built.
 
 ## Building and testing
 
