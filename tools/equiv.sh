@@ -1,5 +1,6 @@
 #!/bin/bash
 # tools/equiv.sh [--bad CHANGE_SCRIPT] FINAL_DEF WORK_DIR
+# EQUIV_DESIGN names the design description of the RTL (design.json by default)
 set -uo pipefail
 
 change_script=""
@@ -42,8 +43,9 @@ for lib in $libraries; do
 done
 
 # reference from the RTL, without the scan outputs that the RTL ties low
-sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-    fail "cannot read the sources from design.json"
+design=${EQUIV_DESIGN:-design.json}
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+    fail "cannot read the sources from $design"
 (cd "$work" && gatesyn ref --top bse -G ENGINES="$engines" "${lib_options[@]}" --remove-port scan_out \
     --threads "$threads" --findings inputs/ref_findings.txt -o inputs/ref.v \
     $(for file in $sources; do echo "$repo/$file"; done)) > "$work/ref.log" 2>&1 ||

@@ -21,7 +21,7 @@ EQUIV_DIR ?= build/equiv
 EQUIV_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=600 ENGINES=$(ENGINES) \
 	EQUIV_NETLIST_RUN="$(LAYOUT_CHECK_RUN)" tools/equiv.sh
 
-.PHONY: equiv equiv-bad equiv-unpaired-bad
+.PHONY: equiv equiv-bad equiv-unpaired-bad eco-equiv
 
 # This file is read before Makefile.flow names the results folder, so the prerequisites are expanded
 # a second time, and the default goal is handed back to the makefile that includes this one.
@@ -46,5 +46,9 @@ equiv-unpaired-bad: $$(RESULTS)/6_final.def
 	    grep -qF -- "$$line" $(EQUIV_DIR)/unpaired_bad.txt || { echo "FAIL equiv-unpaired-bad: missed $$line"; exit 1; }; \
 	done < tests/cases/equiv_unpaired_bad/expected.txt; \
 	echo "PASS equiv-unpaired-bad: the incomplete list failed as expected"
+
+# the ECO layout against the patched RTL
+eco-equiv: $$(ECO_RESULTS)/6_final.def
+	EQUIV_DESIGN=$(ECO_DIR)/design.json $(EQUIV_RUN) $< $(EQUIV_DIR)/$(ECO)
 
 .DEFAULT_GOAL := $(default_goal)
