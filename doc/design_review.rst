@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 concrete cases through it and recomputing its budgets. A second review of the plan
 followed the changes to the descriptor port and the payload store. Rows 1 to 9 come from
 the first review and rows R2-1 to R2-6 from the second. Rows R3-1 to R3-6 come from a read
-of the signed-off layout of run ``route_n`` and of the project's records. The fixes are in the Design plan
-and the Interface specification.
+of the signed-off layout of run ``route_n`` and of the project's records. Rows E1-1 to E1-11 come from
+a review of the ECO 1 plan before its patch was written. The fixes are in the Design plan, the
+Interface specification and the ECO 1 document.
 
 The last column names the testbench runs, the flow's runs and the sign-off checks that
 cover each finding. A testbench run is selected with the plusarg ``+test=NAME`` and is
@@ -213,4 +214,88 @@ sign-off record. The results of the layout rows are given in the column.
      - ``make ci`` writes each stage's time, and the README gives the times of a run from a
        clean checkout.
      - * run ``ci_q`` (README, section Continuous integration)
-
+   * - E1-1
+     - The header path from pick to head register, worked cycle by cycle at every engine
+       count from 4 to 9, with the widest ``FRAME_READY`` gap for an engine served at once
+       and for the last of ``ENGINES`` engines.
+     - none
+     - None needed. A header is in its head register five cycles after the pick, and the
+       gap reaches ``5 + 2*(ENGINES - 1)`` and no more.
+     - * ``test=dispatch`` on the patched RTL and both netlists, goal
+         ``bench_max_frame_ready_gap_cycles`` (run ``signoff_eco1``)
+   * - E1-2
+     - The plan changed no test. The dispatch model still filled the head register six
+       cycles after the pick, so round 0 of the dispatch run fails on the new RTL, and the old
+       bound would pass a six-cycle gap.
+     - high
+     - The patch changes the dispatch model (fill at pick + 5, eligible again at pick + 8)
+       and the bound, and the run prints ``frame_ready_gap_cycles``.
+     - * ``test=dispatch``, which fails on the release 1.0 RTL with a gap of 12 cycles and
+         passes on the patched RTL with 11
+   * - E1-3
+     - The specification's example after a core reset and the figure for an engine served
+       at once still gave the old timing.
+     - low
+     - Both are changed with the rule (``t + 8``, ``t + 10``, ``t + 12``, and 5 cycles).
+     - * round 0 of ``test=dispatch``
+   * - E1-4
+     - A header offered during a core reset, and a reset asserted while a fetch is in
+       flight. A pick one cycle before the reset now reads the macro during the reset.
+     - none
+     - None needed. The read port only reads, and nothing in flight is delivered after the
+       reset, since ``read_valid``, the tags and the head registers are cleared with it.
+     - * ``test=reset_traffic``, ``make check-reset-x``
+   * - E1-5
+     - The dispatch order rule, with back-to-back picks, a pick for an engine whose
+       ``FRAME`` executed in the cycle before, and the idle cycle of the read port.
+     - none
+     - None needed for the rule. An engine is eligible one cycle earlier after its
+       ``FRAME``, so later picks can come in another order than in release 1.0 (ECO 1
+       document, section Change).
+     - * ``test=dispatch`` (40 rounds against the specification's model), ``test=descriptor``
+   * - E1-6
+     - ``no_address_collision`` read the removed address register, so the wrapper would not
+       elaborate, and ``header_space`` compared a write and a read that now reach the macro
+       at different edges.
+     - medium
+     - Both assertions are rewritten for the new timing. The shortest distance between a
+       write and a read of one entry falls from two macro edges to one, and no collision is
+       reachable.
+     - * ``test=collisions``, ``test=descriptor`` with assertions on
+   * - E1-7
+     - The plan quoted the wrong SRAM setup and hold figures and claimed hold no worse at
+       the read pins. The release met the address hold with delay cells that belong to the
+       removed cones, and the high half's pins lie 530 um from the multiplexer.
+     - medium
+     - The timing section quotes the SRAM figures, and the ECO's repair adds hold cells and
+       the buffered route.
+     - * ECO stage report and sign-off check slack at every corner (run ``signoff_eco1``)
+   * - E1-8
+     - The layout steps repaired on extracted parasitics before the new nets were routed,
+       so the new wires would carry pin load only, and nothing repaired after routing.
+     - medium
+     - The ECO routes the changed nets first, then repairs on fresh extraction and routes
+       again, in rounds.
+     - * ECO stage report (run ``eco1``), sign-off checks electrical and slack
+   * - E1-9
+     - The 20 removed flops leave chain 5 with 1,395 flops against 1,414 in chain 0, where
+       the Design plan allows chains to differ by one flop.
+     - medium
+     - None. The shift time is set by the longest chain, which the ECO does not lengthen,
+       and a new balance would move seven chain ends and their port wires. The Design plan
+       states the ECO's chain lengths.
+     - * scan shift simulation of every chain with the definition written from the ECO
+         layout (run ``signoff_eco1``)
+   * - E1-10
+     - Scan shift drives the read command pins from the shifted bits, and the removed flops
+       leave six clock leaves lighter.
+     - none
+     - None needed. Port B only reads, no chain passes through the macro, and the SRAM
+       clock pins keep their own leaves.
+     - * sign-off checks slack and clocks in both modes (run ``signoff_eco1``)
+   * - E1-11
+     - The two-cycle read constraint from ``B_CLK`` with the read issued one cycle earlier.
+     - none
+     - None needed. The capture is still two edges after the macro's, and the port still
+       idles in the cycle after a read.
+     - * ``idle_after_read`` in every testbench run, sign-off check slack

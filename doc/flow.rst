@@ -277,6 +277,46 @@ Target               Reads                                                 Write
 
 ``ENGINES`` (4) and ``THREADS`` (8) can be given on the make command line.
 
+ECO stage
+---------
+
+A functional change to the released block is made on its routed DEF, not by a new place and
+route (ECO 1 document). ``Makefile.eco`` holds the targets, and ``ECO`` names the change
+(``eco1``). Results go to ``build/eco1/flow``.
+
+===================  ====================================================  ==========================================
+Target               Reads                                                 Writes
+===================  ====================================================  ==========================================
+``eco-tree``         ``eco/eco1.patch``, ``rtl``, ``tb``, ``doc``          ``build/eco1/tree``, ``build/eco1/design.json``
+``eco``              the release's ``1_synth.v`` and ``6_final.def``, the  ``1_synth.v``, ``eco_edits.tcl``,
+                     patched RTL                                           ``5_1_global.def``, ``6_final.def``,
+                                                                           ``6_final.spef``, ``6_final.gds``
+``eco-frozen``       ``reports/eco_removed.txt``                           ``signoff/bse_eco1_frozen.toml``
+``eco-checks``       the ECO layout                                        ``build/eco1/checks``, the scan chain
+                                                                           definition, ``doc/clock_trunk.rst``
+``eco-views``        the ECO layout                                        ``build/eco1/flow/handoff``
+``eco-equiv``        the ECO layout, the patched RTL                       ``build/equiv/eco1``
+===================  ====================================================  ==========================================
+
+``scripts/eco_cones.py`` simulates the release's and the patched netlist on 1,024 random values
+of every register, SRAM output and port, and lists each register or SRAM input whose values
+differ. The stage ``flow/eco.tcl`` then:
+
+#. cuts each listed input from its old cone and builds the new netlist's cone beside it, reading
+   registers, SRAMs, named cells and port buffers of the release,
+#. removes the registers that the patch removes, joins their scan chains round them, and sweeps
+   the gates and antenna diodes that drive nothing,
+#. removes fill and places each new cell where it covers only decap cells, which are removed,
+   with every release cell held in place and at its size,
+#. routes the changed nets incrementally, then repairs on fresh extraction with the sign-off
+   corners' capacitance and routes again, in up to four rounds,
+#. checks antennas, fills, and writes ``6_final.def`` with its extraction and reports
+   (``eco.txt``, ``eco_wns.txt``, ``eco_paths.txt``, ``eco_limits.txt``).
+
+The stage stops with an error if a release cell moves, if a removed register is still read, or
+if a new cell finds no room within 240 rows. ``make eco-cones-bad`` shows that the cone
+comparison finds one AND gate changed to an OR gate in front of one register, and nothing else.
+
 Floorplan check
 ---------------
 

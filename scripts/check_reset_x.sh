@@ -1,5 +1,6 @@
 #!/bin/bash
-# inputs from the environment: SIM_RUN, which sets the engine count, CHECK_OUT, and CHECK_REPLACE, files that
+# inputs from the environment: SIM_RUN, which sets the engine count, CHECK_OUT, CHECK_DESIGN (design.json by
+# default), whose RTL is simulated, and CHECK_REPLACE, files that
 # take the place of the RTL files of the same name
 set -u
 
@@ -12,8 +13,9 @@ out=${CHECK_OUT:-build/checks/reset_x}
 mkdir -p "$out" || fail "can't make $out"
 [ -n "${SIM_RUN:-}" ] || fail "SIM_RUN names no simulator"
 
-files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json can't be read"
+design=${CHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "$design can't be read"
 sources=""
 for file in $files; do
     for replacement in ${CHECK_REPLACE:-}; do
