@@ -437,28 +437,47 @@ that the header is written to, a header whose ``words`` is over 64 is discarded 
 ``history[31]`` by its form, so synthesis removes it only after proving that nothing needed depends on
 it. The list holds at 4 engines and grows by 11 bits with each further engine.
 
+``make eco-equiv`` runs the same check on the ECO layout against the patched RTL, with the same list
+of unpaired registers. The 20 registers that ECO 1 removes are gone from both sides, and the proof
+still compares 2,946 points (run ``eco1``).
+
 Timing views against the flat block
 -----------------------------------
 
-``make compare-views`` compares each corner's timing view with the routed block timed flat.
-``scripts/compare_views.tcl`` times one side in each session, with one corner loaded. The flat side
-reads the final layout, the corner's Liberty and SPEF of the hand-off folder and the functional
-constraints, with propagated clocks. The view side reads the corner's Liberty view as the one cell of a
-wrapper netlist with the same constraints and the block's derate. Both sides give the late and early
-clock-to-output of every output, the latest and earliest arrival that setup and hold allow at every
-input, and the shortest and longest insertion delay of each clock. The flat figures of a corner are
+``make compare-views`` compares each timing view with the routed block timed flat, in each mode and at
+each corner. ``scripts/compare_views.tcl`` times one side in each session, with one corner loaded. The
+flat side reads the final layout, the corner's Liberty and SPEF of the hand-off folder and the mode's
+constraints, with propagated clocks. The view side reads the mode's view at that corner as the one cell
+of a wrapper netlist with the same constraints and the block's derate. Both sides give the late and early
+clock-to-output of every output, the latest and earliest arrival that setup and hold allow at every input,
+and the shortest and longest insertion delay of each clock. The flat figures of a mode and corner are
 kept, so that a new view is compared without timing the layout again.
 
-A difference that would hide a miss (optimistic) fails above 20 ps at the corner where the check binds,
-the slow corner for setup and late clock-to-output and the fast corner for hold and early
-clock-to-output, and above 40 ps at the other corners. A difference of the clock latency fails above
-20 ps either way, and a pessimistic one above 100 ps. A port that one side times and the other does
-not fails too. The setup of the reset pins is not compared, because they are bounded by a maximum
-delay that ignores the clock latency. The differences that remain on the release layout are listed
-with their reasons in the Integration notes, section Boundary timing. The shift mode is not compared,
-because the views are written from the functional constraints alone.
+The port delays of the mode constraints name a register clock pin as their reference, which the wrapper
+does not have, so a path from an input to an output is measured from the input on both sides. Its late
+and early delay are compared as figures of their own (input to output), and the clock-to-output of that
+output is taken from the worst path that a clock launches. Those paths are searched for a rising and a
+falling output apart. A search for unique paths keeps one edge for each set of pins, the edge that the
+worst path from the input ends in, and in a view the clock arc to an output has the same two pins for
+both edges, so a single search can return the better edge of the view against the worse edge of the
+flat block. At an input the figure comes from its worst
+check at a register, not from a path to an output. In scan shift ``rst_core_n`` reaches ``desc_ready``
+and ``desc_room`` in this way. In the functional mode no path crosses the block.
 
-``make compare-views-bad`` writes a copy of the fast view with one arc of each kind drifted
-(``tests/cases/views_compare_bad/drifts.txt``): a late clock-to-output arc scaled by 0.92, an early one
-by 1.1, a setup check by 1.2, a hold check by 0.9 and the ``clk_axi`` tree latency by 1.05. The compare
-must fail on each of them.
+A difference that would hide a miss (optimistic) fails above 20 ps at the corner where the check binds,
+the slow corner for setup and the late delays to an output and the fast corner for hold and the early
+ones, and above 40 ps at the other corners. A difference of the clock latency fails above 20 ps either
+way, and a pessimistic one above 100 ps. A port that one side times and the other does not fails too.
+In the functional mode the setup of the reset pins is not compared, because they are bounded by a
+maximum delay that ignores the clock latency. In scan shift they are timed inputs and are compared. The
+differences that remain on the release layout are listed with their reasons in the Integration notes,
+section Boundary timing.
+
+``make compare-views-bad`` writes a copy of the fast view of each mode with one arc of each kind drifted
+and must fail on each of them. In the functional view (``tests/cases/views_compare_bad/drifts.txt``) a
+late clock-to-output arc is scaled by 0.92, an early one by 1.1, a setup check by 1.2, a hold check by
+0.9 and the ``clk_axi`` tree latency by 1.05. In the shift view (``shift_drifts.txt`` beside it) both
+clock-to-output arcs of one scan output are scaled by 0.92 and those of another by 1.1, a scan input's
+setup check by 1.3, another's hold check by 0.9, both arcs from ``rst_core_n`` to ``desc_room[1]`` by 0.92,
+both clock-to-output arcs of ``desc_ready``, which ``rst_core_n`` also reaches, by 0.92 and the ``clk_core``
+tree latency by 1.05.

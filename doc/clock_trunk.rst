@@ -77,40 +77,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 14999
-     - 0.306
+     - 14979
+     - 0.307
      - ``clkbuf_5_10_0_clk_core/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 14999
+     - 14979
      - 0.200
      - ``clkbuf_5_10_0_clk_core/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 14999
+     - 14979
      - 0.140
      - ``clkbuf_5_10_0_clk_core/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 14999
-     - 0.306
+     - 14979
+     - 0.307
      - ``clkbuf_5_10_0_clk_core/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 14999
+     - 14979
      - 0.200
      - ``clkbuf_5_10_0_clk_core/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 14999
+     - 14979
      - 0.140
      - ``clkbuf_5_10_0_clk_core/A``
      - 0
 
-The worst of the 6 readings is 0.306 ns at clkbuf_5_10_0_clk_core/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.307 ns at clkbuf_5_10_0_clk_core/A in func at slow_1p08V_125C, with
 0 readings over the limit.

@@ -191,6 +191,17 @@ breaks a few slew limits again. Every repair of slew and load keeps a fifth of e
 wires of nets that cross the macro rows come out longer than their estimates. Setup is then repaired on
 ideal clocks and the cells are legalized a last time. Hold is left to the stages after the clock tree.
 
+The floorplan's 62% counts the SRAMs, and the cells alone, decap and fill aside, cover 57.7% of the row
+area after global placement (1.591 of 2.757 mm2 in run ``route_q``). The global placer spreads them only
+as far as its target density requires, so they stay packed near it, at a median of 0.73 in the 21.6 um
+bins that hold cells, and 16% of the row area is left in bins under 10% utilization. The wirelength
+keeps the cells together, and the free rows gather at the ends of the engine tier, where half or more of
+the rows within 260 um of the core edges are free, and at the ends of the south and north bands. They
+end up almost wholly as fill cells (96% in ``route_q``). In the layout picture the registers of each
+unit form rings around black areas, which are not free rows but the unit's combinational logic, drawn
+black because synthesis names those cells without their unit. In ``route_q`` those areas hold 63% logic
+cells, 16% decap and 20% fill.
+
 Clock tree
 ----------
 
@@ -251,7 +262,8 @@ the last timing report, which reads them at each corner in the same way.
 The layout is streamed by KLayout from the final DEF with the technology's layer map, the cells' GDS
 and each SRAM's GDS. The map puts each pin on its layer's drawing and pin datatypes (``Metal2`` 10/0
 and 10/2) with its name on datatype 25, so no pin shape needs copying before the kit's DRC. A small
-picture of the final layout, with the cells coloured by unit, is written to ``runs/bse_layout.png``.
+picture of the final layout is written to ``runs/bse_layout.png``, with the registers and SRAMs coloured
+by unit, the decap and fill cells grey and the ``clk_core`` trunk white.
 
 Stages
 ------

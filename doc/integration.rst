@@ -164,10 +164,10 @@ must apply the same derate to the ``bse`` instance.
 The timing views contain the derate in their setup, hold, pulse width and period checks,
 not in their clock-to-output arcs or clock latency. Applied by the chip, the late cell
 derate therefore falls on the whole of each clock-to-output arc, the block's wires
-included. ``make compare-views`` times each view as one cell and the flat routed block
-with the same constraints, per corner, and compares them at every port (Project checks,
-section Timing views against the flat block). On run ``route_q`` every view is within its
-tolerance, with these differences left.
+included. ``make compare-views`` times each view as one cell and the flat routed block with
+the same constraints, per mode and corner, and compares them at every port (Project checks,
+section Timing views against the flat block). On run ``route_q`` every functional view is
+within its tolerance, with these differences left.
 
 .. list-table:: Views against the flat block (run ``route_q``, functional mode)
    :header-rows: 1
@@ -183,16 +183,13 @@ tolerance, with these differences left.
      - interpolation in the views' tables
    * - Setup at the inputs
      - -0.035 ns at ``desc_data[20]`` (pessimistic)
-     - input slew and load of the view's tables against the routed net
+     - the input's wire is counted twice on the late side (section Hand-off views)
    * - Hold at the inputs
-     - +0.046 ns at ``desc_valid`` (pessimistic); -0.026 ns at ``desc_data[20]`` at the
-       slow corner, -0.021 ns at ``desc_first`` at the typical corner and -0.018 ns at the
-       fast corner (optimistic)
-     - the buffers of four descriptor inputs lie up to 577 um up their nets, and the views
-       give that wire as pin capacitance (up to 0.175 pF). With the buffers moved to the
-       pins (run ``route_p``, not kept) a difference of the same size stayed, so the cause
-       is not fully found. Hold binds at the fast corner, where the difference is within
-       20 ps
+     - +0.047 ns slow, +0.043 ns typical, +0.037 ns fast, at ``desc_data[20]`` (pessimistic).
+       No input reads early.
+     - the early side lumps each input's wire at its pin (section Hand-off views). The four
+       descriptor inputs whose buffers lie 577 um up their nets (``desc_data[5]``,
+       ``desc_data[6]``, ``desc_data[20]`` and ``desc_first``) differ most
    * - Clock latency
      - +0.007 ns
      - interpolation in the views' tables
@@ -201,6 +198,12 @@ tolerance, with these differences left.
      - the pins are asynchronous and bounded by a maximum delay of one core period that
        ignores clock latency, which a setup arc cannot express. The chip bounds them in the
        same way
+
+The shift views are within their tolerance at every corner and agree with the flat block in the same
+way. At ``desc_ready`` and ``desc_room``, which ``rst_core_n`` reaches through gates in scan shift,
+the late clock-to-output of the views is up to 0.041 ns pessimistic and the early one differs by
+0.005 ns at most. Each edge of these outputs is compared on its own (Project checks, section Timing
+views against the flat block).
 
 Supply
 ------
@@ -278,10 +281,15 @@ not it is signed off.
      - ``extract_parasitics`` in OpenROAD with the platform's rules, scaled for each corner as
        given in Project checks, section Parasitics
    * - ``bse_slow_1p08V_125C.lib``, ``bse_typ_1p20V_25C.lib``, ``bse_fast_1p32V_m40C.lib``
-     - Timing model of the block as one cell ``bse`` at each corner, with clock-to-output arcs,
-       setup and hold at the inputs, clock tree latency, minimum pulse width and period
+     - Timing model of the block in functional mode as one cell ``bse`` at each corner, with
+       clock-to-output arcs, setup and hold at the inputs, clock tree latency, minimum pulse
+       width and period
      - ``write_timing_model`` from the functional constraints and the corner's parasitics, with
        one corner loaded in each session
+   * - ``bse_shift_slow_1p08V_125C.lib``, ``bse_shift_typ_1p20V_25C.lib``,
+       ``bse_shift_fast_1p32V_m40C.lib``
+     - Timing model of the block in scan shift, the same cell with the arcs of that mode
+     - the same, from the scan shift constraints
    * - ``bse_func.sdc``, ``bse_shift.sdc``
      - Constraints of the functional and scan shift modes, each carrying the long-life derate
      - the block's mode constraints read on the routed layout at the slow corner and written
@@ -296,10 +304,26 @@ not it is signed off.
      - Trunk layers, widths and spacing, and the worst clock transition in each mode and corner
      - the project's trunk and clock transition checks, from the final layout
 
-The timing views model the functional mode. They are written without the input driving cell of
-the block's constraints, because a model counts that cell's delay into every arc, the clock
-pins' as well, and the chip times its own drivers. Every clock-to-output arc is given twice, the
-late delay in a plain timing group and the early delay in a group marked ``sdf_cond : "1'b1"``.
+Each mode has its own timing views, and the chip times each of its modes with the views and
+constraints of the same mode (``bse_CORNER.lib`` with ``bse_func.sdc``, ``bse_shift_CORNER.lib``
+with ``bse_shift.sdc``). The views are written without the input driving cell of the block's
+constraints, because a model counts that cell's delay into every arc, the clock pins' as well, and
+the chip times its own drivers. Every clock-to-output arc is given twice, the late delay in a plain
+timing group and the early delay in a group marked ``sdf_cond : "1'b1"``.
+
+An input pin of a view carries the whole capacitance of its net as pin capacitance, which the
+chip's driver charges as one lumped load, and the view's arcs start at the pin. Where the first cell
+lies far up the net, a view written from the routed wire would count that wire's delay a second
+time in its arcs, which makes the input look later than it is. The late side of the views keeps the
+routed wire, which errs towards setup. The early side, which gives the hold checks, is written with
+the net of every data input lumped at its pin, with no resistance. The far end of a wire never
+switches before a lumped load of the same capacitance would, so hold in the views never reads
+earlier than the routed block allows. The price is up to 47 ps of extra hold margin at the four
+descriptor inputs whose buffers lie 577 um up their nets (section Boundary timing).
+
+In scan shift ``test_mode`` takes the reset synchronizers out, so ``rst_core_n`` reaches
+``desc_ready`` and ``desc_room`` through gates alone. The shift views give these paths as
+combinational arcs from ``rst_core_n``.
 
 The mode constraints are self-contained. Every port delay is written with a register clock pin
 near the mean arrival of the routed clock tree as its reference (``-reference_pin``), as the
@@ -308,11 +332,8 @@ block's sign-off timed it.
 Known limits
 ------------
 
-* The timing views cover the functional mode only. In scan shift the reset pins reach the
-  registers directly, and those paths are not in the views. Shift timing is closed in the
-  block's own sign-off.
 * In test mode the port handshakes follow the synchronized resets, so the ports' reset rules
   hold in functional operation only.
 * The block's DRC treats the SRAMs as black boxes and checks no density.
-* Hold at the descriptor inputs reads up to 26 ps early in the slow timing view, for a cause
-  not fully found (section Boundary timing).
+* The timing views ask up to 47 ps more hold at four descriptor inputs than the routed block
+  needs, because their early side lumps each input's wire at its pin (section Hand-off views).

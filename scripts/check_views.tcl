@@ -30,8 +30,10 @@ set corners {slow_1p08V_125C 1.08 typ_1p20V_25C 1.20 fast_1p32V_m40C 1.32}
 
 # every view present and not empty
 set views {bse.gds bse.lef bse.v bse_func.sdc bse_shift.sdc bse_pin_order.csv bse_scan_chains.txt}
+set timing_views {}
 foreach {corner voltage} $corners {
-    lappend views bse_$corner.lib bse_$corner.spef
+    lappend views bse_$corner.lib bse_shift_$corner.lib bse_$corner.spef
+    lappend timing_views bse_$corner.lib $voltage bse_shift_$corner.lib $voltage
 }
 set present {}
 foreach name $views {
@@ -42,7 +44,7 @@ foreach name $views {
         fail "$name is empty"
     } else {
         dict set present $name $path
-        puts [format "%-26s %12d bytes" $name [file size $path]]
+        puts [format "%-30s %12d bytes" $name [file size $path]]
     }
 }
 
@@ -108,12 +110,17 @@ if {[dict exists $present bse.lef]} {
     }
 }
 
-# timing views: the layout's signal pins, each at its own corner's voltage
-foreach {corner voltage} $corners {
-    set name bse_$corner.lib
+# timing views of both modes: the layout's signal pins, each at its own corner's voltage, in a library named
+# as the file, so that a view of one mode is not handed over as the other's
+foreach {name voltage} $timing_views {
     if {![dict exists $present $name]} continue
     set text [slurp [dict get $present $name]]
     if {![regexp {cell\s*\(\s*"?bse"?\s*\)} $text]} { fail "$name has no cell bse" }
+    if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> library]} {
+        fail "$name names no library"
+    } elseif {$library ne [file rootname $name]} {
+        fail "$name is the library $library"
+    }
     set names {}
     foreach {match pin} [regexp -all -inline -line {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $text] {
         dict set names $pin 1
@@ -169,4 +176,5 @@ if {$failures} {
     exit 1
 }
 puts "PASS views: [llength $views] views, [llength $pins] pins in the abstract as in the layout,\
-[llength $signal_pins] signal pins in each timing view, abstract [format %.2f $width] x [format %.2f $height] um as the die"
+[llength $signal_pins] signal pins in each of [expr {[llength $timing_views] / 2}] timing views,\
+abstract [format %.2f $width] x [format %.2f $height] um as the die"

@@ -1,6 +1,6 @@
-# inputs from the environment: COMPARE_SIDE (flat or view), COMPARE_CORNER, COMPARE_MODE, COMPARE_SDC,
-# COMPARE_VIEWS (the hand-off folder), COMPARE_FIGURES (the figures file that the side writes), and for the
-# flat side COMPARE_DEF, for the view side COMPARE_LIBERTY (the view under test) and COMPARE_FLAT (the
+# inputs from the environment: COMPARE_SIDE (flat or view), COMPARE_CORNER, COMPARE_MODE (func or shift),
+# COMPARE_SDC, COMPARE_VIEWS (the hand-off folder), COMPARE_FIGURES (the figures file that the side writes), and
+# for the flat side COMPARE_DEF, for the view side COMPARE_LIBERTY (the view under test) and COMPARE_FLAT (the
 # flat side's figures)
 source flow/settings.tcl
 source [file join [file dirname [info script]] corner_views.tcl]
@@ -27,15 +27,16 @@ if {![file readable $::env(COMPARE_SDC)]} { fail "the constraints $::env(COMPARE
 # chip's late derate falls on the whole of a clock-to-output arc, the block's wires included, which flat
 # timing derates by 1.05 only, so such arcs read up to about 60 ps late. More than that would have the
 # chip repair paths that meet.
-set binding {c2o_late slow_1p08V_125C setup slow_1p08V_125C hold fast_1p32V_m40C c2o_early fast_1p32V_m40C}
+set binding {c2o_late slow_1p08V_125C through_late slow_1p08V_125C setup slow_1p08V_125C
+    hold fast_1p32V_m40C c2o_early fast_1p32V_m40C through_early fast_1p32V_m40C}
 set binding_tolerance 0.020
 set other_tolerance 0.040
 set pessimistic_tolerance 0.100
 
-# The reset pins are asynchronous and bounded by a maximum delay that ignores the clock latency, which a
-# setup arc from the clock pin cannot express, so their setup is not compared (Integration notes,
-# section Boundary timing).
-set asynchronous_inputs {rst_core_n rst_axi_n}
+# In the functional mode the reset pins are asynchronous and bounded by a maximum delay that ignores the
+# clock latency, which a setup arc from the clock pin cannot express, so their setup is not compared there
+# (Integration notes, section Boundary timing). In shift they are timed inputs like any other.
+set asynchronous_inputs [expr {$mode eq "func" ? {rst_core_n rst_axi_n} : {}}]
 
 # the block, flat
 if {$side eq "flat"} {
@@ -100,49 +101,80 @@ if {$side eq "flat"} {
     fail "COMPARE_SIDE is $side, not flat or view"
 }
 
-# figures at the ports: clock-to-output at each output, taken from the launching edge at the clock pin,
-# and at each input the latest and earliest arrival that its setup and hold checks allow
+# figures at the ports: clock-to-output at each output, taken from the launching edge at the clock pin, the
+# delay through the block where an input reaches an output, and at each input the latest and earliest arrival
+# that its setup and hold checks allow
 proc ns {seconds} { expr {$seconds * 1e9} }
 proc launch_edge {path} {
     set tag [$path tag]
     if {[llength $tag] < 5 || [set clock [sta::find_clock [lindex $tag 3]]] eq "NULL"} { return "" }
     return [lindex [$clock waveform] [expr {[lindex $tag 4] eq "^" ? 0 : 1}]]
 }
-
-# an unconnected input keeps a tag but has no path, so the inputs that start a path are listed first.
-# A path search clears the required times, which are found again afterwards.
-set timed_inputs {}
-foreach port [all_inputs] {
-    foreach delay {max min} {
-        if {[llength [find_timing_paths -from $port -path_delay $delay]]} { dict set timed_inputs [get_full_name $port],$delay 1 }
-    }
-}
-sta::find_requireds
+proc start_name {path} { get_full_name [[$path start_path] pin] }
 
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { lappend data_inputs [get_full_name $port] }
+}
+
+# Paths through the block start at an input delay, which the mode constraints give against a register clock
+# pin that only the flat side has. They are measured from the input and kept apart from the clock-to-output
+# figures, which are taken from the worst path that a clock launches.
 set figures {}
-foreach port [get_ports *] {
+foreach {kind delay} {through_late max through_early min} {
+    if {![llength $data_inputs]} break
+    foreach end [find_timing_paths -from [get_ports $data_inputs] -to [all_outputs] -path_delay $delay \
+        -group_path_count 1000 -endpoint_path_count 1] {
+        set path [$end path]
+        lappend figures [list $kind [get_full_name [$path pin]] [ns [expr {[$path arrival] - [[$path start_path] arrival]}]]]
+    }
+}
+sta::find_requireds
+foreach port [all_outputs] {
     set name [get_full_name $port]
-    if {$name in $clock_ports} continue
     set vertex [lindex [[[sta::top_instance] find_pin $name] vertices] 0]
-    switch [get_property $port direction] {
-        output {
-            foreach {kind delay} {c2o_late max c2o_early min} {
-                set path [sta::vertex_worst_arrival_path $vertex $delay]
-                if {$path eq "NULL" || [set edge [launch_edge $path]] eq ""} continue
+    foreach {kind delay} {c2o_late max c2o_early min} {
+        set path [sta::vertex_worst_arrival_path $vertex $delay]
+        if {$path eq "NULL"} continue
+        if {[start_name $path] ni $data_inputs} {
+            if {[set edge [launch_edge $path]] ne ""} {
                 lappend figures [list $kind $name [ns [expr {[$path arrival] - $edge}]]]
             }
+            continue
         }
-        input {
-            foreach {kind delay} {setup max hold min} {
-                if {![dict exists $timed_inputs $name,$delay]} continue
-                set path [sta::vertex_worst_slack_path $vertex $delay]
-                if {$path eq "NULL" || [launch_edge $path] eq ""} continue
-                lappend figures [list $kind $name [ns [$path required]]]
+
+        # Where an input reaches the output as well, the paths that a clock launches are searched for each edge of
+        # the output apart. A search for unique paths keeps one edge for each set of pins, the edge of the worst
+        # path from the input, and a view's clock-to-output arc has the same pins for both edges.
+        set figure ""
+        foreach edge_option {-rise_to -fall_to} {
+            foreach end [find_timing_paths $edge_option $port -path_delay $delay -group_path_count 50 \
+                -endpoint_path_count 50 -unique_paths_to_endpoint -sort_by_slack] {
+                set found [$end path]
+                if {[start_name $found] in $data_inputs || [set edge [launch_edge $found]] eq ""} continue
+                set time [ns [expr {[$found arrival] - $edge}]]
+                if {$figure eq "" || ($delay eq "max" ? $time > $figure : $time < $figure)} { set figure $time }
             }
+        }
+        if {$figure ne ""} { lappend figures [list $kind $name $figure] }
+    }
+}
+
+# At an input the worst check is taken, not a path to an output, and the figure is the arrival at the input
+# moved by that check's slack. An unconnected input starts no path.
+foreach name $data_inputs {
+    foreach {kind delay sign} {setup max 1 hold min -1} {
+        set ends [find_timing_paths -from [get_ports $name] -path_delay $delay -group_path_count 50 \
+            -endpoint_path_count 1 -sort_by_slack]
+        foreach end $ends {
+            if {[$end is_output_delay] || [launch_edge [$end path]] eq ""} continue
+            set start [[$end path] start_path]
+            lappend figures [list $kind $name [ns [expr {[$start arrival] + $sign * [$end slack]}]]]
+            break
         }
     }
 }
@@ -198,6 +230,8 @@ set view [read_figures $::env(COMPARE_FIGURES)]
 set kinds {
     c2o_late "clock-to-output, late" -1
     c2o_early "clock-to-output, early" 1
+    through_late "input to output, late" -1
+    through_early "input to output, early" 1
     setup "setup, latest input arrival" 1
     hold "hold, earliest input arrival" -1
     latency_late "clock latency, late" 0
@@ -237,6 +271,10 @@ foreach {kind label optimistic} $kinds {
         }
         set limit [expr {$optimistic != 0 && $difference * $optimistic < 0 ? $pessimistic_tolerance : $tolerance}]
         lappend rows [list [expr {abs($difference) - $limit}] $difference $name $seen $value $limit]
+    }
+    if {![llength $rows] && [string match through_* $kind] && ![llength $missing] && ![llength $extra]} {
+        puts "$mode $corner $label: no path through the block on either side"
+        continue
     }
     if {![llength $rows]} {
         puts "FAIL compare_views: $mode $corner $label: nothing to compare"

@@ -6,15 +6,65 @@ foreach lef $sram_lefs {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
+set block [ord::get_db_block]
 
-# cells by unit, SRAMs and the clock trunk layers
+# decap and fill cells
+# the viewer draws cells this small only when they are highlighted, and no highlight colour is neutral.
+# Each run of abutting decap and fill cells in a row becomes one grey box on TopMetal2, which the block
+# leaves empty, in a net made for the picture alone. Whole runs are needed because the viewer skips
+# shapes narrower than a pixel.
+set spans {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(decap|fill)_} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set runs {}
+dict for {y row} $spans {
+    set run {}
+    foreach span [lsort -integer -index 0 $row] {
+        lassign $span left right top
+        if {[llength $run] && $left == [lindex $run 2]} {
+            lset run 2 $right
+        } else {
+            if {[llength $run]} { lappend runs $run }
+            set run [list $left $y $right $top]
+        }
+    }
+    lappend runs $run
+}
+set spacer_net [odb::dbNet_create $block image_spacers]
+$spacer_net setSpecial
+set spacer_wire [odb::dbSWire_create $spacer_net ROUTED]
+set spacer_layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach run $runs {
+    odb::dbSBox_create $spacer_wire $spacer_layer {*}$run STRIPE
+}
+
+# cells by unit, SRAMs, decap and fill, and the clock trunk
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/Metal4" visible true
 gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Layers/TopMetal2" visible true
+gui::set_display_controls "Layers/Metal4" color white
+gui::set_display_controls "Layers/Metal5" color white
+gui::set_display_controls "Layers/TopMetal2" color "#808080"
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible true
+gui::set_display_controls "Shape Types/Special Routing/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
+
+# only focused nets are drawn: the trunk, which carries the clock_trunk rule, and the spacer boxes
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        gui::focus_net $net
+    }
+}
+gui::focus_net $spacer_net
+
 # the database keeps the escapes of the flat names, so one character stands for each of them
 set groups {
     0 gen_engine??0??.*
@@ -31,7 +81,7 @@ foreach {color pattern} $groups {
 }
 gui::clear_selections
 
-set die [[ord::get_db_block] getDieArea]
+set die [$block getDieArea]
 save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
     -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 exit

@@ -1,0 +1,17 @@
+library (bse_shift_slow_1p08V_125C) {
+  time_unit : "1ns";
+  capacitive_load_unit (1,pF);
+  nom_voltage : 1.08;
+  cell (bse) {
+    pin("a_in") {
+      direction : input;
+      capacitance : 0.002;
+    }
+    bus("b_out") {
+      direction : output;
+      pin("b_out[0]") {
+        direction : output;
+      }
+    }
+  }
+}
