@@ -222,7 +222,7 @@ sign-off record. The results of the layout rows are given in the column.
      - None needed. A header is in its head register five cycles after the pick, and the
        gap reaches ``5 + 2*(ENGINES - 1)`` and no more.
      - * ``test=dispatch`` on the patched RTL and both netlists, goal
-         ``bench_max_frame_ready_gap_cycles`` (run ``signoff_eco1``)
+         ``bench_max_frame_ready_gap_cycles`` (run ``signoff_1_1``)
    * - E1-2
      - The plan changed no test. The dispatch model still filled the head register six
        cycles after the pick, so round 0 of the dispatch run fails on the new RTL, and the old
@@ -269,7 +269,7 @@ sign-off record. The results of the layout rows are given in the column.
      - medium
      - The timing section quotes the SRAM figures, and the ECO's repair adds hold cells and
        the buffered route.
-     - * ECO stage report and sign-off check slack at every corner (run ``signoff_eco1``)
+     - * ECO stage report and sign-off check slack at every corner (run ``signoff_1_1``)
    * - E1-8
      - The layout steps repaired on extracted parasitics before the new nets were routed,
        so the new wires would carry pin load only, and nothing repaired after routing.
@@ -285,14 +285,14 @@ sign-off record. The results of the layout rows are given in the column.
        and a new balance would move seven chain ends and their port wires. The Design plan
        states the ECO's chain lengths.
      - * scan shift simulation of every chain with the definition written from the ECO
-         layout (run ``signoff_eco1``)
+         layout (run ``signoff_1_1``)
    * - E1-10
      - Scan shift drives the read command pins from the shifted bits, and the removed flops
        leave six clock leaves lighter.
      - none
      - None needed. Port B only reads, no chain passes through the macro, and the SRAM
        clock pins keep their own leaves.
-     - * sign-off checks slack and clocks in both modes (run ``signoff_eco1``)
+     - * sign-off checks slack and clocks in both modes (run ``signoff_1_1``)
    * - E1-11
      - The two-cycle read constraint from ``B_CLK`` with the read issued one cycle earlier.
      - none

@@ -136,8 +136,26 @@ definition is written again from the ECO layout.
 Sign-off
 --------
 
-The ECO has its own sign-off configuration, with the release's locked limits and a
-``[frozen]`` table that starts at the release's routed DEF. It keeps the ports, pin shapes,
-pin order, outline and placement, with the removed cells and the removed clock sinks listed.
-Its targets are the ``FRAME_READY`` gap measured by the testbench's dispatch run over every
-engine, at most ``5 + 2*(ENGINES - 1)`` cycles, and the size of the ECO.
+The ECO has its own sign-off configuration (``signoff/bse_eco1.toml``, name ``bse-eco1``), with the
+release's locked limits and the same modes, ports, SRAMs and crossings as the release's. Its design
+file is that of the patched copy of the tree, and its synthesized netlist the patched RTL's, so that
+equivalence compares the ECO layout with the new RTL. Its ``[frozen]`` table starts at the release's
+routed DEF and keeps the ports, pin shapes, pin order, outline, placement and clock tree. The cells
+that the ECO removes, which include the 20 flops and so the clock tree's removed sinks, are listed
+under ``except``; ``make eco-frozen`` writes that list from the ECO stage's report.
+
+Its own goals:
+
+==================================================  =============================================
+Figure                                              Bound
+==================================================  =============================================
+``bench_max_frame_ready_gap_cycles``                at most ``5 + 2*(ENGINES - 1)`` = 11
+``cells_added``, ``cells_removed``                  at most 1,125 each, 1% of the block's cells
+``nets_rerouted``                                   at most 1,125, 1% of the block's nets
+``cells_resized``, ``cells_moved``                  0, since every release cell is held
+==================================================  =============================================
+
+``make signoff`` runs the release's sign-off and project checks, then builds the ECO and runs its
+sign-off and the project checks on the ECO layout, with the scan chain definition written from it and
+the reset X and clock gating checks on the patched RTL. The ECO stage, the cone comparison's bad input
+and the equivalence check of the ECO layout run in continuous integration.

@@ -62,9 +62,9 @@ edges coincides with a ``clk_axi`` edge is free, because the block tracks it.
 
 The clock trees start at the pins. Their insertion delay, from the pin to the clock pins of
 the registers and SRAMs, is given in the timing views without the derate. The figures of
-run ``route_q`` are as follows.
+the ECO 1 layout (run ``eco1``, flat timing of ``make eco-compare-views``) are as follows.
 
-.. list-table:: Insertion delay (run ``route_q``, without derate)
+.. list-table:: Insertion delay (run ``eco1``, without derate)
    :header-rows: 1
 
    * - Clock
@@ -72,13 +72,13 @@ run ``route_q`` are as follows.
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.035 to 2.343 ns
-     - 1.305 to 1.539 ns
-     - 0.882 to 1.069 ns
+     - 2.031 to 2.339 ns
+     - 1.302 to 1.535 ns
+     - 0.880 to 1.066 ns
    * - ``clk_axi``
-     - 2.029 to 2.044 ns
-     - 1.259 to 1.274 ns
-     - 0.849 to 0.863 ns
+     - 2.029 to 2.043 ns
+     - 1.259 to 1.273 ns
+     - 0.848 to 0.862 ns
 
 The ``clk_axi`` tree is balanced to the ``clk_core`` registers that it exchanges data
 with, so the two pins must be driven edge-aligned, with no added skew between them.
@@ -166,26 +166,26 @@ not in their clock-to-output arcs or clock latency. Applied by the chip, the lat
 derate therefore falls on the whole of each clock-to-output arc, the block's wires
 included. ``make compare-views`` times each view as one cell and the flat routed block with
 the same constraints, per mode and corner, and compares them at every port (Project checks,
-section Timing views against the flat block). On run ``route_q`` every functional view is
-within its tolerance, with these differences left.
+section Timing views against the flat block). On the ECO 1 layout (run ``eco1``) every view of
+both modes is within its tolerance, with these differences left.
 
-.. list-table:: Views against the flat block (run ``route_q``, functional mode)
+.. list-table:: Views against the flat block (run ``eco1``, both modes)
    :header-rows: 1
 
    * - Figure
      - Largest difference (view less flat)
      - Reason
    * - Late clock-to-output
-     - +0.052 ns slow, +0.046 ns typical, +0.039 ns fast (pessimistic)
+     - +0.054 ns slow, +0.046 ns typical, +0.039 ns fast (pessimistic)
      - the chip's late derate of 1.13 falls on the block's wires, which flat timing derates by 1.05
    * - Early clock-to-output
      - +0.007 ns
      - interpolation in the views' tables
    * - Setup at the inputs
-     - -0.035 ns at ``desc_data[20]`` (pessimistic)
+     - -0.036 ns at ``desc_data[20]`` (pessimistic)
      - the input's wire is counted twice on the late side (section Hand-off views)
    * - Hold at the inputs
-     - +0.047 ns slow, +0.043 ns typical, +0.037 ns fast, at ``desc_data[20]`` (pessimistic).
+     - +0.048 ns slow, +0.045 ns typical, +0.038 ns fast, at ``desc_data[20]`` (pessimistic).
        No input reads early.
      - the early side lumps each input's wire at its pin (section Hand-off views). The four
        descriptor inputs whose buffers lie 577 um up their nets (``desc_data[5]``,
@@ -240,7 +240,9 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
-25 MHz on both clock pins. The chains differ in length by one flop at most. The scan chain
+25 MHz on both clock pins. They hold 1,395 to 1,414 flops, since ECO 1 removed 18 flops from
+chain 5 and two from chain 7 (chains 0 to 3 hold 1,414, chains 4 and 6 1,413, chain 7 1,411 and
+chain 5 1,395). The shift takes as many cycles as the longest chain. The scan chain
 definition in the hand-off folder (``bse_scan_chains.txt``) lists every chain's ports,
 length and cells in shift order with their clocks, the lockup latch of chain 7 between its
 116 ``clk_axi`` flops and the ``clk_core`` flops after them, and the values of ``scan_en``

@@ -847,11 +847,15 @@ rest are taken out, and their gaps get fill cells after the detailed route.
    * - Area
      - 0.366 mm2, 18.4% of the placed standard-cell area and 8.6% of the core
 
+ECO 1 removed 44 ``sg13g2_decap_8`` and 14 ``sg13g2_decap_4`` cells to place its new cells,
+about 1.8 pF at the typical corner, which leaves about 0.997 nF.
+
 Scan and test
 -------------
 
 The design has full scan in 8 chains, stitched by location after global placement and
-differing by one flop at most. A lockup latch is inserted where a chain passes from one
+differing by one flop at most. ECO 1 joined the chains round the 20 flops that it removed, so
+in release 1.1 they hold 1,395 to 1,414 flops (ECO 1 document, section Layout). A lockup latch is inserted where a chain passes from one
 clock tree to the other. No chain ends on the first stage of a synchronizer. In
 ``shift``, ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens all clock
 gates. The flow's chain report gives the chain lengths. The scan ports are declared in
@@ -944,6 +948,11 @@ The RTL is frozen at commit ``53dbcce``. Its last change made the descriptor por
 required. The routed runs after it called for changes to the constraints and the layout
 flow only. A later change to the RTL needs a reason from a report, a review or a failing
 test, and it is listed here with that reason.
+
+ECO 1 is the one change since. It shortens the header fetch by one cycle, so that
+``FRAME_READY`` keeps the Interface specification's first bound, and it is made as a patch in
+``eco/`` on the frozen RTL and as a stage on the release's routed DEF (ECO 1 document). The
+files of ``rtl/`` stay as frozen.
 
 The outline of the frozen RTL is given in the table of section Floorplan (run
 ``route_n``). At 62% starting utilization and an aspect of 1.5:1, 1.440 mm2 of standard

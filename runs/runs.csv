@@ -36,3 +36,9 @@ record_q,2026-12-25,sign-off (figure groups with --record),sign-off,0.156,0.000,
 mutants_q,2026-12-25,sign-off (lock design bench coverage mutants),,,,,,,,,mutants_q.rst
 ci_q,2026-12-25,continuous integration (.ci/run from a clean checkout; 1272 s),,,,,,,,,README.md
 signoff_route_q,2026-12-25,sign-off (whole; make signoff from a clean checkout of 477dd63),sign-off,0.156,0.000,0.065,0,0,1617534,111644,signoff_route_q.rst
+views_r,2026-12-26,hand-off views of route_q in both modes with compare-views,,,,,,,,,views_shift_hold.rst
+eco1,2026-12-26,ECO on the routed DEF of route_q (make eco; 167 cells added; 115 removed; 0 moved),flow (corner parasitics),0.117,0.000,0.102,,0,1616901,111696,eco1.rst
+record_eco1,2026-12-26,sign-off of eco1 (all groups but decks; --record),sign-off,0.156,0.000,0.111,,,1616901,111696,eco1.rst
+decks_eco1,2026-12-26,sign-off of eco1 (drc and lvs),sign-off,,,,,0,,,eco1.rst
+ci_r,2026-12-26,continuous integration (.ci/run from a clean checkout of dc6a4f7; 1681 s),,,,,,,,,README.md
+signoff_1_1,2026-12-26,sign-off (make signoff from a clean checkout of 2f2689a: release 1.0 then ECO 1; 8021 s),sign-off,0.156,0.000,0.111,0,0,1616901,111696,release_1_1.rst
