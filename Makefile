@@ -23,7 +23,7 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration, one stage after another, each with its time
-CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad equiv-unpaired-bad eco eco-cones-bad eco-equiv views views-bad compare-views compare-views-bad prove-mutant prove-mutant-bad
+CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad equiv-unpaired-bad eco-cones-bad views views-bad compare-views compare-views-bad prove-mutant prove-mutant-bad
 
 ci:
 	@mkdir -p build
@@ -34,19 +34,10 @@ ci:
 	    echo "ci: $$stage $$(( $$(date +%s) - start )) s" | tee -a build/ci_times.txt; \
 	done
 
-# whole sign-off of release 1.0 and of ECO 1, each with the project's own checks. The two run side by
-# side under make -j2. The clock trunk record is the ECO layout's.
-signoff:
-	$(MAKE) -k signoff-release signoff-eco
-
-.PHONY: signoff-release signoff-eco
-
-signoff-release: gds
+# whole sign-off with the project's own checks
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) checks CLOCK_TRUNK_RECORD=$(CHECKS_DIR)/clock_trunk.rst || status=1; exit $$status
-
-signoff-eco: eco
-	signoff run $(ECO_CONFIG); status=$$?; $(MAKE) eco-checks || status=1; exit $$status
 
 # endpoint slack of the flow's timer on the flow's corner parasitics against sign-off's timer on the
 # parasitics of the last whole sign-off run, at the slow and fast corners

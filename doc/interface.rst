@@ -251,12 +251,12 @@ Header queue and dispatch
    eligible engine with the lowest number above the engine picked last or, when there is
    none, the eligible engine with the lowest number. After a core reset, engine 0 counts as
    picked last. A header that is picked in cycle ``c`` is in the head register from cycle
-   ``c + 6``, where ``FRAME_READY`` reads it. An eligible engine is therefore picked within
+   ``c + 5``, where ``FRAME_READY`` reads it. An eligible engine is therefore picked within
    ``ENGINES - 1`` picks of other engines.
 
    For example, after a core reset, headers with ``words`` = 0 for engines 3, 1 and 2 that
    are transferred in cycles ``t``, ``t + 1`` and ``t + 2`` reach the head registers of
-   engine 3 in cycle ``t + 9``, engine 1 in cycle ``t + 11`` and engine 2 in cycle ``t + 13``.
+   engine 3 in cycle ``t + 8``, engine 1 in cycle ``t + 10`` and engine 2 in cycle ``t + 12``.
 
 Payload store
 -------------
@@ -444,8 +444,8 @@ Sequencer timing
      - ``FRAME_READY``
      - a header waits in the engine's head register. After a ``FRAME`` takes one, the next is
        fetched from the header store, which serves one engine every two cycles. The condition
-       can therefore read false for up to ``6 + 2*(ENGINES - 1)`` cycles while the region still
-       holds headers (6 for an engine that is served at once)
+       can therefore read false for up to ``5 + 2*(ENGINES - 1)`` cycles while the region still
+       holds headers (5 for an engine that is served at once)
    * - 9
      - ``TX_IDLE``
      - no stream word is queued and every lane has sent its last bit

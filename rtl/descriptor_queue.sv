@@ -366,7 +366,7 @@ module descriptor_queue #(
   end
 
   // dispatch: round-robin over engines whose head register is empty or being taken. The choice is
-  // registered and issued in the next cycle, which the read port would spend idle anyway.
+  // registered and drives the store's read port in the next cycle.
   always_comb begin
     logic found;
     for (int e = 0; e < ENGINES; e++) begin
@@ -456,11 +456,13 @@ module descriptor_queue #(
   end
 
   // fetch tags, aligned with the store's read data
+  // the line starts from the pick, one cycle ahead of the read, since a pick is always read in the
+  // next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_tag_q <= '0;
     end else begin
-      fetch_tag_q <= {fetch_tag_q[2:0], fetch_engine_q};
+      fetch_tag_q <= {fetch_tag_q[2:0], fetch_choice};
     end
   end
 
@@ -557,6 +559,6 @@ module descriptor_queue #(
 
   halves_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store_read_valid[0] == store_read_valid[1]);
 
-  header_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && store_read && store_write_address == store_read_address));
+  header_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store_read |-> !($past(store_write) && $past(store_write_address) == store_read_address));
 
 endmodule

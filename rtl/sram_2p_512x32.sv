@@ -15,13 +15,12 @@ module sram_2p_512x32 (
   logic [8:0] write_address_q;
   logic [31:0] write_data_q;
   logic read_q;
-  logic [8:0] read_address_q;
-  logic read_sampled_q;
   logic read_capture_q;
   logic [31:0] macro_data;
   logic [31:0] unused_data;
 
-  // command registers at the macro pins, port A writes and port B reads
+  // port A writes from its command registers. Port B reads from the request directly, since the
+  // requester registers its choice already.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= 1'b0;
@@ -35,7 +34,6 @@ module sram_2p_512x32 (
   always_ff @(posedge clk) begin
     write_address_q <= write_address;
     write_data_q <= write_data;
-    read_address_q <= read_address;
   end
 
   // the read port stays idle in the cycle after a read
@@ -43,12 +41,10 @@ module sram_2p_512x32 (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_sampled_q <= 1'b0;
       read_capture_q <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_sampled_q <= read_q;
-      read_capture_q <= read_sampled_q;
+      read_capture_q <= read_q;
       read_valid <= read_capture_q;
     end
   end
@@ -80,10 +76,10 @@ module sram_2p_512x32 (
     .A_BIST_DIN(32'd0),
     .A_BIST_BM(32'd0),
     .B_CLK(clk),
-    .B_MEN(read_q),
+    .B_MEN(read_request),
     .B_WEN(1'b0),
-    .B_REN(read_q),
-    .B_ADDR(read_address_q),
+    .B_REN(read_request),
+    .B_ADDR(read_address),
     .B_DIN(32'd0),
     .B_DLY(1'b1),
     .B_DOUT(macro_data),
@@ -100,6 +96,6 @@ module sram_2p_512x32 (
 
   idle_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_q |=> !read_q);
 
-  no_address_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_q && read_q && write_address_q == read_address_q));
+  no_address_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_q && read_request && write_address_q == read_address));
 
 endmodule

@@ -1854,9 +1854,9 @@
         if (pick >= 0) begin
           stored[pick]--;
           left--;
-          dispatch_fills[pick].push_back(at + 6);
+          dispatch_fills[pick].push_back(at + 5);
           // FRAME executes two cycles after the fill, and the engine is eligible in the cycle after it
-          ready_from[pick] = at + 9;
+          ready_from[pick] = at + 8;
           last = pick;
           issuing = 1'b1;
         end
@@ -1868,7 +1868,9 @@
   // Every engine waits for FRAME_READY and marks it with a one-cycle pulse on its lanes, four
   // cycles after the header reaches the head register. Headers of random rounds arrive in
   // consecutive cycles, so engines become eligible while a fetch is being issued. The engines are
-  // left running, because a stop cannot tell the model whether the last FRAME was reached.
+  // left running, because a stop cannot tell the model whether the last FRAME was reached. The
+  // rounds end after the first one that differs, so that the failure limit still lets the run
+  // measure and print its FRAME_READY gap.
   task automatic dispatch_order(int rounds);
     bit [47:0] m[$];
     arrival_t arrivals[$];
@@ -1878,6 +1880,7 @@
     longint last_fill;
     int last;
     int headers;
+    bit missed;
 
     m.push_back(i_drive(8'hFF, 8'h00));
     m.push_back(i_wait(C_FRAME_READY));
@@ -1894,7 +1897,8 @@
 
     // a core reset leaves engine 0 as the last pick
     last = 0;
-    for (int round = 0; round < rounds; round++) begin
+    missed = 1'b0;
+    for (int round = 0; round < rounds && !missed; round++) begin
       from = cycle;
       header_arrivals.delete();
       record_arrivals = 1'b1;
@@ -1925,9 +1929,11 @@
             shown.push_back(activity[e][i]);
         foreach (dispatch_fills[e][i])
           expected.push_back(dispatch_fills[e][i] + 4);
-        if (shown != expected)
+        if (shown != expected) begin
           fail($sformatf("dispatch round %0d: engine %0d marked its headers in cycles %s, the dispatch order gives %s",
                          round, e, cycle_list(shown), cycle_list(expected)));
+          missed = 1'b1;
+        end
       end
       if (round == 0)
         note($sformatf("dispatch after reset: headers for engines %0d, 1, 2 arrive in cycles %0d to %0d and fill the head registers in cycles %0d, %0d, %0d",
@@ -1939,7 +1945,7 @@
 
   // headers queued in every region, taken as fast as each engine can
   // The loop tries a FRAME every four cycles, and each FRAME's tag shows on the lanes in one cycle.
-  // FRAME_READY may read false for 6 + 2 * (ENGINES - 1) cycles after a take, so two tags are at
+  // FRAME_READY may read false for 5 + 2 * (ENGINES - 1) cycles after a take, so two tags are at
   // most one cycle more than that apart.
   task automatic test_dispatch();
     bit [47:0] m[$];
@@ -1950,10 +1956,11 @@
     int bound;
     int gap;
     int widest;
+    int longest_false;
     longint after;
 
     headers = 12;
-    bound = 1 + 6 + 2 * (ENGINES - 1);
+    bound = 1 + 5 + 2 * (ENGINES - 1);
     power_on();
     map_identity();
     dispatch_order(40);
@@ -1979,6 +1986,7 @@
     start = cycle;
     set_run(8'hFF);
     wait_lanes_done(8'hFF, 4000, "dispatch");
+    longest_false = -1;
     for (int e = 0; e < ENGINES; e++) begin
       shown.delete();
       foreach (activity[e][i])
@@ -1997,10 +2005,14 @@
         end
       end
       note($sformatf("engine %0d: frames at most %0d cycles apart", e, widest));
+      if (widest - 1 > longest_false)
+        longest_false = widest - 1;
       if (widest > bound)
         fail($sformatf("engine %0d: tags in cycles %0d and %0d, so FRAME_READY read false for %0d cycles after a take with headers queued; the bound is %0d",
                        e, after, after + widest, widest - 1, bound - 1));
     end
+    if (longest_false >= 0)
+      $display("FIGURE frame_ready_gap_cycles %0d", longest_false);
   endtask
 
   task automatic poll_queue_empty(int e, int limit);
