@@ -298,24 +298,6 @@ the idle state below. A stopped engine keeps its program counter, flags, ``STATU
 after a restart takes the next queued header. An engine must stay stopped for at least 8
 cycles before it is started again.
 
-Clock gating
-   Each engine takes ``clk_core`` through a clock gate of its own. The gate passes every
-   rising edge while the internal core reset is asserted and while the engine's
-   ``ENGINE_RUN`` bit is 1, also when the sequencer waits or has halted. After the edge at
-   which the bit falls, three more edges are passed to clear the engine's buffers, requests
-   and pulses. An engine that holds a current frame when it stops releases the frame at the
-   second edge after the bit falls, or later while payload reads of the frame are
-   outstanding, and three more edges are passed after the release. A microcode read and a
-   write of a microcode high half (+4) each pass exactly three edges to the addressed engine
-   while the access is in progress. A write of a low half only loads the staging register and
-   passes no edge, and an access to any other register passes none by itself. The engine's
-   clock is stopped at every other edge, so an engine that is idle after reset, or stopped
-   and drained, receives no edge. ``scan_en`` = 1 opens every gate.
-
-   The gating is not seen at the ports. A ``CRC_POLY`` or ``CRC_WIDTH`` write to a stopped
-   engine reaches its CRC table in the first three edges after a start, before the first
-   field can use it.
-
 Sequencer timing
    The sequencer issues one microword per cycle. The microword register holds the word
    that executes. The address of the next read is chosen in the same cycle from the
@@ -557,6 +539,86 @@ Capture
    While capture is on in match mode, body samples are packed most significant bit first
    into 64-bit words, which are written to the capture ring at consecutive addresses
    (wrapping). ``CAPTURE_PTR`` counts the words written.
+
+Clock gating
+------------
+
+Clock gates stop the clock of registers that hold their value, so the gating is not seen at
+the ports or in any register that can be read. Every gate passes every rising edge of its
+input clock while ``scan_en`` is 1. In functional operation each gate passes an edge only by
+the rule below, and the registers behind it are clocked at no other edge.
+
+Each engine takes ``clk_core`` through a gate of its own, the engine gate. It passes every
+rising edge while the internal core reset is asserted and while the engine's ``ENGINE_RUN``
+bit is 1, also when the sequencer waits or has halted. After the edge at which the bit
+falls, three more edges are passed to clear the engine's buffers, requests and pulses. An
+engine that holds a current frame when it stops releases the frame at the second edge after
+the bit falls, or later while payload reads of the frame are outstanding, and three more
+edges are passed after the release. A microcode read and a write of a microcode high half
+(+4) each pass exactly three edges to the addressed engine while the access is in progress.
+A write of a low half only loads the staging register and passes no edge, and an access to
+any other register passes none by itself. The engine's clock is stopped at every other
+edge, so an engine that is idle after reset, or stopped and drained, receives no edge.
+
+The other gates each serve one group of registers. The configuration, payload buffer and
+payload hold gates take ``clk_core``. The CRC table, window and capture gates of an engine
+take that engine's clock, so they pass an edge only where the engine gate passes one, and
+an "engine edge" below is an edge of the engine's clock.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Passes an edge
+   * - Configuration
+     - ``START``, ``LINE``, ``CRC_POLY``, ``CRC_INIT``, ``CRC_XOR``, ``CRC_WIDTH``,
+       ``RX_PATTERN``, ``RX_MASK``, ``RX_CFG``, ``RX_RESIDUE`` and ``VERNIER`` of every
+       engine, ``LANE_MAP`` and ``REPLY_MAP``
+     - in every cycle of the internal core reset, and exactly once for each AXI4-Lite
+       write that the core side carries out, whatever its address and response, at the
+       edge that ends the write's one execution cycle, which is the edge at which a
+       configuration register takes a written value
+   * - Payload buffer
+     - the two-entry write buffer of each bank (row and data)
+     - exactly once for each payload word that the store takes from the descriptor port,
+       at the edge at which it enters a bank's buffer
+   * - Payload hold
+     - the capture word and address that each engine has handed to the store, and the
+       read data of an AXI4-Lite payload read
+     - at every edge at which an engine offers a finished capture word to the store, and
+       at every edge while an AXI4-Lite payload read is outstanding, from the edge after the
+       core side issues it to the store up to and including the edge at which the core side
+       takes its data
+   * - CRC table (one per engine)
+     - the engine's CRC table, the polynomial advanced by 0 to 7 bits
+     - at every engine edge in the internal core reset, at every engine edge at which the
+       polynomial aligned to ``CRC_WIDTH`` differs from the table's first entry, and at the
+       two engine edges after each such edge
+   * - Window (one per engine)
+     - the response monitor's window, mode, delay, timeout and history registers and the
+       receive CRC
+     - at every engine edge in the internal core reset, at the engine edge that starts the
+       engine, at the engine edge of each ``ARM``, at every engine edge while the window is
+       open, that is from the edge after an ``ARM`` up to and including the edge at which
+       the window closes (the ACK point in sample mode, or ``TIMEOUT``), and at the first
+       engine edge at which ``ENGINE_RUN`` is 0 after an ``ARM``
+   * - Capture (one per engine)
+     - the response monitor's capture word and its two finished words
+     - at every engine edge while capture is on, that is from the edge after a ``CAPTURE``
+       with operand bit 0 = 1 up to and including the edge of the ``CAPTURE`` with bit 0 = 0
+       or the first engine edge at which ``ENGINE_RUN`` is 0, and at every engine edge
+       while a finished capture word waits for the store
+
+A ``CRC_POLY`` or ``CRC_WIDTH`` write that changes the aligned polynomial therefore passes
+three edges to the CRC table, the first three engine edges after the write. To a stopped
+engine these come with the start, or with a microcode access if one comes first, and always
+before the first field can use the table. A write of the value already held passes none.
+
+Microcode SRAM access
+   Each microcode SRAM is enabled only for a fetch of the sequencer or for a microcode read
+   or write from the AXI4-Lite port. A write from the port is a write alone, with the read
+   enable low, and a fetch or a read from the port has the write enable low.
 
 AXI4-Lite port
 --------------

@@ -682,8 +682,10 @@ Clock tree
 ----------
 
 The ``clk_core`` pin is the nearest to the north-east corner. The trunk is every net from
-that pin down to the clock gate of each engine, with the branches that leave it for the
-ungated regions. It crosses the payload rows to the engine tier on Metal4 and Metal5 with
+that pin down to each clock gate that takes ``clk_core`` from the root, the four engine gates
+and, from release 1.2, the configuration, payload buffer and payload hold gates, with the
+branches that leave it for the ungated regions. The gates inside each engine take the engine
+gate's output and sit in that engine's leaf tree, so they have no trunk. It crosses the payload rows to the engine tier on Metal4 and Metal5 with
 a non-default rule of twice the minimum width and spacing, which in this kit is 0.40 um
 wide and 0.42 um apart on both layers. The leaf trees below the gates are built by the
 clock tree builder to a slew of 0.30 ns, which leaves a quarter of the 0.4 ns limit for
@@ -719,6 +721,171 @@ the tree builder chose for it, so the net into the gate is at most 10 um long an
 longer trunk net drives buffers only. The trunk check measures Metal off Metal4 and Metal5
 only beyond 5 um from a pin, which is the reach of a pin's via stack (Project checks,
 section Clock trunk).
+
+Power and clock gating
+----------------------
+
+The power goal of release 1.2 is at most 61.5 mW on the workload at the typical corner, 20%
+below release 1.1. Release 1.1 drew 76.97 mW there (run ``signoff_1_1``), divided as below.
+
+.. list-table:: Power of release 1.1 by group (run ``signoff_1_1``, typical corner, workload)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+   * - Registers
+     - 11,288
+     - 51.33
+   * - Clock tree buffers, including the engine gates' feed buffers
+     - 1,830
+     - 17.61
+   * - Combinational logic and repair buffers
+     - 98,573
+     - 6.70
+   * - SRAMs
+     - 10
+     - 1.28
+   * - Clock gates
+     - 4
+     - 0.02
+   * - Decap (leakage)
+     - 32,704
+     - 0.02
+
+Almost all register power is internal power at the clock pin. A ``sg13g2_sdfrbpq_1`` whose
+data does not change draws 5.4 uW at 128 MHz in that run, about 42 fJ for each clock cycle,
+against 4.5 uW on average over all flops. The four engine gates are open on the workload
+whenever the engine runs, so every register in the block is clocked in nearly every cycle,
+while most of them load a new value in few of them. The leaf buffers of the clock tree
+(12.0 mW) drive the same clock pins. Stopping the clock of a register that holds its value
+therefore saves its internal power and its share of the leaf tree, about 1 uW a flop.
+
+The SRAMs draw little in the kit's Liberty views, which sign-off reads: 0.005 mW for each
+microcode SRAM, although it is read in nearly every cycle, 0.31 mW for each payload bank and
+0.003 mW for each queue SRAM. A microcode SRAM that does not re-read the same word during a
+``WAIT`` would save less than 0.02 mW, and enabling the payload and queue SRAMs only on an
+access would save at most a part of 1.26 mW. Neither is worth a change to the sequencer's
+one-cycle microword loop or to the bank arbitration, so the SRAM enables stay as in release
+1.1. The data sheets' access energies in section Power grid are far higher, so the grid is
+still sized from them.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+The groups below hold most of the register power and load a new value in few cycles of the
+workload. The power is that of the group's flops in ``signoff_1_1``. The load fraction is the
+share of its clock edges at which at least one bit of the group changes, counted on the
+workload in a simulation of the release 1.1 RTL (``make register-loads``).
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Power (mW)
+     - Gate
+   * - Engine configuration, lane map and reply map (``register_file``)
+     - 1,624
+     - 8.61
+     - configuration
+   * - CRC tables of the four engines
+     - 1,024
+     - 4.02
+     - CRC table, one per engine
+   * - Response monitor capture word and finished words
+     - 768
+     - 3.17
+     - capture, one per engine
+   * - Payload store write buffers
+     - 584
+     - 2.58
+     - payload buffer
+   * - Payload store capture and AXI4-Lite read holding registers
+     - 356
+     - 1.94
+     - payload hold
+   * - Response monitor window, history, counters and receive CRC
+     - 392
+     - 1.54
+     - window, one per engine
+   * - Total
+     - 4,748
+     - 21.86
+     -
+
+With the gates shut in nearly every cycle, the saving is about the groups' 21.9 mW and their
+share of the leaf tree, 4.7 mW at 1 uW a flop, less the gates and the enable logic. That puts
+the block near 52 mW, 9 mW inside the goal. Two more groups were not gated, since the goal is
+met without them and each adds an enable path on a busier part of the design. The header
+holding registers of the descriptor queue (484 flops, 2.11 mW) load on every header, and the
+command buffers of the field expanders (704 flops, 2.54 mW) would need the sequencer's
+``command_valid``, which is decoded from the microword register, as a gate enable.
+
+Gates
+~~~~~
+
+Every gate is an ``sg13g2_slgcp_1`` behind the clock gate wrapper in the RTL, with its test
+enable on ``scan_en``. Synthesis would infer one gate for each distinct enable signal, several
+hundred here, each a separate load on the root tree that the trunk rule would have to reach
+at double width and spacing. Explicit gates keep the count at 19, and each has an enable that
+the Interface specification, section Clock gating, states as a rule, which the clock gating
+check counts against. Synthesis keeps instantiated gates, so the netlist and the RTL hold the
+same gates and the equivalence check compares them as cells.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+   * - configuration
+     - ``clk_core``, from the root
+     - internal core reset, or the register executor in its one-cycle ``WRITE`` state
+   * - payload buffer
+     - ``clk_core``, from the root
+     - a payload word taken into a bank's write buffer (``pw_valid`` and ``pw_ready``)
+   * - payload hold
+     - ``clk_core``, from the root
+     - any engine's ``capture_valid``, or the executor's payload read request
+   * - CRC table
+     - engine clock
+     - internal core reset, the aligned polynomial unequal to table entry 0, or a two-cycle
+       settle count loaded at such a cycle
+   * - window
+     - engine clock
+     - internal core reset, ``start``, ``arm``, the open window, or ``armed`` while
+       ``run`` is 0
+   * - capture
+     - engine clock
+     - ``capture_on``, or a finished word waiting (``stored_valid[0]``)
+
+A gated register that has a reset must be clocked while the internal reset is asserted, so
+the reset is part of the enable of the configuration, CRC table and window gates. The other
+groups have no reset. Every enable is at least the union of the load conditions of its
+registers, and each register keeps its own load condition behind the gate, so a gate that
+opens in more cycles changes no value. The configuration and payload buffer enables are
+their registers' load conditions. The other four are not: the CRC table enable rests on the
+table being a function of its first entry, the payload hold enable on the handshakes that
+load its registers, and the capture and window enables on two invariants of the response
+monitor, that the capture fill count is non-zero only while capture is on and that every
+window state register holds its reset value while the monitor is not armed. The receive CRC
+loads only at the start or at a MATCH and steps only on body samples, both inside the window. The window enable
+is not ``armed`` itself, because the workload arms every monitor once and keeps it armed,
+while its window is open in about a fifth of the cycles. An RTL assertion
+beside each of these four gates checks, in every cycle of every testbench run, that the
+registers behind the shut gate would not have changed.
+
+The three root-driven gates take the trunk rule as the engine gates do: a buffer beside each
+gate, and every net from the clock pin to it at twice the least width and spacing on Metal4
+and Metal5. The 12 gates inside the engines sit below their engine's gate, in the leaf tree
+of that engine. The clock trunk record lists both kinds.
+
+The enables come from registers through a few gates. The gate's clock pin is reached earlier
+than the registers' clock pins, by the delay of the gate and its leaf tree, which the enable
+path loses from the cycle. The shortest budget is the window enable, whose ``arm`` is decoded
+from the microword register beside the sequencer's one-cycle loop. In scan shift every gate
+is open. In the capture cycle each gate follows its functional enable, as the engine gates do.
 
 Power grid
 ----------

@@ -152,6 +152,7 @@ module bse #(
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
     .axi_synchronized_n(axi_synchronized_n),
+    .scan_en(scan_en),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -262,7 +263,8 @@ module bse #(
     .axi_read_req(axi_read_req),
     .axi_read_addr(axi_read_addr),
     .axi_read_ack(axi_read_ack),
-    .axi_read_data(axi_read_data)
+    .axi_read_data(axi_read_data),
+    .scan_en(scan_en)
   );
 
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine

@@ -76,6 +76,10 @@ module engine #(
   logic [31:0] residue_aligned;
   logic [7:0][31:0] step_next;
   logic [7:0][31:0] crc_steps;
+  logic table_stale;
+  logic [1:0] table_settle;
+  logic table_enable;
+  logic table_clk;
 
   logic command_valid;
   logic [1:0] command_kind;
@@ -160,13 +164,38 @@ module engine #(
     step_next[7] = advance_step(step_next[6], crc_steps[0]);
   end
 
+  // table clock gate
+  // The table is a function of entry 0, and entries 1 to 7 settle two edges after entry 0
+  // takes a new polynomial, so the table is clocked only in those three edges.
+  assign table_stale = poly_aligned != crc_steps[0];
+  assign table_enable = !rst_n || table_stale || table_settle != 2'd0;
+
   always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      table_settle <= 2'd0;
+    end else if (table_stale) begin
+      table_settle <= 2'd2;
+    end else if (table_settle != 2'd0) begin
+      table_settle <= table_settle - 2'd1;
+    end
+  end
+
+  clock_gate u_table_gate (
+    .clk(gated_clk),
+    .enable(table_enable),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       crc_steps <= '0;
     end else begin
       crc_steps <= step_next;
     end
   end
+
+  table_settled_when_shut: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1) !table_enable |-> step_next == crc_steps);
 
   sequencer #(
     .RING_WORDS(RING_WORDS)
@@ -283,6 +312,7 @@ module engine #(
   ) u_response_monitor (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .run(run),
     .start(start),
     .line_width(line_width),

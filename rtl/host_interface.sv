@@ -6,6 +6,7 @@ module host_interface #(
   input  logic core_rst_n,
   input  logic axi_rst_n,
   input  logic axi_synchronized_n,
+  input  logic scan_en,
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
   input  logic [15:0] s_axi_awaddr,
@@ -177,7 +178,8 @@ module host_interface #(
     .headers_queued(headers_queued),
     .tx_free_words(tx_free_words),
     .lane_map(lane_map),
-    .reply_map(reply_map)
+    .reply_map(reply_map),
+    .scan_en(scan_en)
   );
 
 endmodule

@@ -21,7 +21,8 @@ module payload_store #(
   input  logic axi_read_req,
   input  logic [10:0] axi_read_addr,
   output logic axi_read_ack,
-  output logic [63:0] axi_read_data
+  output logic [63:0] axi_read_data,
+  input  logic scan_en
 );
 
   localparam int RING_BITS = $clog2(RING_WORDS);
@@ -55,6 +56,12 @@ module payload_store #(
 
   // read round-robin, last engine served per bank
   logic [3:0][ENGINE_BITS-1:0] last_reader_q;
+
+  // clocks of the write buffers and of the capture and AXI holding registers
+  logic buffer_enable;
+  logic buffer_clk;
+  logic hold_enable;
+  logic hold_clk;
 
   // AXI read in flight
   logic axi_issued_q;
@@ -206,10 +213,30 @@ module payload_store #(
       if (read_grant[e]) begin
         read_held_addr_q[e] <= read_addr[e];
       end
+    end
+  end
+
+  // holding clock gate
+  // A capture word is granted only while its engine offers it, and the AXI read data returns
+  // only while the register file holds its request.
+  assign hold_enable = capture_valid != '0 || axi_read_req;
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_enable),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
       if (capture_grant[e]) begin
         capture_held_addr_q[e] <= capture_addr[e];
         capture_held_data_q[e] <= capture_data[e];
       end
+    end
+    if (return_axi != '0) begin
+      axi_read_data <= return_axi_data;
     end
   end
 
@@ -259,7 +286,17 @@ module payload_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write buffer clock gate
+  assign buffer_enable = buffer_push != '0;
+
+  clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(buffer_enable),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (buffer_push[b]) begin
         buffer_row[b][buffer_tail[b]] <= pw_addr[10:2];
@@ -332,9 +369,8 @@ module payload_store #(
         read_data[e] <= return_data[e];
       end
     end
-    if (return_axi != '0) begin
-      axi_read_data <= return_axi_data;
-    end
   end
+
+  hold_covers_loads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !hold_enable |-> capture_grant == '0 && return_axi == '0);
 
 endmodule

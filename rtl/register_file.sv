@@ -57,7 +57,8 @@ module register_file #(
   input  logic [ENGINES-1:0][7:0] headers_queued,
   input  logic [ENGINES-1:0][8:0] tx_free_words,
   output logic [63:0][7:0] lane_map,
-  output logic [8*ENGINES-1:0][5:0] reply_map
+  output logic [8*ENGINES-1:0][5:0] reply_map,
+  input  logic scan_en
 );
 
   localparam int LANES = 8 * ENGINES;
@@ -149,6 +150,9 @@ module register_file #(
   logic [ENGINES-1:0][15:0][31:0] engine_registers;
 
   logic [ENGINES-1:0][7:0] event_q;
+
+  logic config_enable;
+  logic config_clk;
 
   // phase of clk_axi: set in the first core cycle after each clk_axi edge
   always_ff @(posedge clk) begin
@@ -476,8 +480,20 @@ module register_file #(
     end
   end
 
+  // configuration clock gate
+  // Every configuration, lane map and reply map register is written in the executor's WRITE
+  // state or reset, so its clock runs only then.
+  assign config_enable = !rst_n || state_q == WRITE;
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_enable),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
   // engine configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       start_addr <= '0;
       line_code <= '0;
@@ -552,7 +568,7 @@ module register_file #(
   end
 
   // lane and reply maps
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       lane_map <= '0;
       reply_map <= '0;

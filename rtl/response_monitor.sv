@@ -3,6 +3,7 @@ module response_monitor #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic run,
   input  logic start,
   input  logic [1:0] line_width,
@@ -81,6 +82,11 @@ module response_monitor #(
   logic store_room;
   logic grant_taken;
 
+  logic window_enable;
+  logic window_clk;
+  logic capture_enable;
+  logic capture_clk;
+
   // sample group, lane 0 first
   assign lanes = 4'd1 << line_width;
   assign active = 8'hFF >> (4'd8 - lanes);
@@ -107,10 +113,23 @@ module response_monitor #(
                        && !(set_ack || set_nak || set_error || set_match);
   assign body_sample = window && body;
 
+  // window clock gate
+  // Outside the window these registers change only at start (the CRC load), at ARM and at the
+  // stop that clears an armed monitor. While the monitor is not armed they hold their reset
+  // values.
+  assign window_enable = !rst_n || start || arm || window || (armed && !run);
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_enable),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
   // window state
   // In match mode an invalid level sets ERROR until the next ARM, also after TIMEOUT has
   // closed the window, so armed outlives the window.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (!rst_n || !run) begin
       window <= 1'b0;
       armed <= 1'b0;
@@ -156,8 +175,12 @@ module response_monitor #(
     end
   end
 
+  window_held_when_shut: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !window_enable |-> !set_match && !body_sample && (armed || (!sample_mode && !body && delay == 7'd0
+                       && timeout_left == 24'd0 && history == 32'd0)));
+
   crc_unit u_crc (
-    .clk(clk),
+    .clk(window_clk),
     .rst_n(rst_n),
     .steps(crc_steps),
     .load(start || (run && set_match)),
@@ -200,7 +223,22 @@ module response_monitor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // capture clock gate
+  // The fill count is non-zero only while capture is on, so a word completes only then, and
+  // a grant comes only while a finished word waits.
+  assign capture_enable = capture_on || stored_valid[0];
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_enable),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  capture_covers_loads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !capture_enable |-> !capture_sample && !word_done && !grant_taken);
+
+  always_ff @(posedge capture_clk) begin
     if (capture_sample) begin
       word <= word_after;
     end
@@ -222,7 +260,7 @@ module response_monitor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (grant_taken) begin
       stored[0] <= (word_done && stored_valid == 2'b01) ? word_after : stored[1];
     end else if (word_done && !stored_valid[0]) begin
