@@ -17,7 +17,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_options
 report_cts -out_file $reports/cts_tree.txt
 
-# engine clock gates
+# clock gates fed from the trunk
 # the global router keeps the clock layer range only for nets that drive buffers alone: a net that
 # reaches a clock gate's clock pin counts as a leaf and may take any signal layer. Each gate therefore
 # gets a buffer of its own beside it, of its driver's size and driven from its driver's input, so its
@@ -38,11 +38,24 @@ proc net_loads {net} {
     }
     return $loads
 }
+# A gate whose clock comes from the clock pin through buffers is fed from the trunk. The gates inside
+# an engine take the engine gate's output and sit in its leaf tree, so they get neither feed nor trunk.
+proc root_driven {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { return 1 }
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
 set feed_reach [ord::microns_to_dbu 4.0]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [root_driven $inst]} { lappend gates $inst }
 }
+puts "root-driven clock gates: [llength $gates]"
 set feeds 0
 foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
@@ -83,6 +96,66 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 
+# gated branches against the ungated registers
+# The tree builder takes each root-driven gate's clock pin as one sink and builds the tree below the gate
+# apart, so a gated branch can end well before the ungated registers. Buffers between a gate and its
+# feed delay that whole branch, the gates inside an engine included, until its mean latency at the slow
+# corner is within half a buffer of the ungated registers' mean.
+proc clock_sinks {net stop_at_gates} {
+    set sinks {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
+                lappend sinks $pin
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master] || (!$stop_at_gates && [string match *lgcp* $master])} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend todo [$output getNet] }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set ungated_sinks [clock_sinks [[$block findBTerm clk_core] getNet] 1]
+set ungated_latency [mean_latency $ungated_sinks]
+set record [open $reports/cts_branches.txt w]
+puts $record [format "ungated %d clock pins %.3f ns" [llength $ungated_sinks] $ungated_latency]
+set delays 0
+set step 0.10
+foreach gate $gates {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet] 0]
+    set location [[$gate getBBox] xMin]
+    set gate_y [[$gate getBBox] yMin]
+    set previous ""
+    for {set count 0} {$count <= 4} {incr count} {
+        set latency [mean_latency $sinks]
+        if {$previous ne ""} { set step [expr {$latency - $previous}] }
+        puts $record [format "%s buffers %d %d clock pins %.3f ns" [$gate getName] $count [llength $sinks] $latency]
+        if {$ungated_latency - $latency <= $step / 2.0} break
+        insert_buffer -net [[[$gate findITerm CLK] getNet] getName] -buffer_cell $axi_delay_buffer \
+            -buffer_name clock_gate_delay_$delays -net_name clock_gate_delayed_$delays \
+            -location [list [ord::dbu_to_microns $location] [ord::dbu_to_microns $gate_y]]
+        incr delays
+        estimate_parasitics -placement
+        set previous $latency
+    }
+}
+close $record
+detailed_placement
+estimate_parasitics -placement
+
 # clk_axi against clk_core at the bridge
 # the tree builder balances each clock alone, and the small clk_axi tree ends far earlier than the
 # clk_core tree, which would break hold on every transfer from the AXI side. Buffers after the clk_axi
@@ -114,12 +187,12 @@ for {set count 0} {$count <= 40} {incr count} {
 }
 close $record
 
-# clk_core trunk: every net from the port down to an engine clock gate, with the branches that leave
-# it for the ungated regions, at twice the least width and spacing
+# clk_core trunk: every net from the port down to a root-driven clock gate, with the branches that
+# leave it for the ungated regions, at twice the least width and spacing
 create_ndr -name clock_trunk -width [list $trunk_layers $trunk_width] -spacing [list $trunk_layers $trunk_spacing]
 set trunk_drivers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![root_driven $inst]} continue
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL"} {
         set driver [net_driver $net]

@@ -24,32 +24,54 @@ set tech [ord::get_db_tech]
 set dbu_per_micron [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu_per_micron} }
 
-# trunk nets: from the clk_core pin through buffers and inverters to the clock pin of each clock gate
+# trunk nets: from the clk_core pin through buffers and inverters to the clock pin of each root-driven
+# clock gate. A gate whose clock comes through buffers from the output of a root-driven gate sits in
+# that gate's branch and has no trunk of its own.
 set port [$block findBTerm clk_core]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "the layout has no clk_core pin" }
 set trunk [dict create [[$port getNet] getName] [$port getNet]]
-set gates 0
+set gate_insts {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
-    incr gates
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend gate_insts $inst }
+}
+set root_gates {}
+set branch_gates {}
+foreach inst $gate_insts {
     set net [[$inst findITerm CLK] getNet]
+    set path {}
+    set source ""
     for {set depth 0} {$net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
         if {$depth > 64} { fail "the clock of [$inst getName] can't be traced to clk_core" }
-        dict set trunk [$net getName] $net
+        lappend path $net
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne "" && [string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+            set source $driver
+            break
         }
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
             fail "the clock of [$inst getName] comes through [expr {$driver eq {} ? {no driver} : [[$driver getMaster] getName]}]"
         }
         set net [[$driver findITerm A] getNet]
     }
+    if {$source ne ""} {
+        dict set branch_gates [$inst getName] [$source getName]
+        continue
+    }
     if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "clk_core"} {
         fail "the clock of [$inst getName] does not come from clk_core"
     }
+    lappend root_gates [$inst getName]
+    foreach trunk_net $path { dict set trunk [$trunk_net getName] $trunk_net }
 }
-if {$gates == 0} { fail "the layout has no clock gate" }
+if {[llength $root_gates] == 0} { fail "the layout has no root-driven clock gate" }
+dict for {name source} $branch_gates {
+    if {$source ni $root_gates} { fail "the clock gate $name takes its clock from $source, which is not root-driven" }
+}
+set gates [llength $root_gates]
+set branch_count [dict size $branch_gates]
 
 # the limits are twice the least width and spacing of each trunk layer
 set trunk_layer_names {Metal4 Metal5}
@@ -317,8 +339,10 @@ proc nearest_text {key} {
 set problems [expr {[llength $unrouted] + [llength $off_layer] + [llength $narrow] + [dict size $close]}]
 set access_total [tcl::mathop::+ 0 {*}[dict values $access_count]]
 set report [open $::env(CHECK_OUT)/clock_trunk.txt w]
-puts $report "trunk nets [dict size $trunk], clock gates $gates, pin-access pieces $access_total within $pin_access um of a pin"
+puts $report "trunk nets [dict size $trunk], root-driven clock gates $gates, branch clock gates $branch_count, pin-access pieces $access_total within $pin_access um of a pin"
 dict for {name net} $trunk { puts $report "trunk: $name" }
+foreach name $root_gates { puts $report "root-driven gate: $name" }
+dict for {name source} $branch_gates { puts $report "branch gate: $name below $source" }
 foreach item $unrouted { puts $report "unrouted: $item" }
 foreach list_name {off_layer narrow} {
     foreach item [set $list_name] { puts $report "$list_name: [join [lrange $item 1 end] {}]" }
@@ -423,9 +447,24 @@ puts $page "Clock trunk record"
 puts $page "=================="
 puts $page ""
 puts $page "This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand."
-puts $page "The trunk is every ``clk_core`` net from the clock pin to the clock pin of an engine clock gate, through"
+puts $page "The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through"
 puts $page "buffers and inverters. The ungated regions branch off these nets. The layout holds [dict size $trunk] trunk nets"
-puts $page "to $gates clock gates."
+puts $page "to $gates root-driven clock gates. The other $branch_count gates take their clock from the output of a root-driven"
+puts $page "gate, in its leaf tree, and have no trunk of their own."
+puts $page ""
+puts $page ".. list-table:: Clock gates"
+puts $page "   :header-rows: 1"
+puts $page ""
+puts $page "   * - Gate"
+puts $page "     - Clock from"
+foreach name [lsort -dictionary $root_gates] {
+    puts $page "   * - ``$name``"
+    puts $page "     - trunk"
+}
+foreach name [lsort -dictionary [dict keys $branch_gates]] {
+    puts $page "   * - ``$name``"
+    puts $page "     - ``[dict get $branch_gates $name]``"
+}
 puts $page ""
 puts $page ".. list-table:: Trunk layers"
 puts $page "   :header-rows: 1"
@@ -520,4 +559,4 @@ puts $page "[dict get $summary over] readings over the limit."
 close $page
 
 if {$problems} { exit 1 }
-puts "PASS clock_trunk: [count_of [dict size $trunk] {trunk net}] to [count_of $gates {clock gate}] on $layers_used, at least the least width and spacing, [count_of $access_total {pin-access piece}] within $pin_access um of a pin"
+puts "PASS clock_trunk: [count_of [dict size $trunk] {trunk net}] to [count_of $gates {root-driven clock gate}] ([count_of $branch_count {branch gate}]) on $layers_used, at least the least width and spacing, [count_of $access_total {pin-access piece}] within $pin_access um of a pin"
