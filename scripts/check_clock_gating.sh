@@ -39,10 +39,11 @@ done
 cell_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 cells="-v $cell_folder/sg13g2_stdcell.v -v $cell_folder/sg13g2_udp.v"
 
-timeout 300 $SIM_RUN clock_gating_tb tb/clock_gating_tb.sv tb/clock_gate_cell.v $sources $models $cells \
-    > "$out/simulation.log" 2>&1
+bench="tb/clock_gating_tb.sv tb/clock_gating_probe.sv tb/clock_gating_sram_probe.sv tb/clock_gate_cell.v"
+timeout 300 $SIM_RUN clock_gating_tb $bench $sources $models $cells > "$out/simulation.log" 2>&1
 status=$?
-grep -E '^cycle [0-9]+: ' "$out/simulation.log"
+grep -E '^(cycle [0-9]+: |missing |unlisted |[A-Za-z ]+ gate( of engine [0-9]+)?: |microcode SRAM of engine [0-9]+: )' \
+    "$out/simulation.log"
 verdict=$(grep -E '^(PASS|FAIL) clock_gating:' "$out/simulation.log" | tail -1)
 [ -n "$verdict" ] || fail "the simulation ended with status $status and no verdict, see $out/simulation.log"
 echo "$verdict"

@@ -5,10 +5,12 @@ set engines $::env(ENGINES)
 proc read_module {file} {
   global module engines
   yosys design -reset
-  yosys read_slang --top $module -G ENGINES=$engines --ignore-assertions $file
+  yosys read_slang --top $module -G ENGINES=$engines --ignore-assertions $file scripts/prove_mutant_clock_gate.sv
   yosys hierarchy -top $module
   yosys proc
   yosys flatten
+  # the open gate leaves scan_en unread
+  yosys delete -input w:scan_en
   yosys opt_expr -mux_undef -mux_bool
   yosys opt_clean
 }

@@ -1,4 +1,4 @@
-// the enable of engine 3's clock gate held at 1, a stuck-at-1 fault on the GATE pin of that one cell.
+// the enable of engine 3's own clock gate held at 1, a stuck-at-1 fault on the GATE pin of that one cell.
 // the instance is found by its path, because the wrapper has no parameter to select it.
 module clock_gate (
   input  logic clk,
@@ -7,20 +7,19 @@ module clock_gate (
   output logic gated_clk
 );
 
-  logic held_open;
+  logic chosen;
 
   initial begin
     string path;
+    string suffix;
     path = $sformatf("%m");
-    held_open = 1'b0;
-    for (int i = 0; i + 14 <= path.len(); i++)
-      if (path.substr(i, i + 13) == "gen_engine[3].")
-        held_open = 1'b1;
+    suffix = ".gen_engine[3].u_engine.u_clock_gate";
+    chosen = path.len() >= suffix.len() && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix;
   end
 
   sg13g2_slgcp_1 u_cell (
     .CLK(clk),
-    .GATE(enable | held_open),
+    .GATE(enable | chosen),
     .SCE(test_enable),
     .GCLK(gated_clk)
   );

@@ -1,0 +1,1 @@
+s/\<u_window_gate\>/u_monitor_gate/
