@@ -2,6 +2,7 @@
 
 include Makefile.flow
 -include Makefile.checks
+include Makefile.power
 ifndef ECO_SUBMAKE
 include Makefile.eco
 endif
@@ -23,7 +24,7 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration, one stage after another, each with its time
-CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x checks-bad equiv equiv-bad equiv-unpaired-bad eco-cones-bad views views-bad compare-views compare-views-bad prove-mutant prove-mutant-bad
+CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x check-assertions check-clock-gating checks-bad equiv equiv-bad equiv-unpaired-bad eco-cones-bad views views-bad compare-views compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad power-report-bad prove-mutant prove-mutant-bad
 
 ci:
 	@mkdir -p build
@@ -62,3 +63,4 @@ correlation: $(RESULTS)/6_final.def
 # feed points of the grid at the chip's TopMetal2 crossings, for the sign-off drop check
 power-sources: $(RESULTS)/6_final.def
 	python3 scripts/power_sources.py $< > signoff/power_sources.toml
+

@@ -81,6 +81,30 @@ foreach {color pattern} $groups {
 }
 gui::clear_selections
 
+# logic cells by the unit of the registers that they drive
+# A unit is matched as the prefix of its own cells' names, written as the database writes them.
+set logic {}
+set units [open $::env(IMAGE_UNITS)]
+gets $units
+while {[gets $units line] >= 0} {
+    lassign [split $line \t] name cell class unit
+    if {$class ne "combinational"} continue
+    set prefix "[string map {\[ \\\[ \] \\\]} $unit]."
+    foreach {color pattern} $groups {
+        if {[string match $pattern $prefix]} {
+            dict set logic $name $color
+            break
+        }
+    }
+}
+close $units
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $logic $name]} {
+        gui::highlight_inst [$inst getName] [dict get $logic $name]
+    }
+}
+
 set die [$block getDieArea]
 save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
     -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
