@@ -299,3 +299,198 @@ sign-off record. The results of the layout rows are given in the column.
      - None needed. The capture is still two edges after the macro's, and the port still
        idles in the cycle after a read.
      - * ``idle_after_read`` in every testbench run, sign-off check slack
+
+Release 1.2 clock gating
+------------------------
+
+Rows G1 to G14 come from an independent review of the 15 clock gates of release 1.2, as the
+Design plan, section Power and clock gating, and the Interface specification, section Clock
+gating, describe them, with the RTL used to work the cases through. Rows of severity none
+record cases that had to be worked and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The 52 mW estimate assumes every gated group is shut in nearly every cycle. The
+       group table has no load fraction, although its text defines one. The window gate is
+       open in about a fifth of the cycles by the plan's own figure, which names no run. The
+       payload buffer gate clocks all 584 flops for each payload word, and the payload hold
+       gate opens for every capture offer, with up to 3 accesses per 8 cycles on each bank
+       at full load. The two groups that are shut in nearly every cycle save 10.34 mW
+       (configuration) and 5.11 mW (CRC tables), group power plus 1.06 uW a flop of leaf
+       tree. That leaves 61.53 mW, above the 61.5 mW goal before any overhead. With the
+       window open a fifth of the time and the payload and capture gates open half of it,
+       the block comes to about 55 mW, not 52.
+     - medium
+     - The table now gives each group's load fraction from ``make register-loads``. The
+       window gate no longer follows ``armed``, which the workload holds at 1 throughout,
+       but the open window. The saving is measured by sign-off's power analysis rather
+       than estimated (section Power and clock gating of the Design plan).
+     - * ``make register-loads``
+       * sign-off power at the typical corner on ``test=workload`` against 61.5 mW
+   * - G2
+     - The configuration gate passes each write "at the edge at which the write takes
+       effect". For a microcode high half taken by the core side at edge T, the gate passes
+       T+2 (the end of the one ``WRITE`` cycle) but the SRAM is written at T+3. A
+       ``FRAME_ERRORS`` write also clears the counter at T+3, and an unmapped or SLVERR
+       write takes no effect at all. An edge check written from the rule cannot place
+       these edges.
+     - low
+     - The rule now names the edge that ends the write's one execution cycle, which every
+       carried-out write has exactly once, whatever its address.
+     - * clock gating check on ``test=axi``, including microcode, unmapped and payload
+         writes
+   * - G3
+     - The plan's window invariant, that every window register holds its reset value
+       while the monitor is not armed, fails for the receive CRC. It holds ``CRC_INIT``
+       after the start and its last body value after a stop. The assertion beside the window
+       gate checks neither the CRC nor its load at the start, so an enable without
+       ``start`` passes it while the receive CRC keeps the previous session's value. The
+       specification does not define the receive CRC before the first MATCH, so
+       ``CRC_OK`` there cannot show it either.
+     - low
+     - The plan states the invariant for the window state registers only, and that the
+       receive CRC loads at the start and steps only in the window. The window assertion
+       also requires no MATCH and no body sample behind the shut gate, and ``start`` is
+       part of the enable. The receive CRC before the first MATCH is as in release 1.1,
+       since the gate passes every edge at which it changes.
+     - * window assertion in every testbench run
+       * new case: ``CRC_OK`` before the first MATCH after a restart with a new
+         ``CRC_INIT``
+   * - G4
+     - A mutant that holds a gate open (``config_enable = 1``, or a term added to any
+       enable) changes no port and no readable register, since each register keeps its
+       own load condition and the CRC table stays consistent. The testbench sees only the
+       ports, and the four assertions test only a shut gate, so such mutants survive the
+       sign-off mutant draw. Only the clock gating check counts the extra edges, and it
+       does not run on mutants. A gate held shut is seen by the testbench (readback, CRC,
+       flags, capture and payload data).
+     - medium
+     - The RTL assertions cannot see an open gate, and the locked testbench may not look
+       inside. The clock gating check counts the edges behind every gate against the
+       specification's rule, and its bad inputs hold a root-driven gate and an engine-branch
+       gate open. Each survivor of sign-off's draw is listed with the check or proof that
+       catches it.
+     - * sign-off mutant draw with the edge assertions bound
+       * a case in ``tests/cases/`` with a gate held open, on which the clock gating
+         check fails
+   * - G5
+     - The Design plan, section Clock tree, still defines the trunk as the nets down to
+       each engine gate, while section Power and clock gating gives the trunk rule to the
+       three root-driven gates. A Metal2 net to the payload buffer gate is then outside the
+       trunk as defined. The 12 nested gates are fed by leaf nets on any layer, although the
+       requirement asks for trunks from the root to clock gates. "The clock trunk record
+       lists both kinds" leaves open which nets the trunk check measures. The
+       configuration gate's 1,624 flops sit beside four engines and both crossbars, so one
+       leaf tree spans the 2522 um core width, and no root gate is placed.
+     - low
+     - The Clock tree section now defines the trunk as the nets to the seven root-driven
+       gates. The nested gates are loads of their engine's leaf tree, as the requirement's
+       trunks run from the root to the gates that the root drives. The trunk check classes
+       each gate and the record lists both kinds. The gates are placed by the placer beside
+       the registers they drive.
+     - * trunk check on the routed release 1.2 layout
+       * clock trunk record
+   * - G6
+     - ``CRC_POLY`` write to a stopped engine, or in its drain (bit falls at edge S, the
+       write lands at S+2). Entry 0 loads at S+3 with the settle count at 2, and the clock
+       stops. At the start W+1 entries 1 to 3 load, at W+2 entries 4 to 7, before the first
+       ``FIELD`` steps the CRC after W+3. The count is reset only by the internal reset, so
+       it survives the stop. The rule is exact (two edges after each differing edge). The
+       sentence "to a stopped engine these are the first three engine edges after the
+       start" is wrong when a microcode access passes the edges first, or when the first
+       edge is a drain edge.
+     - low
+     - Behaviour correct. The specification now says the three edges are the first after
+       the write, which for a stopped engine come with its start or a microcode access.
+     - * table assertion in every testbench run
+       * new case: ``CRC_POLY`` write in each of the three drain edges, then a start, with
+         8-bit chunks (8 lanes or 8b/10b)
+   * - G7
+     - Each gate's clock transition. The ``sg13g2_slgcp_1`` is the kit's only gate. At the
+       slow corner with 0.3 ns input slew its GCLK rise transition is 0.26 ns at 39 fF and
+       0.42 ns at 65 fF. The plan places a buffer at each gate's input, not its output.
+       The transition check's "gates" does not say whether the data pins GATE and SCE
+       count (0.8 ns data limit, and ``scan_en`` reaches every flop).
+     - low
+     - Each root-driven gate drives the tree that the tree builder hangs below it, built to
+       0.30 ns. The clock transition check reads every clock-tree pin, the gates' CLK and
+       GCLK among them, at every corner and mode.
+     - * clock transition check at every corner and mode on the routed layout
+   * - G8
+     - A register behind each of the six new gates must take the internal reset (case 1).
+     - none
+     - The configuration, CRC table and window enables hold the internal reset. For a
+       nested gate the latch is transparent while the engine clock is low, so it sees the
+       reset in the same half cycle as the engine gate, and its registers reset at the
+       same edge as the engine's. The window's ``run`` clear is passed by ``armed && !run``,
+       and an unarmed monitor already holds the reset values. The payload buffer, payload
+       hold and capture registers have no reset, and their valid bits are ungated.
+     - * ``test=reset_traffic``, ``test=reset_bridge``
+       * four-state simulation after reset
+   * - G9
+     - Scan shift and capture cycle (case 2).
+     - none
+     - ``scan_en`` on SCE opens all 19 gates in shift, and the nested latch passes it while
+       the engine clock is low. In capture each enable is a function of scan flops and,
+       with ``test_mode`` 1, of the reset pins, so ATPG controls it. A stuck-at-1 on GATE
+       of a gate whose registers keep their own load condition is redundant and is lost
+       from ATPG coverage, for which no target is set.
+     - * scan shift simulation through every chain
+   * - G10
+     - Enable setup at the slow corner with the derate (case 3), above all ``arm``.
+     - none
+     - The window gate's clock pin is earlier by the gate (about 0.37 ns derated) and its
+       sub-tree (0.3 to 0.5 ns). That leaves about 7.81 - 0.23 - 0.85 - 0.3 (gate setup)
+       = 6.4 ns for the microword register, a 4-bit op decode with ``word_valid`` and
+       ``run``, and a 5-input OR, about 1.5 ns. ``arm`` is not on the next-address path, so
+       the one-cycle loop gains one load on the op decode only. The CRC table enable
+       (32-bit shift and compare) is a deeper cone than the window's, and the root gates
+       lose about 1.3 ns more, both still with over 3 ns of slack.
+     - * setup at the slow corner with the long-life derate, every mode
+   * - G11
+     - Hold with the gates' extra insertion, and nested gates (case 4).
+     - none
+     - Every enable is launched at a leaf after its gate's clock pin, so hold at GATE has
+       the gate's lead as margin. Short paths across branches that now split near the root
+       (``write_data_q`` to the configuration, ``port_data_q`` to the write buffers, scan Q
+       to SI) have most of the insertion as non-common path and are fixed by hold repair.
+       The 0.291 ns skew of release 1.1 leaves 0.109 ns to the 0.4 ns limit.
+     - * hold at every corner in functional and scan shift modes
+       * sign-off skew check
+   * - G12
+     - AXI4-Lite readback behind a gate (case 5).
+     - none
+     - The executor's read stage samples the held configuration outputs on its own clock,
+       and a write in the same cycle changes the register at the end of its ``WRITE``
+       cycle, before the read stage. A payload read loads ``axi_read_data`` at the return
+       edge under ``axi_read_req``, which stays high up to the edge at which the executor
+       takes the data, and a later capture offer does not load it.
+     - * ``test=axi``
+       * ``test=workload`` (payload reads under capture load)
+   * - G13
+     - Equivalence of the netlist and the RTL with the gates (case 6).
+     - none
+     - Both hold the same gate cells, so their GATE and SCE pins are compare points and
+       the gated registers' logic is compared with ``scan_en`` at 0. The check proves the
+       netlist equal to the release 1.2 RTL, not that the gating is invisible, which rests
+       on the assertions and the clock gating check (G3, G4).
+     - * equivalence check of the last netlist of the flow
+   * - G14
+     - Each rule in the Clock gating table against its enable and the load conditions.
+     - none
+     - Configuration and payload buffer enables are the load conditions. Payload hold
+       passes from the edge after the request is issued up to and including the edge at
+       which the executor takes the data. The CRC table passes two edges after each
+       differing edge. The window passes its closing edge and the first edge with
+       ``ENGINE_RUN`` 0 after an ``ARM``. Capture passes from the edge after a start
+       ``CAPTURE`` through the stop edge, and the grant edge. The capture fill count is
+       zero whenever capture is off, so no word completes behind a shut gate.
+     - * clock gating check on every testbench run

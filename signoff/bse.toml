@@ -5,3 +5,8 @@ design = "design.json"
 synth = "build/flow/results/1_synth.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
+
+# release 1.2: 20% below release 1.1's 76.97 mW on the workload at the typical corner (run signoff_1_1)
+[[goal]]
+figure = "power_mw"
+max = 61.5
