@@ -33,10 +33,14 @@ two planted wires to the routed DEF, each under a comment.
      - ``scripts/check_reset_x.sh``
      - Control outputs after reset, in four states
      - Never unknown
+   * - ``check-assertions``
+     - ``scripts/check_assertions.sh``
+     - Every bench run on the RTL in four states with the RTL assertions on
+     - No failed assertion
    * - ``check-clock-gating``
      - ``scripts/check_clock_gating.sh``
-     - Edges of each engine's gated clock in every state, on the RTL
-     - As the clock gating rule gives
+     - Edges behind each of the 19 clock gates, and microcode SRAM accesses, on the RTL
+     - As the clock gating rules give
    * - ``check-clock-transition``
      - ``scripts/check_clock_transition.sh``
      - Slew at every clock-tree pin
@@ -57,6 +61,10 @@ two planted wires to the routed DEF, each under a comment.
      - ``scripts/compare_views.tcl``
      - Each timing view against the flat routed block at the ports
      - 20 ps optimistic where the check binds, 40 ps elsewhere, 100 ps pessimistic
+   * - ``compare-abstract``
+     - ``scripts/abstract_pins.py``
+     - Outline, pin shapes, obstruction layers and pin order file of the hand-off views
+     - Equal to release 1.1's (``runs/abstract_release_1_1.txt``)
 
 Scan chain definition
 ---------------------
@@ -153,13 +161,20 @@ register is unknown. Both reset pins are held low for 8 core cycles, the minimum
 ``s_axi_rvalid`` are sampled in every core cycle from the last cycle of the reset pulse for 300 cycles, and
 none may be unknown or floating.
 
-Engine clock gating
--------------------
+Clock gating
+------------
 
 ``tb/clock_gating_tb.sv`` runs the RTL at the flow's ``ENGINES`` in four states and counts the rising
-edges of every engine's gated clock (``gen_engine[e].u_engine.gated_clk``, read by a hierarchical
-reference). Each count is compared with the rule of the Interface specification (section Engine, item
-Clock gating). The block is driven from its ports alone, through AXI4-Lite accesses, descriptor frames,
+edges behind each of the 19 clock gates, and the accesses of each microcode SRAM. A probe
+(``tb/clock_gating_probe.sv`` and ``tb/clock_gating_sram_probe.sv``) is bound into every clock gate wrapper
+and every microcode SRAM and finds its instance by its path. A gate of the specification that is missing,
+or a gate that the specification does not name, fails the check. Each count is compared with the rule of
+the Interface specification, section Clock gating.
+
+Engine gates
+~~~~~~~~~~~~
+
+The engine gates are counted as below. The block is driven from its ports alone, through AXI4-Lite accesses, descriptor frames,
 ``scan_en`` and ``rst_core_n``. ``engine_run`` is read inside the block only to find the clock edge at
 which an ``ENGINE_RUN`` write takes effect, and the counts of a start or a stop begin just after that
 edge. Every engine is counted in every window, so an edge that reaches the wrong engine fails the check
@@ -237,9 +252,83 @@ the acknowledge of a microcode access passes, because the acknowledge is never h
 The check runs on the RTL with the clock gate model of ``tb/clock_gate_cell.v`` and without delays, so
 it does not see a glitch on a gated clock or the gates of the netlist.
 
-``make check-clock-gating-bad`` runs the check with ``tests/cases/clock_gating_bad/clock_gate.sv`` in
-place of the RTL's clock gate wrapper. It holds the enable of engine 3's gate at 1 and leaves the other
-engines' gates as they are, and the check must fail on engine 3 alone.
+Other gates
+~~~~~~~~~~~
+
+The other 15 gates are counted in the same windows and in whole runs, against the count that the rule
+gives from what the bench drives: the AXI4-Lite writes that it makes (configuration gate, one edge each),
+the payload words that it sends (payload buffer gate), its own model of the internal core reset, the
+``CRC_POLY`` and ``CRC_WIDTH`` values that it writes, aligned to the width (CRC table gate), and the
+starts, ``ARM`` and ``CAPTURE`` words and replies of its microcode programs (window and capture gates).
+Each program begins with a ``FIELD`` whose first bit is seen at ``lane_data``, which fixes the cycle of
+every later word. A reply with an invalid level in cycle ``P`` makes the monitor's ``CAPTURE`` 0 execute
+in cycle ``P + 4``. The scenarios write every kind of register, a ``CRC_POLY`` of a new and of the same
+value to a running and to a stopped engine, a ``CRC_WIDTH`` that moves the aligned polynomial, send
+frames with payload, and run one engine with a reply in sample mode, one with capture switched on and
+off, and one stopped while armed with capture on.
+
+The specification gives no cycle for the payload store's handshakes, so two states are read inside the
+block: an engine's finished capture word offered to the store (``u_payload.capture_valid``) and an
+outstanding AXI4-Lite payload read (``u_payload.axi_read_req``). The payload hold gate's count follows
+them. It is also held to the AXI4-Lite port, with at least one edge and no more than the cycles from the
+address to the data of each payload read, and the captured words are read back through the payload
+window.
+
+Each microcode SRAM's reads, writes, accesses with both enables and accesses while its engine is stopped
+with no microcode access open are counted at every edge of the macro's clock. Writes must equal the
+microcode high halves written to that engine, and the other two counts must be 0.
+
+A run at 4 engines checks 728 engine gate counts and 2,805 counts of the other gates in 9,400 cycles and
+takes about a second. Its PASS line is preceded by one line for each gate and SRAM with its counts.
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-clock-gating-bad`` runs the check on each case below, and each must fail with the lines in
+its ``expected.txt``. A case with ``plusargs.txt`` replaces the clock gate wrapper with
+``tests/cases/clock_gate_fault/clock_gate.sv``, which holds the GATE pin of the one instance that the
+plusargs name at 1 or 0. A case with a ``.sed`` file runs the RTL file of that name as the script
+changes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Seen as
+   * - ``clock_gating_bad``
+     - engine 3's gate held open
+     - engine 3's counts, and its CRC table gate in two windows
+   * - ``clock_gating_config_open``
+     - the configuration gate held open
+     - the configuration gate's counts
+   * - ``clock_gating_table_open``
+     - engine 1's CRC table gate held open
+     - that gate's counts
+   * - ``clock_gating_capture_shut``
+     - engine 1's capture gate held shut
+     - that gate's counts, and the captured words read back
+   * - ``clock_gating_table_reset``
+     - the CRC table's settle count reset to 2 instead of 0 (``engine.sed``)
+     - two extra table edges at the next engine clock
+   * - ``clock_gating_sram_read``
+     - engine 0's microcode SRAM read enable held at 1 (``sram_1p_256x48.sed``)
+     - accesses with both enables
+   * - ``clock_gating_renamed``
+     - the window gate's instance renamed (``response_monitor.sed``)
+     - a missing and an unlisted gate
+
+The RTL assertions
+------------------
+
+Beside each of the four gates whose enable is not its registers' load condition, an assertion requires
+that the registers behind the shut gate would not have changed (Design plan, section Power and clock
+gating). The testbench of the sign-off command is compiled without assertions, so ``make
+check-assertions`` runs every bench run of ``design.json`` on the RTL in four states, with the assertions
+evaluated. A run fails on a failed assertion, a non-zero exit or a missing ``BENCH PASS``. The eleven
+runs take about 7 s. ``make check-assertions-bad`` sets the CRC table's settle count one short
+(``tests/cases/assertions_bad/mutate.sh``), and nine of the eleven runs must fail.
+
 
 Parasitics
 ----------
@@ -262,8 +351,10 @@ worst figure is written to ``build/checks/clock_transition/summary.txt`` for the
 Clock trunk
 -----------
 
-The trunk is every ``clk_core`` net from the clock pin to the clock pin of an engine clock gate, through
-buffers and inverters. The ungated regions branch off these nets. Every wire segment of the trunk must
+The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
+buffers and inverters. The ungated regions branch off these nets. A gate whose clock comes through buffers
+from the output of a root-driven gate is a branch gate, in the leaf tree of that gate, and has no trunk of
+its own. A gate that is neither, or a branch gate below a gate that is not root-driven, fails the check. Every wire segment of the trunk must
 lie on Metal4 or Metal5, vias aside, and be at least twice the least width of its layer in the technology
 LEF (0.40 um). Metal of another net on the same layer, wires, vias and supply straps alike, must stay at
 least twice the least spacing away (0.42 um). The check writes the Clock trunk record from the figures
@@ -481,3 +572,32 @@ clock-to-output arcs of one scan output are scaled by 0.92 and those of another 
 setup check by 1.3, another's hold check by 0.9, both arcs from ``rst_core_n`` to ``desc_room[1]`` by 0.92,
 both clock-to-output arcs of ``desc_ready``, which ``rst_core_n`` also reaches, by 0.92 and the ``clk_core``
 tree latency by 1.05.
+
+Abstract against release 1.1
+----------------------------
+
+Release 1.2 must drop into the chip in place of release 1.1. ``scripts/abstract_pins.py`` reads the
+hand-off LEF and writes the macro's size, the checksum of the pin order file, the layers of its
+obstructions and every pin shape (name, direction, use, layer and rectangle), one line each in a fixed
+order. ``make compare-abstract`` compares that list with ``runs/abstract_release_1_1.txt``, which the same
+script wrote from release 1.1's hand-off LEF and pin order file (layout of run ``eco1``), and fails on any
+difference. The obstruction shapes are not compared, since the routing under them differs by design.
+``make compare-abstract-bad`` moves one rectangle of ``desc_ready`` by 0.48 um, and the comparison must
+fail and name the pin.
+
+Power report and register loads
+-------------------------------
+
+These are analyses rather than checks of a target, and they fail only when they cannot read their
+inputs. ``make power-report SIGNOFF_DIR=...`` reads the per-instance power and the activity of a sign-off
+run and writes its power by cell group, by unit and by register group to ``build/power/report.rst``. A
+logic cell takes the unit of the registers that it drives (``scripts/cell_units.py``), and each clock tree
+cell's power is shared among the units by the clock pins that it reaches. The report fails on a row whose
+parts do not add up to its total, on a row that it cannot read, and on a missing file, which
+``make power-report-bad`` plants in a small copy of a real run.
+
+``make register-loads`` runs the workload with a monitor bound to every register variable of the RTL and
+counts, over the workload's measurement window of 6,000 cycles, the edges of each group's own clock and
+the edges at which the group takes a new value. It fails on a run without the window, on a bench that did
+not pass and on a flop of the netlist that no RTL register accounts for, which ``make register-loads-bad``
+plants.

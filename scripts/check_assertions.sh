@@ -12,49 +12,30 @@ out=${CHECK_OUT:-build/checks/assertions}
 mkdir -p "$out" || fail "can't make $out"
 [ -n "${SIM_BENCH_RUN:-}" ] || fail "SIM_BENCH_RUN names no simulator"
 
+source scripts/simulation_inputs.sh
 design=${CHECK_DESIGN:-design.json}
 read_design() {
     python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(eval(sys.argv[2])))' "$design" "$1" \
         || fail "$design can't be read"
 }
-rtl=$(read_design 'd["files"]')
 bench=$(read_design 'd["bench"]["files"]')
 includes=$(read_design 'd["bench"]["inc"]')
 runs=$(read_design 'd["bench"]["plusargs"]')
 [ -n "$runs" ] || fail "$design names no bench run"
-
-sources=""
-for file in $bench $rtl; do
-    for replacement in ${CHECK_REPLACE:-}; do
-        [ "$(basename "$replacement")" = "$(basename "$file")" ] && file=$replacement
-    done
+for file in $bench; do
     [ -r "$file" ] || fail "$file is missing"
-    sources="$sources $file"
-done
-for replacement in ${CHECK_REPLACE:-}; do
-    [[ " $sources " == *" $replacement "* ]] || fail "$replacement replaces no RTL file"
 done
 options=""
 for folder in $includes; do
     options="$options -I$folder"
 done
 
-views=$(echo 'source flow/settings.tcl; puts $sram_masters' | tclsh) || fail "flow/settings.tcl can't be read"
-sram_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=$(ls "$sram_folder"/RM_IHPSG13_*P_core_behavioral_bm_bist*.v 2>/dev/null | tr '\n' ' ')
-for master in $views; do
-    [ -r "$sram_folder/$master.v" ] || fail "the SRAM model $sram_folder/$master.v is missing"
-    models="$models $sram_folder/$master.v"
-done
-cell_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-cells="-v $cell_folder/sg13g2_stdcell.v -v $cell_folder/sg13g2_udp.v"
-
 # every bench run with the RTL's assertions evaluated in four states
 failed=""
 for run in $runs; do
     name=${run#+test=}
     log=$out/$name.log
-    timeout 600 $SIM_BENCH_RUN bse_tb $options $sources tb/clock_gate_cell.v $models $cells $run +period_ns=7.8125 \
+    timeout 600 $SIM_BENCH_RUN bse_tb $options $bench $sources tb/clock_gate_cell.v $models $cells $run +period_ns=7.8125 \
         > "$log" 2>&1
     status=$?
     asserts=$(grep -cE 'assertion failed|Assertion failed' "$log")

@@ -13,28 +13,7 @@ out=${CHECK_OUT:-build/checks/reset_x}
 mkdir -p "$out" || fail "can't make $out"
 [ -n "${SIM_RUN:-}" ] || fail "SIM_RUN names no simulator"
 
-design=${CHECK_DESIGN:-design.json}
-files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
-    || fail "$design can't be read"
-sources=""
-for file in $files; do
-    for replacement in ${CHECK_REPLACE:-}; do
-        [ "$(basename "$replacement")" = "$(basename "$file")" ] && file=$replacement
-    done
-    [ -r "$file" ] || fail "$file is missing"
-    sources="$sources $file"
-done
-
-views=$(echo 'source flow/settings.tcl; puts $sram_masters' | tclsh) || fail "flow/settings.tcl can't be read"
-sram_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=$(ls "$sram_folder"/RM_IHPSG13_*P_core_behavioral_bm_bist*.v 2>/dev/null | tr '\n' ' ')
-for master in $views; do
-    [ -r "$sram_folder/$master.v" ] || fail "the SRAM model $sram_folder/$master.v is missing"
-    models="$models $sram_folder/$master.v"
-done
-
-cell_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-cells="-v $cell_folder/sg13g2_stdcell.v -v $cell_folder/sg13g2_udp.v"
+source scripts/simulation_inputs.sh
 
 timeout 600 $SIM_RUN reset_x_tb tb/reset_x_tb.sv tb/clock_gate_cell.v $sources $models $cells \
     > "$out/simulation.log" 2>&1
