@@ -2,7 +2,8 @@
 """Copy a synthesized netlist with one AND2 gate made an OR2.
 
 The gate is the first AND2, by instance name, whose output drives the D pin of a register, so
-that the cone comparison must report exactly that register's D pin as changed.
+that the cone comparison must report exactly that register's D pin as changed. The lines that the
+comparison must print are written to the third file.
 """
 import re
 import sys
@@ -12,8 +13,8 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: change_gate.py NETLIST_IN NETLIST_OUT")
+    if len(sys.argv) != 4:
+        sys.exit("usage: change_gate.py NETLIST_IN NETLIST_OUT EXPECTED_OUT")
     text = open(sys.argv[1]).read()
     register_inputs = {}
     gates = []
@@ -29,7 +30,10 @@ def main():
             start, end = match.span(1)
             text = text[:start] + "sg13g2_or2_1" + text[end:]
             open(sys.argv[2], "w").write(text)
-            print(f"{name} made an OR2, which feeds {register_inputs[output][0]}/D")
+            register = register_inputs[output][0]
+            print(f"{name} made an OR2, which feeds {register}/D")
+            open(sys.argv[3], "w").write(
+                f"endpoints with a changed cone: 1\n  changed {register.lstrip(chr(92)).split('$')[0]}/D\n")
             return
     sys.exit("no AND2 gate drives a register's D pin alone")
 
