@@ -10,3 +10,8 @@ gds = "build/flow/results/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max = 61.5
+
+# FRAME_READY false after a take with headers queued, at most 5 + 2*(ENGINES - 1) = 11 cycles at 4 engines
+[[goal]]
+figure = "bench_max_frame_ready_gap_cycles"
+max = 11
