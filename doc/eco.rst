@@ -155,7 +155,18 @@ Figure                                              Bound
 ``cells_resized``, ``cells_moved``                  0, since every release cell is held
 ==================================================  =============================================
 
-``make signoff`` runs the release's sign-off and project checks, then builds the ECO and runs its
-sign-off and the project checks on the ECO layout, with the scan chain definition written from it and
-the reset X and clock gating checks on the patched RTL. The ECO stage, the cone comparison's bad input
-and the equivalence check of the ECO layout run in continuous integration.
+Release 1.1 (commit ``2f2689a``) was signed off so: its ``make signoff`` ran release 1.0's sign-off and
+project checks, then built the ECO and ran its sign-off configuration ``signoff/bse_eco1.toml`` and the
+project checks on the ECO layout (run ``signoff_1_1``).
+
+After release 1.1
+-----------------
+
+From release 1.2 on, ECO 1 is part of the design. Its patch is applied to ``rtl/``, the testbench and
+the Interface specification, and ``make signoff`` and continuous integration build the whole flow from
+the tree. ``eco/eco1.patch``, this document and ``runs/eco1.rst`` remain as the record of release 1.1.
+The ECO stage remains for a later ECO on release 1.2's routed DEF: ``make eco ECO=NAME`` applies
+``eco/NAME.patch`` to a copy of the tree, and its sign-off configuration is ``signoff/bse_NAME.toml``.
+The stage handles removed registers and stops with an error on an added one, and its two procedures
+copied from the route script are as described under Layout. The cone comparison's bad input still runs
+in continuous integration.

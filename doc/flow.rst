@@ -208,12 +208,22 @@ Clock tree
 The tree builder builds both trees with ``sg13g2_buf_16`` at the root, buffers of sizes 2 to 16 below,
 clusters of 8 sinks at most (the kit's fanout limit binds clock pins too) and a skew bound of 0.15 ns. It
 aims at a clock slew of 0.30 ns, under the specification's 0.4 ns, because the routed upper levels come
-out slower than their estimate at the slow corner. Where the builder hangs an engine clock gate on a
-leaf net among registers, the gate gets a buffer of its own, driven from the leaf buffer's input, so its
-clock runs to the gate on trunk nets alone.
+out slower than their estimate at the slow corner. Each clock gate that takes ``clk_core`` from the root
+(the four engine gates and the configuration, payload buffer and payload hold gates) gets a buffer of its
+own beside it, driven from the input of the buffer that the builder chose for it, so its clock runs to
+the gate on trunk nets alone. The twelve gates inside the engines take their engine gate's output and are
+leaves of its tree.
 
-The ``clk_core`` trunk is every net from the ``clk_core`` pin down to an engine clock gate
-(``gen_engine[e].u_engine.u_clock_gate.u_cell``), with the branches that leave it for the ungated regions.
+The builder takes each root-driven gate's clock pin as one sink and builds the tree below the gate apart,
+so a gated branch can end well before the ungated registers. Without a correction engine 3's registers
+came 0.28 ns before the ungated ones and the skew was 0.491 ns. After the tree, buffers
+(``sg13g2_buf_4``, about 0.14 ns each at the slow corner) go between a root-driven gate and its feed
+buffer until the mean latency of the gate's registers, those of its branch gates included, is within half
+a buffer of the ungated registers' mean, on placement parasitics (``cts_branches.txt``). The last run took
+one for each engine and for the configuration gate, and the skew was 0.361 ns on the routed layout.
+
+The ``clk_core`` trunk is every net from the ``clk_core`` pin down to a root-driven clock gate, with the
+branches that leave it for the ungated regions.
 These nets take the rule ``clock_trunk``, 0.40 um wide and 0.42 um apart on Metal4 and Metal5, twice the
 least width and spacing. Clock nets that reach no register are routed on Metal4 and Metal5. Where no
 Metal4 track is free above a cell's pin, the detailed router reaches the pin with a short piece of Metal2

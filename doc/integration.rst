@@ -62,9 +62,10 @@ edges coincides with a ``clk_axi`` edge is free, because the block tracks it.
 
 The clock trees start at the pins. Their insertion delay, from the pin to the clock pins of
 the registers and SRAMs, is given in the timing views without the derate. The figures of
-the ECO 1 layout (run ``eco1``, flat timing of ``make eco-compare-views``) are as follows.
+the release 1.2 layout (run ``views_1_2``, flat timing of ``make compare-views``) are as follows.
+The registers behind the clock gates are included.
 
-.. list-table:: Insertion delay (run ``eco1``, without derate)
+.. list-table:: Insertion delay (run ``views_1_2``, without derate)
    :header-rows: 1
 
    * - Clock
@@ -72,13 +73,16 @@ the ECO 1 layout (run ``eco1``, flat timing of ``make eco-compare-views``) are a
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.031 to 2.339 ns
-     - 1.302 to 1.535 ns
-     - 0.880 to 1.066 ns
+     - 1.948 to 2.309 ns
+     - 1.248 to 1.500 ns
+     - 0.843 to 1.058 ns
    * - ``clk_axi``
-     - 2.029 to 2.043 ns
-     - 1.259 to 1.273 ns
-     - 0.848 to 0.862 ns
+     - 2.029 to 2.044 ns
+     - 1.261 to 1.269 ns
+     - 0.854 to 0.858 ns
+
+Release 1.1's ``clk_core`` ran from 2.031 to 2.339 ns at the slow corner. The earliest registers of
+release 1.2 are those of engine 3, and the latest are ungated (Layout flow, section Clock tree).
 
 The ``clk_axi`` tree is balanced to the ``clk_core`` registers that it exchanges data
 with, so the two pins must be driven edge-aligned, with no added skew between them.
@@ -166,32 +170,30 @@ not in their clock-to-output arcs or clock latency. Applied by the chip, the lat
 derate therefore falls on the whole of each clock-to-output arc, the block's wires
 included. ``make compare-views`` times each view as one cell and the flat routed block with
 the same constraints, per mode and corner, and compares them at every port (Project checks,
-section Timing views against the flat block). On the ECO 1 layout (run ``eco1``) every view of
+section Timing views against the flat block). On the release 1.2 layout (run ``views_1_2``) every view of
 both modes is within its tolerance, with these differences left.
 
-.. list-table:: Views against the flat block (run ``eco1``, both modes)
+.. list-table:: Views against the flat block (run ``views_1_2``, both modes)
    :header-rows: 1
 
    * - Figure
      - Largest difference (view less flat)
      - Reason
    * - Late clock-to-output
-     - +0.054 ns slow, +0.046 ns typical, +0.039 ns fast (pessimistic)
+     - +0.051 ns slow, +0.045 ns typical, +0.039 ns fast (pessimistic)
      - the chip's late derate of 1.13 falls on the block's wires, which flat timing derates by 1.05
    * - Early clock-to-output
-     - +0.007 ns
+     - +0.006 ns
      - interpolation in the views' tables
    * - Setup at the inputs
-     - -0.036 ns at ``desc_data[20]`` (pessimistic)
+     - -0.025 ns at ``desc_data[30]`` (pessimistic)
      - the input's wire is counted twice on the late side (section Hand-off views)
    * - Hold at the inputs
-     - +0.048 ns slow, +0.045 ns typical, +0.038 ns fast, at ``desc_data[20]`` (pessimistic).
-       No input reads early.
-     - the early side lumps each input's wire at its pin (section Hand-off views). The four
-       descriptor inputs whose buffers lie 577 um up their nets (``desc_data[5]``,
-       ``desc_data[6]``, ``desc_data[20]`` and ``desc_first``) differ most
+     - +0.041 ns slow at ``s_axi_wvalid``, +0.032 ns typical and +0.029 ns fast at
+       ``desc_data[30]`` (pessimistic). No input reads early.
+     - the early side lumps each input's wire at its pin (section Hand-off views)
    * - Clock latency
-     - +0.007 ns
+     - +0.005 ns
      - interpolation in the views' tables
    * - Setup at ``rst_core_n`` and ``rst_axi_n``
      - not compared
@@ -240,15 +242,14 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
-25 MHz on both clock pins. They hold 1,395 to 1,414 flops, since ECO 1 removed 18 flops from
-chain 5 and two from chain 7 (chains 0 to 3 hold 1,414, chains 4 and 6 1,413, chain 7 1,411 and
-chain 5 1,395). The shift takes as many cycles as the longest chain. The scan chain
+25 MHz on both clock pins. Each holds 1,412 flops, and the shift takes 1,412 cycles. The scan chain
 definition in the hand-off folder (``bse_scan_chains.txt``) lists every chain's ports,
 length and cells in shift order with their clocks, the lockup latch of chain 7 between its
 116 ``clk_axi`` flops and the ``clk_core`` flops after them, and the values of ``scan_en``
 and ``test_mode`` in shift. Its format is given in the Project checks, section Scan chain
-definition. ``scan_en`` enables shift and opens all clock
-gates. ``test_mode`` makes the reset pins act directly on the registers. In functional
+definition. ``scan_en`` enables shift and opens all 19 clock
+gates. In a capture cycle (``scan_en`` 0) each gate follows its functional enable, so a register
+behind a shut gate keeps its value, as in functional operation. ``test_mode`` makes the reset pins act directly on the registers. In functional
 operation both must be 0.
 
 Hand-off views
@@ -260,6 +261,11 @@ A sanity step then fails the target when a view is missing or empty, when the ab
 size differ from the layout's, when a timing view is not at its corner's voltage, or when a mode's
 constraints lack the long-life derate. The views are written from the last routed layout whether or
 not it is signed off.
+
+Release 1.2 swaps in for release 1.1 unchanged at the boundary. ``make compare-abstract`` holds the
+abstract's size, every pin's shapes, the obstruction layers and the pin order file to those of release
+1.1 and finds no difference (Project checks, section Abstract against release 1.1). The timing views,
+the netlist and the parasitics are new, since the clock tree and the logic behind the ports changed.
 
 .. list-table::
    :header-rows: 1
@@ -337,5 +343,8 @@ Known limits
 * In test mode the port handshakes follow the synchronized resets, so the ports' reset rules
   hold in functional operation only.
 * The block's DRC treats the SRAMs as black boxes and checks no density.
-* The timing views ask up to 47 ps more hold at four descriptor inputs than the routed block
-  needs, because their early side lumps each input's wire at its pin (section Hand-off views).
+* The timing views ask up to 41 ps more hold at the inputs than the routed block needs, because
+  their early side lumps each input's wire at its pin (section Hand-off views).
+* The power of release 1.2 (Design plan, section Power and clock gating) holds for the workload's
+  activity. A configuration that writes registers in every cycle, or keeps capture on, opens the gates
+  more often and draws more, up to release 1.1's power with every gate open.

@@ -778,49 +778,70 @@ workload. The power is that of the group's flops in ``signoff_1_1``. The load fr
 share of its clock edges at which at least one bit of the group changes, counted on the
 workload in a simulation of the release 1.1 RTL (``make register-loads``).
 
-.. list-table:: Gated register groups
+.. list-table:: Gated register groups (runs ``signoff_1_1`` and ``signoff_1_2``, workload)
    :header-rows: 1
 
    * - Group
      - Flops
-     - Power (mW)
-     - Gate
+     - Edges with a change, release 1.1
+     - Gate open, release 1.2
+     - Power 1.1 (mW)
+     - Power 1.2 (mW)
    * - Engine configuration, lane map and reply map (``register_file``)
      - 1,624
+     - 0
+     - 0
      - 8.61
-     - configuration
+     - 0.18
    * - CRC tables of the four engines
      - 1,024
+     - 0
+     - 0
      - 4.02
-     - CRC table, one per engine
+     - 0.01
    * - Response monitor capture word and finished words
      - 768
+     - 0
+     - 0
      - 3.17
-     - capture, one per engine
+     - 0.01
    * - Payload store write buffers
      - 584
+     - 40.7%
+     - 40.7%
      - 2.58
-     - payload buffer
+     - 0.76
    * - Payload store capture and AXI4-Lite read holding registers
      - 356
+     - 0
+     - 0
      - 1.94
-     - payload hold
+     - 0.01
    * - Response monitor window, history, counters and receive CRC
      - 392
+     - 22 to 23%
+     - 22 to 24%
      - 1.54
-     - window, one per engine
+     - 0.36
    * - Total
      - 4,748
-     - 21.86
      -
+     -
+     - 21.86
+     - 1.33
 
-With the gates shut in nearly every cycle, the saving is about the groups' 21.9 mW and their
-share of the leaf tree, 4.7 mW at 1 uW a flop, less the gates and the enable logic. That puts
-the block near 52 mW, 9 mW inside the goal. Two more groups were not gated, since the goal is
-met without them and each adds an enable path on a busier part of the design. The header
-holding registers of the descriptor queue (484 flops, 2.11 mW) load on every header, and the
-command buffers of the field expanders (704 flops, 2.54 mW) would need the sequencer's
-``command_valid``, which is decoded from the microword register, as a gate enable.
+The edges are counted over the workload's measurement window of 6,000 core cycles. In the window
+itself no configuration register is written, so the configuration gate opens only in reset and for
+the writes before and after it. The analysis that chose these groups is ``runs/power_analysis.rst``.
+
+The gated flops and their share of the leaf tree were estimated at 25 mW of saving before the
+change. Sign-off measured 50.40 mW for release 1.2, 26.57 mW below release 1.1 and 11.1 mW inside the
+goal: 20.53 mW from the gated flops and 5.98 mW from the clock tree (``runs/power_recovery.rst``).
+Three more groups were not gated, since the goal is met without them and each adds an enable path on a
+busier part of the design. The header holding registers of the descriptor queue (484 flops, 2.11 mW)
+load on every header, the command buffers of the field expanders (704 flops, 2.54 mW) would need the
+sequencer's ``command_valid``, which is decoded from the microword register, as a gate enable, and the
+line encoders' bit queues (448 flops, 1.86 mW) would need each lane's push and pop.
 
 Gates
 ~~~~~
@@ -1017,14 +1038,20 @@ rest are taken out, and their gaps get fill cells after the detailed route.
 ECO 1 removed 44 ``sg13g2_decap_8`` and 14 ``sg13g2_decap_4`` cells to place its new cells,
 about 1.8 pF at the typical corner, which leaves about 0.997 nF.
 
+Release 1.2 keeps the target of 1.0 nF. Its layout (run ``gates_r2``) holds 23,446
+``sg13g2_decap_8`` and 9,367 ``sg13g2_decap_4``, 9,732 of them within 10 um of a clock driver,
+0.970, 1.000 and 1.029 nF at the three corners. The clock network now switches 11.7 mW on the
+workload (run ``signoff_1_2``), so the same decap holds a local droop to less than the 10% above.
+With every gate open the clock power is release 1.1's again, for which the target was set.
+
 Scan and test
 -------------
 
 The design has full scan in 8 chains, stitched by location after global placement and
-differing by one flop at most. ECO 1 joined the chains round the 20 flops that it removed, so
-in release 1.1 they hold 1,395 to 1,414 flops (ECO 1 document, section Layout). A lockup latch is inserted where a chain passes from one
-clock tree to the other. No chain ends on the first stage of a synchronizer. In
-``shift``, ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens all clock
+differing by one flop at most. In release 1.2 each chain holds 1,412 of the 11,296 flops. (ECO 1
+had joined the chains of release 1.1 round the 20 flops that it removed, which left them at 1,395 to
+1,414 flops.) A lockup latch is inserted where a chain passes from one clock tree to the other. No chain ends on the first stage of a synchronizer. In
+``shift``, ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens all 19 clock
 gates. The flow's chain report gives the chain lengths. The scan ports are declared in
 the RTL, and ``scan_out`` is held low until scan insertion drives it.
 
@@ -1116,10 +1143,15 @@ required. The routed runs after it called for changes to the constraints and the
 flow only. A later change to the RTL needs a reason from a report, a review or a failing
 test, and it is listed here with that reason.
 
-ECO 1 is the one change since. It shortens the header fetch by one cycle, so that
-``FRAME_READY`` keeps the Interface specification's first bound, and it is made as a patch in
-``eco/`` on the frozen RTL and as a stage on the release's routed DEF (ECO 1 document). The
-files of ``rtl/`` stay as frozen.
+ECO 1 shortened the header fetch by one cycle, so that ``FRAME_READY`` keeps the Interface
+specification's first bound. It was made as a patch in ``eco/`` on the frozen RTL and as a stage
+on release 1.0's routed DEF (ECO 1 document), which gave release 1.1.
+
+Release 1.2 starts from release 1.1's function. ECO 1's patch is folded into ``rtl/``, the
+testbench and the specification, and the clock gates of section Power and clock gating are
+added for the power goal. The RTL of release 1.2 is frozen at the commit that added the gates,
+``0583077``, and is rebuilt from the tree by the whole flow, with the outline, pins and pin order
+of release 1.1.
 
 The outline of the frozen RTL is given in the table of section Floorplan (run
 ``route_n``). At 62% starting utilization and an aspect of 1.5:1, 1.440 mm2 of standard
