@@ -2,9 +2,54 @@ Clock trunk record
 ==================
 
 This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand.
-The trunk is every ``clk_core`` net from the clock pin to the clock pin of an engine clock gate, through
-buffers and inverters. The ungated regions branch off these nets. The layout holds 9 trunk nets
-to 4 clock gates.
+The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
+buffers and inverters. The ungated regions branch off these nets. The layout holds 17 trunk nets
+to 7 root-driven clock gates. The other 12 gates take their clock from the output of a root-driven
+gate, in its leaf tree, and have no trunk of their own.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Clock from
+   * - ``gen_engine[0].u_engine.u_clock_gate.u_cell``
+     - trunk
+   * - ``gen_engine[1].u_engine.u_clock_gate.u_cell``
+     - trunk
+   * - ``gen_engine[2].u_engine.u_clock_gate.u_cell``
+     - trunk
+   * - ``gen_engine[3].u_engine.u_clock_gate.u_cell``
+     - trunk
+   * - ``u_host.u_registers.u_config_gate.u_cell``
+     - trunk
+   * - ``u_payload.u_buffer_gate.u_cell``
+     - trunk
+   * - ``u_payload.u_hold_gate.u_cell``
+     - trunk
+   * - ``gen_engine[0].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``gen_engine[0].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[0].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``gen_engine[0].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[0].u_engine.u_table_gate.u_cell``
+     - ``gen_engine[0].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[1].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``gen_engine[1].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[1].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``gen_engine[1].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[1].u_engine.u_table_gate.u_cell``
+     - ``gen_engine[1].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[2].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``gen_engine[2].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[2].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``gen_engine[2].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[2].u_engine.u_table_gate.u_cell``
+     - ``gen_engine[2].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[3].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``gen_engine[3].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[3].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``gen_engine[3].u_engine.u_clock_gate.u_cell``
+   * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
+     - ``gen_engine[3].u_engine.u_clock_gate.u_cell``
 
 .. list-table:: Trunk layers
    :header-rows: 1
@@ -16,16 +61,16 @@ to 4 clock gates.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 1961
+     - 2939
      - 0.40
      - 0.40
      - 0.49
      - 0.42
    * - Metal5
-     - 2879
+     - 3878
      - 0.40
      - 0.40
-     - 0.48
+     - 0.47
      - 0.42
 
 The least width and spacing are twice those of the technology LEF. Vias are not counted as trunk
@@ -44,20 +89,20 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 9
-     - 0.74
+     - 38
+     - 1.80
      - not measured
    * - Metal3
-     - 31
-     - 4.08
+     - 49
+     - 10.80
      - not measured
    * - Metal4
-     - 3
-     - 2.31
-     - 0.59
+     - 2
+     - 0.21
+     - 0.55
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_clock_0`` (4.4 um), ``clock_gate_clock_1`` (6.3 um), ``clock_gate_clock_2`` (4.4 um) and ``clock_gate_clock_3`` (5.5 um).
+``clock_gate_clock_0`` (7.9 um), ``clock_gate_delayed_01`` (5.3 um), ``clock_gate_clock_1`` (6.9 um), ``clock_gate_delayed_12`` (6.2 um), ``clock_gate_clock_2`` (8.4 um), ``clock_gate_delayed_23`` (4.2 um), ``clock_gate_clock_3`` (6.5 um), ``clock_gate_delayed_34`` (6.7 um), ``clock_gate_clock_4`` (8.4 um), ``clock_gate_delayed_45`` (11.9 um), ``clock_gate_clock_5`` (3.4 um) and ``clock_gate_clock_6`` (3.3 um).
 
 Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
 no metal of another net comes closer than the least spacing.
@@ -77,40 +122,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 14979
-     - 0.307
-     - ``clkbuf_5_10_0_clk_core/A``
+     - 15187
+     - 0.364
+     - ``clock_gate_feed_0/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 14979
-     - 0.200
-     - ``clkbuf_5_10_0_clk_core/A``
+     - 15187
+     - 0.302
+     - ``clock_gate_feed_0/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 14979
-     - 0.140
-     - ``clkbuf_5_10_0_clk_core/A``
+     - 15187
+     - 0.258
+     - ``clock_gate_feed_0/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 14979
-     - 0.307
-     - ``clkbuf_5_10_0_clk_core/A``
+     - 15187
+     - 0.364
+     - ``clock_gate_feed_0/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 14979
-     - 0.200
-     - ``clkbuf_5_10_0_clk_core/A``
+     - 15187
+     - 0.302
+     - ``clock_gate_feed_0/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 14979
-     - 0.140
-     - ``clkbuf_5_10_0_clk_core/A``
+     - 15187
+     - 0.258
+     - ``clock_gate_feed_0/A``
      - 0
 
-The worst of the 6 readings is 0.307 ns at clkbuf_5_10_0_clk_core/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.364 ns at clock_gate_feed_0/A in func at slow_1p08V_125C, with
 0 readings over the limit.

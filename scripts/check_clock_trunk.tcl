@@ -458,12 +458,12 @@ puts $page ""
 puts $page "   * - Gate"
 puts $page "     - Clock from"
 foreach name [lsort -dictionary $root_gates] {
-    puts $page "   * - ``$name``"
+    puts $page "   * - ``[string map {\\ {}} $name]``"
     puts $page "     - trunk"
 }
 foreach name [lsort -dictionary [dict keys $branch_gates]] {
-    puts $page "   * - ``$name``"
-    puts $page "     - ``[dict get $branch_gates $name]``"
+    puts $page "   * - ``[string map {\\ {}} $name]``"
+    puts $page "     - ``[string map {\\ {}} [dict get $branch_gates $name]]``"
 }
 puts $page ""
 puts $page ".. list-table:: Trunk layers"
