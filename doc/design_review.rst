@@ -334,7 +334,8 @@ record cases that had to be worked and showed no fault.
        but the open window. The saving is measured by sign-off's power analysis rather
        than estimated (section Power and clock gating of the Design plan).
      - * ``make register-loads``
-       * sign-off power at the typical corner on ``test=workload`` against 61.5 mW
+       * sign-off power at the typical corner on ``test=workload`` against 61.5 mW (run
+         ``signoff_1_2``, 50.40 mW)
    * - G2
      - The configuration gate passes each write "at the edge at which the write takes
        effect". For a microcode high half taken by the core side at edge T, the gate passes
@@ -361,9 +362,7 @@ record cases that had to be worked and showed no fault.
        also requires no MATCH and no body sample behind the shut gate, and ``start`` is
        part of the enable. The receive CRC before the first MATCH is as in release 1.1,
        since the gate passes every edge at which it changes.
-     - * window assertion in every testbench run
-       * new case: ``CRC_OK`` before the first MATCH after a restart with a new
-         ``CRC_INIT``
+     - * window assertion in every testbench run (``make check-assertions``)
    * - G4
      - A mutant that holds a gate open (``config_enable = 1``, or a term added to any
        enable) changes no port and no readable register, since each register keeps its
@@ -378,9 +377,8 @@ record cases that had to be worked and showed no fault.
        specification's rule, and its bad inputs hold a root-driven gate and an engine-branch
        gate open. Each survivor of sign-off's draw is listed with the check or proof that
        catches it.
-     - * sign-off mutant draw with the edge assertions bound
-       * a case in ``tests/cases/`` with a gate held open, on which the clock gating
-         check fails
+     - * clock gating check and its bad inputs (``make check-clock-gating-bad``)
+       * sign-off mutant draw, survivors 4 and 12 (run ``signoff_1_2``)
    * - G5
      - The Design plan, section Clock tree, still defines the trunk as the nets down to
        each engine gate, while section Power and clock gating gives the trunk rule to the
@@ -410,9 +408,9 @@ record cases that had to be worked and showed no fault.
      - low
      - Behaviour correct. The specification now says the three edges are the first after
        the write, which for a stopped engine come with its start or a microcode access.
-     - * table assertion in every testbench run
-       * new case: ``CRC_POLY`` write in each of the three drain edges, then a start, with
-         8-bit chunks (8 lanes or 8b/10b)
+     - * table assertion in every testbench run (``make check-assertions``)
+       * clock gating check: ``CRC_POLY`` writes to a running and to a stopped engine, then
+         its start
    * - G7
      - Each gate's clock transition. The ``sg13g2_slgcp_1`` is the kit's only gate. At the
        slow corner with 0.3 ns input slew its GCLK rise transition is 0.26 ns at 39 fF and

@@ -220,7 +220,10 @@ came 0.28 ns before the ungated ones and the skew was 0.491 ns. After the tree, 
 (``sg13g2_buf_4``, about 0.14 ns each at the slow corner) go between a root-driven gate and its feed
 buffer until the mean latency of the gate's registers, those of its branch gates included, is within half
 a buffer of the ungated registers' mean, on placement parasitics (``cts_branches.txt``). The last run took
-one for each engine and for the configuration gate, and the skew was 0.361 ns on the routed layout.
+one for each engine and for the configuration gate, and the skew was 0.361 ns on the routed layout. The feed
+buffers of the four engine gates hang on one trunk net that runs across the engine tier, and the input
+of engine 0's feed buffer has the worst clock transition of the layout, 0.364 ns at the slow corner
+(run ``signoff_1_2``), against 0.307 ns in release 1.1, where three feeds shared such a net.
 
 The ``clk_core`` trunk is every net from the ``clk_core`` pin down to a root-driven clock gate, with the
 branches that leave it for the ungated regions.
