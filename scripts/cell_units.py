@@ -5,7 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|clock_gate_feed_|clk_axi_delay)")
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|clock_gate_feed_|clock_gate_delay_|clk_axi_delay)")
 ENGINE_CHILDREN = ("u_sequencer", "u_field_expander", "u_line_encoder", "u_response_monitor")
 HOST_CHILDREN = ("u_registers", "u_axi_slave")
 PAIR = re.compile(r"\( (\S+) (\S+) \)")
@@ -13,16 +13,19 @@ PAIR = re.compile(r"\( (\S+) (\S+) \)")
 def fail(message):
     sys.exit(f"cell_units: {message}")
 
+def open_input(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+
 def read_lefs(paths):
     directions = {}
     for path in paths:
         macro = None
         pin = None
-        try:
-            handle = open(path)
-        except OSError as error:
-            fail(f"cannot read {path}: {error.strerror}")
-        with handle:
+        with open_input(path) as handle:
             for line in handle:
                 words = line.split()
                 if not words:
@@ -49,11 +52,7 @@ def read_def(path):
     output_ports = set()
     section = None
     connections = None
-    try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with handle:
+    with open_input(path) as handle:
         for line in handle:
             if line.startswith("COMPONENTS "):
                 section = "components"
