@@ -836,7 +836,7 @@ the writes before and after it. The analysis that chose these groups is ``runs/p
 
 The gated flops and their share of the leaf tree were estimated at 25 mW of saving before the
 change. Sign-off measured 50.40 mW for release 1.2, 26.57 mW below release 1.1 and 11.1 mW inside the
-goal: 20.53 mW from the gated flops and 5.98 mW from the clock tree (``runs/power_recovery.rst``).
+goal: 20.53 mW from the gated flops and 5.95 mW from the clock tree (``runs/power_recovery.rst``).
 Three more groups were not gated, since the goal is met without them and each adds an enable path on a
 busier part of the design. The header holding registers of the descriptor queue (484 flops, 2.11 mW)
 load on every header, the command buffers of the field expanders (704 flops, 2.54 mW) would need the

@@ -16,8 +16,8 @@ same bench, plusargs and power settings. The tables are from ``make power-report
      - Change
    * - Clock tree (buffers, gate feeds and branch delays)
      - 17.68
-     - 11.70
-     - -5.98
+     - 11.73
+     - -5.95
    * - Registers
      - 51.33
      - 30.78
@@ -32,8 +32,8 @@ same bench, plusargs and power settings. The tables are from ``make power-report
      - 0.00
    * - Combinational logic and repair buffers
      - 6.63
-     - 6.56
-     - -0.07
+     - 6.53
+     - -0.10
    * - Decap leakage, latch
      - 0.03
      - 0.03
@@ -87,31 +87,31 @@ same bench, plusargs and power settings. The tables are from ``make power-report
      - Release 1.2
    * - ``payload_store``
      - 15.54
-     - 10.95
+     - 10.88
    * - ``register_file``
      - 14.17
-     - 3.03
+     - 3.06
    * - ``field_expander`` (4)
      - 13.34
-     - 13.23
+     - 13.28
    * - ``descriptor_queue``
      - 7.43
-     - 7.57
+     - 7.53
    * - ``response_monitor`` (4)
      - 7.12
-     - 1.46
+     - 1.48
    * - ``engine`` registers, the CRC tables among them (4)
      - 5.46
      - 0.25
    * - ``line_encoder`` (4)
      - 5.04
-     - 5.04
+     - 5.06
    * - ``sequencer`` (4)
      - 3.87
-     - 3.85
+     - 3.87
    * - ``lane_crossbar`` and ``reply_crossbar``
      - 4.32
-     - 4.38
+     - 4.36
    * - AXI4-Lite slave, reset synchronizers, ports
      - 0.66
      - 0.60
