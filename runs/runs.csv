@@ -47,5 +47,6 @@ gates_r1,2026-12-26,detailed route and sign-off power (15 new clock gates; skew 
 gates_r2,2026-12-26,detailed route (gated branches delayed to the ungated latency; skew 0.361 ns),flow (corner parasitics),0.090,0.000,0.112,0,0,1630921,112410,clock_branches.rst
 record_1_2,2026-12-26,sign-off of gates_r2 (all groups but decks; --record),sign-off,0.286,0.000,0.097,,,1630921,112410,release_1_2.rst
 views_1_2,2026-12-26,hand-off views of gates_r2 (make views compare-views compare-abstract),,,,,,,,,release_1_2.rst
-signoff_1_2a,2026-12-26,sign-off (make signoff from a clean checkout of d0e2440; record failed on release 1.0's figures),sign-off,0.286,0.000,0.097,0,,1630921,112410,release_1_2.rst
+signoff_1_2a,2026-12-26,sign-off (make signoff from a clean checkout of d0e2440; record failed on release 1.0's figures),sign-off,0.286,0.000,0.097,0,0,1630921,112410,release_1_2.rst
 ci_s,2026-12-26,continuous integration (.ci/run from a clean checkout of 7ee4d07; 1795 s),,,,,,,,,README.md
+signoff_1_2,2026-12-26,sign-off (make signoff from a clean checkout of f045d03; 4108 s),sign-off,0.286,0.000,0.097,0,0,1630921,112410,release_1_2.rst
