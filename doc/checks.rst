@@ -240,8 +240,8 @@ Each state is confirmed at the ports as well. ``ENGINE_ACTIVE`` shows the waitin
 and no halted one, ``STATUS.halted`` is set on every halted engine, ``QUEUE`` holds the queued header of
 each stopped engine, and ``STATUS`` bit 11 shows the held frame before the stop and its release after it.
 Microcode access responses are checked too (SLVERR for a running engine, DECERR above ``ENGINES``).
-The run of ``make check-clock-gating`` at 4 engines checks 512 counts in 6,792 cycles and takes about a
-second.
+The engine gates' part of the run at 4 engines checks 728 counts, the 512 of the windows above and
+those of the scenarios that the other gates add.
 
 The rule bounds the release of a frame with payload reads outstanding from below only, so a stop in a
 payload is held to 5 edges or more. The four engines stop 2 cycles apart in the 8-cycle period of the

@@ -700,19 +700,27 @@ The worst transition at any pin of either clock tree (buffers, gates, muxes and 
 clock pins) must be at most 0.4 ns at each corner and mode. A project script reads it
 on the final layout, and ``make signoff`` fails where a pin is over.
 
-.. list-table:: Clock trees (run ``route_q``, except where named)
+.. list-table:: Clock trees
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.2 (run ``signoff_1_2``)
+     - Release 1.0 (run ``route_q``)
    * - ``clk_core`` insertion delay and skew at sign-off
+     - 2.26 ns and 0.318 ns
      - 2.26 ns and 0.291 ns
-   * - ``clk_axi`` at the bridge registers (run ``route_n``)
-     - 1.887 ns against 1.912 ns for ``clk_core``, with 12 buffers after the pin
+   * - Clock gates, root-driven and inside the engines
+     - 7 and 12
+     - 4 and 0
    * - Worst clock transition, slow, typical and fast corners
+     - 0.364, 0.302 and 0.258 ns
      - 0.306, 0.200 and 0.140 ns
    * - Trunk on Metal4 and Metal5 at 0.40 um
-     - 1961 um and 2879 um
+     - 2,939 um and 3,878 um
+     - 1,961 um and 2,879 um
+
+The ``clk_axi`` tree reached 1.887 ns at the bridge registers against 1.912 ns for ``clk_core``, with 12
+buffers after its pin (run ``route_n``).
 
 The global router keeps the clock layers only for nets that drive buffers alone. A net that
 reaches the clock pin of a gate counts as a leaf and may take any signal layer. Each clock
