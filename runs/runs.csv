@@ -50,3 +50,4 @@ views_1_2,2026-12-26,hand-off views of gates_r2 (make views compare-views compar
 signoff_1_2a,2026-12-26,sign-off (make signoff from a clean checkout of d0e2440; record failed on release 1.0's figures),sign-off,0.286,0.000,0.097,0,0,1630921,112410,release_1_2.rst
 ci_s,2026-12-26,continuous integration (.ci/run from a clean checkout of 7ee4d07; 1795 s),,,,,,,,,README.md
 signoff_1_2,2026-12-26,sign-off (make signoff from a clean checkout of f045d03; 4108 s),sign-off,0.286,0.000,0.097,0,0,1630921,112410,release_1_2.rst
+ci_t,2026-12-26,continuous integration (.ci/run from a clean checkout of dc694ae; 1680 s),,,,,,,,,README.md

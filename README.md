@@ -71,7 +71,7 @@ row names another run. Each mode and corner's slack is the run's figure of that 
 | Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on | signoff_1_2, assertion check |
 | Coverage | 90% of lines and branches | 98.97% of lines, 98.24% of branches | signoff_1_2 |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%); control 20 of 20 (100%); each survivor caught by a project check or proved (Known limits) | signoff_1_2 |
-| Continuous integration | about 30 minutes | 30 minutes (1,795 s) from a clean checkout (section Continuous integration) | ci_s |
+| Continuous integration | about 30 minutes | 30 minutes (1,795 s) from a clean checkout beside two sign-off runs, 28 minutes (1,680 s) alone (section Continuous integration) | ci_s, ci_t |
 
 ## Earlier releases
 
@@ -163,7 +163,8 @@ stage can be run again from the one before it.
 
 `.ci/run` installs what the checks need beyond the machine's EDA set and runs `make ci` from an empty
 build folder. A run from a clean checkout (run `ci_s`, commit `7ee4d07`, with two whole sign-off runs beside it)
-took 1,795 s, 30 minutes, within the aim of 30 minutes. Each stage's time:
+took 1,795 s, 30 minutes, within the aim of 30 minutes, and a run alone on the machine from commit
+`dc694ae` (run `ci_t`) took 1,680 s. Each stage's time in run `ci_s`:
 
 | Stage | Time | Stage | Time |
 |---|---|---|---|
