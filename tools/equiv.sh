@@ -1,20 +1,35 @@
 #!/bin/bash
-# tools/equiv.sh [--bad CHANGE_SCRIPT] FINAL_DEF WORK_DIR
+# tools/equiv.sh [--test-mode 0|1] [--bad CHANGE_SCRIPT | --change CHANGE_SCRIPT] FINAL_DEF WORK_DIR
 # EQUIV_DESIGN names the design description of the RTL (design.json by default)
 set -uo pipefail
 
+# --bad expects a difference from the changed netlist, --change expects it to stay equivalent
+test_mode=0
 change_script=""
-if [ "${1:-}" = "--bad" ]; then
-    change_script=$2
+expect=equivalent
+while [ $# -gt 2 ]; do
+    case $1 in
+        --test-mode) test_mode=$2 ;;
+        --bad) change_script=$2; expect=different ;;
+        --change) change_script=$2 ;;
+        *) echo "FAIL equiv: unknown option $1"; exit 1 ;;
+    esac
     shift 2
-fi
+done
 final_def=$1
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET:-600}
+margin=${EQUIV_MARGIN:-300}
 engines=${ENGINES:-4}
 repo=$(pwd)
-check=equiv
-if [ -n "$change_script" ]; then check=equiv-bad; fi
+
+# scan_en is 0 in both modes, test_mode 1 selects the reset bypass of the capture cycle
+case $test_mode in
+    0) check=equiv ;;
+    1) check=equiv-capture ;;
+    *) echo "FAIL equiv: test mode $test_mode, where 0 or 1 is expected"; exit 1 ;;
+esac
+if [ $expect = different ]; then check=$check-bad; fi
 
 fail() {
     echo "FAIL $check: $*"
@@ -77,8 +92,8 @@ EOF
 
 candidate=inputs/netlist.v
 if [ -n "$change_script" ]; then
-    python3 "$change_script" "$work/inputs/netlist.v" "$work/inputs/netlist_bad.v" || fail "the netlist was not changed"
-    candidate=inputs/netlist_bad.v
+    python3 "$change_script" "$work/inputs/netlist.v" "$work/inputs/netlist_changed.v" || fail "the netlist was not changed"
+    candidate=inputs/netlist_changed.v
 fi
 
 # Registers are free under mode replace, because synthesis drops register bits that nothing reads
@@ -95,7 +110,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'clk_axi']
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
+constants: {scan_en: 0, test_mode: $test_mode}
 no_guess: true
 threads: $threads
 budget_wall_s: $budget
@@ -104,7 +119,7 @@ log_file: eqcheck.log
 EOF
 
 # the outer time-out covers a run that overstays its own budget
-(cd "$work" && timeout $((budget + 300)) eqcheck --config job.yaml) > "$work/output.txt" 2>&1
+(cd "$work" && timeout $((budget + margin)) eqcheck --config job.yaml) > "$work/output.txt" 2>&1
 status=$?
 grep -E 'Verdict|Found difference|diagnosis' "$work/output.txt" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'
 
@@ -123,30 +138,45 @@ fi
 read -r verdict seconds compared <<< "$summary"
 
 if [ $status -eq 124 ]; then
-    fail "time-out after $((budget + 300)) s"
+    fail "time-out after $((budget + margin)) s"
 fi
-if [ -z "$change_script" ]; then
+if [ $expect = equivalent ]; then
     if [ $status -ne 0 ] || [ "$verdict" != "EQUIVALENT" ]; then
         fail "exit $status, verdict $verdict, see $work/output.txt"
     fi
-    result="PASS equiv: equivalent in $seconds s, $compared points compared"
+    result="PASS $check: equivalent in $seconds s, $compared points compared"
+    if [ -n "$change_script" ]; then
+        result="PASS $check: the changed netlist is equivalent in $seconds s, $compared points compared"
+    fi
 else
     if [ $status -ne 1 ] || [ "$verdict" != "NOT-EQUIVALENT" ]; then
         fail "the changed netlist gave exit $status, verdict $verdict, where a difference is expected"
     fi
-    result="PASS equiv-bad: the changed netlist is not equivalent ($seconds s)"
+    result="PASS $check: the changed netlist is not equivalent ($seconds s)"
+fi
+
+# A change that acts on every register of a domain, such as its reset, leaves the pairing run thousands
+# of registers without a partner, so a bad case of that kind sets EQUIV_PAIRING=0 and is judged by the
+# proof alone.
+if [ "${EQUIV_PAIRING:-1}" = 0 ]; then
+    echo "$result, registers not paired"
+    exit 0
 fi
 
 # registers without a partner, from a second run that pairs them by name and stops where one has none
 sed -e 's/^mode: replace$/mode: strict\nregisters: paired/' -e 's/^report_json: .*/report_json: pairing.json/' \
     -e 's/^log_file: .*/log_file: pairing.log/' "$work/job.yaml" > "$work/pairing.yaml"
 grep -q '^registers: paired$' "$work/pairing.yaml" || fail "the pairing job was not written"
-(cd "$work" && timeout $((budget + 300)) eqcheck --config pairing.yaml) > "$work/pairing_output.txt" 2>&1
+(cd "$work" && timeout $((budget + margin)) eqcheck --config pairing.yaml) > "$work/pairing_output.txt" 2>&1
 status=$?
 if [ $status -eq 124 ]; then
-    fail "pairing run: time-out after $((budget + 300)) s"
+    fail "pairing run: time-out after $((budget + margin)) s"
+fi
+lists=(${EQUIV_UNPAIRED:-tools/equiv_unpaired.txt})
+if [ $test_mode = 1 ]; then
+    lists+=(${EQUIV_CAPTURE_UNPAIRED:-tools/equiv_capture_unpaired.txt})
 fi
 python3 tools/equiv_unpaired.py "$work/inputs/ref.v" "$work/$candidate" "$work/pairing.json" \
-    "${EQUIV_UNPAIRED:-tools/equiv_unpaired.txt}" "$work/unpaired.txt" ||
-    fail "registers without a partner are not those of ${EQUIV_UNPAIRED:-tools/equiv_unpaired.txt}, see $work/pairing_output.txt"
+    "${lists[0]}" "$work/unpaired.txt" "${lists[@]:1}" ||
+    fail "registers without a partner are not those of ${lists[*]}, see $work/pairing_output.txt"
 echo "$result"

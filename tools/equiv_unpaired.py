@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# tools/equiv_unpaired.py REFERENCE NETLIST PAIRING_REPORT EXPECTED_LIST OUTPUT_LIST
+# tools/equiv_unpaired.py REFERENCE NETLIST PAIRING_REPORT EXPECTED_LIST OUTPUT_LIST [EXPECTED_LIST...]
 import json
 import re
 import sys
@@ -8,9 +8,15 @@ REGISTER = re.compile(r"\\\$\w*dff\w*\s+#\(.*?\)\s*(\S+)\s*\((.*?)\);", re.S)
 Q_PIN = re.compile(r"\.Q\(\s*(\\\S+|\w+)\s*\)")
 WIRE = re.compile(r"^\s*wire\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
 NETLIST_REGISTER = re.compile(r"^\s*sg13g2_\w+\s+\\?(\S+?)\$_[A-Z0-9_]+_\s", re.M)
+NETLIST_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 GOLDEN_BIT = re.compile(r"(\S+?)\[(\d+)\]$")
 NAME = re.compile(r"[A-Za-z_][\w\[\].$]*$")
 GROUP = re.compile(r"\[(\w+)\]\s+(\S.*)$")
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
+REGISTER_OUTPUTS = {"Q", "Q_N", "GCLK"}
+UNREAD_GROUP = "no_fanout"
 
 
 class Unread(Exception):
@@ -43,6 +49,29 @@ def reference_bits(path):
 
 def netlist_registers(path):
     return set(NETLIST_REGISTER.findall(open(path).read()))
+
+
+def unread_registers(path, names):
+    """Netlist registers among names whose outputs are open or drive a net that nothing else names."""
+    if not names:
+        return set()
+    text = open(path).read()
+    uses = {}
+    for line in text.splitlines():
+        if line.lstrip().startswith("wire "):
+            continue
+        for token in TOKEN.findall(line):
+            uses[token] = uses.get(token, 0) + 1
+    unread = set()
+    for match in INSTANCE.finditer(text):
+        name = plain(match.group(2))
+        if name not in names:
+            continue
+        outputs = [net.strip() for pin, net in PIN.findall(match.group(3)) if pin in REGISTER_OUTPUTS]
+        nets = [token for net in outputs for token in TOKEN.findall(net)]
+        if all(uses.get(net, 0) == 1 for net in nets):
+            unread.add(name)
+    return unread
 
 
 def golden_name(cells, register):
@@ -83,8 +112,15 @@ def unpaired(cells, path):
     return found, stores
 
 
-def expected_list(path):
+def expected_list(paths):
     listed = {}
+    for path in paths:
+        listed.update(expected_groups(path, listed))
+    return listed
+
+
+def expected_groups(path, listed):
+    found = {}
     group = None
     try:
         lines = open(path).read().splitlines()
@@ -101,10 +137,10 @@ def expected_list(path):
         fields = line.split()
         if group is None or len(fields) != 2 or fields[0] not in ("rtl", "netlist") or not NAME.match(fields[1]):
             raise Unread(f"{path} line {number} not read: {line}")
-        if tuple(fields) in listed:
+        if tuple(fields) in listed or tuple(fields) in found:
             raise Unread(f"{path} line {number} lists {fields[1]} twice")
-        listed[tuple(fields)] = group
-    return listed
+        found[tuple(fields)] = group
+    return found
 
 
 def count(entries, side):
@@ -119,43 +155,57 @@ def described(entries):
 
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: equiv_unpaired.py REFERENCE NETLIST PAIRING_REPORT EXPECTED_LIST OUTPUT_LIST")
-    reference, netlist, report, expected, output = sys.argv[1:]
+    if len(sys.argv) < 6:
+        sys.exit("usage: equiv_unpaired.py REFERENCE NETLIST PAIRING_REPORT EXPECTED_LIST OUTPUT_LIST [EXPECTED_LIST...]")
+    reference, netlist, report, expected, output = sys.argv[1:6]
+    expected_paths = [expected] + sys.argv[6:]
+    expected = " and ".join(expected_paths)
 
     try:
         cells = reference_bits(reference)
         found, stores = unpaired(cells, report)
-        listed = expected_list(expected)
+        listed = expected_list(expected_paths)
 
         # the pairing is one to one, so the stores left over on both sides must balance
         if stores[0] - count(found, "rtl") != stores[1] - count(found, "netlist"):
             raise Unread(f"{count(found, 'rtl')} and {count(found, 'netlist')} unpaired of {stores[0]} and "
                          f"{stores[1]} stores do not balance, so the list is incomplete")
 
-        # the same RTL bits by name, from the register names that synthesis keeps
-        by_name = {bit for bits in cells.values() for bit in bits} - netlist_registers(netlist)
+        # the same RTL bits by name, from the register names that synthesis keeps, where a namesake that
+        # is unpaired as well leaves the bit unpaired
+        bits = {bit for bits in cells.values() for bit in bits}
+        namesakes = {NETLIST_SUFFIX.sub("", name) for side, name in found if side == "netlist"}
+        by_name = (bits - netlist_registers(netlist)) | (bits & namesakes)
         if by_name != {name for side, name in found if side == "rtl"}:
-            raise Unread(f"{len(by_name)} RTL register bits have no netlist register of their name, but the "
-                         f"pairing run leaves {count(found, 'rtl')} unpaired")
+            raise Unread(f"{len(by_name)} RTL register bits have no paired netlist register of their name, but "
+                         f"the pairing run leaves {count(found, 'rtl')} unpaired")
     except Unread as error:
         print(f"FAIL unpaired: {error}")
         return 1
 
+    # A netlist register that drives nothing reaches no compare point, such as a spare cell's, so it
+    # needs no line of the list. Its outputs are read from the netlist rather than trusted by name.
+    unlisted = {name for side, name in found - listed.keys() if side == "netlist"}
+    unread = {("netlist", name) for name in unread_registers(netlist, unlisted)}
+
     with open(output, "w") as file:
         file.write(f"# {described(found)} without a partner, written by tools/equiv_unpaired.py from {report}\n")
         for side, name in sorted(found, key=lambda entry: (entry[0] != "rtl", entry[1])):
-            file.write(f"{side} {name} {listed.get((side, name), 'unlisted')}\n")
+            group = UNREAD_GROUP if (side, name) in unread else listed.get((side, name), "unlisted")
+            file.write(f"{side} {name} {group}\n")
 
     groups = {}
     for entry, group in listed.items():
         if entry in found:
             groups[group] = groups.get(group, 0) + 1
+    if unread:
+        groups[UNREAD_GROUP] = len(unread)
     summary = ", ".join(f"{group} {number}" for group, number in groups.items())
-    missing = sorted(found - listed.keys())
+    missing = sorted(found - listed.keys() - unread)
     extra = sorted(listed.keys() - found)
     if missing or extra:
-        print(f"FAIL unpaired: {described(found)} without a partner, where {expected} lists {described(listed)}")
+        print(f"FAIL unpaired: {described(found)} without a partner, where {expected} "
+              f"list{'s' * (len(expected_paths) == 1)} {described(listed)}")
         for side, name in missing:
             print(f"not listed: {side} {name}")
         for side, name in extra:

@@ -22,7 +22,12 @@ EQUIV_DIR ?= build/equiv
 EQUIV_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=600 ENGINES=$(ENGINES) \
 	EQUIV_NETLIST_RUN="$(LAYOUT_CHECK_RUN)" tools/equiv.sh
 
-.PHONY: equiv equiv-bad equiv-unpaired-bad eco-equiv
+# the capture cycle, test_mode 1 and scan_en 0, with budgets that keep its bad case of three runs under
+# twenty minutes
+EQUIV_CAPTURE_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=300 EQUIV_MARGIN=60 ENGINES=$(ENGINES) \
+	EQUIV_NETLIST_RUN="$(LAYOUT_CHECK_RUN)" tools/equiv.sh
+
+.PHONY: equiv equiv-bad equiv-unpaired-bad equiv-capture equiv-capture-bad eco-equiv
 
 # This file is read before Makefile.flow names the results folder, so the prerequisites are expanded
 # a second time, and the default goal is handed back to the makefile that includes this one.
@@ -47,6 +52,26 @@ equiv-unpaired-bad: $$(RESULTS)/6_final.def
 	    grep -qF -- "$$line" $(EQUIV_DIR)/unpaired_bad.txt || { echo "FAIL equiv-unpaired-bad: missed $$line"; exit 1; }; \
 	done < tests/cases/equiv_unpaired_bad/expected.txt; \
 	echo "PASS equiv-unpaired-bad: the incomplete list failed as expected"
+
+# the final netlist in the capture cycle, with the reset bypass in force
+equiv-capture: $$(RESULTS)/6_final.def
+	$(EQUIV_CAPTURE_RUN) --test-mode 1 $< $(EQUIV_DIR)/capture
+
+# the bypass multiplexer of the core reset made to select the synchronized reset in test mode as well,
+# which the capture proof must find and the functional proof must not
+equiv-capture-bad: $$(RESULTS)/6_final.def
+	@mkdir -p $(EQUIV_DIR)
+	@status=0; \
+	EQUIV_PAIRING=0 $(EQUIV_CAPTURE_RUN) --test-mode 1 --bad tests/cases/equiv_capture_bad/break_bypass.py $< $(EQUIV_DIR)/capture_bad \
+	    > $(EQUIV_DIR)/capture_bad.txt 2>&1 || status=1; \
+	$(EQUIV_CAPTURE_RUN) --change tests/cases/equiv_capture_bad/break_bypass.py $< $(EQUIV_DIR)/capture_bad_functional \
+	    >> $(EQUIV_DIR)/capture_bad.txt 2>&1 || status=1; \
+	cat $(EQUIV_DIR)/capture_bad.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL equiv-capture-bad: see $(EQUIV_DIR)/capture_bad.txt"; exit 1; fi; \
+	while read -r line; do \
+	    grep -qF -- "$$line" $(EQUIV_DIR)/capture_bad.txt || { echo "FAIL equiv-capture-bad: missed $$line"; exit 1; }; \
+	done < tests/cases/equiv_capture_bad/expected.txt; \
+	echo "PASS equiv-capture-bad: the broken bypass shows in the capture cycle alone"
 
 # the ECO layout against the patched RTL
 eco-equiv: $$(ECO_RESULTS)/6_final.def
