@@ -24,7 +24,7 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration, one stage after another, each with its time
-CI_STAGES = test sizes gds check-route check-floorplan check-floorplan-bad early check-reset-x check-assertions check-clock-gating checks-bad equiv equiv-bad equiv-unpaired-bad eco-cones-bad views views-bad compare-views compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad power-report-bad prove-mutant prove-mutant-bad
+CI_STAGES = test sizes gds check-route check-spare-cells check-floorplan check-floorplan-bad early check-reset-x check-assertions check-clock-gating checks-bad equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad views views-bad compare-views compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad power-report-bad prove-mutant prove-mutant-bad
 
 ci:
 	@mkdir -p build
@@ -38,7 +38,8 @@ ci:
 # whole sign-off with the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) checks CLOCK_TRUNK_RECORD=$(CHECKS_DIR)/clock_trunk.rst || status=1; exit $$status
+	$(MAKE) checks CLOCK_TRUNK_RECORD=$(CHECKS_DIR)/clock_trunk.rst || status=1; \
+	$(MAKE) equiv-capture || status=1; exit $$status
 
 # endpoint slack of the flow's timer on the flow's corner parasitics against sign-off's timer on the
 # parasitics of the last whole sign-off run, at the slow and fast corners

@@ -50,14 +50,44 @@ proc root_driven {gate} {
     }
     return 0
 }
+# A gate below another takes its clock from the upper gate's output through buffers alone.
+proc branch_gate {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return 1 }
+        if {[$driver findITerm A] eq "NULL"} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+# A gate below takes its feed from the output of the first buffer after the upper gate, the root of the
+# upper gate's tree, so that its path runs on buffers alone and ends early enough to be balanced by delay.
+proc upper_root {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return [[$inst findITerm X] getNet] }
+    }
+    error "cts: no buffer after the gate above [$gate getName]"
+}
+set db [ord::get_db]
 set feed_reach [ord::microns_to_dbu 4.0]
 set gates {}
+set branch_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [root_driven $inst]} { lappend gates $inst }
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[root_driven $inst]} { lappend gates $inst } elseif {[branch_gate $inst]} { lappend branch_gates $inst }
 }
-puts "root-driven clock gates: [llength $gates]"
+puts "root-driven clock gates: [llength $gates], gates below them: [llength $branch_gates]"
 set feeds 0
-foreach gate $gates {
+foreach gate [concat $gates $branch_gates] {
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
     set driver [net_driver $net]
@@ -66,15 +96,20 @@ foreach gate $gates {
     set driver_box [$driver getBBox]
     set distance [expr {abs([$gate_box xMin] - [$driver_box xMin]) + abs([$gate_box yMin] - [$driver_box yMin])}]
     if {[llength [net_loads $net]] == 1 && $distance <= $feed_reach} continue
-    set feed [odb::dbInst_create $block [$driver getMaster] "clock_gate_feed_$feeds"]
-    set feed_net [odb::dbNet_create $block "clock_gate_clock_$feeds"]
-    $feed_net setSigType CLOCK
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} { set driver_input $iterm }
         if {[$iterm isOutputSignal]} { set driver_output $iterm }
     }
-    [$feed findITerm [[$driver_input getMTerm] getName]] connect [$driver_input getNet]
-    [$feed findITerm [[$driver_output getMTerm] getName]] connect $feed_net
+    if {$gate in $branch_gates} {
+        set feed [odb::dbInst_create $block [$db findMaster $branch_feed_buffer] "clock_gate_feed_$feeds"]
+        [$feed findITerm A] connect [upper_root $gate]
+        [$feed findITerm X] connect [set feed_net [odb::dbNet_create $block "clock_gate_clock_$feeds"]]
+    } else {
+        set feed [odb::dbInst_create $block [$driver getMaster] "clock_gate_feed_$feeds"]
+        [$feed findITerm [[$driver_input getMTerm] getName]] connect [$driver_input getNet]
+        [$feed findITerm [[$driver_output getMTerm] getName]] connect [set feed_net [odb::dbNet_create $block "clock_gate_clock_$feeds"]]
+    }
+    $feed_net setSigType CLOCK
     $clock_pin disconnect
     $clock_pin connect $feed_net
     $feed setLocation [$gate_box xMin] [$gate_box yMin]
@@ -88,6 +123,69 @@ foreach gate $gates {
     incr feeds
 }
 puts "clock gate feeds: $feeds"
+
+# one driver for each distant gate
+# Feeds far from the driver of their net would share one long net, whose far end is slow at the slow
+# corner (0.364 ns at engine 0's feed in release 1.2). Each feed of a root-driven gate farther than the
+# source reach from that driver gets a copy of the driver of its own, beside it and driven from its
+# input, so the long net carries one load and keeps the driver's latency.
+set sources 0
+foreach gate $gates {
+    set feed [net_driver [[$gate findITerm CLK] getNet]]
+    set feed_input [$feed findITerm A]
+    set driver [net_driver [$feed_input getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+    set feed_box [$feed getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$feed_box xMin] - [$driver_box xMin]) + abs([$feed_box yMin] - [$driver_box yMin])}]
+    if {$distance <= [ord::microns_to_dbu $source_reach] || [llength [net_loads [$feed_input getNet]]] == 1} continue
+    set source [odb::dbInst_create $block [$driver getMaster] "clock_gate_source_$sources"]
+    set source_net [odb::dbNet_create $block "clock_gate_trunk_$sources"]
+    $source_net setSigType CLOCK
+    [$source findITerm A] connect [[$driver findITerm A] getNet]
+    [$source findITerm X] connect $source_net
+    $feed_input disconnect
+    $feed_input connect $source_net
+    $source setLocation [$driver_box xMin] [$driver_box yMin]
+    $source setPlacementStatus PLACED
+    incr sources
+}
+puts "clock gate sources: $sources"
+
+# repeaters on long trunk runs
+# a trunk run longer than the trunk reach gets buffers of the root's size spread along it, one for each
+# reach, since a single driver leaves the far end slow at the slow corner
+proc repeat_run {load_iterm} {
+    global block db repeaters trunk_reach clock_root_buffer
+    set driver [net_driver [$load_iterm getNet]]
+    set load_box [[$load_iterm getInst] getBBox]
+    set driver_box [$driver getBBox]
+    set dx [expr {[$load_box xMin] - [$driver_box xMin]}]
+    set dy [expr {[$load_box yMin] - [$driver_box yMin]}]
+    set count [expr {int(ceil(double(abs($dx) + abs($dy)) / [ord::microns_to_dbu $trunk_reach])) - 1}]
+    set net [$load_iterm getNet]
+    for {set index 1} {$index <= $count} {incr index} {
+        set repeater [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "clock_trunk_repeater_$repeaters"]
+        set output [odb::dbNet_create $block "clock_trunk_repeated_$repeaters"]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        $repeater setLocation [expr {[$driver_box xMin] + $dx * $index / ($count + 1)}] [expr {[$driver_box yMin] + $dy * $index / ($count + 1)}]
+        $repeater setPlacementStatus PLACED
+        set net $output
+        incr repeaters
+    }
+    if {$count > 0} {
+        $load_iterm disconnect
+        $load_iterm connect $net
+    }
+}
+set repeaters 0
+foreach gate $gates {
+    set feed [net_driver [[$gate findITerm CLK] getNet]]
+    repeat_run [$feed findITerm A]
+}
+puts "clock trunk repeaters: $repeaters"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -97,10 +195,12 @@ set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 
 # gated branches against the ungated registers
-# The tree builder takes each root-driven gate's clock pin as one sink and builds the tree below the gate
-# apart, so a gated branch can end well before the ungated registers. Buffers between a gate and its
-# feed delay that whole branch, the gates inside an engine included, until its mean latency at the slow
-# corner is within half a buffer of the ungated registers' mean.
+# The tree builder takes each gate's clock pin as one sink and builds the tree below the gate apart, so a
+# gated group can end well before or after the ungated registers. Each group is moved towards the
+# ungated registers' mean at the slow corner by buffers in one of three places: between a root-driven
+# gate and its feed for the whole branch, between the root of an engine gate's tree and the rest of that
+# tree for the engine's own registers, and between a lower gate and its feed for that gate's registers.
+# The first takes what every group of the branch is early by, the others the rest.
 proc clock_sinks {net stop_at_gates} {
     set sinks {}
     set todo [list $net]
@@ -128,28 +228,83 @@ proc mean_latency {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# the tree loads of the first buffer after a gate, feeds of lower gates left out
+proc tree_loads {gate} {
+    set root_net [upper_root_net [[$gate findITerm GCLK] getNet]]
+    set loads {}
+    foreach iterm [net_loads $root_net] {
+        if {![string match clock_gate_feed_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    return [list $root_net $loads]
+}
+proc upper_gate {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+proc upper_root_net {net} {
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return [[$inst findITerm X] getNet] }
+    }
+    return $net
+}
+
 set ungated_sinks [clock_sinks [[$block findBTerm clk_core] getNet] 1]
 set ungated_latency [mean_latency $ungated_sinks]
 set record [open $reports/cts_branches.txt w]
 puts $record [format "ungated %d clock pins %.3f ns" [llength $ungated_sinks] $ungated_latency]
 set delays 0
-set step 0.10
+set step 0.15
+proc delay_at {net_name location loads} {
+    global delays axi_delay_buffer
+    set pins {}
+    foreach iterm $loads { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+    if {[llength $pins]} {
+        insert_buffer -load_pins $pins -buffer_cell $axi_delay_buffer \
+            -buffer_name clock_gate_delay_$delays -net_name clock_gate_delayed_$delays -location $location
+    } else {
+        insert_buffer -net $net_name -buffer_cell $axi_delay_buffer \
+            -buffer_name clock_gate_delay_$delays -net_name clock_gate_delayed_$delays -location $location
+    }
+    incr delays
+    estimate_parasitics -placement
+}
+proc place_of {inst} {
+    list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] yMin]]
+}
 foreach gate $gates {
-    set sinks [clock_sinks [[$gate findITerm GCLK] getNet] 0]
-    set location [[$gate getBBox] xMin]
-    set gate_y [[$gate getBBox] yMin]
-    set previous ""
+    set own [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+    set lower {}
+    foreach branch $branch_gates {
+        if {[upper_gate $branch] eq $gate} { lappend lower $branch [clock_sinks [[$branch findITerm GCLK] getNet] 1] }
+    }
     for {set count 0} {$count <= 4} {incr count} {
-        set latency [mean_latency $sinks]
-        if {$previous ne ""} { set step [expr {$latency - $previous}] }
-        puts $record [format "%s buffers %d %d clock pins %.3f ns" [$gate getName] $count [llength $sinks] $latency]
-        if {$ungated_latency - $latency <= $step / 2.0} break
-        insert_buffer -net [[[$gate findITerm CLK] getNet] getName] -buffer_cell $axi_delay_buffer \
-            -buffer_name clock_gate_delay_$delays -net_name clock_gate_delayed_$delays \
-            -location [list [ord::dbu_to_microns $location] [ord::dbu_to_microns $gate_y]]
-        incr delays
-        estimate_parasitics -placement
-        set previous $latency
+        set early [expr {$ungated_latency - [mean_latency $own]}]
+        foreach {branch sinks} $lower { set early [expr {min($early, $ungated_latency - [mean_latency $sinks])}] }
+        puts $record [format "%s branch buffers %d early %.3f ns" [$gate getName] $count $early]
+        if {$early <= $step / 2.0} break
+        delay_at [[[$gate findITerm CLK] getNet] getName] [place_of $gate] {}
+    }
+    if {[llength $lower]} {
+        for {set count 0} {$count <= 4} {incr count} {
+            set latency [mean_latency $own]
+            puts $record [format "%s tree buffers %d %d clock pins %.3f ns" [$gate getName] $count [llength $own] $latency]
+            if {$ungated_latency - $latency <= $step / 2.0} break
+            lassign [tree_loads $gate] root_net loads
+            delay_at [$root_net getName] [place_of [net_driver $root_net]] $loads
+        }
+    }
+    foreach {branch sinks} $lower {
+        for {set count 0} {$count <= 4} {incr count} {
+            set latency [mean_latency $sinks]
+            puts $record [format "%s buffers %d %d clock pins %.3f ns" [$branch getName] $count [llength $sinks] $latency]
+            if {$ungated_latency - $latency <= $step / 2.0} break
+            delay_at [[[$branch findITerm CLK] getNet] getName] [place_of $branch] {}
+        }
     }
 }
 close $record
@@ -204,6 +359,17 @@ foreach inst [$block getInsts] {
 set trunk_nets [list [[$block findBTerm clk_core] getNet]]
 dict for {name driver} $trunk_drivers {
     lappend trunk_nets [[$driver findITerm X] getNet]
+}
+
+# the paths from each engine gate down to the gates below it take the rule too
+foreach gate $branch_gates {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {$net ni $trunk_nets} { lappend trunk_nets $net }
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
 }
 set record [open $reports/cts_trunk.txt w]
 foreach net $trunk_nets {

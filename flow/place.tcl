@@ -129,6 +129,7 @@ puts "tie trees: $new_ties pins take their own tie cells"
 write_def $results/3_1_global.def
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # repair and legal placement
 estimate_parasitics -placement

@@ -74,3 +74,35 @@ source $platform/setRC.tcl
 # limits and the chains get hold repair. Neither has an input delay, so no path is timed from them.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
+
+# parasitics at each corner
+# the extraction rules are nominal. Sign-off extracts with the same rules and takes the capacitance 12%
+# over nominal at the slow corner and 12% under at the fast one, so each corner here reads a copy of the
+# nominal file with that capacitance unit.
+proc read_corner_parasitics {spef} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner factor} $::extraction_spread {
+        set copy [file rootname $spef]_$corner.spef
+        set channel [open $copy w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
+        close $channel
+        read_spef -corner $corner $copy
+    }
+}
+
+# the pins of every net, to find the nets that an edit touched
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set state {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend state "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $state]
+    }
+    return $pins
+}

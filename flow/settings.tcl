@@ -69,6 +69,28 @@ set top_strap_pitch 75.6
 set place_density 0.72
 set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
 
+# spare cells
+# groups for metal-only changes, derived in the Design plan, section Spare cells. Each group is one row
+# of cells named spare_<group>_<role>, with its inputs on its own two tie cells and its outputs open.
+set spare_prefix spare_
+set spare_groups 138
+set spare_cells {
+    tie_high sg13g2_tiehi
+    tie_low sg13g2_tielo
+    register sg13g2_dfrbp_1
+    and_or sg13g2_a22oi_1
+    mux sg13g2_mux2_1
+    nand sg13g2_nand2_1
+    nor sg13g2_nor2_1
+    inverter sg13g2_inv_2
+    buffer sg13g2_buf_4
+}
+set spare_high_pins {register/RESET_B and_or/A1 and_or/A2 and_or/B1 and_or/B2 nand/A nand/B inverter/A}
+set spare_area_share 0.01
+set spare_control_width 8
+set spare_reach 300.0
+set spare_group_extent 50.0
+
 # repair
 # slew and load are repaired with a fifth of each limit in hand, because the routed wires of nets that
 # cross the macro rows come out longer than their estimates.
@@ -85,6 +107,9 @@ set clock_max_skew 0.15
 set trunk_layers Metal4:Metal5
 set trunk_width 0.40
 set trunk_spacing 0.42
+set source_reach 300.0
+set trunk_reach 2000.0
+set branch_feed_buffer sg13g2_buf_8
 set hold_margin 0.15
 set axi_delay_buffer sg13g2_buf_4
 
@@ -98,6 +123,12 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set extraction_rules $platform/rcx_patterns.rules
 set extraction_spread {slow 1.12 fast 0.88}
+
+# clock balance on the routed wires
+# the latencies are read as the layout check reads them. The delays are those of each cell at the slow
+# corner into one clock pin.
+set balance_rules $platform/IHP_rcx_patterns.rules
+set balance_cells {sg13g2_buf_1 0.125 sg13g2_buf_2 0.135 sg13g2_buf_4 0.157 sg13g2_dlygate4sd1_1 0.230 sg13g2_dlygate4sd2_1 0.310}
 
 # repair on the routed wires
 # the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow

@@ -1,0 +1,367 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read.tcl]
+keep_port_buffers
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source [file join [file dirname [info script]] supply.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# clock latencies on the routed wires
+# The clock tree stage balances the gated groups on placement estimates, which put some branches up to
+# 0.1 ns off their routed latency. Here each group's latency at the slow corner is read from the routed
+# wires, extracted with the rules and the capacitance spread of the layout check, without derates, and
+# the delay chains are set again.
+proc extract_latencies {name} {
+    global results balance_rules
+    extract_parasitics -ext_model_file $balance_rules
+    write_spef $results/$name.spef
+    read_corner_parasitics $results/$name.spef
+    unset_timing_derate
+    report_tns
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc clock_sinks {net} {
+    set sinks {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
+                lappend sinks $pin
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                lappend todo [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $sinks
+}
+proc latency_range {pins} {
+    set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+proc upper_gate {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
+        if {[$driver findITerm A] eq "NULL"} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# chains
+# A chain is a row of delay cells in front of a set of clock pins: the gate's clock pin for a whole
+# branch or a lower gate's group, or the loads of an engine tree's root buffer for the engine's own
+# registers. Its cells are named clock_gate_delay_*.
+proc chain_of {loads} {
+    set chain {}
+    set net [[lindex $loads 0] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clock_gate_delay_* [$driver getName]]} break
+        set chain [linsert $chain 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+proc gate_loads {gate} { list [$gate findITerm CLK] }
+proc tree_loads {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { set net [[$inst findITerm X] getNet]; break }
+    }
+    set loads {}
+    foreach iterm [net_loads $net] {
+        set name [[$iterm getInst] getName]
+        if {[string match clock_gate_feed_* $name]} continue
+        if {[string match clock_gate_delay_* $name]} {
+            set loads {}
+            foreach tail [net_loads [[[lindex [chain_of [net_loads [[[$iterm getInst] findITerm X] getNet]]] end] findITerm X] getNet]] { lappend loads $tail }
+            return $loads
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+proc chain_delay {chain} {
+    if {![llength $chain]} { return 0.0 }
+    set first [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
+    set last [get_property [get_pins "[[lindex $chain end] getName]/X"] arrival_max_rise]
+    expr {$last - $first}
+}
+
+# delay cells
+# each takes the place of an old chain cell or of a decap cell of its own width near the chain, so that
+# no other cell moves
+proc decap_for {master x y} {
+    global decap_sites
+    set width [$master getWidth]
+    set best ""
+    set distance -1
+    dict for {name site} $decap_sites {
+        lassign $site inst site_width dx dy
+        if {$site_width < $width} continue
+        set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < 0 || $gap < $distance} {
+            set best $name
+            set distance $gap
+        }
+    }
+    if {$best eq ""} { error "balance: no decap cell of the width of [$master getName] among [dict size $decap_sites] decap cells" }
+    set inst [lindex [dict get $decap_sites $best] 0]
+    dict unset decap_sites $best
+    return $inst
+}
+proc remove_chain {chain} {
+    if {![llength $chain]} { return {} }
+    set input [[[lindex $chain 0] findITerm A] getNet]
+    set output [[[lindex $chain end] findITerm X] getNet]
+    foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    set places {}
+    foreach inst $chain {
+        lappend places [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
+        set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {$net ne "NULL" && $net ne $input && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+        }
+    }
+    return $places
+}
+
+# a new chain takes the places of the old one first, then decap sites near it
+proc build_chain {loads masters x y places} {
+    global block db
+    set net [[lindex $loads 0] getNet]
+    foreach name $masters {
+        set master [$db findMaster $name]
+        set place ""
+        for {set index 0} {$index < [llength $places]} {incr index} {
+            if {[lindex $places $index 3] >= [$master getWidth]} {
+                set place [lindex $places $index]
+                set places [lreplace $places $index $index]
+                break
+            }
+        }
+        if {$place eq ""} {
+            set decap [decap_for $master $x $y]
+            set place [list {*}[$decap getLocation] [$decap getOrient] [$master getWidth]]
+            odb::dbInst_destroy $decap
+        }
+        lassign $place cell_x cell_y orient
+        set cell [odb::dbInst_create $block $master "clock_gate_delay_b$::delays"]
+        set output [odb::dbNet_create $block "clock_gate_delayed_b$::delays"]
+        $output setSigType CLOCK
+        $cell setOrient $orient
+        $cell setLocation $cell_x $cell_y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        assign_ndr -ndr clock_trunk -net [$output getName]
+        set net $output
+        incr ::delays
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach place $places {
+        lassign $place cell_x cell_y orient width
+        foreach decap {sg13g2_decap_8 sg13g2_decap_4} {
+            if {[[$db findMaster $decap] getWidth] > $width} continue
+            set filler [odb::dbInst_create $block [$db findMaster $decap] "clock_balance_decap_$::decaps"]
+            $filler setOrient $orient
+            $filler setLocation $cell_x $cell_y
+            $filler setPlacementStatus PLACED
+            incr ::decaps
+            break
+        }
+    }
+}
+
+# the chain of cells nearest a delay, from the slow corner's delays of the chain's cells. Cells wider
+# than the larger decap cell fit only into the places of the old chain.
+proc nearest_chain {target places} {
+    global balance_cells db
+    set widest 0
+    foreach {name delay} $balance_cells {
+        set widest [expr {max($widest, [[$db findMaster sg13g2_decap_8] getWidth])}]
+    }
+    set wide_places 0
+    foreach place $places {
+        if {[lindex $place 3] > $widest} { incr wide_places }
+    }
+    set best {}
+    set error [expr {abs($target)}]
+    set names [dict keys $balance_cells]
+    foreach a [concat {{}} $names] {
+        foreach b [concat {{}} $names] {
+            foreach c [concat {{}} $names] {
+                set chain [concat $a $b $c]
+                set delay 0.0
+                set wide 0
+                foreach name $chain {
+                    set delay [expr {$delay + [dict get $balance_cells $name]}]
+                    if {[[$db findMaster $name] getWidth] > $widest} { incr wide }
+                }
+                if {$wide > $wide_places} continue
+                if {abs($target - $delay) < $error - 1e-6} {
+                    set best $chain
+                    set error [expr {abs($target - $delay)}]
+                }
+            }
+        }
+    }
+    return [lsort -command {apply {{a b} {expr {[[$::db findMaster $b] getWidth] - [[$::db findMaster $a] getWidth]}}}} $best]
+}
+
+# groups
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+}
+proc group_report {label} {
+    global block gates reports
+    set channel [open $reports/clock_balance.txt a]
+    set all {}
+    set ungated [clock_sinks [[$block findBTerm clk_core] getNet]]
+    lassign [latency_range $ungated] low high
+    puts $channel [format "%s ungated %d clock pins %.3f to %.3f ns" $label [llength $ungated] $low $high]
+    lappend all $low $high
+    foreach gate $gates {
+        set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+        lassign [latency_range $sinks] low high
+        lappend all $low $high
+        puts $channel [format "%s %s %d clock pins %.3f to %.3f ns" $label [$gate getName] [llength $sinks] $low $high]
+    }
+    puts $channel [format "%s skew %.3f ns" $label [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    close $channel
+}
+
+global_route
+set before [net_pins]
+global_route -start_incremental
+extract_latencies 5_balance
+close [open $reports/clock_balance.txt w]
+group_report before
+
+# targets
+# every group is set to the middle of the ungated registers' range, which leaves the least skew. A
+# branch chain takes what all groups of its branch share, the chains below it the rest.
+lassign [latency_range [clock_sinks [[$block findBTerm clk_core] getNet]]] low high
+set middle [expr {($low + $high) / 2.0}]
+set plans {}
+foreach gate $gates {
+    if {[upper_gate $gate] ne ""} continue
+    set own [clock_sinks [[$gate findITerm GCLK] getNet]]
+    lassign [latency_range $own] low high
+    set branch_chain [chain_of [gate_loads $gate]]
+    set branch_delay [chain_delay $branch_chain]
+    set lower {}
+    foreach other $gates {
+        if {[upper_gate $other] eq $gate} { lappend lower $other }
+    }
+    if {![llength $lower]} {
+        dict set plans [$gate getName] [list gate $gate [expr {$branch_delay + $middle - ($low + $high) / 2.0}]]
+        continue
+    }
+    set tree_delay [chain_delay [chain_of [tree_loads $gate]]]
+    set wanted [dict create tree [expr {$branch_delay + $tree_delay + $middle - ($low + $high) / 2.0}]]
+    foreach other $lower {
+        lassign [latency_range [clock_sinks [[$other findITerm GCLK] getNet]]] other_low other_high
+        set other_delay [chain_delay [chain_of [gate_loads $other]]]
+        dict set wanted [$other getName] [expr {$branch_delay + $other_delay + $middle - ($other_low + $other_high) / 2.0}]
+    }
+    set shared [expr {max(0.0, [tcl::mathfunc::min {*}[dict values $wanted]])}]
+    dict set plans [$gate getName] [list gate $gate $shared]
+    dict set plans [$gate getName]/tree [list tree $gate [expr {max(0.0, [dict get $wanted tree] - $shared)}]]
+    foreach other $lower {
+        dict set plans [$other getName] [list gate $other [expr {max(0.0, [dict get $wanted [$other getName]] - $shared)}]]
+    }
+}
+
+# chains rebuilt
+# the tree builder's cells come back from the database as dont_touch, so the chains and their loads are
+# released first
+foreach inst [$block getInsts] {
+    if {[string match clock_gate_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match clkbuf_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+set delays 0
+set decaps 0
+set decap_sites [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_decap_* [$master getName]]} {
+        dict set decap_sites [$inst getName] [list $inst [$master getWidth] {*}[$inst getLocation]]
+    }
+}
+set channel [open $reports/clock_balance.txt a]
+dict for {name plan} $plans {
+    lassign $plan kind gate delay
+    set loads [expr {$kind eq "tree" ? [tree_loads $gate] : [gate_loads $gate]}]
+    set chain [chain_of $loads]
+    set anchor [expr {$kind eq "tree" ? [net_driver [[lindex $loads 0] getNet]] : $gate}]
+    if {[llength $chain]} { set anchor [lindex $chain 0] }
+    set old_places [lmap inst $chain {list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]}]
+    set masters [nearest_chain $delay $old_places]
+    puts $channel [format "chain %s %.3f ns: %s for %s" $name $delay [expr {[llength $masters] ? $masters : "none"}] \
+        [expr {[llength $chain] ? [lmap inst $chain {[$inst getMaster] getName}] : "none"}]]
+    if {[lsort [lmap inst $chain {[$inst getMaster] getName}]] eq [lsort $masters]} continue
+    lassign [$anchor getLocation] x y
+    set places [remove_chain $chain]
+    set loads [expr {$kind eq "tree" ? [tree_loads $gate] : [gate_loads $gate]}]
+    build_chain $loads $masters $x $y $places
+}
+close $channel
+global_connect
+
+# the nets whose pins changed are routed again
+set after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict exists $after $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {![dict exists $after $name]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $reports/clock_balance_congestion.rpt
+detailed_route -output_drc $reports/clock_balance_drc.rpt -verbose 1
+check_placement -verbose
+
+extract_latencies 5_balanced
+group_report after
+set channel [open $reports/clock_balance.txt a]
+puts $channel "nets routed again: $rerouted"
+close $channel
+write_def $results/5_3_balance.def

@@ -1,0 +1,67 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read.tcl]
+keep_port_buffers
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+source [file join [file dirname [info script]] supply.tcl]
+global_route
+set record [open $reports/route_wns.txt a]
+
+# repair on the routed wires
+# the detailed router takes a few nets round the ends of the macro rows, far longer than their global
+# routes, so slew, load and timing are repaired once more on the extracted wires and the changed nets
+# routed again.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/5_route.spef
+read_corner_parasitics $results/5_route.spef
+set before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+
+# a hold buffer put at the driver of a long net leaves the net's slew to it, so slew and load are
+# repaired once more (hold3880 drove 510 um at 1.17 ns in run route_p)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+set after [net_pins]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts $record "routed repair: $rerouted nets routed again"
+check_antennas -report_file $reports/route_antennas.txt
+write_def $results/5_route.def
+
+# fill
+filler_placement $fill_cells
+
+global_connect
+check_placement -verbose
+write_def $results/6_final.def
+
+# timing on extracted wires, after the final DEF is written
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/6_final.spef
+read_corner_parasitics $results/6_final.spef
+puts $record "extracted: setup [format %.3f [sta::worst_slack -max -corner slow]] tns [format %.3f [sta::total_negative_slack -max -corner slow]] hold slow [format %.3f [sta::worst_slack -min -corner slow]] hold fast [format %.3f [sta::worst_slack -min -corner fast]]"
+close $record
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -corner slow -fields {slew cap fanout} > $reports/route_paths.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -corner fast > $reports/route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner slow > $reports/route_endpoints_setup_slow.txt
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner fast > $reports/route_endpoints_setup_fast.txt
+report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner slow > $reports/route_endpoints_hold_slow.txt
+report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 3 -corner fast > $reports/route_endpoints_hold_fast.txt
+report_clock_skew > $reports/route_skew.txt
+report_design_area > $reports/route_area.txt
