@@ -115,8 +115,8 @@ proc chain_delay {chain} {
 }
 
 # delay cells
-# each takes the place of an old chain cell or of a decap cell of its own width near the chain, so that
-# no other cell moves
+# Each takes the place of an old chain cell, or of a decap cell wide enough for it within the balance
+# reach, so that no other cell moves and the chain's nets stay within the reach of their pins.
 proc decap_for {master x y} {
     global decap_sites
     set width [$master getWidth]
@@ -131,7 +131,7 @@ proc decap_for {master x y} {
             set distance $gap
         }
     }
-    if {$best eq ""} { error "balance: no decap cell of the width of [$master getName] among [dict size $decap_sites] decap cells" }
+    if {$best eq "" || $distance > [ord::microns_to_dbu $::balance_reach]} { return "" }
     set inst [lindex [dict get $decap_sites $best] 0]
     dict unset decap_sites $best
     return $inst
@@ -173,6 +173,10 @@ proc build_chain {loads masters x y places} {
         }
         if {$place eq ""} {
             set decap [decap_for $master $x $y]
+            if {$decap eq ""} {
+                puts "balance: no decap cell within reach for [$master getName] in [$::gate getName]'s chain"
+                continue
+            }
             set place [list {*}[$decap getLocation] [$decap getOrient] [$master getWidth]]
             odb::dbInst_destroy $decap
         }

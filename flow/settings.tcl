@@ -129,6 +129,7 @@ set extraction_spread {slow 1.12 fast 0.88}
 # corner into one clock pin.
 set balance_rules $platform/IHP_rcx_patterns.rules
 set balance_cells {sg13g2_buf_1 0.125 sg13g2_buf_2 0.135 sg13g2_buf_4 0.157 sg13g2_dlygate4sd1_1 0.230 sg13g2_dlygate4sd2_1 0.310}
+set balance_reach 4.0
 
 # repair on the routed wires
 # the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow

@@ -293,8 +293,10 @@ proc check_resets {inst} {
     }
 }
 
+# a spare register, whose clock is on its group's tie net, belongs to no chain
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 set unchained {}
 foreach inst [$block getInsts] {
     switch [kind $inst] {
@@ -302,7 +304,14 @@ foreach inst [$block getInsts] {
             incr scan_flops
             if {![dict exists $owner [plain [$inst getName]]]} { lappend unchained [plain [$inst getName]] }
         }
-        flop { lappend plain_flops [plain [$inst getName]] }
+        flop {
+            set clock [[$inst findITerm CLK] getNet]
+            if {[string match ${spare_prefix}* [$inst getName]] && $clock ne "NULL" && [string match ${spare_prefix}*_low [$clock getName]]} {
+                incr spare_flops
+                continue
+            }
+            lappend plain_flops [plain [$inst getName]]
+        }
     }
 }
 if {[llength $plain_flops]} {
@@ -395,4 +404,4 @@ close $channel
 file rename -force $output.new $output
 set latch_count [llength [lsearch -all -glob $definition lockup*]]
 set latch_text [expr {$latch_count == 1 ? "1 lockup latch" : "$latch_count lockup latches"}]
-puts "PASS scan_chains: $scan_chains chains hold all $scan_flops scan flops and $latch_text, written $output"
+puts "PASS scan_chains: $scan_chains chains hold all $scan_flops scan flops and $latch_text, written $output ($spare_flops spare registers on tie nets, in no chain)"
