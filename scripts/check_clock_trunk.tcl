@@ -25,11 +25,15 @@ set dbu_per_micron [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu_per_micron} }
 
 # trunk nets: from the clk_core pin through buffers and inverters to the clock pin of each root-driven
-# clock gate. A gate whose clock comes through buffers from the output of a root-driven gate sits in
-# that gate's branch and has no trunk of its own.
+# clock gate. A branch gate takes its clock through buffers from the output of a root-driven gate: the
+# nets from that output down to the input of the buffer that drives the gate are its branch trunk, and
+# the last net, from that buffer to the gate's clock pin, is its stub.
 set port [$block findBTerm clk_core]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "the layout has no clk_core pin" }
 set trunk [dict create [[$port getNet] getName] [$port getNet]]
+set branch_trunk {}
+set stubs {}
+set gates_fed [dict create [[$port getNet] getName] {}]
 set gate_insts {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend gate_insts $inst }
@@ -58,13 +62,22 @@ foreach inst $gate_insts {
     }
     if {$source ne ""} {
         dict set branch_gates [$inst getName] [$source getName]
+        dict set stubs [$inst getName] [lindex $path 0]
+        foreach trunk_net [lrange $path 1 end] {
+            dict set branch_trunk [$trunk_net getName] $trunk_net
+            dict lappend gates_fed [$trunk_net getName] [$inst getName]
+        }
         continue
     }
     if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "clk_core"} {
         fail "the clock of [$inst getName] does not come from clk_core"
     }
     lappend root_gates [$inst getName]
-    foreach trunk_net $path { dict set trunk [$trunk_net getName] $trunk_net }
+    dict lappend gates_fed [$net getName] [$inst getName]
+    foreach trunk_net $path {
+        dict set trunk [$trunk_net getName] $trunk_net
+        dict lappend gates_fed [$trunk_net getName] [$inst getName]
+    }
 }
 if {[llength $root_gates] == 0} { fail "the layout has no root-driven clock gate" }
 dict for {name source} $branch_gates {
@@ -186,69 +199,114 @@ proc pin_reach {shape pins} {
     return $reach
 }
 
-# trunk segments, vias aside
+# trunk segments, vias aside, for the trunk and for the branch trunk alike
 set segments {}
-set length {}
-set widths {}
-set off_layer {}
-set narrow {}
-set unrouted {}
-set access_count {}
-set access_longest {}
-set access_items {}
-set access_nets {}
-dict for {name net} $trunk {
+proc measure_trunk {nets class} {
+    global segments trunk_layer_names least_width zone_reach
+    set length {}
+    set widths {}
+    set off_layer {}
+    set narrow {}
+    set unrouted {}
+    set access_count {}
+    set access_longest {}
+    set access_items {}
+    set access_nets {}
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend unrouted $name
+            continue
+        }
+        set pins [pin_boxes $net]
+        set trunk_run 0
+        set access_run 0
+        set faults [expr {[llength $off_layer] + [llength $narrow]}]
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer_name x0 y0 x1 y1 via
+            set width [expr {min($x1 - $x0, $y1 - $y0)}]
+            set run [expr {max($x1 - $x0, $y1 - $y0) - $width}]
+            set off [expr {$layer_name ni $trunk_layer_names}]
+            set thin [expr {!$off && $width < [dict get $least_width $layer_name]}]
+            set reach [expr {$off || $thin ? [pin_reach $shape $pins] : ""}]
+            set access [expr {$reach ne "" && $reach <= $zone_reach}]
+            if {$via} {
+                if {!$off} { lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 $access $class] }
+                continue
+            }
+            if {$access} {
+                incr access_run $run
+                dict incr access_count $layer_name
+                if {![dict exists $access_longest $layer_name] || $run > [dict get $access_longest $layer_name]} {
+                    dict set access_longest $layer_name $run
+                }
+                lappend access_items [format "%s on %s, %.2f um wide, %.2f um at (%.1f, %.1f), reaching %.2f um from the pins" \
+                    $name $layer_name [um $width] [um $run] [um $x0] [um $y0] [um $reach]]
+                if {!$off} { lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 1 $class] }
+                continue
+            }
+            set where [expr {$reach eq "" ? "" : [format ", reaching %.2f um from the pins" [um $reach]]}]
+            if {$off} {
+                lappend off_layer [list $run $name [format " on %s, %.2f um at (%.1f, %.1f)%s" $layer_name [um $run] [um $x0] [um $y0] $where]]
+                continue
+            }
+            lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 0 $class]
+            incr trunk_run $run
+            dict incr length $layer_name $run
+            dict incr widths $layer_name,[format %.2f [um $width]] $run
+            if {$thin} {
+                lappend narrow [list $run $name [format " %.2f um wide on %s, %.2f um at (%.1f, %.1f)%s" [um $width] $layer_name [um $run] [um $x0] [um $y0] $where]]
+            }
+        }
+        if {$trunk_run == 0 && [llength $off_layer] + [llength $narrow] == $faults} {
+            lappend access_nets [list $name [format "%.1f" [um $access_run]]]
+        }
+    }
+    set off_layer [lsort -decreasing -real -index 0 $off_layer]
+    set narrow [lsort -decreasing -real -index 0 $narrow]
+    return [dict create length $length widths $widths off_layer $off_layer narrow $narrow unrouted $unrouted \
+        access_count $access_count access_longest $access_longest access_items $access_items access_nets $access_nets]
+}
+set figures [measure_trunk $trunk root]
+dict with figures {}
+set branch [measure_trunk $branch_trunk branch]
+
+# the branch trunk carries the trunk rule, and each stub stays within the pin-access reach of its two ends
+set trunk_rule clock_trunk
+set no_rule {}
+dict for {name net} $branch_trunk {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} { lappend no_rule $name }
+}
+set stub_rows {}
+set long_stubs {}
+dict for {gate net} $stubs {
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set feed ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set feed $iterm }
+    }
+    set ends {}
+    foreach iterm [list $feed $clock_pin] {
+        set box [$iterm getBBox]
+        lappend ends [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        lappend unrouted $name
+        lappend long_stubs [list [$net getName] $gate " is not routed"]
+        lappend stub_rows [list $gate [$net getName] [[$feed getInst] getName] "not routed"]
         continue
     }
-    set pins [pin_boxes $net]
-    set trunk_run 0
-    set access_run 0
-    set faults [expr {[llength $off_layer] + [llength $narrow]}]
+    set reach 0
     foreach shape [wire_shapes $wire] {
-        lassign $shape layer_name x0 y0 x1 y1 via
-        set width [expr {min($x1 - $x0, $y1 - $y0)}]
-        set run [expr {max($x1 - $x0, $y1 - $y0) - $width}]
-        set off [expr {$layer_name ni $trunk_layer_names}]
-        set thin [expr {!$off && $width < [dict get $least_width $layer_name]}]
-        set reach [expr {$off || $thin ? [pin_reach $shape $pins] : ""}]
-        set access [expr {$reach ne "" && $reach <= $zone_reach}]
-        if {$via} {
-            if {!$off} { lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 $access] }
-            continue
-        }
-        if {$access} {
-            incr access_run $run
-            dict incr access_count $layer_name
-            if {![dict exists $access_longest $layer_name] || $run > [dict get $access_longest $layer_name]} {
-                dict set access_longest $layer_name $run
-            }
-            lappend access_items [format "%s on %s, %.2f um wide, %.2f um at (%.1f, %.1f), reaching %.2f um from the pins" \
-                $name $layer_name [um $width] [um $run] [um $x0] [um $y0] [um $reach]]
-            if {!$off} { lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 1] }
-            continue
-        }
-        set where [expr {$reach eq "" ? "" : [format ", reaching %.2f um from the pins" [um $reach]]}]
-        if {$off} {
-            lappend off_layer [list $run $name [format " on %s, %.2f um at (%.1f, %.1f)%s" $layer_name [um $run] [um $x0] [um $y0] $where]]
-            continue
-        }
-        lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 0]
-        incr trunk_run $run
-        dict incr length $layer_name $run
-        dict incr widths $layer_name,[format %.2f [um $width]] $run
-        if {$thin} {
-            lappend narrow [list $run $name [format " %.2f um wide on %s, %.2f um at (%.1f, %.1f)%s" [um $width] $layer_name [um $run] [um $x0] [um $y0] $where]]
-        }
+        set reach [expr {max($reach, [pin_reach $shape $ends])}]
     }
-    if {$trunk_run == 0 && [llength $off_layer] + [llength $narrow] == $faults} {
-        lappend access_nets [list $name [format "%.1f" [um $access_run]]]
+    lappend stub_rows [list $gate [$net getName] [[$feed getInst] getName] [format %.2f [um $reach]]]
+    if {$reach > $zone_reach} {
+        lappend long_stubs [list [$net getName] $gate [format " reaches %.2f um from %s/%s and the clock pin" \
+            [um $reach] [[$feed getInst] getName] [[$feed getMTerm] getName]]]
     }
 }
-set off_layer [lsort -decreasing -real -index 0 $off_layer]
-set narrow [lsort -decreasing -real -index 0 $narrow]
 
 # spacing: the nearest metal of another net on the same trunk layer, wires, vias and straps alike,
 # found through bins of 10 um around the trunk metal. Pin-access pieces are measured but not held to it.
@@ -279,18 +337,18 @@ proc near_trunk {net_name shapes} {
             }
         }
         foreach segment $candidates {
-            lassign $segment layer trunk_name sx0 sy0 sx1 sy1 access
+            lassign $segment layer trunk_name sx0 sy0 sx1 sy1 access class
             if {$trunk_name eq $net_name} continue
             set dx [gap $x0 $x1 $sx0 $sx1]
             set dy [gap $y0 $y1 $sy0 $sy1]
             set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-            set key "$layer_name $access"
+            set key "$class $layer_name $access"
             if {![dict exists $nearest $key] || $distance < [dict get $nearest $key]} {
                 dict set nearest $key $distance
             }
             set pair "$trunk_name $net_name"
-            if {!$access && $distance < $reach && (![dict exists $close $pair] || $distance < [lindex [dict get $close $pair] 0])} {
-                dict set close $pair [list $distance $trunk_name $net_name [format " %.3f um apart on %s at (%.1f, %.1f)" \
+            if {!$access && $distance < $reach && (![dict exists $close $class $pair] || $distance < [lindex [dict get $close $class $pair] 0])} {
+                dict set close $class $pair [list $distance $trunk_name $net_name [format " %.3f um apart on %s at (%.1f, %.1f)" \
                     [um $distance] $layer_name [um $sx0] [um $sy0]]]
             }
         }
@@ -317,6 +375,8 @@ foreach net [$block getNets] {
     }
     if {[$net isSpecial]} { near_trunk [$net getName] [special_shapes $net] }
 }
+set branch_close [expr {[dict exists $close branch] ? [dict get $close branch] : {}}]
+set close [expr {[dict exists $close root] ? [dict get $close root] : {}}]
 
 # figures
 proc close_text {item {quote ""}} {
@@ -336,13 +396,20 @@ proc nearest_text {key} {
     return [format %.2f [um [dict get $::nearest $key]]]
 }
 
+dict set branch close $branch_close
 set problems [expr {[llength $unrouted] + [llength $off_layer] + [llength $narrow] + [dict size $close]}]
+set branch_problems [expr {[llength [dict get $branch unrouted]] + [llength [dict get $branch off_layer]] + \
+    [llength [dict get $branch narrow]] + [dict size $branch_close] + [llength $no_rule] + [llength $long_stubs]}]
 set access_total [tcl::mathop::+ 0 {*}[dict values $access_count]]
+set branch_access_total [tcl::mathop::+ 0 {*}[dict values [dict get $branch access_count]]]
 set report [open $::env(CHECK_OUT)/clock_trunk.txt w]
 puts $report "trunk nets [dict size $trunk], root-driven clock gates $gates, branch clock gates $branch_count, pin-access pieces $access_total within $pin_access um of a pin"
+puts $report "branch trunk nets [dict size $branch_trunk], branch pin-access pieces $branch_access_total within $pin_access um of a pin"
 dict for {name net} $trunk { puts $report "trunk: $name" }
+dict for {name net} $branch_trunk { puts $report "branch trunk: $name to [join [dict get $gates_fed $name] {, }]" }
 foreach name $root_gates { puts $report "root-driven gate: $name" }
 dict for {name source} $branch_gates { puts $report "branch gate: $name below $source" }
+foreach row $stub_rows { puts $report "stub: [lindex $row 1] from [lindex $row 2] to [lindex $row 0], reaching [lindex $row 3] um" }
 foreach item $unrouted { puts $report "unrouted: $item" }
 foreach list_name {off_layer narrow} {
     foreach item [set $list_name] { puts $report "$list_name: [join [lrange $item 1 end] {}]" }
@@ -350,47 +417,78 @@ foreach list_name {off_layer narrow} {
 dict for {pair item} $close { puts $report "close: [close_text $item]" }
 foreach item $access_items { puts $report "pin access: $item" }
 foreach item $access_nets { puts $report "pin access alone: [lindex $item 0], [lindex $item 1] um" }
+foreach item [dict get $branch unrouted] { puts $report "branch unrouted: $item" }
+foreach list_name {off_layer narrow} {
+    foreach item [dict get $branch $list_name] { puts $report "branch $list_name: [join [lrange $item 1 end] {}]" }
+}
+dict for {pair item} $branch_close { puts $report "branch close: [close_text $item]" }
+foreach name $no_rule { puts $report "branch rule: $name carries no $trunk_rule rule" }
+foreach item $long_stubs { puts $report "stub: [lindex $item 0] to [lindex $item 1][lindex $item 2]" }
+foreach item [dict get $branch access_items] { puts $report "branch pin access: $item" }
+foreach item [dict get $branch access_nets] { puts $report "branch pin access alone: [lindex $item 0], [lindex $item 1] um" }
 close $report
 
-set layer_rows {}
-foreach layer_name $trunk_layer_names {
-    if {![dict exists $length $layer_name]} continue
-    set least ""
-    set most ""
-    dict for {key run} $widths {
-        lassign [split $key ,] layer width
-        if {$layer ne $layer_name} continue
-        if {$least eq "" || $width < $least} { set least $width }
-        if {$most eq "" || $width > $most} { set most $width }
+proc layer_rows {figures class} {
+    global trunk_layer_names least_width least_spacing
+    set rows {}
+    foreach layer_name $trunk_layer_names {
+        if {![dict exists $figures length $layer_name]} continue
+        set least ""
+        set most ""
+        dict for {key run} [dict get $figures widths] {
+            lassign [split $key ,] layer width
+            if {$layer ne $layer_name} continue
+            if {$least eq "" || $width < $least} { set least $width }
+            if {$most eq "" || $width > $most} { set most $width }
+        }
+        lappend rows [list $layer_name [format %.0f [um [dict get $figures length $layer_name]]] [width_range $least $most] \
+            [format %.2f [um [dict get $least_width $layer_name]]] [nearest_text "$class $layer_name 0"] \
+            [format %.2f [um [dict get $least_spacing $layer_name]]]]
     }
-    lappend layer_rows [list $layer_name [format %.0f [um [dict get $length $layer_name]]] [width_range $least $most] \
-        [format %.2f [um [dict get $least_width $layer_name]]] [nearest_text "$layer_name 0"] \
-        [format %.2f [um [dict get $least_spacing $layer_name]]]]
+    return $rows
 }
-set access_rows {}
-foreach layer [$tech getLayers] {
-    set layer_name [$layer getName]
-    if {![dict exists $access_count $layer_name]} continue
-    set spacing [expr {$layer_name in $trunk_layer_names ? [nearest_text "$layer_name 1"] : ""}]
-    lappend access_rows [list $layer_name [dict get $access_count $layer_name] \
-        [format %.2f [um [dict get $access_longest $layer_name]]] $spacing]
+proc access_rows {figures class} {
+    global tech trunk_layer_names
+    set rows {}
+    foreach layer [$tech getLayers] {
+        set layer_name [$layer getName]
+        if {![dict exists $figures access_count $layer_name]} continue
+        set spacing [expr {$layer_name in $trunk_layer_names ? [nearest_text "$class $layer_name 1"] : ""}]
+        lappend rows [list $layer_name [dict get $figures access_count $layer_name] \
+            [format %.2f [um [dict get $figures access_longest $layer_name]]] $spacing]
+    }
+    return $rows
 }
+set layer_rows [layer_rows $figures root]
+set access_rows [access_rows $figures root]
+set branch_layer_rows [layer_rows $branch branch]
+set branch_access_rows [access_rows $branch branch]
 
-foreach row $layer_rows {
-    lassign $row layer_name run width width_limit spacing spacing_limit
-    puts "$layer_name: $run um of trunk, $width um wide (at least $width_limit), other metal $spacing um away (at least $spacing_limit)"
+# the branch trunk's lines follow the trunk's, each with the word branch
+dict set figures close $close
+foreach {class lines pieces} [list root $layer_rows $access_rows branch $branch_layer_rows $branch_access_rows] {
+    set label [expr {$class eq "root" ? "" : "branch "}]
+    set results [expr {$class eq "root" ? $figures : $branch}]
+    foreach row $lines {
+        lassign $row layer_name run width width_limit spacing spacing_limit
+        puts "$layer_name: $run um of ${label}trunk, $width um wide (at least $width_limit), other metal $spacing um away (at least $spacing_limit)"
+    }
+    foreach row $pieces {
+        lassign $row layer_name count longest spacing
+        set kind [expr {$spacing eq "" ? "" : " under the least width"}]
+        set near [expr {$spacing eq "" ? "" : ", other metal $spacing um away"}]
+        puts "$layer_name ${label}pin access: [count_of $count piece]$kind within $pin_access um of a pin, the longest $longest um$near"
+    }
+    foreach item [lrange [dict get $results unrouted] 0 4] { puts "    ${label}unrouted: $item" }
+    foreach list_name {off_layer narrow} {
+        foreach item [lrange [dict get $results $list_name] 0 4] { puts "    ${label}$list_name: [join [lrange $item 1 end] {}]" }
+    }
+    foreach item [lrange [lsort -real -index 0 [dict values [dict get $results close]]] 0 4] { puts "    ${label}close: [close_text $item]" }
 }
-foreach row $access_rows {
-    lassign $row layer_name count longest spacing
-    set kind [expr {$spacing eq "" ? "" : " under the least width"}]
-    set near [expr {$spacing eq "" ? "" : ", other metal $spacing um away"}]
-    puts "$layer_name pin access: [count_of $count piece]$kind within $pin_access um of a pin, the longest $longest um$near"
+if {[llength $no_rule]} {
+    puts "    branch rule: [count_of [llength $no_rule] net] without the $trunk_rule rule: [join $no_rule {, }]"
 }
-foreach item [lrange $unrouted 0 4] { puts "    unrouted: $item" }
-foreach list_name {off_layer narrow} {
-    foreach item [lrange [set $list_name] 0 4] { puts "    $list_name: [join [lrange $item 1 end] {}]" }
-}
-foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts "    close: [close_text $item]" }
+foreach item [lrange $long_stubs 0 4] { puts "    stub: [lindex $item 0] to [lindex $item 1][lindex $item 2]" }
 
 # worst clock transition at each corner and mode, from the clock transition check's summary and the
 # result line of each of its runs, which lie beside the summary. Figures older than the layout are refused,
@@ -435,6 +533,9 @@ set layers_used [join [lmap row $layer_rows {lindex $row 0}] { and }]
 if {$problems} {
     puts "FAIL clock_trunk: outside the pin access, [count_of [llength $off_layer] segment] off Metal4 and Metal5, [llength $narrow] too narrow, [count_of [dict size $close] {net pair}] too close, [llength $unrouted] unrouted"
 }
+if {$branch_problems} {
+    puts "FAIL clock_trunk: on the branch trunk, outside the pin access, [count_of [llength [dict get $branch off_layer]] segment] off Metal4 and Metal5, [llength [dict get $branch narrow]] too narrow, [count_of [dict size $branch_close] {net pair}] too close, [llength [dict get $branch unrouted]] unrouted, [llength $no_rule] of [dict size $branch_trunk] nets without the $trunk_rule rule, [llength $long_stubs] of $branch_count stubs beyond $pin_access um of their ends"
+}
 if {$transition eq ""} {
     puts "FAIL clock_trunk: $::env(CHECK_RECORD) is not written without the clock transition figures"
     exit 1
@@ -449,8 +550,11 @@ puts $page ""
 puts $page "This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand."
 puts $page "The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through"
 puts $page "buffers and inverters. The ungated regions branch off these nets. The layout holds [dict size $trunk] trunk nets"
-puts $page "to $gates root-driven clock gates. The other $branch_count gates take their clock from the output of a root-driven"
-puts $page "gate, in its leaf tree, and have no trunk of their own."
+puts $page "to $gates root-driven clock gates. The other $branch_count gates, the branch gates, take their clock through buffers"
+puts $page "from the output of a root-driven gate. Every net from that output down to the input of the buffer that"
+puts $page "drives a branch gate is branch trunk, held to the rules of the trunk, and must carry the ``$trunk_rule``"
+puts $page "rule. The net from that buffer to the gate's clock pin is the gate's stub. The layout holds"
+puts $page "[dict size $branch_trunk] branch trunk nets."
 puts $page ""
 puts $page ".. list-table:: Clock gates"
 puts $page "   :header-rows: 1"
@@ -464,6 +568,20 @@ foreach name [lsort -dictionary $root_gates] {
 foreach name [lsort -dictionary [dict keys $branch_gates]] {
     puts $page "   * - ``[string map {\\ {}} $name]``"
     puts $page "     - ``[string map {\\ {}} [dict get $branch_gates $name]]``"
+}
+puts $page ""
+puts $page ".. list-table:: Trunk nets"
+puts $page "   :header-rows: 1"
+puts $page ""
+puts $page "   * - Net"
+puts $page "     - Class"
+puts $page "     - Clock gates fed"
+foreach {class nets} [list root $trunk branch $branch_trunk] {
+    foreach name [lsort -dictionary [dict keys $nets]] {
+        puts $page "   * - ``[string map {\\ {}} $name]``"
+        puts $page "     - $class"
+        puts $page "     - [llength [dict get $gates_fed $name]]"
+    }
 }
 puts $page ""
 puts $page ".. list-table:: Trunk layers"
@@ -531,6 +649,94 @@ if {$problems == 0} {
     foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts $page "- [close_text $item ``]." }
 }
 puts $page ""
+if {$branch_count == 0} {
+    puts $page "The layout has no branch gate, so it has no branch trunk."
+} else {
+    puts $page "The branch trunk is measured as the trunk is, with the same pin access."
+    puts $page ""
+    puts $page ".. list-table:: Branch trunk layers"
+    puts $page "   :header-rows: 1"
+    puts $page ""
+    puts $page "   * - Layer"
+    puts $page "     - Length (um)"
+    puts $page "     - Width (um)"
+    puts $page "     - Least width (um)"
+    puts $page "     - Nearest other metal (um)"
+    puts $page "     - Least spacing (um)"
+    foreach row $branch_layer_rows {
+        puts $page "   * - [lindex $row 0]"
+        foreach value [lrange $row 1 end] { puts $page "     - $value" }
+    }
+    if {[llength $branch_access_rows]} {
+        puts $page ""
+        puts $page ".. list-table:: Branch trunk pin access"
+        puts $page "   :header-rows: 1"
+        puts $page ""
+        puts $page "   * - Layer"
+        puts $page "     - Pieces"
+        puts $page "     - Longest (um)"
+        puts $page "     - Nearest other metal (um)"
+        foreach row $branch_access_rows {
+            lassign $row layer_name count longest spacing
+            puts $page "   * - $layer_name"
+            puts $page "     - $count"
+            puts $page "     - $longest"
+            puts $page "     - [expr {$spacing eq "" ? "not measured" : $spacing}]"
+        }
+    }
+    set access_names [lmap item [dict get $branch access_nets] {format "``%s`` (%s um)" [string map {\\ {}} [lindex $item 0]] [lindex $item 1]}]
+    if {[llength $access_names] == 1} {
+        puts $page ""
+        puts $page "The branch trunk net [lindex $access_names 0] joins its pins by pin access alone, with no run on Metal4 or Metal5."
+    } elseif {[llength $access_names] > 1} {
+        puts $page ""
+        puts $page "These branch trunk nets join their pins by pin access alone, with no run on Metal4 or Metal5:"
+        puts $page "[join [lrange $access_names 0 end-1] {, }] and [lindex $access_names end]."
+    }
+    puts $page ""
+    puts $page "A stub is a leaf net and may take any layer and width, but every part of it must lie within"
+    puts $page "$pin_access um of the output pin of its buffer or of the gate's clock pin, the reach of the pin access."
+    puts $page ""
+    puts $page ".. list-table:: Branch gate stubs"
+    puts $page "   :header-rows: 1"
+    puts $page ""
+    puts $page "   * - Gate"
+    puts $page "     - Stub"
+    puts $page "     - Driven by"
+    puts $page "     - Reach (um)"
+    foreach row [lsort -dictionary -index 0 $stub_rows] {
+        puts $page "   * - ``[string map {\\ {}} [lindex $row 0]]``"
+        foreach value [lrange $row 1 2] { puts $page "     - ``[string map {\\ {}} $value]``" }
+        puts $page "     - [lindex $row 3]"
+    }
+    puts $page ""
+    if {$branch_problems == 0} {
+        puts $page "Outside the pin access, every branch trunk segment lies on Metal4 or Metal5 at no less than the least"
+        puts $page "width, no metal of another net comes closer than the least spacing, and every branch trunk net carries"
+        puts $page "the ``$trunk_rule`` rule. Every stub lies within $pin_access um of its ends."
+    } else {
+        puts $page "Outside the pin access, the branch trunk has [count_of [llength [dict get $branch off_layer]] segment] off Metal4 and"
+        puts $page "Metal5, [count_of [llength [dict get $branch narrow]] segment] under the least width, [count_of [dict size $branch_close] pair] of nets closer"
+        puts $page "than the least spacing and [count_of [llength [dict get $branch unrouted]] {unrouted net}]. [llength $no_rule] of the [dict size $branch_trunk] branch"
+        puts $page "trunk nets carry no ``$trunk_rule`` rule, and [llength $long_stubs] of the $branch_count stubs reach farther than $pin_access um."
+        puts $page "The first of each kind are:"
+        puts $page ""
+        foreach item [lrange [dict get $branch unrouted] 0 4] { puts $page "- ``[string map {\\ {}} $item]`` is not routed." }
+        foreach list_name {off_layer narrow} {
+            foreach item [lrange [dict get $branch $list_name] 0 4] { puts $page "- ``[string map {\\ {}} [lindex $item 1]]``[lindex $item 2]." }
+        }
+        foreach item [lrange [lsort -real -index 0 [dict values $branch_close]] 0 4] { puts $page "- [string map {\\ {}} [close_text $item ``]]." }
+        if {[llength $no_rule]} {
+            set names [lmap name $no_rule {format "``%s``" [string map {\\ {}} $name]}]
+            set names [expr {[llength $names] == 1 ? [lindex $names 0] : "[join [lrange $names 0 end-1] {, }] and [lindex $names end]"}]
+            puts $page "- Without the ``$trunk_rule`` rule: $names."
+        }
+        foreach item [lrange $long_stubs 0 4] {
+            puts $page "- ``[string map {\\ {}} [lindex $item 0]]``, the stub of ``[string map {\\ {}} [lindex $item 1]]``,[string map {\\ {}} [lindex $item 2]]."
+        }
+    }
+}
+puts $page ""
 puts $page "The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,"
 puts $page "inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its"
 puts $page "own for each corner and mode. Its worst reading in each is given below, against the specification's 0.4 ns."
@@ -558,5 +764,10 @@ puts $page "The worst of the [dict get $summary runs] readings is [dict get $sum
 puts $page "[dict get $summary over] readings over the limit."
 close $page
 
-if {$problems} { exit 1 }
+if {$problems || $branch_problems} { exit 1 }
+if {$branch_count} {
+    set branch_layers [join [lmap row $branch_layer_rows {lindex $row 0}] { and }]
+    set branch_layers [expr {$branch_layers eq "" ? "by pin access alone" : "on $branch_layers"}]
+    puts "    branch trunk: [count_of [dict size $branch_trunk] net] to [count_of $branch_count {branch gate}] $branch_layers, at least the least width and spacing, each with the $trunk_rule rule, every stub within $pin_access um of its ends"
+}
 puts "PASS clock_trunk: [count_of [dict size $trunk] {trunk net}] to [count_of $gates {root-driven clock gate}] ([count_of $branch_count {branch gate}]) on $layers_used, at least the least width and spacing, [count_of $access_total {pin-access piece}] within $pin_access um of a pin"

@@ -41,7 +41,35 @@ foreach run $runs {
     odb::dbSBox_create $spacer_wire $spacer_layer {*}$run STRIPE
 }
 
-# cells by unit, SRAMs, decap and fill, and the clock trunk
+# spare cell groups
+# each group becomes a magenta square of 24 um or its own box, if larger, on TopVia2, which the block
+# leaves empty, so that a group of one row still shows at the picture's scale
+set groups_box {}
+foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName]] -> group]} continue
+    set box [$inst getBBox]
+    if {![dict exists $groups_box $group]} {
+        dict set groups_box $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign [dict get $groups_box $group] x0 y0 x1 y1
+        dict set groups_box $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+set marker_net [odb::dbNet_create $block image_spares]
+$marker_net setSpecial
+set marker_wire [odb::dbSWire_create $marker_net ROUTED]
+set marker_layer [[ord::get_db_tech] findLayer TopVia2]
+set half [ord::microns_to_dbu 12.0]
+dict for {group box} $groups_box {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    odb::dbSBox_create $marker_wire $marker_layer [expr {min($x0, $x - $half)}] [expr {min($y0, $y - $half)}] \
+        [expr {max($x1, $x + $half)}] [expr {max($y1, $y + $half)}] STRIPE
+}
+
+# cells by unit, SRAMs, decap and fill, spares, and the clock trunk
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/Metal4" visible true
@@ -50,6 +78,8 @@ gui::set_display_controls "Layers/TopMetal2" visible true
 gui::set_display_controls "Layers/Metal4" color white
 gui::set_display_controls "Layers/Metal5" color white
 gui::set_display_controls "Layers/TopMetal2" color "#808080"
+gui::set_display_controls "Layers/TopVia2" visible true
+gui::set_display_controls "Layers/TopVia2" color "#ff00ff"
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
@@ -64,6 +94,7 @@ foreach net [$block getNets] {
     }
 }
 gui::focus_net $spacer_net
+gui::focus_net $marker_net
 
 # the database keeps the escapes of the flat names, so one character stands for each of them
 set groups {

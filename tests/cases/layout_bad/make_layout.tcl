@@ -51,6 +51,30 @@ global_connect
 global_placement -density 0.8
 detailed_placement
 
+# branch gate
+# branch_gate takes engine_gate's output through its own feed buffer, so gated is branch trunk, routed
+# as the other clocks are and without the trunk rule. The feed stands 26 um below the gate, which makes
+# the stub far longer than pin access allows. Both cells are added after placement so that the planted
+# faults keep their places.
+set block [ord::get_db_block]
+set branch_cells {
+    branch_feed sg13g2_buf_1 {12000 41580} R0 {A gated X branch_clock}
+    branch_gate sg13g2_slgcp_1 {12000 68040} MX {CLK branch_clock GATE din SCE scan_en GCLK branch_gated}
+}
+foreach {name master location orient pins} $branch_cells {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    dict for {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        [$inst findITerm $pin] connect $net
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
 # routing
 # clocks are routed on Metal3 and Metal4 at the least width, so the trunk runs off its layers and under
 # its width away from the pins.
