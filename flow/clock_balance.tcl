@@ -14,17 +14,14 @@ set db [ord::get_db]
 
 # clock latencies on the routed wires
 # The clock tree stage balances the gated groups on placement estimates, which put some branches up to
-# 0.1 ns off their routed latency. Here each group's latency at the slow corner is read from the routed
-# wires, extracted with the rules and the capacitance spread of the layout check, without derates, and
-# the delay chains are set again.
-proc extract_latencies {name} {
-    global results balance_rules
-    extract_parasitics -ext_model_file $balance_rules
-    write_spef $results/$name.spef
-    read_corner_parasitics $results/$name.spef
-    unset_timing_derate
-    report_tns
+# 0.1 ns off their routed latency. Here each group's latency at the slow corner is read, without
+# derates, from the parasitics that the layout check extracts from the routed layout, and the delay
+# chains are set again.
+foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(BALANCE_SPEF_DIR)/$file.spef
 }
+unset_timing_derate
+report_tns
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -181,6 +178,9 @@ proc build_chain {loads masters x y places} {
             odb::dbInst_destroy $decap
         }
         lassign $place cell_x cell_y orient
+        while {[$block findInst "clock_gate_delay_b$::delays"] ne "NULL" || [$block findNet "clock_gate_delayed_b$::delays"] ne "NULL"} {
+            incr ::delays
+        }
         set cell [odb::dbInst_create $block $master "clock_gate_delay_b$::delays"]
         set output [odb::dbNet_create $block "clock_gate_delayed_b$::delays"]
         $output setSigType CLOCK
@@ -201,6 +201,7 @@ proc build_chain {loads masters x y places} {
         lassign $place cell_x cell_y orient width
         foreach decap {sg13g2_decap_8 sg13g2_decap_4} {
             if {[[$db findMaster $decap] getWidth] > $width} continue
+            while {[$block findInst "clock_balance_decap_$::decaps"] ne "NULL"} { incr ::decaps }
             set filler [odb::dbInst_create $block [$db findMaster $decap] "clock_balance_decap_$::decaps"]
             $filler setOrient $orient
             $filler setLocation $cell_x $cell_y
@@ -254,7 +255,7 @@ foreach inst [$block getInsts] {
 }
 proc group_report {label} {
     global block gates reports
-    set channel [open $reports/clock_balance.txt a]
+    set channel [open $::balance_report a]
     set all {}
     set ungated [clock_sinks [[$block findBTerm clk_core] getNet]]
     lassign [latency_range $ungated] low high
@@ -273,8 +274,8 @@ proc group_report {label} {
 global_route
 set before [net_pins]
 global_route -start_incremental
-extract_latencies 5_balance
-close [open $reports/clock_balance.txt w]
+set balance_report $reports/[file rootname [file tail $::env(FLOW_BALANCE_DEF)]].txt
+close [open $balance_report w]
 group_report before
 
 # targets
@@ -329,7 +330,7 @@ foreach inst [$block getInsts] {
         dict set decap_sites [$inst getName] [list $inst [$master getWidth] {*}[$inst getLocation]]
     }
 }
-set channel [open $reports/clock_balance.txt a]
+set channel [open $::balance_report a]
 dict for {name plan} $plans {
     lassign $plan kind gate delay
     set loads [expr {$kind eq "tree" ? [tree_loads $gate] : [gate_loads $gate]}]
@@ -359,13 +360,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
-global_route -end_incremental -congestion_report_file $reports/clock_balance_congestion.rpt
-detailed_route -output_drc $reports/clock_balance_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/[file rootname [file tail $::env(FLOW_BALANCE_DEF)]]_congestion.rpt
+detailed_route -output_drc $reports/[file rootname [file tail $::env(FLOW_BALANCE_DEF)]]_drc.rpt -verbose 1
 check_placement -verbose
 
-extract_latencies 5_balanced
-group_report after
-set channel [open $reports/clock_balance.txt a]
+set channel [open $::balance_report a]
 puts $channel "nets routed again: $rerouted"
 close $channel
-write_def $results/5_3_balance.def
+write_def $::env(FLOW_BALANCE_DEF)

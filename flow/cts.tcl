@@ -130,6 +130,7 @@ puts "clock gate feeds: $feeds"
 # source reach from that driver gets a copy of the driver of its own, beside it and driven from its
 # input, so the long net carries one load and keeps the driver's latency.
 set sources 0
+set source_drivers {}
 foreach gate $gates {
     set feed [net_driver [[$gate findITerm CLK] getNet]]
     set feed_input [$feed findITerm A]
@@ -148,6 +149,7 @@ foreach gate $gates {
     $feed_input connect $source_net
     $source setLocation [$driver_box xMin] [$driver_box yMin]
     $source setPlacementStatus PLACED
+    dict set source_drivers [$source getName] $driver
     incr sources
 }
 puts "clock gate sources: $sources"
@@ -308,6 +310,103 @@ foreach gate $gates {
     }
 }
 close $record
+
+# clock cells beside their gates
+# Legalized alone, a feed, a delay buffer or a tree's root buffer can end 10 to 15 um from its gate, and
+# the router then joins them on Metal2 or Metal3, off the trunk layers beyond a pin's reach. Each gate's
+# feed and branch chain go beside it, an engine gate's root buffer and tree chain on its other side, and
+# each feed's own driver beside the buffer whose copy it is, all fixed, so that the legalizer moves the
+# logic instead.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc row_at {x0 x1 y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x0 && $x1 <= [$box xMax]} { return $row }
+    }
+    return ""
+}
+proc free_box {x0 y0 x1 y1} {
+    foreach box $::fixed_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return 0 }
+    }
+    return 1
+}
+proc place_beside {anchor cells side} {
+    global fixed_boxes
+    if {![llength $cells]} return
+    set width 0
+    foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+    set anchor_box [$anchor getBBox]
+    set height [$anchor_box dy]
+    foreach offset {0 1 -1 2 -2 3 -3} {
+        foreach try [list $side [expr {$side eq "left" ? "right" : "left"}]] {
+            set y [expr {[$anchor_box yMin] + $offset * $height}]
+            set x0 [expr {$try eq "left" ? [$anchor_box xMin] - $width : [$anchor_box xMax]}]
+            if {$offset != 0} { set x0 [expr {([$anchor_box xMin] + [$anchor_box xMax] - $width) / 2}] }
+            set row [row_at $x0 [expr {$x0 + $width}] $y]
+            if {$row eq ""} continue
+            set site [[$row getSite] getWidth]
+            set x0 [expr {[[$row getBBox] xMin] + (($x0 - [[$row getBBox] xMin]) / $site) * $site}]
+            if {![free_box $x0 $y [expr {$x0 + $width}] [expr {$y + $height}]]} continue
+            foreach cell $cells {
+                $cell setOrient [$row getOrient]
+                $cell setLocation $x0 $y
+                $cell setPlacementStatus FIRM
+                set box [$cell getBBox]
+                lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                incr x0 [[$cell getMaster] getWidth]
+            }
+            return
+        }
+    }
+    puts "cts: no room beside [$anchor getName]"
+}
+proc hold_in_place {inst} {
+    global fixed_boxes
+    if {[$inst getPlacementStatus] eq "FIRM"} return
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc chain_above {net} {
+    set cells {}
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^clock_gate_(delay|feed)_} [$driver getName]]} break
+        set cells [linsert $cells 0 $driver]
+        if {[string match clock_gate_feed_* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $cells
+}
+foreach gate [concat $gates $branch_gates] {
+    hold_in_place $gate
+    place_beside $gate [chain_above [[$gate findITerm CLK] getNet]] left
+}
+foreach gate $gates {
+    set root ""
+    foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+        if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set root [$iterm getInst]; break }
+    }
+    if {$root eq ""} continue
+    set cells [list $root]
+    set net [[$root findITerm X] getNet]
+    foreach iterm [net_loads $net] {
+        if {[string match clock_gate_delay_* [[$iterm getInst] getName]]} { lappend cells [$iterm getInst] }
+    }
+    place_beside $gate $cells right
+}
+dict for {name driver} $source_drivers {
+    hold_in_place $driver
+    place_beside $driver [list [$block findInst $name]] right
+}
 detailed_placement
 estimate_parasitics -placement
 

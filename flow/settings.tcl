@@ -125,11 +125,9 @@ set extraction_rules $platform/rcx_patterns.rules
 set extraction_spread {slow 1.12 fast 0.88}
 
 # clock balance on the routed wires
-# the latencies are read as the layout check reads them. The delays are those of each cell at the slow
-# corner into one clock pin.
-set balance_rules $platform/IHP_rcx_patterns.rules
-set balance_cells {sg13g2_buf_1 0.125 sg13g2_buf_2 0.135 sg13g2_buf_4 0.157 sg13g2_dlygate4sd1_1 0.230 sg13g2_dlygate4sd2_1 0.310}
-set balance_reach 4.0
+# the delays are those of each cell at the slow corner in a chain, as placed in run spares_r2
+set balance_cells {sg13g2_buf_1 0.105 sg13g2_buf_2 0.112 sg13g2_buf_4 0.120}
+set balance_reach 12.0
 
 # repair on the routed wires
 # the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow
