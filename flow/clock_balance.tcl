@@ -20,7 +20,6 @@ set db [ord::get_db]
 foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     read_spef -corner $corner $::env(BALANCE_SPEF_DIR)/$file.spef
 }
-unset_timing_derate
 report_tns
 
 proc net_driver {net} {
@@ -70,9 +69,7 @@ proc upper_gate {gate} {
 }
 
 # chains
-# A chain is a row of delay cells in front of a set of clock pins: the gate's clock pin for a whole
-# branch or a lower gate's group, or the loads of an engine tree's root buffer for the engine's own
-# registers. Its cells are named clock_gate_delay_*.
+# A chain is a row of delay cells between a gate's feed and the gate, named clock_gate_delay_*.
 proc chain_of {loads} {
     set chain {}
     set net [[lindex $loads 0] getNet]
@@ -85,25 +82,6 @@ proc chain_of {loads} {
     return $chain
 }
 proc gate_loads {gate} { list [$gate findITerm CLK] }
-proc tree_loads {gate} {
-    set net [[$gate findITerm GCLK] getNet]
-    foreach iterm [net_loads $net] {
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { set net [[$inst findITerm X] getNet]; break }
-    }
-    set loads {}
-    foreach iterm [net_loads $net] {
-        set name [[$iterm getInst] getName]
-        if {[string match clock_gate_feed_* $name]} continue
-        if {[string match clock_gate_delay_* $name]} {
-            set loads {}
-            foreach tail [net_loads [[[lindex [chain_of [net_loads [[[$iterm getInst] findITerm X] getNet]]] end] findITerm X] getNet]] { lappend loads $tail }
-            return $loads
-        }
-        lappend loads $iterm
-    }
-    return $loads
-}
 proc chain_delay {chain} {
     if {![llength $chain]} { return 0.0 }
     set first [get_property [get_pins "[[lindex $chain 0] getName]/A"] arrival_max_rise]
@@ -112,8 +90,9 @@ proc chain_delay {chain} {
 }
 
 # delay cells
-# Each takes the place of an old chain cell, or of a decap cell wide enough for it within the balance
-# reach, so that no other cell moves and the chain's nets stay within the reach of their pins.
+# Each takes the place of an old chain cell, of a fill cell that the clock tree stage left beside its
+# gate, or of a decap cell wide enough for it within the balance reach, so that no other cell moves and
+# the chain's nets stay within the reach of their pins. A removed cell leaves fill cells behind.
 proc decap_for {master x y} {
     global decap_sites
     set width [$master getWidth]
@@ -123,12 +102,14 @@ proc decap_for {master x y} {
         lassign $site inst site_width dx dy
         if {$site_width < $width} continue
         set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {![string match clock_gate_slot_* $name] && $gap > [ord::microns_to_dbu $::balance_reach]} continue
+        if {[string match clock_gate_slot_* $name]} { set gap [expr {$gap / 100}] }
         if {$distance < 0 || $gap < $distance} {
             set best $name
             set distance $gap
         }
     }
-    if {$best eq "" || $distance > [ord::microns_to_dbu $::balance_reach]} { return "" }
+    if {$best eq ""} { return "" }
     set inst [lindex [dict get $decap_sites $best] 0]
     dict unset decap_sites $best
     return $inst
@@ -186,7 +167,7 @@ proc build_chain {loads masters x y places} {
         $output setSigType CLOCK
         $cell setOrient $orient
         $cell setLocation $cell_x $cell_y
-        $cell setPlacementStatus PLACED
+        $cell setPlacementStatus FIRM
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $output
         assign_ndr -ndr clock_trunk -net [$output getName]
@@ -199,15 +180,18 @@ proc build_chain {loads masters x y places} {
     }
     foreach place $places {
         lassign $place cell_x cell_y orient width
-        foreach decap {sg13g2_decap_8 sg13g2_decap_4} {
-            if {[[$db findMaster $decap] getWidth] > $width} continue
-            while {[$block findInst "clock_balance_decap_$::decaps"] ne "NULL"} { incr ::decaps }
-            set filler [odb::dbInst_create $block [$db findMaster $decap] "clock_balance_decap_$::decaps"]
-            $filler setOrient $orient
-            $filler setLocation $cell_x $cell_y
-            $filler setPlacementStatus PLACED
-            incr ::decaps
-            break
+        foreach fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+            set fill_width [[$db findMaster $fill] getWidth]
+            while {$width >= $fill_width} {
+                while {[$block findInst "clock_gate_slot_b$::decaps"] ne "NULL"} { incr ::decaps }
+                set slot [odb::dbInst_create $block [$db findMaster $fill] "clock_gate_slot_b$::decaps"]
+                $slot setOrient $orient
+                $slot setLocation $cell_x $cell_y
+                $slot setPlacementStatus FIRM
+                dict set ::decap_sites [$slot getName] [list $slot $fill_width $cell_x $cell_y]
+                incr cell_x $fill_width
+                incr width -$fill_width
+            }
         }
     }
 }
@@ -271,16 +255,34 @@ proc group_report {label} {
     close $channel
 }
 
+# setup slack of the paths that each gate's registers launch, under the derate, which bounds how much
+# later their clock may come
+proc launch_slack {gate} {
+    set ends [find_timing_paths -from [get_pins [clock_sinks [[$gate findITerm GCLK] getNet]]] -path_delay max \
+        -corner slow -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { return 1.0 }
+    expr {[[lindex $ends 0] slack] * 1e9}
+}
+set slacks [dict create]
+foreach gate $gates { dict set slacks [$gate getName] [launch_slack $gate] }
+unset_timing_derate
+report_tns
+
 global_route
 set before [net_pins]
 global_route -start_incremental
 set balance_report $reports/[file rootname [file tail $::env(FLOW_BALANCE_DEF)]].txt
 close [open $balance_report w]
 group_report before
+set channel [open $balance_report a]
+dict for {name slack} $slacks { puts $channel [format "launch slack %s %.3f ns" $name $slack] }
+close $channel
 
 # targets
-# every group is set to the middle of the ungated registers' range, which leaves the least skew. A
-# branch chain takes what all groups of its branch share, the chains below it the rest.
+# every group is set to the middle of the ungated registers' range, which leaves the least skew, but
+# comes later by no more than the setup slack of the paths that it launches leaves, less a margin. The
+# chain of a root-driven gate sets its own registers, which moves the gates below it as well, and the
+# chains below set their own groups the rest of the way.
 lassign [latency_range [clock_sinks [[$block findBTerm clk_core] getNet]]] low high
 set middle [expr {($low + $high) / 2.0}]
 set plans {}
@@ -295,21 +297,21 @@ foreach gate $gates {
         if {[upper_gate $other] eq $gate} { lappend lower $other }
     }
     if {![llength $lower]} {
-        dict set plans [$gate getName] [list gate $gate [expr {$branch_delay + $middle - ($low + $high) / 2.0}]]
+        set room [expr {max(0.0, [dict get $slacks [$gate getName]] - $balance_setup_margin)}]
+        dict set plans [$gate getName] [list $gate [expr {max(0.0, $branch_delay + min($middle - ($low + $high) / 2.0, $room))}]]
         continue
     }
-    set tree_delay [chain_delay [chain_of [tree_loads $gate]]]
-    set wanted [dict create tree [expr {$branch_delay + $tree_delay + $middle - ($low + $high) / 2.0}]]
+    set room [expr {[dict get $slacks [$gate getName]] - $balance_setup_margin}]
+    foreach other $lower { set room [expr {min($room, [dict get $slacks [$other getName]] - $balance_setup_margin)}] }
+    set shared [expr {max(0.0, $branch_delay + min($middle - ($low + $high) / 2.0, max(0.0, $room)))}]
+    dict set plans [$gate getName] [list $gate $shared]
     foreach other $lower {
         lassign [latency_range [clock_sinks [[$other findITerm GCLK] getNet]]] other_low other_high
         set other_delay [chain_delay [chain_of [gate_loads $other]]]
-        dict set wanted [$other getName] [expr {$branch_delay + $other_delay + $middle - ($other_low + $other_high) / 2.0}]
-    }
-    set shared [expr {max(0.0, [tcl::mathfunc::min {*}[dict values $wanted]])}]
-    dict set plans [$gate getName] [list gate $gate $shared]
-    dict set plans [$gate getName]/tree [list tree $gate [expr {max(0.0, [dict get $wanted tree] - $shared)}]]
-    foreach other $lower {
-        dict set plans [$other getName] [list gate $other [expr {max(0.0, [dict get $wanted [$other getName]] - $shared)}]]
+        set later [expr {$shared - $branch_delay}]
+        set other_room [expr {max(0.0, [dict get $slacks [$other getName]] - $balance_setup_margin - $later)}]
+        set wanted [expr {$other_delay + min($middle - ($other_low + $other_high) / 2.0 - $later, $other_room)}]
+        dict set plans [$other getName] [list $other [expr {max(0.0, $wanted)}]]
     }
 }
 
@@ -326,16 +328,16 @@ set decaps 0
 set decap_sites [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match sg13g2_decap_* [$master getName]]} {
+    if {[string match sg13g2_decap_* [$master getName]] || [string match clock_gate_slot_* [$inst getName]]} {
         dict set decap_sites [$inst getName] [list $inst [$master getWidth] {*}[$inst getLocation]]
     }
 }
 set channel [open $::balance_report a]
 dict for {name plan} $plans {
-    lassign $plan kind gate delay
-    set loads [expr {$kind eq "tree" ? [tree_loads $gate] : [gate_loads $gate]}]
+    lassign $plan gate delay
+    set loads [gate_loads $gate]
     set chain [chain_of $loads]
-    set anchor [expr {$kind eq "tree" ? [net_driver [[lindex $loads 0] getNet]] : $gate}]
+    set anchor $gate
     if {[llength $chain]} { set anchor [lindex $chain 0] }
     set old_places [lmap inst $chain {list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]}]
     set masters [nearest_chain $delay $old_places]
@@ -344,7 +346,7 @@ dict for {name plan} $plans {
     if {[lsort [lmap inst $chain {[$inst getMaster] getName}]] eq [lsort $masters]} continue
     lassign [$anchor getLocation] x y
     set places [remove_chain $chain]
-    set loads [expr {$kind eq "tree" ? [tree_loads $gate] : [gate_loads $gate]}]
+    set loads [gate_loads $gate]
     build_chain $loads $masters $x $y $places
 }
 close $channel

@@ -198,11 +198,9 @@ estimate_parasitics -placement
 
 # gated branches against the ungated registers
 # The tree builder takes each gate's clock pin as one sink and builds the tree below the gate apart, so a
-# gated group can end well before or after the ungated registers. Each group is moved towards the
-# ungated registers' mean at the slow corner by buffers in one of three places: between a root-driven
-# gate and its feed for the whole branch, between the root of an engine gate's tree and the rest of that
-# tree for the engine's own registers, and between a lower gate and its feed for that gate's registers.
-# The first takes what every group of the branch is early by, the others the rest.
+# gated group can end well before or after the ungated registers. Buffers in front of a root-driven
+# gate's feed move its own registers to the ungated registers' mean at the slow corner, with the gates
+# below it, and buffers in front of a lower gate's feed move that gate's registers the rest of the way.
 proc clock_sinks {net stop_at_gates} {
     set sinks {}
     set todo [list $net]
@@ -286,19 +284,9 @@ foreach gate $gates {
     }
     for {set count 0} {$count <= 4} {incr count} {
         set early [expr {$ungated_latency - [mean_latency $own]}]
-        foreach {branch sinks} $lower { set early [expr {min($early, $ungated_latency - [mean_latency $sinks])}] }
         puts $record [format "%s branch buffers %d early %.3f ns" [$gate getName] $count $early]
         if {$early <= $step / 2.0} break
         delay_at [[[$gate findITerm CLK] getNet] getName] [place_of $gate] {}
-    }
-    if {[llength $lower]} {
-        for {set count 0} {$count <= 4} {incr count} {
-            set latency [mean_latency $own]
-            puts $record [format "%s tree buffers %d %d clock pins %.3f ns" [$gate getName] $count [llength $own] $latency]
-            if {$ungated_latency - $latency <= $step / 2.0} break
-            lassign [tree_loads $gate] root_net loads
-            delay_at [$root_net getName] [place_of [net_driver $root_net]] $loads
-        }
     }
     foreach {branch sinks} $lower {
         for {set count 0} {$count <= 4} {incr count} {
@@ -314,9 +302,10 @@ close $record
 # clock cells beside their gates
 # Legalized alone, a feed, a delay buffer or a tree's root buffer can end 10 to 15 um from its gate, and
 # the router then joins them on Metal2 or Metal3, off the trunk layers beyond a pin's reach. Each gate's
-# feed and branch chain go beside it, an engine gate's root buffer and tree chain on its other side, and
-# each feed's own driver beside the buffer whose copy it is, all fixed, so that the legalizer moves the
-# logic instead.
+# feed and chain go beside it in their order, two fill cells in the row above or below keep room for the
+# cells that the clock balance adds, an engine gate's root buffer goes over its output pin, and each
+# feed's own driver beside the buffer whose copy it is, all fixed, so that the legalizer moves the logic
+# instead.
 set fixed_boxes {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
@@ -368,6 +357,49 @@ proc place_beside {anchor cells side} {
     }
     puts "cts: no room beside [$anchor getName]"
 }
+# a cell with its input pin straight above or below a gate's output pin, in the nearest free row
+proc place_at_pin {cell pin target} {
+    global fixed_boxes
+    set target_box [$target getBBox]
+    set target_x [expr {([$target_box xMin] + [$target_box xMax]) / 2}]
+    set target_y [expr {([$target_box yMin] + [$target_box yMax]) / 2}]
+    set anchor_box [[$target getInst] getBBox]
+    set width [[$cell getMaster] getWidth]
+    set height [$anchor_box dy]
+    set best ""
+    foreach offset {1 -1 0 2 -2} {
+        set y [expr {[$anchor_box yMin] + $offset * $height}]
+        set row ""
+        foreach candidate [[ord::get_db_block] getRows] {
+            if {[[$candidate getBBox] yMin] == $y && [[$candidate getBBox] xMin] <= $target_x && $target_x < [[$candidate getBBox] xMax]} { set row $candidate }
+        }
+        if {$row eq ""} continue
+        $cell setOrient [$row getOrient]
+        $cell setLocation 0 $y
+        set pin_box [[$cell findITerm $pin] getBBox]
+        set pin_offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$cell getBBox] xMin]}]
+        set site [[$row getSite] getWidth]
+        set row_x [[$row getBBox] xMin]
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+            set x [expr {$row_x + (($target_x - $pin_offset - $row_x) / $site + $shift) * $site}]
+            if {$x < $row_x || $x + $width > [[$row getBBox] xMax]} continue
+            if {![free_box $x $y [expr {$x + $width}] [expr {$y + $height}]]} continue
+            set best [list $x $y [$row getOrient]]
+            break
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        place_beside [$target getInst] [list $cell] right
+        return
+    }
+    lassign $best x y orient
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    set box [$cell getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 proc hold_in_place {inst} {
     global fixed_boxes
     if {[$inst getPlacementStatus] eq "FIRM"} return
@@ -375,8 +407,9 @@ proc hold_in_place {inst} {
     set box [$inst getBBox]
     lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-proc chain_above {net} {
+proc chain_above {gate} {
     set cells {}
+    set net [[$gate findITerm CLK] getNet]
     while {1} {
         set driver [net_driver $net]
         if {$driver eq "" || ![regexp {^clock_gate_(delay|feed)_} [$driver getName]]} break
@@ -386,9 +419,47 @@ proc chain_above {net} {
     }
     return $cells
 }
+# cells in the row above or below an anchor, centred on it
+proc place_over {anchor cells} {
+    global fixed_boxes
+    set width 0
+    foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+    set anchor_box [$anchor getBBox]
+    set height [$anchor_box dy]
+    foreach offset {1 -1 2 -2} {
+        set y [expr {[$anchor_box yMin] + $offset * $height}]
+        foreach shift {0 1 -1 2 -2 4 -4 8 -8} {
+            set x0 [expr {([$anchor_box xMin] + [$anchor_box xMax] - $width) / 2 + $shift * 480}]
+            set row [row_at $x0 [expr {$x0 + $width}] $y]
+            if {$row eq ""} continue
+            set site [[$row getSite] getWidth]
+            set x0 [expr {[[$row getBBox] xMin] + (($x0 - [[$row getBBox] xMin]) / $site) * $site}]
+            if {![free_box $x0 $y [expr {$x0 + $width}] [expr {$y + $height}]]} continue
+            foreach cell $cells {
+                $cell setOrient [$row getOrient]
+                $cell setLocation $x0 $y
+                $cell setPlacementStatus FIRM
+                set box [$cell getBBox]
+                lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                incr x0 [[$cell getMaster] getWidth]
+            }
+            return
+        }
+    }
+    puts "cts: no room over [$anchor getName]"
+}
+set slots 0
 foreach gate [concat $gates $branch_gates] {
     hold_in_place $gate
-    place_beside $gate [chain_above [[$gate findITerm CLK] getNet]] left
+    place_beside $gate [chain_above $gate] left
+    set room {}
+    for {set index 0} {$index < $balance_slots} {incr index} {
+        set slot [odb::dbInst_create $block [$db findMaster $balance_slot_cell] "clock_gate_slot_$slots"]
+        $slot setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+        lappend room $slot
+        incr slots
+    }
+    place_over $gate $room
 }
 foreach gate $gates {
     set root ""
@@ -396,12 +467,12 @@ foreach gate $gates {
         if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set root [$iterm getInst]; break }
     }
     if {$root eq ""} continue
-    set cells [list $root]
+    place_at_pin $root A [$gate findITerm GCLK]
     set net [[$root findITerm X] getNet]
     foreach iterm [net_loads $net] {
-        if {[string match clock_gate_delay_* [[$iterm getInst] getName]]} { lappend cells [$iterm getInst] }
+        set inst [$iterm getInst]
+        if {[string match clock_gate_delay_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { place_beside $root [list $inst] right }
     }
-    place_beside $gate $cells right
 }
 dict for {name driver} $source_drivers {
     hold_in_place $driver

@@ -127,7 +127,10 @@ set extraction_spread {slow 1.12 fast 0.88}
 # clock balance on the routed wires
 # the delays are those of each cell at the slow corner in a chain, as placed in run spares_r2
 set balance_cells {sg13g2_buf_1 0.105 sg13g2_buf_2 0.112 sg13g2_buf_4 0.120}
-set balance_reach 12.0
+set balance_reach 4.0
+set balance_slots 2
+set balance_slot_cell sg13g2_fill_8
+set balance_setup_margin 0.15
 
 # repair on the routed wires
 # the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow
