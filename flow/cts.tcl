@@ -154,40 +154,6 @@ foreach gate $gates {
 }
 puts "clock gate sources: $sources"
 
-# repeaters on long trunk runs
-# a trunk run longer than the trunk reach gets buffers of the root's size spread along it, one for each
-# reach, since a single driver leaves the far end slow at the slow corner
-proc repeat_run {load_iterm} {
-    global block db repeaters trunk_reach clock_root_buffer
-    set driver [net_driver [$load_iterm getNet]]
-    set load_box [[$load_iterm getInst] getBBox]
-    set driver_box [$driver getBBox]
-    set dx [expr {[$load_box xMin] - [$driver_box xMin]}]
-    set dy [expr {[$load_box yMin] - [$driver_box yMin]}]
-    set count [expr {int(ceil(double(abs($dx) + abs($dy)) / [ord::microns_to_dbu $trunk_reach])) - 1}]
-    set net [$load_iterm getNet]
-    for {set index 1} {$index <= $count} {incr index} {
-        set repeater [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "clock_trunk_repeater_$repeaters"]
-        set output [odb::dbNet_create $block "clock_trunk_repeated_$repeaters"]
-        $output setSigType CLOCK
-        [$repeater findITerm A] connect $net
-        [$repeater findITerm X] connect $output
-        $repeater setLocation [expr {[$driver_box xMin] + $dx * $index / ($count + 1)}] [expr {[$driver_box yMin] + $dy * $index / ($count + 1)}]
-        $repeater setPlacementStatus PLACED
-        set net $output
-        incr repeaters
-    }
-    if {$count > 0} {
-        $load_iterm disconnect
-        $load_iterm connect $net
-    }
-}
-set repeaters 0
-foreach gate $gates {
-    set feed [net_driver [[$gate findITerm CLK] getNet]]
-    repeat_run [$feed findITerm A]
-}
-puts "clock trunk repeaters: $repeaters"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -228,15 +194,6 @@ proc mean_latency {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# the tree loads of the first buffer after a gate, feeds of lower gates left out
-proc tree_loads {gate} {
-    set root_net [upper_root_net [[$gate findITerm GCLK] getNet]]
-    set loads {}
-    foreach iterm [net_loads $root_net] {
-        if {![string match clock_gate_feed_* [[$iterm getInst] getName]]} { lappend loads $iterm }
-    }
-    return [list $root_net $loads]
-}
 proc upper_gate {gate} {
     set net [[$gate findITerm CLK] getNet]
     while {1} {
@@ -244,13 +201,6 @@ proc upper_gate {gate} {
         if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
         set net [[$driver findITerm A] getNet]
     }
-}
-proc upper_root_net {net} {
-    foreach iterm [net_loads $net] {
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return [[$inst findITerm X] getNet] }
-    }
-    return $net
 }
 
 set ungated_sinks [clock_sinks [[$block findBTerm clk_core] getNet] 1]

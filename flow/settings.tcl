@@ -108,7 +108,6 @@ set trunk_layers Metal4:Metal5
 set trunk_width 0.40
 set trunk_spacing 0.42
 set source_reach 300.0
-set trunk_reach 2000.0
 set branch_feed_buffer sg13g2_buf_8
 set hold_margin 0.15
 set axi_delay_buffer sg13g2_buf_4
