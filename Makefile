@@ -24,7 +24,7 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # continuous integration, one stage after another, each with its time
-CI_STAGES = test sizes gds check-route check-spare-cells check-floorplan check-floorplan-bad early check-reset-x check-assertions check-clock-gating checks-bad equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad views views-bad compare-views compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad power-report-bad prove-mutant prove-mutant-bad
+CI_STAGES = test sizes gds check-route check-spare-cells check-floorplan check-floorplan-bad early check-reset-x check-assertions check-clock-gating checks-bad equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad views views-bad compare-views compare-views-bad compare-abstract compare-abstract-bad compare-base-layers-bad register-loads register-loads-bad power-report-bad prove-mutant prove-mutant-bad
 
 ci:
 	@mkdir -p build
