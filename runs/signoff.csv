@@ -4,18 +4,18 @@ bse,bench_frame_ready_gap_cycles,11
 bse,bench_lane_bits_peak,32
 bse,bench_lane_bits_per_cycle,32
 bse,bench_reply_to_lane_cycles,8
-bse,cell_area_um2,1.63092e+06
+bse,cell_area_um2,1.65532e+06
 bse,core_area_um2,4.23017e+06
 bse,die_area_um2,4.51081e+06
 bse,excepted_endpoints,626
 bse,exceptions,7
-bse,hold_slack_ns,0.097187
+bse,hold_slack_ns,0.070507
 bse,lane_throughput_ratio,1
 bse,max_delays_ns,7.8125
 bse,multicycles,3
 bse,period_ns,7.8125
-bse,power_mw,50.3958
-bse,setup_slack_ns,0.28624
+bse,power_mw,50.9801
+bse,setup_slack_ns,0.180166
 bse,synth_cells,90320
 bse,timed_endpoints,47134
-bse,wire_length_um,6.63138e+06
+bse,wire_length_um,6.66811e+06
