@@ -49,6 +49,18 @@ two planted wires to the routed DEF, each under a comment.
      - ``scripts/check_clock_trunk.tcl``
      - Layers, widths and spacing of the trunk
      - Metal4 and Metal5, 0.40 um wide, 0.42 um apart, beyond 5 um of a pin
+   * - ``check-spare-cells``
+     - ``scripts/check_spare_cells.tcl``
+     - Count, mix, ties, placement and reach of the spare groups
+     - As the Design plan, section Spare cells, gives
+   * - ``equiv-capture``
+     - ``tools/equiv.sh``
+     - Final netlist against the RTL with ``test_mode`` 1 and ``scan_en`` 0
+     - Proved equal
+   * - ``compare-base-layers``
+     - ``scripts/compare_base_layers.py``
+     - Every base layer of two GDS files, by XOR
+     - No difference
    * - ``check-layout-figures``
      - ``scripts/check_layout_figures.sh``
      - Derate as read, standard-cell utilization, clock skew, TopMetal2
@@ -353,8 +365,11 @@ Clock trunk
 
 The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
 buffers and inverters. The ungated regions branch off these nets. A gate whose clock comes through buffers
-from the output of a root-driven gate is a branch gate, in the leaf tree of that gate, and has no trunk of
-its own. A gate that is neither, or a branch gate below a gate that is not root-driven, fails the check. Every wire segment of the trunk must
+from the output of a root-driven gate is a branch gate. Its branch trunk is every net from the upper
+gate's output down to the input of the buffer that drives the gate, and each such net must carry the
+``clock_trunk`` rule. The net from that buffer to the gate's clock pin is its stub, which must lie within
+5 um of its two pins. A gate that is neither, or a branch gate below a gate that is not root-driven,
+fails the check. Every wire segment of the trunk must
 lie on Metal4 or Metal5, vias aside, and be at least twice the least width of its layer in the technology
 LEF (0.40 um). Metal of another net on the same layer, wires, vias and supply straps alike, must stay at
 least twice the least spacing away (0.42 um). The check writes the Clock trunk record from the figures
@@ -376,6 +391,43 @@ keeps the centre line of a least-width wire 0.72 um from its own, so it takes it
 stack jogs on Metal2 or Metal3 to the nearest one. 5 um spans ten Metal4 tracks on each side of the pin,
 room for three such windows, and more than the height of a cell row (3.78 um), so a jog into the next row
 is covered as well.
+
+Spare cells
+-----------
+
+The spare cell check reads the final DEF and the settings. It finds the spares by their name prefix and
+checks that the groups are numbered from 0 without a gap, to the planned count, and that each holds
+exactly one cell of each role with the planned cell. Every input of every spare cell must be on its own
+group's tie net of the planned value, each tie net driven by its group's tie cell with loads of that
+group only, and no output of a spare cell may be on a net. Every spare cell must be placed, and a
+group's cells must lie within a box of 50 um (a row of 35.04 um, with room for a row's step). The reach
+is the largest distance, over every register, to the nearest complete group, where the distance to a
+group is the Manhattan distance between cell centres to its farthest cell. It must be at most 300 um.
+The check prints a table of registers, groups and reach by unit. Its bad inputs (``make
+check-spare-cells-bad``) are made from the final DEF by ``tests/cases/spare_cells_bad/mutate.tcl``: a
+floating mux select, a NAND output joined to a net, and group 42 removed.
+
+Base layers
+-----------
+
+The base-layer comparison takes two GDS files of the block and compares, by XOR of the flattened top
+cell, every layer that a metal-only change must leave alone (Design plan, section Spare cells). The metal
+and via layers that may change are found by name in the kit's layer description. Every other layer and
+datatype found in either file is compared, so a base layer can't be left out, and a layer in one file
+only is a difference. For each differing layer it prints the polygons, their area and a few boxes. Its
+bad inputs are made from a GDS by ``tests/cases/base_layers_bad/mutate.py``: a cell moved by one site
+must fail, and a changed Metal2 wire must pass.
+
+Capture-mode equivalence
+------------------------
+
+``make equiv-capture`` proves the netlist of the final layout equal to the RTL with ``test_mode`` held at 1
+and ``scan_en`` at 0 on both sides, the capture cycle of a scan test with the reset bypass in force. It
+uses the same netlist, pairing and register list as ``make equiv``, and adds the two core synchronizer
+stages, which reach nothing in test mode, to the registers without a partner
+(``tools/equiv_capture_unpaired.txt``). Registers that drive nothing, such as the spare registers, need
+no partner. Only a proof passes. Its bad input moves the core reset bypass's second input onto the
+synchronized reset, which functional equivalence can't see and the capture proof fails.
 
 Layout figures
 --------------

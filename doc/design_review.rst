@@ -6,7 +6,9 @@ concrete cases through it and recomputing its budgets. A second review of the pl
 followed the changes to the descriptor port and the payload store. Rows 1 to 9 come from
 the first review and rows R2-1 to R2-6 from the second. Rows R3-1 to R3-6 come from a read
 of the signed-off layout of run ``route_n`` and of the project's records. Rows E1-1 to E1-11 come from
-a review of the ECO 1 plan before its patch was written. The fixes are in the Design plan, the
+a review of the ECO 1 plan before its patch was written. Rows S1 to S15 come from a review of the spare
+cell plan and the clock changes of release 1.3 on a trial layout (run ``spares_r1``, called f13 in the
+rows). The fixes are in the Design plan, the
 Interface specification and the ECO 1 document.
 
 The last column names the testbench runs, the flow's runs and the sign-off checks that
@@ -492,3 +494,237 @@ record cases that had to be worked and showed no fault.
        ``CAPTURE`` through the stop edge, and the grant edge. The capture fill count is
        zero whenever capture is off, so no word completes behind a shut gate.
      - * clock gating check on every testbench run
+   * - S1
+     - The balance stage cannot place three of its four delay cells. ``sg13g2_buf_4``,
+       ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1`` are 3.84 um wide, while
+       ``sg13g2_decap_8`` is 3.36 um and ``sg13g2_decap_4`` is 1.92 um. Only ``sg13g2_buf_1``
+       matches a decap width. Any plan whose chain holds one of the other three and differs from
+       the chain in place stops the stage with "no decap cell of the width". A target of 0.14 to
+       0.19 ns picks ``sg13g2_buf_4``, 0.19 to 0.24 ns picks ``sg13g2_dlygate4sd1_1``, and
+       0.27 to 0.30 ns picks ``sg13g2_buf_1`` with ``sg13g2_buf_4``. Each of these stops the stage
+       unless the same chain is already in place. Removing a ``sg13g2_buf_4`` chain also leaves a
+       3.84 um gap with no decap in it. In run f13 no chain needed a new wide cell. Engine 3
+       (0.168 ns) and the configuration gate (0.172 ns) kept their ``sg13g2_buf_4``, and the
+       four new cells were ``sg13g2_buf_1``. The settings comment and the Clock tree section
+       say that every cell has a decap's width.
+     - high
+     - Fixed. A cell of 3.84 um now takes only the place of an old chain cell, a narrower one
+       the nearest decap cell at least as wide within 4 um of its gate, and a chain that finds
+       neither stays one cell short, which the stage's log names. The Layout flow, section
+       Clock tree, lists which cell goes where.
+     - * a bad case for the balance stage whose target needs ``sg13g2_dlygate4sd1_1`` (the
+         stage must finish, and ``clock_balance.txt`` must list the chain)
+       * run f13: ``clock_balance.txt``, chain lines
+   * - S2
+     - The clock trunk check fails on the trial layout. Run on f13's ``6_final.def``
+       (``scripts/check_clock_trunk.tcl``), it gives two FAIL lines. The root trunk has 3 segments
+       off Metal4 and Metal5: ``clock_gate_delayed_b2`` on Metal2 for 13.86 um (8.75 um from the
+       pins), ``clock_gate_delayed_b1`` on Metal3 for 12.00 um and ``clock_gate_delayed_45`` on
+       Metal2 for 6.60 um. The branch trunk has 2: ``_000580_`` on Metal3 for 10.80 um and
+       ``clock_gate_clock_8`` on Metal2 for 8.58 um. The stub ``clock_gate_delayed_b0`` reaches
+       6.69 um, where the limit is 5 um. The balance stage places each new cell on the nearest
+       free ``sg13g2_decap_4`` site, not beside the gate (``clock_gate_delay_b0`` at 691.7,
+       733.3 um, for instance), and its new nets have no trunk rule. ``_000580_``, the net
+       from engine 1's gate to the root buffer of its tree, comes from the clock tree stage. The
+       trial's own ``checks/clock_trunk/output.txt`` stops after the DEF is read and has no
+       verdict.
+     - high
+     - Partly fixed. New chain cells stay within 4 um of their gate, and every new chain net
+       takes the ``clock_trunk`` rule, which cleared the four segments that the balance stage
+       made. Two segments from the clock tree stage remain on the release layout
+       (``clock_gate_delayed_34``, 6.04 um from its pins, and ``_000580_``, 5.20 um), where the
+       legalizer put a chain buffer and an engine's root buffer 10 to 14 um from their
+       partners. The release lists them as a miss (release 1.3 record).
+     - * ``make check-clock-trunk`` on every trial layout
+       * run f13 (this check: 2 FAIL lines)
+   * - S3
+     - The scan chain handoff fails on every layout with spares. ``scripts/scan_chains.tcl`` on
+       f13's final DEF gives "FAIL scan_chains: 138 plain flops are left: spare_0_register, ...".
+       It writes no chain definition, so ``make scan-chains`` delivers no
+       ``bse_scan_chains.txt`` to the chip's test flow. The 8 chains themselves are correct, with
+       1,412 cells each and one lockup latch in chain 7. The plan keeps the spare registers out
+       of every chain, and the check counts any flop without a scan input as a fault. A metal-only
+       fix that uses a spare ``sg13g2_dfrbp_1`` also gets a register that can never join a chain.
+     - high
+     - Fixed. The chain tracing leaves out a register named with the spare prefix whose clock is
+       on its group's tie-low net, counts it apart, and still fails on any other plain flop.
+     - * ``make scan-chains`` on the release layout
+       * ``check-scan-chains-bad`` with a spare register whose clock is not tied (must still fail)
+   * - S4
+     - In the balance stage, ``tree_loads`` finds a chain of two or more cells wrongly. It
+       follows the first delay cell on the engine root net and calls ``chain_of`` on that cell's
+       loads. ``chain_of`` walks back to the root buffer and returns the first cell alone, so
+       the procedure returns the second cell's input in place of the engine's tree loads. Take an
+       engine whose own registers are 0.225 ns or more early at the clock tree stage. That stage
+       inserts two ``sg13g2_buf_4`` (root, then d2, then d1, then the tree). The balance stage then
+       measures d2 alone (about 0.12 ns, not 0.24 ns) as the tree chain, removes only d2 and
+       builds the new chain in front of d1. d1 stays, and the engine's registers end about
+       0.12 ns later than planned. Run f13 has no tree chain, so this path was not exercised.
+     - medium
+     - Open. No engine takes a tree chain in release 1.3, so the path is not used. Listed in
+       the release record.
+     - * a case with a two-cell tree chain (expected: the old chain removed in full, the engine's
+         registers within half a cell of the target)
+   * - S5
+     - The balance stage measures latencies with a different extraction from the one used by
+       the layout check and sign-off. Both read ``IHP_rcx_patterns.rules``, but the stage
+       extracts directly and scales ``C_UNIT``, while ``scripts/extract_layout.tcl`` uses a
+       process corner and ``adjust_rc``. On f13's final DEF at the slow corner without derate, the
+       flow's extraction gives the ungated registers 1.881 to 2.134 ns. The layout check's gives
+       2.031 to 2.303 ns. Group means relative to the ungated mean differ by up to 0.1 ns:
+       engine 3 window -0.106 against -0.206 ns, engine 0 CRC table -0.087 against -0.163 ns,
+       configuration -0.085 against -0.118 ns. On ``clock_gate_trunk_0`` the flow's nominal
+       capacitance is 0.2239 pF, against 0.1870 pF in the check's typical file and in sign-off's
+       own SPEF. The groups are centred on a view that sign-off does not share.
+     - medium
+     - Open. The release record gives the skew by both extractions, and the stage's own figure
+       is not used as the release figure.
+     - * run f13: balance report against a latency report from the check's SPEF files (figures
+         above)
+   * - S6
+     - The chain delays in ``balance_cells`` are not what the cells give in place, and the stage
+       has no pass criterion. At the slow corner without derate, the ``sg13g2_buf_4`` chains
+       (``clock_gate_delay_12``, ``_23``) take 0.119 ns, not 0.157 ns, and the
+       ``sg13g2_buf_1`` cells (b0 to b3) take 0.101 to 0.111 ns, not 0.125 ns. Engine 3's chain
+       wanted 0.168 ns and kept a ``sg13g2_buf_4``, which leaves the group about 0.05 ns early.
+       The engine 0 window wanted 0.083 ns and got a ``sg13g2_buf_1``, which moved it from
+       1.891–1.942 to 2.017–2.068 ns, 0.043 ns past the middle (2.000 ns). Because the smallest
+       step is 0.125 ns, any target under 0.0625 ns gets no cell. ``clock_balance.txt`` gives a
+       skew of 0.288 ns both before and after. The stage changed 4 chains, routed 8 nets again,
+       used 4 decap sites, and nothing checks the result.
+     - medium
+     - Open. The skew limit of the layout figures check is the pass criterion, and the table
+       is listed as an estimate in the release record.
+     - * run f13: ``clock_balance.txt`` "after" lines checked against that limit
+   * - S7
+     - Branch delays are set at the slow corner only, and skew at the fast corner moves
+       differently. On f13's final layout (layout check's extraction, no derate), all
+       ``clk_core`` sinks span 1.913 to 2.303 ns (0.390 ns) at the slow corner and 0.863 to
+       1.107 ns (0.244 ns) at the fast corner. Relative to the ungated mean, the payload hold
+       group goes from +0.007 ns (slow) to +0.047 ns (fast). The payload buffer group goes from
+       +0.004 to +0.029 ns, and engine 0 capture from -0.091 to -0.006 ns. The cells scale
+       alike: fast over slow is 0.39 to 0.42 for ``sg13g2_buf_1`` to ``_16`` and both delay
+       cells, at 5 fF (``sg13g2_dlygate4sd2_1`` 0.321 against 0.135 ns). The long trunk runs
+       scale less (``clock_gate_trunk_0`` is 1,611 um long), so a group centred at slow is late
+       at fast, which costs hold margin for paths into it. The flow's hold slack at the fast
+       corner is +0.079 ns, and sign-off slack passed.
+     - medium
+     - None while sign-off hold at the fast corner passes. The release record gives the spread
+       at both corners.
+     - * sign-off slack (hold, fast corner)
+       * run f13: fast-corner latency ranges above
+   * - S8
+     - The trunk rule on the branch trunk covers each engine's whole root net, not just the runs
+       to the feeds of the lower gates. That root net also drives the first level of the
+       engine's leaf tree. The four capture gates sit in the north band (engine 0's at 457.9,
+       1636.7 um), while the engine gates are in the engine tier (engine 0's at 625.0, 903.4
+       um). Each root net therefore crosses both payload rows through the middle channel (x 825
+       to 923 um) and the east channel (x 1708 to 1875 um). The branch trunk, nearly all of it
+       these four root nets, carries 4,447 um of Metal4 and 3,589 um of Metal5 at 0.40 um width
+       and 0.42 um spacing (trunk check on f13). The root trunk grew from 2,939 and 3,878 um in
+       release 1.2 to 4,310 and 5,790 um. With a Metal4 pitch of 0.48 um, a rule wire blocks
+       three tracks, since its neighbour's edge is 0.18 um away. In the route stage's first
+       global route, 342 gcell edges are over capacity (339 in the payload rows, 336 of them
+       vertical). The engine root nets are among the sources of 49 of them, each with an
+       overflow of 1 to 3 tracks at a capacity of 10 to 24. The crossbars in the south band are
+       not crossed and show no overflow. The cost falls in the payload channels, and the
+       detailed route closed without DRC errors.
+     - medium
+     - Open. A copy of the root buffer driven from the engine gate was tried at the clock tree
+       stage and made every engine group 0.1 to 0.2 ns later, because the gate then drives
+       four loads. The detailed route closed without violations.
+     - * run f13: ``route_congestion.rpt`` and the trunk check's branch trunk lengths
+   * - S9
+     - The base-layer comparison leaves out every datatype of the metal and via layer numbers
+       across the whole hierarchy. This includes the SRAM macros and the standard cells,
+       although the Spare cells section counts the SRAM macros' layers as base. Removing one
+       Metal3 wire from ``RM_IHPSG13_1P_COLDEC2`` gives a changed column decoder in all 8
+       single-port SRAMs. Compared against f13's ``6_final.gds``, it passes: "PASS base_layers:
+       10 base layers of bse equal, 24 metal and via layers left out". The same holds for a
+       library cell whose Metal1 or Via1 has changed. f13's GDS contains only 10 base layers
+       (Activ, GatPoly, Cont, pSD, DigiBnd, SRAM, NWell, TEXT, Recog.diode, prBoundary). A base
+       layer present in only one file is caught ("only in A/B"), and so is a missing layer, but
+       TEXT 63/0 (6.8 million texts), DigiBnd and prBoundary make no mask and still fail the
+       comparison if a writer drops them.
+     - medium
+     - Open. A metal-only change leaves the cells' and SRAMs' own layouts alone, so they should
+       be compared on every layer. Listed in the release record.
+     - * ``compare-base-layers-bad`` with one more case: a Metal3 shape removed inside an SRAM
+         subcell, which must fail
+   * - S10
+     - Suppose a later route change leaves a spare input floating. If the change cuts the wire
+       but the DEF still lists the pin on ``spare_<group>_low``, the spare check passes, because
+       it checks net names only. The route check's routing item ("does not reach") and sign-off
+       LVS would catch the open. If the pin loses its net, the spare check reports "floats".
+       After a metal-only fix that uses spares, however, the check fails on every used cell
+       ("is on <net>, not spare_N_low", "drives <net>"), so it is either waived or stays red, and
+       a floating input among the unused spares is no longer seen. Electrically, a floating CMOS
+       input settles anywhere between the rails. Both transistors of the input stage then
+       conduct, with a static crowbar current and possible oscillation, and a floating clock on
+       the spare register can toggle it. The outputs are open, so the function is not affected.
+     - medium
+     - Open, for the metal-only ECO stage, which must give the check its list of used spares.
+       A cut wire is caught by the route check and LVS.
+     - * ``check-spare-cells-bad`` with a used-spare case (must pass) and a floating unused input
+         in the same layout (must fail)
+       * ``check-route`` routing item
+   * - S11
+     - The reach derivation has no margin and leaves out two terms. Two legs of 300 um take
+       0.5538 ns against a budget of 0.894 - 0.34 = 0.554 ns. The unit-strength driver also
+       charges the 3 fF pin (1.13 x 4.4 kOhm x 3 fF = 0.015 ns a leg), which gives 0.584 ns. At
+       the slow corner sign-off takes capacitance 12% over nominal (0.194 fF/um), which gives
+       0.650 ns, 0.096 ns over budget. Solving for 0.554 ns gives a reach of 285 um with the pin
+       term and 256 um with sign-off's capacitance. The budget also covers only 90% of the
+       control registers. The check measures Manhattan distance and ignores macro blockage
+       (Metal1 to Metal4) on vertical legs. Run f13's worst case is 239.34 um
+       (``u_lane_crossbar.lane_enable[36]`` to group 127), about 245 um with detours round
+       macros, so that layout holds even 256 um. The 300 um limit would still pass layouts that
+       are not in reach.
+     - medium
+     - Open. The release layout's largest distance is 239.34 um, within both figures. The
+       limit stays at 300 um in release 1.3 and is listed for the next.
+     - * ``check-spare-cells`` reach item (run f13: 239.34 um)
+   * - S12
+     - The group count in the Spare cells section does not add up, and the flow depends on the
+       exact figure. 1% of 1,589,550 um2 over 132.45 um2 gives 120 groups. The unit grids place
+       123 (engines 23, 23, 23 and 22, host 11, payload 10, queue 9, each crossbar 1), because a
+       unit whose pitch is capped at 250 um takes every grid point. The cover grid adds 15, for
+       138. The text says 120 plus 15 gives 138. ``spare_groups`` is fixed at 138, and
+       ``spares.tcl`` stops when the grids give any other count. Any change of netlist or
+       placement, such as an RTL fix, therefore stops the placement stage.
+     - low
+     - Text corrected. The fixed count stays, so that a changed netlist stops at placement and
+       the plan is revised with it.
+     - * run f13: ``3_place.log`` spare lines
+   * - S13
+     - Spares and the new trunk cells are counted in the wrong classes. The plan counts the
+       spares apart from the logic cells, but sign-off's size note (83,448 cells) includes
+       the 1,242 spare cells. ``scripts/cell_units.py`` classes the 138 spare registers as
+       registers and the other spares as combinational logic. It also classes the 7
+       ``clock_gate_source_*`` buffers (``sg13g2_buf_16``) and any ``clock_trunk_repeater_*`` as
+       combinational logic, not as clock tree.
+     - low
+     - The README gives the size with the spares apart. The unit list is unchanged and listed.
+     - * unit list on the release layout
+   * - S14
+     - The decap target is missed by the cells that the chains take. f13's final layout holds
+       23,346 ``sg13g2_decap_8`` and 9,562 ``sg13g2_decap_4``. That is 0.99994 nF at the typical
+       corner and 0.970 nF at the slow one, after 4 ``sg13g2_decap_4`` sites (72 fF) were
+       given to chain cells. The decap stage stops exactly at 1.0 nF, so any chain cell takes the
+       block below target. A removed ``sg13g2_buf_4`` also leaves a gap that gets fill, not
+       decap (S1).
+     - low
+     - None. 72 fF of 1,000 pF, within the derivation's margin.
+     - * decap figures of the release layout (``scripts/decap_capacitance.sh`` values)
+   * - S15
+     - The spare register's tied clock does not appear in the clock tree or in sign-off's
+       clock checks. Its ``CLK`` is on ``spare_<group>_low``, which the tree builder never traces,
+       so it is no sink. Sign-off's timing table lists all 138 ``spare_*_register/CLK`` pins as
+       tied and unclocked. In f13's partial run, ``structure`` (7 of 7), ``clocks`` (16 of 16)
+       and ``constrained`` (19 of 19) all passed, and the clock transition check counts 15,257
+       clock-tree pins without them. The only check that objects to these registers is the scan
+       chain check (S3).
+     - low
+     - None needed for timing. Keep the clock tied low until a fix connects it, and see S3 for
+       the chain check.
+     - * sign-off ``clocks``, ``constrained`` and ``structure`` (run f13, partial)

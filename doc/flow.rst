@@ -185,7 +185,9 @@ global placement each pin on such a tree gets a tie cell of its own, placed besi
 taken out (13,359 pins in the last run). After the scan chains are stitched, every port gets a buffer,
 which each later stage sets dont_touch, because sign-off wants a buffer at each port and timing repair
 takes out buffers in a path's way. Both changes are made after global placement on purpose: made before
-it, they change the placement, and its global route overflowed. The design rules are repaired, the
+it, they change the placement, and its global route overflowed. The spare cell groups go in next, each
+fixed on a row piece at its grid point (Design plan, section Spare cells), so that the legalization
+that follows moves the logic out of their way and no group is spread over several rows. The design rules are repaired, the
 cells are legalized, and the rules are repaired and the cells legalized once more, because legalizing
 breaks a few slew limits again. Every repair of slew and load keeps a fifth of each limit in hand, because the routed
 wires of nets that cross the macro rows come out longer than their estimates. Setup is then repaired on
@@ -208,25 +210,40 @@ Clock tree
 The tree builder builds both trees with ``sg13g2_buf_16`` at the root, buffers of sizes 2 to 16 below,
 clusters of 8 sinks at most (the kit's fanout limit binds clock pins too) and a skew bound of 0.15 ns. It
 aims at a clock slew of 0.30 ns, under the specification's 0.4 ns, because the routed upper levels come
-out slower than their estimate at the slow corner. Each clock gate that takes ``clk_core`` from the root
-(the four engine gates and the configuration, payload buffer and payload hold gates) gets a buffer of its
-own beside it, driven from the input of the buffer that the builder chose for it, so its clock runs to
-the gate on trunk nets alone. The twelve gates inside the engines take their engine gate's output and are
-leaves of its tree.
+out slower than their estimate at the slow corner. Each clock gate gets a buffer of its own beside it, its feed, so that its clock runs to the gate on trunk
+nets alone. A root-driven gate's feed (the four engine gates and the configuration, payload buffer and
+payload hold gates) is driven from the input of the buffer that the builder chose for it. Where that
+buffer is more than 300 um away, the feed gets a copy of it of its own, beside it and driven from its
+input, so each long run to a gate carries one load. In release 1.2 the four engine feeds shared one net
+of 2,177 um and the input of engine 0's feed reached 0.364 ns at the slow corner. The twelve gates inside
+the engines take their feed from the output of the root buffer of their engine's tree.
 
-The builder takes each root-driven gate's clock pin as one sink and builds the tree below the gate apart,
-so a gated branch can end well before the ungated registers. Without a correction engine 3's registers
-came 0.28 ns before the ungated ones and the skew was 0.491 ns. After the tree, buffers
-(``sg13g2_buf_4``, about 0.14 ns each at the slow corner) go between a root-driven gate and its feed
-buffer until the mean latency of the gate's registers, those of its branch gates included, is within half
-a buffer of the ungated registers' mean, on placement parasitics (``cts_branches.txt``). The last run took
-one for each engine and for the configuration gate, and the skew was 0.361 ns on the routed layout. The feed
-buffers of the four engine gates hang on one trunk net that runs across the engine tier, and the input
-of engine 0's feed buffer has the worst clock transition of the layout, 0.364 ns at the slow corner
-(run ``signoff_1_2``), against 0.307 ns in release 1.1, where three feeds shared such a net.
+The builder takes each gate's clock pin as one sink and builds the tree below the gate apart, so the
+registers behind a gate can end before or after the ungated ones. After the tree, ``sg13g2_buf_4``
+buffers (about 0.12 ns each at the slow corner) go between each gate and its feed until its own
+registers' mean latency on placement parasitics is within half a buffer of the ungated registers'
+mean, first for the root-driven gates and then for the gates below them (``cts_branches.txt``).
+
+The feed and chain of each gate are then fixed beside it, two ``sg13g2_fill_8`` cells in the row above
+or below it keep room for the clock balance, and each engine gate's root buffer is fixed over the gate's
+output pin, before the cells are legalized again. Legalized alone, such a cell ended 10 to 15 um from
+its gate, and the router joined the two on Metal2 or Metal3, beyond a pin's reach.
+
+After the detailed route the layout check's extraction (``scripts/extract_layout.tcl``) writes the
+parasitics of ``5_2_detail.def``, and the clock balance stage reads every group's latency range at the
+slow corner from them, without derates, and the setup slack of the paths that each group launches,
+under the derate. It sets each chain so that its group's range is centred on the ungated registers'
+range, unless that would take more than the slack less 0.15 ns (``5_3_balance.txt``). A chain of up to
+three cells is chosen from ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, with their delays in
+place at the slow corner. A new cell takes the place of an old chain cell, of one of the fill cells
+left for it, or of a decap cell within 4 um of its gate, so no other cell moves, and a removed cell
+leaves fill cells behind. Only the chains' nets are routed again, with the ``clock_trunk`` rule. A
+second pass on the result, with its own extraction, corrects the delays that the first estimated
+(``5_4_balance.txt``).
 
 The ``clk_core`` trunk is every net from the ``clk_core`` pin down to a root-driven clock gate, with the
-branches that leave it for the ungated regions.
+branches that leave it for the ungated regions, and from release 1.3 every net from an engine gate down
+to the feeds of the three gates below it.
 These nets take the rule ``clock_trunk``, 0.40 um wide and 0.42 um apart on Metal4 and Metal5, twice the
 least width and spacing. Clock nets that reach no register are routed on Metal4 and Metal5. Where no
 Metal4 track is free above a cell's pin, the detailed router reaches the pin with a short piece of Metal2
@@ -291,7 +308,9 @@ Target               Reads                                                 Write
 ``floorplan``        ``1_synth.v``, ``pin_order.csv``                      ``2_1_floorplan.def``, ``2_2_pdn.def``
 ``place``            ``2_2_pdn.def``                                       ``3_1_global.def``, ``3_place.def``
 ``cts``              ``3_place.def``                                       ``4_cts.def``
-``route``            ``4_cts.def``                                         ``5_1_global.def``, ``5_route.spef``,
+``route``            ``4_cts.def``                                         ``5_1_global.def``, ``5_2_detail.def``,
+                                                                           ``5_3_balance.def``, ``5_4_balance.def``,
+                                                                           ``5_route.spef``,
                                                                            ``5_route.def``, ``6_final.def``,
                                                                            ``6_final.spef``
 ``gds``              ``6_final.def``, the cells' and SRAMs' GDS            ``6_final.gds``
@@ -300,7 +319,10 @@ Target               Reads                                                 Write
 ``early``            ``3_place.def``, ``signoff/bse.toml``                 ``build/flow/early``
 ===================  ====================================================  ==========================================
 
-``ENGINES`` (4) and ``THREADS`` (8) can be given on the make command line.
+The route target runs three scripts in turn: ``flow/route.tcl`` (global route, repair, antennas, decap
+and detailed route), ``flow/clock_balance.tcl`` twice (the clock chains on the routed wires) and
+``flow/final.tcl`` (repair on the extracted wires, fill and the last reports). ``ENGINES`` (4) and
+``THREADS`` (8) can be given on the make command line.
 
 ECO stage
 ---------

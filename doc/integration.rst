@@ -337,6 +337,37 @@ The mode constraints are self-contained. Every port delay is written with a regi
 near the mean arrival of the routed clock tree as its reference (``-reference_pin``), as the
 block's sign-off timed it.
 
+Metal-only changes
+------------------
+
+The block carries 138 groups of spare cells for a fix after tape-out that changes only the metal
+masks. A metal-only change may alter Metal1 to TopMetal2 and every via layer between them. The base
+layers, which it must leave alone, are all others: the wells, Activ, GatPoly, the implants,
+ThickGateOx, SalBlock, Cont and the SRAM macros' layers (Design plan, section Spare cells).
+
+Every spare instance is named ``spare_<group>_<role>``, so that ``get_cells spare_*`` or a search of the
+DEF finds them, and each group's tie nets are ``spare_<group>_high`` and ``spare_<group>_low``. A group
+holds one each of ``sg13g2_dfrbp_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_2`` and ``sg13g2_buf_4``, with an ``sg13g2_tiehi`` and an
+``sg13g2_tielo``. Every register of the block lies within 300 um of a complete group. The spare register
+is in no scan chain, so a fix that uses it leaves that register unscanned.
+
+A change is made on the final database of the release:
+
+#. The fix is written as RTL and synthesized, and the changed cones are mapped onto the spares
+   nearest to them, by role.
+#. Each spare input that the fix uses is taken off its tie net and joined to its new net. Each
+   unused input stays tied. A spare register's clock is joined to a leaf net of ``clk_core``
+   within the leaf tree's slew, and its reset to the reset net of its neighbours.
+#. The wires of every changed net are removed and those nets alone are routed again, on Metal2 to
+   Metal5, with the placement and every other wire kept.
+#. The GDS is written and compared with the release's on the base layers
+   (``make compare-base-layers BASE_GDS_A=<release GDS> BASE_GDS_B=<new GDS>``), which must find no
+   difference. Sign-off, the project's checks and the views are then run on the changed layout.
+
+The ECO stage (Layout flow, section ECO stage) places new cells and therefore changes the base layers.
+A metal-only fix needs a stage that maps cones onto spares instead, and that stage is not written.
+
 Known limits
 ------------
 

@@ -684,12 +684,12 @@ Clock tree
 The ``clk_core`` pin is the nearest to the north-east corner. The trunk is every net from
 that pin down to each clock gate that takes ``clk_core`` from the root, the four engine gates
 and, from release 1.2, the configuration, payload buffer and payload hold gates, with the
-branches that leave it for the ungated regions. The gates inside each engine take the engine
-gate's output and sit in that engine's leaf tree, so they have no trunk. It crosses the payload rows to the engine tier on Metal4 and Metal5 with
-a non-default rule of twice the minimum width and spacing, which in this kit is 0.40 um
-wide and 0.42 um apart on both layers. The leaf trees below the gates are built by the
-clock tree builder to a slew of 0.30 ns, which leaves a quarter of the 0.4 ns limit for
-routing.
+branches that leave it for the ungated regions. From release 1.3 it also runs from each engine
+gate down to the three gates below it (CRC table, monitor window and capture), so every clock
+gate's path from the pin lies on the trunk. It crosses the payload rows to the engine tier on
+Metal4 and Metal5 with a non-default rule of twice the minimum width and spacing, which in this
+kit is 0.40 um wide and 0.42 um apart on both layers. The leaf trees below the gates are built by
+the clock tree builder to a slew of 0.30 ns, which leaves a quarter of the 0.4 ns limit for routing.
 
 The ``clk_axi`` tree is small and placed in the north-east corner. Buffers after its pin
 match its insertion delay to that of ``clk_core`` at the bridge registers. Each clock gate
@@ -724,11 +724,35 @@ buffers after its pin (run ``route_n``).
 
 The global router keeps the clock layers only for nets that drive buffers alone. A net that
 reaches the clock pin of a gate counts as a leaf and may take any signal layer. Each clock
-gate therefore has a buffer of its own beside it, driven from the input of the buffer that
-the tree builder chose for it, so the net into the gate is at most 10 um long and every
-longer trunk net drives buffers only. The trunk check measures Metal off Metal4 and Metal5
-only beyond 5 um from a pin, which is the reach of a pin's via stack (Project checks,
+gate therefore has a buffer of its own beside it (its feed), so the net into the gate is a few
+microns long and every longer trunk net drives buffers only. A root-driven gate's feed is a copy of
+the buffer that the tree builder chose for it, driven from that buffer's input. A feed more than 300
+um from the driver of its net gets a copy of that driver of its own, beside it and driven from its
+input, so that each long run carries one load. In release 1.2 four engine feeds shared one run of 2,177 um
+and the far end reached 0.364 ns at the slow corner. A gate below an engine gate takes its feed from
+the output of the root buffer of the engine's tree. The trunk check measures metal off Metal4 and
+Metal5 only beyond 5 um from a pin, which is the reach of a pin's via stack (Project checks,
 section Clock trunk).
+
+The tree builder sees each gate's clock pin as one sink, so the registers behind a gate can end
+earlier or later than the ungated ones. Each gate has a delay chain of buffers between its feed and
+the gate. A root-driven gate's chain moves its own registers and the gates below it, and a lower
+gate's chain moves that gate's registers the rest of the way. The clock tree stage sets the chains
+from placement estimates. It then fixes each gate's feed and chain beside it, two fill cells in the
+row above or below it as room for later chain cells, and each engine's root buffer over the gate's
+output pin, so that the nets between them stay within a pin's reach.
+
+After detailed routing a stage of its own reads each group's latency range at the slow corner,
+without derates, from the parasitics that the layout check extracts, and sets every chain so that
+its group's range is centred on the ungated registers' range. A group comes later by no more than the
+setup slack of the paths that it launches allows, less 0.15 ns, read under the derate. The stage runs
+twice, the second pass correcting the delays that the first estimated. Its chains are built of
+``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4`` (0.105 to 0.120 ns each in place at the slow
+corner). A new cell takes the place of an old chain cell, of a fill cell left for it, or of a decap
+cell within 4 um of its gate, so no other cell moves, and only the chains' nets are routed again.
+
+The ungated registers alone spread over 0.29 ns at the slow corner, so the skew can't fall below
+that figure without rebuilding the ungated tree.
 
 Power and clock gating
 ----------------------
@@ -1051,6 +1075,95 @@ Release 1.2 keeps the target of 1.0 nF. Its layout (run ``gates_r2``) holds 23,4
 0.970, 1.000 and 1.029 nF at the three corners. The clock network now switches 11.7 mW on the
 workload (run ``signoff_1_2``), so the same decap holds a local droop to less than the 10% above.
 With every gate open the clock power is release 1.1's again, for which the target was set.
+
+Spare cells
+-----------
+
+The block carries groups of spare cells so that a small fix after tape-out changes only the metal
+masks. The spares are the block's provision for metal-only changes. They are not in the RTL and have
+no function until a change connects them, so every size figure counts them apart from the logic
+cells, which keeps the logic figures comparable with the netlist and with earlier releases.
+
+A metal-only change may alter Metal1, Via1 to Via4, Metal2 to Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2, in every datatype. Every other layer is base: the wells, Activ, GatPoly, the implants,
+ThickGateOx, SalBlock, Cont and the SRAM macros' layers. Cont belongs to the base because it joins
+Metal1 to diffusion and poly inside the cells, so changing it changes transistors' connections, and
+its mask is made with the front-end masks. A spare is connected by changing Via1 and the routing above
+it, and its tie connections are cut there.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs tied to
+     - Area (um2)
+   * - ``tie_high``, ``tie_low``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - (outputs, 8 loads each)
+     - 7.26 each
+   * - ``register``
+     - ``sg13g2_dfrbp_1``
+     - ``RESET_B`` high, ``D`` and ``CLK`` low
+     - 52.62
+   * - ``and_or``
+     - ``sg13g2_a22oi_1``
+     - all high
+     - 10.89
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - all low
+     - 18.14
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - high, low
+     - 7.26 each
+   * - ``inverter``
+     - ``sg13g2_inv_2``
+     - high
+     - 7.26
+   * - ``buffer``
+     - ``sg13g2_buf_4``
+     - low
+     - 14.52
+
+The mix follows ECO 1's mapped cone of 85 cells: 21 and-or-invert cells (15 ``a22oi``), 16
+inverters, 18 NOR-type and 14 NAND-type gates, 8 AND gates and 3 buffers. A metal-only fix also
+usually needs an extra or inverted enable term, a multiplexer, a register with reset and a buffer to
+drive a longer wire. A group has 16 inputs, and the kit's Liberty limits every output to a fanout of
+8, so each group has two tie cells. A group is one row of 35.04 um and 132.45 um2.
+
+About one percent of the logic cells' area is given to spares. The flow finds the logic area after
+global placement by query (1,589,550 um2), which gives 120 groups. They are shared out among the
+units by their control registers, which are the registers of at most 8 bits under one RTL name (1,245
+of 11,296), since fixes land in control logic. Every unit of 100 registers or more gets at least one.
+Each unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in
+which that unit has the most registers. The engines get 22 or 23 groups each at a pitch of about 117
+um and the host 11 at 232 um. The reach caps a pitch at 250 um, which gives the payload store 10
+groups instead of 7, so the unit grids hold 123. Registers that sit among another unit's bins can still
+be out of reach, so a second grid over the whole core, at a quarter of that pitch, adds groups where
+they bring the most such registers within reach. In release 1.3 this adds 15, for 138 groups, 1,242
+cells and 18,278 um2 (1.15% of the logic area). The flow stops if the grids give another count than
+the plan's, so that a changed netlist revises the plan with it.
+
+The reach bounds the distance from any register to the nearest complete group, measured between cell
+centres to the group's farthest cell. A fix adds at least one spare gate and a detour from the cone to
+the group and back. At the slow corner under the long-life derate, 90% of the control registers'
+endpoints had 0.894 ns of setup slack or more in release 1.2. An ``a22oi_1`` takes about 0.30 ns
+there (0.34 ns derated), which leaves 0.55 ns for the two legs of the detour. Each leg of length d
+is driven by a gate of unit strength (about 4.4 kOhm at the slow corner) into a signal wire of 0.173
+fF/um and 2.07 Ohm/um, and costs 1.13 x 4.4 kOhm x 0.173 fF/um x d plus 1.05 x 2.07 Ohm/um x d x
+(0.0865 fF/um x d + 3 fF). Two legs of 300 um take 0.554 ns, so the reach is 300 um.
+
+The groups go in after global placement, once each unit's registers show where its logic lies, and
+before the repairs and the legal placement. Each is placed fixed on one row piece that can hold it,
+so the legalizer moves the logic out of its way. Fixed instances placed before global placement
+would need coordinates before any unit region exists, and groups put into free sites after the legal
+placement would be broken up over several rows. Scan stitching runs before the spares exist, so they
+are in no chain and the chains stay at 8 x 1,412 flops. The tie nets are routed like any signal net,
+and the outputs are left open. The spare register's clock is tied low and its reset high, so it holds
+its state, is no clock tree sink and is timed by nothing. Every spare instance is named
+``spare_<group>_<role>`` and its tie nets ``spare_<group>_high`` and ``spare_<group>_low``.
 
 Scan and test
 -------------
