@@ -5,7 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|clock_gate_feed_|clock_gate_delay_|clk_axi_delay)")
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|clock_gate_feed_|clock_gate_source_|clock_gate_delay_|clk_axi_delay)")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 ENGINE_CHILDREN = ("u_sequencer", "u_field_expander", "u_line_encoder", "u_response_monitor")
 HOST_CHILDREN = ("u_registers", "u_axi_slave")
 PAIR = re.compile(r"\( (\S+) (\S+) \)")
@@ -89,6 +90,8 @@ def read_def(path):
     return cells, nets, output_ports
 
 def cell_class(name, master):
+    if SPARE_NAME.match(name):
+        return "spare"
     if master.startswith("RM_IHPSG13_"):
         return "SRAM"
     if master.startswith("sg13g2_decap_"):
@@ -180,7 +183,7 @@ def main():
     for name, kind in classes.items():
         if kind in ("register", "latch", "clock gate", "SRAM"):
             units[name] = name_unit(name) or "top"
-        elif kind in ("decap", "fill", "antenna", "tie"):
+        elif kind in ("decap", "fill", "antenna", "tie", "spare"):
             units[name] = kind
 
     # drivers and loads of every cell

@@ -16,6 +16,7 @@ GROUPS = (
     ("SRAMs", ("SRAM",)),
     ("Decap", ("decap",)),
     ("Fill, antenna and tie", ("fill", "antenna", "tie")),
+    ("Spare cells", ("spare",)),
 )
 PHYSICAL = ("decap", "fill", "antenna", "tie")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
