@@ -237,10 +237,19 @@ proc buffered_from {net} {
     }
     return ""
 }
+# a spare register, whose clock is on its group's tie net, belongs to no chain
 set loose 0
+set spares 0
 foreach inst $standard {
     set master [[$inst getMaster] getName]
-    if {$master in $plain_masters} { incr plain }
+    if {$master in $plain_masters} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {[string match ${spare_prefix}* [$inst getName]] && $clock ne "NULL" && [string match ${spare_prefix}*_low [$clock getName]]} {
+            incr spares
+        } else {
+            incr plain
+        }
+    }
     if {$master in $scan_masters} {
         lappend scan $inst
         if {[buffered_from [[$inst findITerm SCE] getNet]] ne "scan_en"} { incr loose }
@@ -253,7 +262,7 @@ while {[gets $channel_file line] >= 0} {
 }
 close $channel_file
 verdict scan_flops [expr {$plain == 0 && $loose == 0 && [llength $scan] == $netlist_flops}] \
-    "[llength $scan] scan flops for $netlist_flops flops of the synthesized netlist, $plain plain flops left, $loose scan enables off scan_en"
+    "[llength $scan] scan flops for $netlist_flops flops of the synthesized netlist, $plain plain flops left, $loose scan enables off scan_en, $spares spare registers on tie nets"
 
 # chains, followed through buffers from each scan input to its scan output
 proc chain_loads {net} {
