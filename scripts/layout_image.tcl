@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 
 # decap and fill cells
 # the viewer draws cells this small only when they are highlighted, and no highlight colour is neutral.
-# Each run of abutting decap and fill cells in a row becomes one grey box on TopMetal2, which the block
-# leaves empty, in a net made for the picture alone. Whole runs are needed because the viewer skips
+# Each run of abutting decap and fill cells in a row becomes one grey box on TopMetal1, whose supply
+# straps are not drawn, in a net made for the picture alone. Whole runs are needed because the viewer skips
 # shapes narrower than a pixel.
 set spans {}
 foreach inst [$block getInsts] {
@@ -36,17 +36,17 @@ dict for {y row} $spans {
 set spacer_net [odb::dbNet_create $block image_spacers]
 $spacer_net setSpecial
 set spacer_wire [odb::dbSWire_create $spacer_net ROUTED]
-set spacer_layer [[ord::get_db_tech] findLayer TopMetal2]
+set spacer_layer [[ord::get_db_tech] findLayer TopMetal1]
 foreach run $runs {
     odb::dbSBox_create $spacer_wire $spacer_layer {*}$run STRIPE
 }
 
 # spare cell groups
-# each group becomes a magenta square of 24 um or its own box, if larger, on TopVia2, which the block
-# leaves empty, so that a group of one row still shows at the picture's scale
+# each group becomes an orange square of 40 um, or its own box if larger, on TopMetal2 in a net made for
+# the picture alone, so that a group of one row still shows at the picture's scale
 set groups_box {}
 foreach inst [$block getInsts] {
-    if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName]] -> group]} continue
+    if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} continue
     set box [$inst getBBox]
     if {![dict exists $groups_box $group]} {
         dict set groups_box $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -59,14 +59,36 @@ foreach inst [$block getInsts] {
 set marker_net [odb::dbNet_create $block image_spares]
 $marker_net setSpecial
 set marker_wire [odb::dbSWire_create $marker_net ROUTED]
-set marker_layer [[ord::get_db_tech] findLayer TopVia2]
-set half [ord::microns_to_dbu 12.0]
+set marker_layer [[ord::get_db_tech] findLayer TopMetal2]
+set half [ord::microns_to_dbu 20.0]
+set marker_bin [ord::microns_to_dbu 50.0]
+set marker_boxes {}
 dict for {group box} $groups_box {
     lassign $box x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
-    odb::dbSBox_create $marker_wire $marker_layer [expr {min($x0, $x - $half)}] [expr {min($y0, $y - $half)}] \
-        [expr {max($x1, $x + $half)}] [expr {max($y1, $y + $half)}] STRIPE
+    set marker [list [expr {min($x0, $x - $half)}] [expr {min($y0, $y - $half)}] [expr {max($x1, $x + $half)}] [expr {max($y1, $y + $half)}]]
+    odb::dbSBox_create $marker_wire $marker_layer {*}$marker STRIPE
+    lassign $marker x0 y0 x1 y1
+    for {set column [expr {$x0 / $marker_bin}]} {$column <= $x1 / $marker_bin} {incr column} {
+        for {set row [expr {$y0 / $marker_bin}]} {$row <= $y1 / $marker_bin} {incr row} {
+            dict lappend marker_boxes $column,$row $marker
+        }
+    }
+}
+
+# cells under a marker stay undrawn, since the highlight of a cell covers the layers
+proc under_marker {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [expr {$x / $::marker_bin}],[expr {$y / $::marker_bin}]
+    if {![dict exists $::marker_boxes $key]} { return 0 }
+    foreach marker [dict get $::marker_boxes $key] {
+        lassign $marker x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
 }
 
 # cells by unit, SRAMs, decap and fill, spares, and the clock trunk
@@ -77,9 +99,9 @@ gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Layers/TopMetal2" visible true
 gui::set_display_controls "Layers/Metal4" color white
 gui::set_display_controls "Layers/Metal5" color white
-gui::set_display_controls "Layers/TopMetal2" color "#808080"
-gui::set_display_controls "Layers/TopVia2" visible true
-gui::set_display_controls "Layers/TopVia2" color "#ff00ff"
+gui::set_display_controls "Layers/TopMetal1" color "#808080"
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Layers/TopMetal2" color "#ff8c00"
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
@@ -107,10 +129,16 @@ set groups {
     6 u_host.*
     7 u_*crossbar.*
 }
-foreach {color pattern} $groups {
-    select -type Inst -name $pattern -highlight $color
+foreach inst [$block getInsts] {
+    if {[under_marker $inst]} continue
+    set name [$inst getName]
+    foreach {color pattern} $groups {
+        if {[string match $pattern $name]} {
+            gui::highlight_inst $name $color
+            break
+        }
+    }
 }
-gui::clear_selections
 
 # logic cells by the unit of the registers that they drive
 # A unit is matched as the prefix of its own cells' names, written as the database writes them.
@@ -131,7 +159,7 @@ while {[gets $units line] >= 0} {
 close $units
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[dict exists $logic $name]} {
+    if {[dict exists $logic $name] && ![under_marker $inst]} {
         gui::highlight_inst [$inst getName] [dict get $logic $name]
     }
 }
