@@ -11,8 +11,9 @@ names. Work files go to ``build/checks``. The tools that run each step are named
 
 The bad layout of the layout checks, ``tests/cases/layout_bad/layout.def``, is written by
 ``make_layout.tcl`` beside it, which ``make bad-layout`` runs. It places and routes a netlist of 46 scan
-flops behind one clock gate of drive 1, with the clocks on Metal3 and Metal4 at the least width, and adds
-two planted wires to the routed DEF, each under a comment.
+flops behind one clock gate of drive 1, with the clocks on Metal3 and Metal4 at the least width, adds a
+second gate below the first with its feed 26 um away, on a net without the trunk rule, and adds two
+planted wires to the routed DEF, each under a comment.
 
 .. list-table::
    :header-rows: 1

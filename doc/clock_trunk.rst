@@ -3,9 +3,12 @@ Clock trunk record
 
 This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand.
 The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
-buffers and inverters. The ungated regions branch off these nets. The layout holds 17 trunk nets
-to 7 root-driven clock gates. The other 12 gates take their clock from the output of a root-driven
-gate, in its leaf tree, and have no trunk of their own.
+buffers and inverters. The ungated regions branch off these nets. The layout holds 25 trunk nets
+to 7 root-driven clock gates. The other 12 gates, the branch gates, take their clock through buffers
+from the output of a root-driven gate. Every net from that output down to the input of the buffer that
+drives a branch gate is branch trunk, held to the rules of the trunk, and must carry the ``clock_trunk``
+rule. The net from that buffer to the gate's clock pin is the gate's stub. The layout holds
+12 branch trunk nets.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -51,6 +54,124 @@ gate, in its leaf tree, and have no trunk of their own.
    * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
      - ``gen_engine[3].u_engine.u_clock_gate.u_cell``
 
+.. list-table:: Trunk nets
+   :header-rows: 1
+
+   * - Net
+     - Class
+     - Clock gates fed
+   * - ``clk_core``
+     - root
+     - 7
+   * - ``clknet_0_clk_core``
+     - root
+     - 7
+   * - ``clknet_1_0__f_clk_core``
+     - root
+     - 3
+   * - ``clknet_leaf_0_clk_core``
+     - root
+     - 2
+   * - ``clock_gate_clock_0``
+     - root
+     - 1
+   * - ``clock_gate_clock_1``
+     - root
+     - 1
+   * - ``clock_gate_clock_2``
+     - root
+     - 1
+   * - ``clock_gate_delayed_01``
+     - root
+     - 1
+   * - ``clock_gate_delayed_12``
+     - root
+     - 1
+   * - ``clock_gate_delayed_23``
+     - root
+     - 1
+   * - ``clock_gate_delayed_34``
+     - root
+     - 1
+   * - ``clock_gate_delayed_45``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b3``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b4``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b6``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b7``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b8``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b9``
+     - root
+     - 1
+   * - ``clock_gate_trunk_0``
+     - root
+     - 1
+   * - ``clock_gate_trunk_1``
+     - root
+     - 1
+   * - ``clock_gate_trunk_2``
+     - root
+     - 1
+   * - ``clock_gate_trunk_3``
+     - root
+     - 1
+   * - ``clock_gate_trunk_4``
+     - root
+     - 1
+   * - ``clock_gate_trunk_5``
+     - root
+     - 1
+   * - ``clock_gate_trunk_6``
+     - root
+     - 1
+   * - ``_000578_``
+     - branch
+     - 3
+   * - ``_000579_``
+     - branch
+     - 3
+   * - ``_000580_``
+     - branch
+     - 3
+   * - ``_000581_``
+     - branch
+     - 3
+   * - ``clknet_0__000578_``
+     - branch
+     - 3
+   * - ``clknet_0__000579_``
+     - branch
+     - 3
+   * - ``clknet_0__000580_``
+     - branch
+     - 3
+   * - ``clknet_0__000581_``
+     - branch
+     - 3
+   * - ``clock_gate_clock_8``
+     - branch
+     - 1
+   * - ``clock_gate_clock_11``
+     - branch
+     - 1
+   * - ``clock_gate_clock_12``
+     - branch
+     - 1
+   * - ``clock_gate_clock_17``
+     - branch
+     - 1
+
 .. list-table:: Trunk layers
    :header-rows: 1
 
@@ -61,16 +182,16 @@ gate, in its leaf tree, and have no trunk of their own.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 2939
+     - 4312
      - 0.40
      - 0.40
-     - 0.49
+     - 0.44
      - 0.42
    * - Metal5
-     - 3878
+     - 5875
      - 0.40
      - 0.40
-     - 0.47
+     - 0.42
      - 0.42
 
 The least width and spacing are twice those of the technology LEF. Vias are not counted as trunk
@@ -90,22 +211,128 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Nearest other metal (um)
    * - Metal2
      - 38
-     - 1.80
+     - 2.28
      - not measured
    * - Metal3
-     - 49
-     - 10.80
+     - 67
+     - 13.32
      - not measured
    * - Metal4
-     - 2
-     - 0.21
-     - 0.55
+     - 1
+     - 0.08
+     - 0.49
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_clock_0`` (7.9 um), ``clock_gate_delayed_01`` (5.3 um), ``clock_gate_clock_1`` (6.9 um), ``clock_gate_delayed_12`` (6.2 um), ``clock_gate_clock_2`` (8.4 um), ``clock_gate_delayed_23`` (4.2 um), ``clock_gate_clock_3`` (6.5 um), ``clock_gate_delayed_34`` (6.7 um), ``clock_gate_clock_4`` (8.4 um), ``clock_gate_delayed_45`` (11.9 um), ``clock_gate_clock_5`` (3.4 um) and ``clock_gate_clock_6`` (3.3 um).
+``clock_gate_clock_0`` (14.8 um), ``clock_gate_clock_1`` (8.4 um), ``clock_gate_delayed_01`` (12.0 um), ``clock_gate_clock_2`` (15.0 um), ``clock_gate_delayed_b4`` (7.2 um), ``clock_gate_delayed_b3`` (5.4 um), ``clock_gate_delayed_12`` (10.0 um), ``clock_gate_delayed_b7`` (7.1 um), ``clock_gate_delayed_b6`` (6.4 um), ``clock_gate_delayed_23`` (1.4 um), ``clock_gate_delayed_b8`` (8.9 um), ``clock_gate_delayed_34`` (10.0 um), ``clock_gate_delayed_b9`` (9.0 um) and ``clock_gate_delayed_45`` (10.9 um).
 
 Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
 no metal of another net comes closer than the least spacing.
+
+The branch trunk is measured as the trunk is, with the same pin access.
+
+.. list-table:: Branch trunk layers
+   :header-rows: 1
+
+   * - Layer
+     - Length (um)
+     - Width (um)
+     - Least width (um)
+     - Nearest other metal (um)
+     - Least spacing (um)
+   * - Metal4
+     - 4494
+     - 0.40
+     - 0.40
+     - 0.49
+     - 0.42
+   * - Metal5
+     - 3429
+     - 0.40
+     - 0.40
+     - 0.48
+     - 0.42
+
+.. list-table:: Branch trunk pin access
+   :header-rows: 1
+
+   * - Layer
+     - Pieces
+     - Longest (um)
+     - Nearest other metal (um)
+   * - Metal2
+     - 31
+     - 2.52
+     - not measured
+   * - Metal3
+     - 43
+     - 2.56
+     - not measured
+
+These branch trunk nets join their pins by pin access alone, with no run on Metal4 or Metal5:
+``_000581_`` (2.5 um), ``clock_gate_clock_8`` (4.7 um), ``_000580_`` (6.8 um), ``clock_gate_clock_11`` (4.7 um), ``clock_gate_clock_12`` (4.7 um), ``_000579_`` (2.9 um), ``_000578_`` (2.5 um) and ``clock_gate_clock_17`` (4.7 um).
+
+A stub is a leaf net and may take any layer and width, but every part of it must lie within
+5.0 um of the output pin of its buffer or of the gate's clock pin, the reach of the pin access.
+
+.. list-table:: Branch gate stubs
+   :header-rows: 1
+
+   * - Gate
+     - Stub
+     - Driven by
+     - Reach (um)
+   * - ``gen_engine[0].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``clock_gate_clock_7``
+     - ``clock_gate_feed_7``
+     - 2.94
+   * - ``gen_engine[0].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``clock_gate_delayed_b0``
+     - ``clock_gate_delay_b0``
+     - 2.85
+   * - ``gen_engine[0].u_engine.u_table_gate.u_cell``
+     - ``clock_gate_clock_9``
+     - ``clock_gate_feed_9``
+     - 2.94
+   * - ``gen_engine[1].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``clock_gate_clock_10``
+     - ``clock_gate_feed_10``
+     - 2.94
+   * - ``gen_engine[1].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``clock_gate_delayed_b1``
+     - ``clock_gate_delay_b1``
+     - 2.85
+   * - ``gen_engine[1].u_engine.u_table_gate.u_cell``
+     - ``clock_gate_delayed_b2``
+     - ``clock_gate_delay_b2``
+     - 4.22
+   * - ``gen_engine[2].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``clock_gate_clock_13``
+     - ``clock_gate_feed_13``
+     - 2.94
+   * - ``gen_engine[2].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``clock_gate_clock_14``
+     - ``clock_gate_feed_14``
+     - 2.94
+   * - ``gen_engine[2].u_engine.u_table_gate.u_cell``
+     - ``clock_gate_clock_15``
+     - ``clock_gate_feed_15``
+     - 2.94
+   * - ``gen_engine[3].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``clock_gate_clock_16``
+     - ``clock_gate_feed_16``
+     - 2.94
+   * - ``gen_engine[3].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - ``clock_gate_delayed_b5``
+     - ``clock_gate_delay_b5``
+     - 2.38
+   * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
+     - ``clock_gate_clock_18``
+     - ``clock_gate_feed_18``
+     - 2.94
+
+Outside the pin access, every branch trunk segment lies on Metal4 or Metal5 at no less than the least
+width, no metal of another net comes closer than the least spacing, and every branch trunk net carries
+the ``clock_trunk`` rule. Every stub lies within 5.0 um of its ends.
 
 The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,
 inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its
@@ -122,40 +349,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 15187
-     - 0.364
+     - 15267
+     - 0.290
      - ``clock_gate_feed_0/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 15187
-     - 0.302
+     - 15267
+     - 0.245
      - ``clock_gate_feed_0/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 15187
-     - 0.258
+     - 15267
+     - 0.212
      - ``clock_gate_feed_0/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 15187
-     - 0.364
+     - 15267
+     - 0.290
      - ``clock_gate_feed_0/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 15187
-     - 0.302
+     - 15267
+     - 0.245
      - ``clock_gate_feed_0/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 15187
-     - 0.258
+     - 15267
+     - 0.212
      - ``clock_gate_feed_0/A``
      - 0
 
-The worst of the 6 readings is 0.364 ns at clock_gate_feed_0/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.290 ns at clock_gate_feed_0/A in func at slow_1p08V_125C, with
 0 readings over the limit.

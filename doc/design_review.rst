@@ -508,10 +508,10 @@ record cases that had to be worked and showed no fault.
        four new cells were ``sg13g2_buf_1``. The settings comment and the Clock tree section
        say that every cell has a decap's width.
      - high
-     - Fixed. A cell of 3.84 um now takes only the place of an old chain cell, a narrower one
-       the nearest decap cell at least as wide within 4 um of its gate, and a chain that finds
-       neither stays one cell short, which the stage's log names. The Layout flow, section
-       Clock tree, lists which cell goes where.
+     - Fixed. The chains are built of buffers alone. A cell of 3.84 um takes only the place of an
+       old chain cell or of one of two fill cells that the clock tree stage leaves beside each
+       gate, a narrower one also a decap cell within 4 um of its gate. A chain that finds no place
+       stays one cell short, which the stage's log names. Run ``spares_r4`` built every chain.
      - * a bad case for the balance stage whose target needs ``sg13g2_dlygate4sd1_1`` (the
          stage must finish, and ``clock_balance.txt`` must list the chain)
        * run f13: ``clock_balance.txt``, chain lines
@@ -529,12 +529,10 @@ record cases that had to be worked and showed no fault.
        trial's own ``checks/clock_trunk/output.txt`` stops after the DEF is read and has no
        verdict.
      - high
-     - Partly fixed. New chain cells stay within 4 um of their gate, and every new chain net
-       takes the ``clock_trunk`` rule, which cleared the four segments that the balance stage
-       made. Two segments from the clock tree stage remain on the release layout
-       (``clock_gate_delayed_34``, 6.04 um from its pins, and ``_000580_``, 5.20 um), where the
-       legalizer put a chain buffer and an engine's root buffer 10 to 14 um from their
-       partners. The release lists them as a miss (release 1.3 record).
+     - Fixed. New chain nets take the ``clock_trunk`` rule. The clock tree stage fixes each gate's
+       feed and chain beside it, room for new chain cells over it, and each engine's root buffer
+       over the gate's output pin, before the last legalization. The trunk check passed on run
+       ``spares_r4`` and on the release run.
      - * ``make check-clock-trunk`` on every trial layout
        * run f13 (this check: 2 FAIL lines)
    * - S3
@@ -561,8 +559,9 @@ record cases that had to be worked and showed no fault.
        builds the new chain in front of d1. d1 stays, and the engine's registers end about
        0.12 ns later than planned. Run f13 has no tree chain, so this path was not exercised.
      - medium
-     - Open. No engine takes a tree chain in release 1.3, so the path is not used. Listed in
-       the release record.
+     - Fixed by removal. Tree chains drove whole engine trees from a small buffer (0.58 ns a cell
+       in one trial), so the engine's own registers now move with the chain in front of its feed,
+       and the procedure is gone from both stages.
      - * a case with a two-cell tree chain (expected: the old chain removed in full, the engine's
          registers within half a cell of the target)
    * - S5
@@ -577,8 +576,8 @@ record cases that had to be worked and showed no fault.
        capacitance is 0.2239 pF, against 0.1870 pF in the check's typical file and in sign-off's
        own SPEF. The groups are centred on a view that sign-off does not share.
      - medium
-     - Open. The release record gives the skew by both extractions, and the stage's own figure
-       is not used as the release figure.
+     - Fixed. The layout check's extraction writes the parasitics that the stage reads, before
+       each of its two passes (Layout flow, section Clock tree).
      - * run f13: balance report against a latency report from the check's SPEF files (figures
          above)
    * - S6
@@ -593,8 +592,9 @@ record cases that had to be worked and showed no fault.
        skew of 0.288 ns both before and after. The stage changed 4 chains, routed 8 nets again,
        used 4 decap sites, and nothing checks the result.
      - medium
-     - Open. The skew limit of the layout figures check is the pass criterion, and the table
-       is listed as an estimate in the release record.
+     - Partly fixed. The table holds the delays of the buffers in place in run ``spares_r2``
+       (0.105 to 0.120 ns), and a second pass on fresh parasitics corrects the first. The stage
+       has no pass criterion of its own: the layout figures check's skew limit is the criterion.
      - * run f13: ``clock_balance.txt`` "after" lines checked against that limit
    * - S7
      - Branch delays are set at the slow corner only, and skew at the fast corner moves
@@ -704,7 +704,8 @@ record cases that had to be worked and showed no fault.
        ``clock_gate_source_*`` buffers (``sg13g2_buf_16``) and any ``clock_trunk_repeater_*`` as
        combinational logic, not as clock tree.
      - low
-     - The README gives the size with the spares apart. The unit list is unchanged and listed.
+     - Fixed. The unit list and the power report class the spares apart, and the feeds' own
+       drivers as clock tree. The README gives the size with the spares apart.
      - * unit list on the release layout
    * - S14
      - The decap target is missed by the cells that the chains take. f13's final layout holds

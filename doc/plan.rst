@@ -704,20 +704,29 @@ on the final layout, and ``make signoff`` fails where a pin is over.
    :header-rows: 1
 
    * - Figure
+     - Release 1.3 (run ``signoff_1_3``)
      - Release 1.2 (run ``signoff_1_2``)
      - Release 1.0 (run ``route_q``)
    * - ``clk_core`` insertion delay and skew at sign-off
+     - 2.18 ns and 0.324 ns
      - 2.26 ns and 0.318 ns
      - 2.26 ns and 0.291 ns
+   * - Skew by the layout figures check
+     - 0.316 ns
+     - 0.361 ns
+     - 0.308 ns (release 1.1)
    * - Clock gates, root-driven and inside the engines
+     - 7 and 12
      - 7 and 12
      - 4 and 0
    * - Worst clock transition, slow, typical and fast corners
+     - 0.290, 0.245 and 0.212 ns
      - 0.364, 0.302 and 0.258 ns
      - 0.306, 0.200 and 0.140 ns
-   * - Trunk on Metal4 and Metal5 at 0.40 um
-     - 2,939 um and 3,878 um
-     - 1,961 um and 2,879 um
+   * - Trunk on Metal4 and Metal5 at 0.40 um, root and branch
+     - 4,312 and 5,875 um, 4,494 and 3,429 um
+     - 2,939 um and 3,878 um, none
+     - 1,961 um and 2,879 um, none
 
 The ``clk_axi`` tree reached 1.887 ns at the bridge registers against 1.912 ns for ``clk_core``, with 12
 buffers after its pin (run ``route_n``).
@@ -1250,6 +1259,14 @@ sign-off record.
      - none
      - project script
      - None on the layout of ``route_q`` (layout figures check).
+   * - Spare cells
+     - groups as in section Spare cells, every register within 300 um of one
+     - project script
+     - 138 groups, largest distance 239.34 um, in ``signoff_1_3``.
+   * - Capture cycle
+     - final netlist equal to the RTL with ``test_mode`` 1 and ``scan_en`` 0
+     - equivalence check
+     - Proved on the layout of ``signoff_1_3`` (run ``capture_1_3``).
 
 Project scripts also hold the placed design to the floorplan and scan targets. They
 check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,

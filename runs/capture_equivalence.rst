@@ -1,7 +1,7 @@
 Equivalence in the capture cycle
 ================================
 
-Run ``capture_1_2``, on the final layout of release 1.2.
+Runs ``capture_1_2``, on the final layout of release 1.2, and ``capture_1_3``, on that of release 1.3.
 
 In test mode (``test_mode`` = 1) both reset synchronizers pass their reset pin straight to the registers
 through their bypass multiplexers (Interface specification, section Scan and test ports). Up to release
@@ -79,15 +79,19 @@ points undecided.
 Spare cells
 -----------
 
-Release 1.3 adds 120 spare groups (``spare_N_ROLE``), each with a register ``sg13g2_dfrbp_1`` whose
+Release 1.3 adds 138 spare groups (``spare_N_ROLE``), each with a register ``sg13g2_dfrbp_1`` whose
 outputs are open. The proof does not pair registers, so a register that drives nothing changes nothing
 there. The list check, however, would have failed on each spare register as an unlisted netlist register.
 It now reads the outputs of every unlisted netlist register in the netlist and accepts the register, in
-the group ``no_fanout``, only where no other pin or port names the net that it drives. A copy of the
-release 1.2 netlist with 120 spare groups added (tie cells, register, AOI, multiplexer, NAND, NOR,
-inverter and buffer, with inputs tied and outputs open) passed the functional and the capture check with
-120 registers in that group. With one spare register's output on a spare gate, the list check failed on
-that register.
+the group ``no_fanout``, only where no other pin or port names the net that it drives. With one spare
+register's output on a spare gate, the list check failed on that register.
+
+On the release 1.3 layout (run ``capture_1_3``, layout of run ``spares_r4``, 31 s):
+
+.. code-block:: text
+
+   PASS unpaired: 55 RTL register bits and 141 netlist registers without a partner, as listed (history_top 4, header_fields 36, header_read 9, older_self 4, scan_lockup 1, core_synchronizer 4, no_fanout 138)
+   PASS equiv-capture: equivalent in 11 s, 2991 points compared
 
 Not proved
 ----------
@@ -100,4 +104,3 @@ Not proved
 * The proof shows the netlist equal to the RTL in test mode, not that the RTL's test-mode handshakes meet
   the port rules, which hold in functional operation only.
 * The bad case is judged by its proof alone, without the pairing run.
-* The spare groups were checked on a netlist copy with added cells, not on a release 1.3 layout.

@@ -51,3 +51,12 @@ signoff_1_2a,2026-12-26,sign-off (make signoff from a clean checkout of d0e2440;
 ci_s,2026-12-26,continuous integration (.ci/run from a clean checkout of 7ee4d07; 1795 s),,,,,,,,,README.md
 signoff_1_2,2026-12-26,sign-off (make signoff from a clean checkout of f045d03; 4108 s),sign-off,0.286,0.000,0.097,0,0,1630921,112410,release_1_2.rst
 ci_t,2026-12-26,continuous integration (.ci/run from a clean checkout of dc694ae; 1680 s),,,,,,,,,README.md
+spares_r1,2026-12-26,detailed route (138 spare groups; feeds with own drivers and branch feeds; balance on the flow's extraction; clock trunk check failed on 6 segments; skew 0.390 ns by the check),flow (corner parasitics),0.065,0.000,0.079,0,0,,,clock_margins.rst
+spares_r2,2026-12-26,detailed route (balance on the layout check's extraction; skew 0.320 ns; a delay cell on a trunk path failed the clock trunk check),flow (corner parasitics),0.148,0.000,0.062,0,0,,,clock_margins.rst
+spares_r3,2026-12-26,detailed route (clock cells held beside their gates; skew 0.306 ns; five trunk segments off Metal4 and Metal5),flow (corner parasitics),0.138,0.000,0.054,0,0,,,clock_margins.rst
+spares_r4,2026-12-26,detailed route (root buffers over their gates; room for chain cells; balance bound by launch slack; every project check passed; skew 0.316 ns),flow (corner parasitics),0.139,0.000,0.065,0,0,1655319,114155,clock_margins.rst
+record_1_3,2026-12-26,sign-off of spares_r4 (logic timing layout goals; --record),sign-off,0.180,0.000,0.071,,,1655319,114155,release_1_3.rst
+views_1_3,2026-12-26,hand-off views of spares_r4 (make views compare-views compare-abstract),,,,,,,,,release_1_3.rst
+capture_1_3,2026-12-26,capture-cycle equivalence of spares_r4 (make equiv-capture; proved),,,,,,,,,capture_equivalence.rst
+base_1_3,2026-12-26,base layers of spares_r4 against signoff_1_3 (make compare-base-layers; equal),,,,,,,,,release_1_3.rst
+base_1_2_1_3,2026-12-26,base layers of release 1.2 against release 1.3 (make compare-base-layers; 7 of 10 layers differ),,,,,,,,,release_1_3.rst
