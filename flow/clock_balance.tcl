@@ -1,13 +1,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read.tcl]
-keep_port_buffers
-set_max_transition -clock_path $clock_max_slew [all_clocks]
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_setup
 source [file join [file dirname [info script]] supply.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,19 +16,6 @@ foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 }
 report_tns
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    return $loads
-}
 proc clock_sinks {net} {
     set sinks {}
     set todo [list $net]

@@ -25,19 +25,6 @@ report_cts -out_file $reports/cts_tree.txt
 # longer net of the trunk drives buffers only. A gate already alone on a net from a driver beside it
 # is left as it is; a driver that loses its last load is removed.
 set block [ord::get_db_block]
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    return $loads
-}
 # A gate whose clock comes from the clock pin through buffers is fed from the trunk. The gates inside
 # an engine take the engine gate's output and sit in its leaf tree, so they get neither feed nor trunk.
 proc root_driven {gate} {
@@ -277,8 +264,27 @@ proc free_box {x0 y0 x1 y1} {
     }
     return 1
 }
-proc place_beside {anchor cells side} {
+# a free place in the row at y for a run of cells from x0, snapped to the row's sites
+proc free_place {x0 width y height} {
+    set row [row_at $x0 [expr {$x0 + $width}] $y]
+    if {$row eq ""} { return "" }
+    set site [[$row getSite] getWidth]
+    set x0 [expr {[[$row getBBox] xMin] + (($x0 - [[$row getBBox] xMin]) / $site) * $site}]
+    if {![free_box $x0 $y [expr {$x0 + $width}] [expr {$y + $height}]]} { return "" }
+    list $x0 $row
+}
+proc fix_cells {cells x0 y orient} {
     global fixed_boxes
+    foreach cell $cells {
+        $cell setOrient $orient
+        $cell setLocation $x0 $y
+        $cell setPlacementStatus FIRM
+        set box [$cell getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr x0 [[$cell getMaster] getWidth]
+    }
+}
+proc place_beside {anchor cells side} {
     if {![llength $cells]} return
     set width 0
     foreach cell $cells { incr width [[$cell getMaster] getWidth] }
@@ -289,19 +295,10 @@ proc place_beside {anchor cells side} {
             set y [expr {[$anchor_box yMin] + $offset * $height}]
             set x0 [expr {$try eq "left" ? [$anchor_box xMin] - $width : [$anchor_box xMax]}]
             if {$offset != 0} { set x0 [expr {([$anchor_box xMin] + [$anchor_box xMax] - $width) / 2}] }
-            set row [row_at $x0 [expr {$x0 + $width}] $y]
-            if {$row eq ""} continue
-            set site [[$row getSite] getWidth]
-            set x0 [expr {[[$row getBBox] xMin] + (($x0 - [[$row getBBox] xMin]) / $site) * $site}]
-            if {![free_box $x0 $y [expr {$x0 + $width}] [expr {$y + $height}]]} continue
-            foreach cell $cells {
-                $cell setOrient [$row getOrient]
-                $cell setLocation $x0 $y
-                $cell setPlacementStatus FIRM
-                set box [$cell getBBox]
-                lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                incr x0 [[$cell getMaster] getWidth]
-            }
+            set place [free_place $x0 $width $y $height]
+            if {$place eq ""} continue
+            lassign $place x0 row
+            fix_cells $cells $x0 $y [$row getOrient]
             return
         }
     }
@@ -309,7 +306,6 @@ proc place_beside {anchor cells side} {
 }
 # a cell with its input pin straight above or below a gate's output pin, in the nearest free row
 proc place_at_pin {cell pin target} {
-    global fixed_boxes
     set target_box [$target getBBox]
     set target_x [expr {([$target_box xMin] + [$target_box xMax]) / 2}]
     set target_y [expr {([$target_box yMin] + [$target_box yMax]) / 2}]
@@ -344,11 +340,7 @@ proc place_at_pin {cell pin target} {
         return
     }
     lassign $best x y orient
-    $cell setOrient $orient
-    $cell setLocation $x $y
-    $cell setPlacementStatus FIRM
-    set box [$cell getBBox]
-    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    fix_cells [list $cell] $x $y $orient
 }
 proc hold_in_place {inst} {
     global fixed_boxes
@@ -371,7 +363,6 @@ proc chain_above {gate} {
 }
 # cells in the row above or below an anchor, centred on it
 proc place_over {anchor cells} {
-    global fixed_boxes
     set width 0
     foreach cell $cells { incr width [[$cell getMaster] getWidth] }
     set anchor_box [$anchor getBBox]
@@ -379,20 +370,10 @@ proc place_over {anchor cells} {
     foreach offset {1 -1 2 -2} {
         set y [expr {[$anchor_box yMin] + $offset * $height}]
         foreach shift {0 1 -1 2 -2 4 -4 8 -8} {
-            set x0 [expr {([$anchor_box xMin] + [$anchor_box xMax] - $width) / 2 + $shift * 480}]
-            set row [row_at $x0 [expr {$x0 + $width}] $y]
-            if {$row eq ""} continue
-            set site [[$row getSite] getWidth]
-            set x0 [expr {[[$row getBBox] xMin] + (($x0 - [[$row getBBox] xMin]) / $site) * $site}]
-            if {![free_box $x0 $y [expr {$x0 + $width}] [expr {$y + $height}]]} continue
-            foreach cell $cells {
-                $cell setOrient [$row getOrient]
-                $cell setLocation $x0 $y
-                $cell setPlacementStatus FIRM
-                set box [$cell getBBox]
-                lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                incr x0 [[$cell getMaster] getWidth]
-            }
+            set place [free_place [expr {([$anchor_box xMin] + [$anchor_box xMax] - $width) / 2 + $shift * 480}] $width $y $height]
+            if {$place eq ""} continue
+            lassign $place x0 row
+            fix_cells $cells $x0 $y [$row getOrient]
             return
         }
     }

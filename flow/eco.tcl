@@ -24,20 +24,6 @@ proc base_name {name} {
     return $name
 }
 
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set state {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend state "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-        }
-        dict set pins [$net getName] [lsort $state]
-    }
-    return $pins
-}
-
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -481,20 +467,6 @@ write_def $results/5_1_global.def
 close [open $reports/eco_rerouted.txt w]
 set rerouted [reroute_changed $before edit]
 puts $record "nets routed after the edit: [llength $rerouted]"
-
-# parasitics at each corner, as in the release's routed repair
-proc read_corner_parasitics {spef} {
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    foreach {corner factor} $::extraction_spread {
-        set copy [file rootname $spef]_$corner.spef
-        set channel [open $copy w]
-        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
-        close $channel
-        read_spef -corner $corner $copy
-    }
-}
 
 # repair on the routed wires with the release's cells held, so that only new cells are sized and
 # the buffers go on the changed paths. A new net's first repair rests on an estimate of its wire, so

@@ -106,3 +106,28 @@ proc net_pins {} {
     }
     return $pins
 }
+
+# the stages after the clock tree
+proc routing_setup {} {
+    global clock_max_slew signal_layers clock_layers layer_adjustments
+    keep_port_buffers
+    set_max_transition -clock_path $clock_max_slew [all_clocks]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}

@@ -1,13 +1,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read.tcl]
-keep_port_buffers
-set_max_transition -clock_path $clock_max_slew [all_clocks]
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_setup
 
 # global route
 global_route -congestion_report_file $reports/route_congestion.rpt
