@@ -584,19 +584,22 @@ foreach {class nets} [list root $trunk branch $branch_trunk] {
     }
 }
 puts $page ""
-puts $page ".. list-table:: Trunk layers"
-puts $page "   :header-rows: 1"
-puts $page ""
-puts $page "   * - Layer"
-puts $page "     - Length (um)"
-puts $page "     - Width (um)"
-puts $page "     - Least width (um)"
-puts $page "     - Nearest other metal (um)"
-puts $page "     - Least spacing (um)"
-foreach row $layer_rows {
-    puts $page "   * - [lindex $row 0]"
-    foreach value [lrange $row 1 end] { puts $page "     - $value" }
+proc layer_table {page title rows} {
+    puts $page ".. list-table:: $title"
+    puts $page "   :header-rows: 1"
+    puts $page ""
+    puts $page "   * - Layer"
+    puts $page "     - Length (um)"
+    puts $page "     - Width (um)"
+    puts $page "     - Least width (um)"
+    puts $page "     - Nearest other metal (um)"
+    puts $page "     - Least spacing (um)"
+    foreach row $rows {
+        puts $page "   * - [lindex $row 0]"
+        foreach value [lrange $row 1 end] { puts $page "     - $value" }
+    }
 }
+layer_table $page "Trunk layers" $layer_rows
 puts $page ""
 puts $page "The least width and spacing are twice those of the technology LEF. Vias are not counted as trunk"
 puts $page "segments. The spacing is measured from every wire, via and strap of another net on the same layer,"
@@ -654,19 +657,7 @@ if {$branch_count == 0} {
 } else {
     puts $page "The branch trunk is measured as the trunk is, with the same pin access."
     puts $page ""
-    puts $page ".. list-table:: Branch trunk layers"
-    puts $page "   :header-rows: 1"
-    puts $page ""
-    puts $page "   * - Layer"
-    puts $page "     - Length (um)"
-    puts $page "     - Width (um)"
-    puts $page "     - Least width (um)"
-    puts $page "     - Nearest other metal (um)"
-    puts $page "     - Least spacing (um)"
-    foreach row $branch_layer_rows {
-        puts $page "   * - [lindex $row 0]"
-        foreach value [lrange $row 1 end] { puts $page "     - $value" }
-    }
+    layer_table $page "Branch trunk layers" $branch_layer_rows
     if {[llength $branch_access_rows]} {
         puts $page ""
         puts $page ".. list-table:: Branch trunk pin access"
