@@ -2,7 +2,7 @@
 # The groups go in after global placement, when each unit's registers show where its logic lies, and
 # before the repairs and the legal placement, which move the logic out of their way. Each group is one
 # row of cells with its inputs on its own tie cells and its outputs open, fixed where it is put, so that
-# the legalizer can't spread it over several rows. The Design plan, section Spare cells, derives the mix, the count and the reach.
+# the legalizer can't spread it over several rows.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

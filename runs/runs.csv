@@ -60,3 +60,4 @@ views_1_3,2026-12-26,hand-off views of spares_r4 (make views compare-views compa
 capture_1_3,2026-12-26,capture-cycle equivalence of spares_r4 (make equiv-capture; proved),,,,,,,,,capture_equivalence.rst
 base_1_3,2026-12-26,base layers of spares_r4 against signoff_1_3 (make compare-base-layers; equal),,,,,,,,,release_1_3.rst
 base_1_2_1_3,2026-12-26,base layers of release 1.2 against release 1.3 (make compare-base-layers; 7 of 10 layers differ),,,,,,,,,release_1_3.rst
+spares_r5,2026-12-26,flow to GDS after the flow scripts' shared procedures (DEF MD5 56e79cd1 as spares_r4),flow (corner parasitics),0.139,0.000,0.065,0,0,1655319,114155,release_1_3.rst

@@ -15,65 +15,85 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.2 layout. Cells of engines 0 to 3 are green, yellow, cyan and magenta,
+The picture shows the release 1.3 layout. Cells of engines 0 to 3 are green, yellow, cyan and magenta,
 of the payload store red, of the header queue dark green, of the host interface purple and of the
 crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, and the `clk_core` trunk is white.
+drives only output ports are black, the `clk_core` trunk is white, and each of the 138 spare cell
+groups is an orange square.
 
-**Release 1.2, signed off.** Release 1.2 has release 1.1's function and stops the clocks of the
-registers that hold their value: 15 clock gates join the four engine gates (Design plan, section Power
-and clock gating; Interface specification, section Clock gating). The power on the workload fell from
-76.97 mW to 50.40 mW at the typical corner, 34.5% less, against the project's goal of at most 61.5 mW
-(`runs/power_recovery.rst`). The outline, ports, pin shapes and pin order are release 1.1's, so the
-abstract swaps in unchanged. The release is commit `f045d03`. One `make signoff` from a clean checkout
-of it ran the flow to GDS, the whole sign-off and every project check (run `signoff_1_2`, record
-`runs/release_1_2.rst`): SIGNOFF PASS, with `signoff/pending` empty. Later commits change only
-documents, records, the layout picture, the names that the clock trunk record prints and the power
-report's unit list, which now counts the clock tree's delay buffers as clock tree cells.
+**Release 1.3.** Release 1.3 has release 1.2's function, RTL and testbench on a new layout. It carries
+138 groups of spare cells, 1,242 cells in all, so that a fix after tape-out can change only the metal
+masks (Design plan, section Spare cells; Integration notes, section Metal-only changes), and it takes
+back most of the clock margins that release 1.2 gave away (`runs/clock_margins.rst`). The outline,
+ports, pin shapes and pin order are release 1.2's. The release is commit `6a3e7a5`. One `make signoff`
+from a clean checkout of it ran the flow to GDS, the whole sign-off, every project check and the
+capture-mode equivalence (run `signoff_1_3`, record `runs/release_1_3.rst`): VERDICT_LINE. Later
+commits change documents, records, the layout picture, the power report's unit list, the floorplan
+check, which CI alone runs and which now counts the spare registers apart from plain flops, and
+procedures that the flow scripts now share, with which the flow rebuilt the release layout byte for
+byte (run `spares_r5`).
 
 What is closed: timing in both modes at every corner, electrical limits, clocks, power grid, DRC, LVS,
-the layout figures and goals of the specification, the power goal, and the function checks of
-sign-off. What is open is listed under Known limits.
+the layout figures and goals of the specification, the power goal, the function checks of sign-off,
+and the spare cell, clock transition and clock trunk targets of this release. What is open is listed
+under Known limits, among them the skew target, missed by 6 ps.
 
-## Targets and results (release 1.2)
+## Targets and results (release 1.3)
 
-Figures are from run `signoff_1_2` and from the project's own checks on the same layout, unless the
+Figures are from run `signoff_1_3` and from the project's own checks on the same layout, unless the
 row names another run. Each mode and corner's slack is the run's figure of that name.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 50.40 (typical corner); release 1.1: 76.97 | signoff_1_2 (goals) |
-| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.286, `_typ_1p20V_25C_ns` +1.899, `_fast_1p32V_m40C_ns` +2.664 | signoff_1_2 |
-| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.285, `_typ_1p20V_25C_ns` +0.174, `_fast_1p32V_m40C_ns` +0.097 | signoff_1_2 |
-| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_2 |
-| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.742, `_typ_1p20V_25C_ns` +17.662, `_fast_1p32V_m40C_ns` +18.558; `hold_slack_shift_fast_1p32V_m40C_ns` +0.097; 8 chains of 1,412 flops shift as the scan chain definition gives | signoff_1_2, scan shift check |
-| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_2 (goals) |
-| Uncertainty | 0.23 ns setup, 0.05 ns hold | as specified in both modes (sdc check passed) | signoff_1_2 |
-| Port budgets | lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_2 |
-| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_2 |
-| Clock transition at every clock-tree pin | at most 0.4 ns | 0.364 ns slow, 0.302 ns typical, 0.258 ns fast, both modes, at an engine gate's feed buffer; release 1.1: 0.307 ns slow | clock transition check |
-| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate that it drives | met, 17 trunk nets to 7 root-driven gates; 12 gates inside the engines below their engine's gate (`doc/clock_trunk.rst`) | clock trunk check |
-| Clock skew and insertion delay | skew at most 0.4 ns | `clock_skew_ns` 0.318, `clock_latency_ns` 2.256 (slow); 0.361 ns over every clock pin by the layout figures check | signoff_1_2 |
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 50.98 (typical corner); release 1.2: 50.40 | signoff_1_3 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.180, `_typ_1p20V_25C_ns` +1.837, `_fast_1p32V_m40C_ns` +2.627 | signoff_1_3 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.234, `_typ_1p20V_25C_ns` +0.136, `_fast_1p32V_m40C_ns` +0.071 | signoff_1_3 |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_3 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.749, `_typ_1p20V_25C_ns` +17.680, `_fast_1p32V_m40C_ns` +18.582; `hold_slack_shift_fast_1p32V_m40C_ns` +0.071; 8 chains of 1,412 flops shift as the scan chain definition gives | signoff_1_3, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | capture_1_3 (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_3 (goals) |
+| Uncertainty | 0.23 ns setup, 0.05 ns hold | as specified in both modes (sdc check passed) | signoff_1_3 |
+| Port budgets | lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_3 |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_3 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; this release at most 0.32 ns at the slow corner | 0.290 ns slow, 0.245 ns typical, 0.212 ns fast, both modes; release 1.2: 0.364 ns slow | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate, the gates below the engine gates included | met, 25 trunk nets to 7 root-driven gates and 12 branch trunk nets to the 12 gates below them (`doc/clock_trunk.rst`) | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns; this release at most 0.31 ns by the project's check | 0.316 ns over every clock pin by the layout figures check (release 1.2: 0.361), missed by 6 ps; `clock_skew_ns` 0.324, `clock_latency_ns` 2.184 (slow) | layout figures check, signoff_1_3 |
 | Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives, microcode SRAM accesses as their rule gives | clock gating check |
-| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.1's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_2 (goals), views_1_2 (`make compare-abstract`) |
-| Starting utilization | 62% | 62.05% at the floorplan of release 1.0, the same outline; cells fill 58.2% of the rows left by the SRAMs | layout figures check |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_2, layout figures check |
-| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.094% (1.12 mV) on VDD, fed at the expected TopMetal2 crossings | signoff_1_2 |
-| Decoupling | expected on a gated block | 1.000 nF between VDD and VSS at the typical corner (0.970 slow, 1.029 fast), 32,813 decap cells | gates_r2 (Design plan, section Power grid) |
-| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_1_2 |
-| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_2 |
-| Size | about 108,000 placed cells | 112,410 placed cells (83,448 logic cells), 11,296 registers at 4 engines, 10 SRAMs | signoff_1_2 |
-| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_2 |
-| Router | no violation, no unrouted net | 0 violations, every net routed (route check) | signoff_1_2, route check |
-| Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` | signoff_1_2, gates_r1 |
-| Timing views | within tolerance of the flat block | both modes, every corner within 20 ps optimistic where the check binds, 40 ps elsewhere | views_1_2 (`make compare-views`) |
-| Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on | signoff_1_2, assertion check |
-| Coverage | 90% of lines and branches | 98.97% of lines, 98.24% of branches | signoff_1_2 |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%); control 20 of 20 (100%); each survivor caught by a project check or proved (Known limits) | signoff_1_2 |
-| Continuous integration | about 30 minutes | 30 minutes (1,795 s) from a clean checkout beside two sign-off runs, 28 minutes (1,680 s) alone (section Continuous integration) | ci_s, ci_t |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 138 groups of 9 cells (1,242 cells, 18,278 um2, 1.10% of the cell area), 2,208 inputs tied, 1,104 outputs open, largest distance 239 um against 300 um, chains 8 x 1,412 | spare cell check |
+| Base layers | two builds of a release equal on every base layer | equal (`spares_r4` against `signoff_1_3`); release 1.2 against 1.3 differs on 7 of 10 base layers | base_1_3, base_1_2_1_3 |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.2 | signoff_1_3 (goals), views_1_3 (`make compare-abstract`) |
+| Starting utilization | 62% | 62.05% at the floorplan of release 1.0, the same outline; cells fill 59.4% of the rows left by the SRAMs | layout figures check |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_3, layout figures check |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.109% (1.31 mV) on VDD, fed at the expected TopMetal2 crossings | signoff_1_3 |
+| Decoupling | expected on a gated block | 1,000 pF between VDD and VSS at the typical corner, 32,834 decap cells | spares_r4 (Design plan, section Power grid) |
+| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_1_3 |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_3 |
+| Size | about 108,000 placed cells | 114,155 placed cells, of them 1,242 spare cells (83,448 logic cells in sign-off's count), 11,296 registers at 4 engines, 10 SRAMs | signoff_1_3 |
+| DRC and LVS | clean with the kit's decks, no waiver | DRC_CELL | signoff_1_3 |
+| Router | no violation, no unrouted net | 0 violations, every net routed (route check) | signoff_1_3, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_3, capture_1_3 |
+| Timing views | within tolerance of the flat block | both modes, every corner within 20 ps optimistic where the check binds, 40 ps elsewhere | views_1_3 (`make compare-views`) |
+| Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on | signoff_1_3, assertion check |
+| Coverage | 90% of lines and branches | COVERAGE_CELL | signoff_1_3 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | MUTANT_CELL | signoff_1_3 |
+| Continuous integration | about 30 minutes | CI_CELL | CI_RUN |
 
 ## Earlier releases
+
+Release 1.2 is commit `f045d03` (run `signoff_1_2`, `runs/release_1_2.rst`), release 1.1's function with
+15 more clock gates. Its figures against release 1.3's:
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| `power_mw` | 50.40 | 50.98 |
+| `setup_slack_func_slow_1p08V_125C_ns`, `_typ_1p20V_25C_ns`, `_fast_1p32V_m40C_ns` | +0.286, +1.899, +2.664 | +0.180, +1.837, +2.627 |
+| `hold_slack_func_slow_1p08V_125C_ns`, `_typ_1p20V_25C_ns`, `_fast_1p32V_m40C_ns` | +0.285, +0.174, +0.097 | +0.234, +0.136, +0.071 |
+| Worst clock transition, slow | 0.364 ns | 0.290 ns |
+| Clock skew, project check and sign-off | 0.361 ns and 0.318 ns | 0.316 ns and 0.324 ns |
+| Placed cells (logic cells), spare cells | 112,410 (83,448), none | 114,155 (83,448), 1,242 |
+| `ir_drop_pct` | 0.094% | 0.109% |
+
 
 Release 1.1 is commit `2f2689a`: release 1.0 (commit `477dd63`, layout of run `route_q`) with ECO 1 made
 on its routed database (ECO 1 document, `runs/release_1_1.rst`). To rebuild it, check out `2f2689a` and
@@ -106,20 +126,32 @@ figures, from run `signoff_1_1`:
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
   which are far below the SRAM data sheets.
-- The clock skew is 0.361 ns over every clock pin by the project's check (sign-off's `clock_skew_ns`
-  0.318), 0.053 ns more than release 1.1's, since the gated branches are balanced to the ungated
-  registers on placement estimates (`runs/clock_branches.rst`). The worst clock transition, 0.364 ns
-  at the slow corner, is at the input of engine 0's gate feed buffer, on a trunk net that feeds four
-  gates across the engine tier; it leaves 36 ps to the limit, against 93 ps in release 1.1.
-- In a capture cycle each gate follows its functional enable. `test_mode` at 1 outside shift, and the
-  capture cycle, are covered by neither the equivalence check nor the scan shift simulation.
+- The clock skew is 0.316 ns over every clock pin by the project's check, 6 ps over this release's
+  target of 0.31 ns, and sign-off's `clock_skew_ns` rose from 0.318 to 0.324 ns. The ungated
+  registers alone spread over 0.287 ns, and engine 0's own registers end 29 ps after the latest of
+  them with no chain to take out. Pushing the groups harder reached 0.293 ns but broke setup on a path
+  from engine 1 to the lane crossbar (`runs/clock_margins.rst`). Setup at the slow corner fell from
+  +0.286 to +0.180 ns.
+- The clock balance stage reads latencies from the layout check's extraction and times its chains from
+  estimates of each cell's delay in place, which its second pass only corrects. Engine tree chains are
+  not used, and the stage's procedure for them was taken out (design review, rows S4 to S7).
+- The spare cell reach of 300 um leaves out the load pin's charge and sign-off's 12% of extra
+  capacitance at the slow corner, with which it would be about 256 um. The layout's largest distance,
+  239 um, lies within both. The spare cell check holds every spare to its tie-off, so after a fix that
+  uses spares it must be told which ones are used, and the metal-only ECO stage that would map a fix
+  onto spares is not written (Integration notes, section Metal-only changes).
+- The base-layer comparison leaves out the metal and via layers in every cell, the SRAMs' and the
+  standard cells' own layouts included, although a metal-only change leaves those alone too (design
+  review, row S9).
+- In test mode the capture cycle is proved equal to the RTL, but scan shift is covered only by the scan
+  shift simulation.
 - In test mode the reset pins reach the registers directly, but the port handshakes still follow the
   synchronized resets, so the ports' reset rules hold in functional operation only. No test covers
   the handshakes in test mode.
-- The equivalence checks hold `scan_en` and `test_mode` at 0 and leave glitches and clock crossings to
-  sign-off.
-- The ECO stage (`make eco ECO=NAME`) stops with an error on an added register, and repeats two
-  procedures of the route script (`duplicates` lists them).
+- The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
+  0 and 1, and both leave glitches and clock crossings to sign-off.
+- The ECO stage (`make eco ECO=NAME`) stops with an error on an added register, and it places new
+  cells, so it makes no metal-only change.
 - The timing views ask up to 41 ps more hold than the routed block needs at the inputs, because their
   early side lumps each input's wire at its pin (Integration notes, section Hand-off views).
 - Sign-off's DRC treats the SRAMs as black boxes and does not check density, which is left to the chip.
@@ -138,12 +170,15 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, stage by stage with each stage's time in `build/ci_times.txt`: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, the route check, `signoff run --early` on the placed DEF, the floorplan check and its bad input, the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the equivalence check with its two bad inputs, the ECO cone comparison's bad input, the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, the register load count and the power report's bad inputs, and the mutant proof with its bad input |
+| `make ci` | the test command of continuous integration, stage by stage with each stage's time in `build/ci_times.txt`: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, the route check, `signoff run --early` on the placed DEF, the floorplan check and its bad input, the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the equivalence check with its two bad inputs, the ECO cone comparison's bad input, the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, the register load count and the power report's bad inputs, the spare cell check and its bad inputs, the capture-cycle equivalence, the base-layer comparison's bad inputs, and the mutant proof with its bad input |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
 | `make eco ECO=NAME` | an ECO: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS (ECO 1 document, section After release 1.1); `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-equiv`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
-| `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route) |
+| `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
+| `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout |
+| `make equiv-capture` | the equivalence check of the routed netlist against the RTL in the capture cycle, `test_mode` 1 and `scan_en` 0 |
+| `make compare-base-layers BASE_GDS_A=...` | two GDS files compared by XOR on every layer that a metal-only change must leave alone; `BASE_GDS_B` is the flow's GDS unless given |
 | `make checks-bad` | each project check on its bad input, which it must fail |
 | `make check-route` | constraints, SRAM and cell placement, supplies, routing, router violations and slack of the routed layout, in both modes, where a negative slack passes only if `signoff/pending` lists it |
 | `make equiv` | the equivalence check of the routed netlist against the RTL, with the list of registers that have no partner, in `build/equiv` (see `tools/README.rst`) |
@@ -187,7 +222,7 @@ The comparison of the timing views (a flat timing session for each mode and corn
 
 ## Hand-off views
 
-`make views` writes the views of release 1.2, from one copy of the final layout, into
+`make views` writes the views of release 1.3, from one copy of the final layout, into
 `build/flow/handoff`:
 
 | File | Contents |
@@ -202,7 +237,7 @@ The comparison of the timing views (a flat timing session for each mode and corn
 | `bse_pin_order.csv` | pin order and edges |
 | `bse_scan_chains.txt` | the scan chain definition, traced from the final layout |
 
-The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.2 layout. The Integration notes
+The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.3 layout. The Integration notes
 give what the chip team needs beyond the views.
 
 ## Deliverables
@@ -216,7 +251,7 @@ give what the chip team needs beyond the views.
 | Scan | `flow/scan_swap.tcl`, `flow/scan_stitch.tcl`, `scripts/scan_chains.tcl` |
 | Floorplan and pins | `flow/floorplan.tcl`, `flow/macros.tcl`, `flow/pins.tcl`, `flow/pin_order.csv` |
 | Power grid and decap | `flow/pdn.tcl`, `flow/grid.tcl`, `flow/supply.tcl`, `flow/decap.tcl` |
-| Placement, clock tree, routing | `flow/place.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/settings.tcl` |
+| Placement, spare cells, clock tree, routing | `flow/place.tcl`, `flow/spares.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/clock_balance.tcl`, `flow/final.tcl`, `flow/settings.tcl` |
 | ECO | `flow/eco.tcl` (the stage on the routed DEF), `scripts/eco_cones.py`, `Makefile.eco`; `eco/eco1.patch`, release 1.1's change, now part of the tree |
 | Power analysis | `scripts/power_report.py`, `scripts/cell_units.py`, `scripts/register_loads.py`, `Makefile.power` |
 | Sign-off configuration | `signoff/` |
