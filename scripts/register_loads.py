@@ -143,6 +143,9 @@ def netlist_flops(path):
     pattern = re.compile(r"^\s*(sg13g2_\w*df\w*)\s+(\\\S+|[\w$]+)\s*\(", re.M)
     for match in pattern.finditer(read(path)):
         name = match.group(2).lstrip("\\")
+        # the spare registers are in no RTL module
+        if re.match(r"spare_\d+_", name):
+            continue
         name = re.sub(r"\$[^.]*$", "", name)
         parts = name.split(".")
         variable = re.sub(r"\[.*$", "", parts[-1])
