@@ -61,3 +61,7 @@ capture_1_3,2026-12-26,capture-cycle equivalence of spares_r4 (make equiv-captur
 base_1_3,2026-12-26,base layers of spares_r4 against signoff_1_3 (make compare-base-layers; equal),,,,,,,,,release_1_3.rst
 base_1_2_1_3,2026-12-26,base layers of release 1.2 against release 1.3 (make compare-base-layers; 7 of 10 layers differ),,,,,,,,,release_1_3.rst
 spares_r5,2026-12-26,flow to GDS after the flow scripts' shared procedures (DEF MD5 56e79cd1 as spares_r4),flow (corner parasitics),0.139,0.000,0.065,0,0,1655319,114155,release_1_3.rst
+signoff_1_3,2026-12-26,sign-off (make signoff from a clean checkout of 6a3e7a5; 4467 s),sign-off,0.180,0.000,0.071,0,0,1655319,114155,release_1_3.rst
+ci_u1,2026-12-26,continuous integration (.ci/run from a clean checkout of 6a3e7a5; stopped at check-floorplan on 138 plain flops; 931 s),,,,,,,,,release_1_3.rst
+ci_u2,2026-12-26,continuous integration (.ci/run from a clean checkout of 95ceff3; stopped at equiv-unpaired-bad on its expected count; 1097 s),,,,,,,,,release_1_3.rst
+ci_u,2026-12-26,continuous integration (.ci/run from a clean checkout of 2c3846b; 2036 s),,,,,,,,,README.md

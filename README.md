@@ -28,7 +28,7 @@ masks (Design plan, section Spare cells; Integration notes, section Metal-only c
 back most of the clock margins that release 1.2 gave away (`runs/clock_margins.rst`). The outline,
 ports, pin shapes and pin order are release 1.2's. The release is commit `6a3e7a5`. One `make signoff`
 from a clean checkout of it ran the flow to GDS, the whole sign-off, every project check and the
-capture-mode equivalence (run `signoff_1_3`, record `runs/release_1_3.rst`): VERDICT_LINE. Later
+capture-mode equivalence (run `signoff_1_3`, record `runs/release_1_3.rst`): SIGNOFF PASS, with `signoff/pending` empty. Later
 commits change documents, records, the layout picture, the power report's unit list, the floorplan
 check, which CI alone runs and which now counts the spare registers apart from plain flops, and
 procedures that the flow scripts now share, with which the flow rebuilt the release layout byte for
@@ -70,14 +70,14 @@ row names another run. Each mode and corner's slack is the run's figure of that 
 | Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_1_3 |
 | Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_3 |
 | Size | about 108,000 placed cells | 114,155 placed cells, of them 1,242 spare cells (83,448 logic cells in sign-off's count), 11,296 registers at 4 engines, 10 SRAMs | signoff_1_3 |
-| DRC and LVS | clean with the kit's decks, no waiver | DRC_CELL | signoff_1_3 |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_3 |
 | Router | no violation, no unrouted net | 0 violations, every net routed (route check) | signoff_1_3, route check |
 | Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_3, capture_1_3 |
 | Timing views | within tolerance of the flat block | both modes, every corner within 20 ps optimistic where the check binds, 40 ps elsewhere | views_1_3 (`make compare-views`) |
 | Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on | signoff_1_3, assertion check |
-| Coverage | 90% of lines and branches | COVERAGE_CELL | signoff_1_3 |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | MUTANT_CELL | signoff_1_3 |
-| Continuous integration | about 30 minutes | CI_CELL | CI_RUN |
+| Coverage | 90% of lines and branches | 98.97% of lines, 98.24% of branches | signoff_1_3 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%); control 20 of 20 (100%); each survivor caught by a project check or proved (Known limits) | signoff_1_3 |
+| Continuous integration | about 30 minutes | 34 minutes (2,036 s) from a clean checkout alone on the machine (section Continuous integration) | ci_u |
 
 ## Earlier releases
 
@@ -158,8 +158,10 @@ figures, from run `signoff_1_1`:
   Dynamic supply drop is not analysed.
 - The block has 4 engines and 10 SRAMs, not the 8 engines and 14 SRAMs of the first estimate, whose
   192,000 placed cells would not fit one sign-off run (Design plan, section Level and size).
-- `duplicates` still lists the layout-reading preambles of the checking scripts, a few repeated shapes
-  inside the clock gating bench and the power scripts, and the SRAM wrappers' tie-offs.
+- `duplicates` still lists the layout-reading preambles of the checking scripts, the clock sink walkers
+  of the clock tree and balance stages, the ECO stage's routed repair beside the final stage's, a few
+  repeated shapes inside the clock gating bench, the power scripts and the bad-input scripts, and the
+  SRAM wrappers' tie-offs.
 
 ## Building and testing
 
@@ -197,25 +199,29 @@ stage can be run again from the one before it.
 ## Continuous integration
 
 `.ci/run` installs what the checks need beyond the machine's EDA set and runs `make ci` from an empty
-build folder. A run from a clean checkout (run `ci_s`, commit `7ee4d07`, with two whole sign-off runs beside it)
-took 1,795 s, 30 minutes, within the aim of 30 minutes, and a run alone on the machine from commit
-`dc694ae` (run `ci_t`) took 1,680 s. Each stage's time in run `ci_s`:
+build folder. A run from a clean checkout of commit `2c3846b` alone on the machine (run `ci_u`) took
+2,036 s, 34 minutes, 4 minutes over the aim of 30 minutes. Release 1.2's CI took 28 minutes (run
+`ci_t`). The flow now extracts and balances the clock twice after the detailed route, and the spare
+cell check, the capture-cycle equivalence and the base-layer comparison's bad inputs are new. Each
+stage's time in run `ci_u`:
 
 | Stage | Time | Stage | Time |
 |---|---|---|---|
-| `test` | 213 s | `equiv-unpaired-bad` | 31 s |
-| `sizes` | 24 s | `eco-cones-bad` | 8 s |
-| `gds` | 81 s | `views` | 231 s |
-| `check-route` | 382 s | `views-bad` | 0 s |
-| `check-floorplan` | 17 s | `compare-views` | 464 s |
-| `check-floorplan-bad` | 0 s | `compare-views-bad` | 3 s |
-| `early` | 83 s | `compare-abstract` | 0 s |
-| `check-reset-x` | 1 s | `compare-abstract-bad` | 0 s |
-| `check-assertions` | 7 s | `register-loads` | 2 s |
-| `check-clock-gating` | 1 s | `register-loads-bad` | 0 s |
-| `checks-bad` | 30 s | `power-report-bad` | 1 s |
-| `equiv` | 30 s | `prove-mutant` | 34 s |
-| `equiv-bad` | 104 s | `prove-mutant-bad` | 48 s |
+| `test` | 178 s | `equiv-capture` | 27 s |
+| `sizes` | 25 s | `eco-cones-bad` | 6 s |
+| `gds` | 213 s | `views` | 206 s |
+| `check-route` | 351 s | `views-bad` | 0 s |
+| `check-spare-cells` | 9 s | `compare-views` | 483 s |
+| `check-floorplan` | 14 s | `compare-views-bad` | 3 s |
+| `check-floorplan-bad` | 1 s | `compare-abstract` | 0 s |
+| `early` | 61 s | `compare-abstract-bad` | 0 s |
+| `check-reset-x` | 1 s | `compare-base-layers-bad` | 168 s |
+| `check-assertions` | 8 s | `register-loads` | 1 s |
+| `check-clock-gating` | 0 s | `register-loads-bad` | 1 s |
+| `checks-bad` | 86 s | `power-report-bad` | 1 s |
+| `equiv` | 24 s | `prove-mutant` | 33 s |
+| `equiv-bad` | 60 s | `prove-mutant-bad` | 51 s |
+| `equiv-unpaired-bad` | 25 s | | |
 
 The comparison of the timing views (a flat timing session for each mode and corner) and the route check
 (extraction at three corners and a timing session for each mode) take the most.
