@@ -28,11 +28,12 @@ masks (Design plan, section Spare cells; Integration notes, section Metal-only c
 back most of the clock margins that release 1.2 gave away (`runs/clock_margins.rst`). The outline,
 ports, pin shapes and pin order are release 1.2's. The release is commit `6a3e7a5`. One `make signoff`
 from a clean checkout of it ran the flow to GDS, the whole sign-off, every project check and the
-capture-mode equivalence (run `signoff_1_3`, record `runs/release_1_3.rst`): SIGNOFF PASS, with `signoff/pending` empty. Later
-commits change documents, records, the layout picture, the power report's unit list, the floorplan
-check, which CI alone runs and which now counts the spare registers apart from plain flops, and
-procedures that the flow scripts now share, with which the flow rebuilt the release layout byte for
-byte (run `spares_r5`).
+capture-mode equivalence (run `signoff_1_3`, record `runs/release_1_3.rst`): SIGNOFF PASS, with
+`signoff/pending` empty. Later commits change documents, records, the layout picture, the power
+report's unit list, three checks that only CI runs (the floorplan check, the register load count and
+the expected output of the unpaired register list's bad input), which now allow for the spare
+registers, and procedures that the flow scripts now share, with which the flow rebuilt the release
+layout byte for byte (run `spares_r5`). CI passes from commit `2c3846b` (run `ci_u`).
 
 What is closed: timing in both modes at every corner, electrical limits, clocks, power grid, DRC, LVS,
 the layout figures and goals of the specification, the power goal, the function checks of sign-off,
