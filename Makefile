@@ -23,17 +23,19 @@ sizes: synth
 	$(MAKE) -f Makefile.flow synth ENGINES=8 FLOW_DIR=build/sizes/e8
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
-# continuous integration, one stage after another, each with its time
-CI_STAGES = test sizes gds check-route check-spare-cells check-floorplan check-floorplan-bad early check-reset-x check-assertions check-clock-gating checks-bad equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad views views-bad compare-views compare-views-bad compare-abstract compare-abstract-bad compare-base-layers-bad register-loads register-loads-bad power-report-bad prove-mutant prove-mutant-bad
+# Continuous integration in two groups of lanes (scripts/ci.sh): the function tests beside the flow, then
+# four lanes of checks on the layout. The stages of one group's lanes write disjoint files: the route,
+# floorplan and early checks; the equivalence proofs, then the bench and bad-input checks; the hand-off views
+# and what reads them, two jobs at a time. The lanes hold about 16 threads, for a machine of 15 cores.
+CI_LANES = "test" "sizes gds" -- \
+	"check-route check-spare-cells early check-floorplan check-floorplan-bad" \
+	"equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad prove-mutant prove-mutant-bad" \
+	"check-reset-x check-assertions check-clock-gating checks-bad power-report-bad compare-base-layers-bad" \
+	"views:2 views-bad compare-views:2 compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad"
 
 ci:
 	@mkdir -p build
-	@rm -f build/ci_times.txt
-	@for stage in $(CI_STAGES); do \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$stage || { echo "ci: stage $$stage failed"; exit 1; }; \
-	    echo "ci: $$stage $$(( $$(date +%s) - start )) s" | tee -a build/ci_times.txt; \
-	done
+	@MAKE="$(MAKE)" scripts/ci.sh $(CI_LANES)
 
 # whole sign-off with the project's own checks
 signoff: gds
