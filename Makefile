@@ -24,12 +24,13 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # Continuous integration in two groups of lanes (scripts/ci.sh): the function tests beside the flow, then
-# four lanes of checks on the layout. The stages of one group's lanes write disjoint files: the route,
-# floorplan and early checks; the equivalence proofs, then the bench and bad-input checks; the hand-off views
-# and what reads them, two jobs at a time. The lanes hold about 16 threads, for a machine of 15 cores.
+# four lanes of checks on the layout. The stages of one group's lanes write disjoint files: the route and
+# spare cell checks; the equivalence proofs, then the early and floorplan checks; the bench and bad-input
+# checks; the hand-off views and what reads them, two jobs at a time. The lanes hold about 16 threads, for
+# a machine of 15 cores.
 CI_LANES = "test" "sizes gds" -- \
-	"check-route check-spare-cells early check-floorplan check-floorplan-bad" \
-	"equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad prove-mutant prove-mutant-bad" \
+	"check-route check-spare-cells" \
+	"equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad prove-mutant prove-mutant-bad early check-floorplan check-floorplan-bad" \
 	"check-reset-x check-assertions check-clock-gating checks-bad power-report-bad compare-base-layers-bad" \
 	"views:2 views-bad compare-views:2 compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad"
 

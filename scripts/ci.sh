@@ -14,8 +14,8 @@ set -u
 make_cmd=${MAKE:-make}
 out=build/ci
 times=build/ci_times.txt
-# the flow and the checks of one run write about 5 GB into the build folder
-need_gb=${CI_DISK_GB:-8}
+# the flow and the checks of one run leave 4.6 GB in the build folder (run ci_v)
+need_gb=${CI_DISK_GB:-6}
 
 mkdir -p "$out"
 rm -f "$times" "$out"/*.log "$out"/*.failure "$out"/*.time "$out"/*.start
