@@ -102,14 +102,32 @@ check read 0.390 ns on the same layout (run ``spares_r1``).
      - root buffer over the gate's pin, room for chain cells, setup bound
      - 0.316 ns
      - every other check passes
+   * - ``skew_r1``
+     - ``spares_r4`` with the tree builder's skew bound at 0.10 ns in place of 0.15 ns
+     - 0.306 ns
+     - seven trunk segments off Metal4 and Metal5; not taken
 
 The target of 0.31 ns is missed by 6 ps. The ungated registers alone spread from 1.964 to 2.251 ns, so
 no balance of the gated groups can go below 0.287 ns. Engine 0's own registers end at 2.280 ns, 0.029 ns
 after the latest ungated register, and engine 0 has no chain to take out. Versions that pushed the
 groups harder reached 0.293 and 0.306 ns, but left setup at -0.151 ns on a path from engine 1 to the
 lane crossbar, which is why the stage now delays a group by no more than the setup slack of the paths
-that it launches, less 0.15 ns. Below 0.29 ns the ungated tree itself would need rebuilding, which was
-not tried.
+that it launches, less 0.15 ns. Below 0.29 ns the ungated tree itself would need rebuilding.
+
+Run ``skew_r1`` rebuilt the ungated tree with the tree builder's skew bound at 0.10 ns, from
+``spares_r4``'s placement. The ungated registers then spread over 0.247 ns (1.961 to 2.208 ns), and the
+layout figures check read 0.306 ns for ``clk_core`` and 0.310 ns over both clocks. Sign-off's timing
+checks on that layout (``--only timing``) passed with setup slack +0.216 ns, hold slack +0.086 ns,
+``clock_skew_ns`` 0.320 and ``clock_latency_ns`` 2.140, each better than release 1.3's. But the clock
+trunk check failed on six root trunk segments and one branch trunk segment off Metal4 and Metal5.
+The trunk net ``clock_gate_trunk_6`` ran on Metal5 along the lower edge of payload bank 1, whose pins
+lie on that edge, 1 um below it, and dropped to Metal3 four times on that stretch, once for 32 um. The
+chain net ``clock_gate_delayed_12`` took 17 um of Metal3, the trunk net ``clock_gate_trunk_5`` 5 um and
+the branch trunk net ``clknet_0__000580_`` 9 um. The worst clock transition rose to 0.310 ns at engine
+0's feed, against 0.290 ns. The trunk paths are the global router's choice, and the flow has no step
+that keeps a trunk off the SRAMs' pin edges, so the release keeps ``spares_r4``'s layout and the skew
+target stays missed by 6 ps. Such a step, for example a source placed so that its run to the feed
+crosses the SRAM rows in a channel, is not written.
 
 Two variants were dropped on the way. Chains ahead of the feed drove the feed's large input and
 changed the rerouted trunk nets, which moved untouched groups by up to 0.26 ns. Small feeds made the

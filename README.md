@@ -132,7 +132,10 @@ figures, from run `signoff_1_1`:
   registers alone spread over 0.287 ns, and engine 0's own registers end 29 ps after the latest of
   them with no chain to take out. Pushing the groups harder reached 0.293 ns but broke setup on a path
   from engine 1 to the lane crossbar (`runs/clock_margins.rst`). Setup at the slow corner fell from
-  +0.286 to +0.180 ns.
+  +0.286 to +0.180 ns. A fourth attempt, the tree builder's skew bound at 0.10 ns in place of 0.15 ns
+  (run `skew_r1`), read 0.306 ns, with sign-off's setup and hold slack 36 and 15 ps better, but the
+  router then took one trunk net along an SRAM's pin edge and off the trunk layers four times, and the
+  clock trunk check failed on seven segments. That layout was not taken.
 - The clock balance stage reads latencies from the layout check's extraction and times its chains from
   estimates of each cell's delay in place, which its second pass only corrects. Engine tree chains are
   not used, and the stage's procedure for them was taken out (design review, rows S4 to S7).
