@@ -26,8 +26,8 @@ sizes: synth
 # Continuous integration in two groups of lanes (scripts/ci.sh): the function tests beside the flow, then
 # four lanes of checks on the layout. The stages of one group's lanes write disjoint files: the route and
 # spare cell checks; the equivalence proofs, then the early and floorplan checks; the bench and bad-input
-# checks; the hand-off views and what reads them, two jobs at a time. The lanes hold about 16 threads, for
-# a machine of 15 cores.
+# checks; the hand-off views and what reads them, two jobs at a time. Each tool runs at four threads, so
+# the lanes ask for up to 20 at once, on a machine of 15 cores (run ci_w: 633 s).
 CI_LANES = "test" "sizes gds" -- \
 	"check-route check-spare-cells" \
 	"equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad prove-mutant prove-mutant-bad early check-floorplan check-floorplan-bad" \

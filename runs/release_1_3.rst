@@ -162,6 +162,13 @@ the floorplan check (run ``ci_u1``, commit ``6a3e7a5``, the release commit) and 
 list's bad input (run ``ci_u2``, commit ``95ceff3``). Both were fixed before ``ci_u``, and the register
 load count, which would have stopped next, was fixed by running the later stages by hand first.
 
+A CI run of commit ``c0e7b65`` then stopped in the flow's last stage after 411 s, with no reason in its
+output. From a clean checkout of that commit the flow rebuilt the release layout byte for byte on this
+machine (run ``ci_v0``), whose build disk had 1.8 GB free after that run, against the 4.6 GB that a run
+writes. CI now runs its stages in lanes side by side (``scripts/ci.sh``), refuses to start with less
+than 6 GB free, and prints the end of the newest tool log of a failed stage. From a clean checkout of
+``1d41060`` it passed in 633 s (run ``ci_w``, README, section Continuous integration).
+
 Not run or not checked
 ----------------------
 

@@ -65,6 +65,8 @@ signoff_1_3,2026-12-26,sign-off (make signoff from a clean checkout of 6a3e7a5; 
 ci_u1,2026-12-26,continuous integration (.ci/run from a clean checkout of 6a3e7a5; stopped at check-floorplan on 138 plain flops; 931 s),,,,,,,,,release_1_3.rst
 ci_u2,2026-12-26,continuous integration (.ci/run from a clean checkout of 95ceff3; stopped at equiv-unpaired-bad on its expected count; 1097 s),,,,,,,,,release_1_3.rst
 ci_u,2026-12-26,continuous integration (.ci/run from a clean checkout of 2c3846b; 2036 s),,,,,,,,,README.md
+ci_v0,2026-12-26,continuous integration (.ci/run from a clean checkout of c0e7b65; stopped by hand after the flow passed in 450 s; DEF MD5 56e79cd1 as spares_r4),,,,,,,,,README.md
 ci_v,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of 1efcd4e; 778 s),,,,,,,,,README.md
 skew_r1,2026-12-26,detailed route (spares_r4's placement with the tree builder's skew bound at 0.10 ns; skew 0.306 ns by the check; clock trunk check failed on 7 segments; not taken),flow (corner parasitics),0.117,0.000,0.056,,0,,,clock_margins.rst
 skew_r1_timing,2026-12-26,sign-off timing of skew_r1 (--only timing; clock_skew_ns 0.320),sign-off,0.216,0.000,0.086,,,,,clock_margins.rst
+ci_w,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of 1d41060; 633 s),,,,,,,,,README.md

@@ -33,7 +33,8 @@ capture-mode equivalence (run `signoff_1_3`, record `runs/release_1_3.rst`): SIG
 report's unit list, three checks that only CI runs (the floorplan check, the register load count and
 the expected output of the unpaired register list's bad input), which now allow for the spare
 registers, and procedures that the flow scripts now share, with which the flow rebuilt the release
-layout byte for byte (run `spares_r5`). CI passes from commit `2c3846b` (run `ci_u`).
+layout byte for byte (run `spares_r5`), and CI's stages now run side by side. CI passes from commit
+`2c3846b` (run `ci_u`), and in lanes from commit `1d41060` in 633 s (run `ci_w`).
 
 What is closed: timing in both modes at every corner, electrical limits, clocks, power grid, DRC, LVS,
 the layout figures and goals of the specification, the power goal, the function checks of sign-off,
@@ -78,7 +79,7 @@ row names another run. Each mode and corner's slack is the run's figure of that 
 | Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on | signoff_1_3, assertion check |
 | Coverage | 90% of lines and branches | 98.97% of lines, 98.24% of branches | signoff_1_3 |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%); control 20 of 20 (100%); each survivor caught by a project check or proved (Known limits) | signoff_1_3 |
-| Continuous integration | about 30 minutes | 34 minutes (2,036 s) from a clean checkout alone on the machine (section Continuous integration) | ci_u |
+| Continuous integration | about 30 minutes | 11 minutes (633 s) from a clean checkout alone on the machine, in lanes (section Continuous integration); 34 minutes one stage after another | ci_w, ci_u |
 
 ## Earlier releases
 
@@ -176,7 +177,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, stage by stage with each stage's time in `build/ci_times.txt`: lock, design, bench and mutants by the sign-off command, synthesis at 4, 8 and 9 engines, the flow to a routed GDS, the route check, `signoff run --early` on the placed DEF, the floorplan check and its bad input, the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the equivalence check with its two bad inputs, the ECO cone comparison's bad input, the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, the register load count and the power report's bad inputs, the spare cell check and its bad inputs, the capture-cycle equivalence, the base-layer comparison's bad inputs, and the mutant proof with its bad input |
+| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's bad input, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check with its bad input; the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
@@ -203,32 +204,35 @@ stage can be run again from the one before it.
 ## Continuous integration
 
 `.ci/run` installs what the checks need beyond the machine's EDA set and runs `make ci` from an empty
-build folder. A run from a clean checkout of commit `2c3846b` alone on the machine (run `ci_u`) took
-2,036 s, 34 minutes, 4 minutes over the aim of 30 minutes. Release 1.2's CI took 28 minutes (run
-`ci_t`). The flow now extracts and balances the clock twice after the detailed route, and the spare
-cell check, the capture-cycle equivalence and the base-layer comparison's bad inputs are new. Each
-stage's time in run `ci_u`:
+build folder. `make ci` (`scripts/ci.sh`) runs the stages in two groups of lanes. The lanes of a group
+run side by side and write disjoint files, and the stages of a lane run one after another. Each stage's
+output goes to `build/ci/STAGE.log` and is printed when its group ends. A failed stage also prints the
+end of its output and of the newest tool log that it wrote. A run does not start with less than 6 GB
+free under `build/`; a run leaves 4.6 GB there (run `ci_v`).
 
-| Stage | Time | Stage | Time |
-|---|---|---|---|
-| `test` | 178 s | `equiv-capture` | 27 s |
-| `sizes` | 25 s | `eco-cones-bad` | 6 s |
-| `gds` | 213 s | `views` | 206 s |
-| `check-route` | 351 s | `views-bad` | 0 s |
-| `check-spare-cells` | 9 s | `compare-views` | 483 s |
-| `check-floorplan` | 14 s | `compare-views-bad` | 3 s |
-| `check-floorplan-bad` | 1 s | `compare-abstract` | 0 s |
-| `early` | 61 s | `compare-abstract-bad` | 0 s |
-| `check-reset-x` | 1 s | `compare-base-layers-bad` | 168 s |
-| `check-assertions` | 8 s | `register-loads` | 1 s |
-| `check-clock-gating` | 0 s | `register-loads-bad` | 1 s |
-| `checks-bad` | 86 s | `power-report-bad` | 1 s |
-| `equiv` | 24 s | `prove-mutant` | 33 s |
-| `equiv-bad` | 60 s | `prove-mutant-bad` | 51 s |
-| `equiv-unpaired-bad` | 25 s | | |
+A CI run of commit `c0e7b65` stopped in the flow's last stage (`flow/final.tcl`) after 411 s, and its
+output gives no reason. From a clean checkout of the same commit the flow passed on this machine and
+rebuilt the release layout byte for byte (run `ci_v0`, stopped after the flow). A full disk is the likely
+cause: after that run the disk that holds the build folders on this machine had 1.8 GB free, and a run
+writes 4.6 GB. The disk guard and the failure output were added after it.
 
-The comparison of the timing views (a flat timing session for each mode and corner) and the route check
-(extraction at three corners and a timing session for each mode) take the most.
+A run from a clean checkout of commit `1d41060` alone on the machine (run `ci_w`) took 633 s, 11
+minutes. Run `ci_u`, one stage after another, took 2,036 s, 34 minutes. Each tool in the lanes runs at
+four threads, or eight in the flow, so the lanes ask for up to 20 threads at once on the machine's 15
+cores. Each stage's time in run `ci_w`:
+
+| Lane | Stages and times | Lane time |
+|---|---|---|
+| 1a | `test` 186 s | 186 s |
+| 1b | `sizes` 34 s, `gds` 242 s | 276 s |
+| 2a | `check-route` 343 s, `check-spare-cells` 12 s | 355 s |
+| 2b | `equiv` 26 s, `equiv-bad` 60 s, `equiv-unpaired-bad` 23 s, `equiv-capture` 24 s, `eco-cones-bad` 5 s, `prove-mutant` 30 s, `prove-mutant-bad` 47 s, `early` 66 s, `check-floorplan` 17 s, `check-floorplan-bad` 0 s | 298 s |
+| 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 0 s, `checks-bad` 83 s, `power-report-bad` 0 s, `compare-base-layers-bad` 154 s | 247 s |
+| 2d | `views` 119 s, `views-bad` 0 s, `compare-views` 231 s, `compare-views-bad` 3 s, `compare-abstract` 1 s, `compare-abstract-bad` 0 s, `register-loads` 2 s, `register-loads-bad` 1 s | 357 s |
+
+`views` and `compare-views` run two jobs at a time. The route check (extraction at three corners and a
+timing session for each mode) and the comparison of the timing views (a flat timing session for each
+mode and corner) take the most.
 
 ## Hand-off views
 
