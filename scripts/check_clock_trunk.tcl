@@ -1,6 +1,7 @@
 # inputs from the environment: CHECK_DEF, CHECK_TRANSITION (the clock transition summary, with the logs of
 # its runs beside it), CHECK_RECORD (the page to write), CHECK_OUT
 source flow/settings.tcl
+source [file join [file dirname [info script]] corner_views.tcl]
 
 proc fail {text} {
     puts "FAIL clock_trunk: $text"
@@ -13,11 +14,7 @@ foreach name {CHECK_DEF CHECK_TRANSITION CHECK_RECORD CHECK_OUT} {
 if {![file readable $::env(CHECK_DEF)]} { fail "the layout $::env(CHECK_DEF) is missing" }
 file mkdir $::env(CHECK_OUT)
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

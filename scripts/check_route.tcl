@@ -30,11 +30,7 @@ set main [info exists ::env(CHECK_DRC_REPORT)]
 set out $::env(CHECK_OUT)
 file mkdir $out
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 define_corners slow fast
 foreach corner {slow fast} corner_name {slow_1p08V_125C fast_1p32V_m40C} {
     foreach lib [corner_libs $corner_name] {

@@ -4,15 +4,7 @@ source flow/settings.tcl
 source [file join [file dirname [info script]] clock_tree_pins.tcl]
 source [file join [file dirname [info script]] corner_views.tcl]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-foreach lib [corner_libs $::env(CHECK_CORNER)] {
-    read_liberty $lib
-}
-read_def $::env(CHECK_DEF)
+read_corner_layout $::env(CHECK_CORNER) $::env(CHECK_DEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)

@@ -44,15 +44,7 @@ if {$side eq "flat"} {
     foreach path [list $::env(COMPARE_DEF) $spef] {
         if {![file readable $path]} { fail "$path is missing" }
     }
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach lef $sram_lefs {
-        read_lef $lef
-    }
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
-    }
-    read_def $::env(COMPARE_DEF)
+    read_corner_layout $corner $::env(COMPARE_DEF)
     set ::clock_tree_built 1
     read_sdc $::env(COMPARE_SDC)
     read_spef $spef

@@ -15,15 +15,7 @@ foreach name {CHECK_DEF CHECK_SDC CHECK_SPEF} {
     }
 }
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-foreach lib [corner_libs $::env(CHECK_CORNER)] {
-    read_liberty $lib
-}
-read_def $::env(CHECK_DEF)
+read_corner_layout $::env(CHECK_CORNER) $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)

@@ -1,5 +1,6 @@
 # inputs from the environment: CHECK_DEF, CHECK_SPEF_DIR
 source flow/settings.tcl
+source [file join [file dirname [info script]] corner_views.tcl]
 
 foreach name {CHECK_DEF CHECK_SPEF_DIR} {
     if {![info exists ::env($name)]} {
@@ -13,11 +14,7 @@ if {![file readable $::env(CHECK_DEF)]} {
 }
 file mkdir $::env(CHECK_SPEF_DIR)
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 read_def $::env(CHECK_DEF)
 
 define_process_corner -ext_model_index 0 nominal

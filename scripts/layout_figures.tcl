@@ -11,15 +11,7 @@ proc item {name ok detail} {
 
 set mode $::env(CHECK_MODE)
 set main [info exists ::env(CHECK_SPEF)]
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-foreach lib [corner_libs slow_1p08V_125C] {
-    read_liberty $lib
-}
-read_def $::env(CHECK_DEF)
+read_corner_layout slow_1p08V_125C $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 

@@ -1,11 +1,8 @@
 # inputs from the environment: CHECK_DEF or CHECK_NETLIST, CHECK_SHIFT_SDC, CHECK_CHAINS_OUT
 source flow/settings.tcl
+source [file join [file dirname [info script]] corner_views.tcl]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 read_liberty $cell_lib
 if {[info exists ::env(CHECK_NETLIST)]} {
     set source $::env(CHECK_NETLIST)

@@ -1,10 +1,7 @@
 source flow/settings.tcl
+source [file join [file dirname [info script]] corner_views.tcl]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 read_def $::env(VIEW_DEF)
 
 # every layer that the block uses is closed over the whole die, so that the chip crosses it on

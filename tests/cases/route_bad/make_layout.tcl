@@ -1,5 +1,6 @@
 # inputs from the environment: CHECK_OUT, the folder for the layout and work files
 source flow/settings.tcl
+source scripts/corner_views.tcl
 set work [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/route_bad"}]
 file mkdir $work
 
@@ -38,11 +39,7 @@ foreach name {sram_first sram_second} {
 puts $netlist "endmodule"
 close $netlist
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 read_liberty $cell_lib
 foreach lib $sram_libs {
     read_liberty $lib

@@ -1,5 +1,6 @@
 # inputs from the environment: CHECK_DEF (a good layout with spare groups), CHECK_FAULT, CHECK_BAD_DEF
 source flow/settings.tcl
+source scripts/corner_views.tcl
 
 proc fail {text} {
     puts "mutate: $text"
@@ -14,11 +15,7 @@ proc spare {name} {
 foreach name {CHECK_DEF CHECK_FAULT CHECK_BAD_DEF} {
     if {![info exists ::env($name)]} { fail "$name is not given" }
 }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_block_lefs
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
