@@ -16,24 +16,6 @@ foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 }
 report_tns
 
-proc clock_sinks {net} {
-    set sinks {}
-    set todo [list $net]
-    while {[llength $todo]} {
-        set todo [lassign $todo net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
-                lappend sinks $pin
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-                lappend todo [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    return $sinks
-}
 proc latency_range {pins} {
     set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]

@@ -154,27 +154,6 @@ estimate_parasitics -placement
 # gated group can end well before or after the ungated registers. Buffers in front of a root-driven
 # gate's feed move its own registers to the ungated registers' mean at the slow corner, with the gates
 # below it, and buffers in front of a lower gate's feed move that gate's registers the rest of the way.
-proc clock_sinks {net stop_at_gates} {
-    set sinks {}
-    set todo [list $net]
-    while {[llength $todo]} {
-        set todo [lassign $todo net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
-                lappend sinks $pin
-            } elseif {[regexp {^sg13g2_(buf|inv)_} $master] || (!$stop_at_gates && [string match *lgcp* $master])} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} { lappend todo [$output getNet] }
-                }
-            }
-        }
-    }
-    return $sinks
-}
 proc mean_latency {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
@@ -190,7 +169,7 @@ proc upper_gate {gate} {
     }
 }
 
-set ungated_sinks [clock_sinks [[$block findBTerm clk_core] getNet] 1]
+set ungated_sinks [clock_sinks [[$block findBTerm clk_core] getNet]]
 set ungated_latency [mean_latency $ungated_sinks]
 set record [open $reports/cts_branches.txt w]
 puts $record [format "ungated %d clock pins %.3f ns" [llength $ungated_sinks] $ungated_latency]
@@ -214,10 +193,10 @@ proc place_of {inst} {
     list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] yMin]]
 }
 foreach gate $gates {
-    set own [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+    set own [clock_sinks [[$gate findITerm GCLK] getNet]]
     set lower {}
     foreach branch $branch_gates {
-        if {[upper_gate $branch] eq $gate} { lappend lower $branch [clock_sinks [[$branch findITerm GCLK] getNet] 1] }
+        if {[upper_gate $branch] eq $gate} { lappend lower $branch [clock_sinks [[$branch findITerm GCLK] getNet]] }
     }
     for {set count 0} {$count <= 4} {incr count} {
         set early [expr {$ungated_latency - [mean_latency $own]}]

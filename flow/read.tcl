@@ -131,3 +131,26 @@ proc net_loads {net} {
     }
     return $loads
 }
+
+# the clock pins of registers and SRAMs that a clock net reaches through buffers, inverters and delay
+# cells. A clock gate ends the walk, so a gate's registers are found from its output net.
+proc clock_sinks {net} {
+    set sinks {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
+                lappend sinks $pin
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend todo [$output getNet] }
+                }
+            }
+        }
+    }
+    return $sinks
+}
