@@ -163,10 +163,11 @@ figures, from run `signoff_1_1`:
   Dynamic supply drop is not analysed.
 - The block has 4 engines and 10 SRAMs, not the 8 engines and 14 SRAMs of the first estimate, whose
   192,000 placed cells would not fit one sign-off run (Design plan, section Level and size).
-- `duplicates` still lists the layout-reading preambles of the checking scripts, the clock sink walkers
-  of the clock tree and balance stages, the ECO stage's routed repair beside the final stage's, a few
-  repeated shapes inside the clock gating bench, the power scripts and the bad-input scripts, and the
-  SRAM wrappers' tie-offs.
+- `duplicates` still lists the ECO stage's routed repair beside the final stage's, the verdict procedures
+  of the floorplan and spare cell checks, a few repeated shapes inside the clock gating bench, the clock
+  trunk check, the power scripts and the bad-input scripts, the RTL's port lists, and the SRAM wrappers'
+  tie-offs. The checking scripts now read the views through shared procedures
+  (`scripts/corner_views.tcl`), and the clock tree and balance stages share one clock sink walker.
 
 ## Building and testing
 
