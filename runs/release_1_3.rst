@@ -167,7 +167,8 @@ output. From a clean checkout of that commit the flow rebuilt the release layout
 machine (run ``ci_v0``), whose build disk had 1.8 GB free after that run, against the 4.6 GB that a run
 writes. CI now runs its stages in lanes side by side (``scripts/ci.sh``), refuses to start with less
 than 6 GB free, and prints the end of the newest tool log of a failed stage. From a clean checkout of
-``1d41060`` it passed in 633 s (run ``ci_w``, README, section Continuous integration).
+``1d41060`` it passed in 633 s (run ``ci_w``), and from ``a152d86`` in 617 s (run ``ci_y``, README, section
+Continuous integration).
 
 Not run or not checked
 ----------------------

@@ -72,3 +72,4 @@ skew_r1_timing,2026-12-26,sign-off timing of skew_r1 (--only timing; clock_skew_
 ci_w,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of 1d41060; 633 s),,,,,,,,,README.md
 ci_x,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of 9c2ef9c with the shared view-reading procedures; 680 s; hand-off views equal to views_1_3's but for dates and paths),,,,,,,,,README.md
 dup_r1,2026-12-26,flow to the final DEF with one clock sink walker for the tree and balance stages (DEF MD5 56e79cd1 as spares_r4),flow (corner parasitics),0.139,0.000,0.065,,0,1655319,114155,README.md
+ci_y,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of a152d86; 617 s; DEF MD5 56e79cd1),,,,,,,,,README.md

@@ -34,7 +34,7 @@ report's unit list, three checks that only CI runs (the floorplan check, the reg
 the expected output of the unpaired register list's bad input), which now allow for the spare
 registers, and procedures that the flow scripts now share, with which the flow rebuilt the release
 layout byte for byte (run `spares_r5`), and CI's stages now run side by side. CI passes from commit
-`2c3846b` (run `ci_u`), and in lanes from commit `1d41060` in 633 s (run `ci_w`).
+`2c3846b` (run `ci_u`), and in lanes from commit `a152d86` in 617 s (run `ci_y`).
 
 What is closed: timing in both modes at every corner, electrical limits, clocks, power grid, DRC, LVS,
 the layout figures and goals of the specification, the power goal, the function checks of sign-off,
@@ -79,7 +79,7 @@ row names another run. Each mode and corner's slack is the run's figure of that 
 | Testbench | every run passes on the RTL and both netlists | 11 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on | signoff_1_3, assertion check |
 | Coverage | 90% of lines and branches | 98.97% of lines, 98.24% of branches | signoff_1_3 |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%); control 20 of 20 (100%); each survivor caught by a project check or proved (Known limits) | signoff_1_3 |
-| Continuous integration | about 30 minutes | 11 minutes (633 s) from a clean checkout alone on the machine, in lanes (section Continuous integration); 34 minutes one stage after another | ci_w, ci_u |
+| Continuous integration | about 30 minutes | 10 minutes (617 s) from a clean checkout alone on the machine, in lanes (section Continuous integration); 34 minutes one stage after another | ci_y, ci_u |
 
 ## Earlier releases
 
@@ -217,19 +217,20 @@ rebuilt the release layout byte for byte (run `ci_v0`, stopped after the flow). 
 cause: after that run the disk that holds the build folders on this machine had 1.8 GB free, and a run
 writes 4.6 GB. The disk guard and the failure output were added after it.
 
-A run from a clean checkout of commit `1d41060` alone on the machine (run `ci_w`) took 633 s, 11
-minutes. Run `ci_u`, one stage after another, took 2,036 s, 34 minutes. Each tool in the lanes runs at
+A run from a clean checkout of commit `a152d86` alone on the machine (run `ci_y`) took 617 s, 10
+minutes, and runs `ci_w` and `ci_x` of two earlier commits took 633 s and 680 s. Run `ci_u`, one stage
+after another, took 2,036 s, 34 minutes. Each tool in the lanes runs at
 four threads, or eight in the flow, so the lanes ask for up to 20 threads at once on the machine's 15
-cores. Each stage's time in run `ci_w`:
+cores. Each stage's time in run `ci_y`:
 
 | Lane | Stages and times | Lane time |
 |---|---|---|
-| 1a | `test` 186 s | 186 s |
-| 1b | `sizes` 34 s, `gds` 242 s | 276 s |
-| 2a | `check-route` 343 s, `check-spare-cells` 12 s | 355 s |
-| 2b | `equiv` 26 s, `equiv-bad` 60 s, `equiv-unpaired-bad` 23 s, `equiv-capture` 24 s, `eco-cones-bad` 5 s, `prove-mutant` 30 s, `prove-mutant-bad` 47 s, `early` 66 s, `check-floorplan` 17 s, `check-floorplan-bad` 0 s | 298 s |
-| 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 0 s, `checks-bad` 83 s, `power-report-bad` 0 s, `compare-base-layers-bad` 154 s | 247 s |
-| 2d | `views` 119 s, `views-bad` 0 s, `compare-views` 231 s, `compare-views-bad` 3 s, `compare-abstract` 1 s, `compare-abstract-bad` 0 s, `register-loads` 2 s, `register-loads-bad` 1 s | 357 s |
+| 1a | `test` 183 s | 183 s |
+| 1b | `sizes` 29 s, `gds` 248 s | 277 s |
+| 2a | `check-route` 328 s, `check-spare-cells` 10 s | 338 s |
+| 2b | `equiv` 25 s, `equiv-bad` 57 s, `equiv-unpaired-bad` 23 s, `equiv-capture` 22 s, `eco-cones-bad` 6 s, `prove-mutant` 29 s, `prove-mutant-bad` 48 s, `early` 64 s, `check-floorplan` 14 s, `check-floorplan-bad` 0 s | 288 s |
+| 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
+| 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
 `views` and `compare-views` run two jobs at a time. The route check (extraction at three corners and a
 timing session for each mode) and the comparison of the timing views (a flat timing session for each
