@@ -170,6 +170,12 @@ than 6 GB free, and prints the end of the newest tool log of a failed stage. Fro
 ``1d41060`` it passed in 633 s (run ``ci_w``), and from ``a152d86`` in 617 s (run ``ci_y``, README, section
 Continuous integration).
 
+One more ``make signoff`` from a clean checkout of ``b39b8b8``, with the CI lanes, the shared
+view-reading procedures and the shared clock sink walker, rebuilt the release layout byte for byte (DEF
+MD5 ``56e79cd1``) and gave SIGNOFF PASS (30 passed), every project check passing and the capture-cycle
+equivalence proved, with the same figures: ``power_mw`` 50.98, setup slack +0.180 ns, hold slack
++0.071 ns, ``clock_skew_ns`` 0.324 (run ``signoff_1_3b``, 4,414 s).
+
 Not run or not checked
 ----------------------
 

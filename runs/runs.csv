@@ -73,3 +73,4 @@ ci_w,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout o
 ci_x,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of 9c2ef9c with the shared view-reading procedures; 680 s; hand-off views equal to views_1_3's but for dates and paths),,,,,,,,,README.md
 dup_r1,2026-12-26,flow to the final DEF with one clock sink walker for the tree and balance stages (DEF MD5 56e79cd1 as spares_r4),flow (corner parasitics),0.139,0.000,0.065,,0,1655319,114155,README.md
 ci_y,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of a152d86; 617 s; DEF MD5 56e79cd1),,,,,,,,,README.md
+signoff_1_3b,2026-12-26,sign-off (make signoff from a clean checkout of b39b8b8; 4414 s; every project check and equiv-capture passed; DEF MD5 56e79cd1),sign-off,0.180,0.000,0.071,0,0,1655319,114155,release_1_3.rst

@@ -34,7 +34,9 @@ report's unit list, three checks that only CI runs (the floorplan check, the reg
 the expected output of the unpaired register list's bad input), which now allow for the spare
 registers, and procedures that the flow scripts now share, with which the flow rebuilt the release
 layout byte for byte (run `spares_r5`), and CI's stages now run side by side. CI passes from commit
-`2c3846b` (run `ci_u`), and in lanes from commit `a152d86` in 617 s (run `ci_y`).
+`2c3846b` (run `ci_u`), and in lanes from commit `a152d86` in 617 s (run `ci_y`). One more `make signoff`
+from a clean checkout of `b39b8b8`, after these changes, rebuilt the same layout and gave SIGNOFF PASS
+with every project check and the capture-mode equivalence passing (run `signoff_1_3b`, 4,414 s).
 
 What is closed: timing in both modes at every corner, electrical limits, clocks, power grid, DRC, LVS,
 the layout figures and goals of the specification, the power goal, the function checks of sign-off,
