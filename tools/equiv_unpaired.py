@@ -112,6 +112,9 @@ def unpaired(cells, path):
     return found, stores
 
 
+RENAMED = {}
+
+
 def expected_list(paths):
     listed = {}
     for path in paths:
@@ -135,6 +138,10 @@ def expected_groups(path, listed):
             group = match.group(1)
             continue
         fields = line.split()
+        # an RTL register that a change maps onto a spare register of another name
+        if group is not None and len(fields) == 3 and fields[0] == "renamed" and NAME.match(fields[1]) and NAME.match(fields[2]):
+            RENAMED[fields[1]] = fields[2]
+            continue
         if group is None or len(fields) != 2 or fields[0] not in ("rtl", "netlist") or not NAME.match(fields[1]):
             raise Unread(f"{path} line {number} not read: {line}")
         if tuple(fields) in listed or tuple(fields) in found:
@@ -175,7 +182,13 @@ def main():
         # is unpaired as well leaves the bit unpaired
         bits = {bit for bits in cells.values() for bit in bits}
         namesakes = {NETLIST_SUFFIX.sub("", name) for side, name in found if side == "netlist"}
-        by_name = (bits - netlist_registers(netlist)) | (bits & namesakes)
+        registers = netlist_registers(netlist)
+        netlist_text = open(netlist).read() if RENAMED else ""
+        for bit, register in RENAMED.items():
+            present = re.search(rf"^\s*sg13g2_s?dfrbp\w*\s+\\?{re.escape(register)}\s", netlist_text, re.M)
+            if bit not in bits or not present or ("netlist", register) in found or ("rtl", bit) in found:
+                raise Unread(f"the list pairs {bit} with {register}, which the pairing run does not")
+        by_name = ((bits - registers) | (bits & namesakes)) - RENAMED.keys()
         if by_name != {name for side, name in found if side == "rtl"}:
             raise Unread(f"{len(by_name)} RTL register bits have no paired netlist register of their name, but "
                          f"the pairing run leaves {count(found, 'rtl')} unpaired")

@@ -1,6 +1,8 @@
 # synthesis: gatesyn
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 SYNTH_RUN = gatesyn tools/synth.tcl
+# the patch of a metal-only ECO, mapped onto the spare roles
+SPARE_MAP_RUN = gatesyn tools/spare_map.tcl
 
 # layout stages: laypnr, which runs the OpenROAD scripts of flow/
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
@@ -27,7 +29,7 @@ EQUIV_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=600 ENGINES=$(ENGINES) \
 EQUIV_CAPTURE_RUN = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=300 EQUIV_MARGIN=60 ENGINES=$(ENGINES) \
 	EQUIV_NETLIST_RUN="$(LAYOUT_CHECK_RUN)" tools/equiv.sh
 
-.PHONY: equiv equiv-bad equiv-unpaired-bad equiv-capture equiv-capture-bad eco-equiv
+.PHONY: equiv equiv-bad equiv-unpaired-bad equiv-capture equiv-capture-bad eco-equiv eco-equiv-capture eco-equiv-bad
 
 # This file is read before Makefile.flow names the results folder, so the prerequisites are expanded
 # a second time, and the default goal is handed back to the makefile that includes this one.
@@ -74,7 +76,19 @@ equiv-capture-bad: $$(RESULTS)/6_final.def
 	echo "PASS equiv-capture-bad: the broken bypass shows in the capture cycle alone"
 
 # the ECO layout against the patched RTL
+# an ECO's own list of registers without a namesake, beside the release's
+ECO_UNPAIRED = tools/equiv_unpaired.txt $(wildcard tools/equiv_unpaired_$(ECO).txt)
+
 eco-equiv: $$(ECO_RESULTS)/6_final.def
-	EQUIV_DESIGN=$(ECO_DIR)/design.json $(EQUIV_RUN) $< $(EQUIV_DIR)/$(ECO)
+	EQUIV_DESIGN=$(ECO_DIR)/design.json EQUIV_UNPAIRED="$(ECO_UNPAIRED)" $(EQUIV_RUN) $< $(EQUIV_DIR)/$(ECO)
+
+# the ECO netlist in the capture cycle, against the patched RTL
+eco-equiv-capture: $$(ECO_RESULTS)/6_final.def
+	EQUIV_DESIGN=$(ECO_DIR)/design.json EQUIV_UNPAIRED="$(ECO_UNPAIRED)" $(EQUIV_CAPTURE_RUN) --test-mode 1 $< \
+	    $(EQUIV_DIR)/$(ECO)_capture
+
+# the ECO netlist against the release's RTL must differ
+eco-equiv-bad: $$(ECO_RESULTS)/6_final.def
+	EQUIV_DESIGN=design.json EQUIV_PAIRING=0 $(EQUIV_RUN) --expect different $< $(EQUIV_DIR)/$(ECO)_bad
 
 .DEFAULT_GOAL := $(default_goal)
