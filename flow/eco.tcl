@@ -77,6 +77,10 @@ proc scan_loads {net} {
     return $loads
 }
 
+if {[info exists eco_added_registers] && [llength $eco_added_registers]} {
+    error "eco: registers added by the patched RTL are not placed by this stage: $eco_added_registers"
+}
+
 # registers that the patched RTL no longer has, with their scan chains joined round them
 set removed {}
 set removed_outputs {}

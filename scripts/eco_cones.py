@@ -3,19 +3,20 @@
 
 usage: eco_cones.py LIBERTY OLD.v NEW.v EDITS.tcl REPORT.txt
 
-Every input pin of a register, clock gate or SRAM is an endpoint. Its cone runs back through
-combinational cells to registers, SRAMs, ports and constants. Both netlists are simulated on
-1024 random values of those inputs, and an endpoint whose values differ has a changed cone.
-Synthesis restructures far more logic than the RTL change touches, so cones are not compared
-by structure. An endpoint that is taken as unchanged here is proved by the equivalence check
-of the ECO layout. EDITS.tcl lists, for the layout's ECO stage, the registers that the
-new netlist lacks, the endpoints whose cone changed and the new netlist's cells that build
-those cones. Registers are matched by their names without the cell-type suffix that synthesis
-appends.
+Every input pin of a register, clock gate or SRAM, and every output port, is an endpoint. Its
+cone runs back through combinational cells to registers, SRAMs, ports and constants. Both
+netlists are simulated on 1024 random values of those inputs, and an endpoint whose values
+differ has a changed cone. Random values rarely reach a change behind a wide decode, so every
+other endpoint whose two cones are not built alike is proved equal by an SMT solver (z3), and
+an endpoint whose proof is not decided counts as changed. EDITS.tcl lists, for the layout's ECO
+stage, the registers that the new netlist lacks, the endpoints whose cone changed and the new
+netlist's cells that build those cones. Registers are matched by their names without the
+cell-type suffix that synthesis appends.
 """
 
 import random
 import re
+import subprocess
 import sys
 
 MASK = (1 << 1024) - 1
@@ -130,6 +131,8 @@ class Netlist:
                 if is_output(cell, pin) or pin in CLOCK_PINS:
                     continue
                 points[(base_name(name), pin)] = net
+        for port in self.outputs:
+            points[("port", port)] = port
         return points
 
     def registers(self):
@@ -150,6 +153,118 @@ class Netlist:
         for input_pin, input_net in connections.items():
             if not is_output(cell, input_pin):
                 self.cone(input_net, cells, leaves, kept)
+
+
+class Term:
+    """A cell function written as an SMT-LIB Boolean term."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        return Term("true" if value else "false")
+
+    def __and__(self, other):
+        # the simulator masks every value, which leaves a term as it is
+        if isinstance(other, int) and other not in (0, 1):
+            return self
+        return Term(f"(and {self.text} {Term.of(other).text})")
+
+    __rand__ = __and__
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {Term.of(other).text})")
+
+    __ror__ = __or__
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {Term.of(other).text})")
+
+    __rxor__ = __xor__
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+
+class Prover:
+    """Nets of several netlists as shared SMT terms over the register, SRAM and port names.
+
+    Equal structures get one name, so two cones built alike are equal without a proof, and the
+    solver sees what two different cones share.
+    """
+
+    def __init__(self, functions):
+        self.functions = functions
+        self.names = {}
+        self.lines = []
+        self.memo = {}
+
+    def name(self, key, definition=None):
+        if key not in self.names:
+            name = f"t{len(self.names)}"
+            self.names[key] = name
+            if definition is None:
+                self.lines.append(f"(declare-const {name} Bool)")
+            else:
+                self.lines.append(f"(define-fun {name} () Bool {definition})")
+        return self.names[key]
+
+    def term(self, netlist, net):
+        memo = self.memo.setdefault(id(netlist), {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current == "1'b0":
+                memo[current] = "false"
+            elif current == "1'b1":
+                memo[current] = "true"
+            elif current in netlist.inputs:
+                memo[current] = self.name(("port", current))
+            elif current not in netlist.driver:
+                raise SystemExit(f"net {current} has no driver")
+            else:
+                name, pin = netlist.driver[current]
+                cell, connections = netlist.cells[name]
+                if netlist.sequential(name):
+                    leaf = self.name(("register", base_name(name), "Q" if pin == "Q_N" else pin))
+                    memo[current] = self.name(("not", leaf), f"(not {leaf})") if pin == "Q_N" else leaf
+                else:
+                    inputs = {p: n for p, n in connections.items() if not is_output(cell, p)}
+                    waiting = [n for n in inputs.values() if n not in memo]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                    terms = {p: memo[n] for p, n in inputs.items()}
+                    key = (cell, pin, tuple(sorted(terms.items())))
+                    if key not in self.names:
+                        if cell not in self.functions:
+                            raise SystemExit(f"no function for {cell}")
+                        value = Term.of(eval(self.functions[cell][pin], {}, {p: Term(t) for p, t in terms.items()}))
+                        self.name(key, value.text)
+                    memo[current] = self.names[key]
+            stack.pop()
+        return memo[net]
+
+    def equal(self, pairs, label):
+        """Proves each pair of terms equal: True, False, or None where the solver gave no answer."""
+        script = list(self.lines)
+        for first, second in pairs:
+            script.append(f"(push 1)(assert (distinct {first} {second}))(check-sat)(pop 1)")
+        try:
+            result = subprocess.run(["z3", "-smt2", "-in"], input="\n".join(script) + "\n",
+                                    capture_output=True, text=True, timeout=3600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise SystemExit(f"{label}: the solver did not run: {error}")
+        answers = result.stdout.split()
+        if len(answers) != len(pairs) or any(a not in ("sat", "unsat", "unknown") for a in answers):
+            raise SystemExit(f"{label}: the solver's output can't be read: {result.stdout[:200]} {result.stderr[:200]}")
+        return [True if a == "unsat" else False if a == "sat" else None for a in answers]
 
 
 def liberty_functions(path):
@@ -174,6 +289,19 @@ def liberty_functions(path):
     return functions
 
 
+def random_stimulus():
+    """The same random 1024 values of each register, SRAM output or port, drawn when first asked for."""
+    generator = random.Random(1)
+    stimuli = {}
+
+    def stimulus(key):
+        if key not in stimuli:
+            stimuli[key] = generator.getrandbits(1024)
+        return stimuli[key]
+
+    return stimulus
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -185,30 +313,44 @@ def main():
     functions = liberty_functions(sys.argv[1])
     old = Netlist(sys.argv[2])
     new = Netlist(sys.argv[3])
-    generator = random.Random(1)
-    stimuli = {}
-
-    def stimulus(key):
-        if key not in stimuli:
-            stimuli[key] = generator.getrandbits(1024)
-        return stimuli[key]
-
+    stimulus = random_stimulus()
     old_points = old.endpoints()
     new_points = new.endpoints()
     old_registers = old.registers()
     new_registers = new.registers()
 
+    # an added register's inputs are endpoints with a new cone; the layout stage that maps onto spares
+    # takes them, and the one that places new cells stops on them
     added = sorted(set(new_registers) - set(old_registers))
-    if added:
-        raise SystemExit("registers added by the new netlist are not handled: " + " ".join(added))
     removed = sorted(set(old_registers) - set(new_registers))
 
     changed = []
+    prover = Prover(functions)
+    pairs = {}
     for key in sorted(new_points):
         if key not in old_points:
-            raise SystemExit(f"endpoint {key[0]}/{key[1]} is new")
+            if key[0] not in added:
+                raise SystemExit(f"endpoint {key[0]}/{key[1]} is new")
+            # a tied pin of an added register, such as its unused reset, needs no logic
+            net = new_points[key]
+            if net not in ("1'b0", "1'b1") and not new.cells[new.driver[net][0]][0].startswith("sg13g2_tie"):
+                changed.append(key)
+            continue
         if new.value(new_points[key], functions, stimulus) != old.value(old_points[key], functions, stimulus):
             changed.append(key)
+            continue
+        first, second = prover.term(old, old_points[key]), prover.term(new, new_points[key])
+        if first != second:
+            pairs[key] = (first, second)
+    by_simulation = len(changed)
+    proofs = prover.equal(list(pairs.values()), "cone proof")
+    undecided = []
+    for key, proved in zip(pairs, proofs):
+        if proved is not True:
+            changed.append(key)
+        if proved is None:
+            undecided.append(key)
+    changed.sort()
 
     # cells that the RTL instantiates by name, such as the reset bypass multiplexers, stay where they
     # are when their output is unchanged, and a new cone reads them
@@ -228,6 +370,10 @@ def main():
 
     with open(sys.argv[4], "w") as out:
         out.write("# generated by scripts/eco_cones.py from the release and the patched netlists\n")
+        out.write("set eco_added_registers {\n")
+        for base in added:
+            out.write(f"    {tcl_word(base)}\n")
+        out.write("}\n")
         out.write("set eco_removed_registers {\n")
         for base in removed:
             out.write(f"    {tcl_word(base)}\n")
@@ -260,15 +406,22 @@ def main():
 
     with open(sys.argv[5], "w") as out:
         out.write(f"endpoints compared: {len(new_points)}\n")
+        out.write(f"registers added: {len(added)}\n")
+        for base in added:
+            out.write(f"  added {base}\n")
         out.write(f"registers removed: {len(removed)}\n")
         for base in removed:
             out.write(f"  removed {base}\n")
+        out.write(f"endpoints found changed by simulation: {by_simulation}\n")
+        out.write(f"endpoints proved equal by the solver: {proofs.count(True)} of {len(pairs)} built differently\n")
+        out.write(f"endpoints found changed by the solver: {proofs.count(False)}\n")
+        out.write(f"endpoints left undecided, taken as changed: {len(undecided)}\n")
         out.write(f"endpoints with a changed cone: {len(changed)}\n")
         for base, pin in changed:
             out.write(f"  changed {base}/{pin}\n")
         out.write(f"cells in the new cones: {len(cells)}\n")
         out.write(f"cone inputs: {len(leaves)}\n")
-    print(f"eco cones: {len(removed)} registers removed, {len(changed)} endpoints changed, {len(cells)} cells")
+    print(f"eco cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} endpoints changed, {len(cells)} cells")
 
 
 if __name__ == "__main__":
