@@ -53,10 +53,21 @@ foreach inst [$block getInsts] {
             [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     }
 }
+# groups whose spares a metal-only change uses are drawn in cyan on TopVia2
+set used_groups {}
+if {[info exists ::env(IMAGE_SPARE_MAPPING)] && $::env(IMAGE_SPARE_MAPPING) ne ""} {
+    set channel [open $::env(IMAGE_SPARE_MAPPING)]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        dict set used_groups [lindex [split $line \t] 2] 1
+    }
+    close $channel
+}
 set marker_net [odb::dbNet_create $block image_spares]
 $marker_net setSpecial
 set marker_wire [odb::dbSWire_create $marker_net ROUTED]
 set marker_layer [[ord::get_db_tech] findLayer TopMetal2]
+set used_layer [[ord::get_db_tech] findLayer TopVia2]
 set half [ord::microns_to_dbu 20.0]
 set marker_bin [ord::microns_to_dbu 50.0]
 set marker_boxes {}
@@ -65,7 +76,7 @@ dict for {group box} $groups_box {
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
     set marker [list [expr {min($x0, $x - $half)}] [expr {min($y0, $y - $half)}] [expr {max($x1, $x + $half)}] [expr {max($y1, $y + $half)}]]
-    odb::dbSBox_create $marker_wire $marker_layer {*}$marker STRIPE
+    odb::dbSBox_create $marker_wire [expr {[dict exists $used_groups $group] ? $used_layer : $marker_layer}] {*}$marker STRIPE
     lassign $marker x0 y0 x1 y1
     for {set column [expr {$x0 / $marker_bin}]} {$column <= $x1 / $marker_bin} {incr column} {
         for {set row [expr {$y0 / $marker_bin}]} {$row <= $y1 / $marker_bin} {incr row} {
@@ -99,6 +110,8 @@ gui::set_display_controls "Layers/Metal5" color white
 gui::set_display_controls "Layers/TopMetal1" color "#808080"
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" color "#ff8c00"
+gui::set_display_controls "Layers/TopVia2" visible true
+gui::set_display_controls "Layers/TopVia2" color "#00ffff"
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true

@@ -290,10 +290,22 @@ proc check_resets {inst} {
     }
 }
 
-# a spare register, whose clock is on its group's tie net, belongs to no chain
+# a spare register, whose clock is on its group's tie net, belongs to no chain, nor does one that a
+# metal-only change uses as a register (CHECK_SPARE_MAPPING), which is listed as unscanned
+set used_registers {}
+if {[info exists ::env(CHECK_SPARE_MAPPING)] && $::env(CHECK_SPARE_MAPPING) ne ""} {
+    set channel [open $::env(CHECK_SPARE_MAPPING)]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        lassign [split $line \t] name role
+        if {$role eq "register"} { lappend used_registers $name }
+    }
+    close $channel
+}
 set scan_flops 0
 set plain_flops {}
 set spare_flops 0
+set unscanned {}
 set unchained {}
 foreach inst [$block getInsts] {
     switch [kind $inst] {
@@ -305,6 +317,10 @@ foreach inst [$block getInsts] {
             set clock [[$inst findITerm CLK] getNet]
             if {[string match ${spare_prefix}* [$inst getName]] && $clock ne "NULL" && [string match ${spare_prefix}*_low [$clock getName]]} {
                 incr spare_flops
+                continue
+            }
+            if {[$inst getName] in $used_registers} {
+                lappend unscanned [$inst getName]
                 continue
             }
             lappend plain_flops [plain [$inst getName]]
@@ -401,4 +417,5 @@ close $channel
 file rename -force $output.new $output
 set latch_count [llength [lsearch -all -glob $definition lockup*]]
 set latch_text [expr {$latch_count == 1 ? "1 lockup latch" : "$latch_count lockup latches"}]
-puts "PASS scan_chains: $scan_chains chains hold all $scan_flops scan flops and $latch_text, written $output ($spare_flops spare registers on tie nets, in no chain)"
+set unscanned_text [expr {[llength $unscanned] ? ", and [llength $unscanned] spare registers in use, unscanned: [join $unscanned {, }]" : ""}]
+puts "PASS scan_chains: $scan_chains chains hold all $scan_flops scan flops and $latch_text, written $output ($spare_flops spare registers on tie nets, in no chain$unscanned_text)"
