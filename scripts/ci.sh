@@ -7,7 +7,7 @@
 #   scripts/ci.sh LANE [LANE ...] [-- LANE [LANE ...] ...]
 #
 # A lane is one argument, its stages separated by spaces; "--" ends a group. STAGE:N runs make with N jobs
-# for a stage whose own parts are independent. The lanes of one group must not
+# for a stage whose own parts are independent, and NAME=VALUE gives the lane's later stages a make variable. The lanes of one group must not
 # build the same file: each lane's stages are chosen so that they share nothing but the results of earlier
 # groups.
 set -u
@@ -35,7 +35,12 @@ newest_log() {
 
 run_lane() {
     local item stage jobs start status marker log
+    local settings=()
     for item in $1; do
+        # NAME=VALUE sets a make variable for the lane's later stages
+        case $item in
+            *=*) settings+=("$item"); continue ;;
+        esac
         stage=${item%%:*}
         jobs=1
         [ "$item" = "$stage" ] || jobs=${item#*:}
@@ -43,7 +48,7 @@ run_lane() {
         marker=$out/$stage.start
         touch "$marker"
         start=$(date +%s)
-        $make_cmd --no-print-directory -j"$jobs" "$stage" > "$log" 2>&1
+        $make_cmd --no-print-directory -j"$jobs" "${settings[@]}" "$stage" > "$log" 2>&1
         status=$?
         if [ $status -ne 0 ]; then
             {
