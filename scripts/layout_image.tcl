@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
             [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     }
 }
-# groups whose spares a metal-only change uses are drawn in cyan on TopVia2
+# groups whose spares a metal-only change uses are drawn in white on Metal3, which no drawn net uses
 set used_groups {}
 if {[info exists ::env(IMAGE_SPARE_MAPPING)] && $::env(IMAGE_SPARE_MAPPING) ne ""} {
     set channel [open $::env(IMAGE_SPARE_MAPPING)]
@@ -67,7 +67,7 @@ set marker_net [odb::dbNet_create $block image_spares]
 $marker_net setSpecial
 set marker_wire [odb::dbSWire_create $marker_net ROUTED]
 set marker_layer [[ord::get_db_tech] findLayer TopMetal2]
-set used_layer [[ord::get_db_tech] findLayer TopVia2]
+set used_layer [[ord::get_db_tech] findLayer Metal3]
 set half [ord::microns_to_dbu 20.0]
 set marker_bin [ord::microns_to_dbu 50.0]
 set marker_boxes {}
@@ -110,8 +110,8 @@ gui::set_display_controls "Layers/Metal5" color white
 gui::set_display_controls "Layers/TopMetal1" color "#808080"
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/TopMetal2" color "#ff8c00"
-gui::set_display_controls "Layers/TopVia2" visible true
-gui::set_display_controls "Layers/TopVia2" color "#00ffff"
+gui::set_display_controls "Layers/Metal3" visible true
+gui::set_display_controls "Layers/Metal3" color "#ffffff"
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
