@@ -408,6 +408,19 @@ The check prints a table of registers, groups and reach by unit. Its bad inputs 
 check-spare-cells-bad``) are made from the final DEF by ``tests/cases/spare_cells_bad/mutate.tcl``: a
 floating mux select, a NAND output joined to a net, and group 42 removed.
 
+After a metal-only change the check reads the change's mapping (``SPARE_MAPPING``, the stage's
+``eco_spares.tsv``). Each mapped spare must exist with its role's cell, and each mapped pin must be on its
+mapped net, an input on a net with one driver and not on a tie net, unless the mapping names its own
+group's tie net as a constant, and an output with a load. The unmapped inputs of a used spare stay on
+their tie nets, and every unused spare is held to the release's rule. The check prints the spares left
+in each group in use and the totals by role. The reach to the nearest group with no spare in use is
+printed as a figure of what is left, and is not judged, since the release's rule is one of provision.
+Its bad inputs (``make eco-spare-cells-bad``, ``tests/cases/spare_cells_used_bad/mutate.tcl``) put the
+first mapped spare's first input back on its tie net, and open its output.
+
+The scan chain check, given the same mapping, lists each spare register that the change uses as
+unscanned, in no chain, and fails on any other flop that no chain holds.
+
 Base layers
 -----------
 
@@ -417,7 +430,9 @@ and via layers that may change are found by name in the kit's layer description.
 datatype found in either file is compared, so a base layer can't be left out, and a layer in one file
 only is a difference. For each differing layer it prints the polygons, their area and a few boxes. Its
 bad inputs are made from a GDS by ``tests/cases/base_layers_bad/mutate.py``: a cell moved by one site
-must fail, and a changed Metal2 wire must pass.
+must fail, and a changed Metal2 wire must pass. ``make eco2-base-layers-bad`` swaps ``spare_0_nand`` of
+the ECO 2 layout for a ``nor2_1`` of the same width (``tests/cases/base_layers_swap_bad/swap.py``), which
+must fail on Activ, GatPoly and Cont.
 
 Capture-mode equivalence
 ------------------------

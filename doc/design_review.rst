@@ -729,3 +729,162 @@ record cases that had to be worked and showed no fault.
      - None needed for timing. Keep the clock tied low until a fix connects it, and see S3 for
        the chain check.
      - * sign-off ``clocks``, ``constrained`` and ``structure`` (run f13, partial)
+
+ECO 2
+-----
+
+Rows E2-1 to E2-20 come from an independent review of the ECO 2 plan, made before the patch was
+written, with only the Interface specification, the Design plan, the plan and the change request in
+hand. The plan then decoded the clear combinationally, and rows that depend on that say so. Rows of
+severity none record cases that had to be worked and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E2-1
+     - A loss and a clear in the same cycle. The logic keeps the bit, but a run that aims at the same
+       cycle cannot show that it hit it: a design in which the clear wins passes when the loss lands
+       one cycle late. The plan's text said both "lost after the clear" and "lost in the clear's cycle".
+     - medium
+     - The specification defines the cycle in which a word is lost and the cycle in which the clear
+       takes effect, and says "in or after". ``clear_sweep`` moves the loss over offsets -3 to +3 and
+       expects 0, 0, 0, 1, 1, 1, 1; with ``BENCH_PROBES`` it confirms that offset 0 is a loss in the
+       clear's cycle. Without the probes, as sign-off builds the bench, the step is not placed (open
+       item of the ECO 2 document).
+     - * ``test=clear_sweep``, with and without ``BENCH_PROBES``; a clear-wins mutant fails the probe
+         build
+   * - E2-2
+     - A program that reads 0 and then clears unconditionally hides a loss between the read and the
+       clear.
+     - medium
+     - The specification states the software rule: clear only after a read that returned the bit as
+       1, which then reports every loss up to the clear.
+     - * Interface specification, Access rules
+   * - E2-3
+     - A clear of a stopped engine whose gate is shut, or one in the three drain cycles, or beside a
+       microcode access that holds the gate open.
+     - none
+     - Each is answered SLVERR and changes nothing, since the clear and the response both follow
+       ``ENGINE_RUN`` in the write's cycle. The drain cycles cannot be reached from the port, because
+       writes are performed one at a time.
+     - * ``test=clear_stopped``
+       * assertion ``clear_meets_open_gate``
+   * - E2-4
+     - The specification's text contradicted the change: writes to read-only registers answered OKAY,
+       ``ID`` reset 0x4253_0n01, revision 1.
+     - medium
+     - The patch edits the AXI4-Lite port section, the register map and the Access rules.
+     - * ``test=id_revision``, ``test=clear_writes``, ``test=axi``
+   * - E2-5
+     - A unit-strength spare cannot drive a run of 0.9 mm within the 0.8 ns transition limit, and
+       placing each gate at the mean of its pins puts decode gates midway along the route.
+     - medium
+     - The stage puts buffers on every run of a spare gate over 200 um and splits buffer runs past
+       700 um. One run that the router detoured still ends at 0.811 ns, listed as open.
+     - * sign-off ``electrical`` (run ``signoff_eco2``)
+       * ``scripts/eco_paths.tcl`` (run ``eco2_a4``)
+   * - E2-6
+     - Antennas without diodes: raising a run's layer ends at Metal5, and the plan named TopMetal1 and
+       TopMetal2, where the supply pins lie and no signal may run.
+     - medium
+     - The change routes on Metal2 to Metal5 only, and the frozen layers include ``TopVia1`` to
+       ``TopMetal2``. Antenna repair raises the lowest layer to Metal3, then Metal4.
+     - * sign-off ``antenna`` and ``frozen``
+   * - E2-7
+     - Fast-corner hold of the short new paths, with few spare cells that add delay.
+     - medium
+     - Hold is met at every corner with extracted parasitics: at least +0.112 ns on the new paths at
+       the fast corner.
+     - * sign-off ``slack``
+       * ``scripts/eco_paths.tcl`` (run ``eco2_a4``)
+   * - E2-8
+     - Release nets that the patch reads are routed again whole, and their paths slow with the new
+       load.
+     - medium
+     - The stage reads a release net near its own pins, prefers nets with slack, and reads one through a
+       buffer where the load lies far or the net is full. The whole block's timing is signed off, and
+       the worst release path through a read net has +0.020 ns. The read nets are routed again whole,
+       not as a branch.
+     - * sign-off ``slack`` (run ``signoff_eco2``)
+   * - E2-9
+     - Held as special wiring, a clock trunk keeps only the minimum spacing from a new wire.
+     - low
+     - The scratch DEF widens the trunks by their rule's extra spacing, so new wires keep the doubled
+       spacing.
+     - * clock trunk check on the ECO layout
+   * - E2-10
+     - A used spare register: its clock must come from the right clock within the leaf's slew and
+       fanout, its reset from its own domain, and it sits in no chain.
+     - medium
+     - ECO 2 uses four, for the registered clear. Each joins the nearest ``clk_core`` leaf of a release
+       register on the same clock whose fanout is under 8, keeps its reset tied high because the RTL's
+       reset is synchronous, and the frozen ``clock_tree`` lists it under ``except``. The scan chain
+       check lists the four as unscanned.
+     - * sign-off ``clocks`` and ``electrical``
+       * clock transition and scan chain checks on the ECO layout
+   * - E2-11
+     - A spare swapped for another cell of the same width passes a comparison of the top cell only, and
+       a DEF holds no base layers.
+     - medium
+     - The comparison flattens every cell of both GDS files. The frozen ``base_layers`` compares each
+       cell's master and place. The spare cell check holds each used spare to its role's cell.
+     - * ``make eco2-base-layers-bad``
+       * sign-off ``frozen``
+   * - E2-12
+     - The engine positions in the plan did not match the floorplan, and gave no y.
+     - low
+     - The ECO 2 document gives no positions; the stage reads every place from the DEF.
+     - * none needed
+   * - E2-13
+     - "Complete groups nearest" was ambiguous, and no reach was defined after the change.
+     - low
+     - Each gate takes the nearest free spare of its role or of a role that stands in for it. The spare
+       cell check reports the spares left in each group and the reach to untouched groups.
+     - * spare cell check on the ECO layout
+   * - E2-14
+     - The cone comparison may miss a change behind a wide decode, and its endpoint set was not
+       checked.
+     - low
+     - The solver proves every endpoint that simulation finds equal, an undecided one counts as changed,
+       output ports are endpoints, and the stage stops when the set differs from
+       ``eco/eco2.endpoints``. Reuse is proved with every port free, so it holds in both modes.
+     - * run ``eco2_r1``: 7 endpoints, 5 of them found by the solver
+       * ``make eco2-equiv-capture``
+   * - E2-15
+     - Metal fill would be shorted by new wires, and base fill must not change.
+     - low
+     - The block has no metal fill. Its fill cells stay in place.
+     - * ``make eco2-base-layers``
+   * - E2-16
+     - An assertion that a clear implies ``engine_run`` is true by construction.
+     - low
+     - ``clear_meets_open_gate`` checks the gate's own enable.
+     - * every bench run on the patched RTL
+   * - E2-17
+     - The claim that a read returns the cleared bit from the next cycle depends on the read path.
+     - low
+     - The specification gives the observable rule, a read accepted after the B response.
+     - * ``test=clear_traffic``
+   * - E2-18
+     - A clear in the first cycle after each reset, and an AXI reset between the write and its
+       response.
+     - none
+     - After the core reset the engines are stopped, so SLVERR. After an AXI reset alone the clear is
+       OKAY. An AXI reset before the response drops the response but not the clear.
+     - * ``test=clear_resets``
+   * - E2-19
+     - All-ones writes, other strobes, back-to-back clears, a clear and a start.
+     - none
+     - Only bit 10 changes, writes are performed one at a time, and a start clears the bit as before.
+     - * ``test=clear_writes``, ``test=clear_engines``
+   * - E2-20
+     - The ``ID`` revision.
+     - none
+     - Only ``ID[7:0]`` changes.
+     - * ``test=id_revision``

@@ -168,5 +168,6 @@ the tree. ``eco/eco1.patch``, this document and ``runs/eco1.rst`` remain as the 
 The ECO stage remains for a later ECO on release 1.2's routed DEF: ``make eco ECO=NAME`` applies
 ``eco/NAME.patch`` to a copy of the tree, and its sign-off configuration is ``signoff/bse_NAME.toml``.
 The stage handles removed registers and stops with an error on an added one, and its two procedures
-copied from the route script are as described under Layout. The cone comparison's bad input still runs
+copied from the route script are as described under Layout. A change made on the metal masks alone
+uses the stage of the ECO 2 document instead. The cone comparison's bad input still runs
 in continuous integration.

@@ -346,8 +346,11 @@ Target               Reads                                                 Write
 ===================  ====================================================  ==========================================
 
 ``scripts/eco_cones.py`` simulates the release's and the patched netlist on 1,024 random values
-of every register, SRAM output and port, and lists each register or SRAM input whose values
-differ. The stage ``flow/eco.tcl`` then:
+of every register, SRAM output and port, and lists each register, clock gate or SRAM input and each
+output port whose values differ. Every other endpoint whose two cones are built differently is proved
+equal by the SMT solver z3, and an endpoint that the solver does not decide counts as changed, since
+random values rarely reach a change behind a wide decode. The stage ``flow/eco.tcl``, which places new
+cells, then:
 
 #. cuts each listed input from its old cone and builds the new netlist's cone beside it, reading
    registers, SRAMs, named cells and port buffers of the release,
@@ -360,9 +363,20 @@ differ. The stage ``flow/eco.tcl`` then:
 #. checks antennas, fills, and writes ``6_final.def`` with its extraction and reports
    (``eco.txt``, ``eco_wns.txt``, ``eco_paths.txt``, ``eco_limits.txt``).
 
-The stage stops with an error if a release cell moves, if a removed register is still read, or
-if a new cell finds no room within 240 rows. ``make eco-cones-bad`` shows that the cone
-comparison finds one AND gate changed to an OR gate in front of one register, and nothing else.
+The stage stops with an error if a release cell moves, if a removed register is still read, if a
+new cell finds no room within 240 rows, or if the patch adds a register. ``make eco-cones-bad`` shows
+that the cone comparison finds one AND gate changed to an OR gate in front of one register, and
+nothing else.
+
+A change listed in ``METAL_ECOS`` (``eco2``) is made on the metal masks alone instead, by the stage of
+the ECO 2 document, section Metal-only stage. Its targets write, in ``build/eco2/flow``:
+``release.v`` and ``release_slack.tsv`` (the release layout's netlist and its setup slack and arrival at
+each cell output), ``patch.v`` and ``cuts.tsv`` (the logic to add and the release nets it reads),
+``mapped.v`` and ``gates.tsv`` (the patch on spare roles), ``blocked_spares.txt``, then in ``results``
+``6_1_patched.def`` with ``eco_spares.tsv`` and ``eco_nets.txt``, ``6_2_scratch.def`` (every other net held
+as special wiring), ``6_3_routed.def``, and ``6_final.def`` with the changed nets' wiring spliced in.
+``reports/eco_touched.txt`` must list no net that the router moved. ``make eco2`` and the other
+``eco2-*`` targets run it at four threads, the count at which its routing was made.
 
 Floorplan check
 ---------------

@@ -352,21 +352,29 @@ holds one each of ``sg13g2_dfrbp_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``s
 ``sg13g2_tielo``. Every register of the block lies within 300 um of a complete group. The spare register
 is in no scan chain, so a fix that uses it leaves that register unscanned.
 
-A change is made on the final database of the release:
+A change is made on the final database of the release by ``make eco ECO=NAME``, with the patched RTL
+in ``eco/NAME.patch`` and the endpoints that it must change in ``eco/NAME.endpoints`` (ECO 2 document,
+section Metal-only stage):
 
-#. The fix is written as RTL and synthesized, and the changed cones are mapped onto the spares
-   nearest to them, by role.
-#. Each spare input that the fix uses is taken off its tie net and joined to its new net. Each
-   unused input stays tied. A spare register's clock is joined to a leaf net of ``clk_core``
-   within the leaf tree's slew, and its reset to the reset net of its neighbours.
-#. The wires of every changed net are removed and those nets alone are routed again, on Metal2 to
-   Metal5, with the placement and every other wire kept.
+#. The patch is synthesized and compared with the release's netlist. Nets that the solver proves equal
+   to nets of the release layout are read from it, and the rest is synthesized onto the spare roles.
+#. Each gate takes the nearest free spare of its role, or of a role that stands in for it, whose output
+   no other net's wiring covers. Long runs take spare buffers. Each used input leaves its tie net and
+   every unused input stays tied. A spare register joins a leaf net of its clock with room under the
+   fanout limit, and keeps its reset tied high where the RTL's reset is synchronous.
+#. The nets whose pins changed, and both tie nets of each group used, are routed again on Metal2 to
+   Metal5 while every other net is held as it is, and the stage checks that no other net's wiring
+   changed.
 #. The GDS is written and compared with the release's on the base layers
    (``make compare-base-layers BASE_GDS_A=<release GDS> BASE_GDS_B=<new GDS>``), which must find no
-   difference. Sign-off, the project's checks and the views are then run on the changed layout.
+   difference. Sign-off, the project's checks and the views are then run on the changed layout, with the
+   spare cell check and the scan chain check told which spares are used.
 
-The ECO stage (Layout flow, section ECO stage) places new cells and therefore changes the base layers.
-A metal-only fix needs a stage that maps cones onto spares instead, and that stage is not written.
+ECO 2 (release 1.4) used 110 spares in 49 of the 138 groups: 4 registers, 63 logic gates and 43 cells as
+buffers. 856 logic and register spares are left, and 89 groups are untouched. The spare cell check
+prints the spares left in each group. Four spare registers now hold the registered clear of ECO 2 and
+are in no scan chain. The groups in use lie round the host interface, where the spare reach to an
+untouched group is now larger than the release's 300 um (spare cell check on the ECO 2 layout).
 
 Known limits
 ------------
