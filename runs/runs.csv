@@ -74,3 +74,9 @@ ci_x,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout o
 dup_r1,2026-12-26,flow to the final DEF with one clock sink walker for the tree and balance stages (DEF MD5 56e79cd1 as spares_r4),flow (corner parasitics),0.139,0.000,0.065,,0,1655319,114155,README.md
 ci_y,2026-12-26,continuous integration in lanes (.ci/run from a clean checkout of a152d86; 617 s; DEF MD5 56e79cd1),,,,,,,,,README.md
 signoff_1_3b,2026-12-26,sign-off (make signoff from a clean checkout of b39b8b8; 4414 s; every project check and equiv-capture passed; DEF MD5 56e79cd1),sign-off,0.180,0.000,0.071,0,0,1655319,114155,release_1_3.rst
+eco2_r1,2026-12-26,ECO 2 cone comparison (combinational clear): 7 changed endpoints of 25548; 2 by simulation and 5 by the solver; 11346 proved equal,,,,,,,,,eco2.rst
+eco2_a1,2026-12-26,ECO 2 metal-only attempt 1 to the routed DEF (nearest reuse; buffers over 250 um; 106 spares; 231 nets rerouted),extraction,-0.181,,0.199,0,0,,,eco2.rst
+eco2_a2,2026-12-26,ECO 2 metal-only attempt 2 (release reads under 1.2 ns slack through buffers; 141 spares; 372 nets rerouted),extraction,-2.703,,,0,0,,,eco2.rst
+eco2_a3,2026-12-26,ECO 2 metal-only attempt 3 (registered clear; reuse by slack and arrival; 110 spares; 274 nets; slew 0.916 ns; 3 nets of 9 loads),extraction,0.013,0.000,0.112,0,0,1655319,114155,eco2.rst
+eco2_a4,2026-12-26,ECO 2 metal-only attempt 4 and release 1.4 layout (fanout room first and full nets behind a buffer; 114 spares in 52 groups; 284 nets; slew 0.811 ns),extraction,-0.169,-0.169,0.110,0,0,1655319,114155,eco2.rst
+signoff_eco2,2026-12-26,ECO 2 sign-off (signoff/bse_eco2.toml on the layout of eco2_a4; 3081 s; SIGNOFF OPEN: setup and one transition listed in signoff/pending; DRC 0; LVS passed),sign-off,-0.169,-0.169,0.072,0,0,1655319,114155,release_1_4.rst

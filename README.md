@@ -15,14 +15,62 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.3 layout. Cells of engines 0 to 3 are green, yellow, cyan and magenta,
-of the payload store red, of the header queue dark green, of the host interface purple and of the
-crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
-shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, the `clk_core` trunk is white, and each of the 138 spare cell
-groups is an orange square.
+The picture shows the release 1.4 layout, release 1.3's with ECO 2. Cells of engines 0 to 3 are green,
+yellow, cyan and magenta, of the payload store red, of the header queue dark green, of the host
+interface purple and of the crossbars blue, a logic cell taking the unit of the registers that it
+drives. Each SRAM is a darker shade of its unit, decap and fill are grey, the clock tree, the reset
+synchronizers and the logic that drives only output ports are black, and the `clk_core` trunk is white.
+Each of the 138 spare cell groups is a square, white where ECO 2 uses a spare of the group (52 groups)
+and orange where it uses none.
 
-**Release 1.3.** Release 1.3 has release 1.2's function, RTL and testbench on a new layout. It carries
+**Release 1.4.** Release 1.4 is release 1.3 with ECO 2, the first change made on the metal masks
+alone (ECO 2 document). A write to an engine's `STATUS` with bit 10 and byte strobe 1 clears
+`CAPTURE_LOST` while the engine runs, and is answered SLVERR while it is stopped, and `ID[7:0]` reads
+0x02 (Interface specification, sections Register map and Access rules, as the patch `eco/eco2.patch`
+changes them). The change is made on release 1.3's routed database with 114 of the 1,242 spare cells,
+4 of them registers, and only Metal1 to Metal5 and their vias change: the base layers of both GDS files
+are equal, and no cell is added, removed, resized or moved. **Release 1.4 is not signed off.** Its
+sign-off run (`signoff_eco2`) gives SIGNOFF OPEN: setup at the slow corner misses by 0.169 ns on
+one path, the SLVERR of a clear to a stopped engine, and one data transition is 0.811 ns against
+0.8 ns. Both stand in `signoff/pending`. Everything else of its sign-off passed, DRC and LVS among them,
+and so did the project's checks on its layout and its equivalence with the patched RTL in both modes.
+`make` still rebuilds release 1.3 byte for byte, and `make signoff` runs release 1.3's sign-off and
+then ECO 2's (`make eco2-release`).
+
+## Targets and results (release 1.4, ECO 2)
+
+Figures are from run `signoff_eco2` and from the project's checks on the ECO 2 layout (run `eco2_a4`),
+unless the row names another run.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Metal-only change | base layers equal to release 1.3's; no cell added, removed, resized or moved | 10 base layers equal; `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0; placement, clock tree (4 spare registers excepted), pins, pin order, outline and TopVia1 to TopMetal2 unchanged (`frozen`) | signoff_eco2, eco2_a4 (`make eco2-base-layers`) |
+| Nets rerouted | at most the mapping's 284 | `nets_rerouted` 278; no other net's wiring changed | signoff_eco2, eco2_a4 |
+| Power on the workload | at most 61.5 mW | `power_mw` 51.05 (release 1.3: 50.98) | signoff_eco2 |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | **missed**: `setup_slack_func_slow_1p08V_125C_ns` -0.169 (write_status[1], listed), `_typ_1p20V_25C_ns` +1.815, `_fast_1p32V_m40C_ns` +2.617 | signoff_eco2 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.225, `_typ_1p20V_25C_ns` +0.128, `_fast_1p32V_m40C_ns` +0.072 | signoff_eco2 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.740; `hold_slack_shift_fast_1p32V_m40C_ns` +0.072; 8 chains of 1,412 flops shift as defined; the 4 spare registers in use are unscanned | signoff_eco2, scan shift and scan chain checks |
+| New paths, slack by corner | at least 0 | setup -0.169 / +2.927 / +4.624 ns, hold +0.461 / +0.228 / +0.110 ns (slow, typical, fast) | eco2_a4 (`scripts/eco_paths.tcl`) |
+| Data transition and load | at most 0.8 ns; Liberty's limits | **missed** on one net: 0.811 ns at `spare_126_buffer/A` (listed); fanout and load met | signoff_eco2 |
+| `FRAME_READY` after a take | at most 11 cycles | 11 cycles | signoff_eco2 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_eco2 |
+| Lane throughput | at least 0.95 | 1.00 | signoff_eco2 |
+| Clock transition | at most 0.32 ns at the slow corner | 0.290 ns (release 1.3: 0.290) | clock transition check |
+| Clock trunks | the trunk check | met, 25 trunk nets and the 12 branch trunks | clock trunk check |
+| Clock skew | no worse than release 1.3's 0.316 ns by the layout figures check | 0.316 ns (release 1.3: 0.316); `clock_skew_ns` 0.323 (release 1.3: 0.324), `clock_latency_ns` 2.190 | layout figures check, signoff_eco2 |
+| Spare cells | used spares driven and connected by the mapping, unused ones tied; spares left per group | 114 in use in 52 groups, 852 logic and register spares left, 86 groups untouched; reach to an untouched group 439 um, reported only | spare cell check |
+| Equivalence | final netlist equal to the patched RTL, functional mode and capture cycle | proved in both; against release 1.3's RTL no proof (bad input) | `make eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad` |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.110% | signoff_eco2 |
+| DRC and LVS | clean, no waiver | 0 DRC violations, LVS passed | signoff_eco2 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs, `capture_clear` with its seven ECO 2 runs among them, pass on the patched RTL and both netlists; the new runs fail on release 1.3's RTL | signoff_eco2 |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.68% of branches | signoff_eco2 |
+| Mutants | 85% of 30, 70% of control | 90%, control 100% | signoff_eco2 |
+| Hand-off views | within tolerance of the flat block; abstract equal to release 1.3's | every timing view of both modes at the three corners within tolerance of the flat block; the abstract's outline, 659 pin shapes and pin order as in release 1.1 and 1.3 | `make eco2-compare-views`, `eco2-compare-abstract` |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | the ECO 2 lane added; the second group asks for 15 threads | (section Continuous integration) |
+
+## Earlier releases
+
+Release 1.3 has release 1.2's function, RTL and testbench on a new layout. It carries
 138 groups of spare cells, 1,242 cells in all, so that a fix after tape-out can change only the metal
 masks (Design plan, section Spare cells; Integration notes, section Metal-only changes), and it takes
 back most of the clock margins that release 1.2 gave away (`runs/clock_margins.rst`). The outline,
@@ -43,7 +91,7 @@ the layout figures and goals of the specification, the power goal, the function 
 and the spare cell, clock transition and clock trunk targets of this release. What is open is listed
 under Known limits, among them the skew target, missed by 6 ps.
 
-## Targets and results (release 1.3)
+### Release 1.3: targets and results
 
 Figures are from run `signoff_1_3` and from the project's own checks on the same layout, unless the
 row names another run. Each mode and corner's slack is the run's figure of that name.
@@ -83,7 +131,6 @@ row names another run. Each mode and corner's slack is the run's figure of that 
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%); control 20 of 20 (100%); each survivor caught by a project check or proved (Known limits) | signoff_1_3 |
 | Continuous integration | about 30 minutes | 10 minutes (617 s) from a clean checkout alone on the machine, in lanes (section Continuous integration); 34 minutes one stage after another | ci_y, ci_u |
 
-## Earlier releases
 
 Release 1.2 is commit `f045d03` (run `signoff_1_2`, `runs/release_1_2.rst`), release 1.1's function with
 15 more clock gates. Its figures against release 1.3's:
@@ -119,6 +166,24 @@ figures, from run `signoff_1_1`:
 
 ## Known limits
 
+- Release 1.4 is not signed off. ECO 2's layout misses setup at the slow corner by 0.169 ns on the
+  SLVERR path into `write_status[1]`, and one run, from `spare_129_nor` to its buffer, reaches a
+  transition of 0.811 ns against 0.8 ns, since the router took it round a crowded region at twice its
+  length. Both stand in `signoff/pending` with their cause (ECO 2 document, sections Timing and Mapping
+  attempts). Four mapping attempts are recorded. ECO 2 was not made again with the stage that places
+  cells, which would change the base layers.
+- One `make signoff` from a clean checkout of the release 1.4 commit, which rebuilds release 1.3, runs
+  its sign-off and then every step of ECO 2, was not run. Release 1.3's sign-off of the same layout is
+  run `signoff_1_3b`, and ECO 2's steps ran on the layout that `make eco2` builds (`runs/release_1_4.rst`).
+- `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
+  which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
+  clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
+  ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
+  reverse.
+- Against release 1.3's RTL, ECO 2's netlist gives no proof, not a named difference: the proof ends
+  undecided after 491 s, where the patched RTL is proved in 9 s (`make eco2-equiv-bad`).
+- After ECO 2, 52 spare groups are in use, and the farthest register lies 439 um from an untouched
+  group, against release 1.3's 300 um. The spare cell check reports that figure and does not judge it.
 - Three mutants survive in sign-off's count, and each has an answer. The register decode constant
   (survivor 18) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's
   clock gate held open (survivor 12) and the CRC table's settle count reset to 2 (survivor 4) change no
@@ -143,10 +208,8 @@ figures, from run `signoff_1_1`:
   estimates of each cell's delay in place, which its second pass only corrects. Engine tree chains are
   not used, and the stage's procedure for them was taken out (design review, rows S4 to S7).
 - The spare cell reach of 300 um leaves out the load pin's charge and sign-off's 12% of extra
-  capacitance at the slow corner, with which it would be about 256 um. The layout's largest distance,
-  239 um, lies within both. The spare cell check holds every spare to its tie-off, so after a fix that
-  uses spares it must be told which ones are used, and the metal-only ECO stage that would map a fix
-  onto spares is not written (Integration notes, section Metal-only changes).
+  capacitance at the slow corner, with which it would be about 256 um. Release 1.3's largest distance,
+  239 um, lies within both.
 - The base-layer comparison leaves out the metal and via layers in every cell, the SRAMs' and the
   standard cells' own layouts included, although a metal-only change leaves those alone too (design
   review, row S9).
@@ -157,15 +220,20 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stage (`make eco ECO=NAME`) stops with an error on an added register, and it places new
-  cells, so it makes no metal-only change.
+- The ECO stage that places new cells stops with an error on an added register. The metal-only stage
+  (ECO 2 document, section Metal-only stage) maps by distance and by the release's slack, not by timing
+  the patch in place, and it routes a release net that the patch reads again whole, not as a branch.
+  Its buffers come from one per group, so where a path's gates fall in many groups, as the SLVERR
+  path of ECO 2 does, the path takes a buffer at each hop.
 - The timing views ask up to 41 ps more hold than the routed block needs at the inputs, because their
   early side lumps each input's wire at its pin (Integration notes, section Hand-off views).
 - Sign-off's DRC treats the SRAMs as black boxes and does not check density, which is left to the chip.
   Dynamic supply drop is not analysed.
 - The block has 4 engines and 10 SRAMs, not the 8 engines and 14 SRAMs of the first estimate, whose
   192,000 placed cells would not fit one sign-off run (Design plan, section Level and size).
-- `duplicates` still lists the ECO stage's routed repair beside the final stage's, the verdict procedures
+- `duplicates` still lists the LEF reading of the metal-only stage's two scripts beside each other, two
+  shapes inside the cone comparison and the wire converter, the input checks of the ECO path report
+  beside the endpoint slack script's, the ECO stage's routed repair beside the final stage's, the verdict procedures
   of the floorplan and spare cell checks, a few repeated shapes inside the clock gating bench, the clock
   trunk check, the power scripts and the bad-input scripts, the RTL's port lists, and the SRAM wrappers'
   tie-offs. The checking scripts now read the views through shared procedures
@@ -180,13 +248,14 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's bad input, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check with its bad input; the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
+| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then five lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's two bad inputs, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check with its bad input; the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs; ECO 2 through its routing, its base-layer comparison with release 1.3 and its equivalence with the patched RTL |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
-| `make eco ECO=NAME` | an ECO: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS (ECO 1 document, section After release 1.1); `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-equiv`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
+| `make signoff` | the flow to GDS, release 1.3's sign-off run, the project's own checks and the capture-cycle equivalence, then every sign-off step of ECO 2 (`make eco2-release`) |
+| `make eco2` | ECO 2 on the release's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them |
+| `make eco ECO=NAME` | an ECO: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
-| `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout |
+| `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout; with `SPARE_MAPPING`, an ECO's mapping, the used spares against it and the spares left in each group |
 | `make equiv-capture` | the equivalence check of the routed netlist against the RTL in the capture cycle, `test_mode` 1 and `scan_en` 0 |
 | `make compare-base-layers BASE_GDS_A=...` | two GDS files compared by XOR on every layer that a metal-only change must leave alone; `BASE_GDS_B` is the flow's GDS unless given |
 | `make checks-bad` | each project check on its bad input, which it must fail |
@@ -206,9 +275,13 @@ stage can be run again from the one before it.
 
 ## Continuous integration
 
-`.ci/run` installs what the checks need beyond the machine's EDA set and runs `make ci` from an empty
-build folder. `make ci` (`scripts/ci.sh`) runs the stages in two groups of lanes. The lanes of a group
-run side by side and write disjoint files, and the stages of a lane run one after another. Each stage's
+`.ci/run` installs what the checks need beyond the machine's EDA set (the SMT solver z3 among them) and
+runs `make ci` from an empty build folder. `make ci` (`scripts/ci.sh`) runs the stages in two groups of
+lanes. The lanes of a group run side by side and write disjoint files, and the stages of a lane run one
+after another. Since release 1.4 the second group has a fifth lane, ECO 2 through its routing, its
+base-layer comparison and its equivalence, and its lanes run their tools at three threads, the views
+lane two single-threaded jobs and the ECO 2 lane four, so the group asks for 15 threads at once, the
+machine's cores. Each stage's
 output goes to `build/ci/STAGE.log` and is printed when its group ends. A failed stage also prints the
 end of its output and of the newest tool log that it wrote. A run does not start with less than 6 GB
 free under `build/`; a run leaves 4.6 GB there (run `ci_v`).
@@ -221,9 +294,9 @@ writes 4.6 GB. The disk guard and the failure output were added after it.
 
 A run from a clean checkout of commit `a152d86` alone on the machine (run `ci_y`) took 617 s, 10
 minutes, and runs `ci_w` and `ci_x` of two earlier commits took 633 s and 680 s. Run `ci_u`, one stage
-after another, took 2,036 s, 34 minutes. Each tool in the lanes runs at
-four threads, or eight in the flow, so the lanes ask for up to 20 threads at once on the machine's 15
-cores. Each stage's time in run `ci_y`:
+after another, took 2,036 s, 34 minutes. In those runs each tool in the lanes ran at four threads, or
+eight in the flow, so the lanes asked for up to 20 threads at once on the machine's 15 cores. Each
+stage's time in run `ci_y`, before the ECO 2 lane:
 
 | Lane | Stages and times | Lane time |
 |---|---|---|
@@ -270,7 +343,8 @@ give what the chip team needs beyond the views.
 | Floorplan and pins | `flow/floorplan.tcl`, `flow/macros.tcl`, `flow/pins.tcl`, `flow/pin_order.csv` |
 | Power grid and decap | `flow/pdn.tcl`, `flow/grid.tcl`, `flow/supply.tcl`, `flow/decap.tcl` |
 | Placement, spare cells, clock tree, routing | `flow/place.tcl`, `flow/spares.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/clock_balance.tcl`, `flow/final.tcl`, `flow/settings.tcl` |
-| ECO | `flow/eco.tcl` (the stage on the routed DEF), `scripts/eco_cones.py`, `Makefile.eco`; `eco/eco1.patch`, release 1.1's change, now part of the tree |
+| ECO | `flow/eco.tcl` (the stage that places cells), `scripts/eco_cones.py`, `Makefile.eco`; `eco/eco1.patch`, release 1.1's change, now part of the tree |
+| Metal-only ECO | `flow/eco_metal.tcl`, `flow/eco_route.tcl`, `scripts/eco_spares.py`, `scripts/eco_hold_wires.py`, `scripts/eco_spare_access.py`, `scripts/eco_net_slack.tcl`, `scripts/eco_paths.tcl`, `tools/spare_map.tcl`; `eco/eco2.patch` and `eco/eco2.endpoints`, release 1.4's change, applied to a copy of the tree; `signoff/bse_eco2.toml`; `runs/eco2_spares.tsv`, its mapping (generated by the stage) |
 | Power analysis | `scripts/power_report.py`, `scripts/cell_units.py`, `scripts/register_loads.py`, `Makefile.power` |
 | Sign-off configuration | `signoff/` |
 | Documents | `doc/` |
@@ -286,6 +360,7 @@ give what the chip team needs beyond the views.
 | `doc/integration.rst` | pin order, clocks, resets, boundary timing, supply, scan and hand-off views for chip integration |
 | `doc/design_review.rst` | review findings, their fixes and covering tests |
 | `doc/eco.rst` | ECO 1 (release 1.1): the cause of the extra cycle, the change, its timing, the ECO stage and its sign-off, and the stage after release 1.1 |
+| `doc/eco2.rst` | ECO 2 (release 1.4): the request, its behaviour and RTL change, the cones, the metal-only stage, the spares used, the rerouted nets, the new paths' slack, the mapping attempts, its sign-off and checks, and its open items |
 | `doc/flow.rst` | the layout flow and its settings |
 | `doc/checks.rst` | the project's own checks and their limits |
 | `doc/clock_trunk.rst` | clock trunk layers, widths and worst clock transition (generated) |
