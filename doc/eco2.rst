@@ -288,7 +288,7 @@ Checks
   open, each fail (``make eco2-spare-cells-bad``).
 * **Equivalence.** ECO 2's final netlist is proved equal to the patched RTL with ``test_mode`` 0 and 1
   (``make eco2-equiv``, ``make eco2-equiv-capture``). Against release 1.3's RTL the proof does not
-  pass (``make eco2-equiv-bad``): it ends undecided after 491 s, where the patched RTL is proved in 9 s.
+  pass (``make eco2-equiv-bad``): it ends undecided after 461 s, where the patched RTL is proved in 8 s.
 * **Scan.** The chains stay 8 x 1,412. The four spare registers in use are in no chain, and the scan
   chain check lists them as unscanned.
 

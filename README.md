@@ -181,7 +181,7 @@ figures, from run `signoff_1_1`:
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
 - Against release 1.3's RTL, ECO 2's netlist gives no proof, not a named difference: the proof ends
-  undecided after 491 s, where the patched RTL is proved in 9 s (`make eco2-equiv-bad`).
+  undecided after 461 s, where the patched RTL is proved in 8 s (`make eco2-equiv-bad`).
 - After ECO 2, 52 spare groups are in use, and the farthest register lies 439 um from an untouched
   group, against release 1.3's 300 um. The spare cell check reports that figure and does not judge it.
 - Three mutants survive in sign-off's count, and each has an answer. The register decode constant
