@@ -121,3 +121,7 @@ Project checks and the other sign-off steps on the ECO 2 layout
 The sign-off run and these steps ran one beside the other on the layout of ``eco2_a4``
 (DEF MD5 ``4659ce3e``), built by ``make eco2`` at four threads. ``make signoff`` from a clean checkout,
 which would rebuild release 1.3, run its sign-off and then all of these, was not run for this release.
+
+Continuous integration passed from a clean checkout of ``910a1c8``, whose code is release 1.4's, in
+749 s (run ``ci_z``). It rebuilt release 1.3's DEF (MD5 ``56e79cd1``) and ECO 2's (``4659ce3e``) byte
+for byte, with ECO 2's base-layer comparison and equivalence.

@@ -80,3 +80,4 @@ eco2_a2,2026-12-26,ECO 2 metal-only attempt 2 (release reads under 1.2 ns slack 
 eco2_a3,2026-12-26,ECO 2 metal-only attempt 3 (registered clear; reuse by slack and arrival; 110 spares; 274 nets; slew 0.916 ns; 3 nets of 9 loads),extraction,0.013,0.000,0.112,0,0,1655319,114155,eco2.rst
 eco2_a4,2026-12-26,ECO 2 metal-only attempt 4 and release 1.4 layout (fanout room first and full nets behind a buffer; 114 spares in 52 groups; 284 nets; slew 0.811 ns),extraction,-0.169,-0.169,0.110,0,0,1655319,114155,eco2.rst
 signoff_eco2,2026-12-26,ECO 2 sign-off (signoff/bse_eco2.toml on the layout of eco2_a4; 3081 s; SIGNOFF OPEN: setup and one transition listed in signoff/pending; DRC 0; LVS passed),sign-off,-0.169,-0.169,0.072,0,0,1655319,114155,release_1_4.rst
+ci_z,2026-12-26,continuous integration in lanes with the ECO 2 lane (.ci/run from a clean checkout of 910a1c8; 749 s; release DEF MD5 56e79cd1 and ECO 2 DEF 4659ce3e),,,,,,,,,README.md

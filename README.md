@@ -66,7 +66,7 @@ unless the row names another run.
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.68% of branches | signoff_eco2 |
 | Mutants | 85% of 30, 70% of control | 90%, control 100% | signoff_eco2 |
 | Hand-off views | within tolerance of the flat block; abstract equal to release 1.3's | every timing view of both modes at the three corners within tolerance of the flat block; the abstract's outline, 659 pin shapes and pin order as in release 1.1 and 1.3 | `make eco2-compare-views`, `eco2-compare-abstract` |
-| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | the ECO 2 lane added; the second group asks for 15 threads | (section Continuous integration) |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 749 s, 12.5 minutes, from a clean checkout of `910a1c8`, ECO 2 through its routing, base layers and equivalence included; the second group asks for 15 threads; release 1.3's DEF (MD5 `56e79cd1`) and ECO 2's (`4659ce3e`) rebuilt byte for byte | ci_z |
 
 ## Earlier releases
 
@@ -306,6 +306,12 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2b | `equiv` 25 s, `equiv-bad` 57 s, `equiv-unpaired-bad` 23 s, `equiv-capture` 22 s, `eco-cones-bad` 6 s, `prove-mutant` 29 s, `prove-mutant-bad` 48 s, `early` 64 s, `check-floorplan` 14 s, `check-floorplan-bad` 0 s | 288 s |
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
+
+A run from a clean checkout of commit `910a1c8` (run `ci_z`), whose code is release 1.4's, took 749 s,
+12.5 minutes, with the first group's lanes at 176 s and 258 s and the second group's at 350 s (route
+and spare cell checks), 321 s (equivalence, early and floorplan), 243 s (bench and bad inputs), 490 s
+(views, single-threaded jobs) and 343 s (ECO 2: `eco2` 240 s, `eco2-base-layers` 77 s, `eco2-equiv`
+26 s). It rebuilt release 1.3's DEF (MD5 `56e79cd1`) and ECO 2's (`4659ce3e`) byte for byte.
 
 `views` and `compare-views` run two jobs at a time. The route check (extraction at three corners and a
 timing session for each mode) and the comparison of the timing views (a flat timing session for each
