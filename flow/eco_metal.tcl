@@ -251,6 +251,63 @@ for {set round 0} {$round < 10} {incr round} {
 }
 set chosen [assign_spares]
 
+# The spare roles differ in drive. At the slow corner, with an input transition of 0.17 ns, the
+# output of nor2_1 and a22oi_1 reaches the specification's 0.8 ns at 0.061 to 0.062 pF, and that of
+# nand2_1 at 0.087 pF (the cells' Liberty), so the runs of a NOR2 or AOI22 spare are held to 140 um,
+# in proportion: the router can take a run round a crowded region at twice its length (ECO 2
+# document, section Timing).
+set weak_reach [expr {140 * $dbu}]
+set weak_roles {nor and_or}
+
+# A NOR2 or AOI22 spare whose farthest load lies beyond that reach, with no free buffer or inverter
+# within it, moves to the nearest free spare of its role whose own group's buffer is free, which then
+# drives the run
+set taken {}
+foreach {index item} $chosen { dict set taken [lindex $item 0] 1 }
+proc free_near {role point reach} {
+    foreach inst [dict get $::free $role] {
+        if {![dict exists $::taken $inst] && [distance [centre $inst] $point] <= $reach} { return 1 }
+    }
+    return 0
+}
+set moved 0
+for {set index 0} {$index < [llength $gates]} {incr index} {
+    lassign [dict get $chosen $index] inst role
+    if {$role ni $weak_roles} continue
+    set from [centre $inst]
+    set most 0
+    foreach {pin net} [lindex $gates $index 1] {
+        if {$pin ne "Y"} continue
+        foreach other [dict get $pins_on [patch_net $net]] {
+            if {$other eq $index} continue
+            if {[string match fixed:* $other]} {
+                set point [nearest_pin [string range $other 6 end] $from]
+            } else {
+                set point [centre [lindex [dict get $chosen $other] 0]]
+            }
+            set most [expr {max($most, [distance $from $point])}]
+        }
+    }
+    if {$most <= $weak_reach || [free_near buffer $from $weak_reach] || [free_near inverter $from $weak_reach]} continue
+    set best ""
+    foreach candidate [dict get $free $role] {
+        if {[dict exists $taken $candidate]} continue
+        set group [dict get $spare_group [$candidate getName]]
+        set buffer [lsearch -inline -exact [dict get $free buffer] [find_inst ${spare_prefix}${group}_buffer]]
+        if {$buffer eq "" || [dict exists $taken $buffer]} continue
+        set cost [distance [centre $candidate] $from]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate] }
+    }
+    if {$best eq ""} continue
+    puts $record [format "%s of gate %d moved %.1f um to %s, beside a free buffer, since its run is %.1f um" \
+        $role $index [expr {[lindex $best 0] / double($dbu)}] [[lindex $best 1] getName] [expr {$most / double($dbu)}]]
+    dict unset taken $inst
+    dict set taken [lindex $best 1] 1
+    dict set chosen $index [list [lindex $best 1] $role]
+    incr moved
+}
+puts $record "weak gates moved beside a free buffer: $moved"
+
 # the gate's pins on the spare that stands in for it
 set index 0
 foreach gate $gates {
@@ -275,14 +332,25 @@ foreach gate $gates {
 # transition limit there, and the next one where a buffer's run is longer than buffer_span. A release
 # net that the patch reads is read through a buffer beside its driver where the patch's load lies more
 # than tap_reach away and the release's setup slack at the driver is under tap_slack, or more than
-# tap_span away: a branch of 250 um to a direct load took 1.1 ns from such a path (ECO 2 document,
-# section Timing).
+# tap_span away: a branch of 250 um to a direct load took 1.1 ns from such a path, and two direct
+# reads of 63 and about 250 um took 0.4 ns from a path with 0.38 ns at their drivers (ECO 2 document,
+# section Mapping attempts).
 set buffer_reach [expr {200 * $dbu}]
 set buffer_near [expr {200 * $dbu}]
 set buffer_span [expr {700 * $dbu}]
 set tap_reach [expr {40 * $dbu}]
 set tap_span [expr {250 * $dbu}]
-set tap_slack 0.3
+set tap_slack 0.5
+proc driver_reach {net} {
+    foreach gate $::gates {
+        foreach {pin name} [lindex $gate 1] {
+            if {$pin in {Y X Q} && [patch_net $name] eq $net} {
+                return [expr {[lindex $gate 0] in $::weak_roles ? $::weak_reach : $::buffer_reach}]
+            }
+        }
+    }
+    return $::buffer_reach
+}
 
 read_liberty $cell_lib
 foreach lib $sram_libs {
@@ -354,8 +422,8 @@ proc add_buffer {net from loads share} {
     lassign $best cost inst role
     if {$share > 0.5 && [farthest [centre $inst] $loads] > [farthest $from $loads] - $::buffer_reach} { return "" }
     set pair {}
-    # a buffer serves where the driver reaches it within buffer_reach and half the run
-    set near_enough [expr {min(0.5 * [farthest $from $loads], $::buffer_near)}]
+    # a buffer serves where the driver reaches it within its reach and half the run
+    set near_enough [expr {min(0.5 * [farthest $from $loads], $::buffer_near, [driver_reach $net])}]
     if {$share == 0 && $::fanout_full} {
         # any buffer serves a net that is full
     } elseif {$share == 0 && [distance [centre $inst] $from] > $near_enough} {
@@ -431,7 +499,7 @@ while {[llength $queue]} {
     lassign [net_ends $net] driver loads
     if {$driver eq "" || ![llength $loads]} continue
     set is_buffer [string match buffered_* $net]
-    set reach [expr {$is_buffer ? $buffer_span : $buffer_reach}]
+    set reach [expr {$is_buffer ? $buffer_span : [driver_reach $net]}]
     if {[dict exists $fixed $net net]} {
         # a release net is read at its pin nearest the patch's loads
         set xs 0.0

@@ -10,7 +10,10 @@ layout, and the search stops there, provided that the net's latest arrival at th
 (SLACK.tsv) is no later than READ_ARRIVAL ns, since the patch's own gates and wires need the rest of
 the cycle. Of several equal nets, one with at least READ_SLACK ns of setup slack at its driver is read
 before a nearer one with less, since the patch's load slows every path through it, and a net with
-room under the fanout limit of MAX_FANOUT loads before one without. What is left is
+room under the fanout limit of MAX_FANOUT loads before one without, and a net driven by a logic
+cell of strength 1 counts as WEAK_READ farther than it lies. Nearness counts towards the
+first endpoint with a place in the release layout that the net feeds; of nets that feed only added
+registers, which have no place there, the earliest is read. What is left is
 written as PATCH.v, a module of assignments whose inputs are the nets read from the layout (CUTS.tsv)
 and whose outputs go to the endpoints.
 
@@ -27,6 +30,10 @@ from eco_cones import MASK, Netlist, Prover, base_name, is_output, liberty_funct
 READ_SLACK = 1.5
 READ_ARRIVAL = 6.5
 MAX_FANOUT = 8
+# a net driven by a logic cell of strength 1 counts as this much farther (DEF units, 140 um): such
+# cells reach the transition limit at 0.06 to 0.09 pF, so a long read from one slows the release's
+# paths through it, and a buffered or inverted copy of strength 2 or more serves better
+WEAK_READ = 140000
 
 
 def component_places(path):
@@ -108,6 +115,12 @@ def cut(liberty, release_path, def_path, slack_path, new_path, cones_path, patch
         name, pin = release.driver[net]
         return slacks.get(f"{name}/{pin}", float("-inf"))
 
+    def weak_driver(net):
+        if net in release.inputs:
+            return False
+        cell = release.cells[release.driver[net][0]][0]
+        return cell.endswith("_1") and not cell.startswith(("sg13g2_buf", "sg13g2_inv"))
+
     def release_arrival(net):
         if net in release.inputs:
             return 0.0
@@ -130,11 +143,33 @@ def cut(liberty, release_path, def_path, slack_path, new_path, cones_path, patch
     added = {base for base in new.registers() if base not in release_registers}
     added_outputs = {}
 
+    # each net of the cones is read towards the first endpoint with a place that it feeds, breadth
+    # first: an added register has no place in the release layout, so a net shared by its cone and a
+    # release endpoint's is read towards the release endpoint
+    place_of = dict(targets)
+    level = [net for net in dict.fromkeys(targets) if place_of[net] is not None] \
+        + [net for net in dict.fromkeys(targets) if place_of[net] is None]
+    seen = set(level)
+    while level:
+        following = []
+        for net in level:
+            if net in new.inputs or net in ("1'b0", "1'b1") or new.sequential(new.driver[net][0]):
+                continue
+            cell, connections = new.cells[new.driver[net][0]]
+            for input_pin, input_net in connections.items():
+                if is_output(cell, input_pin):
+                    continue
+                if place_of.get(input_net) is None:
+                    place_of[input_net] = place_of.get(net)
+                if input_net not in seen:
+                    seen.add(input_net)
+                    following.append(input_net)
+        level = following
+
     # breadth first from the endpoints; each level's candidates go to the solver together
     cuts = {}
     inner = set()
     level = list(dict.fromkeys(targets))
-    place_of = dict(targets)
     while level:
         pairs = []
         tried = {}
@@ -147,14 +182,17 @@ def cut(liberty, release_path, def_path, slack_path, new_path, cones_path, patch
             target = place_of.get(net)
 
             # same polarity first, then nets with room under the fanout limit, then nets with slack to
-            # spare, then the nearest
+            # spare, then the nearest, or the earliest where the net's place is not known
             def distance(item):
                 place = release_place(item[1])
                 spare_slack = release_slack(item[1]) >= READ_SLACK
                 full = loads.get(item[1], 0) >= MAX_FANOUT
-                if place is None or target is None:
+                if target is None:
+                    return (1 - item[0], full, not spare_slack, release_arrival(item[1]))
+                if place is None:
                     return (1 - item[0], full, not spare_slack, float("inf"))
-                return (1 - item[0], full, not spare_slack, abs(place[0] - target[0]) + abs(place[1] - target[1]))
+                return (1 - item[0], full, not spare_slack,
+                        abs(place[0] - target[0]) + abs(place[1] - target[1]) + weak_driver(item[1]) * WEAK_READ)
 
             leaf = net in new.inputs or net in ("1'b0", "1'b1") or new.sequential(new.driver[net][0])
             if not leaf:
@@ -189,8 +227,6 @@ def cut(liberty, release_path, def_path, slack_path, new_path, cones_path, patch
             for input_pin, input_net in connections.items():
                 if is_output(cell, input_pin):
                     continue
-                if input_net not in place_of:
-                    place_of[input_net] = place_of.get(net)
                 if input_net not in cuts and input_net not in following and input_net not in level:
                     driver = new.driver.get(input_net)
                     if driver and driver[0] in inner:
