@@ -215,8 +215,34 @@ set stand_ins {
 }
 set stand_in_cost [expr {30 * $dbu}]
 
+# A spare register joins a leaf net of its clock that has room under the fanout limit, and that leaf's
+# buffer drives the added run. At the typical corner such leaves reached 102 ps with the register 97 um
+# from the buffer, 147 ps at 128 um and 186 ps at 228 um, against sign-off's 150 ps, so a register takes
+# only a spare within clock_reach of such a buffer, the nearer the better.
+set clock_reach [expr {100 * $dbu}]
+set leaf_buffers {}
+foreach {port sources} $clock_sources {
+    set points {}
+    set seen {}
+    foreach source $sources {
+        set leaf [[$source findITerm CLK] getNet]
+        if {[dict exists $seen [$leaf getName]] || [llength [$leaf getITerms]] > 8} continue
+        dict set seen [$leaf getName] 1
+        set driver [$leaf getFirstOutput]
+        if {$driver ne "NULL"} { lappend points [centre [$driver getInst]] }
+    }
+    dict set leaf_buffers $port $points
+}
+proc clock_distance {inst port} {
+    set near Inf
+    foreach point [dict get $::leaf_buffers $port] {
+        set near [expr {min($near, [distance [centre $inst] $point])}]
+    }
+    return $near
+}
+
 proc assign_spares {} {
-    global gates place free stand_ins stand_in_cost
+    global gates place free stand_ins stand_in_cost clock_reach
     set options {}
     set index 0
     foreach gate $gates {
@@ -224,7 +250,13 @@ proc assign_spares {} {
         set first 1
         foreach {role pins} [dict get $stand_ins [lindex $gate 0]] {
             foreach inst [dict get $free $role] {
-                lappend options [list [expr {[distance [centre $inst] $point] + ($first ? 0 : $stand_in_cost)}] $index $inst $role]
+                set cost [expr {[distance [centre $inst] $point] + ($first ? 0 : $stand_in_cost)}]
+                if {$role eq "register"} {
+                    set reach [clock_distance $inst [patch_net [dict get [lindex $gate 1] CLK]]]
+                    if {$reach > $clock_reach} continue
+                    set cost [expr {$cost + $reach}]
+                }
+                lappend options [list $cost $index $inst $role]
             }
             set first 0
         }
@@ -539,17 +571,27 @@ proc mark_changed {net} {
 proc net_of {net group {inst ""}} {
     set net [patch_net $net]
     if {[dict exists $::clock_sources $net]} {
-        # the nearest register whose leaf net has room under the fanout limit of 8
+        # of the leaf nets of these registers with room under the fanout limit of 8, the one whose
+        # clock buffer is nearest, since that buffer drives the added run: a leaf chosen by its nearest
+        # register put a buffer 222 um away and broke the clock transition limit (ECO 2 document,
+        # section Mapping attempts)
         set best ""
         foreach source [dict get $::clock_sources $net] {
             set leaf [[$source findITerm CLK] getNet]
             if {[llength [$leaf getITerms]] > 8} continue
-            if {$best eq "" || [distance [centre $source] [centre $inst]] < [distance [centre $best] [centre $inst]]} { set best $source }
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set reach [distance [centre [$driver getInst]] [centre $inst]]
+            if {$best eq "" || $reach < $best_reach} {
+                set best $source
+                set best_reach $reach
+            }
         }
         if {$best eq ""} { error "eco: no leaf net of the clock with room for [$inst getName]" }
         set clock [[$best findITerm CLK] getNet]
         mark_changed $clock
-        puts $::record "clock of [$inst getName] from the leaf net [$clock getName] of [$best getName]"
+        puts $::record [format "clock of %s from the leaf net %s of %s, %.1f um from its buffer" [$inst getName] \
+            [$clock getName] [$best getName] [expr {$best_reach / double($::dbu)}]]
         return $clock
     }
     if {$net in {1'b0 1'b1}} {

@@ -37,7 +37,7 @@ max = 0
 # the nets whose pins the mapping changes, which alone are routed again (ECO 2 document, section Size)
 [[goal]]
 figure = "nets_rerouted"
-max = 270
+max = 275
 
 [frozen]
 start = "build/flow/results/6_final.def"
@@ -45,4 +45,4 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 2 changes the function, so netlist and logic are not kept: spare cells are joined to new nets, seven register inputs move to the patch, and the cells of their old cones are left driving nothing. Every cell and place stays, and only Metal1 to Metal5 and their vias change. The four spare registers that hold the registered clear join clk_core leaf nets, so they are new sinks of the clock tree."
 # the spare registers of the mapping (build/eco2/flow/results/eco_spares.tsv)
-except = ["spare_34_register", "spare_45_register", "spare_64_register", "spare_68_register"]
+except = ["spare_21_register", "spare_45_register", "spare_99_register", "spare_113_register"]
