@@ -1,5 +1,6 @@
 #!/bin/bash
-# inputs from the environment: MUTANT_CASE, a folder with change.patch and mutant.txt, CHECK_OUT and ENGINES
+# inputs from the environment: MUTANT_CASE, a folder with change.patch and mutant.txt, CHECK_OUT, ENGINES,
+# and MUTANT_RTL, the RTL folder that the change applies to (rtl, or an ECO's patched copy)
 set -u
 
 fail() {
@@ -15,16 +16,20 @@ export ENGINES=${ENGINES:-4}
 rm -rf "$out" && mkdir -p "$out/rtl" || fail "can't make $out"
 
 # the RTL copy with the change
-cp rtl/*.sv "$out/rtl/" || fail "can't copy the RTL"
+source_rtl=${MUTANT_RTL:-rtl}
+[ -d "$source_rtl" ] || fail "$source_rtl is missing"
+cp "$source_rtl"/*.sv "$out/rtl/" || fail "can't copy the RTL"
 patch -s -d "$out" -p1 < "$case_folder/change.patch" || fail "the change does not apply to the RTL"
 changed=""
-for file in rtl/*.sv; do
-    cmp -s "$file" "$out/$file" || changed="$changed $file"
+for file in "$source_rtl"/*.sv; do
+    cmp -s "$file" "$out/rtl/$(basename "$file")" || changed="$changed $(basename "$file")"
 done
 [ $(echo $changed | wc -w) -eq 1 ] || fail "the change must touch one RTL file, it touches:$changed"
 changed=${changed# }
-[ $(diff "$changed" "$out/$changed" | grep -c '^[<>]') -eq 2 ] || fail "the change must replace one line"
-echo "changed line: $(diff "$changed" "$out/$changed" | grep '^>' | sed 's/^> *//')"
+original="$source_rtl/$changed"
+changed=rtl/$changed
+[ $(diff "$original" "$out/$changed" | grep -c '^[<>]') -eq 2 ] || fail "the change must replace one line"
+echo "changed line: $(diff "$original" "$out/$changed" | grep '^>' | sed 's/^> *//')"
 
 # the netlist change that the source change stands for
 while read -r key value; do
@@ -41,7 +46,7 @@ done < "$case_folder/mutant.txt"
 for name in MUTANT_CELL_TYPE MUTANT_CELL_SRC MUTANT_CELL_WIDTH MUTANT_PORT MUTANT_BIT; do
     [ -n "${!name:-}" ] || fail "$case_folder/mutant.txt names no ${name#MUTANT_}"
 done
-export MUTANT_OUT=$out MUTANT_ORIGINAL=$changed MUTANT_SOURCE=$out/$changed
+export MUTANT_OUT=$out MUTANT_ORIGINAL=$original MUTANT_SOURCE=$out/$changed
 export MUTANT_MODULE=$(basename "$changed" .sv)
 
 # abc inside Yosys can hang where TMPDIR is long, so both steps run with /tmp

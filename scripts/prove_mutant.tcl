@@ -20,7 +20,8 @@ read_module $::env(MUTANT_ORIGINAL)
 yosys wreduce
 yosys opt_clean
 set cell_type $::env(MUTANT_CELL_TYPE)
-set selection "t:\\$cell_type a:src=$::env(MUTANT_CELL_SRC)|* %i r:WIDTH=$::env(MUTANT_CELL_WIDTH) %i"
+# the source place is matched at the end of the path, so that an ECO's patched copy of the RTL serves
+set selection "t:\\$cell_type a:src=*$::env(MUTANT_CELL_SRC)|* %i r:WIDTH=$::env(MUTANT_CELL_WIDTH) %i"
 yosys tee -q -o $out/cells.txt select -list {*}$selection
 set handle [open $out/cells.txt]
 set cells [string trim [read $handle]]
