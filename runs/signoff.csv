@@ -29,13 +29,13 @@ bse-eco2,core_area_um2,4.23017e+06
 bse-eco2,die_area_um2,4.51081e+06
 bse-eco2,excepted_endpoints,626
 bse-eco2,exceptions,7
-bse-eco2,hold_slack_ns,0.072256
+bse-eco2,hold_slack_ns,0.073947
 bse-eco2,lane_throughput_ratio,1
 bse-eco2,max_delays_ns,7.8125
 bse-eco2,multicycles,3
 bse-eco2,period_ns,7.8125
 bse-eco2,power_mw,51.0471
-bse-eco2,setup_slack_ns,-0.168669
+bse-eco2,setup_slack_ns,0.01948
 bse-eco2,synth_cells,90354
 bse-eco2,timed_endpoints,47142
 bse-eco2,wire_length_um,6.70016e+06
