@@ -785,10 +785,11 @@ severity none record cases that had to be worked and showed no fault.
      - A unit-strength spare cannot drive a run of 0.9 mm within the 0.8 ns transition limit, and
        placing each gate at the mean of its pins puts decode gates midway along the route.
      - medium
-     - The stage puts buffers on every run of a spare gate over 200 um and splits buffer runs past
-       700 um. One run that the router detoured still ends at 0.811 ns, listed as open.
-     - * sign-off ``electrical`` (run ``signoff_eco2``)
-       * ``scripts/eco_paths.tcl`` (run ``eco2_a4``)
+     - The stage puts buffers on every run of a spare gate over 200 um, or over 140 um for the weaker
+       NOR2 and AOI22, moves such a gate beside a free buffer where none is within that reach, and
+       splits buffer runs past 700 um. The largest data transition on the changed nets is 0.755 ns.
+     - * sign-off ``electrical`` (run ``signoff_1_4``)
+       * ``scripts/eco_paths.tcl`` (run ``eco2_a11``)
    * - E2-6
      - Antennas without diodes: raising a run's layer ends at Metal5, and the plan named TopMetal1 and
        TopMetal2, where the supply pins lie and no signal may run.
@@ -799,19 +800,21 @@ severity none record cases that had to be worked and showed no fault.
    * - E2-7
      - Fast-corner hold of the short new paths, with few spare cells that add delay.
      - medium
-     - Hold is met at every corner with extracted parasitics: at least +0.112 ns on the new paths at
-       the fast corner.
+     - Hold is met at every corner with extracted parasitics: at least +0.111 ns on the paths through the
+       changed nets at the fast corner.
      - * sign-off ``slack``
-       * ``scripts/eco_paths.tcl`` (run ``eco2_a4``)
+       * ``scripts/eco_paths.tcl`` (run ``eco2_a11``)
    * - E2-8
      - Release nets that the patch reads are routed again whole, and their paths slow with the new
        load.
      - medium
-     - The stage reads a release net near its own pins, prefers nets with slack, and reads one through a
-       buffer where the load lies far or the net is full. The whole block's timing is signed off, and
-       the worst release path through a read net has +0.020 ns. The read nets are routed again whole,
-       not as a branch.
-     - * sign-off ``slack`` (run ``signoff_eco2``)
+     - The stage reads a release net near its own pins, prefers nets with slack and copies driven by
+       cells of strength 2 or more, and reads one through a buffer where the load lies far, where the
+       net has under 0.5 ns of slack and the load lies past 40 um, or where the net is full. The whole
+       block's timing is signed off, and the worst release path through a read net has +0.019 ns at the
+       slow corner, the thinnest margin of the layout. The read nets are routed again whole, not as a
+       branch.
+     - * sign-off ``slack`` (run ``signoff_1_4``)
    * - E2-9
      - Held as special wiring, a clock trunk keeps only the minimum spacing from a new wire.
      - low
@@ -822,10 +825,12 @@ severity none record cases that had to be worked and showed no fault.
      - A used spare register: its clock must come from the right clock within the leaf's slew and
        fanout, its reset from its own domain, and it sits in no chain.
      - medium
-     - ECO 2 uses four, for the registered clear. Each joins the nearest ``clk_core`` leaf of a release
-       register on the same clock whose fanout is under 8, keeps its reset tied high because the RTL's
-       reset is synchronous, and the frozen ``clock_tree`` lists it under ``except``. The scan chain
-       check lists the four as unscanned.
+     - ECO 2 uses four, for the registered clear. Each is a spare within 100 um of the buffer of a
+       ``clk_core`` leaf, of a release register on the same clock, whose fanout is under 8, and joins the
+       nearest such leaf: a register 222 um from its leaf's buffer broke sign-off's clock transition
+       limit at the typical corner (run ``eco2_a9``), and the four now see 90 to 104 ps there. Each keeps
+       its reset tied high because the RTL's reset is synchronous, and the frozen ``clock_tree`` lists
+       it under ``except``. The scan chain check lists the four as unscanned.
      - * sign-off ``clocks`` and ``electrical``
        * clock transition and scan chain checks on the ECO layout
    * - E2-11

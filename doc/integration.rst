@@ -359,7 +359,8 @@ section Metal-only stage):
 #. The patch is synthesized and compared with the release's netlist. Nets that the solver proves equal
    to nets of the release layout are read from it, and the rest is synthesized onto the spare roles.
 #. Each gate takes the nearest free spare of its role, or of a role that stands in for it, whose output
-   no other net's wiring covers. Long runs take spare buffers. Each used input leaves its tie net and
+   no other net's wiring covers. Long runs take spare buffers, sooner behind the weaker NOR2 and AOI22
+   spares, and release nets with little slack are read through one. Each used input leaves its tie net and
    every unused input stays tied. A spare register joins a leaf net of its clock with room under the
    fanout limit, and keeps its reset tied high where the RTL's reset is synchronous.
 #. The nets whose pins changed, and both tie nets of each group used, are routed again on Metal2 to
@@ -370,8 +371,11 @@ section Metal-only stage):
    difference. Sign-off, the project's checks and the views are then run on the changed layout, with the
    spare cell check and the scan chain check told which spares are used.
 
-ECO 2 (release 1.4) used 110 spares in 49 of the 138 groups: 4 registers, 63 logic gates and 43 cells as
-buffers. 856 logic and register spares are left, and 89 groups are untouched. The spare cell check
+ECO 2 (release 1.4, run ``eco2_a11``) used 113 spares in 48 of the 138 groups: 4 registers, 63 logic
+gates and 46 cells as buffers (42 ``buf_4`` and two pairs of inverters). 853 logic and register spares
+are left, and 90 groups are untouched. A spare register is only of use within about 100 um of the buffer
+of a clock leaf with room under the fanout limit, where the leaf's clock transition stays under
+sign-off's limit. The spare cell check
 prints the spares left in each group. Four spare registers now hold the registered clear of ECO 2 and
 are in no scan chain. The groups in use lie round the host interface, where the spare reach to an
 untouched group is now larger than the release's 300 um (spare cell check on the ECO 2 layout).

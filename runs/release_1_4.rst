@@ -4,9 +4,22 @@ Release 1.4
 Release 1.4 is release 1.3 (commit ``6a3e7a5``, run ``signoff_1_3``) with ECO 2 made on its routed
 database on the metal masks alone (ECO 2 document). The change clears ``CAPTURE_LOST`` on a write of
 ``STATUS`` bit 10 while the engine runs, answers SLVERR while it is stopped, and sets the ``ID`` revision
-to 0x02. It uses 114 spare cells in 52 groups and changes Metal1 to Metal5 and their vias only. Its
-layout is run ``eco2_a4``, and its sign-off run ``signoff_eco2``. Release 1.4 is not signed off: setup at
-the slow corner misses by 0.169 ns on one path and one data transition is 11 ps over its limit.
+to 0x02. It uses 113 spare cells in 48 groups and changes Metal1 to Metal5 and their vias only. Its
+layout is run ``eco2_a11`` (DEF MD5 ``a9984d6a``).
+
+One ``make signoff`` from a clean checkout of ``6fc3832``, with an empty build folder, ran as run
+``signoff_1_4`` (11,045 s): it rebuilt release 1.3 byte for byte (DEF MD5 ``56e79cd1``), which gave
+SIGNOFF PASS with every project check and the capture-cycle equivalence passing, and built ECO 2 byte
+for byte as run ``eco2_a11`` built it. ECO 2's sign-off in that run gave **SIGNOFF FAIL** on one item
+alone: its ``record`` check found ``setup_slack_ns`` +0.019 ns where ``runs/signoff.csv`` still held
+-0.169 ns from the layout of run ``eco2_a4``, outside its 2% of the period. Every other check of it
+passed, slack, electrical, clocks, frozen, DRC and LVS among them. The record was then renewed from the
+same layout (run ``record_eco2``, commit ``fae2a12``), and ECO 2's sign-off was run again from a
+checkout of ``fae2a12`` on the build that the clean checkout had made (run ``signoff_1_4_eco2``):
+SIGNOFF PASS with 31 checks passed, ``record`` among them, in 3,999 s. ``fae2a12`` differs from ``6fc3832`` in that record, in a target that proves a
+surviving mutant on ECO 2's RTL (``make eco2-prove-mutant``, not part of ``make signoff``) and in
+documents, so release 1.4 is commit ``fae2a12``. One whole ``make signoff`` of ``fae2a12`` from a
+clean checkout was not run.
 
 Sign-off
 --------
@@ -15,26 +28,26 @@ Sign-off
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 (``signoff_eco2``)
-     - Release 1.3 (``signoff_1_3``)
+     - Release 1.4 (``signoff_1_4``)
+     - Release 1.3 (``signoff_1_4``)
    * - Verdict
-     - SIGNOFF OPEN (28 passed; failed: none; open: slack, electrical)
+     - SIGNOFF FAIL on ``record`` alone (30 passed), then SIGNOFF PASS (31 passed) (``signoff_1_4_eco2``)
      - SIGNOFF PASS (30 passed)
    * - Power on the workload, typical corner
-     - 51.05 mW (goal at most 61.5 mW)
+     - 51.04 mW (goal at most 61.5 mW)
      - 50.98 mW
    * - Setup, func slow / typ / fast
-     - -0.169 / +1.815 / +2.617 ns
+     - +0.019 / +1.835 / +2.625 ns
      - +0.180 / +1.837 / +2.627 ns
    * - Setup, shift slow / typ / fast
      - +15.740 / +17.680 / +18.582 ns
      - +15.749 / +17.680 / +18.582 ns
    * - Hold, slow / typ / fast
-     - +0.225 / +0.128 / +0.072 ns
+     - +0.232 / +0.133 / +0.074 ns
      - +0.234 / +0.136 / +0.071 ns
-   * - Clock skew (sign-off), latency
-     - 0.323 ns, 2.190 ns
-     - 0.324 ns, 2.184 ns
+   * - Clock skew (sign-off), latency, clock slew
+     - 0.323 ns, 2.188 ns, 104 ps
+     - 0.324 ns, 2.184 ns, 103 ps
    * - Clock skew and transition (project checks)
      - 0.316 ns, 0.290 ns
      - 0.316 ns, 0.290 ns
@@ -45,7 +58,7 @@ Sign-off
      - 0, 0, 0, 0
      - (no ECO)
    * - ``nets_rerouted``
-     - 278 (bound 284, the mapping's changed nets)
+     - 269 (bound 275, the mapping's changed nets)
      - (no ECO)
    * - DRC, LVS
      - 0 violations, LVS passed
@@ -54,74 +67,92 @@ Sign-off
      - 99.32% / 98.68%; 90%, control 100%
      - 98.97% / 98.24%; 90%, control 100%
 
-Lines of the sign-off report (run ``signoff_eco2``, 3,081 s):
+Lines of ECO 2's sign-off report in run ``signoff_1_4`` (the ECO 2 part of the log):
 
 .. code-block:: text
 
-   PASS  frozen       12 of 12 items passed, 403 s
+   PASS  slack        30 of 30 items passed, 192 s
+   PASS  clocks       16 of 16 items passed, 434 s
+   PASS  frozen       12 of 12 items passed, 458 s
            note: clock_tree: frozen.except allows 4 changes
-   OPEN  slack        29 of 30 items passed, 184 s
-           fail setup/func/slow_1p08V_125C: -0.16867 ns (at least 0), u_host.u_registers.write_strobe_q[1]$_DFFE_PP_/Q
-           to u_host.u_registers.write_status[1]$_DFFE_PP_/D; 1 of 23262 endpoints miss, by 0.1687 ns in all [open: ...]
-   OPEN  electrical   17 of 19 items passed, 177 s
-           fail slew/func/slow_1p08V_125C: 2 pins over; worst spare_126_buffer/A 0.811 ns (at most 0.8) [open: ...]
-   PASS  drc          3 of 3 items passed, 3069 s
-   SIGNOFF OPEN bse-eco2 (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 3497 s
+   PASS  goals        10 of 10 items passed, 0 s
+   FAIL  record       21 of 22 items passed, 0 s
+           fail setup_slack_ns: 0.01948, recorded as -0.16867 (within 0.156)
+   SIGNOFF FAIL bse-eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-Open items
-----------
+Lines of the second run, ``signoff_1_4_eco2``:
 
 .. code-block:: text
 
-   bse-eco2:slack:setup/func/slow_1p08V_125C       ECO 2 misses setup by 0.169 ns at write_status[1]: the SLVERR path of a clear to a stopped engine runs from the AXI corner to the executor and back through six spare gates and seven spare buffers (ECO 2 document, section Timing)
-   bse-eco2:electrical:slew/func/slow_1p08V_125C   ECO 2's run from spare_129_nor to its buffer reaches 0.811 ns against 0.8 ns, since the router took it round a crowded region at twice its length and no free buffer lies nearer the gate
-   bse-eco2:electrical:slew/shift/slow_1p08V_125C  the same run of ECO 2 in the shift mode, 0.811 ns against 0.8 ns
+   PASS  electrical   19 of 19 items passed, 214 s
+   PASS  slack        30 of 30 items passed, 229 s
+   PASS  clocks       16 of 16 items passed, 470 s
+   PASS  frozen       12 of 12 items passed, 616 s
+           note: clock_tree: frozen.except allows 4 changes
+   PASS  lvs          12 of 12 items passed, 1157 s
+   PASS  drc          3 of 3 items passed, 3986 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS bse-eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-The two misses are those of the ECO 2 document, section Timing. Four mapping attempts are recorded
-there (runs ``eco2_a1`` to ``eco2_a4``). The change was not made again with the stage that places
-cells.
+``signoff/pending`` is empty.
 
 Project checks and the other sign-off steps on the ECO 2 layout
 ----------------------------------------------------------------
+
+Each step below ran in run ``signoff_1_4``, one after another, on the layout that the clean checkout
+built:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Result
-     - Time
    * - ``make eco2-checks``
-     - passed
-     - 718 s
+     - passed: every project check on the ECO 2 layout, the spare cell check told the mapping (113 spares in 48 groups, reach 437 um reported), scan chains 8 x 1,412 with the 4 spare registers unscanned, skew 0.316 ns, clock transition 0.290 ns
    * - ``make eco2-base-layers``
-     - passed
-     - 205 s
+     - passed: 10 base layers equal
    * - ``make eco2-base-layers-bad``
-     - passed
-     - 256 s
+     - passed: ``spare_0_nand`` swapped for a ``nor2_1`` differs on Activ, GatPoly and Cont
    * - ``make eco2-spare-cells-bad``
-     - passed
-     - 49 s
+     - passed: a used input on its tie net and a used output left open each fail
    * - ``make eco2-equiv``
-     - passed
-     - 22 s
+     - passed: equal to the patched RTL in 14 s
    * - ``make eco2-equiv-capture``
-     - passed
-     - 23 s
+     - passed: equal in the capture cycle in 11 s
    * - ``make eco2-equiv-bad``
-     - passed
-     - 468 s
+     - passed: against release 1.3's RTL a difference in 78 s
    * - ``make eco2-compare-views``
-     - passed
-     - 598 s
+     - passed: both modes at the three corners within tolerance
    * - ``make eco2-compare-abstract``
-     - passed
-     - 5 s
+     - passed: outline, 659 pin shapes and pin order as in release 1.1
+   * - ``make eco2-signoff``
+     - SIGNOFF FAIL on ``record`` alone (see above)
 
-The sign-off run and these steps ran one beside the other on the layout of ``eco2_a4``
-(DEF MD5 ``4659ce3e``), built by ``make eco2`` at four threads. ``make signoff`` from a clean checkout,
-which would rebuild release 1.3, run its sign-off and then all of these, was not run for this release.
+``make eco2-prove-mutant`` (run ``mutant_eco2``) proves sign-off's surviving mutant of the register
+decode, drawn again on ECO 2's RTL at ``register_file.sv`` line 278, equal to that RTL from reset for
+every input sequence (22 s). The two other survivors, engine 3's clock gate held open and the CRC table's
+settle count, change no port, and the clock gating check's bad inputs catch them on release 1.3's RTL;
+those bad inputs were not run on ECO 2's.
 
-Continuous integration passed from a clean checkout of ``910a1c8``, whose code is release 1.4's, in
-749 s (run ``ci_z``). It rebuilt release 1.3's DEF (MD5 ``56e79cd1``) and ECO 2's (``4659ce3e``) byte
-for byte, with ECO 2's base-layer comparison and equivalence.
+Earlier sign-off runs of ECO 2
+------------------------------
+
+* ``signoff_eco2`` (layout ``eco2_a4``): SIGNOFF OPEN with setup -0.169 ns and one data transition of
+  0.811 ns, both then listed in ``signoff/pending``.
+* ``signoff_eco2_a9`` (layout ``eco2_a9``): stopped by hand once ``clocks`` had failed (186 ps of clock
+  transition at the typical corner on the leaf of one spare register); slack, electrical and LVS had
+  passed.
+* ``signoff_eco2_a11`` (layout ``eco2_a11``, in the working tree): ended by the kernel's out-of-memory
+  killer after 25 checks had passed, slack, electrical, clocks and frozen among them, since it ran beside
+  release 1.3's sign-off of the clean checkout. Two sign-off runs at once need more than the machine's
+  47 GB.
+
+Continuous integration
+----------------------
+
+Continuous integration passed from a clean checkout of the release commit ``fae2a12`` in 833 s (run
+``ci_1_4``), with an empty home folder. It rebuilt release 1.3's DEF (MD5 ``56e79cd1``) and ECO 2's
+(``a9984d6a``) byte for byte, with ECO 2's base-layer comparison and equivalence, and ran the mutant
+proof and its bad input.

@@ -81,3 +81,17 @@ eco2_a3,2026-12-26,ECO 2 metal-only attempt 3 (registered clear; reuse by slack 
 eco2_a4,2026-12-26,ECO 2 metal-only attempt 4 and release 1.4 layout (fanout room first and full nets behind a buffer; 114 spares in 52 groups; 284 nets; slew 0.811 ns),extraction,-0.169,-0.169,0.110,0,0,1655319,114155,eco2.rst
 signoff_eco2,2026-12-26,ECO 2 sign-off (signoff/bse_eco2.toml on the layout of eco2_a4; 3081 s; SIGNOFF OPEN: setup and one transition listed in signoff/pending; DRC 0; LVS passed),sign-off,-0.169,-0.169,0.072,0,0,1655319,114155,release_1_4.rst
 ci_z,2026-12-26,continuous integration in lanes with the ECO 2 lane (.ci/run from a clean checkout of 910a1c8; 749 s; release DEF MD5 56e79cd1 and ECO 2 DEF 4659ce3e),,,,,,,,,README.md
+eco2_a5,2026-12-27,ECO 2 metal-only attempt 5 (nets read towards the first endpoint with a place; earliest copy where none; 117 spares; 287 nets; slew 0.918 ns),extraction,0.021,,0.124,0,0,1655319,114155,eco2.rst
+eco2_a6,2026-12-27,ECO 2 metal-only attempt 6 (NOR2 and AOI22 runs held to 140 um; 118 spares; 286 nets; slew 1.417 ns),extraction,0.016,,0.122,0,0,1655319,114155,eco2.rst
+eco2_a7,2026-12-27,ECO 2 metal-only attempt 7 (weak gate moved beside a free buffer; 119 spares; 287 nets; release path in engine 2 slowed),extraction,-0.302,,0.123,0,0,1655319,114155,eco2.rst
+eco2_a8,2026-12-27,ECO 2 metal-only attempt 8 (release nets driven by strength-1 logic counted 140 um farther; 110 spares; 266 nets; slew 0.763 ns),extraction,-0.022,,0.124,0,0,1655319,114155,eco2.rst
+eco2_a9,2026-12-27,ECO 2 metal-only attempt 9 (reads under 0.5 ns of slack through a buffer past 40 um; 112 spares; 270 nets; slew 0.763 ns),extraction,0.006,,0.126,0,0,1655319,114155,eco2.rst
+signoff_eco2_a9,2026-12-27,ECO 2 sign-off on the layout of eco2_a9 (stopped by hand after clocks failed: 186 ps clock transition at the typical corner on one spare register's leaf; slack electrical and LVS passed),sign-off,,,,0,,1655319,114155,release_1_4.rst
+eco2_a10,2026-12-27,ECO 2 metal-only attempt 10 (leaf chosen by its buffer's distance; the same leaf 228 um away),extraction,-0.006,,0.121,0,0,1655319,114155,eco2.rst
+eco2_a11,2026-12-27,ECO 2 metal-only attempt 11 and release 1.4 layout (spare registers within 100 um of a leaf buffer with room; 113 spares in 48 groups; 275 nets; slew 0.755 ns; DEF MD5 a9984d6a),extraction,0.019,,0.111,0,0,1655319,114155,eco2.rst
+signoff_eco2_a11,2026-12-27,ECO 2 sign-off on the layout of eco2_a11 in the working tree (ended by the out-of-memory killer beside the clean-checkout sign-off after 25 checks passed),sign-off,,,,0,,1655319,114155,release_1_4.rst
+signoff_1_4,2026-12-27,sign-off (make signoff from a clean checkout of 6fc3832; release 1.3 SIGNOFF PASS and DEF MD5 56e79cd1; ECO 2 DEF a9984d6a and SIGNOFF FAIL on record alone with 30 passed),sign-off,0.019,0.000,0.074,0,0,1655319,114155,release_1_4.rst
+record_eco2,2026-12-27,ECO 2 sign-off record renewed (signoff run --only slack --record on the layout of eco2_a11),sign-off,0.019,,0.074,,,1655319,114155,release_1_4.rst
+signoff_1_4_eco2,2026-12-27,ECO 2 sign-off again from a checkout of fae2a12 on the build of signoff_1_4 with the renewed record (3999 s; SIGNOFF PASS with 31 passed; DRC 0; LVS passed),sign-off,0.019,0.000,0.074,0,0,1655319,114155,release_1_4.rst
+mutant_eco2,2026-12-27,make eco2-prove-mutant: the surviving register decode mutant of ECO 2's draw proved equal on ECO 2's RTL (22 s),,,,,,,,,release_1_4.rst
+ci_1_4,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of fae2a12 with an empty home folder; 833 s; release DEF MD5 56e79cd1 and ECO 2 DEF a9984d6a),,,,,,,,,README.md

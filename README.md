@@ -20,53 +20,55 @@ yellow, cyan and magenta, of the payload store red, of the header queue dark gre
 interface purple and of the crossbars blue, a logic cell taking the unit of the registers that it
 drives. Each SRAM is a darker shade of its unit, decap and fill are grey, the clock tree, the reset
 synchronizers and the logic that drives only output ports are black, and the `clk_core` trunk is white.
-Each of the 138 spare cell groups is a square, white where ECO 2 uses a spare of the group (52 groups)
+Each of the 138 spare cell groups is a square, white where ECO 2 uses a spare of the group (48 groups)
 and orange where it uses none.
 
 **Release 1.4.** Release 1.4 is release 1.3 with ECO 2, the first change made on the metal masks
 alone (ECO 2 document). A write to an engine's `STATUS` with bit 10 and byte strobe 1 clears
 `CAPTURE_LOST` while the engine runs, and is answered SLVERR while it is stopped, and `ID[7:0]` reads
 0x02 (Interface specification, sections Register map and Access rules, as the patch `eco/eco2.patch`
-changes them). The change is made on release 1.3's routed database with 114 of the 1,242 spare cells,
+changes them). The change is made on release 1.3's routed database with 113 of the 1,242 spare cells,
 4 of them registers, and only Metal1 to Metal5 and their vias change: the base layers of both GDS files
-are equal, and no cell is added, removed, resized or moved. **Release 1.4 is not signed off.** Its
-sign-off run (`signoff_eco2`) gives SIGNOFF OPEN: setup at the slow corner misses by 0.169 ns on
-one path, the SLVERR of a clear to a stopped engine, and one data transition is 0.811 ns against
-0.8 ns. Both stand in `signoff/pending`. Everything else of its sign-off passed, DRC and LVS among them,
-and so did the project's checks on its layout and its equivalence with the patched RTL in both modes.
+are equal, and no cell is added, removed, resized or moved. ECO 2's sign-off gives SIGNOFF PASS (run
+`signoff_1_4_eco2`), with `signoff/pending` empty. In the one `make signoff` from a clean checkout
+(run `signoff_1_4`, of `6fc3832`), release 1.3 gave SIGNOFF PASS and ECO 2 failed on its `record`
+check alone, since the committed sign-off record still held the setup slack of an earlier mapping;
+the record was renewed (commit `fae2a12`, which is release 1.4) and ECO 2's sign-off was run again on
+that clean build. Every other step of ECO 2 passed in that run: the project's checks on its layout,
+its base layers, its equivalence with the patched RTL in both modes, and its views.
 `make` still rebuilds release 1.3 byte for byte, and `make signoff` runs release 1.3's sign-off and
 then ECO 2's (`make eco2-release`).
 
 ## Targets and results (release 1.4, ECO 2)
 
-Figures are from run `signoff_eco2` and from the project's checks on the ECO 2 layout (run `eco2_a4`),
-unless the row names another run.
+Figures are from run `signoff_1_4`, `make signoff` from a clean checkout of `6fc3832`, and from the
+project's checks in that run on the ECO 2 layout (run `eco2_a11`), unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Metal-only change | base layers equal to release 1.3's; no cell added, removed, resized or moved | 10 base layers equal; `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0; placement, clock tree (4 spare registers excepted), pins, pin order, outline and TopVia1 to TopMetal2 unchanged (`frozen`) | signoff_eco2, eco2_a4 (`make eco2-base-layers`) |
-| Nets rerouted | at most the mapping's 284 | `nets_rerouted` 278; no other net's wiring changed | signoff_eco2, eco2_a4 |
-| Power on the workload | at most 61.5 mW | `power_mw` 51.05 (release 1.3: 50.98) | signoff_eco2 |
-| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | **missed**: `setup_slack_func_slow_1p08V_125C_ns` -0.169 (write_status[1], listed), `_typ_1p20V_25C_ns` +1.815, `_fast_1p32V_m40C_ns` +2.617 | signoff_eco2 |
-| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.225, `_typ_1p20V_25C_ns` +0.128, `_fast_1p32V_m40C_ns` +0.072 | signoff_eco2 |
-| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.740; `hold_slack_shift_fast_1p32V_m40C_ns` +0.072; 8 chains of 1,412 flops shift as defined; the 4 spare registers in use are unscanned | signoff_eco2, scan shift and scan chain checks |
-| New paths, slack by corner | at least 0 | setup -0.169 / +2.927 / +4.624 ns, hold +0.461 / +0.228 / +0.110 ns (slow, typical, fast) | eco2_a4 (`scripts/eco_paths.tcl`) |
-| Data transition and load | at most 0.8 ns; Liberty's limits | **missed** on one net: 0.811 ns at `spare_126_buffer/A` (listed); fanout and load met | signoff_eco2 |
-| `FRAME_READY` after a take | at most 11 cycles | 11 cycles | signoff_eco2 (goals) |
-| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_eco2 |
-| Lane throughput | at least 0.95 | 1.00 | signoff_eco2 |
-| Clock transition | at most 0.32 ns at the slow corner | 0.290 ns (release 1.3: 0.290) | clock transition check |
+| Metal-only change | base layers equal to release 1.3's; no cell added, removed, resized or moved | 10 base layers equal; `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0; placement, clock tree (4 spare registers excepted), pins, pin order, outline and TopVia1 to TopMetal2 unchanged (`frozen`) | signoff_1_4 (`make eco2-base-layers`) |
+| Nets rerouted | at most the mapping's 275 | `nets_rerouted` 269; no other net's wiring changed | signoff_1_4, eco2_a11 |
+| Power on the workload | at most 61.5 mW | `power_mw` 51.04 (release 1.3: 50.98) | signoff_1_4 |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.019 (`read_drop_q`, a release path through two nets the patch reads), `_typ_1p20V_25C_ns` +1.835, `_fast_1p32V_m40C_ns` +2.625 | signoff_1_4 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.232, `_typ_1p20V_25C_ns` +0.133, `_fast_1p32V_m40C_ns` +0.074 | signoff_1_4 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.740; `hold_slack_shift_fast_1p32V_m40C_ns` +0.074; 8 chains of 1,412 flops shift as defined; the 4 spare registers in use are unscanned | signoff_1_4, scan shift and scan chain checks |
+| New paths, slack by corner | at least 0 | setup +0.019 / +2.986 / +4.699 ns, hold +0.404 / +0.229 / +0.111 ns (slow, typical, fast) over every path through a changed net; the SLVERR path into `write_status[1]` +0.461 ns at the slow corner | eco2_a11 (`scripts/eco_paths.tcl`) |
+| Data transition and load | at most 0.8 ns; Liberty's limits | met; 0.755 ns at most on the changed nets; fanout and load met | signoff_1_4 (`electrical`), eco2_a11 |
+| `FRAME_READY` after a take | at most 11 cycles | 11 cycles | signoff_1_4 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_1_4 |
+| Lane throughput | at least 0.95 | 1.00 | signoff_1_4 |
+| Clock transition | at most 0.32 ns at the slow corner | 0.290 ns (release 1.3: 0.290); at the 4 spare registers 144 to 163 ps at the slow corner | clock transition check, eco2_a11 |
 | Clock trunks | the trunk check | met, 25 trunk nets and the 12 branch trunks | clock trunk check |
-| Clock skew | no worse than release 1.3's 0.316 ns by the layout figures check | 0.316 ns (release 1.3: 0.316); `clock_skew_ns` 0.323 (release 1.3: 0.324), `clock_latency_ns` 2.190 | layout figures check, signoff_eco2 |
-| Spare cells | used spares driven and connected by the mapping, unused ones tied; spares left per group | 114 in use in 52 groups, 852 logic and register spares left, 86 groups untouched; reach to an untouched group 439 um, reported only | spare cell check |
-| Equivalence | final netlist equal to the patched RTL, functional mode and capture cycle | proved in both; against release 1.3's RTL no proof (bad input) | `make eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad` |
-| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.110% | signoff_eco2 |
-| DRC and LVS | clean, no waiver | 0 DRC violations, LVS passed | signoff_eco2 |
-| Testbench | every run passes on the RTL and both netlists | 12 runs, `capture_clear` with its seven ECO 2 runs among them, pass on the patched RTL and both netlists; the new runs fail on release 1.3's RTL | signoff_eco2 |
-| Coverage | 90% of lines and branches | 99.32% of lines, 98.68% of branches | signoff_eco2 |
-| Mutants | 85% of 30, 70% of control | 90%, control 100% | signoff_eco2 |
+| Clock skew | no worse than release 1.3's 0.316 ns by the layout figures check | 0.316 ns (release 1.3: 0.316); `clock_skew_ns` 0.323 (release 1.3: 0.324), `clock_latency_ns` 2.188 | layout figures check, signoff_1_4 |
+| Spare cells | used spares driven and connected by the mapping, unused ones tied; spares left per group | 113 in use in 48 groups, 853 logic and register spares left, 90 groups untouched; reach to an untouched group 437 um, reported only | spare cell check |
+| Equivalence | final netlist equal to the patched RTL, functional mode and capture cycle | proved in both, in 14 s and 11 s; against release 1.3's RTL a difference found in 78 s (bad input) | `make eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad` |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.110% | signoff_1_4 |
+| DRC and LVS | clean, no waiver | 0 DRC violations, LVS passed | signoff_1_4 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs, `capture_clear` with its seven ECO 2 runs among them, pass on the patched RTL and both netlists; the new runs fail on release 1.3's RTL | signoff_1_4 |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.68% of branches | signoff_1_4 |
+| Mutants | 85% of 30, 70% of control | 90%, control 100%; the register decode survivor proved equal on ECO 2's RTL | signoff_1_4, mutant_eco2 (`make eco2-prove-mutant`) |
 | Hand-off views | within tolerance of the flat block; abstract equal to release 1.3's | every timing view of both modes at the three corners within tolerance of the flat block; the abstract's outline, 659 pin shapes and pin order as in release 1.1 and 1.3 | `make eco2-compare-views`, `eco2-compare-abstract` |
-| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 749 s, 12.5 minutes, from a clean checkout of `910a1c8`, ECO 2 through its routing, base layers and equivalence included; the second group asks for 15 threads; release 1.3's DEF (MD5 `56e79cd1`) and ECO 2's (`4659ce3e`) rebuilt byte for byte | ci_z |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 833 s, 14 minutes, from a clean checkout of the release commit `fae2a12`, ECO 2 through its routing, base layers and equivalence included; the second group asks for 15 threads; release 1.3's DEF (MD5 `56e79cd1`) and ECO 2's (`a9984d6a`) rebuilt byte for byte | ci_1_4 |
 
 ## Earlier releases
 
@@ -166,29 +168,33 @@ figures, from run `signoff_1_1`:
 
 ## Known limits
 
-- Release 1.4 is not signed off. ECO 2's layout misses setup at the slow corner by 0.169 ns on the
-  SLVERR path into `write_status[1]`, and one run, from `spare_129_nor` to its buffer, reaches a
-  transition of 0.811 ns against 0.8 ns, since the router took it round a crowded region at twice its
-  length. Both stand in `signoff/pending` with their cause (ECO 2 document, sections Timing and Mapping
-  attempts). Four mapping attempts are recorded. ECO 2 was not made again with the stage that places
-  cells, which would change the base layers.
-- One `make signoff` from a clean checkout of the release 1.4 commit, which rebuilds release 1.3, runs
-  its sign-off and then every step of ECO 2, was not run. Release 1.3's sign-off of the same layout is
-  run `signoff_1_3b`, and ECO 2's steps ran on the layout that `make eco2` builds (`runs/release_1_4.rst`).
+- No single `make signoff` of the release commit `fae2a12` from a clean checkout was run. That of
+  `6fc3832` (run `signoff_1_4`) passed release 1.3 and failed ECO 2's sign-off on its `record` check
+  alone, on a stale figure; ECO 2's SIGNOFF PASS is a second sign-off run, from a checkout of
+  `fae2a12`, on the build that the clean checkout made (run `signoff_1_4_eco2`). `fae2a12` differs from
+  `6fc3832` in the sign-off record, the ECO 2 mutant proof target and documents.
+- ECO 2's setup margin at the slow corner is 19 ps, on a release path into `read_drop_q` through two
+  nets that the patch reads. A later change that reads those nets has no room left on that path.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Against release 1.3's RTL, ECO 2's netlist gives no proof, not a named difference: the proof ends
-  undecided after 461 s, where the patched RTL is proved in 8 s (`make eco2-equiv-bad`).
-- After ECO 2, 52 spare groups are in use, and the farthest register lies 439 um from an untouched
+- Against release 1.3's RTL, ECO 2's netlist is found different after 78 s (`make eco2-equiv-bad`,
+  run `signoff_1_4`), but on the layout of run `eco2_a4` the same proof ended undecided after 461 s,
+  so the bad input's outcome depends on the layout, and an undecided end also counts as a pass there.
+- After ECO 2, 48 spare groups are in use, and the farthest register lies 437 um from an untouched
   group, against release 1.3's 300 um. The spare cell check reports that figure and does not judge it.
+  A spare register serves only within about 100 um of the buffer of a clock leaf with room under the
+  fanout limit, since the leaf's clock transition would pass sign-off's limit (ECO 2 document, section
+  Metal-only stage).
 - Three mutants survive in sign-off's count, and each has an answer. The register decode constant
-  (survivor 18) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's
+  (survivor 18) changes no output, which the project's proof shows on release 1.3's RTL
+  (`make prove-mutant`) and on ECO 2's (`make eco2-prove-mutant`). Engine 3's
   clock gate held open (survivor 12) and the CRC table's settle count reset to 2 (survivor 4) change no
   port, since every register keeps its own load condition; the clock gating check fails on both
-  (`clock_gating_bad`, `clock_gating_table_reset`). The third survivor of ECO 1's draw, engine 0's
+  (`clock_gating_bad`, `clock_gating_table_reset`), whose bad inputs run on release 1.3's RTL only. The
+  third survivor of ECO 1's draw, engine 0's
   microcode SRAM read enable held at 1, is now caught by the same check's SRAM access count
   (`clock_gating_sram_read`).
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
@@ -252,7 +258,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, release 1.3's sign-off run, the project's own checks and the capture-cycle equivalence, then every sign-off step of ECO 2 (`make eco2-release`) |
-| `make eco2` | ECO 2 on the release's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them |
+| `make eco2` | ECO 2 on the release's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them but the image; `eco2-prove-mutant` proves the surviving register decode mutant on ECO 2's RTL |
 | `make eco ECO=NAME` | an ECO: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
 | `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout; with `SPARE_MAPPING`, an ECO's mapping, the used spares against it and the spares left in each group |
@@ -307,7 +313,12 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
-A run from a clean checkout of commit `910a1c8` (run `ci_z`), whose code is release 1.4's, took 749 s,
+A run from a clean checkout of the release 1.4 commit `fae2a12` (run `ci_1_4`) took 833 s, 14
+minutes, with the first group's lanes at 197 s and 305 s and the second group's at 371 s (route and
+spare cell checks), 349 s (equivalence, mutant proofs, early and floorplan), 258 s (bench and bad
+inputs), 528 s (views) and 366 s (ECO 2: `eco2` 258 s, `eco2-base-layers` 80 s, `eco2-equiv` 28 s). It
+rebuilt release 1.3's DEF (MD5 `56e79cd1`) and ECO 2's (`a9984d6a`) byte for byte. An earlier run from a
+clean checkout of `910a1c8` (run `ci_z`), on the ECO 2 mapping of run `eco2_a4`, took 749 s,
 12.5 minutes, with the first group's lanes at 176 s and 258 s and the second group's at 350 s (route
 and spare cell checks), 321 s (equivalence, early and floorplan), 243 s (bench and bad inputs), 490 s
 (views, single-threaded jobs) and 343 s (ECO 2: `eco2` 240 s, `eco2-base-layers` 77 s, `eco2-equiv`
