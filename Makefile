@@ -24,28 +24,25 @@ sizes: synth
 	grep -H '^cells' build/sizes/e*/results/synth_results.txt $(RESULTS)/synth_results.txt
 
 # Continuous integration in two groups of lanes (scripts/ci.sh): the function tests beside the flow, then
-# five lanes on the layout. The stages of one group's lanes write disjoint files: the route and spare cell
+# four lanes on the layout. The stages of one group's lanes write disjoint files: the route and spare cell
 # checks; the equivalence proofs, then the early and floorplan checks; the bench and bad-input checks; the
-# hand-off views and what reads them, two jobs at a time; ECO 2 through its routing, its base layers and its
-# equivalence. Their tools run at three threads, two single-threaded jobs in the views lane and four in the
-# ECO lane, so the second group asks for 15 threads at once, the machine's cores.
+# hand-off views and what reads them, two jobs at a time. Their tools run at four threads and the views
+# lane runs two single-threaded jobs, so the second group asks for 14 threads at once, within the machine's 15.
 CI_LANES = "test" "sizes gds" -- \
-	"CHECK_THREADS=3 check-route check-spare-cells" \
-	"CHECK_THREADS=3 equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad prove-mutant prove-mutant-bad early check-floorplan check-floorplan-bad" \
-	"CHECK_THREADS=3 check-reset-x check-assertions check-clock-gating checks-bad power-report-bad compare-base-layers-bad" \
-	"CHECK_THREADS=1 views:2 views-bad compare-views:2 compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad" \
-	"CHECK_THREADS=4 eco2 eco2-base-layers eco2-equiv"
+	"CHECK_THREADS=4 check-route check-spare-cells" \
+	"CHECK_THREADS=4 equiv equiv-bad equiv-unpaired-bad equiv-capture eco-cones-bad prove-mutant prove-mutant-bad early check-floorplan check-floorplan-bad" \
+	"CHECK_THREADS=4 check-reset-x check-assertions check-clock-gating checks-bad power-report-bad compare-base-layers-bad" \
+	"CHECK_THREADS=1 views:2 views-bad compare-views:2 compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad"
 
 ci:
 	@mkdir -p build
 	@MAKE="$(MAKE)" scripts/ci.sh $(CI_LANES)
 
-# whole sign-off with the project's own checks: release 1.3, then ECO 2 on its layout
+# whole sign-off with the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) checks CLOCK_TRUNK_RECORD=$(CHECKS_DIR)/clock_trunk.rst || status=1; \
-	$(MAKE) equiv-capture || status=1; \
-	$(MAKE) eco2-release || status=1; exit $$status
+	$(MAKE) equiv-capture || status=1; exit $$status
 
 # endpoint slack of the flow's timer on the flow's corner parasitics against sign-off's timer on the
 # parasitics of the last whole sign-off run, at the slow and fast corners

@@ -71,7 +71,8 @@
       "+test=reset_bridge",
       "+test=collisions",
       "+test=reset_traffic",
-      "+test=dispatch"
+      "+test=dispatch",
+      "+test=capture_clear"
     ]
   },
   "spec": "doc/interface.rst",

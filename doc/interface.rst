@@ -633,7 +633,8 @@ The port is an AXI4-Lite slave on ``clk_axi`` with 16-bit byte addresses and 32-
 One write and one read are handled at a time. The address and data of a write may
 arrive in either order or together. The response is OKAY (0), SLVERR (2) for a refused
 access, or DECERR (3) for an unmapped address, whose reads return 0. Writes to read-only
-registers are ignored and answered OKAY. Byte strobes apply to registers; microcode
+registers are ignored and answered OKAY, except the ``CAPTURE_LOST`` clear of a stopped engine
+(Access rules). Byte strobes apply to registers; microcode
 writes take whole words.
 
 Every register lives in the core domain. Each request crosses the bridge once, at the
@@ -656,8 +657,8 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4253_0n01
-     - ``[15:8]`` = ``ENGINES``, ``[7:0]`` = revision 1, ``[31:16]`` = 0x4253
+     - 0x4253_0n02
+     - ``[15:8]`` = ``ENGINES``, ``[7:0]`` = revision 2, ``[31:16]`` = 0x4253
    * - 0x0004
      - ``ENGINE_RUN``
      - RW
@@ -765,10 +766,11 @@ Register map
      - ``[2i+1:2i]`` vernier of engine lane ``i``
    * - 0x2C
      - ``STATUS``
-     - RO
+     - RO, bit 10 W1C
      - 0
      - ``[7:0]`` program counter, ``[8]`` halted, ``[9]`` bad_op, ``[10]`` capture_lost,
-       ``[11]`` current frame held, ``[16:12]`` flags ACK, NAK, ERROR, TIMEOUT, MATCH
+       ``[11]`` current frame held, ``[16:12]`` flags ACK, NAK, ERROR, TIMEOUT, MATCH;
+       writing 1 to bit 10 clears capture_lost (see Access rules)
    * - 0x30
      - ``EVENT``
      - W1C
@@ -786,7 +788,7 @@ Register map
      - 0
      - Capture words written since start, 16 bits, wrapping
 
-The ``ID`` revision field reads 0x01 and ``[15:8]`` the engine count (``n`` in the table).
+The ``ID`` revision field reads 0x02 and ``[15:8]`` the engine count (``n`` in the table).
 
 Access rules
    * Microcode of a running engine (its ``ENGINE_RUN`` bit is 1) can be neither written
@@ -795,6 +797,21 @@ Access rules
      write to +0 of any microcode word, held in one staging register.
    * Configuration registers of a running engine may be written. The new value is used
      within three cycles of the write, also in the middle of a frame.
+   * A write to an engine's ``STATUS`` with ``s_axi_wstrb[1]`` = 1 and ``s_axi_wdata[10]`` = 1
+     clears the engine's ``CAPTURE_LOST`` and is answered OKAY if the engine runs (its
+     ``ENGINE_RUN`` bit is 1) in the core cycle in which the write is performed. If the engine
+     is stopped, also while it drains after ``ENGINE_RUN`` fell, the write is answered SLVERR
+     and changes nothing, because the engine's clock is stopped. A write with either bit 0
+     changes nothing and is answered OKAY. The other bits of ``STATUS`` ignore every write.
+   * A capture word is lost in the engine cycle in which it completes while both finished
+     words of the engine wait for the store. The clear takes effect in the core cycle after the
+     one in which the write is performed, and ``CAPTURE_LOST`` reads 0 from the cycle after that.
+     A word lost in the cycle in which the clear takes effect, or later, leaves ``CAPTURE_LOST``
+     set, so no loss is hidden by a clear. A read whose address is accepted after the B response
+     of a clear returns bit 10 as 0 unless a word was lost in or after the clear's cycle. A loss
+     between a ``STATUS`` read and a later clear is cleared with the rest, so software should
+     clear the bit only after a read that returned it as 1, and count that read as the report of
+     every loss up to the clear.
    * The payload window can only be read. A write there is answered SLVERR. A read competes
      with the engines at the lowest priority and waits for a free bank cycle, with no upper
      bound while the bank is fully loaded.

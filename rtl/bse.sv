@@ -69,6 +69,7 @@ module bse #(
   logic [ENGINES-1:0] status_halted;
   logic [ENGINES-1:0] status_bad_op;
   logic [ENGINES-1:0] status_capture_lost;
+  logic [ENGINES-1:0] status_clear;
   logic [ENGINES-1:0] status_frame_held;
   logic [ENGINES-1:0][4:0] status_flags;
   logic [ENGINES-1:0][7:0] event_set;
@@ -189,6 +190,7 @@ module bse #(
     .status_halted(status_halted),
     .status_bad_op(status_bad_op),
     .status_capture_lost(status_capture_lost),
+    .status_clear(status_clear),
     .status_frame_held(status_frame_held),
     .status_flags(status_flags),
     .event_set(event_set),
@@ -294,6 +296,7 @@ module bse #(
       .status_halted(status_halted[e]),
       .status_bad_op(status_bad_op[e]),
       .status_capture_lost(status_capture_lost[e]),
+      .status_clear(status_clear[e]),
       .status_frame_held(status_frame_held[e]),
       .status_flags(status_flags[e]),
       .event_set(event_set[e]),

@@ -24,6 +24,7 @@ module engine #(
   output logic status_halted,
   output logic status_bad_op,
   output logic status_capture_lost,
+  input  logic status_clear,
   output logic status_frame_held,
   output logic [4:0] status_flags,
   output logic [7:0] event_set,
@@ -124,6 +125,8 @@ module engine #(
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
+
+  clear_meets_open_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) status_clear |-> gate_enable);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -335,7 +338,8 @@ module engine #(
     .capture_data(capture_data),
     .capture_grant(capture_grant),
     .capture_count(capture_count),
-    .capture_lost(status_capture_lost)
+    .capture_lost(status_capture_lost),
+    .capture_lost_clear(status_clear)
   );
 
   // VERNIER passes straight from its configuration register, so it follows writes while

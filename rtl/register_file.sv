@@ -37,6 +37,7 @@ module register_file #(
   input  logic [ENGINES-1:0] status_halted,
   input  logic [ENGINES-1:0] status_bad_op,
   input  logic [ENGINES-1:0] status_capture_lost,
+  output logic [ENGINES-1:0] status_clear,
   input  logic [ENGINES-1:0] status_frame_held,
   input  logic [ENGINES-1:0][4:0] status_flags,
   input  logic [ENGINES-1:0][7:0] event_set,
@@ -139,6 +140,7 @@ module register_file #(
   logic [1:0] finish_status;
   logic [31:0] finish_data;
   logic engine_running;
+  logic clear_requested;
   logic [31:0] strobe_mask;
   logic [31:0] ucode_stage_q;
 
@@ -296,6 +298,18 @@ module register_file #(
     end
   end
 
+  // capture-lost clear: bit 10 with byte strobe 1, refused while the engine is stopped
+  // The clear is registered, so that its run to the engines starts at a register. It reaches the
+  // monitor in the cycle after the write, while the engine still runs, since the executor is idle then.
+  assign clear_requested = op_offset_q == REG_STATUS && write_strobe_q[1] && write_data_q[10];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      status_clear[e] <= rst_n && state_q == WRITE && kind_q == KIND_ENGINE && op_engine_q == 4'(e) && clear_requested
+                         && engine_run[e];
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : gen_strobe
     assign strobe_mask[8*i +: 8] = {8{write_strobe_q[i]}};
   end
@@ -323,6 +337,12 @@ module register_file #(
           end
           KIND_UNMAPPED: begin
             finish_status = DECERR;
+            write_finish = 1'b1;
+          end
+          KIND_ENGINE: begin
+            if (clear_requested && !engine_running) begin
+              finish_status = SLVERR;
+            end
             write_finish = 1'b1;
           end
           default: begin
@@ -625,7 +645,7 @@ module register_file #(
         end
       end
       case (op_offset_q[1:0])
-        2'd0: global_word_q <= {16'h4253, 8'(ENGINES), 8'h01};
+        2'd0: global_word_q <= {16'h4253, 8'(ENGINES), 8'h02};
         2'd1: global_word_q <= 32'(engine_run);
         2'd2: global_word_q <= {16'd0, frame_errors};
         default: global_word_q <= 32'(engine_active);

@@ -36,7 +36,8 @@ module response_monitor #(
   output logic [63:0] capture_data,
   input  logic capture_grant,
   output logic [15:0] capture_count,
-  output logic capture_lost
+  output logic capture_lost,
+  input  logic capture_lost_clear
 );
 
   localparam int ADDRESS_BITS = $clog2(RING_WORDS);
@@ -284,6 +285,8 @@ module response_monitor #(
       end
       if (run && word_done && !store_room) begin
         capture_lost <= 1'b1;
+      end else if (capture_lost_clear) begin
+        capture_lost <= 1'b0;
       end
     end
   end

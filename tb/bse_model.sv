@@ -82,7 +82,7 @@ package bse_model_pkg;
   localparam int R_QUEUE = 'h34;
   localparam int R_CAPTURE_PTR = 'h38;
 
-  localparam bit [31:0] ID_VALUE = 32'h4253_0001 | (ENGINES << 8);
+  localparam bit [31:0] ID_VALUE = 32'h4253_0002 | (ENGINES << 8);
 
   function automatic bit [15:0] engine_reg(int e, int offset);
     return 16'h0100 + 16'(e * 'h40) + 16'(offset);
@@ -453,6 +453,11 @@ package bse_model_pkg;
     bit [7:0] events;
     bit capture_on;
     bit armed;
+
+    // CAPTURE_LOST: the model cannot tell when the store leaves a word waiting, so a run that
+    // provokes a loss marks the bit unknown until it has read it back
+    bit capture_lost;
+    bit capture_lost_known;
     int executed;
     string error;
 
@@ -504,6 +509,8 @@ package bse_model_pkg;
       running = 0;
       events = 0;
       ring_used = 0;
+      capture_lost = 0;
+      capture_lost_known = 1;
       error = "";
     endfunction
 
@@ -528,6 +535,8 @@ package bse_model_pkg;
     function void core_reset();
       running = 0;
       armed = 0;
+      capture_lost = 0;
+      capture_lost_known = 1;
       halted = 0;
       bad_op = 0;
       current = null;
@@ -610,6 +619,8 @@ package bse_model_pkg;
       flags = OUT_NONE;
       frame_released = 0;
       capture_on = 0;
+      capture_lost = 0;
+      capture_lost_known = 1;
       armed = 0;
       current = null;
       attempt = 0;

@@ -322,6 +322,89 @@ module bse_tb;
     end
   end
 
+  // design probes for the clear sweep
+  // They reach inside dut, which sign-off does not allow in its bench, so they are compiled only
+  // with BENCH_PROBES defined. Without them the sweep judges what the ports show alone.
+  typedef struct {
+    longint at;
+    int engine;
+  } probe_event_t;
+
+  longint loss_cycles[ENGINES][$];
+  probe_event_t status_writes[$];
+  bit status_write_gate_open[$];
+  probe_event_t status_clears[$];
+  bit status_clear_gate_open[$];
+  bit status_clear_lost_after[$];
+  int probe_clear_before = -1;
+  longint run_fall_cycles[ENGINES][$];
+
+  function automatic void forget_status_probes();
+    status_writes.delete();
+    status_write_gate_open.delete();
+    status_clears.delete();
+    status_clear_gate_open.delete();
+    status_clear_lost_after.delete();
+    probe_clear_before = -1;
+  endfunction
+
+`ifdef BENCH_PROBES
+  localparam bit PROBES = 1'b1;
+  logic [ENGINES-1:0] probe_loss;
+  logic probe_status_write;
+  logic [3:0] probe_write_engine;
+  logic [ENGINES-1:0] probe_gate;
+  logic [ENGINES-1:0] probe_run;
+  logic [ENGINES-1:0] probe_run_before;
+  logic [ENGINES-1:0] probe_clear;
+  logic [ENGINES-1:0] probe_capture_lost;
+
+  // a loss as the monitor decides it, and a STATUS write in the executor's write cycle
+  for (genvar e = 0; e < ENGINES; e++) begin : gen_probe
+    assign probe_loss[e] = dut.gen_engine[e].u_engine.u_response_monitor.run &&
+                           dut.gen_engine[e].u_engine.u_response_monitor.word_done &&
+                           !dut.gen_engine[e].u_engine.u_response_monitor.store_room;
+    assign probe_gate[e] = dut.gen_engine[e].u_engine.gate_enable;
+    assign probe_clear[e] = dut.gen_engine[e].u_engine.u_response_monitor.capture_lost_clear;
+    assign probe_capture_lost[e] = dut.gen_engine[e].u_engine.u_response_monitor.capture_lost;
+  end
+  assign probe_run = dut.engine_run;
+  assign probe_status_write = dut.u_host.u_registers.state_q == 3'd1 && dut.u_host.u_registers.kind_q == 3'd1 &&
+                              dut.u_host.u_registers.op_offset_q == 4'd11;
+  assign probe_write_engine = dut.u_host.u_registers.op_engine_q;
+
+  function automatic void probe_sample();
+    for (int e = 0; e < ENGINES; e++)
+      if (probe_loss[e] === 1'b1)
+        loss_cycles[e].push_back(cycle);
+    if (probe_status_write === 1'b1) begin
+      status_writes.push_back('{cycle, int'(probe_write_engine)});
+      status_write_gate_open.push_back(probe_gate[probe_write_engine] === 1'b1);
+    end
+
+    // the clear as the monitor takes it, and CAPTURE_LOST in the cycle after it
+    if (probe_clear_before >= 0)
+      status_clear_lost_after.push_back(probe_capture_lost[probe_clear_before] === 1'b1);
+    probe_clear_before = -1;
+    for (int e = 0; e < ENGINES; e++)
+      if (probe_clear[e] === 1'b1) begin
+        status_clears.push_back('{cycle, e});
+        status_clear_gate_open.push_back(probe_gate[e] === 1'b1);
+        probe_clear_before = e;
+      end
+
+    for (int e = 0; e < ENGINES; e++)
+      if (probe_run_before[e] === 1'b1 && probe_run[e] === 1'b0)
+        run_fall_cycles[e].push_back(cycle);
+    probe_run_before = probe_run;
+  endfunction
+`else
+  localparam bit PROBES = 1'b0;
+
+  function automatic void probe_sample();
+  endfunction
+`endif
+
   // core-side monitor, once per clk_core edge, on the values of the cycle that ends
   always @(posedge clk_core) begin
     bit axi_edge;
@@ -329,6 +412,7 @@ module bse_tb;
     monitor_core();
     if (axi_edge)
       monitor_axi();
+    probe_sample();
     cycle++;
   end
 
@@ -992,15 +1076,21 @@ module bse_tb;
   endtask
 
   // register shadow: the response and effect of a write
-  function automatic bit [1:0] write_response(bit [15:0] address);
+  function automatic bit [1:0] write_response(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
     reg_decode_t d;
     d = decode_address(address);
     case (d.kind)
       REG_NONE: return RESP_DECERR;
       REG_MICROCODE: return engine_run[d.engine] ? RESP_SLVERR : RESP_OKAY;
       REG_PAYLOAD: return RESP_SLVERR;
+      REG_ENGINE: return (d.offset == R_STATUS && clears_capture_lost(data, strobe) && !engine_run[d.engine])
+                         ? RESP_SLVERR : RESP_OKAY;
       default: return RESP_OKAY;
     endcase
+  endfunction
+
+  function automatic bit clears_capture_lost(bit [31:0] data, bit [3:0] strobe);
+    return strobe[1] && data[10];
   endfunction
 
   function automatic bit [1:0] read_response(bit [15:0] address);
@@ -1076,7 +1166,12 @@ module bse_tb;
       REG_ENGINE: begin
         if (d.offset == R_EVENT)
           engines[d.engine].events &= ~(data[7:0] & mask[7:0]);
-        else if (engine_reg_writable(d.offset)) begin
+        else if (d.offset == R_STATUS) begin
+          // Only OKAY writes come here, and an OKAY clear found its engine running. engine_run is
+          // not consulted, because a stop offered right behind the clear has already changed it.
+          if (clears_capture_lost(data, strobe))
+            engines[d.engine].capture_lost = 1'b0;
+        end else if (engine_reg_writable(d.offset)) begin
           value = (engine_regs[d.engine][d.offset / 4] & ~mask) | (data & mask);
           value &= engine_reg_mask(d.offset);
           engine_regs[d.engine][d.offset / 4] = value;
@@ -1108,7 +1203,7 @@ module bse_tb;
     bit [1:0] resp;
     bit [1:0] expected;
     bit ok;
-    expected = write_response(request.address);
+    expected = write_response(request.address, request.data, request.strobe);
     if (expected == RESP_OKAY)
       open_windows(request.address, request.data, request.strobe);
     axi_write_run(request.address, request.data, request.strobe, resp, ok, request.order, request.delay,
@@ -1211,12 +1306,13 @@ module bse_tb;
     endcase
   endfunction
 
-  // status bits that the model knows at rest: halted, bad_op, frame held
+  // status bits that the model knows at rest: halted, bad_op, capture lost, frame held
   function automatic bit [31:0] status_of(int e);
     bit [31:0] value;
     value = 0;
     value[8] = engines[e].halted;
     value[9] = engines[e].bad_op;
+    value[10] = engines[e].capture_lost;
     value[11] = engines[e].current != null;
     return value;
   endfunction
@@ -1230,13 +1326,15 @@ module bse_tb;
   endfunction
 
   localparam bit [31:0] STATUS_KNOWN = 32'h0000_0B00;
+  localparam bit [31:0] STATUS_CAPTURE_LOST = 32'h0000_0400;
   localparam bit [31:0] QUEUE_EMPTY = (RING_WORDS / 4 > 255 ? 255 : RING_WORDS / 4) << 16;
 
   // the flags are known to be clear until the first ARM after a start
   localparam bit [31:0] STATUS_FLAGS = 32'h0001_F000;
 
   task automatic check_status(int e, string what = "");
-    reg_check(engine_reg(e, R_STATUS), status_of(e), STATUS_KNOWN | (engines[e].armed ? 32'h0 : STATUS_FLAGS),
+    reg_check(engine_reg(e, R_STATUS), status_of(e), STATUS_KNOWN | (engines[e].armed ? 32'h0 : STATUS_FLAGS) |
+              (engines[e].capture_lost_known ? STATUS_CAPTURE_LOST : 32'h0),
               $sformatf("STATUS of engine %0d %s", e, what));
   endtask
 
