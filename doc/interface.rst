@@ -262,11 +262,33 @@ Payload store
 -------------
 
 The payload store holds 2048 words of 64 bits in four 512x64 single-port banks. Engine
-``e`` owns ``R = 2048 / ENGINES`` words rounded down to a power of two (256 at 8 engines):
-a transmit ring at engine word addresses 0 to ``R/2 - 1`` and a capture ring at ``R/2`` to
-``R - 1``. Engine word address ``w`` of engine ``e`` is physical word ``p = e*R + w``, held
-in bank ``p mod 4`` at row ``p / 4``. Consecutive words of a frame are therefore spread
-over all four banks.
+``e`` owns ``R`` words: a transmit ring of ``T`` words at engine word addresses 0 to
+``T - 1`` and a capture ring at ``T`` to ``R - 1``. Engine word address ``w`` of engine ``e``
+is physical word ``p = e*R + w``, held in bank ``p mod 4`` at row ``p / 4``. Consecutive
+words of a frame are therefore spread over all four banks.
+
+.. list-table:: Engine regions
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - ``R``
+     - Transmit ring ``T``
+     - Capture ring ``R - T``
+   * - 4
+     - 512
+     - 256
+     - 256
+   * - 5 to 8
+     - 256
+     - 128
+     - 128
+   * - 9
+     - 192
+     - 128
+     - 64
+
+Every transmit ring holds at least two frames of the largest size, so ``desc_room[e]`` can be
+1 while engine ``e`` holds a frame.
 
 A read holds its bank for two cycles and a write for one. Each bank serves, in this
 order of priority:
@@ -347,7 +369,10 @@ Sequencer timing
      - ``PAYLOAD``
      - Queues the current frame's payload: ``words`` words of 64 bits, word 0 first, each
        most significant bit first. ``cond[0]`` includes it in the transmit CRC. With no
-       current frame, or ``words`` = 0, nothing is sent.
+       current frame, or ``words`` = 0, nothing is sent. The first two words of a frame are
+       read when the frame is taken and kept until it is released, and the other words are
+       read once the ``PAYLOAD`` is queued, so the payload follows the bits before it with no
+       idle cycle once the first two words have been read.
    * - 4
      - ``CRC``
      - Queues the transmit CRC value, ``CRC_WIDTH`` bits, most significant bit first, after
@@ -470,11 +495,18 @@ Bit stream and line codes
      frames), and the ten code bits ``abcdeifghj`` are dealt over the lanes, ``a`` first.
      Fields must then be whole bytes. Bit stuffing does not apply.
 
+   The stream is dealt in chunks of ``W`` bits, one chunk a cycle. A chunk takes its bits
+   from up to two stream words, so the last bits of one word and the first bits of the next
+   are sent in the same cycle, and a lane shows no idle cycle between words that are both
+   queued. A lane can idle between queued words only after a word that begins and ends
+   inside one chunk, which needs a word shorter than ``W`` bits.
+
    With ``LINE.stuff`` set (not with 8b/10b), a lane inserts a 0 after five consecutive
    1 data bits, before NRZI or Manchester coding. Raw fields are not stuffed, and their bits neither count
    towards the run of ones nor end it. The stuffed 0 follows the fifth 1 at once, also at the
-   end of a field. Lanes whose bits are stuffed fall behind the others, and
-   a lane that is ahead does not wait for them.
+   end of a field. Lanes whose bits are stuffed fall behind the others. Each lane holds up to
+   32 bits that wait for their cycle, and a lane that is ahead does not wait for a lane behind
+   it while that lane holds fewer than 32. When a lane holds 32, the stream waits for it.
 
    A ``DRIVE`` word takes effect at the lanes in order with the bits around it: its enable and
    idle level appear in the first cycle after the last bit queued before it has been presented.
