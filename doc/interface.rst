@@ -385,7 +385,9 @@ Sequencer timing
      - ``FRAME``
      - Releases the current frame, if any, once its queued payload has been read, then takes
        the next header from the engine's region. Only the take stalls while the region is
-       empty, so the release is never held back by an empty region.
+       empty, so the release is never held back by an empty region. The take also waits until
+       every queued ``PAYLOAD`` has begun to send the second word of its frame (the first, in a
+       frame of one word).
    * - 7
      - ``RELEASE``
      - Frees the current frame's payload words in the transmit ring. Stalls until every

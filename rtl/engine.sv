@@ -93,8 +93,8 @@ module engine #(
   logic [6:0] command_words;
   logic [$clog2(RING_WORDS)-2:0] command_base;
   logic command_full;
-  logic job_active;
   logic reader_busy;
+  logic head_busy;
   logic expander_idle;
   logic encoder_idle;
 
@@ -107,7 +107,7 @@ module engine #(
   logic field_drive;
   logic [7:0] field_bits;
   logic [3:0] field_count;
-  logic field_raw;
+  logic [7:0] field_raw;
   logic field_control;
   logic [7:0] field_idle;
   logic field_ready;
@@ -214,8 +214,8 @@ module engine #(
     .header_valid(header_valid),
     .header_data(header_data),
     .command_full(command_full),
-    .job_active(job_active),
     .reader_busy(reader_busy),
+    .head_busy(head_busy),
     .command_valid(command_valid),
     .command_kind(command_kind),
     .command_value(command_value),
@@ -270,9 +270,10 @@ module engine #(
     .command_init(command_init),
     .command_words(command_words),
     .command_base(command_base),
+    .frame_taken(header_take),
     .command_full(command_full),
-    .job_active(job_active),
     .reader_busy(reader_busy),
+    .head_busy(head_busy),
     .idle(expander_idle),
     .read_req(read_req),
     .read_addr(read_addr),

@@ -27,9 +27,10 @@ module field_expander
   input  logic command_init,
   input  logic [6:0] command_words,
   input  logic [$clog2(RING_WORDS)-2:0] command_base,
+  input  logic frame_taken,
   output logic command_full,
-  output logic job_active,
   output logic reader_busy,
+  output logic head_busy,
   output logic idle,
 
   // payload reads
@@ -44,7 +45,7 @@ module field_expander
   output logic field_drive,
   output logic [7:0] field_bits,
   output logic [3:0] field_count,
-  output logic field_raw,
+  output logic [7:0] field_raw,
   output logic field_control,
   output logic [7:0] field_idle,
   input  logic field_ready
@@ -68,6 +69,21 @@ module field_expander
     logic [31:0] value;
   } command_t;
 
+  function automatic logic [31:0] crc_advance(input logic [31:0] value, input logic [7:0] data, input logic [3:0] count,
+                                              input logic [7:0][31:0] steps);
+    logic [7:0] feedback;
+    logic [31:0] result;
+    // The value is kept left-aligned, so its top bit is the feedback bit at every width.
+    // Bit j of a group of n (j = 0 first) feeds back through steps[n-1-j], the polynomial
+    // advanced by n-1-j zero bits, so a right shift of the feedback byte lines them up.
+    feedback = (value[31:24] ^ data) >> (4'd8 - count);
+    result = value << count;
+    for (int m = 0; m < 8; m++) begin
+      result = result ^ ({32{feedback[m]}} & steps[m]);
+    end
+    return result;
+  endfunction
+
   command_t incoming;
   command_t head;
   command_t buffer [4];
@@ -82,31 +98,60 @@ module field_expander
 
   logic [3:0] chunk_width;
   logic accept;
-  logic take_ready;
   logic take;
   logic [63:0] current;
   logic [6:0] current_left;
   logic [6:0] words_left;
+  logic [1:0] word_index;
   logic current_crc;
   logic current_raw;
   logic current_control;
-  logic field_fresh;
 
-  logic [63:0] source;
-  logic [6:0] source_left;
+  logic item_ready;
+  logic item_command;
+  logic item_from_head;
+  logic [63:0] item_source;
+  logic [7:0] item_crc_bits;
+  logic [6:0] item_left;
+  logic item_crc;
+  logic item_raw;
+  logic item_control;
+
+  logic [3:0] a_count;
+  logic [3:0] room;
+  logic merge;
+  logic [3:0] b_count;
+  logic [3:0] emit_count;
   logic emit;
   logic drive;
-  logic chunk_crc;
-  logic chunk_raw;
-  logic chunk_control;
-  logic [6:0] words_next;
-  logic payload_pop;
-  logic payload_take;
-  logic [3:0] emit_count;
+  logic [3:0] shift;
   logic [7:0] emit_bits;
-  logic [31:0] crc_updated;
-  logic [31:0] crc_value;
+  logic [7:0] a_mask;
+  logic [7:0] a_bits;
+  logic payload_take;
+  logic payload_start;
+  logic head_done;
 
+  logic [31:0] crc;
+  logic [31:0] crc_after_a;
+  logic [31:0] crc_word;
+  logic init_now;
+  logic a_included;
+  logic b_included;
+  logic [7:0] crc_data;
+  logic [3:0] crc_count;
+
+  logic [1:0] head_have;
+  logic [63:0] head_word [2];
+  logic [1:0] head_left;
+  logic [1:0] head_wait;
+  logic head_fill;
+  logic [RING_BITS-1:0] head_addr;
+  logic [2:0] head_users;
+  logic payload_command;
+
+  logic [2:0] jobs;
+  logic job_start;
   logic [6:0] job_left;
   logic [RING_BITS-1:0] job_addr;
   logic [RING_BITS-1:0] request_addr;
@@ -114,9 +159,11 @@ module field_expander
   logic [1:0] inflight_next;
   logic stale;
   logic read_taken;
+  logic issue_head;
+  logic issue_job;
+  logic issue;
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
-  logic issue;
 
   // command buffer, bypassed when empty
   // A field of L bits moves up by 32 - L; shifting by 1 and then by ~L gives that without a
@@ -166,94 +213,114 @@ module field_expander
     end
   end
 
-  // expansion, one chunk of up to chunk_width bits per cycle
-  // The chunk is chosen as if the field register were free; accept only enables the
-  // registers, so the line encoder's backpressure stays off the data path.
-  assign chunk_width = line_code == LINE_8B10B ? 4'd8 : 4'd1 << line_width;
-  assign accept = !field_valid || field_ready;
-  assign take_ready = current_left == 7'd0 && words_left == 7'd0 && head_valid;
-  assign take = accept && take_ready;
-  assign crc_value = (head.init ? crc_init_aligned : crc_updated) ^ crc_xor_aligned;
+  // next stream word after the current one
+  // A payload word comes from the head words while its index is 0 or 1 and from the read
+  // queue after that.
+  assign crc_after_a = crc_advance(crc, a_bits, current_crc ? a_count : 4'd0, crc_steps);
+  assign crc_word = (head.init ? crc_init_aligned : crc_after_a) ^ crc_xor_aligned;
 
   always_comb begin
-    source = current;
-    source_left = current_left;
-    emit = 1'b0;
-    drive = 1'b0;
-    chunk_crc = current_crc;
-    chunk_raw = current_raw;
-    chunk_control = current_control;
-    words_next = words_left;
-    payload_pop = 1'b0;
-    if (current_left != 7'd0) begin
-      emit = 1'b1;
-    end else if (words_left != 7'd0) begin
-      source = payload_word[0];
-      source_left = 7'd64;
-      if (payload_count != 2'd0) begin
-        emit = 1'b1;
-        payload_pop = 1'b1;
-        words_next = words_left - 7'd1;
-      end
-    end else if (take_ready) begin
-      chunk_crc = head.crc;
-      chunk_raw = head.raw;
-      chunk_control = head.control;
+    item_ready = 1'b0;
+    item_command = 1'b0;
+    item_from_head = 1'b0;
+    item_source = '0;
+    item_crc_bits = 8'd0;
+    item_left = 7'd0;
+    item_crc = current_crc;
+    item_raw = current_raw;
+    item_control = current_control;
+    if (words_left != 7'd0) begin
+      item_from_head = word_index != 2'd2;
+      item_source = item_from_head ? head_word[word_index[0]] : payload_word[0];
+      item_left = 7'd64;
+      item_ready = item_from_head ? head_have[word_index[0]] : payload_count != 2'd0;
+    end else if (head_valid) begin
+      item_command = 1'b1;
+      item_crc = head.crc;
+      item_raw = head.raw;
+      item_control = head.control;
       case (head.kind)
         KIND_FIELD: begin
-          source = {head.value, 32'd0};
-          source_left = {1'b0, head.length};
-          emit = 1'b1;
+          item_source = {head.value, 32'd0};
+          item_left = {1'b0, head.length};
+          item_ready = 1'b1;
         end
         KIND_CRC: begin
-          source = {crc_value, 32'd0};
-          source_left = {1'b0, crc_length};
-          emit = 1'b1;
+          item_source = {crc_word, 32'd0};
+          item_left = {1'b0, crc_length};
+          item_ready = 1'b1;
         end
         KIND_PAYLOAD: begin
-          source = payload_word[0];
-          source_left = 7'd64;
-          words_next = head.value[6:0];
-          if (payload_count != 2'd0) begin
-            emit = 1'b1;
-            payload_pop = 1'b1;
-            words_next = head.value[6:0] - 7'd1;
-          end
+          item_from_head = 1'b1;
+          item_source = head_word[0];
+          item_left = 7'd64;
+          item_ready = head_have[0];
         end
-        KIND_DRIVE: begin
-          drive = 1'b1;
+        default: begin
         end
       endcase
     end
+    // the CRC word's own bits never enter the CRC, so it is left out of the CRC data
+    item_crc_bits = (item_command && head.kind == KIND_CRC) ? 8'd0 : item_source[63:56];
   end
 
-  // bits past the end of a field are already zero, from the alignment or the shifts
-  assign emit_count = source_left < 7'(chunk_width) ? source_left[3:0] : chunk_width;
-  assign emit_bits = source[63:56];
+  // one chunk of up to chunk_width bits per cycle
+  // The rest of the current word (a) is topped up from the next word (b). The chunk is chosen
+  // as if the field register were free; accept only enables the registers, so the line
+  // encoder's backpressure stays off the data path.
+  assign chunk_width = line_code == LINE_8B10B ? 4'd8 : 4'd1 << line_width;
+  assign accept = !field_valid || field_ready;
+  assign a_count = current_left >= 7'(chunk_width) ? chunk_width : current_left[3:0];
+  assign room = chunk_width - a_count;
+  assign merge = current_left < 7'(chunk_width) && item_ready;
+  assign b_count = !merge ? 4'd0 : (item_left < 7'(room) ? item_left[3:0] : room);
+  assign emit_count = a_count + b_count;
+  assign emit = emit_count != 4'd0;
+  assign drive = current_left == 7'd0 && words_left == 7'd0 && head_valid && head.kind == KIND_DRIVE;
+  assign take = accept && ((merge && item_command) || drive);
+  assign shift = merge ? b_count : chunk_width;
+  assign a_mask = ~(8'hFF >> a_count);
+
+  // Bits past the end of a word are already zero, from the alignment or the shifts, but a stop
+  // leaves the current word's register as it was, so its bits are masked to a_count.
+  assign a_bits = current[63:56] & a_mask;
+  assign emit_bits = a_bits | (merge ? item_source[63:56] >> a_count : 8'd0);
+
+  assign payload_start = accept && merge && item_command && head.kind == KIND_PAYLOAD;
+  assign payload_take = accept && merge && words_left != 7'd0 && !item_from_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       current_left <= 7'd0;
       words_left <= 7'd0;
+      word_index <= 2'd0;
       current_crc <= 1'b0;
       current_raw <= 1'b0;
       current_control <= 1'b0;
     end else if (accept) begin
-      if (emit) begin
-        current_left <= source_left - 7'(emit_count);
+      if (merge) begin
+        current_left <= item_left - 7'(b_count);
+      end else begin
+        current_left <= current_left - 7'(a_count);
       end
-      words_left <= words_next;
-      if (take_ready) begin
-        current_crc <= head.crc;
-        current_raw <= head.raw;
-        current_control <= head.control;
+      if (payload_start) begin
+        words_left <= head.value[6:0] - 7'd1;
+        word_index <= 2'd1;
+      end else if (merge && words_left != 7'd0) begin
+        words_left <= words_left - 7'd1;
+        word_index <= word_index == 2'd2 ? 2'd2 : word_index + 2'd1;
+      end
+      if (merge && item_command) begin
+        current_crc <= item_crc;
+        current_raw <= item_raw;
+        current_control <= item_control;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && emit) begin
-      current <= source << chunk_width;
+    if (accept && (merge || a_count != 4'd0)) begin
+      current <= (merge ? item_source : current) << shift;
     end
   end
 
@@ -262,13 +329,9 @@ module field_expander
     if (!rst_n || !run) begin
       field_valid <= 1'b0;
       field_drive <= 1'b0;
-      field_fresh <= 1'b0;
-    end else begin
-      if (accept) begin
-        field_valid <= emit || drive;
-        field_drive <= drive;
-      end
-      field_fresh <= accept && emit && chunk_crc;
+    end else if (accept) begin
+      field_valid <= emit || drive;
+      field_drive <= drive;
     end
   end
 
@@ -276,52 +339,106 @@ module field_expander
     if (accept && emit) begin
       field_bits <= emit_bits;
       field_count <= emit_count;
-      field_raw <= chunk_raw;
-      field_control <= chunk_control;
+      field_raw <= (current_raw ? a_mask : 8'd0) | (item_raw ? ~a_mask : 8'd0);
+      field_control <= a_count != 4'd0 ? current_control : item_control;
     end else if (accept && drive) begin
       field_bits <= head.value[7:0];
       field_idle <= head.value[15:8];
     end
   end
 
-  // The CRC takes each chunk in its first cycle in the field register. A CRC word that
-  // follows reads the value through crc_updated, which already holds that chunk, so it
-  // costs no cycle.
-  crc_unit u_crc (
-    .clk(clk),
-    .rst_n(rst_n),
-    .steps(crc_steps),
-    .load(start || (take && head.init)),
-    .load_value(crc_init_aligned),
-    .update(field_fresh),
-    .data(field_bits),
-    .count(field_count),
-    .crc_updated(crc_updated)
-  );
+  // transmit CRC, taken as each chunk enters the field register
+  // A word that carries CRC_INIT starts from the initial value, and bits of the word before it
+  // in the same chunk belong to the old value, which no later CRC word reads.
+  assign init_now = take && head.init;
+  assign a_included = current_crc && a_count != 4'd0 && !init_now;
+  assign b_included = merge && item_crc;
+  assign crc_data = a_included ? (a_bits | (b_included ? item_crc_bits >> a_count : 8'd0)) : item_crc_bits;
+  assign crc_count = (a_included ? a_count : 4'd0) + (b_included ? b_count : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc <= 32'd0;
+    end else if (start) begin
+      crc <= crc_init_aligned;
+    end else if (run && accept && (init_now || crc_count != 4'd0)) begin
+      crc <= crc_advance(init_now ? crc_init_aligned : crc, crc_data, crc_count, crc_steps);
+    end
+  end
 
   assign idle = buffer_empty && current_left == 7'd0 && words_left == 7'd0 && !field_valid;
 
-  // payload reader: one PAYLOAD job at a time, at most PAYLOAD_DEPTH words requested ahead
-  assign issue = job_left != 7'd0 && (!read_req || read_grant)
-                 && 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH);
+  // head words: the first two payload words of the current frame, read when it is taken
+  // The reads of a new frame wait for the PAYLOAD words that still need the head words of the
+  // frame before, since FRAME does not proceed while any are queued.
+  assign payload_command = command_valid && command_kind == KIND_PAYLOAD;
+  assign head_done = (payload_start && head.value[6:0] == 7'd1) || (accept && merge && words_left != 7'd0 && word_index == 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
+      head_have <= 2'b00;
+      head_left <= 2'd0;
+      head_wait <= 2'd0;
+      head_fill <= 1'b0;
+      head_addr <= '0;
+      head_users <= 3'd0;
+    end else begin
+      if (frame_taken) begin
+        head_have <= 2'b00;
+        head_left <= command_words > 7'd1 ? 2'd2 : 2'(command_words);
+        head_wait <= command_words > 7'd1 ? 2'd2 : 2'(command_words);
+        head_fill <= 1'b0;
+        head_addr <= command_base;
+      end else begin
+        if (issue_head) begin
+          head_left <= head_left - 2'd1;
+          head_addr <= head_addr + RING_BITS'(1);
+        end
+        if (read_taken && head_wait != 2'd0) begin
+          head_have[head_fill] <= 1'b1;
+          head_fill <= 1'b1;
+          head_wait <= head_wait - 2'd1;
+        end
+      end
+      head_users <= head_users + 3'(payload_command) - 3'(head_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken && head_wait != 2'd0) begin
+      head_word[head_fill] <= read_data;
+    end
+  end
+
+  assign head_busy = head_users != 3'd0;
+
+  // payload reader: words 2 and on of each queued PAYLOAD, at most PAYLOAD_DEPTH words ahead
+  // Every queued PAYLOAD is of the current frame, since FRAME and RELEASE wait for the reader.
+  assign job_start = jobs != 3'd0 && job_left == 7'd0 && head_left == 2'd0 && head_wait == 2'd0;
+  assign issue_head = head_left != 2'd0 && !frame_taken && (!read_req || read_grant);
+  assign issue_job = job_left != 7'd0 && head_left == 2'd0 && head_wait == 2'd0 && (!read_req || read_grant)
+                     && 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH);
+  assign issue = issue_head || issue_job;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      jobs <= 3'd0;
       job_left <= 7'd0;
       job_addr <= '0;
       read_req <= 1'b0;
       request_addr <= '0;
     end else begin
-      if (command_valid && command_kind == KIND_PAYLOAD) begin
-        job_left <= command_words;
-        job_addr <= command_base;
-      end else if (issue) begin
+      jobs <= jobs + 3'(payload_command && command_words > 7'd2) - 3'(job_start);
+      if (job_start) begin
+        job_left <= command_words - 7'd2;
+        job_addr <= command_base + RING_BITS'(2);
+      end else if (issue_job) begin
         job_left <= job_left - 7'd1;
         job_addr <= job_addr + RING_BITS'(1);
       end
       if (issue) begin
         read_req <= 1'b1;
-        request_addr <= job_addr;
+        request_addr <= issue_head ? head_addr : job_addr;
       end else if (read_grant) begin
         read_req <= 1'b0;
       end
@@ -345,35 +462,34 @@ module field_expander
   assign read_taken = read_valid && !stale;
 
   assign read_addr = {1'b0, request_addr};
-  assign job_active = job_left != 7'd0;
-  assign reader_busy = job_active || read_req || inflight != 2'd0;
+  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || head_left != 2'd0 || head_wait != 2'd0 || read_req
+                       || inflight != 2'd0;
 
-  // payload words, head at index 0
+  // read queue, head at index 0
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       payload_count <= 2'd0;
     end else begin
-      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take);
+      payload_count <= payload_count + 2'(read_taken && head_wait == 2'd0) - 2'(payload_take);
     end
   end
 
-  assign payload_take = accept && payload_pop;
-
   always_ff @(posedge clk) begin
     if (payload_take) begin
-      payload_word[0] <= (read_taken && payload_count == 2'd1) ? read_data : payload_word[1];
-    end else if (read_taken && payload_count == 2'd0) begin
+      payload_word[0] <= (read_taken && head_wait == 2'd0 && payload_count == 2'd1) ? read_data : payload_word[1];
+    end else if (read_taken && head_wait == 2'd0 && payload_count == 2'd0) begin
       payload_word[0] <= read_data;
     end
-    if (read_taken && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
+    if (read_taken && head_wait == 2'd0 && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
       payload_word[1] <= read_data;
     end
   end
 
   buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) buffer_push |-> buffer_count != 3'd4);
   read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
-  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) read_taken |-> (payload_count != 2'd2 || payload_take));
-  stale_without_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> !job_active && !read_req);
-  one_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (command_valid && command_kind == KIND_PAYLOAD) |-> job_left == 7'd0);
+  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken && head_wait == 2'd0) |-> (payload_count != 2'd2 || payload_take));
+  stale_without_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> job_left == 7'd0 && head_left == 2'd0 && !read_req);
+  head_before_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !head_busy && !reader_busy);
+  jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7 && head_users != 3'd7);
 
 endmodule

@@ -14,7 +14,7 @@ module line_encoder
   input  logic field_drive,
   input  logic [7:0] field_bits,
   input  logic [3:0] field_count,
-  input  logic field_raw,
+  input  logic [7:0] field_raw,
   input  logic field_control,
   input  logic [7:0] field_idle,
   output logic field_ready,
@@ -24,7 +24,7 @@ module line_encoder
   output logic [7:0] lane_enable
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 32;
 
   logic [3:0] lanes;
   logic [2:0] lane_limit;
@@ -52,12 +52,14 @@ module line_encoder
 
   logic [7:0] chunk_bits;
   logic [3:0] chunk_count;
-  logic chunk_raw;
+  logic [7:0] chunk_raw;
   logic [2:0] position;
 
   logic [7:0][DEPTH-1:0] queue_bit;
   logic [7:0][DEPTH-1:0] queue_raw;
-  logic [7:0][2:0] queue_count;
+  logic [7:0][4:0] queue_read;
+  logic [7:0][4:0] queue_write;
+  logic [7:0][5:0] queue_count;
   logic [7:0] half_pending;
   logic [7:0] half_bit;
   logic [7:0] stuff_pending;
@@ -66,6 +68,7 @@ module line_encoder
 
   logic [7:0] in_valid;
   logic [7:0] in_bit;
+  logic [7:0] in_raw;
   logic [7:0] take;
   logic [7:0] stuff_now;
   logic [7:0] from_queue;
@@ -88,8 +91,8 @@ module line_encoder
   // acceptance of the field register
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      room[i] = queue_count[i] != 3'(DEPTH);
-      empty[i] = queue_count[i] == 3'd0;
+      room[i] = queue_count[i] != 6'(DEPTH);
+      empty[i] = queue_count[i] == 6'd0;
     end
   end
 
@@ -137,7 +140,7 @@ module line_encoder
     if (coded) begin
       chunk_bits = gear_merged[17:10];
       chunk_count = gear_emit;
-      chunk_raw = 1'b1;
+      chunk_raw = 8'hFF;
     end else begin
       chunk_bits = field_bits;
       chunk_count = (field_valid && !field_drive && data_ready) ? field_count : 4'd0;
@@ -151,6 +154,7 @@ module line_encoder
       offset = (3'(i) - position) & lane_limit;
       in_valid[i] = 4'(i) < lanes && 4'(offset) < chunk_count;
       in_bit[i] = chunk_bits[3'd7 - offset];
+      in_raw[i] = chunk_raw[3'd7 - offset];
     end
   end
 
@@ -163,14 +167,16 @@ module line_encoder
   end
 
   // per-lane bit queue, stuffing and coding
+  // Each lane queues up to DEPTH bits, so that a lane held back by its stuffed bits does not
+  // stop the chunks for the others until its queue is full.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       take[i] = !half_pending[i] && !stuff_pending[i];
       stuff_now[i] = stuff_pending[i] && !half_pending[i];
       from_queue[i] = !empty[i];
       has_bit[i] = take[i] && (from_queue[i] || in_valid[i]);
-      bit_value[i] = from_queue[i] ? queue_bit[i][0] : in_bit[i];
-      bit_raw[i] = from_queue[i] ? queue_raw[i][0] : chunk_raw;
+      bit_value[i] = from_queue[i] ? queue_bit[i][queue_read[i]] : in_bit[i];
+      bit_raw[i] = from_queue[i] ? queue_raw[i][queue_read[i]] : in_raw[i];
       send[i] = has_bit[i] || stuff_now[i];
       line_bit[i] = !stuff_now[i] && bit_value[i];
       pop[i] = take[i] && from_queue[i];
@@ -189,12 +195,16 @@ module line_encoder
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
       half_pending <= 8'd0;
       stuff_pending <= 8'd0;
       ones <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        queue_count[i] <= queue_count[i] + 3'(push[i]) - 3'(pop[i]);
+        queue_count[i] <= queue_count[i] + 6'(push[i]) - 6'(pop[i]);
+        queue_read[i] <= queue_read[i] + 5'(pop[i]);
+        queue_write[i] <= queue_write[i] + 5'(push[i]);
         half_pending[i] <= line_code == LINE_MANCHESTER && !half_pending[i] && send[i];
         if (stuff_now[i]) begin
           stuff_pending[i] <= 1'b0;
@@ -216,19 +226,9 @@ module line_encoder
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       half_bit[i] <= line_bit[i];
-      for (int k = 0; k < DEPTH; k++) begin
-        if (pop[i]) begin
-          if (k < DEPTH - 1 && 3'(k + 1) < queue_count[i]) begin
-            queue_bit[i][k] <= queue_bit[i][k + 1];
-            queue_raw[i][k] <= queue_raw[i][k + 1];
-          end else if (push[i] && 3'(k + 1) == queue_count[i]) begin
-            queue_bit[i][k] <= in_bit[i];
-            queue_raw[i][k] <= chunk_raw;
-          end
-        end else if (push[i] && 3'(k) == queue_count[i]) begin
-          queue_bit[i][k] <= in_bit[i];
-          queue_raw[i][k] <= chunk_raw;
-        end
+      if (push[i]) begin
+        queue_bit[i][queue_write[i]] <= in_bit[i];
+        queue_raw[i][queue_write[i]] <= in_raw[i];
       end
     end
   end
