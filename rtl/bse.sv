@@ -38,9 +38,10 @@ module bse #(
   output logic [1:0] s_axi_rresp
 );
 
-  localparam int RING_WORDS = bse_pkg::ring_words(ENGINES);
+  localparam int REGION_WORDS = bse_pkg::region_words(ENGINES);
+  localparam int TRANSMIT_WORDS = bse_pkg::transmit_words(ENGINES);
   localparam int QUEUE_ENTRIES = bse_pkg::queue_entries(ENGINES);
-  localparam int RING_BITS = $clog2(RING_WORDS);
+  localparam int REGION_BITS = $clog2(REGION_WORDS);
   localparam int LANES = 8 * ENGINES;
 
   logic core_rst_n;
@@ -93,12 +94,12 @@ module bse #(
 
   // payload store
   logic [ENGINES-1:0] read_req;
-  logic [ENGINES-1:0][RING_BITS-1:0] read_addr;
+  logic [ENGINES-1:0][REGION_BITS-1:0] read_addr;
   logic [ENGINES-1:0] read_grant;
   logic [ENGINES-1:0] read_valid;
   logic [ENGINES-1:0][63:0] read_data;
   logic [ENGINES-1:0] capture_valid;
-  logic [ENGINES-1:0][RING_BITS-1:0] capture_addr;
+  logic [ENGINES-1:0][REGION_BITS-1:0] capture_addr;
   logic [ENGINES-1:0][63:0] capture_data;
   logic [ENGINES-1:0] capture_grant;
   logic pw_valid;
@@ -216,7 +217,8 @@ module bse #(
 
   descriptor_queue #(
     .ENGINES(ENGINES),
-    .RING_WORDS(RING_WORDS),
+    .REGION_WORDS(REGION_WORDS),
+    .TRANSMIT_WORDS(TRANSMIT_WORDS),
     .QUEUE_ENTRIES(QUEUE_ENTRIES)
   ) u_queue (
     .clk(clk_core),
@@ -244,7 +246,7 @@ module bse #(
 
   payload_store #(
     .ENGINES(ENGINES),
-    .RING_WORDS(RING_WORDS)
+    .REGION_WORDS(REGION_WORDS)
   ) u_payload (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -272,7 +274,8 @@ module bse #(
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
     engine #(
       .ENGINES(ENGINES),
-      .RING_WORDS(RING_WORDS)
+      .REGION_WORDS(REGION_WORDS),
+      .TRANSMIT_WORDS(TRANSMIT_WORDS)
     ) u_engine (
       .clk(clk_core),
       .rst_n(core_rst_n),

@@ -42,8 +42,8 @@ package bse_pkg;
   localparam logic [1:0] LINE_MANCHESTER = 2'd2;
   localparam logic [1:0] LINE_8B10B = 2'd3;
 
-  // payload words per engine: transmit ring below R/2, capture ring above
-  function automatic int ring_words(input int engines);
+  // share of the payload store per engine, rounded down to a power of two
+  function automatic int store_share(input int engines);
     int words;
     words = 1;
     for (int i = 0; i < 11; i++) begin
@@ -52,6 +52,26 @@ package bse_pkg;
       end
     end
     return words;
+  endfunction
+
+  // capture ring: half of the share
+  function automatic int capture_words(input int engines);
+    return store_share(engines) / 2;
+  endfunction
+
+  // The transmit ring takes the other half of the share, but never less than two frames of 64
+  // words, so that a held frame leaves room for the next one. At 9 engines this makes a region of
+  // 192 words, which is not a power of two.
+  function automatic int transmit_words(input int engines);
+    if (store_share(engines) / 2 < 128) begin
+      return 128;
+    end
+    return store_share(engines) / 2;
+  endfunction
+
+  // payload words per engine: transmit ring at the bottom, capture ring above
+  function automatic int region_words(input int engines);
+    return transmit_words(engines) + capture_words(engines);
   endfunction
 
   // header entries per engine region

@@ -1,6 +1,7 @@
 module descriptor_queue #(
   parameter int ENGINES = 8,
-  parameter int RING_WORDS = 256,
+  parameter int REGION_WORDS = 256,
+  parameter int TRANSMIT_WORDS = 128,
   parameter int QUEUE_ENTRIES = 64
 ) (
   input  logic clk,
@@ -26,8 +27,7 @@ module descriptor_queue #(
   output logic [ENGINES-1:0][8:0] tx_free_words
 );
 
-  localparam int TX_WORDS = RING_WORDS / 2;
-  localparam int TX_BITS = $clog2(TX_WORDS);
+  localparam int TX_BITS = $clog2(TRANSMIT_WORDS);
   localparam int ENTRY_BITS = $clog2(QUEUE_ENTRIES);
   localparam int ENGINE_BITS = $clog2(ENGINES);
   localparam int MAX_WORDS = 64;
@@ -175,7 +175,7 @@ module descriptor_queue #(
     end
   end
 
-  assign pw_addr = 11'(frame_engine_q) * 11'(RING_WORDS) + 11'(frame_pointer_q);
+  assign pw_addr = 11'(frame_engine_q) * 11'(REGION_WORDS) + 11'(frame_pointer_q);
   assign pw_data = port_data_q;
 
   always_comb begin
@@ -271,7 +271,7 @@ module descriptor_queue #(
     if (!rst_n) begin
       write_pointer_q <= '0;
       for (int e = 0; e < ENGINES; e++) begin
-        free_words_q[e] <= (TX_BITS + 1)'(TX_WORDS);
+        free_words_q[e] <= (TX_BITS + 1)'(TRANSMIT_WORDS);
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin

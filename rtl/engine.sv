@@ -1,6 +1,7 @@
 module engine #(
   parameter int ENGINES = 8,
-  parameter int RING_WORDS = 256
+  parameter int REGION_WORDS = 256,
+  parameter int TRANSMIT_WORDS = 128
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -42,12 +43,12 @@ module engine #(
   output logic release_valid,
   output logic [6:0] release_words,
   output logic read_req,
-  output logic [$clog2(RING_WORDS)-1:0] read_addr,
+  output logic [$clog2(REGION_WORDS)-1:0] read_addr,
   input  logic read_grant,
   input  logic read_valid,
   input  logic [63:0] read_data,
   output logic capture_valid,
-  output logic [$clog2(RING_WORDS)-1:0] capture_addr,
+  output logic [$clog2(REGION_WORDS)-1:0] capture_addr,
   output logic [63:0] capture_data,
   input  logic capture_grant,
   output logic [7:0] lane_data,
@@ -91,7 +92,7 @@ module engine #(
   logic command_control;
   logic command_init;
   logic [6:0] command_words;
-  logic [$clog2(RING_WORDS)-2:0] command_base;
+  logic [$clog2(TRANSMIT_WORDS)-1:0] command_base;
   logic command_full;
   logic job_active;
   logic reader_busy;
@@ -201,7 +202,7 @@ module engine #(
   table_settled_when_shut: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1) !table_enable |-> step_next == crc_steps);
 
   sequencer #(
-    .RING_WORDS(RING_WORDS)
+    .TRANSMIT_WORDS(TRANSMIT_WORDS)
   ) u_sequencer (
     .clk(gated_clk),
     .rst_n(rst_n),
@@ -248,7 +249,8 @@ module engine #(
   );
 
   field_expander #(
-    .RING_WORDS(RING_WORDS)
+    .REGION_WORDS(REGION_WORDS),
+    .TRANSMIT_WORDS(TRANSMIT_WORDS)
   ) u_field_expander (
     .clk(gated_clk),
     .rst_n(rst_n),
@@ -311,7 +313,8 @@ module engine #(
   );
 
   response_monitor #(
-    .RING_WORDS(RING_WORDS)
+    .REGION_WORDS(REGION_WORDS),
+    .TRANSMIT_WORDS(TRANSMIT_WORDS)
   ) u_response_monitor (
     .clk(gated_clk),
     .rst_n(rst_n),
@@ -346,7 +349,11 @@ module engine #(
   // the engine clock is stopped
   assign lane_vernier = vernier;
 
-  // each region has room for its transmit and capture rings in the payload store
-  ring_fits_store: assert property (@(posedge clk) RING_WORDS * ENGINES <= 2048);
+  // Every region fits the payload store and starts a bank row. Its transmit ring is a power of two
+  // of at least two frames of 64 words and at least half the region, so that a ring pointer is
+  // one bit narrower than a region address.
+  ring_fits_store: assert property (@(posedge clk) REGION_WORDS * ENGINES <= 2048 && REGION_WORDS % 4 == 0);
+  transmit_ring_size: assert property (@(posedge clk) TRANSMIT_WORDS >= 128 && 2 ** $clog2(TRANSMIT_WORDS) == TRANSMIT_WORDS
+                                       && TRANSMIT_WORDS < REGION_WORDS && REGION_WORDS <= 2 * TRANSMIT_WORDS);
 
 endmodule

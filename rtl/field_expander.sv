@@ -1,7 +1,8 @@
 module field_expander
   import bse_pkg::*;
 #(
-  parameter int RING_WORDS = 256
+  parameter int REGION_WORDS = 256,
+  parameter int TRANSMIT_WORDS = 128
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -26,7 +27,7 @@ module field_expander
   input  logic command_control,
   input  logic command_init,
   input  logic [6:0] command_words,
-  input  logic [$clog2(RING_WORDS)-2:0] command_base,
+  input  logic [$clog2(TRANSMIT_WORDS)-1:0] command_base,
   output logic command_full,
   output logic job_active,
   output logic reader_busy,
@@ -34,7 +35,7 @@ module field_expander
 
   // payload reads
   output logic read_req,
-  output logic [$clog2(RING_WORDS)-1:0] read_addr,
+  output logic [$clog2(REGION_WORDS)-1:0] read_addr,
   input  logic read_grant,
   input  logic read_valid,
   input  logic [63:0] read_data,
@@ -50,7 +51,7 @@ module field_expander
   input  logic field_ready
 );
 
-  localparam int RING_BITS = $clog2(RING_WORDS) - 1;
+  localparam int RING_BITS = $clog2(TRANSMIT_WORDS);
   localparam int PAYLOAD_DEPTH = 2;
 
   localparam logic [1:0] KIND_FIELD = 2'd0;

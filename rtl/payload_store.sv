@@ -1,16 +1,16 @@
 module payload_store #(
   parameter int ENGINES = 8,
-  parameter int RING_WORDS = 256
+  parameter int REGION_WORDS = 256
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic [ENGINES-1:0] read_req,
-  input  logic [ENGINES-1:0][$clog2(RING_WORDS)-1:0] read_addr,
+  input  logic [ENGINES-1:0][$clog2(REGION_WORDS)-1:0] read_addr,
   output logic [ENGINES-1:0] read_grant,
   output logic [ENGINES-1:0] read_valid,
   output logic [ENGINES-1:0][63:0] read_data,
   input  logic [ENGINES-1:0] capture_valid,
-  input  logic [ENGINES-1:0][$clog2(RING_WORDS)-1:0] capture_addr,
+  input  logic [ENGINES-1:0][$clog2(REGION_WORDS)-1:0] capture_addr,
   input  logic [ENGINES-1:0][63:0] capture_data,
   output logic [ENGINES-1:0] capture_grant,
   input  logic pw_valid,
@@ -25,12 +25,12 @@ module payload_store #(
   input  logic scan_en
 );
 
-  localparam int RING_BITS = $clog2(RING_WORDS);
+  localparam int REGION_BITS = $clog2(REGION_WORDS);
   localparam int ENGINE_BITS = $clog2(ENGINES);
-  localparam int ROWS_PER_ENGINE = RING_WORDS / 4;
+  localparam int ROWS_PER_ENGINE = REGION_WORDS / 4;
 
   // physical row of an engine word: (e*R + w) / 4
-  function automatic logic [8:0] engine_row(input int e, input logic [RING_BITS-1:2] word_row);
+  function automatic logic [8:0] engine_row(input int e, input logic [REGION_BITS-1:2] word_row);
     return 9'(e * ROWS_PER_ENGINE) + 9'(word_row);
   endfunction
 
@@ -46,9 +46,9 @@ module payload_store #(
   // Engine requests are taken into registers beside the banks before they are arbitrated, so
   // that no path runs from an engine through the arbiters and back to an engine.
   logic [ENGINES-1:0] read_held_q;
-  logic [ENGINES-1:0][RING_BITS-1:0] read_held_addr_q;
+  logic [ENGINES-1:0][REGION_BITS-1:0] read_held_addr_q;
   logic [ENGINES-1:0] capture_held_q;
-  logic [ENGINES-1:0][RING_BITS-1:0] capture_held_addr_q;
+  logic [ENGINES-1:0][REGION_BITS-1:0] capture_held_addr_q;
   logic [ENGINES-1:0][63:0] capture_held_data_q;
 
   // capture ages: older_q[i][j] is set while engine i's held capture word is older than engine j's
@@ -165,11 +165,11 @@ module payload_store #(
       end
       for (int e = 0; e < ENGINES; e++) begin
         if (capture_select[b][e]) begin
-          bank_row[b] = engine_row(e, capture_held_addr_q[e][RING_BITS-1:2]);
+          bank_row[b] = engine_row(e, capture_held_addr_q[e][REGION_BITS-1:2]);
           bank_write_data[b] = capture_held_data_q[e];
         end
         if (read_select[b][e]) begin
-          bank_row[b] = engine_row(e, read_held_addr_q[e][RING_BITS-1:2]);
+          bank_row[b] = engine_row(e, read_held_addr_q[e][REGION_BITS-1:2]);
           tag_engine[b] = ENGINE_BITS'(e);
         end
       end

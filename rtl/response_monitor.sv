@@ -1,5 +1,6 @@
 module response_monitor #(
-  parameter int RING_WORDS = 256
+  parameter int REGION_WORDS = 256,
+  parameter int TRANSMIT_WORDS = 128
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -32,7 +33,7 @@ module response_monitor #(
 
   // capture ring writes
   output logic capture_valid,
-  output logic [$clog2(RING_WORDS)-1:0] capture_addr,
+  output logic [$clog2(REGION_WORDS)-1:0] capture_addr,
   output logic [63:0] capture_data,
   input  logic capture_grant,
   output logic [15:0] capture_count,
@@ -40,7 +41,8 @@ module response_monitor #(
   input  logic capture_lost_clear
 );
 
-  localparam int ADDRESS_BITS = $clog2(RING_WORDS);
+  localparam int ADDRESS_BITS = $clog2(REGION_WORDS);
+  localparam int CAPTURE_BITS = $clog2(REGION_WORDS - TRANSMIT_WORDS);
 
   logic [3:0] lanes;
   logic [7:0] active;
@@ -292,6 +294,6 @@ module response_monitor #(
   end
 
   // words are written in order, so the count of words written is the ring offset
-  assign capture_addr = {1'b1, capture_count[ADDRESS_BITS-2:0]};
+  assign capture_addr = ADDRESS_BITS'(TRANSMIT_WORDS) + ADDRESS_BITS'(capture_count[CAPTURE_BITS-1:0]);
 
 endmodule

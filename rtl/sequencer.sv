@@ -1,7 +1,7 @@
 module sequencer
   import bse_pkg::*;
 #(
-  parameter int RING_WORDS = 256
+  parameter int TRANSMIT_WORDS = 128
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -29,7 +29,7 @@ module sequencer
   output logic command_control,
   output logic command_init,
   output logic [6:0] command_words,
-  output logic [$clog2(RING_WORDS)-2:0] command_base,
+  output logic [$clog2(TRANSMIT_WORDS)-1:0] command_base,
 
   // response monitor
   output logic arm,
@@ -59,7 +59,7 @@ module sequencer
   output logic [47:0] ucode_rdata
 );
 
-  localparam int RING_BITS = $clog2(RING_WORDS) - 1;
+  localparam int RING_BITS = $clog2(TRANSMIT_WORDS);
 
   localparam logic [1:0] KIND_FIELD = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD = 2'd1;
