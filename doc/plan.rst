@@ -122,12 +122,18 @@ The store sizes follow from ``ENGINES`` by the rules of the Interface specificat
      - 2048
    * - 9
      - 32
+     - 192
      - 128
-     - 64
-     - 1152
+     - 1728
 
-The transmit ring holds at least one frame of the largest size (64 words) at all
-engine counts.
+The transmit ring holds at least two frames of the largest size (128 words) at all
+engine counts, so an engine can hold the frame that it sends while the port writes the
+next one. Up to 8 engines the region is 2048 words divided by ``ENGINES`` and rounded down
+to a power of two, and the transmit and capture rings each take half of it. At 9 engines
+that share is 128 words, so the transmit ring is raised to 128 words and the capture ring
+keeps its half of the share, 64 words. The region of 192 words is the only one that is not a
+power of two. The transmit ring stays a power of two at every engine count, so its pointers
+wrap without a compare.
 
 Clocks, modes and corners
 -------------------------
@@ -471,11 +477,11 @@ Payload store and bank budget
 -----------------------------
 
 The words of each engine are interleaved over the four banks by the mapping of the
-Interface specification, section Payload store. Because ``R`` is a multiple of 4, word
-``w`` of any engine lies in bank ``w mod 4``, and consecutive words of a frame fall in
-consecutive banks. A read holds its bank for two cycles and a write for one. The bank
-priorities are those of the same section, with capture writes first and AXI readback
-last.
+Interface specification, section Payload store. Because ``R`` is a multiple of 4 at every
+engine count (192 at 9 engines), word ``w`` of any engine lies in bank ``w mod 4`` at row
+``e*R/4 + w/4``, and consecutive words of a frame fall in consecutive banks. A read holds
+its bank for two cycles and a write for one. The bank priorities are those of the same
+section, with capture writes first and AXI readback last.
 
 The budget is worked per bank over 8 cycles, at full transmit load (every engine sending
 on 8 lanes at one bit per cycle with NRZ or NRZI, the line codes that read payload
