@@ -1,11 +1,18 @@
 package bse_model_pkg;
 
-  // the default of the design, which the testbench does not override
+  // the design's default unless the build defines BENCH_ENGINES, which the testbench then passes to dut
+`ifdef BENCH_ENGINES
+  localparam int ENGINES = `BENCH_ENGINES;
+`else
   localparam int ENGINES = 4;
+`endif
   localparam int LANES = 64;
   localparam int ENGINE_LANES = 8 * ENGINES;
-  localparam int ENGINE_WORDS = 2 ** $clog2(2048 / ENGINES + 1) / 2;
-  localparam int RING_WORDS = ENGINE_WORDS / 2;
+
+  // engine region R, transmit ring T at engine words 0 to T - 1, capture ring above it
+  localparam int ENGINE_WORDS = (ENGINES <= 4) ? 512 : (ENGINES <= 8) ? 256 : 192;
+  localparam int RING_WORDS = (ENGINES <= 4) ? 256 : 128;
+  localparam int CAPTURE_WORDS = ENGINE_WORDS - RING_WORDS;
   localparam int REGION_ENTRIES = 2 ** $clog2(512 / ENGINES + 1) / 2;
   localparam int MAX_WORDS = 64;
 
@@ -102,6 +109,15 @@ package bse_model_pkg;
 
   function automatic bit [15:0] payload_reg(int p);
     return 16'h8000 + 16'(8 * p);
+  endfunction
+
+  // physical payload word of engine word w, and of capture word j, which wraps in the capture ring
+  function automatic int payload_word(int e, int w);
+    return e * ENGINE_WORDS + w;
+  endfunction
+
+  function automatic int capture_word(int e, int j);
+    return payload_word(e, RING_WORDS + j % CAPTURE_WORDS);
   endfunction
 
   // microword assembler
@@ -994,7 +1010,7 @@ package bse_model_pkg;
         return;
       end
       e = open_frame.engine;
-      p = e * ENGINE_WORDS + write_pointer[e];
+      p = payload_word(e, write_pointer[e]);
       memory[p] = data;
       written[p] = 1;
       write_pointer[e] = (write_pointer[e] + 1) % RING_WORDS;

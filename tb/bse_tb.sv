@@ -39,7 +39,12 @@ module bse_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
 
+  // a netlist has no parameters, so the default build leaves the engine count to the design
+`ifdef BENCH_ENGINES
+  bse #(.ENGINES(ENGINES)) dut (.*);
+`else
   bse dut (.*);
+`endif
 
   string test_name;
   real period_ns;
@@ -121,7 +126,7 @@ module bse_tb;
   longint vernier_until[ENGINES];
   bit [5:0] reply_map[ENGINE_LANES];
   bit [31:0] engine_regs[ENGINES][16];
-  bit [7:0] engine_run;
+  bit [15:0] engine_run;
   bit [31:0] staging_low;
   longint stop_until[ENGINES];
   longint start_until[ENGINES];
@@ -253,7 +258,7 @@ module bse_tb;
     axi_reset_acted = 1'b0;
     axi_epoch = 0;
     core_epoch = 0;
-    engine_run = 8'h00;
+    engine_run = 16'h0000;
     staging_low = 32'h0;
     desc_offering = 1'b0;
     desc_gap_count = 0;
@@ -491,7 +496,7 @@ module bse_tb;
       room_low_until[e] = -1;
     end
     port.reset();
-    engine_run = 8'h00;
+    engine_run = 16'h0000;
     for (int k = 0; k < ENGINE_LANES; k++) begin
       matchers[k] = new(engines[k / 8], k % 8);
       reply_map[k] = 6'h0;
@@ -574,8 +579,11 @@ module bse_tb;
       seen_enable[k] = enable;
     end
 
+    // activity is read on the lanes of an identity map, which has none for a ninth engine
     for (int n = 0; n < ENGINES; n++) begin
       engines[n].refill(512);
+      if (8 * n >= LANES)
+        continue;
       if (lane_data[8 * n +: 8] !== 8'h00 && previous_levels[n] === 8'h00)
         activity[n].push_back(cycle);
       previous_levels[n] = lane_data[8 * n +: 8];
@@ -1268,7 +1276,7 @@ module bse_tb;
     d = decode_address(address);
     case (d.kind)
       REG_ID: return ID_VALUE;
-      REG_ENGINE_RUN: return {24'h0, engine_run};
+      REG_ENGINE_RUN: return {16'h0, engine_run};
       REG_FRAME_ERRORS: return port.frame_errors;
       REG_ENGINE_ACTIVE: begin
         value = 0;
@@ -1381,8 +1389,8 @@ module bse_tb;
     end
   endtask
 
-  task automatic set_run(bit [7:0] run);
-    reg_write(A_ENGINE_RUN, {24'h0, run});
+  task automatic set_run(bit [15:0] run);
+    reg_write(A_ENGINE_RUN, {16'h0, run});
   endtask
 
   task automatic send_frame(frame_t f, int gap = 0);
@@ -1419,7 +1427,7 @@ module bse_tb;
   endtask
 
   // lanes of the engines in the mask have shown every expected item
-  task automatic wait_lanes_done(bit [7:0] mask, int limit = 20000, string what = "");
+  task automatic wait_lanes_done(bit [15:0] mask, int limit = 20000, string what = "");
     int waited;
     bit all_done;
     waited = 0;

@@ -1331,7 +1331,7 @@
     int checked;
     checked = 0;
     for (int w = 0; w < RING_WORDS && checked < count; w++) begin
-      p = e * ENGINE_WORDS + w;
+      p = payload_word(e, w);
       if (!port.written.exists(p))
         continue;
       reg_check(payload_reg(p), port.memory[p][31:0], 32'hFFFF_FFFF, {what, " payload low"});
@@ -1390,10 +1390,10 @@
       for (int b = 0; b < 64; b++)
         if (64 * j + b < body_bits)
           packed_word[63 - b] = bits[64 * j + b];
-      capture_shadow[e * ENGINE_WORDS + RING_WORDS + j] = packed_word;
-      reg_check(payload_reg(e * ENGINE_WORDS + RING_WORDS + j), packed_word[31:0], 32'hFFFF_FFFF,
+      capture_shadow[capture_word(e, j)] = packed_word;
+      reg_check(payload_reg(capture_word(e, j)), packed_word[31:0], 32'hFFFF_FFFF,
                 $sformatf("capture word %0d low", j));
-      reg_check(payload_reg(e * ENGINE_WORDS + RING_WORDS + j) + 4, packed_word[63:32], 32'hFFFF_FFFF,
+      reg_check(payload_reg(capture_word(e, j)) + 4, packed_word[63:32], 32'hFFFF_FFFF,
                 $sformatf("capture word %0d high", j));
     end
   endtask
@@ -2131,7 +2131,7 @@
     // the payload window shares the banks with the engines' reads and the port's writes
     tick(1500);
     for (int n = 0; n < 8; n++) begin
-      p = 3 * ENGINE_WORDS + n * 7;
+      p = payload_word(3, n * 7);
       if (port.written.exists(p)) begin
         reg_check(payload_reg(p), port.memory[p][31:0], 32'hFFFF_FFFF, "payload window under traffic");
         reg_check(payload_reg(p) + 4, port.memory[p][63:32], 32'hFFFF_FFFF, "payload window under traffic");
@@ -3000,6 +3000,80 @@
       fail($sformatf("unknown test %s", only));
   endtask
 
+  // frames whose marked field reached the lanes
+  function automatic int frames_shown(int mark_base, int frames);
+    int count;
+    count = 0;
+    for (int n = 0; n < frames; n++)
+      if (mark_seen((mark_base << 8) | n) >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // transmit ring room at 9 engines
+  // The last engine holds each frame until its next FRAME, and the next frame is offered only once
+  // the held one is on the lanes and desc_room shows room, so every frame after the first needs
+  // room beside a held frame.
+  task automatic test_room_nine();
+    localparam int FRAMES = 4;
+    localparam int ROOM_LIMIT = 2000;
+    bit [47:0] m[$];
+    int e;
+    int words;
+    int waited;
+    int mark_base;
+    longint start;
+
+    if (ENGINES != 9) begin
+      fail($sformatf("room_nine needs a build at 9 engines, this one has %0d", ENGINES));
+      return;
+    end
+    e = ENGINES - 1;
+    mark_base = 30;
+    power_on();
+    for (int i = 0; i < 8; i++)
+      map_lane(i, 8 * e + i);
+
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_wait(C_FRAME_READY));
+    m.push_back(i_frame());
+    m.push_back(i_field(16, 0, SRC_TAG));
+    m.push_back(i_payload());
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_jump(C_ALWAYS, 8'd1));
+    m.push_back(i_jump(C_NEVER, 8'd0));
+    set_line(e, CODE_NRZ, 8);
+    load_program(e, m, 0, 0);
+    engines[e].marks_at[3] = mark_base;
+    set_run(16'(1 << e));
+
+    start = cycle;
+    for (int n = 0; n < FRAMES; n++) begin
+      waited = 0;
+      while (desc_room[e] !== 1'b1 && waited < ROOM_LIMIT) begin
+        tick();
+        waited++;
+      end
+      if (desc_room[e] !== 1'b1) begin
+        fail($sformatf("desc_room[%0d] stayed 0 for %0d cycles while engine %0d held frame %0d; %0d of %0d frames on the lanes, %0d free transmit words in the model",
+                       e, waited, e, n - 1, frames_shown(mark_base, FRAMES), FRAMES, engines[e].queue_free_words()));
+        return;
+      end
+      words = 1 + int'($urandom_range(15));
+      send_frame(make_frame(e, words));
+      wait_desc_idle(ROOM_LIMIT);
+      wait_mark((mark_base << 8) | n, ROOM_LIMIT, $sformatf("frame %0d of %0d", n, FRAMES));
+      tick(4);
+    end
+    wait_lanes_done(16'(1 << e), ROOM_LIMIT, "room_nine");
+    note($sformatf("room_nine: %0d frames on the lanes of engine %0d in %0d cycles", frames_shown(mark_base, FRAMES), e,
+                   cycle - start));
+    if (frames_shown(mark_base, FRAMES) != FRAMES)
+      fail($sformatf("engine %0d sent %0d frames, expected %0d", e, frames_shown(mark_base, FRAMES), FRAMES));
+    check_payload_words(e, 8, $sformatf("engine %0d ring", e));
+    check_queue(e, "after the last frame");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3013,6 +3087,7 @@
       "reset_traffic": test_reset_traffic();
       "reset_bridge": test_reset_bridge();
       "dispatch": test_dispatch();
+      "room_nine": test_room_nine();
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
