@@ -17,6 +17,8 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SIM_RUN = poppy sim --threads $(CHECK_THREADS) -G ENGINES=$(ENGINES) --top
 SIM_GATE_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify --top
 SIM_BENCH_RUN = poppy sim --threads $(CHECK_THREADS) --top
+# the bench and its model at the engine count ENGINES, which the bench then passes to the design
+SIM_BENCH_ENGINES_RUN = poppy sim --threads $(CHECK_THREADS) +define+BENCH_ENGINES=$(ENGINES) --top
 LAYOUT_CHECK_RUN = openroad -no_init -threads $(CHECK_THREADS) -exit
 
 # equivalence of the final netlist with the RTL: eqcheck, at four threads and a budget of ten minutes
