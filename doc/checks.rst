@@ -38,6 +38,10 @@ planted wires to the routed DEF, each under a comment.
      - ``scripts/check_assertions.sh``
      - Every bench run on the RTL in four states with the RTL assertions on
      - No failed assertion
+   * - ``bench-nine``
+     - ``scripts/check_assertions.sh``
+     - Eight bench runs at 9 engines, among them ``room_nine``, on the RTL in four states
+     - Every run passes
    * - ``check-clock-gating``
      - ``scripts/check_clock_gating.sh``
      - Edges behind each of the 19 clock gates, and microcode SRAM accesses, on the RTL
@@ -341,6 +345,18 @@ check-assertions`` runs every bench run of ``design.json`` on the RTL in four st
 evaluated. A run fails on a failed assertion, a non-zero exit or a missing ``BENCH PASS``. The eleven
 runs take about 7 s. ``make check-assertions-bad`` sets the CRC table's settle count one short
 (``tests/cases/assertions_bad/mutate.sh``), and nine of the eleven runs must fail.
+
+The sign-off command runs the bench at the default of 4 engines. ``make bench-nine`` builds the
+testbench, its model and the design at 9 engines, the top of the range and the only count whose engine
+region (192 words) is not a power of two, and runs ``room_nine``, ``descriptor``, ``lines``,
+``sequencer``, ``reset_bridge``, ``collisions``, ``reset_traffic`` and ``capture_clear`` with the
+assertions evaluated. In ``room_nine`` engine 8 holds each frame until its next ``FRAME``, and each of
+four frames of 1 to 16 payload words is offered only once the frame before it is on the lanes and
+``desc_room[8]`` is 1. The run fails when ``desc_room[8]`` stays 0 for 2,000 cycles, or when a frame is
+missing on the lanes. The other runs check the transmit and capture rings through the payload window
+and ``QUEUE`` at these region sizes. The runs ``workload``, ``axi``, ``retry`` and ``dispatch`` drive
+every engine through an identity lane map, which has no lanes for engine 8, and ``turnaround`` times
+eight engines in batches of four, so they are left out. The eight runs take about 10 s.
 
 
 Parasitics

@@ -1,10 +1,12 @@
 #!/bin/bash
 # inputs from the environment: SIM_BENCH_RUN, CHECK_OUT, CHECK_DESIGN (design.json by default), whose RTL
-# and bench runs are simulated, and CHECK_REPLACE, files that take the place of the RTL files of the same name
+# and bench runs are simulated, CHECK_RUNS, bench runs that replace the design's, CHECK_NAME, the check's name
+# in its verdict, and CHECK_REPLACE, files that take the place of the RTL files of the same name
 set -u
+check=${CHECK_NAME:-assertions}
 
 fail() {
-    echo "FAIL assertions: $*"
+    echo "FAIL $check: $*"
     exit 1
 }
 
@@ -20,7 +22,7 @@ read_design() {
 }
 bench=$(read_design 'd["bench"]["files"]')
 includes=$(read_design 'd["bench"]["inc"]')
-runs=$(read_design 'd["bench"]["plusargs"]')
+runs=${CHECK_RUNS:-$(read_design 'd["bench"]["plusargs"]')}
 [ -n "$runs" ] || fail "$design names no bench run"
 for file in $bench; do
     [ -r "$file" ] || fail "$file is missing"
@@ -48,4 +50,4 @@ for run in $runs; do
     fi
 done
 [ -z "$failed" ] || fail "bench runs with a failed assertion or no pass:$failed"
-echo "PASS assertions: every bench run passed with the RTL assertions on"
+echo "PASS $check: every bench run passed with the RTL assertions on"
