@@ -355,8 +355,8 @@ four frames of 1 to 16 payload words is offered only once the frame before it is
 ``desc_room[8]`` is 1. The run fails when ``desc_room[8]`` stays 0 for 2,000 cycles, or when a frame is
 missing on the lanes. The other runs check the transmit and capture rings through the payload window
 and ``QUEUE`` at these region sizes. The runs ``workload``, ``axi``, ``retry`` and ``dispatch`` drive
-every engine through an identity lane map, which has no lanes for engine 8, and ``turnaround`` times
-eight engines in batches of four, so they are left out. The eight runs take about 10 s.
+every engine through an identity lane map, which has no lanes for engine 8, and ``turnaround`` runs its
+eight line cases in batches of four engines, so they are left out. The eight runs take about 10 s.
 
 
 Parasitics

@@ -163,8 +163,9 @@ sign-off record. The results of the layout rows are given in the column.
      - medium
      - ACK, NAK, ERROR, TIMEOUT, MATCH and the CRC comparison are computed from the
        incoming sample and stored state and registered in one flag register. Each flag
-       type has the same chain, 7 cycles through a ``WAIT`` exit and 8 through a ``JUMP``.
-     - * ``test=turnaround`` (``N`` for each flag type)
+       type has the same chain, 7 cycles through a ``WAIT`` exit, 8 through a ``JUMP`` and 9
+       through a ``JUMP`` after a ``WAIT`` on ``RESPONSE``.
+     - * ``test=turnaround`` (``N`` for each flag type and form)
    * - R2-6
      - A core reset in the middle of a frame made the block take the remaining payload
        words as headers.

@@ -195,6 +195,22 @@
     timeout = lane_cycles + 3 + e % 4;
   endfunction
 
+  // an ARM, a WAIT on RESPONSE and a JUMP on one flag, whose target is a FIELD; a missed jump sends 0x81
+  function automatic void response_jump(ref bit [47:0] m[$], input bit [47:0] arm, input bit [3:0] flag,
+                                        input bit [7:0] value, output int target);
+    int jump;
+    m.push_back(arm);
+    m.push_back(i_wait(C_RESPONSE));
+    jump = m.size();
+    m.push_back(i_jump(flag, 0));
+    m.push_back(i_nop());
+    m.push_back(i_field(8, 8'h81));
+    m.push_back(i_halt());
+    target = m.size();
+    m[jump] = i_jump(flag, 8'(target));
+    m.push_back(i_field(8, value));
+  endfunction
+
   // exact reply-to-lane figures for every flag in one line code and width
   task automatic turnaround_engine(int e, bit [1:0] code, int width, int batch);
     bit [47:0] m[$];
@@ -210,6 +226,7 @@
     int crc_target;
     int miss;
     int count;
+    int response_targets[5];
     bit body[$];
     longint p0;
     longint p1;
@@ -264,6 +281,11 @@
     crc_target = m.size();
     m[crc_jump] = i_jump(C_CRC_OK, 8'(crc_target));
     m.push_back(i_field(8, visible_byte(code)));
+    response_jump(m, i_arm(1, delay_ack, 0), C_ACK, visible_byte(code), response_targets[0]);
+    response_jump(m, i_arm(1, delay_error, 0), C_NAK, visible_byte(code), response_targets[1]);
+    response_jump(m, i_arm(1, delay_ack, 0), C_ERROR, visible_byte(code), response_targets[2]);
+    response_jump(m, i_arm(0, 0, timeout), C_TIMEOUT, visible_byte(code), response_targets[3]);
+    response_jump(m, i_arm(0, 0, 0), C_MATCH, visible_byte(code), response_targets[4]);
     m.push_back(i_halt());
 
     // marks on the fields whose first bit is timed
@@ -274,8 +296,11 @@
     engines[e].marks_at[nak_target + 3] = 100 * (e + 4 * batch) + 5;
     engines[e].marks_at[nak_target + 6] = 100 * (e + 4 * batch) + 6;
     engines[e].marks_at[crc_target] = 100 * (e + 4 * batch) + 7;
+    foreach (response_targets[i])
+      engines[e].marks_at[response_targets[i]] = 100 * (e + 4 * batch) + 8 + i;
 
-    engines[e].arm_outcomes = '{OUT_MATCH, OUT_ACK, OUT_NAK, OUT_ERROR, OUT_TIMEOUT, OUT_MATCH_CRC};
+    engines[e].arm_outcomes = '{OUT_MATCH, OUT_ACK, OUT_NAK, OUT_ERROR, OUT_TIMEOUT, OUT_MATCH_CRC,
+                                OUT_ACK, OUT_NAK, OUT_ERROR, OUT_TIMEOUT, OUT_MATCH};
     engines[e].jump_outcomes = '{OUT_NAK, OUT_MATCH, OUT_MATCH_CRC};
 
     set_line(e, code, width);
@@ -286,6 +311,9 @@
     reg_write(engine_reg(e, R_RX_RESIDUE), 32'h0);
     load_program(e, m, 0, e == 0);
   endtask
+
+  // reply to the first bit of the target of a JUMP on a flag after a WAIT on RESPONSE
+  localparam int RESPONSE_JUMP_CYCLES = 9;
 
   task automatic turnaround_replies(int e, bit [1:0] code, int width, int batch);
     int count;
@@ -299,9 +327,13 @@
     longint p3;
     longint p4;
     longint p5;
+    longint crc_reply;
+    longint arm_cycle;
+    longint response[5];
     bit body[$];
     string what;
     longint shown;
+    string flags[5] = '{"ACK", "NAK", "ERROR", "TIMEOUT", "MATCH"};
 
     what = $sformatf("code %0d width %0d", code, width);
     count = 32 / width;
@@ -315,6 +347,20 @@
     p4 = p3 + 3 + timeout;
     p5 = p4 + 30 + count;
     reply_body(body, 16, width, 32'h07, 8, 32'hA5);
+
+    // each ARM of a WAIT RESPONSE and JUMP form follows the FIELD of the form before it, which executes
+    // 6 cycles after its reply (5 after the CRC_OK reply, whose JUMP has no WAIT before it)
+    crc_reply = p5 + body.size() / width;
+    arm_cycle = crc_reply + 6;
+    response[0] = arm_cycle - 1 + delay_ack;
+    arm_cycle = response[0] + 7;
+    response[1] = arm_cycle - 1 + delay_error;
+    arm_cycle = response[1] + 7;
+    response[2] = arm_cycle - 1 + delay_ack;
+    arm_cycle = response[2] + 7;
+    response[3] = arm_cycle - 1 + timeout - 1;
+    arm_cycle = response[3] + 7;
+    response[4] = arm_cycle + count + delay_ack;
 
     // the whole reply sequence, known from the first match on
     present_pattern(e, width, MATCH_PATTERN, p0);
@@ -330,6 +376,16 @@
     present(p3 + 3, 8 * e, LEVEL_0);
     present_pattern(e, width, MATCH_PATTERN, p5);
     present_stream(e, width, body, p5 + 1);
+    present(response[0] - 2, 8 * e, LEVEL_0);
+    present(response[0], 8 * e, LEVEL_1);
+    present(response[0] + 1, 8 * e, LEVEL_0);
+    present(response[1] - 2, 8 * e, LEVEL_1);
+    present(response[1], 8 * e, LEVEL_0);
+    present(response[1] + 1, 8 * e, LEVEL_1);
+    present(response[2], 8 * e, LEVEL_MID);
+    present(response[2] + 1, 8 * e, LEVEL_1);
+    present(response[2] + 3, 8 * e, LEVEL_0);
+    present_pattern(e, width, MATCH_PATTERN, response[4]);
 
     wait_activity(e, p0, 200 + 2 * count, {what, " after MATCH"}, shown);
     turnaround({"WAIT MATCH ", what}, p0, shown, 7);
@@ -342,7 +398,11 @@
     wait_activity(e, p4, 200, {what, " after TIMEOUT"}, shown);
     turnaround({"WAIT TIMEOUT ", what}, p4, shown, 7);
     wait_activity(e, p5 + body.size() / width, 400, {what, " after CRC_OK"}, shown);
-    turnaround({"JUMP CRC_OK ", what}, p5 + body.size() / width, shown, 8);
+    turnaround({"JUMP CRC_OK ", what}, crc_reply, shown, 8);
+    foreach (response[i]) begin
+      wait_activity(e, response[i], 400, {what, " after WAIT RESPONSE, ", flags[i]}, shown);
+      turnaround({"WAIT RESPONSE JUMP ", flags[i], " ", what}, response[i], shown, RESPONSE_JUMP_CYCLES);
+    end
   endtask
 
   task automatic test_turnaround();
