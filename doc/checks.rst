@@ -510,9 +510,17 @@ Item                        Passes when
                             lists no violation
 ==========================  =============================================================================
 
-A negative slack is printed as ``LISTED`` instead of ``FAIL`` where ``signoff/pending`` holds a row whose
-key contains ``slack``, and then fails nothing. Without that file the slack items of each mode fail as
-``pending_MODE``. Every other item fails on any finding.
+Each endpoint of negative slack is grouped by the timer's check role (``setup``, ``output_setup``,
+``hold``, ``output_hold``, ``recovery`` and so on), and every group is printed below its item under the
+name that the sign-off's slack check gives it (``hold/shift/fast_1p32V_m40C``). The endpoints found must
+add up to the timer's total negative slack, or the item fails. The item is printed as ``LISTED`` instead
+of ``FAIL``, and fails nothing, only where a row of ``signoff/pending`` lists every one of its groups. The
+row must be of the form ``LEVEL:slack:ITEM``, ``LEVEL:slack`` or ``LEVEL:*``, as the sign-off reads it
+with ``*`` allowed in ``LEVEL`` and ``ITEM``, where ``LEVEL`` matches the name of the sign-off
+configuration ``signoff/bse.toml`` (``bse``). A row of the ECO's level (``bse-eco2``), of another check, or
+for another path end, mode or corner lists nothing. A line of the file that is neither such a key nor a
+key of the project's own without a colon, followed by its reason, fails ``pending_MODE``, as does a
+missing file. Every other item fails on any finding.
 
 The SDC of each mode is read with its messages kept in ``build/checks/route/sdc_MODE.log``, and any other
 warning or an error while it is read fails the item too. The timer's list of unconstrained endpoints must
@@ -531,8 +539,17 @@ removes the wires of one net, moves a buffer 10.5 sites away from its wires, mov
 at R180 and 0.002 um off the grid, disconnects ``VDDARRAY!`` of the other SRAM and adds a VDD shape that
 touches nothing. The functional SDC beside it names a port that the block does not have, leaves the output
 ``spare`` without an output delay and sets clock uncertainties that no path meets. Its router report holds
-one short, and its list of open items has no slack row. The shift SDC is clean, so the items of mode
-``shift`` must pass.
+one short, and its list of open items has no slack row but one line without a reason, which must fail
+``pending_func`` and ``pending_shift``. The shift SDC is clean, so the other items of mode ``shift`` must
+pass.
+
+The same target then checks the same layout with the SDCs and open items of
+``tests/cases/route_pending_bad``. Its functional SDC sets a setup uncertainty that no path meets and its
+shift SDC a hold uncertainty of 2 ns. The rows for setup at the slow corner in mode ``func``, to the
+registers and to the ports, must list ``setup_func_slow``. The row ``bse:slack:hold/shift/slow_*`` lists
+only the registers' group of ``hold_shift_slow``, whose ports' group has rows only of the ECO's level and
+of mode ``func``, so the item must fail. ``hold_shift_fast`` must fail beside rows for setup in mode
+``func``, for hold at the slow corner and for setup at the fast corner.
 
 Equivalence
 -----------

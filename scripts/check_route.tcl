@@ -1,5 +1,5 @@
 # one mode of scripts/check_route.sh
-# inputs from the environment: CHECK_DEF, CHECK_SDC, CHECK_MODE, CHECK_SPEF_DIR, CHECK_PENDING, CHECK_OUT, and
+# inputs from the environment: CHECK_DEF, CHECK_SDC, CHECK_MODE, CHECK_SPEF_DIR, CHECK_LEVEL, CHECK_PENDING, CHECK_OUT, and
 # for the main mode CHECK_DRC_REPORT and, where the report must be newer than it, CHECK_ROUTE_START
 source flow/settings.tcl
 source [file join [file dirname [info script]] corner_views.tcl]
@@ -97,21 +97,53 @@ if {[llength $unread] || ($header ne "" && $header != $count) || ($header eq "" 
     foreach pin [lrange $pins 0 9] { detail $pin }
 }
 
-# slack
-# a negative slack is listed, not failed, where a row of the open items has slack in its key
-set listed ""
+# open items
+# rows are read as sign-off reads them: LEVEL:CHECK or LEVEL:CHECK:ITEM, with * allowed in LEVEL and
+# ITEM, or a key of the project's own without a colon, and then the reason
+set level $::env(CHECK_LEVEL)
+set rows {}
 if {![file readable $::env(CHECK_PENDING)]} {
     item FAIL pending_$mode "the list of open items $::env(CHECK_PENDING) is missing"
 } else {
     set channel [open $::env(CHECK_PENDING)]
+    set number 0
+    set unread {}
     foreach line [split [read $channel] \n] {
-        set key [lindex [regexp -inline {^\S+} $line] 0]
-        if {[string match *slack* $key]} { lappend listed $key }
+        incr number
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+)\s+\S} $line -> key]} {
+            lappend unread "line $number: $line"
+        } elseif {[regexp {^([A-Za-z0-9_*-]+):([a-z0-9_]+|\*)(?::(\S+))?$} $key -> name check item]} {
+            lappend rows [list $name $check $item $key]
+        } elseif {![regexp {^[A-Za-z0-9_.-]+$} $key]} {
+            lappend unread "line $number: $line"
+        }
     }
     close $channel
+    if {[llength $unread]} {
+        item FAIL pending_$mode "[count_of [llength $unread] line] of $::env(CHECK_PENDING) can't be read as a key and a reason"
+        foreach line [lrange $unread 0 9] { detail $line }
+    }
+}
+
+# slack
+# A negative slack is listed, not failed, only where a row names this level, the check, the kind of
+# path end, the mode and the corner as sign-off's slack items do (setup/func/slow_1p08V_125C). Each kind
+# is judged on its own, so a listed path to a port can't hide a failing path to a register.
+proc listing {kind corner} {
+    global rows level mode
+    set slack_item $kind/$mode/$corner
+    foreach row $rows {
+        lassign $row name check item key
+        if {![string match $name $level]} continue
+        if {$check ni {slack *}} continue
+        if {$item eq "" || [string match $item $slack_item]} { return $key }
+    }
+    return ""
 }
 foreach {check corner} {setup slow hold slow hold fast} {
     set name ${check}_${mode}_$corner
+    set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set slack [sta::worst_slack -$delay -corner $corner]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -124,11 +156,51 @@ foreach {check corner} {setup slow hold slow hold fast} {
     set figure [format "worst %.3f ns at %s, total %.3f ns" $slack $endpoint $total]
     if {$slack >= 0} {
         item PASS $name $figure
-    } elseif {[llength $listed]} {
-        item LISTED $name "$figure, listed as [join $listed {, }]"
-    } else {
-        item FAIL $name $figure
+        continue
     }
+
+    # the worst path end of each failing endpoint, by the timer's check role
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -sort_by_slack \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        set end_slack [get_property $path slack]
+        if {$end_slack >= 0} continue
+        set pin [get_full_name [get_property $path endpoint]]
+        if {![dict exists $worst $pin] || $end_slack < [lindex [dict get $worst $pin] 1]} {
+            dict set worst $pin [list [string map {" " _} [$path check_role]] $end_slack]
+        }
+    }
+    set kinds {}
+    set sum 0.0
+    foreach {pin end} $worst {
+        lassign $end kind end_slack
+        set sum [expr {$sum + $end_slack}]
+        if {![dict exists $kinds $kind]} { dict set kinds $kind [list $end_slack $pin 0] }
+        lassign [dict get $kinds $kind] kind_worst kind_pin count
+        if {$end_slack < $kind_worst} { lassign [list $end_slack $pin] kind_worst kind_pin }
+        dict set kinds $kind [list $kind_worst $kind_pin [incr count]]
+    }
+    if {[dict size $worst] == 0 || abs($sum - $total) > 1e-4 + 1e-6 * [dict size $worst]} {
+        item FAIL $name [format "%s, but the failing endpoints found add up to %.3f ns" $figure $sum]
+        continue
+    }
+
+    set lines {}
+    set unlisted 0
+    foreach {kind end} $kinds {
+        lassign $end kind_worst kind_pin count
+        set key [listing $kind $corner_name]
+        set text [format "%s/%s/%s: worst %.3f ns at %s, %s" $kind $mode $corner_name $kind_worst $kind_pin \
+            [count_of $count {failing endpoint}]]
+        if {$key eq ""} {
+            lappend lines "$text, not listed"
+            incr unlisted
+        } else {
+            lappend lines "$text, listed as $key"
+        }
+    }
+    item [expr {$unlisted ? "FAIL" : "LISTED"}] $name $figure
+    foreach line $lines { detail $line }
 }
 
 if {!$main} {
