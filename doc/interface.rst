@@ -52,13 +52,15 @@ Core reset alone
    registers, which return to the reset values in the register tables. SRAM contents
    (microcode, queued headers, payload) are kept but are unreachable until reloaded, since
    the pointers are cleared. While the internal core reset is asserted, ``desc_ready`` is
-   low and ``desc_room`` is zero. The lane outputs come from registers that the internal
-   core reset clears at its first ``clk_core`` edge, so they are 0 from the second cycle
-   of the internal reset on. The AXI4-Lite side learns of the core reset at its next
+   low and ``desc_room`` is zero. ``desc_room`` is 0 in the first cycle after the internal
+   core reset is released and shows the room from the second. The lane outputs come from
+   registers that the internal core reset clears at its first ``clk_core`` edge, so they are
+   0 from the second cycle of the internal reset on. The AXI4-Lite side learns of the core reset at its next
    ``clk_axi`` edge, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from at
    most two ``clk_core`` cycles after the internal core reset asserts until it is released. A
-   transfer accepted before they fall, and not yet answered by the core, is answered with SLVERR
-   (read data 0). No transfer is lost or acts on the core in reset.
+   transfer accepted before they fall, also a write of which only the address or only the data
+   was accepted, and not yet answered by the core, is answered with SLVERR (read data 0) and not
+   carried out. No transfer is lost or acts on the core in reset.
 
 AXI4-Lite reset alone
    Clears the AXI4-Lite protocol logic and the AXI side of the bridge. ``s_axi_bvalid``
@@ -177,8 +179,9 @@ A word is transferred at a rising edge of ``clk_core`` where ``desc_valid`` and
 ``desc_ready`` is decided in the cycle from registers alone, with no path from an input: it is
 1 when the port's input register is empty or its word is taken at the next edge, so no word is
 transferred behind a word that waits. ``desc_room[e]`` falls in the cycle after a header for engine ``e`` is
-transferred and stays 0 for at least two cycles, until that frame's header entry and payload
-words are reserved. It then shows the room left after them.
+transferred and stays 0 until that frame's header entry and payload words are reserved. The
+reservation is made in the cycle after the transfer, or once the header leaves the input
+register where it waits, and ``desc_room[e]`` shows the room left from the second cycle after it.
 
 A frame is one header word (``desc_first`` = 1) followed by the payload words that the
 header counts (``desc_first`` = 0).
@@ -215,9 +218,11 @@ Normal operation
 Flow control
    ``desc_ready`` is 0 while the core is in reset and when the word in the port's input
    register cannot be taken: a header whose engine has no free header entry or fewer free
-   transmit words than ``words``, or a payload word whose bank write buffer is full. A full
-   write buffer empties as soon as capture writes and engine reads leave its bank a free
-   cycle. A source that starts a frame for engine ``e``
+   transmit words than ``words``, a payload word whose bank write buffer is full, or a header
+   with ``words`` = 0 or the last payload word of a frame while four finished frames still wait
+   for their payload words to reach their banks. A full write buffer empties as soon as capture
+   writes and engine reads leave its bank a free cycle, and the wait for the four frames is as
+   long as a payload word's wait for its bank. A source that starts a frame for engine ``e``
    only while ``desc_room[e]`` is 1 is never held by a full region, so a slow or silent
    engine never stops traffic for the others.
 
@@ -232,7 +237,8 @@ Framing errors
      is discarded until the next header.
    * A header while payload words are still expected ends the open frame. Its payload is
      dropped (the ring's write pointer returns to the frame's start) and its header is never
-     queued. The new header starts a frame.
+     queued. The new header starts a frame. Its engine's ``desc_room`` shows the returned
+     words from cycle ``t + 3``, ``t`` being the cycle in which that header is transferred.
    * A header whose ``words`` is over 64, or whose ``engine`` is ``ENGINES`` or above, is
      discarded together with the payload words that follow it, up to the next header.
 
@@ -293,7 +299,8 @@ Every transmit ring holds at least two frames of the largest size, so ``desc_roo
 A read holds its bank for two cycles and a write for one. Each bank serves, in this
 order of priority:
 
-#. capture writes from the engines, oldest first
+#. capture writes from the engines, oldest first, and the lower engine number first among
+   words of the same age
 #. payload reads by the engines, round-robin
 #. descriptor payload writes, from a two-entry buffer per bank
 #. AXI4-Lite reads of the payload window
@@ -313,10 +320,11 @@ Each engine is a microcoded sequencer with a 256 x 48 microcode SRAM, a field ex
 with the transmit CRC, a line encoder for its eight engine lanes and a response monitor
 with the receive CRC. The engine runs while its bit in ``ENGINE_RUN`` is 1. Writing
 the bit from 0 to 1 starts the sequencer at ``START`` with cleared flags, counters and
-monitor. Writing it to 0 stops the engine at once, empties its command and bit buffers,
-releases the current frame once its queued payload reads have returned, and sets its lanes to
-the idle state below. A stopped engine keeps its program counter, flags, ``STATUS`` and
-``CAPTURE_PTR`` until it is started again, and its transmit ring position, so the next ``FRAME``
+monitor, and the transmit CRC loaded with ``CRC_INIT``. Writing it to 0 stops the engine at
+once, empties its command and bit buffers, releases the current frame once its queued payload
+reads have returned, and sets its lanes to the idle state below. A partial capture word is
+dropped, and ``CAPTURE_PTR`` counts whole words. A stopped engine keeps its program counter,
+flags, ``STATUS`` and ``CAPTURE_PTR`` until it is started again, and its transmit ring position, so the next ``FRAME``
 after a restart takes the next queued header. An engine must stay stopped for at least 8
 cycles before it is started again.
 
@@ -340,9 +348,11 @@ Sequencer timing
    * - 43:40
      - ``cond`` (flags for ``FIELD`` and ``PAYLOAD``)
    * - 39:32
-     - ``target`` (length and source for ``FIELD``)
+     - ``target`` (length and source for ``FIELD``, source for ``DRIVE``)
    * - 31:0
      - ``operand``
+
+Fields that an operation does not use are ignored.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -358,10 +368,12 @@ Sequencer timing
      - Stalls until ``cond`` holds, then goes on.
    * - 2
      - ``FIELD``
-     - Queues a field of ``target[4:0]`` bits (1 to 31, and 0 for 32; ``target[5]`` is
-       ignored), sent most significant bit first. ``target[7:6]`` selects the source: 0 and 3
+     - Queues a field, the low ``target[4:0]`` bits of its source (1 to 31, and 0 for 32;
+       ``target[5]`` is ignored), the most significant of them first. ``target[7:6]`` selects
+       the source: 0 and 3
        ``operand``, 1 the header's ``value``, 2 the header's ``tag`` (16 bits, zero-extended on
-       the left). ``cond[0]``
+       the left). With no current frame, the bits of a value or tag field are free, and so are
+       those of a ``DRIVE`` from either. ``cond[0]``
        includes the field in the transmit CRC. ``cond[1]`` sends it raw, without bit
        stuffing. ``cond[2]`` marks it as an 8b/10b control character (a K code; its
        length must be 8).
@@ -395,8 +407,9 @@ Sequencer timing
      - Arms the response monitor (see below) with ``operand``.
    * - 9
      - ``DRIVE``
-     - Queues a change of the lanes' drive state: ``operand[7:0]`` is the enable of engine
-       lanes 7 to 0 and ``operand[15:8]`` their idle level.
+     - Queues a change of the lanes' drive state. Bits 7:0 of the source that
+       ``target[7:6]`` selects, as for ``FIELD``, are the enable of engine lanes 7 to 0 and
+       bits 15:8 their idle level.
    * - 10
      - ``COUNT``
      - Loads the loop counter with ``operand[15:0]``.
@@ -455,7 +468,9 @@ Sequencer timing
        holds headers (5 for an engine that is served at once)
    * - 9
      - ``TX_IDLE``
-     - no stream word is queued and every lane has sent its last bit
+     - no stream word is queued and every lane has sent its last bit. It is true from the
+       cycle in which the last bit, a stuffed 0 or the second Manchester half included, is
+       presented at ``lane_data``
    * - 10
      - ``RESPONSE``
      - any of ACK, NAK, ERROR, TIMEOUT or MATCH is set
@@ -501,6 +516,8 @@ Bit stream and line codes
    queued. A lane can idle between queued words only after a word that begins and ends
    inside one chunk, which needs a word shorter than ``W`` bits.
 
+   After ``LINE.width`` changes while the engine runs, the lane that takes the next bit is free.
+
    With ``LINE.stuff`` set (not with 8b/10b), a lane inserts a 0 after five consecutive
    1 data bits, before NRZI or Manchester coding. Raw fields are not stuffed, and their bits neither count
    towards the run of ones nor end it. The stuffed 0 follows the fifth 1 at once, also at the
@@ -533,7 +550,8 @@ Response monitor
    * Sample mode (``operand[31]`` = 1): in the ``D``-th cycle after the ``ARM`` (``D`` =
      ``operand[30:24]``, 0 meaning the first cycle), the sample of engine lane
      ``RX_CFG.ack_lane`` sets ACK if it equals ``RX_CFG.ack_level``, NAK if it is the other
-     logic level, and ERROR if it is an invalid level.
+     logic level, and ERROR if it is an invalid level. ``RX_CFG.ack_lane`` may name any of
+     the eight engine lanes, also one at or above ``W``.
    * Match mode (``operand[31]`` = 0): each cycle the group is shifted into a 32-bit history,
      lane 0's sample first. MATCH sets in the cycle when ``(history & RX_MASK) == (RX_PATTERN &
      RX_MASK)``. An invalid level on an active lane sets ERROR. After MATCH, the following
@@ -672,8 +690,10 @@ writes take whole words.
 Every register lives in the core domain. Each request crosses the bridge once, at the
 ``clk_core`` edge after the ``clk_axi`` edge that launched it, and each response is held
 until a ``clk_axi`` edge has taken it. A write and a read that reach the core side in the
-same cycle are performed write first. A write is complete, and its effect visible to the
-engines, before its B response is given.
+same cycle are performed write first. Requests are performed one at a time, so a write that
+reaches the core side while a payload window read waits for its bank is performed after that
+read. A write is complete, and its effect visible to the engines, before its B response is
+given.
 
 Register map
 ------------
@@ -800,20 +820,23 @@ Register map
      - ``STATUS``
      - RO, bit 10 W1C
      - 0
-     - ``[7:0]`` program counter, ``[8]`` halted, ``[9]`` bad_op, ``[10]`` capture_lost,
+     - ``[7:0]`` address of the word in the microword register (the executing or stalled
+       word), ``[8]`` halted, ``[9]`` bad_op, ``[10]`` capture_lost,
        ``[11]`` current frame held, ``[16:12]`` flags ACK, NAK, ERROR, TIMEOUT, MATCH;
        writing 1 to bit 10 clears capture_lost (see Access rules)
    * - 0x30
      - ``EVENT``
      - W1C
      - 0
-     - ``[7:0]`` set by ``SIGNAL``; writing 1 clears a bit
+     - ``[7:0]`` set by ``SIGNAL``; writing 1 clears a bit. A ``SIGNAL`` and a clear of the
+       same bit in one cycle leave it set.
    * - 0x34
      - ``QUEUE``
      - RO
-     - 0
-     - ``[7:0]`` headers queued, ``[23:16]`` free transmit words divided by 4 (saturating
-       at 255)
+     - the free transmit words divided by 4 in ``[23:16]``, that is ``T/4`` with ``T``
+       from the Engine regions table of section Payload store (0x0040_0000 at four engines)
+     - ``[7:0]`` headers queued, the one in the head register included, ``[23:16]`` free
+       transmit words divided by 4 (saturating at 255)
    * - 0x38
      - ``CAPTURE_PTR``
      - RO
@@ -846,7 +869,8 @@ Access rules
      every loss up to the clear.
    * The payload window can only be read. A write there is answered SLVERR. A read competes
      with the engines at the lowest priority and waits for a free bank cycle, with no upper
-     bound while the bank is fully loaded.
+     bound while the bank is fully loaded. A read of a payload word that the descriptor port
+     is writing returns the old or the new word.
    * A read-write register reads back the bits that it holds, as last written with the byte
      strobes applied, and 0 in every bit that its row does not name. A read-only register
      reads its current value in the same way.
