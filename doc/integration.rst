@@ -131,8 +131,10 @@ the following rules.
 * ``desc_valid``, ``desc_first`` and ``desc_data`` stay stable until the word is taken.
 
 ``desc_ready`` can still fall briefly for a payload word while a bank's write buffer is
-full. When an engine is stopped, the frame that it holds is released once its payload
-reads have returned, and its ``desc_room`` bit then reflects the freed words. Headers
+full, and for a header with ``words`` = 0 or the last payload word of a frame while four
+finished frames wait for their payload words to reach their banks. When an engine is
+stopped, the frame that it holds is released once its payload reads have returned, and its
+``desc_room`` bit then reflects the freed words. Headers
 still queued for a stopped engine wait for its restart. A frame cut by a core reset is
 discarded up to the next header, so the source restarts with a header after the reset.
 Framing errors are counted and do not hold the port. The header format and the error
