@@ -1193,7 +1193,9 @@ lanes, with replies from a modelled device. It prints ``FIGURE lane_bits_per_cyc
 the encoded frame bits on all lanes divided by the cycles of the measurement window, and
 ``FIGURE lane_bits_peak P``, the number of lanes mapped in the run (8 per engine, at most
 64, with the engine count taken from the ``ID`` register). At 4 engines ``P`` is 32. The
-goal is ``X / P`` at least 0.95. The same run gives the activity for power analysis.
+goal is ``X / P`` at least 0.95. The goal applies at the product's four engines. At nine
+engines, with 64 lanes, the ratio is 0.875. The same run gives the activity for power
+analysis.
 
 Three rates of the design bound the frames with which the goal can be reached.
 
