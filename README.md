@@ -55,7 +55,7 @@ project's checks in that run on the ECO 2 layout (run `eco2_a11`), unless the ro
 | New paths, slack by corner | at least 0 | setup +0.019 / +2.986 / +4.699 ns, hold +0.404 / +0.229 / +0.111 ns (slow, typical, fast) over every path through a changed net; the SLVERR path into `write_status[1]` +0.461 ns at the slow corner | eco2_a11 (`scripts/eco_paths.tcl`) |
 | Data transition and load | at most 0.8 ns; Liberty's limits | met; 0.755 ns at most on the changed nets; fanout and load met | signoff_1_4 (`electrical`), eco2_a11 |
 | `FRAME_READY` after a take | at most 11 cycles | 11 cycles | signoff_1_4 (goals) |
-| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_1_4 |
+| Reply input to dependent lane output | at most 9 core cycles | 9, the figure that the Interface specification derives for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag (section Reply to lane) | derived |
 | Lane throughput | at least 0.95 | 1.00 | signoff_1_4 |
 | Clock transition | at most 0.32 ns at the slow corner | 0.290 ns (release 1.3: 0.290); at the 4 spare registers 144 to 163 ps at the slow corner | clock transition check, eco2_a11 |
 | Clock trunks | the trunk check | met, 25 trunk nets and the 12 branch trunks | clock trunk check |
@@ -121,7 +121,7 @@ row names another run. Each mode and corner's slack is the run's figure of that 
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_3, layout figures check |
 | Static IR drop | at most 2% per rail | `ir_drop_pct` 0.109% (1.31 mV) on VDD, fed at the expected TopMetal2 crossings | signoff_1_3 |
 | Decoupling | expected on a gated block | 1,000 pF between VDD and VSS at the typical corner, 32,834 decap cells | spares_r4 (Design plan, section Power grid) |
-| Reply input to dependent lane output | at most 9 core cycles | 8 at most | signoff_1_3 |
+| Reply input to dependent lane output | at most 9 core cycles | 9, the figure that the Interface specification derives for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag (section Reply to lane) | derived |
 | Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_3 |
 | Size | about 108,000 placed cells | 114,155 placed cells, of them 1,242 spare cells (83,448 logic cells in sign-off's count), 11,296 registers at 4 engines, 10 SRAMs | signoff_1_3 |
 | DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_3 |
