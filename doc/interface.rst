@@ -326,7 +326,10 @@ reads have returned, and sets its lanes to the idle state below. A partial captu
 dropped, and ``CAPTURE_PTR`` counts whole words. A stopped engine keeps its program counter,
 flags, ``STATUS`` and ``CAPTURE_PTR`` until it is started again, and its transmit ring position, so the next ``FRAME``
 after a restart takes the next queued header. An engine must stay stopped for at least 8
-cycles before it is started again.
+cycles before it is started again. Let ``x`` be the core cycle after the one that begins at the
+``clk_axi`` edge launching the ``ENGINE_RUN`` write. After a start the first microword
+executes in cycle ``x + 4``, and after a stop the lanes show the idle state from cycle
+``x + 4``.
 
 Sequencer timing
    The sequencer issues one microword per cycle. The microword register holds the word
