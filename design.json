@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=turnaround",
       "+test=lines",
-      "+test=sequencer",
+      "+test=sequencer,lane_timing",
       "+test=axi",
       "+test=retry",
       "+test=descriptor",

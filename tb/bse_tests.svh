@@ -3000,8 +3000,727 @@
       fail($sformatf("unknown test %s", only));
   endtask
 
-  task automatic run_test(string name);
+  // cycle-exact lane timing
+  // The lane model above matches the order of the bits and lets idle cycles pass. These runs record
+  // every cycle of one engine's lanes and compare it with the stream dealt one chunk a cycle, from the
+  // first bit on, which holds while every word is queued in time and none is shorter than W bits.
+  bit timing_record;
+  int timing_engine;
+  bit [7:0] timing_data[$];
+  bit [7:0] timing_enable[$];
+  longint timing_first_cycle;
+
+  // expected stream, before it is dealt, and each lane's bits after stuffing
+  bit timing_stream[$];
+  bit timing_stream_raw[$];
+  bit [31:0] timing_crc;
+  bit [31:0] timing_poly;
+  int timing_crc_width;
+  bit [31:0] timing_crc_xor;
+  bit timing_lane[8][$];
+  int timing_source[8][$];
+  int timing_most_held;
+
+  initial begin
+    timing_record = 1'b0;
+    timing_engine = 0;
+    timing_first_cycle = 0;
+    timing_crc = 32'h0;
+    timing_poly = 32'h0;
+    timing_crc_width = 32;
+    timing_crc_xor = 32'h0;
+    timing_most_held = 0;
+  end
+
+  always @(negedge clk_core)
+    if (timing_record) begin
+      if (timing_data.size() == 0)
+        timing_first_cycle = cycle;
+      timing_data.push_back(lane_data[8 * timing_engine +: 8]);
+      timing_enable.push_back(lane_enable[8 * timing_engine +: 8]);
+    end
+
+  function automatic void timing_start(bit [31:0] poly = 32'h0, int width = 32, bit [31:0] init = 32'h0,
+                                       bit [31:0] xor_value = 32'h0);
+    timing_stream.delete();
+    timing_stream_raw.delete();
+    timing_poly = poly & crc_mask(width);
+    timing_crc_width = width;
+    timing_crc = init & crc_mask(width);
+    timing_crc_xor = xor_value;
+  endfunction
+
+  function automatic void timing_bits(int length, bit [63:0] value, bit crc = 0, bit raw = 0);
+    for (int i = length - 1; i >= 0; i--) begin
+      timing_stream.push_back(value[i]);
+      timing_stream_raw.push_back(raw);
+      if (crc)
+        timing_crc = crc_step(timing_crc, value[i], timing_poly, timing_crc_width);
+    end
+  endfunction
+
+  // a FIELD word with the same bits in the program and the expected stream
+  function automatic void timing_field(ref bit [47:0] m[$], input int length, input bit [31:0] value,
+                                       input bit crc = 0, input bit raw = 0);
+    m.push_back(i_field(length, value, SRC_OPERAND, crc, raw));
+    timing_bits(length, value, crc, raw);
+  endfunction
+
+  function automatic void timing_crc_word(ref bit [47:0] m[$]);
+    m.push_back(i_crc());
+    timing_bits(timing_crc_width, (timing_crc ^ timing_crc_xor) & crc_mask(timing_crc_width));
+  endfunction
+
+  function automatic void timing_payload(frame_t f, bit crc = 0);
+    foreach (f.payload[i])
+      timing_bits(64, f.payload[i], crc);
+  endfunction
+
+  // bit k to lane k mod W; a stuffed 0 after five 1 data bits that are not raw
+  function automatic void timing_deal(int width, bit stuff);
+    int ones[8];
+    int stuffed[8];
+    for (int i = 0; i < 8; i++) begin
+      timing_lane[i].delete();
+      timing_source[i].delete();
+      ones[i] = 0;
+      stuffed[i] = 0;
+    end
+    timing_most_held = 0;
+    foreach (timing_stream[k]) begin
+      int i;
+      i = k % width;
+      timing_lane[i].push_back(timing_stream[k]);
+      timing_source[i].push_back(k);
+      if (stuff && !timing_stream_raw[k]) begin
+        ones[i] = timing_stream[k] ? ones[i] + 1 : 0;
+        if (ones[i] == 5) begin
+          timing_lane[i].push_back(1'b0);
+          timing_source[i].push_back(-1);
+          ones[i] = 0;
+          stuffed[i]++;
+          if (stuffed[i] > timing_most_held)
+            timing_most_held = stuffed[i];
+        end
+      end
+    end
+  endfunction
+
+  // levels from cycle index from to to, "." where the drive is off
+  function automatic string timing_picture(int lane, int from, int to, bit expected, int anchor, bit [7:0] enable,
+                                           bit [7:0] idle);
+    string text;
+    int k;
+    text = "";
+    for (int t = from; t <= to && t < timing_data.size(); t++) begin
+      k = t - anchor;
+      if (expected) begin
+        if (!enable[lane])
+          text = {text, "."};
+        else if (k >= 0 && k < timing_lane[lane].size())
+          text = {text, timing_lane[lane][k] ? "1" : "0"};
+        else
+          text = {text, idle[lane] ? "1" : "0"};
+      end else if (!timing_enable[t][lane])
+        text = {text, "."};
+      else
+        text = {text, timing_data[t][lane] ? "1" : "0"};
+    end
+    return text;
+  endfunction
+
+  function automatic string timing_expected_text(int lane, int k, bit [7:0] idle);
+    if (k < 0 || k >= timing_lane[lane].size())
+      return $sformatf("its idle level %0d", idle[lane]);
+    if (timing_source[lane][k] < 0)
+      return "a stuffed 0";
+    return $sformatf("stream bit %0d = %0d", timing_source[lane][k], timing_lane[lane][k]);
+  endfunction
+
+  // Lanes in exact are compared in every cycle. The others may idle between their bits, which is then
+  // told apart from a bit by its level, so their bits must differ from their idle level. Cycles are
+  // named from c, three cycles before lane 0 leaves its idle level, which is the cycle of the first
+  // stream word when it finds the buffer and the field expander empty.
+  function automatic void timing_check(string what, bit [7:0] enable, bit [7:0] idle, bit idle_before,
+                                       bit [7:0] exact = 8'hFF);
+    int anchor;
+    int longest;
+    int count;
+    int k;
+    bit data;
+    bit on;
+    bit expect_data;
+    bit reported;
+    string others;
+    int first;
+    int from;
+
+    reported = 1'b0;
+    count = timing_data.size();
+    anchor = -1;
+    for (int t = 0; t < count; t++)
+      if (timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
+        anchor = t;
+        break;
+      end
+    if (timing_lane[0].size() == 0 || timing_lane[0][0] == idle[0])
+      fail($sformatf("%s: bench: lane 0's first bit must differ from its idle level", what));
+    if (anchor < 0) begin
+      fail($sformatf("%s: lane 0 never left its idle level", what));
+      return;
+    end
+    longest = 0;
+    for (int i = 0; i < 8; i++)
+      if (timing_lane[i].size() > longest)
+        longest = timing_lane[i].size();
+    note($sformatf("%s: first bit in cycle %0d (c+3), %0d cycles of bits expected, %0d recorded after it", what,
+                   timing_first_cycle + anchor, longest, count - anchor));
+    if (anchor + longest + 4 > count)
+      fail($sformatf("%s: bench: the record ends before the last bit", what));
+
+    // one failure a case, for its first differing lane; the other lanes are listed
+    others = "";
+    for (int i = 0; i < 8; i++) begin
+      if (exact[i]) begin
+        first = (idle_before && anchor > 0) ? anchor - 1 : anchor;
+        for (int t = first; t < count; t++) begin
+          k = t - anchor;
+          data = timing_data[t][i];
+          on = timing_enable[t][i];
+          expect_data = (k >= 0 && k < timing_lane[i].size()) ? timing_lane[i][k] : idle[i];
+          if (data !== expect_data || on !== enable[i]) begin
+            if (reported) begin
+              others = {others, $sformatf(" %0d (c+%0d)", i, k + 3)};
+              break;
+            end
+            reported = 1'b1;
+            fail($sformatf("%s: engine lane %0d in cycle %0d (c+%0d) shows data %0d enable %0d, expected %s with enable %0d",
+                           what, i, timing_first_cycle + t, k + 3, data, on, timing_expected_text(i, k, idle),
+                           enable[i]));
+            from = (t - 4 > first) ? t - 4 : first;
+            note($sformatf("%s: lane %0d from c+%0d, seen     %s", what, i, from - anchor + 3,
+                           timing_picture(i, from, from + 63, 1'b0, anchor, enable, idle)));
+            note($sformatf("%s: lane %0d from c+%0d, expected %s", what, i, from - anchor + 3,
+                           timing_picture(i, from, from + 63, 1'b1, anchor, enable, idle)));
+            break;
+          end
+        end
+      end else begin
+        // in order, each bit once, idle cycles between them
+        int position;
+        position = 0;
+        for (int t = anchor; t < count; t++) begin
+          data = timing_data[t][i];
+          on = timing_enable[t][i];
+          if (on !== enable[i]) begin
+            fail($sformatf("%s: engine lane %0d in cycle %0d shows enable %0d", what, i, timing_first_cycle + t, on));
+            break;
+          end
+          if (position < timing_lane[i].size() && data === timing_lane[i][position])
+            position++;
+          else if (data !== idle[i]) begin
+            fail($sformatf("%s: engine lane %0d in cycle %0d (c+%0d) shows %0d, expected %s or its idle level",
+                           what, i, timing_first_cycle + t, t - anchor + 3, data,
+                           timing_expected_text(i, position, idle)));
+            break;
+          end
+        end
+        if (position != timing_lane[i].size())
+          fail($sformatf("%s: engine lane %0d sent %0d of its %0d bits", what, i, position, timing_lane[i].size()));
+      end
+    end
+    if (others != "")
+      note($sformatf("%s: engine lanes that differ too:%s", what, others));
+  endfunction
+
+  typedef struct {
+    string what;
+    int width;
+    bit stuff;
+    bit [7:0] enable;
+    bit [7:0] idle;
+    bit idle_before;
+    bit [7:0] exact;
+    bit crc;
+    bit [31:0] poly;
+    int crc_width;
+    bit [31:0] init;
+    bit [31:0] xor_value;
+  } timing_case_t;
+
+  function automatic timing_case_t timing_setup(string what, int width, bit [7:0] idle, bit stuff = 0,
+                                                bit idle_before = 1);
+    timing_case_t c;
+    c.what = what;
+    c.width = width;
+    c.stuff = stuff;
+    c.enable = 8'hFF >> (8 - width);
+    c.idle = idle;
+    c.idle_before = idle_before;
+    c.exact = 8'hFF;
+    c.crc = 1'b0;
+    c.poly = 32'h0;
+    c.crc_width = 32;
+    c.init = 32'h0;
+    c.xor_value = 32'h0;
+    timing_start();
+    return c;
+  endfunction
+
+  function automatic void timing_crc_setup(ref timing_case_t c, input bit [31:0] poly, input int width,
+                                           input bit [31:0] init, input bit [31:0] xor_value);
+    c.crc = 1'b1;
+    c.poly = poly;
+    c.crc_width = width;
+    c.init = init;
+    c.xor_value = xor_value;
+    timing_start(poly, width, init, xor_value);
+  endfunction
+
+  // one program on engine 0, recorded from its start until its lanes are done
+  task automatic timing_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
+    if (c.crc)
+      set_crc(0, c.poly, c.crc_width, c.init, c.xor_value);
+    set_line(0, CODE_NRZ, c.width, c.stuff);
+    load_program(0, m, 0, 0);
+    if (f != null) begin
+      send_frame(f);
+      wait_desc_idle();
+      tick(20);
+    end
+    timing_deal(c.width, c.stuff);
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    wait_lanes_done(8'h01, 20000, c.what);
+    tick(16);
+    timing_record = 1'b0;
+    timing_check(c.what, c.enable, c.idle, c.idle_before, c.exact);
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  // fields of the given lengths with random bits; the first of the stream begins with a 1
+  function automatic void timing_fields(ref bit [47:0] m[$], input int lengths[$], input bit crc = 0);
+    bit [31:0] value;
+    foreach (lengths[n]) begin
+      value = $urandom;
+      if (timing_stream.size() == 0)
+        value[lengths[n] - 1] = 1'b1;
+      timing_field(m, lengths[n], value, crc);
+    end
+  endfunction
+
+  // the head of a timing program: drive state, a CRC restart, and a wait until the drive state shows
+  function automatic void timing_head(ref bit [47:0] m[$], input timing_case_t c);
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_crc_init());
+    m.push_back(i_wait(C_TX_IDLE));
+  endfunction
+
+  function automatic void timing_tail(ref bit [47:0] m[$]);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_halt());
+  endfunction
+
+  // two stream words dealt into one chunk, at 2, 4 and 8 lanes, and CRC words whose width is no
+  // multiple of W
+  localparam int CHUNK_CASES = 6;
+
+  function automatic timing_case_t chunk_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("chunks, 2 lanes, FIELD 3 and FIELD 3", 2, 8'h00);
+        timing_head(m, c);
+        timing_field(m, 3, 32'b111);
+        timing_field(m, 3, 32'b111);
+      end
+      1: begin
+        c = timing_setup("chunks, 4 lanes, fields of 4 to 32 bits", 4, 8'h0A);
+        timing_head(m, c);
+        timing_fields(m, '{5, 7, 4, 9, 6, 13, 32, 11, 5});
+      end
+      2: begin
+        c = timing_setup("chunks, 8 lanes, fields of 8 to 30 bits", 8, 8'h5A);
+        timing_head(m, c);
+        timing_fields(m, '{9, 13, 8, 17, 11, 30, 8, 23, 15, 12});
+      end
+      3: begin
+        c = timing_setup("chunks, 4 lanes, CRC of 5 bits between fields", 4, 8'h06);
+        timing_crc_setup(c, 32'h05, 5, 32'h1F, 32'h1F);
+        timing_head(m, c);
+        timing_fields(m, '{6}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{7, 9}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{5});
+      end
+      4: begin
+        c = timing_setup("chunks, 8 lanes, CRC of 12 bits after fields", 8, 8'hC2);
+        timing_crc_setup(c, 32'h80F, 12, 32'h0, 32'h5A5);
+        timing_head(m, c);
+        timing_fields(m, '{20}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{10, 8}, 1'b1);
+        timing_crc_word(m);
+      end
+      default: begin
+        // the CRC word comes first, and its first bit, bit 16 of CRC_INIT ^ CRC_XOR, is 1
+        c = timing_setup("chunks, 2 lanes, CRC of 17 bits first and after fields", 2, 8'h02);
+        timing_crc_setup(c, 32'h1_685B, 17, 32'h1_0001, 32'h0);
+        timing_head(m, c);
+        timing_crc_word(m);
+        timing_fields(m, '{3, 5}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{2});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  task automatic test_lane_chunks();
+    bit [47:0] m[$];
+    timing_case_t c;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < CHUNK_CASES; n++) begin
+      c = chunk_case(n, m);
+      timing_run(c, m);
+    end
+  endtask
+
+  // a frame taken about 80 cycles before its PAYLOAD; the first two words wait in the engine
+  localparam int PAYLOAD_CASES = 9;
+
+  function automatic timing_case_t payload_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    int width;
+    int words;
+    bit ones;
+    bit [1:0] source;
+    int length;
+    int copies;
+    ones = 1'b0;
+    source = SRC_OPERAND;
+    length = 8;
+    copies = 1;
+    words = 3;
+    case (n)
+      0: begin c.what = "payload, 4 lanes, after FIELD 8"; width = 4; ones = 1'b1; end
+      1: begin c.what = "payload, 1 lane, after FIELD 8"; width = 1; ones = 1'b1; end
+      2: begin c.what = "payload, 8 lanes, after FIELD 8"; width = 8; ones = 1'b1; end
+      3: begin c.what = "payload, 8 lanes, after the tag"; width = 8; source = SRC_TAG; length = 16; end
+      4: begin c.what = "payload, 8 lanes, 6 words after the value"; width = 8; words = 6; source = SRC_VALUE;
+        length = 32; end
+      5: begin c.what = "payload, 4 lanes, 4 words after FIELD 7"; width = 4; words = 4; length = 7; end
+      6: begin c.what = "payload, 2 lanes, 5 words after FIELD 5"; width = 2; words = 5; length = 5; end
+      7: begin c.what = "payload, 8 lanes, 5 words sent twice"; width = 8; words = 5; copies = 2; end
+      default: begin c.what = "payload, 1 lane, 3 words sent twice"; width = 1; copies = 2; end
+    endcase
+    c = timing_setup(c.what, width, 8'h00);
+    f = make_frame(0, words);
+    f.tag[15] = 1'b1;
+    f.value[31] = 1'b1;
+    if (ones)
+      foreach (f.payload[i])
+        f.payload[i] = '1;
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_frame());
+    m.push_back(i_count(40));
+    m.push_back(i_loop(8'd3));
+    m.push_back(i_nop());
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(length, 32'hFFFF_FFFF, source));
+    case (source)
+      SRC_TAG: timing_bits(length, {48'h0, f.tag});
+      SRC_VALUE: timing_bits(length, {32'h0, f.value});
+      default: timing_bits(length, 64'hFFFF_FFFF);
+    endcase
+    for (int i = 0; i < copies; i++) begin
+      m.push_back(i_payload());
+      timing_payload(f);
+    end
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // PAYLOAD after other bits of the frame, at 1, 2, 4 and 8 lanes
+  task automatic test_payload_follow();
+    bit [47:0] m[$];
+    timing_case_t c;
+    frame_t f;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < PAYLOAD_CASES; n++) begin
+      c = payload_case(n, m, f);
+      timing_run(c, m, f);
+    end
+    reg_check(A_FRAME_ERRORS, 0, 32'hFFFF_FFFF, "FRAME_ERRORS after the payload cases");
+  endtask
+
+  // lanes with stuffed bits behind the others
+  localparam int STUFF_CASES = 3;
+
+  function automatic timing_case_t stuff_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    bit lanes[4][$];
+    bit [31:0] value;
+    m.delete();
+    case (n)
+      0: begin
+        // lane 0 gets only ones and falls 25 bits behind, lane 1 only zeros
+        c = timing_setup("stuffing, 2 lanes, lane 0 behind", 2, 8'h02, 1'b1, 1'b0);
+        m.push_back(i_drive(c.enable, c.idle));
+        for (int i = 0; i < 8; i++)
+          timing_field(m, 32, 32'hAAAA_AAAA);
+        timing_field(m, 2, 32'h0);
+      end
+      1: begin
+        // four lanes: all ones, runs of six, random and all zeros
+        c = timing_setup("stuffing, 4 lanes, two lanes behind", 4, 8'h08, 1'b1, 1'b0);
+        m.push_back(i_drive(c.enable, c.idle));
+        for (int i = 0; i < 64; i++) begin
+          lanes[0].push_back(1'b1);
+          lanes[1].push_back(i % 7 != 6);
+          lanes[2].push_back(1'($urandom));
+          lanes[3].push_back(1'b0);
+        end
+        for (int i = 0; i < 8; i++) begin
+          for (int b = 0; b < 32; b++)
+            value[31 - b] = lanes[b % 4][8 * i + b / 4];
+          timing_field(m, 32, value);
+        end
+        timing_field(m, 4, 32'h0);
+      end
+      default: begin
+        // lane 0 falls 64 bits behind, so the stream waits for it, and lane 1 may idle at its level 1
+        c = timing_setup("stuffing, 2 lanes, lane 0 holds 32 bits", 2, 8'h02, 1'b1, 1'b0);
+        c.exact = 8'hFD;
+        m.push_back(i_drive(c.enable, c.idle));
+        for (int i = 0; i < 20; i++)
+          timing_field(m, 32, 32'hAAAA_AAAA);
+        timing_field(m, 2, 32'h0);
+      end
+    endcase
+    m.push_back(i_halt());
+    return c;
+  endfunction
+
+  task automatic test_stuff_lanes();
+    bit [47:0] m[$];
+    timing_case_t c;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < STUFF_CASES; n++) begin
+      c = stuff_case(n, m);
+      timing_deal(c.width, c.stuff);
+      if (c.exact == 8'hFF && timing_most_held >= 32)
+        fail($sformatf("%s: bench: a lane would hold 32 bits", c.what));
+      timing_run(c, m);
+    end
+  endtask
+
+  // a second PAYLOAD of the frame finds room in the command buffer, so the words after it go on
+  task automatic test_payload_queue();
+    bit [47:0] m[$];
+    bit [31:0] value;
+    frame_t f;
+    longint written;
+    longint event_seen[2];
+    int stuck_reads;
+    int stray_reads;
+    int wait_reads;
+    int wait_address;
+    int second_payload;
+    int event_bound;
+
+    wait_address = 7;
+    second_payload = 3;
+    event_bound = 40;
+    power_on();
+    map_identity(0, 0);
+    f = make_frame(0, 8);
+    f.payload[0][63] = 1'b1;
+    timing_start();
+    m.delete();
+    m.push_back(i_drive(8'h01, 8'h00));
+    m.push_back(i_frame());
+    m.push_back(i_payload());
+    m.push_back(i_payload());
+    m.push_back(i_signal(8'h01));
+    m.push_back(i_field(12, 32'hA5C));
+    m.push_back(i_signal(8'h02));
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_halt());
+    timing_payload(f);
+    timing_payload(f);
+    timing_bits(12, 32'hA5C);
+    set_line(0, CODE_NRZ, 1);
+    load_program(0, m, 0, 0);
+    timing_deal(1, 1'b0);
+    send_frame(f);
+    wait_desc_idle();
+    tick(20);
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    written = cycle;
+    event_seen = '{-1, -1};
+    stuck_reads = 0;
+    stray_reads = 0;
+    wait_reads = 0;
+    // EVENT alone at first, so that the bound is met by a read of its own
+    while (cycle < written + event_bound && event_seen[1] < 0) begin
+      reg_read(engine_reg(0, R_EVENT), value);
+      for (int b = 0; b < 2; b++)
+        if (value[b] && event_seen[b] < 0)
+          event_seen[b] = cycle;
+    end
+    while (cycle < written + 600) begin
+      reg_read(engine_reg(0, R_EVENT), value);
+      for (int b = 0; b < 2; b++)
+        if (value[b] && event_seen[b] < 0)
+          event_seen[b] = cycle;
+      reg_read(engine_reg(0, R_STATUS), value);
+      if (value[7:0] == second_payload && cycle > written + event_bound) begin
+        if (stuck_reads == 0)
+          fail($sformatf("payload queue: STATUS.pc reads %0d, the second PAYLOAD, %0d cycles after the start",
+                         second_payload, cycle - written));
+        stuck_reads++;
+      end
+      if (event_seen[1] >= 0 && value[7:0] == wait_address)
+        wait_reads++;
+      else if (event_seen[1] >= 0) begin
+        if (stray_reads == 0)
+          fail($sformatf("payload queue: STATUS.pc reads %0d after EVENT bit 1 was set, expected the WAIT at %0d",
+                         value[7:0], wait_address));
+        stray_reads++;
+      end
+    end
+    for (int b = 0; b < 2; b++)
+      if (event_seen[b] < 0 || event_seen[b] > written + event_bound)
+        fail($sformatf("payload queue: EVENT bit %0d first read as 1 %0d cycles after the ENGINE_RUN write's response, expected within %0d",
+                       b, event_seen[b] < 0 ? -1 : event_seen[b] - written, event_bound));
+    note($sformatf("payload queue: EVENT bits 0 and 1 read as 1 after %0d and %0d cycles, %0d STATUS reads at the second PAYLOAD, %0d at the WAIT",
+                   event_seen[0] - written, event_seen[1] - written, stuck_reads, wait_reads));
+    if (wait_reads == 0)
+      fail("payload queue: no STATUS read showed the sequencer at its WAIT while the payload was sent");
+    wait_lanes_done(8'h01, 20000, "payload queue");
+    tick(16);
+    timing_record = 1'b0;
+    timing_check("payload queue, 1 lane, 8 words twice and a field", 8'h01, 8'h00, 1'b0);
+    reg_check(engine_reg(0, R_STATUS), 32'h0000_0100, 32'h0000_0100, "STATUS after the payload queue program");
+    reg_check(engine_reg(0, R_EVENT), 32'h03, 32'hFF, "EVENT after the payload queue program");
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  // lane timing parts, each in a process of its own like the ECO 2 runs
+  localparam int TIMING_PARTS = 4;
+  bit [TIMING_PARTS-1:0] timing_part_start;
+  bit [TIMING_PARTS-1:0] timing_part_done;
+
+  initial begin
+    timing_part_start = '0;
+    timing_part_done = '0;
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (timing_part_start[0]);
+      test_lane_chunks();
+      timing_part_done[0] = 1'b1;
+      wait (!timing_part_start[0]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (timing_part_start[1]);
+      test_payload_follow();
+      timing_part_done[1] = 1'b1;
+      wait (!timing_part_start[1]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (timing_part_start[2]);
+      test_stuff_lanes();
+      timing_part_done[2] = 1'b1;
+      wait (!timing_part_start[2]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (timing_part_start[3]);
+      test_payload_queue();
+      timing_part_done[3] = 1'b1;
+      wait (!timing_part_start[3]);
+    end
+  end
+
+  function automatic int timing_part(string name);
+    string parts[TIMING_PARTS];
+    parts = '{"lane_chunks", "payload_follow", "stuff_lanes", "payload_queue"};
+    foreach (parts[i])
+      if (parts[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  // every part, with both resets between them, or one
+  task automatic test_lane_timing(int only);
+    bit started;
+    started = 1'b0;
+    for (int i = 0; i < TIMING_PARTS; i++) begin
+      if (only >= 0 && only != i)
+        continue;
+      if (started)
+        reset_both();
+      started = 1'b1;
+      timing_part_done[i] = 1'b0;
+      timing_part_start[i] = 1'b1;
+      wait (timing_part_done[i]);
+      timing_part_start[i] = 1'b0;
+    end
+  endtask
+
+  // one run or a comma-separated list of runs, with both resets between them
+  task automatic run_test(string list);
+    string names[$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0)
+        reset_both();
+      run_one_test(names[n]);
+    end
+  endtask
+
+  task automatic run_one_test(string name);
     case (name)
+      "lane_timing": test_lane_timing(-1);
+      "lane_chunks", "payload_follow", "stuff_lanes", "payload_queue": test_lane_timing(timing_part(name));
       "workload": test_workload();
       "turnaround": test_turnaround();
       "lines": test_lines();
