@@ -527,8 +527,9 @@ Bit stream and line codes
    1 data bits, before NRZI or Manchester coding. Raw fields are not stuffed, and their bits neither count
    towards the run of ones nor end it. The stuffed 0 follows the fifth 1 at once, also at the
    end of a field. Lanes whose bits are stuffed fall behind the others. Each lane holds up to
-   32 bits that wait for their cycle, and a lane that is ahead does not wait for a lane behind
-   it while that lane holds fewer than 32. When a lane holds 32, the stream waits for it.
+   32 bits that wait for their cycle, its stuffed 0s included, and a lane that is ahead does
+   not wait for a lane behind it while that lane holds 30 or fewer. While a lane holds more,
+   the stream waits for it.
 
    A ``DRIVE`` word takes effect at the lanes in order with the bits around it: its enable and
    idle level appear in the first cycle after the last bit queued before it has been presented.

@@ -134,7 +134,7 @@ module field_expander
   logic head_done;
 
   logic [31:0] crc;
-  logic [31:0] crc_after_a;
+  logic [31:0] crc_next;
   logic [31:0] crc_word;
   logic init_now;
   logic a_included;
@@ -217,15 +217,15 @@ module field_expander
   // next stream word after the current one
   // A payload word comes from the head words while its index is 0 or 1 and from the read
   // queue after that.
-  assign crc_after_a = crc_advance(crc, a_bits, current_crc ? a_count : 4'd0, crc_steps);
-  assign crc_word = (head.init ? crc_init_aligned : crc_after_a) ^ crc_xor_aligned;
+  // A CRC word's own bits never enter the CRC, so in the cycle that it is taken the advanced
+  // value holds exactly the bits ahead of it.
+  assign crc_word = (head.init ? crc_init_aligned : crc_next) ^ crc_xor_aligned;
 
   always_comb begin
     item_ready = 1'b0;
     item_command = 1'b0;
     item_from_head = 1'b0;
     item_source = '0;
-    item_crc_bits = 8'd0;
     item_left = 7'd0;
     item_crc = current_crc;
     item_raw = current_raw;
@@ -261,8 +261,17 @@ module field_expander
         end
       endcase
     end
-    // the CRC word's own bits never enter the CRC, so it is left out of the CRC data
-    item_crc_bits = (item_command && head.kind == KIND_CRC) ? 8'd0 : item_source[63:56];
+  end
+
+  // CRC data of the next word, from a select that leaves the CRC word out
+  always_comb begin
+    if (words_left != 7'd0) begin
+      item_crc_bits = item_from_head ? head_word[word_index[0]][63:56] : payload_word[0][63:56];
+    end else if (head.kind == KIND_FIELD) begin
+      item_crc_bits = head.value[31:24];
+    end else begin
+      item_crc_bits = head_word[0][63:56];
+    end
   end
 
   // one chunk of up to chunk_width bits per cycle
@@ -357,13 +366,15 @@ module field_expander
   assign crc_data = a_included ? (a_bits | (b_included ? item_crc_bits >> a_count : 8'd0)) : item_crc_bits;
   assign crc_count = (a_included ? a_count : 4'd0) + (b_included ? b_count : 4'd0);
 
+  assign crc_next = crc_advance(init_now ? crc_init_aligned : crc, crc_data, crc_count, crc_steps);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= 32'd0;
     end else if (start) begin
       crc <= crc_init_aligned;
     end else if (run && accept && (init_now || crc_count != 4'd0)) begin
-      crc <= crc_advance(init_now ? crc_init_aligned : crc, crc_data, crc_count, crc_steps);
+      crc <= crc_next;
     end
   end
 

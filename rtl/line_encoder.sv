@@ -56,13 +56,11 @@ module line_encoder
   logic [2:0] position;
 
   logic [7:0][DEPTH-1:0] queue_bit;
-  logic [7:0][DEPTH-1:0] queue_raw;
   logic [7:0][4:0] queue_read;
   logic [7:0][4:0] queue_write;
   logic [7:0][5:0] queue_count;
   logic [7:0] half_pending;
   logic [7:0] half_bit;
-  logic [7:0] stuff_pending;
   logic [7:0][2:0] ones;
   logic [7:0] level;
 
@@ -70,18 +68,17 @@ module line_encoder
   logic [7:0] in_bit;
   logic [7:0] in_raw;
   logic [7:0] take;
-  logic [7:0] stuff_now;
+  logic [7:0] stuff_after;
   logic [7:0] from_queue;
-  logic [7:0] has_bit;
-  logic [7:0] bit_value;
-  logic [7:0] bit_raw;
+  logic [7:0] bypass;
   logic [7:0] send;
   logic [7:0] line_bit;
   logic [7:0] pop;
-  logic [7:0] push;
+  logic [7:0][1:0] push;
   logic [7:0] out;
   logic [7:0] room;
   logic [7:0] empty;
+  logic [7:0] queue_over;
 
   assign lanes = 4'd1 << line_width;
   assign lane_limit = 3'(lanes - 4'd1);
@@ -91,12 +88,12 @@ module line_encoder
   // acceptance of the field register
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      room[i] = queue_count[i] != 6'(DEPTH);
+      room[i] = queue_count[i] <= 6'(DEPTH - 2);
       empty[i] = queue_count[i] == 6'd0;
     end
   end
 
-  assign drained = &empty && stuff_pending == 8'd0 && half_pending == 8'd0 && gear_count == 5'd0;
+  assign drained = &empty && half_pending == 8'd0 && gear_count == 5'd0;
   assign data_ready = coded ? gear_count < 5'(lanes) : &room;
   assign field_ready = field_drive ? drained : data_ready;
   assign drive_accept = field_valid && field_drive && drained;
@@ -167,20 +164,19 @@ module line_encoder
   end
 
   // per-lane bit queue, stuffing and coding
-  // Each lane queues up to DEPTH bits, so that a lane held back by its stuffed bits does not
-  // stop the chunks for the others until its queue is full.
+  // A lane stuffs as its bits arrive and queues up to DEPTH line bits, the stuffed 0s among
+  // them, so that a lane held back by its stuffed bits does not stop the chunks for the others
+  // until its queue is nearly full. A chunk needs room for two bits on every lane.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      take[i] = !half_pending[i] && !stuff_pending[i];
-      stuff_now[i] = stuff_pending[i] && !half_pending[i];
+      take[i] = !half_pending[i];
+      stuff_after[i] = stuffing && in_valid[i] && !in_raw[i] && in_bit[i] && ones[i] == 3'd4;
       from_queue[i] = !empty[i];
-      has_bit[i] = take[i] && (from_queue[i] || in_valid[i]);
-      bit_value[i] = from_queue[i] ? queue_bit[i][queue_read[i]] : in_bit[i];
-      bit_raw[i] = from_queue[i] ? queue_raw[i][queue_read[i]] : in_raw[i];
-      send[i] = has_bit[i] || stuff_now[i];
-      line_bit[i] = !stuff_now[i] && bit_value[i];
+      bypass[i] = take[i] && !from_queue[i] && in_valid[i];
+      send[i] = take[i] && (from_queue[i] || in_valid[i]);
+      line_bit[i] = from_queue[i] ? queue_bit[i][queue_read[i]] : in_bit[i];
       pop[i] = take[i] && from_queue[i];
-      push[i] = in_valid[i] && !(take[i] && !from_queue[i]);
+      push[i] = in_valid[i] ? 2'(!bypass[i]) + 2'(stuff_after[i]) : 2'd0;
       case (line_code)
         LINE_MANCHESTER: out[i] = half_pending[i] ? half_bit[i] : (send[i] ? !line_bit[i] : idle_level[i]);
         LINE_NRZI: out[i] = send[i] ? (line_bit[i] ? level[i] : !level[i]) : idle_level[i];
@@ -198,7 +194,6 @@ module line_encoder
       queue_read <= '0;
       queue_write <= '0;
       half_pending <= 8'd0;
-      stuff_pending <= 8'd0;
       ones <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
@@ -206,29 +201,22 @@ module line_encoder
         queue_read[i] <= queue_read[i] + 5'(pop[i]);
         queue_write[i] <= queue_write[i] + 5'(push[i]);
         half_pending[i] <= line_code == LINE_MANCHESTER && !half_pending[i] && send[i];
-        if (stuff_now[i]) begin
-          stuff_pending[i] <= 1'b0;
-          ones[i] <= 3'd0;
-        end else if (has_bit[i] && !bit_raw[i] && stuffing) begin
-          if (!bit_value[i]) begin
-            ones[i] <= 3'd0;
-          end else if (ones[i] == 3'd4) begin
-            stuff_pending[i] <= 1'b1;
-            ones[i] <= 3'd0;
-          end else begin
-            ones[i] <= ones[i] + 3'd1;
-          end
+        if (in_valid[i] && !in_raw[i] && stuffing) begin
+          ones[i] <= (!in_bit[i] || ones[i] == 3'd4) ? 3'd0 : ones[i] + 3'd1;
         end
       end
     end
   end
 
+  // the data bit goes first unless it leaves at once, and a stuffed 0 after it
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       half_bit[i] <= line_bit[i];
-      if (push[i]) begin
-        queue_bit[i][queue_write[i]] <= in_bit[i];
-        queue_raw[i][queue_write[i]] <= in_raw[i];
+      if (push[i] != 2'd0) begin
+        queue_bit[i][queue_write[i]] <= !bypass[i] && in_bit[i];
+      end
+      if (push[i] == 2'd2) begin
+        queue_bit[i][queue_write[i] + 5'd1] <= 1'b0;
       end
     end
   end
@@ -264,6 +252,12 @@ module line_encoder
   assign idle = drained && !lane_busy;
 
   // assertions are held off until the synchronized reset has a known value
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (push & ~pop & ~room) == 8'd0);
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      queue_over[i] = 7'(queue_count[i]) + 7'(push[i]) > 7'(DEPTH) + 7'(pop[i]);
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) queue_over == 8'd0);
 
 endmodule
