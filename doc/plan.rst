@@ -294,8 +294,8 @@ Units and pipeline
        engines
    * - ``engine``
      - ``ENGINES`` (4)
-     - ``sequencer``, ``field_expander``, ``crc_unit`` (transmit), ``line_encoder``,
-       ``response_monitor`` with a second ``crc_unit`` (receive)
+     - ``sequencer``, ``field_expander`` with the transmit CRC, ``line_encoder``,
+       ``response_monitor`` with the receive ``crc_unit``
    * - ``payload_store``
      - 1
      - Four 512x64 single-port banks holding transmit payload and captured replies,
@@ -324,6 +324,18 @@ The engine datapath carries 8 bits per cycle, which matches eight lanes at one b
 cycle. The CRC unit takes 8 bits per cycle for polynomials of up to 32 bits. Bit
 stuffing, NRZI and Manchester coding are applied per lane, and 8b/10b is encoded per byte
 before the code bits are dealt over the lanes.
+
+The field expander fills each chunk of ``W`` bits from the rest of the current stream word
+and the first bits of the next one. It advances the transmit CRC by the chunk's bits as the
+chunk enters the field register, so a CRC word that follows in the same chunk reads a value
+that already holds them. The first two payload words of a frame are read when the frame is
+taken and kept in two registers of the expander, and each queued ``PAYLOAD`` reads its
+other words at most two words ahead of the stream. Two words last 16 cycles on eight lanes,
+which covers a read's wait for its bank, so a payload follows the bits before it without a
+gap. Each lane of the line encoder stuffs its bits as they arrive and queues up to 32 line
+bits in a ring of flops (256 flops an engine). A lane of only ones, which takes a stuffed 0
+after every five, then falls 30 bits behind a lane without stuffing after 150 data bits
+before the other lanes wait for it.
 
 The response monitor computes ACK, NAK, ERROR, TIMEOUT and MATCH and the receive CRC
 comparison from the incoming sample and its stored state (match history, CRC and window
