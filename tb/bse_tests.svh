@@ -681,10 +681,10 @@
     set_run(8'h00);
     tick(10);
 
-    // bit stuffing; Manchester keeps the queues full
-    for (int round = 0; round < 3; round++) begin
+    // bit stuffing at every width and in every code on each engine; Manchester keeps the queues full
+    for (int round = 0; round < 4; round++) begin
       for (int e = 0; e < ENGINES; e++)
-        stuffing_engine(e, codes[round], 1 << ((e + 4 - round) % 4));
+        stuffing_engine(e, codes[(round + e) % 3], 1 << ((e + 4 - round) % 4));
       set_run(8'hFF);
       wait_lanes_done(8'hFF, 20000, $sformatf("stuffing round %0d", round));
       set_run(8'h00);
