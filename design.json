@@ -62,7 +62,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=turnaround",
+      "+test=turnaround,rx_crc",
       "+test=lines",
       "+test=sequencer,lane_timing",
       "+test=axi",

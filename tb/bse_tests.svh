@@ -432,6 +432,176 @@
     end
   endtask
 
+  // receive CRC at widths of 26 to 32 bits, where the low bits of the left-aligned register take part
+  typedef struct {
+    int lanes;
+    int crc_width;
+    bit [31:0] poly;
+    bit [31:0] init;
+    bit [31:0] residue;
+    bit good;
+    int early_target;
+    int hit_target;
+    int miss_target;
+    bit body[$];
+  } rx_crc_case_t;
+
+  rx_crc_case_t rx_crc_cases[ENGINES];
+
+  localparam bit [31:0] CRC32_POLY = 32'h04C1_1DB7;
+
+  // the receive CRC over the first bits of a body
+  function automatic bit [31:0] rx_crc_over(bit bits[$], int count, bit [31:0] poly, int crc_width, bit [31:0] init);
+    bit [31:0] crc;
+    crc = init & crc_mask(crc_width);
+    for (int j = 0; j < count; j++)
+      crc = crc_step(crc, bits[j], poly, crc_width);
+    return crc;
+  endfunction
+
+  // Rounds 0 and 1 use CRC-32 with the CRC sent complemented, whose residue is the constant 0xC704DD7B.
+  // The other rounds draw a polynomial and start value, and send the CRC as it is or complemented.
+  task automatic rx_crc_setup(int e, int round);
+    rx_crc_case_t c;
+    bit [31:0] crc;
+    bit [31:0] sent;
+    bit complemented;
+    int data_bits;
+    int flip;
+
+    c.lanes = 1 << ((round + e) % 4);
+    if (round < 2) begin
+      c.crc_width = 32;
+      c.poly = CRC32_POLY;
+      c.init = 32'hFFFF_FFFF;
+      c.residue = 32'hC704_DD7B;
+      c.good = (round == 0);
+      complemented = 1'b1;
+    end else begin
+      c.crc_width = 26 + (round - 2 + 2 * e) % 6;
+      c.poly = $urandom | 32'h1;
+      c.init = $urandom;
+      complemented = ((round + e) % 3 != 0);
+      c.good = ((round + e) % 2 == 0);
+    end
+
+    // a whole number of sample groups, at least three
+    data_bits = $urandom_range(24, 56);
+    data_bits += (c.lanes - (data_bits + c.crc_width) % c.lanes) % c.lanes;
+    do begin
+      c.body.delete();
+      for (int j = 0; j < data_bits; j++)
+        c.body.push_back(1'($urandom));
+      crc = rx_crc_over(c.body, data_bits, c.poly, c.crc_width, c.init);
+      sent = complemented ? ~crc : crc;
+      for (int j = c.crc_width - 1; j >= 0; j--)
+        c.body.push_back(sent[j]);
+      if (round >= 2)
+        c.residue = rx_crc_over(c.body, c.body.size(), c.poly, c.crc_width, c.init);
+      if (!c.good) begin
+        flip = data_bits + $urandom_range(c.crc_width - 1);
+        c.body[flip] = !c.body[flip];
+      end
+    end while (rx_crc_over(c.body, c.body.size() - c.lanes, c.poly, c.crc_width, c.init) == c.residue ||
+               (rx_crc_over(c.body, c.body.size(), c.poly, c.crc_width, c.init) == c.residue) != c.good);
+    rx_crc_cases[e] = c;
+  endtask
+
+  // a JUMP on CRC_OK one sample group before the end of the body, which must not be taken, and one at
+  // the last group, which is taken for a good CRC; each outcome sends a field of its own
+  task automatic rx_crc_engine(int e, int round);
+    rx_crc_case_t c;
+    bit [47:0] m[$];
+    int early_jump;
+    int final_jump;
+
+    rx_crc_setup(e, round);
+    c = rx_crc_cases[e];
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_arm(0, 0, 0));
+    m.push_back(i_field(8, visible_byte(CODE_NRZ)));
+    m.push_back(i_wait(C_MATCH));
+    repeat (c.body.size() / c.lanes - 2)
+      m.push_back(i_nop());
+    early_jump = m.size();
+    m.push_back(i_jump(C_CRC_OK, 0));
+    final_jump = m.size();
+    m.push_back(i_jump(C_CRC_OK, 0));
+    m.push_back(i_nop());
+    c.miss_target = m.size();
+    m.push_back(i_field(8, 8'hC3));
+    m.push_back(i_halt());
+    c.early_target = m.size();
+    m.push_back(i_field(8, 8'h99));
+    m.push_back(i_halt());
+    c.hit_target = m.size();
+    m.push_back(i_field(8, visible_byte(CODE_NRZ)));
+    m.push_back(i_halt());
+    m[early_jump] = i_jump(C_CRC_OK, 8'(c.early_target));
+    m[final_jump] = i_jump(C_CRC_OK, 8'(c.hit_target));
+    rx_crc_cases[e] = c;
+
+    engines[e].arm_outcomes = '{OUT_MATCH};
+    engines[e].jump_outcomes = '{OUT_MATCH, c.good ? OUT_MATCH_CRC : OUT_MATCH};
+    set_line(e, CODE_NRZ, c.lanes);
+    set_crc(e, c.poly, c.crc_width, c.init, 32'hFFFF_FFFF);
+    reg_write(engine_reg(e, R_RX_PATTERN), MATCH_PATTERN);
+    reg_write(engine_reg(e, R_RX_MASK), 32'hFFFF_FFFF);
+    reg_write(engine_reg(e, R_RX_RESIDUE), c.residue);
+    load_program(e, m, 0, 0);
+    note($sformatf("engine %0d: receive CRC width %0d polynomial %08h start %08h residue %08h, %0d lanes, %0d body bits, %s",
+                   e, c.crc_width, c.poly, c.init, c.residue, c.lanes, c.body.size(), c.good ? "good" : "bad"));
+  endtask
+
+  task automatic test_rx_crc();
+    longint marker[ENGINES];
+    longint started;
+    longint last;
+    longint shown;
+    bit [15:0] mask;
+    int engines_used;
+    string what;
+
+    power_on();
+    map_identity();
+    engines_used = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (8 * e < LANES)
+        engines_used++;
+    mask = 16'((1 << engines_used) - 1);
+    for (int round = 0; round < 6; round++) begin
+      for (int e = 0; e < engines_used; e++)
+        rx_crc_engine(e, round);
+      started = cycle;
+      set_run(mask);
+
+      // the match pattern well after each engine's marker field, then the body
+      for (int e = 0; e < engines_used; e++) begin
+        wait_activity(e, started, 4000, $sformatf("receive CRC round %0d engine %0d marker", round, e), marker[e]);
+        last = marker[e] + 24 + 32 / rx_crc_cases[e].lanes;
+        present_pattern(e, rx_crc_cases[e].lanes, MATCH_PATTERN, last);
+        present_stream(e, rx_crc_cases[e].lanes, rx_crc_cases[e].body, last + 1);
+        marker[e] = last + rx_crc_cases[e].body.size() / rx_crc_cases[e].lanes;
+      end
+
+      // the taken JUMP presents its target's first bit 8 cycles after the last body group
+      for (int e = 0; e < engines_used; e++)
+        if (rx_crc_cases[e].good) begin
+          what = $sformatf("JUMP CRC_OK width %0d, %0d lanes", rx_crc_cases[e].crc_width, rx_crc_cases[e].lanes);
+          wait_activity(e, marker[e], 400, what, shown);
+          turnaround(what, marker[e], shown, 8);
+        end
+      wait_lanes_done(mask, 4000, $sformatf("receive CRC round %0d", round));
+      tick(10);
+      for (int e = 0; e < engines_used; e++) begin
+        check_status(e, "after the receive CRC");
+        reg_check(engine_reg(e, R_STATUS), 32'h0001_0000, 32'h0001_F000, "flags after the receive CRC");
+      end
+      set_run(16'h0);
+      tick(10);
+    end
+  endtask
+
   typedef struct {
     bit [1:0] code;
     int width;
@@ -3857,6 +4027,7 @@
       "lane_chunks", "payload_follow", "stuff_lanes", "payload_queue": test_lane_timing(timing_part(name));
       "workload": test_workload();
       "turnaround": test_turnaround();
+      "rx_crc": test_rx_crc();
       "lines": test_lines();
       "sequencer": test_sequencer();
       "axi": test_axi();
