@@ -9,30 +9,39 @@ set record [open $reports/route_wns.txt a]
 # repair on the routed wires
 # the detailed router takes a few nets round the ends of the macro rows, far longer than their global
 # routes, so slew, load and timing are repaired once more on the extracted wires and the changed nets
-# routed again.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/5_route.spef
-read_corner_parasitics $results/5_route.spef
-set before [net_pins]
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
-
-# a hold buffer put at the driver of a long net leaves the net's slew to it, so slew and load are
-# repaired once more (hold3880 drove 510 um at 1.17 ns in run route_p)
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-detailed_placement
-set after [net_pins]
+# routed again. The new routes of the repaired nets can again run long, so a second round repairs slew
+# and load alone where the extracted wires still break a limit (six pins at up to 0.885 ns in run
+# lanes_r3).
 set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $results/5_route.spef
+    read_corner_parasitics $results/5_route.spef
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts $record "routed repair round $round: $over slew and load violations before it"
+    if {$round > 1 && $over == 0} break
+    set before [net_pins]
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {$round == 1} {
+        repair_timing -setup -setup_margin $routed_setup_margin
+        repair_timing -hold -hold_margin $routed_hold_margin
+
+        # a hold buffer put at the driver of a long net leaves the net's slew to it, so slew and load
+        # are repaired once more (hold3880 drove 510 um at 1.17 ns in run route_p)
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    detailed_placement
+    set after [net_pins]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr rerouted
+    }
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
-global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts $record "routed repair: $rerouted nets routed again"
 check_antennas -report_file $reports/route_antennas.txt
 write_def $results/5_route.def
