@@ -3,22 +3,22 @@ bse,bench_cycles,13027
 bse,bench_frame_ready_gap_cycles,11
 bse,bench_lane_bits_peak,32
 bse,bench_lane_bits_per_cycle,32
-bse,bench_reply_to_lane_cycles,8
-bse,cell_area_um2,1.65532e+06
+bse,bench_reply_to_lane_cycles,9
+bse,cell_area_um2,1.96196e+06
 bse,core_area_um2,4.23017e+06
 bse,die_area_um2,4.51081e+06
 bse,excepted_endpoints,626
 bse,exceptions,7
-bse,hold_slack_ns,0.070507
+bse,hold_slack_ns,0.033514
 bse,lane_throughput_ratio,1
 bse,max_delays_ns,7.8125
 bse,multicycles,3
 bse,period_ns,7.8125
-bse,power_mw,50.9801
-bse,setup_slack_ns,0.180166
-bse,synth_cells,90320
-bse,timed_endpoints,47134
-bse,wire_length_um,6.66811e+06
+bse,power_mw,61.4461
+bse,setup_slack_ns,0.039719
+bse,synth_cells,107746
+bse,timed_endpoints,54274
+bse,wire_length_um,7.92263e+06
 bse-eco2,bench_cycles,13027
 bse-eco2,bench_frame_ready_gap_cycles,11
 bse-eco2,bench_lane_bits_peak,32
