@@ -342,7 +342,7 @@ block's sign-off timed it.
 Metal-only changes
 ------------------
 
-The block carries 138 groups of spare cells for a fix after tape-out that changes only the metal
+The block carries 150 groups of spare cells for a fix after tape-out that changes only the metal
 masks. A metal-only change may alter Metal1 to TopMetal2 and every via layer between them. The base
 layers, which it must leave alone, are all others: the wells, Activ, GatPoly, the implants,
 ThickGateOx, SalBlock, Cont and the SRAM macros' layers (Design plan, section Spare cells).
@@ -354,7 +354,7 @@ holds one each of ``sg13g2_dfrbp_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``s
 ``sg13g2_tielo``. Every register of the block lies within 300 um of a complete group. The spare register
 is in no scan chain, so a fix that uses it leaves that register unscanned.
 
-A change is made on the final database of the release by ``make eco ECO=NAME``, with the patched RTL
+A change is made on the final database of a release by ``make eco ECO=NAME``, with the patched RTL
 in ``eco/NAME.patch`` and the endpoints that it must change in ``eco/NAME.endpoints`` (ECO 2 document,
 section Metal-only stage):
 
@@ -373,14 +373,11 @@ section Metal-only stage):
    difference. Sign-off, the project's checks and the views are then run on the changed layout, with the
    spare cell check and the scan chain check told which spares are used.
 
-ECO 2 (release 1.4, run ``eco2_a11``) used 113 spares in 48 of the 138 groups: 4 registers, 63 logic
-gates and 46 cells as buffers (42 ``buf_4`` and two pairs of inverters). 853 logic and register spares
-are left, and 90 groups are untouched. A spare register is only of use within about 100 um of the buffer
+ECO 2 made release 1.4 this way on release 1.3's layout (run ``eco2_a11``, commit ``fae2a12``), with
+113 spares in 48 of its 138 groups. A spare register is only of use within about 100 um of the buffer
 of a clock leaf with room under the fanout limit, where the leaf's clock transition stays under
-sign-off's limit. The spare cell check
-prints the spares left in each group. Four spare registers now hold the registered clear of ECO 2 and
-are in no scan chain. The groups in use lie round the host interface, where the spare reach to an
-untouched group is now larger than the release's 300 um (spare cell check on the ECO 2 layout).
+sign-off's limit. Release 1.5 is a new layout, whose 150 groups are all unused. The metal-only stage
+has not been run on it.
 
 Known limits
 ------------

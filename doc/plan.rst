@@ -560,8 +560,12 @@ The outline is a rectangle of aspect 1.5:1 with the long edge south. The utiliza
 derived once from the netlist of the frozen RTL, counted with the scan twin of every flop,
 and the die and core are fixed figures of the flow's settings from then on, so that a new
 synthesis moves no row or pin. The floorplan stage reports the utilization that a netlist
-gives in the fixed core and stops when it is more than one point over 62%. The figures
-below are those of run ``route_n``, on the frozen RTL.
+gives in the fixed core and stops when it is more than one point over the planned figure.
+The figures below are those of run ``route_n``, on the frozen RTL of release 1.2. Release
+1.5's netlist, with the lane queues and head words of section Units and pipeline, fills
+68.13% of the same core (run ``lanes_r3``), so its planned figure is 68%, and the cells fill
+58% of the area left by the macros. The die is already as large as the specification's die area
+goal allows (4.511 mm2), so the outline stays.
 
 .. list-table:: Outline (run ``route_n``)
    :header-rows: 1
@@ -1161,17 +1165,17 @@ drive a longer wire. A group has 16 inputs, and the kit's Liberty limits every o
 8, so each group has two tie cells. A group is one row of 35.04 um and 132.45 um2.
 
 About one percent of the logic cells' area is given to spares. The flow finds the logic area after
-global placement by query (1,589,550 um2), which gives 120 groups. They are shared out among the
-units by their control registers, which are the registers of at most 8 bits under one RTL name (1,245
-of 11,296), since fixes land in control logic. Every unit of 100 registers or more gets at least one.
-Each unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in
-which that unit has the most registers. The engines get 22 or 23 groups each at a pitch of about 117
-um and the host 11 at 232 um. The reach caps a pitch at 250 um, which gives the payload store 10
-groups instead of 7, so the unit grids hold 123. Registers that sit among another unit's bins can still
-be out of reach, so a second grid over the whole core, at a quarter of that pitch, adds groups where
-they bring the most such registers within reach. In release 1.3 this adds 15, for 138 groups, 1,242
-cells and 18,278 um2 (1.15% of the logic area). The flow stops if the grids give another count than
-the plan's, so that a changed netlist revises the plan with it.
+global placement by query (1,869,449 um2 in release 1.5), which gives 141 groups. They are shared out
+among the units by their control registers, which are the registers of at most 8 bits under one RTL
+name, since fixes land in control logic. Every unit of 100 registers or more gets at least one. Each
+unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in which
+that unit has the most registers. The engines get 27 groups each at a pitch of 113 to 128 um, the
+host 13 at 213 um, the header queue 10, the payload store 8 and each crossbar 1. The reach caps a
+pitch at 250 um. Registers that sit among another unit's bins can still be out of reach, so a second
+grid over the whole core, at a quarter of that pitch, adds groups where they bring the most such
+registers within reach. In release 1.5 this brings 467 registers within reach with 9 groups, for 150
+groups, 1,350 cells and 19,868 um2 (1.06% of the logic area). The flow stops if the grids give
+another count than the plan's, so that a changed netlist revises the plan with it.
 
 The reach bounds the distance from any register to the nearest complete group, measured between cell
 centres to the group's farthest cell. A fix adds at least one spare gate and a detour from the cone to
@@ -1187,7 +1191,7 @@ before the repairs and the legal placement. Each is placed fixed on one row piec
 so the legalizer moves the logic out of its way. Fixed instances placed before global placement
 would need coordinates before any unit region exists, and groups put into free sites after the legal
 placement would be broken up over several rows. Scan stitching runs before the spares exist, so they
-are in no chain and the chains stay at 8 x 1,412 flops. The tie nets are routed like any signal net,
+are in no chain and the chains hold 1,635 or 1,636 flops each. The tie nets are routed like any signal net,
 and the outputs are left open. The spare register's clock is tied low and its reset high, so it holds
 its state, is no clock tree sink and is timed by nothing. Every spare instance is named
 ``spare_<group>_<role>`` and its tie nets ``spare_<group>_high`` and ``spare_<group>_low``.
@@ -1196,9 +1200,7 @@ Scan and test
 -------------
 
 The design has full scan in 8 chains, stitched by location after global placement and
-differing by one flop at most. In release 1.2 each chain holds 1,412 of the 11,296 flops. (ECO 1
-had joined the chains of release 1.1 round the 20 flops that it removed, which left them at 1,395 to
-1,414 flops.) A lockup latch is inserted where a chain passes from one clock tree to the other. No chain ends on the first stage of a synchronizer. In
+differing by one flop at most. In release 1.5 the chains hold 13,081 flops, 1,635 or 1,636 each. A lockup latch is inserted where a chain passes from one clock tree to the other. No chain ends on the first stage of a synchronizer. In
 ``shift``, ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens all 19 clock
 gates. The flow's chain report gives the chain lengths. The scan ports are declared in
 the RTL, and ``scan_out`` is held low until scan insertion drives it.
@@ -1315,3 +1317,23 @@ The outline of the frozen RTL is given in the table of section Floorplan (run
 ``route_n``). At 62% starting utilization and an aspect of 1.5:1, 1.440 mm2 of standard
 cells with their scan twins and 1.185 mm2 of SRAM give a core of 2520.48 x 1678.32 um
 (4.230 mm2) and a die of 2601.12 x 1734.18 um (4.511 mm2).
+
+Release 1.4 is ECO 2 on release 1.3's metal masks (ECO 2 document). Release 1.5 starts from release
+1.4's function. ECO 2's patch is folded into ``rtl/``, the testbench and the specification, and
+five faults found at the ports are mended in the RTL, each with a bench run that failed before the
+mend:
+
+* a lane idled between two stream words that share a chunk, because a chunk took bits from one
+  word only (``lane_chunks``);
+* a ``PAYLOAD`` after other bits of a frame started about eight cycles late, because its reads
+  began only when it was queued (``payload_follow``);
+* with stuffing on two or more lanes, a lane that was ahead waited for a stuffed lane, because
+  each lane queued 4 bits and a chunk needed room on every lane (``stuff_lanes``);
+* a ``PAYLOAD`` after a ``PAYLOAD`` stalled the sequencer with the buffer not full, because the
+  expander held one payload job (``payload_queue``);
+* at 9 engines a program that waits on ``FRAME_READY`` while it holds a frame hung, because the
+  transmit ring held exactly one frame of the largest size (``room_nine``, section Payload store
+  and bank budget).
+
+Release 1.5 is laid out anew by the whole flow in release 1.2's outline, with its pins and pin
+order.

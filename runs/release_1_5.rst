@@ -1,0 +1,107 @@
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's function (release 1.3 with ECO 2, commit ``fae2a12``) with five faults of
+the RTL mended and a new layout by the whole flow in the same outline, pins and pin order. ECO 2's patch
+is folded into ``rtl/``, the testbench and the Interface specification. The ECO stages and their
+patches stay in ``eco/`` and ``flow/`` and run at ``fae2a12``; ``make signoff`` and CI no longer call
+them.
+
+Faults and mends
+----------------
+
+Each fault was seen at the ports of release 1.4. Each has a bench run that fails on release 1.4's RTL
+and passes on release 1.5's (runs ``bench3`` and ``mutants_h``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Bench run
+   * - A lane idles between two stream words whose bits share a chunk (two lanes, ``FIELD`` 3 then
+       ``FIELD`` 3: lane 1 idle in c+4)
+     - ``field_expander.sv`` took each chunk from one stream word only
+     - a chunk takes the rest of the current word and the first bits of the next. The transmit CRC
+       advances as each chunk enters the field register, so a CRC word in the same chunk reads a value
+       that holds the bits ahead of it
+     - ``lane_chunks`` (6 cases at 2, 4 and 8 lanes, CRC words of 5, 12 and 17 bits)
+   * - A ``PAYLOAD`` after other bits of a frame starts about 8 cycles late
+     - reads of a ``PAYLOAD`` began only when it was queued, and the expander waited for the first
+       word
+     - the first two words of a frame are read when it is taken and kept in the expander, and each
+       ``PAYLOAD`` reads words 2 and on
+     - ``payload_follow`` (9 cases at 1, 2, 4 and 8 lanes, after fields of 5 to 32 bits, and a retry)
+   * - With stuffing on two or more lanes, the lane that is ahead waits for a stuffed lane
+     - each lane queued 4 bits and a chunk needed room on every lane
+     - each lane stuffs as its bits arrive and queues 32 line bits, so a lane waits for another only
+       once that one holds more than 30
+     - ``stuff_lanes`` (3 cases at 2 and 4 lanes)
+   * - A ``PAYLOAD`` after a ``PAYLOAD`` stalls the sequencer with the buffer not full
+     - the sequencer held a ``PAYLOAD`` while the expander's one payload job was active
+     - each queued ``PAYLOAD`` has a job of its own, and ``PAYLOAD`` stalls only on a full buffer
+     - ``payload_queue`` (``EVENT`` within 40 cycles, ``STATUS.pc`` never at the second ``PAYLOAD``)
+   * - At 9 engines a program that waits on ``FRAME_READY`` while it holds a frame hangs
+     - the 128-word region gave a transmit ring of 64 words, one frame of the largest size, so
+       ``desc_room`` could not be 1 beside a held frame
+     - at 9 engines the region is 192 words, a transmit ring of 128 and a capture ring of 64
+       (Interface specification, section Payload store)
+     - ``room_nine`` in ``make bench-nine``, at 9 engines
+
+On release 1.4's RTL the new runs fail as the faults describe:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 5552: chunks, 2 lanes, FIELD 3 and FIELD 3: engine lane 1 in cycle 5533 (c+4) shows data 0 enable 1, expected stream bit 3 = 1 with enable 1
+   BENCH FAIL: cycle 8253: payload, 4 lanes, after FIELD 8: engine lane 0 in cycle 8181 (c+5) shows data 0 enable 1, expected stream bit 8 = 1 with enable 1
+   BENCH FAIL: cycle 13438: stuffing, 2 lanes, lane 0 behind: engine lane 1 in cycle 13292 (c+27) shows data 1 enable 1, expected stream bit 49 = 0 with enable 1
+   BENCH FAIL: cycle 15969: payload queue: EVENT bit 0 first read as 1 342 cycles after the ENGINE_RUN write's response, expected within 40
+   BENCH FAIL: cycle 2351: desc_room[8] stayed 0 for 2000 cycles while engine 8 held frame 0; 1 of 4 frames on the lanes, 117 free transmit words in the model
+
+The first mend of the expander failed four existing runs (``bench0``): after a stop the register of
+the current word keeps its old bits, which the new chunk logic ORed into the first chunk after a
+restart. The rest of the word is now masked to its count of bits.
+
+The turnaround run also times the ``WAIT`` on ``RESPONSE`` followed by a ``JUMP`` on the flag, for
+every flag, at exactly 9 cycles, so ``bench_max_reply_to_lane_cycles`` reads 9, the Interface
+specification's figure. The route check lists a negative slack only under a row of
+``signoff/pending`` that names its level, check, mode and corner (bad input
+``route_pending_bad``).
+
+Size
+----
+
+The lane queues and the head words add registers and muxes. The first lane queue held a data bit and a
+raw flag an entry. Stuffing as the bits arrive leaves one flop an entry, and the CRC word reads the
+one advanced CRC value.
+
+=====================================  ===============  ===============  ===============
+Synthesis at 4 engines                 release 1.4      first mend       release 1.5
+=====================================  ===============  ===============  ===============
+Cells                                  90,364           112,949          107,756
+Registers                              11,300           14,137           13,081
+Area, cells and SRAMs (um2)            2,462,563        2,774,476        2,691,541
+Utilization at the floorplan           62.05%           70.46%           68.13%
+=====================================  ===============  ===============  ===============
+
+The outline is fixed and already as large as the specification's die area goal allows, so the planned
+utilization of the floorplan stage is now 68% (run ``lanes_r1`` stopped at the old 62%). With the
+larger logic area the spare rule gives 150 groups in place of 138 (run ``lanes_r2`` stopped on the
+plan's 138).
+
+Layout
+------
+
+Run ``lanes_r3`` reached the GDS with no router violation. Its sign-off (run ``signoff_1_5a``) failed
+the electrical group on six pins at the slow corner:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst load_slew2841/A 0.8849 ns (at most 0.8), _166601_/B1 0.8565 ns (at most 0.8)
+
+Each is the input of a buffer that the final stage's repair had added, whose new route ran far longer
+than its global route. The final stage now repairs slew and load a second time on the extracted wires
+of the repaired nets and routes the changed ones again (run ``lanes_r4``: 28 violations of the flow's
+limits before the first round, 14 before the second, of them 4 on clock nets, which the repair leaves
+alone, and none of the data nets after it).
