@@ -385,9 +385,9 @@ Fields that an operation does not use are ignored.
      - Queues the current frame's payload: ``words`` words of 64 bits, word 0 first, each
        most significant bit first. ``cond[0]`` includes it in the transmit CRC. With no
        current frame, or ``words`` = 0, nothing is sent. The first two words of a frame are
-       read when the frame is taken and kept until it is released, and the other words are
-       read once the ``PAYLOAD`` is queued, so the payload follows the bits before it with no
-       idle cycle once the first two words have been read.
+       read when the frame is taken, for its first ``PAYLOAD``, and every other word is read
+       once its ``PAYLOAD`` is queued, at most two words ahead of the stream, so the payload
+       follows the bits before it with no idle cycle once the first two words have been read.
    * - 4
      - ``CRC``
      - Queues the transmit CRC value, ``CRC_WIDTH`` bits, most significant bit first, after
@@ -400,9 +400,7 @@ Fields that an operation does not use are ignored.
      - ``FRAME``
      - Releases the current frame, if any, once its queued payload has been read, then takes
        the next header from the engine's region. Only the take stalls while the region is
-       empty, so the release is never held back by an empty region. The take also waits until
-       every queued ``PAYLOAD`` has begun to send the second word of its frame (the first, in a
-       frame of one word).
+       empty, so the release is never held back by an empty region.
    * - 7
      - ``RELEASE``
      - Frees the current frame's payload words in the transmit ring. Stalls until every

@@ -328,11 +328,11 @@ before the code bits are dealt over the lanes.
 The field expander fills each chunk of ``W`` bits from the rest of the current stream word
 and the first bits of the next one. It advances the transmit CRC by the chunk's bits as the
 chunk enters the field register, so a CRC word that follows in the same chunk reads a value
-that already holds them. The first two payload words of a frame are read when the frame is
-taken and kept in two registers of the expander, and each queued ``PAYLOAD`` reads its
-other words at most two words ahead of the stream. Two words last 16 cycles on eight lanes,
-which covers a read's wait for its bank, so a payload follows the bits before it without a
-gap. Each lane of the line encoder stuffs its bits as they arrive and queues up to 32 line
+that already holds them. The first two payload words of a frame are read into the
+expander's two-word read queue when the frame is taken, for its first ``PAYLOAD``, and each
+queued ``PAYLOAD`` reads its other words at most two words ahead of the stream. Two words last
+16 cycles on eight lanes, which covers a read's wait for its bank, so a payload follows the
+bits before it without a gap. Each lane of the line encoder stuffs its bits as they arrive and queues up to 32 line
 bits in a ring of flops (256 flops an engine). A lane of only ones, which takes a stuffed 0
 after every five, then falls 30 bits behind a lane without stuffing after 150 data bits
 before the other lanes wait for it.
@@ -562,7 +562,7 @@ and the die and core are fixed figures of the flow's settings from then on, so t
 synthesis moves no row or pin. The floorplan stage reports the utilization that a netlist
 gives in the fixed core and stops when it is more than one point over the planned figure.
 The figures below are those of run ``route_n``, on the frozen RTL of release 1.2. Release
-1.5's netlist, with the lane queues and head words of section Units and pipeline, fills
+1.5's netlist, with the lane queues of section Units and pipeline, fills
 68.13% of the same core (run ``lanes_r3``), so its planned figure is 68%, and the cells fill
 58% of the area left by the macros. The die is already as large as the specification's die area
 goal allows (4.511 mm2), so the outline stays.

@@ -95,7 +95,6 @@ module engine #(
   logic [$clog2(TRANSMIT_WORDS)-1:0] command_base;
   logic command_full;
   logic reader_busy;
-  logic head_busy;
   logic expander_idle;
   logic encoder_idle;
 
@@ -216,7 +215,6 @@ module engine #(
     .header_data(header_data),
     .command_full(command_full),
     .reader_busy(reader_busy),
-    .head_busy(head_busy),
     .command_valid(command_valid),
     .command_kind(command_kind),
     .command_value(command_value),
@@ -275,7 +273,6 @@ module engine #(
     .frame_taken(header_take),
     .command_full(command_full),
     .reader_busy(reader_busy),
-    .head_busy(head_busy),
     .idle(expander_idle),
     .read_req(read_req),
     .read_addr(read_addr),

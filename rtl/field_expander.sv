@@ -31,7 +31,6 @@ module field_expander
   input  logic frame_taken,
   output logic command_full,
   output logic reader_busy,
-  output logic head_busy,
   output logic idle,
 
   // payload reads
@@ -103,14 +102,12 @@ module field_expander
   logic [63:0] current;
   logic [6:0] current_left;
   logic [6:0] words_left;
-  logic [1:0] word_index;
   logic current_crc;
   logic current_raw;
   logic current_control;
 
   logic item_ready;
   logic item_command;
-  logic item_from_head;
   logic [63:0] item_source;
   logic [7:0] item_crc_bits;
   logic [6:0] item_left;
@@ -131,7 +128,6 @@ module field_expander
   logic [7:0] a_bits;
   logic payload_take;
   logic payload_start;
-  logic head_done;
 
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -142,13 +138,12 @@ module field_expander
   logic [7:0] crc_data;
   logic [3:0] crc_count;
 
-  logic [1:0] head_have;
-  logic [63:0] head_word [2];
-  logic [1:0] head_left;
-  logic [1:0] head_wait;
-  logic head_fill;
-  logic [RING_BITS-1:0] head_addr;
-  logic [2:0] head_users;
+  logic [1:0] prefetch_left;
+  logic [1:0] unclaimed;
+  logic [1:0] first_skip;
+  logic [1:0] prefetch_words;
+  logic [1:0] claimable;
+  logic [RING_BITS-1:0] prefetch_addr;
   logic payload_command;
 
   logic [2:0] jobs;
@@ -160,9 +155,10 @@ module field_expander
   logic [1:0] inflight_next;
   logic stale;
   logic read_taken;
-  logic issue_head;
+  logic issue_prefetch;
   logic issue_job;
   logic issue;
+  logic read_room;
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
 
@@ -215,8 +211,6 @@ module field_expander
   end
 
   // next stream word after the current one
-  // A payload word comes from the head words while its index is 0 or 1 and from the read
-  // queue after that.
   // A CRC word's own bits never enter the CRC, so in the cycle that it is taken the advanced
   // value holds exactly the bits ahead of it.
   assign crc_word = (head.init ? crc_init_aligned : crc_next) ^ crc_xor_aligned;
@@ -224,17 +218,15 @@ module field_expander
   always_comb begin
     item_ready = 1'b0;
     item_command = 1'b0;
-    item_from_head = 1'b0;
     item_source = '0;
     item_left = 7'd0;
     item_crc = current_crc;
     item_raw = current_raw;
     item_control = current_control;
     if (words_left != 7'd0) begin
-      item_from_head = word_index != 2'd2;
-      item_source = item_from_head ? head_word[word_index[0]] : payload_word[0];
+      item_source = payload_word[0];
       item_left = 7'd64;
-      item_ready = item_from_head ? head_have[word_index[0]] : payload_count != 2'd0;
+      item_ready = payload_count != 2'd0;
     end else if (head_valid) begin
       item_command = 1'b1;
       item_crc = head.crc;
@@ -252,10 +244,9 @@ module field_expander
           item_ready = 1'b1;
         end
         KIND_PAYLOAD: begin
-          item_from_head = 1'b1;
-          item_source = head_word[0];
+          item_source = payload_word[0];
           item_left = 7'd64;
-          item_ready = head_have[0];
+          item_ready = payload_count != 2'd0;
         end
         default: begin
         end
@@ -265,12 +256,10 @@ module field_expander
 
   // CRC data of the next word, from a select that leaves the CRC word out
   always_comb begin
-    if (words_left != 7'd0) begin
-      item_crc_bits = item_from_head ? head_word[word_index[0]][63:56] : payload_word[0][63:56];
-    end else if (head.kind == KIND_FIELD) begin
+    if (words_left == 7'd0 && head.kind == KIND_FIELD) begin
       item_crc_bits = head.value[31:24];
     end else begin
-      item_crc_bits = head_word[0][63:56];
+      item_crc_bits = payload_word[0][63:56];
     end
   end
 
@@ -297,13 +286,12 @@ module field_expander
   assign emit_bits = a_bits | (merge ? item_source[63:56] >> a_count : 8'd0);
 
   assign payload_start = accept && merge && item_command && head.kind == KIND_PAYLOAD;
-  assign payload_take = accept && merge && words_left != 7'd0 && !item_from_head;
+  assign payload_take = payload_start || (accept && merge && words_left != 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       current_left <= 7'd0;
       words_left <= 7'd0;
-      word_index <= 2'd0;
       current_crc <= 1'b0;
       current_raw <= 1'b0;
       current_control <= 1'b0;
@@ -315,10 +303,8 @@ module field_expander
       end
       if (payload_start) begin
         words_left <= head.value[6:0] - 7'd1;
-        word_index <= 2'd1;
       end else if (merge && words_left != 7'd0) begin
         words_left <= words_left - 7'd1;
-        word_index <= word_index == 2'd2 ? 2'd2 : word_index + 2'd1;
       end
       if (merge && item_command) begin
         current_crc <= item_crc;
@@ -380,57 +366,50 @@ module field_expander
 
   assign idle = buffer_empty && current_left == 7'd0 && words_left == 7'd0 && !field_valid;
 
-  // head words: the first two payload words of the current frame, read when it is taken
-  // The reads of a new frame wait for the PAYLOAD words that still need the head words of the
-  // frame before, since FRAME does not proceed while any are queued.
+  // prefetch: the first two payload words of a frame, read when it is taken, for its first PAYLOAD
+  // Words that no PAYLOAD has claimed by the next take are then the only ones in the read queue,
+  // since FRAME and RELEASE wait for the reader, so the take drops them.
   assign payload_command = command_valid && command_kind == KIND_PAYLOAD;
-  assign head_done = (payload_start && head.value[6:0] == 7'd1) || (accept && merge && words_left != 7'd0 && word_index == 2'd1);
+
+  // a PAYLOAD in the cycle of the take already claims the new frame's words
+  assign prefetch_words = command_words > 7'd1 ? 2'd2 : 2'(command_words);
+  assign claimable = frame_taken ? prefetch_words : unclaimed;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
-      head_have <= 2'b00;
-      head_left <= 2'd0;
-      head_wait <= 2'd0;
-      head_fill <= 1'b0;
-      head_addr <= '0;
-      head_users <= 3'd0;
+      prefetch_left <= 2'd0;
+      unclaimed <= 2'd0;
+      first_skip <= 2'd0;
+      prefetch_addr <= '0;
     end else begin
       if (frame_taken) begin
-        head_have <= 2'b00;
-        head_left <= command_words > 7'd1 ? 2'd2 : 2'(command_words);
-        head_wait <= command_words > 7'd1 ? 2'd2 : 2'(command_words);
-        head_fill <= 1'b0;
-        head_addr <= command_base;
-      end else begin
-        if (issue_head) begin
-          head_left <= head_left - 2'd1;
-          head_addr <= head_addr + RING_BITS'(1);
-        end
-        if (read_taken && head_wait != 2'd0) begin
-          head_have[head_fill] <= 1'b1;
-          head_fill <= 1'b1;
-          head_wait <= head_wait - 2'd1;
-        end
+        prefetch_left <= prefetch_words;
+        prefetch_addr <= command_base;
+      end else if (issue_prefetch) begin
+        prefetch_left <= prefetch_left - 2'd1;
+        prefetch_addr <= prefetch_addr + RING_BITS'(1);
       end
-      head_users <= head_users + 3'(payload_command) - 3'(head_done);
+      if (payload_command) begin
+        unclaimed <= 2'd0;
+      end else if (frame_taken) begin
+        unclaimed <= prefetch_words;
+      end
+      if (payload_command && claimable != 2'd0 && command_words > 7'(claimable)) begin
+        first_skip <= claimable;
+      end else if (job_start) begin
+        first_skip <= 2'd0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_taken && head_wait != 2'd0) begin
-      head_word[head_fill] <= read_data;
-    end
-  end
-
-  assign head_busy = head_users != 3'd0;
-
-  // payload reader: words 2 and on of each queued PAYLOAD, at most PAYLOAD_DEPTH words ahead
-  // Every queued PAYLOAD is of the current frame, since FRAME and RELEASE wait for the reader.
-  assign job_start = jobs != 3'd0 && job_left == 7'd0 && head_left == 2'd0 && head_wait == 2'd0;
-  assign issue_head = head_left != 2'd0 && !frame_taken && (!read_req || read_grant);
-  assign issue_job = job_left != 7'd0 && head_left == 2'd0 && head_wait == 2'd0 && (!read_req || read_grant)
-                     && 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH);
-  assign issue = issue_head || issue_job;
+  // payload reader: the words of each queued PAYLOAD that the prefetch has not read, at most
+  // PAYLOAD_DEPTH words ahead. Every queued PAYLOAD is of the current frame, since FRAME and
+  // RELEASE wait for the reader.
+  assign read_room = 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH) && (!read_req || read_grant);
+  assign job_start = jobs != 3'd0 && job_left == 7'd0 && prefetch_left == 2'd0;
+  assign issue_prefetch = prefetch_left != 2'd0 && !frame_taken && read_room;
+  assign issue_job = job_left != 7'd0 && prefetch_left == 2'd0 && read_room;
+  assign issue = issue_prefetch || issue_job;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
@@ -440,17 +419,17 @@ module field_expander
       read_req <= 1'b0;
       request_addr <= '0;
     end else begin
-      jobs <= jobs + 3'(payload_command && command_words > 7'd2) - 3'(job_start);
+      jobs <= jobs + 3'(payload_command && command_words > 7'(claimable)) - 3'(job_start);
       if (job_start) begin
-        job_left <= command_words - 7'd2;
-        job_addr <= command_base + RING_BITS'(2);
+        job_left <= command_words - 7'(first_skip);
+        job_addr <= command_base + RING_BITS'(first_skip);
       end else if (issue_job) begin
         job_left <= job_left - 7'd1;
         job_addr <= job_addr + RING_BITS'(1);
       end
       if (issue) begin
         read_req <= 1'b1;
-        request_addr <= issue_head ? head_addr : job_addr;
+        request_addr <= issue_prefetch ? prefetch_addr : job_addr;
       end else if (read_grant) begin
         read_req <= 1'b0;
       end
@@ -474,34 +453,36 @@ module field_expander
   assign read_taken = read_valid && !stale;
 
   assign read_addr = {1'b0, request_addr};
-  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || head_left != 2'd0 || head_wait != 2'd0 || read_req
-                       || inflight != 2'd0;
+  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || prefetch_left != 2'd0 || read_req || inflight != 2'd0;
 
   // read queue, head at index 0
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       payload_count <= 2'd0;
+    end else if (frame_taken && unclaimed != 2'd0) begin
+      payload_count <= 2'd0;
     end else begin
-      payload_count <= payload_count + 2'(read_taken && head_wait == 2'd0) - 2'(payload_take);
+      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (payload_take) begin
-      payload_word[0] <= (read_taken && head_wait == 2'd0 && payload_count == 2'd1) ? read_data : payload_word[1];
-    end else if (read_taken && head_wait == 2'd0 && payload_count == 2'd0) begin
+      payload_word[0] <= (read_taken && payload_count == 2'd1) ? read_data : payload_word[1];
+    end else if (read_taken && payload_count == 2'd0) begin
       payload_word[0] <= read_data;
     end
-    if (read_taken && head_wait == 2'd0 && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
+    if (read_taken && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
       payload_word[1] <= read_data;
     end
   end
 
   buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) buffer_push |-> buffer_count != 3'd4);
   read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
-  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken && head_wait == 2'd0) |-> (payload_count != 2'd2 || payload_take));
-  stale_without_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> job_left == 7'd0 && head_left == 2'd0 && !read_req);
-  head_before_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !head_busy && !reader_busy);
-  jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7 && head_users != 3'd7);
+  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken) |-> (payload_count != 2'd2 || payload_take));
+  stale_without_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> job_left == 7'd0 && prefetch_left == 2'd0 && !read_req);
+  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !reader_busy);
+  drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (frame_taken && unclaimed != 2'd0) |-> payload_count == unclaimed);
+  jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7);
 
 endmodule

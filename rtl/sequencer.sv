@@ -19,7 +19,6 @@ module sequencer
   // stream commands
   input  logic command_full,
   input  logic reader_busy,
-  input  logic head_busy,
   output logic command_valid,
   output logic [1:0] command_kind,
   output logic [31:0] command_value,
@@ -148,7 +147,7 @@ module sequencer
       OP_CRC: blocked = command_full;
       OP_DRIVE: blocked = command_full;
       OP_PAYLOAD: blocked = payload_now && command_full;
-      OP_FRAME: blocked = !header_ready || release_pending || head_busy || (frame_held && reader_busy);
+      OP_FRAME: blocked = !header_ready || release_pending || (frame_held && reader_busy);
       OP_RELEASE: blocked = frame_held && reader_busy;
       default: blocked = 1'b0;
     endcase
