@@ -67,7 +67,22 @@ if {[info exists ::env(FLOW_DEF)]} {
 }
 
 read_sdc $::env(FLOW_SDC)
+
+# wire and via RC
+# The platform's RC settings give each cut a tenth of the technology LEF's resistance (2 ohm against
+# 20 for Via1 to Via4), which both the estimates and the extraction then take, so a net of many vias
+# read a quarter of the resistance that the layout check's extraction finds (707 against 2,784 ohm, run
+# lanes_r4). The LEF's values are put back after them.
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        lappend cut_resistance [$layer getName] [$layer getResistance]
+    }
+}
 source $platform/setRC.tcl
+foreach {name ohms} $cut_resistance {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+}
 
 # scan_en and test_mode are held at 0 in the functional constraints, which would leave their nets out of
 # the repairs. They are freed in the flow, so that both get buffer trees within the slew and fanout
