@@ -33,7 +33,7 @@ foreach master $sram_masters {
 # the outline was derived once from the frozen RTL's netlist at 62% and 1.5:1 (Design plan, section
 # Floorplan) and is fixed here, so that a new synthesis moves no row or pin. The margin of 40.32 um at
 # the sides carries wires past the ends of the macro rows as well as the pins.
-set target_utilization 0.68
+set target_utilization 0.67
 set aspect_ratio 1.5
 set die_area {0 0 2601.12 1734.18}
 set core_area {40.32 26.46 2560.80 1704.78}
@@ -73,7 +73,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_ebufn_* s
 # groups for metal-only changes, derived in the Design plan, section Spare cells. Each group is one row
 # of cells named spare_<group>_<role>, with its inputs on its own two tie cells and its outputs open.
 set spare_prefix spare_
-set spare_groups 150
+set spare_groups 149
 set spare_cells {
     tie_high sg13g2_tiehi
     tie_low sg13g2_tielo

@@ -166,9 +166,12 @@ foreach lef $sram_lefs {
 }
 set floorplan_chip [odb::read_def [$floorplan_db getTech] $::env(CHECK_FLOORPLAN_DEF)]
 if {$floorplan_chip eq "NULL"} { error "$::env(CHECK_FLOORPLAN_DEF) can't be read" }
+# the synthesized cells are held to the planned utilization, and the cells after the tree and the
+# repairs to the placement density
 set planned [expr {100.0 * $target_utilization}]
-foreach {stage block} [list floorplan [$floorplan_chip getBlock] layout [ord::get_db_block]] {
+set placed [expr {100.0 * $place_density}]
+foreach {stage block bound} [list floorplan [$floorplan_chip getBlock] $planned layout [ord::get_db_block] $placed] {
     lassign [cell_utilization $block] percent cells free
-    item utilization_$stage [expr {$percent <= $planned}] \
-        [format "standard cells %.0f um2 over %.0f um2 left by macros and halos, %.1f%%, at most %.0f%%" $cells $free $percent $planned]
+    item utilization_$stage [expr {$percent <= $bound}] \
+        [format "standard cells %.0f um2 over %.0f um2 left by macros and halos, %.1f%%, at most %.0f%%" $cells $free $percent $bound]
 }
