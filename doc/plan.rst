@@ -563,8 +563,9 @@ synthesis moves no row or pin. The floorplan stage reports the utilization that 
 gives in the fixed core and stops when it is more than one point over the planned figure.
 The figures below are those of run ``route_n``, on the frozen RTL of release 1.2. Release
 1.5's netlist, with the lane queues of section Units and pipeline, fills
-68.13% of the same core (run ``lanes_r3``), so its planned figure is 68%, and the cells fill
-58% of the area left by the macros. The die is already as large as the specification's die area
+66.75% of the same core (run ``lanes_r5``), so its planned figure is 67%, and the synthesized
+cells fill 58.8% of the area left by the macros and halos. After the tree and the repairs the
+cells fill 68.1% of it, which the layout figures check holds to the placement density of 72%. The die is already as large as the specification's die area
 goal allows (4.511 mm2), so the outline stays.
 
 .. list-table:: Outline (run ``route_n``)
@@ -1165,16 +1166,16 @@ drive a longer wire. A group has 16 inputs, and the kit's Liberty limits every o
 8, so each group has two tie cells. A group is one row of 35.04 um and 132.45 um2.
 
 About one percent of the logic cells' area is given to spares. The flow finds the logic area after
-global placement by query (1,869,449 um2 in release 1.5), which gives 141 groups. They are shared out
+global placement by query (1,809,115 um2 in release 1.5), which gives 137 groups. They are shared out
 among the units by their control registers, which are the registers of at most 8 bits under one RTL
 name, since fixes land in control logic. Every unit of 100 registers or more gets at least one. Each
 unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in which
-that unit has the most registers. The engines get 27 groups each at a pitch of 113 to 128 um, the
-host 13 at 213 um, the header queue 10, the payload store 8 and each crossbar 1. The reach caps a
+that unit has the most registers. The engines get 26 groups each at a pitch of 113 to 122 um, the
+host 13 at 224 um, the header queue 10, the payload store 8 and each crossbar 1. The reach caps a
 pitch at 250 um. Registers that sit among another unit's bins can still be out of reach, so a second
 grid over the whole core, at a quarter of that pitch, adds groups where they bring the most such
-registers within reach. In release 1.5 this brings 467 registers within reach with 9 groups, for 150
-groups, 1,350 cells and 19,868 um2 (1.06% of the logic area). The flow stops if the grids give
+registers within reach. In release 1.5 this brings 446 registers within reach with 12 groups, for 149
+groups, 1,341 cells and 19,735 um2 (1.09% of the logic area). The flow stops if the grids give
 another count than the plan's, so that a changed netlist revises the plan with it.
 
 The reach bounds the distance from any register to the nearest complete group, measured between cell
@@ -1191,7 +1192,7 @@ before the repairs and the legal placement. Each is placed fixed on one row piec
 so the legalizer moves the logic out of its way. Fixed instances placed before global placement
 would need coordinates before any unit region exists, and groups put into free sites after the legal
 placement would be broken up over several rows. Scan stitching runs before the spares exist, so they
-are in no chain and the chains hold 1,635 or 1,636 flops each. The tie nets are routed like any signal net,
+are in no chain and the chains hold 1,568 flops each. The tie nets are routed like any signal net,
 and the outputs are left open. The spare register's clock is tied low and its reset high, so it holds
 its state, is no clock tree sink and is timed by nothing. Every spare instance is named
 ``spare_<group>_<role>`` and its tie nets ``spare_<group>_high`` and ``spare_<group>_low``.
@@ -1200,7 +1201,7 @@ Scan and test
 -------------
 
 The design has full scan in 8 chains, stitched by location after global placement and
-differing by one flop at most. In release 1.5 the chains hold 13,081 flops, 1,635 or 1,636 each. A lockup latch is inserted where a chain passes from one clock tree to the other. No chain ends on the first stage of a synchronizer. In
+differing by one flop at most. In release 1.5 the chains hold 12,544 flops, 1,568 each. A lockup latch is inserted where a chain passes from one clock tree to the other. No chain ends on the first stage of a synchronizer. In
 ``shift``, ``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens all 19 clock
 gates. The flow's chain report gives the chain lengths. The scan ports are declared in
 the RTL, and ``scan_out`` is held low until scan insertion drives it.

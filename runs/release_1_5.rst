@@ -69,26 +69,33 @@ specification's figure. The route check lists a negative slack only under a row 
 ``signoff/pending`` that names its level, check, mode and corner (bad input
 ``route_pending_bad``).
 
-Size
-----
+Size and power
+--------------
 
-The lane queues and the head words add registers and muxes. The first lane queue held a data bit and a
-raw flag an entry. Stuffing as the bits arrive leaves one flop an entry, and the CRC word reads the
-one advanced CRC value.
+The lane queues and the words read ahead add registers and muxes. The first lane queue held a data bit
+and a raw flag an entry. Stuffing as the bits arrive leaves one flop an entry, and the CRC word reads
+the one advanced CRC value. The first expander kept the first two payload words of each frame in two
+head-word registers for every ``PAYLOAD`` of it. Sign-off of run ``lanes_r3`` (run ``signoff_1_5a``)
+gave 61.446 mW, within 0.054 mW of the goal of 61.5 mW: the field expanders drew 4.2 to 4.4 mW each
+and the line encoders 2.8 to 2.9 mW, since every flop's clock pin toggles while an engine runs. The
+words are now read into the expander's two-word read queue when the frame is taken, for the frame's
+first ``PAYLOAD``, which takes out 512 flops.
 
-=====================================  ===============  ===============  ===============
-Synthesis at 4 engines                 release 1.4      first mend       release 1.5
-=====================================  ===============  ===============  ===============
-Cells                                  90,364           112,949          107,756
-Registers                              11,300           14,137           13,081
-Area, cells and SRAMs (um2)            2,462,563        2,774,476        2,691,541
-Utilization at the floorplan           62.05%           70.46%           68.13%
-=====================================  ===============  ===============  ===============
+=====================================  ===============  ===============  ===============  ===============
+Synthesis at 4 engines                 release 1.4      first mend       head words       release 1.5
+=====================================  ===============  ===============  ===============  ===============
+Cells                                  90,364           112,949          107,756          105,217
+Registers                              11,300           14,137           13,081           12,544
+Area, cells and SRAMs (um2)            2,462,563        2,774,476        2,691,541        2,640,968
+Utilization at the floorplan           62.05%           70.46%           68.13%           66.75%
+=====================================  ===============  ===============  ===============  ===============
 
 The outline is fixed and already as large as the specification's die area goal allows, so the planned
-utilization of the floorplan stage is now 68% (run ``lanes_r1`` stopped at the old 62%). With the
-larger logic area the spare rule gives 150 groups in place of 138 (run ``lanes_r2`` stopped on the
-plan's 138).
+utilization of the floorplan stage follows the netlist: 67% for release 1.5 (run ``lanes_r1`` stopped
+at the old 62%). With the larger logic area the spare rule gives 149 groups in place of 138 (run
+``lanes_r2`` stopped on the plan's 138 when it gave 150). After the tree and the repairs the standard
+cells fill 68.1% of the area left by the macros and halos, which the layout figures check now holds to
+the placement density of 72% rather than to the planned 67%.
 
 Layout
 ------
@@ -102,6 +109,19 @@ the electrical group on six pins at the slow corner:
 
 Each is the input of a buffer that the final stage's repair had added, whose new route ran far longer
 than its global route. The final stage now repairs slew and load a second time on the extracted wires
-of the repaired nets and routes the changed ones again (run ``lanes_r4``: 28 violations of the flow's
-limits before the first round, 14 before the second, of them 4 on clock nets, which the repair leaves
-alone, and none of the data nets after it).
+of the repaired nets and routes the changed ones again (run ``lanes_r4``). ``make signoff`` from a clean
+checkout of ``04fe786`` (run ``signoff_1_5b``) rebuilt that layout byte for byte (DEF MD5 ``0e525cdb``)
+and still failed electrical on one pin:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer14322/A 0.8098 ns (at most 0.8)
+
+That run was stopped by hand during DRC. Its net, 861 um long, read 707 ohm in the flow's extraction and
+2,784 ohm in the layout check's, from the same rules. The platform's RC settings, which the flow reads,
+set every cut to 2 ohm, a tenth of the technology LEF's 20 ohm, which the layout check and sign-off
+take. The flow now puts the LEF's cut resistances back after them, and its extraction of that net reads
+2,784 ohm. The project's checks on ``lanes_r4`` also failed: the clock skew by the layout figures check
+was 0.633 ns, a trunk net had segments off Metal4 and Metal5, and the worst clock transition was 0.448
+ns. On the estimates of the corrected resistance the clock balance stage left 0.458 ns before its
+second pass in run ``lanes_r5``, against 1.221 ns in ``lanes_r4``.
