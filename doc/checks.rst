@@ -342,9 +342,9 @@ Beside each of the four gates whose enable is not its registers' load condition,
 that the registers behind the shut gate would not have changed (Design plan, section Power and clock
 gating). The testbench of the sign-off command is compiled without assertions, so ``make
 check-assertions`` runs every bench run of ``design.json`` on the RTL in four states, with the assertions
-evaluated. A run fails on a failed assertion, a non-zero exit or a missing ``BENCH PASS``. The eleven
-runs take about 7 s. ``make check-assertions-bad`` sets the CRC table's settle count one short
-(``tests/cases/assertions_bad/mutate.sh``), and nine of the eleven runs must fail.
+evaluated. A run fails on a failed assertion, a non-zero exit or a missing ``BENCH PASS``.
+``make check-assertions-bad`` sets the CRC table's settle count one short
+(``tests/cases/assertions_bad/mutate.sh``), and nine of the twelve runs fail.
 
 The sign-off command runs the bench at the default of 4 engines. ``make bench-nine`` builds the
 testbench, its model and the design at 9 engines, the top of the range and the only count whose engine

@@ -81,6 +81,14 @@ detailed_placement
 set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal4
 global_route
 detailed_route -output_drc $work/drc.rpt
+
+# planted fault: twelve loose flops stacked at the core's east edge, after the route, which take the
+# standard cells over the planned utilization and the placement density
+for {set index 0} {$index < 12} {incr index} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] filler_flop$index]
+    $inst setLocation 60000 [expr {15120 + 3780 * ($index % 8)}]
+    $inst setPlacementStatus FIRM
+}
 write_def $work/routed.def
 
 # planted faults
