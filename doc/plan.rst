@@ -783,8 +783,15 @@ twice, the second pass correcting the delays that the first estimated. Its chain
 corner). A new cell takes the place of an old chain cell, of a fill cell left for it, or of a decap
 cell within 4 um of its gate, so no other cell moves, and only the chains' nets are routed again.
 
-The ungated registers alone spread over 0.29 ns at the slow corner, so the skew can't fall below
-that figure without rebuilding the ungated tree.
+The ungated registers alone spread over 0.29 ns at the slow corner in release 1.3 and over 0.34 ns
+in release 1.5, so the skew can't fall below that figure without rebuilding the ungated tree. In
+release 1.5 the engine gates' registers start 0.12 ns before the ungated ones, and the stage cannot
+delay those gates, since the paths that they launch have no setup slack to give.
+
+The final stage then makes two fixes that a sign-off run of release 1.5 asked for, each listed with its
+reason in the flow's settings. Two sinks of a leaf of the configuration gate, 200 um from the leaf's
+other sinks, take a buffer of their own beside them, and one net that sign-off's extraction read as
+open is routed again whole.
 
 Power and clock gating
 ----------------------

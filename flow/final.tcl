@@ -43,6 +43,36 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 puts $record "routed repair: $rerouted nets routed again"
+
+# sign-off fixes on the routed layout
+# The clock sinks of eco_leaf_sinks take a buffer of their own beside them, off a leaf whose other sinks
+# lie far from them, and the nets of eco_reroute_nets are routed again whole (Design plan, section Clock
+# tree; the reasons stand in the settings).
+set before [net_pins]
+global_route -start_incremental
+if {[llength $eco_leaf_sinks] > 0} {
+    set x 0
+    set y 0
+    foreach pin $eco_leaf_sinks {
+        lassign [[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getLocation] px py
+        set x [expr {$x + $px / [llength $eco_leaf_sinks]}]
+        set y [expr {$y + $py / [llength $eco_leaf_sinks]}]
+    }
+    insert_buffer -load_pins $eco_leaf_sinks -buffer_cell $eco_leaf_buffer -buffer_name eco_leaf \
+        -net_name eco_leaf_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+set after [net_pins]
+set fixed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && $name ni $eco_reroute_nets} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr fixed
+}
+global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts $record "sign-off fixes: [llength $eco_leaf_sinks] clock sinks on their own buffer, $fixed nets routed again"
 check_antennas -report_file $reports/route_antennas.txt
 write_def $results/5_route.def
 

@@ -104,6 +104,15 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_slew 0.30
 set clock_max_skew 0.15
+
+# sign-off fixes on the routed layout
+# start_addr[17] and [19] of the host registers hang on a leaf of the configuration gate 200 um from
+# its other sinks, and sign-off read 191.76 ps of clock transition at them at the typical corner,
+# against 150 ps (run signoff_1_5c). Sign-off's extraction found the net _001957_ open between its two
+# groups of pins, which the flow's extraction of the same DEF joins (run signoff_1_5c).
+set eco_leaf_sinks {{u_host.u_registers.start_addr\[17\]$_SDFFE_PP0P_/CLK} {u_host.u_registers.start_addr\[19\]$_SDFFE_PP0P_/CLK}}
+set eco_leaf_buffer sg13g2_buf_4
+set eco_reroute_nets {_001957_}
 set trunk_layers Metal4:Metal5
 set trunk_width 0.40
 set trunk_spacing 0.42
