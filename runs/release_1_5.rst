@@ -125,3 +125,19 @@ take. The flow now puts the LEF's cut resistances back after them, and its extra
 was 0.633 ns, a trunk net had segments off Metal4 and Metal5, and the worst clock transition was 0.448
 ns. On the estimates of the corrected resistance the clock balance stage left 0.458 ns before its
 second pass in run ``lanes_r5``, against 1.221 ns in ``lanes_r4``.
+
+The sign-off of ``lanes_r5`` (run ``signoff_1_5c``, stopped by hand during DRC once every other group
+had ended) passed electrical, slack, power (58.123 mW), mutants, LVS and IR drop, and failed two
+groups:
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 1 of 133138 loaded nets have no or partial parasitics (unrouted or open?): _001957_
+   fail slew/func/typ_1p20V_25C: 191.76 ps (at most 150), u_host.u_registers.start_addr[19]$_SDFFE_PP0P_/CLK; 2 of 12545 pins over
+
+Sign-off's parasitics of ``_001957_`` held its driver and three loads in one network and two loads in
+another, with no resistor between them, while the flow's extraction of the same DEF joins all six pins.
+``start_addr[17]`` and ``[19]`` hang on a leaf of the configuration gate whose other six sinks lie
+about 200 um away. The final stage now gives those two sinks a buffer of their own beside them and
+routes ``_001957_`` again whole, both listed in the flow's settings (run ``lanes_r6``, DEF MD5
+``87a68e92``: 25 nets routed again, the net now on Metal2 alone).

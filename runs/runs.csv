@@ -95,3 +95,16 @@ record_eco2,2026-12-27,ECO 2 sign-off record renewed (signoff run --only slack -
 signoff_1_4_eco2,2026-12-27,ECO 2 sign-off again from a checkout of fae2a12 on the build of signoff_1_4 with the renewed record (3999 s; SIGNOFF PASS with 31 passed; DRC 0; LVS passed),sign-off,0.019,0.000,0.074,0,0,1655319,114155,release_1_4.rst
 mutant_eco2,2026-12-27,make eco2-prove-mutant: the surviving register decode mutant of ECO 2's draw proved equal on ECO 2's RTL (22 s),,,,,,,,,release_1_4.rst
 ci_1_4,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of fae2a12 with an empty home folder; 833 s; release DEF MD5 56e79cd1 and ECO 2 DEF a9984d6a),,,,,,,,,README.md
+bench0,2026-12-27,bench on the first mend of the expander and line encoder (sign-off --only bench; 12 of 16 items; sequencer descriptor reset_traffic and capture_clear failed on a stale current-word register after a stop),,,,,,,,,release_1_5.rst
+bench1,2026-12-27,bench with the current word masked to its count of bits (16 of 16 items),,,,,,,,,release_1_5.rst
+lanes_r1,2026-12-27,flow of release 1.5's first netlist (stopped at the floorplan: 70.46% of the core against the planned 62%),synthesis estimate,,,,,,2774476,112949,release_1_5.rst
+lanes_r2,2026-12-27,flow with one flop a lane-queue entry and 68% planned (stopped at the spares: the grids gave 150 groups against the plan's 138),synthesis estimate,,,,,,2691541,107756,release_1_5.rst
+lanes_r3,2026-12-27,flow to GDS with 150 spare groups (68.13% at the floorplan; 0 router violations),flow (corner parasitics),-0.044,-0.044,0.052,0,0,1962021,137376,release_1_5.rst
+test1,2026-12-27,lock design bench coverage and mutants on release 1.5's RTL (mutants 24 of 30 with 6 survivors; coverage passed),,,,,,,,,release_1_5.rst
+signoff_1_5a,2026-12-27,sign-off of lanes_r3 with --record (SIGNOFF FAIL: electrical on 6 slews up to 0.885 ns and mutants; power 61.446 mW; 27 passed),sign-off,0.040,0.000,0.034,0,,1962000,137376,release_1_5.rst
+mutants_1_5,2026-12-27,lock design bench coverage and mutants with the rx_crc run and stuffing on every engine (27 of 30; control 20 of 20; 99.33% lines; 98.75% branches),,,,,,,,,release_1_5.rst
+lanes_r4,2026-12-27,flow to GDS with a second round of routed slew repair (DEF MD5 0e525cdb),flow (corner parasitics),0.096,0.000,0.052,0,0,1962021,137379,release_1_5.rst
+signoff_1_5b,2026-12-27,make signoff from a clean checkout of 04fe786 (DEF MD5 0e525cdb rebuilt byte for byte; electrical failed on rebuffer14322/A at 0.810 ns; stopped by hand in DRC),sign-off,,,,0,,1962021,137379,release_1_5.rst
+checks_r4,2026-12-27,project checks on lanes_r4 (clock transition 0.448 ns; clock trunk 5 and 11 segments off Metal4 and Metal5; skew 0.633 ns and layout utilization 70.4% in the layout figures check; the rest passed),,,,,,,,,release_1_5.rst
+lanes_r5,2026-12-27,flow to GDS without the head words and with the LEF's cut resistances (66.75% at the floorplan; 149 spare groups; DEF MD5 cb7221f0),flow (corner parasitics),0.079,0.000,0.062,0,0,1897276,133411,release_1_5.rst
+checks_r5,2026-12-27,project checks on lanes_r5 (clock trunk failed on 4 and 2 pieces 0.20 um wide on Metal5; skew 0.454 ns over 0.40 in the layout figures check; clock transition 0.381 ns; route spare cells scan shift and equivalence passed),,,,,,,,,release_1_5.rst
