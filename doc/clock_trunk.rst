@@ -378,37 +378,37 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 16827
+     - 16829
      - 0.381
      - ``clkbuf_5_7_0_clk_core/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 16827
+     - 16829
      - 0.245
      - ``clock_gate_feed_13/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 16827
+     - 16829
      - 0.203
      - ``clock_gate_feed_13/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 16827
+     - 16829
      - 0.381
      - ``clkbuf_5_7_0_clk_core/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 16827
+     - 16829
      - 0.245
      - ``clock_gate_feed_13/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 16827
+     - 16829
      - 0.203
      - ``clock_gate_feed_13/A``
      - 0

@@ -283,10 +283,15 @@ extracts with the same rules and reads the capacitance 12% over nominal at the s
 at the fast one, so the flow reads a copy of the nominal parasitics for each corner with that
 capacitance. Slew, load, setup and hold are repaired once more on them, with 0.10 ns of setup and
 0.05 ns of hold in hand, slew and load are repaired once more after the hold repair, and the nets whose
-cells changed or moved are routed again (187 nets in run ``route_q``). The margins cover the largest
+cells changed or moved are routed again (187 nets in run ``route_q``). The new routes of the repaired
+nets can run long again, so where the extracted wires still break a slew or load limit a second round
+repairs slew and load alone and routes the changed nets again. The margins cover the largest
 difference that was left between the flow's timer and sign-off's, 0.078 ns of setup at the endpoints
-within 0.5 ns of failing and 0.039 ns of hold (run ``route_q``, ``make correlation``). The
-rows are then filled with fill cells. The final DEF is written before the parasitics are extracted for
+within 0.5 ns of failing and 0.039 ns of hold (run ``route_q``, ``make correlation``). The flow takes
+each cut's resistance from the technology LEF (20 ohm for Via1 to Via4), which the platform's RC
+settings would otherwise set to a tenth of it. The final stage then makes the fixes that a sign-off run
+asked for, each listed with its reason in the settings: clock sinks that get a buffer of their own
+beside them, and nets that are routed again whole. The rows are then filled with fill cells. The final DEF is written before the parasitics are extracted for
 the last timing report, which reads them at each corner in the same way.
 
 The layout is streamed by KLayout from the final DEF with the technology's layer map, the cells' GDS

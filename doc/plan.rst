@@ -1250,53 +1250,54 @@ sign-off record.
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - Met in ``signoff_route_q``: setup +0.156 ns at the slow corner, hold +0.065 ns at
+     - Met in ``signoff_1_5``: setup +0.140 ns at the slow corner, hold +0.061 ns at
        the fast corner.
    * - Reply to dependent lane bit
      - at most 9 cycles
      - largest ``N`` over all testbench runs
-     - 8 at most (7 after a ``WAIT``, 8 after a ``JUMP``) for every flag and line code, in
-       ``signoff_route_q``.
+     - 9 for a ``WAIT`` on ``RESPONSE`` followed by a ``JUMP`` on the flag, 7 after a ``WAIT`` on
+       a flag and 8 after a ``JUMP``, for every flag and line code, in ``signoff_1_5``.
    * - Lane throughput ratio
      - at least 0.95
      - workload run
-     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_route_q``.
+     - 32.0 of 32 lane bits per cycle, a ratio of 1.00, in ``signoff_1_5``.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
-     - Passed on the layout of ``route_q``, worst 0.306 ns at the slow corner.
+     - Passed on the layout of ``lanes_r6``, worst 0.381 ns at the slow corner.
    * - Clock trunks
      - Metal4 and Metal5, twice minimum width and spacing
      - project script
-     - Passed on the layout of ``route_q`` (Clock trunk record).
+     - Failed on the layout of ``lanes_r6`` on six pieces 0.20 um wide on Metal5 beside the
+       grid's straps (Clock trunk record).
    * - SRAM supply pins connected
      - every supply pin of every macro
      - sign-off macros and grid checks
-     - Both passed in ``signoff_route_q`` (macros 15 of 15, grid 7 of 7).
+     - Both passed in ``signoff_1_5`` (macros 15 of 15, grid 7 of 7).
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - 0.072% on ``VDD`` and 0.050% on ``VSS`` in ``signoff_route_q``.
+     - 0.11% on ``VDD`` and 0.10% on ``VSS`` in ``signoff_1_5``.
    * - Cell count
      - at most 216,000 logic cells, twice the planned 108,000
      - sign-off size check
-     - Passed with 83,734 logic cells in ``signoff_route_q``.
+     - Passed with 98,527 logic cells in ``signoff_1_5``.
    * - Outline
      - under 7 mm2; goal of the locked limits at most 4,511,000 um2
      - sign-off figures and goals
-     - 4.511 mm2 (4,510,800 um2), fixed in the flow's settings, in ``signoff_route_q``.
+     - 4.511 mm2 (4,510,800 um2), fixed in the flow's settings, in ``signoff_1_5``.
    * - TopMetal2 shapes
      - none
      - project script
-     - None on the layout of ``route_q`` (layout figures check).
+     - None on the layout of ``lanes_r6`` (layout figures check).
    * - Spare cells
      - groups as in section Spare cells, every register within 300 um of one
      - project script
-     - 138 groups, largest distance 239.34 um, in ``signoff_1_3``.
+     - 149 groups, largest distance 240.06 um, on the layout of ``lanes_r6``.
    * - Capture cycle
      - final netlist equal to the RTL with ``test_mode`` 1 and ``scan_en`` 0
      - equivalence check
-     - Proved on the layout of ``signoff_1_3`` (run ``capture_1_3``).
+     - Proved on the layout of ``lanes_r6`` (run ``checks_r6``).
 
 Project scripts also hold the placed design to the floorplan and scan targets. They
 check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,

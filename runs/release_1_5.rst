@@ -141,3 +141,56 @@ another, with no resistor between them, while the flow's extraction of the same 
 about 200 um away. The final stage now gives those two sinks a buffer of their own beside them and
 routes ``_001957_`` again whole, both listed in the flow's settings (run ``lanes_r6``, DEF MD5
 ``87a68e92``: 25 nets routed again, the net now on Metal2 alone).
+
+Sign-off
+--------
+
+Run ``signoff_1_5``, the sign-off of ``lanes_r6`` at commit ``4809f5b`` with ``--record``, gave SIGNOFF
+PASS with 29 checks passed, in about 56 minutes. The project's checks on the same layout (run ``checks_r6``) passed
+but for two: the clock trunk check and the layout figures check's clock skew.
+
+.. code-block:: text
+
+   SIGNOFF PASS bse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL clock_trunk: outside the pin access, 0 segments off Metal4 and Metal5, 4 too narrow, 2 net pairs too close, 0 unrouted
+   FAIL skew_clk_core: 12440 clock pins, insertion delay 1.958 to 2.412 ns (mean 2.161), skew 0.454 ns, at most 0.40
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``signoff_1_5``, ``checks_r6``)
+     - Release 1.4 (``signoff_1_4``)
+   * - Power on the workload, typical corner
+     - 58.123 mW (goal at most 61.5 mW)
+     - 51.04 mW
+   * - Setup, func slow / typ / fast
+     - +0.140 / +1.846 / +2.588 ns
+     - +0.019 / +1.835 / +2.625 ns
+   * - Hold, func slow / typ / fast
+     - +0.207 / +0.164 / +0.061 ns
+     - +0.232 / +0.133 / +0.074 ns
+   * - Setup, shift slow
+     - +15.868 ns
+     - +15.740 ns
+   * - Worst clock transition, slow
+     - 0.381 ns
+     - 0.290 ns
+   * - Clock skew, layout figures check
+     - 0.454 ns (at most 0.40)
+     - 0.316 ns
+   * - Placed cells, of them spares
+     - 133,412, 1,341
+     - 114,155, 1,242
+   * - Cell area, wire length
+     - 1,897,291 um2, 7.73 m
+     - 1,655,319 um2, 6.70 m
+   * - DRC, LVS
+     - 0, passed
+     - 0, passed
+
+The sign-off record ``runs/signoff.csv`` holds this run's figures. CI passed from a clean checkout of
+``5a745c7``, which differs from ``4809f5b`` in records only, and rebuilt the DEF of ``lanes_r6`` byte for
+byte (run ``ci_1_5``, 922 s). No ``make signoff`` of the release commit from a clean checkout was run:
+the clean-checkout run ``signoff_1_5b`` was of ``lanes_r4``.
+

@@ -108,3 +108,8 @@ signoff_1_5b,2026-12-27,make signoff from a clean checkout of 04fe786 (DEF MD5 0
 checks_r4,2026-12-27,project checks on lanes_r4 (clock transition 0.448 ns; clock trunk 5 and 11 segments off Metal4 and Metal5; skew 0.633 ns and layout utilization 70.4% in the layout figures check; the rest passed),,,,,,,,,release_1_5.rst
 lanes_r5,2026-12-27,flow to GDS without the head words and with the LEF's cut resistances (66.75% at the floorplan; 149 spare groups; DEF MD5 cb7221f0),flow (corner parasitics),0.079,0.000,0.062,0,0,1897276,133411,release_1_5.rst
 checks_r5,2026-12-27,project checks on lanes_r5 (clock trunk failed on 4 and 2 pieces 0.20 um wide on Metal5; skew 0.454 ns over 0.40 in the layout figures check; clock transition 0.381 ns; route spare cells scan shift and equivalence passed),,,,,,,,,release_1_5.rst
+signoff_1_5c,2026-12-27,sign-off of lanes_r5 with --record (stopped by hand in DRC; parasitics failed on the net _001957_ read as open; clocks failed on 2 sinks at 191.76 ps at the typical corner; electrical slack power mutants LVS and IR passed; power 58.123 mW),sign-off,0.140,0.000,0.061,,,1897276,133411,release_1_5.rst
+lanes_r6,2026-12-27,flow to GDS with the sign-off fixes (2 clock sinks on their own buffer; 25 nets routed again; DEF MD5 87a68e92),flow (corner parasitics),0.079,0.000,0.062,0,0,1897291,133412,release_1_5.rst
+checks_r6,2026-12-27,project checks and the capture-cycle equivalence on lanes_r6 (clock trunk failed on 4 and 2 pieces 0.20 um wide on Metal5; skew 0.454 ns over 0.40; clock transition 0.381 ns; the route check first failed on a router report older than the stage files whose dates had been renewed by hand and passed all 17 items when run again; the rest passed),,,,,,,,,release_1_5.rst
+ci_1_5,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of 5a745c7 with an empty home folder; 922 s; DEF MD5 87a68e92 rebuilt byte for byte),,,,,,,,,README.md
+signoff_1_5,2026-12-27,sign-off of lanes_r6 at commit 4809f5b with --record (SIGNOFF PASS with 29 passed; about 56 minutes; power 58.123 mW; DRC 0; LVS passed),sign-off,0.140,0.000,0.061,0,0,1897291,133412,release_1_5.rst

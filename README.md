@@ -15,34 +15,86 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.4 layout, release 1.3's with ECO 2. Cells of engines 0 to 3 are green,
-yellow, cyan and magenta, of the payload store red, of the header queue dark green, of the host
-interface purple and of the crossbars blue, a logic cell taking the unit of the registers that it
-drives. Each SRAM is a darker shade of its unit, decap and fill are grey, the clock tree, the reset
-synchronizers and the logic that drives only output ports are black, and the `clk_core` trunk is white.
-Each of the 138 spare cell groups is a square, white where ECO 2 uses a spare of the group (48 groups)
-and orange where it uses none.
+The picture shows the release 1.5 layout. Cells of engines 0 to 3 are green, yellow, cyan and
+magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
+the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
+shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
+drives only output ports are black, and the `clk_core` trunk is white. Each of the 150 spare cell groups
+is an orange square.
 
-**Release 1.4.** Release 1.4 is release 1.3 with ECO 2, the first change made on the metal masks
-alone (ECO 2 document). A write to an engine's `STATUS` with bit 10 and byte strobe 1 clears
+**Release 1.5.** Release 1.5 has release 1.4's function with five faults of the bit stream, the
+sequencer and the nine-engine store mended in the RTL, on a new layout in the same outline, pins and pin
+order (`runs/release_1_5.rst`). A chunk of the bit stream takes the rest of one stream word and the first
+bits of the next, so a lane no longer idles between queued words (Interface specification, section Bit
+stream and line codes). The first two payload words of a frame are read when the frame is taken, so a
+`PAYLOAD` follows the bits before it with no idle cycle, and a `PAYLOAD` after a `PAYLOAD` no longer
+stalls the sequencer (Operations table). Each lane queues 32 bits, so a lane that is ahead no longer
+waits for a stuffed lane until that lane holds more than 30. At 9 engines each engine owns 192 payload
+words, with a transmit ring of 128 (section Payload store). ECO 2's change is part of the RTL, and `ID`
+still reads revision 0x02. The ECO stages and patches stay in `eco/` and `flow/` and run at the commit
+of release 1.4 (`fae2a12`), since they apply to release 1.3's tree; `make signoff` and CI no longer call
+them. Sign-off gives SIGNOFF PASS, 29 passed (run `signoff_1_5`), with `signoff/pending` empty and
+its record renewed, and CI passes from a clean checkout (run `ci_1_5`). Two of the project's own checks
+fail on the layout: the clock trunk check, on six short pieces of Metal5 at the least width, and the
+layout figures check, on a clock skew of 0.454 ns against its 0.40 ns (Known limits). The trunk
+requirement is therefore not met.
+
+## Targets and results (release 1.5)
+
+Figures are from run `signoff_1_5`, the sign-off of the layout of run `lanes_r6` (commit `4809f5b`) with its record
+renewed, and from the project's checks on that layout (run `checks_r6`), unless the row names another run.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 58.12 (typical corner); release 1.4: 51.04. The lane queues' clock pins draw most of the difference (Known limits) | signoff_1_5 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.140, `_typ_1p20V_25C_ns` +1.846, `_fast_1p32V_m40C_ns` +2.588 | signoff_1_5 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.207, `_typ_1p20V_25C_ns` +0.164, `_fast_1p32V_m40C_ns` +0.061 | signoff_1_5 |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_5 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.868; `hold_slack_shift_fast_1p32V_m40C_ns` +0.061; 8 chains of 1,635 or 1,636 flops shift as the scan chain definition gives | signoff_1_5, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_5 (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_5 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`), for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag; 7 after a `WAIT` on a flag, 8 after a `JUMP` | signoff_1_5 (goals) |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_5 (goals) |
+| Lane bit stream | one bit per cycle on each lane | no idle cycle between queued words (`lane_chunks`), after a field before a payload (`payload_follow`), on a lane ahead of a stuffed lane (`stuff_lanes`); a second `PAYLOAD` queued at once (`payload_queue`); all frames at 9 engines (`room_nine`) | signoff_1_5 (bench), `make bench-nine` |
+| Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_5 |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_5 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner | 0.381 ns slow, 0.245 ns typical, 0.203 ns fast, both modes, within 0.4 ns; over the 0.32 ns of releases 1.3 and 1.4 (0.290 ns there) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | **failed**: 20 trunk nets and 22 branch trunk nets on Metal4 and Metal5 at 0.40 um, but four trunk pieces and two branch trunk pieces 0.14 to 1.23 um long are 0.20 um wide on Metal5 beside the grid's straps, 0.33 to 0.40 um from them (`doc/clock_trunk.rst`) | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns | **missed**: 0.454 ns over every `clk_core` pin by the layout figures check (insertion 1.958 to 2.412 ns); sign-off's `clocks` check passes | layout figures check, signoff_1_5 |
+| Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives | clock gating check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 149 groups of 9 cells (1,341 cells, 19,735 um2, 1.09% of the logic area), 2,384 inputs tied, 1,192 outputs open, largest distance 240 um against 300 um, chains 8 x 1,568 | spare cell check |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_5 (goals), ci_1_5 (`make compare-abstract`) |
+| Starting utilization | the planned 68% in the fixed outline (Design plan, section Floorplan) | 68.13% at the floorplan | lanes_r3, layout figures check |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_5, layout figures check |
+| Static IR drop | at most 2% per rail | 0.11% on VDD and 0.10% on VSS (sign-off's `ir` check) | signoff_1_5 |
+| Size | about 108,000 placed cells | 133,412 placed cells, of them 1,341 spare cells (98,527 logic cells in sign-off's count), 12,544 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_5 |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_5 |
+| Router | no violation, no unrouted net | 0 violations, every net routed (route check) | signoff_1_5, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_5 |
+| Timing views | within tolerance of the flat block | every timing view of both modes at the three corners within tolerance of the flat block (optimistic 20 ps where the check binds, 40 ps elsewhere, pessimistic 100 ps); the abstract's outline, 659 pin shapes and pin order as in release 1.1 | ci_1_5 (`make compare-views`, `compare-abstract`) |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists, with the runs of the five mends in them; every run passes with the RTL assertions on, and eight runs at 9 engines (`make bench-nine`) | signoff_1_5, assertion check |
+| Coverage | 90% of lines and branches | passed; the check lists 10 lines and branches not covered | signoff_1_5 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 26 of 30 (87%), the control draw passed (19 caught, 2 proved equivalent, 1 that hung); each survivor answered (Known limits) | signoff_1_5 |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 922 s, 15 minutes, from a clean checkout of `5a745c7` with an empty home folder; the second group asks for 14 threads; the DEF of `lanes_r6` (MD5 `87a68e92`) rebuilt byte for byte | ci_1_5 |
+
+## Earlier releases
+
+### Release 1.4: ECO 2 on the metal masks
+
+Release 1.4 is release 1.3 with ECO 2, the first change made on the metal masks alone (ECO 2 document,
+`runs/release_1_4.rst`). A write to an engine's `STATUS` with bit 10 and byte strobe 1 clears
 `CAPTURE_LOST` while the engine runs, and is answered SLVERR while it is stopped, and `ID[7:0]` reads
-0x02 (Interface specification, sections Register map and Access rules, as the patch `eco/eco2.patch`
-changes them). The change is made on release 1.3's routed database with 113 of the 1,242 spare cells,
-4 of them registers, and only Metal1 to Metal5 and their vias change: the base layers of both GDS files
-are equal, and no cell is added, removed, resized or moved. ECO 2's sign-off gives SIGNOFF PASS (run
-`signoff_1_4_eco2`), with `signoff/pending` empty. In the one `make signoff` from a clean checkout
-(run `signoff_1_4`, of `6fc3832`), release 1.3 gave SIGNOFF PASS and ECO 2 failed on its `record`
-check alone, since the committed sign-off record still held the setup slack of an earlier mapping;
-the record was renewed (commit `fae2a12`, which is release 1.4) and ECO 2's sign-off was run again on
-that clean build. Every other step of ECO 2 passed in that run: the project's checks on its layout,
-its base layers, its equivalence with the patched RTL in both modes, and its views.
-`make` still rebuilds release 1.3 byte for byte, and `make signoff` runs release 1.3's sign-off and
-then ECO 2's (`make eco2-release`).
+0x02. The change is made on release 1.3's routed database with 113 of the 1,242 spare cells, 4 of them
+registers, and only Metal1 to Metal5 and their vias change. The release is commit `fae2a12`, whose
+`make signoff` rebuilds release 1.3, runs its sign-off and then every step of ECO 2 (`make eco2-release`),
+and whose `make eco2` builds ECO 2 on release 1.3's layout. ECO 2's sign-off gave SIGNOFF PASS (run
+`signoff_1_4_eco2`) on the build of a clean checkout of `6fc3832` (run `signoff_1_4`), whose own ECO 2
+sign-off had failed on its `record` check alone, on a stale figure. One whole `make signoff` of
+`fae2a12` from a clean checkout was not run. Release 1.5 takes its function into the tree and does not
+rebuild it.
 
-## Targets and results (release 1.4, ECO 2)
-
-Figures are from run `signoff_1_4`, `make signoff` from a clean checkout of `6fc3832`, and from the
-project's checks in that run on the ECO 2 layout (run `eco2_a11`), unless the row names another run.
+Figures of release 1.4, from run `signoff_1_4` and the project's checks on the ECO 2 layout (run
+`eco2_a11`), unless the row names another run:
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -70,7 +122,7 @@ project's checks in that run on the ECO 2 layout (run `eco2_a11`), unless the ro
 | Hand-off views | within tolerance of the flat block; abstract equal to release 1.3's | every timing view of both modes at the three corners within tolerance of the flat block; the abstract's outline, 659 pin shapes and pin order as in release 1.1 and 1.3 | `make eco2-compare-views`, `eco2-compare-abstract` |
 | Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 833 s, 14 minutes, from a clean checkout of the release commit `fae2a12`, ECO 2 through its routing, base layers and equivalence included; the second group asks for 15 threads; release 1.3's DEF (MD5 `56e79cd1`) and ECO 2's (`a9984d6a`) rebuilt byte for byte | ci_1_4 |
 
-## Earlier releases
+### Release 1.3
 
 Release 1.3 has release 1.2's function, RTL and testbench on a new layout. It carries
 138 groups of spare cells, 1,242 cells in all, so that a fix after tape-out can change only the metal
@@ -168,54 +220,58 @@ figures, from run `signoff_1_1`:
 
 ## Known limits
 
-- No single `make signoff` of the release commit `fae2a12` from a clean checkout was run. That of
-  `6fc3832` (run `signoff_1_4`) passed release 1.3 and failed ECO 2's sign-off on its `record` check
-  alone, on a stale figure; ECO 2's SIGNOFF PASS is a second sign-off run, from a checkout of
-  `fae2a12`, on the build that the clean checkout made (run `signoff_1_4_eco2`). `fae2a12` differs from
-  `6fc3832` in the sign-off record, the ECO 2 mutant proof target and documents.
-- ECO 2's setup margin at the slow corner is 19 ps, on a release path into `read_drop_q` through two
-  nets that the patch reads. A later change that reads those nets has no room left on that path.
+- The power goal is met by 3.4 mW (58.12 mW against 61.5). The 32-bit lane queues add 1,152 flops
+  that load on few cycles but whose clock pins toggle in every cycle while an engine runs: each line
+  encoder draws 2.8 to 2.9 mW in run `signoff_1_5`. A clock gate for each engine's lane queues, with the
+  explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is
+  not made. The first layout kept two head words a frame in each expander and drew 61.446 mW (run
+  `signoff_1_5a`).
+- The clock trunk check fails on the release 1.5 layout: four pieces of trunk nets and two of a branch
+  trunk net, 0.14 to 1.23 um long, are 0.20 um wide on Metal5 where the router joins a trunk wire to a
+  via beside a strap of the power grid, 0.33 to 0.40 um from it against twice the least spacing
+  (`doc/clock_trunk.rst`, run `checks_r5`). Every other trunk piece is on Metal4 or Metal5 at 0.40 um.
+  The requirements ask that the trunk check report no violation, so this is a miss, and no fix of it
+  was laid out.
+- The clock skew of `clk_core` over every clock pin is 0.454 ns by the layout figures check, over its
+  0.40 ns (run `checks_r5`). The engine gates' registers start at 1.951 ns and the ungated registers
+  end at 2.409 ns, and the clock balance stage cannot delay the engine gates, whose launching paths
+  have no setup slack to give (0.087 to -0.077 ns at the stage). Sign-off's `clock_skew_ns` passes.
+- The worst clock transition is 0.381 ns at the slow corner, within the 0.4 ns limit but over the
+  0.32 ns that releases 1.3 and 1.4 held (0.290 ns there), at the inputs of the tree's fifth level.
+- A lane that is ahead waits for a stuffed lane once that lane holds more than 30 line bits. A lane of
+  only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
+  bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
+  that point.
+- A chunk takes bits from at most two stream words. A word shorter than `W` bits that begins and ends
+  inside one chunk therefore ends that chunk early, and the lanes after it idle for that cycle even where
+  the next word is queued.
+- A `PAYLOAD` right after its `FRAME` waits for the frame's first two words to be read, a few cycles
+  when the banks are free. A second `PAYLOAD` of a frame reads its first words again, two words ahead
+  of the stream, as every later word is read.
+- The placed design has 133,412 cells, of them 98,527 logic cells in sign-off's count, against the
+  planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept. The cells
+  and SRAMs fill 68% of the outline of release 1.2, whose die is already as large as the specification's
+  die area goal allows.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Against release 1.3's RTL, ECO 2's netlist is found different after 78 s (`make eco2-equiv-bad`,
-  run `signoff_1_4`), but on the layout of run `eco2_a4` the same proof ended undecided after 461 s,
-  so the bad input's outcome depends on the layout, and an undecided end also counts as a pass there.
-- After ECO 2, 48 spare groups are in use, and the farthest register lies 437 um from an untouched
-  group, against release 1.3's 300 um. The spare cell check reports that figure and does not judge it.
-  A spare register serves only within about 100 um of the buffer of a clock leaf with room under the
-  fanout limit, since the leaf's clock transition would pass sign-off's limit (ECO 2 document, section
-  Metal-only stage).
-- Three mutants survive in sign-off's count, and each has an answer. The register decode constant
-  (survivor 18) changes no output, which the project's proof shows on release 1.3's RTL
-  (`make prove-mutant`) and on ECO 2's (`make eco2-prove-mutant`). Engine 3's
-  clock gate held open (survivor 12) and the CRC table's settle count reset to 2 (survivor 4) change no
-  port, since every register keeps its own load condition; the clock gating check fails on both
-  (`clock_gating_bad`, `clock_gating_table_reset`), whose bad inputs run on release 1.3's RTL only. The
-  third survivor of ECO 1's draw, engine 0's
-  microcode SRAM read enable held at 1, is now caught by the same check's SRAM access count
-  (`clock_gating_sram_read`).
+- Four mutants survive in sign-off's count, and each has an answer. The register decode constant
+  (survivor 19) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's
+  clock gate held open (survivor 12) and the CRC table's settle count reset to 2 (survivor 6) change no
+  port, since every register keeps its own load condition, and the clock gating check fails on both
+  (`clock_gating_bad`, `clock_gating_table_reset`). Engine 0's microcode SRAM read enable held at 1
+  (survivor 16) is caught by the same check's SRAM access count (`clock_gating_sram_read`).
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
   which are far below the SRAM data sheets.
-- The clock skew is 0.316 ns over every clock pin by the project's check, 6 ps over this release's
-  target of 0.31 ns, and sign-off's `clock_skew_ns` rose from 0.318 to 0.324 ns. The ungated
-  registers alone spread over 0.287 ns, and engine 0's own registers end 29 ps after the latest of
-  them with no chain to take out. Pushing the groups harder reached 0.293 ns but broke setup on a path
-  from engine 1 to the lane crossbar (`runs/clock_margins.rst`). Setup at the slow corner fell from
-  +0.286 to +0.180 ns. A fourth attempt, the tree builder's skew bound at 0.10 ns in place of 0.15 ns
-  (run `skew_r1`), read 0.306 ns, with sign-off's setup and hold slack 36 and 15 ps better, but the
-  router then took one trunk net along an SRAM's pin edge and off the trunk layers four times, and the
-  clock trunk check failed on seven segments. That layout was not taken.
 - The clock balance stage reads latencies from the layout check's extraction and times its chains from
   estimates of each cell's delay in place, which its second pass only corrects. Engine tree chains are
   not used, and the stage's procedure for them was taken out (design review, rows S4 to S7).
 - The spare cell reach of 300 um leaves out the load pin's charge and sign-off's 12% of extra
-  capacitance at the slow corner, with which it would be about 256 um. Release 1.3's largest distance,
-  239 um, lies within both.
+  capacitance at the slow corner, with which it would be about 256 um. Release 1.5's largest distance, 240 um, lies within both.
 - The base-layer comparison leaves out the metal and via layers in every cell, the SRAMs' and the
   standard cells' own layouts included, although a metal-only change leaves those alone too (design
   review, row S9).
@@ -226,24 +282,23 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stage that places new cells stops with an error on an added register. The metal-only stage
-  (ECO 2 document, section Metal-only stage) maps by distance and by the release's slack, not by timing
-  the patch in place, and it routes a release net that the patch reads again whole, not as a branch.
-  Its buffers come from one per group, so where a path's gates fall in many groups, as the SLVERR
-  path of ECO 2 does, the path takes a buffer at each hop.
-- The timing views ask up to 41 ps more hold than the routed block needs at the inputs, because their
-  early side lumps each input's wire at its pin (Integration notes, section Hand-off views).
+- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on release 1.5. The stage
+  that places new cells stops with an error on an added register. The metal-only stage (ECO 2 document,
+  section Metal-only stage) maps by distance and by the release's slack, not by timing the patch in
+  place, and it routes a release net that the patch reads again whole, not as a branch.
+- The timing views ask more hold than the routed block needs at the inputs, because their early side
+  lumps each input's wire at its pin (Integration notes, section Hand-off views).
 - Sign-off's DRC treats the SRAMs as black boxes and does not check density, which is left to the chip.
   Dynamic supply drop is not analysed.
 - The block has 4 engines and 10 SRAMs, not the 8 engines and 14 SRAMs of the first estimate, whose
-  192,000 placed cells would not fit one sign-off run (Design plan, section Level and size).
+  192,000 placed cells would not fit one sign-off run (Design plan, section Level and size). The 9-engine
+  store runs only in the bench (`make bench-nine`) and in synthesis (`make sizes`), not in a layout.
 - `duplicates` still lists the LEF reading of the metal-only stage's two scripts beside each other, two
   shapes inside the cone comparison and the wire converter, the input checks of the ECO path report
   beside the endpoint slack script's, the ECO stage's routed repair beside the final stage's, the verdict procedures
   of the floorplan and spare cell checks, a few repeated shapes inside the clock gating bench, the clock
-  trunk check, the power scripts and the bad-input scripts, the RTL's port lists, and the SRAM wrappers'
-  tie-offs. The checking scripts now read the views through shared procedures
-  (`scripts/corner_views.tcl`), and the clock tree and balance stages share one clock sink walker.
+  trunk check, the power scripts and the bad-input scripts, the RTL's port lists and declaration lists,
+  and the SRAM wrappers' tie-offs.
 
 ## Building and testing
 
@@ -254,12 +309,13 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then five lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's two bad inputs, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check with its bad input; the reset X, assertion and clock gating checks on the RTL, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs; ECO 2 through its routing, its base-layer comparison with release 1.3 and its equivalence with the patched RTL |
+| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's two bad inputs, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check with its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
-| `make signoff` | the flow to GDS, release 1.3's sign-off run, the project's own checks and the capture-cycle equivalence, then every sign-off step of ECO 2 (`make eco2-release`) |
-| `make eco2` | ECO 2 on the release's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them but the image; `eco2-prove-mutant` proves the surviving register decode mutant on ECO 2's RTL |
-| `make eco ECO=NAME` | an ECO: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
+| `make signoff` | the flow to GDS, the sign-off run, the project's own checks and the capture-cycle equivalence |
+| `make eco2` | at commit `fae2a12` only: ECO 2 on release 1.3's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them but the image; `eco2-prove-mutant` proves the surviving register decode mutant on ECO 2's RTL |
+| `make eco ECO=NAME` | an ECO, not run on release 1.5: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
+| `make bench-nine` | eight bench runs at 9 engines with the RTL assertions on, `room_nine` among them |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
 | `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout; with `SPARE_MAPPING`, an ECO's mapping, the used spares against it and the spares left in each group |
 | `make equiv-capture` | the equivalence check of the routed netlist against the RTL in the capture cycle, `test_mode` 1 and `scan_en` 0 |
@@ -284,10 +340,9 @@ stage can be run again from the one before it.
 `.ci/run` installs what the checks need beyond the machine's EDA set (the SMT solver z3 among them) and
 runs `make ci` from an empty build folder. `make ci` (`scripts/ci.sh`) runs the stages in two groups of
 lanes. The lanes of a group run side by side and write disjoint files, and the stages of a lane run one
-after another. Since release 1.4 the second group has a fifth lane, ECO 2 through its routing, its
-base-layer comparison and its equivalence, and its lanes run their tools at three threads, the views
-lane two single-threaded jobs and the ECO 2 lane four, so the group asks for 15 threads at once, the
-machine's cores. Each stage's
+after another. The second group's lanes run their tools at four threads and the views lane runs two
+single-threaded jobs, so the group asks for 14 threads at once, within the machine's 15 cores. The
+ECO 2 lane of release 1.4 is left out, since ECO 2 applies to release 1.3's tree. Each stage's
 output goes to `build/ci/STAGE.log` and is printed when its group ends. A failed stage also prints the
 end of its output and of the newest tool log that it wrote. A run does not start with less than 6 GB
 free under `build/`; a run leaves 4.6 GB there (run `ci_v`).
@@ -313,6 +368,12 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
+A run from a clean checkout of `5a745c7` (run `ci_1_5`), on release 1.5's code with an empty home
+folder, took 922 s, 15 minutes. The first group's lanes took 256 s (`test`) and 387 s (`sizes` 66 s,
+`gds` 321 s), and the second group's 399 s (route and spare cell checks), 328 s (equivalence, mutant
+proofs, early and floorplan), 270 s (bench and bad inputs, `bench-nine` 10 s among them) and 534 s
+(views). It rebuilt the DEF of run `lanes_r6` (MD5 `87a68e92`) byte for byte.
+
 A run from a clean checkout of the release 1.4 commit `fae2a12` (run `ci_1_4`) took 833 s, 14
 minutes, with the first group's lanes at 197 s and 305 s and the second group's at 371 s (route and
 spare cell checks), 349 s (equivalence, mutant proofs, early and floorplan), 258 s (bench and bad
@@ -330,7 +391,7 @@ mode and corner) take the most.
 
 ## Hand-off views
 
-`make views` writes the views of release 1.3, from one copy of the final layout, into
+`make views` writes the views of release 1.5, from one copy of the final layout, into
 `build/flow/handoff`:
 
 | File | Contents |
@@ -345,7 +406,7 @@ mode and corner) take the most.
 | `bse_pin_order.csv` | pin order and edges |
 | `bse_scan_chains.txt` | the scan chain definition, traced from the final layout |
 
-The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.3 layout. The Integration notes
+The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.5 layout. The Integration notes
 give what the chip team needs beyond the views.
 
 ## Deliverables
@@ -361,7 +422,7 @@ give what the chip team needs beyond the views.
 | Power grid and decap | `flow/pdn.tcl`, `flow/grid.tcl`, `flow/supply.tcl`, `flow/decap.tcl` |
 | Placement, spare cells, clock tree, routing | `flow/place.tcl`, `flow/spares.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/clock_balance.tcl`, `flow/final.tcl`, `flow/settings.tcl` |
 | ECO | `flow/eco.tcl` (the stage that places cells), `scripts/eco_cones.py`, `Makefile.eco`; `eco/eco1.patch`, release 1.1's change, now part of the tree |
-| Metal-only ECO | `flow/eco_metal.tcl`, `flow/eco_route.tcl`, `scripts/eco_spares.py`, `scripts/eco_hold_wires.py`, `scripts/eco_spare_access.py`, `scripts/eco_net_slack.tcl`, `scripts/eco_paths.tcl`, `tools/spare_map.tcl`; `eco/eco2.patch` and `eco/eco2.endpoints`, release 1.4's change, applied to a copy of the tree; `signoff/bse_eco2.toml`; `runs/eco2_spares.tsv`, its mapping (generated by the stage) |
+| Metal-only ECO | `flow/eco_metal.tcl`, `flow/eco_route.tcl`, `scripts/eco_spares.py`, `scripts/eco_hold_wires.py`, `scripts/eco_spare_access.py`, `scripts/eco_net_slack.tcl`, `scripts/eco_paths.tcl`, `tools/spare_map.tcl`; `eco/eco2.patch` and `eco/eco2.endpoints`, release 1.4's change, now part of the tree, which the stage applies to a copy of release 1.3's tree at commit `fae2a12`; `signoff/bse_eco2.toml`; `runs/eco2_spares.tsv`, its mapping (generated by the stage) |
 | Power analysis | `scripts/power_report.py`, `scripts/cell_units.py`, `scripts/register_loads.py`, `Makefile.power` |
 | Sign-off configuration | `signoff/` |
 | Documents | `doc/` |
