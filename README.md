@@ -19,7 +19,7 @@ The picture shows the release 1.5 layout. Cells of engines 0 to 3 are green, yel
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, and the `clk_core` trunk is white. Each of the 150 spare cell groups
+drives only output ports are black, and the `clk_core` trunk is white. Each of the 149 spare cell groups
 is an orange square.
 
 **Release 1.5.** Release 1.5 has release 1.4's function with five faults of the bit stream, the
