@@ -226,6 +226,12 @@ figures, from run `signoff_1_1`:
   explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is
   not made. The first layout kept two head words a frame in each expander and drew 61.446 mW (run
   `signoff_1_5a`).
+- A review of the payload read-ahead after the release's sign-off showed two faults of the RTL that the
+  bench does not cover, each seen in a simulation of the ports. A `PAYLOAD` in the cycle after its
+  `FRAME`, with the words that the frame before prefetched still unclaimed, sends those old words in
+  place of the new frame's. A frame of one word taken and not sent, while an earlier `PAYLOAD`'s last
+  word waits in the read queue, makes the next take drop that word. Both send wrong payload on the
+  lanes, and neither is mended in this release.
 - The clock trunk check fails on the release 1.5 layout: four pieces of trunk nets and two of a branch
   trunk net, 0.14 to 1.23 um long, are 0.20 um wide on Metal5 where the router joins a trunk wire to a
   via beside a strap of the power grid, 0.33 to 0.40 um from it against twice the least spacing
