@@ -159,6 +159,7 @@ module field_expander
   logic issue_job;
   logic issue;
   logic read_room;
+  logic reads_pending;
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
 
@@ -246,7 +247,7 @@ module field_expander
         KIND_PAYLOAD: begin
           item_source = payload_word[0];
           item_left = 7'd64;
-          item_ready = payload_count != 2'd0;
+          item_ready = payload_count != 2'd0 && !(frame_taken && unclaimed != 2'd0);
         end
         default: begin
         end
@@ -453,16 +454,19 @@ module field_expander
   assign read_taken = read_valid && !stale;
 
   assign read_addr = {1'b0, request_addr};
-  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || prefetch_left != 2'd0 || read_req || inflight != 2'd0;
+  // The take cycle counts as busy, since its prefetch reads are not yet issued, so that a RELEASE or a
+  // FRAME in that cycle waits for them.
+  assign reads_pending = jobs != 3'd0 || job_left != 7'd0 || prefetch_left != 2'd0 || read_req || inflight != 2'd0;
+  assign reader_busy = reads_pending || (frame_taken && prefetch_words != 2'd0);
 
   // read queue, head at index 0
+  // Unclaimed prefetched words are the newest in the queue, behind the words of queued PAYLOADs, so a
+  // take drops them from the tail, and a PAYLOAD in the cycle of the take does not start on them.
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       payload_count <= 2'd0;
-    end else if (frame_taken && unclaimed != 2'd0) begin
-      payload_count <= 2'd0;
     end else begin
-      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take);
+      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take) - (frame_taken ? unclaimed : 2'd0);
     end
   end
 
@@ -481,8 +485,8 @@ module field_expander
   read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
   payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken) |-> (payload_count != 2'd2 || payload_take));
   stale_without_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> job_left == 7'd0 && prefetch_left == 2'd0 && !read_req);
-  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !reader_busy);
-  drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (frame_taken && unclaimed != 2'd0) |-> payload_count == unclaimed);
+  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !reads_pending);
+  drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (frame_taken && unclaimed != 2'd0) |-> payload_count >= unclaimed && !payload_start);
   jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7);
 
 endmodule

@@ -3987,6 +3987,50 @@
     return -1;
   endfunction
 
+  // a PAYLOAD in the cycle after its FRAME, and a frame of one word taken and not sent
+  task automatic payload_take_case(int variant);
+    bit [47:0] m[$];
+    frame_t first;
+    frame_t second;
+    frame_t third;
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_wait(C_FRAME_READY));
+    m.push_back(i_frame());
+    if (variant == 1)
+      m.push_back(i_payload());
+    m.push_back(i_wait(C_FRAME_READY));
+    m.push_back(i_frame());
+    if (variant == 1) begin
+      m.push_back(i_wait(C_FRAME_READY));
+      m.push_back(i_frame());
+    end
+    m.push_back(i_payload());
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_halt());
+    set_line(0, CODE_NRZ, variant == 1 ? 1 : 8);
+    load_program(0, m, 0, 0);
+    first = make_frame(0, 2);
+    second = make_frame(0, variant == 1 ? 1 : 2);
+    send_frame(first);
+    send_frame(second);
+    if (variant == 1) begin
+      third = make_frame(0, 2);
+      send_frame(third);
+    end
+    wait_desc_idle(2000);
+    tick(20);
+    set_run(16'h1);
+    wait_lanes_done(16'h1, 3000, $sformatf("payload take case %0d", variant));
+    tick(50);
+  endtask
+
+  task automatic test_payload_takes(int variant);
+    power_on();
+    map_identity(0, 0);
+    payload_take_case(variant);
+  endtask
+
   // every part, with both resets between them, or one
   task automatic test_lane_timing(int only);
     bit started;
@@ -4038,6 +4082,8 @@
       "reset_bridge": test_reset_bridge();
       "dispatch": test_dispatch();
       "room_nine": test_room_nine();
+      "payload_take0": test_payload_takes(0);
+      "payload_take1": test_payload_takes(1);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
