@@ -8,7 +8,7 @@ to 7 root-driven clock gates. The other 12 gates, the branch gates, take their c
 from the output of a root-driven gate. Every net from that output down to the input of the buffer that
 drives a branch gate is branch trunk, held to the rules of the trunk, and must carry the ``clock_trunk``
 rule. The net from that buffer to the gate's clock pin is the gate's stub. The layout holds
-22 branch trunk nets.
+10 branch trunk nets.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -66,18 +66,15 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clknet_0_clk_core``
      - root
      - 7
-   * - ``clknet_1_0__f_clk_core``
+   * - ``clknet_1_0_0_clk_core``
      - root
-     - 5
-   * - ``clknet_2_1__f_clk_core``
+     - 7
+   * - ``clknet_2_0__f_clk_core``
      - root
-     - 1
-   * - ``clknet_2_2__f_clk_core``
+     - 4
+   * - ``clknet_leaf_1_clk_core``
      - root
-     - 1
-   * - ``clknet_leaf_0_clk_core``
-     - root
-     - 3
+     - 2
    * - ``clock_gate_clock_0``
      - root
      - 1
@@ -99,10 +96,10 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clock_gate_clock_6``
      - root
      - 1
-   * - ``clock_gate_delayed_01``
+   * - ``clock_gate_delayed_b2``
      - root
      - 1
-   * - ``clock_gate_delayed_12``
+   * - ``clock_gate_delayed_b3``
      - root
      - 1
    * - ``clock_gate_trunk_0``
@@ -118,6 +115,9 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
      - root
      - 1
    * - ``clock_gate_trunk_4``
+     - root
+     - 1
+   * - ``clock_gate_trunk_5``
      - root
      - 1
    * - ``_000578_``
@@ -144,46 +144,10 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clknet_0__000581_``
      - branch
      - 3
-   * - ``clock_gate_clock_7``
-     - branch
-     - 1
    * - ``clock_gate_clock_8``
      - branch
      - 1
    * - ``clock_gate_clock_9``
-     - branch
-     - 1
-   * - ``clock_gate_clock_13``
-     - branch
-     - 1
-   * - ``clock_gate_clock_14``
-     - branch
-     - 1
-   * - ``clock_gate_clock_15``
-     - branch
-     - 1
-   * - ``clock_gate_clock_16``
-     - branch
-     - 1
-   * - ``clock_gate_clock_17``
-     - branch
-     - 1
-   * - ``clock_gate_clock_18``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_b4``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_b6``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_b8``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_b10``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_b12``
      - branch
      - 1
 
@@ -197,16 +161,16 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 3449
+     - 2880
      - 0.40
      - 0.40
-     - 0.44
+     - 0.43
      - 0.42
    * - Metal5
-     - 6271
+     - 4831
      - 0.20 to 0.40
      - 0.40
-     - 0.33
+     - 0.42
      - 0.42
 
 The least width and spacing are twice those of the technology LEF. Vias are not counted as trunk
@@ -225,11 +189,11 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 14
-     - 0.42
+     - 21
+     - 1.80
      - not measured
    * - Metal3
-     - 63
+     - 54
      - 13.32
      - not measured
    * - Metal4
@@ -238,18 +202,15 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - 0.55
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_clock_0`` (6.2 um), ``clock_gate_clock_1`` (8.4 um), ``clock_gate_delayed_01`` (5.6 um), ``clock_gate_clock_2`` (14.8 um), ``clock_gate_clock_3`` (8.4 um), ``clock_gate_delayed_12`` (12.8 um), ``clock_gate_clock_4`` (14.8 um), ``clock_gate_clock_5`` (6.2 um) and ``clock_gate_clock_6`` (8.4 um).
+``clock_gate_clock_0`` (7.2 um), ``clock_gate_clock_1`` (7.2 um), ``clock_gate_clock_2`` (6.2 um), ``clock_gate_delayed_b2`` (6.9 um), ``clock_gate_clock_3`` (4.7 um), ``clock_gate_clock_4`` (14.8 um), ``clock_gate_clock_5`` (6.2 um), ``clock_gate_delayed_b3`` (6.9 um) and ``clock_gate_clock_6`` (4.7 um).
 
-Outside the pin access, the trunk has 0 segments off Metal4 and Metal5,
-4 segments under the least width, 2 pairs of nets closer than the
+Outside the pin access, the trunk has 1 segment off Metal4 and Metal5,
+2 segments under the least width, 0 pairs of nets closer than the
 least spacing and 0 unrouted nets. The first of each kind are:
 
-- ``clknet_leaf_0_clk_core`` 0.20 um wide on Metal5, 1.23 um at (1152.8, 967.2), reaching 114.54 um from the pins.
-- ``clock_gate_trunk_1`` 0.20 um wide on Metal5, 0.86 um at (1077.3, 1081.0), reaching 25.82 um from the pins.
-- ``clock_gate_trunk_1`` 0.20 um wide on Metal5, 0.20 um at (1077.1, 1081.0), reaching 25.82 um from the pins.
-- ``clknet_leaf_0_clk_core`` 0.20 um wide on Metal5, 0.12 um at (1152.7, 967.2), reaching 114.54 um from the pins.
-- ``clock_gate_trunk_1`` and ``VDD`` 0.325 um apart on Metal5 at (1077.3, 1081.0).
-- ``clknet_leaf_0_clk_core`` and ``VDD`` 0.395 um apart on Metal5 at (1152.8, 967.2).
+- ``clock_gate_trunk_0`` on Metal3, 5.87 um at (548.5, 913.4), reaching 5.75 um from the pins.
+- ``clock_gate_trunk_0`` 0.20 um wide on Metal5, 0.13 um at (1346.6, 972.2), reaching 42.29 um from the pins.
+- ``clknet_2_0__f_clk_core`` 0.20 um wide on Metal5, 0.06 um at (1271.1, 911.7), reaching 105.82 um from the pins.
 
 The branch trunk is measured as the trunk is, with the same pin access.
 
@@ -263,16 +224,16 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 4789
+     - 5048
      - 0.40
      - 0.40
-     - 0.44
+     - 0.49
      - 0.42
    * - Metal5
-     - 4380
-     - 0.20 to 0.40
+     - 3752
      - 0.40
-     - 0.38
+     - 0.40
+     - 0.42
      - 0.42
 
 .. list-table:: Branch trunk pin access
@@ -283,16 +244,16 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 51
-     - 3.24
+     - 23
+     - 1.80
      - not measured
    * - Metal3
-     - 68
-     - 9.20
+     - 46
+     - 3.69
      - not measured
 
 These branch trunk nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_clock_7`` (5.8 um), ``_000581_`` (2.5 um), ``clock_gate_clock_8`` (7.7 um), ``clock_gate_clock_9`` (5.8 um), ``_000580_`` (2.5 um), ``clock_gate_clock_13`` (5.8 um), ``_000579_`` (2.5 um), ``clock_gate_delayed_b4`` (3.3 um), ``clock_gate_clock_14`` (4.7 um), ``clock_gate_delayed_b6`` (3.8 um), ``clock_gate_clock_15`` (6.6 um), ``clock_gate_delayed_b8`` (3.3 um), ``clock_gate_clock_16`` (13.1 um), ``_000578_`` (2.9 um), ``clock_gate_delayed_b10`` (6.5 um), ``clock_gate_clock_17`` (6.6 um), ``clock_gate_delayed_b12`` (3.2 um) and ``clock_gate_clock_18`` (5.8 um).
+``_000581_`` (2.5 um), ``clock_gate_clock_8`` (4.7 um), ``clock_gate_clock_9`` (4.7 um), ``_000580_`` (2.5 um), ``_000579_`` (2.9 um) and ``_000578_`` (2.9 um).
 
 A stub is a leaf net and may take any layer and width, but every part of it must lie within
 5.0 um of the output pin of its buffer or of the gate's clock pin, the reach of the pin access.
@@ -305,17 +266,17 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - Driven by
      - Reach (um)
    * - ``gen_engine[0].u_engine.u_response_monitor.u_capture_gate.u_cell``
+     - ``clock_gate_clock_7``
+     - ``clock_gate_feed_7``
+     - 2.94
+   * - ``gen_engine[0].u_engine.u_response_monitor.u_window_gate.u_cell``
      - ``clock_gate_delayed_b0``
      - ``clock_gate_delay_b0``
-     - 2.35
-   * - ``gen_engine[0].u_engine.u_response_monitor.u_window_gate.u_cell``
+     - 3.38
+   * - ``gen_engine[0].u_engine.u_table_gate.u_cell``
      - ``clock_gate_delayed_b1``
      - ``clock_gate_delay_b1``
-     - 3.69
-   * - ``gen_engine[0].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_delayed_b2``
-     - ``clock_gate_delay_b2``
-     - 2.44
+     - 1.99
    * - ``gen_engine[1].u_engine.u_response_monitor.u_capture_gate.u_cell``
      - ``clock_gate_clock_10``
      - ``clock_gate_feed_10``
@@ -329,39 +290,37 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_12``
      - 2.94
    * - ``gen_engine[2].u_engine.u_response_monitor.u_capture_gate.u_cell``
-     - ``clock_gate_delayed_b3``
-     - ``clock_gate_delay_b3``
-     - 2.44
+     - ``clock_gate_clock_13``
+     - ``clock_gate_feed_13``
+     - 2.94
    * - ``gen_engine[2].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b5``
-     - ``clock_gate_delay_b5``
-     - 1.05
+     - ``clock_gate_clock_14``
+     - ``clock_gate_feed_14``
+     - 2.94
    * - ``gen_engine[2].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_delayed_b7``
-     - ``clock_gate_delay_b7``
-     - 1.19
+     - ``clock_gate_clock_15``
+     - ``clock_gate_feed_15``
+     - 2.94
    * - ``gen_engine[3].u_engine.u_response_monitor.u_capture_gate.u_cell``
-     - ``clock_gate_delayed_b9``
-     - ``clock_gate_delay_b9``
-     - 1.05
+     - ``clock_gate_clock_16``
+     - ``clock_gate_feed_16``
+     - 2.94
    * - ``gen_engine[3].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b11``
-     - ``clock_gate_delay_b11``
-     - 2.75
+     - ``clock_gate_clock_17``
+     - ``clock_gate_feed_17``
+     - 2.94
    * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_delayed_b13``
-     - ``clock_gate_delay_b13``
-     - 1.05
+     - ``clock_gate_clock_18``
+     - ``clock_gate_feed_18``
+     - 2.94
 
-Outside the pin access, the branch trunk has 0 segments off Metal4 and
-Metal5, 2 segments under the least width, 1 pair of nets closer
-than the least spacing and 0 unrouted nets. 0 of the 22 branch
+Outside the pin access, the branch trunk has 1 segment off Metal4 and
+Metal5, 0 segments under the least width, 0 pairs of nets closer
+than the least spacing and 0 unrouted nets. 0 of the 10 branch
 trunk nets carry no ``clock_trunk`` rule, and 0 of the 12 stubs reach farther than 5.0 um.
 The first of each kind are:
 
-- ``clknet_0__000579_`` 0.20 um wide on Metal5, 0.41 um at (288.4, 828.1), reaching 25.08 um from the pins.
-- ``clknet_0__000579_`` 0.20 um wide on Metal5, 0.14 um at (288.4, 828.1), reaching 24.68 um from the pins.
-- ``clknet_0__000579_`` and ``VSS`` 0.380 um apart on Metal5 at (288.4, 828.1).
+- ``clknet_0__000581_`` on Metal3, 6.79 um at (832.9, 1638.3), reaching 6.74 um from the pins.
 
 The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,
 inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its
@@ -378,40 +337,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 16829
-     - 0.381
-     - ``clkbuf_5_7_0_clk_core/A``
+     - 16761
+     - 0.371
+     - ``clock_gate_feed_10/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 16829
-     - 0.245
-     - ``clock_gate_feed_13/A``
+     - 16761
+     - 0.305
+     - ``clock_gate_feed_10/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 16829
-     - 0.203
-     - ``clock_gate_feed_13/A``
+     - 16761
+     - 0.257
+     - ``clock_gate_feed_10/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 16829
-     - 0.381
-     - ``clkbuf_5_7_0_clk_core/A``
+     - 16761
+     - 0.371
+     - ``clock_gate_feed_10/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 16829
-     - 0.245
-     - ``clock_gate_feed_13/A``
+     - 16761
+     - 0.305
+     - ``clock_gate_feed_10/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 16829
-     - 0.203
-     - ``clock_gate_feed_13/A``
+     - 16761
+     - 0.257
+     - ``clock_gate_feed_10/A``
      - 0
 
-The worst of the 6 readings is 0.381 ns at clkbuf_5_7_0_clk_core/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.371 ns at clock_gate_feed_10/A in func at slow_1p08V_125C, with
 0 readings over the limit.

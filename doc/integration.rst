@@ -342,7 +342,7 @@ block's sign-off timed it.
 Metal-only changes
 ------------------
 
-The block carries 149 groups of spare cells for a fix after tape-out that changes only the metal
+The block carries 150 groups of spare cells for a fix after tape-out that changes only the metal
 masks. A metal-only change may alter Metal1 to TopMetal2 and every via layer between them. The base
 layers, which it must leave alone, are all others: the wells, Activ, GatPoly, the implants,
 ThickGateOx, SalBlock, Cont and the SRAM macros' layers (Design plan, section Spare cells).
@@ -376,7 +376,7 @@ section Metal-only stage):
 ECO 2 made release 1.4 this way on release 1.3's layout (run ``eco2_a11``, commit ``fae2a12``), with
 113 spares in 48 of its 138 groups. A spare register is only of use within about 100 um of the buffer
 of a clock leaf with room under the fanout limit, where the leaf's clock transition stays under
-sign-off's limit. Release 1.5 is a new layout, whose 149 groups are all unused. The metal-only stage
+sign-off's limit. Release 1.5 is a new layout, whose 150 groups are all unused. The metal-only stage
 has not been run on it.
 
 Known limits

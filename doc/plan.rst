@@ -563,9 +563,9 @@ synthesis moves no row or pin. The floorplan stage reports the utilization that 
 gives in the fixed core and stops when it is more than one point over the planned figure.
 The figures below are those of run ``route_n``, on the frozen RTL of release 1.2. Release
 1.5's netlist, with the lane queues of section Units and pipeline, fills
-66.75% of the same core (run ``lanes_r5``), so its planned figure is 67%, and the synthesized
-cells fill 58.8% of the area left by the macros and halos. After the tree and the repairs the
-cells fill 68.1% of it, which the layout figures check holds to the placement density of 72%. The die is already as large as the specification's die area
+66.92% of the same core (run ``lanes_r7``), so its planned figure is 67%, and the synthesized
+cells fill 59.1% of the area left by the macros and halos. After the tree and the repairs the
+cells fill 67.6% of it, which the layout figures check holds to the placement density of 72%. The die is already as large as the specification's die area
 goal allows (4.511 mm2), so the outline stays.
 
 .. list-table:: Outline (run ``route_n``)
@@ -783,10 +783,10 @@ twice, the second pass correcting the delays that the first estimated. Its chain
 corner). A new cell takes the place of an old chain cell, of a fill cell left for it, or of a decap
 cell within 4 um of its gate, so no other cell moves, and only the chains' nets are routed again.
 
-The ungated registers alone spread over 0.29 ns at the slow corner in release 1.3 and over 0.34 ns
-in release 1.5, so the skew can't fall below that figure without rebuilding the ungated tree. In
-release 1.5 the engine gates' registers start 0.12 ns before the ungated ones, and the stage cannot
-delay those gates, since the paths that they launch have no setup slack to give.
+The ungated registers alone spread over 0.29 ns at the slow corner in release 1.3, so the skew can't
+fall below that figure without rebuilding the ungated tree. In release 1.5 the layout figures check
+reads 0.497 ns over every clock pin (run ``checks_r7``), above its 0.40 ns, and the stage cannot delay
+the engine gates, since the paths that they launch have no setup slack to give.
 
 The final stage then makes two fixes that a sign-off run of release 1.5 asked for, each listed with its
 reason in the flow's settings. Two sinks of a leaf of the configuration gate, 200 um from the leaf's
@@ -1173,16 +1173,16 @@ drive a longer wire. A group has 16 inputs, and the kit's Liberty limits every o
 8, so each group has two tie cells. A group is one row of 35.04 um and 132.45 um2.
 
 About one percent of the logic cells' area is given to spares. The flow finds the logic area after
-global placement by query (1,809,115 um2 in release 1.5), which gives 137 groups. They are shared out
+global placement by query (1,809,454 um2 in release 1.5), which gives 137 groups. They are shared out
 among the units by their control registers, which are the registers of at most 8 bits under one RTL
 name, since fixes land in control logic. Every unit of 100 registers or more gets at least one. Each
 unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in which
-that unit has the most registers. The engines get 26 groups each at a pitch of 113 to 122 um, the
-host 13 at 224 um, the header queue 10, the payload store 8 and each crossbar 1. The reach caps a
+that unit has the most registers. The engines get 26 groups each at a pitch of 120 to 128 um, the
+host 13 at 228 um, the header queue 10, the payload store 10 and each crossbar 1. The reach caps a
 pitch at 250 um. Registers that sit among another unit's bins can still be out of reach, so a second
 grid over the whole core, at a quarter of that pitch, adds groups where they bring the most such
-registers within reach. In release 1.5 this brings 446 registers within reach with 12 groups, for 149
-groups, 1,341 cells and 19,735 um2 (1.09% of the logic area). The flow stops if the grids give
+registers within reach. In release 1.5 this brings 458 registers within reach with 11 groups, for 150
+groups, 1,350 cells and 19,868 um2 (1.10% of the logic area). The flow stops if the grids give
 another count than the plan's, so that a changed netlist revises the plan with it.
 
 The reach bounds the distance from any register to the nearest complete group, measured between cell
@@ -1250,7 +1250,7 @@ sign-off record.
    * - Core clock at the slow corner with the long-life derate
      - 7.8125 ns, setup and hold with no violation
      - sign-off timing
-     - Met in ``signoff_1_5``: setup +0.140 ns at the slow corner, hold +0.061 ns at
+     - Met in ``signoff_1_5``: setup +0.035 ns at the slow corner, hold +0.066 ns at
        the fast corner.
    * - Reply to dependent lane bit
      - at most 9 cycles
@@ -1264,12 +1264,12 @@ sign-off record.
    * - Clock transition at each clock-tree pin
      - at most 0.4 ns, each corner and mode
      - project script on the final layout
-     - Passed on the layout of ``lanes_r6``, worst 0.381 ns at the slow corner.
+     - Passed on the layout of ``lanes_r7``, worst 0.371 ns at the slow corner.
    * - Clock trunks
      - Metal4 and Metal5, twice minimum width and spacing
      - project script
-     - Failed on the layout of ``lanes_r6`` on six pieces 0.20 um wide on Metal5 beside the
-       grid's straps (Clock trunk record).
+     - Failed on the layout of ``lanes_r7`` on two pieces on Metal3 beyond a pin's reach and two
+       pieces 0.20 um wide on Metal5 (Clock trunk record).
    * - SRAM supply pins connected
      - every supply pin of every macro
      - sign-off macros and grid checks
@@ -1277,11 +1277,11 @@ sign-off record.
    * - Static IR drop
      - at most 2% per rail
      - sign-off, fed at the crossing points
-     - 0.11% on ``VDD`` and 0.10% on ``VSS`` in ``signoff_1_5``.
+     - 0.08% on ``VDD`` and 0.07% on ``VSS`` in ``signoff_1_5``.
    * - Cell count
      - at most 216,000 logic cells, twice the planned 108,000
      - sign-off size check
-     - Passed with 98,527 logic cells in ``signoff_1_5``.
+     - Passed with 97,270 logic cells in ``signoff_1_5``.
    * - Outline
      - under 7 mm2; goal of the locked limits at most 4,511,000 um2
      - sign-off figures and goals
@@ -1289,15 +1289,15 @@ sign-off record.
    * - TopMetal2 shapes
      - none
      - project script
-     - None on the layout of ``lanes_r6`` (layout figures check).
+     - None on the layout of ``lanes_r7`` (layout figures check).
    * - Spare cells
      - groups as in section Spare cells, every register within 300 um of one
      - project script
-     - 149 groups, largest distance 240.06 um, on the layout of ``lanes_r6``.
+     - 150 groups, largest distance 240.96 um, on the layout of ``lanes_r7``.
    * - Capture cycle
      - final netlist equal to the RTL with ``test_mode`` 1 and ``scan_en`` 0
      - equivalence check
-     - Proved on the layout of ``lanes_r6`` (run ``checks_r6``).
+     - Proved on the layout of ``lanes_r7`` (run ``checks_r7``).
 
 Project scripts also hold the placed design to the floorplan and scan targets. They
 check the standard-cell utilization, keep-outs, pin sides and order, macro orientation,

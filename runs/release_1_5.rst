@@ -142,10 +142,10 @@ about 200 um away. The final stage now gives those two sinks a buffer of their o
 routes ``_001957_`` again whole, both listed in the flow's settings (run ``lanes_r6``, DEF MD5
 ``87a68e92``: 25 nets routed again, the net now on Metal2 alone).
 
-Sign-off
---------
+First sign-off
+--------------
 
-Run ``signoff_1_5``, the sign-off of ``lanes_r6`` at commit ``4809f5b`` with ``--record``, gave SIGNOFF
+Run ``signoff_1_5d``, the sign-off of ``lanes_r6`` at commit ``4809f5b`` with ``--record``, gave SIGNOFF
 PASS with 29 checks passed, in about 56 minutes. The project's checks on the same layout (run ``checks_r6``) passed
 but for two: the clock trunk check and the layout figures check's clock skew.
 
@@ -159,7 +159,7 @@ but for two: the clock trunk check and the layout figures check's clock skew.
    :header-rows: 1
 
    * - Figure
-     - Release 1.5 (``signoff_1_5``, ``checks_r6``)
+     - Release 1.5 (``signoff_1_5d``, ``checks_r6``)
      - Release 1.4 (``signoff_1_4``)
    * - Power on the workload, typical corner
      - 58.123 mW (goal at most 61.5 mW)
@@ -191,6 +191,95 @@ but for two: the clock trunk check and the layout figures check's clock skew.
 
 The sign-off record ``runs/signoff.csv`` holds this run's figures. CI passed from a clean checkout of
 ``5a745c7``, which differs from ``4809f5b`` in records only, and rebuilt the DEF of ``lanes_r6`` byte for
-byte (run ``ci_1_5``, 922 s). No ``make signoff`` of the release commit from a clean checkout was run:
+byte (run ``ci_1_5a``, 922 s). No ``make signoff`` of the release commit from a clean checkout was run:
 the clean-checkout run ``signoff_1_5b`` was of ``lanes_r4``.
 
+
+Review of the read-ahead
+------------------------
+
+A review of the changed units after that sign-off worked cases through the payload read-ahead in a
+simulation of the ports and showed two faults that the bench did not cover:
+
+* With frames A and B of two words each, ``FRAME; FRAME; PAYLOAD`` ran the ``PAYLOAD`` in the cycle
+  after B's take, while A's two prefetched words, which no ``PAYLOAD`` had claimed, still stood in the
+  read queue. The ``PAYLOAD`` started on A's first word before the take dropped them, so the lanes
+  sent A0 and then B0, and never B1.
+* With A of two words, B of one and C of two, ``FRAME; PAYLOAD; FRAME; FRAME; PAYLOAD`` took and skipped
+  B while A's last word still waited in the read queue, B's one prefetched word joined it, and C's take
+  dropped both. The lanes sent A0, C0 and C1, and the RTL's ``drop_unclaimed_only`` assertion fired.
+
+The unclaimed words are the newest in the queue, behind those of queued ``PAYLOAD`` words, so a take
+now drops them from its tail, a ``PAYLOAD`` in the cycle of the take does not start on them, and the
+take cycle counts as busy for ``RELEASE`` and ``FRAME`` until its prefetch reads are issued. The runs
+``payload_take0`` and ``payload_take1`` (in the sequencer run's list) fail on the RTL before the mend
+(run ``bench_pre``: the first on the lanes, the second on the assertion) and pass after it (run
+``bench_post``), with every other run, the 9-engine runs and the assertion check.
+
+Release layout
+--------------
+
+The mended netlist gives 150 spare groups (the first flow run stopped on the plan's 149) and fills
+66.92% of the core. Run ``lanes_r7`` (DEF MD5 ``b07655b4``) reached the GDS with the same stages and
+sign-off fixes. The flow's own extraction read -0.073 ns of setup at the slow corner on three paths into
+the lane crossbar's vernier outputs, while sign-off's slack, electrical, parasitics and clocks groups
+passed on it (run ``quick7``), with +0.035 ns.
+
+Run ``signoff_1_5``, the sign-off of ``lanes_r7`` at commit ``e0e9c54`` with ``--record``, gave SIGNOFF
+PASS with 29 checks passed in about 58 minutes. The project's checks on the same layout (run
+``checks_r7``) passed but for the clock trunk check and the layout figures check's clock skew.
+
+.. code-block:: text
+
+   SIGNOFF PASS bse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL clock_trunk: outside the pin access, 1 segment off Metal4 and Metal5, 2 too narrow, 0 net pairs too close, 0 unrouted
+   FAIL skew_clk_core: 12440 clock pins, insertion delay 1.993 to 2.490 ns (mean 2.137), skew 0.497 ns, at most 0.40
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``signoff_1_5``, ``checks_r7``)
+     - ``lanes_r6`` (``signoff_1_5d``, ``checks_r6``)
+     - Release 1.4 (``signoff_1_4``)
+   * - Power on the workload, typical corner
+     - 58.163 mW
+     - 58.123 mW
+     - 51.04 mW
+   * - Setup, func slow / typ / fast
+     - +0.035 / +1.987 / +2.603 ns
+     - +0.140 / +1.846 / +2.588 ns
+     - +0.019 / +1.835 / +2.625 ns
+   * - Hold, func slow / typ / fast
+     - +0.272 / +0.151 / +0.066 ns
+     - +0.207 / +0.164 / +0.061 ns
+     - +0.232 / +0.133 / +0.074 ns
+   * - Worst clock transition, slow
+     - 0.371 ns
+     - 0.381 ns
+     - 0.290 ns
+   * - Clock skew, layout figures check
+     - 0.497 ns
+     - 0.454 ns
+     - 0.316 ns
+   * - Clock trunk check
+     - 2 pieces off Metal4 and Metal5, 2 narrow
+     - 6 narrow pieces
+     - passed
+   * - Mutants
+     - 27 of 30
+     - 26 of 30
+     - 90%
+   * - Placed cells, of them spares
+     - 131,576, 1,350
+     - 133,412, 1,341
+     - 114,155, 1,242
+   * - DRC, LVS
+     - 0, passed
+     - 0, passed
+     - 0, passed
+
+The sign-off record ``runs/signoff.csv`` holds this run's figures. CI passed from a clean checkout of
+``e791fec``, which differs from ``e0e9c54`` in the expected output of the unpaired
+list's bad input alone, and rebuilt the DEF of ``lanes_r7`` byte for byte (run ``ci_1_5``, 984 s). No
+``make signoff`` of the release commit from a clean checkout was run.

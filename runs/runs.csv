@@ -111,5 +111,12 @@ checks_r5,2026-12-27,project checks on lanes_r5 (clock trunk failed on 4 and 2 p
 signoff_1_5c,2026-12-27,sign-off of lanes_r5 with --record (stopped by hand in DRC; parasitics failed on the net _001957_ read as open; clocks failed on 2 sinks at 191.76 ps at the typical corner; electrical slack power mutants LVS and IR passed; power 58.123 mW),sign-off,0.140,0.000,0.061,,,1897276,133411,release_1_5.rst
 lanes_r6,2026-12-27,flow to GDS with the sign-off fixes (2 clock sinks on their own buffer; 25 nets routed again; DEF MD5 87a68e92),flow (corner parasitics),0.079,0.000,0.062,0,0,1897291,133412,release_1_5.rst
 checks_r6,2026-12-27,project checks and the capture-cycle equivalence on lanes_r6 (clock trunk failed on 4 and 2 pieces 0.20 um wide on Metal5; skew 0.454 ns over 0.40; clock transition 0.381 ns; the route check first failed on a router report older than the stage files whose dates had been renewed by hand and passed all 17 items when run again; the rest passed),,,,,,,,,release_1_5.rst
-ci_1_5,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of 5a745c7 with an empty home folder; 922 s; DEF MD5 87a68e92 rebuilt byte for byte),,,,,,,,,README.md
-signoff_1_5,2026-12-27,sign-off of lanes_r6 at commit 4809f5b with --record (SIGNOFF PASS with 29 passed; about 56 minutes; power 58.123 mW; DRC 0; LVS passed),sign-off,0.140,0.000,0.061,0,0,1897291,133412,release_1_5.rst
+ci_1_5a,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of 5a745c7 with an empty home folder; 922 s; DEF MD5 87a68e92 rebuilt byte for byte),,,,,,,,,README.md
+signoff_1_5d,2026-12-27,sign-off of lanes_r6 at commit 4809f5b with --record (SIGNOFF PASS with 29 passed; about 56 minutes; power 58.123 mW; DRC 0; LVS passed),sign-off,0.140,0.000,0.061,0,0,1897291,133412,release_1_5.rst
+bench_pre,2026-12-27,bench with the runs payload_take0 and payload_take1 on the RTL before the read-ahead mend (payload_take0 failed on the lanes; payload_take1 on the RTL assertion drop_unclaimed_only),,,,,,,,,release_1_5.rst
+bench_post,2026-12-27,bench with the read-ahead mend (16 of 16 items; bench-nine and the assertion check passed),,,,,,,,,release_1_5.rst
+lanes_r7,2026-12-27,flow to GDS of the mended RTL with 150 spare groups (a first run stopped on the plan's 149; 66.92% at the floorplan; DEF MD5 b07655b4),flow (corner parasitics),-0.073,-0.098,0.074,0,0,1882660,131576,release_1_5.rst
+quick7,2026-12-27,sign-off groups slack electrical parasitics and clocks on lanes_r7 (all passed; setup +0.035 ns),sign-off,0.035,0.000,0.066,,,1882660,131576,release_1_5.rst
+checks_r7,2026-12-27,project checks and the capture-cycle equivalence on lanes_r7 (clock trunk failed on 2 pieces on Metal3 beyond a pin's reach and 2 pieces 0.20 um wide on Metal5; skew 0.497 ns over 0.40; clock transition 0.371 ns; route and spare cells passed),,,,,,,,,release_1_5.rst
+ci_1_5,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of e791fec with an empty home folder; 984 s; DEF MD5 b07655b4 rebuilt byte for byte),,,,,,,,,README.md
+signoff_1_5,2026-12-27,sign-off of lanes_r7 at commit e0e9c54 with --record (SIGNOFF PASS with 29 passed; about 58 minutes; power 58.163 mW; DRC 0; LVS passed),sign-off,0.035,0.000,0.066,0,0,1882660,131576,release_1_5.rst

@@ -19,7 +19,7 @@ The picture shows the release 1.5 layout. Cells of engines 0 to 3 are green, yel
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, and the `clk_core` trunk is white. Each of the 149 spare cell groups
+drives only output ports are black, and the `clk_core` trunk is white. Each of the 150 spare cell groups
 is an orange square.
 
 **Release 1.5.** Release 1.5 has release 1.4's function with five faults of the bit stream, the
@@ -30,52 +30,55 @@ stream and line codes). The first two payload words of a frame are read when the
 `PAYLOAD` follows the bits before it with no idle cycle, and a `PAYLOAD` after a `PAYLOAD` no longer
 stalls the sequencer (Operations table). Each lane queues 32 bits, so a lane that is ahead no longer
 waits for a stuffed lane until that lane holds more than 30. At 9 engines each engine owns 192 payload
-words, with a transmit ring of 128 (section Payload store). ECO 2's change is part of the RTL, and `ID`
+words, with a transmit ring of 128 (section Payload store). A review of the payload read-ahead after a
+first sign-off showed two more faults of it, which are mended too: a take drops the prefetched words
+that no `PAYLOAD` claimed from the tail of the read queue, and a `PAYLOAD` in the cycle after its
+`FRAME` no longer starts on them. ECO 2's change is part of the RTL, and `ID`
 still reads revision 0x02. The ECO stages and patches stay in `eco/` and `flow/` and run at the commit
 of release 1.4 (`fae2a12`), since they apply to release 1.3's tree; `make signoff` and CI no longer call
 them. Sign-off gives SIGNOFF PASS, 29 passed (run `signoff_1_5`), with `signoff/pending` empty and
 its record renewed, and CI passes from a clean checkout (run `ci_1_5`). Two of the project's own checks
-fail on the layout: the clock trunk check, on six short pieces of Metal5 at the least width, and the
-layout figures check, on a clock skew of 0.454 ns against its 0.40 ns (Known limits). The trunk
+fail on the layout: the clock trunk check, on two trunk pieces off Metal4 and Metal5 and two at the least width, and the
+layout figures check, on a clock skew of 0.497 ns against its 0.40 ns (Known limits). The trunk
 requirement is therefore not met.
 
 ## Targets and results (release 1.5)
 
-Figures are from run `signoff_1_5`, the sign-off of the layout of run `lanes_r6` (commit `4809f5b`) with its record
-renewed, and from the project's checks on that layout (run `checks_r6`), unless the row names another run.
+Figures are from run `signoff_1_5`, the sign-off of the layout of run `lanes_r7` (commit `e0e9c54`) with its record
+renewed, and from the project's checks on that layout (run `checks_r7`), unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 58.12 (typical corner); release 1.4: 51.04. The lane queues' clock pins draw most of the difference (Known limits) | signoff_1_5 (goals) |
-| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.140, `_typ_1p20V_25C_ns` +1.846, `_fast_1p32V_m40C_ns` +2.588 | signoff_1_5 |
-| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.207, `_typ_1p20V_25C_ns` +0.164, `_fast_1p32V_m40C_ns` +0.061 | signoff_1_5 |
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 58.16 (typical corner); release 1.4: 51.04. The lane queues' clock pins draw most of the difference (Known limits) | signoff_1_5 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.035, `_typ_1p20V_25C_ns` +1.987, `_fast_1p32V_m40C_ns` +2.603 | signoff_1_5 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.272, `_typ_1p20V_25C_ns` +0.151, `_fast_1p32V_m40C_ns` +0.066 | signoff_1_5 |
 | AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_5 |
-| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.868; `hold_slack_shift_fast_1p32V_m40C_ns` +0.061; 8 chains of 1,635 or 1,636 flops shift as the scan chain definition gives | signoff_1_5, scan shift check |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.586; `hold_slack_shift_fast_1p32V_m40C_ns` +0.066; 8 chains of 1,568 flops shift as the scan chain definition gives | signoff_1_5, scan shift check |
 | Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_5 (`make equiv-capture`) |
 | `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_5 (goals) |
 | Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`), for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag; 7 after a `WAIT` on a flag, 8 after a `JUMP` | signoff_1_5 (goals) |
 | Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_5 (goals) |
-| Lane bit stream | one bit per cycle on each lane | no idle cycle between queued words (`lane_chunks`), after a field before a payload (`payload_follow`), on a lane ahead of a stuffed lane (`stuff_lanes`); a second `PAYLOAD` queued at once (`payload_queue`); all frames at 9 engines (`room_nine`) | signoff_1_5 (bench), `make bench-nine` |
+| Lane bit stream | one bit per cycle on each lane | no idle cycle between queued words (`lane_chunks`), after a field before a payload (`payload_follow`), on a lane ahead of a stuffed lane (`stuff_lanes`); a second `PAYLOAD` queued at once (`payload_queue`); a `PAYLOAD` right after its `FRAME` and a skipped frame of one word (`payload_take0`, `payload_take1`); all frames at 9 engines (`room_nine`) | signoff_1_5 (bench), `make bench-nine` |
 | Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_5 |
 | Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_5 |
-| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner | 0.381 ns slow, 0.245 ns typical, 0.203 ns fast, both modes, within 0.4 ns; over the 0.32 ns of releases 1.3 and 1.4 (0.290 ns there) | clock transition check |
-| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | **failed**: 20 trunk nets and 22 branch trunk nets on Metal4 and Metal5 at 0.40 um, but four trunk pieces and two branch trunk pieces 0.14 to 1.23 um long are 0.20 um wide on Metal5 beside the grid's straps, 0.33 to 0.40 um from them (`doc/clock_trunk.rst`) | clock trunk check |
-| Clock skew and insertion delay | skew at most 0.4 ns | **missed**: 0.454 ns over every `clk_core` pin by the layout figures check (insertion 1.958 to 2.412 ns); sign-off's `clocks` check passes | layout figures check, signoff_1_5 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner | 0.371 ns slow, 0.305 ns typical, 0.257 ns fast, both modes, within 0.4 ns; over the 0.32 ns of releases 1.3 and 1.4 (0.290 ns there) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | **failed**: every trunk and branch trunk net on Metal4 and Metal5 at 0.40 um but a trunk piece of 5.87 um and a branch trunk piece of 6.79 um on Metal3, 0.75 and 1.74 um beyond the reach of a pin's via stack, and two trunk pieces 0.06 and 0.13 um long at 0.20 um on Metal5 (`doc/clock_trunk.rst`) | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns | **missed**: 0.497 ns over every `clk_core` pin by the layout figures check (insertion 1.993 to 2.490 ns); sign-off's `clocks` check passes | layout figures check, signoff_1_5 |
 | Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives | clock gating check |
-| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 149 groups of 9 cells (1,341 cells, 19,735 um2, 1.09% of the logic area), 2,384 inputs tied, 1,192 outputs open, largest distance 240 um against 300 um, chains 8 x 1,568 | spare cell check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 150 groups of 9 cells (1,350 cells, 19,868 um2, 1.10% of the logic area), 2,400 inputs tied, 1,200 outputs open, largest distance 241 um against 300 um, chains 8 x 1,568 | spare cell check |
 | Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_5 (goals), ci_1_5 (`make compare-abstract`) |
-| Starting utilization | the planned 68% in the fixed outline (Design plan, section Floorplan) | 68.13% at the floorplan | lanes_r3, layout figures check |
+| Starting utilization | the planned 67% in the fixed outline (Design plan, section Floorplan) | 66.92% at the floorplan; standard cells over the area left by the macros 59.1% synthesized and 67.6% after the tree and repairs, at most the placement density of 72% | lanes_r7, layout figures check |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_5, layout figures check |
-| Static IR drop | at most 2% per rail | 0.11% on VDD and 0.10% on VSS (sign-off's `ir` check) | signoff_1_5 |
-| Size | about 108,000 placed cells | 133,412 placed cells, of them 1,341 spare cells (98,527 logic cells in sign-off's count), 12,544 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_5 |
+| Static IR drop | at most 2% per rail | 0.08% on VDD and 0.07% on VSS (sign-off's `ir` check) | signoff_1_5 |
+| Size | about 108,000 placed cells | 131,576 placed cells, of them 1,350 spare cells (97,270 logic cells in sign-off's count), 12,544 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_5 |
 | DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_5 |
 | Router | no violation, no unrouted net | 0 violations, every net routed (route check) | signoff_1_5, route check |
 | Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_5 |
 | Timing views | within tolerance of the flat block | every timing view of both modes at the three corners within tolerance of the flat block (optimistic 20 ps where the check binds, 40 ps elsewhere, pessimistic 100 ps); the abstract's outline, 659 pin shapes and pin order as in release 1.1 | ci_1_5 (`make compare-views`, `compare-abstract`) |
 | Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists, with the runs of the five mends in them; every run passes with the RTL assertions on, and eight runs at 9 engines (`make bench-nine`) | signoff_1_5, assertion check |
-| Coverage | 90% of lines and branches | passed; the check lists 10 lines and branches not covered | signoff_1_5 |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 26 of 30 (87%), the control draw passed (19 caught, 2 proved equivalent, 1 that hung); each survivor answered (Known limits) | signoff_1_5 |
-| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 922 s, 15 minutes, from a clean checkout of `5a745c7` with an empty home folder; the second group asks for 14 threads; the DEF of `lanes_r6` (MD5 `87a68e92`) rebuilt byte for byte | ci_1_5 |
+| Coverage | 90% of lines and branches | passed; the check lists 9 lines and branches not covered | signoff_1_5 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), the control draw passed (19 caught, 2 proved equivalent, 1 that hung); each survivor answered (Known limits) | signoff_1_5 |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 984 s, 16 minutes, from a clean checkout of `e791fec` with an empty home folder; the second group asks for 14 threads; the DEF of `lanes_r7` (MD5 `b07655b4`) rebuilt byte for byte | ci_1_5 |
 
 ## Earlier releases
 
@@ -220,30 +223,27 @@ figures, from run `signoff_1_1`:
 
 ## Known limits
 
-- The power goal is met by 3.4 mW (58.12 mW against 61.5). The 32-bit lane queues add 1,152 flops
+- The power goal is met by 3.3 mW (58.16 mW against 61.5). The 32-bit lane queues add 1,152 flops
   that load on few cycles but whose clock pins toggle in every cycle while an engine runs: each line
   encoder draws 2.8 to 2.9 mW in run `signoff_1_5`. A clock gate for each engine's lane queues, with the
   explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is
   not made. The first layout kept two head words a frame in each expander and drew 61.446 mW (run
   `signoff_1_5a`).
-- A review of the payload read-ahead after the release's sign-off showed two faults of the RTL that the
-  bench does not cover, each seen in a simulation of the ports. A `PAYLOAD` in the cycle after its
-  `FRAME`, with the words that the frame before prefetched still unclaimed, sends those old words in
-  place of the new frame's. A frame of one word taken and not sent, while an earlier `PAYLOAD`'s last
-  word waits in the read queue, makes the next take drop that word. Both send wrong payload on the
-  lanes, and neither is mended in this release.
-- The clock trunk check fails on the release 1.5 layout: four pieces of trunk nets and two of a branch
-  trunk net, 0.14 to 1.23 um long, are 0.20 um wide on Metal5 where the router joins a trunk wire to a
-  via beside a strap of the power grid, 0.33 to 0.40 um from it against twice the least spacing
-  (`doc/clock_trunk.rst`, run `checks_r5`). Every other trunk piece is on Metal4 or Metal5 at 0.40 um.
-  The requirements ask that the trunk check report no violation, so this is a miss, and no fix of it
-  was laid out.
-- The clock skew of `clk_core` over every clock pin is 0.454 ns by the layout figures check, over its
-  0.40 ns (run `checks_r5`). The engine gates' registers start at 1.951 ns and the ungated registers
-  end at 2.409 ns, and the clock balance stage cannot delay the engine gates, whose launching paths
-  have no setup slack to give (0.087 to -0.077 ns at the stage). Sign-off's `clock_skew_ns` passes.
-- The worst clock transition is 0.381 ns at the slow corner, within the 0.4 ns limit but over the
-  0.32 ns that releases 1.3 and 1.4 held (0.290 ns there), at the inputs of the tree's fifth level.
+- The clock trunk check fails on the release 1.5 layout: a piece of a trunk net, 5.87 um on Metal3, and
+  one of a branch trunk net, 6.79 um on Metal3, reach 0.75 and 1.74 um beyond the 5 um that a pin's via
+  stack may take, and two pieces of trunk nets, 0.06 and 0.13 um long, are 0.20 um wide on Metal5 where
+  the router joins a trunk wire to a via (`doc/clock_trunk.rst`, run `checks_r7`). Every other trunk
+  piece is on Metal4 or Metal5 at 0.40 um. The earlier layout `lanes_r6` failed the same check on six
+  Metal5 pieces beside the grid's via pads. The requirements ask that the trunk check report no
+  violation, so this is a miss, and no fix of it was laid out.
+- The clock skew of `clk_core` over every clock pin is 0.497 ns by the layout figures check, over its
+  0.40 ns (run `checks_r7`). The engine gates' registers start early, and the clock balance stage
+  cannot delay the engine gates, whose launching paths have no setup slack to give. Sign-off's `clocks`
+  check passes.
+- Setup at the slow corner has 35 ps to spare, on the path from the `VERNIER` registers to the lane
+  crossbar's vernier outputs (`lane_vernier[29]`).
+- The worst clock transition is 0.371 ns at the slow corner, within the 0.4 ns limit but over the
+  0.32 ns that releases 1.3 and 1.4 held (0.290 ns there), at the input of a clock gate's feed.
 - A lane that is ahead waits for a stuffed lane once that lane holds more than 30 line bits. A lane of
   only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
   bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
@@ -254,7 +254,7 @@ figures, from run `signoff_1_1`:
 - A `PAYLOAD` right after its `FRAME` waits for the frame's first two words to be read, a few cycles
   when the banks are free. A second `PAYLOAD` of a frame reads its first words again, two words ahead
   of the stream, as every later word is read.
-- The placed design has 133,412 cells, of them 98,527 logic cells in sign-off's count, against the
+- The placed design has 131,576 cells, of them 97,270 logic cells in sign-off's count, against the
   planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept. The cells
   and SRAMs fill 68% of the outline of release 1.2, whose die is already as large as the specification's
   die area goal allows.
@@ -263,12 +263,11 @@ figures, from run `signoff_1_1`:
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Four mutants survive in sign-off's count, and each has an answer. The register decode constant
+- Three mutants survive in sign-off's count, and each has an answer. The register decode constant
   (survivor 19) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's
   clock gate held open (survivor 12) and the CRC table's settle count reset to 2 (survivor 6) change no
   port, since every register keeps its own load condition, and the clock gating check fails on both
-  (`clock_gating_bad`, `clock_gating_table_reset`). Engine 0's microcode SRAM read enable held at 1
-  (survivor 16) is caught by the same check's SRAM access count (`clock_gating_sram_read`).
+  (`clock_gating_bad`, `clock_gating_table_reset`).
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
@@ -374,11 +373,11 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
-A run from a clean checkout of `5a745c7` (run `ci_1_5`), on release 1.5's code with an empty home
-folder, took 922 s, 15 minutes. The first group's lanes took 256 s (`test`) and 387 s (`sizes` 66 s,
-`gds` 321 s), and the second group's 399 s (route and spare cell checks), 328 s (equivalence, mutant
-proofs, early and floorplan), 270 s (bench and bad inputs, `bench-nine` 10 s among them) and 534 s
-(views). It rebuilt the DEF of run `lanes_r6` (MD5 `87a68e92`) byte for byte.
+A run from a clean checkout of `e791fec` (run `ci_1_5`), on release 1.5's code with an empty home
+folder, took 984 s, 16 minutes. The first group's lanes took 267 s (`test`) and 413 s (`sizes` 69 s,
+`gds` 344 s), and the second group's 413 s (route and spare cell checks), 396 s (equivalence, mutant
+proofs, early and floorplan), 326 s (bench and bad inputs, `bench-nine` 11 s among them) and 571 s
+(views). It rebuilt the DEF of run `lanes_r7` (MD5 `b07655b4`) byte for byte.
 
 A run from a clean checkout of the release 1.4 commit `fae2a12` (run `ci_1_4`) took 833 s, 14
 minutes, with the first group's lanes at 197 s and 305 s and the second group's at 371 s (route and
