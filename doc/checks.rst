@@ -326,8 +326,8 @@ changes it.
      - engine 1's capture gate held shut
      - that gate's counts, and the captured words read back
    * - ``clock_gating_table_reset``
-     - the CRC table's settle count reset to 2 instead of 0 (``engine.sed``)
-     - two extra table edges at the next engine clock
+     - the CRC table gate shut in the internal core reset (``engine.sed``)
+     - the table gates' missing edges in the reset
    * - ``clock_gating_sram_read``
      - engine 0's microcode SRAM read enable held at 1 (``sram_1p_256x48.sed``)
      - accesses with both enables
@@ -343,7 +343,7 @@ that the registers behind the shut gate would not have changed (Design plan, sec
 gating). The testbench of the sign-off command is compiled without assertions, so ``make
 check-assertions`` runs every bench run of ``design.json`` on the RTL in four states, with the assertions
 evaluated. A run fails on a failed assertion, a non-zero exit or a missing ``BENCH PASS``.
-``make check-assertions-bad`` sets the CRC table's settle count one short
+``make check-assertions-bad`` opens the CRC table gate in the internal core reset alone
 (``tests/cases/assertions_bad/mutate.sh``), and nine of the twelve runs fail.
 
 The sign-off command runs the bench at the default of 4 engines. ``make bench-nine`` builds the

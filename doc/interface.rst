@@ -646,9 +646,8 @@ an "engine edge" below is an edge of the engine's clock.
        takes its data
    * - CRC table (one per engine)
      - the engine's CRC table, the polynomial advanced by 0 to 7 bits
-     - at every engine edge in the internal core reset, at every engine edge at which the
-       polynomial aligned to ``CRC_WIDTH`` differs from the table's first entry, and at the
-       two engine edges after each such edge
+     - at every engine edge in the internal core reset, and at every engine edge at which
+       the polynomial aligned to ``CRC_WIDTH`` differs from the table's first entry
    * - Window (one per engine)
      - the response monitor's window, mode, delay, timeout and history registers and the
        receive CRC
@@ -665,9 +664,10 @@ an "engine edge" below is an edge of the engine's clock.
        while a finished capture word waits for the store
 
 A ``CRC_POLY`` or ``CRC_WIDTH`` write that changes the aligned polynomial therefore passes
-three edges to the CRC table, the first three engine edges after the write. To a stopped
-engine these come with the start, or with a microcode access if one comes first, and always
-before the first field can use the table. A write of the value already held passes none.
+one edge to the CRC table, the first engine edge after the write, which loads all eight
+entries. To a stopped engine it comes with the start, or with a microcode access if one comes
+first, and always before the first field can use the table. A write of the value already held
+passes none.
 
 Microcode SRAM access
    Each microcode SRAM is enabled only for a fetch of the sequencer or for a microcode read

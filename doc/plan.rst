@@ -942,8 +942,7 @@ same gates and the equivalence check compares them as cells.
      - any engine's ``capture_valid``, or the executor's payload read request
    * - CRC table
      - engine clock
-     - internal core reset, the aligned polynomial unequal to table entry 0, or a two-cycle
-       settle count loaded at such a cycle
+     - internal core reset, or the aligned polynomial unequal to table entry 0
    * - window
      - engine clock
      - internal core reset, ``start``, ``arm``, the open window, or ``armed`` while

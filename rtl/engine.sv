@@ -79,7 +79,6 @@ module engine #(
   logic [7:0][31:0] step_next;
   logic [7:0][31:0] crc_steps;
   logic table_stale;
-  logic [1:0] table_settle;
   logic table_enable;
   logic table_clk;
 
@@ -153,35 +152,19 @@ module engine #(
   assign residue_aligned = rx_residue << crc_shift;
 
   // Entry m is the polynomial advanced by m zero bits. Both CRC units share the registered
-  // table, which keeps the table's chain of XORs out of the sample-to-flag path. The table
-  // is built over three cycles (entry 0, entries 1 to 3, entries 4 to 7), so a CRC_POLY or
-  // CRC_WIDTH write reaches the CRC units up to three cycles after the other configuration.
+  // table, which keeps the table's chain of XORs out of the sample-to-flag path. Every entry is
+  // built from the aligned polynomial in one edge, so a field never meets a table of two
+  // polynomials.
   always_comb begin
     step_next[0] = poly_aligned;
-    step_next[1] = advance_step(crc_steps[0], crc_steps[0]);
-    step_next[2] = advance_step(step_next[1], crc_steps[0]);
-    step_next[3] = advance_step(step_next[2], crc_steps[0]);
-    step_next[4] = advance_step(crc_steps[3], crc_steps[0]);
-    step_next[5] = advance_step(step_next[4], crc_steps[0]);
-    step_next[6] = advance_step(step_next[5], crc_steps[0]);
-    step_next[7] = advance_step(step_next[6], crc_steps[0]);
-  end
-
-  // table clock gate
-  // The table is a function of entry 0, and entries 1 to 7 settle two edges after entry 0
-  // takes a new polynomial, so the table is clocked only in those three edges.
-  assign table_stale = poly_aligned != crc_steps[0];
-  assign table_enable = !rst_n || table_stale || table_settle != 2'd0;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      table_settle <= 2'd0;
-    end else if (table_stale) begin
-      table_settle <= 2'd2;
-    end else if (table_settle != 2'd0) begin
-      table_settle <= table_settle - 2'd1;
+    for (int m = 1; m < 8; m++) begin
+      step_next[m] = advance_step(step_next[m-1], poly_aligned);
     end
   end
+
+  // table clock gate, open only at the edge that takes a new polynomial
+  assign table_stale = poly_aligned != crc_steps[0];
+  assign table_enable = !rst_n || table_stale;
 
   clock_gate u_table_gate (
     .clk(gated_clk),

@@ -199,7 +199,6 @@ module clock_gating_tb #(
   logic [31:0] poly_model [ENGINES];
   logic [4:0] width_model [ENGINES];
   logic [31:0] table_first [ENGINES];
-  int table_settle [ENGINES];
   bit armed [ENGINES];
   longint capture_from [ENGINES];
   longint capture_to [ENGINES];
@@ -334,14 +333,9 @@ module clock_gating_tb #(
     aligned = aligned_poly(poly_model[e], width_model[e]);
     if (reset_edge) begin
       table_first[e] = '0;
-      table_settle[e] = 0;
       want_at[slot_of(e, TABLE_GATE)][n] = 1'b1;
     end else if (aligned !== table_first[e]) begin
       table_first[e] = aligned;
-      table_settle[e] = 2;
-      want_at[slot_of(e, TABLE_GATE)][n] = 1'b1;
-    end else if (table_settle[e] > 0) begin
-      table_settle[e]--;
       want_at[slot_of(e, TABLE_GATE)][n] = 1'b1;
     end
     if (scan)
@@ -1119,10 +1113,10 @@ module clock_gating_tb #(
     load_program(2, microwords);
     only(0, -1, running);
     set_run("start of engine 0 for CRC writes", 1, running, SETTLE_CYCLES);
-    crc_write("CRC_POLY write of a new value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 3);
+    crc_write("CRC_POLY write of a new value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 1);
     crc_write("CRC_POLY write of the same value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 0);
     crc_write("CRC_WIDTH write that moves the aligned polynomial of running engine 0", 0, CRC_WIDTH, 32'd16, running,
-              3);
+              1);
     crc_write("CRC_WIDTH write of the same width to running engine 0", 0, CRC_WIDTH, 32'd16, running, 0);
     only(0, 3, expected);
     set_run("stop of engine 0 after CRC writes", '0, expected, SETTLE_CYCLES);
@@ -1132,7 +1126,7 @@ module clock_gating_tb #(
     only(2, -1, running);
     start_cycle = cycle;
     set_run("start of engine 2 with a new polynomial", 1 << 2, running, SETTLE_CYCLES);
-    rule_gives("start of engine 2 with a new polynomial", slot_of(2, TABLE_GATE), start_cycle, 3);
+    rule_gives("start of engine 2 with a new polynomial", slot_of(2, TABLE_GATE), start_cycle, 1);
     rule_gives("start of engine 2 with a new polynomial", slot_of(2, WINDOW_GATE), start_cycle, 1);
     only(2, 3, expected);
     set_run("stop of engine 2 with a new polynomial", '0, expected, SETTLE_CYCLES);

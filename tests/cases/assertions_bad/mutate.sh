@@ -1,6 +1,6 @@
 #!/bin/bash
-# engine.sv with the CRC table's settle count one short, so the table gate shuts while entries 4 to 7
-# still change
+# engine.sv with the CRC table's gate open in reset alone, so the table keeps its entries while the
+# polynomial changes
 set -e
-sed "s/table_settle <= 2'd2;/table_settle <= 2'd1;/" rtl/engine.sv > "$1"
+sed "s/assign table_enable = !rst_n || table_stale;/assign table_enable = !rst_n;/" rtl/engine.sv > "$1"
 ! cmp -s rtl/engine.sv "$1"

@@ -1,1 +1,1 @@
-s/table_settle <= 2'd0;/table_settle <= 2'd2;/
+s/assign table_enable = !rst_n || table_stale;/assign table_enable = table_stale;/
