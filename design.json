@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=turnaround,rx_crc",
       "+test=lines",
-      "+test=sequencer,lane_timing,payload_take0,payload_take1",
+      "+test=sequencer,lane_timing,payload_take0,payload_take1,short_words",
       "+test=axi",
       "+test=retry",
       "+test=descriptor",

@@ -3444,10 +3444,16 @@
   // Lanes in exact are compared in every cycle. The others may idle between their bits, which is then
   // told apart from a bit by its level, so their bits must differ from their idle level. Cycles are
   // named from c, three cycles before lane 0 leaves its idle level, which is the cycle of the first
-  // stream word when it finds the buffer and the field expander empty.
+  // stream word when it finds the buffer and the field expander empty. A later part of a record is
+  // checked from search_from on, where lane 0 leaves its idle level after quiet cycles of every lane
+  // at rest, and after limits the comparison to that many cycles beyond the last bit.
+  int timing_anchor;
+
   function automatic void timing_check(string what, bit [7:0] enable, bit [7:0] idle, bit idle_before,
-                                       bit [7:0] exact = 8'hFF);
+                                       bit [7:0] exact = 8'hFF, int search_from = 0, int quiet = 0,
+                                       int after = -1);
     int anchor;
+    int rest;
     int longest;
     int count;
     int k;
@@ -3462,11 +3468,18 @@
     reported = 1'b0;
     count = timing_data.size();
     anchor = -1;
-    for (int t = 0; t < count; t++)
-      if (timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
+    rest = 0;
+    for (int t = search_from; t < count; t++) begin
+      if (rest >= quiet && timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
         anchor = t;
         break;
       end
+      if (timing_enable[t] === enable && (timing_data[t] & enable) === (idle & enable))
+        rest++;
+      else
+        rest = 0;
+    end
+    timing_anchor = anchor;
     if (timing_lane[0].size() == 0 || timing_lane[0][0] == idle[0])
       fail($sformatf("%s: bench: lane 0's first bit must differ from its idle level", what));
     if (anchor < 0) begin
@@ -3481,6 +3494,8 @@
                    timing_first_cycle + anchor, longest, count - anchor));
     if (anchor + longest + 4 > count)
       fail($sformatf("%s: bench: the record ends before the last bit", what));
+    if (after >= 0 && anchor + longest + after < count)
+      count = anchor + longest + after;
 
     // one failure a case, for its first differing lane; the other lanes are listed
     others = "";
@@ -4031,6 +4046,113 @@
     payload_take_case(variant);
   endtask
 
+  // short stream words inside one chunk
+  // A chunk takes its bits from as many queued words as it needs, so no lane idles after a word of
+  // fewer than W bits while the words behind it wait in the command buffer. The first five words of
+  // each stream are queued in consecutive cycles from c on, and the rest well before their bits.
+  localparam int SHORT_CASES = 5;
+
+  function automatic void short_head(ref bit [47:0] m[$], input timing_case_t c);
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    if (c.crc)
+      m.push_back(i_crc_init());
+    m.push_back(i_wait(C_TX_IDLE));
+  endfunction
+
+  function automatic void ones_fields(ref bit [47:0] m[$], input int lengths[$]);
+    foreach (lengths[n])
+      timing_field(m, lengths[n], 32'hFFFF_FFFF);
+  endfunction
+
+  function automatic timing_case_t short_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("short words, 4 lanes, ones in FIELD 32, 2, 1, 32, 32", 4, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 2, 1, 32, 32});
+      end
+      1: begin
+        c = timing_setup("short words, 8 lanes, ones in FIELD 32, 5, 2, 32, 32", 8, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 5, 2, 32, 32});
+      end
+      2: begin
+        c = timing_setup("short words, 2 lanes, three FIELD 1 between FIELD 32", 2, 8'h00);
+        short_head(m, c);
+        timing_fields(m, '{32, 1, 1, 1, 32, 32});
+      end
+      3: begin
+        // the chunk after the first field takes FIELD 1, the raw FIELD 2 and the first bit of FIELD 3
+        c = timing_setup("short words, 4 lanes, CRC, raw and random fields", 4, 8'h00);
+        timing_crc_setup(c, 32'h1021, 16, 32'hFFFF, 32'h0);
+        short_head(m, c);
+        timing_fields(m, '{32, 1}, 1'b1);
+        timing_field(m, 2, $urandom, 1'b1, 1'b1);
+        timing_fields(m, '{3}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{32, 32});
+      end
+      default: begin
+        // The raw ones reach lanes 0 to 4, whose runs of four ones they neither count nor end, so
+        // FIELD 2 and FIELD 3 complete runs of five on lanes 5, 6, 7, 0 and 1.
+        c = timing_setup("short words, 8 lanes, stuffing, raw ones and a CRC of 5 bits", 8, 8'h00, 1'b1);
+        timing_crc_setup(c, 32'h05, 5, 32'h1F, 32'h0A);
+        short_head(m, c);
+        timing_field(m, 32, 32'hFFFF_FFFF, 1'b1);
+        timing_field(m, 5, 32'h1F, 1'b1, 1'b1);
+        timing_field(m, 2, 32'h3, 1'b1);
+        timing_field(m, 3, 32'h7, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{7, 32, 32});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  task automatic test_short_words();
+    bit [47:0] m[$];
+    timing_case_t c;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < SHORT_CASES; n++) begin
+      c = short_case(n, m);
+      timing_deal(c.width, c.stuff);
+      if (timing_most_held >= 30)
+        fail($sformatf("%s: bench: a lane would hold %0d stuffed bits", c.what, timing_most_held));
+      timing_run(c, m);
+    end
+  endtask
+
+  // the parts above, each in a process of its own like the lane timing parts
+  localparam int RULE_PARTS = 1;
+  bit [RULE_PARTS-1:0] rule_part_start;
+  bit [RULE_PARTS-1:0] rule_part_done;
+
+  initial begin
+    rule_part_start = '0;
+    rule_part_done = '0;
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[0]);
+      test_short_words();
+      rule_part_done[0] = 1'b1;
+      wait (!rule_part_start[0]);
+    end
+  end
+
+  task automatic test_rule_part(int part);
+    rule_part_done[part] = 1'b0;
+    rule_part_start[part] = 1'b1;
+    wait (rule_part_done[part]);
+    rule_part_start[part] = 1'b0;
+  endtask
+
   // every part, with both resets between them, or one
   task automatic test_lane_timing(int only);
     bit started;
@@ -4084,6 +4206,7 @@
       "room_nine": test_room_nine();
       "payload_take0": test_payload_takes(0);
       "payload_take1": test_payload_takes(1);
+      "short_words": test_rule_part(0);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
