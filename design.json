@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=turnaround,rx_crc",
       "+test=lines",
-      "+test=sequencer,lane_timing,payload_take0,payload_take1,short_words",
+      "+test=sequencer,lane_timing,payload_take0,payload_take1,short_words,payload_resend",
       "+test=axi",
       "+test=retry",
       "+test=descriptor",

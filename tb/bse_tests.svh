@@ -4126,8 +4126,93 @@
     end
   endtask
 
+  // a held frame's payload sent a second time
+  // The payload stays in the ring until the frame is released, so a second PAYLOAD of the frame follows
+  // the FIELD before it with no idle cycle, like the first. Each sending is checked from its own c.
+  localparam int RESEND_CASES = 8;
+
+  // about two cycles a count
+  function automatic void pause(ref bit [47:0] m[$], input int count);
+    m.push_back(i_count(count));
+    m.push_back(i_loop(8'(m.size())));
+    m.push_back(i_nop());
+  endfunction
+
+  function automatic void resend_program(ref bit [47:0] m[$], input int second_length);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    m.push_back(i_wait(C_TX_IDLE));
+    pause(m, 20);
+    m.push_back(i_field(second_length, 32'hFFFF));
+    m.push_back(i_payload());
+    timing_tail(m);
+  endfunction
+
+  task automatic test_payload_resend();
+    bit [47:0] m[$];
+    frame_t f;
+    int words;
+    int second_length;
+    int first_end;
+    string what;
+    power_on();
+    map_identity(0, 0);
+    set_line(0, CODE_NRZ, 8);
+    for (int n = 0; n < RESEND_CASES; n++) begin
+      words = n % 4 + 1;
+      second_length = (n < 4) ? 16 : 8;
+      what = $sformatf("payload resend, 8 lanes, %0d words, FIELD %0d before the second PAYLOAD", words,
+                       second_length);
+
+      // every lane leaves its idle level in the first payload cycle, and the words differ in bits 55:48
+      f = make_frame(0, words);
+      foreach (f.payload[i])
+        f.payload[i][55:48] = 8'(i);
+      f.payload[0][63:56] = 8'hFF;
+      resend_program(m, second_length);
+      load_program(0, m, 0, 0);
+      send_frame(f);
+      wait_desc_idle();
+      tick(20);
+
+      timing_data.delete();
+      timing_enable.delete();
+      timing_engine = 0;
+      timing_record = 1'b1;
+      set_run(8'h01);
+      wait_lanes_done(8'h01, 20000, what);
+      tick(16);
+      timing_record = 1'b0;
+
+      timing_start();
+      timing_bits(16, 64'hFFFF);
+      timing_payload(f);
+      timing_deal(8, 1'b0);
+      timing_check({what, ", first sending"}, 8'hFF, 8'h00, 1'b1, 8'hFF, 0, 0, 4);
+      if (timing_anchor >= 0) begin
+        first_end = timing_anchor + 2 + 8 * words;
+        timing_start();
+        timing_bits(second_length, 64'hFFFF);
+        timing_payload(f);
+        timing_deal(8, 1'b0);
+        note($sformatf("%s: stream bits %0d to %0d of the second sending are the payload", what, second_length,
+                       second_length + 64 * words - 1));
+        timing_check({what, ", second sending"}, 8'hFF, 8'h00, 1'b1, 8'hFF, first_end, 20);
+        if (timing_anchor < 0)
+          fail($sformatf("%s: no second sending after cycle %0d", what, timing_first_cycle + first_end));
+      end
+      set_run(8'h00);
+      tick(10);
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 1;
+  localparam int RULE_PARTS = 2;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4143,6 +4228,16 @@
       test_short_words();
       rule_part_done[0] = 1'b1;
       wait (!rule_part_start[0]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[1]);
+      test_payload_resend();
+      rule_part_done[1] = 1'b1;
+      wait (!rule_part_start[1]);
     end
   end
 
@@ -4207,6 +4302,7 @@
       "payload_take0": test_payload_takes(0);
       "payload_take1": test_payload_takes(1);
       "short_words": test_rule_part(0);
+      "payload_resend": test_rule_part(1);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
