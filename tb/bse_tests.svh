@@ -4211,8 +4211,153 @@
     end
   endtask
 
+  // CRC_POLY and CRC_WIDTH writes in the middle of a frame
+  // A match pulse presented in cycle L ends the WAIT on MATCH, so CRC_INIT executes in L + 4, the two
+  // fields in the CRC in L + 5 and L + 6, and their first bit shows in L + 8. The write is launched at
+  // the clk_axi edge that begins cycle L - early and is performed in the cycle after it. A new value
+  // is used within three cycles of the write, so every case sends the CRC of the new setting.
+  localparam bit [31:0] CRC_WRITE_POLY = 32'h1EDC_6F41;
+  localparam bit [31:0] CRC_WRITE_INIT = 32'h0F81_48CB;
+  localparam bit [31:0] CRC_WRITE_XOR = 32'h08D6_4481;
+
+  // the CRC word after FIELD 16 0xA003 and FIELD 8 0xC0
+  function automatic bit [31:0] crc_write_word(bit [31:0] poly, int width);
+    bit [31:0] crc;
+    bit [23:0] bits;
+    bits = 24'hA003_C0;
+    crc = CRC_WRITE_INIT & crc_mask(width);
+    for (int i = 23; i >= 0; i--)
+      crc = crc_step(crc, bits[i], poly & crc_mask(width), width);
+    return (crc ^ CRC_WRITE_XOR) & crc_mask(width);
+  endfunction
+
+  function automatic void crc_write_program(ref bit [47:0] m[$]);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_arm(1'b0, 0, 0));
+    m.push_back(i_wait(C_MATCH));
+    m.push_back(i_crc_init());
+    m.push_back(i_field(16, 32'hA003, SRC_OPERAND, 1'b1));
+    m.push_back(i_field(8, 32'hC0, SRC_OPERAND, 1'b1));
+    m.push_back(i_crc());
+    m.push_back(i_field(8, 32'h0));
+    timing_tail(m);
+  endfunction
+
+  task automatic crc_write_case(bit width_write, int early);
+    bit [47:0] m[$];
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [31:0] poly;
+    int width;
+    bit [31:0] expected;
+    bit [31:0] old_word;
+    bit [31:0] seen;
+    longint pulse;
+    longint launch;
+    longint first_bit;
+    int t;
+    bit [1:0] resp;
+    bit ok;
+    string what;
+
+    address = engine_reg(0, width_write ? R_CRC_WIDTH : R_CRC_POLY);
+    data = width_write ? 32'd16 : 32'h7;
+    poly = width_write ? CRC_WRITE_POLY : 32'h7;
+    width = width_write ? 16 : 24;
+    what = $sformatf("CRC write, %s launched at the edge that begins %s", width_write ? "CRC_WIDTH 16" : "CRC_POLY 0x7",
+                     early == 0 ? "L" : $sformatf("L-%0d", early));
+    expected = crc_write_word(poly, width);
+    old_word = crc_write_word(CRC_WRITE_POLY, 24);
+
+    set_crc(0, CRC_WRITE_POLY, 24, CRC_WRITE_INIT, CRC_WRITE_XOR);
+    crc_write_program(m);
+    load_program(0, m, 0, 0);
+    timing_start(poly, width, CRC_WRITE_INIT, CRC_WRITE_XOR);
+    timing_bits(16, 64'hA003, 1'b1);
+    timing_bits(8, 64'hC0, 1'b1);
+    timing_bits(width, expected);
+    timing_bits(8, 64'h0);
+    timing_deal(8, 1'b0);
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    tick(20);
+
+    // clk_axi rises at the edges that begin odd cycles
+    pulse = cycle + 12;
+    if (pulse % 2 == 0)
+      pulse++;
+    launch = pulse - early;
+    for (int i = 0; i < 8; i++) begin
+      present(pulse, i, LEVEL_1);
+      present(pulse + 1, i, LEVEL_0);
+    end
+
+    // The model waits at its WAIT on MATCH until it has the new value, since it does not count cycles.
+    wait_cycle(launch - 2);
+    fork
+      axi_write(address, data, 4'hF, resp, ok, 0, 0, 2, -1);
+      begin
+        wait_cycle(pulse + 1);
+        apply_write(address, data, 4'hF);
+        if (engines[0].pc == 2 && engines[0].flags == OUT_NONE)
+          engines[0].flags = OUT_MATCH;
+        else
+          fail($sformatf("%s: bench: the model is at word %0d, not at its WAIT on MATCH", what, engines[0].pc));
+      end
+    join
+    if (!ok || resp !== RESP_OKAY)
+      fail($sformatf("%s: write to %04h answered %0d", what, address, resp));
+    if (last_aw_cycle != launch - 1 || last_w_cycle != launch - 1)
+      fail($sformatf("%s: bench: address and data taken at the edges after cycles %0d and %0d, expected %0d", what,
+                     last_aw_cycle, last_w_cycle, launch - 1));
+    wait_lanes_done(8'h01, 300, what);
+    tick(16);
+    timing_record = 1'b0;
+
+    note($sformatf("%s: match pulse in cycle L = %0d, write launched at the edge that begins cycle %0d", what,
+                   pulse, launch));
+    first_bit = pulse + 8;
+    timing_check(what, 8'hFF, 8'h00, 1'b1);
+    if (timing_anchor >= 0 && timing_first_cycle + timing_anchor != first_bit)
+      fail($sformatf("%s: first bit in cycle %0d (L+%0d), expected in L+8", what, timing_first_cycle + timing_anchor,
+                     timing_first_cycle + timing_anchor - pulse));
+
+    // the CRC word is stream bits 24 on, bit k in cycle L + 8 + k / 8 on lane k mod 8
+    seen = 0;
+    for (int k = 24; k < 24 + width; k++) begin
+      t = int'(first_bit + k / 8 - timing_first_cycle);
+      seen = {seen[30:0], (t >= 0 && t < timing_data.size()) ? timing_data[t][k % 8] : 1'b0};
+    end
+    if (seen !== expected)
+      fail($sformatf("%s: CRC word in cycles %0d to %0d (L+11 to L+%0d) is %06h, expected %06h of the new setting (the old one gives %06h)",
+                     what, pulse + 11, pulse + 10 + width / 8, 10 + width / 8, seen, expected, old_word));
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  task automatic test_crc_write();
+    power_on();
+    map_identity(0, 0);
+    if (crc_write_word(32'h7, 24) !== 32'h30B5B0 || crc_write_word(CRC_WRITE_POLY, 24) !== 32'hFADAD0)
+      fail($sformatf("bench: CRC words %06h and %06h, expected 30B5B0 and FADAD0", crc_write_word(32'h7, 24),
+                     crc_write_word(CRC_WRITE_POLY, 24)));
+    set_line(0, CODE_NRZ, 8);
+    reg_write(engine_reg(0, R_RX_PATTERN), 32'h1);
+    reg_write(engine_reg(0, R_RX_MASK), 32'h1);
+    crc_write_case(1'b0, 0);
+    crc_write_case(1'b0, 2);
+    crc_write_case(1'b0, 6);
+    crc_write_case(1'b1, 0);
+    crc_write_case(1'b1, 2);
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 2;
+  localparam int RULE_PARTS = 3;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4238,6 +4383,16 @@
       test_payload_resend();
       rule_part_done[1] = 1'b1;
       wait (!rule_part_start[1]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[2]);
+      test_crc_write();
+      rule_part_done[2] = 1'b1;
+      wait (!rule_part_start[2]);
     end
   end
 
@@ -4303,6 +4458,7 @@
       "payload_take1": test_payload_takes(1);
       "short_words": test_rule_part(0);
       "payload_resend": test_rule_part(1);
+      "crc_write": test_rule_part(2);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
