@@ -3444,10 +3444,16 @@
   // Lanes in exact are compared in every cycle. The others may idle between their bits, which is then
   // told apart from a bit by its level, so their bits must differ from their idle level. Cycles are
   // named from c, three cycles before lane 0 leaves its idle level, which is the cycle of the first
-  // stream word when it finds the buffer and the field expander empty.
+  // stream word when it finds the buffer and the field expander empty. A later part of a record is
+  // checked from search_from on, where lane 0 leaves its idle level after quiet cycles of every lane
+  // at rest, and after limits the comparison to that many cycles beyond the last bit.
+  int timing_anchor;
+
   function automatic void timing_check(string what, bit [7:0] enable, bit [7:0] idle, bit idle_before,
-                                       bit [7:0] exact = 8'hFF);
+                                       bit [7:0] exact = 8'hFF, int search_from = 0, int quiet = 0,
+                                       int after = -1);
     int anchor;
+    int rest;
     int longest;
     int count;
     int k;
@@ -3462,11 +3468,18 @@
     reported = 1'b0;
     count = timing_data.size();
     anchor = -1;
-    for (int t = 0; t < count; t++)
-      if (timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
+    rest = 0;
+    for (int t = search_from; t < count; t++) begin
+      if (rest >= quiet && timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
         anchor = t;
         break;
       end
+      if (timing_enable[t] === enable && (timing_data[t] & enable) === (idle & enable))
+        rest++;
+      else
+        rest = 0;
+    end
+    timing_anchor = anchor;
     if (timing_lane[0].size() == 0 || timing_lane[0][0] == idle[0])
       fail($sformatf("%s: bench: lane 0's first bit must differ from its idle level", what));
     if (anchor < 0) begin
@@ -3481,6 +3494,8 @@
                    timing_first_cycle + anchor, longest, count - anchor));
     if (anchor + longest + 4 > count)
       fail($sformatf("%s: bench: the record ends before the last bit", what));
+    if (after >= 0 && anchor + longest + after < count)
+      count = anchor + longest + after;
 
     // one failure a case, for its first differing lane; the other lanes are listed
     others = "";
@@ -4031,6 +4046,363 @@
     payload_take_case(variant);
   endtask
 
+  // short stream words inside one chunk
+  // A chunk takes its bits from as many queued words as it needs, so no lane idles after a word of
+  // fewer than W bits while the words behind it wait in the command buffer. The first five words of
+  // each stream are queued in consecutive cycles from c on, and the rest well before their bits.
+  localparam int SHORT_CASES = 5;
+
+  function automatic void short_head(ref bit [47:0] m[$], input timing_case_t c);
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    if (c.crc)
+      m.push_back(i_crc_init());
+    m.push_back(i_wait(C_TX_IDLE));
+  endfunction
+
+  function automatic void ones_fields(ref bit [47:0] m[$], input int lengths[$]);
+    foreach (lengths[n])
+      timing_field(m, lengths[n], 32'hFFFF_FFFF);
+  endfunction
+
+  function automatic timing_case_t short_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("short words, 4 lanes, ones in FIELD 32, 2, 1, 32, 32", 4, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 2, 1, 32, 32});
+      end
+      1: begin
+        c = timing_setup("short words, 8 lanes, ones in FIELD 32, 5, 2, 32, 32", 8, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 5, 2, 32, 32});
+      end
+      2: begin
+        c = timing_setup("short words, 2 lanes, three FIELD 1 between FIELD 32", 2, 8'h00);
+        short_head(m, c);
+        timing_fields(m, '{32, 1, 1, 1, 32, 32});
+      end
+      3: begin
+        // the chunk after the first field takes FIELD 1, the raw FIELD 2 and the first bit of FIELD 3
+        c = timing_setup("short words, 4 lanes, CRC, raw and random fields", 4, 8'h00);
+        timing_crc_setup(c, 32'h1021, 16, 32'hFFFF, 32'h0);
+        short_head(m, c);
+        timing_fields(m, '{32, 1}, 1'b1);
+        timing_field(m, 2, $urandom, 1'b1, 1'b1);
+        timing_fields(m, '{3}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{32, 32});
+      end
+      default: begin
+        // The raw ones reach lanes 0 to 4, whose runs of four ones they neither count nor end, so
+        // FIELD 2 and FIELD 3 complete runs of five on lanes 5, 6, 7, 0 and 1.
+        c = timing_setup("short words, 8 lanes, stuffing, raw ones and a CRC of 5 bits", 8, 8'h00, 1'b1);
+        timing_crc_setup(c, 32'h05, 5, 32'h1F, 32'h0A);
+        short_head(m, c);
+        timing_field(m, 32, 32'hFFFF_FFFF, 1'b1);
+        timing_field(m, 5, 32'h1F, 1'b1, 1'b1);
+        timing_field(m, 2, 32'h3, 1'b1);
+        timing_field(m, 3, 32'h7, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{7, 32, 32});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  task automatic test_short_words();
+    bit [47:0] m[$];
+    timing_case_t c;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < SHORT_CASES; n++) begin
+      c = short_case(n, m);
+      timing_deal(c.width, c.stuff);
+      if (timing_most_held >= 30)
+        fail($sformatf("%s: bench: a lane would hold %0d stuffed bits", c.what, timing_most_held));
+      timing_run(c, m);
+    end
+  endtask
+
+  // a held frame's payload sent a second time
+  // The payload stays in the ring until the frame is released, so a second PAYLOAD of the frame follows
+  // the FIELD before it with no idle cycle, like the first. Each sending is checked from its own c.
+  localparam int RESEND_CASES = 8;
+
+  // about two cycles a count
+  function automatic void pause(ref bit [47:0] m[$], input int count);
+    m.push_back(i_count(count));
+    m.push_back(i_loop(8'(m.size())));
+    m.push_back(i_nop());
+  endfunction
+
+  function automatic void resend_program(ref bit [47:0] m[$], input int second_length);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    m.push_back(i_wait(C_TX_IDLE));
+    pause(m, 20);
+    m.push_back(i_field(second_length, 32'hFFFF));
+    m.push_back(i_payload());
+    timing_tail(m);
+  endfunction
+
+  task automatic test_payload_resend();
+    bit [47:0] m[$];
+    frame_t f;
+    int words;
+    int second_length;
+    int first_end;
+    string what;
+    power_on();
+    map_identity(0, 0);
+    set_line(0, CODE_NRZ, 8);
+    for (int n = 0; n < RESEND_CASES; n++) begin
+      words = n % 4 + 1;
+      second_length = (n < 4) ? 16 : 8;
+      what = $sformatf("payload resend, 8 lanes, %0d words, FIELD %0d before the second PAYLOAD", words,
+                       second_length);
+
+      // every lane leaves its idle level in the first payload cycle, and the words differ in bits 55:48
+      f = make_frame(0, words);
+      foreach (f.payload[i])
+        f.payload[i][55:48] = 8'(i);
+      f.payload[0][63:56] = 8'hFF;
+      resend_program(m, second_length);
+      load_program(0, m, 0, 0);
+      send_frame(f);
+      wait_desc_idle();
+      tick(20);
+
+      timing_data.delete();
+      timing_enable.delete();
+      timing_engine = 0;
+      timing_record = 1'b1;
+      set_run(8'h01);
+      wait_lanes_done(8'h01, 20000, what);
+      tick(16);
+      timing_record = 1'b0;
+
+      timing_start();
+      timing_bits(16, 64'hFFFF);
+      timing_payload(f);
+      timing_deal(8, 1'b0);
+      timing_check({what, ", first sending"}, 8'hFF, 8'h00, 1'b1, 8'hFF, 0, 0, 4);
+      if (timing_anchor >= 0) begin
+        first_end = timing_anchor + 2 + 8 * words;
+        timing_start();
+        timing_bits(second_length, 64'hFFFF);
+        timing_payload(f);
+        timing_deal(8, 1'b0);
+        note($sformatf("%s: stream bits %0d to %0d of the second sending are the payload", what, second_length,
+                       second_length + 64 * words - 1));
+        timing_check({what, ", second sending"}, 8'hFF, 8'h00, 1'b1, 8'hFF, first_end, 20);
+        if (timing_anchor < 0)
+          fail($sformatf("%s: no second sending after cycle %0d", what, timing_first_cycle + first_end));
+      end
+      set_run(8'h00);
+      tick(10);
+    end
+  endtask
+
+  // CRC_POLY and CRC_WIDTH writes in the middle of a frame
+  // A match pulse presented in cycle L ends the WAIT on MATCH, so CRC_INIT executes in L + 4, the two
+  // fields in the CRC in L + 5 and L + 6, and their first bit shows in L + 8. The write is launched at
+  // the clk_axi edge that begins cycle L - early and is performed in the cycle after it. A new value
+  // is used within three cycles of the write, so every case sends the CRC of the new setting.
+  localparam bit [31:0] CRC_WRITE_POLY = 32'h1EDC_6F41;
+  localparam bit [31:0] CRC_WRITE_INIT = 32'h0F81_48CB;
+  localparam bit [31:0] CRC_WRITE_XOR = 32'h08D6_4481;
+
+  // the CRC word after FIELD 16 0xA003 and FIELD 8 0xC0
+  function automatic bit [31:0] crc_write_word(bit [31:0] poly, int width);
+    bit [31:0] crc;
+    bit [23:0] bits;
+    bits = 24'hA003_C0;
+    crc = CRC_WRITE_INIT & crc_mask(width);
+    for (int i = 23; i >= 0; i--)
+      crc = crc_step(crc, bits[i], poly & crc_mask(width), width);
+    return (crc ^ CRC_WRITE_XOR) & crc_mask(width);
+  endfunction
+
+  function automatic void crc_write_program(ref bit [47:0] m[$]);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_arm(1'b0, 0, 0));
+    m.push_back(i_wait(C_MATCH));
+    m.push_back(i_crc_init());
+    m.push_back(i_field(16, 32'hA003, SRC_OPERAND, 1'b1));
+    m.push_back(i_field(8, 32'hC0, SRC_OPERAND, 1'b1));
+    m.push_back(i_crc());
+    m.push_back(i_field(8, 32'h0));
+    timing_tail(m);
+  endfunction
+
+  task automatic crc_write_case(bit width_write, int early);
+    bit [47:0] m[$];
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [31:0] poly;
+    int width;
+    bit [31:0] expected;
+    bit [31:0] old_word;
+    bit [31:0] seen;
+    longint pulse;
+    longint launch;
+    longint first_bit;
+    int t;
+    bit [1:0] resp;
+    bit ok;
+    string what;
+
+    address = engine_reg(0, width_write ? R_CRC_WIDTH : R_CRC_POLY);
+    data = width_write ? 32'd16 : 32'h7;
+    poly = width_write ? CRC_WRITE_POLY : 32'h7;
+    width = width_write ? 16 : 24;
+    what = $sformatf("CRC write, %s launched at the edge that begins %s", width_write ? "CRC_WIDTH 16" : "CRC_POLY 0x7",
+                     early == 0 ? "L" : $sformatf("L-%0d", early));
+    expected = crc_write_word(poly, width);
+    old_word = crc_write_word(CRC_WRITE_POLY, 24);
+
+    set_crc(0, CRC_WRITE_POLY, 24, CRC_WRITE_INIT, CRC_WRITE_XOR);
+    crc_write_program(m);
+    load_program(0, m, 0, 0);
+    timing_start(poly, width, CRC_WRITE_INIT, CRC_WRITE_XOR);
+    timing_bits(16, 64'hA003, 1'b1);
+    timing_bits(8, 64'hC0, 1'b1);
+    timing_bits(width, expected);
+    timing_bits(8, 64'h0);
+    timing_deal(8, 1'b0);
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    tick(20);
+
+    // clk_axi rises at the edges that begin odd cycles
+    pulse = cycle + 12;
+    if (pulse % 2 == 0)
+      pulse++;
+    launch = pulse - early;
+    for (int i = 0; i < 8; i++) begin
+      present(pulse, i, LEVEL_1);
+      present(pulse + 1, i, LEVEL_0);
+    end
+
+    // The model waits at its WAIT on MATCH until it has the new value, since it does not count cycles.
+    wait_cycle(launch - 2);
+    fork
+      axi_write(address, data, 4'hF, resp, ok, 0, 0, 2, -1);
+      begin
+        wait_cycle(pulse + 1);
+        apply_write(address, data, 4'hF);
+        if (engines[0].pc == 2 && engines[0].flags == OUT_NONE)
+          engines[0].flags = OUT_MATCH;
+        else
+          fail($sformatf("%s: bench: the model is at word %0d, not at its WAIT on MATCH", what, engines[0].pc));
+      end
+    join
+    if (!ok || resp !== RESP_OKAY)
+      fail($sformatf("%s: write to %04h answered %0d", what, address, resp));
+    if (last_aw_cycle != launch - 1 || last_w_cycle != launch - 1)
+      fail($sformatf("%s: bench: address and data taken at the edges after cycles %0d and %0d, expected %0d", what,
+                     last_aw_cycle, last_w_cycle, launch - 1));
+    wait_lanes_done(8'h01, 300, what);
+    tick(16);
+    timing_record = 1'b0;
+
+    note($sformatf("%s: match pulse in cycle L = %0d, write launched at the edge that begins cycle %0d", what,
+                   pulse, launch));
+    first_bit = pulse + 8;
+    timing_check(what, 8'hFF, 8'h00, 1'b1);
+    if (timing_anchor >= 0 && timing_first_cycle + timing_anchor != first_bit)
+      fail($sformatf("%s: first bit in cycle %0d (L+%0d), expected in L+8", what, timing_first_cycle + timing_anchor,
+                     timing_first_cycle + timing_anchor - pulse));
+
+    // the CRC word is stream bits 24 on, bit k in cycle L + 8 + k / 8 on lane k mod 8
+    seen = 0;
+    for (int k = 24; k < 24 + width; k++) begin
+      t = int'(first_bit + k / 8 - timing_first_cycle);
+      seen = {seen[30:0], (t >= 0 && t < timing_data.size()) ? timing_data[t][k % 8] : 1'b0};
+    end
+    if (seen !== expected)
+      fail($sformatf("%s: CRC word in cycles %0d to %0d (L+11 to L+%0d) is %06h, expected %06h of the new setting (the old one gives %06h)",
+                     what, pulse + 11, pulse + 10 + width / 8, 10 + width / 8, seen, expected, old_word));
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  task automatic test_crc_write();
+    power_on();
+    map_identity(0, 0);
+    if (crc_write_word(32'h7, 24) !== 32'h30B5B0 || crc_write_word(CRC_WRITE_POLY, 24) !== 32'hFADAD0)
+      fail($sformatf("bench: CRC words %06h and %06h, expected 30B5B0 and FADAD0", crc_write_word(32'h7, 24),
+                     crc_write_word(CRC_WRITE_POLY, 24)));
+    set_line(0, CODE_NRZ, 8);
+    reg_write(engine_reg(0, R_RX_PATTERN), 32'h1);
+    reg_write(engine_reg(0, R_RX_MASK), 32'h1);
+    crc_write_case(1'b0, 0);
+    crc_write_case(1'b0, 2);
+    crc_write_case(1'b0, 6);
+    crc_write_case(1'b1, 0);
+    crc_write_case(1'b1, 2);
+  endtask
+
+  // the parts above, each in a process of its own like the lane timing parts
+  localparam int RULE_PARTS = 3;
+  bit [RULE_PARTS-1:0] rule_part_start;
+  bit [RULE_PARTS-1:0] rule_part_done;
+
+  initial begin
+    rule_part_start = '0;
+    rule_part_done = '0;
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[0]);
+      test_short_words();
+      rule_part_done[0] = 1'b1;
+      wait (!rule_part_start[0]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[1]);
+      test_payload_resend();
+      rule_part_done[1] = 1'b1;
+      wait (!rule_part_start[1]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[2]);
+      test_crc_write();
+      rule_part_done[2] = 1'b1;
+      wait (!rule_part_start[2]);
+    end
+  end
+
+  task automatic test_rule_part(int part);
+    rule_part_done[part] = 1'b0;
+    rule_part_start[part] = 1'b1;
+    wait (rule_part_done[part]);
+    rule_part_start[part] = 1'b0;
+  endtask
+
   // every part, with both resets between them, or one
   task automatic test_lane_timing(int only);
     bit started;
@@ -4084,6 +4456,9 @@
       "room_nine": test_room_nine();
       "payload_take0": test_payload_takes(0);
       "payload_take1": test_payload_takes(1);
+      "short_words": test_rule_part(0);
+      "payload_resend": test_rule_part(1);
+      "crc_write": test_rule_part(2);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
