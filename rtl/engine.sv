@@ -95,6 +95,7 @@ module engine #(
   logic [$clog2(TRANSMIT_WORDS)-1:0] command_base;
   logic command_full;
   logic reader_busy;
+  logic frame_closing;
   logic expander_idle;
   logic encoder_idle;
 
@@ -215,6 +216,7 @@ module engine #(
     .header_data(header_data),
     .command_full(command_full),
     .reader_busy(reader_busy),
+    .frame_closing(frame_closing),
     .command_valid(command_valid),
     .command_kind(command_kind),
     .command_value(command_value),
@@ -271,6 +273,8 @@ module engine #(
     .command_words(command_words),
     .command_base(command_base),
     .frame_taken(header_take),
+    .frame_held(status_frame_held),
+    .frame_closing(frame_closing),
     .command_full(command_full),
     .reader_busy(reader_busy),
     .idle(expander_idle),

@@ -29,6 +29,8 @@ module field_expander
   input  logic [6:0] command_words,
   input  logic [$clog2(TRANSMIT_WORDS)-1:0] command_base,
   input  logic frame_taken,
+  input  logic frame_held,
+  input  logic frame_closing,
   output logic command_full,
   output logic reader_busy,
   output logic idle,
@@ -270,11 +272,15 @@ module field_expander
 
   logic [1:0] prefetch_left;
   logic [1:0] unclaimed;
+  logic [1:0] present;
   logic [1:0] first_skip;
-  logic [1:0] prefetch_words;
+  logic [1:0] first_words;
   logic [1:0] claimable;
   logic [RING_BITS-1:0] prefetch_addr;
   logic payload_command;
+  logic rearm;
+  logic arm;
+  logic releasing;
 
   logic [2:0] jobs;
   logic job_start;
@@ -289,7 +295,6 @@ module field_expander
   logic issue_job;
   logic issue;
   logic read_room;
-  logic reads_pending;
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
 
@@ -378,7 +383,7 @@ module field_expander
   // The head of the read queue is the word of the first PAYLOAD in the stream. In the cycle of a
   // take it may still hold words of the frame before that no PAYLOAD claimed, which the take drops.
   assign payload_on = words_left != 7'd0;
-  assign payload_ready = payload_count > (frame_taken ? unclaimed : 2'd0);
+  assign payload_ready = payload_count > (frame_taken ? present : 2'd0);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -772,14 +777,21 @@ module field_expander
 
   assign idle = buffer_empty && current_left == 7'd0 && words_left == 7'd0 && !field_valid;
 
-  // prefetch: the first two payload words of a frame, read when it is taken, for its first PAYLOAD
-  // Words that no PAYLOAD has claimed by the next take are then the only ones in the read queue,
-  // since FRAME and RELEASE wait for the reader, so the take drops them.
+  // prefetch of a frame's first two payload words
+  // They are read when the frame is taken and again once the reads of each PAYLOAD are issued,
+  // so that the next PAYLOAD of the frame finds them. Words that no PAYLOAD has claimed are the
+  // last in the read order, so they stand at the tail of the read queue. A release cancels
+  // those not yet issued, and the next take drops those already read.
   assign payload_command = command_valid && command_kind == KIND_PAYLOAD;
+  assign first_words = command_words > 7'd1 ? 2'd2 : 2'(command_words);
+  assign releasing = frame_closing && !reader_busy;
+  assign rearm = frame_held && !frame_closing && !frame_taken && command_words != 7'd0 && unclaimed == 2'd0
+                 && prefetch_left == 2'd0 && jobs == 3'd0 && job_left == 7'd0;
+  assign arm = frame_taken || rearm;
+  assign present = unclaimed - prefetch_left;
 
-  // a PAYLOAD in the cycle of the take already claims the new frame's words
-  assign prefetch_words = command_words > 7'd1 ? 2'd2 : 2'(command_words);
-  assign claimable = frame_taken ? prefetch_words : unclaimed;
+  // a PAYLOAD in the cycle of an arm already claims its words
+  assign claimable = arm ? first_words : unclaimed;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
@@ -788,17 +800,21 @@ module field_expander
       first_skip <= 2'd0;
       prefetch_addr <= '0;
     end else begin
-      if (frame_taken) begin
-        prefetch_left <= prefetch_words;
+      if (releasing) begin
+        prefetch_left <= 2'd0;
+      end else if (arm) begin
+        prefetch_left <= first_words;
         prefetch_addr <= command_base;
       end else if (issue_prefetch) begin
         prefetch_left <= prefetch_left - 2'd1;
         prefetch_addr <= prefetch_addr + RING_BITS'(1);
       end
-      if (payload_command) begin
+      if (releasing) begin
+        unclaimed <= frame_taken ? 2'd0 : present;
+      end else if (payload_command) begin
         unclaimed <= 2'd0;
-      end else if (frame_taken) begin
-        unclaimed <= prefetch_words;
+      end else if (arm) begin
+        unclaimed <= first_words;
       end
       if (payload_command && claimable != 2'd0 && command_words > 7'(claimable)) begin
         first_skip <= claimable;
@@ -813,7 +829,7 @@ module field_expander
   // RELEASE wait for the reader.
   assign read_room = 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH) && (!read_req || read_grant);
   assign job_start = jobs != 3'd0 && job_left == 7'd0 && prefetch_left == 2'd0;
-  assign issue_prefetch = prefetch_left != 2'd0 && !frame_taken && read_room;
+  assign issue_prefetch = prefetch_left != 2'd0 && !frame_taken && !releasing && read_room;
   assign issue_job = job_left != 7'd0 && prefetch_left == 2'd0 && read_room;
   assign issue = issue_prefetch || issue_job;
 
@@ -859,19 +875,17 @@ module field_expander
   assign read_taken = read_valid && !stale;
 
   assign read_addr = {1'b0, request_addr};
-  // The take cycle counts as busy, since its prefetch reads are not yet issued, so that a RELEASE or a
-  // FRAME in that cycle waits for them.
-  assign reads_pending = jobs != 3'd0 || job_left != 7'd0 || prefetch_left != 2'd0 || read_req || inflight != 2'd0;
-  assign reader_busy = reads_pending || (frame_taken && prefetch_words != 2'd0);
+
+  // Claimed prefetch words are waited for like the words of a job. Unclaimed ones not yet
+  // issued are not, because the release cancels them.
+  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || read_req || inflight != 2'd0 || (prefetch_left != 2'd0 && unclaimed == 2'd0);
 
   // read queue, head at index 0
-  // Unclaimed prefetched words are the newest in the queue, behind the words of queued PAYLOADs, so a
-  // take drops them from the tail, and a PAYLOAD in the cycle of the take does not start on them.
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       payload_count <= 2'd0;
     end else begin
-      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take) - (frame_taken ? unclaimed : 2'd0);
+      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take) - (frame_taken ? present : 2'd0);
     end
   end
 
@@ -888,14 +902,19 @@ module field_expander
 
   // assertion checks, which synthesis drops with their logic
   logic [SLOTS:1][3:0] span_check;
+  logic [8:0] words_owed;
   logic [SLOTS-1:0] short_covered;
 
   always_comb begin
     logic [5:0] spans;
     spans = 6'd0;
+    words_owed = 9'(words_left);
     for (int s = 0; s < SLOTS; s++) begin
       spans = spans + 6'(item_span_of(slot[s].kind, slot[s].length, crc_size));
       span_check[s+1] = spans > 6'd15 ? 4'd15 : spans[3:0];
+      if (buffer_count > 3'(s) && slot[s].kind == KIND_PAYLOAD) begin
+        words_owed = words_owed + 9'(slot[s].value[6:0]);
+      end
       short_covered[s] = !short_used[s]
                          || (crc_offset[s] == crc_offset[short_first] && restart_offset[s] == restart_offset[short_first]
                              && restart[s] == restart[short_first])
@@ -914,9 +933,14 @@ module field_expander
   pending_crc_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) crc_pending |-> current_left != 7'd0 && !current_crc && !payload_on);
   read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
   payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken) |-> (payload_count != 2'd2 || payload_take));
+  read_queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1 || stale)
+                                       3'(payload_count) + 3'(inflight) + 3'(read_req) <= 3'(PAYLOAD_DEPTH));
+  unclaimed_accounted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1 || stale)
+                                        (unclaimed == 2'd0 || unclaimed >= prefetch_left) && 3'(unclaimed) <= 3'(prefetch_left) + 3'(payload_count) + 3'(inflight) + 3'(read_req));
   stale_without_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> job_left == 7'd0 && prefetch_left == 2'd0 && !read_req);
-  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !reads_pending);
-  drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (frame_taken && unclaimed != 2'd0) |-> payload_count >= unclaimed && !payload_begin);
+  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !reader_busy && prefetch_left == 2'd0);
+  drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> payload_count >= present && !(payload_take && payload_count == present));
+  take_keeps_owed_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> 9'(payload_count - present) <= words_owed);
   jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7);
 
 endmodule

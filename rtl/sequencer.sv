@@ -19,6 +19,7 @@ module sequencer
   // stream commands
   input  logic command_full,
   input  logic reader_busy,
+  output logic frame_closing,
   output logic command_valid,
   output logic [1:0] command_kind,
   output logic [31:0] command_value,
@@ -244,7 +245,8 @@ module sequencer
   // current frame and transmit ring read pointer
   // A stop releases the frame only once the reads already granted have returned, because the
   // ring may be rewritten from the release on. FRAME waits for it to keep frame_words intact.
-  assign frame_release = executing && (op == OP_FRAME || op == OP_RELEASE) && frame_held && !reader_busy;
+  assign frame_closing = executing && (op == OP_FRAME || op == OP_RELEASE) && frame_held;
+  assign frame_release = frame_closing && !reader_busy;
   assign stop_release = release_pending && !reader_busy;
   assign releasing = frame_release || stop_release;
   assign header_words = header_data[58:52];
