@@ -384,10 +384,9 @@ Fields that an operation does not use are ignored.
      - ``PAYLOAD``
      - Queues the current frame's payload: ``words`` words of 64 bits, word 0 first, each
        most significant bit first. ``cond[0]`` includes it in the transmit CRC. With no
-       current frame, or ``words`` = 0, nothing is sent. The first two words of a frame are
-       read when the frame is taken, for its first ``PAYLOAD``, and every other word is read
-       once its ``PAYLOAD`` is queued, at most two words ahead of the stream, so the payload
-       follows the bits before it with no idle cycle once the first two words have been read.
+       current frame, or ``words`` = 0, nothing is sent. Every ``PAYLOAD`` of a frame
+       follows the bits before it with no idle cycle once its first two words have been read
+       (see Payload reads below).
    * - 4
      - ``CRC``
      - Queues the transmit CRC value, ``CRC_WIDTH`` bits, most significant bit first, after
@@ -398,13 +397,14 @@ Fields that an operation does not use are ignored.
        still included in the old value.
    * - 6
      - ``FRAME``
-     - Releases the current frame, if any, once its queued payload has been read, then takes
-       the next header from the engine's region. Only the take stalls while the region is
-       empty, so the release is never held back by an empty region.
+     - Releases the current frame, if any, then takes the next header from the engine's
+       region. The release waits for the frame's payload reads as Payload reads below
+       describes. Only the take stalls while the region is empty, so the release is never
+       held back by an empty region.
    * - 7
      - ``RELEASE``
-     - Frees the current frame's payload words in the transmit ring. Stalls until every
-       queued payload word of the frame has been read from the payload store.
+     - Frees the current frame's payload words in the transmit ring. Stalls until the
+       frame's payload reads allow the release, as for ``FRAME`` (see Payload reads below).
    * - 8
      - ``ARM``
      - Arms the response monitor (see below) with ``operand``.
@@ -499,6 +499,26 @@ is full. When the buffer and the field expander are empty, a ``FIELD`` word that
 in cycle ``c`` has its first bit at ``lane_data`` in cycle ``c + 3`` (field register,
 encoder register, lane output register).
 
+Payload reads
+   An engine reads the payload words of its current frame from the payload store into a
+   queue of two words, in stream order and at most two words ahead of the stream. The first
+   two words of a frame are read when the frame is taken. After a ``PAYLOAD`` has taken
+   them, they are read again once every read of the frame's queued ``PAYLOAD`` words has
+   been requested, while the frame is held and no ``FRAME`` or ``RELEASE`` executes, so that
+   the next ``PAYLOAD`` of the frame finds them as well. A ``PAYLOAD`` takes the two words if
+   they wait for one when it is queued, and its other words are read after them. A
+   ``PAYLOAD`` that is queued before that reads all its words after those of the one before
+   it. The first two words of the first ``PAYLOAD`` of a frame are therefore read after the
+   take, and those of a later one once the last two words of the ``PAYLOAD`` before it have
+   begun to be sent, because the queue has no room before.
+
+   The release of a frame, by ``FRAME`` or ``RELEASE``, waits until every word that a
+   queued ``PAYLOAD`` of the frame sends has been requested from the payload store, and
+   until every request has returned its word. A read of the first two words that no
+   ``PAYLOAD`` has taken and that has not been requested is not waited for, and the release
+   cancels it. Words that no ``PAYLOAD`` takes are never sent, and the next take discards
+   those already read, so the words of two frames never mix.
+
 Bit stream and line codes
    ``LINE.width`` sets the number of active engine lanes ``W`` (1, 2, 4 or 8). The engine's
    bit stream is dealt over lanes 0 to ``W-1``: bit ``k`` of the stream goes to engine lane
@@ -514,10 +534,13 @@ Bit stream and line codes
      Fields must then be whole bytes. Bit stuffing does not apply.
 
    The stream is dealt in chunks of ``W`` bits, one chunk a cycle. A chunk takes its bits
-   from up to two stream words, so the last bits of one word and the first bits of the next
-   are sent in the same cycle, and a lane shows no idle cycle between words that are both
-   queued. A lane can idle between queued words only after a word that begins and ends
-   inside one chunk, which needs a word shorter than ``W`` bits.
+   from as many stream words as it needs, in stream order: the rest of the word that is
+   being sent, then the queued words, the word that executes in the same cycle last. Words
+   shorter than ``W`` bits therefore share a chunk with the words around them. A chunk
+   holds fewer than ``W`` bits only where the stream runs out, which is when no further word
+   is queued, when the next bits are those of a payload word not yet read, or before a
+   ``DRIVE``, which takes effect between chunks. A lane shows no idle cycle between words
+   that are queued in time.
 
    After ``LINE.width`` changes while the engine runs, the lane that takes the next bit is free.
 
@@ -544,7 +567,8 @@ Transmit CRC
    most significant bit first, without reflection, up to eight bits per cycle:
    ``crc = (crc << 1) ^ (POLY if (crc_msb ^ bit) else 0)``, kept to ``CRC_WIDTH`` bits.
    Stuffed bits and 8b/10b coding are not part of the CRC, which covers the stream before
-   line coding.
+   line coding. A ``CRC`` word sends the CRC of every included bit ahead of it in the
+   stream, those in its own chunk as well.
 
 Response monitor
    ``ARM`` clears the ACK, NAK, ERROR, TIMEOUT and MATCH flags and starts a window whose
