@@ -216,6 +216,7 @@ module field_expander
   logic [3:0] emit_count;
   logic [7:0] emit_bits;
   logic [7:0] emit_raw;
+  logic [7:0] emit_mask;
   logic [SLOTS:0][7:0] from_position;
   logic [3:0] slot_fill;
   logic tail_any;
@@ -382,7 +383,6 @@ module field_expander
   // items
   // The head of the read queue is the word of the first PAYLOAD in the stream. In the cycle of a
   // take it may still hold words of the frame before that no PAYLOAD claimed, which the take drops.
-  assign payload_on = words_left != 7'd0;
   assign payload_ready = payload_count > (frame_taken ? present : 2'd0);
 
   always_comb begin
@@ -413,9 +413,10 @@ module field_expander
 
   // A CRC word that goes on into the next chunk is not loaded into the current word's register.
   // It ends its chunk, so in the next cycle the CRC register holds its value before the XOR, and
-  // its bits are taken from there until they are loaded with the first shift.
+  // its bits are taken from there in that cycle, at most 8 of them sent before, and the rest are
+  // loaded with the shift.
   assign crc_sent = crc_size - 6'(current_left);
-  assign crc_rest = (crc ^ crc_xor_aligned) << crc_sent;
+  assign crc_rest = (crc ^ crc_xor_aligned) << crc_sent[3:0];
 
   // Bits past the end of a word are already zero, from the alignment or the shifts, but a stop
   // leaves the current word's register as it was, so its bits are masked to a_count.
@@ -594,6 +595,7 @@ module field_expander
       current_raw <= 1'b0;
       current_control <= 1'b0;
       crc_pending <= 1'b0;
+      payload_on <= 1'b0;
     end else if (accept) begin
       crc_pending <= (tail_any || x_tail) && !tail_payload && tail_crc_word;
       if (keep || next_reached || tail_any || x_tail) begin
@@ -601,8 +603,10 @@ module field_expander
       end else begin
         current_left <= 7'd0;
       end
+      // a flag of its own, since the count's test would start every path of the chunk
       if (payload_take) begin
         words_left <= payload_words;
+        payload_on <= payload_words != 7'd0;
       end
       current_crc <= tail_crc;
       current_raw <= tail_raw;
@@ -627,11 +631,15 @@ module field_expander
     end
   end
 
+  // The bits past the count are cleared, because the items placed there unmasked would keep the
+  // line encoder's registers toggling.
+  assign emit_mask = ~(8'hFF >> emit_count);
+
   always_ff @(posedge clk) begin
     if (accept && emit) begin
-      field_bits <= emit_bits;
+      field_bits <= emit_bits & emit_mask;
       field_count <= emit_count;
-      field_raw <= emit_raw;
+      field_raw <= emit_raw & emit_mask;
       field_control <= a_count != 4'd0 || payload_on ? current_control : (buffer_empty ? command_control : slot[0].control);
     end else if (accept && drive) begin
       field_bits <= head.value[7:0];
@@ -930,6 +938,7 @@ module field_expander
                                    && (buffer_count < 3'd3 || span_sum[3] == span_check[3]) && (buffer_count < 3'd4 || span_sum[4] == span_check[4]));
   chunk_within_width: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) emit |-> emit_count <= chunk_width);
   short_values_shared: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) crc_short |-> &short_covered);
+  payload_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_on == (words_left != 7'd0));
   pending_crc_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) crc_pending |-> current_left != 7'd0 && !current_crc && !payload_on);
   read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
   payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken) |-> (payload_count != 2'd2 || payload_take));
