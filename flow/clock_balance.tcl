@@ -98,7 +98,9 @@ proc remove_chain {chain} {
     return $places
 }
 
-# a new chain takes the places of the old one first, then decap sites near it
+# a new chain takes the places of the old one first, then decap sites near it. Each net above a cell of
+# the chain is trunk and takes the trunk rule, and the last, into the gate, stays pin access at the
+# default rule as the tree left it.
 proc build_chain {loads masters x y places} {
     global block db
     set net [[lindex $loads 0] getNet]
@@ -133,7 +135,7 @@ proc build_chain {loads masters x y places} {
         $cell setPlacementStatus FIRM
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $output
-        assign_ndr -ndr clock_trunk -net [$output getName]
+        assign_ndr -ndr clock_trunk -net [$net getName]
         set net $output
         incr ::delays
     }
@@ -332,4 +334,4 @@ check_placement -verbose
 set channel [open $::balance_report a]
 puts $channel "nets routed again: $rerouted"
 close $channel
-write_def $::env(FLOW_BALANCE_DEF)
+write_def_fixed_trunk $::env(FLOW_BALANCE_DEF)

@@ -14,8 +14,101 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
     source $::env(FLOW_HOOKS)/cts.tcl
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_options
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr none {*}$tree_options
 report_cts -out_file $reports/cts_tree.txt
+
+# sinks far from their leaf
+# The tree builder's clusters can put a register on a leaf whose buffer stands hundreds of microns
+# away (a configuration register 450 um from its leaf in run lanes_r7), and its clock pin then sees the
+# whole wire's slew. Such a sink moves to the nearest leaf of the same tree that has room, which ends
+# at about the same latency.
+set block [ord::get_db_block]
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return [$net getName] }
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { return [$net getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# a leaf is a net from a buffer to register clock pins alone
+proc register_clock {iterm} {
+    set inst [$iterm getInst]
+    expr {![[$inst getMaster] isBlock] && [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] is_register_clock]}
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} continue
+    set loads [net_loads $net]
+    if {![llength $loads] || [llength [lmap iterm $loads {expr {[register_clock $iterm] ? [continue] : $iterm}}]]} continue
+    dict lappend leaves [tree_root $net] [list $net [pin_centre [$driver findITerm X]]]
+}
+set reach [ord::microns_to_dbu $leaf_reach]
+set moved 0
+set record [open $reports/cts_far_sinks.txt w]
+dict for {root nets} $leaves {
+    foreach entry $nets {
+        lassign $entry net place
+        lassign $place x y
+        foreach iterm [net_loads $net] {
+            lassign [pin_centre $iterm] px py
+            if {abs($px - $x) + abs($py - $y) <= $reach} continue
+            set best ""
+            foreach other $nets {
+                lassign $other other_net other_place
+                lassign $other_place ox oy
+                if {$other_net eq $net || [llength [net_loads $other_net]] >= $clock_cluster_size} continue
+                set distance [expr {abs($px - $ox) + abs($py - $oy)}]
+                if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} { set best [list $other_net $distance] }
+            }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$best eq ""} {
+                puts $record [format "%s %.1f um from its leaf %s, no leaf with room within reach" $name \
+                    [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]] [$net getName]]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex $best 0]
+            puts $record [format "%s %.1f um from its leaf %s, moved to %s %.1f um away" $name \
+                [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]] [$net getName] [[lindex $best 0] getName] \
+                [ord::dbu_to_microns [lindex $best 1]]]
+            incr moved
+        }
+    }
+}
+puts $record "sinks moved: $moved"
+close $record
+
+# tree buffers on long nets
+# A small tree buffer that drives a long net meets the slew aim on the estimate, but the routed net comes
+# out slower (0.328 ns at the slow corner behind a buf_4 driving 1,050 um in run lanes_r11). Such a driver
+# takes the root buffer's size.
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni [lrange $clock_buffers 0 1]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [ord::microns_to_dbu $clock_long_net]} continue
+    $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    incr upsized
+}
+puts "tree buffers on long nets upsized: $upsized"
 
 # clock gates fed from the trunk
 # the global router keeps the clock layer range only for nets that drive buffers alone: a net that
@@ -115,7 +208,8 @@ puts "clock gate feeds: $feeds"
 # Feeds far from the driver of their net would share one long net, whose far end is slow at the slow
 # corner (0.364 ns at engine 0's feed in release 1.2). Each feed of a root-driven gate farther than the
 # source reach from that driver gets a copy of the driver of its own, beside it and driven from its
-# input, so the long net carries one load and keeps the driver's latency.
+# input, so the long net carries one load and keeps the driver's latency. A copy is never smaller than
+# the source buffer, since a small driver's copy left a 588 um net at 0.325 ns (run lanes_r7).
 set sources 0
 set source_drivers {}
 foreach gate $gates {
@@ -127,7 +221,11 @@ foreach gate $gates {
     set driver_box [$driver getBBox]
     set distance [expr {abs([$feed_box xMin] - [$driver_box xMin]) + abs([$feed_box yMin] - [$driver_box yMin])}]
     if {$distance <= [ord::microns_to_dbu $source_reach] || [llength [net_loads [$feed_input getNet]]] == 1} continue
-    set source [odb::dbInst_create $block [$driver getMaster] "clock_gate_source_$sources"]
+    set master [$driver getMaster]
+    if {[lsearch $clock_buffers [$master getName]] < [lsearch $clock_buffers $source_buffer]} {
+        set master [$db findMaster $source_buffer]
+    }
+    set source [odb::dbInst_create $block $master "clock_gate_source_$sources"]
     set source_net [odb::dbNet_create $block "clock_gate_trunk_$sources"]
     $source_net setSigType CLOCK
     [$source findITerm A] connect [[$driver findITerm A] getNet]
@@ -140,6 +238,34 @@ foreach gate $gates {
     incr sources
 }
 puts "clock gate sources: $sources"
+
+# a repeater for each distant gate below another
+# The feed of a gate below an engine gate shares the engine tree's root net, and one 1,100 um from the
+# root saw 0.371 ns at the slow corner (run lanes_r7). A feed farther than the repeater reach from the
+# root buffer takes its clock through a buffer of its own, half way along, driven from the root's
+# output.
+set repeaters 0
+foreach gate $branch_gates {
+    set feed [net_driver [[$gate findITerm CLK] getNet]]
+    set feed_input [$feed findITerm A]
+    set root [net_driver [$feed_input getNet]]
+    if {$root eq ""} continue
+    set feed_box [$feed getBBox]
+    set root_box [$root getBBox]
+    set distance [expr {abs([$feed_box xMin] - [$root_box xMin]) + abs([$feed_box yMin] - [$root_box yMin])}]
+    if {$distance <= [ord::microns_to_dbu $repeater_reach]} continue
+    set repeater [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "clock_gate_repeater_$repeaters"]
+    set repeater_net [odb::dbNet_create $block "clock_gate_branch_$repeaters"]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect [$feed_input getNet]
+    [$repeater findITerm X] connect $repeater_net
+    $feed_input disconnect
+    $feed_input connect $repeater_net
+    $repeater setLocation [expr {([$feed_box xMin] + [$root_box xMin]) / 2}] [expr {([$feed_box yMin] + [$root_box yMin]) / 2}]
+    $repeater setPlacementStatus PLACED
+    incr repeaters
+}
+puts "clock gate repeaters: $repeaters"
 
 detailed_placement
 
@@ -283,7 +409,7 @@ proc place_beside {anchor cells side} {
     }
     puts "cts: no room beside [$anchor getName]"
 }
-# a cell with its input pin straight above or below a gate's output pin, in the nearest free row
+# a cell with its pin straight above or below a target pin, in the nearest free row
 proc place_at_pin {cell pin target} {
     set target_box [$target getBBox]
     set target_x [expr {([$target_box xMin] + [$target_box xMax]) / 2}]
@@ -384,9 +510,11 @@ foreach gate $gates {
         if {[string match clock_gate_delay_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { place_beside $root [list $inst] right }
     }
 }
+# a driver's copy goes in a row next to it with its input pin over the driver's, since side by side the
+# two inputs of the larger copies stood 11 um apart on Metal3 (run lanes_r10)
 dict for {name driver} $source_drivers {
     hold_in_place $driver
-    place_beside $driver [list [$block findInst $name]] right
+    place_at_pin [$block findInst $name] A [$driver findITerm A]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -450,6 +578,14 @@ foreach gate $branch_gates {
         if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
         set net [[$driver findITerm A] getNet]
     }
+}
+# The net into each gate's clock pin runs from the cell beside the gate and is pin access alone. At the
+# default rule its via stack leaves room for the trunk's wide via at the neighbouring input pin, where
+# the two at the trunk's spacing pushed the trunk along Metal3 past a pin's reach (run lanes_r7).
+foreach gate [concat $gates $branch_gates] {
+    set stub [[$gate findITerm CLK] getNet]
+    set index [lsearch -exact $trunk_nets $stub]
+    if {$index >= 0 && [llength [net_loads $stub]] == 1} { set trunk_nets [lreplace $trunk_nets $index $index] }
 }
 set record [open $reports/cts_trunk.txt w]
 foreach net $trunk_nets {

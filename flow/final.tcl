@@ -73,15 +73,16 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts $record "sign-off fixes: [llength $eco_leaf_sinks] clock sinks on their own buffer, $fixed nets routed again"
+source [file join [file dirname [info script]] trunk_record.tcl]
 check_antennas -report_file $reports/route_antennas.txt
-write_def $results/5_route.def
+write_def_fixed_trunk $results/5_route.def
 
 # fill
 filler_placement $fill_cells
 
 global_connect
 check_placement -verbose
-write_def $results/6_final.def
+write_def_fixed_trunk $results/6_final.def
 
 # timing on extracted wires, after the final DEF is written
 extract_parasitics -ext_model_file $extraction_rules

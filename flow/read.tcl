@@ -133,6 +133,24 @@ proc routing_setup {} {
     }
 }
 
+# The detailed router reroutes existing nets around the wires of the nets that it routes again, and a
+# trunk net rerouted so in a full layout left Metal4 and Metal5 for 15 um (run lanes_r11). A DEF's wires
+# marked FIXED are kept as they are, so each stage after the detailed route writes the trunk's wires so.
+proc write_def_fixed_trunk {path} {
+    write_def $path.tmp
+    set source [open $path.tmp]
+    set target [open $path w]
+    set trunk 0
+    while {[gets $source line] >= 0} {
+        if {[string match "    - *" $line]} { set trunk [string match "*NONDEFAULTRULE clock_trunk*" $line] }
+        if {$trunk} { regsub {^(\s+)\+ ROUTED } $line {\1+ FIXED } line }
+        puts $target $line
+    }
+    close $source
+    close $target
+    file delete $path.tmp
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

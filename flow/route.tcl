@@ -33,5 +33,5 @@ write_def $results/5_1_global.def
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 close $record
-write_def $results/5_2_detail.def
+write_def_fixed_trunk $results/5_2_detail.def
 

@@ -100,23 +100,33 @@ set cap_margin 20
 # clock tree
 # the kit's Liberty limits every pin to a fanout of 8, clock pins too, so no leaf cluster is larger.
 set clock_cluster_size 8
+# a cluster wider than this left sinks 400 um from their leaf buffer (run lanes_r7)
+set clock_cluster_diameter 60.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_slew 0.30
 set clock_max_skew 0.15
+set clock_useful_skew 0.0
+# a clock sink farther than this from its leaf buffer moves to a nearer leaf of its tree
+set leaf_reach 80.0
+# a buf_2 or buf_4 of the tree that drives a net longer than this, pin to pin, takes the root buffer's size
+set clock_long_net 600.0
 
 # sign-off fixes on the routed layout
-# start_addr[17] and [19] of the host registers hang on a leaf of the configuration gate 200 um from
-# its other sinks, and sign-off read 191.76 ps of clock transition at them at the typical corner,
-# against 150 ps (run signoff_1_5c). Sign-off's extraction found the net _001957_ open between its two
-# groups of pins, which the flow's extraction of the same DEF joins (run signoff_1_5c).
-set eco_leaf_sinks {{u_host.u_registers.start_addr\[17\]$_SDFFE_PP0P_/CLK} {u_host.u_registers.start_addr\[19\]$_SDFFE_PP0P_/CLK}}
+# clock sinks that take a buffer of their own and nets routed again whole, for a fault that sign-off
+# finds on one layout alone. The layout has none.
+set eco_leaf_sinks {}
 set eco_leaf_buffer sg13g2_buf_4
-set eco_reroute_nets {_001957_}
+set eco_reroute_nets {}
 set trunk_layers Metal4:Metal5
 set trunk_width 0.40
 set trunk_spacing 0.42
+# a trunk piece off Metal4 and Metal5 or under the rule's width is pin access within this reach of a
+# pin, as far as a via stack and its landing go
+set trunk_pin_reach 5.0
 set source_reach 300.0
+set source_buffer sg13g2_buf_8
+set repeater_reach 600.0
 set branch_feed_buffer sg13g2_buf_8
 set hold_margin 0.15
 set axi_delay_buffer sg13g2_buf_4
