@@ -470,8 +470,8 @@ Item                        Passes when
 ``derate_MODE``             the timer, after reading the mode's SDC, holds a late derate of 1.13 on cells
                             and 1.05 on nets and an early derate of 0.95 on both, for every cell and net,
                             and no derate on named objects
-``utilization_floorplan``   standard cells, fill and decap aside, cover at most the planned utilization
-                            (67%) of the core less the macros and their halos (10 um beside, 20 um above
+``utilization_floorplan``   standard cells, fill and decap aside, cover at most the starting utilization
+                            (62%) of the core less the macros and their halos (10 um beside, 20 um above
                             and below)
 ``utilization_layout``      the same on the final layout, at most the placement density (72%)
 ``skew_clk_core``           the clock pins of ``clk_core`` arrive within 0.40 ns of each other at the slow

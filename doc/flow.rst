@@ -38,8 +38,9 @@ top as keeps the die at 1.5:1. The block has no power ring, because the chip's T
 the block's TopMetal1 straps.
 
 The floorplan stage counts the netlist in the fixed core and writes the figures to
-``floorplan_outline.txt``. It stops when cells and SRAMs fill more than 63% of the core, one point over
-the plan, because the placement density and the routed utilization then have no margin left.
+``floorplan_outline.txt``. It stops when cells and SRAMs fill more of the core than the placement
+density of 72%, since the placer can then no longer spread them. The floorplan check holds the figure to
+the starting utilization of 62% within one point.
 
 =====================  =====================================
 Figure (run route_o)   Value
@@ -387,7 +388,10 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.tcl`` holds the layout and the flow's settings to the floorplan and scan
-targets, and fails if any of them is missed or if an input is missing. ``make -f Makefile.flow
+targets, and fails if any of them is missed or if an input is missing. A missed item that
+``signoff/pending`` lists under ``floorplan_`` and its name is reported as open instead, and a listed
+item that passes fails, so that the list stays true. ``make check-floorplan-unlisted`` runs the check on
+the same layout without the list and fails unless every listed item fails there. ``make -f Makefile.flow
 check-floorplan-bad`` runs it on the layout in ``tests/cases/floorplan_bad``, which breaks each target
 once, and fails unless the check fails on every one of them.
 

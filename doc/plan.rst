@@ -560,13 +560,13 @@ The outline is a rectangle of aspect 1.5:1 with the long edge south. The utiliza
 derived once from the netlist of the frozen RTL, counted with the scan twin of every flop,
 and the die and core are fixed figures of the flow's settings from then on, so that a new
 synthesis moves no row or pin. The floorplan stage reports the utilization that a netlist
-gives in the fixed core and stops when it is more than one point over the planned figure.
-The figures below are those of run ``route_n``, on the frozen RTL of release 1.2. Release
-1.5's netlist, with the lane queues of section Units and pipeline, fills
-66.92% of the same core (run ``lanes_r7``), so its planned figure is 67%, and the synthesized
-cells fill 59.1% of the area left by the macros and halos. After the tree and the repairs the
-cells fill 67.6% of it, which the layout figures check holds to the placement density of 72%. The die is already as large as the specification's die area
-goal allows (4.511 mm2), so the outline stays.
+gives in the fixed core, and stops only when it passes the placement density of 72%. The
+floorplan check holds the utilization to the specification's 62% within one point.
+The figures below are those of run ``route_n``, on the frozen RTL of release 1.2. The netlists
+since release 1.5, with the lane queues of section Units and pipeline, fill more of the same
+core than the target, and the miss stands as an open item (README, section Known limits).
+The die is already as large as the specification's die area goal allows (4.511 mm2), so the
+outline stays.
 
 .. list-table:: Outline (run ``route_n``)
    :header-rows: 1

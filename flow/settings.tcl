@@ -30,10 +30,10 @@ foreach master $sram_masters {
 }
 
 # floorplan
-# the outline was derived once from the frozen RTL's netlist at 62% and 1.5:1 (Design plan, section
-# Floorplan) and is fixed here, so that a new synthesis moves no row or pin. The margin of 40.32 um at
-# the sides carries wires past the ends of the macro rows as well as the pins.
-set target_utilization 0.67
+# the outline was derived once from the frozen RTL's netlist at the specification's 62% and 1.5:1
+# (Design plan, section Floorplan) and is fixed here, so that a new synthesis moves no row or pin. The
+# margin of 40.32 um at the sides carries wires past the ends of the macro rows as well as the pins.
+set target_utilization 0.62
 set aspect_ratio 1.5
 set die_area {0 0 2601.12 1734.18}
 set core_area {40.32 26.46 2560.80 1704.78}

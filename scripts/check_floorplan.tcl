@@ -1,13 +1,46 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl
-# inputs from the environment: CHECK_SETTINGS, CHECK_PIN_ORDER, CHECK_NETLIST, CHECK_FLOORPLAN_DEF, CHECK_PLACED_DEF.
+# inputs from the environment: CHECK_SETTINGS, CHECK_PIN_ORDER, CHECK_NETLIST, CHECK_FLOORPLAN_DEF, CHECK_PLACED_DEF,
+# and CHECK_PENDING, the list of open items, in which a row floorplan_NAME lists a miss of item NAME
 set failures 0
+set opened 0
+set open_items {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+    if {![file readable $::env(CHECK_PENDING)]} {
+        puts "FAIL pending: the list of open items $::env(CHECK_PENDING) can't be read"
+        exit 1
+    }
+    set channel [open $::env(CHECK_PENDING)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^floorplan_(\S+)\s+\S} $line -> name]} { lappend open_items $name }
+    }
+    close $channel
+}
+# a listed item that passes is a stale row and fails too
 proc verdict {name ok detail} {
-    global failures
-    if {$ok} { puts "PASS $name: $detail" } else { puts "FAIL $name: $detail"; incr failures }
+    global failures opened open_items
+    set listed [expr {$name in $open_items}]
+    if {$ok && !$listed} {
+        puts "PASS $name: $detail"
+    } elseif {!$ok && $listed} {
+        puts "OPEN $name: $detail, listed as floorplan_$name in $::env(CHECK_PENDING)"
+        incr opened
+    } elseif {$ok} {
+        puts "FAIL $name: $detail, but floorplan_$name is still listed in $::env(CHECK_PENDING)"
+        incr failures
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
 }
 proc finish {} {
-    global failures
-    puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+    global failures opened
+    if {$failures} {
+        puts "floorplan check: $failures failed"
+    } elseif {$opened} {
+        puts "floorplan check: $opened open and listed, the rest passed"
+    } else {
+        puts "floorplan check: all passed"
+    }
     exit [expr {$failures ? 1 : 0}]
 }
 
