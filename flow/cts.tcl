@@ -15,7 +15,7 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -apply_ndr none {*}$tree_options
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$tree_options
 report_cts -out_file $reports/cts_tree.txt
 
 # sinks far from their leaf
@@ -86,29 +86,6 @@ dict for {root nets} $leaves {
 }
 puts $record "sinks moved: $moved"
 close $record
-
-# tree buffers on long nets
-# A small tree buffer that drives a long net meets the slew aim on the estimate, but the routed net comes
-# out slower (0.328 ns at the slow corner behind a buf_4 driving 1,050 um in run lanes_r11). Such a driver
-# takes the root buffer's size.
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq "" || [[$driver getMaster] getName] ni [lrange $clock_buffers 0 1]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [pin_centre $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= [ord::microns_to_dbu $clock_long_net]} continue
-    $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-    incr upsized
-}
-puts "tree buffers on long nets upsized: $upsized"
 
 # clock gates fed from the trunk
 # the global router keeps the clock layer range only for nets that drive buffers alone: a net that
@@ -510,11 +487,27 @@ foreach gate $gates {
         if {[string match clock_gate_delay_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { place_beside $root [list $inst] right }
     }
 }
-# a driver's copy goes in a row next to it with its input pin over the driver's, since side by side the
-# two inputs of the larger copies stood 11 um apart on Metal3 (run lanes_r10)
+# A driver's copy goes on its left, mirrored, so that the two input pins meet and the two outputs face
+# away. Side by side the inputs of the larger copies stood 11 um apart on Metal3 (run lanes_r10), and
+# stacked in rows the two output trunks met over the same track (run lanes_r12).
+proc place_mirrored_left {anchor cell} {
+    set anchor_box [$anchor getBBox]
+    set width [[$cell getMaster] getWidth]
+    foreach offset {0 1 -1 2 -2} {
+        set y [expr {[$anchor_box yMin] + $offset * [$anchor_box dy]}]
+        set x0 [expr {[$anchor_box xMin] - $width}]
+        set place [free_place $x0 $width $y [$anchor_box dy]]
+        if {$place eq ""} continue
+        lassign $place x0 row
+        set orient [expr {[$row getOrient] eq "R0" ? "MY" : "R180"}]
+        fix_cells [list $cell] $x0 $y $orient
+        return
+    }
+    place_beside $anchor [list $cell] left
+}
 dict for {name driver} $source_drivers {
     hold_in_place $driver
-    place_at_pin [$block findInst $name] A [$driver findITerm A]
+    place_mirrored_left $driver [$block findInst $name]
 }
 detailed_placement
 estimate_parasitics -placement

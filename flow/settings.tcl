@@ -102,6 +102,9 @@ set cap_margin 20
 set clock_cluster_size 8
 # a cluster wider than this left sinks 400 um from their leaf buffer (run lanes_r7)
 set clock_cluster_diameter 60.0
+# tree nets longer than this came out slower routed than their estimate (0.328 ns behind a buf_4 on
+# 1,050 um in run lanes_r11)
+set clock_buffer_distance 500.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_slew 0.30
@@ -109,8 +112,6 @@ set clock_max_skew 0.15
 set clock_useful_skew 0.0
 # a clock sink farther than this from its leaf buffer moves to a nearer leaf of its tree
 set leaf_reach 80.0
-# a buf_2 or buf_4 of the tree that drives a net longer than this, pin to pin, takes the root buffer's size
-set clock_long_net 600.0
 
 # sign-off fixes on the routed layout
 # clock sinks that take a buffer of their own and nets routed again whole, for a fault that sign-off
