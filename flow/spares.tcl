@@ -202,6 +202,33 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
         if {[llength $reached]} { lappend candidates [list $x $y $reached] }
     }
 }
+# a register that no grid point with room reaches, such as one between macro rows, also offers the
+# nearest place on a row piece that holds a group
+for {set index 0} {$index < [llength $far]} {incr index} {
+    lassign [lindex $far $index] rx ry
+    set seen 0
+    foreach candidate $candidates {
+        if {$index in [lindex $candidate 2]} { set seen 1; break }
+    }
+    if {$seen} continue
+    set best ""
+    foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if {$x1 - $x0 < $group_width} continue
+        set x [expr {max($x0 + $group_width / 2, min($x1 - $group_width / 2, $rx))}]
+        set y [expr {($y0 + $y1) / 2}]
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} { set best [list $x $y $distance] }
+    }
+    if {$best eq "" || [lindex $best 2] > $cover} continue
+    lassign $best x y
+    set reached {}
+    for {set other 0} {$other < [llength $far]} {incr other} {
+        lassign [lindex $far $other] ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $cover} { lappend reached $other }
+    }
+    lappend candidates [list $x $y $reached]
+}
 set left [dict create]
 for {set index 0} {$index < [llength $far]} {incr index} { dict set left $index 1 }
 set added 0
