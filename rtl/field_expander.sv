@@ -366,9 +366,9 @@ module field_expander
     included_spans = 6'd0;
     for (int s = 0; s < SLOTS; s++) begin
       entry_after[s] = slot_load[s] ? slot_next[s] : slot[s];
-      spans = spans + 6'(item_span_of(entry_after[s].kind, entry_after[s].length, crc_size));
+      spans = spans + 6'(item_span_of(entry_after[s].kind, entry_after[s].length, crc_length));
       if (entry_after[s].crc) begin
-        included_spans = included_spans + 6'(item_span_of(entry_after[s].kind, entry_after[s].length, crc_size));
+        included_spans = included_spans + 6'(item_span_of(entry_after[s].kind, entry_after[s].length, crc_length));
       end
       span_sum_next[s+1] = spans > 6'd15 ? 4'd15 : spans[3:0];
       crc_sum_next[s+1] = included_spans > 6'd15 ? 4'd15 : included_spans[3:0];
