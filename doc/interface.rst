@@ -510,7 +510,10 @@ Payload reads
    ``PAYLOAD`` that is queued before that reads all its words after those of the one before
    it. The first two words of the first ``PAYLOAD`` of a frame are therefore read after the
    take, and those of a later one once the last two words of the ``PAYLOAD`` before it have
-   begun to be sent, because the queue has no room before.
+   begun to be sent, because the queue has no room before. A read takes about nine cycles
+   from there when the banks are free, so a ``PAYLOAD`` that follows the one before it sooner
+   waits for its first word. At eight lanes a frame of one word, which lasts eight cycles,
+   sent by two ``PAYLOAD`` words in a row leaves the lanes idle for one cycle between them.
 
    The release of a frame, by ``FRAME`` or ``RELEASE``, waits until every word that a
    queued ``PAYLOAD`` of the frame sends has been requested from the payload store, and
@@ -539,8 +542,8 @@ Bit stream and line codes
    shorter than ``W`` bits therefore share a chunk with the words around them. A chunk
    holds fewer than ``W`` bits only where the stream runs out, which is when no further word
    is queued, when the next bits are those of a payload word not yet read, or before a
-   ``DRIVE``, which takes effect between chunks. A lane shows no idle cycle between words
-   that are queued in time.
+   ``DRIVE``, which takes effect between chunks. Apart from the cycle of a ``DRIVE``, a lane
+   shows no idle cycle between words that are queued in time.
 
    After ``LINE.width`` changes while the engine runs, the lane that takes the next bit is free.
 
@@ -554,6 +557,8 @@ Bit stream and line codes
 
    A ``DRIVE`` word takes effect at the lanes in order with the bits around it: its enable and
    idle level appear in the first cycle after the last bit queued before it has been presented.
+   The ``DRIVE`` takes that cycle for itself, so no lane has a bit in it, and the bits queued
+   after it follow in the next cycle.
 
 Idle state
    A lane with no bit to send outputs its idle level with its drive enable, both from the
