@@ -3321,6 +3321,7 @@
   bit [31:0] timing_poly;
   int timing_crc_width;
   bit [31:0] timing_crc_xor;
+  bit [31:0] timing_crc_init;
   bit timing_lane[8][$];
   int timing_source[8][$];
   int timing_most_held;
@@ -3333,6 +3334,7 @@
     timing_poly = 32'h0;
     timing_crc_width = 32;
     timing_crc_xor = 32'h0;
+    timing_crc_init = 32'h0;
     timing_most_held = 0;
   end
 
@@ -3351,6 +3353,7 @@
     timing_poly = poly & crc_mask(width);
     timing_crc_width = width;
     timing_crc = init & crc_mask(width);
+    timing_crc_init = init;
     timing_crc_xor = xor_value;
   endfunction
 
@@ -4356,8 +4359,129 @@
     crc_write_case(1'b1, 2);
   endtask
 
+  // words that share a chunk
+  // Each group of words below starts at a chunk boundary with a long field that executes in the cycle
+  // of its first chunk. The short words behind it execute one a cycle and are queued when the field's
+  // last chunk is dealt, and the last word of a group of four executes in the cycle of the chunk that
+  // takes it. At most three words then wait in the command buffer, so no word stalls, whether or not
+  // the word being sent still holds an entry.
+
+  // a restart of the transmit CRC in the program and the expected stream
+  function automatic void timing_restart(ref bit [47:0] m[$]);
+    m.push_back(i_crc_init());
+    timing_crc = timing_crc_init & crc_mask(timing_crc_width);
+  endfunction
+
+  // short CRC words and CRC restarts inside one chunk
+  localparam int SHORT_CRC_CASES = 3;
+
+  function automatic timing_case_t short_crc_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("short CRC, 8 lanes, CRC of 3 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h3, 3, 32'h5, 32'h6);
+        timing_head(m, c);
+
+        // two CRC words and a restart between them
+        timing_field(m, 32, 32'hB38E_5A17, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_field(m, 2, 32'h2, 1'b1);
+        timing_crc_word(m);
+
+        // excluded and included fields between CRC words
+        timing_field(m, 32, 32'h4F20_C6B9);
+        timing_field(m, 1, 32'h0);
+        timing_crc_word(m);
+        timing_field(m, 1, 32'h1, 1'b1);
+        timing_crc_word(m);
+
+        // a restart behind an included field
+        timing_field(m, 32, 32'h6C1D_93E4, 1'b1);
+        timing_restart(m);
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 4, 32'hB, 1'b1);
+        timing_crc_word(m);
+
+        // the last three bits of a field and its CRC in one chunk
+        timing_field(m, 27, 32'h05A3_C9F1, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_field(m, 2, 32'h1, 1'b1);
+
+        // three queued words, the CRC word last
+        timing_field(m, 32, 32'hE1F0_A55A, 1'b1);
+        timing_field(m, 3, 32'h6);
+        timing_field(m, 2, 32'h3, 1'b1);
+        timing_crc_word(m);
+        timing_field(m, 16, 32'h9C3A);
+      end
+      1: begin
+        c = timing_setup("short CRC, 4 lanes, CRC of 1 bit", 4, 8'h00);
+        timing_crc_setup(c, 32'h1, 1, 32'h1, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{16}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16, 1});
+        timing_crc_word(m);
+        timing_fields(m, '{1}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16}, 1'b1);
+        timing_restart(m);
+        timing_fields(m, '{1});
+        timing_fields(m, '{2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{13}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{2}, 1'b1);
+        timing_fields(m, '{16});
+      end
+      default: begin
+        c = timing_setup("short CRC, 8 lanes, CRC of 5 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h05, 5, 32'h1F, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{32, 1}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{2});
+        timing_fields(m, '{32}, 1'b1);
+        timing_restart(m);
+        timing_fields(m, '{3}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // the timing cases above, one list a run
+  task automatic chunk_cases(string name, int count);
+    bit [47:0] m[$];
+    timing_case_t c;
+    frame_t f;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < count; n++) begin
+      f = null;
+      case (name)
+        "short_crc": c = short_crc_case(n, m);
+        default: begin
+          fail($sformatf("bench: no cases named %s", name));
+          return;
+        end
+      endcase
+      timing_run(c, m, f);
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 3;
+  localparam int RULE_PARTS = 4;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4393,6 +4517,16 @@
       test_crc_write();
       rule_part_done[2] = 1'b1;
       wait (!rule_part_start[2]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[3]);
+      chunk_cases("short_crc", SHORT_CRC_CASES);
+      rule_part_done[3] = 1'b1;
+      wait (!rule_part_start[3]);
     end
   end
 
@@ -4459,6 +4593,7 @@
       "short_words": test_rule_part(0);
       "payload_resend": test_rule_part(1);
       "crc_write": test_rule_part(2);
+      "short_crc": test_rule_part(3);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
