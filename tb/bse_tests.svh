@@ -4460,6 +4460,64 @@
     return c;
   endfunction
 
+  // CRC words that start in one chunk and end in a later one
+  localparam int CRC_SPAN_CASES = 4;
+
+  function automatic timing_case_t crc_span_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("CRC span, 8 lanes, CRC of 24 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h86_4CFB, 24, 32'hB7_04CE, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{32, 5}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{3});
+        timing_restart(m);
+        timing_fields(m, '{7}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{1, 16});
+        timing_fields(m, '{32, 3}, 1'b1);
+        timing_fields(m, '{2});
+        timing_fields(m, '{1}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      1: begin
+        c = timing_setup("CRC span, 4 lanes, CRC of 24 bits", 4, 8'h00);
+        timing_crc_setup(c, 32'h5D_6DCB, 24, 32'hFE_DCBA, 32'hAB_CDEF);
+        timing_head(m, c);
+        timing_fields(m, '{16, 1}, 1'b1);
+        timing_fields(m, '{1});
+        timing_fields(m, '{1}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{5}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      2: begin
+        c = timing_setup("CRC span, 8 lanes, CRC of 32 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        timing_head(m, c);
+        timing_fields(m, '{32, 1, 2}, 1'b1);
+        timing_fields(m, '{3});
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      default: begin
+        c = timing_setup("CRC span, 2 lanes, CRC of 24 bits", 2, 8'h00);
+        timing_crc_setup(c, 32'h86_4CFB, 24, 32'h12_3456, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{7}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{9});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
   // the timing cases above, one list a run
   task automatic chunk_cases(string name, int count);
     bit [47:0] m[$];
@@ -4471,6 +4529,7 @@
       f = null;
       case (name)
         "short_crc": c = short_crc_case(n, m);
+        "crc_span": c = crc_span_case(n, m);
         default: begin
           fail($sformatf("bench: no cases named %s", name));
           return;
@@ -4481,7 +4540,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 4;
+  localparam int RULE_PARTS = 5;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4527,6 +4586,16 @@
       chunk_cases("short_crc", SHORT_CRC_CASES);
       rule_part_done[3] = 1'b1;
       wait (!rule_part_start[3]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[4]);
+      chunk_cases("crc_span", CRC_SPAN_CASES);
+      rule_part_done[4] = 1'b1;
+      wait (!rule_part_start[4]);
     end
   end
 
@@ -4594,6 +4663,7 @@
       "payload_resend": test_rule_part(1);
       "crc_write": test_rule_part(2);
       "short_crc": test_rule_part(3);
+      "crc_span": test_rule_part(4);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
