@@ -4518,6 +4518,63 @@
     return c;
   endfunction
 
+  // a word that executes in the cycle of the chunk that takes it, behind queued short words
+  localparam int WORD_ENTRY_CASES = 6;
+
+  function automatic timing_case_t word_entry_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("word entry, 8 lanes, FIELD 32 at chunk position 6", 8, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{32, 2, 3, 1, 32, 16, 16});
+      end
+      1: begin
+        c = timing_setup("word entry, 8 lanes, FIELD 8 at position 7 behind the rest of FIELD 29", 8, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{29, 1, 1, 8, 32, 16});
+      end
+      2: begin
+        c = timing_setup("word entry, 4 lanes, FIELD 16 at chunk position 3", 4, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{16, 1, 1, 1, 16, 16});
+      end
+      3: begin
+        c = timing_setup("word entry, 8 lanes, CRC word at chunk position 6", 8, 8'h00);
+        timing_crc_setup(c, 32'h8005, 16, 32'hFFFF, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{32, 1, 2}, 1'b1);
+        timing_fields(m, '{3});
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      4: begin
+        c = timing_setup("word entry, 2 lanes, FIELD 8 behind FIELD 1 and two CRC_INIT words", 2, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{8, 1});
+        m.push_back(i_crc_init());
+        m.push_back(i_crc_init());
+        timing_fields(m, '{8, 16});
+      end
+      default: begin
+        // the frame is taken about 80 cycles before its PAYLOAD, so both first words wait for it
+        c = timing_setup("word entry, 8 lanes, PAYLOAD of 3 words at chunk position 6", 8, 8'h00);
+        f = make_frame(0, 3);
+        m.delete();
+        m.push_back(i_drive(c.enable, c.idle));
+        m.push_back(i_frame());
+        pause(m, 40);
+        m.push_back(i_wait(C_TX_IDLE));
+        timing_fields(m, '{32, 2, 3, 1});
+        m.push_back(i_payload());
+        timing_payload(f);
+        timing_fields(m, '{16});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
   // the timing cases above, one list a run
   task automatic chunk_cases(string name, int count);
     bit [47:0] m[$];
@@ -4530,6 +4587,7 @@
       case (name)
         "short_crc": c = short_crc_case(n, m);
         "crc_span": c = crc_span_case(n, m);
+        "word_entry": c = word_entry_case(n, m, f);
         default: begin
           fail($sformatf("bench: no cases named %s", name));
           return;
@@ -4540,7 +4598,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 5;
+  localparam int RULE_PARTS = 6;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4596,6 +4654,16 @@
       chunk_cases("crc_span", CRC_SPAN_CASES);
       rule_part_done[4] = 1'b1;
       wait (!rule_part_start[4]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[5]);
+      chunk_cases("word_entry", WORD_ENTRY_CASES);
+      rule_part_done[5] = 1'b1;
+      wait (!rule_part_start[5]);
     end
   end
 
@@ -4664,6 +4732,7 @@
       "crc_write": test_rule_part(2);
       "short_crc": test_rule_part(3);
       "crc_span": test_rule_part(4);
+      "word_entry": test_rule_part(5);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
