@@ -4597,8 +4597,100 @@
     end
   endtask
 
+  // a RELEASE right behind a PAYLOAD of a held frame, then the next frame
+  // The PAYLOAD has taken the first two words, which are read again for a later PAYLOAD of the frame,
+  // and the RELEASE cancels that read or waits for it. The next frame's PAYLOAD must send that frame's
+  // words. Each sending is checked from its own c, the second one after the idle cycles of its WAIT.
+  localparam int RELEASE_CASES = 7;
+
+  function automatic void release_program(ref bit [47:0] m[$], input bit release_word, input bit second_pause);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    if (release_word)
+      m.push_back(i_release());
+    m.push_back(i_frame());
+    if (second_pause)
+      pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    timing_tail(m);
+  endfunction
+
+  task automatic test_payload_release();
+    bit [47:0] m[$];
+    frame_t first;
+    frame_t second;
+    int words[2];
+    bit release_word;
+    bit second_pause;
+    int first_end;
+    string what;
+    power_on();
+    map_identity(0, 0);
+    set_line(0, CODE_NRZ, 8);
+    for (int n = 0; n < RELEASE_CASES; n++) begin
+      case (n)
+        0: words = '{1, 2};
+        1: words = '{2, 1};
+        2: words = '{3, 4};
+        3: words = '{4, 3};
+        4: words = '{2, 2};
+        5: words = '{1, 2};
+        default: words = '{4, 2};
+      endcase
+      release_word = (n != 4);
+      second_pause = (n < 5);
+      what = $sformatf("payload release, 8 lanes, frames of %0d and %0d words, %s%s", words[0], words[1],
+                       release_word ? "RELEASE and FRAME" : "FRAME alone",
+                       second_pause ? ", a pause before the next frame's PAYLOAD" : "");
+
+      first = make_frame(0, words[0]);
+      second = make_frame(0, words[1]);
+      release_program(m, release_word, second_pause);
+      load_program(0, m, 0, 0);
+      send_frame(first);
+      send_frame(second);
+      wait_desc_idle();
+      tick(20);
+
+      timing_data.delete();
+      timing_enable.delete();
+      timing_engine = 0;
+      timing_record = 1'b1;
+      set_run(8'h01);
+      wait_lanes_done(8'h01, 20000, what);
+      tick(16);
+      timing_record = 1'b0;
+
+      timing_start();
+      timing_bits(16, 64'hFFFF);
+      timing_payload(first);
+      timing_deal(8, 1'b0);
+      timing_check({what, ", first frame"}, 8'hFF, 8'h00, 1'b1, 8'hFF, 0, 0, 2);
+      if (timing_anchor >= 0) begin
+        first_end = timing_anchor + 2 + 8 * words[0];
+        timing_start();
+        timing_bits(16, 64'hFFFF);
+        timing_payload(second);
+        timing_deal(8, 1'b0);
+        timing_check({what, ", next frame"}, 8'hFF, 8'h00, 1'b1, 8'hFF, first_end, 2);
+        if (timing_anchor < 0)
+          fail($sformatf("%s: no sending of the next frame after cycle %0d", what, timing_first_cycle + first_end));
+      end
+      set_run(8'h00);
+      tick(10);
+      check_queue(0, {"after ", what});
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 6;
+  localparam int RULE_PARTS = 7;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4664,6 +4756,16 @@
       chunk_cases("word_entry", WORD_ENTRY_CASES);
       rule_part_done[5] = 1'b1;
       wait (!rule_part_start[5]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[6]);
+      test_payload_release();
+      rule_part_done[6] = 1'b1;
+      wait (!rule_part_start[6]);
     end
   end
 
@@ -4733,6 +4835,7 @@
       "short_crc": test_rule_part(3);
       "crc_span": test_rule_part(4);
       "word_entry": test_rule_part(5);
+      "payload_release": test_rule_part(6);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
