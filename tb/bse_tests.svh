@@ -3322,6 +3322,7 @@
   int timing_crc_width;
   bit [31:0] timing_crc_xor;
   bit [31:0] timing_crc_init;
+  bit timing_positive;
   bit timing_lane[8][$];
   int timing_source[8][$];
   int timing_most_held;
@@ -3335,6 +3336,7 @@
     timing_crc_width = 32;
     timing_crc_xor = 32'h0;
     timing_crc_init = 32'h0;
+    timing_positive = 1'b0;
     timing_most_held = 0;
   end
 
@@ -3355,6 +3357,7 @@
     timing_crc = init & crc_mask(width);
     timing_crc_init = init;
     timing_crc_xor = xor_value;
+    timing_positive = 1'b0;
   endfunction
 
   function automatic void timing_bits(int length, bit [63:0] value, bit crc = 0, bit raw = 0);
@@ -3558,6 +3561,7 @@
   typedef struct {
     string what;
     int width;
+    bit [1:0] code;
     bit stuff;
     bit [7:0] enable;
     bit [7:0] idle;
@@ -3575,6 +3579,7 @@
     timing_case_t c;
     c.what = what;
     c.width = width;
+    c.code = CODE_NRZ;
     c.stuff = stuff;
     c.enable = 8'hFF >> (8 - width);
     c.idle = idle;
@@ -3603,7 +3608,7 @@
   task automatic timing_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
     if (c.crc)
       set_crc(0, c.poly, c.crc_width, c.init, c.xor_value);
-    set_line(0, CODE_NRZ, c.width, c.stuff);
+    set_line(0, c.code, c.width, c.stuff);
     load_program(0, m, 0, 0);
     if (f != null) begin
       send_frame(f);
@@ -4575,6 +4580,82 @@
     return c;
   endfunction
 
+  // 8b/10b code groups of control characters and payload in shared chunks
+  localparam int CODE_PAYLOAD_CASES = 3;
+
+  function automatic void timing_code_byte(bit [7:0] data, bit k = 0);
+    bit [9:0] group;
+    bit positive;
+    positive = timing_positive;
+    group = encode_8b10b(data, k, positive);
+    timing_positive = positive;
+    for (int i = 9; i >= 0; i--) begin
+      timing_stream.push_back(group[i]);
+      timing_stream_raw.push_back(1'b0);
+    end
+  endfunction
+
+  function automatic void timing_code_field(ref bit [47:0] m[$], input bit [7:0] data, input bit k = 0);
+    m.push_back(i_field(8, {24'h0, data}, SRC_OPERAND, 1'b0, 1'b0, k));
+    timing_code_byte(data, k);
+  endfunction
+
+  function automatic void timing_code_payload(frame_t f);
+    foreach (f.payload[i])
+      for (int b = 7; b >= 0; b--)
+        timing_code_byte(f.payload[i][8 * b +: 8]);
+  endfunction
+
+  // the frame is taken about 80 cycles before its PAYLOAD; the first field is D21.5, whose first
+  // code bit is a 1 in either running disparity
+  function automatic timing_case_t code_payload_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    int width;
+    int words;
+    width = (n == 1) ? 4 : 8;
+    words = (n == 0) ? 2 : (n == 1) ? 3 : 1;
+    c = timing_setup($sformatf("8b/10b, %0d lanes, K codes around a PAYLOAD of %0d word%s", width, words,
+                               words == 1 ? "" : "s"), width, 8'h00);
+    c.code = CODE_8B10B;
+    f = make_frame(0, words);
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    timing_code_field(m, 8'hB5);
+    case (n)
+      0: begin
+        // K28.5 ends in the chunk of the payload's first byte, K28.1 follows the payload
+        timing_code_field(m, 8'hBC, 1'b1);
+        m.push_back(i_payload());
+        timing_code_payload(f);
+        timing_code_field(m, 8'h3C, 1'b1);
+        timing_code_field(m, 8'h4A);
+        timing_code_field(m, 8'hF7, 1'b1);
+      end
+      1: begin
+        // at 4 lanes the code groups of D3.6 shift K28.5 so that it shares a chunk with the payload
+        timing_code_field(m, 8'hC3);
+        timing_code_field(m, 8'hBC, 1'b1);
+        m.push_back(i_payload());
+        timing_code_payload(f);
+        timing_code_field(m, 8'hFB, 1'b1);
+        timing_code_field(m, 8'h1C, 1'b1);
+      end
+      default: begin
+        // the payload's last byte and K29.7 share a chunk
+        timing_code_field(m, 8'hFC, 1'b1);
+        m.push_back(i_payload());
+        timing_code_payload(f);
+        timing_code_field(m, 8'hFD, 1'b1);
+        timing_code_field(m, 8'h00);
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
   // the timing cases above, one list a run
   task automatic chunk_cases(string name, int count);
     bit [47:0] m[$];
@@ -4588,6 +4669,7 @@
         "short_crc": c = short_crc_case(n, m);
         "crc_span": c = crc_span_case(n, m);
         "word_entry": c = word_entry_case(n, m, f);
+        "code_payload": c = code_payload_case(n, m, f);
         default: begin
           fail($sformatf("bench: no cases named %s", name));
           return;
@@ -4690,7 +4772,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 7;
+  localparam int RULE_PARTS = 8;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4769,6 +4851,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[7]);
+      chunk_cases("code_payload", CODE_PAYLOAD_CASES);
+      rule_part_done[7] = 1'b1;
+      wait (!rule_part_start[7]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -4836,6 +4928,7 @@
       "crc_span": test_rule_part(4);
       "word_entry": test_rule_part(5);
       "payload_release": test_rule_part(6);
+      "code_payload": test_rule_part(7);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
