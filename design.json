@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=turnaround,rx_crc,crc_write,short_crc,crc_span",
       "+test=lines",
-      "+test=sequencer,lane_timing,payload_take0,payload_take1,short_words,payload_resend,word_entry,payload_release,code_payload",
+      "+test=sequencer,lane_timing,payload_take0,payload_take1,short_words,payload_resend,word_entry,payload_release,code_payload,drive_chunk",
       "+test=axi",
       "+test=retry",
       "+test=descriptor",

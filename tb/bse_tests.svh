@@ -3605,7 +3605,7 @@
   endfunction
 
   // one program on engine 0, recorded from its start until its lanes are done
-  task automatic timing_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
+  task automatic timing_record_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
     if (c.crc)
       set_crc(0, c.poly, c.crc_width, c.init, c.xor_value);
     set_line(0, c.code, c.width, c.stuff);
@@ -3624,6 +3624,10 @@
     wait_lanes_done(8'h01, 20000, c.what);
     tick(16);
     timing_record = 1'b0;
+  endtask
+
+  task automatic timing_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
+    timing_record_run(c, m, f);
     timing_check(c.what, c.enable, c.idle, c.idle_before, c.exact);
     set_run(8'h00);
     tick(10);
@@ -4771,8 +4775,175 @@
     end
   endtask
 
+  // drive changes behind short words
+  // A DRIVE ends the chunk before it. The lanes that have no bit in that chunk show the old state, and
+  // the new enable and idle level show on every lane from the next cycle on, while the stream is dealt
+  // on from the next lane. The expected levels are built a chunk a cycle from a list of chunk sizes,
+  // in which -1 stands for the next drive state.
+  localparam int DRIVE_CASES = 5;
+  bit [7:0] plan_data[$];
+  bit [7:0] plan_enable[$];
+  bit [7:0] plan_end_enable;
+  bit [7:0] plan_end_idle;
+
+  function automatic void plan_levels(string what, int width, int chunks[$], bit [15:0] drives[$],
+                                      bit [7:0] enable, bit [7:0] idle);
+    bit [7:0] data;
+    int k;
+    int d;
+    k = 0;
+    d = 0;
+    plan_data.delete();
+    plan_enable.delete();
+    foreach (chunks[j]) begin
+      if (chunks[j] < 0) begin
+        {idle, enable} = drives[d];
+        d++;
+        continue;
+      end
+      data = idle;
+      for (int b = 0; b < chunks[j] && k < timing_stream.size(); b++) begin
+        data[k % width] = timing_stream[k];
+        k++;
+      end
+      plan_data.push_back(data);
+      plan_enable.push_back(enable);
+    end
+    plan_end_enable = enable;
+    plan_end_idle = idle;
+    if (k != timing_stream.size() || d != drives.size())
+      fail($sformatf("%s: bench: the chunks deal %0d of %0d bits and %0d of %0d drive states", what, k,
+                     timing_stream.size(), d, drives.size()));
+  endfunction
+
+  function automatic bit [7:0] plan_data_at(int j, bit [7:0] first, bit enable);
+    if (j < 0)
+      return first;
+    if (j < plan_data.size())
+      return enable ? plan_enable[j] : plan_data[j];
+    return enable ? plan_end_enable : plan_end_idle;
+  endfunction
+
+  // every lane in every cycle, from the one before the first bit to after cycles beyond the last chunk
+  function automatic void plan_check(string what, bit [7:0] enable, bit [7:0] idle, int after);
+    int anchor;
+    int last;
+    int j;
+    bit rest;
+    bit [7:0] want_data;
+    bit [7:0] want_enable;
+    // the record begins with the idle state of the case before, so the search starts once the lanes
+    // show this program's own
+    anchor = -1;
+    rest = 1'b0;
+    for (int t = 0; t < timing_data.size(); t++) begin
+      if (rest && timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
+        anchor = t;
+        break;
+      end
+      if (timing_enable[t] === enable && timing_data[t] === idle)
+        rest = 1'b1;
+    end
+    if (plan_data.size() == 0 || plan_data[0][0] == idle[0])
+      fail($sformatf("%s: bench: lane 0's first bit must differ from its idle level", what));
+    if (anchor < 1) begin
+      fail($sformatf("%s: lane 0 never left its idle level", what));
+      return;
+    end
+    last = anchor + plan_data.size() + after;
+    note($sformatf("%s: first bit in cycle %0d (c+3), %0d cycles of chunks expected, %0d recorded after it", what,
+                   timing_first_cycle + anchor, plan_data.size(), timing_data.size() - anchor));
+    if (last >= timing_data.size())
+      fail($sformatf("%s: bench: the record ends before the last checked cycle", what));
+    for (int t = anchor - 1; t <= last && t < timing_data.size(); t++) begin
+      j = t - anchor;
+      if (j < 0) begin
+        want_data = idle;
+        want_enable = enable;
+      end else if (j < plan_data.size()) begin
+        want_data = plan_data[j];
+        want_enable = plan_enable[j];
+      end else begin
+        want_data = plan_end_idle;
+        want_enable = plan_end_enable;
+      end
+      if (timing_data[t] !== want_data || timing_enable[t] !== want_enable) begin
+        fail($sformatf("%s: engine lanes 7 to 0 in cycle %0d (c+%0d) show data %08b enable %08b, expected data %08b enable %08b",
+                       what, timing_first_cycle + t, j + 3, timing_data[t], timing_enable[t], want_data, want_enable));
+        for (int u = (t - 2 > anchor - 1) ? t - 2 : anchor - 1; u <= t + 3 && u < timing_data.size(); u++)
+          note($sformatf("%s: c+%0d seen data %08b enable %08b, expected data %08b enable %08b", what, u - anchor + 3,
+                         timing_data[u], timing_enable[u], plan_data_at(u - anchor, idle, 1'b0),
+                         plan_data_at(u - anchor, enable, 1'b1)));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic test_drive_chunk();
+    bit [47:0] m[$];
+    timing_case_t c;
+    int chunks[$];
+    bit [15:0] drives[$];
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < DRIVE_CASES; n++) begin
+      case (n)
+        0: begin
+          c = timing_setup("drive, 8 lanes, DRIVE queued behind FIELD 2 and FIELD 3", 8, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{32, 2, 3});
+          m.push_back(i_drive(8'hE7, 8'hA5));
+          timing_fields(m, '{32, 16});
+          chunks = '{8, 8, 8, 8, 5, -1, 8, 8, 8, 8, 8, 8};
+          drives = '{16'hA5E7};
+        end
+        1: begin
+          c = timing_setup("drive, 8 lanes, DRIVE in the cycle of the chunk of FIELD 2, 2 and 1", 8, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{32, 2, 2, 1});
+          m.push_back(i_drive(8'h3C, 8'h0F));
+          timing_fields(m, '{32, 16});
+          chunks = '{8, 8, 8, 8, 5, -1, 8, 8, 8, 8, 8, 8};
+          drives = '{16'h0F3C};
+        end
+        2: begin
+          c = timing_setup("drive, 4 lanes, DRIVE at the end of the stream behind two FIELD 1", 4, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{16, 1, 1});
+          m.push_back(i_drive(8'hC9, 8'h36));
+          chunks = '{4, 4, 4, 4, 2, -1};
+          drives = '{16'h36C9};
+        end
+        3: begin
+          c = timing_setup("drive, 2 lanes, DRIVE behind FIELD 1", 2, 8'h02);
+          timing_head(m, c);
+          timing_fields(m, '{8, 1});
+          m.push_back(i_drive(8'h01, 8'h02));
+          timing_fields(m, '{8, 16});
+          chunks = '{2, 2, 2, 2, 1, -1, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+          drives = '{16'h0201};
+        end
+        default: begin
+          c = timing_setup("drive, 8 lanes, DRIVE at a chunk boundary between two FIELD 32", 8, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{32});
+          m.push_back(i_drive(8'h7E, 8'h81));
+          timing_fields(m, '{32});
+          chunks = '{8, 8, 8, 8, -1, 8, 8, 8, 8};
+          drives = '{16'h817E};
+        end
+      endcase
+      timing_tail(m);
+      timing_record_run(c, m);
+      plan_levels(c.what, c.width, chunks, drives, c.enable, c.idle);
+      plan_check(c.what, c.enable, c.idle, 8);
+      set_run(8'h00);
+      tick(10);
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 8;
+  localparam int RULE_PARTS = 9;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4861,6 +5032,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[8]);
+      test_drive_chunk();
+      rule_part_done[8] = 1'b1;
+      wait (!rule_part_start[8]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -4929,6 +5110,7 @@
       "word_entry": test_rule_part(5);
       "payload_release": test_rule_part(6);
       "code_payload": test_rule_part(7);
+      "drive_chunk": test_rule_part(8);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
