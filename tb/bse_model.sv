@@ -595,11 +595,14 @@ package bse_model_pkg;
       push_item(lane, item);
     endfunction
 
+    // value marks the lane of the last bit before the drive change
     function void push_drive(bit [7:0] enable, bit [7:0] idle);
       lane_item_t item;
+      int last_lane;
+      last_lane = (dealt > 0) ? int'((dealt - 1) % width) : -1;
       for (int i = 0; i < 8; i++) begin
         item.kind = ITEM_DRIVE;
-        item.value = 0;
+        item.value = (i == last_lane);
         item.code = line_code;
         item.enable = enable[i];
         item.idle = idle[i];
@@ -1101,7 +1104,9 @@ package bse_model_pkg;
       return -1;
     endfunction
 
-    // zero-width drive changes; one right after a bit must take effect at once
+    // zero-width drive changes
+    // A change takes effect in the cycle after the last bit before it, so it must follow at once on that
+    // bit's lane. Another lane whose last bit went out in an earlier chunk keeps the old state until then.
     function void closure(match_state_t s, ref match_state_t list[$]);
       match_state_t x;
       match_state_t y;
@@ -1116,7 +1121,7 @@ package bse_model_pkg;
         y.idle = it.idle;
         if (it.mark != 0)
           y.mark = it.mark;
-        if (x.last_bit)
+        if (x.last_bit && it.value)
           void'(list.pop_back());
         list.push_back(y);
         x = y;
