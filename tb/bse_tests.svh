@@ -4660,6 +4660,38 @@
     return c;
   endfunction
 
+  // a CRC word before any CRC_INIT word
+  // Every start loads the transmit CRC with CRC_INIT, so such a word sends CRC_INIT ^ CRC_XOR. The
+  // later cases restart the engine after a CRC word over an included field.
+  localparam int CRC_START_CASES = 3;
+
+  function automatic timing_case_t crc_start_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("CRC start, 8 lanes, CRC of 16 bits first", 8, 8'h00);
+        timing_crc_setup(c, 32'h1021, 16, 32'hA5C3, 32'h0);
+      end
+      1: begin
+        c = timing_setup("CRC start, 4 lanes, CRC of 12 bits first after a restart", 4, 8'h00);
+        timing_crc_setup(c, 32'h80F, 12, 32'h9E1, 32'h0F0);
+      end
+      default: begin
+        c = timing_setup("CRC start, 8 lanes, CRC of 32 bits first after a restart", 8, 8'h00);
+        timing_crc_setup(c, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'h0);
+      end
+    endcase
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_wait(C_TX_IDLE));
+    timing_crc_word(m);
+    timing_fields(m, '{8}, 1'b1);
+    timing_crc_word(m);
+    timing_fields(m, '{16});
+    timing_tail(m);
+    return c;
+  endfunction
+
   // the timing cases above, one list a run
   task automatic chunk_cases(string name, int count);
     bit [47:0] m[$];
@@ -4674,6 +4706,7 @@
         "crc_span": c = crc_span_case(n, m);
         "word_entry": c = word_entry_case(n, m, f);
         "code_payload": c = code_payload_case(n, m, f);
+        "crc_start": c = crc_start_case(n, m);
         default: begin
           fail($sformatf("bench: no cases named %s", name));
           return;
@@ -4943,7 +4976,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 9;
+  localparam int RULE_PARTS = 10;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5042,6 +5075,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[9]);
+      chunk_cases("crc_start", CRC_START_CASES);
+      rule_part_done[9] = 1'b1;
+      wait (!rule_part_start[9]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5111,6 +5154,7 @@
       "payload_release": test_rule_part(6);
       "code_payload": test_rule_part(7);
       "drive_chunk": test_rule_part(8);
+      "crc_start": test_rule_part(9);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
