@@ -645,7 +645,7 @@ package bse_model_pkg;
       attempt = 0;
       executed = 0;
       mark_runs.delete();
-      tx_crc = 0;
+      tx_crc = crc_init & crc_mask(crc_bits(crc_width));
       dealt = 0;
       positive = 0;
       byte_count = 0;
