@@ -3321,6 +3321,8 @@
   bit [31:0] timing_poly;
   int timing_crc_width;
   bit [31:0] timing_crc_xor;
+  bit [31:0] timing_crc_init;
+  bit timing_positive;
   bit timing_lane[8][$];
   int timing_source[8][$];
   int timing_most_held;
@@ -3333,6 +3335,8 @@
     timing_poly = 32'h0;
     timing_crc_width = 32;
     timing_crc_xor = 32'h0;
+    timing_crc_init = 32'h0;
+    timing_positive = 1'b0;
     timing_most_held = 0;
   end
 
@@ -3351,7 +3355,9 @@
     timing_poly = poly & crc_mask(width);
     timing_crc_width = width;
     timing_crc = init & crc_mask(width);
+    timing_crc_init = init;
     timing_crc_xor = xor_value;
+    timing_positive = 1'b0;
   endfunction
 
   function automatic void timing_bits(int length, bit [63:0] value, bit crc = 0, bit raw = 0);
@@ -3555,6 +3561,7 @@
   typedef struct {
     string what;
     int width;
+    bit [1:0] code;
     bit stuff;
     bit [7:0] enable;
     bit [7:0] idle;
@@ -3572,6 +3579,7 @@
     timing_case_t c;
     c.what = what;
     c.width = width;
+    c.code = CODE_NRZ;
     c.stuff = stuff;
     c.enable = 8'hFF >> (8 - width);
     c.idle = idle;
@@ -3597,10 +3605,10 @@
   endfunction
 
   // one program on engine 0, recorded from its start until its lanes are done
-  task automatic timing_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
+  task automatic timing_record_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
     if (c.crc)
       set_crc(0, c.poly, c.crc_width, c.init, c.xor_value);
-    set_line(0, CODE_NRZ, c.width, c.stuff);
+    set_line(0, c.code, c.width, c.stuff);
     load_program(0, m, 0, 0);
     if (f != null) begin
       send_frame(f);
@@ -3616,6 +3624,10 @@
     wait_lanes_done(8'h01, 20000, c.what);
     tick(16);
     timing_record = 1'b0;
+  endtask
+
+  task automatic timing_run(timing_case_t c, bit [47:0] m[$], frame_t f = null);
+    timing_record_run(c, m, f);
     timing_check(c.what, c.enable, c.idle, c.idle_before, c.exact);
     set_run(8'h00);
     tick(10);
@@ -4356,8 +4368,615 @@
     crc_write_case(1'b1, 2);
   endtask
 
+  // words that share a chunk
+  // Each group of words below starts at a chunk boundary with a long field that executes in the cycle
+  // of its first chunk. The short words behind it execute one a cycle and are queued when the field's
+  // last chunk is dealt, and the last word of a group of four executes in the cycle of the chunk that
+  // takes it. At most three words then wait in the command buffer, so no word stalls, whether or not
+  // the word being sent still holds an entry.
+
+  // a restart of the transmit CRC in the program and the expected stream
+  function automatic void timing_restart(ref bit [47:0] m[$]);
+    m.push_back(i_crc_init());
+    timing_crc = timing_crc_init & crc_mask(timing_crc_width);
+  endfunction
+
+  // short CRC words and CRC restarts inside one chunk
+  localparam int SHORT_CRC_CASES = 3;
+
+  function automatic timing_case_t short_crc_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("short CRC, 8 lanes, CRC of 3 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h3, 3, 32'h5, 32'h6);
+        timing_head(m, c);
+
+        // two CRC words and a restart between them
+        timing_field(m, 32, 32'hB38E_5A17, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_field(m, 2, 32'h2, 1'b1);
+        timing_crc_word(m);
+
+        // excluded and included fields between CRC words
+        timing_field(m, 32, 32'h4F20_C6B9);
+        timing_field(m, 1, 32'h0);
+        timing_crc_word(m);
+        timing_field(m, 1, 32'h1, 1'b1);
+        timing_crc_word(m);
+
+        // a restart behind an included field
+        timing_field(m, 32, 32'h6C1D_93E4, 1'b1);
+        timing_restart(m);
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 4, 32'hB, 1'b1);
+        timing_crc_word(m);
+
+        // the last three bits of a field and its CRC in one chunk
+        timing_field(m, 27, 32'h05A3_C9F1, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_field(m, 2, 32'h1, 1'b1);
+
+        // three queued words, the CRC word last
+        timing_field(m, 32, 32'hE1F0_A55A, 1'b1);
+        timing_field(m, 3, 32'h6);
+        timing_field(m, 2, 32'h3, 1'b1);
+        timing_crc_word(m);
+        timing_field(m, 16, 32'h9C3A);
+      end
+      1: begin
+        c = timing_setup("short CRC, 4 lanes, CRC of 1 bit", 4, 8'h00);
+        timing_crc_setup(c, 32'h1, 1, 32'h1, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{16}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16, 1});
+        timing_crc_word(m);
+        timing_fields(m, '{1}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16}, 1'b1);
+        timing_restart(m);
+        timing_fields(m, '{1});
+        timing_fields(m, '{2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{13}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{2}, 1'b1);
+        timing_fields(m, '{16});
+      end
+      default: begin
+        c = timing_setup("short CRC, 8 lanes, CRC of 5 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h05, 5, 32'h1F, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{32, 1}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{2});
+        timing_fields(m, '{32}, 1'b1);
+        timing_restart(m);
+        timing_fields(m, '{3}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // CRC words that start in one chunk and end in a later one
+  localparam int CRC_SPAN_CASES = 4;
+
+  function automatic timing_case_t crc_span_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("CRC span, 8 lanes, CRC of 24 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h86_4CFB, 24, 32'hB7_04CE, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{32, 5}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{3});
+        timing_restart(m);
+        timing_fields(m, '{7}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{1, 16});
+        timing_fields(m, '{32, 3}, 1'b1);
+        timing_fields(m, '{2});
+        timing_fields(m, '{1}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      1: begin
+        c = timing_setup("CRC span, 4 lanes, CRC of 24 bits", 4, 8'h00);
+        timing_crc_setup(c, 32'h5D_6DCB, 24, 32'hFE_DCBA, 32'hAB_CDEF);
+        timing_head(m, c);
+        timing_fields(m, '{16, 1}, 1'b1);
+        timing_fields(m, '{1});
+        timing_fields(m, '{1}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{5}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      2: begin
+        c = timing_setup("CRC span, 8 lanes, CRC of 32 bits", 8, 8'h00);
+        timing_crc_setup(c, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        timing_head(m, c);
+        timing_fields(m, '{32, 1, 2}, 1'b1);
+        timing_fields(m, '{3});
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      default: begin
+        c = timing_setup("CRC span, 2 lanes, CRC of 24 bits", 2, 8'h00);
+        timing_crc_setup(c, 32'h86_4CFB, 24, 32'h12_3456, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{7}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{9});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // a word that executes in the cycle of the chunk that takes it, behind queued short words
+  localparam int WORD_ENTRY_CASES = 6;
+
+  function automatic timing_case_t word_entry_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("word entry, 8 lanes, FIELD 32 at chunk position 6", 8, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{32, 2, 3, 1, 32, 16, 16});
+      end
+      1: begin
+        c = timing_setup("word entry, 8 lanes, FIELD 8 at position 7 behind the rest of FIELD 29", 8, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{29, 1, 1, 8, 32, 16});
+      end
+      2: begin
+        c = timing_setup("word entry, 4 lanes, FIELD 16 at chunk position 3", 4, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{16, 1, 1, 1, 16, 16});
+      end
+      3: begin
+        c = timing_setup("word entry, 8 lanes, CRC word at chunk position 6", 8, 8'h00);
+        timing_crc_setup(c, 32'h8005, 16, 32'hFFFF, 32'h0);
+        timing_head(m, c);
+        timing_fields(m, '{32, 1, 2}, 1'b1);
+        timing_fields(m, '{3});
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      4: begin
+        c = timing_setup("word entry, 2 lanes, FIELD 8 behind FIELD 1 and two CRC_INIT words", 2, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{8, 1});
+        m.push_back(i_crc_init());
+        m.push_back(i_crc_init());
+        timing_fields(m, '{8, 16});
+      end
+      default: begin
+        // the frame is taken about 80 cycles before its PAYLOAD, so both first words wait for it
+        c = timing_setup("word entry, 8 lanes, PAYLOAD of 3 words at chunk position 6", 8, 8'h00);
+        f = make_frame(0, 3);
+        m.delete();
+        m.push_back(i_drive(c.enable, c.idle));
+        m.push_back(i_frame());
+        pause(m, 40);
+        m.push_back(i_wait(C_TX_IDLE));
+        timing_fields(m, '{32, 2, 3, 1});
+        m.push_back(i_payload());
+        timing_payload(f);
+        timing_fields(m, '{16});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // 8b/10b code groups of control characters and payload in shared chunks
+  localparam int CODE_PAYLOAD_CASES = 3;
+
+  function automatic void timing_code_byte(bit [7:0] data, bit k = 0);
+    bit [9:0] group;
+    bit positive;
+    positive = timing_positive;
+    group = encode_8b10b(data, k, positive);
+    timing_positive = positive;
+    for (int i = 9; i >= 0; i--) begin
+      timing_stream.push_back(group[i]);
+      timing_stream_raw.push_back(1'b0);
+    end
+  endfunction
+
+  function automatic void timing_code_field(ref bit [47:0] m[$], input bit [7:0] data, input bit k = 0);
+    m.push_back(i_field(8, {24'h0, data}, SRC_OPERAND, 1'b0, 1'b0, k));
+    timing_code_byte(data, k);
+  endfunction
+
+  function automatic void timing_code_payload(frame_t f);
+    foreach (f.payload[i])
+      for (int b = 7; b >= 0; b--)
+        timing_code_byte(f.payload[i][8 * b +: 8]);
+  endfunction
+
+  // the frame is taken about 80 cycles before its PAYLOAD; the first field is D21.5, whose first
+  // code bit is a 1 in either running disparity
+  function automatic timing_case_t code_payload_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    int width;
+    int words;
+    width = (n == 1) ? 4 : 8;
+    words = (n == 0) ? 2 : (n == 1) ? 3 : 1;
+    c = timing_setup($sformatf("8b/10b, %0d lanes, K codes around a PAYLOAD of %0d word%s", width, words,
+                               words == 1 ? "" : "s"), width, 8'h00);
+    c.code = CODE_8B10B;
+    f = make_frame(0, words);
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    timing_code_field(m, 8'hB5);
+    case (n)
+      0: begin
+        // K28.5 ends in the chunk of the payload's first byte, K28.1 follows the payload
+        timing_code_field(m, 8'hBC, 1'b1);
+        m.push_back(i_payload());
+        timing_code_payload(f);
+        timing_code_field(m, 8'h3C, 1'b1);
+        timing_code_field(m, 8'h4A);
+        timing_code_field(m, 8'hF7, 1'b1);
+      end
+      1: begin
+        // at 4 lanes the code groups of D3.6 shift K28.5 so that it shares a chunk with the payload
+        timing_code_field(m, 8'hC3);
+        timing_code_field(m, 8'hBC, 1'b1);
+        m.push_back(i_payload());
+        timing_code_payload(f);
+        timing_code_field(m, 8'hFB, 1'b1);
+        timing_code_field(m, 8'h1C, 1'b1);
+      end
+      default: begin
+        // the payload's last byte and K29.7 share a chunk
+        timing_code_field(m, 8'hFC, 1'b1);
+        m.push_back(i_payload());
+        timing_code_payload(f);
+        timing_code_field(m, 8'hFD, 1'b1);
+        timing_code_field(m, 8'h00);
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // a CRC word before any CRC_INIT word
+  // Every start loads the transmit CRC with CRC_INIT, so such a word sends CRC_INIT ^ CRC_XOR. The
+  // later cases restart the engine after a CRC word over an included field.
+  localparam int CRC_START_CASES = 3;
+
+  function automatic timing_case_t crc_start_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("CRC start, 8 lanes, CRC of 16 bits first", 8, 8'h00);
+        timing_crc_setup(c, 32'h1021, 16, 32'hA5C3, 32'h0);
+      end
+      1: begin
+        c = timing_setup("CRC start, 4 lanes, CRC of 12 bits first after a restart", 4, 8'h00);
+        timing_crc_setup(c, 32'h80F, 12, 32'h9E1, 32'h0F0);
+      end
+      default: begin
+        c = timing_setup("CRC start, 8 lanes, CRC of 32 bits first after a restart", 8, 8'h00);
+        timing_crc_setup(c, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'h0);
+      end
+    endcase
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_wait(C_TX_IDLE));
+    timing_crc_word(m);
+    timing_fields(m, '{8}, 1'b1);
+    timing_crc_word(m);
+    timing_fields(m, '{16});
+    timing_tail(m);
+    return c;
+  endfunction
+
+  // the timing cases above, one list a run
+  task automatic chunk_cases(string name, int count);
+    bit [47:0] m[$];
+    timing_case_t c;
+    frame_t f;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < count; n++) begin
+      f = null;
+      case (name)
+        "short_crc": c = short_crc_case(n, m);
+        "crc_span": c = crc_span_case(n, m);
+        "word_entry": c = word_entry_case(n, m, f);
+        "code_payload": c = code_payload_case(n, m, f);
+        "crc_start": c = crc_start_case(n, m);
+        default: begin
+          fail($sformatf("bench: no cases named %s", name));
+          return;
+        end
+      endcase
+      timing_run(c, m, f);
+    end
+  endtask
+
+  // a RELEASE right behind a PAYLOAD of a held frame, then the next frame
+  // The PAYLOAD has taken the first two words, which are read again for a later PAYLOAD of the frame,
+  // and the RELEASE cancels that read or waits for it. The next frame's PAYLOAD must send that frame's
+  // words. Each sending is checked from its own c, the second one after the idle cycles of its WAIT.
+  localparam int RELEASE_CASES = 7;
+
+  function automatic void release_program(ref bit [47:0] m[$], input bit release_word, input bit second_pause);
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    if (release_word)
+      m.push_back(i_release());
+    m.push_back(i_frame());
+    if (second_pause)
+      pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    timing_tail(m);
+  endfunction
+
+  task automatic test_payload_release();
+    bit [47:0] m[$];
+    frame_t first;
+    frame_t second;
+    int words[2];
+    bit release_word;
+    bit second_pause;
+    int first_end;
+    string what;
+    power_on();
+    map_identity(0, 0);
+    set_line(0, CODE_NRZ, 8);
+    for (int n = 0; n < RELEASE_CASES; n++) begin
+      case (n)
+        0: words = '{1, 2};
+        1: words = '{2, 1};
+        2: words = '{3, 4};
+        3: words = '{4, 3};
+        4: words = '{2, 2};
+        5: words = '{1, 2};
+        default: words = '{4, 2};
+      endcase
+      release_word = (n != 4);
+      second_pause = (n < 5);
+      what = $sformatf("payload release, 8 lanes, frames of %0d and %0d words, %s%s", words[0], words[1],
+                       release_word ? "RELEASE and FRAME" : "FRAME alone",
+                       second_pause ? ", a pause before the next frame's PAYLOAD" : "");
+
+      first = make_frame(0, words[0]);
+      second = make_frame(0, words[1]);
+      release_program(m, release_word, second_pause);
+      load_program(0, m, 0, 0);
+      send_frame(first);
+      send_frame(second);
+      wait_desc_idle();
+      tick(20);
+
+      timing_data.delete();
+      timing_enable.delete();
+      timing_engine = 0;
+      timing_record = 1'b1;
+      set_run(8'h01);
+      wait_lanes_done(8'h01, 20000, what);
+      tick(16);
+      timing_record = 1'b0;
+
+      timing_start();
+      timing_bits(16, 64'hFFFF);
+      timing_payload(first);
+      timing_deal(8, 1'b0);
+      timing_check({what, ", first frame"}, 8'hFF, 8'h00, 1'b1, 8'hFF, 0, 0, 2);
+      if (timing_anchor >= 0) begin
+        first_end = timing_anchor + 2 + 8 * words[0];
+        timing_start();
+        timing_bits(16, 64'hFFFF);
+        timing_payload(second);
+        timing_deal(8, 1'b0);
+        timing_check({what, ", next frame"}, 8'hFF, 8'h00, 1'b1, 8'hFF, first_end, 2);
+        if (timing_anchor < 0)
+          fail($sformatf("%s: no sending of the next frame after cycle %0d", what, timing_first_cycle + first_end));
+      end
+      set_run(8'h00);
+      tick(10);
+      check_queue(0, {"after ", what});
+    end
+  endtask
+
+  // drive changes behind short words
+  // A DRIVE ends the chunk before it. The lanes that have no bit in that chunk show the old state, and
+  // the new enable and idle level show on every lane from the next cycle on, while the stream is dealt
+  // on from the next lane. The expected levels are built a chunk a cycle from a list of chunk sizes,
+  // in which -1 stands for the next drive state.
+  localparam int DRIVE_CASES = 5;
+  bit [7:0] plan_data[$];
+  bit [7:0] plan_enable[$];
+  bit [7:0] plan_end_enable;
+  bit [7:0] plan_end_idle;
+
+  function automatic void plan_levels(string what, int width, int chunks[$], bit [15:0] drives[$],
+                                      bit [7:0] enable, bit [7:0] idle);
+    bit [7:0] data;
+    int k;
+    int d;
+    k = 0;
+    d = 0;
+    plan_data.delete();
+    plan_enable.delete();
+    foreach (chunks[j]) begin
+      if (chunks[j] < 0) begin
+        {idle, enable} = drives[d];
+        d++;
+        continue;
+      end
+      data = idle;
+      for (int b = 0; b < chunks[j] && k < timing_stream.size(); b++) begin
+        data[k % width] = timing_stream[k];
+        k++;
+      end
+      plan_data.push_back(data);
+      plan_enable.push_back(enable);
+    end
+    plan_end_enable = enable;
+    plan_end_idle = idle;
+    if (k != timing_stream.size() || d != drives.size())
+      fail($sformatf("%s: bench: the chunks deal %0d of %0d bits and %0d of %0d drive states", what, k,
+                     timing_stream.size(), d, drives.size()));
+  endfunction
+
+  function automatic bit [7:0] plan_data_at(int j, bit [7:0] first, bit enable);
+    if (j < 0)
+      return first;
+    if (j < plan_data.size())
+      return enable ? plan_enable[j] : plan_data[j];
+    return enable ? plan_end_enable : plan_end_idle;
+  endfunction
+
+  // every lane in every cycle, from the one before the first bit to after cycles beyond the last chunk
+  function automatic void plan_check(string what, bit [7:0] enable, bit [7:0] idle, int after);
+    int anchor;
+    int last;
+    int j;
+    bit rest;
+    bit [7:0] want_data;
+    bit [7:0] want_enable;
+    // the record begins with the idle state of the case before, so the search starts once the lanes
+    // show this program's own
+    anchor = -1;
+    rest = 1'b0;
+    for (int t = 0; t < timing_data.size(); t++) begin
+      if (rest && timing_enable[t][0] && timing_data[t][0] !== idle[0]) begin
+        anchor = t;
+        break;
+      end
+      if (timing_enable[t] === enable && timing_data[t] === idle)
+        rest = 1'b1;
+    end
+    if (plan_data.size() == 0 || plan_data[0][0] == idle[0])
+      fail($sformatf("%s: bench: lane 0's first bit must differ from its idle level", what));
+    if (anchor < 1) begin
+      fail($sformatf("%s: lane 0 never left its idle level", what));
+      return;
+    end
+    last = anchor + plan_data.size() + after;
+    note($sformatf("%s: first bit in cycle %0d (c+3), %0d cycles of chunks expected, %0d recorded after it", what,
+                   timing_first_cycle + anchor, plan_data.size(), timing_data.size() - anchor));
+    if (last >= timing_data.size())
+      fail($sformatf("%s: bench: the record ends before the last checked cycle", what));
+    for (int t = anchor - 1; t <= last && t < timing_data.size(); t++) begin
+      j = t - anchor;
+      if (j < 0) begin
+        want_data = idle;
+        want_enable = enable;
+      end else if (j < plan_data.size()) begin
+        want_data = plan_data[j];
+        want_enable = plan_enable[j];
+      end else begin
+        want_data = plan_end_idle;
+        want_enable = plan_end_enable;
+      end
+      if (timing_data[t] !== want_data || timing_enable[t] !== want_enable) begin
+        fail($sformatf("%s: engine lanes 7 to 0 in cycle %0d (c+%0d) show data %08b enable %08b, expected data %08b enable %08b",
+                       what, timing_first_cycle + t, j + 3, timing_data[t], timing_enable[t], want_data, want_enable));
+        for (int u = (t - 2 > anchor - 1) ? t - 2 : anchor - 1; u <= t + 3 && u < timing_data.size(); u++)
+          note($sformatf("%s: c+%0d seen data %08b enable %08b, expected data %08b enable %08b", what, u - anchor + 3,
+                         timing_data[u], timing_enable[u], plan_data_at(u - anchor, idle, 1'b0),
+                         plan_data_at(u - anchor, enable, 1'b1)));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic test_drive_chunk();
+    bit [47:0] m[$];
+    timing_case_t c;
+    int chunks[$];
+    bit [15:0] drives[$];
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < DRIVE_CASES; n++) begin
+      case (n)
+        0: begin
+          c = timing_setup("drive, 8 lanes, DRIVE queued behind FIELD 2 and FIELD 3", 8, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{32, 2, 3});
+          m.push_back(i_drive(8'hE7, 8'hA5));
+          timing_fields(m, '{32, 16});
+          chunks = '{8, 8, 8, 8, 5, -1, 8, 8, 8, 8, 8, 8};
+          drives = '{16'hA5E7};
+        end
+        1: begin
+          c = timing_setup("drive, 8 lanes, DRIVE in the cycle of the chunk of FIELD 2, 2 and 1", 8, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{32, 2, 2, 1});
+          m.push_back(i_drive(8'h3C, 8'h0F));
+          timing_fields(m, '{32, 16});
+          chunks = '{8, 8, 8, 8, 5, -1, 8, 8, 8, 8, 8, 8};
+          drives = '{16'h0F3C};
+        end
+        2: begin
+          c = timing_setup("drive, 4 lanes, DRIVE at the end of the stream behind two FIELD 1", 4, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{16, 1, 1});
+          m.push_back(i_drive(8'hC9, 8'h36));
+          chunks = '{4, 4, 4, 4, 2, -1};
+          drives = '{16'h36C9};
+        end
+        3: begin
+          c = timing_setup("drive, 2 lanes, DRIVE behind FIELD 1", 2, 8'h02);
+          timing_head(m, c);
+          timing_fields(m, '{8, 1});
+          m.push_back(i_drive(8'h01, 8'h02));
+          timing_fields(m, '{8, 16});
+          chunks = '{2, 2, 2, 2, 1, -1, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+          drives = '{16'h0201};
+        end
+        default: begin
+          c = timing_setup("drive, 8 lanes, DRIVE at a chunk boundary between two FIELD 32", 8, 8'h00);
+          timing_head(m, c);
+          timing_fields(m, '{32});
+          m.push_back(i_drive(8'h7E, 8'h81));
+          timing_fields(m, '{32});
+          chunks = '{8, 8, 8, 8, -1, 8, 8, 8, 8};
+          drives = '{16'h817E};
+        end
+      endcase
+      timing_tail(m);
+      timing_record_run(c, m);
+      plan_levels(c.what, c.width, chunks, drives, c.enable, c.idle);
+      plan_check(c.what, c.enable, c.idle, 8);
+      set_run(8'h00);
+      tick(10);
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 3;
+  localparam int RULE_PARTS = 10;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -4393,6 +5012,76 @@
       test_crc_write();
       rule_part_done[2] = 1'b1;
       wait (!rule_part_start[2]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[3]);
+      chunk_cases("short_crc", SHORT_CRC_CASES);
+      rule_part_done[3] = 1'b1;
+      wait (!rule_part_start[3]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[4]);
+      chunk_cases("crc_span", CRC_SPAN_CASES);
+      rule_part_done[4] = 1'b1;
+      wait (!rule_part_start[4]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[5]);
+      chunk_cases("word_entry", WORD_ENTRY_CASES);
+      rule_part_done[5] = 1'b1;
+      wait (!rule_part_start[5]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[6]);
+      test_payload_release();
+      rule_part_done[6] = 1'b1;
+      wait (!rule_part_start[6]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[7]);
+      chunk_cases("code_payload", CODE_PAYLOAD_CASES);
+      rule_part_done[7] = 1'b1;
+      wait (!rule_part_start[7]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[8]);
+      test_drive_chunk();
+      rule_part_done[8] = 1'b1;
+      wait (!rule_part_start[8]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[9]);
+      chunk_cases("crc_start", CRC_START_CASES);
+      rule_part_done[9] = 1'b1;
+      wait (!rule_part_start[9]);
     end
   end
 
@@ -4459,6 +5148,13 @@
       "short_words": test_rule_part(0);
       "payload_resend": test_rule_part(1);
       "crc_write": test_rule_part(2);
+      "short_crc": test_rule_part(3);
+      "crc_span": test_rule_part(4);
+      "word_entry": test_rule_part(5);
+      "payload_release": test_rule_part(6);
+      "code_payload": test_rule_part(7);
+      "drive_chunk": test_rule_part(8);
+      "crc_start": test_rule_part(9);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
