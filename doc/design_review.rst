@@ -894,3 +894,79 @@ severity none record cases that had to be worked and showed no fault.
      - none
      - Only ``ID[7:0]`` changes.
      - * ``test=id_revision``
+
+Release 1.6 stream mends
+------------------------
+
+Rows R6-1 to R6-8 come from an independent review of three RTL mends (chunks over as many stream
+words as they take, the re-read of a held frame's first words, and the CRC table built in one edge),
+made on the RTL with the requirements, the Interface specification and the Design plan in hand. The
+reviewer worked each case in simulation at the ports. Release 1.6 carries the second and third mend.
+The first did not fit the layout (Design plan, section RTL freeze), so rows R6-1 and R6-8 concern a
+design that stays in the history only. Rows R6-4 and R6-5 are faults of release 1.5 that the mends
+leave as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R6-1
+     - A ``CRC_WIDTH`` write while two short CRC words wait in the command buffer (8 lanes, width 8
+       to 5) put 140 bits on the lanes where 12 to 18 belong, and the RTL's ``sums_of_buffer``
+       assertion failed. The buffered entries' spans were summed with the old width for one cycle.
+     - high
+     - The spans for the next cycle are summed with the width that the expander's copy takes at the
+       same edge (commit ``48bcbec``), in the design that the release does not carry.
+     - * every bench run with the assertions on, on that design
+   * - R6-2
+     - A one-word frame sent by two ``PAYLOAD`` words in a row at 8 lanes idles all lanes for one
+       cycle, because the re-read of its word takes nine cycles and the word lasts eight.
+     - low
+     - None in the RTL. The Interface specification, section Payload reads, gives the read's time
+       and this case.
+     - * ``test=payload_resend`` (sendings 40 cycles apart)
+   * - R6-3
+     - A ``DRIVE`` behind a short chunk takes a cycle in which no lane has a bit, which the sentence
+       on idle cycles between queued words did not allow (also in release 1.5).
+     - low
+     - None in the RTL. The specification now says that a ``DRIVE`` takes a cycle of its own.
+     - * ``test=drive_chunk``
+   * - R6-4
+     - Lowering ``LINE.width`` while the stream runs drops the bits of the chunk in the field
+       register beyond the new width (8 to 1 sends 249 of 256 bits).
+     - medium
+     - None in this release, since the change request asks for no other work. README, section
+       Known limits.
+     - * review simulation
+   * - R6-5
+     - Lowering ``CRC_WIDTH`` between a ``CRC_INIT`` and a ``CRC`` word gives a CRC of neither
+       width, because the left-aligned CRC register keeps the old width's low bits.
+     - medium
+     - None in this release. README, section Known limits.
+     - * review simulation
+   * - R6-6
+     - The reference model started the transmit CRC at 0, where the specification starts it at
+       ``CRC_INIT``, so a ``CRC`` word before any ``CRC_INIT`` word failed the lane model.
+     - medium (testbench)
+     - The model starts from ``CRC_INIT``.
+     - * ``test=crc_start``, which fails with the old model
+   * - R6-7
+     - The lane model expects a ``DRIVE`` on each lane right after that lane's own last bit, and
+       judges a stop by lane 0's position, which both fail correct RTL.
+     - low (testbench)
+     - The lane model now switches only the lane that holds the last bit at once. The stop case is
+       left, since no committed bench run meets it.
+     - * none
+   * - R6-8
+     - Several short CRC words and restarts in one chunk, CRC words that run into the next chunk,
+       the incoming word at a position beyond 0, payloads in the CRC between short fields, frames of
+       1 to 64 words sent up to six times, stops swept cycle by cycle with reads in flight, and
+       ``CRC_POLY`` and ``CRC_WIDTH`` writes from 8 cycles before to 8 after a ``CRC_INIT``.
+     - none
+     - No fault beyond the rows above, at 4 and 9 engines.
+     - * review simulation (about 2,100 random and directed streams)

@@ -537,13 +537,11 @@ Bit stream and line codes
      Fields must then be whole bytes. Bit stuffing does not apply.
 
    The stream is dealt in chunks of ``W`` bits, one chunk a cycle. A chunk takes its bits
-   from as many stream words as it needs, in stream order: the rest of the word that is
-   being sent, then the queued words, the word that executes in the same cycle last. Words
-   shorter than ``W`` bits therefore share a chunk with the words around them. A chunk
-   holds fewer than ``W`` bits only where the stream runs out, which is when no further word
-   is queued, when the next bits are those of a payload word not yet read, or before a
-   ``DRIVE``, which takes effect between chunks. Apart from the cycle of a ``DRIVE``, a lane
-   shows no idle cycle between words that are queued in time.
+   from up to two stream words, so the last bits of one word and the first bits of the next
+   are sent in the same cycle, and a lane shows no idle cycle between words that are both
+   queued. A lane can idle between queued words only after a word that begins and ends
+   inside one chunk, which needs a word shorter than ``W`` bits, or in the cycle of a
+   ``DRIVE``.
 
    After ``LINE.width`` changes while the engine runs, the lane that takes the next bit is free.
 
@@ -573,7 +571,7 @@ Transmit CRC
    ``crc = (crc << 1) ^ (POLY if (crc_msb ^ bit) else 0)``, kept to ``CRC_WIDTH`` bits.
    Stuffed bits and 8b/10b coding are not part of the CRC, which covers the stream before
    line coding. A ``CRC`` word sends the CRC of every included bit ahead of it in the
-   stream, those in its own chunk as well.
+   stream, those of the word before it in its own chunk as well.
 
 Response monitor
    ``ARM`` clears the ACK, NAK, ERROR, TIMEOUT and MATCH flags and starts a window whose

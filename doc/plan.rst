@@ -325,18 +325,13 @@ cycle. The CRC unit takes 8 bits per cycle for polynomials of up to 32 bits. Bit
 stuffing, NRZI and Manchester coding are applied per lane, and 8b/10b is encoded per byte
 before the code bits are dealt over the lanes.
 
-The field expander fills each chunk of ``W`` bits from as many stream words as it takes: the rest
-of the current word, then the next payload word or the four command buffer entries and the word
-that executes in the same cycle, in order. The buffer shifts its entries forward, so entry ``s``
-is always slot ``s``, and the positions of the buffered entries in the next chunk are summed a
-cycle ahead and held in registers, which keeps the adders off the chunk's path. It advances the
-transmit CRC by the chunk's included bits, packed once, as the chunk enters the field register.
-A CRC word reads the value over the included bits ahead of it in the chunk, and a ``CRC_INIT``
-anywhere in the chunk restarts the value there. At ``CRC_WIDTH`` of 8 or more only the first CRC
-word of a chunk can be reached, and below 8 two shared units of 7 bits serve the four buffer
-slots, since at most two distinct values occur among them. A CRC word that runs into the next
-chunk keeps its value in the CRC register, so only its top byte is formed in the chunk where it
-starts.
+The field expander fills each chunk of ``W`` bits from the rest of the current stream word
+and the first bits of the next one. It advances the transmit CRC by the chunk's bits as the
+chunk enters the field register, so a CRC word that follows in the same chunk reads a value
+that already holds them. A chunk over as many stream words as it takes, with the CRC at any
+point inside it, grew the expander by 56% and left the layout unroutable in the fixed outline
+(section RTL freeze), so a word shorter than ``W`` that begins and ends inside one chunk still
+ends it.
 
 The first two payload words of a frame are read into the expander's two-word read queue when the
 frame is taken, and again each time a ``PAYLOAD`` of the frame has requested all its reads, so
@@ -1360,16 +1355,24 @@ mend:
 Release 1.5 is laid out anew by the whole flow in release 1.2's outline, with its pins and pin
 order.
 
-Release 1.6 mends three faults of release 1.5 found at the ports, each with a bench run that fails
+Release 1.6 mends two faults of release 1.5 found at the ports, each with a bench run that fails
 on release 1.5's RTL:
 
-* a stream word shorter than ``W`` that began and ended inside one chunk ended the chunk, so lanes
-  idled with words still queued, because a chunk took bits from at most two words
-  (``short_words``);
 * a ``PAYLOAD`` of a held frame sent a second time started 9 or 10 cycles after the bits before it,
   because only the frame's first ``PAYLOAD`` found its first two words read (``payload_resend``);
 * the first chunk after a ``CRC_POLY`` or ``CRC_WIDTH`` write three cycles before it was advanced
   with four table entries of the new polynomial and four of the old, because the CRC table was
   built over three edges (``crc_write``).
+
+A third, a stream word shorter than ``W`` that begins and ends inside one chunk ending the chunk
+(``short_words``), is not mended in the released RTL. A chunk over as many stream words as it
+takes, with CRC words and ``CRC_INIT`` restarts anywhere in it, was written and passed every bench
+run, but it grew the expander from 59,906 to 93,706 um2 synthesized alone. At four engines the
+netlist filled 70.36% of the core at the floorplan and 74% after the placement repairs, and the
+layout did not route: global routing overflowed where 1,102 nets cross the south band's edge over
+712 tracks (run ``lanes_i1``), and with a narrower band it read -2.10 ns of setup after the repair
+on the global routes (run ``lanes_b11``). The die already stands at the specification's die area
+goal. The design stays in the history (commits ``cd8c25f`` and ``48bcbec``), and the bench runs
+that need it stay in as listed misses.
 
 Release 1.6 is laid out anew by the whole flow in the same outline, pins and pin order.
