@@ -4912,6 +4912,8 @@
     end
   endfunction
 
+  // A DRIVE takes the cycle after the last bit before it, with no bit on any lane, and the bits
+  // after it follow in the next cycle (a 0 in the chunk list).
   task automatic test_drive_chunk();
     bit [47:0] m[$];
     timing_case_t c;
@@ -4927,7 +4929,7 @@
           timing_fields(m, '{32, 2, 3});
           m.push_back(i_drive(8'hE7, 8'hA5));
           timing_fields(m, '{32, 16});
-          chunks = '{8, 8, 8, 8, 5, -1, 8, 8, 8, 8, 8, 8};
+          chunks = '{8, 8, 8, 8, 5, -1, 0, 8, 8, 8, 8, 8, 8};
           drives = '{16'hA5E7};
         end
         1: begin
@@ -4936,7 +4938,7 @@
           timing_fields(m, '{32, 2, 2, 1});
           m.push_back(i_drive(8'h3C, 8'h0F));
           timing_fields(m, '{32, 16});
-          chunks = '{8, 8, 8, 8, 5, -1, 8, 8, 8, 8, 8, 8};
+          chunks = '{8, 8, 8, 8, 5, -1, 0, 8, 8, 8, 8, 8, 8};
           drives = '{16'h0F3C};
         end
         2: begin
@@ -4944,7 +4946,7 @@
           timing_head(m, c);
           timing_fields(m, '{16, 1, 1});
           m.push_back(i_drive(8'hC9, 8'h36));
-          chunks = '{4, 4, 4, 4, 2, -1};
+          chunks = '{4, 4, 4, 4, 2, -1, 0};
           drives = '{16'h36C9};
         end
         3: begin
@@ -4953,7 +4955,7 @@
           timing_fields(m, '{8, 1});
           m.push_back(i_drive(8'h01, 8'h02));
           timing_fields(m, '{8, 16});
-          chunks = '{2, 2, 2, 2, 1, -1, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+          chunks = '{2, 2, 2, 2, 1, -1, 0, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
           drives = '{16'h0201};
         end
         default: begin
@@ -4962,7 +4964,7 @@
           timing_fields(m, '{32});
           m.push_back(i_drive(8'h7E, 8'h81));
           timing_fields(m, '{32});
-          chunks = '{8, 8, 8, 8, -1, 8, 8, 8, 8};
+          chunks = '{8, 8, 8, 8, -1, 0, 8, 8, 8, 8};
           drives = '{16'h817E};
         end
       endcase
