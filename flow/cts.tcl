@@ -15,7 +15,7 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -apply_ndr none {*}$tree_options
+    -apply_ndr none {*}$tree_options
 report_cts -out_file $reports/cts_tree.txt
 
 # sinks far from their leaf

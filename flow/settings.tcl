@@ -102,9 +102,6 @@ set cap_margin 20
 set clock_cluster_size 8
 # a cluster wider than this left sinks 400 um from their leaf buffer (run lanes_r7)
 set clock_cluster_diameter 60.0
-# tree nets longer than this came out slower routed than their estimate (0.328 ns behind a buf_4 on
-# 1,050 um in run lanes_r11)
-set clock_buffer_distance 500.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_slew 0.30
