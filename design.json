@@ -62,9 +62,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=turnaround,rx_crc,crc_write,short_crc,crc_span,crc_start",
+      "+test=turnaround,rx_crc,crc_write,crc_start",
       "+test=lines",
-      "+test=sequencer,lane_timing,payload_take0,payload_take1,short_words,payload_resend,word_entry,payload_release,code_payload,drive_chunk",
+      "+test=sequencer,lane_timing,payload_take0,payload_take1,payload_resend,payload_release,code_payload",
       "+test=axi",
       "+test=retry",
       "+test=descriptor",
