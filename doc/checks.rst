@@ -402,6 +402,12 @@ each layer the check reports the number of such pieces, the longest, and on Meta
 metal of another net. Any piece that reaches farther from the pins fails the check, and the record names
 every trunk net that is joined by pin access alone.
 
+Where a wide wire starts a few tens of nanometres past the via that it leaves from, the router joins the
+two with a short piece at the least width. A piece on Metal4 or Metal5 under 0.40 um whose whole area
+lies inside the metal of the same net's vias and full-width pieces on that layer adds no narrow metal, and
+is counted as part of the via's landing: the check lists it as a via landing and holds it to no width.
+A narrow piece of which any part sticks out of that metal fails as before.
+
 The 5 um come from the track and cell geometry. A trunk wire 0.40 um wide with 0.42 um clear on each side
 keeps the centre line of a least-width wire 0.72 um from its own, so it takes its Metal4 track (pitch
 0.48 um) and the track on each side. Where no such window of three free tracks lies over a pin, the via

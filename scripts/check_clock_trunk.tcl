@@ -197,6 +197,41 @@ proc pin_reach {shape pins} {
 }
 
 # trunk segments, vias aside, for the trunk and for the branch trunk alike
+# A piece under the width whose metal lies wholly inside the same net's via metal and full-width
+# pieces on its layer adds no narrow metal. The router leaves such pieces where a wide wire starts a
+# hair past the via that it leaves from, and they count as part of the via's landing.
+proc subtract_box {boxes cover} {
+    lassign $cover cx0 cy0 cx1 cy1
+    set left {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+            lappend left $box
+            continue
+        }
+        if {$x0 < $cx0} { lappend left [list $x0 $y0 $cx0 $y1] }
+        if {$cx1 < $x1} { lappend left [list $cx1 $y0 $x1 $y1] }
+        set mx0 [expr {max($x0, $cx0)}]
+        set mx1 [expr {min($x1, $cx1)}]
+        if {$y0 < $cy0} { lappend left [list $mx0 $y0 $mx1 $cy0] }
+        if {$cy1 < $y1} { lappend left [list $mx0 $cy1 $mx1 $y1] }
+    }
+    return $left
+}
+proc inside_landing {shape shapes} {
+    global least_width
+    lassign $shape layer_name x0 y0 x1 y1
+    set left [list [list $x0 $y0 $x1 $y1]]
+    foreach other $shapes {
+        lassign $other other_layer ox0 oy0 ox1 oy1 via
+        if {$other_layer ne $layer_name || $other eq $shape} continue
+        if {!$via && min($ox1 - $ox0, $oy1 - $oy0) < [dict get $least_width $layer_name]} continue
+        set left [subtract_box $left [list $ox0 $oy0 $ox1 $oy1]]
+        if {![llength $left]} { return 1 }
+    }
+    return 0
+}
+
 set segments {}
 proc measure_trunk {nets class} {
     global segments trunk_layer_names least_width zone_reach
@@ -209,6 +244,7 @@ proc measure_trunk {nets class} {
     set access_longest {}
     set access_items {}
     set access_nets {}
+    set landings {}
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -219,7 +255,8 @@ proc measure_trunk {nets class} {
         set trunk_run 0
         set access_run 0
         set faults [expr {[llength $off_layer] + [llength $narrow]}]
-        foreach shape [wire_shapes $wire] {
+        set shapes [wire_shapes $wire]
+        foreach shape $shapes {
             lassign $shape layer_name x0 y0 x1 y1 via
             set width [expr {min($x1 - $x0, $y1 - $y0)}]
             set run [expr {max($x1 - $x0, $y1 - $y0) - $width}]
@@ -247,6 +284,11 @@ proc measure_trunk {nets class} {
                 lappend off_layer [list $run $name [format " on %s, %.2f um at (%.1f, %.1f)%s" $layer_name [um $run] [um $x0] [um $y0] $where]]
                 continue
             }
+            if {$thin && [inside_landing $shape $shapes]} {
+                lappend landings [format "%s %.2f um wide on %s, %.2f um at (%.1f, %.1f), inside the net's via and full-width metal" \
+                    $name [um $width] $layer_name [um $run] [um $x0] [um $y0]]
+                continue
+            }
             lappend segments [list $layer_name $name $x0 $y0 $x1 $y1 0 $class]
             incr trunk_run $run
             dict incr length $layer_name $run
@@ -262,7 +304,8 @@ proc measure_trunk {nets class} {
     set off_layer [lsort -decreasing -real -index 0 $off_layer]
     set narrow [lsort -decreasing -real -index 0 $narrow]
     return [dict create length $length widths $widths off_layer $off_layer narrow $narrow unrouted $unrouted \
-        access_count $access_count access_longest $access_longest access_items $access_items access_nets $access_nets]
+        access_count $access_count access_longest $access_longest access_items $access_items access_nets $access_nets \
+        landings $landings]
 }
 set figures [measure_trunk $trunk root]
 dict with figures {}
@@ -413,6 +456,7 @@ foreach list_name {off_layer narrow} {
 }
 dict for {pair item} $close { puts $report "close: [close_text $item]" }
 foreach item $access_items { puts $report "pin access: $item" }
+foreach item $landings { puts $report "via landing: $item" }
 foreach item $access_nets { puts $report "pin access alone: [lindex $item 0], [lindex $item 1] um" }
 foreach item [dict get $branch unrouted] { puts $report "branch unrouted: $item" }
 foreach list_name {off_layer narrow} {
@@ -422,6 +466,7 @@ dict for {pair item} $branch_close { puts $report "branch close: [close_text $it
 foreach name $no_rule { puts $report "branch rule: $name carries no $trunk_rule rule" }
 foreach item $long_stubs { puts $report "stub: [lindex $item 0] to [lindex $item 1][lindex $item 2]" }
 foreach item [dict get $branch access_items] { puts $report "branch pin access: $item" }
+foreach item [dict get $branch landings] { puts $report "branch via landing: $item" }
 foreach item [dict get $branch access_nets] { puts $report "branch pin access alone: [lindex $item 0], [lindex $item 1] um" }
 close $report
 
@@ -475,6 +520,10 @@ foreach {class lines pieces} [list root $layer_rows $access_rows branch $branch_
         set kind [expr {$spacing eq "" ? "" : " under the least width"}]
         set near [expr {$spacing eq "" ? "" : ", other metal $spacing um away"}]
         puts "$layer_name ${label}pin access: [count_of $count piece]$kind within $pin_access um of a pin, the longest $longest um$near"
+    }
+    set landing_count [llength [dict get $results landings]]
+    if {$landing_count} {
+        puts "${label}via landings: [count_of $landing_count piece] under the least width inside the net's via and full-width metal"
     }
     foreach item [lrange [dict get $results unrouted] 0 4] { puts "    ${label}unrouted: $item" }
     foreach list_name {off_layer narrow} {
