@@ -209,15 +209,19 @@ Clock tree
 ----------
 
 The tree builder builds both trees with ``sg13g2_buf_16`` at the root, buffers of sizes 2 to 16 below,
-clusters of 8 sinks at most (the kit's fanout limit binds clock pins too) and a skew bound of 0.15 ns. It
-aims at a clock slew of 0.30 ns, under the specification's 0.4 ns, because the routed upper levels come
-out slower than their estimate at the slow corner. Each clock gate gets a buffer of its own beside it, its feed, so that its clock runs to the gate on trunk
+clusters of 8 sinks at most (the kit's fanout limit binds clock pins too) and at most 60 um across, a
+skew bound of 0.15 ns and no useful skew. It aims at a clock slew of 0.30 ns, under the specification's
+0.4 ns, because the routed upper levels come out slower than their estimate at the slow corner. A sink
+more than 80 um from its leaf buffer then moves to the nearest leaf of its tree with room
+(``cts_far_sinks.txt``). Each clock gate gets a buffer of its own beside it, its feed, so that its clock runs to the gate on trunk
 nets alone. A root-driven gate's feed (the four engine gates and the configuration, payload buffer and
 payload hold gates) is driven from the input of the buffer that the builder chose for it. Where that
-buffer is more than 300 um away, the feed gets a copy of it of its own, beside it and driven from its
-input, so each long run to a gate carries one load. In release 1.2 the four engine feeds shared one net
-of 2,177 um and the input of engine 0's feed reached 0.364 ns at the slow corner. The twelve gates inside
-the engines take their feed from the output of the root buffer of their engine's tree.
+buffer is more than 300 um away, the feed gets a copy of it of its own, at least ``sg13g2_buf_8``, driven
+from its input and placed mirrored on its left, so each long run to a gate carries one load and the two
+cells' input pins meet. In release 1.2 the four engine feeds shared one net of 2,177 um and the input of
+engine 0's feed reached 0.364 ns at the slow corner. The twelve gates inside the engines take their feed
+from the output of the root buffer of their engine's tree, through an ``sg13g2_buf_16`` half way along
+where the feed is more than 600 um from it.
 
 The builder takes each gate's clock pin as one sink and builds the tree below the gate apart, so the
 registers behind a gate can end before or after the ungated ones. After the tree, ``sg13g2_buf_4``
@@ -250,7 +254,15 @@ least width and spacing. Clock nets that reach no register are routed on Metal4 
 Metal4 track is free above a cell's pin, the detailed router reaches the pin with a short piece of Metal2
 or Metal3 or a tapered end at the least width (36 pieces within 5 um of a pin in the last run). Where the
 pins of a trunk net lie close together, as those of the clock gates of engines 1 and 2 and their buffer
-do, the router joins them on Metal2 and Metal3.
+do, the router joins them on Metal2 and Metal3. The net into each gate's clock pin, from the cell beside
+the gate, keeps the default rule, so that its via stack does not push the trunk's at the neighbouring
+input pin aside.
+
+The stages after the detailed route write the trunk's wires FIXED (``write_def_fixed_trunk`` in
+``flow/read.tcl``), since the router reroutes existing nets around the nets that it routes again, and
+had moved a trunk net whose pins had not changed onto Metal3 for 15 um. The final stage lists every
+trunk piece off Metal4 and Metal5 or under the rule's width beyond 5 um of its pins in
+``route_trunk.txt``, for the layout's own check to judge.
 
 ``clk_axi`` has its own small tree in the north-east corner, which ends far earlier than the ``clk_core``
 tree. Buffers (``sg13g2_buf_4``) are added after the ``clk_axi`` pin until the mean latency of the

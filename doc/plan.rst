@@ -721,7 +721,11 @@ gate down to the three gates below it (CRC table, monitor window and capture), s
 gate's path from the pin lies on the trunk. It crosses the payload rows to the engine tier on
 Metal4 and Metal5 with a non-default rule of twice the minimum width and spacing, which in this
 kit is 0.40 um wide and 0.42 um apart on both layers. The leaf trees below the gates are built by
-the clock tree builder to a slew of 0.30 ns, which leaves a quarter of the 0.4 ns limit for routing.
+the clock tree builder to a slew of 0.30 ns, which leaves a quarter of the 0.4 ns limit for routing,
+with sink clusters at most 60 um across and no useful skew. With a cluster of any size the builder left
+registers up to 400 um from their leaf buffer, and its useful skew, a tenth of the period by default,
+kept whole gated trees 0.15 to 0.3 ns off the rest of the clock. A sink still more than 80 um from its
+leaf buffer moves to the nearest leaf of the same tree with room.
 
 The ``clk_axi`` tree is small and placed in the north-east corner. Buffers after its pin
 match its insertion delay to that of ``clk_core`` at the bridge registers. Each clock gate
@@ -736,26 +740,32 @@ on the final layout, and ``make signoff`` fails where a pin is over.
    :header-rows: 1
 
    * - Figure
+     - Release 1.6 (runs ``signoff_1_6`` and ``checks_f3``)
      - Release 1.3 (run ``signoff_1_3``)
      - Release 1.2 (run ``signoff_1_2``)
      - Release 1.0 (run ``route_q``)
    * - ``clk_core`` insertion delay and skew at sign-off
+     - @@CLOCK_SIGNOFF@@
      - 2.18 ns and 0.324 ns
      - 2.26 ns and 0.318 ns
      - 2.26 ns and 0.291 ns
    * - Skew by the layout figures check
+     - 0.368 ns
      - 0.316 ns
      - 0.361 ns
      - 0.308 ns (release 1.1)
    * - Clock gates, root-driven and inside the engines
      - 7 and 12
      - 7 and 12
+     - 7 and 12
      - 4 and 0
    * - Worst clock transition, slow, typical and fast corners
+     - 0.310, 0.216 and 0.162 ns
      - 0.290, 0.245 and 0.212 ns
      - 0.364, 0.302 and 0.258 ns
      - 0.306, 0.200 and 0.140 ns
    * - Trunk on Metal4 and Metal5 at 0.40 um, root and branch
+     - 2,682 and 5,956 um, 4,726 and 3,777 um
      - 4,312 and 5,875 um, 4,494 and 3,429 um
      - 2,939 um and 3,878 um, none
      - 1,961 um and 2,879 um, none
@@ -768,10 +778,15 @@ reaches the clock pin of a gate counts as a leaf and may take any signal layer. 
 gate therefore has a buffer of its own beside it (its feed), so the net into the gate is a few
 microns long and every longer trunk net drives buffers only. A root-driven gate's feed is a copy of
 the buffer that the tree builder chose for it, driven from that buffer's input. A feed more than 300
-um from the driver of its net gets a copy of that driver of its own, beside it and driven from its
-input, so that each long run carries one load. In release 1.2 four engine feeds shared one run of 2,177 um
-and the far end reached 0.364 ns at the slow corner. A gate below an engine gate takes its feed from
-the output of the root buffer of the engine's tree. The trunk check measures metal off Metal4 and
+um from the driver of its net gets a copy of that driver of its own, at least ``sg13g2_buf_8``, driven
+from its input, so that each long run carries one load. In release 1.2 four engine feeds shared one run
+of 2,177 um and the far end reached 0.364 ns at the slow corner. The copy stands mirrored on the
+driver's left, so that the two input pins meet and the two output trunks leave from opposite ends. A
+gate below an engine gate takes its feed from the output of the root buffer of the engine's tree, and
+a feed more than 600 um from that buffer takes it through a repeater half way along (one 1,100 um away
+reached 0.371 ns in release 1.5). The net into each gate's clock pin, a few microns from the cell
+beside it, is pin access and keeps the default rule, so its via stack leaves room for the trunk's wide
+via at the neighbouring input pin. The trunk check measures metal off Metal4 and
 Metal5 only beyond 5 um from a pin, which is the reach of a pin's via stack (Project checks,
 section Clock trunk).
 
@@ -793,14 +808,15 @@ corner). A new cell takes the place of an old chain cell, of a fill cell left fo
 cell within 4 um of its gate, so no other cell moves, and only the chains' nets are routed again.
 
 The ungated registers alone spread over 0.29 ns at the slow corner in release 1.3, so the skew can't
-fall below that figure without rebuilding the ungated tree. In release 1.5 the layout figures check
-reads 0.497 ns over every clock pin (run ``checks_r7``), above its 0.40 ns, and the stage cannot delay
-the engine gates, since the paths that they launch have no setup slack to give.
+fall below that figure without rebuilding the ungated tree. In release 1.6 the layout figures check
+reads 0.368 ns over every clock pin (run ``checks_f3``).
 
-The final stage then makes two fixes that a sign-off run of release 1.5 asked for, each listed with its
-reason in the flow's settings. Two sinks of a leaf of the configuration gate, 200 um from the leaf's
-other sinks, take a buffer of their own beside them, and one net that sign-off's extraction read as
-open is routed again whole.
+The detailed router reroutes existing nets around the wires of the nets that a later stage routes
+again, and in release 1.6's first layouts it moved a trunk net whose pins had not changed onto Metal3
+for 15 um. The stages after the detailed route therefore write the trunk's wires FIXED, which the
+router keeps. The final stage can still make fixes that a sign-off run asks for, clock sinks that take
+a buffer of their own and nets routed again whole, each listed with its reason in the flow's settings;
+release 1.6 needs none.
 
 Power and clock gating
 ----------------------

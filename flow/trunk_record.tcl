@@ -1,24 +1,9 @@
 # trunk pieces off the trunk rule
 # The detailed router can leave a trunk net on Metal2 or Metal3 for some microns beside a pin whose via
-# stack meets a neighbour's wide wire, or on a short default-width jog where a wide wire changes track
-# beside a via. Each such piece beyond the pins' via reach is found on the routed wires, and the net is
-# routed again together with every net of the cells around the piece, so that the router solves the
-# place afresh; a second round widens the window.
-proc trunk_pin_boxes {net} {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $boxes
-}
+# stack meets a neighbour's wide wire, or on a default-width jog where a wide wire changes track. Each
+# such piece beyond the pins' via reach is listed in the stage's record, for the layout's own check to
+# judge.
+source [file join [file dirname [info script]] .. scripts net_shapes.tcl]
 
 # the farthest point of a wire piece from the nearest pin, sampled along the piece
 proc pin_reach {box pins} {
@@ -55,21 +40,14 @@ proc trunk_faults {} {
         if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set pins [trunk_pin_boxes $net]
-        set walker [odb::dbWirePathItr]
-        $walker begin $wire
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        while {[$walker getNextPath $path]} {
-            while {[$walker getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} continue
-                set layer [[$shape getTechLayer] getName]
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                set thin [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < $width}]
-                if {$layer in {Metal4 Metal5} && !$thin} continue
-                if {[pin_reach $box $pins] > $reach} { lappend faults [list $net $box $layer] }
-            }
+        set pins [pin_boxes $net]
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer x0 y0 x1 y1 via
+            if {$via} continue
+            set box [list $x0 $y0 $x1 $y1]
+            set thin [expr {min($x1 - $x0, $y1 - $y0) < $width}]
+            if {$layer in {Metal4 Metal5} && !$thin} continue
+            if {[pin_reach $box $pins] > $reach} { lappend faults [list $net $box $layer] }
         }
     }
     return $faults

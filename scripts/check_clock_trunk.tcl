@@ -2,6 +2,7 @@
 # its runs beside it), CHECK_RECORD (the page to write), CHECK_OUT
 source flow/settings.tcl
 source [file join [file dirname [info script]] corner_views.tcl]
+source [file join [file dirname [info script]] net_shapes.tcl]
 
 proc fail {text} {
     puts "FAIL clock_trunk: $text"
@@ -91,38 +92,6 @@ foreach name $trunk_layer_names {
     dict set least_spacing $name [expr {2 * [$layer getSpacing]}]
 }
 
-# the metal shapes of a routed wire, each {layer x0 y0 x1 y1 via}, with the metal of each via on its own layers
-proc via_boxes {via x y} {
-    set boxes {}
-    foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] 1]
-    }
-    return $boxes
-}
-proc wire_shapes {wire} {
-    set shapes {}
-    set walker [odb::dbWirePathItr]
-    $walker begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                lassign [$shape getViaXY] x y
-                lappend shapes {*}[via_boxes $via $x $y]
-            } else {
-                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
-            }
-        }
-    }
-    return $shapes
-}
 proc special_shapes {net} {
     set shapes {}
     foreach swire [$net getSWires] {
@@ -146,18 +115,6 @@ proc special_shapes {net} {
 # access and held to neither the layer, width nor spacing rule.
 set pin_access 5.0
 set zone_reach [expr {round($pin_access * $dbu_per_micron)}]
-proc pin_boxes {net} {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return $boxes
-}
 
 # reach of a shape from its net's pins
 # the distance to the nearest pin box is piecewise linear along the run, so its peak lies at an end or
