@@ -42,6 +42,10 @@ planted wires to the routed DEF, each under a comment.
      - ``scripts/check_assertions.sh``
      - Eight bench runs at 9 engines, among them ``room_nine``, on the RTL in four states
      - Every run passes
+   * - ``bench-chunks``
+     - ``scripts/check_assertions.sh``
+     - The bench runs of a chunk over every queued stream word, on the RTL in four states
+     - Every run passes, or fails while ``signoff/pending`` lists ``bench_chunks``
    * - ``check-clock-gating``
      - ``scripts/check_clock_gating.sh``
      - Edges behind each of the 19 clock gates, and microcode SRAM accesses, on the RTL

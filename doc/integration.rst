@@ -244,7 +244,7 @@ Scan and test
 -------------
 
 The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
-25 MHz on both clock pins. Each holds 1,568 flops, and the shift takes 1,568 cycles. The scan chain
+25 MHz on both clock pins. Each holds 1,567 flops, and the shift takes 1,567 cycles. The scan chain
 definition in the hand-off folder (``bse_scan_chains.txt``) lists every chain's ports,
 length and cells in shift order with their clocks, the lockup latch of chain 7 between its
 116 ``clk_axi`` flops and the ``clk_core`` flops after them, and the values of ``scan_en``

@@ -1197,16 +1197,18 @@ drive a longer wire. A group has 16 inputs, and the kit's Liberty limits every o
 8, so each group has two tie cells. A group is one row of 35.04 um and 132.45 um2.
 
 About one percent of the logic cells' area is given to spares. The flow finds the logic area after
-global placement by query (1,809,454 um2 in release 1.5), which gives 137 groups. They are shared out
+global placement by query (1,806,284 um2 in release 1.6), which gives 136 groups. They are shared out
 among the units by their control registers, which are the registers of at most 8 bits under one RTL
 name, since fixes land in control logic. Every unit of 100 registers or more gets at least one. Each
 unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in which
-that unit has the most registers. The engines get 26 groups each at a pitch of 120 to 128 um, the
-host 13 at 228 um, the header queue 10, the payload store 10 and each crossbar 1. The reach caps a
+that unit has the most registers. The engines get 26 groups each at a pitch of 116 to 126 um, the
+host 13 at 213 um, the header queue 10, the payload store 7 and each crossbar 1. The reach caps a
 pitch at 250 um. Registers that sit among another unit's bins can still be out of reach, so a second
 grid over the whole core, at a quarter of that pitch, adds groups where they bring the most such
-registers within reach. In release 1.5 this brings 458 registers within reach with 11 groups, for 150
-groups, 1,350 cells and 19,868 um2 (1.10% of the logic area). The flow stops if the grids give
+registers within reach. In release 1.6 this brings 541 registers within reach with 12 groups, for 148
+groups, 1,332 cells and 19,603 um2 (1.09% of the logic area). A register that no point of that grid
+with room for a group reaches, such as one between the macro rows, also offers the nearest place on a
+row piece that holds a group. The flow stops if the grids give
 another count than the plan's, so that a changed netlist revises the plan with it.
 
 The reach bounds the distance from any register to the nearest complete group, measured between cell
@@ -1223,7 +1225,7 @@ before the repairs and the legal placement. Each is placed fixed on one row piec
 so the legalizer moves the logic out of its way. Fixed instances placed before global placement
 would need coordinates before any unit region exists, and groups put into free sites after the legal
 placement would be broken up over several rows. Scan stitching runs before the spares exist, so they
-are in no chain and the chains hold 1,568 flops each. The tie nets are routed like any signal net,
+are in no chain and the chains hold 1,567 flops each. The tie nets are routed like any signal net,
 and the outputs are left open. The spare register's clock is tied low and its reset high, so it holds
 its state, is no clock tree sink and is timed by nothing. Every spare instance is named
 ``spare_<group>_<role>`` and its tie nets ``spare_<group>_high`` and ``spare_<group>_low``.

@@ -120,3 +120,17 @@ quick7,2026-12-27,sign-off groups slack electrical parasitics and clocks on lane
 checks_r7,2026-12-27,project checks and the capture-cycle equivalence on lanes_r7 (clock trunk failed on 2 pieces on Metal3 beyond a pin's reach and 2 pieces 0.20 um wide on Metal5; skew 0.497 ns over 0.40; clock transition 0.371 ns; route and spare cells passed),,,,,,,,,release_1_5.rst
 ci_1_5,2026-12-27,continuous integration in lanes (.ci/run from a clean checkout of e791fec with an empty home folder; 984 s; DEF MD5 b07655b4 rebuilt byte for byte),,,,,,,,,README.md
 signoff_1_5,2026-12-27,sign-off of lanes_r7 at commit e0e9c54 with --record (SIGNOFF PASS with 29 passed; about 58 minutes; power 58.163 mW; DRC 0; LVS passed),sign-off,0.035,0.000,0.066,0,0,1882660,131576,release_1_5.rst
+lanes_r8,2026-12-27,flow to GDS of release 1.5's netlist: copies of the engine tree's root for far branch feeds and a tree slew aim of 0.27 ns; trunk nets routed again with the nets around each fault (22 trunk pieces off the rule after the route and 34 after the reroute),flow (corner parasitics),-0.027,-0.027,0.049,0,,,,release_1_6.rst
+lanes_r9,2026-12-27,flow to GDS of release 1.5's netlist: sinks far from their leaf moved and root copies over the engine gate's output (an engine gate's output at 0.438 ns at the slow corner; 5 trunk pieces off the rule),flow (corner parasitics),0.024,0.000,0.067,0,,,,release_1_6.rst
+lanes_r10,2026-12-27,flow to GDS of release 1.5's netlist: clusters at most 60 um across and repeaters for far branch feeds (clock transition 0.338 ns; 8 trunk pieces off the rule),flow (corner parasitics),-0.001,-0.001,0.039,0,,,,release_1_6.rst
+lanes_r11,2026-12-27,flow to GDS of release 1.5's netlist without useful skew in the tree builder (skew 0.316 ns and clock transition 0.328 ns by the project's checks; 1 trunk piece off the rule after the final stage),flow (corner parasitics),0.101,0.000,0.055,0,0,1904931,,release_1_6.rst
+lanes_r12,2026-12-27,flow to GDS of release 1.5's netlist with the trunk's wires FIXED and small tree buffers on long nets upsized (VERNIER paths failed; 2 trunk pieces off the rule),flow (corner parasitics),-0.365,-5.067,0.064,0,,,,release_1_6.rst
+lanes_r13,2026-12-27,flow to GDS of release 1.5's netlist with tree wires of at most 500 um and mirrored trunk driver copies (6 trunk pieces off the rule),flow (corner parasitics),-0.307,-4.516,0.014,0,,,,release_1_6.rst
+lanes_i1,2026-12-27,global route of the netlist with the chunk over every queued word (120060 synthesized cells; 70.36% at the floorplan; stopped: GRT-0116 with 1102 nets over 712 tracks at the south band's edge),placement estimate,-0.260,-1.183,0.150,5% of die over capacity (up to 207%),,,139306,release_1_6.rst
+lanes_b11,2026-12-27,the same netlist with the south band at 11% of the core (routed globally; stopped after the repair on the global routes),global route,-2.099,-84.111,0.035,0,,,,release_1_6.rst
+lanes_b16,2026-12-27,the same netlist with the south band at 16% of the core (global route only),placement estimate,0.037,0.000,0.150,0,,,,release_1_6.rst
+lanes_f1,2026-12-27,flow of the release netlist (104800 synthesized cells; 66.72% at the floorplan; stopped at placement: the grids hold 148 spare groups and the plan 156),,,,,,,,,release_1_6.rst
+lanes_f2,2026-12-27,flow to GDS of the release netlist with tree wires of at most 500 um (VERNIER paths and a reset path failed; 7 trunk pieces off the rule),flow (corner parasitics),-0.297,-9.308,-0.065,0,,,,release_1_6.rst
+lanes_f3,2026-12-27,flow to GDS of the release netlist at commit a123c5c (DEF MD5 75eca626; the same DEF at 7 and at 8 threads and from a clean checkout),flow (corner parasitics),-0.015,-0.015,0.100,0,0,1901838,,release_1_6.rst
+quick_f3,2026-12-27,sign-off groups slack electrical parasitics and clocks on lanes_f3 (all passed; setup +0.108 ns; skew 0.378 ns),sign-off,0.108,0.000,0.088,,,1901838,,release_1_6.rst
+checks_f3,2026-12-27,project checks on lanes_f3 (clock trunk failed on 2 Metal3 pieces beyond a pin's reach; skew 0.368 ns; clock transition 0.310 ns),,,,,,,,,release_1_6.rst
