@@ -3,12 +3,12 @@ Clock trunk record
 
 This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand.
 The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
-buffers and inverters. The ungated regions branch off these nets. The layout holds 20 trunk nets
+buffers and inverters. The ungated regions branch off these nets. The layout holds 22 trunk nets
 to 7 root-driven clock gates. The other 12 gates, the branch gates, take their clock through buffers
 from the output of a root-driven gate. Every net from that output down to the input of the buffer that
 drives a branch gate is branch trunk, held to the rules of the trunk, and must carry the ``clock_trunk``
 rule. The net from that buffer to the gate's clock pin is the gate's stub. The layout holds
-10 branch trunk nets.
+19 branch trunk nets.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -71,10 +71,13 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
      - 7
    * - ``clknet_2_0__f_clk_core``
      - root
-     - 4
-   * - ``clknet_leaf_1_clk_core``
+     - 3
+   * - ``clknet_3_1__f_clk_core``
      - root
-     - 2
+     - 1
+   * - ``clknet_leaf_0_clk_core``
+     - root
+     - 1
    * - ``clock_gate_clock_0``
      - root
      - 1
@@ -96,10 +99,13 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clock_gate_clock_6``
      - root
      - 1
-   * - ``clock_gate_delayed_b2``
+   * - ``clock_gate_delayed_12``
      - root
      - 1
-   * - ``clock_gate_delayed_b3``
+   * - ``clock_gate_delayed_23``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b0``
      - root
      - 1
    * - ``clock_gate_trunk_0``
@@ -144,10 +150,37 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clknet_0__000581_``
      - branch
      - 3
-   * - ``clock_gate_clock_8``
+   * - ``clock_gate_branch_0``
      - branch
      - 1
-   * - ``clock_gate_clock_9``
+   * - ``clock_gate_branch_1``
+     - branch
+     - 1
+   * - ``clock_gate_branch_2``
+     - branch
+     - 1
+   * - ``clock_gate_branch_3``
+     - branch
+     - 1
+   * - ``clock_gate_branch_4``
+     - branch
+     - 1
+   * - ``clock_gate_branch_5``
+     - branch
+     - 1
+   * - ``clock_gate_branch_6``
+     - branch
+     - 1
+   * - ``clock_gate_branch_7``
+     - branch
+     - 1
+   * - ``clock_gate_clock_14``
+     - branch
+     - 1
+   * - ``clock_gate_clock_17``
+     - branch
+     - 1
+   * - ``clock_gate_clock_18``
      - branch
      - 1
 
@@ -161,14 +194,14 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 2880
+     - 2682
      - 0.40
      - 0.40
-     - 0.43
+     - 0.49
      - 0.42
    * - Metal5
-     - 4831
-     - 0.20 to 0.40
+     - 5956
+     - 0.40
      - 0.40
      - 0.42
      - 0.42
@@ -189,28 +222,31 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 21
-     - 1.80
+     - 20
+     - 3.24
      - not measured
    * - Metal3
-     - 54
-     - 13.32
+     - 53
+     - 14.85
      - not measured
    * - Metal4
      - 3
-     - 0.21
+     - 1.05
      - 0.55
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_clock_0`` (7.2 um), ``clock_gate_clock_1`` (7.2 um), ``clock_gate_clock_2`` (6.2 um), ``clock_gate_delayed_b2`` (6.9 um), ``clock_gate_clock_3`` (4.7 um), ``clock_gate_clock_4`` (14.8 um), ``clock_gate_clock_5`` (6.2 um), ``clock_gate_delayed_b3`` (6.9 um) and ``clock_gate_clock_6`` (4.7 um).
+``clock_gate_clock_0`` (14.8 um), ``clock_gate_delayed_b0`` (10.8 um), ``clock_gate_clock_1`` (15.2 um), ``clock_gate_clock_2`` (8.4 um), ``clock_gate_delayed_12`` (4.2 um), ``clock_gate_clock_3`` (8.4 um), ``clock_gate_delayed_23`` (4.3 um), ``clock_gate_clock_4`` (6.2 um), ``clock_gate_clock_5`` (6.2 um) and ``clock_gate_clock_6`` (6.2 um).
 
 Outside the pin access, the trunk has 1 segment off Metal4 and Metal5,
-2 segments under the least width, 0 pairs of nets closer than the
+0 segments under the least width, 0 pairs of nets closer than the
 least spacing and 0 unrouted nets. The first of each kind are:
 
-- ``clock_gate_trunk_0`` on Metal3, 5.87 um at (548.5, 913.4), reaching 5.75 um from the pins.
-- ``clock_gate_trunk_0`` 0.20 um wide on Metal5, 0.13 um at (1346.6, 972.2), reaching 42.29 um from the pins.
-- ``clknet_2_0__f_clk_core`` 0.20 um wide on Metal5, 0.06 um at (1271.1, 911.7), reaching 105.82 um from the pins.
+- ``clknet_0_clk_core`` on Metal3, 12.75 um at (1847.7, 1317.4), reaching 12.69 um from the pins.
+
+1 piece under the least width lies wholly inside the metal of the net's vias
+and full-width pieces on its layer and counts as part of a via's landing:
+
+- ``clock_gate_trunk_1`` 0.20 um wide on Metal5, 0.13 um at (1346.6, 957.1), inside the net's via and full-width metal.
 
 The branch trunk is measured as the trunk is, with the same pin access.
 
@@ -224,16 +260,16 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 5048
+     - 4726
      - 0.40
      - 0.40
      - 0.49
      - 0.42
    * - Metal5
-     - 3752
+     - 3777
      - 0.40
      - 0.40
-     - 0.42
+     - 0.45
      - 0.42
 
 .. list-table:: Branch trunk pin access
@@ -244,16 +280,16 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 23
-     - 1.80
+     - 28
+     - 2.22
      - not measured
    * - Metal3
-     - 46
-     - 3.69
+     - 54
+     - 4.71
      - not measured
 
 These branch trunk nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``_000581_`` (2.5 um), ``clock_gate_clock_8`` (4.7 um), ``clock_gate_clock_9`` (4.7 um), ``_000580_`` (2.5 um), ``_000579_`` (2.9 um) and ``_000578_`` (2.9 um).
+``_000581_`` (2.9 um), ``_000580_`` (2.5 um), ``_000579_`` (2.9 um), ``clock_gate_clock_14`` (4.7 um), ``_000578_`` (2.5 um), ``clock_gate_clock_17`` (6.3 um) and ``clock_gate_clock_18`` (4.7 um).
 
 A stub is a leaf net and may take any layer and width, but every part of it must lie within
 5.0 um of the output pin of its buffer or of the gate's clock pin, the reach of the pin access.
@@ -270,13 +306,13 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_7``
      - 2.94
    * - ``gen_engine[0].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b0``
-     - ``clock_gate_delay_b0``
-     - 3.38
+     - ``clock_gate_clock_8``
+     - ``clock_gate_feed_8``
+     - 2.94
    * - ``gen_engine[0].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_delayed_b1``
-     - ``clock_gate_delay_b1``
-     - 1.99
+     - ``clock_gate_clock_9``
+     - ``clock_gate_feed_9``
+     - 2.94
    * - ``gen_engine[1].u_engine.u_response_monitor.u_capture_gate.u_cell``
      - ``clock_gate_clock_10``
      - ``clock_gate_feed_10``
@@ -286,17 +322,17 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_11``
      - 2.94
    * - ``gen_engine[1].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_clock_12``
+     - ``clock_gate_delayed_01``
      - ``clock_gate_feed_12``
-     - 2.94
+     - 4.86
    * - ``gen_engine[2].u_engine.u_response_monitor.u_capture_gate.u_cell``
      - ``clock_gate_clock_13``
      - ``clock_gate_feed_13``
      - 2.94
    * - ``gen_engine[2].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_clock_14``
-     - ``clock_gate_feed_14``
-     - 2.94
+     - ``clock_gate_delayed_b1``
+     - ``clock_gate_delay_b1``
+     - 2.85
    * - ``gen_engine[2].u_engine.u_table_gate.u_cell``
      - ``clock_gate_clock_15``
      - ``clock_gate_feed_15``
@@ -306,21 +342,21 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_16``
      - 2.94
    * - ``gen_engine[3].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_clock_17``
-     - ``clock_gate_feed_17``
-     - 2.94
+     - ``clock_gate_delayed_b2``
+     - ``clock_gate_delay_b2``
+     - 2.38
    * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_clock_18``
-     - ``clock_gate_feed_18``
-     - 2.94
+     - ``clock_gate_delayed_b3``
+     - ``clock_gate_delay_b3``
+     - 1.99
 
 Outside the pin access, the branch trunk has 1 segment off Metal4 and
 Metal5, 0 segments under the least width, 0 pairs of nets closer
-than the least spacing and 0 unrouted nets. 0 of the 10 branch
+than the least spacing and 0 unrouted nets. 0 of the 19 branch
 trunk nets carry no ``clock_trunk`` rule, and 0 of the 12 stubs reach farther than 5.0 um.
 The first of each kind are:
 
-- ``clknet_0__000581_`` on Metal3, 6.79 um at (832.9, 1638.3), reaching 6.74 um from the pins.
+- ``clknet_0__000581_`` on Metal3, 5.91 um at (839.5, 1298.1), reaching 5.95 um from the pins.
 
 The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,
 inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its
@@ -337,40 +373,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 16761
-     - 0.371
-     - ``clock_gate_feed_10/A``
+     - 18115
+     - 0.310
+     - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 16761
-     - 0.305
-     - ``clock_gate_feed_10/A``
+     - 18115
+     - 0.216
+     - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 16761
-     - 0.257
-     - ``clock_gate_feed_10/A``
+     - 18115
+     - 0.162
+     - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 16761
-     - 0.371
-     - ``clock_gate_feed_10/A``
+     - 18115
+     - 0.310
+     - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 16761
-     - 0.305
-     - ``clock_gate_feed_10/A``
+     - 18115
+     - 0.216
+     - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 16761
-     - 0.257
-     - ``clock_gate_feed_10/A``
+     - 18115
+     - 0.162
+     - ``clkbuf_6_8_0_clk_core/A``
      - 0
 
-The worst of the 6 readings is 0.371 ns at clock_gate_feed_10/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.310 ns at clkbuf_6_8_0_clk_core/A in func at slow_1p08V_125C, with
 0 readings over the limit.

@@ -654,6 +654,14 @@ if {$problems == 0} {
     }
     foreach item [lrange [lsort -real -index 0 [dict values $close]] 0 4] { puts $page "- [close_text $item ``]." }
 }
+if {[llength $landings]} {
+    puts $page ""
+    set one [expr {[llength $landings] == 1}]
+    puts $page "[count_of [llength $landings] piece] under the least width [expr {$one ? {lies} : {lie}}] wholly inside the metal of the net's vias"
+    puts $page "and full-width pieces on [expr {$one ? {its} : {their}}] layer and [expr {$one ? {counts} : {count}}] as part of a via's landing:"
+    puts $page ""
+    foreach item $landings { puts $page "- ``[lindex $item 0]`` [join [lrange $item 1 end]]." }
+}
 puts $page ""
 if {$branch_count == 0} {
     puts $page "The layout has no branch gate, so it has no branch trunk."
