@@ -134,3 +134,5 @@ lanes_f2,2026-12-27,flow to GDS of the release netlist with tree wires of at mos
 lanes_f3,2026-12-27,flow to GDS of the release netlist at commit a123c5c (DEF MD5 75eca626; the same DEF at 7 and at 8 threads and from a clean checkout),flow (corner parasitics),-0.015,-0.015,0.100,0,0,1901838,,release_1_6.rst
 quick_f3,2026-12-27,sign-off groups slack electrical parasitics and clocks on lanes_f3 (all passed; setup +0.108 ns; skew 0.378 ns),sign-off,0.108,0.000,0.088,,,1901838,,release_1_6.rst
 checks_f3,2026-12-27,project checks on lanes_f3 (clock trunk failed on 2 Metal3 pieces beyond a pin's reach; skew 0.368 ns; clock transition 0.310 ns),,,,,,,,,release_1_6.rst
+signoff_1_6,2026-12-28,make signoff from a clean checkout of a123c5c on lanes_f3 (DEF rebuilt byte for byte; SIGNOFF FAIL with 28 passed and record failed on power 59.849 against 58.163 mW and 627 excepted endpoints against 626; project checks passed but the clock trunk check; capture-cycle equivalence proved),sign-off,0.108,0.000,0.088,0,0,1901838,133869,release_1_6.rst
+ci_1_6,2026-12-28,continuous integration from a clean checkout of 86643d1 with an empty home folder beside the sign-off run (1590 s; DEF rebuilt byte for byte; the unpaired list's bad input failed on release 1.5's count and passed with 633a2d5 with the eight stages behind it),,,,,,,,,release_1_6.rst

@@ -15,14 +15,74 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.5 layout. Cells of engines 0 to 3 are green, yellow, cyan and
+The picture shows the release 1.6 layout (run `lanes_f3`). Cells of engines 0 to 3 are green, yellow, cyan and
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, and the `clk_core` trunk is white. Each of the 150 spare cell groups
+drives only output ports are black, and the `clk_core` trunk is white. Each of the 148 spare cell groups
 is an orange square.
 
-**Release 1.5.** Release 1.5 has release 1.4's function with five faults of the bit stream, the
+**Release 1.6.** Release 1.6 has release 1.5's function with two faults mended in the RTL, on a new
+layout in the same outline, pins and pin order (`runs/release_1_6.rst`). Every `PAYLOAD` of a held frame
+now follows the bits before it with no idle cycle once its first two words have been read again, which
+they are after each `PAYLOAD` has requested its reads (Interface specification, section Payload reads),
+and a `CRC_POLY` or `CRC_WIDTH` write is in the CRC table at the first engine edge after it, so it is in
+use within three cycles. A third fault is not mended: a stream word shorter than `W` bits that begins
+and ends inside one chunk still ends the chunk. A chunk over every queued word, with the transmit CRC at
+any point inside it, was written and passed its tests, but it grew the field expander by 56%, and at four
+engines the layout did not route in the fixed outline, whose die is at the specification's die area
+goal; its bench runs stay in as a listed miss (`make bench-chunks`). The clock tree was reworked: no
+useful skew in the tree builder, sink clusters at most 60 um across, a repeater for each far branch
+feed, the nets into the gates' clock pins at the default rule, and the trunk's wires kept FIXED after
+the detailed route. The starting utilization is held to the specification's 62% again, and the 66.72%
+of this netlist is listed as a miss. `make signoff` from a clean checkout of the release commit (run `signoff_1_6`) rebuilt the layout byte for byte and gave SIGNOFF FAIL with 28 checks passed and its record check failed alone, on two figures that moved with the release against `runs/signoff.csv` of release 1.5 (power 59.85 against 58.16 mW, 627 excepted endpoints against 626); DRC, LVS, timing, bench, coverage and mutants passed. A second run of the same build with `--record`, to renew the record, had not ended when this release was written, so the block is not signed off. Of the project's checks, the clock transition
+(0.310 ns) and the layout figures (skew 0.368 ns) pass, and the clock trunk check fails on two trunk
+pieces on Metal3 beyond a pin's reach, so the trunk requirement is not met (Known limits).
+
+## Targets and results (release 1.6)
+
+Figures are from run `signoff_1_6`, `make signoff` from a clean checkout of the release commit
+`a123c5c` on the layout of run `lanes_f3`, and from the project's checks on that layout (run
+`checks_f3`), unless the row names another run.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 59.85 (typical corner); release 1.5: 58.16 | signoff_1_6 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.108, `_typ_1p20V_25C_ns` +1.880, `_fast_1p32V_m40C_ns` +2.636 | signoff_1_6 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.260, `_typ_1p20V_25C_ns` +0.188, `_fast_1p32V_m40C_ns` +0.088 | signoff_1_6 |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_6 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.934; `hold_slack_shift_fast_1p32V_m40C_ns` +0.088; 8 chains of 12,536 flops and a lockup latch shift as the scan chain definition gives | signoff_1_6, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_6 (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_6 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`), for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag | signoff_1_6 (goals) |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_6 (goals) |
+| Lane bit stream | one bit per cycle on each lane | **missed** where a stream word shorter than `W` begins and ends inside one chunk (`short_words`, `short_crc`, `crc_span`, `word_entry` and three cases of `drive_chunk` fail in `make bench-chunks`); met after a field before a payload, for a held frame sent again (`payload_resend`), after a `RELEASE` (`payload_release`), with K codes around a payload (`code_payload`), and by the runs of release 1.5; a `DRIVE` takes a cycle of its own | `make bench-chunks`, signoff_1_6 (bench) |
+| Configuration writes | in use within three cycles of the write | `CRC_POLY` and `CRC_WIDTH` from the first engine edge after the write (`crc_write`) | signoff_1_6 (bench) |
+| Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_6 |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_6 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner, as in releases 1.3 and 1.4 | 0.310 ns slow, 0.216 ns typical, 0.162 ns fast, both modes (release 1.5: 0.371 ns) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | **failed**: every trunk and branch trunk piece on Metal4 and Metal5 at 0.40 um but a piece of `clknet_0_clk_core`, 12.75 um on Metal3 at (1847.7, 1317.4) um, and one of the branch trunk net `clknet_0__000581_`, 5.91 um on Metal3 at (839.5, 1298.1) um, beyond the reach of a pin's via stack; one 0.13 um piece at 0.20 um lies inside its via's landing (`doc/clock_trunk.rst`) | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns; release 1.4: 0.316 ns | 0.368 ns over every `clk_core` pin by the layout figures check (insertion 2.009 to 2.377 ns), within 0.4 ns but over release 1.4's 0.316 ns; release 1.5: 0.497 ns | layout figures check |
+| Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives, the CRC table's one edge a polynomial | clock gating check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 148 groups of 9 cells (1,332 cells, 19,603 um2, 1.09% of the logic area), 2,368 inputs tied, 1,184 outputs open, largest distance 241 um against 300 um, chains 8 x 1,567 | spare cell check |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_6 (goals) |
+| Starting utilization | 62% | **missed**: 66.72% at the floorplan (listed as `floorplan_utilization`); standard cells over the area left by the macros 58.8% synthesized and 68.3% after the tree and repairs, within the placement density of 72% | lanes_f3, floorplan and layout figures checks |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_6, layout figures check |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.120% on VDD and 0.103% on VSS | signoff_1_6 |
+| Size | about 108,000 placed cells | 133,869 placed cells, of them 1,332 spare cells (98,472 logic cells in sign-off's count), 12,536 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_6 |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_6 |
+| Router | no violation, no unrouted net | 0 violations, every net routed (route check, all 17 items) | signoff_1_6, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_6 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists, `payload_resend`, `payload_release`, `code_payload`, `crc_write` and `crc_start` among them; every run passes with the RTL assertions on, and eight runs at 9 engines (`make bench-nine`); the five runs of the chunk over every queued word fail (`make bench-chunks`, listed) | signoff_1_6, assertion check |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.59% of branches | signoff_1_6 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), control 19 of 20 (95%); each survivor answered (Known limits) | signoff_1_6 |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 1,590 s, 27 minutes, from a clean checkout of `86643d1` with an empty home folder, beside the sign-off run; the DEF of `lanes_f3` (MD5 `75eca626`) rebuilt byte for byte. It failed on the unpaired list's bad input, whose expected count was release 1.5's, mended in `633a2d5`; that stage and the eight after it in its lane passed when run again | ci_1_6 |
+
+## Earlier releases
+
+### Release 1.5
+
+Release 1.5 has release 1.4's function with five faults of the bit stream, the
 sequencer and the nine-engine store mended in the RTL, on a new layout in the same outline, pins and pin
 order (`runs/release_1_5.rst`). A chunk of the bit stream takes the rest of one stream word and the first
 bits of the next, so a lane no longer idles between queued words (Interface specification, section Bit
@@ -39,12 +99,10 @@ of release 1.4 (`fae2a12`), since they apply to release 1.3's tree; `make signof
 them. Sign-off gives SIGNOFF PASS, 29 passed (run `signoff_1_5`), with `signoff/pending` empty and
 its record renewed, and CI passes from a clean checkout (run `ci_1_5`). Two of the project's own checks
 fail on the layout: the clock trunk check, on two trunk pieces off Metal4 and Metal5 and two at the least width, and the
-layout figures check, on a clock skew of 0.497 ns against its 0.40 ns (Known limits). The trunk
-requirement is therefore not met.
+layout figures check, on a clock skew of 0.497 ns against its 0.40 ns. The trunk requirement was
+therefore not met.
 
-## Targets and results (release 1.5)
-
-Figures are from run `signoff_1_5`, the sign-off of the layout of run `lanes_r7` (commit `e0e9c54`) with its record
+Figures of release 1.5 are from run `signoff_1_5`, the sign-off of the layout of run `lanes_r7` (commit `e0e9c54`) with its record
 renewed, and from the project's checks on that layout (run `checks_r7`), unless the row names another run.
 
 | Target | Specification | Result | Run |
@@ -67,7 +125,7 @@ renewed, and from the project's checks on that layout (run `checks_r7`), unless 
 | Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives | clock gating check |
 | Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 150 groups of 9 cells (1,350 cells, 19,868 um2, 1.10% of the logic area), 2,400 inputs tied, 1,200 outputs open, largest distance 241 um against 300 um, chains 8 x 1,568 | spare cell check |
 | Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_5 (goals), ci_1_5 (`make compare-abstract`) |
-| Starting utilization | the planned 67% in the fixed outline (Design plan, section Floorplan) | 66.92% at the floorplan; standard cells over the area left by the macros 59.1% synthesized and 67.6% after the tree and repairs, at most the placement density of 72% | lanes_r7, layout figures check |
+| Starting utilization | 62% | missed: 66.92% at the floorplan; standard cells over the area left by the macros 59.1% synthesized and 67.6% after the tree and repairs, at most the placement density of 72% | lanes_r7, layout figures check |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_5, layout figures check |
 | Static IR drop | at most 2% per rail | 0.08% on VDD and 0.07% on VSS (sign-off's `ir` check) | signoff_1_5 |
 | Size | about 108,000 placed cells | 131,576 placed cells, of them 1,350 spare cells (97,270 logic cells in sign-off's count), 12,544 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_5 |
@@ -80,7 +138,6 @@ renewed, and from the project's checks on that layout (run `checks_r7`), unless 
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), the control draw passed (19 caught, 2 proved equivalent, 1 that hung); each survivor answered (Known limits) | signoff_1_5 |
 | Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 984 s, 16 minutes, from a clean checkout of `e791fec` with an empty home folder; the second group asks for 14 threads; the DEF of `lanes_r7` (MD5 `b07655b4`) rebuilt byte for byte | ci_1_5 |
 
-## Earlier releases
 
 ### Release 1.4: ECO 2 on the metal masks
 
@@ -223,51 +280,62 @@ figures, from run `signoff_1_1`:
 
 ## Known limits
 
-- The power goal is met by 3.3 mW (58.16 mW against 61.5). The 32-bit lane queues add 1,152 flops
-  that load on few cycles but whose clock pins toggle in every cycle while an engine runs: each line
-  encoder draws 2.8 to 2.9 mW in run `signoff_1_5`. A clock gate for each engine's lane queues, with the
-  explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is
-  not made. The first layout kept two head words a frame in each expander and drew 61.446 mW (run
-  `signoff_1_5a`).
-- The clock trunk check fails on the release 1.5 layout: a piece of a trunk net, 5.87 um on Metal3, and
-  one of a branch trunk net, 6.79 um on Metal3, reach 0.75 and 1.74 um beyond the 5 um that a pin's via
-  stack may take, and two pieces of trunk nets, 0.06 and 0.13 um long, are 0.20 um wide on Metal5 where
-  the router joins a trunk wire to a via (`doc/clock_trunk.rst`, run `checks_r7`). Every other trunk
-  piece is on Metal4 or Metal5 at 0.40 um. The earlier layout `lanes_r6` failed the same check on six
-  Metal5 pieces beside the grid's via pads. The requirements ask that the trunk check report no
-  violation, so this is a miss, and no fix of it was laid out.
-- The clock skew of `clk_core` over every clock pin is 0.497 ns by the layout figures check, over its
-  0.40 ns (run `checks_r7`). The engine gates' registers start early, and the clock balance stage
-  cannot delay the engine gates, whose launching paths have no setup slack to give. Sign-off's `clocks`
-  check passes.
-- Setup at the slow corner has 35 ps to spare, on the path from the `VERNIER` registers to the lane
-  crossbar's vernier outputs (`lane_vernier[29]`).
-- The worst clock transition is 0.371 ns at the slow corner, within the 0.4 ns limit but over the
-  0.32 ns that releases 1.3 and 1.4 held (0.290 ns there), at the input of a clock gate's feed.
+- A stream word shorter than `W` bits that begins and ends inside one chunk ends the chunk, so the lanes
+  idle for the rest of that cycle although the next word is queued, which breaks the requirement of one
+  bit per cycle on each lane. `short_words`, `short_crc`, `crc_span`, `word_entry` and three cases of
+  `drive_chunk` fail on it in `make bench-chunks`, listed as `bench_chunks` in `signoff/pending`. A
+  chunk over every queued word (commits `cd8c25f` and `48bcbec`) passed them, but grew the field
+  expander from 59,906 to 93,706 um2, and at four engines the layout did not route in the fixed outline
+  (runs `lanes_i1` and `lanes_b11`, `runs/release_1_6.rst`). The die is at the specification's die area
+  goal, so the outline cannot grow.
+- The clock trunk check fails on the release 1.6 layout: a piece of the trunk net `clknet_0_clk_core`,
+  12.75 um on Metal3 beside the input pin of the tree's first buffer, and one of the branch trunk net
+  `clknet_0__000581_`, 5.91 um on Metal3, reach 12.69 and 5.95 um from their pins, beyond the 5 um that a
+  pin's via stack may take (`doc/clock_trunk.rst`, run `checks_f3`). Every other trunk piece is on Metal4
+  or Metal5 at 0.40 um, or is pin access or a via's landing. Release 1.5 failed on four pieces. The
+  requirements ask that the trunk check report no violation, so this is a miss. The detailed router
+  takes a trunk net off Metal4 where the wide wires of a buffer's input and output trunks meet over its
+  pins; routing such a net again in the full layout took it onto Metal2 and Metal3 for hundreds of
+  microns (runs `lanes_r8` and `lanes_r9`), and no fix was laid out.
+- The clock skew of `clk_core` is 0.368 ns by the layout figures check, within its 0.40 ns but over
+  release 1.4's 0.316 ns (run `checks_f3`). The tree builder without useful skew reached 0.316 ns on
+  release 1.5's netlist (run `lanes_r11`); on this netlist the same flow ends at 0.368 ns, and both
+  changes that were tried on top of it unbalanced the tree against the paths from the `VERNIER`
+  registers into the lane crossbar (runs `lanes_r12`, `lanes_r13`).
+- Setup at the slow corner has 108 ps to spare at sign-off. The flow's own extraction reads -0.015 ns on the path from `rst_core_n` through the reset bypass to `desc_room[1]`, which holds hold buffers.
+- The starting utilization is 66.72% at the floorplan against the specification's 62% (listed as
+  `floorplan_utilization`). The outline was derived at 62% from release 1.2's netlist, the engines have
+  grown since release 1.5, and the die is at the specification's die area goal.
+- The power goal is met by 1.65 mW (59.85 mW against 61.5), 1.69 mW above release 1.5. The clock network draws 15.1 mW. The 32-bit lane queues add 1,152 flops that load on few cycles but whose clock pins toggle in every cycle while an engine runs; a clock gate for each engine's lane queues, with the explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is not made.
 - A lane that is ahead waits for a stuffed lane once that lane holds more than 30 line bits. A lane of
   only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
   bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
   that point.
-- A chunk takes bits from at most two stream words. A word shorter than `W` bits that begins and ends
-  inside one chunk therefore ends that chunk early, and the lanes after it idle for that cycle even where
-  the next word is queued.
-- A `PAYLOAD` right after its `FRAME` waits for the frame's first two words to be read, a few cycles
-  when the banks are free. A second `PAYLOAD` of a frame reads its first words again, two words ahead
-  of the stream, as every later word is read.
-- The placed design has 131,576 cells, of them 97,270 logic cells in sign-off's count, against the
-  planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept. The cells
-  and SRAMs fill 68% of the outline of release 1.2, whose die is already as large as the specification's
-  die area goal allows.
+- A `PAYLOAD` right after its `FRAME`, or right after the `PAYLOAD` before it of the same frame, waits
+  for its first word to be read, about nine cycles when the banks are free. At eight lanes a frame of one
+  word sent by two `PAYLOAD` words in a row idles the lanes for one cycle between them (design review,
+  row R6-2).
+- A `DRIVE` takes a cycle of its own, in which no lane has a bit (design review, row R6-3).
+- Lowering `LINE.width` while the stream runs drops the bits of the chunk in the field register beyond
+  the new width, and lowering `CRC_WIDTH` between a `CRC_INIT` and a `CRC` word gives a CRC of neither
+  width (design review, rows R6-4 and R6-5, both also in release 1.5). No bench run covers either.
+- The lane model of the bench judges a stop while the sequencer is ahead of the lanes across a `FRAME`
+  by lane 0's position and would fail correct RTL there; no committed run meets that case (design
+  review, row R6-7).
+- The placed design has 133,869 cells, of them 98,472 logic cells in sign-off's count, against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Three mutants survive in sign-off's count, and each has an answer. The register decode constant
-  (survivor 19) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's
-  clock gate held open (survivor 12) and the CRC table's settle count reset to 2 (survivor 6) change no
-  port, since every register keeps its own load condition, and the clock gating check fails on both
-  (`clock_gating_bad`, `clock_gating_table_reset`).
+- Four mutants survive in sign-off's count (run `signoff_1_6`). The register decode constant (survivor
+  19) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's clock gate
+  held open (survivor 11) and engine 0's microcode SRAM read enable held at 1 (survivor 16) change no
+  port, since every register keeps its own load condition and a fetch reads what it would have read, and
+  the clock gating check fails on both (`clock_gating_bad`, `clock_gating_sram_read`). In the control
+  draw, engine 3's `grant_taken` held at 0 in the select of the response monitor's second capture slot
+  (survivor 91) only writes a word into that slot while it is empty, where it is written again before it
+  is read; this answer rests on reasoning, and no proof or test covers it.
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
@@ -287,7 +355,7 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on release 1.5. The stage
+- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 and 1.6. The stage
   that places new cells stops with an error on an added register. The metal-only stage (ECO 2 document,
   section Metal-only stage) maps by distance and by the release's slack, not by timing the patch in
   place, and it routes a release net that the patch reads again whole, not as a branch.
@@ -314,13 +382,15 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's two bad inputs, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check with its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
+| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's two bad inputs, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check, without the list of open items and on its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines and those of the chunk over every word, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the sign-off run, the project's own checks and the capture-cycle equivalence |
 | `make eco2` | at commit `fae2a12` only: ECO 2 on release 1.3's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them but the image; `eco2-prove-mutant` proves the surviving register decode mutant on ECO 2's RTL |
-| `make eco ECO=NAME` | an ECO, not run on release 1.5: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
+| `make eco ECO=NAME` | an ECO, not run on releases 1.5 and 1.6: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
 | `make bench-nine` | eight bench runs at 9 engines with the RTL assertions on, `room_nine` among them |
+| `make bench-chunks` | the bench runs that need a chunk over every queued stream word, with the RTL assertions on; it passes while they fail and `signoff/pending` lists `bench_chunks`, and fails if they pass with the row still listed |
+| `make check-floorplan-unlisted` | the floorplan check on the placed layout without `signoff/pending`, which must fail on every floorplan item that the list holds |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
 | `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout; with `SPARE_MAPPING`, an ECO's mapping, the used spares against it and the spares left in each group |
 | `make equiv-capture` | the equivalence check of the routed netlist against the RTL in the capture cycle, `test_mode` 1 and `scan_en` 0 |
@@ -373,6 +443,16 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
+A run from a clean checkout of `86643d1` (run `ci_1_6`), on release 1.6's code with an empty home folder,
+took 1,590 s, 27 minutes, beside the sign-off run `signoff_1_6` on the same machine. The first group's
+lanes took 573 s (`test`) and 785 s (`sizes` 172 s, `gds` 613 s), and it rebuilt the DEF of run
+`lanes_f3` (MD5 `75eca626`) byte for byte. In the second group the unpaired list's bad input failed,
+since its expected output still named the 151 netlist registers without a partner of release 1.5's
+layout, where this layout has 149 (148 spare registers and the lockup latch). The expected output was
+mended (`633a2d5`), and that stage and the eight that it had held back, `equiv-capture` to
+`check-floorplan-bad`, passed when run again in the same checkout (244 s). Every other stage passed,
+`bench-chunks` with its listed open item.
+
 A run from a clean checkout of `e791fec` (run `ci_1_5`), on release 1.5's code with an empty home
 folder, took 984 s, 16 minutes. The first group's lanes took 267 s (`test`) and 413 s (`sizes` 69 s,
 `gds` 344 s), and the second group's 413 s (route and spare cell checks), 396 s (equivalence, mutant
@@ -396,7 +476,7 @@ mode and corner) take the most.
 
 ## Hand-off views
 
-`make views` writes the views of release 1.5, from one copy of the final layout, into
+`make views` writes the views of release 1.6, from one copy of the final layout, into
 `build/flow/handoff`:
 
 | File | Contents |
@@ -411,7 +491,7 @@ mode and corner) take the most.
 | `bse_pin_order.csv` | pin order and edges |
 | `bse_scan_chains.txt` | the scan chain definition, traced from the final layout |
 
-The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.5 layout. The Integration notes
+The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.6 layout. The Integration notes
 give what the chip team needs beyond the views.
 
 ## Deliverables
