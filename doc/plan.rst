@@ -745,7 +745,7 @@ on the final layout, and ``make signoff`` fails where a pin is over.
      - Release 1.2 (run ``signoff_1_2``)
      - Release 1.0 (run ``route_q``)
    * - ``clk_core`` insertion delay and skew at sign-off
-     - @@CLOCK_SIGNOFF@@
+     - 2.30 ns and 0.378 ns
      - 2.18 ns and 0.324 ns
      - 2.26 ns and 0.318 ns
      - 2.26 ns and 0.291 ns

@@ -198,7 +198,12 @@ release 1.5:
    excepted_endpoints  627, recorded as 626 (within 0.02)
    power_mw            59.849, recorded as 58.163 (within 1.16)
 
-Every other check passed, DRC with 0 violations and LVS among them. A second run of the same build with ``--record`` (run ``signoff_1_6r``), to renew ``runs/signoff.csv``, had not ended when the release was written, so the record still holds release 1.5's figures.
+Every other check passed, DRC with 0 violations and LVS among them. A second run of the same build with ``--record`` (run ``signoff_1_6r``) renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bse: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

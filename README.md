@@ -35,7 +35,7 @@ goal; its bench runs stay in as a listed miss (`make bench-chunks`). The clock t
 useful skew in the tree builder, sink clusters at most 60 um across, a repeater for each far branch
 feed, the nets into the gates' clock pins at the default rule, and the trunk's wires kept FIXED after
 the detailed route. The starting utilization is held to the specification's 62% again, and the 66.72%
-of this netlist is listed as a miss. `make signoff` from a clean checkout of the release commit (run `signoff_1_6`) rebuilt the layout byte for byte and gave SIGNOFF FAIL with 28 checks passed and its record check failed alone, on two figures that moved with the release against `runs/signoff.csv` of release 1.5 (power 59.85 against 58.16 mW, 627 excepted endpoints against 626); DRC, LVS, timing, bench, coverage and mutants passed. A second run of the same build with `--record`, to renew the record, had not ended when this release was written, so the block is not signed off. Of the project's checks, the clock transition
+of this netlist is listed as a miss. `make signoff` from a clean checkout of the release commit (run `signoff_1_6`) rebuilt the layout byte for byte and gave SIGNOFF FAIL with 28 checks passed and its record check failed alone, on two figures that moved with the release against `runs/signoff.csv` of release 1.5 (power 59.85 against 58.16 mW, 627 excepted endpoints against 626); DRC, LVS, timing, bench, coverage and mutants passed. A second run of the same build with `--record` (run `signoff_1_6r`) renewed `runs/signoff.csv` and gave SIGNOFF PASS with 28 checks passed, DRC 0 and LVS passed among them, the record written and not compared. No single `make signoff` from a clean checkout with this record has run yet, and the project's trunk check fails, so the requirements' end is not reached. Of the project's checks, the clock transition
 (0.310 ns) and the layout figures (skew 0.368 ns) pass, and the clock trunk check fails on two trunk
 pieces on Metal3 beyond a pin's reach, so the trunk requirement is not met (Known limits).
 
