@@ -231,7 +231,9 @@ module field_expander
   logic [7:0] chunk_restart;
 
   logic [31:0] crc;
-  logic [31:0] word_rest;
+  logic [7:0] word_rest;
+  logic [31:0] word_left;
+  logic patch;
   logic [7:0] fill_mask;
   logic [7:0] fill_data;
   logic [7:0] fill_included;
@@ -250,10 +252,9 @@ module field_expander
   logic [7:0] short_bits;
   logic [6:0] short_rest;
   logic crc_short;
+  logic [31:0] fill_init;
+  logic [31:0] fill_xor;
   logic [7:0] code_byte;
-  logic [31:0] rest_source;
-  logic [3:0] rest_shift;
-  logic [31:0] rest_next;
   logic chunk_done;
 
   logic [1:0] prefetch_left;
@@ -544,13 +545,15 @@ module field_expander
         current_raw <= c_entry.body[39];
         current_control <= c_entry.body[38];
         current_crc_word <= c_entry.kind == KIND_CRC;
+      end else if (patch) begin
+        current_crc_word <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept && emit) begin
-      current <= kept_bits << shift;
+      current <= (kept_bits | (patch ? {word_left, 32'd0} : 64'd0)) << shift;
       current_raw_bits <= kept.raw << shift;
       current_included <= kept.included << shift;
       current_crc_bits <= kept.crc_word << shift;
@@ -601,7 +604,14 @@ module field_expander
   assign fill_restart = chunk_restart & fill_mask;
   assign fill_first = chunk_bits & fill_crc_word;
   assign fill_data = chunk_bits & ~fill_crc_word;
-  assign crc_short = crc_length < 6'd8;
+
+  // CRC_INIT and CRC_XOR come through the alignment shifters of the configuration late in the
+  // cycle, so the fill takes them from registers of its own, one cycle after a write.
+  always_ff @(posedge clk) begin
+    fill_init <= crc_init_aligned;
+    fill_xor <= crc_xor_aligned;
+    crc_short <= crc_length < 6'd8;
+  end
 
   // included bits after the last restart, packed to the top
   always_comb begin
@@ -611,7 +621,7 @@ module field_expander
     for (int j = 0; j < 8; j++) begin
       if (fill_restart[7-j]) begin
         segment = 8'hFF >> j;
-        crc_base = crc_init_aligned;
+        crc_base = fill_init;
       end
     end
     count = 4'd0;
@@ -626,7 +636,7 @@ module field_expander
   end
 
   assign crc_end = crc_advance(crc_base, crc_data, crc_count, crc_steps);
-  assign word_value = crc_end ^ crc_xor_aligned;
+  assign word_value = crc_end ^ fill_xor;
 
   always_comb begin
     first_any = 1'b0;
@@ -639,23 +649,23 @@ module field_expander
     end
   end
 
-  assign long_bits = first_any ? (word_rest[31:24] & ~(8'hFF >> first_position)) | (word_value[31:24] >> first_position)
-                               : word_rest[31:24];
+  assign long_bits = first_any ? (word_rest & ~(8'hFF >> first_position)) | (word_value[31:24] >> first_position)
+                               : word_rest;
 
   always_comb begin
     logic [6:0] state;
     logic [6:0] word;
     logic feedback;
     state = crc[31:25];
-    word = word_rest[31:25];
+    word = word_rest[7:1];
     short_bits = 8'd0;
     for (int j = 0; j < 8; j++) begin
       if (fill_restart[7-j]) begin
-        state = crc_init_aligned[31:25];
+        state = fill_init[31:25];
       end
       if (fill_crc_word[7-j]) begin
         if (fill_first[7-j]) begin
-          word = state ^ crc_xor_aligned[31:25];
+          word = state ^ fill_xor[31:25];
         end
         short_bits[7-j] = word[6];
         word = word << 1;
@@ -671,13 +681,14 @@ module field_expander
 
   // In 8b/10b every field is whole bytes, so a CRC word starts at a chunk boundary and its byte
   // comes straight from the registers, which keeps the CRC off the encoder's path.
-  assign code_byte = fill_first[7] ? ((fill_restart[7] ? crc_init_aligned[31:24] : crc[31:24]) ^ crc_xor_aligned[31:24])
-                                   : word_rest[31:24];
+  assign code_byte = fill_first[7] ? ((fill_restart[7] ? fill_init[31:24] : crc[31:24]) ^ fill_xor[31:24])
+                                   : word_rest;
   assign field_code_bits = fill_data | (fill_crc_word & code_byte);
 
-  assign rest_source = first_any ? word_value : word_rest;
-  assign rest_shift = first_any ? field_count - 4'(first_position) : field_count;
-  assign rest_next = crc_short ? {short_rest, 25'd0} : rest_source << rest_shift;
+  // A long CRC word's bits after its first chunk: the next chunk takes them from word_rest, and
+  // the rest replaces the placeholders in the current word's register as that chunk is taken.
+  assign word_left = word_value << (field_count - 4'(first_position));
+  assign patch = chunk_done && !crc_short && first_any && !a_short && current_crc_word;
   assign chunk_done = field_valid && field_ready && !field_drive;
 
   always_ff @(posedge clk) begin
@@ -686,7 +697,7 @@ module field_expander
     end else if (start) begin
       crc <= crc_init_aligned;
     end else if (run && field_valid && field_ready && field_drive && chunk_restart[7]) begin
-      crc <= crc_init_aligned;
+      crc <= fill_init;
     end else if (run && chunk_done) begin
       crc <= crc_end;
     end
@@ -694,7 +705,7 @@ module field_expander
 
   always_ff @(posedge clk) begin
     if (chunk_done) begin
-      word_rest <= rest_next;
+      word_rest <= crc_short ? {short_rest, 1'b0} : word_left[31:24];
     end
   end
 
