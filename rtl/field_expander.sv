@@ -229,6 +229,7 @@ module field_expander
   logic [7:0] chunk_included;
   logic [7:0] chunk_crc_word;
   logic [7:0] chunk_restart;
+  logic [7:0] chunk_mask;
 
   logic [31:0] crc;
   logic [7:0] word_rest;
@@ -252,6 +253,8 @@ module field_expander
   logic [7:0] short_bits;
   logic [6:0] short_rest;
   logic crc_short;
+  logic [31:16] init_top;
+  logic [31:24] xor_top;
   logic [31:0] fill_init;
   logic [31:0] fill_xor;
   logic [7:0] code_byte;
@@ -582,6 +585,7 @@ module field_expander
       chunk_included <= chunk.included;
       chunk_crc_word <= chunk.crc_word;
       chunk_restart <= chunk.restart;
+      chunk_mask <= emit_mask;
       field_control <= a_count != 4'd0 ? a.control : b.control;
     end else if (accept && drive) begin
       chunk_bits <= b_entry.body[7:0];
@@ -598,7 +602,7 @@ module field_expander
   // the end of the chunk it starts in, so its value is the CRC at the chunk's end, and later
   // chunks send the rest from word_rest. Below 8 the CRC fits in the top seven bits, which are
   // stepped bit by bit.
-  assign fill_mask = ~(8'hFF >> field_count);
+  assign fill_mask = chunk_mask;
   assign fill_crc_word = chunk_crc_word & fill_mask;
   assign fill_included = chunk_included & fill_mask;
   assign fill_restart = chunk_restart & fill_mask;
@@ -606,12 +610,17 @@ module field_expander
   assign fill_data = chunk_bits & ~fill_crc_word;
 
   // CRC_INIT and CRC_XOR come through the alignment shifters of the configuration late in the
-  // cycle, so the fill takes them from registers of its own, one cycle after a write.
+  // cycle. The bits that reach the filled bits in the same cycle are taken from registers, one
+  // cycle after a write, and the rest, which only reach the CRC and current word registers, as
+  // they are.
   always_ff @(posedge clk) begin
-    fill_init <= crc_init_aligned;
-    fill_xor <= crc_xor_aligned;
+    init_top <= crc_init_aligned[31:16];
+    xor_top <= crc_xor_aligned[31:24];
     crc_short <= crc_length < 6'd8;
   end
+
+  assign fill_init = {init_top, crc_init_aligned[15:0]};
+  assign fill_xor = {xor_top, crc_xor_aligned[23:0]};
 
   // included bits after the last restart, packed to the top
   always_comb begin
