@@ -4692,6 +4692,115 @@
     return c;
   endfunction
 
+  // short words that share a command buffer entry
+  // Short words queued behind a long field share one entry of the command buffer while together
+  // under 8 bits. The cases take such an entry with the word that executes in the same cycle, take
+  // it in part while a short word executes, hold a short CRC word and a CRC restart in one entry,
+  // mix a raw field into an entry of stuffed ones, and send CRC words in 8b/10b after K codes.
+  localparam int PACKING_CASES = 7;
+
+  function automatic void timing_code_crc_field(ref bit [47:0] m[$], input bit [7:0] data, input bit k = 0,
+                                                input bit crc = 0);
+    m.push_back(i_field(8, {24'h0, data}, SRC_OPERAND, crc, 1'b0, k));
+    if (crc)
+      for (int i = 7; i >= 0; i--)
+        timing_crc = crc_step(timing_crc, data[i], timing_poly, timing_crc_width);
+    timing_code_byte(data, k);
+  endfunction
+
+  function automatic void timing_code_crc_word(ref bit [47:0] m[$]);
+    bit [31:0] value;
+    m.push_back(i_crc());
+    value = (timing_crc ^ timing_crc_xor) & crc_mask(timing_crc_width);
+    for (int b = timing_crc_width / 8 - 1; b >= 0; b--)
+      timing_code_byte(value[8 * b +: 8]);
+  endfunction
+
+  function automatic timing_case_t packing_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        // the entry of two FIELD 1 is taken at chunk position 5 as FIELD 2 executes, which follows it
+        c = timing_setup("packing, 8 lanes, FIELD 2 behind the tail entry that its chunk takes", 8, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{29, 1, 1, 2, 32, 16});
+      end
+      1: begin
+        // the chunk takes two of the three bits of the entry of FIELD 1 and FIELD 2 as the next
+        // FIELD 2 executes, which must get an entry of its own
+        c = timing_setup("packing, 8 lanes, FIELD 2 behind the tail entry that its chunk takes in part", 8, 8'h00);
+        timing_head(m, c);
+        timing_fields(m, '{30, 1, 2, 2, 32, 16});
+      end
+      2: begin
+        c = timing_setup("packing, 4 lanes, CRC of 3 bits and a restart in one entry", 4, 8'h00);
+        timing_crc_setup(c, 32'h3, 3, 32'h5, 32'h6);
+        timing_head(m, c);
+        timing_fields(m, '{32, 2}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{1}, 1'b1);
+        timing_fields(m, '{1});
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      3: begin
+        // FIELD 1, the CRC word and the restarted FIELD 1 share an entry, which the chunk takes
+        // behind the last four bits of FIELD 28
+        c = timing_setup("packing, 8 lanes, CRC of 2 bits and a restart in one entry", 8, 8'h00);
+        timing_crc_setup(c, 32'h3, 2, 32'h2, 32'h1);
+        timing_head(m, c);
+        timing_fields(m, '{32, 28, 1}, 1'b1);
+        timing_crc_word(m);
+        timing_restart(m);
+        timing_fields(m, '{1, 32}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      4: begin
+        c = timing_setup("packing, 4 lanes, stuffing, a raw FIELD 2 in an entry of stuffed ones", 4, 8'h00, 1'b1);
+        timing_head(m, c);
+        timing_field(m, 32, 32'hFFFF_FFFF);
+        timing_field(m, 3, 32'h7);
+        timing_field(m, 2, 32'h3, 1'b0, 1'b1);
+        timing_field(m, 2, 32'h3);
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 32, 32'hFFFF_FFFF);
+        timing_field(m, 16, 32'hFFFF);
+      end
+      5: begin
+        c = timing_setup("packing, 8b/10b, 8 lanes, CRC of 16 bits after K codes", 8, 8'h00);
+        timing_crc_setup(c, 32'h1021, 16, 32'hFFFF, 32'h0);
+        c.code = CODE_8B10B;
+        // D21.5 first, whose first code bit is a 1 in either running disparity
+        timing_head(m, c);
+        timing_code_crc_field(m, 8'hB5, 1'b0, 1'b1);
+        timing_code_crc_field(m, 8'hBC, 1'b1);
+        timing_code_crc_field(m, 8'h3C, 1'b1);
+        timing_code_crc_field(m, 8'h4A, 1'b0, 1'b1);
+        timing_code_crc_word(m);
+        timing_code_crc_field(m, 8'hFD, 1'b1);
+        timing_code_crc_field(m, 8'h00);
+      end
+      default: begin
+        c = timing_setup("packing, 8b/10b, 4 lanes, CRC of 32 bits after a restart and K codes", 4, 8'h00);
+        timing_crc_setup(c, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        c.code = CODE_8B10B;
+        timing_head(m, c);
+        timing_code_crc_field(m, 8'hB5, 1'b0, 1'b1);
+        timing_code_crc_field(m, 8'hBC, 1'b1);
+        timing_restart(m);
+        timing_code_crc_field(m, 8'h1C, 1'b0, 1'b1);
+        timing_code_crc_field(m, 8'hF7, 1'b1);
+        timing_code_crc_word(m);
+        timing_code_crc_field(m, 8'hFB, 1'b1);
+        timing_code_crc_field(m, 8'h5A);
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
   // the timing cases above, one list a run
   task automatic chunk_cases(string name, int count);
     bit [47:0] m[$];
@@ -4707,6 +4816,7 @@
         "word_entry": c = word_entry_case(n, m, f);
         "code_payload": c = code_payload_case(n, m, f);
         "crc_start": c = crc_start_case(n, m);
+        "chunk_packing": c = packing_case(n, m);
         default: begin
           fail($sformatf("bench: no cases named %s", name));
           return;
@@ -4978,7 +5088,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 10;
+  localparam int RULE_PARTS = 11;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5087,6 +5197,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[10]);
+      chunk_cases("chunk_packing", PACKING_CASES);
+      rule_part_done[10] = 1'b1;
+      wait (!rule_part_start[10]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5157,6 +5277,7 @@
       "code_payload": test_rule_part(7);
       "drive_chunk": test_rule_part(8);
       "crc_start": test_rule_part(9);
+      "chunk_packing": test_rule_part(10);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
