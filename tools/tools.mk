@@ -93,4 +93,18 @@ eco-equiv-capture: $$(ECO_RESULTS)/6_final.def
 eco-equiv-bad: $$(ECO_RESULTS)/6_final.def
 	EQUIV_DESIGN=design.json EQUIV_PAIRING=0 $(EQUIV_RUN) --expect different $< $(EQUIV_DIR)/$(ECO)_bad
 
+# one module synthesized alone for its area, from the design's RTL or from UNIT_SOURCES:
+# make synth-unit UNIT=field_expander [UNIT_DIR=...] [UNIT_SOURCES="..."]
+UNIT ?= field_expander
+UNIT_DIR ?= build/units/$(UNIT)
+UNIT_SOURCES ?= $(RTL_FILES)
+
+.PHONY: synth-unit
+
+synth-unit:
+	@mkdir -p $(UNIT_DIR)
+	gatesyn tools/synth_unit.tcl $(UNIT) $(UNIT_DIR) $(THREADS) $(UNIT_SOURCES) > $(UNIT_DIR)/synth.log 2>&1
+	@grep FLOW-040 $(UNIT_DIR)/synth.log
+
 .DEFAULT_GOAL := $(default_goal)
+
