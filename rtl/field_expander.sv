@@ -252,6 +252,7 @@ module field_expander
   logic [7:0] long_bits;
   logic [7:0] short_bits;
   logic [6:0] short_rest;
+  logic [6:0] half_state;
   logic crc_short;
   logic [31:16] init_top;
   logic [31:24] xor_top;
@@ -661,6 +662,37 @@ module field_expander
   assign long_bits = first_any ? (word_rest & ~(8'hFF >> first_position)) | (word_value[31:24] >> first_position)
                                : word_rest;
 
+  // The state at the middle of the chunk is also advanced over the included bits of the first half
+  // at once, so that the bits of the second half wait for four steps at most.
+  always_comb begin
+    logic [6:0] half_base;
+    logic [3:0] half_segment;
+    logic [3:0] half_data;
+    logic [2:0] half_count;
+    logic [3:0] feedback;
+    half_base = crc[31:25];
+    half_segment = 4'hF;
+    for (int j = 0; j < 4; j++) begin
+      if (fill_restart[7-j]) begin
+        half_base = fill_init[31:25];
+        half_segment = 4'hF >> j;
+      end
+    end
+    half_count = 3'd0;
+    half_data = 4'd0;
+    for (int j = 0; j < 4; j++) begin
+      if (fill_included[7-j] && half_segment[3-j]) begin
+        half_data[2'd3 - half_count[1:0]] = fill_data[7-j];
+        half_count = half_count + 3'd1;
+      end
+    end
+    feedback = (half_base[6:3] ^ half_data) >> (3'd4 - half_count);
+    half_state = half_base << half_count;
+    for (int m = 0; m < 4; m++) begin
+      half_state = half_state ^ ({7{feedback[m]}} & crc_steps[m][31:25]);
+    end
+  end
+
   always_comb begin
     logic [6:0] state;
     logic [6:0] word;
@@ -669,6 +701,9 @@ module field_expander
     word = word_rest[7:1];
     short_bits = 8'd0;
     for (int j = 0; j < 8; j++) begin
+      if (j == 4) begin
+        state = half_state;
+      end
       if (fill_restart[7-j]) begin
         state = fill_init[31:25];
       end

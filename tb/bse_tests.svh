@@ -4697,7 +4697,7 @@
   // under 8 bits. The cases take such an entry with the word that executes in the same cycle, take
   // it in part while a short word executes, hold a short CRC word and a CRC restart in one entry,
   // mix a raw field into an entry of stuffed ones, and send CRC words in 8b/10b after K codes.
-  localparam int PACKING_CASES = 7;
+  localparam int PACKING_CASES = 9;
 
   function automatic void timing_code_crc_field(ref bit [47:0] m[$], input bit [7:0] data, input bit k = 0,
                                                 input bit crc = 0);
@@ -4781,6 +4781,27 @@
         timing_code_crc_word(m);
         timing_code_crc_field(m, 8'hFD, 1'b1);
         timing_code_crc_field(m, 8'h00);
+      end
+      7: begin
+        // the CRC word starts at chunk position 5, behind the last five bits of FIELD 29
+        c = timing_setup("packing, 8 lanes, CRC of 3 bits in the second half of a chunk", 8, 8'h00);
+        timing_crc_setup(c, 32'h5, 3, 32'h3, 32'h2);
+        timing_head(m, c);
+        timing_fields(m, '{32, 29}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+      8: begin
+        // the chunk holds the last two bits of FIELD 26, a restart, FIELD 2 and the CRC word at
+        // position 4
+        c = timing_setup("packing, 8 lanes, CRC of 2 bits behind a restart in the first half of a chunk", 8, 8'h00);
+        timing_crc_setup(c, 32'h3, 2, 32'h1, 32'h3);
+        timing_head(m, c);
+        timing_fields(m, '{32, 26}, 1'b1);
+        timing_restart(m);
+        timing_fields(m, '{2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
       end
       default: begin
         c = timing_setup("packing, 8b/10b, 4 lanes, CRC of 32 bits after a restart and K codes", 4, 8'h00);
