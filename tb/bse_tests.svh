@@ -4769,7 +4769,7 @@
         timing_field(m, 16, 32'hFFFF);
       end
       5: begin
-        c = timing_setup("packing, 8b/10b, 8 lanes, CRC of 16 bits after K codes", 8, 8'h00);
+        c = timing_setup("packing, 8b/10b, 8 lanes, CRC of 16 bits after K codes and right after a restart", 8, 8'h00);
         timing_crc_setup(c, 32'h1021, 16, 32'hFFFF, 32'h0);
         c.code = CODE_8B10B;
         // D21.5 first, whose first code bit is a 1 in either running disparity
@@ -4780,6 +4780,10 @@
         timing_code_crc_field(m, 8'h4A, 1'b0, 1'b1);
         timing_code_crc_word(m);
         timing_code_crc_field(m, 8'hFD, 1'b1);
+        if (timing_crc == (timing_crc_init & crc_mask(timing_crc_width)))
+          fail($sformatf("%s: bench: the CRC before the restart equals CRC_INIT", c.what));
+        timing_restart(m);
+        timing_code_crc_word(m);
         timing_code_crc_field(m, 8'h00);
       end
       7: begin
@@ -4797,9 +4801,12 @@
         c = timing_setup("packing, 8 lanes, CRC of 2 bits behind a restart in the first half of a chunk", 8, 8'h00);
         timing_crc_setup(c, 32'h3, 2, 32'h1, 32'h3);
         timing_head(m, c);
-        timing_fields(m, '{32, 26}, 1'b1);
+        timing_field(m, 32, 32'hA5C3_0F96, 1'b1);
+        timing_field(m, 26, 32'h02F_03C1, 1'b1);
+        if (timing_crc == (timing_crc_init & crc_mask(timing_crc_width)))
+          fail($sformatf("%s: bench: the CRC before the restart equals CRC_INIT", c.what));
         timing_restart(m);
-        timing_fields(m, '{2}, 1'b1);
+        timing_field(m, 2, 32'h2, 1'b1);
         timing_crc_word(m);
         timing_fields(m, '{16});
       end
@@ -4944,7 +4951,7 @@
   // the new enable and idle level show on every lane from the next cycle on, while the stream is dealt
   // on from the next lane. The expected levels are built a chunk a cycle from a list of chunk sizes,
   // in which -1 stands for the next drive state.
-  localparam int DRIVE_CASES = 5;
+  localparam int DRIVE_CASES = 6;
   bit [7:0] plan_data[$];
   bit [7:0] plan_enable[$];
   bit [7:0] plan_end_enable;
@@ -5088,6 +5095,20 @@
           timing_fields(m, '{8, 16});
           chunks = '{2, 2, 2, 2, 1, -1, 0, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2};
           drives = '{16'h0201};
+        end
+        5: begin
+          // the restart rides on the DRIVE, so the second CRC word covers FIELD 16 alone
+          c = timing_setup("drive, 8 lanes, DRIVE behind a CRC_INIT between two CRC words", 8, 8'h00);
+          timing_crc_setup(c, 32'h8005, 16, 32'hFFFF, 32'h0);
+          timing_head(m, c);
+          timing_fields(m, '{32}, 1'b1);
+          timing_crc_word(m);
+          timing_restart(m);
+          m.push_back(i_drive(8'hFF, 8'h00));
+          timing_fields(m, '{16}, 1'b1);
+          timing_crc_word(m);
+          chunks = '{8, 8, 8, 8, 8, 8, -1, 0, 8, 8, 8, 8};
+          drives = '{16'h00FF};
         end
         default: begin
           c = timing_setup("drive, 8 lanes, DRIVE at a chunk boundary between two FIELD 32", 8, 8'h00);
