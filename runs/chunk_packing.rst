@@ -6,8 +6,7 @@ so a word shorter than ``W`` that begins and ends inside a chunk ends it, and th
 ``make bench-chunks`` fail. The structure of this record packs short words into one command
 buffer entry as they arrive, builds each chunk from the current word and at most two entries (or
 the word that executes in the same cycle), and fills the CRC words in after the field register
-from per-bit flags. The Field expander section of the notes in ``doc/chunk_notes.rst`` describes
-it.
+from per-bit flags. The section Field expander, written for the Design plan, describes it.
 
 Bench
 -----
