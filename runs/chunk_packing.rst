@@ -55,6 +55,12 @@ CRC word's first chunk, no shift of a short CRC word, a chunk that reaches ``c``
 it, no segment at the last restart, the rest of a long CRC word one bit off, no mask on the
 current word after a stop, a short entry of 8 bits, one uncounted word start) all failed.
 
+The expander's new assertions were each seen to fail on a bad input: ``no_third_entry`` and
+``short_entries_fill_chunk`` on a copy that never packs, ``words_cover_entries`` on a copy that
+counts word starts past the chunk's end, ``chunk_within_width`` on a copy that counts one bit too
+many from ``c``, ``long_crc_word_to_chunk_end`` on a copy that leaves the current word unmasked,
+and ``code_crc_word_whole`` on a bench copy that sends an 8b/10b CRC word of 12 bits.
+
 Size and timing
 ---------------
 
