@@ -699,6 +699,7 @@ module field_expander
     logic feedback;
     state = crc[31:25];
     word = word_rest[7:1];
+    feedback = 1'b0;
     short_bits = 8'd0;
     for (int j = 0; j < 8; j++) begin
       if (j == 4) begin
