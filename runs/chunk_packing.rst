@@ -12,7 +12,7 @@ Bench
 -----
 
 Run ``chunk_b1`` is ``make check-assertions``, ``make bench-nine`` and ``make bench-chunks`` on
-commit ``03eed04``, all with the RTL assertions on. All twelve design runs, the eight runs at 9
+commit ``f29624f``, all with the RTL assertions on. All twelve design runs, the eight runs at 9
 engines and the six chunk runs pass, and the largest reply-to-lane figure stays 9 cycles::
 
     turnaround,rx_crc,crc_write,crc_start,short_words,short_crc,crc_span: passed, no assertion failed
@@ -66,8 +66,8 @@ Size and timing
 
 Run ``chunk_u1`` synthesizes the field expander, the line encoder and the engine alone with
 ``make synth-unit`` on release 1.6 (commit ``3628ba5``, the files taken with ``git show``) and on
-commit ``03eed04``. Run ``chunk_s1`` is ``make synth FLOW_DIR=build/flow_s1 THREADS=4`` on commit
-``03eed04``::
+commit ``f29624f``. Run ``chunk_s1`` is ``make synth FLOW_DIR=build/flow_s1 THREADS=4`` on commit
+``f29624f``::
 
     Note: [FLOW-040] 122133 cells, 13072 of them registers, area 2820282.4; the clock of 7.81 ns is met with 0.04 ns to spare
 
@@ -76,7 +76,7 @@ commit ``03eed04``. Run ``chunk_s1`` is ``make synth FLOW_DIR=build/flow_s1 THRE
 
    * - Synthesized
      - Release 1.6
-     - Commit ``03eed04``
+     - Commit ``f29624f``
      - Change
    * - Field expander alone (``chunk_u1``)
      - 4,495 cells, 61,249 um2

@@ -137,4 +137,4 @@ checks_f3,2026-12-27,project checks on lanes_f3 (clock trunk failed on 2 Metal3 
 signoff_1_6,2026-12-28,make signoff from a clean checkout of a123c5c on lanes_f3 (DEF rebuilt byte for byte; SIGNOFF FAIL with 28 passed and record failed on power 59.849 against 58.163 mW and 627 excepted endpoints against 626; project checks passed but the clock trunk check; capture-cycle equivalence proved),sign-off,0.108,0.000,0.088,0,0,1901838,133869,release_1_6.rst
 ci_1_6,2026-12-28,continuous integration from a clean checkout of 86643d1 with an empty home folder beside the sign-off run (1590 s; DEF rebuilt byte for byte; the unpaired list's bad input failed on release 1.5's count and passed with 633a2d5 with the eight stages behind it),,,,,,,,,release_1_6.rst
 signoff_1_6r,2026-12-28,sign-off of the same clean build with --record (SIGNOFF PASS with 28 passed; record written and not compared; DRC 0; LVS passed),sign-off,0.108,0.000,0.088,0,0,1901838,133869,release_1_6.rst
-chunk_s1,2026-12-28,synthesis of the chunk over every queued word with short words packed into shared buffer entries (commit 03eed04; not laid out),synthesis estimate,0.04,,,,,2820282,122133,chunk_packing.rst
+chunk_s1,2026-12-28,synthesis of the chunk over every queued word with short words packed into shared buffer entries (commit f29624f; not laid out),synthesis estimate,0.04,,,,,2820282,122133,chunk_packing.rst
