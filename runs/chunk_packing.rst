@@ -67,9 +67,9 @@ Size and timing
 Run ``chunk_u1`` synthesizes the field expander, the line encoder and the engine alone with
 ``make synth-unit`` on release 1.6 (commit ``3628ba5``, the files taken with ``git show``) and on
 commit ``f29624f``. Run ``chunk_s1`` is ``make synth FLOW_DIR=build/flow_s1 THREADS=4`` on commit
-``f29624f``::
-
-    Note: [FLOW-040] 122133 cells, 13072 of them registers, area 2820282.4; the clock of 7.81 ns is met with 0.04 ns to spare
+``f29624f``. Its log gives 122,133 cells, 13,072 of them registers, 2,820,282 um2, and the clock met
+with 0.04 ns to spare by the estimate of the layout. The log lines of both runs are kept with the
+synthesis scripts.
 
 .. list-table::
    :header-rows: 1
