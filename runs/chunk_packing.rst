@@ -126,6 +126,11 @@ the savings do not add up.
    * - the first-bit vectors that count words, without the fill
      - 2,791 um2
 
+On commit ``f29624f`` the same method gives 96,511 um2 for the expander, and 65,801 um2 for a copy
+with no transmit CRC at all and only the data and raw flags through the packing and the three
+sources, against 61,043 um2 for release 1.6 with its CRC and 46,446 um2 without it. The packing
+and the three sources alone therefore take most of the budget before any CRC word is placed.
+
 Misses and what was not run
 ---------------------------
 
