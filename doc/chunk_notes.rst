@@ -145,6 +145,7 @@ Size and timing
      - 122,133 cells, 2,820,282 um2, setup met with 0.04 ns
      - ``chunk_s1``
 
-The latest path of the expander runs from the chunk's flag registers through the CRC fill into
-the line encoder's lane queues. The structure is 35,764 um2 larger than the release's expander
-alone, against a budget of about 10,000 um2 an engine.
+The latest paths of the expander run from the field register's flags through the CRC fill, into
+the line encoder's lane queues and, with the rest of a long CRC word, into the current word
+register. The expander alone is 35,764 um2 larger than release 1.6's, against an area goal of
+about 10,000 um2 more an engine.

@@ -134,16 +134,18 @@ and the three sources alone therefore take most of the budget before any CRC wor
 Misses and what was not run
 ---------------------------
 
-* The budget of about 10,000 um2 an engine is missed: the expander is 35,764 um2 larger alone,
-  and the whole design 45,186 um2 an engine. The per-bit flags of short words (data, raw,
-  included, CRC word bit, first bit and restart) pass through the packing, two chunk sources, the
-  current word register and the field register, and the CRC fill needs the table advance, the
-  7-bit steps and the rest of a long CRC word. No smaller structure with the same behaviour at the
-  ports was found.
+* The area goal of about 10,000 um2 more an engine than release 1.6's expander is missed: the
+  expander is 35,764 um2 larger alone, and the whole design 45,186 um2 an engine. The per-bit
+  flags of short words (data, raw, included, CRC word bit, first bit and restart) pass through the
+  packing, two chunk sources, the current word register and the field register, and the CRC fill
+  needs the table advance, the 7-bit steps and the rest of a long CRC word. No smaller structure
+  with the same behaviour at the ports was found.
+* The bench in Verilator was stopped after the design check of sign-off's function group had
+  passed (14 of 14 items), because another sign-off run was on the machine.
 * The whole design's 122,133 synthesized cells are more than the 120,060 of the netlist that did not
   route (run ``lanes_i1``). No layout was run on this netlist.
-* Not run: sign-off, the equivalence check, the bench in Verilator, mutants and coverage, the
-  design review of the changed architecture.
+* Not run: the rest of sign-off, the equivalence check, mutants and coverage, and the design
+  review of the changed architecture.
 * ``CRC_WIDTH`` must not be written while a CRC word is queued or being sent, because the word keeps
   the width it was queued with while the fill forms its value with the new one (Interface
   specification, section Register map).
