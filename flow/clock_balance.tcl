@@ -328,7 +328,10 @@ foreach net [$block getNets] {
     incr rerouted
 }
 global_route -end_incremental -congestion_report_file $reports/[file rootname [file tail $::env(FLOW_BALANCE_DEF)]]_congestion.rpt
-detailed_route -output_drc $reports/[file rootname [file tail $::env(FLOW_BALANCE_DEF)]]_drc.rpt -verbose 1
+set stage [file rootname [file tail $::env(FLOW_BALANCE_DEF)]]
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+source [file join [file dirname [info script]] trunk_repair.tcl]
+repair_trunk $reports/${stage}_trunk_repair.txt $reports/${stage}_drc.rpt
 check_placement -verbose
 
 set channel [open $::balance_report a]

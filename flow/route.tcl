@@ -33,5 +33,9 @@ write_def $results/5_1_global.def
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 close $record
+
+# trunk pieces off the rule
+source [file join [file dirname [info script]] trunk_repair.tcl]
+repair_trunk $reports/route_trunk_repair.txt $reports/route_drc.rpt
 write_def_fixed_trunk $results/5_2_detail.def
 

@@ -1,0 +1,211 @@
+# trunk pieces off the trunk rule
+# The detailed router can leave a trunk net on Metal2 or Metal3 for some microns beside a pin whose via
+# stack meets a neighbour's wide wire, or on a default-width jog where a wide wire changes track.
+source [file join [file dirname [info script]] .. scripts net_shapes.tcl]
+
+# the farthest point of a wire piece from the nearest pin, sampled along the piece
+proc pin_reach {box pins} {
+    lassign $box x0 y0 x1 y1
+    set step [ord::microns_to_dbu 0.5]
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+    set reach 0
+    for {set t 0} {1} {incr t $step} {
+        set t [expr {min($t, $length)}]
+        set x [expr {$horizontal ? $x0 + $t : ($x0 + $x1) / 2}]
+        set y [expr {$horizontal ? ($y0 + $y1) / 2 : $y0 + $t}]
+        set least ""
+        foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            set dx [expr {max(0, max($px0 - $x, $x - $px1))}]
+            set dy [expr {max(0, max($py0 - $y, $y - $py1))}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$least eq "" || $distance < $least} { set least $distance }
+        }
+        set reach [expr {max($reach, $least)}]
+        if {$t >= $length} break
+    }
+    return $reach
+}
+
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc trunk_faults {} {
+    global trunk_width trunk_pin_reach
+    set width [ord::microns_to_dbu $trunk_width]
+    set reach [ord::microns_to_dbu $trunk_pin_reach]
+    set faults {}
+    foreach net [trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins [pin_boxes $net]
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer x0 y0 x1 y1 via
+            if {$via} continue
+            set box [list $x0 $y0 $x1 $y1]
+            set thin [expr {min($x1 - $x0, $y1 - $y0) < $width}]
+            if {$layer in {Metal4 Metal5} && !$thin} continue
+            if {[pin_reach $box $pins] > $reach} { lappend faults [list $net $box $layer] }
+        }
+    }
+    return $faults
+}
+
+# the part of a box that a list of boxes leaves uncovered, as a list of boxes
+proc box_rest {box covers} {
+    set rest [list $box]
+    foreach cover $covers {
+        lassign $cover cx0 cy0 cx1 cy1
+        set next {}
+        foreach piece $rest {
+            lassign $piece x0 y0 x1 y1
+            if {$cx1 <= $x0 || $x1 <= $cx0 || $cy1 <= $y0 || $y1 <= $cy0} {
+                lappend next $piece
+                continue
+            }
+            if {$x0 < $cx0} { lappend next [list $x0 $y0 $cx0 $y1] }
+            if {$cx1 < $x1} { lappend next [list $cx1 $y0 $x1 $y1] }
+            set mx0 [expr {max($x0, $cx0)}]
+            set mx1 [expr {min($x1, $cx1)}]
+            if {$y0 < $cy0} { lappend next [list $mx0 $y0 $mx1 $cy0] }
+            if {$cy1 < $y1} { lappend next [list $mx0 $cy1 $mx1 $y1] }
+        }
+        set rest $next
+    }
+    return $rest
+}
+
+# A narrow piece on Metal4 or Metal5 that lies wholly inside its own net's via pads and full-width metal
+# on that layer is part of a via's landing and adds no narrow metal, as the layout's trunk check counts it.
+proc via_landing {net box layer} {
+    set width [ord::microns_to_dbu $::trunk_width]
+    set covers {}
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape shape_layer x0 y0 x1 y1 via
+        if {$shape_layer ne $layer || [list $x0 $y0 $x1 $y1] eq $box} continue
+        if {$via || min($x1 - $x0, $y1 - $y0) >= $width} { lappend covers [list $x0 $y0 $x1 $y1] }
+    }
+    expr {![llength [box_rest $box $covers]]}
+}
+
+# A wire is written anew without the given pieces, each {layer x0 y0 x1 y1}: the segments that lie inside
+# one, and the vias inside one that join its layer beyond the pins' reach. Every other path keeps its
+# layer, rule, points and vias.
+proc drop_pieces {net pieces} {
+    set reach [ord::microns_to_dbu $::trunk_pin_reach]
+    set pins [pin_boxes $net]
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set path {}
+    while {1} {
+        set code [$decoder next]
+        if {$code == $odb::dbWireDecoder_END_DECODE} break
+        switch -- $code \
+            $odb::dbWireDecoder_PATH {
+                if {[llength $path]} { lappend paths $path }
+                set path [list [list layer [$decoder getLayer] [$decoder getWireType]]]
+            } \
+            $odb::dbWireDecoder_RULE { lappend path [list rule [$decoder getRule]] } \
+            $odb::dbWireDecoder_POINT { lappend path [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend path [list via [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_RECT { lappend path [list rect {*}[$decoder getRect]] } \
+            $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM {} \
+            default { error "trunk repair: the wire of [$net getName] holds a path of kind $code, which is not written anew" }
+    }
+    if {[llength $path]} { lappend paths $path }
+
+    set kept {}
+    foreach path $paths {
+        set points [lmap step $path {expr {[lindex $step 0] eq "point" ? [lrange $step 1 2] : [continue]}}]
+        set layer [[lindex $path 0 1] getName]
+        set vias [lmap step $path {expr {[lindex $step 0] eq "via" ? [lindex $step 1] : [continue]}}]
+        set drop 0
+        foreach piece $pieces {
+            lassign $piece piece_layer x0 y0 x1 y1
+            set inside 1
+            foreach point $points {
+                lassign $point x y
+                if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} { set inside 0 }
+            }
+            if {!$inside} continue
+            if {[llength $vias] == 0 && [llength $points] == 2 && $layer eq $piece_layer} { set drop 1 }
+            foreach via $vias {
+                if {$piece_layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+                lassign [lindex $points end] x y
+                if {[pin_reach [list $x $y $x $y] $pins] > $reach} { set drop 1 }
+            }
+        }
+        if {!$drop} { lappend kept $path }
+    }
+    set dropped [expr {[llength $paths] - [llength $kept]}]
+    if {!$dropped} { return 0 }
+
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path $kept {
+        lassign [lindex $path 0] - layer type
+        set rule ""
+        foreach step $path {
+            if {[lindex $step 0] eq "rule"} { set rule [lindex $step 1] }
+        }
+        if {$rule eq ""} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+        foreach step $path {
+            switch -- [lindex $step 0] {
+                point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
+                via { $encoder addTechVia [lindex $step 1] }
+                rect { $encoder addRect {*}[lrange $step 1 4] }
+            }
+        }
+    }
+    $encoder end
+    return $dropped
+}
+
+# Trunk nets with pieces off the rule lose those pieces and are routed again from the wires that they
+# keep, held to the trunk layers but for the ways into their pins. Whole trunk nets routed again in a full
+# layout went down to Metal2 and Metal3 for hundreds of microns (runs lanes_r8 and trunk_p3), and held
+# to the trunk layers from the first detailed route three of them came out 1.3 to 2.0 mm longer (run
+# trunk_p2).
+proc repair_trunk {report drc_report} {
+    set channel [open $report w]
+    for {set round 1} {$round <= 3} {incr round} {
+        set pieces {}
+        foreach fault [trunk_faults] {
+            lassign $fault net box layer
+            if {$layer in {Metal4 Metal5} && [via_landing $net $box $layer]} continue
+            dict lappend pieces [$net getName] [list $layer {*}$box]
+            puts $channel [format "round %d: %s on %s at (%.2f, %.2f) to (%.2f, %.2f)" $round [$net getName] $layer \
+                {*}[lmap value $box {ord::dbu_to_microns $value}]]
+        }
+        if {![dict size $pieces]} break
+        global_route -start_incremental
+        set dropped 0
+        dict for {name list} $pieces {
+            incr dropped [drop_pieces [[ord::get_db_block] findNet $name] $list]
+        }
+        set ::trunk_repair_nets [dict keys $pieces]
+        if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/trunk_repair.tcl]} {
+            source $::env(FLOW_HOOKS)/trunk_repair.tcl
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc_report -verbose 1
+        puts $channel "round $round: $dropped wire paths taken out of [dict size $pieces] nets and routed again"
+    }
+    set left 0
+    foreach fault [trunk_faults] {
+        lassign $fault net box layer
+        if {$layer in {Metal4 Metal5} && [via_landing $net $box $layer]} continue
+        incr left
+    }
+    puts $channel "pieces off the rule left: $left"
+    close $channel
+}
