@@ -146,7 +146,10 @@ set balance_cells {sg13g2_buf_1 0.105 sg13g2_buf_2 0.112 sg13g2_buf_4 0.120}
 set balance_reach 4.0
 set balance_slots 2
 set balance_slot_cell sg13g2_fill_8
-set balance_setup_margin 0.15
+# A group may come later by the setup slack of the paths that its registers launch, less this margin,
+# which is that of the repair on the routed wires. At 0.15 ns engine 0's group, with 0.162 ns of launch
+# slack, took no chain and stayed 0.1 ns ahead of every other group, which set the skew (run lanes_f3).
+set balance_setup_margin 0.10
 
 # repair on the routed wires
 # the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow
