@@ -3,7 +3,7 @@ Clock trunk record
 
 This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand.
 The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
-buffers and inverters. The ungated regions branch off these nets. The layout holds 22 trunk nets
+buffers and inverters. The ungated regions branch off these nets. The layout holds 23 trunk nets
 to 7 root-driven clock gates. The other 12 gates, the branch gates, take their clock through buffers
 from the output of a root-driven gate. Every net from that output down to the input of the buffer that
 drives a branch gate is branch trunk, held to the rules of the trunk, and must carry the ``clock_trunk``
@@ -108,6 +108,9 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clock_gate_delayed_b0``
      - root
      - 1
+   * - ``clock_gate_delayed_b1``
+     - root
+     - 1
    * - ``clock_gate_trunk_0``
      - root
      - 1
@@ -200,7 +203,7 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
      - 0.49
      - 0.42
    * - Metal5
-     - 5956
+     - 5969
      - 0.40
      - 0.40
      - 0.42
@@ -222,12 +225,12 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 20
-     - 3.24
+     - 26
+     - 3.36
      - not measured
    * - Metal3
-     - 53
-     - 14.85
+     - 54
+     - 15.36
      - not measured
    * - Metal4
      - 3
@@ -235,13 +238,10 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - 0.55
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_clock_0`` (14.8 um), ``clock_gate_delayed_b0`` (10.8 um), ``clock_gate_clock_1`` (15.2 um), ``clock_gate_clock_2`` (8.4 um), ``clock_gate_delayed_12`` (4.2 um), ``clock_gate_clock_3`` (8.4 um), ``clock_gate_delayed_23`` (4.3 um), ``clock_gate_clock_4`` (6.2 um), ``clock_gate_clock_5`` (6.2 um) and ``clock_gate_clock_6`` (6.2 um).
+``clock_gate_delayed_b0`` (5.4 um), ``clock_gate_clock_0`` (18.7 um), ``clock_gate_delayed_b1`` (10.8 um), ``clock_gate_clock_1`` (15.2 um), ``clock_gate_clock_2`` (8.4 um), ``clock_gate_delayed_12`` (4.2 um), ``clock_gate_clock_3`` (8.4 um), ``clock_gate_delayed_23`` (4.3 um), ``clock_gate_clock_4`` (6.2 um), ``clock_gate_clock_5`` (6.2 um) and ``clock_gate_clock_6`` (6.2 um).
 
-Outside the pin access, the trunk has 1 segment off Metal4 and Metal5,
-0 segments under the least width, 0 pairs of nets closer than the
-least spacing and 0 unrouted nets. The first of each kind are:
-
-- ``clknet_0_clk_core`` on Metal3, 12.75 um at (1847.7, 1317.4), reaching 12.69 um from the pins.
+Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
+no metal of another net comes closer than the least spacing.
 
 1 piece under the least width lies wholly inside the metal of the net's vias
 and full-width pieces on its layer and counts as part of a via's landing:
@@ -266,7 +266,7 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - 0.49
      - 0.42
    * - Metal5
-     - 3777
+     - 3782
      - 0.40
      - 0.40
      - 0.45
@@ -284,7 +284,7 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - 2.22
      - not measured
    * - Metal3
-     - 54
+     - 55
      - 4.71
      - not measured
 
@@ -330,8 +330,8 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_13``
      - 2.94
    * - ``gen_engine[2].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b1``
-     - ``clock_gate_delay_b1``
+     - ``clock_gate_delayed_b2``
+     - ``clock_gate_delay_b2``
      - 2.85
    * - ``gen_engine[2].u_engine.u_table_gate.u_cell``
      - ``clock_gate_clock_15``
@@ -342,21 +342,17 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_16``
      - 2.94
    * - ``gen_engine[3].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b2``
-     - ``clock_gate_delay_b2``
-     - 2.38
-   * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
      - ``clock_gate_delayed_b3``
      - ``clock_gate_delay_b3``
+     - 2.38
+   * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
+     - ``clock_gate_delayed_b4``
+     - ``clock_gate_delay_b4``
      - 1.99
 
-Outside the pin access, the branch trunk has 1 segment off Metal4 and
-Metal5, 0 segments under the least width, 0 pairs of nets closer
-than the least spacing and 0 unrouted nets. 0 of the 19 branch
-trunk nets carry no ``clock_trunk`` rule, and 0 of the 12 stubs reach farther than 5.0 um.
-The first of each kind are:
-
-- ``clknet_0__000581_`` on Metal3, 5.91 um at (839.5, 1298.1), reaching 5.95 um from the pins.
+Outside the pin access, every branch trunk segment lies on Metal4 or Metal5 at no less than the least
+width, no metal of another net comes closer than the least spacing, and every branch trunk net carries
+the ``clock_trunk`` rule. Every stub lies within 5.0 um of its ends.
 
 The clock transition check reads the slew at every clock-tree pin, from the clock ports through buffers,
 inverters, muxes and clock gates to the clock pins of the registers, latches and SRAMs, in a session of its
@@ -373,40 +369,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 18115
-     - 0.310
+     - 18117
+     - 0.307
      - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 18115
-     - 0.216
+     - 18117
+     - 0.214
      - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 18115
-     - 0.162
+     - 18117
+     - 0.160
      - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 18115
-     - 0.310
+     - 18117
+     - 0.307
      - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 18115
-     - 0.216
+     - 18117
+     - 0.214
      - ``clkbuf_6_8_0_clk_core/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 18115
-     - 0.162
+     - 18117
+     - 0.160
      - ``clkbuf_6_8_0_clk_core/A``
      - 0
 
-The worst of the 6 readings is 0.310 ns at clkbuf_6_8_0_clk_core/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.307 ns at clkbuf_6_8_0_clk_core/A in func at slow_1p08V_125C, with
 0 readings over the limit.
