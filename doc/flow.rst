@@ -238,9 +238,9 @@ After the detailed route the layout check's extraction (``scripts/extract_layout
 parasitics of ``5_2_detail.def``, and the clock balance stage reads every group's latency range at the
 slow corner from them, without derates, and the setup slack of the paths that each group launches,
 under the derate. It sets each chain so that its group's range is centred on the ungated registers'
-range, unless that would take more than the slack less 0.15 ns (``5_3_balance.txt``). A chain of up to
-three cells is chosen from ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``, with their delays in
-place at the slow corner. A new cell takes the place of an old chain cell, of one of the fill cells
+range, unless that would take more than the slack less 0.10 ns, the setup margin of the repair on the
+routed wires (``5_3_balance.txt``). A chain of up to three cells is chosen from ``sg13g2_buf_1``,
+``sg13g2_buf_2`` and ``sg13g2_buf_4``, with their delays in place at the slow corner. A new cell takes the place of an old chain cell, of one of the fill cells
 left for it, or of a decap cell within 4 um of its gate, so no other cell moves, and a removed cell
 leaves fill cells behind. Only the chains' nets are routed again, with the ``clock_trunk`` rule. A
 second pass on the result, with its own extraction, corrects the delays that the first estimated
@@ -257,6 +257,17 @@ pins of a trunk net lie close together, as those of the clock gates of engines 1
 do, the router joins them on Metal2 and Metal3. The net into each gate's clock pin, from the cell beside
 the gate, keeps the default rule, so that its via stack does not push the trunk's at the neighbouring
 input pin aside.
+
+The detailed router can still reach a trunk buffer's input pin along Metal3 from a Metal4 wire some
+microns away, since the rule holds only Metal4 and Metal5, and did so for 12.75 um beside the input pin
+of ``clkbuf_1_0_0_clk_core`` (run ``lanes_f3``). The route stage and each clock balance pass therefore
+end with a trunk repair (``flow/trunk_repair.tcl``). Every trunk piece off Metal4 and Metal5 or under
+the rule's width beyond 5 um of its pins is taken out of its net's wire, with the vias inside it that
+join its layer beyond that reach, and the router joins what is left again, held to Metal4 and Metal5
+but for the ways into the pins (``route_trunk_repair.txt``, ``5_3_balance_trunk_repair.txt``). A narrow
+piece that lies wholly inside its net's own via landing is left, as the trunk check counts it. Routed
+again whole, the two faulty nets of ``lanes_f3`` went down to Metal2 and Metal3 for 385 um in all (run
+``trunk_p3``).
 
 The stages after the detailed route write the trunk's wires FIXED (``write_def_fixed_trunk`` in
 ``flow/read.tcl``), since the router reroutes existing nets around the nets that it routes again, and
