@@ -801,7 +801,8 @@ output pin, so that the nets between them stay within a pin's reach.
 After detailed routing a stage of its own reads each group's latency range at the slow corner,
 without derates, from the parasitics that the layout check extracts, and sets every chain so that
 its group's range is centred on the ungated registers' range. A group comes later by no more than the
-setup slack of the paths that it launches allows, less 0.15 ns, read under the derate. The stage runs
+setup slack of the paths that it launches allows, less 0.10 ns, read under the derate, which is the
+setup margin to which the final stage repairs the routed wires. The stage runs
 twice, the second pass correcting the delays that the first estimated. Its chains are built of
 ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4`` (0.105 to 0.120 ns each in place at the slow
 corner). A new cell takes the place of an old chain cell, of a fill cell left for it, or of a decap
@@ -809,14 +810,19 @@ cell within 4 um of its gate, so no other cell moves, and only the chains' nets 
 
 The ungated registers alone spread over 0.29 ns at the slow corner in release 1.3, so the skew can't
 fall below that figure without rebuilding the ungated tree. In release 1.6 the layout figures check
-reads 0.368 ns over every clock pin (run ``checks_f3``).
+read 0.368 ns over every clock pin (run ``checks_f3``), with engine 0's group 0.1 ns ahead of every
+other because a margin of 0.15 ns left its chain no room. With the margin at 0.10 ns the group takes a
+chain and the check reads 0.268 ns (run ``checks_h4``).
 
 The detailed router reroutes existing nets around the wires of the nets that a later stage routes
 again, and in release 1.6's first layouts it moved a trunk net whose pins had not changed onto Metal3
 for 15 um. The stages after the detailed route therefore write the trunk's wires FIXED, which the
-router keeps. The final stage can still make fixes that a sign-off run asks for, clock sinks that take
-a buffer of their own and nets routed again whole, each listed with its reason in the flow's settings;
-release 1.6 needs none.
+router keeps. Before that, the route stage and each balance pass take every trunk piece off the rule
+beyond a pin's reach out of its net's wire and route only the missing join again, held to Metal4 and
+Metal5 but for the ways into the pins. This mends a trunk buffer's input pin that the router had
+reached along Metal3 from a Metal4 wire some microns away (run ``lanes_h1``). The final stage can
+still make fixes that a sign-off run asks for, clock sinks that take a buffer of their own and nets
+routed again whole, each listed with its reason in the flow's settings; release 1.6 needs none.
 
 Power and clock gating
 ----------------------
