@@ -137,3 +137,16 @@ checks_f3,2026-12-27,project checks on lanes_f3 (clock trunk failed on 2 Metal3 
 signoff_1_6,2026-12-28,make signoff from a clean checkout of a123c5c on lanes_f3 (DEF rebuilt byte for byte; SIGNOFF FAIL with 28 passed and record failed on power 59.849 against 58.163 mW and 627 excepted endpoints against 626; project checks passed but the clock trunk check; capture-cycle equivalence proved),sign-off,0.108,0.000,0.088,0,0,1901838,133869,release_1_6.rst
 ci_1_6,2026-12-28,continuous integration from a clean checkout of 86643d1 with an empty home folder beside the sign-off run (1590 s; DEF rebuilt byte for byte; the unpaired list's bad input failed on release 1.5's count and passed with 633a2d5 with the eight stages behind it),,,,,,,,,release_1_6.rst
 signoff_1_6r,2026-12-28,sign-off of the same clean build with --record (SIGNOFF PASS with 28 passed; record written and not compared; DRC 0; LVS passed),sign-off,0.108,0.000,0.088,0,0,1901838,133869,release_1_6.rst
+trunk_p1,2026-12-28,route stage of lanes_f3 with the trunk nets routed first by the detailed router (the same 2 trunk pieces on Metal3),,,,,,0,,,clock_trunk_fix.rst
+trunk_p2,2026-12-28,route stage of lanes_f3 with the trunk nets held to Metal4 and Metal5 before the detailed route (no piece on Metal3; a default-width Metal5 jog of 4.6 um on clock_gate_branch_6; 3 trunk nets 1276 to 1997 um longer),,,,,,0,,,clock_trunk_fix.rst
+trunk_p3,2026-12-28,route stage of lanes_f3 with the wires of the 2 faulty trunk nets taken out after the detailed route and routed again first without timing (52 trunk pieces on Metal2 and Metal3),,,,,,0,,,clock_trunk_fix.rst
+trunk_p4,2026-12-28,route stage of lanes_f3 with the detailed route run without timing (the same 2 trunk pieces on Metal3),,,,,,0,,,clock_trunk_fix.rst
+trunk_p5,2026-12-28,detailed route of lanes_f3 with the 2 Metal3 trunk pieces and the vias at their far ends taken out and the 2 nets held to Metal4 and Metal5 and routed again (no piece off the rule; 5 signal nets moved),,,,,,0,,,clock_trunk_fix.rst
+trunk_p6,2026-12-28,as trunk_p5 without the layer hold (the same 2 trunk pieces on Metal3 again),,,,,,0,,,clock_trunk_fix.rst
+lanes_h1,2026-12-28,flow to GDS from the route stage of lanes_f3 with the trunk repair (DEF MD5 5ec4d16e; trunk pieces off the rule mended in the route stage),flow (corner parasitics),-0.011,-0.011,0.098,0,0,1901836,,clock_trunk_fix.rst
+lanes_h2,2026-12-28,balance and final stages on the detailed route of lanes_f3 with the trunk repair and a balance margin of 0.10 ns (DEF MD5 bde0c41b; both trunk pieces mended in the first balance pass; balance skew 0.272 ns; the layout was rebuilt over before its checks ran),flow (corner parasitics),0.003,0.000,0.106,0,0,,,clock_trunk_fix.rst
+lanes_h3,2026-12-28,balance and final stages on the detailed route of lanes_h1 with a balance margin of 0.10 ns (DEF MD5 32aa513b; the same DEF from the route stage at 8 threads),flow (corner parasitics),0.018,0.000,0.103,0,0,1901250,,clock_trunk_fix.rst
+checks_h1,2026-12-28,project checks clock transition and layout figures and clock trunk on lanes_h1 (trunk passed; skew 0.365 ns; clock transition 0.311 ns),,,,,,,,,clock_trunk_fix.rst
+checks_h3,2026-12-28,project checks clock transition and layout figures and clock trunk on lanes_h3 (trunk passed; skew 0.268 ns; clock transition 0.307 ns),,,,,,,,,clock_trunk_fix.rst
+lanes_h4,2026-12-28,flow to GDS from the route stage at commit 737a900 at 4 threads (DEF MD5 32aa513b as in lanes_h3),flow (corner parasitics),0.018,0.000,0.103,0,0,1901250,,clock_trunk_fix.rst
+checks_h4,2026-12-28,project checks clock transition and layout figures and clock trunk on lanes_h4 (all passed; trunk record written anew; skew 0.268 ns; clock transition 0.307 ns),,,,,,,,,clock_trunk_fix.rst
