@@ -158,12 +158,22 @@ balance with the new margin, the repair then mending both pieces in the first ba
 rebuilt over by a make call at 8 threads from the route stage, which gave ``lanes_h3``'s DEF byte for
 byte, so the project's checks were not run on it. Run ``lanes_h4``, ``make gds`` from the route stage
 at commit ``737a900`` and 4 threads, gave the same DEF again, and the trunk check wrote the Clock trunk
-record anew from it (run ``checks_h4``).
+record anew from it (run ``checks_h4``). On that layout the route check, on its own extraction, reads:
+
+.. code-block:: text
+
+   PASS setup_func_slow: worst 0.085 ns at u_lane_crossbar.lane_vernier[18]$_SDFF_PP0_/D, total 0.000 ns
+   PASS hold_func_slow: worst 0.260 ns at u_host.u_registers.lane_word_q[7]$_DFFE_PP_/SCD, total 0.000 ns
+   PASS hold_func_fast: worst 0.090 ns at gen_engine[0].u_engine.u_response_monitor.capture_count[14]$_SDFFE_PP0P_/SCD, total 0.000 ns
+   PASS router_drc: 0 violations in build/flow/reports/route_drc.rpt
+
+and the spare cell check passes as well.
 
 Not checked
 -----------
 
-Sign-off was not run on ``lanes_h3``, so its sign-off slack and skew are not known. The repair was run
+Sign-off was not run on ``lanes_h3`` or ``lanes_h4``, so their sign-off slack and skew are not known,
+and the scan shift check and the hand-off views were not made from them. The repair was run
 on this netlist alone, and not on the netlist with the larger field expander. Without its layout tool
 hook the repair routes the joins on any layer (run ``trunk_p6``), and the trunk record and the trunk
 check then list what is left.
