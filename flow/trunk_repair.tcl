@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. scripts net_shapes.tcl]
 
 # the farthest point of a wire piece from the nearest pin, sampled along the piece
 proc pin_reach {box pins} {
+    if {![llength $pins]} { return Inf }
     lassign $box x0 y0 x1 y1
     set step [ord::microns_to_dbu 0.5]
     set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
@@ -96,38 +97,52 @@ proc via_landing {net box layer} {
 }
 
 # A wire is written anew without the given pieces, each {layer x0 y0 x1 y1}: the segments that lie inside
-# one, and the vias inside one that join its layer beyond the pins' reach. Every other path keeps its
-# layer, rule, points and vias.
+# one, and the vias inside one that join its layer beyond the pins' reach. Every other segment, via and
+# patch keeps its layer, rule and points, each written as a path of its own, as the router writes them.
 proc drop_pieces {net pieces} {
     set reach [ord::microns_to_dbu $::trunk_pin_reach]
     set pins [pin_boxes $net]
     set wire [$net getWire]
+
+    # the wire's shapes, each {kind layer type rule points extra}
+    set shapes {}
+    set places {}
+    set here {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    set paths {}
-    set path {}
     while {1} {
         set code [$decoder next]
         if {$code == $odb::dbWireDecoder_END_DECODE} break
         switch -- $code \
-            $odb::dbWireDecoder_PATH {
-                if {[llength $path]} { lappend paths $path }
-                set path [list [list layer [$decoder getLayer] [$decoder getWireType]]]
+            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION {
+                set layer [$decoder getLayer]
+                set type [$decoder getWireType]
+                set rule ""
+                set here [expr {$code == $odb::dbWireDecoder_JUNCTION ? [dict get $places [$decoder getJunctionValue]] : {}}]
             } \
-            $odb::dbWireDecoder_RULE { lappend path [list rule [$decoder getRule]] } \
-            $odb::dbWireDecoder_POINT { lappend path [list point {*}[$decoder getPoint]] } \
-            $odb::dbWireDecoder_TECH_VIA { lappend path [list via [$decoder getTechVia]] } \
-            $odb::dbWireDecoder_RECT { lappend path [list rect {*}[$decoder getRect]] } \
+            $odb::dbWireDecoder_RULE { set rule [$decoder getRule] } \
+            $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                set point [expr {$code == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+                if {[llength $here] && [lrange $here 0 1] ne [lrange $point 0 1]} {
+                    lappend shapes [list segment $layer $type $rule [list $here $point] {}]
+                }
+                set here $point
+            } \
+            $odb::dbWireDecoder_TECH_VIA - $odb::dbWireDecoder_VIA {
+                set via [expr {$code == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                lappend shapes [list [expr {$code == $odb::dbWireDecoder_TECH_VIA ? "via" : "block_via"}] $layer $type $rule [list $here] $via]
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+                if {$rule ne ""} { set rule [[$rule getNonDefaultRule] getLayerRule $layer] }
+            } \
+            $odb::dbWireDecoder_RECT { lappend shapes [list rect $layer $type $rule [list $here] [$decoder getRect]] } \
             $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM {} \
             default { error "trunk repair: the wire of [$net getName] holds a path of kind $code, which is not written anew" }
+        if {[llength $here]} { dict set places [$decoder getJunctionId] [lrange $here 0 1] }
     }
-    if {[llength $path]} { lappend paths $path }
 
     set kept {}
-    foreach path $paths {
-        set points [lmap step $path {expr {[lindex $step 0] eq "point" ? [lrange $step 1 2] : [continue]}}]
-        set layer [[lindex $path 0 1] getName]
-        set vias [lmap step $path {expr {[lindex $step 0] eq "via" ? [lindex $step 1] : [continue]}}]
+    foreach shape $shapes {
+        lassign $shape kind layer type rule points extra
         set drop 0
         foreach piece $pieces {
             lassign $piece piece_layer x0 y0 x1 y1
@@ -137,33 +152,27 @@ proc drop_pieces {net pieces} {
                 if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} { set inside 0 }
             }
             if {!$inside} continue
-            if {[llength $vias] == 0 && [llength $points] == 2 && $layer eq $piece_layer} { set drop 1 }
-            foreach via $vias {
-                if {$piece_layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
-                lassign [lindex $points end] x y
+            if {$kind eq "segment" && [$layer getName] eq $piece_layer} { set drop 1 }
+            if {$kind in {via block_via} && $piece_layer in [list [[$extra getBottomLayer] getName] [[$extra getTopLayer] getName]]} {
+                lassign [lindex $points 0] x y
                 if {[pin_reach [list $x $y $x $y] $pins] > $reach} { set drop 1 }
             }
         }
-        if {!$drop} { lappend kept $path }
+        if {!$drop} { lappend kept $shape }
     }
-    set dropped [expr {[llength $paths] - [llength $kept]}]
+    set dropped [expr {[llength $shapes] - [llength $kept]}]
     if {!$dropped} { return 0 }
 
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
-    foreach path $kept {
-        lassign [lindex $path 0] - layer type
-        set rule ""
-        foreach step $path {
-            if {[lindex $step 0] eq "rule"} { set rule [lindex $step 1] }
-        }
-        if {$rule eq ""} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
-        foreach step $path {
-            switch -- [lindex $step 0] {
-                point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
-                via { $encoder addTechVia [lindex $step 1] }
-                rect { $encoder addRect {*}[lrange $step 1 4] }
-            }
+    foreach shape $kept {
+        lassign $shape kind layer type rule points extra
+        if {$rule eq "" || $rule eq "NULL"} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+        foreach point $points { $encoder addPoint {*}$point }
+        switch -- $kind {
+            via { $encoder addTechVia $extra }
+            block_via { $encoder addVia $extra }
+            rect { $encoder addRect {*}$extra }
         }
     }
     $encoder end
