@@ -167,7 +167,8 @@ record anew from it (run ``checks_h4``). On that layout the route check, on its 
    PASS hold_func_fast: worst 0.090 ns at gen_engine[0].u_engine.u_response_monitor.capture_count[14]$_SDFFE_PP0P_/SCD, total 0.000 ns
    PASS router_drc: 0 violations in build/flow/reports/route_drc.rpt
 
-and the spare cell check passes as well.
+and the spare cell check passes as well. Run ``lanes_h5``, from the route stage at commit ``7e82ea5``,
+where the repair reads a wire shape by shape, gave the same DEF once more.
 
 Not checked
 -----------
