@@ -62,8 +62,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=turnaround,rx_crc,crc_write,crc_start,short_words,short_crc,crc_span",
-      "+test=lines,word_entry,drive_chunk,chunk_packing",
+      "+test=turnaround,rx_crc,crc_write,crc_start",
+      "+test=lines",
       "+test=sequencer,lane_timing,payload_take0,payload_take1,payload_resend,payload_release,code_payload",
       "+test=axi",
       "+test=retry",

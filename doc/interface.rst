@@ -390,7 +390,7 @@ Fields that an operation does not use are ignored.
    * - 4
      - ``CRC``
      - Queues the transmit CRC value, ``CRC_WIDTH`` bits, most significant bit first, after
-       the XOR with ``CRC_XOR``. The word takes ``CRC_WIDTH`` as it is when the word executes.
+       the XOR with ``CRC_XOR``.
    * - 5
      - ``CRC_INIT``
      - Queues a reset of the transmit CRC to ``CRC_INIT``. Fields queued before it are
@@ -494,11 +494,10 @@ Fields that an operation does not use are ignored.
      - never
 
 Stream words (``FIELD``, ``PAYLOAD``, ``CRC``, ``CRC_INIT``, ``DRIVE``) go through a
-command buffer of four words in order. A word stays in the buffer until its first bit is
-dealt into a chunk (below), and a ``DRIVE`` until the cycle that it takes for itself. A stream
-word stalls the sequencer while four words are in the buffer. When the buffer and the field
-expander are empty, a ``FIELD`` word that executes in cycle ``c`` has its first bit at
-``lane_data`` in cycle ``c + 3`` (field register, encoder register, lane output register).
+four-entry command buffer in order. A stream word stalls the sequencer while the buffer
+is full. When the buffer and the field expander are empty, a ``FIELD`` word that executes
+in cycle ``c`` has its first bit at ``lane_data`` in cycle ``c + 3`` (field register,
+encoder register, lane output register).
 
 Payload reads
    An engine reads the payload words of its current frame from the payload store into a
@@ -535,17 +534,14 @@ Bit stream and line codes
    * 8b/10b: the stream is encoded byte by byte (IEEE 802.3 clause 36 code groups, the
      running disparity starting negative after start or reset of the engine and carried over
      frames), and the ten code bits ``abcdeifghj`` are dealt over the lanes, ``a`` first.
-     Fields must then be whole bytes, and ``CRC_WIDTH`` 8, 16, 24 or 32. Bit stuffing does not
-     apply.
+     Fields must then be whole bytes. Bit stuffing does not apply.
 
    The stream is dealt in chunks of ``W`` bits, one chunk a cycle. A chunk takes its bits
-   from as many stream words as it needs, in stream order: the rest of the word being sent,
-   then the queued words, and the word that executes in the same cycle last. Words shorter
-   than ``W`` bits therefore share a chunk with the words around them. A chunk holds fewer
-   than ``W`` bits only where the stream runs out, which is when no further word is queued or
-   executes, when the next bits are those of a payload word not yet read, or before a
-   ``DRIVE``. Apart from the cycle of a ``DRIVE``, a lane shows no idle cycle between words
-   that are queued in time.
+   from up to two stream words, so the last bits of one word and the first bits of the next
+   are sent in the same cycle, and a lane shows no idle cycle between words that are both
+   queued. A lane can idle between queued words only after a word that begins and ends
+   inside one chunk, which needs a word shorter than ``W`` bits, or in the cycle of a
+   ``DRIVE``.
 
    After ``LINE.width`` changes while the engine runs, the lane that takes the next bit is free.
 
@@ -575,8 +571,7 @@ Transmit CRC
    ``crc = (crc << 1) ^ (POLY if (crc_msb ^ bit) else 0)``, kept to ``CRC_WIDTH`` bits.
    Stuffed bits and 8b/10b coding are not part of the CRC, which covers the stream before
    line coding. A ``CRC`` word sends the CRC of every included bit ahead of it in the
-   stream, those earlier in its own chunk as well, and a ``CRC_INIT`` restarts the value
-   at the position of the next stream word, also inside a chunk.
+   stream, those of the word before it in its own chunk as well.
 
 Response monitor
    ``ARM`` clears the ACK, NAK, ERROR, TIMEOUT and MATCH flags and starts a window whose
@@ -887,9 +882,7 @@ Access rules
      takes effect when its high half (+4) is written. It writes the low half from the last
      write to +0 of any microcode word, held in one staging register.
    * Configuration registers of a running engine may be written. The new value is used
-     within three cycles of the write, also in the middle of a frame. ``CRC_WIDTH`` must not
-     be written while a ``CRC`` word is queued or being sent, because the word keeps the width
-     it was queued with while its value is formed with the new one.
+     within three cycles of the write, also in the middle of a frame.
    * A write to an engine's ``STATUS`` with ``s_axi_wstrb[1]`` = 1 and ``s_axi_wdata[10]`` = 1
      clears the engine's ``CAPTURE_LOST`` and is answered OKAY if the engine runs (its
      ``ENGINE_RUN`` bit is 1) in the core cycle in which the write is performed. If the engine

@@ -106,7 +106,6 @@ module engine #(
   logic field_valid;
   logic field_drive;
   logic [7:0] field_bits;
-  logic [7:0] field_code_bits;
   logic [3:0] field_count;
   logic [7:0] field_raw;
   logic field_control;
@@ -270,7 +269,6 @@ module engine #(
     .field_valid(field_valid),
     .field_drive(field_drive),
     .field_bits(field_bits),
-    .field_code_bits(field_code_bits),
     .field_count(field_count),
     .field_raw(field_raw),
     .field_control(field_control),
@@ -289,7 +287,6 @@ module engine #(
     .field_valid(field_valid),
     .field_drive(field_drive),
     .field_bits(field_bits),
-    .field_code_bits(field_code_bits),
     .field_count(field_count),
     .field_raw(field_raw),
     .field_control(field_control),

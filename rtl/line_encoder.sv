@@ -13,7 +13,6 @@ module line_encoder
   input  logic field_valid,
   input  logic field_drive,
   input  logic [7:0] field_bits,
-  input  logic [7:0] field_code_bits,
   input  logic [3:0] field_count,
   input  logic [7:0] field_raw,
   input  logic field_control,
@@ -102,7 +101,7 @@ module line_encoder
 
   // 8b/10b gearbox: code groups queue here and leave W bits a cycle
   encoder_8b10b u_encoder (
-    .data(field_code_bits),
+    .data(field_bits),
     .control(field_control),
     .disparity(disparity),
     .code(code_group),

@@ -6,7 +6,9 @@ so a word shorter than ``W`` that begins and ends inside a chunk ends it, and th
 ``make bench-chunks`` fail. The structure of this record packs short words into one command
 buffer entry as they arrive, builds each chunk from the current word and at most two entries (or
 the word that executes in the same cycle), and fills the CRC words in after the field register
-from per-bit flags. The section Field expander, written for the Design plan, describes it.
+from per-bit flags. Its description, written for the Design plan, is ``doc/chunk_notes.rst`` at commit
+``7e84654``. The structure is not in the release (section Layout below), and the release keeps the
+chunk logic of release 1.6.
 
 Bench
 -----
@@ -131,6 +133,23 @@ with no transmit CRC at all and only the data and raw flags through the packing 
 sources, against 61,043 um2 for release 1.6 with its CRC and 46,446 um2 without it. The packing
 and the three sources alone therefore take most of the budget before any CRC word is placed.
 
+Layout
+------
+
+Run ``lanes_e1`` is the flow on commit ``7e84654`` in the fixed outline, with the 159 spare groups
+that the spare rule gives for this netlist (148 in the settings). The floorplan reads an effective
+utilization of 71.2% (release 1.6: 66.72%, the specification's target 62%), and the detailed
+placement stops on its legality check, with the padding of spare group 50 failing among others::
+
+    [WARNING DPL-0011] Padding check failed (3).
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The earlier design of the same behaviour overflowed the global routes at 70.36% (run ``lanes_i1``).
+The die is at the specification's die area goal of 4,511,000 um2, fixed at the RTL freeze, and the
+core would need about 4.84 mm2 (a die of about 5.1 mm2) to hold this netlist at 62%. The structure
+therefore stays in the history, and the release keeps release 1.6's chunk logic, in which the six
+runs of ``make bench-chunks`` fail as a listed miss.
+
 Misses and what was not run
 ---------------------------
 
@@ -143,7 +162,7 @@ Misses and what was not run
 * The bench in Verilator was stopped after the design check of sign-off's function group had
   passed (14 of 14 items), because another sign-off run was on the machine.
 * The whole design's 122,133 synthesized cells are more than the 120,060 of the netlist that did not
-  route (run ``lanes_i1``). No layout was run on this netlist.
+  route (run ``lanes_i1``). Its one layout run stopped in the placement (section Layout).
 * Not run: the rest of sign-off, the equivalence check, mutants and coverage, and the design
   review of the changed architecture.
 * ``CRC_WIDTH`` must not be written while a CRC word is queued or being sent, because the word keeps

@@ -152,3 +152,4 @@ checks_h3,2026-12-28,project checks clock transition and layout figures and cloc
 lanes_h4,2026-12-28,flow to GDS from the route stage at commit 737a900 at 4 threads (DEF MD5 32aa513b as in lanes_h3),flow (corner parasitics),0.018,0.000,0.103,0,0,1901250,,clock_trunk_fix.rst
 checks_h4,2026-12-28,project checks clock transition and layout figures and clock trunk and route and spare cells on lanes_h4 (all passed; trunk record written anew; skew 0.268 ns; clock transition 0.307 ns; route check setup +0.085 ns and hold +0.090 ns at the fast corner),project checks (layout extraction),0.085,0.000,0.090,,0,1901250,,clock_trunk_fix.rst
 lanes_h5,2026-12-28,flow to GDS from the route stage at commit 7e82ea5 at 4 threads with the trunk repair reading wires shape by shape (DEF MD5 32aa513b as in lanes_h3 and lanes_h4),flow (corner parasitics),0.018,0.000,0.103,0,0,1901250,,clock_trunk_fix.rst
+lanes_e1,2026-12-28,flow on the packed chunk over every queued word (commit 7e84654) in the fixed outline with 159 spare groups (effective utilization 71.2% at the floorplan; detailed placement stopped on its legality check at the spare groups' padding),,,,,,,,,chunk_packing.rst
