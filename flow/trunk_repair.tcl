@@ -63,22 +63,7 @@ proc trunk_faults {} {
 proc box_rest {box covers} {
     set rest [list $box]
     foreach cover $covers {
-        lassign $cover cx0 cy0 cx1 cy1
-        set next {}
-        foreach piece $rest {
-            lassign $piece x0 y0 x1 y1
-            if {$cx1 <= $x0 || $x1 <= $cx0 || $cy1 <= $y0 || $y1 <= $cy0} {
-                lappend next $piece
-                continue
-            }
-            if {$x0 < $cx0} { lappend next [list $x0 $y0 $cx0 $y1] }
-            if {$cx1 < $x1} { lappend next [list $cx1 $y0 $x1 $y1] }
-            set mx0 [expr {max($x0, $cx0)}]
-            set mx1 [expr {min($x1, $cx1)}]
-            if {$y0 < $cy0} { lappend next [list $mx0 $y0 $mx1 $cy0] }
-            if {$cy1 < $y1} { lappend next [list $mx0 $cy1 $mx1 $y1] }
-        }
-        set rest $next
+        set rest [subtract_box $rest $cover]
     }
     return $rest
 }

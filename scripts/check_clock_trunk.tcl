@@ -157,24 +157,6 @@ proc pin_reach {shape pins} {
 # A piece under the width whose metal lies wholly inside the same net's via metal and full-width
 # pieces on its layer adds no narrow metal. The router leaves such pieces where a wide wire starts a
 # hair past the via that it leaves from, and they count as part of the via's landing.
-proc subtract_box {boxes cover} {
-    lassign $cover cx0 cy0 cx1 cy1
-    set left {}
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
-            lappend left $box
-            continue
-        }
-        if {$x0 < $cx0} { lappend left [list $x0 $y0 $cx0 $y1] }
-        if {$cx1 < $x1} { lappend left [list $cx1 $y0 $x1 $y1] }
-        set mx0 [expr {max($x0, $cx0)}]
-        set mx1 [expr {min($x1, $cx1)}]
-        if {$y0 < $cy0} { lappend left [list $mx0 $y0 $mx1 $cy0] }
-        if {$cy1 < $y1} { lappend left [list $mx0 $cy1 $mx1 $y1] }
-    }
-    return $left
-}
 proc inside_landing {shape shapes} {
     global least_width
     lassign $shape layer_name x0 y0 x1 y1
