@@ -740,16 +740,19 @@ on the final layout, and ``make signoff`` fails where a pin is over.
    :header-rows: 1
 
    * - Figure
+     - Release 1.7 (run ``signoff_1_7``)
      - Release 1.6 (runs ``signoff_1_6`` and ``checks_f3``)
      - Release 1.3 (run ``signoff_1_3``)
      - Release 1.2 (run ``signoff_1_2``)
      - Release 1.0 (run ``route_q``)
    * - ``clk_core`` insertion delay and skew at sign-off
+     - 2.31 ns and 0.313 ns
      - 2.30 ns and 0.378 ns
      - 2.18 ns and 0.324 ns
      - 2.26 ns and 0.318 ns
      - 2.26 ns and 0.291 ns
    * - Skew by the layout figures check
+     - 0.268 ns
      - 0.368 ns
      - 0.316 ns
      - 0.361 ns
@@ -758,13 +761,16 @@ on the final layout, and ``make signoff`` fails where a pin is over.
      - 7 and 12
      - 7 and 12
      - 7 and 12
+     - 7 and 12
      - 4 and 0
    * - Worst clock transition, slow, typical and fast corners
+     - 0.307, 0.214 and 0.160 ns
      - 0.310, 0.216 and 0.162 ns
      - 0.290, 0.245 and 0.212 ns
      - 0.364, 0.302 and 0.258 ns
      - 0.306, 0.200 and 0.140 ns
    * - Trunk on Metal4 and Metal5 at 0.40 um, root and branch
+     - 2,682 and 5,969 um, 4,726 and 3,782 um
      - 2,682 and 5,956 um, 4,726 and 3,777 um
      - 4,312 and 5,875 um, 4,494 and 3,429 um
      - 2,939 um and 3,878 um, none
@@ -822,7 +828,7 @@ beyond a pin's reach out of its net's wire and route only the missing join again
 Metal5 but for the ways into the pins. This mends a trunk buffer's input pin that the router had
 reached along Metal3 from a Metal4 wire some microns away (run ``lanes_h1``). The final stage can
 still make fixes that a sign-off run asks for, clock sinks that take a buffer of their own and nets
-routed again whole, each listed with its reason in the flow's settings; release 1.6 needs none.
+routed again whole, each listed with its reason in the flow's settings; releases 1.6 and 1.7 need none.
 
 Power and clock gating
 ----------------------
@@ -1400,3 +1406,14 @@ goal. The design stays in the history (commits ``cd8c25f`` and ``48bcbec``), and
 that need it stay in as listed misses.
 
 Release 1.6 is laid out anew by the whole flow in the same outline, pins and pin order.
+
+Release 1.7 has release 1.6's RTL. A second design of the chunk over as many stream words as it
+takes packed short words into one command buffer entry as they arrive, took each chunk from the
+current word and at most two entries, and filled the CRC words in after the field register from
+per-bit flags (commits ``11a9ce1`` to ``7e84654``, and the run record of the packed chunk). It passed every
+bench run, the six chunk runs among them, but synthesized it grew each engine by 45,186 um2, most of it
+in the CRC fill (about 29,700 um2 in the expander alone against 14,600 um2 for release 1.6's CRC) and
+in the per-bit flags that pass through the packing, the chunk's sources and the current word
+register. In the fixed outline its floorplan read 71.2%, and the detailed placement did not legalize
+(run ``lanes_e1``). It stays in the history, and release 1.7 is laid out anew by the whole flow in the
+same outline, pins and pin order, with the trunk repair and the balance margin of section Clock tree.

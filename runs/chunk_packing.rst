@@ -6,8 +6,8 @@ so a word shorter than ``W`` that begins and ends inside a chunk ends it, and th
 ``make bench-chunks`` fail. The structure of this record packs short words into one command
 buffer entry as they arrive, builds each chunk from the current word and at most two entries (or
 the word that executes in the same cycle), and fills the CRC words in after the field register
-from per-bit flags. Its description, written for the Design plan, is ``doc/chunk_notes.rst`` at commit
-``7e84654``. The structure is not in the release (section Layout below), and the release keeps the
+from per-bit flags. Its description, a section Field expander written for the Design plan, stands in
+the documents of commit ``7e84654``. The structure is not in the release (section Layout below), and the release keeps the
 chunk logic of release 1.6.
 
 Bench

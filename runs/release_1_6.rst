@@ -236,6 +236,11 @@ Every other check passed, DRC with 0 violations and LVS among them. A second run
      - 133,869 (98,472)
      - 131,576 (97,270)
 
+A later ``make signoff`` from a clean checkout of ``3628ba5``, with the renewed record (run
+``signoff_1_6c``), rebuilt the DEF byte for byte once more and gave SIGNOFF PASS with 29 passed, the
+record among them, and DRC 0 after 4,878 s. Of the project's checks in the same run only the clock trunk
+check failed, on the two pieces above.
+
 Project checks
 --------------
 

@@ -153,3 +153,9 @@ lanes_h4,2026-12-28,flow to GDS from the route stage at commit 737a900 at 4 thre
 checks_h4,2026-12-28,project checks clock transition and layout figures and clock trunk and route and spare cells on lanes_h4 (all passed; trunk record written anew; skew 0.268 ns; clock transition 0.307 ns; route check setup +0.085 ns and hold +0.090 ns at the fast corner),project checks (layout extraction),0.085,0.000,0.090,,0,1901250,,clock_trunk_fix.rst
 lanes_h5,2026-12-28,flow to GDS from the route stage at commit 7e82ea5 at 4 threads with the trunk repair reading wires shape by shape (DEF MD5 32aa513b as in lanes_h3 and lanes_h4),flow (corner parasitics),0.018,0.000,0.103,0,0,1901250,,clock_trunk_fix.rst
 lanes_e1,2026-12-28,flow on the packed chunk over every queued word (commit 7e84654) in the fixed outline with 159 spare groups (effective utilization 71.2% at the floorplan; detailed placement stopped on its legality check at the spare groups' padding),,,,,,,,,chunk_packing.rst
+signoff_1_6c,2026-12-28,make signoff from a clean checkout of 3628ba5 with the renewed record on lanes_f3 (DEF rebuilt byte for byte; SIGNOFF PASS with 29 passed; DRC 0; project checks passed but the clock trunk check on the 2 Metal3 pieces; capture-cycle equivalence proved),sign-off,0.108,0.000,0.088,0,0,1901838,133869,release_1_6.rst
+record_1_7,2026-12-28,flow from synthesis at 8 threads at fb5fcc4's code (DEF MD5 32aa513b as in lanes_h3) and sign-off groups of the layout and timing with --record (12 passed; setup +0.085 ns; hold +0.090 ns; power 59.84 mW),sign-off,0.085,0.000,0.090,0,0,1901250,,release_1_7.rst
+ci_1_7,2026-12-28,continuous integration from a clean checkout of fb5fcc4 with an empty home folder beside the sign-off run (every stage passed in 1672 s; DEF rebuilt byte for byte as 32aa513b),,,,,,,,,release_1_7.rst
+lanes_h6,2026-12-28,flow from synthesis at 8 threads with the shared synthesis and box subtraction scripts (commit e777e95; netlist MD5 049523a8 and DEF MD5 32aa513b as before; trunk check passed and its record unchanged),flow (corner parasitics),0.018,0.000,0.103,0,0,1901250,,release_1_7.rst
+ci_1_7b,2026-12-28,continuous integration from a clean checkout of e777e95 with an empty home folder beside the sign-off run (every stage passed in 1240 s; DEF rebuilt byte for byte as 32aa513b),,,,,,,,,release_1_7.rst
+signoff_1_7,2026-12-28,make signoff from a clean checkout of fb5fcc4 (DEF of lanes_h3 rebuilt byte for byte as 32aa513b; SIGNOFF PASS with 29 passed and the record among them; DRC 0; LVS passed; every project check passed with the clock trunk check among them; capture-cycle equivalence proved; make exited 0),sign-off,0.085,0.000,0.090,0,0,1901250,133882,release_1_7.rst

@@ -15,14 +15,78 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.6 layout (run `lanes_f3`). Cells of engines 0 to 3 are green, yellow, cyan and
+The picture shows the release 1.7 layout (run `lanes_h3`). Cells of engines 0 to 3 are green, yellow, cyan and
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
 drives only output ports are black, and the `clk_core` trunk is white. Each of the 148 spare cell groups
 is an orange square.
 
-**Release 1.6.** Release 1.6 has release 1.5's function with two faults mended in the RTL, on a new
+**Release 1.7.** Release 1.7 has release 1.6's RTL and function on a layout built anew in the same
+outline, pins and pin order (`runs/release_1_7.rst`). After each detailed route the flow now takes the
+clock trunk pieces that are off the trunk rule beyond a pin's reach out of the routed wires and routes
+only the missing joins again on Metal4 and Metal5, and the clock balance may spend launch slack down to
+the setup margin of 0.10 ns of the final repair, which gives engine 0's gated tree its chain. The clock
+trunk check passes, the skew falls from 0.368 to 0.268 ns and the worst clock transition is 0.307 ns
+(clock trunk repair record, `runs/clock_trunk_fix.rst`). A stream word shorter than `W` bits that
+begins and ends inside one chunk still ends the chunk. A second design of the chunk over every queued
+word, with short words packed into one buffer entry as they arrive and the CRC filled in after the
+field register, passes every bench run but grows each engine by 45,186 um2 synthesized, and in the
+fixed outline, at 71.2%, its placement does not legalize (`runs/chunk_packing.rst`). The die is at the
+specification's die area goal, so the release keeps the chunk logic of release 1.6, and the six runs
+of `make bench-chunks` stay in as a listed miss. `make signoff` from a clean checkout of `fb5fcc4` (run
+`signoff_1_7`) rebuilt the layout byte for byte and gave SIGNOFF PASS with 29 checks passed, the record
+check among them, DRC 0 and LVS passed, setup +0.085 ns and hold +0.090 ns, and every project check
+passed in the same run, the clock trunk, clock transition and layout figures checks among them. The
+requirements' end is still not reached, because one bit per cycle on each lane is missed where a short
+word lies inside a chunk, and the starting utilization of 66.72% misses the specification's 62%.
+
+## Targets and results (release 1.7)
+
+Figures are from run `signoff_1_7`, `make signoff` from a clean checkout of commit `fb5fcc4` on the
+layout that it rebuilt, the DEF of run `lanes_h3` byte for byte, and from the project's checks in the
+same run, unless the row names another run. The later commits change documents, records and the
+layout picture, and share two pieces of script (`1f1048b`, `e777e95`), after which the flow gives the
+same netlist and DEF (run `lanes_h6`).
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 59.84 (typical corner); release 1.6: 59.85 | signoff_1_7 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.085, `_typ_1p20V_25C_ns` +1.926, `_fast_1p32V_m40C_ns` +2.636 | signoff_1_7 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.260, `_typ_1p20V_25C_ns` +0.187, `_fast_1p32V_m40C_ns` +0.090 | signoff_1_7 |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_7 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.915; `hold_slack_shift_fast_1p32V_m40C_ns` +0.090; 8 chains of 12,536 flops and a lockup latch shift as the scan chain definition gives | signoff_1_7, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_7 (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_7 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`), for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag | signoff_1_7 (goals) |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_7 (goals) |
+| Lane bit stream | one bit per cycle on each lane | **missed** where a stream word shorter than `W` begins and ends inside one chunk (`short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing` and three cases of `drive_chunk` fail in `make bench-chunks`); met after a field before a payload, for a held frame sent again (`payload_resend`), after a `RELEASE` (`payload_release`), with K codes around a payload (`code_payload`), and by the runs of release 1.5; a `DRIVE` takes a cycle of its own | `make bench-chunks`, signoff_1_7 (bench) |
+| Configuration writes | in use within three cycles of the write | `CRC_POLY` and `CRC_WIDTH` from the first engine edge after the write (`crc_write`) | signoff_1_7 (bench) |
+| Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_7 |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_7 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner, as in releases 1.3 and 1.4 | 0.307 ns slow, 0.214 ns typical, 0.160 ns fast, both modes (release 1.6: 0.310 ns) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | met: every trunk and branch trunk piece outside the pin access on Metal4 and Metal5 at 0.40 um, other metal at least 0.42 um away; one 0.13 um piece at 0.20 um lies inside its via's landing (`doc/clock_trunk.rst`); release 1.6 failed on two Metal3 pieces | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns; release 1.4: 0.316 ns | 0.268 ns over every `clk_core` pin by the layout figures check (insertion 2.105 to 2.373 ns), below release 1.4's 0.316 ns; release 1.6: 0.368 ns. Sign-off's `clock_skew_ns` 0.313 | layout figures check, signoff_1_7 |
+| Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives, the CRC table's one edge a polynomial | clock gating check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 148 groups of 9 cells (1,332 cells), 2,368 inputs tied, 1,184 outputs open, largest distance 241 um against 300 um, chains 8 x 1,567 | spare cell check |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_7 (goals), ci_1_7 (`make compare-abstract`) |
+| Starting utilization | 62% | **missed**: 66.72% at the floorplan (listed as `floorplan_utilization`); standard cells over the area left by the macros 58.8% synthesized and 68.2% after the tree and repairs, within the placement density of 72% | floorplan and layout figures checks |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_7, layout figures check |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.120% | signoff_1_7 |
+| Size | about 108,000 placed cells | 133,882 placed cells, of them 1,332 spare cells (98,472 logic cells in sign-off's count), 12,536 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_7 |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_7 |
+| Router | no violation, no unrouted net | 0 violations, every net routed (route check, all 17 items) | signoff_1_7, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_7 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists; every run passes with the RTL assertions on, and eight runs at 9 engines (`make bench-nine`); the six runs of the chunk over every queued word fail (`make bench-chunks`, listed) | signoff_1_7, assertion check |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.59% of branches | signoff_1_7 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 90%, control 95%; each survivor answered (Known limits) | signoff_1_7 |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 1,672 s and 1,240 s, 28 and 21 minutes, from clean checkouts of `fb5fcc4` and `e777e95` with an empty home folder, beside the sign-off run; the DEF of `lanes_h3` (MD5 `32aa513b`) rebuilt byte for byte in both | ci_1_7, ci_1_7b |
+
+## Earlier releases
+
+### Release 1.6
+
+Release 1.6 has release 1.5's function with two faults mended in the RTL, on a new
 layout in the same outline, pins and pin order (`runs/release_1_6.rst`). Every `PAYLOAD` of a held frame
 now follows the bits before it with no idle cycle once its first two words have been read again, which
 they are after each `PAYLOAD` has requested its reads (Interface specification, section Payload reads),
@@ -35,11 +99,13 @@ goal; its bench runs stay in as a listed miss (`make bench-chunks`). The clock t
 useful skew in the tree builder, sink clusters at most 60 um across, a repeater for each far branch
 feed, the nets into the gates' clock pins at the default rule, and the trunk's wires kept FIXED after
 the detailed route. The starting utilization is held to the specification's 62% again, and the 66.72%
-of this netlist is listed as a miss. `make signoff` from a clean checkout of the release commit (run `signoff_1_6`) rebuilt the layout byte for byte and gave SIGNOFF FAIL with 28 checks passed and its record check failed alone, on two figures that moved with the release against `runs/signoff.csv` of release 1.5 (power 59.85 against 58.16 mW, 627 excepted endpoints against 626); DRC, LVS, timing, bench, coverage and mutants passed. A second run of the same build with `--record` (run `signoff_1_6r`) renewed `runs/signoff.csv` and gave SIGNOFF PASS with 28 checks passed, DRC 0 and LVS passed among them, the record written and not compared. No single `make signoff` from a clean checkout with this record has run yet, and the project's trunk check fails, so the requirements' end is not reached. Of the project's checks, the clock transition
-(0.310 ns) and the layout figures (skew 0.368 ns) pass, and the clock trunk check fails on two trunk
-pieces on Metal3 beyond a pin's reach, so the trunk requirement is not met (Known limits).
-
-## Targets and results (release 1.6)
+of this netlist is listed as a miss. `make signoff` from a clean checkout of the release commit `a123c5c` (run `signoff_1_6`) rebuilt the
+layout byte for byte and gave SIGNOFF FAIL with 28 checks passed and its record check failed alone, on
+power (59.85 against release 1.5's 58.16 mW) and one more excepted endpoint. With the record renewed,
+`make signoff` from a clean checkout of `3628ba5` (run `signoff_1_6c`) gave SIGNOFF PASS with 29 checks
+passed, DRC 0 and LVS passed among them. Of the project's checks the clock transition (0.310 ns) and
+the layout figures (skew 0.368 ns) passed, and the clock trunk check failed on two trunk pieces on
+Metal3 beyond a pin's reach, so the trunk requirement was not met.
 
 Figures are from run `signoff_1_6`, `make signoff` from a clean checkout of the release commit
 `a123c5c` on the layout of run `lanes_f3`, and from the project's checks on that layout (run
@@ -77,8 +143,6 @@ Figures are from run `signoff_1_6`, `make signoff` from a clean checkout of the 
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.59% of branches | signoff_1_6 |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), control 19 of 20 (95%); each survivor answered (Known limits) | signoff_1_6 |
 | Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 1,590 s, 27 minutes, from a clean checkout of `86643d1` with an empty home folder, beside the sign-off run; the DEF of `lanes_f3` (MD5 `75eca626`) rebuilt byte for byte. It failed on the unpaired list's bad input, whose expected count was release 1.5's, mended in `633a2d5`; that stage and the eight after it in its lane passed when run again | ci_1_6 |
-
-## Earlier releases
 
 ### Release 1.5
 
@@ -282,31 +346,26 @@ figures, from run `signoff_1_1`:
 
 - A stream word shorter than `W` bits that begins and ends inside one chunk ends the chunk, so the lanes
   idle for the rest of that cycle although the next word is queued, which breaks the requirement of one
-  bit per cycle on each lane. `short_words`, `short_crc`, `crc_span`, `word_entry` and three cases of
-  `drive_chunk` fail on it in `make bench-chunks`, listed as `bench_chunks` in `signoff/pending`. A
-  chunk over every queued word (commits `cd8c25f` and `48bcbec`) passed them, but grew the field
-  expander from 59,906 to 93,706 um2, and at four engines the layout did not route in the fixed outline
-  (runs `lanes_i1` and `lanes_b11`, `runs/release_1_6.rst`). The die is at the specification's die area
-  goal, so the outline cannot grow.
-- The clock trunk check fails on the release 1.6 layout: a piece of the trunk net `clknet_0_clk_core`,
-  12.75 um on Metal3 beside the input pin of the tree's first buffer, and one of the branch trunk net
-  `clknet_0__000581_`, 5.91 um on Metal3, reach 12.69 and 5.95 um from their pins, beyond the 5 um that a
-  pin's via stack may take (`doc/clock_trunk.rst`, run `checks_f3`). Every other trunk piece is on Metal4
-  or Metal5 at 0.40 um, or is pin access or a via's landing. Release 1.5 failed on four pieces. The
-  requirements ask that the trunk check report no violation, so this is a miss. The detailed router
-  takes a trunk net off Metal4 where the wide wires of a buffer's input and output trunks meet over its
-  pins; routing such a net again in the full layout took it onto Metal2 and Metal3 for hundreds of
-  microns (runs `lanes_r8` and `lanes_r9`), and no fix was laid out.
-- The clock skew of `clk_core` is 0.368 ns by the layout figures check, within its 0.40 ns but over
-  release 1.4's 0.316 ns (run `checks_f3`). The tree builder without useful skew reached 0.316 ns on
-  release 1.5's netlist (run `lanes_r11`); on this netlist the same flow ends at 0.368 ns, and both
-  changes that were tried on top of it unbalanced the tree against the paths from the `VERNIER`
-  registers into the lane crossbar (runs `lanes_r12`, `lanes_r13`).
-- Setup at the slow corner has 108 ps to spare at sign-off. The flow's own extraction reads -0.015 ns on the path from `rst_core_n` through the reset bypass to `desc_room[1]`, which holds hold buffers.
+  bit per cycle on each lane. `short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing` and
+  three cases of `drive_chunk` fail on it in `make bench-chunks`, listed as `bench_chunks` in
+  `signoff/pending`. Two designs of the chunk over every queued word pass them: the first (commits
+  `cd8c25f` and `48bcbec`) did not route in the fixed outline at four engines (runs `lanes_i1` and
+  `lanes_b11`, `runs/release_1_6.rst`), and the second, with short words packed at arrival (commits
+  `11a9ce1` to `7e84654`), grows each engine by 45,186 um2 synthesized and does not legalize in the
+  placement at 71.2% (runs `chunk_s1` and `lanes_e1`, `runs/chunk_packing.rst`). The die is at the
+  specification's die area goal, which fixes the outline of the RTL freeze, and the netlist of the
+  second design would need a die of about 5.1 mm2 at 62%.
+- Setup at the slow corner has 85 ps to spare at sign-off, on the paths from the `VERNIER` registers into the lane crossbar, and the flow's own extraction reads +0.018 ns there (run `lanes_h3`).
+- The trunk repair routes its joins on Metal4 and Metal5 only through the layer hold of its layout tool
+  hook; without it the router joined both pins along Metal3 again (run `trunk_p6`, clock trunk repair
+  record). It has been run on release 1.6's netlist alone. Two tree buffers, `clkbuf_6_8_0_clk_core`
+  and `clkbuf_6_9_0_clk_core`, reach 0.31 ns at the slow corner in the flow's report, against the
+  flow's own aim of 0.30 ns and within the 0.32 ns of the clock transition target (0.307 ns by the
+  clock transition check).
 - The starting utilization is 66.72% at the floorplan against the specification's 62% (listed as
   `floorplan_utilization`). The outline was derived at 62% from release 1.2's netlist, the engines have
   grown since release 1.5, and the die is at the specification's die area goal.
-- The power goal is met by 1.65 mW (59.85 mW against 61.5), 1.69 mW above release 1.5. The clock network draws 15.1 mW. The 32-bit lane queues add 1,152 flops that load on few cycles but whose clock pins toggle in every cycle while an engine runs; a clock gate for each engine's lane queues, with the explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is not made.
+- The power goal is met by 1.66 mW (59.84 mW against 61.5), 1.68 mW above release 1.5. The clock network draws 15.1 mW. The 32-bit lane queues add 1,152 flops that load on few cycles but whose clock pins toggle in every cycle while an engine runs; a clock gate for each engine's lane queues, with the explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is not made.
 - A lane that is ahead waits for a stuffed lane once that lane holds more than 30 line bits. A lane of
   only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
   bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
@@ -322,13 +381,13 @@ figures, from run `signoff_1_1`:
 - The lane model of the bench judges a stop while the sequencer is ahead of the lanes across a `FRAME`
   by lane 0's position and would fail correct RTL there; no committed run meets that case (design
   review, row R6-7).
-- The placed design has 133,869 cells, of them 98,472 logic cells in sign-off's count, against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
+- The placed design has 133,882 cells, of them 98,472 logic cells in sign-off's count, against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Four mutants survive in sign-off's count (run `signoff_1_6`). The register decode constant (survivor
+- Four mutants survive in sign-off's count (run `signoff_1_7`). The register decode constant (survivor
   19) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's clock gate
   held open (survivor 11) and engine 0's microcode SRAM read enable held at 1 (survivor 16) change no
   port, since every register keeps its own load condition and a fetch reads what it would have read, and
@@ -355,7 +414,7 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 and 1.6. The stage
+- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.7. The stage
   that places new cells stops with an error on an added register. The metal-only stage (ECO 2 document,
   section Metal-only stage) maps by distance and by the release's slack, not by timing the patch in
   place, and it routes a release net that the patch reads again whole, not as a branch.
@@ -443,6 +502,12 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
+Runs from clean checkouts of `fb5fcc4` (run `ci_1_7`) and of `e777e95` (run `ci_1_7b`), on release 1.7's
+code with an empty home folder and beside the sign-off run `signoff_1_7`, passed every stage in 1,672 s
+and 1,240 s. The first group's lanes took 392 s and 379 s (`test`) and 565 s and 531 s (`sizes` and
+`gds`), and both rebuilt the DEF of run `lanes_h3` (MD5 `32aa513b`) byte for byte. `bench-chunks`
+passed with its listed open item.
+
 A run from a clean checkout of `86643d1` (run `ci_1_6`), on release 1.6's code with an empty home folder,
 took 1,590 s, 27 minutes, beside the sign-off run `signoff_1_6` on the same machine. The first group's
 lanes took 573 s (`test`) and 785 s (`sizes` 172 s, `gds` 613 s), and it rebuilt the DEF of run
@@ -476,7 +541,7 @@ mode and corner) take the most.
 
 ## Hand-off views
 
-`make views` writes the views of release 1.6, from one copy of the final layout, into
+`make views` writes the views of release 1.7, from one copy of the final layout, into
 `build/flow/handoff`:
 
 | File | Contents |
@@ -491,7 +556,7 @@ mode and corner) take the most.
 | `bse_pin_order.csv` | pin order and edges |
 | `bse_scan_chains.txt` | the scan chain definition, traced from the final layout |
 
-The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.6 layout. The Integration notes
+The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.7 layout. The Integration notes
 give what the chip team needs beyond the views.
 
 ## Deliverables
@@ -505,7 +570,7 @@ give what the chip team needs beyond the views.
 | Scan | `flow/scan_swap.tcl`, `flow/scan_stitch.tcl`, `scripts/scan_chains.tcl` |
 | Floorplan and pins | `flow/floorplan.tcl`, `flow/macros.tcl`, `flow/pins.tcl`, `flow/pin_order.csv` |
 | Power grid and decap | `flow/pdn.tcl`, `flow/grid.tcl`, `flow/supply.tcl`, `flow/decap.tcl` |
-| Placement, spare cells, clock tree, routing | `flow/place.tcl`, `flow/spares.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/clock_balance.tcl`, `flow/final.tcl`, `flow/settings.tcl` |
+| Placement, spare cells, clock tree, routing | `flow/place.tcl`, `flow/spares.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/trunk_repair.tcl`, `flow/clock_balance.tcl`, `flow/final.tcl`, `flow/settings.tcl` |
 | ECO | `flow/eco.tcl` (the stage that places cells), `scripts/eco_cones.py`, `Makefile.eco`; `eco/eco1.patch`, release 1.1's change, now part of the tree |
 | Metal-only ECO | `flow/eco_metal.tcl`, `flow/eco_route.tcl`, `scripts/eco_spares.py`, `scripts/eco_hold_wires.py`, `scripts/eco_spare_access.py`, `scripts/eco_net_slack.tcl`, `scripts/eco_paths.tcl`, `tools/spare_map.tcl`; `eco/eco2.patch` and `eco/eco2.endpoints`, release 1.4's change, now part of the tree, which the stage applies to a copy of release 1.3's tree at commit `fae2a12`; `signoff/bse_eco2.toml`; `runs/eco2_spares.tsv`, its mapping (generated by the stage) |
 | Power analysis | `scripts/power_report.py`, `scripts/cell_units.py`, `scripts/register_loads.py`, `Makefile.power` |
