@@ -32,6 +32,11 @@ changed=rtl/$changed
 echo "changed line: $(diff "$original" "$out/$changed" | grep '^>' | sed 's/^> *//')"
 
 # the netlist change that the source change stands for
+# A mutant inverts one bit of a constant (bit) or ties a pin to a constant (stuck). A module with
+# submodules names their files (files). An observation patch in the case folder (observe), applied to
+# both copies, masks an output at the times when the module's users do not read it.
+export MUTANT_STUCK="" MUTANT_FILES=""
+observe=""
 while read -r key value; do
     case $key in
         cell_type) export MUTANT_CELL_TYPE=$value ;;
@@ -39,13 +44,31 @@ while read -r key value; do
         cell_width) export MUTANT_CELL_WIDTH=$value ;;
         port) export MUTANT_PORT=$value ;;
         bit) export MUTANT_BIT=$value ;;
+        stuck) export MUTANT_STUCK=$value ;;
+        files) MUTANT_FILES=$value ;;
+        observe) observe=$case_folder/$value ;;
         ''|'#'*) ;;
         *) fail "$case_folder/mutant.txt: unknown key $key" ;;
     esac
 done < "$case_folder/mutant.txt"
-for name in MUTANT_CELL_TYPE MUTANT_CELL_SRC MUTANT_CELL_WIDTH MUTANT_PORT MUTANT_BIT; do
+for name in MUTANT_CELL_TYPE MUTANT_CELL_SRC MUTANT_CELL_WIDTH MUTANT_PORT; do
     [ -n "${!name:-}" ] || fail "$case_folder/mutant.txt names no ${name#MUTANT_}"
 done
+[ -n "${MUTANT_BIT:-}" ] || [ -n "$MUTANT_STUCK" ] || fail "$case_folder/mutant.txt names neither a bit nor a stuck value"
+if [ -n "$observe" ]; then
+    [ -r "$observe" ] || fail "$observe is missing"
+    mkdir -p "$out/original/rtl" && cp "$original" "$out/original/rtl/" || fail "can't copy $original"
+    patch -s -d "$out/original" -p1 < "$observe" || fail "the observation does not apply to the RTL"
+    patch -s -d "$out" -p1 < "$observe" || fail "the observation does not apply to the changed RTL"
+    original=$out/original/$changed
+    echo "observed: $(diff "$source_rtl/$(basename "$changed")" "$original" | grep '^>' | sed 's/^> *//')"
+fi
+files=""
+for file in $MUTANT_FILES; do
+    [ -r "$source_rtl/$file" ] || fail "$source_rtl/$file is missing"
+    files="$files $source_rtl/$file"
+done
+export MUTANT_FILES=${files# }
 export MUTANT_OUT=$out MUTANT_ORIGINAL=$original MUTANT_SOURCE=$out/$changed
 export MUTANT_MODULE=$(basename "$changed" .sv)
 

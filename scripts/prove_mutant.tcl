@@ -2,10 +2,12 @@ set out $::env(MUTANT_OUT)
 set module $::env(MUTANT_MODULE)
 set engines $::env(ENGINES)
 
+set extra_files $::env(MUTANT_FILES)
+
 proc read_module {file} {
-  global module engines
+  global module engines extra_files
   yosys design -reset
-  yosys read_slang --top $module -G ENGINES=$engines --ignore-assertions $file scripts/prove_mutant_clock_gate.sv
+  yosys read_slang --top $module -G ENGINES=$engines --ignore-assertions {*}$extra_files $file scripts/prove_mutant_clock_gate.sv
   yosys hierarchy -top $module
   yosys proc
   yosys flatten
@@ -13,15 +15,19 @@ proc read_module {file} {
   yosys delete -input w:scan_en
   yosys opt_expr -mux_undef -mux_bool
   yosys opt_clean
+  yosys memory -nomap
+  yosys memory_map
+  yosys opt_clean
 }
 
-# the mutant as the netlist gives it: one bit of a constant at one pin of one cell, inverted
+# the mutant as the netlist gives it: one bit of a constant at one pin of one cell inverted, or one pin
+# tied to a constant
 read_module $::env(MUTANT_ORIGINAL)
 yosys wreduce
 yosys opt_clean
 set cell_type $::env(MUTANT_CELL_TYPE)
 # the source place is matched at the end of the path, so that an ECO's patched copy of the RTL serves
-set selection "t:\\$cell_type a:src=*$::env(MUTANT_CELL_SRC)|* %i r:WIDTH=$::env(MUTANT_CELL_WIDTH) %i"
+set selection "t:\\$cell_type a:src=*$::env(MUTANT_CELL_SRC) a:src=*$::env(MUTANT_CELL_SRC)|* %u %i r:WIDTH=$::env(MUTANT_CELL_WIDTH) %i"
 yosys tee -q -o $out/cells.txt select -list {*}$selection
 set handle [open $out/cells.txt]
 set cells [string trim [read $handle]]
@@ -36,14 +42,24 @@ set handle [open $out/cell.txt]
 set dump [read $handle]
 close $handle
 set port $::env(MUTANT_PORT)
-if {![regexp "connect \\\\$port (\[0-9\]+)'(\[01\]+)\n" $dump -> width bits]} {
-  puts "FAIL mutant_proof: pin $port of $cell is not a constant"
-  exit 1
+if {$::env(MUTANT_STUCK) ne ""} {
+  # a signal stuck at a value: the pin tied to that constant
+  if {![regexp "connect \\\\$port (\[^\n\]+)\n" $dump -> driver]} {
+    puts "FAIL mutant_proof: pin $port of $cell is not connected"
+    exit 1
+  }
+  puts "netlist change: $cell pin $port from $driver to $::env(MUTANT_STUCK)"
+  yosys connect -port $cell $port $::env(MUTANT_STUCK)
+} else {
+  if {![regexp "connect \\\\$port (\[0-9\]+)'(\[01\]+)\n" $dump -> width bits]} {
+    puts "FAIL mutant_proof: pin $port of $cell is not a constant"
+    exit 1
+  }
+  set index [expr {$width - 1 - $::env(MUTANT_BIT)}]
+  set flipped [string replace $bits $index $index [expr {1 - [string index $bits $index]}]]
+  puts "netlist change: $cell pin $port from $width'b$bits to $width'b$flipped"
+  yosys connect -port $cell $port $width'b$flipped
 }
-set index [expr {$width - 1 - $::env(MUTANT_BIT)}]
-set flipped [string replace $bits $index $index [expr {1 - [string index $bits $index]}]]
-puts "netlist change: $cell pin $port from $width'b$bits to $width'b$flipped"
-yosys connect -port $cell $port $width'b$flipped
 yosys rename $module netlist_mutant
 yosys design -stash netlist
 
