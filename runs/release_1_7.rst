@@ -132,6 +132,29 @@ settings with the unit synthesis and the box subtraction of the trunk repair wit
 and the flow from synthesis gives the same netlist (MD5 ``049523a8``) and DEF after them (run
 ``lanes_h6``), on which the trunk check passes and writes the same record.
 
+Mutant proof
+------------
+
+Survivor 91 of the mutant draw, engine 3's ``grant_taken`` held at 0 in the select of the condition
+that stores a word into the response monitor's second capture slot, had been answered by reasoning
+alone. The project's mutant proof now also takes a pin tied to a constant, a module with submodules
+and memories, and an observation patch from the case folder, applied to both copies. The patch
+masks ``capture_data`` while ``capture_valid`` is clear, because the payload store takes the data
+only at a grant, and its grant is ``capture_valid & ~capture_held_q``. With it the monitor with the
+change is sequentially equal to the original from the all-zero state (run ``mutant_91``):
+
+.. code-block:: text
+
+   observed: assign capture_data = stored_valid[0] ? stored[0] : 64'd0;
+   netlist change: $235 pin S from $79y to 1'b0
+   source change matches the netlist change
+   PASS mutant_proof: response_monitor at ENGINES=4 equal to the original with the change, 323 registers, 2 s
+
+Without the observation the proof finds a difference at ``capture_data`` while no word is offered,
+and with ``grant_taken`` held at 1 instead, the new bad input of ``make prove-mutant-bad``, it finds
+one with the observation as well. The register decode proof and its bad input give the same results as
+before.
+
 Not done
 --------
 
@@ -139,5 +162,4 @@ Not done
   word lies inside a chunk. Both designs that pass its runs need more area than the outline fixed at
   the specification's die area goal holds.
 * The starting utilization of 66.72% misses the specification's 62%.
-* Survivor 91 of the mutant draw is still answered by reasoning alone.
 * The trunk repair has been run on this netlist only.

@@ -34,7 +34,8 @@ word, with short words packed into one buffer entry as they arrive and the CRC f
 field register, passes every bench run but grows each engine by 45,186 um2 synthesized, and in the
 fixed outline, at 71.2%, its placement does not legalize (`runs/chunk_packing.rst`). The die is at the
 specification's die area goal, so the release keeps the chunk logic of release 1.6, and the six runs
-of `make bench-chunks` stay in as a listed miss. `make signoff` from a clean checkout of `fb5fcc4` (run
+of `make bench-chunks` stay in as a listed miss. The mutant that sign-off's draw had left to reasoning
+(survivor 91) is now proved to change no output that is read (`make prove-mutant`). `make signoff` from a clean checkout of `fb5fcc4` (run
 `signoff_1_7`) rebuilt the layout byte for byte and gave SIGNOFF PASS with 29 checks passed, the record
 check among them, DRC 0 and LVS passed, setup +0.085 ns and hold +0.090 ns, and every project check
 passed in the same run, the clock trunk, clock transition and layout figures checks among them. The
@@ -394,7 +395,10 @@ figures, from run `signoff_1_1`:
   the clock gating check fails on both (`clock_gating_bad`, `clock_gating_sram_read`). In the control
   draw, engine 3's `grant_taken` held at 0 in the select of the response monitor's second capture slot
   (survivor 91) only writes a word into that slot while it is empty, where it is written again before it
-  is read; this answer rests on reasoning, and no proof or test covers it.
+  is read. The same proof shows the monitor with that change equal to the original at every output,
+  with `capture_data` compared only while `capture_valid` is set, since the payload store takes it only
+  at a grant and grants only a word on offer (`make prove-mutant`, run `mutant_91`). That condition
+  rests on the payload store's grant logic, which the proof does not include.
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
@@ -463,7 +467,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 | `make power-report SIGNOFF_DIR=...` | a sign-off run's power by cell group, unit and register group, in `build/power/report.rst` |
 | `make register-loads` | the cycles in which each register group takes a new value and its clock edges, on the workload |
 | `make correlation` | endpoint slack of the flow against sign-off, from the parasitics of the last `make signoff` |
-| `make prove-mutant` | the proof that the surviving register decode mutant changes no output |
+| `make prove-mutant` | the proofs that the surviving register decode mutant and capture slot mutant change no output that is read |
 | `make image` | the layout picture `runs/bse_layout.png` |
 
 `build/` may be a link to a folder elsewhere. Each stage writes a DEF that the next one reads, so a
