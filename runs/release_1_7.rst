@@ -153,7 +153,8 @@ change is sequentially equal to the original from the all-zero state (run ``muta
 Without the observation the proof finds a difference at ``capture_data`` while no word is offered,
 and with ``grant_taken`` held at 1 instead, the new bad input of ``make prove-mutant-bad``, it finds
 one with the observation as well. The register decode proof and its bad input give the same results as
-before.
+before. CI from a clean checkout of ``ed23b43`` (run ``ci_1_7c``) passed every stage, both proofs and
+both bad inputs among them, in 1,197 s and rebuilt the DEF byte for byte.
 
 Not done
 --------

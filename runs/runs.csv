@@ -160,3 +160,4 @@ lanes_h6,2026-12-28,flow from synthesis at 8 threads with the shared synthesis a
 ci_1_7b,2026-12-28,continuous integration from a clean checkout of e777e95 with an empty home folder beside the sign-off run (every stage passed in 1240 s; DEF rebuilt byte for byte as 32aa513b),,,,,,,,,release_1_7.rst
 signoff_1_7,2026-12-28,make signoff from a clean checkout of fb5fcc4 (DEF of lanes_h3 rebuilt byte for byte as 32aa513b; SIGNOFF PASS with 29 passed and the record among them; DRC 0; LVS passed; every project check passed with the clock trunk check among them; capture-cycle equivalence proved; make exited 0),sign-off,0.085,0.000,0.090,0,0,1901250,133882,release_1_7.rst
 mutant_91,2026-12-28,mutant proof of survivor 91 (grant_taken held at 0 in the select of the response monitor's second capture slot) with capture_data compared only while capture_valid is set (equal in 2 s over 323 registers; without the observation a difference at capture_data; the bad input with grant_taken held at 1 differs),,,,,,,,,release_1_7.rst
+ci_1_7c,2026-12-28,continuous integration from a clean checkout of ed23b43 with an empty home folder (every stage passed in 1197 s; both mutant proofs and both bad inputs as expected; DEF rebuilt byte for byte as 32aa513b),,,,,,,,,release_1_7.rst

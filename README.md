@@ -47,8 +47,9 @@ word lies inside a chunk, and the starting utilization of 66.72% misses the spec
 Figures are from run `signoff_1_7`, `make signoff` from a clean checkout of commit `fb5fcc4` on the
 layout that it rebuilt, the DEF of run `lanes_h3` byte for byte, and from the project's checks in the
 same run, unless the row names another run. The later commits change documents, records and the
-layout picture, and share two pieces of script (`1f1048b`, `e777e95`), after which the flow gives the
-same netlist and DEF (run `lanes_h6`).
+layout picture, share two pieces of script (`1f1048b`, `e777e95`), after which the flow gives the
+same netlist and DEF (run `lanes_h6`), and extend the project's mutant proof (`e6850db`), which
+`make signoff` does not run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -510,7 +511,8 @@ Runs from clean checkouts of `fb5fcc4` (run `ci_1_7`) and of `e777e95` (run `ci_
 code with an empty home folder and beside the sign-off run `signoff_1_7`, passed every stage in 1,672 s
 and 1,240 s. The first group's lanes took 392 s and 379 s (`test`) and 565 s and 531 s (`sizes` and
 `gds`), and both rebuilt the DEF of run `lanes_h3` (MD5 `32aa513b`) byte for byte. `bench-chunks`
-passed with its listed open item.
+passed with its listed open item. A run from a clean checkout of `ed23b43` (run `ci_1_7c`), with the extended mutant proof,
+passed every stage in 1,197 s alone on the machine and rebuilt the same DEF.
 
 A run from a clean checkout of `86643d1` (run `ci_1_6`), on release 1.6's code with an empty home folder,
 took 1,590 s, 27 minutes, beside the sign-off run `signoff_1_6` on the same machine. The first group's
