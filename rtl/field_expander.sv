@@ -16,6 +16,8 @@ module field_expander
   input  logic [31:0] crc_init_aligned,
   input  logic [31:0] crc_xor_aligned,
   input  logic [5:0] crc_length,
+  input  logic crc_realign,
+  input  logic [5:0] crc_length_next,
 
   // stream commands from the sequencer
   input  logic command_valid,
@@ -133,6 +135,7 @@ module field_expander
 
   logic [31:0] crc;
   logic [31:0] crc_next;
+  logic [31:0] crc_value;
   logic [31:0] crc_word;
   logic init_now;
   logic a_included;
@@ -167,6 +170,15 @@ module field_expander
   logic read_room;
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
+
+  // a CRC kept to a new width: the low bits of the value stay, left-aligned again
+  function automatic logic [31:0] crc_refit(input logic [31:0] value, input logic [5:0] from, input logic [5:0] to);
+    logic [63:0] doubled;
+    logic [4:0] turn;
+    turn = 5'(from - to);
+    doubled = {value, value} << turn;
+    return doubled[63:32] & ~(32'hFFFF_FFFF >> to);
+  endfunction
 
   // command buffer, bypassed when empty
   // A field of L bits moves up by 32 - L; shifting by 1 and then by ~L gives that without a
@@ -360,13 +372,25 @@ module field_expander
 
   assign crc_next = crc_advance(init_now ? crc_init_aligned : crc, crc_data, crc_count, crc_steps);
 
+  // A CRC_WIDTH write reaches crc_length one edge after the write, with the CRC table, and at
+  // that edge the value is refitted to the new width.
+  always_comb begin
+    if (start) begin
+      crc_value = crc_init_aligned;
+    end else if (run && accept && (init_now || crc_count != 4'd0)) begin
+      crc_value = crc_next;
+    end else begin
+      crc_value = crc;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= 32'd0;
-    end else if (start) begin
-      crc <= crc_init_aligned;
-    end else if (run && accept && (init_now || crc_count != 4'd0)) begin
-      crc <= crc_next;
+    end else if (crc_realign) begin
+      crc <= crc_refit(crc_value, crc_length, crc_length_next);
+    end else begin
+      crc <= crc_value;
     end
   end
 
