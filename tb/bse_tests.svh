@@ -5129,8 +5129,81 @@
     end
   endtask
 
+  // short words behind a word being sent
+  // The words behind the first one execute in the next cycles and wait in the command buffer while it
+  // is sent, so each chunk is filled from as many of them as it needs and no lane idles.
+  localparam int CHUNK_SHORT_CASES = 6;
+
+  function automatic timing_case_t chunk_short_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("chunk short, 4 lanes, ones in FIELD 32, 2, 1, 32, 32", 4, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 2, 1, 32, 32});
+      end
+      1: begin
+        c = timing_setup("chunk short, 8 lanes, ones in FIELD 32, 5, 2, 32, 32", 8, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 5, 2, 32, 32});
+      end
+      2: begin
+        // each FIELD 1 differs from the idle level of the lane that takes it
+        c = timing_setup("chunk short, 4 lanes, four FIELD 1 behind FIELD 32", 4, 8'h0A);
+        short_head(m, c);
+        timing_fields(m, '{32});
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 1, 32'h0);
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 1, 32'h0);
+      end
+      3: begin
+        // the last four bits of FIELD 28 and the four FIELD 1 make one chunk
+        c = timing_setup("chunk short, 8 lanes, four FIELD 1 behind FIELD 32 and FIELD 28", 8, 8'h00);
+        short_head(m, c);
+        timing_fields(m, '{32, 28});
+        ones_fields(m, '{1, 1, 1, 1});
+      end
+      4: begin
+        c = timing_setup("chunk short, 8 lanes, FIELD 2 and a CRC of 3 bits in one chunk", 8, 8'h00);
+        timing_crc_setup(c, 32'h3, 3, 32'h5, 32'h2);
+        short_head(m, c);
+        timing_fields(m, '{32, 2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{32}, 1'b1);
+        timing_fields(m, '{32});
+        timing_crc_word(m);
+      end
+      default: begin
+        // FIELD 1, a CRC of 1 bit, an excluded FIELD 1 and the first bit of FIELD 32 in one chunk
+        c = timing_setup("chunk short, 4 lanes, FIELD 1 and a CRC of 1 bit in one chunk", 4, 8'h00);
+        timing_crc_setup(c, 32'h1, 1, 32'h0, 32'h1);
+        short_head(m, c);
+        timing_fields(m, '{32, 1}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{1});
+        timing_fields(m, '{32}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  task automatic test_chunk_short();
+    bit [47:0] m[$];
+    timing_case_t c;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < CHUNK_SHORT_CASES; n++) begin
+      c = chunk_short_case(n, m);
+      timing_run(c, m);
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 11;
+  localparam int RULE_PARTS = 12;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5249,6 +5322,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[11]);
+      test_chunk_short();
+      rule_part_done[11] = 1'b1;
+      wait (!rule_part_start[11]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5320,6 +5403,7 @@
       "drive_chunk": test_rule_part(8);
       "crc_start": test_rule_part(9);
       "chunk_packing": test_rule_part(10);
+      "chunk_short": test_rule_part(11);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
