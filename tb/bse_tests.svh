@@ -5202,8 +5202,64 @@
     end
   endtask
 
+  // a held frame of one payload word sent by PAYLOAD words in a row
+  // The frame is taken about 80 cycles before the field, so its word has long been read, and each
+  // sending follows the one before it with no idle cycle, as for frames of two words or more.
+  localparam int PAYLOAD_SINGLE_CASES = 6;
+
+  function automatic timing_case_t payload_single_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    int width;
+    int copies;
+    int length;
+    bit all_ones;
+    copies = 2;
+    length = 16;
+    all_ones = 1'b0;
+    case (n)
+      0: begin c.what = "payload single, 8 lanes, ones, FIELD 16 and two PAYLOAD"; width = 8; all_ones = 1'b1; end
+      1: begin c.what = "payload single, 8 lanes, ones, FIELD 16 and three PAYLOAD"; width = 8; all_ones = 1'b1;
+        copies = 3; end
+      2: begin c.what = "payload single, 8 lanes, FIELD 8 and two PAYLOAD"; width = 8; length = 8; end
+      3: begin c.what = "payload single, 4 lanes, FIELD 16 and two PAYLOAD"; width = 4; end
+      4: begin c.what = "payload single, 2 lanes, FIELD 16 and three PAYLOAD"; width = 2; copies = 3; end
+      default: begin c.what = "payload single, 1 lane, FIELD 16 and two PAYLOAD"; width = 1; end
+    endcase
+    c = timing_setup(c.what, width, 8'h00);
+    f = make_frame(0, 1);
+    if (all_ones)
+      f.payload[0] = '1;
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    timing_field(m, length, 32'hFFFF_FFFF);
+    for (int i = 0; i < copies; i++) begin
+      m.push_back(i_payload());
+      timing_payload(f);
+    end
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_release());
+    m.push_back(i_halt());
+    return c;
+  endfunction
+
+  task automatic test_payload_single();
+    bit [47:0] m[$];
+    timing_case_t c;
+    frame_t f;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < PAYLOAD_SINGLE_CASES; n++) begin
+      c = payload_single_case(n, m, f);
+      timing_run(c, m, f);
+    end
+    reg_check(engine_reg(0, R_QUEUE), QUEUE_EMPTY, 32'h00FF_00FF, "QUEUE after the single word frames");
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 12;
+  localparam int RULE_PARTS = 13;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5332,6 +5388,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[12]);
+      test_payload_single();
+      rule_part_done[12] = 1'b1;
+      wait (!rule_part_start[12]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5404,6 +5470,7 @@
       "crc_start": test_rule_part(9);
       "chunk_packing": test_rule_part(10);
       "chunk_short": test_rule_part(11);
+      "payload_single": test_rule_part(12);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
