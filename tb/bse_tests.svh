@@ -5258,8 +5258,268 @@
     reg_check(engine_reg(0, R_QUEUE), QUEUE_EMPTY, 32'h00FF_00FF, "QUEUE after the single word frames");
   endtask
 
+  // payload reads of eight engines at full load, at 9 engines
+  // Eight engines send frames of 64 payload words of ones on eight lanes each, and the source offers
+  // the frames to the engines in turn, each once its engine shows room. The engines start together once
+  // each ring holds two frames. In the last round every engine waits for a match after its FRAME, and
+  // one reply pulse that all of them read starts their payloads in the same cycle, so that their reads
+  // meet at one bank. A lane may idle before a frame and before its payload, whose first words are read
+  // after the take, but nowhere else: every other word is queued when the one before it is sent.
+  localparam int NINE_FRAMES = 6;
+  localparam int NINE_ROUNDS = 4;
+  localparam int NINE_LIMIT = 30000;
+  localparam int NINE_PULSE_PERIOD = 600;
+
+  // the program of a round, and the chunks of one frame with the payload at payload_start
+  function automatic void nine_program(int round, ref bit [47:0] m[$], ref bit [7:0] chunks[$],
+                                       output int payload_start);
+    bit [31:0] crc;
+    bit [31:0] word;
+    bit [7:0] chunk;
+    m.delete();
+    chunks.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    if (round == 3) begin
+      m.push_back(i_arm(1'b0, 0, 0));
+      m.push_back(i_wait(C_MATCH));
+    end
+    if (round != 2) begin
+      m.push_back(i_payload());
+      m.push_back(i_field(32, 32'hFFFF_FFFF));
+      m.push_back(i_field(32, 32'hFFFF_FFFF));
+      payload_start = 0;
+      for (int j = 0; j < 520; j++)
+        chunks.push_back(8'hFF);
+    end else begin
+      // the header's value field and a CRC-32 word around the payload
+      m.push_back(i_crc_init());
+      m.push_back(i_field(32, 0, SRC_VALUE, 1'b1));
+      m.push_back(i_payload(1'b1));
+      m.push_back(i_crc());
+      payload_start = 4;
+      crc = 32'hFFFF_FFFF;
+      for (int b = 0; b < 32 + 64 * 64; b++)
+        crc = crc_step(crc, 1'b1, 32'h04C1_1DB7, 32);
+      word = crc ^ 32'hFFFF_FFFF;
+      for (int j = 0; j < 516; j++)
+        chunks.push_back(8'hFF);
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < 8; i++)
+          chunk[i] = word[31 - 8 * q - i];
+        chunks.push_back(chunk);
+      end
+    end
+    m.push_back(i_jump(C_ALWAYS, 8'd1));
+    m.push_back(i_nop());
+  endfunction
+
+  task automatic payload_nine_round(int round);
+    bit [47:0] m[$];
+    bit [7:0] chunks[$];
+    int payload_start;
+    int order[8];
+    int lane_of[ENGINES][8];
+    bit sending[ENGINES];
+    int position[ENGINES];
+    int frames_done[ENGINES];
+    int frames_offered[ENGINES];
+    int inside_idle[ENGINES];
+    bit reported[ENGINES];
+    bit [15:0] mask;
+    int group;
+    int waited;
+    int room_waited;
+    bit all_done;
+    bit sampled;
+    bit [7:0] seen;
+    int j;
+    int e;
+    string what;
+    frame_t f;
+    longint start;
+
+    case (round)
+      0: order = '{0, 1, 2, 3, 4, 5, 6, 7};
+      1: order = '{8, 3, 6, 1, 4, 7, 2, 5};
+      2: order = '{5, 2, 7, 0, 3, 6, 1, 4};
+      default: order = '{3, 0, 5, 2, 7, 4, 1, 6};
+    endcase
+    case (round)
+      2: what = ", value field and CRC word";
+      3: what = ", payloads started together";
+      default: what = "";
+    endcase
+    what = $sformatf("payload nine, round %0d, engines %0d to %0d%s", round, round == 1 ? 1 : 0, round == 1 ? 8 : 7,
+                     what);
+    nine_program(round, m, chunks, payload_start);
+
+    // each engine on a lane group of its own, in a different order each round
+    power_on();
+    mask = 16'h0;
+    for (int n = 0; n < ENGINES; n++) begin
+      sending[n] = 1'b0;
+      position[n] = 0;
+      frames_done[n] = 0;
+      frames_offered[n] = 0;
+      inside_idle[n] = 0;
+      reported[n] = 1'b0;
+    end
+    foreach (order[k]) begin
+      e = order[k];
+      sending[e] = 1'b1;
+      mask[e] = 1'b1;
+      case (round)
+        0: group = e;
+        1: group = (5 * e + 2) % 8;
+        2: group = (3 * e + 1) % 8;
+        default: group = (7 * e + 3) % 8;
+      endcase
+      for (int i = 0; i < 8; i++) begin
+        case (round)
+          0: lane_of[e][i] = 8 * group + i;
+          1: lane_of[e][i] = 8 * group + 7 - i;
+          2: lane_of[e][i] = 8 * group + (i + 3) % 8;
+          default: lane_of[e][i] = 8 * group + i;
+        endcase
+        map_lane(lane_of[e][i], 8 * e + i);
+      end
+      set_line(e, CODE_NRZ, 8);
+      if (round == 2)
+        set_crc(e, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+      // every engine lane reads lane 0, as after reset, and matches a 1 there
+      if (round == 3) begin
+        reg_write(engine_reg(e, R_RX_PATTERN), 32'h1);
+        reg_write(engine_reg(e, R_RX_MASK), 32'h1);
+        for (int n = 0; n < NINE_FRAMES; n++)
+          engines[e].arm_outcomes.push_back(OUT_MATCH);
+      end
+      load_program(e, m, 0, 0);
+    end
+    start = cycle;
+    sampled = 1'b0;
+
+    // Reads come first at a bank, so a payload word from the port waits while the engines read it in
+    // turn, up to two cycles for each of eight reads.
+    desc_hold_limit = 24;
+
+    fork
+      // the source: frames in turn, each offered once the port is idle and its engine has room
+      for (int n = 0; n < NINE_FRAMES; n++)
+        foreach (order[k]) begin
+          if (n == 2 && k == 0) begin
+            wait_desc_idle();
+            set_run(mask);
+            start = cycle;
+          end
+          room_waited = 0;
+          while ((desc_queue.size() != 0 || desc_offering || desc_room[order[k]] !== 1'b1) &&
+                 room_waited < NINE_LIMIT) begin
+            tick();
+            room_waited++;
+          end
+          if (room_waited >= NINE_LIMIT) begin
+            fail($sformatf("%s: desc_room[%0d] stayed 0 for %0d cycles before frame %0d", what, order[k],
+                           room_waited, n));
+            break;
+          end
+          f = make_frame(order[k], 64);
+          f.value = 32'hFFFF_FFFF;
+          foreach (f.payload[i])
+            f.payload[i] = '1;
+          send_frame(f);
+          frames_offered[order[k]]++;
+        end
+
+      // the lanes of every sending engine, a chunk a cycle
+      begin
+        waited = 0;
+        do begin
+          tick();
+          waited++;
+          all_done = 1'b1;
+          for (int n = 0; n < ENGINES; n++) begin
+            if (!sending[n])
+              continue;
+            for (int i = 0; i < 8; i++)
+              seen[i] = lane_data[lane_of[n][i]];
+            j = position[n];
+            if (seen === chunks[j]) begin
+              j++;
+              if (j == chunks.size()) begin
+                j = 0;
+                frames_done[n]++;
+              end
+            end else if (seen === 8'h00 && (j == 0 || j == payload_start))
+              ;
+            else begin
+              if (seen === 8'h00 && j > payload_start && j < payload_start + 512)
+                inside_idle[n]++;
+              if (!reported[n]) begin
+                reported[n] = 1'b1;
+                if (j > payload_start && j < payload_start + 512)
+                  fail($sformatf("%s: engine %0d lanes show %08b in cycle %0d, %0d cycles into payload word %0d of frame %0d, expected all ones",
+                                 what, n, seen, cycle, (j - payload_start) % 8, (j - payload_start) / 8,
+                                 frames_done[n]));
+                else
+                  fail($sformatf("%s: engine %0d lanes show %08b in cycle %0d, chunk %0d of frame %0d, expected %08b",
+                                 what, n, seen, cycle, j, frames_done[n], chunks[j]));
+              end
+              if (seen !== 8'h00)
+                j++;
+              if (j == chunks.size()) begin
+                j = 0;
+                frames_done[n]++;
+              end
+            end
+            position[n] = j;
+            if (frames_done[n] < NINE_FRAMES)
+              all_done = 1'b0;
+          end
+        end while (!all_done && waited < NINE_LIMIT);
+        sampled = 1'b1;
+      end
+
+      // one pulse on lane 0 for every round of frames, from the start on
+      if (round == 3) begin
+        wait (engine_run == mask);
+        while (!sampled) begin
+          present(cycle + 2, 0, LEVEL_1);
+          present(cycle + 3, 0, LEVEL_0);
+          tick(NINE_PULSE_PERIOD);
+        end
+      end
+    join
+    desc_hold_limit = 8;
+
+    for (int n = 0; n < ENGINES; n++)
+      if (sending[n]) begin
+        if (frames_done[n] != NINE_FRAMES)
+          fail($sformatf("%s: engine %0d sent %0d of its %0d frames", what, n, frames_done[n], frames_offered[n]));
+        if (inside_idle[n] != 0)
+          note($sformatf("%s: engine %0d idled in %0d cycles inside its payloads", what, n, inside_idle[n]));
+      end
+    note($sformatf("%s: %0d frames of 64 words on 64 lanes in %0d cycles", what, 8 * NINE_FRAMES, cycle - start));
+    wait_lanes_done(mask, 2000, what);
+    set_run(16'h0);
+    tick(20);
+  endtask
+
+  task automatic test_payload_nine();
+    if (ENGINES != 9) begin
+      fail($sformatf("payload_nine needs a build at 9 engines, this one has %0d", ENGINES));
+      return;
+    end
+    for (int round = 0; round < NINE_ROUNDS; round++) begin
+      if (round > 0)
+        reset_both();
+      payload_nine_round(round);
+    end
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 13;
+  localparam int RULE_PARTS = 14;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5398,6 +5658,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[13]);
+      test_payload_nine();
+      rule_part_done[13] = 1'b1;
+      wait (!rule_part_start[13]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5471,6 +5741,7 @@
       "chunk_packing": test_rule_part(10);
       "chunk_short": test_rule_part(11);
       "payload_single": test_rule_part(12);
+      "payload_nine": test_rule_part(13);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
