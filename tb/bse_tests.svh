@@ -5518,8 +5518,182 @@
     end
   endtask
 
+  // LINE.width lowered in the middle of a payload
+  // Every bit of the payload and of the fields behind it is sent, on whichever lanes. Before the write
+  // every lane below the old width carries the payload's ones in every cycle, and from eight cycles
+  // after its response only lanes below the new width carry bits, in every cycle until the last. The
+  // lane that takes the first bit after the change is free, so the cycles between are only counted. At
+  // one lane the fields end the stream bit for bit.
+  localparam int WIDTH_LOWER_CASES = 5;
+
+  task automatic width_lower_case(int from_width, int to_width, bit pattern);
+    bit [47:0] m[$];
+    frame_t f;
+    bit [31:0] fields[4];
+    bit tail[$];
+    bit [7:0] old_lanes;
+    bit [7:0] new_lanes;
+    int expected_ones;
+    int ones_seen;
+    int first;
+    int last;
+    int launch_index;
+    int settle;
+    int quiet;
+    int waited;
+    int count;
+    bit reported;
+    longint launched;
+    longint written;
+    string what;
+
+    what = $sformatf("width lower, %0d to %0d lanes%s", from_width, to_width, pattern ? ", patterned fields" : "");
+    old_lanes = 8'hFF >> (8 - from_width);
+    new_lanes = 8'hFF >> (8 - to_width);
+    f = make_frame(0, 64);
+    foreach (f.payload[i])
+      f.payload[i] = '1;
+
+    // no field has more than three 0 bits in a row, and the last one ends in a 1
+    expected_ones = 64 * 64;
+    tail.delete();
+    for (int i = 0; i < 4; i++) begin
+      fields[i] = pattern ? ($urandom | 32'h1111_1111) : 32'hFFFF_FFFF;
+      expected_ones += $countones(fields[i]);
+      for (int b = 31; b >= 0; b--)
+        tail.push_back(fields[i][b]);
+    end
+
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_frame());
+    m.push_back(i_payload());
+    for (int i = 0; i < 4; i++)
+      m.push_back(i_field(32, fields[i]));
+    m.push_back(i_release());
+    m.push_back(i_halt());
+    set_line(0, CODE_NRZ, from_width);
+    load_program(0, m, 0, 0);
+    send_frame(f);
+    wait_desc_idle();
+    tick(20);
+
+    // The lane model deals the stream at the width that it finds when it runs ahead, far before the
+    // write, so it cannot follow the change. Its lanes are judged here alone.
+    for (int i = 0; i < 8; i++)
+      matchers[i].broken = 1'b1;
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    waited = 0;
+    while (lane_data[0] !== 1'b1 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    tick(2048 / from_width + int'($urandom_range(7)));
+    launched = cycle;
+    set_line(0, CODE_NRZ, to_width);
+    written = cycle;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 200 && waited < 20000) begin
+      tick();
+      waited++;
+      quiet = (lane_data[7:0] === 8'h00) ? quiet + 1 : 0;
+    end
+    timing_record = 1'b0;
+
+    first = -1;
+    last = -1;
+    ones_seen = 0;
+    count = timing_data.size();
+    for (int t = 0; t < count; t++) begin
+      if (timing_data[t] !== 8'h00) begin
+        if (first < 0)
+          first = t;
+        last = t;
+      end
+      ones_seen += $countones(timing_data[t]);
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: no lane left its idle level", what));
+      set_run(8'h00);
+      tick(10);
+      return;
+    end
+    launch_index = int'(launched - timing_first_cycle);
+    settle = int'(written - timing_first_cycle) + 8;
+    note($sformatf("%s: first bit in cycle %0d, LINE write launched in cycle %0d and answered in cycle %0d, last bit in cycle %0d",
+                   what, timing_first_cycle + first, launched, written, timing_first_cycle + last));
+    if (settle + tail.size() / to_width > last)
+      fail($sformatf("%s: bench: the write came too late, the fields must follow it", what));
+
+    // every bit, counted over the eight lanes
+    if (ones_seen < expected_ones)
+      fail($sformatf("%s: %0d ones on the lanes, expected %0d (4096 of the payload, %0d of the fields), short by %0d",
+                     what, ones_seen, expected_ones, expected_ones - 4096, expected_ones - ones_seen));
+    if (ones_seen > expected_ones)
+      fail($sformatf("%s: %0d ones on the lanes, expected %0d (4096 of the payload, %0d of the fields)", what,
+                     ones_seen, expected_ones, expected_ones - 4096));
+
+    reported = 1'b0;
+    for (int t = first; t < count && !reported; t++) begin
+      if (timing_enable[t] !== 8'hFF) begin
+        fail($sformatf("%s: engine lanes show enable %08b in cycle %0d", what, timing_enable[t],
+                       timing_first_cycle + t));
+        reported = 1'b1;
+      end else if ((timing_data[t] & ~old_lanes) !== 8'h00) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, a bit above the old width", what, timing_data[t],
+                       timing_first_cycle + t));
+        reported = 1'b1;
+      end else if (t < launch_index && timing_data[t] !== old_lanes) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, before the write, expected %08b", what,
+                       timing_data[t], timing_first_cycle + t, old_lanes));
+        reported = 1'b1;
+      end else if (t >= settle && (timing_data[t] & ~new_lanes) !== 8'h00) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, a bit above the new width %0d cycles after the write's response",
+                       what, timing_data[t], timing_first_cycle + t, t - settle + 8));
+        reported = 1'b1;
+      end else if (t >= settle && t < last && !pattern && timing_data[t] !== new_lanes) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, after the change, expected %08b", what, timing_data[t],
+                       timing_first_cycle + t, new_lanes));
+        reported = 1'b1;
+      end
+    end
+
+    // at one lane the payload's ones, then every bit of the fields in order up to the last
+    if (pattern && to_width == 1 && !reported)
+      for (int t = settle; t <= last; t++) begin
+        int k;
+        bit want;
+        k = t - (last + 1 - tail.size());
+        want = (k < 0) ? 1'b1 : tail[k];
+        if (timing_data[t][0] !== want) begin
+          fail($sformatf("%s: engine lane 0 shows %0d in cycle %0d, expected %s", what, timing_data[t][0],
+                         timing_first_cycle + t, k < 0 ? "a payload bit 1" : $sformatf("field bit %0d = %0d", k, want)));
+          break;
+        end
+      end
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  task automatic test_width_lower();
+    power_on();
+    map_identity(0, 0);
+    width_lower_case(4, 1, 1'b0);
+    width_lower_case(2, 1, 1'b1);
+    width_lower_case(8, 4, 1'b0);
+    width_lower_case(8, 1, 1'b1);
+    width_lower_case(4, 2, 1'b0);
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 14;
+  localparam int RULE_PARTS = 15;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5668,6 +5842,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[14]);
+      test_width_lower();
+      rule_part_done[14] = 1'b1;
+      wait (!rule_part_start[14]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5742,6 +5926,7 @@
       "chunk_short": test_rule_part(11);
       "payload_single": test_rule_part(12);
       "payload_nine": test_rule_part(13);
+      "width_lower": test_rule_part(14);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
