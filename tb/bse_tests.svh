@@ -5692,8 +5692,138 @@
     width_lower_case(4, 2, 1'b0);
   endtask
 
+  // CRC_WIDTH written between a CRC_INIT and its CRC word
+  // The engine waits for its frame after the first field while CRC_WIDTH is written, and the header is
+  // sent after the write's response. The CRC is kept to the width in force, so the value after the
+  // first field is cut to a lower width, or kept at a higher one, and the second field advances it at
+  // the new width. The first field fills whole chunks, so the second part starts on lane 0.
+  localparam bit [31:0] CRC_CHANGE_POLY = 32'h1EDC_6F41;
+  localparam bit [31:0] CRC_CHANGE_INIT = 32'h9087_4760;
+  localparam bit [31:0] CRC_CHANGE_XOR = 32'h8CAA_C4AD;
+
+  function automatic bit [31:0] crc_change_advance(bit [31:0] crc, bit [31:0] value, int length, int width);
+    crc &= crc_mask(width);
+    for (int i = length - 1; i >= 0; i--)
+      crc = crc_step(crc, value[i], CRC_CHANGE_POLY & crc_mask(width), width);
+    return crc;
+  endfunction
+
+  function automatic string bits_text(bit [31:0] value, int width);
+    string text;
+    text = "";
+    for (int i = width - 1; i >= 0; i--)
+      text = {text, value[i] ? "1" : "0"};
+    return text;
+  endfunction
+
+  task automatic crc_width_change_case(int old_width, int new_width, int lanes, int first_length,
+                                       bit [31:0] first_value);
+    bit [47:0] m[$];
+    bit [7:0] enable;
+    bit [31:0] middle;
+    bit [31:0] expected;
+    bit [31:0] unchanged;
+    bit [31:0] seen;
+    int leading_zeros;
+    int first_end;
+    int t;
+    string what;
+
+    what = $sformatf("CRC width change, %0d to %0d bits, %0d lane%s", old_width, new_width, lanes,
+                     lanes == 1 ? "" : "s");
+    enable = 8'hFF >> (8 - lanes);
+    middle = crc_change_advance(CRC_CHANGE_INIT, first_value, first_length, old_width);
+    expected = (crc_change_advance(middle, 32'hB, 4, new_width) ^ CRC_CHANGE_XOR) & crc_mask(new_width);
+    unchanged = (crc_change_advance(middle, 32'hB, 4, old_width) ^ CRC_CHANGE_XOR) & crc_mask(old_width);
+
+    m.delete();
+    m.push_back(i_drive(enable, 8'h00));
+    m.push_back(i_crc_init());
+    m.push_back(i_field(first_length, first_value, SRC_OPERAND, 1'b1));
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_wait(C_FRAME_READY));
+    m.push_back(i_frame());
+    m.push_back(i_field(4, 32'hB, SRC_OPERAND, 1'b1));
+    m.push_back(i_crc());
+    m.push_back(i_field(8, 32'h0));
+    m.push_back(i_release());
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_halt());
+    set_crc(0, CRC_CHANGE_POLY, old_width, CRC_CHANGE_INIT, CRC_CHANGE_XOR);
+    set_line(0, CODE_NRZ, lanes);
+    load_program(0, m, 0, 0);
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    tick(first_length / lanes + 40);
+    reg_write(engine_reg(0, R_CRC_WIDTH), new_width % 32);
+    send_frame(make_frame(0, 0));
+    wait_desc_idle();
+    wait_lanes_done(8'h01, 2000, what);
+    tick(64);
+    timing_record = 1'b0;
+    note($sformatf("%s: CRC 0x%0h after the first field, CRC word %s expected, %s at the old width", what, middle,
+                   bits_text(expected, new_width), bits_text(unchanged, old_width)));
+
+    // the first field, compared from its first 1, since 0 bits before it look like the idle level
+    leading_zeros = 0;
+    while (leading_zeros < first_length - 1 && !first_value[first_length - 1 - leading_zeros])
+      leading_zeros++;
+    if ((leading_zeros != 0 || first_length % lanes != 0) && lanes != 1)
+      fail($sformatf("%s: bench: on more than one lane the first field must begin with a 1 and fill whole chunks",
+                     what));
+    timing_start();
+    timing_bits(first_length - leading_zeros, first_value);
+    timing_deal(lanes, 1'b0);
+    timing_check({what, ", first field"}, enable, 8'h00, 1'b1, 8'hFF, 0, 0, 4);
+    if (timing_anchor < 0) begin
+      set_run(8'h00);
+      tick(10);
+      return;
+    end
+    first_end = timing_anchor + (first_length - leading_zeros + lanes - 1) / lanes;
+
+    timing_start();
+    timing_bits(4, 64'hB);
+    timing_bits(new_width, expected);
+    timing_bits(8, 64'h0);
+    timing_deal(lanes, 1'b0);
+    timing_check({what, ", after the frame"}, enable, 8'h00, 1'b1, 8'hFF, first_end, 20);
+    if (timing_anchor < 0)
+      fail($sformatf("%s: no bits after the frame was taken", what));
+    else begin
+      // stream bit k of the second part shows in cycle anchor + k / W on lane k mod W
+      seen = 0;
+      for (int k = 4; k < 4 + new_width; k++) begin
+        t = timing_anchor + k / lanes;
+        seen = {seen[30:0], (t < timing_data.size()) ? timing_data[t][k % lanes] : 1'b0};
+      end
+      if (seen !== expected)
+        fail($sformatf("%s: CRC word on the lanes from cycle %0d is %s, expected %s by the specification's formula",
+                       what, timing_first_cycle + timing_anchor + 4 / lanes, bits_text(seen, new_width),
+                       bits_text(expected, new_width)));
+    end
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  task automatic test_crc_width_change();
+    power_on();
+    map_identity(0, 0);
+    if (crc_change_advance(CRC_CHANGE_INIT, 32'h0D98_6C3C, 30, 28) !== 32'h03B_962A ||
+        ((crc_change_advance(32'h03B_962A, 32'hB, 4, 5) ^ CRC_CHANGE_XOR) & 32'h1F) !== 32'h03)
+      fail("bench: the CRC after the first field or the CRC word of 5 bits differs from 0x03B962A and 00011");
+    crc_width_change_case(28, 5, 1, 30, 32'h0D98_6C3C);
+    crc_width_change_case(30, 31, 1, 30, 32'h0D98_6C3C);
+    crc_width_change_case(32, 12, 4, 32, 32'hAD98_6C3C);
+    crc_width_change_case(9, 24, 8, 32, 32'hBA5C_17E9);
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 15;
+  localparam int RULE_PARTS = 16;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5852,6 +5982,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[15]);
+      test_crc_width_change();
+      rule_part_done[15] = 1'b1;
+      wait (!rule_part_start[15]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5927,6 +6067,7 @@
       "payload_single": test_rule_part(12);
       "payload_nine": test_rule_part(13);
       "width_lower": test_rule_part(14);
+      "crc_width_change": test_rule_part(15);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
