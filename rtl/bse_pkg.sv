@@ -86,4 +86,13 @@ package bse_pkg;
     return entries;
   endfunction
 
+  // a CRC kept to a new width: the low bits of the value stay, left-aligned again
+  function automatic logic [31:0] crc_refit(input logic [31:0] value, input logic [5:0] from, input logic [5:0] to);
+    logic [63:0] doubled;
+    logic [4:0] turn;
+    turn = 5'(from - to);
+    doubled = {value, value} << turn;
+    return doubled[63:32] & ~(32'hFFFF_FFFF >> to);
+  endfunction
+
 endpackage

@@ -171,15 +171,6 @@ module field_expander
   logic [1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
 
-  // a CRC kept to a new width: the low bits of the value stay, left-aligned again
-  function automatic logic [31:0] crc_refit(input logic [31:0] value, input logic [5:0] from, input logic [5:0] to);
-    logic [63:0] doubled;
-    logic [4:0] turn;
-    turn = 5'(from - to);
-    doubled = {value, value} << turn;
-    return doubled[63:32] & ~(32'hFFFF_FFFF >> to);
-  endfunction
-
   // command buffer, bypassed when empty
   // A field of L bits moves up by 32 - L; shifting by 1 and then by ~L gives that without a
   // subtractor, and a length of 32 (coded 0) stays in place.
