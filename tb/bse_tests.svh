@@ -510,12 +510,18 @@
   // a JUMP on CRC_OK one sample group before the end of the body, which must not be taken, and one at
   // the last group, which is taken for a good CRC; each outcome sends a field of its own
   task automatic rx_crc_engine(int e, int round);
+    rx_crc_setup(e, round);
+    rx_crc_load(e);
+  endtask
+
+  // the program, outcomes and settings of the case in rx_crc_cases
+  task automatic rx_crc_load(int e);
     rx_crc_case_t c;
     bit [47:0] m[$];
     int early_jump;
     int final_jump;
+    bit [7:0] hit_value;
 
-    rx_crc_setup(e, round);
     c = rx_crc_cases[e];
     m.push_back(i_drive(8'hFF, 8'h00));
     m.push_back(i_arm(0, 0, 0));
@@ -534,8 +540,12 @@
     c.early_target = m.size();
     m.push_back(i_field(8, 8'h99));
     m.push_back(i_halt());
+    // the hit field differs from the other two, so that a wrong outcome shows on the lane
+    do
+      hit_value = visible_byte(CODE_NRZ);
+    while (hit_value inside {8'hC3, 8'h99});
     c.hit_target = m.size();
-    m.push_back(i_field(8, visible_byte(CODE_NRZ)));
+    m.push_back(i_field(8, hit_value));
     m.push_back(i_halt());
     m[early_jump] = i_jump(C_CRC_OK, 8'(c.early_target));
     m[final_jump] = i_jump(C_CRC_OK, 8'(c.hit_target));
@@ -5810,6 +5820,84 @@
     tick(10);
   endtask
 
+  // Receive CRC across a CRC_WIDTH write in the reply body. The write is launched at the clk_axi edge
+  // that begins cycle L, so the body groups presented up to cycle L + 1 are taken at the old width, the
+  // value is then kept to its low bits of the new width, and the groups from cycle L + 2 on are taken at
+  // the new width. Both JUMPs on CRC_OK come after the change.
+  function automatic bit [31:0] rx_change_crc(bit bits[$], int count, int split, int old_width, int new_width);
+    bit [31:0] crc;
+    crc = rx_crc_over(bits, split, CRC_CHANGE_POLY, old_width, CRC_CHANGE_INIT) & crc_mask(new_width);
+    for (int j = split; j < count; j++)
+      crc = crc_step(crc, bits[j], CRC_CHANGE_POLY, new_width);
+    return crc;
+  endfunction
+
+  task automatic rx_width_change_case(int old_width, int new_width, int lanes, int split_groups, bit good);
+    rx_crc_case_t c;
+    int groups;
+    int split;
+    bit [31:0] crc;
+    longint marker;
+    longint last;
+    longint launch;
+    longint shown;
+    bit [1:0] resp;
+    bit ok;
+    string what;
+
+    what = $sformatf("receive CRC width change, %0d to %0d bits after %0d groups, %0d lane%s, %s", old_width,
+                     new_width, split_groups, lanes, lanes == 1 ? "" : "s", good ? "good" : "bad");
+    groups = split_groups + 6;
+    split = split_groups * lanes;
+    c.lanes = lanes;
+    c.crc_width = old_width;
+    c.poly = CRC_CHANGE_POLY;
+    c.init = CRC_CHANGE_INIT;
+    c.good = good;
+    do begin
+      c.body.delete();
+      for (int j = 0; j < groups * lanes; j++)
+        c.body.push_back(1'($urandom));
+      crc = rx_change_crc(c.body, c.body.size(), split, old_width, new_width);
+      c.residue = good ? crc : crc ^ (32'h1 << $urandom_range(new_width - 1));
+    end while (rx_change_crc(c.body, c.body.size() - lanes, split, old_width, new_width) == c.residue);
+    rx_crc_cases[0] = c;
+    rx_crc_load(0);
+
+    set_run(8'h01);
+    wait_activity(0, cycle, 4000, {what, " marker"}, marker);
+    last = marker + 24 + 32 / lanes;
+    if ((last + split_groups) % 2 != 0)
+      last++;
+    launch = last + split_groups - 1;
+    present_pattern(0, lanes, MATCH_PATTERN, last);
+    present_stream(0, lanes, c.body, last + 1);
+
+    // clk_axi rises at the edges that begin odd cycles
+    wait_cycle(launch - 2);
+    axi_write(engine_reg(0, R_CRC_WIDTH), new_width % 32, 4'hF, resp, ok, 0, 0, 2, -1);
+    if (!ok || resp !== RESP_OKAY)
+      fail($sformatf("%s: CRC_WIDTH write answered %0d", what, resp));
+    if (last_aw_cycle != launch - 1 || last_w_cycle != launch - 1)
+      fail($sformatf("%s: bench: address and data taken at the edges after cycles %0d and %0d, expected %0d", what,
+                     last_aw_cycle, last_w_cycle, launch - 1));
+    apply_write(engine_reg(0, R_CRC_WIDTH), new_width % 32, 4'hF);
+
+    // the taken JUMP presents its target's first bit 8 cycles after the last body group
+    if (good) begin
+      wait_activity(0, last + groups, 400, what, shown);
+      turnaround({"JUMP CRC_OK, ", what}, last + groups, shown, 8);
+    end
+    wait_lanes_done(8'h01, 4000, what);
+    tick(10);
+    check_status(0, {what, ", after the reply"});
+    reg_check(engine_reg(0, R_STATUS), 32'h0001_0000, 32'h0001_F000, {what, ", flags after the reply"});
+    note($sformatf("%s: write launched in cycle %0d, body from cycle %0d, CRC %08h, residue %08h", what, launch,
+                   last + 1, crc, c.residue));
+    set_run(8'h00);
+    tick(10);
+  endtask
+
   task automatic test_crc_width_change();
     power_on();
     map_identity(0, 0);
@@ -5820,6 +5908,12 @@
     crc_width_change_case(30, 31, 1, 30, 32'h0D98_6C3C);
     crc_width_change_case(32, 12, 4, 32, 32'hAD98_6C3C);
     crc_width_change_case(9, 24, 4, 32, 32'hBA5C_17E9);
+    rx_width_change_case(28, 5, 1, 20, 1'b1);
+    rx_width_change_case(28, 5, 1, 20, 1'b0);
+    rx_width_change_case(9, 24, 4, 5, 1'b1);
+    rx_width_change_case(32, 12, 8, 3, 1'b1);
+    rx_width_change_case(12, 32, 2, 9, 1'b1);
+    rx_width_change_case(12, 32, 2, 9, 1'b0);
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
