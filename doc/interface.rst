@@ -602,6 +602,13 @@ Response monitor
    sample mode after sample ``D``. In match mode an invalid level sets ERROR at any time until
    the next ``ARM``, body included.
 
+   The receive CRC uses the transmit CRC's polynomial, width and formula. A ``CRC_WIDTH``
+   write that changes the width and is launched at the ``clk_axi`` edge that begins cycle
+   ``L`` takes effect between the samples presented in cycles ``L + 1`` and ``L + 2``. The
+   CRC of the samples up to ``L + 1`` is kept to its low bits of the new width, the samples
+   from ``L + 2`` on are taken at the new width, and ``CRC_OK`` compares the CRC with
+   ``RX_RESIDUE`` at the width in use.
+
    The flags are sticky until the next ``ARM``. Each flag, and the CRC comparison, is
    registered one cycle after the reply sample reaches the engine, so a reply that is
    presented at ``reply_*`` in cycle ``P`` sets its flag in the flag register at the edge
@@ -681,8 +688,10 @@ an "engine edge" below is an edge of the engine's clock.
      - at every engine edge in the internal core reset, at the engine edge that starts the
        engine, at the engine edge of each ``ARM``, at every engine edge while the window is
        open, that is from the edge after an ``ARM`` up to and including the edge at which
-       the window closes (the ACK point in sample mode, or ``TIMEOUT``), and at the first
-       engine edge at which ``ENGINE_RUN`` is 0 after an ``ARM``
+       the window closes (the ACK point in sample mode, or ``TIMEOUT``), at the first
+       engine edge at which ``ENGINE_RUN`` is 0 after an ``ARM``, and at the ``clk_core`` edge
+       after the one at which ``CRC_WIDTH`` takes a changed value, where that edge is an
+       engine edge
    * - Capture (one per engine)
      - the response monitor's capture word and its two finished words
      - at every engine edge while capture is on, that is from the edge after a ``CAPTURE``

@@ -1,4 +1,6 @@
-module crc_unit (
+module crc_unit
+  import bse_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic [7:0][31:0] steps,
@@ -7,6 +9,9 @@ module crc_unit (
   input  logic update,
   input  logic [7:0] data,
   input  logic [3:0] count,
+  input  logic realign,
+  input  logic [5:0] length,
+  input  logic [5:0] length_next,
   output logic [31:0] crc_updated
 );
 
@@ -14,6 +19,7 @@ module crc_unit (
   logic [7:0] feedback;
   logic [31:0] shifted;
   logic [31:0] stepped;
+  logic [31:0] crc_value;
 
   // The value is kept left-aligned, so its top bit is the feedback bit at every width.
   // Bit j of a group of n (j = 0 first) feeds back through steps[n-1-j], the polynomial
@@ -32,13 +38,16 @@ module crc_unit (
   // waiting for the load decision
   assign crc_updated = update ? stepped : crc;
 
+  assign crc_value = load ? load_value : crc_updated;
+
+  // at the edge that brings a new CRC_WIDTH into use the value is kept to the new width
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= 32'd0;
-    end else if (load) begin
-      crc <= load_value;
+    end else if (realign) begin
+      crc <= crc_refit(crc_value, length, length_next);
     end else begin
-      crc <= crc_updated;
+      crc <= crc_value;
     end
   end
 

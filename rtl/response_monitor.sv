@@ -17,6 +17,9 @@ module response_monitor #(
   input  logic [7:0][31:0] crc_steps,
   input  logic [31:0] crc_init_aligned,
   input  logic [31:0] crc_residue_aligned,
+  input  logic crc_realign,
+  input  logic [5:0] crc_length,
+  input  logic [5:0] crc_length_next,
 
   // reply samples of engine lanes 7..0
   input  logic [7:0] reply_high,
@@ -117,10 +120,10 @@ module response_monitor #(
   assign body_sample = window && body;
 
   // window clock gate
-  // Outside the window these registers change only at start (the CRC load), at ARM and at the
-  // stop that clears an armed monitor. While the monitor is not armed they hold their reset
-  // values.
-  assign window_enable = !rst_n || start || arm || window || (armed && !run);
+  // Outside the window these registers change only at start (the CRC load), at ARM, at the
+  // stop that clears an armed monitor and at a CRC_WIDTH change (the CRC refit). While the
+  // monitor is not armed they hold their reset values.
+  assign window_enable = !rst_n || start || arm || window || (armed && !run) || crc_realign;
 
   clock_gate u_window_gate (
     .clk(clk),
@@ -191,6 +194,9 @@ module response_monitor #(
     .update(run && body_sample),
     .data(group),
     .count(lanes),
+    .realign(crc_realign),
+    .length(crc_length),
+    .length_next(crc_length_next),
     .crc_updated(crc_updated)
   );
 
