@@ -279,14 +279,15 @@ Other gates
 The other 15 gates are counted in the same windows and in whole runs, against the count that the rule
 gives from what the bench drives: the AXI4-Lite writes that it makes (configuration gate, one edge each),
 the payload words that it sends (payload buffer gate), its own model of the internal core reset, the
-``CRC_POLY`` and ``CRC_WIDTH`` values that it writes, aligned to the width (CRC table gate), and the
-starts, ``ARM`` and ``CAPTURE`` words and replies of its microcode programs (window and capture gates).
+``CRC_POLY`` and ``CRC_WIDTH`` values that it writes, aligned to the width (CRC table gate), each change
+of ``CRC_WIDTH`` (window gate), and the starts, ``ARM`` and ``CAPTURE`` words and replies of its
+microcode programs (window and capture gates).
 Each program begins with a ``FIELD`` whose first bit is seen at ``lane_data``, which fixes the cycle of
 every later word. A reply with an invalid level in cycle ``P`` makes the monitor's ``CAPTURE`` 0 execute
 in cycle ``P + 4``. The scenarios write every kind of register, a ``CRC_POLY`` of a new and of the same
-value to a running and to a stopped engine, a ``CRC_WIDTH`` that moves the aligned polynomial, send
-frames with payload, and run one engine with a reply in sample mode, one with capture switched on and
-off, and one stopped while armed with capture on.
+value to a running and to a stopped engine, a ``CRC_WIDTH`` that moves the aligned polynomial and
+passes one window gate edge, send frames with payload, and run one engine with a reply in sample mode,
+one with capture switched on and off, and one stopped while armed with capture on.
 
 The specification gives no cycle for the payload store's handshakes, so two states are read inside the
 block: an engine's finished capture word offered to the store (``u_payload.capture_valid``) and an

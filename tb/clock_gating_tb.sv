@@ -192,6 +192,7 @@ module clock_gating_tb #(
 
   bit pin_low_at [EDGES];
   logic run_at [ENGINES][EDGES];
+  logic [4:0] width_at [ENGINES][EDGES];
   bit offer_at [ENGINES][EDGES];
   bit read_at [EDGES];
 
@@ -341,8 +342,9 @@ module clock_gating_tb #(
     if (scan)
       want_at[slot_of(e, TABLE_GATE)][n] = 1'b1;
 
-    // window: reset, the start, and armed up to the first edge with ENGINE_RUN at 0
-    if (reset_edge || scan || armed[e] || (run_at[e][n] === 1'b1 && run_at[e][n - 1] === 1'b0))
+    // window: reset, the start, armed up to the first edge with ENGINE_RUN at 0, and a new CRC_WIDTH
+    if (reset_edge || scan || armed[e] || (run_at[e][n] === 1'b1 && run_at[e][n - 1] === 1'b0)
+        || width_at[e][n] !== width_at[e][n - 1])
       want_at[slot_of(e, WINDOW_GATE)][n] = 1'b1;
     if (reset_edge || run_at[e][n] !== 1'b1)
       armed[e] = 1'b0;
@@ -382,6 +384,7 @@ module clock_gating_tb #(
       next_edge++;
       for (int e = 0; e < ENGINES; e++) begin
         run_at[e][next_edge] = dut.engine_run[e];
+        width_at[e][next_edge] = width_model[e];
         // An engine's offer of a finished capture word is read inside the design, since no time is given
         // for the store to take it. The same state is the word waiting for the store.
         offer_at[e][next_edge] = dut.u_payload.capture_valid[e] === 1'b1;
@@ -849,7 +852,7 @@ module clock_gating_tb #(
 
   // a configuration write to a running or stopped engine, in one window with the edges after it
   task automatic crc_write(string state, int engine, logic [5:0] offset, logic [31:0] value, int expected [ENGINES],
-                           int table_edges);
+                           int table_edges, int window_edges);
     longint start_edges [ENGINES];
     longint start_cycle;
     snapshot(start_edges);
@@ -858,6 +861,7 @@ module clock_gating_tb #(
     tick(8);
     expect_edges(state, start_edges, start_cycle, expected);
     rule_gives(state, slot_of(engine, TABLE_GATE), start_cycle, table_edges);
+    rule_gives(state, slot_of(engine, WINDOW_GATE), start_cycle, window_edges);
   endtask
 
   task automatic read_payload(int word, output logic [63:0] data);
@@ -1113,15 +1117,15 @@ module clock_gating_tb #(
     load_program(2, microwords);
     only(0, -1, running);
     set_run("start of engine 0 for CRC writes", 1, running, SETTLE_CYCLES);
-    crc_write("CRC_POLY write of a new value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 1);
-    crc_write("CRC_POLY write of the same value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 0);
+    crc_write("CRC_POLY write of a new value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 1, 0);
+    crc_write("CRC_POLY write of the same value to running engine 0", 0, CRC_POLY, 32'h04C1_1DB7, running, 0, 0);
     crc_write("CRC_WIDTH write that moves the aligned polynomial of running engine 0", 0, CRC_WIDTH, 32'd16, running,
-              1);
-    crc_write("CRC_WIDTH write of the same width to running engine 0", 0, CRC_WIDTH, 32'd16, running, 0);
+              1, 1);
+    crc_write("CRC_WIDTH write of the same width to running engine 0", 0, CRC_WIDTH, 32'd16, running, 0, 0);
     only(0, 3, expected);
     set_run("stop of engine 0 after CRC writes", '0, expected, SETTLE_CYCLES);
     hold("engine 0 stopped after CRC writes", IDLE_CYCLES, none);
-    crc_write("CRC_POLY write to stopped engine 2", 2, CRC_POLY, 32'h0000_8005, none, 0);
+    crc_write("CRC_POLY write to stopped engine 2", 2, CRC_POLY, 32'h0000_8005, none, 0, 0);
     hold("engine 2 stopped with a new polynomial", IDLE_CYCLES, none);
     only(2, -1, running);
     start_cycle = cycle;
