@@ -376,39 +376,45 @@ module field_expander
   // They are read when the frame is taken and again once the reads of each PAYLOAD are issued,
   // so that the next PAYLOAD of the frame finds them. Words that no PAYLOAD has claimed are the
   // last in the read order, so they stand at the tail of the read queue. A release cancels
-  // those not yet issued, and the next take drops those already read.
+  // those not yet issued and drops the words of those still outstanding, and the next take
+  // drops those already read.
+  logic [2:0] outstanding;
+  logic [1:0] discard;
+
   assign payload_command = command_valid && command_kind == KIND_PAYLOAD;
   assign first_words = command_words > 7'd1 ? 2'd2 : 2'(command_words);
   assign releasing = frame_closing && !reader_busy;
-  assign rearm = frame_held && !frame_closing && !frame_taken && command_words != 7'd0 && unclaimed == 2'd0
-                 && prefetch_left == 2'd0 && jobs == 3'd0 && job_left == 7'd0;
+
+  // A PAYLOAD of one or two words needs no other read, so it rearms in the cycle in which it
+  // claims the words, and the first word is issued in that cycle. At eight lanes a frame of one
+  // word lasts as long as a read at free banks, so a later read leaves the lanes idle.
+  assign rearm = frame_held && !frame_closing && !frame_taken && prefetch_left == 2'd0 && jobs == 3'd0 && job_left == 7'd0
+                 && (unclaimed == 2'd0 ? command_words != 7'd0 : payload_command && command_words < 7'd3);
   assign arm = frame_taken || rearm;
   assign present = unclaimed - prefetch_left;
 
-  // a PAYLOAD in the cycle of an arm already claims its words
+  // a PAYLOAD in the cycle of an arm claims as many words as the arm reads
   assign claimable = arm ? first_words : unclaimed;
+  assign prefetch_addr = command_base + RING_BITS'(prefetch_left == 2'd1 && first_words == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       prefetch_left <= 2'd0;
       unclaimed <= 2'd0;
       first_skip <= 2'd0;
-      prefetch_addr <= '0;
     end else begin
       if (releasing) begin
         prefetch_left <= 2'd0;
-      end else if (arm) begin
-        prefetch_left <= first_words;
-        prefetch_addr <= command_base;
-      end else if (issue_prefetch) begin
-        prefetch_left <= prefetch_left - 2'd1;
-        prefetch_addr <= prefetch_addr + RING_BITS'(1);
+      end else begin
+        prefetch_left <= (arm ? first_words : prefetch_left) - 2'(issue_prefetch);
       end
+
+      // a PAYLOAD that meets a rearm claims one set of first words and leaves the other unclaimed
       if (releasing) begin
-        unclaimed <= frame_taken ? 2'd0 : present;
-      end else if (payload_command) begin
+        unclaimed <= frame_taken ? 2'd0 : 2'(3'(present) - outstanding);
+      end else if (payload_command && !rearm) begin
         unclaimed <= 2'd0;
-      end else if (arm) begin
+      end else if (arm && !payload_command) begin
         unclaimed <= first_words;
       end
       if (payload_command && claimable != 2'd0 && command_words > 7'(claimable)) begin
@@ -424,7 +430,7 @@ module field_expander
   // RELEASE wait for the reader.
   assign read_room = 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH) && (!read_req || read_grant);
   assign job_start = jobs != 3'd0 && job_left == 7'd0 && prefetch_left == 2'd0;
-  assign issue_prefetch = prefetch_left != 2'd0 && !frame_taken && !releasing && read_room;
+  assign issue_prefetch = (prefetch_left != 2'd0 || rearm) && !frame_taken && !releasing && read_room;
   assign issue_job = job_left != 7'd0 && prefetch_left == 2'd0 && read_room;
   assign issue = issue_prefetch || issue_job;
 
@@ -454,26 +460,38 @@ module field_expander
   end
 
   // Reads granted before a stop, the last one possibly in the stop cycle, still return and may
-  // do so after a restart, so they are counted through the stop and their words dropped.
+  // do so after a restart, so they are counted through the stop and their words dropped. A
+  // release drops in the same way the words of unclaimed reads that have not returned. Words
+  // return in the order of their reads, so a count of the reads to drop is enough.
   assign inflight_next = inflight + 2'(read_req && read_grant) - 2'(read_valid);
+  assign outstanding = 3'(inflight) + 3'(read_req);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inflight <= 2'd0;
-      stale <= 1'b0;
+      discard <= 2'd0;
     end else begin
       inflight <= inflight_next;
-      stale <= (stale || !run) && inflight_next != 2'd0;
+      if (!run) begin
+        discard <= inflight_next;
+      end else if (releasing) begin
+        discard <= 2'(outstanding - 3'(read_valid));
+      end else if (read_valid && stale) begin
+        discard <= discard - 2'd1;
+      end
     end
   end
 
-  assign read_taken = read_valid && !stale;
+  assign stale = discard != 2'd0;
+  assign read_taken = read_valid && !stale && !releasing;
 
   assign read_addr = {1'b0, request_addr};
 
-  // Claimed prefetch words are waited for like the words of a job. Unclaimed ones not yet
-  // issued are not, because the release cancels them.
-  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || read_req || inflight != 2'd0 || (prefetch_left != 2'd0 && unclaimed == 2'd0);
+  // Claimed prefetch words are waited for like the words of a job. Unclaimed ones are not,
+  // because the release cancels those not yet issued and drops the others as they return.
+  // Unclaimed reads are the latest, so the outstanding reads beyond their count are claimed.
+  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || (prefetch_left != 2'd0 && unclaimed == 2'd0)
+                       || outstanding > 3'(present) || stale;
 
   // read queue, head at index 0
   always_ff @(posedge clk) begin
@@ -498,12 +516,13 @@ module field_expander
   buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) buffer_push |-> buffer_count != 3'd4);
   read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
   payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken) |-> (payload_count != 2'd2 || payload_take));
-  stale_without_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stale |-> job_left == 7'd0 && prefetch_left == 2'd0 && !read_req);
+  drops_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 3'(discard) <= outstanding);
   read_queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1 || stale)
                                        3'(payload_count) + 3'(inflight) + 3'(read_req) <= 3'(PAYLOAD_DEPTH));
   unclaimed_accounted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1 || stale)
                                         (unclaimed == 2'd0 || unclaimed >= prefetch_left) && 3'(unclaimed) <= 3'(prefetch_left) + 3'(payload_count) + 3'(inflight) + 3'(read_req));
-  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> !reader_busy && prefetch_left == 2'd0);
+  take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1)
+                                     frame_taken |-> jobs == 3'd0 && job_left == 7'd0 && prefetch_left == 2'd0 && outstanding == 3'(discard));
   drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> payload_count >= present && !(payload_take && payload_count == present));
   jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7);
 
