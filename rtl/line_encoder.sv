@@ -54,6 +54,9 @@ module line_encoder
   logic [3:0] chunk_count;
   logic [7:0] chunk_raw;
   logic [2:0] position;
+  logic [2:0] dealt;
+  logic [3:0] rest;
+  logic split;
 
   logic [7:0][DEPTH-1:0] queue_bit;
   logic [7:0][4:0] queue_read;
@@ -95,7 +98,7 @@ module line_encoder
 
   assign drained = &empty && half_pending == 8'd0 && gear_count == 5'd0;
   assign data_ready = coded ? gear_count < 5'(lanes) : &room;
-  assign field_ready = field_drive ? drained : data_ready;
+  assign field_ready = field_drive ? drained : data_ready && !split;
   assign drive_accept = field_valid && field_drive && drained;
   assign idle_level = drive_accept ? field_idle : drive_idle;
 
@@ -133,6 +136,11 @@ module line_encoder
   end
 
   // stream bits dealt over lanes 0 to W-1, bit k of the stream to lane k mod W
+  // A chunk formed before LINE.width was lowered can hold more bits than there are lanes. It is
+  // then dealt W bits a cycle from the field register, which stays full until its last bits go.
+  assign rest = field_count - 4'(dealt);
+  assign split = !coded && field_valid && !field_drive && rest > lanes;
+
   always_comb begin
     if (coded) begin
       chunk_bits = gear_merged[17:10];
@@ -140,18 +148,28 @@ module line_encoder
       chunk_raw = 8'hFF;
     end else begin
       chunk_bits = field_bits;
-      chunk_count = (field_valid && !field_drive && data_ready) ? field_count : 4'd0;
+      chunk_count = (field_valid && !field_drive && data_ready) ? (split ? lanes : rest) : 4'd0;
       chunk_raw = field_raw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      dealt <= 3'd0;
+    end else if (data_ready) begin
+      dealt <= split ? dealt + 3'(lanes) : 3'd0;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [2:0] offset;
+      logic [2:0] index;
       offset = (3'(i) - position) & lane_limit;
+      index = offset + dealt;
       in_valid[i] = 4'(i) < lanes && 4'(offset) < chunk_count;
-      in_bit[i] = chunk_bits[3'd7 - offset];
-      in_raw[i] = chunk_raw[3'd7 - offset];
+      in_bit[i] = chunk_bits[3'd7 - index];
+      in_raw[i] = chunk_raw[3'd7 - index];
     end
   end
 
@@ -259,5 +277,6 @@ module line_encoder
   end
 
   queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) queue_over == 8'd0);
+  chunk_fully_dealt: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) 4'($countones(in_valid)) == chunk_count);
 
 endmodule
