@@ -62,9 +62,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=turnaround,rx_crc,crc_write,crc_start",
-      "+test=lines",
-      "+test=sequencer,lane_timing,payload_take0,payload_take1,payload_resend,payload_release,code_payload",
+      "+test=turnaround,rx_crc,crc_write,crc_start,crc_width_change",
+      "+test=lines,width_lower",
+      "+test=sequencer,lane_timing,payload_take0,payload_take1,payload_resend,payload_release,code_payload,payload_single",
       "+test=axi",
       "+test=retry",
       "+test=descriptor",
