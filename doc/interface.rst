@@ -503,23 +503,23 @@ Payload reads
    An engine reads the payload words of its current frame from the payload store into a
    queue of two words, in stream order and at most two words ahead of the stream. The first
    two words of a frame are read when the frame is taken. After a ``PAYLOAD`` has taken
-   them, they are read again once every read of the frame's queued ``PAYLOAD`` words has
-   been requested, while the frame is held and no ``FRAME`` or ``RELEASE`` executes, so that
-   the next ``PAYLOAD`` of the frame finds them as well. A ``PAYLOAD`` takes the two words if
+   them, they are read again while the frame is held and no ``FRAME`` or ``RELEASE``
+   executes, so that the next ``PAYLOAD`` of the frame finds them as well: in the cycle of
+   the ``PAYLOAD`` when the frame has one or two words, else once every read of the frame's
+   queued ``PAYLOAD`` words has been requested. A ``PAYLOAD`` takes the two words if
    they wait for one when it is queued, and its other words are read after them. A
    ``PAYLOAD`` that is queued before that reads all its words after those of the one before
    it. The first two words of the first ``PAYLOAD`` of a frame are therefore read after the
    take, and those of a later one once the last two words of the ``PAYLOAD`` before it have
    begun to be sent, because the queue has no room before. A read takes about nine cycles
    from there when the banks are free, so a ``PAYLOAD`` that follows the one before it sooner
-   waits for its first word. At eight lanes a frame of one word, which lasts eight cycles,
-   sent by two ``PAYLOAD`` words in a row leaves the lanes idle for one cycle between them.
+   waits for its first word.
 
    The release of a frame, by ``FRAME`` or ``RELEASE``, waits until every word that a
    queued ``PAYLOAD`` of the frame sends has been requested from the payload store, and
    until every request has returned its word. A read of the first two words that no
-   ``PAYLOAD`` has taken and that has not been requested is not waited for, and the release
-   cancels it. Words that no ``PAYLOAD`` takes are never sent, and the next take discards
+   ``PAYLOAD`` has taken is not waited for: the release cancels it if it has not been
+   requested, and drops its word as it returns if it has. Words that no ``PAYLOAD`` takes are never sent, and the next take discards
    those already read, so the words of two frames never mix.
 
 Bit stream and line codes
@@ -544,6 +544,8 @@ Bit stream and line codes
    ``DRIVE``.
 
    After ``LINE.width`` changes while the engine runs, the lane that takes the next bit is free.
+   No bit is lost when the width is lowered: bits already grouped for the old width are sent
+   over as many cycles as the new width needs.
 
    With ``LINE.stuff`` set (not with 8b/10b), a lane inserts a 0 after five consecutive
    1 data bits, before NRZI or Manchester coding. Raw fields are not stuffed, and their bits neither count
@@ -569,6 +571,9 @@ Transmit CRC
    ``CRC_POLY`` (the low ``CRC_WIDTH`` bits, without the leading term). Bits are shifted in
    most significant bit first, without reflection, up to eight bits per cycle:
    ``crc = (crc << 1) ^ (POLY if (crc_msb ^ bit) else 0)``, kept to ``CRC_WIDTH`` bits.
+   A ``CRC_WIDTH`` write takes effect at the first engine edge after it, with the CRC table
+   (section Clock gating). The CRC then keeps its low bits of the new width, also between a
+   ``CRC_INIT`` and its ``CRC`` word, and later bits and ``CRC`` words use the new width.
    Stuffed bits and 8b/10b coding are not part of the CRC, which covers the stream before
    line coding. A ``CRC`` word sends the CRC of every included bit ahead of it in the
    stream, those of the word before it in its own chunk as well.

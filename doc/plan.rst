@@ -334,12 +334,14 @@ point inside it, grew the expander by 56% and left the layout unroutable in the 
 ends it.
 
 The first two payload words of a frame are read into the expander's two-word read queue when the
-frame is taken, and again each time a ``PAYLOAD`` of the frame has requested all its reads, so
-that every ``PAYLOAD`` of a held frame finds them, and each queued ``PAYLOAD`` reads its other
+frame is taken, and again each time a ``PAYLOAD`` of the frame has requested all its reads, in
+the ``PAYLOAD``'s own cycle for a frame of one or two words, so that every ``PAYLOAD`` of a held
+frame finds them, and each queued ``PAYLOAD`` reads its other
 words at most two words ahead of the stream. Two words last 16 cycles on eight lanes, which
 covers a read's wait for its bank, so a payload follows the bits before it without a gap. A
 release cancels a read of the first words that no ``PAYLOAD`` took and that was not yet
-requested, and the next take drops those already read.
+requested, drops the words of those requested as they return, and the next take drops those
+already read.
 
 Each lane of the line encoder stuffs its bits as they arrive and queues up to 32 line
 bits in a ring of flops (256 flops an engine). A lane of only ones, which takes a stuffed 0

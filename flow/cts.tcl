@@ -505,6 +505,14 @@ proc place_mirrored_left {anchor cell} {
     }
     place_beside $anchor [list $cell] left
 }
+# the cells fixed so far may have moved since they were first held, so the list is taken again
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 dict for {name driver} $source_drivers {
     hold_in_place $driver
     place_mirrored_left $driver [$block findInst $name]
@@ -597,6 +605,28 @@ puts $record "tree: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# A fixed clock cell that the repair made larger can run into the fixed cell beside it, which the
+# legalizer may not move, so both cells of such a pair are left to it.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE" && ![string match $spare_prefix* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend fixed_cells [list [$box yMin] [$box xMin] [$box xMax] $inst]
+    }
+}
+set released 0
+set previous {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $fixed_cells]] {
+    lassign $entry y x0 x1 inst
+    if {[llength $previous] && [lindex $previous 0] == $y && $x0 < [lindex $previous 2]} {
+        foreach cell [list [lindex $previous 3] $inst] {
+            if {[$cell getPlacementStatus] eq "FIRM"} { $cell setPlacementStatus PLACED; incr released }
+        }
+    }
+    if {![llength $previous] || [lindex $previous 0] != $y || $x1 > [lindex $previous 2]} { set previous $entry }
+}
+puts "cts: fixed cells left to the legalizer after the repair: $released"
 detailed_placement
 check_placement -verbose
 
