@@ -30,6 +30,10 @@ for {set round 1} {$round <= 2} {incr round} {
         # a hold buffer put at the driver of a long net leaves the net's slew to it, so slew and load
         # are repaired once more (hold3880 drove 510 um at 1.17 ns in run route_p)
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    } else {
+        # the second round's buffers can speed a path that the first round padded, so hold is
+        # repaired again (an SRAM data pin at -0.200 ns at the slow corner after the round)
+        repair_timing -hold -hold_margin $routed_hold_margin
     }
     detailed_placement
     set after [net_pins]

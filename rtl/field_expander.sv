@@ -136,6 +136,10 @@ module field_expander
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic [31:0] crc_value;
+  logic [31:0] crc_base;
+  logic refit_pending;
+  logic [5:0] refit_from;
+  logic [5:0] refit_to;
   logic [31:0] crc_word;
   logic init_now;
   logic a_included;
@@ -355,34 +359,43 @@ module field_expander
   // transmit CRC, taken as each chunk enters the field register
   // A word that carries CRC_INIT starts from the initial value, and bits of the word before it
   // in the same chunk belong to the old value, which no later CRC word reads.
-  assign init_now = take && head.init;
+  assign init_now = ((merge && item_command) || drive) && head.init;
   assign a_included = current_crc && a_count != 4'd0 && !init_now;
   assign b_included = merge && item_crc;
   assign crc_data = a_included ? (a_bits | (b_included ? item_crc_bits >> a_count : 8'd0)) : item_crc_bits;
   assign crc_count = (a_included ? a_count : 4'd0) + (b_included ? b_count : 4'd0);
 
-  assign crc_next = crc_advance(init_now ? crc_init_aligned : crc, crc_data, crc_count, crc_steps);
+  assign crc_next = crc_advance(init_now ? crc_init_aligned : crc_base, crc_data, crc_count, crc_steps);
 
-  // A CRC_WIDTH write reaches crc_length one edge after the write, with the CRC table, and at
-  // that edge the value is refitted to the new width.
+  // A CRC_WIDTH write reaches crc_length one edge after the write, with the CRC table. The chunk
+  // of that cycle is still advanced at the old width, and the register keeps the result as it is.
+  // The refit to the new width is applied to the register's output in the cycle after, where it
+  // stays off the path from the chunk into the register.
+  assign crc_base = refit_pending ? crc_refit(crc, refit_from, refit_to) : crc;
+
   always_comb begin
     if (start) begin
       crc_value = crc_init_aligned;
     end else if (run && accept && (init_now || crc_count != 4'd0)) begin
       crc_value = crc_next;
     end else begin
-      crc_value = crc;
+      crc_value = crc_base;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= 32'd0;
-    end else if (crc_realign) begin
-      crc <= crc_refit(crc_value, crc_length, crc_length_next);
+      refit_pending <= 1'b0;
     end else begin
       crc <= crc_value;
+      refit_pending <= crc_realign;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    refit_from <= crc_length;
+    refit_to <= crc_length_next;
   end
 
   assign idle = buffer_empty && current_left == 7'd0 && words_left == 7'd0 && !field_valid;
