@@ -904,7 +904,7 @@ made on the RTL with the requirements, the Interface specification and the Desig
 reviewer worked each case in simulation at the ports. Release 1.6 carries the second and third mend.
 The first did not fit the layout (Design plan, section RTL freeze), so rows R6-1 and R6-8 concern a
 design that stays in the history only. Rows R6-4 and R6-5 are faults of release 1.5 that the mends
-leave as they were.
+left as they were, and release 1.8 mends them with row R6-2.
 
 .. list-table::
    :header-rows: 1
@@ -927,9 +927,11 @@ leave as they were.
      - A one-word frame sent by two ``PAYLOAD`` words in a row at 8 lanes idles all lanes for one
        cycle, because the re-read of its word takes nine cycles and the word lasts eight.
      - low
-     - None in the RTL. The Interface specification, section Payload reads, gives the read's time
-       and this case.
-     - * ``test=payload_resend`` (sendings 40 cycles apart)
+     - Release 1.8: a ``PAYLOAD`` of a frame of one or two words reads them again in its own
+       cycle, and the first read is issued in that cycle (Interface specification, section Payload
+       reads).
+     - * ``test=payload_single``, which fails on release 1.7
+       * ``test=payload_resend`` (sendings 40 cycles apart)
    * - R6-3
      - A ``DRIVE`` behind a short chunk takes a cycle in which no lane has a bit, which the sentence
        on idle cycles between queued words did not allow (also in release 1.5).
@@ -940,15 +942,16 @@ leave as they were.
      - Lowering ``LINE.width`` while the stream runs drops the bits of the chunk in the field
        register beyond the new width (8 to 1 sends 249 of 256 bits).
      - medium
-     - None in this release, since the change request asks for no other work. README, section
-       Known limits.
-     - * review simulation
+     - Release 1.8: the line encoder deals a chunk formed at the old width over as many cycles as
+       the new width needs, and holds the field register until its last bits go.
+     - * ``test=width_lower``, which fails on release 1.7
    * - R6-5
      - Lowering ``CRC_WIDTH`` between a ``CRC_INIT`` and a ``CRC`` word gives a CRC of neither
        width, because the left-aligned CRC register keeps the old width's low bits.
      - medium
-     - None in this release. README, section Known limits.
-     - * review simulation
+     - Release 1.8: both CRCs are refitted to the new width, their low bits kept, at the edge where
+       the width comes into use (Interface specification, section Transmit CRC).
+     - * ``test=crc_width_change``, which fails on release 1.7
    * - R6-6
      - The reference model started the transmit CRC at 0, where the specification starts it at
        ``CRC_INIT``, so a ``CRC`` word before any ``CRC_INIT`` word failed the lane model.

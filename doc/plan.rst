@@ -330,15 +330,20 @@ and the first bits of the next one. It advances the transmit CRC by the chunk's 
 chunk enters the field register, so a CRC word that follows in the same chunk reads a value
 that already holds them. A chunk over as many stream words as it takes, with the CRC at any
 point inside it, grew the expander by 56% and left the layout unroutable in the fixed outline
-(section RTL freeze), so a word shorter than ``W`` that begins and ends inside one chunk still
-ends it.
+(section RTL freeze), and two later designs did not fit it either (same section), so a word
+shorter than ``W`` that begins and ends inside one chunk still ends it.
 
 The first two payload words of a frame are read into the expander's two-word read queue when the
 frame is taken, and again each time a ``PAYLOAD`` of the frame has requested all its reads, in
 the ``PAYLOAD``'s own cycle for a frame of one or two words, so that every ``PAYLOAD`` of a held
 frame finds them, and each queued ``PAYLOAD`` reads its other
-words at most two words ahead of the stream. Two words last 16 cycles on eight lanes, which
-covers a read's wait for its bank, so a payload follows the bits before it without a gap. A
+words at most two words ahead of the stream. Two words last 16 cycles on eight lanes. A read
+reaches the read queue at most 2N + 7 cycles after its issue at N engines: 8 fixed cycles, up to
+2(N - 1) behind one read of every other engine at its bank, and one more while the engine's previous
+read holds its single request slot at the store. That is 15 cycles at four engines, so a payload
+follows the bits before it without a gap. From five engines on it is not covered, and the store takes
+one read of an engine at a time, so an engine completes one read in 2 + W cycles, W its bank wait, and
+a deeper read-ahead alone does not close the gap (``bench_reads_nine`` in ``signoff/pending``). A
 release cancels a read of the first words that no ``PAYLOAD`` took and that was not yet
 requested, drops the words of those requested as they return, and the next take drops those
 already read.
@@ -1211,16 +1216,16 @@ drive a longer wire. A group has 16 inputs, and the kit's Liberty limits every o
 8, so each group has two tie cells. A group is one row of 35.04 um and 132.45 um2.
 
 About one percent of the logic cells' area is given to spares. The flow finds the logic area after
-global placement by query (1,806,284 um2 in release 1.6), which gives 136 groups. They are shared out
+global placement by query (1,848,948 um2 in release 1.8), which gives 140 groups. They are shared out
 among the units by their control registers, which are the registers of at most 8 bits under one RTL
 name, since fixes land in control logic. Every unit of 100 registers or more gets at least one. Each
 unit's groups stand on a square grid inside the unit's placement region, the bins of 80 um in which
-that unit has the most registers. The engines get 26 groups each at a pitch of 116 to 126 um, the
-host 13 at 213 um, the header queue 10, the payload store 7 and each crossbar 1. The reach caps a
+that unit has the most registers. The engines get 27 groups each at a pitch of 113 to 120 um, the
+host 13 at 228 um, the header queue 10, the payload store 7 and each crossbar 1. The reach caps a
 pitch at 250 um. Registers that sit among another unit's bins can still be out of reach, so a second
 grid over the whole core, at a quarter of that pitch, adds groups where they bring the most such
-registers within reach. In release 1.6 this brings 541 registers within reach with 12 groups, for 148
-groups, 1,332 cells and 19,603 um2 (1.09% of the logic area). A register that no point of that grid
+registers within reach. In release 1.8 this brings 708 registers within reach with 11 groups, for 151
+groups, 1,359 cells and 20,000 um2 (1.08% of the logic area). A register that no point of that grid
 with room for a group reaches, such as one between the macro rows, also offers the nearest place on a
 row piece that holds a group. The flow stops if the grids give
 another count than the plan's, so that a changed netlist revises the plan with it.
@@ -1419,3 +1424,17 @@ in the per-bit flags that pass through the packing, the chunk's sources and the 
 register. In the fixed outline its floorplan read 71.2%, and the detailed placement did not legalize
 (run ``lanes_e1``). It stays in the history, and release 1.7 is laid out anew by the whole flow in the
 same outline, pins and pin order, with the trunk repair and the balance margin of section Clock tree.
+
+Release 1.8 mends three faults found at the ports, each with a bench run that fails on release 1.7's
+RTL: a lowered ``LINE.width`` lost the bits of the chunk in the field register beyond the new width
+(``width_lower``), a ``CRC_WIDTH`` change left the CRC aligned to the old width (``crc_width_change``),
+and a held frame of one word sent by two ``PAYLOAD`` words in a row idled the lanes for a cycle, since
+its word was read again only after the claim (``payload_single``). The line encoder now deals such a
+chunk over several cycles from the field register. Both CRCs are refitted at the edge where the new
+width comes into use, the transmit CRC on its register's output in the cycle after, off the path from
+the chunk, and the window gate takes an edge for the receive CRC's refit. A ``PAYLOAD`` of a frame of
+one or two words reads them again in its own cycle. A third design of the chunk over every queued word,
+which gathers the buffered words at departure (run record of the third chunk design), passes every
+chunk run and meets the clock in synthesis, but grows each engine by about 40,000 um2, and at 71.5% in
+the fixed outline its layout misses setup by 0.185 ns, so it stays in the history. The payload reads
+at 9 engines stay as they are (section Units and pipeline).

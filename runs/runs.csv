@@ -161,3 +161,17 @@ ci_1_7b,2026-12-28,continuous integration from a clean checkout of e777e95 with 
 signoff_1_7,2026-12-28,make signoff from a clean checkout of fb5fcc4 (DEF of lanes_h3 rebuilt byte for byte as 32aa513b; SIGNOFF PASS with 29 passed and the record among them; DRC 0; LVS passed; every project check passed with the clock trunk check among them; capture-cycle equivalence proved; make exited 0),sign-off,0.085,0.000,0.090,0,0,1901250,133882,release_1_7.rst
 mutant_91,2026-12-28,mutant proof of survivor 91 (grant_taken held at 0 in the select of the response monitor's second capture slot) with capture_data compared only while capture_valid is set (equal in 2 s over 323 registers; without the observation a difference at capture_data; the bad input with grant_taken held at 1 differs),,,,,,,,,release_1_7.rst
 ci_1_7c,2026-12-28,continuous integration from a clean checkout of ed23b43 with an empty home folder (every stage passed in 1197 s; both mutant proofs and both bad inputs as expected; DEF rebuilt byte for byte as 32aa513b),,,,,,,,,release_1_7.rst
+lanes_k1,2026-12-28,flow from synthesis on the three mends (spare plan 148 then 150; the clock stage stopped on clock_gate_source_0 overlapping clkbuf_3_1__f_clk_core after an upsizing),,,,,,,,,release_1_8.rst
+lanes_k2,2026-12-28,flow to GDS with the gate sources placed against the fixed cells and an overlapping fixed pair left to the legalizer (setup from the line encoder's ready through the CRC base select into the CRC),flow (corner parasitics),-1.264,-229.178,0.042,,0,,,release_1_8.rst
+lanes_k3,2026-12-28,flow with the CRC base select off the ready and 153 spare groups (13 clock nets lost their rule to congestion; global route setup -4.706 ns; refit after the advance -0.432 ns at the repair; stopped in the final stage),global route,-4.706,-791.263,-0.127,1255 tracks after incremental routing,,,,release_1_8.rst
+lanes_k4,2026-12-28,flow with the transmit refit on the CRC register's output and 151 spare groups (hold -0.200 ns at an SRAM data pin after the final stage's second round),flow (corner parasitics),0.091,0.000,-0.200,0,0,,,release_1_8.rst
+lanes_k5,2026-12-28,final stage with hold repaired in its second round (DEF MD5 831b0f6d; the release layout),flow (corner parasitics),0.089,0.000,0.052,0,0,1937095,108772,release_1_8.rst
+checks_k5,2026-12-28,project checks on lanes_k5 (all passed but the layout figures: skew 0.430 ns against 0.40; clock transition 0.379 ns; trunk check passed),,,,,,,,,release_1_8.rst
+record_1_8,2026-12-28,sign-off groups layout and timing with --record on lanes_k5 (15 passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW),sign-off,0.211,0.000,0.044,0,0,1937100,,release_1_8.rst
+chunk_v1,2026-12-28,synthesis of the third chunk design at commit b4b6d37 (123132 cells; 2837225 um2; clock missed by 2.88 ns by the estimate of the layout),synthesis estimate,-2.880,,,,,2837225,123132,chunk_every_word.rst
+chunk_v2,2026-12-28,synthesis of the third chunk design after the timing work at commit 34b674c (122555 cells; 2819195 um2; met with 0.04 ns),synthesis estimate,0.040,,,,,2819195,122555,chunk_every_word.rst
+chunk_w1,2026-12-28,synthesis of the third chunk design merged with the release's mends at commit 64c9040 (124286 cells; 2839214 um2; met with 0.13 ns),synthesis estimate,0.130,,,,,2839214,124286,chunk_every_word.rst
+checks_c1,2026-12-28,check-assertions and bench-chunks on commit 64c9040 (12 design runs and 7 chunk runs passed with the RTL assertions on),,,,,,,,,chunk_every_word.rst
+lanes_c1,2026-12-28,flow to GDS on commit 64c9040 with 165 spare groups (effective utilization 71.5% at the floorplan; 0 router violations),flow (corner parasitics),-0.293,-16.604,0.016,0,0,,,chunk_every_word.rst
+signoff_c1,2026-12-28,sign-off slack and electrical on lanes_c1 (setup -0.18459 ns at the slow corner; 46 endpoints; hold +0.062 ns),sign-off,-0.185,-1.577,0.062,,,,,chunk_every_word.rst
+signoff_c1p,2026-12-28,sign-off power on lanes_c1 (63.786 mW against the goal of 61.5 mW),sign-off,,,,,,,,chunk_every_word.rst

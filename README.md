@@ -15,14 +15,39 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.7 layout (run `lanes_h3`). Cells of engines 0 to 3 are green, yellow, cyan and
+The picture shows the release 1.8 layout (run `lanes_k5`). Cells of engines 0 to 3 are green, yellow, cyan and
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, and the `clk_core` trunk is white. Each of the 148 spare cell groups
+drives only output ports are black, and the `clk_core` trunk is white. Each of the 151 spare cell groups
 is an orange square.
 
-**Release 1.7.** Release 1.7 has release 1.6's RTL and function on a layout built anew in the same
+**Release 1.8.** Release 1.8 mends three faults of the RTL, on a layout built anew by the whole flow in
+the same outline, pins and pin order (`runs/release_1_8.rst`). Lowering `LINE.width` while bits are
+queued no longer loses bits, since a chunk formed at the old width is dealt over as many cycles as the
+new width needs (`width_lower`). A `CRC_WIDTH` change keeps the low bits of the CRC at the new width, for
+the transmit and the receive CRC, so a `CRC` word after a width change follows the specification's
+formula (`crc_width_change`). A held frame of one or two payload words is read again in the cycle of its
+`PAYLOAD`, so a frame of one word sent by two `PAYLOAD` words in a row follows with no idle cycle
+(`payload_single`). Two faults stay open. A stream word shorter than `W` bits that begins and ends
+inside one chunk still ends the chunk: a third design of the chunk over every queued word passes every
+chunk run and meets the clock in synthesis, but grows each engine by about 40,000 um2, and its layout at
+71.5% misses setup by 0.185 ns and the power goal by 2.29 mW at sign-off (`runs/chunk_every_word.rst`). At 9 engines, with eight
+engines sending payloads at full load, a payload word can come late inside a payload (`payload_nine`),
+because the payload store takes one read of an engine at a time; both are listed in `signoff/pending`.
+The flow now places the clock gate sources against the fixed cells where they stand, leaves a fixed clock
+pair that the repair made overlap to the legalizer, and repairs hold again after the final stage's second
+repair round. SIGNOFF_SENTENCE
+
+## Targets and results (release 1.8)
+
+TABLE_18
+
+## Earlier releases
+
+### Release 1.7
+
+Release 1.7 has release 1.6's RTL and function on a layout built anew in the same
 outline, pins and pin order (`runs/release_1_7.rst`). After each detailed route the flow now takes the
 clock trunk pieces that are off the trunk rule beyond a pin's reach out of the routed wires and routes
 only the missing joins again on Metal4 and Metal5, and the clock balance may spend launch slack down to
@@ -42,7 +67,6 @@ passed in the same run, the clock trunk, clock transition and layout figures che
 requirements' end is still not reached, because one bit per cycle on each lane is missed where a short
 word lies inside a chunk, and the starting utilization of 66.72% misses the specification's 62%.
 
-## Targets and results (release 1.7)
 
 Figures are from run `signoff_1_7`, `make signoff` from a clean checkout of commit `fb5fcc4` on the
 layout that it rebuilt, the DEF of run `lanes_h3` byte for byte, and from the project's checks in the
@@ -83,8 +107,6 @@ same netlist and DEF (run `lanes_h6`), and extend the project's mutant proof (`e
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.59% of branches | signoff_1_7 |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 90%, control 95%; each survivor answered (Known limits) | signoff_1_7 |
 | Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 1,672 s and 1,240 s, 28 and 21 minutes, from clean checkouts of `fb5fcc4` and `e777e95` with an empty home folder, beside the sign-off run; the DEF of `lanes_h3` (MD5 `32aa513b`) rebuilt byte for byte in both | ci_1_7, ci_1_7b |
-
-## Earlier releases
 
 ### Release 1.6
 
@@ -348,19 +370,33 @@ figures, from run `signoff_1_1`:
 
 - A stream word shorter than `W` bits that begins and ends inside one chunk ends the chunk, so the lanes
   idle for the rest of that cycle although the next word is queued, which breaks the requirement of one
-  bit per cycle on each lane. `short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing` and
-  three cases of `drive_chunk` fail on it in `make bench-chunks`, listed as `bench_chunks` in
-  `signoff/pending`. Two designs of the chunk over every queued word pass them: the first (commits
-  `cd8c25f` and `48bcbec`) did not route in the fixed outline at four engines (runs `lanes_i1` and
-  `lanes_b11`, `runs/release_1_6.rst`), and the second, with short words packed at arrival (commits
-  `11a9ce1` to `7e84654`), grows each engine by 45,186 um2 synthesized and does not legalize in the
-  placement at 71.2% (runs `chunk_s1` and `lanes_e1`, `runs/chunk_packing.rst`). The die is at the
-  specification's die area goal, which fixes the outline of the RTL freeze, and the netlist of the
-  second design would need a die of about 5.1 mm2 at 62%.
+  bit per cycle on each lane. `short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing`,
+  `chunk_short` and three cases of `drive_chunk` fail on it in `make bench-chunks`, listed as
+  `bench_chunks` in `signoff/pending`. Three designs of the chunk over every queued word pass them: the
+  first (commits `cd8c25f` and `48bcbec`) did not route in the fixed outline at four engines (runs
+  `lanes_i1` and `lanes_b11`, `runs/release_1_6.rst`), the second, with short words packed at arrival
+  (commits `11a9ce1` to `7e84654`), did not legalize in the placement at 71.2% (runs `chunk_s1` and
+  `lanes_e1`, `runs/chunk_packing.rst`), and the third, which gathers the buffered words at departure
+  (commits `017af3a` to `64c9040`), meets the clock in synthesis and routes with no violation at 71.5%,
+  but misses setup by 0.185 ns and the power goal by 2.29 mW at sign-off and grows each engine by about 40,000 um2 against release 1.8
+  (runs `chunk_w1`, `lanes_c1` and `signoff_c1`, `runs/chunk_every_word.rst`). The die is at the
+  specification's die area goal, which fixes the outline of the RTL freeze.
+- At 9 engines, with eight engines sending payloads at full load, a payload word can come late inside a
+  payload, so the lanes of an engine idle for up to 27 cycles (`payload_nine` in `make bench-reads-nine`,
+  listed as `bench_reads_nine`). A read reaches the read queue up to 2N + 7 cycles after its issue at N
+  engines, which two words of read-ahead cover only up to four engines, and the payload store takes one
+  read of an engine at a time, so an engine completes one read in 2 + W cycles with a bank wait W of up to
+  2(N - 1). A store that keeps one read of each engine at each bank, with four words of read-ahead above
+  four engines, passed `payload_nine` on a branch, but the nine-engine `lines` run then held the
+  descriptor port 9 and 10 cycles against that run's limit of 8, and it changed the four-engine netlist,
+  so it is not in the release. At four engines an AXI4-Lite payload read at the same bank adds a cycle
+  to that bound, which by arithmetic can make a word one cycle late; no run covers it.
+- The `payload_nine` run's descriptor source lets the port hold a payload word for up to 24 cycles, where
+  the other runs allow 8, because reads come first at a bank.
 - Setup at the slow corner has 85 ps to spare at sign-off, on the paths from the `VERNIER` registers into the lane crossbar, and the flow's own extraction reads +0.018 ns there (run `lanes_h3`).
 - The trunk repair routes its joins on Metal4 and Metal5 only through the layer hold of its layout tool
   hook; without it the router joined both pins along Metal3 again (run `trunk_p6`, clock trunk repair
-  record). It has been run on release 1.6's netlist alone. Two tree buffers, `clkbuf_6_8_0_clk_core`
+  record). It has been run on the netlists of releases 1.6 and 1.8. Two tree buffers, `clkbuf_6_8_0_clk_core`
   and `clkbuf_6_9_0_clk_core`, reach 0.31 ns at the slow corner in the flow's report, against the
   flow's own aim of 0.30 ns and within the 0.32 ns of the clock transition target (0.307 ns by the
   clock transition check).
@@ -372,14 +408,18 @@ figures, from run `signoff_1_1`:
   only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
   bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
   that point.
-- A `PAYLOAD` right after its `FRAME`, or right after the `PAYLOAD` before it of the same frame, waits
-  for its first word to be read, about nine cycles when the banks are free. At eight lanes a frame of one
-  word sent by two `PAYLOAD` words in a row idles the lanes for one cycle between them (design review,
-  row R6-2).
+- A `PAYLOAD` right after its `FRAME`, or right after the `PAYLOAD` before it of a frame of three words or
+  more, waits for its first word to be read, about nine cycles when the banks are free. A frame of one
+  word is read again in the cycle of its `PAYLOAD`, and at eight lanes the read at free banks takes as
+  long as the word lasts, so a read of another engine ahead of it at the same bank leaves the lanes idle
+  between two sendings; no run covers that case.
 - A `DRIVE` takes a cycle of its own, in which no lane has a bit (design review, row R6-3).
-- Lowering `LINE.width` while the stream runs drops the bits of the chunk in the field register beyond
-  the new width, and lowering `CRC_WIDTH` between a `CRC_INIT` and a `CRC` word gives a CRC of neither
-  width (design review, rows R6-4 and R6-5, both also in release 1.5). No bench run covers either.
+- `width_lower` turns the bench's lane model off for its engine, which cannot follow a width change in
+  the middle of the stream, and checks the count of bits, the full lanes before the write and the new
+  lanes after it, and the order of the bits at one lane. `crc_width_change` writes `CRC_WIDTH` while the
+  transmit stream is idle and during a reply body; a write that meets a chunk with CRC bits in flight has
+  no bench case, and the refit with the window gate shut is covered only by the clock gating check's
+  edge count.
 - The lane model of the bench judges a stop while the sequencer is ahead of the lanes across a `FRAME`
   by lane 0's position and would fail correct RTL there; no committed run meets that case (design
   review, row R6-7).
@@ -419,7 +459,7 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.7. The stage
+- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.8; `make signoff` and CI do not call them. The stage
   that places new cells stops with an error on an added register. The metal-only stage (ECO 2 document,
   section Metal-only stage) maps by distance and by the release's slack, not by timing the patch in
   place, and it routes a release net that the patch reads again whole, not as a branch.
