@@ -70,8 +70,12 @@ module engine #(
   logic start;
   logic [1:0] drain;
 
+  logic [4:0] crc_width_used;
+  logic crc_realign;
   logic [5:0] crc_length;
+  logic [5:0] crc_length_next;
   logic [4:0] crc_shift;
+  logic [4:0] poly_shift;
   logic [31:0] poly_aligned;
   logic [31:0] init_aligned;
   logic [31:0] xor_aligned;
@@ -145,9 +149,24 @@ module engine #(
   assign start = run && !run_q;
 
   // CRC configuration, left-aligned so that bit 31 is the top bit at every width
-  assign crc_length = crc_width == 5'd0 ? 6'd32 : {1'b0, crc_width};
-  assign crc_shift = 5'd0 - crc_width;
-  assign poly_aligned = crc_poly << crc_shift;
+  // A CRC_WIDTH write reaches the CRC table at the first engine edge after it, and the
+  // aligned values and both CRC registers follow at the same edge, where the registers are
+  // refitted to the new width. The used width follows on the free-running clock, so that a
+  // stopped engine starts on the width last written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_width_used <= 5'd0;
+    end else begin
+      crc_width_used <= crc_width;
+    end
+  end
+
+  assign crc_realign = crc_width != crc_width_used;
+  assign crc_length = crc_width_used == 5'd0 ? 6'd32 : {1'b0, crc_width_used};
+  assign crc_length_next = crc_width == 5'd0 ? 6'd32 : {1'b0, crc_width};
+  assign crc_shift = 5'd0 - crc_width_used;
+  assign poly_shift = 5'd0 - crc_width;
+  assign poly_aligned = crc_poly << poly_shift;
   assign init_aligned = crc_init << crc_shift;
   assign xor_aligned = crc_xor << crc_shift;
   assign residue_aligned = rx_residue << crc_shift;
@@ -245,6 +264,8 @@ module engine #(
     .crc_init_aligned(init_aligned),
     .crc_xor_aligned(xor_aligned),
     .crc_length(crc_length),
+    .crc_realign(crc_realign),
+    .crc_length_next(crc_length_next),
     .command_valid(command_valid),
     .command_kind(command_kind),
     .command_value(command_value),
