@@ -5129,8 +5129,701 @@
     end
   endtask
 
+  // short words behind a word being sent
+  // The words behind the first one execute in the next cycles and wait in the command buffer while it
+  // is sent, so each chunk is filled from as many of them as it needs and no lane idles.
+  localparam int CHUNK_SHORT_CASES = 6;
+
+  function automatic timing_case_t chunk_short_case(int n, ref bit [47:0] m[$]);
+    timing_case_t c;
+    case (n)
+      0: begin
+        c = timing_setup("chunk short, 4 lanes, ones in FIELD 32, 2, 1, 32, 32", 4, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 2, 1, 32, 32});
+      end
+      1: begin
+        c = timing_setup("chunk short, 8 lanes, ones in FIELD 32, 5, 2, 32, 32", 8, 8'h00);
+        short_head(m, c);
+        ones_fields(m, '{32, 5, 2, 32, 32});
+      end
+      2: begin
+        // each FIELD 1 differs from the idle level of the lane that takes it
+        c = timing_setup("chunk short, 4 lanes, four FIELD 1 behind FIELD 32", 4, 8'h0A);
+        short_head(m, c);
+        timing_fields(m, '{32});
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 1, 32'h0);
+        timing_field(m, 1, 32'h1);
+        timing_field(m, 1, 32'h0);
+      end
+      3: begin
+        // the last four bits of FIELD 28 and the four FIELD 1 make one chunk
+        c = timing_setup("chunk short, 8 lanes, four FIELD 1 behind FIELD 32 and FIELD 28", 8, 8'h00);
+        short_head(m, c);
+        timing_fields(m, '{32, 28});
+        ones_fields(m, '{1, 1, 1, 1});
+      end
+      4: begin
+        c = timing_setup("chunk short, 8 lanes, FIELD 2 and a CRC of 3 bits in one chunk", 8, 8'h00);
+        timing_crc_setup(c, 32'h3, 3, 32'h5, 32'h2);
+        short_head(m, c);
+        timing_fields(m, '{32, 2}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{32}, 1'b1);
+        timing_fields(m, '{32});
+        timing_crc_word(m);
+      end
+      default: begin
+        // FIELD 1, a CRC of 1 bit, an excluded FIELD 1 and the first bit of FIELD 32 in one chunk
+        c = timing_setup("chunk short, 4 lanes, FIELD 1 and a CRC of 1 bit in one chunk", 4, 8'h00);
+        timing_crc_setup(c, 32'h1, 1, 32'h0, 32'h1);
+        short_head(m, c);
+        timing_fields(m, '{32, 1}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{1});
+        timing_fields(m, '{32}, 1'b1);
+        timing_crc_word(m);
+        timing_fields(m, '{16});
+      end
+    endcase
+    timing_tail(m);
+    return c;
+  endfunction
+
+  task automatic test_chunk_short();
+    bit [47:0] m[$];
+    timing_case_t c;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < CHUNK_SHORT_CASES; n++) begin
+      c = chunk_short_case(n, m);
+      timing_run(c, m);
+    end
+  endtask
+
+  // a held frame of one payload word sent by PAYLOAD words in a row
+  // The frame is taken about 80 cycles before the field, so its word has long been read, and each
+  // sending follows the one before it with no idle cycle, as for frames of two words or more.
+  localparam int PAYLOAD_SINGLE_CASES = 6;
+
+  function automatic timing_case_t payload_single_case(int n, ref bit [47:0] m[$], ref frame_t f);
+    timing_case_t c;
+    int width;
+    int copies;
+    int length;
+    bit all_ones;
+    copies = 2;
+    length = 16;
+    all_ones = 1'b0;
+    case (n)
+      0: begin c.what = "payload single, 8 lanes, ones, FIELD 16 and two PAYLOAD"; width = 8; all_ones = 1'b1; end
+      1: begin c.what = "payload single, 8 lanes, ones, FIELD 16 and three PAYLOAD"; width = 8; all_ones = 1'b1;
+        copies = 3; end
+      2: begin c.what = "payload single, 8 lanes, FIELD 8 and two PAYLOAD"; width = 8; length = 8; end
+      3: begin c.what = "payload single, 4 lanes, FIELD 16 and two PAYLOAD"; width = 4; end
+      4: begin c.what = "payload single, 2 lanes, FIELD 16 and three PAYLOAD"; width = 2; copies = 3; end
+      default: begin c.what = "payload single, 1 lane, FIELD 16 and two PAYLOAD"; width = 1; end
+    endcase
+    c = timing_setup(c.what, width, 8'h00);
+    f = make_frame(0, 1);
+    if (all_ones)
+      f.payload[0] = '1;
+    m.delete();
+    m.push_back(i_drive(c.enable, c.idle));
+    m.push_back(i_frame());
+    pause(m, 40);
+    m.push_back(i_wait(C_TX_IDLE));
+    timing_field(m, length, 32'hFFFF_FFFF);
+    for (int i = 0; i < copies; i++) begin
+      m.push_back(i_payload());
+      timing_payload(f);
+    end
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_release());
+    m.push_back(i_halt());
+    return c;
+  endfunction
+
+  task automatic test_payload_single();
+    bit [47:0] m[$];
+    timing_case_t c;
+    frame_t f;
+    power_on();
+    map_identity(0, 0);
+    for (int n = 0; n < PAYLOAD_SINGLE_CASES; n++) begin
+      c = payload_single_case(n, m, f);
+      timing_run(c, m, f);
+    end
+    reg_check(engine_reg(0, R_QUEUE), QUEUE_EMPTY, 32'h00FF_00FF, "QUEUE after the single word frames");
+  endtask
+
+  // payload reads of eight engines at full load, at 9 engines
+  // Eight engines send frames of 64 payload words of ones on eight lanes each, and the source offers
+  // the frames to the engines in turn, each once its engine shows room. The engines start together once
+  // each ring holds two frames. In the last round every engine waits for a match after its FRAME, and
+  // one reply pulse that all of them read starts their payloads in the same cycle, so that their reads
+  // meet at one bank. A lane may idle before a frame and before its payload, whose first words are read
+  // after the take, but nowhere else: every other word is queued when the one before it is sent.
+  localparam int NINE_FRAMES = 6;
+  localparam int NINE_ROUNDS = 4;
+  localparam int NINE_LIMIT = 30000;
+  localparam int NINE_PULSE_PERIOD = 600;
+
+  // the program of a round, and the chunks of one frame with the payload at payload_start
+  function automatic void nine_program(int round, ref bit [47:0] m[$], ref bit [7:0] chunks[$],
+                                       output int payload_start);
+    bit [31:0] crc;
+    bit [31:0] word;
+    bit [7:0] chunk;
+    m.delete();
+    chunks.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_frame());
+    if (round == 3) begin
+      m.push_back(i_arm(1'b0, 0, 0));
+      m.push_back(i_wait(C_MATCH));
+    end
+    if (round != 2) begin
+      m.push_back(i_payload());
+      m.push_back(i_field(32, 32'hFFFF_FFFF));
+      m.push_back(i_field(32, 32'hFFFF_FFFF));
+      payload_start = 0;
+      for (int j = 0; j < 520; j++)
+        chunks.push_back(8'hFF);
+    end else begin
+      // the header's value field and a CRC-32 word around the payload
+      m.push_back(i_crc_init());
+      m.push_back(i_field(32, 0, SRC_VALUE, 1'b1));
+      m.push_back(i_payload(1'b1));
+      m.push_back(i_crc());
+      payload_start = 4;
+      crc = 32'hFFFF_FFFF;
+      for (int b = 0; b < 32 + 64 * 64; b++)
+        crc = crc_step(crc, 1'b1, 32'h04C1_1DB7, 32);
+      word = crc ^ 32'hFFFF_FFFF;
+      for (int j = 0; j < 516; j++)
+        chunks.push_back(8'hFF);
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < 8; i++)
+          chunk[i] = word[31 - 8 * q - i];
+        chunks.push_back(chunk);
+      end
+    end
+    m.push_back(i_jump(C_ALWAYS, 8'd1));
+    m.push_back(i_nop());
+  endfunction
+
+  task automatic payload_nine_round(int round);
+    bit [47:0] m[$];
+    bit [7:0] chunks[$];
+    int payload_start;
+    int order[8];
+    int lane_of[ENGINES][8];
+    bit sending[ENGINES];
+    int position[ENGINES];
+    int frames_done[ENGINES];
+    int frames_offered[ENGINES];
+    int inside_idle[ENGINES];
+    bit reported[ENGINES];
+    bit [15:0] mask;
+    int group;
+    int waited;
+    int room_waited;
+    bit all_done;
+    bit sampled;
+    bit [7:0] seen;
+    int j;
+    int e;
+    string what;
+    frame_t f;
+    longint start;
+
+    case (round)
+      0: order = '{0, 1, 2, 3, 4, 5, 6, 7};
+      1: order = '{8, 3, 6, 1, 4, 7, 2, 5};
+      2: order = '{5, 2, 7, 0, 3, 6, 1, 4};
+      default: order = '{3, 0, 5, 2, 7, 4, 1, 6};
+    endcase
+    case (round)
+      2: what = ", value field and CRC word";
+      3: what = ", payloads started together";
+      default: what = "";
+    endcase
+    what = $sformatf("payload nine, round %0d, engines %0d to %0d%s", round, round == 1 ? 1 : 0, round == 1 ? 8 : 7,
+                     what);
+    nine_program(round, m, chunks, payload_start);
+
+    // each engine on a lane group of its own, in a different order each round
+    power_on();
+    mask = 16'h0;
+    for (int n = 0; n < ENGINES; n++) begin
+      sending[n] = 1'b0;
+      position[n] = 0;
+      frames_done[n] = 0;
+      frames_offered[n] = 0;
+      inside_idle[n] = 0;
+      reported[n] = 1'b0;
+    end
+    foreach (order[k]) begin
+      e = order[k];
+      sending[e] = 1'b1;
+      mask[e] = 1'b1;
+      case (round)
+        0: group = e;
+        1: group = (5 * e + 2) % 8;
+        2: group = (3 * e + 1) % 8;
+        default: group = (7 * e + 3) % 8;
+      endcase
+      for (int i = 0; i < 8; i++) begin
+        case (round)
+          0: lane_of[e][i] = 8 * group + i;
+          1: lane_of[e][i] = 8 * group + 7 - i;
+          2: lane_of[e][i] = 8 * group + (i + 3) % 8;
+          default: lane_of[e][i] = 8 * group + i;
+        endcase
+        map_lane(lane_of[e][i], 8 * e + i);
+      end
+      set_line(e, CODE_NRZ, 8);
+      if (round == 2)
+        set_crc(e, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+      // every engine lane reads lane 0, as after reset, and matches a 1 there
+      if (round == 3) begin
+        reg_write(engine_reg(e, R_RX_PATTERN), 32'h1);
+        reg_write(engine_reg(e, R_RX_MASK), 32'h1);
+        for (int n = 0; n < NINE_FRAMES; n++)
+          engines[e].arm_outcomes.push_back(OUT_MATCH);
+      end
+      load_program(e, m, 0, 0);
+    end
+    start = cycle;
+    sampled = 1'b0;
+
+    // Reads come first at a bank, so a payload word from the port waits while the engines read it in
+    // turn, up to two cycles for each of eight reads.
+    desc_hold_limit = 24;
+
+    fork
+      // the source: frames in turn, each offered once the port is idle and its engine has room
+      for (int n = 0; n < NINE_FRAMES; n++)
+        foreach (order[k]) begin
+          if (n == 2 && k == 0) begin
+            wait_desc_idle();
+            set_run(mask);
+            start = cycle;
+          end
+          room_waited = 0;
+          while ((desc_queue.size() != 0 || desc_offering || desc_room[order[k]] !== 1'b1) &&
+                 room_waited < NINE_LIMIT) begin
+            tick();
+            room_waited++;
+          end
+          if (room_waited >= NINE_LIMIT) begin
+            fail($sformatf("%s: desc_room[%0d] stayed 0 for %0d cycles before frame %0d", what, order[k],
+                           room_waited, n));
+            break;
+          end
+          f = make_frame(order[k], 64);
+          f.value = 32'hFFFF_FFFF;
+          foreach (f.payload[i])
+            f.payload[i] = '1;
+          send_frame(f);
+          frames_offered[order[k]]++;
+        end
+
+      // the lanes of every sending engine, a chunk a cycle
+      begin
+        waited = 0;
+        do begin
+          tick();
+          waited++;
+          all_done = 1'b1;
+          for (int n = 0; n < ENGINES; n++) begin
+            if (!sending[n])
+              continue;
+            for (int i = 0; i < 8; i++)
+              seen[i] = lane_data[lane_of[n][i]];
+            j = position[n];
+            if (seen === chunks[j]) begin
+              j++;
+              if (j == chunks.size()) begin
+                j = 0;
+                frames_done[n]++;
+              end
+            end else if (seen === 8'h00 && (j == 0 || j == payload_start))
+              ;
+            else begin
+              if (seen === 8'h00 && j > payload_start && j < payload_start + 512)
+                inside_idle[n]++;
+              if (!reported[n]) begin
+                reported[n] = 1'b1;
+                if (j > payload_start && j < payload_start + 512)
+                  fail($sformatf("%s: engine %0d lanes show %08b in cycle %0d, %0d cycles into payload word %0d of frame %0d, expected all ones",
+                                 what, n, seen, cycle, (j - payload_start) % 8, (j - payload_start) / 8,
+                                 frames_done[n]));
+                else
+                  fail($sformatf("%s: engine %0d lanes show %08b in cycle %0d, chunk %0d of frame %0d, expected %08b",
+                                 what, n, seen, cycle, j, frames_done[n], chunks[j]));
+              end
+              if (seen !== 8'h00)
+                j++;
+              if (j == chunks.size()) begin
+                j = 0;
+                frames_done[n]++;
+              end
+            end
+            position[n] = j;
+            if (frames_done[n] < NINE_FRAMES)
+              all_done = 1'b0;
+          end
+        end while (!all_done && waited < NINE_LIMIT);
+        sampled = 1'b1;
+      end
+
+      // one pulse on lane 0 for every round of frames, from the start on
+      if (round == 3) begin
+        wait (engine_run == mask);
+        while (!sampled) begin
+          present(cycle + 2, 0, LEVEL_1);
+          present(cycle + 3, 0, LEVEL_0);
+          tick(NINE_PULSE_PERIOD);
+        end
+      end
+    join
+    desc_hold_limit = 8;
+
+    for (int n = 0; n < ENGINES; n++)
+      if (sending[n]) begin
+        if (frames_done[n] != NINE_FRAMES)
+          fail($sformatf("%s: engine %0d sent %0d of its %0d frames", what, n, frames_done[n], frames_offered[n]));
+        if (inside_idle[n] != 0)
+          note($sformatf("%s: engine %0d idled in %0d cycles inside its payloads", what, n, inside_idle[n]));
+      end
+    note($sformatf("%s: %0d frames of 64 words on 64 lanes in %0d cycles", what, 8 * NINE_FRAMES, cycle - start));
+    wait_lanes_done(mask, 2000, what);
+    set_run(16'h0);
+    tick(20);
+  endtask
+
+  task automatic test_payload_nine();
+    if (ENGINES != 9) begin
+      fail($sformatf("payload_nine needs a build at 9 engines, this one has %0d", ENGINES));
+      return;
+    end
+    for (int round = 0; round < NINE_ROUNDS; round++) begin
+      if (round > 0)
+        reset_both();
+      payload_nine_round(round);
+    end
+  endtask
+
+  // LINE.width lowered in the middle of a payload
+  // Every bit of the payload and of the fields behind it is sent, on whichever lanes. Before the write
+  // every lane below the old width carries the payload's ones in every cycle, and from eight cycles
+  // after its response only lanes below the new width carry bits, in every cycle until the last. The
+  // lane that takes the first bit after the change is free, so the cycles between are only counted. At
+  // one lane the fields end the stream bit for bit.
+  localparam int WIDTH_LOWER_CASES = 5;
+
+  task automatic width_lower_case(int from_width, int to_width, bit pattern);
+    bit [47:0] m[$];
+    frame_t f;
+    bit [31:0] fields[4];
+    bit tail[$];
+    bit [7:0] old_lanes;
+    bit [7:0] new_lanes;
+    int expected_ones;
+    int ones_seen;
+    int first;
+    int last;
+    int launch_index;
+    int settle;
+    int quiet;
+    int waited;
+    int count;
+    bit reported;
+    longint launched;
+    longint written;
+    string what;
+
+    what = $sformatf("width lower, %0d to %0d lanes%s", from_width, to_width, pattern ? ", patterned fields" : "");
+    old_lanes = 8'hFF >> (8 - from_width);
+    new_lanes = 8'hFF >> (8 - to_width);
+    f = make_frame(0, 64);
+    foreach (f.payload[i])
+      f.payload[i] = '1;
+
+    // no field has more than three 0 bits in a row, and the last one ends in a 1
+    expected_ones = 64 * 64;
+    tail.delete();
+    for (int i = 0; i < 4; i++) begin
+      fields[i] = pattern ? ($urandom | 32'h1111_1111) : 32'hFFFF_FFFF;
+      expected_ones += $countones(fields[i]);
+      for (int b = 31; b >= 0; b--)
+        tail.push_back(fields[i][b]);
+    end
+
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_frame());
+    m.push_back(i_payload());
+    for (int i = 0; i < 4; i++)
+      m.push_back(i_field(32, fields[i]));
+    m.push_back(i_release());
+    m.push_back(i_halt());
+    set_line(0, CODE_NRZ, from_width);
+    load_program(0, m, 0, 0);
+    send_frame(f);
+    wait_desc_idle();
+    tick(20);
+
+    // The lane model deals the stream at the width that it finds when it runs ahead, far before the
+    // write, so it cannot follow the change. Its lanes are judged here alone.
+    for (int i = 0; i < 8; i++)
+      matchers[i].broken = 1'b1;
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    waited = 0;
+    while (lane_data[0] !== 1'b1 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    tick(2048 / from_width + int'($urandom_range(7)));
+    launched = cycle;
+    set_line(0, CODE_NRZ, to_width);
+    written = cycle;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 200 && waited < 20000) begin
+      tick();
+      waited++;
+      quiet = (lane_data[7:0] === 8'h00) ? quiet + 1 : 0;
+    end
+    timing_record = 1'b0;
+
+    first = -1;
+    last = -1;
+    ones_seen = 0;
+    count = timing_data.size();
+    for (int t = 0; t < count; t++) begin
+      if (timing_data[t] !== 8'h00) begin
+        if (first < 0)
+          first = t;
+        last = t;
+      end
+      ones_seen += $countones(timing_data[t]);
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: no lane left its idle level", what));
+      set_run(8'h00);
+      tick(10);
+      return;
+    end
+    launch_index = int'(launched - timing_first_cycle);
+    settle = int'(written - timing_first_cycle) + 8;
+    note($sformatf("%s: first bit in cycle %0d, LINE write launched in cycle %0d and answered in cycle %0d, last bit in cycle %0d",
+                   what, timing_first_cycle + first, launched, written, timing_first_cycle + last));
+    if (settle + tail.size() / to_width > last)
+      fail($sformatf("%s: bench: the write came too late, the fields must follow it", what));
+
+    // every bit, counted over the eight lanes
+    if (ones_seen < expected_ones)
+      fail($sformatf("%s: %0d ones on the lanes, expected %0d (4096 of the payload, %0d of the fields), short by %0d",
+                     what, ones_seen, expected_ones, expected_ones - 4096, expected_ones - ones_seen));
+    if (ones_seen > expected_ones)
+      fail($sformatf("%s: %0d ones on the lanes, expected %0d (4096 of the payload, %0d of the fields)", what,
+                     ones_seen, expected_ones, expected_ones - 4096));
+
+    reported = 1'b0;
+    for (int t = first; t < count && !reported; t++) begin
+      if (timing_enable[t] !== 8'hFF) begin
+        fail($sformatf("%s: engine lanes show enable %08b in cycle %0d", what, timing_enable[t],
+                       timing_first_cycle + t));
+        reported = 1'b1;
+      end else if ((timing_data[t] & ~old_lanes) !== 8'h00) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, a bit above the old width", what, timing_data[t],
+                       timing_first_cycle + t));
+        reported = 1'b1;
+      end else if (t < launch_index && timing_data[t] !== old_lanes) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, before the write, expected %08b", what,
+                       timing_data[t], timing_first_cycle + t, old_lanes));
+        reported = 1'b1;
+      end else if (t >= settle && (timing_data[t] & ~new_lanes) !== 8'h00) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, a bit above the new width %0d cycles after the write's response",
+                       what, timing_data[t], timing_first_cycle + t, t - settle + 8));
+        reported = 1'b1;
+      end else if (t >= settle && t < last && !pattern && timing_data[t] !== new_lanes) begin
+        fail($sformatf("%s: engine lanes show %08b in cycle %0d, after the change, expected %08b", what, timing_data[t],
+                       timing_first_cycle + t, new_lanes));
+        reported = 1'b1;
+      end
+    end
+
+    // at one lane the payload's ones, then every bit of the fields in order up to the last
+    if (pattern && to_width == 1 && !reported)
+      for (int t = settle; t <= last; t++) begin
+        int k;
+        bit want;
+        k = t - (last + 1 - tail.size());
+        want = (k < 0) ? 1'b1 : tail[k];
+        if (timing_data[t][0] !== want) begin
+          fail($sformatf("%s: engine lane 0 shows %0d in cycle %0d, expected %s", what, timing_data[t][0],
+                         timing_first_cycle + t, k < 0 ? "a payload bit 1" : $sformatf("field bit %0d = %0d", k, want)));
+          break;
+        end
+      end
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  task automatic test_width_lower();
+    power_on();
+    map_identity(0, 0);
+    width_lower_case(4, 1, 1'b0);
+    width_lower_case(2, 1, 1'b1);
+    width_lower_case(8, 4, 1'b0);
+    width_lower_case(8, 1, 1'b1);
+    width_lower_case(4, 2, 1'b0);
+  endtask
+
+  // CRC_WIDTH written between a CRC_INIT and its CRC word
+  // The engine waits for its frame after the first field while CRC_WIDTH is written, and the header is
+  // sent after the write's response. The CRC is kept to the width in force, so the value after the
+  // first field is cut to a lower width, or kept at a higher one, and the second field advances it at
+  // the new width. The first field fills whole chunks, so the second part starts on lane 0.
+  localparam bit [31:0] CRC_CHANGE_POLY = 32'h1EDC_6F41;
+  localparam bit [31:0] CRC_CHANGE_INIT = 32'h9087_4760;
+  localparam bit [31:0] CRC_CHANGE_XOR = 32'h8CAA_C4AD;
+
+  function automatic bit [31:0] crc_change_advance(bit [31:0] crc, bit [31:0] value, int length, int width);
+    crc &= crc_mask(width);
+    for (int i = length - 1; i >= 0; i--)
+      crc = crc_step(crc, value[i], CRC_CHANGE_POLY & crc_mask(width), width);
+    return crc;
+  endfunction
+
+  function automatic string bits_text(bit [31:0] value, int width);
+    string text;
+    text = "";
+    for (int i = width - 1; i >= 0; i--)
+      text = {text, value[i] ? "1" : "0"};
+    return text;
+  endfunction
+
+  task automatic crc_width_change_case(int old_width, int new_width, int lanes, int first_length,
+                                       bit [31:0] first_value);
+    bit [47:0] m[$];
+    bit [7:0] enable;
+    bit [31:0] middle;
+    bit [31:0] expected;
+    bit [31:0] unchanged;
+    bit [31:0] seen;
+    int leading_zeros;
+    int first_end;
+    int t;
+    string what;
+
+    what = $sformatf("CRC width change, %0d to %0d bits, %0d lane%s", old_width, new_width, lanes,
+                     lanes == 1 ? "" : "s");
+    enable = 8'hFF >> (8 - lanes);
+    middle = crc_change_advance(CRC_CHANGE_INIT, first_value, first_length, old_width);
+    expected = (crc_change_advance(middle, 32'hB, 4, new_width) ^ CRC_CHANGE_XOR) & crc_mask(new_width);
+    unchanged = (crc_change_advance(middle, 32'hB, 4, old_width) ^ CRC_CHANGE_XOR) & crc_mask(old_width);
+
+    m.delete();
+    m.push_back(i_drive(enable, 8'h00));
+    m.push_back(i_crc_init());
+    m.push_back(i_field(first_length, first_value, SRC_OPERAND, 1'b1));
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_wait(C_FRAME_READY));
+    m.push_back(i_frame());
+    m.push_back(i_field(4, 32'hB, SRC_OPERAND, 1'b1));
+    m.push_back(i_crc());
+    m.push_back(i_field(8, 32'h0));
+    m.push_back(i_release());
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_halt());
+    set_crc(0, CRC_CHANGE_POLY, old_width, CRC_CHANGE_INIT, CRC_CHANGE_XOR);
+    set_line(0, CODE_NRZ, lanes);
+    load_program(0, m, 0, 0);
+
+    timing_data.delete();
+    timing_enable.delete();
+    timing_engine = 0;
+    timing_record = 1'b1;
+    set_run(8'h01);
+    tick(first_length / lanes + 40);
+    reg_write(engine_reg(0, R_CRC_WIDTH), new_width % 32);
+    send_frame(make_frame(0, 0));
+    wait_desc_idle();
+    wait_lanes_done(8'h01, 2000, what);
+    tick(64);
+    timing_record = 1'b0;
+    note($sformatf("%s: CRC 0x%0h after the first field, CRC word %s expected, %s at the old width", what, middle,
+                   bits_text(expected, new_width), bits_text(unchanged, old_width)));
+
+    // the first field, compared from its first 1, since 0 bits before it look like the idle level
+    leading_zeros = 0;
+    while (leading_zeros < first_length - 1 && !first_value[first_length - 1 - leading_zeros])
+      leading_zeros++;
+    if ((leading_zeros != 0 || first_length % lanes != 0) && lanes != 1)
+      fail($sformatf("%s: bench: on more than one lane the first field must begin with a 1 and fill whole chunks",
+                     what));
+    timing_start();
+    timing_bits(first_length - leading_zeros, first_value);
+    timing_deal(lanes, 1'b0);
+    timing_check({what, ", first field"}, enable, 8'h00, 1'b1, 8'hFF, 0, 0, 4);
+    if (timing_anchor < 0) begin
+      set_run(8'h00);
+      tick(10);
+      return;
+    end
+    first_end = timing_anchor + (first_length - leading_zeros + lanes - 1) / lanes;
+
+    timing_start();
+    timing_bits(4, 64'hB);
+    timing_bits(new_width, expected);
+    timing_bits(8, 64'h0);
+    timing_deal(lanes, 1'b0);
+    timing_check({what, ", after the frame"}, enable, 8'h00, 1'b1, 8'hFF, first_end, 20);
+    if (timing_anchor < 0)
+      fail($sformatf("%s: no bits after the frame was taken", what));
+    else begin
+      // stream bit k of the second part shows in cycle anchor + k / W on lane k mod W
+      seen = 0;
+      for (int k = 4; k < 4 + new_width; k++) begin
+        t = timing_anchor + k / lanes;
+        seen = {seen[30:0], (t < timing_data.size()) ? timing_data[t][k % lanes] : 1'b0};
+      end
+      if (seen !== expected)
+        fail($sformatf("%s: CRC word on the lanes from cycle %0d is %s, expected %s by the specification's formula",
+                       what, timing_first_cycle + timing_anchor + 4 / lanes, bits_text(seen, new_width),
+                       bits_text(expected, new_width)));
+    end
+    set_run(8'h00);
+    tick(10);
+  endtask
+
+  task automatic test_crc_width_change();
+    power_on();
+    map_identity(0, 0);
+    if (crc_change_advance(CRC_CHANGE_INIT, 32'h0D98_6C3C, 30, 28) !== 32'h03B_962A ||
+        ((crc_change_advance(32'h03B_962A, 32'hB, 4, 5) ^ CRC_CHANGE_XOR) & 32'h1F) !== 32'h03)
+      fail("bench: the CRC after the first field or the CRC word of 5 bits differs from 0x03B962A and 00011");
+    crc_width_change_case(28, 5, 1, 30, 32'h0D98_6C3C);
+    crc_width_change_case(30, 31, 1, 30, 32'h0D98_6C3C);
+    crc_width_change_case(32, 12, 4, 32, 32'hAD98_6C3C);
+    crc_width_change_case(9, 24, 8, 32, 32'hBA5C_17E9);
+  endtask
+
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 11;
+  localparam int RULE_PARTS = 16;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -5249,6 +5942,56 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[11]);
+      test_chunk_short();
+      rule_part_done[11] = 1'b1;
+      wait (!rule_part_start[11]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[12]);
+      test_payload_single();
+      rule_part_done[12] = 1'b1;
+      wait (!rule_part_start[12]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[13]);
+      test_payload_nine();
+      rule_part_done[13] = 1'b1;
+      wait (!rule_part_start[13]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[14]);
+      test_width_lower();
+      rule_part_done[14] = 1'b1;
+      wait (!rule_part_start[14]);
+    end
+  end
+
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[15]);
+      test_crc_width_change();
+      rule_part_done[15] = 1'b1;
+      wait (!rule_part_start[15]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -5320,6 +6063,11 @@
       "drive_chunk": test_rule_part(8);
       "crc_start": test_rule_part(9);
       "chunk_packing": test_rule_part(10);
+      "chunk_short": test_rule_part(11);
+      "payload_single": test_rule_part(12);
+      "payload_nine": test_rule_part(13);
+      "width_lower": test_rule_part(14);
+      "crc_width_change": test_rule_part(15);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
