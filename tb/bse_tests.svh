@@ -5819,7 +5819,7 @@
     crc_width_change_case(28, 5, 1, 30, 32'h0D98_6C3C);
     crc_width_change_case(30, 31, 1, 30, 32'h0D98_6C3C);
     crc_width_change_case(32, 12, 4, 32, 32'hAD98_6C3C);
-    crc_width_change_case(9, 24, 8, 32, 32'hBA5C_17E9);
+    crc_width_change_case(9, 24, 4, 32, 32'hBA5C_17E9);
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
