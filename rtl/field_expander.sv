@@ -209,7 +209,9 @@ module field_expander
   logic [SLOTS-1:0][3:0] span_next;
   logic [SLOTS:1][3:0] span_sum;
   logic [SLOTS:1][3:0] span_sum_next;
-  logic [5:0] start_position;
+  logic items_on;
+  logic [7:0] chunk_mask;
+  logic [ITEMS-1:0] in_chunk;
   logic [ITEMS-1:0][5:0] position;
   logic [ITEMS-1:0][5:0] stop;
   logic [ITEMS-1:0][7:0] from;
@@ -364,8 +366,8 @@ module field_expander
   always_comb begin
     for (int k = 0; k < ITEMS; k++) begin
       item_crc_word[k] = item[k].kind == KIND_CRC;
-      item_included[k] = item[k].crc && !item_crc_word[k];
-      item_valid[k] = item_live[k] && item[k].kind != KIND_DRIVE && (item[k].kind != KIND_PAYLOAD || payload_ready);
+      item_valid[k] = item[k].kind != KIND_DRIVE && (item[k].kind != KIND_PAYLOAD || payload_ready);
+      item_included[k] = item[k].crc && !item_crc_word[k] && item_valid[k];
     end
   end
 
@@ -391,38 +393,40 @@ module field_expander
     span_sum <= span_sum_next;
   end
 
-  // no queued word reaches a chunk of the current or the next payload word
-  assign start_position = keep || payload_on ? 6'd8 : 6'(current_left[3:0]);
+  // No queued word reaches a chunk of the current or the next payload word. Positions are
+  // counted from the rest of the current word regardless, and items_on gates them late, so
+  // that the current word's state stays off the adders.
+  assign items_on = !keep && !payload_on;
+  assign chunk_mask = ~(8'hFF >> chunk_width);
 
   always_comb begin
     logic [3:0] ahead;
     for (int k = 0; k < SLOTS; k++) begin
-      position[k] = start_position + (k == 0 ? 6'd0 : 6'(span_sum[k]));
-      stop[k] = start_position + 6'(span_sum[k + 1]);
+      position[k] = 6'(current_left[2:0]) + (k == 0 ? 6'd0 : 6'(span_sum[k]));
+      stop[k] = 6'(current_left[2:0]) + 6'(span_sum[k + 1]);
     end
-    case (buffer_count[1:0])
-      2'd0: ahead = 4'd0;
-      2'd1: ahead = span_sum[1];
-      2'd2: ahead = span_sum[2];
-      default: ahead = span_sum[3];
+    case (buffer_count)
+      3'd0: ahead = 4'd0;
+      3'd1: ahead = span_sum[1];
+      3'd2: ahead = span_sum[2];
+      3'd3: ahead = span_sum[3];
+      default: ahead = span_sum[4];
     endcase
-    position[SLOTS] = start_position + 6'(ahead);
+    position[SLOTS] = 6'(current_left[2:0]) + 6'(ahead);
     stop[SLOTS] = position[SLOTS] + 6'(span_of(incoming.kind, incoming.length, crc_length));
   end
 
-  // An item is reached when it starts inside the chunk behind items that are all valid, so
-  // every item ahead of it ends inside the chunk. Slots past the buffered words are passed over.
+  // An item is reached when it starts inside the chunk and may be sent. Positions only grow
+  // from item to item, and a DRIVE or PAYLOAD spans past every chunk, so every live item ahead
+  // of one that starts inside the chunk is reached and ends inside it. Slots past the buffered
+  // words are passed over.
   always_comb begin
-    logic going;
-    going = !keep && !payload_on;
     for (int k = 0; k < ITEMS; k++) begin
-      reached[k] = going && item_valid[k];
+      in_chunk[k] = items_on && item_live[k] && position[k] < 6'(chunk_width);
+      reached[k] = in_chunk[k] && item_valid[k];
       whole[k] = stop[k] <= 6'(chunk_width);
       tail[k] = reached[k] && !whole[k];
-      if (item_live[k]) begin
-        going = reached[k] && stop[k] < 6'(chunk_width);
-      end
-      from[k] = from_position(position[k]) & {8{item_live[k]}};
+      from[k] = from_position(position[k]) & {8{items_on && item_live[k]}};
       to[k] = from_position(stop[k]);
     end
   end
@@ -475,7 +479,7 @@ module field_expander
       data_bits = data_bits | (payload_word[0][63:56] >> a_count);
     end
     for (int k = 0; k < ITEMS; k++) begin
-      if (item_live[k] && !item_crc_word[k] && position[k] < 6'd8) begin
+      if (items_on && item_live[k] && !item_crc_word[k] && position[k] < 6'd8) begin
         data_bits = data_bits | ((item[k].kind == KIND_PAYLOAD ? payload_word[0][63:56] : item[k].value[31:24]) >> position[k][2:0]);
       end
       if (item[k].raw) begin
@@ -494,14 +498,16 @@ module field_expander
   // among four queued words at most two such values occur: those of the first and the last.
   assign crc_short = crc_length < 6'd8;
 
+  // Included bits are cut to the chunk without the emit mask. Live items past its end start
+  // past the chunk width, and an item that stops the chunk is never included.
   always_comb begin
-    included = current_crc ? (payload_on ? 8'hFF : a_mask) : 8'd0;
+    included = current_crc ? (next_reached ? chunk_mask : a_mask) : 8'd0;
     for (int k = 0; k < ITEMS; k++) begin
       if (item_included[k]) begin
         included = included | (from[k] & ~to[k]);
       end
     end
-    included = included & emit_mask;
+    included = included & chunk_mask;
   end
 
   always_comb begin
@@ -514,11 +520,25 @@ module field_expander
         seen = 1'b1;
         at = position[k];
       end
-      restarted[k] = seen;
-      restart_at[k] = at;
     end
     restart_any = seen || (drive && head.init);
     restart_position = at;
+  end
+
+  // restarts ahead of each CRC word, whose items are all reached when the word is
+  always_comb begin
+    logic seen;
+    logic [5:0] at;
+    seen = 1'b0;
+    at = 6'd0;
+    for (int k = 0; k < ITEMS; k++) begin
+      if (in_chunk[k] && item[k].init) begin
+        seen = 1'b1;
+        at = position[k];
+      end
+      restarted[k] = seen;
+      restart_at[k] = at;
+    end
   end
 
   assign end_keep = included & from_position(restart_position);
@@ -538,7 +558,7 @@ module field_expander
         changed = 1'b1;
       end
       changed_after[k] = changed;
-      if (reached[k] && item_crc_word[k] && since_restart[k] != 8'd0) begin
+      if (in_chunk[k] && item_crc_word[k] && since_restart[k] != 8'd0) begin
         if (!first_any) begin
           first_word = 3'(k);
         end
@@ -563,7 +583,7 @@ module field_expander
       end else begin
         word_value[k] = changed_after[k] ? last_value : first_value;
       end
-      if (item_live[k] && item_crc_word[k] && position[k] < 6'd8) begin
+      if (items_on && item_live[k] && item_crc_word[k] && position[k] < 6'd8) begin
         crc_bits = crc_bits | ((crc_short ? {word_value[k] ^ crc_xor_aligned[31:25], 1'b0} : crc_word[31:24]) >> position[k][2:0]);
       end
     end
