@@ -245,6 +245,10 @@ module field_expander
   logic [31:0] crc_next;
   logic [31:0] crc_word;
   logic [31:0] crc_value;
+  logic [31:0] crc_base;
+  logic refit_pending;
+  logic [5:0] refit_from;
+  logic [5:0] refit_to;
   logic crc_short;
   logic [7:0] included;
   logic restart_any;
@@ -542,7 +546,7 @@ module field_expander
   end
 
   assign end_keep = included & from_position(restart_position);
-  assign crc_next = crc_advance(restart_any ? crc_init_aligned : crc, pack_bits(data_bits, end_keep), ones(end_keep), crc_steps);
+  assign crc_next = crc_advance(restart_any ? crc_init_aligned : crc_base, pack_bits(data_bits, end_keep), ones(end_keep), crc_steps);
   assign crc_word = crc_next ^ crc_xor_aligned;
 
   // CRC words that need a value of their own, and whether one keeps the first one's value
@@ -568,10 +572,10 @@ module field_expander
     end
   end
 
-  assign first_value = crc_advance_short(restarted[first_word] ? crc_init_aligned[31:25] : crc[31:25],
+  assign first_value = crc_advance_short(restarted[first_word] ? crc_init_aligned[31:25] : crc_base[31:25],
                                          pack_bits(data_bits, since_restart[first_word]), ones(since_restart[first_word]),
                                          crc_steps);
-  assign last_value = crc_advance_short(restarted[last_word] ? crc_init_aligned[31:25] : crc[31:25],
+  assign last_value = crc_advance_short(restarted[last_word] ? crc_init_aligned[31:25] : crc_base[31:25],
                                         pack_bits(data_bits, since_restart[last_word]), ones(since_restart[last_word]),
                                         crc_steps);
 
@@ -579,7 +583,7 @@ module field_expander
     crc_bits = 8'd0;
     for (int k = 0; k < ITEMS; k++) begin
       if (since_restart[k] == 8'd0) begin
-        word_value[k] = restarted[k] ? crc_init_aligned[31:25] : crc[31:25];
+        word_value[k] = restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25];
       end else begin
         word_value[k] = changed_after[k] ? last_value : first_value;
       end
@@ -675,26 +679,35 @@ module field_expander
   end
 
   // transmit CRC register
-  // A CRC_WIDTH write reaches crc_length one edge after the write, with the CRC table, and at
-  // that edge the value is refitted to the new width.
+  // A CRC_WIDTH write reaches crc_length one edge after the write, with the CRC table. The
+  // chunk of that cycle is still advanced at the old width, and the register keeps the result
+  // as it is. The refit to the new width is applied to the register's output in the cycle
+  // after, where it is off the chunk's path.
+  assign crc_base = refit_pending ? crc_refit(crc, refit_from, refit_to) : crc;
+
   always_comb begin
     if (start) begin
       crc_value = crc_init_aligned;
     end else if (run && accept && (restart_any || end_keep != 8'd0)) begin
       crc_value = crc_next;
     end else begin
-      crc_value = crc;
+      crc_value = crc_base;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= 32'd0;
-    end else if (crc_realign) begin
-      crc <= crc_refit(crc_value, crc_length, crc_length_next);
+      refit_pending <= 1'b0;
     end else begin
       crc <= crc_value;
+      refit_pending <= crc_realign;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    refit_from <= crc_length;
+    refit_to <= crc_length_next;
   end
 
   assign idle = buffer_empty && current_left == 7'd0 && words_left == 7'd0 && !field_valid;
