@@ -82,7 +82,9 @@ module field_expander
     // The value is kept left-aligned, so its top bit is the feedback bit at every width.
     // Bit j of a group of n (j = 0 first) feeds back through steps[n-1-j], the polynomial
     // advanced by n-1-j zero bits, so a right shift of the feedback byte lines them up.
-    feedback = (value[31:24] ^ data) >> (4'd8 - count);
+    // The data come packed to the bottom already, so that only the value, which is known
+    // early, goes through the shift.
+    feedback = (value[31:24] >> (4'd8 - count)) ^ data;
     result = value << count;
     for (int m = 0; m < 8; m++) begin
       result = result ^ ({32{feedback[m]}} & steps[m]);
@@ -95,7 +97,7 @@ module field_expander
                                                    input logic [7:0][31:0] steps);
     logic [7:0] feedback;
     logic [6:0] result;
-    feedback = ({value, 1'b0} ^ data) >> (4'd8 - count);
+    feedback = ({value, 1'b0} >> (4'd8 - count)) ^ data;
     result = value << count;
     for (int m = 0; m < 7; m++) begin
       result = result ^ ({7{feedback[m]}} & steps[m][31:25]);
@@ -137,6 +139,23 @@ module field_expander
       bits = next_bits;
       valid = next_valid;
       moves = next_moves;
+    end
+    return bits;
+  endfunction
+
+  // the same with the last included bit at bit 0
+  function automatic logic [7:0] pack_low(input logic [7:0] data, input logic [7:0] keep);
+    logic [7:0] data_reversed;
+    logic [7:0] keep_reversed;
+    logic [7:0] packed_reversed;
+    logic [7:0] bits;
+    for (int p = 0; p < 8; p++) begin
+      data_reversed[p] = data[7 - p];
+      keep_reversed[p] = keep[7 - p];
+    end
+    packed_reversed = pack_bits(data_reversed, keep_reversed);
+    for (int p = 0; p < 8; p++) begin
+      bits[p] = packed_reversed[7 - p];
     end
     return bits;
   endfunction
@@ -546,7 +565,7 @@ module field_expander
   end
 
   assign end_keep = included & from_position(restart_position);
-  assign crc_next = crc_advance(restart_any ? crc_init_aligned : crc_base, pack_bits(data_bits, end_keep), ones(end_keep), crc_steps);
+  assign crc_next = crc_advance(restart_any ? crc_init_aligned : crc_base, pack_low(data_bits, end_keep), ones(end_keep), crc_steps);
   assign crc_word = crc_next ^ crc_xor_aligned;
 
   // CRC words that need a value of their own, and whether one keeps the first one's value
@@ -573,10 +592,10 @@ module field_expander
   end
 
   assign first_value = crc_advance_short(restarted[first_word] ? crc_init_aligned[31:25] : crc_base[31:25],
-                                         pack_bits(data_bits, since_restart[first_word]), ones(since_restart[first_word]),
+                                         pack_low(data_bits, since_restart[first_word]), ones(since_restart[first_word]),
                                          crc_steps);
   assign last_value = crc_advance_short(restarted[last_word] ? crc_init_aligned[31:25] : crc_base[31:25],
-                                        pack_bits(data_bits, since_restart[last_word]), ones(since_restart[last_word]),
+                                        pack_low(data_bits, since_restart[last_word]), ones(since_restart[last_word]),
                                         crc_steps);
 
   always_comb begin
