@@ -189,9 +189,9 @@ module field_expander
     return bits > 6'd9 ? 4'd9 : bits[3:0];
   endfunction
 
-  // positions from p on, none from 8 on
-  function automatic logic [7:0] from_position(input logic [5:0] p);
-    return p < 6'd8 ? 8'hFF >> p[2:0] : 8'd0;
+  // a mask of positions from p on, moved on by s more
+  function automatic logic [7:0] mask_after(input logic [7:0] mask, input logic [4:0] s);
+    return s < 5'd8 ? mask >> s[2:0] : 8'd0;
   endfunction
 
   command_t incoming;
@@ -271,10 +271,12 @@ module field_expander
   logic crc_short;
   logic [7:0] included;
   logic restart_any;
-  logic [5:0] restart_position;
   logic [7:0] end_keep;
   logic [ITEMS-1:0] restarted;
-  logic [ITEMS-1:0][5:0] restart_at;
+  logic [ITEMS-1:0][7:0] restart_from;
+  logic [7:0] restart_mask;
+  logic [7:0] rest_mask;
+  logic [ITEMS-1:0][7:0] begins;
   logic [ITEMS-1:0] changed_after;
   logic [ITEMS-1:0][7:0] since_restart;
   logic first_any;
@@ -422,11 +424,21 @@ module field_expander
   assign items_on = !keep && !payload_on;
   assign chunk_mask = ~(8'hFF >> chunk_width);
 
+  // The masks of each item's bits are the mask of the current word's rest moved on by the
+  // span sums, both from registers, so they wait for no adder.
+  assign rest_mask = 8'hFF >> current_left[2:0];
+
   always_comb begin
     logic [3:0] ahead;
+    logic [3:0] incoming_span;
     for (int k = 0; k < SLOTS; k++) begin
       position[k] = 6'(current_left[2:0]) + (k == 0 ? 6'd0 : 6'(span_sum[k]));
       stop[k] = 6'(current_left[2:0]) + 6'(span_sum[k + 1]);
+      to[k] = mask_after(rest_mask, 5'(span_sum[k + 1]));
+    end
+    begins[0] = rest_mask;
+    for (int k = 1; k < SLOTS; k++) begin
+      begins[k] = to[k - 1];
     end
     case (buffer_count)
       3'd0: ahead = 4'd0;
@@ -435,8 +447,11 @@ module field_expander
       3'd3: ahead = span_sum[3];
       default: ahead = span_sum[4];
     endcase
+    incoming_span = span_of(incoming.kind, incoming.length, crc_length);
     position[SLOTS] = 6'(current_left[2:0]) + 6'(ahead);
-    stop[SLOTS] = position[SLOTS] + 6'(span_of(incoming.kind, incoming.length, crc_length));
+    stop[SLOTS] = position[SLOTS] + 6'(incoming_span);
+    begins[SLOTS] = mask_after(rest_mask, 5'(ahead));
+    to[SLOTS] = mask_after(begins[SLOTS], 5'(incoming_span));
   end
 
   // An item is reached when it starts inside the chunk and may be sent. Positions only grow
@@ -449,8 +464,7 @@ module field_expander
       reached[k] = in_chunk[k] && item_valid[k];
       whole[k] = stop[k] <= 6'(chunk_width);
       tail[k] = reached[k] && !whole[k];
-      from[k] = from_position(position[k]) & {8{items_on && item_live[k]}};
-      to[k] = from_position(stop[k]);
+      from[k] = begins[k] & {8{items_on && item_live[k]}};
     end
   end
 
@@ -533,38 +547,35 @@ module field_expander
     included = included & chunk_mask;
   end
 
+  // Item masks nest, so the mask of the last restart is the product of all of them.
   always_comb begin
-    logic seen;
-    logic [5:0] at;
-    seen = 1'b0;
-    at = 6'd0;
+    restart_any = drive && head.init;
+    restart_mask = 8'hFF;
     for (int k = 0; k < ITEMS; k++) begin
       if (reached[k] && item[k].init) begin
-        seen = 1'b1;
-        at = position[k];
+        restart_any = 1'b1;
+        restart_mask = restart_mask & from[k];
       end
     end
-    restart_any = seen || (drive && head.init);
-    restart_position = at;
   end
 
   // restarts ahead of each CRC word, whose items are all reached when the word is
   always_comb begin
     logic seen;
-    logic [5:0] at;
+    logic [7:0] mask;
     seen = 1'b0;
-    at = 6'd0;
+    mask = 8'hFF;
     for (int k = 0; k < ITEMS; k++) begin
       if (in_chunk[k] && item[k].init) begin
         seen = 1'b1;
-        at = position[k];
+        mask = mask & from[k];
       end
       restarted[k] = seen;
-      restart_at[k] = at;
+      restart_from[k] = mask;
     end
   end
 
-  assign end_keep = included & from_position(restart_position);
+  assign end_keep = included & restart_mask;
   assign crc_next = crc_advance(restart_any ? crc_init_aligned : crc_base, pack_low(data_bits, end_keep), ones(end_keep), crc_steps);
   assign crc_word = crc_next ^ crc_xor_aligned;
 
@@ -576,7 +587,7 @@ module field_expander
     last_word = 3'd0;
     changed = 1'b0;
     for (int k = 0; k < ITEMS; k++) begin
-      since_restart[k] = included & from_position(restart_at[k]) & ~from_position(position[k]);
+      since_restart[k] = included & restart_from[k] & ~begins[k];
       if (first_any && item_live[k] && (item_included[k] || item[k].init)) begin
         changed = 1'b1;
       end
