@@ -279,6 +279,7 @@ module field_expander
   logic [ITEMS-1:0][7:0] begins;
   logic [ITEMS-1:0] changed_after;
   logic [ITEMS-1:0][7:0] since_restart;
+  logic [ITEMS-1:0] fed;
   logic first_any;
   logic [2:0] first_word;
   logic [2:0] last_word;
@@ -580,19 +581,31 @@ module field_expander
   assign crc_word = crc_next ^ crc_xor_aligned;
 
   // CRC words that need a value of their own, and whether one keeps the first one's value
+  // A word has included bits since its restart when an included item or the current word's
+  // rest comes after that restart. Every item ahead of a word in the chunk lies whole inside
+  // it, so this follows from the flags alone, without the bit masks.
   always_comb begin
     logic changed;
+    logic any;
     first_any = 1'b0;
     first_word = 3'd0;
     last_word = 3'd0;
     changed = 1'b0;
+    any = current_crc && current_left[2:0] != 3'd0;
     for (int k = 0; k < ITEMS; k++) begin
       since_restart[k] = included & restart_from[k] & ~begins[k];
+      if (in_chunk[k] && item[k].init) begin
+        any = 1'b0;
+      end
+      fed[k] = any;
+      if (in_chunk[k] && item[k].crc && !item_crc_word[k]) begin
+        any = 1'b1;
+      end
       if (first_any && item_live[k] && (item_included[k] || item[k].init)) begin
         changed = 1'b1;
       end
       changed_after[k] = changed;
-      if (in_chunk[k] && item_crc_word[k] && since_restart[k] != 8'd0) begin
+      if (in_chunk[k] && item_crc_word[k] && fed[k]) begin
         if (!first_any) begin
           first_word = 3'(k);
         end
@@ -612,7 +625,7 @@ module field_expander
   always_comb begin
     crc_bits = 8'd0;
     for (int k = 0; k < ITEMS; k++) begin
-      if (since_restart[k] == 8'd0) begin
+      if (!fed[k]) begin
         word_value[k] = restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25];
       end else begin
         word_value[k] = changed_after[k] ? last_value : first_value;
