@@ -75,8 +75,9 @@ module field_expander
     logic [31:0] value;
   } command_t;
 
-  function automatic logic [31:0] crc_advance(input logic [31:0] value, input logic [7:0] data, input logic [3:0] count,
-                                              input logic [7:0][31:0] steps);
+  // the feedback terms of an advance by count bits, to be added to the value shifted by count
+  function automatic logic [31:0] crc_feedback(input logic [31:0] value, input logic [7:0] data, input logic [3:0] count,
+                                               input logic [7:0][31:0] steps);
     logic [7:0] feedback;
     logic [31:0] result;
     // The value is kept left-aligned, so its top bit is the feedback bit at every width.
@@ -85,14 +86,14 @@ module field_expander
     // The data come packed to the bottom already, so that only the value, which is known
     // early, goes through the shift.
     feedback = (value[31:24] >> (4'd8 - count)) ^ data;
-    result = value << count;
+    result = 32'd0;
     for (int m = 0; m < 8; m++) begin
       result = result ^ ({32{feedback[m]}} & steps[m]);
     end
     return result;
   endfunction
 
-  // the same on the top seven bits, which hold the whole value below a CRC_WIDTH of 8
+  // a whole advance on the top seven bits, which hold the value below a CRC_WIDTH of 8
   function automatic logic [6:0] crc_advance_short(input logic [6:0] value, input logic [7:0] data, input logic [3:0] count,
                                                    input logic [7:0][31:0] steps);
     logic [7:0] feedback;
@@ -263,6 +264,11 @@ module field_expander
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic [31:0] crc_word;
+  logic [31:0] crc_start;
+  logic [31:0] crc_moved;
+  logic [31:0] crc_terms;
+  logic [3:0] end_count;
+  logic [7:0] short_bits;
   logic [31:0] crc_value;
   logic [31:0] crc_base;
   logic refit_pending;
@@ -577,8 +583,14 @@ module field_expander
   end
 
   assign end_keep = included & restart_mask;
-  assign crc_next = crc_advance(restart_any ? crc_init_aligned : crc_base, pack_low(data_bits, end_keep), ones(end_keep), crc_steps);
-  assign crc_word = crc_next ^ crc_xor_aligned;
+  // The output XOR is applied to the shifted value, which is ready long before the feedback
+  // terms, so a CRC word's bits pass one XOR fewer after them.
+  assign crc_start = restart_any ? crc_init_aligned : crc_base;
+  assign end_count = ones(end_keep);
+  assign crc_moved = crc_start << end_count;
+  assign crc_terms = crc_feedback(crc_start, pack_low(data_bits, end_keep), end_count, crc_steps);
+  assign crc_next = crc_moved ^ crc_terms;
+  assign crc_word = (crc_moved ^ crc_xor_aligned) ^ crc_terms;
 
   // CRC words that need a value of their own, and whether one keeps the first one's value
   // A word has included bits since its restart when an included item or the current word's
@@ -622,8 +634,13 @@ module field_expander
                                         pack_low(data_bits, since_restart[last_word]), ones(since_restart[last_word]),
                                         crc_steps);
 
+  // At a CRC_WIDTH of 8 or more only the first CRC word can reach the chunk.
   always_comb begin
-    crc_bits = 8'd0;
+    logic [2:0] word_position;
+    logic found;
+    short_bits = 8'd0;
+    word_position = 3'd0;
+    found = 1'b0;
     for (int k = 0; k < ITEMS; k++) begin
       if (!fed[k]) begin
         word_value[k] = restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25];
@@ -631,8 +648,17 @@ module field_expander
         word_value[k] = changed_after[k] ? last_value : first_value;
       end
       if (items_on && item_live[k] && item_crc_word[k] && position[k] < 6'd8) begin
-        crc_bits = crc_bits | ((crc_short ? {word_value[k] ^ crc_xor_aligned[31:25], 1'b0} : crc_word[31:24]) >> position[k][2:0]);
+        short_bits = short_bits | ({word_value[k] ^ crc_xor_aligned[31:25], 1'b0} >> position[k][2:0]);
       end
+      if (in_chunk[k] && item_crc_word[k] && !found) begin
+        found = 1'b1;
+        word_position = position[k][2:0];
+      end
+    end
+    if (crc_short) begin
+      crc_bits = short_bits;
+    end else begin
+      crc_bits = found ? crc_word[31:24] >> word_position : 8'd0;
     end
   end
 
