@@ -384,7 +384,6 @@ module field_expander
   // data path.
   assign chunk_width = line_code == LINE_8B10B ? 4'd8 : 4'd1 << line_width;
   assign accept = !field_valid || field_ready;
-  assign payload_on = words_left != 7'd0;
   assign keep = current_left >= 7'(chunk_width);
   assign a_count = keep ? chunk_width : current_left[3:0];
   assign a_mask = ~(8'hFF >> a_count);
@@ -691,6 +690,7 @@ module field_expander
     if (!rst_n || !run) begin
       current_left <= 7'd0;
       words_left <= 7'd0;
+      payload_on <= 1'b0;
       current_crc <= 1'b0;
       current_raw <= 1'b0;
       current_control <= 1'b0;
@@ -700,6 +700,7 @@ module field_expander
       end else if (next_reached) begin
         current_left <= 7'd64 - 7'(shift);
         words_left <= words_left - 7'd1;
+        payload_on <= words_left != 7'd1;
       end else if (tail_any) begin
         case (tail_item.kind)
           KIND_PAYLOAD: current_left <= 7'd64 - 7'(shift);
@@ -708,6 +709,7 @@ module field_expander
         endcase
         if (tail_item.kind == KIND_PAYLOAD) begin
           words_left <= tail_item.value[6:0] - 7'd1;
+          payload_on <= tail_item.value[6:0] != 7'd1;
         end
         current_crc <= tail_item.crc;
         current_raw <= tail_item.raw;
@@ -717,6 +719,9 @@ module field_expander
       end
     end
   end
+
+  // payload_on is kept in a register of its own, off the count's compare
+  payload_on_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) payload_on == (words_left != 7'd0));
 
   always_ff @(posedge clk) begin
     if (accept && (keep || next_reached || tail_any)) begin
