@@ -276,6 +276,8 @@ module field_expander
   logic [5:0] refit_to;
   logic crc_short;
   logic [7:0] included;
+  logic [7:0] included_words;
+  logic [7:0] unsent;
   logic restart_any;
   logic [7:0] end_keep;
   logic [ITEMS-1:0] restarted;
@@ -398,7 +400,7 @@ module field_expander
     for (int k = 0; k < ITEMS; k++) begin
       item_crc_word[k] = item[k].kind == KIND_CRC;
       item_valid[k] = item[k].kind != KIND_DRIVE && (item[k].kind != KIND_PAYLOAD || payload_ready);
-      item_included[k] = item[k].crc && !item_crc_word[k] && item_valid[k];
+      item_included[k] = item[k].crc && !item_crc_word[k] && item[k].kind != KIND_DRIVE;
     end
   end
 
@@ -542,15 +544,21 @@ module field_expander
   assign crc_short = crc_length < 6'd8;
 
   // Included bits are cut to the chunk without the emit mask. Live items past its end start
-  // past the chunk width, and an item that stops the chunk is never included.
+  // past the chunk width. A PAYLOAD whose word is not read yet stops the chunk, and its bits
+  // are cut from the chunk's CRC alone, because no CRC word can follow it in the chunk.
   always_comb begin
-    included = current_crc ? (next_reached ? chunk_mask : a_mask) : 8'd0;
+    included_words = current_crc ? (next_reached ? chunk_mask : a_mask) : 8'd0;
+    unsent = 8'd0;
     for (int k = 0; k < ITEMS; k++) begin
       if (item_included[k]) begin
-        included = included | (from[k] & ~to[k]);
+        included_words = included_words | (from[k] & ~to[k]);
+      end
+      if (item[k].kind == KIND_PAYLOAD && !payload_ready) begin
+        unsent = unsent | from[k];
       end
     end
-    included = included & chunk_mask;
+    included_words = included_words & chunk_mask;
+    included = included_words & ~unsent;
   end
 
   // Item masks nest, so the mask of the last restart is the product of all of them.
@@ -604,7 +612,7 @@ module field_expander
     changed = 1'b0;
     any = current_crc && current_left[2:0] != 3'd0;
     for (int k = 0; k < ITEMS; k++) begin
-      since_restart[k] = included & restart_from[k] & ~begins[k];
+      since_restart[k] = included_words & restart_from[k] & ~begins[k];
       if (in_chunk[k] && item[k].init) begin
         any = 1'b0;
       end
