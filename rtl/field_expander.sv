@@ -269,6 +269,7 @@ module field_expander
   logic [31:0] crc_terms;
   logic [3:0] end_count;
   logic [7:0] short_bits;
+  logic [7:0] long_bits;
   logic [31:0] crc_value;
   logic [31:0] crc_base;
   logic refit_pending;
@@ -641,12 +642,14 @@ module field_expander
                                         pack_low(data_bits, since_restart[last_word]), ones(since_restart[last_word]),
                                         crc_steps);
 
-  // At a CRC_WIDTH of 8 or more only the first CRC word can reach the chunk.
+  // At a CRC_WIDTH of 8 or more only the first CRC word can reach the chunk. Its bits are
+  // placed by a select decoded from its position and the emit mask, both ready long before
+  // the CRC value, so the value passes a single AND-OR on its way to the field register.
   always_comb begin
-    logic [2:0] word_position;
+    logic [7:0] word_at;
     logic found;
     short_bits = 8'd0;
-    word_position = 3'd0;
+    word_at = 8'd0;
     found = 1'b0;
     for (int k = 0; k < ITEMS; k++) begin
       if (!fed[k]) begin
@@ -659,17 +662,22 @@ module field_expander
       end
       if (in_chunk[k] && item_crc_word[k] && !found) begin
         found = 1'b1;
-        word_position = position[k][2:0];
+        word_at = 8'd1 << position[k][2:0];
       end
     end
     if (crc_short) begin
-      crc_bits = short_bits;
-    end else begin
-      crc_bits = found ? crc_word[31:24] >> word_position : 8'd0;
+      word_at = 8'd0;
     end
+    long_bits = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i; j < 8; j++) begin
+        long_bits[i] = long_bits[i] | (word_at[j - i] && emit_mask[i] && crc_word[24 + j]);
+      end
+    end
+    crc_bits = crc_short ? short_bits : 8'd0;
   end
 
-  assign emit_bits = (data_bits | crc_bits) & emit_mask;
+  assign emit_bits = ((data_bits | crc_bits) & emit_mask) | long_bits;
 
   // the word that goes on in the next chunk, shifted by the bits it gave to this one
   assign tail_item = item[tail_slot];
