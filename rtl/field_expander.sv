@@ -94,12 +94,13 @@ module field_expander
   endfunction
 
   // a whole advance on the top seven bits, which hold the value below a CRC_WIDTH of 8
+  // The output XOR is applied to the shifted value, ahead of the feedback terms.
   function automatic logic [6:0] crc_advance_short(input logic [6:0] value, input logic [7:0] data, input logic [3:0] count,
-                                                   input logic [7:0][31:0] steps);
+                                                   input logic [7:0][31:0] steps, input logic [6:0] flip);
     logic [7:0] feedback;
     logic [6:0] result;
     feedback = ({value, 1'b0} >> (4'd8 - count)) ^ data;
-    result = value << count;
+    result = (value << count) ^ flip;
     for (int m = 0; m < 7; m++) begin
       result = result ^ ({7{feedback[m]}} & steps[m][31:25]);
     end
@@ -294,7 +295,9 @@ module field_expander
   logic [2:0] last_word;
   logic [6:0] first_value;
   logic [6:0] last_value;
-  logic [ITEMS-1:0][6:0] word_value;
+  logic [7:0][7:0] pick_first;
+  logic [7:0][7:0] pick_last;
+  logic [7:0] fixed_bits;
 
   logic [1:0] prefetch_left;
   logic [1:0] unclaimed;
@@ -637,47 +640,63 @@ module field_expander
 
   assign first_value = crc_advance_short(restarted[first_word] ? crc_init_aligned[31:25] : crc_base[31:25],
                                          pack_low(data_bits, since_restart[first_word]), ones(since_restart[first_word]),
-                                         crc_steps);
+                                         crc_steps, crc_xor_aligned[31:25]);
   assign last_value = crc_advance_short(restarted[last_word] ? crc_init_aligned[31:25] : crc_base[31:25],
                                         pack_low(data_bits, since_restart[last_word]), ones(since_restart[last_word]),
-                                        crc_steps);
+                                        crc_steps, crc_xor_aligned[31:25]);
 
-  // At a CRC_WIDTH of 8 or more only the first CRC word can reach the chunk. Its bits are
-  // placed by a select decoded from its position and the emit mask, both ready long before
-  // the CRC value, so the value passes a single AND-OR on its way to the field register.
+  // CRC words are placed by selects decoded from their positions and the emit mask, all ready
+  // long before the CRC values, so a value passes a single AND-OR on its way to the field
+  // register. At a CRC_WIDTH of 8 or more only the first CRC word can reach the chunk. Below 8
+  // a word takes the first or the last unit's value, or else the CRC or CRC_INIT as it is.
   always_comb begin
     logic [7:0] word_at;
+    logic [7:0] at;
     logic found;
-    short_bits = 8'd0;
+    logic [7:0] kept;
+    logic [7:0] first_sent;
+    logic [7:0] last_sent;
     word_at = 8'd0;
     found = 1'b0;
+    pick_first = '0;
+    pick_last = '0;
+    fixed_bits = 8'd0;
     for (int k = 0; k < ITEMS; k++) begin
-      if (!fed[k]) begin
-        word_value[k] = restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25];
-      end else begin
-        word_value[k] = changed_after[k] ? last_value : first_value;
-      end
+      at = 8'd1 << position[k][2:0];
       if (items_on && item_live[k] && item_crc_word[k] && position[k] < 6'd8) begin
-        short_bits = short_bits | ({word_value[k] ^ crc_xor_aligned[31:25], 1'b0} >> position[k][2:0]);
+        if (!fed[k]) begin
+          kept = {(restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25]) ^ crc_xor_aligned[31:25], 1'b0};
+          fixed_bits = fixed_bits | (kept >> position[k][2:0]);
+        end
+        for (int i = 0; i < 8; i++) begin
+          for (int j = i; j < 8; j++) begin
+            pick_first[i][j] = pick_first[i][j] | (at[j - i] && fed[k] && !changed_after[k]);
+            pick_last[i][j] = pick_last[i][j] | (at[j - i] && fed[k] && changed_after[k]);
+          end
+        end
       end
       if (in_chunk[k] && item_crc_word[k] && !found) begin
         found = 1'b1;
-        word_at = 8'd1 << position[k][2:0];
+        word_at = at;
       end
     end
-    if (crc_short) begin
-      word_at = 8'd0;
-    end
+    first_sent = {first_value, 1'b0};
+    last_sent = {last_value, 1'b0};
     long_bits = 8'd0;
+    crc_bits = crc_short ? fixed_bits & emit_mask : 8'd0;
     for (int i = 0; i < 8; i++) begin
       for (int j = i; j < 8; j++) begin
-        long_bits[i] = long_bits[i] | (word_at[j - i] && emit_mask[i] && crc_word[24 + j]);
+        if (crc_short) begin
+          crc_bits[i] = crc_bits[i] | (emit_mask[i] && pick_first[i][j] && first_sent[j])
+                                    | (emit_mask[i] && pick_last[i][j] && last_sent[j]);
+        end else begin
+          long_bits[i] = long_bits[i] | (emit_mask[i] && word_at[j - i] && crc_word[24 + j]);
+        end
       end
     end
-    crc_bits = crc_short ? short_bits : 8'd0;
   end
 
-  assign emit_bits = ((data_bits | crc_bits) & emit_mask) | long_bits;
+  assign emit_bits = (data_bits & emit_mask) | crc_bits | long_bits;
 
   // the word that goes on in the next chunk, shifted by the bits it gave to this one
   assign tail_item = item[tail_slot];
