@@ -295,8 +295,8 @@ module field_expander
   logic [2:0] last_word;
   logic [6:0] first_value;
   logic [6:0] last_value;
-  logic [7:0][7:0] pick_first;
-  logic [7:0][7:0] pick_last;
+  logic [7:0] first_at;
+  logic [7:0] last_at;
   logic [7:0] fixed_bits;
 
   logic [1:0] prefetch_left;
@@ -658,8 +658,8 @@ module field_expander
     logic [7:0] last_sent;
     word_at = 8'd0;
     found = 1'b0;
-    pick_first = '0;
-    pick_last = '0;
+    first_at = 8'd0;
+    last_at = 8'd0;
     fixed_bits = 8'd0;
     for (int k = 0; k < ITEMS; k++) begin
       at = 8'd1 << position[k][2:0];
@@ -668,10 +668,11 @@ module field_expander
           kept = {(restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25]) ^ crc_xor_aligned[31:25], 1'b0};
           fixed_bits = fixed_bits | (kept >> position[k][2:0]);
         end
-        for (int i = 0; i < 8; i++) begin
-          for (int j = i; j < 8; j++) begin
-            pick_first[i][j] = pick_first[i][j] | (at[j - i] && fed[k] && !changed_after[k]);
-            pick_last[i][j] = pick_last[i][j] | (at[j - i] && fed[k] && changed_after[k]);
+        if (fed[k]) begin
+          if (changed_after[k]) begin
+            last_at = last_at | at;
+          end else begin
+            first_at = first_at | at;
           end
         end
       end
@@ -687,8 +688,8 @@ module field_expander
     for (int i = 0; i < 8; i++) begin
       for (int j = i; j < 8; j++) begin
         if (crc_short) begin
-          crc_bits[i] = crc_bits[i] | (emit_mask[i] && pick_first[i][j] && first_sent[j])
-                                    | (emit_mask[i] && pick_last[i][j] && last_sent[j]);
+          crc_bits[i] = crc_bits[i] | (emit_mask[i] && first_at[j - i] && first_sent[j])
+                                    | (emit_mask[i] && last_at[j - i] && last_sent[j]);
         end else begin
           long_bits[i] = long_bits[i] | (emit_mask[i] && word_at[j - i] && crc_word[24 + j]);
         end
