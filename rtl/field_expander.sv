@@ -269,7 +269,6 @@ module field_expander
   logic [31:0] crc_moved;
   logic [31:0] crc_terms;
   logic [3:0] end_count;
-  logic [7:0] short_bits;
   logic [7:0] long_bits;
   logic [31:0] crc_value;
   logic [31:0] crc_base;
@@ -657,7 +656,12 @@ module field_expander
     logic [7:0] first_sent;
     logic [7:0] last_sent;
     word_at = 8'd0;
+    at = 8'd0;
+    kept = 8'd0;
     found = 1'b0;
+    first_sent = {first_value, 1'b0};
+    last_sent = {last_value, 1'b0};
+    long_bits = 8'd0;
     first_at = 8'd0;
     last_at = 8'd0;
     fixed_bits = 8'd0;
@@ -667,13 +671,10 @@ module field_expander
         if (!fed[k]) begin
           kept = {(restarted[k] ? crc_init_aligned[31:25] : crc_base[31:25]) ^ crc_xor_aligned[31:25], 1'b0};
           fixed_bits = fixed_bits | (kept >> position[k][2:0]);
-        end
-        if (fed[k]) begin
-          if (changed_after[k]) begin
-            last_at = last_at | at;
-          end else begin
-            first_at = first_at | at;
-          end
+        end else if (changed_after[k]) begin
+          last_at = last_at | at;
+        end else begin
+          first_at = first_at | at;
         end
       end
       if (in_chunk[k] && item_crc_word[k] && !found) begin
@@ -681,9 +682,6 @@ module field_expander
         word_at = at;
       end
     end
-    first_sent = {first_value, 1'b0};
-    last_sent = {last_value, 1'b0};
-    long_bits = 8'd0;
     crc_bits = crc_short ? fixed_bits & emit_mask : 8'd0;
     for (int i = 0; i < 8; i++) begin
       for (int j = i; j < 8; j++) begin
