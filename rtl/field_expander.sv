@@ -255,7 +255,6 @@ module field_expander
 
   logic [31:0] crc;
   logic [31:0] crc_next;
-  logic [31:0] crc_value;
   logic [31:0] crc_word;
   logic [31:0] crc_start;
   logic [31:0] crc_moved;
