@@ -794,18 +794,6 @@ module field_expander
     end
   end
 
-  // A CRC_WIDTH write reaches crc_length one edge after the write, with the CRC table, and at
-  // that edge the value is refitted to the new width.
-  always_comb begin
-    if (start) begin
-      crc_value = crc_init_aligned;
-    end else if (run && accept && (init_now || crc_count != 4'd0)) begin
-      crc_value = crc_next;
-    end else begin
-      crc_value = crc;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= 32'd0;
