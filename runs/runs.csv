@@ -175,3 +175,6 @@ checks_c1,2026-12-28,check-assertions and bench-chunks on commit 64c9040 (12 des
 lanes_c1,2026-12-28,flow to GDS on commit 64c9040 with 165 spare groups (effective utilization 71.5% at the floorplan; 0 router violations),flow (corner parasitics),-0.293,-16.604,0.016,0,0,,,chunk_every_word.rst
 signoff_c1,2026-12-28,sign-off slack and electrical on lanes_c1 (setup -0.18459 ns at the slow corner; 46 endpoints; hold +0.062 ns),sign-off,-0.185,-1.577,0.062,,,,,chunk_every_word.rst
 signoff_c1p,2026-12-28,sign-off power on lanes_c1 (63.786 mW against the goal of 61.5 mW),sign-off,,,,,,,,chunk_every_word.rst
+signoff_1_8a,2026-12-28,make signoff from a clean checkout of 110c4dc (DEF of lanes_k5 rebuilt byte for byte as 831b0f6d; 25 groups passed up to power; stopped before DRC once CI had shown the unpaired list of the equivalence check without the four refit width bits),sign-off,,,,,,,,release_1_8.rst
+ci_1_8a,2026-12-28,continuous integration from a clean checkout of 110c4dc with an empty home folder (equiv failed on the unpaired list: equivalent but four registered old CRC width bits unlisted; the stages run so far passed; stopped),,,,,,,,,release_1_8.rst
+equiv_1_8,2026-12-28,make equiv and equiv-capture and equiv-unpaired-bad on lanes_k5 with the four refit width bits listed (equivalent with 2991 points in both modes; the incomplete list failed as expected),,,,,,,,,release_1_8.rst
