@@ -747,18 +747,21 @@ on the final layout, and ``make signoff`` fails where a pin is over.
    :header-rows: 1
 
    * - Figure
+     - Release 1.8 (run ``signoff_1_8``)
      - Release 1.7 (run ``signoff_1_7``)
      - Release 1.6 (runs ``signoff_1_6`` and ``checks_f3``)
      - Release 1.3 (run ``signoff_1_3``)
      - Release 1.2 (run ``signoff_1_2``)
      - Release 1.0 (run ``route_q``)
    * - ``clk_core`` insertion delay and skew at sign-off
+     - 2.32 ns and 0.446 ns
      - 2.31 ns and 0.313 ns
      - 2.30 ns and 0.378 ns
      - 2.18 ns and 0.324 ns
      - 2.26 ns and 0.318 ns
      - 2.26 ns and 0.291 ns
    * - Skew by the layout figures check
+     - 0.430 ns
      - 0.268 ns
      - 0.368 ns
      - 0.316 ns
@@ -769,14 +772,17 @@ on the final layout, and ``make signoff`` fails where a pin is over.
      - 7 and 12
      - 7 and 12
      - 7 and 12
+     - 7 and 12
      - 4 and 0
    * - Worst clock transition, slow, typical and fast corners
+     - 0.379, 0.294 and 0.236 ns
      - 0.307, 0.214 and 0.160 ns
      - 0.310, 0.216 and 0.162 ns
      - 0.290, 0.245 and 0.212 ns
      - 0.364, 0.302 and 0.258 ns
      - 0.306, 0.200 and 0.140 ns
    * - Trunk on Metal4 and Metal5 at 0.40 um, root and branch
+     - 2,485 and 5,873 um, 4,760 and 3,960 um
      - 2,682 and 5,969 um, 4,726 and 3,782 um
      - 2,682 and 5,956 um, 4,726 and 3,777 um
      - 4,312 and 5,875 um, 4,494 and 3,429 um

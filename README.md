@@ -486,7 +486,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the ECO cone comparison's two bad inputs, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check, without the list of open items and on its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines and those of the chunk over every word, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
+| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check, without the list of open items and on its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines, those of the chunk over every word and the run of the payload reads at 9 engines, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the sign-off run, the project's own checks and the capture-cycle equivalence |
@@ -494,6 +494,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 | `make eco ECO=NAME` | an ECO, not run on releases 1.5 and 1.6: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
 | `make bench-nine` | eight bench runs at 9 engines with the RTL assertions on, `room_nine` among them |
 | `make bench-chunks` | the bench runs that need a chunk over every queued stream word, with the RTL assertions on; it passes while they fail and `signoff/pending` lists `bench_chunks`, and fails if they pass with the row still listed |
+| `make bench-reads-nine` | `payload_nine` at 9 engines, eight of them sending payloads at full load, with the RTL assertions on; it passes while it fails and `signoff/pending` lists `bench_reads_nine`, and fails if it passes with the row still listed |
 | `make check-floorplan-unlisted` | the floorplan check on the placed layout without `signoff/pending`, which must fail on every floorplan item that the list holds |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
 | `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout; with `SPARE_MAPPING`, an ECO's mapping, the used spares against it and the spares left in each group |
@@ -521,7 +522,8 @@ runs `make ci` from an empty build folder. `make ci` (`scripts/ci.sh`) runs the 
 lanes. The lanes of a group run side by side and write disjoint files, and the stages of a lane run one
 after another. The second group's lanes run their tools at four threads and the views lane runs two
 single-threaded jobs, so the group asks for 14 threads at once, within the machine's 15 cores. The
-ECO 2 lane of release 1.4 is left out, since ECO 2 applies to release 1.3's tree. Each stage's
+ECO 2 lane of release 1.4 and, from release 1.8, the ECO cone comparison's bad inputs are left out,
+since the ECO stages run only at release 1.4's commit `fae2a12`. Each stage's
 output goes to `build/ci/STAGE.log` and is printed when its group ends. A failed stage also prints the
 end of its output and of the newest tool log that it wrote. A run does not start with less than 6 GB
 free under `build/`; a run leaves 4.6 GB there (run `ci_v`).
