@@ -178,3 +178,7 @@ signoff_c1p,2026-12-28,sign-off power on lanes_c1 (63.786 mW against the goal of
 signoff_1_8a,2026-12-28,make signoff from a clean checkout of 110c4dc (DEF of lanes_k5 rebuilt byte for byte as 831b0f6d; 25 groups passed up to power; stopped before DRC once CI had shown the unpaired list of the equivalence check without the four refit width bits),sign-off,,,,,,,,release_1_8.rst
 ci_1_8a,2026-12-28,continuous integration from a clean checkout of 110c4dc with an empty home folder (equiv failed on the unpaired list: equivalent but four registered old CRC width bits unlisted; the stages run so far passed; stopped),,,,,,,,,release_1_8.rst
 equiv_1_8,2026-12-28,make equiv and equiv-capture and equiv-unpaired-bad on lanes_k5 with the four refit width bits listed (equivalent with 2991 points in both modes; the incomplete list failed as expected),,,,,,,,,release_1_8.rst
+ci_1_8b,2026-12-28,continuous integration from a clean checkout of 55d904f with an empty home folder beside the sign-off run (failed after 1445 s: the survivor 91 mutant proof named the select's old source line and the timing view comparison's shift drift at scan_in[1] stayed within the tolerance; every other stage passed; DEF rebuilt byte for byte as 831b0f6d),,,,,,,,,release_1_8.rst
+ci_1_8,2026-12-28,continuous integration from a clean checkout of 2280a05 with an empty home folder beside the sign-off run (every stage passed in 1310 s; DEF rebuilt byte for byte as 831b0f6d; bench-chunks and bench-reads-nine with their listed open items),,,,,,,,,release_1_8.rst
+signoff_1_8b,2026-12-28,make signoff from a clean checkout of 55d904f (DEF of lanes_k5 rebuilt byte for byte; SIGNOFF FAIL with 28 passed and the record check failed alone on synth_cells 108762 against the 104790 recorded for release 1.7; DRC 0; LVS passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW),sign-off,0.211,0.000,0.044,0,0,1937095,108762,release_1_8.rst
+record_1_8b,2026-12-28,sign-off group size with --record on the synthesis of 55d904f (synth_cells 108762 written to the record),sign-off,,,,,,,108762,release_1_8.rst

@@ -16,7 +16,7 @@ bse,multicycles,3
 bse,period_ns,7.8125
 bse,power_mw,61.2935
 bse,setup_slack_ns,0.210957
-bse,synth_cells,104790
+bse,synth_cells,108762
 bse,timed_endpoints,52302
 bse,wire_length_um,7.73778e+06
 bse-eco2,bench_cycles,13027

@@ -29,7 +29,7 @@ new width needs (`width_lower`). A `CRC_WIDTH` change keeps the low bits of the 
 the transmit and the receive CRC, so a `CRC` word after a width change follows the specification's
 formula (`crc_width_change`). A held frame of one or two payload words is read again in the cycle of its
 `PAYLOAD`, so a frame of one word sent by two `PAYLOAD` words in a row follows with no idle cycle
-(`payload_single`). Two faults stay open. A stream word shorter than `W` bits that begins and ends
+when the banks are free (`payload_single`). Two faults stay open. A stream word shorter than `W` bits that begins and ends
 inside one chunk still ends the chunk: a third design of the chunk over every queued word passes every
 chunk run and meets the clock in synthesis, but grows each engine by about 40,000 um2, and its layout at
 71.5% misses setup by 0.185 ns and the power goal by 2.29 mW at sign-off (`runs/chunk_every_word.rst`). At 9 engines, with eight
@@ -393,17 +393,24 @@ figures, from run `signoff_1_1`:
   to that bound, which by arithmetic can make a word one cycle late; no run covers it.
 - The `payload_nine` run's descriptor source lets the port hold a payload word for up to 24 cycles, where
   the other runs allow 8, because reads come first at a bank.
-- Setup at the slow corner has 85 ps to spare at sign-off, on the paths from the `VERNIER` registers into the lane crossbar, and the flow's own extraction reads +0.018 ns there (run `lanes_h3`).
+- Setup at the slow corner has 211 ps to spare at sign-off and hold at the fast corner 44 ps (run `signoff_1_8`); the flow's own extraction reads +0.089 ns and +0.052 ns (run `lanes_k5`).
 - The trunk repair routes its joins on Metal4 and Metal5 only through the layer hold of its layout tool
   hook; without it the router joined both pins along Metal3 again (run `trunk_p6`, clock trunk repair
   record). It has been run on the netlists of releases 1.6 and 1.8. Two tree buffers, `clkbuf_6_8_0_clk_core`
   and `clkbuf_6_9_0_clk_core`, reach 0.31 ns at the slow corner in the flow's report, against the
   flow's own aim of 0.30 ns and within the 0.32 ns of the clock transition target (0.307 ns by the
   clock transition check).
-- The starting utilization is 66.72% at the floorplan against the specification's 62% (listed as
+- The clock skew is 0.430 ns over every `clk_core` pin by the layout figures check, against 0.40 ns, and
+  sign-off's `clock_skew_ns` is 0.446 ns (release 1.7: 0.268 and 0.313 ns), so the skew target is missed.
+  Before the clock balance the ungated registers already span 2.047 to 2.457 ns, where the tree builder
+  estimated 131 ps and 77 ps more from routing; the earliest are the reply crossbar's engine registers,
+  and the latest the payload store's data registers behind the chains that the balance put before its
+  gates. The cause of the routed spread was not found. The worst clock transition is 0.379 ns at the slow
+  corner, within 0.4 ns but over the 0.32 ns of releases 1.3 to 1.7.
+- The starting utilization is 67.7% at the floorplan against the specification's 62% (listed as
   `floorplan_utilization`). The outline was derived at 62% from release 1.2's netlist, the engines have
   grown since release 1.5, and the die is at the specification's die area goal.
-- The power goal is met by 1.66 mW (59.84 mW against 61.5), 1.68 mW above release 1.5. The clock network draws 15.1 mW. The 32-bit lane queues add 1,152 flops that load on few cycles but whose clock pins toggle in every cycle while an engine runs; a clock gate for each engine's lane queues, with the explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is not made.
+- The power goal is met by 0.21 mW (61.29 mW against 61.5), 1.45 mW above release 1.7; the clock network draws 15.6 mW (15.1 mW in release 1.7). The 32-bit lane queues add 1,152 flops that load on few cycles but whose clock pins toggle in every cycle while an engine runs; a clock gate for each engine's lane queues, with the explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is not made.
 - A lane that is ahead waits for a stuffed lane once that lane holds more than 30 line bits. A lane of
   only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
   bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
@@ -423,7 +430,7 @@ figures, from run `signoff_1_1`:
 - The lane model of the bench judges a stop while the sequencer is ahead of the lanes across a `FRAME`
   by lane 0's position and would fail correct RTL there; no committed run meets that case (design
   review, row R6-7).
-- The placed design has 133,882 cells, of them 98,472 logic cells in sign-off's count, against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
+- The placed design has PLACED_CELLS cells, against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
@@ -548,6 +555,15 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2b | `equiv` 25 s, `equiv-bad` 57 s, `equiv-unpaired-bad` 23 s, `equiv-capture` 22 s, `eco-cones-bad` 6 s, `prove-mutant` 29 s, `prove-mutant-bad` 48 s, `early` 64 s, `check-floorplan` 14 s, `check-floorplan-bad` 0 s | 288 s |
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
+
+A run from a clean checkout of `2280a05` (run `ci_1_8`), on release 1.8's code with an empty home
+folder and beside the sign-off run `signoff_1_8`, passed every stage in 1,310 s, 22 minutes. The first
+group's lanes took 446 s (`test`) and 564 s (`sizes` and `gds`), and it rebuilt the DEF of run `lanes_k5`
+(MD5 `831b0f6d`) byte for byte; `bench-chunks` and `bench-reads-nine` passed with their listed open
+items. The run before it, of `55d904f` (run `ci_1_8b`), failed after 1,445 s on two bad-input cases that
+named figures of release 1.7's layout: the mutant proof of survivor 91 named the select's old source
+line, and the timing view comparison's setup drift at `scan_in[1]` stayed within the tolerance. Both
+were mended (`e894392`, `2280a05`).
 
 Runs from clean checkouts of `fb5fcc4` (run `ci_1_7`) and of `e777e95` (run `ci_1_7b`), on release 1.7's
 code with an empty home folder and beside the sign-off run `signoff_1_7`, passed every stage in 1,672 s
