@@ -1442,5 +1442,6 @@ the chunk, and the window gate takes an edge for the receive CRC's refit. A ``PA
 one or two words reads them again in its own cycle. A third design of the chunk over every queued word,
 which gathers the buffered words at departure (run record of the third chunk design), passes every
 chunk run and meets the clock in synthesis, but grows each engine by about 40,000 um2, and at 71.5% in
-the fixed outline its layout misses setup by 0.185 ns, so it stays in the history. The payload reads
+the fixed outline its layout misses setup by 0.185 ns and the power goal by 2.29 mW, so it stays in the
+history. The payload reads
 at 9 engines stay as they are (section Units and pipeline).

@@ -97,13 +97,76 @@ cause of the routed spread was not found in the time of this release.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The sign-off record was renewed first from the layout (run ``record_1_8``, groups layout and timing
+with ``--record``): setup +0.211 ns, hold +0.044 ns and power 61.293 mW. A ``make signoff`` from a
+clean checkout of ``110c4dc`` (run ``signoff_1_8a``) rebuilt the DEF byte for byte and passed 25 groups
+before it was stopped, once CI had shown the equivalence check's unpaired list without the four refit
+width bits that synthesis removes (run ``ci_1_8a``). The list was mended (``7eff229``) and the proofs
+passed on the release build (run ``equiv_1_8``). ``make signoff`` from a clean checkout of ``55d904f``
+(run ``signoff_1_8b``) then rebuilt the DEF byte for byte (MD5 ``831b0f6d``) and gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4816 s
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       21 of 22 items passed, 0 s
+           fail synth_cells: 1.0876e+05, recorded as 1.0479e+05 (within 2.1e+03)
+   SIGNOFF FAIL bse (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The layout and timing groups of the renewal do not write the synthesized cell count, which the RTL
+changes of this release raised from 104,790 to 108,762. The ``size`` group with ``--record`` wrote it
+(run ``record_1_8b``). In the same ``make signoff`` every project check passed but the layout figures,
+on the clock skew, and the capture-cycle equivalence passed with 2,991 points; ``make signoff`` exited
+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (``signoff_1_7``)
+     - Release 1.8 (``signoff_1_8b``)
+   * - Setup, slow, typical and fast
+     - +0.085, +1.926, +2.636 ns
+     - +0.211, +1.822, +2.608 ns
+   * - Hold, slow, typical and fast
+     - +0.260, +0.187, +0.090 ns
+     - +0.231, +0.108, +0.044 ns
+   * - Power
+     - 59.84 mW
+     - 61.29 mW
+   * - Static IR drop
+     - 0.120%
+     - 0.130%
+   * - Placed cells (logic cells in sign-off's count)
+     - 133,882 (98,472)
+     - 136,627 (102,359)
+   * - Synthesized cells
+     - 104,790
+     - 108,762
+   * - Clock skew at sign-off
+     - 0.313 ns
+     - 0.446 ns
+   * - Mutants, all and control
+     - 90%, 95%
+     - 90%, 100%
+   * - Coverage, lines and branches
+     - 99.32%, 98.59%
+     - 99.34%, 98.63%
+
+CI from a clean checkout of ``55d904f`` (run ``ci_1_8b``) failed on two bad-input cases that named
+figures of release 1.7's layout: the survivor 91 mutant proof's source line, which moved with the
+receive refit's ports (mended in ``e894392``), and the timing view comparison's setup drift at
+``scan_in[1]``, which stayed within the tolerance on the new layout and is doubled (``2280a05``). CI from
+a clean checkout of ``2280a05`` (run ``ci_1_8``) passed every stage in 1,310 s and rebuilt the DEF byte
+for byte.
 
 Misses and what was not run
 ---------------------------
 
 * Clock skew 0.430 ns against 0.40, and the worst clock transition 0.379 ns against the 0.32 ns of
   releases 1.3 to 1.7.
+* Survivor 18 of sign-off's draw, in engine 1's receive CRC refit, survives because the receive width
+  change is tested on engine 0 alone; no better test was written.
 * The chunk over every queued word and the payload reads at 9 engines, listed in ``signoff/pending``.
 * The re-read of a one-word frame takes as long as the word lasts at eight lanes, so another engine's
   read ahead of it at the same bank leaves the lanes idle between two sendings; no run covers it.

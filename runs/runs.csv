@@ -167,7 +167,7 @@ lanes_k3,2026-12-28,flow with the CRC base select off the ready and 153 spare gr
 lanes_k4,2026-12-28,flow with the transmit refit on the CRC register's output and 151 spare groups (hold -0.200 ns at an SRAM data pin after the final stage's second round),flow (corner parasitics),0.091,0.000,-0.200,0,0,,,release_1_8.rst
 lanes_k5,2026-12-28,final stage with hold repaired in its second round (DEF MD5 831b0f6d; the release layout),flow (corner parasitics),0.089,0.000,0.052,0,0,1937095,108772,release_1_8.rst
 checks_k5,2026-12-28,project checks on lanes_k5 (all passed but the layout figures: skew 0.430 ns against 0.40; clock transition 0.379 ns; trunk check passed),,,,,,,,,release_1_8.rst
-record_1_8,2026-12-28,sign-off groups layout and timing with --record on lanes_k5 (15 passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW),sign-off,0.211,0.000,0.044,0,0,1937100,,release_1_8.rst
+record_1_8,2026-12-28,sign-off groups layout and timing with --record on lanes_k5 (15 passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW; every project check passed but the layout figures on a skew of 0.430 ns; capture-cycle equivalence proved; make exit 1),sign-off,0.211,0.000,0.044,0,0,1937100,,release_1_8.rst
 chunk_v1,2026-12-28,synthesis of the third chunk design at commit b4b6d37 (123132 cells; 2837225 um2; clock missed by 2.88 ns by the estimate of the layout),synthesis estimate,-2.880,,,,,2837225,123132,chunk_every_word.rst
 chunk_v2,2026-12-28,synthesis of the third chunk design after the timing work at commit 34b674c (122555 cells; 2819195 um2; met with 0.04 ns),synthesis estimate,0.040,,,,,2819195,122555,chunk_every_word.rst
 chunk_w1,2026-12-28,synthesis of the third chunk design merged with the release's mends at commit 64c9040 (124286 cells; 2839214 um2; met with 0.13 ns),synthesis estimate,0.130,,,,,2839214,124286,chunk_every_word.rst
@@ -180,5 +180,5 @@ ci_1_8a,2026-12-28,continuous integration from a clean checkout of 110c4dc with 
 equiv_1_8,2026-12-28,make equiv and equiv-capture and equiv-unpaired-bad on lanes_k5 with the four refit width bits listed (equivalent with 2991 points in both modes; the incomplete list failed as expected),,,,,,,,,release_1_8.rst
 ci_1_8b,2026-12-28,continuous integration from a clean checkout of 55d904f with an empty home folder beside the sign-off run (failed after 1445 s: the survivor 91 mutant proof named the select's old source line and the timing view comparison's shift drift at scan_in[1] stayed within the tolerance; every other stage passed; DEF rebuilt byte for byte as 831b0f6d),,,,,,,,,release_1_8.rst
 ci_1_8,2026-12-28,continuous integration from a clean checkout of 2280a05 with an empty home folder beside the sign-off run (every stage passed in 1310 s; DEF rebuilt byte for byte as 831b0f6d; bench-chunks and bench-reads-nine with their listed open items),,,,,,,,,release_1_8.rst
-signoff_1_8b,2026-12-28,make signoff from a clean checkout of 55d904f (DEF of lanes_k5 rebuilt byte for byte; SIGNOFF FAIL with 28 passed and the record check failed alone on synth_cells 108762 against the 104790 recorded for release 1.7; DRC 0; LVS passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW),sign-off,0.211,0.000,0.044,0,0,1937095,108762,release_1_8.rst
+signoff_1_8b,2026-12-28,make signoff from a clean checkout of 55d904f (DEF of lanes_k5 rebuilt byte for byte; SIGNOFF FAIL with 28 passed and the record check failed alone on synth_cells 108762 against the 104790 recorded for release 1.7; DRC 0; LVS passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW; every project check passed but the layout figures on a skew of 0.430 ns; capture-cycle equivalence proved; make exit 1),sign-off,0.211,0.000,0.044,0,0,1937095,108762,release_1_8.rst
 record_1_8b,2026-12-28,sign-off group size with --record on the synthesis of 55d904f (synth_cells 108762 written to the record),sign-off,,,,,,,108762,release_1_8.rst

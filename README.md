@@ -37,11 +37,55 @@ engines sending payloads at full load, a payload word can come late inside a pay
 because the payload store takes one read of an engine at a time; both are listed in `signoff/pending`.
 The flow now places the clock gate sources against the fixed cells where they stand, leaves a fixed clock
 pair that the repair made overlap to the legalizer, and repairs hold again after the final stage's second
-repair round. SIGNOFF_SENTENCE
+repair round. `make signoff` from a clean checkout of `55d904f` (run `signoff_1_8b`) rebuilt the layout
+byte for byte and gave SIGNOFF FAIL with 28 checks passed and the record check failed alone, on the
+synthesized cell count that its renewal had not written (108,762 against release 1.7's 104,790); DRC 0
+and LVS passed, setup +0.211 ns and hold +0.044 ns, power 61.29 mW, and the record was renewed with
+that figure afterwards (run `record_1_8b`). Of the project's checks in the same run the layout figures check fails on a clock skew of 0.430 ns against 0.40 ns, and the
+worst clock transition is 0.379 ns, so the requirements' end is not reached, with the lane bit stream
+missed where a short word lies inside a chunk and at 9 engines, and the starting utilization of 67.7%
+missing the specification's 62%.
 
 ## Targets and results (release 1.8)
 
-TABLE_18
+Figures are from run `signoff_1_8b`, `make signoff` from a clean checkout of commit `55d904f` on the
+layout that it rebuilt, the DEF of run `lanes_k5` byte for byte, and from the project's checks in the
+same run, unless the row names another run. Its verdict was SIGNOFF FAIL on the record check alone,
+whose synthesized cell count was still release 1.7's; the later commits renew that figure, mend two
+bad-input cases of CI and change documents and records, none of them the build.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 61.29 (typical corner); release 1.7: 59.84 | signoff_1_8b (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.211, `_typ_1p20V_25C_ns` +1.822, `_fast_1p32V_m40C_ns` +2.608 | signoff_1_8b |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.231, `_typ_1p20V_25C_ns` +0.108, `_fast_1p32V_m40C_ns` +0.044 | signoff_1_8b |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_8b |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.828; `hold_slack_shift_fast_1p32V_m40C_ns` +0.044; 8 chains of 12,588 flops and a lockup latch shift as the scan chain definition gives | signoff_1_8b, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_8b (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_8b (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`), for a `WAIT` on `RESPONSE` followed by a `JUMP` on the flag, for every flag | signoff_1_8b (goals) |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_8b (goals) |
+| Lane bit stream | one bit per cycle on each lane | **missed** where a stream word shorter than `W` begins and ends inside one chunk (`short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing`, `chunk_short` and three cases of `drive_chunk` fail in `make bench-chunks`), and at 9 engines where eight engines send payloads at full load (`payload_nine` fails in `make bench-reads-nine`); met when `LINE.width` is lowered (`width_lower`), for a held frame of one word sent by two `PAYLOAD` words in a row (`payload_single`), after a field before a payload, for a held frame sent again (`payload_resend`), after a `RELEASE` (`payload_release`), with K codes around a payload (`code_payload`), and by the runs of release 1.5; a `DRIVE` takes a cycle of its own | `make bench-chunks`, `make bench-reads-nine`, signoff_1_8b (bench) |
+| Configuration writes | in use within three cycles of the write | `CRC_POLY` and `CRC_WIDTH` from the first engine edge after the write (`crc_write`); a `CRC_WIDTH` change keeps the low bits of both CRCs (`crc_width_change`) | signoff_1_8b (bench) |
+| Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_8b |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_8b |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner, as in releases 1.3 and 1.4 | 0.379 ns slow, within 0.4 ns but **over 0.32 ns** (release 1.7: 0.307 ns) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | met: every trunk and branch trunk piece outside the pin access on Metal4 and Metal5 at the rule (28 trunk nets, 17 branch trunk nets) | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns; release 1.4: 0.316 ns | **missed**: 0.430 ns over every `clk_core` pin by the layout figures check (insertion 2.050 to 2.479 ns); release 1.7: 0.268 ns. Sign-off's `clock_skew_ns` 0.446 | layout figures check, signoff_1_8b |
+| Clock gating | one gate per engine | 4 engine gates and 15 more; every gate's edges as its rule gives, the window gate's with an edge for the receive CRC's refit | clock gating check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 151 groups of 9 cells (1,359 cells), 2,416 inputs tied, 1,208 outputs open, largest distance 239 um against 300 um | spare cell check |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_8b (goals), ci_1_8 (`make compare-abstract`) |
+| Starting utilization | 62% | **missed**: 67.7% at the floorplan (listed as `floorplan_utilization`); standard cells over the area left by the macros 60.2% synthesized and 69.5% after the tree and repairs, within the placement density of 72% | floorplan and layout figures checks |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_8b, layout figures check |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.130% | signoff_1_8b |
+| Size | about 108,000 placed cells | 136,627 placed cells, of them 1,359 spare cells, 12,588 registers at 4 engines, 10 SRAMs (Known limits) | signoff_1_8b |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_8b |
+| Router | no violation, no unrouted net | 0 violations, every net routed (route check, all 17 items) | signoff_1_8b, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off); 2,991 points by `make equiv` in both the functional mode and the capture cycle | signoff_1_8b, equiv_1_8 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists, `width_lower`, `crc_width_change` and `payload_single` among them; every run passes with the RTL assertions on, and eight runs at 9 engines (`make bench-nine`); the seven runs of the chunk over every queued word (`make bench-chunks`) and `payload_nine` (`make bench-reads-nine`) fail, listed | signoff_1_8b, assertion check |
+| Coverage | 90% of lines and branches | 99.34% of lines, 98.63% of branches | signoff_1_8b |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), control 20 of 20 (100%); the survivors are answered or listed (Known limits) | signoff_1_8b |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 1,310 s, 22 minutes, from a clean checkout of `2280a05` with an empty home folder, beside the sign-off run; the DEF of `lanes_k5` (MD5 `831b0f6d`) rebuilt byte for byte | ci_1_8 |
 
 ## Earlier releases
 
@@ -430,23 +474,23 @@ figures, from run `signoff_1_1`:
 - The lane model of the bench judges a stop while the sequencer is ahead of the lanes across a `FRAME`
   by lane 0's position and would fail correct RTL there; no committed run meets that case (design
   review, row R6-7).
-- The placed design has PLACED_CELLS cells, against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
+- The placed design has 136,627 cells, of them 1,359 spare cells (102,359 logic cells in sign-off's count), against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Four mutants survive in sign-off's count (run `signoff_1_7`). The register decode constant (survivor
-  19) changes no output, which the project's proof shows (`make prove-mutant`). Engine 3's clock gate
-  held open (survivor 11) and engine 0's microcode SRAM read enable held at 1 (survivor 16) change no
-  port, since every register keeps its own load condition and a fetch reads what it would have read, and
-  the clock gating check fails on both (`clock_gating_bad`, `clock_gating_sram_read`). In the control
-  draw, engine 3's `grant_taken` held at 0 in the select of the response monitor's second capture slot
-  (survivor 91) only writes a word into that slot while it is empty, where it is written again before it
-  is read. The same proof shows the monitor with that change equal to the original at every output,
-  with `capture_data` compared only while `capture_valid` is set, since the payload store takes it only
-  at a grant and grants only a word on offer (`make prove-mutant`, run `mutant_91`). That condition
-  rests on the payload store's grant logic, which the proof does not include.
+- Three mutants survive in sign-off's count (run `signoff_1_8b`), and none in the control draw. The
+  register decode constant (survivor 20, survivor 19 of release 1.7) changes no output, which the
+  project's proof shows (`make prove-mutant`). Engine 3's clock gate held open (survivor 12) changes no
+  port, since every register keeps its own load condition, and the clock gating check fails on it
+  (`clock_gating_bad`). Survivor 18 inverts bit 17 of the upper copy of the value in engine 1's receive
+  CRC refit, which a refit from 12 to 32 bits would show; it survives because `crc_width_change`
+  changes the receive width on engine 0 alone, and no better test was written in this release. The
+  proof of release 1.7's control survivor 91 (engine 3's `grant_taken` held at 0 in the select of the
+  response monitor's second capture slot) still passes (`make prove-mutant`, run `ci_1_8`); it
+  compares `capture_data` only while `capture_valid` is set, a condition that rests on the payload
+  store's grant logic, which the proof does not include.
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
