@@ -218,7 +218,9 @@ nets alone. A root-driven gate's feed (the four engine gates and the configurati
 payload hold gates) is driven from the input of the buffer that the builder chose for it. Where that
 buffer is more than 300 um away, the feed gets a copy of it of its own, at least ``sg13g2_buf_8``, driven
 from its input and placed mirrored on its left, so each long run to a gate carries one load and the two
-cells' input pins meet. In release 1.2 the four engine feeds shared one net of 2,177 um and the input of
+cells' input pins meet. The place is taken against the cells fixed at that point where they then stand,
+and where the repair after the tree makes one fixed clock cell run into the fixed cell beside it, both
+are left to the legalizer (``clock_gate_source_0`` and ``clkbuf_3_1__f_clk_core`` in run ``lanes_k1``). In release 1.2 the four engine feeds shared one net of 2,177 um and the input of
 engine 0's feed reached 0.364 ns at the slow corner. The twelve gates inside the engines take their feed
 from the output of the root buffer of their engine's tree, through an ``sg13g2_buf_16`` half way along
 where the feed is more than 600 um from it.
@@ -309,7 +311,8 @@ capacitance. Slew, load, setup and hold are repaired once more on them, with 0.1
 0.05 ns of hold in hand, slew and load are repaired once more after the hold repair, and the nets whose
 cells changed or moved are routed again (187 nets in run ``route_q``). The new routes of the repaired
 nets can run long again, so where the extracted wires still break a slew or load limit a second round
-repairs slew and load alone and routes the changed nets again. The margins cover the largest
+repairs slew and load and then hold, since its buffers can speed a path that the first round padded
+(an SRAM data pin at -0.200 ns in run ``lanes_k4``), and routes the changed nets again. The margins cover the largest
 difference that was left between the flow's timer and sign-off's, 0.078 ns of setup at the endpoints
 within 0.5 ns of failing and 0.039 ns of hold (run ``route_q``, ``make correlation``). The flow takes
 each cut's resistance from the technology LEF (20 ohm for Via1 to Via4), which the platform's RC
