@@ -5832,7 +5832,8 @@
     return crc;
   endfunction
 
-  task automatic rx_width_change_case(int old_width, int new_width, int lanes, int split_groups, bit good);
+  task automatic rx_width_change_case(int old_width, int new_width, int lanes, int split_groups, bit good,
+                                      int e = 0);
     rx_crc_case_t c;
     int groups;
     int split;
@@ -5845,8 +5846,8 @@
     bit ok;
     string what;
 
-    what = $sformatf("receive CRC width change, %0d to %0d bits after %0d groups, %0d lane%s, %s", old_width,
-                     new_width, split_groups, lanes, lanes == 1 ? "" : "s", good ? "good" : "bad");
+    what = $sformatf("receive CRC width change, engine %0d, %0d to %0d bits after %0d groups, %0d lane%s, %s", e,
+                     old_width, new_width, split_groups, lanes, lanes == 1 ? "" : "s", good ? "good" : "bad");
     groups = split_groups + 6;
     split = split_groups * lanes;
     c.lanes = lanes;
@@ -5861,37 +5862,37 @@
       crc = rx_change_crc(c.body, c.body.size(), split, old_width, new_width);
       c.residue = good ? crc : crc ^ (32'h1 << $urandom_range(new_width - 1));
     end while (rx_change_crc(c.body, c.body.size() - lanes, split, old_width, new_width) == c.residue);
-    rx_crc_cases[0] = c;
-    rx_crc_load(0);
+    rx_crc_cases[e] = c;
+    rx_crc_load(e);
 
-    set_run(8'h01);
-    wait_activity(0, cycle, 4000, {what, " marker"}, marker);
+    set_run(8'(1 << e));
+    wait_activity(e, cycle, 4000, {what, " marker"}, marker);
     last = marker + 24 + 32 / lanes;
     if ((last + split_groups) % 2 != 0)
       last++;
     launch = last + split_groups - 1;
-    present_pattern(0, lanes, MATCH_PATTERN, last);
-    present_stream(0, lanes, c.body, last + 1);
+    present_pattern(e, lanes, MATCH_PATTERN, last);
+    present_stream(e, lanes, c.body, last + 1);
 
     // clk_axi rises at the edges that begin odd cycles
     wait_cycle(launch - 2);
-    axi_write(engine_reg(0, R_CRC_WIDTH), new_width % 32, 4'hF, resp, ok, 0, 0, 2, -1);
+    axi_write(engine_reg(e, R_CRC_WIDTH), new_width % 32, 4'hF, resp, ok, 0, 0, 2, -1);
     if (!ok || resp !== RESP_OKAY)
       fail($sformatf("%s: CRC_WIDTH write answered %0d", what, resp));
     if (last_aw_cycle != launch - 1 || last_w_cycle != launch - 1)
       fail($sformatf("%s: bench: address and data taken at the edges after cycles %0d and %0d, expected %0d", what,
                      last_aw_cycle, last_w_cycle, launch - 1));
-    apply_write(engine_reg(0, R_CRC_WIDTH), new_width % 32, 4'hF);
+    apply_write(engine_reg(e, R_CRC_WIDTH), new_width % 32, 4'hF);
 
     // the taken JUMP presents its target's first bit 8 cycles after the last body group
     if (good) begin
-      wait_activity(0, last + groups, 400, what, shown);
+      wait_activity(e, last + groups, 400, what, shown);
       turnaround({"JUMP CRC_OK, ", what}, last + groups, shown, 8);
     end
-    wait_lanes_done(8'h01, 4000, what);
+    wait_lanes_done(8'(1 << e), 4000, what);
     tick(10);
-    check_status(0, {what, ", after the reply"});
-    reg_check(engine_reg(0, R_STATUS), 32'h0001_0000, 32'h0001_F000, {what, ", flags after the reply"});
+    check_status(e, {what, ", after the reply"});
+    reg_check(engine_reg(e, R_STATUS), 32'h0001_0000, 32'h0001_F000, {what, ", flags after the reply"});
     note($sformatf("%s: write launched in cycle %0d, body from cycle %0d, CRC %08h, residue %08h", what, launch,
                    last + 1, crc, c.residue));
     set_run(8'h00);
@@ -5900,7 +5901,7 @@
 
   task automatic test_crc_width_change();
     power_on();
-    map_identity(0, 0);
+    map_identity(0, 1);
     if (crc_change_advance(CRC_CHANGE_INIT, 32'h0D98_6C3C, 30, 28) !== 32'h03B_962A ||
         ((crc_change_advance(32'h03B_962A, 32'hB, 4, 5) ^ CRC_CHANGE_XOR) & 32'h1F) !== 32'h03)
       fail("bench: the CRC after the first field or the CRC word of 5 bits differs from 0x03B962A and 00011");
@@ -5914,6 +5915,9 @@
     rx_width_change_case(32, 12, 8, 3, 1'b1);
     rx_width_change_case(12, 32, 2, 9, 1'b1);
     rx_width_change_case(12, 32, 2, 9, 1'b0);
+
+    // the receive refit of another engine, whose bits a change from 12 to 32 bits all reaches
+    rx_width_change_case(12, 32, 2, 9, 1'b1, 1);
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
