@@ -165,8 +165,9 @@ Misses and what was not run
 
 * Clock skew 0.430 ns against 0.40, and the worst clock transition 0.379 ns against the 0.32 ns of
   releases 1.3 to 1.7.
-* Survivor 18 of sign-off's draw, in engine 1's receive CRC refit, survives because the receive width
-  change is tested on engine 0 alone; no better test was written.
+* Survivor 18 of sign-off's draw, in engine 1's receive CRC refit, survived because the receive width
+  change was tested on engine 0 alone. A case on engine 1 was added after the sign-off runs; it fails on
+  a copy of the CRC unit with that change in engine 1 alone, and sign-off's draw has not been run with it.
 * The chunk over every queued word and the payload reads at 9 engines, listed in ``signoff/pending``.
 * The re-read of a one-word frame takes as long as the word lasts at eight lanes, so another engine's
   read ahead of it at the same bank leaves the lanes idle between two sendings; no run covers it.

@@ -485,8 +485,10 @@ figures, from run `signoff_1_1`:
   project's proof shows (`make prove-mutant`). Engine 3's clock gate held open (survivor 12) changes no
   port, since every register keeps its own load condition, and the clock gating check fails on it
   (`clock_gating_bad`). Survivor 18 inverts bit 17 of the upper copy of the value in engine 1's receive
-  CRC refit, which a refit from 12 to 32 bits would show; it survives because `crc_width_change`
-  changes the receive width on engine 0 alone, and no better test was written in this release. The
+  CRC refit, which a refit from 12 to 32 bits shows; it survived because `crc_width_change` changed the
+  receive width on engine 0 alone. The run now has a case on engine 1, from 12 to 32 bits, which fails on
+  a copy of the CRC unit with that change in engine 1 alone and passes on the RTL; sign-off's mutant draw
+  has not been run with it. The
   proof of release 1.7's control survivor 91 (engine 3's `grant_taken` held at 0 in the select of the
   response monitor's second capture slot) still passes (`make prove-mutant`, run `ci_1_8`); it
   compares `capture_data` only while `capture_valid` is set, a condition that rests on the payload
