@@ -52,7 +52,8 @@ Figures are from run `signoff_1_8b`, `make signoff` from a clean checkout of com
 layout that it rebuilt, the DEF of run `lanes_k5` byte for byte, and from the project's checks in the
 same run, unless the row names another run. Its verdict was SIGNOFF FAIL on the record check alone,
 whose synthesized cell count was still release 1.7's; the later commits renew that figure, mend two
-bad-input cases of CI and change documents and records, none of them the build.
+bad-input cases of CI, add a case on engine 1 to `crc_width_change` and change documents and records,
+none of them the build.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
