@@ -73,7 +73,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_ebufn_* s
 # groups for metal-only changes, derived in the Design plan, section Spare cells. Each group is one row
 # of cells named spare_<group>_<role>, with its inputs on its own two tie cells and its outputs open.
 set spare_prefix spare_
-set spare_groups 165
+set spare_groups 151
 set spare_cells {
     tie_high sg13g2_tiehi
     tie_low sg13g2_tielo
