@@ -95,4 +95,16 @@ package bse_pkg;
     return doubled[63:32] & ~(32'hFFFF_FFFF >> to);
   endfunction
 
+  // Payload words that an engine reads ahead of its stream, and with them the first words read
+  // at a take. A read waits up to 2*engines - 1 cycles for its bank (a read of every other engine,
+  // after the second cycle of an AXI4-Lite read) and its word is in the read queue 8 cycles after
+  // that. The first read of a PAYLOAD's own words is issued up to 2 cycles after its word 0 is
+  // taken and is needed 8*depth cycles after it on eight lanes, so the wait must stay within
+  // 8*depth - 10 cycles: 22 for a depth of 4, which covers 17 at 9 engines. A depth of 2 covers 6,
+  // the round-robin wait alone at 4 engines. Above 4 engines the payload store keeps a read of
+  // each engine at every bank, so that four reads of an engine are in flight at once.
+  function automatic int payload_depth(input int engines);
+    return engines > 4 ? 4 : 2;
+  endfunction
+
 endpackage

@@ -29,6 +29,9 @@ module payload_store #(
   localparam int ENGINE_BITS = $clog2(ENGINES);
   localparam int ROWS_PER_ENGINE = REGION_WORDS / 4;
 
+  // one held read per engine, or one per engine and bank where reads must overlap
+  localparam int SLOTS = bse_pkg::payload_depth(ENGINES) > 2 ? 4 : 1;
+
   // physical row of an engine word: (e*R + w) / 4
   function automatic logic [8:0] engine_row(input int e, input logic [REGION_BITS-1:2] word_row);
     return 9'(e * ROWS_PER_ENGINE) + 9'(word_row);
@@ -45,8 +48,8 @@ module payload_store #(
 
   // Engine requests are taken into registers beside the banks before they are arbitrated, so
   // that no path runs from an engine through the arbiters and back to an engine.
-  logic [ENGINES-1:0] read_held_q;
-  logic [ENGINES-1:0][REGION_BITS-1:0] read_held_addr_q;
+  logic [ENGINES-1:0][SLOTS-1:0] read_held_q;
+  logic [ENGINES-1:0][SLOTS-1:0][REGION_BITS-1:0] read_held_addr_q;
   logic [ENGINES-1:0] capture_held_q;
   logic [ENGINES-1:0][REGION_BITS-1:0] capture_held_addr_q;
   logic [ENGINES-1:0][63:0] capture_held_data_q;
@@ -87,7 +90,7 @@ module payload_store #(
   logic [3:0] port_select;
   logic [3:0] axi_select;
   logic [ENGINES-1:0] capture_issued;
-  logic [ENGINES-1:0] read_issued;
+  logic [ENGINES-1:0][SLOTS-1:0] read_issued;
 
   // read return
   logic [3:0] return_axi;
@@ -96,7 +99,34 @@ module payload_store #(
   logic [ENGINES-1:0][63:0] return_data;
   logic [63:0] return_axi_data;
 
-  assign read_grant = read_req & ~read_held_q;
+  // Where the reads of an engine overlap, the reads of every engine can fill a bank for up to
+  // 2*ENGINES cycles. A port word that has waited PORT_PATIENCE cycles for its bank's full write
+  // buffer therefore has the buffer's oldest word written ahead of the engine reads, so that the
+  // port is held for a few cycles only, and the reads lose a bank cycle at most once in that time.
+  localparam int PORT_PATIENCE = 3;
+
+  logic [3:0] port_overdue;
+
+  if (SLOTS > 1) begin : gen_port_age
+    logic [1:0] port_wait_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !pw_valid || pw_ready) begin
+        port_wait_q <= '0;
+      end else if (port_wait_q != 2'(PORT_PATIENCE)) begin
+        port_wait_q <= port_wait_q + 2'd1;
+      end
+    end
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        port_overdue[b] = port_wait_q == 2'(PORT_PATIENCE) && pw_addr[1:0] == 2'(b);
+      end
+    end
+  end else begin : gen_port_last
+    assign port_overdue = '0;
+  end
+
   assign capture_grant = capture_valid & ~capture_held_q;
   assign axi_active = axi_read_req && !axi_issued_q;
 
@@ -106,10 +136,11 @@ module payload_store #(
       logic [ENGINES-1:0] capture_hit;
       logic [ENGINES-1:0] read_hit;
       logic found;
+      logic write_first;
 
       for (int e = 0; e < ENGINES; e++) begin
         capture_hit[e] = capture_held_q[e] && capture_held_addr_q[e][1:0] == 2'(b);
-        read_hit[e] = read_held_q[e] && read_held_addr_q[e][1:0] == 2'(b);
+        read_hit[e] = SLOTS == 1 ? read_held_q[e][0] && read_held_addr_q[e][0][1:0] == 2'(b) : read_held_q[e][b % SLOTS];
       end
 
       // oldest capture word first
@@ -125,23 +156,25 @@ module payload_store #(
         capture_select[b][j] = bank_ready[b] && capture_hit[j] && !blocked;
       end
 
+      write_first = port_overdue[b];
+
       // round-robin: engines after the last one served, then from engine 0
       read_select[b] = '0;
       found = 1'b0;
       for (int e = 0; e < ENGINES; e++) begin
         if (!found && read_hit[e] && ENGINE_BITS'(e) > last_reader_q[b]) begin
-          read_select[b][e] = bank_ready[b] && capture_hit == '0;
+          read_select[b][e] = bank_ready[b] && capture_hit == '0 && !write_first;
           found = 1'b1;
         end
       end
       for (int e = 0; e < ENGINES; e++) begin
         if (!found && read_hit[e]) begin
-          read_select[b][e] = bank_ready[b] && capture_hit == '0;
+          read_select[b][e] = bank_ready[b] && capture_hit == '0 && !write_first;
           found = 1'b1;
         end
       end
 
-      port_select[b] = bank_ready[b] && capture_hit == '0 && read_hit == '0 && buffer_count[b] != 2'd0;
+      port_select[b] = bank_ready[b] && capture_hit == '0 && (read_hit == '0 || write_first) && buffer_count[b] != 2'd0;
       axi_select[b] = bank_ready[b] && capture_hit == '0 && read_hit == '0 && buffer_count[b] == 2'd0
                       && axi_active && axi_read_addr[1:0] == 2'(b);
     end
@@ -169,7 +202,7 @@ module payload_store #(
           bank_write_data[b] = capture_held_data_q[e];
         end
         if (read_select[b][e]) begin
-          bank_row[b] = engine_row(e, read_held_addr_q[e][REGION_BITS-1:2]);
+          bank_row[b] = engine_row(e, read_held_addr_q[e][b % SLOTS][REGION_BITS-1:2]);
           tag_engine[b] = ENGINE_BITS'(e);
         end
       end
@@ -181,7 +214,9 @@ module payload_store #(
     read_issued = '0;
     for (int b = 0; b < 4; b++) begin
       capture_issued = capture_issued | capture_select[b];
-      read_issued = read_issued | read_select[b];
+      for (int e = 0; e < ENGINES; e++) begin
+        read_issued[e][b % SLOTS] = read_issued[e][b % SLOTS] | read_select[b][e];
+      end
     end
   end
 
@@ -192,7 +227,12 @@ module payload_store #(
       capture_held_q <= '0;
       older_q <= '0;
     end else begin
-      read_held_q <= (read_held_q & ~read_issued) | read_grant;
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          read_held_q[e][s] <= (read_held_q[e][s] && !read_issued[e][s])
+                               || (read_grant[e] && (SLOTS == 1 || read_addr[e][1:0] == 2'(s)));
+        end
+      end
       capture_held_q <= (capture_held_q & ~capture_issued) | capture_grant;
       for (int i = 0; i < ENGINES; i++) begin
         for (int j = 0; j < ENGINES; j++) begin
@@ -211,7 +251,7 @@ module payload_store #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (read_grant[e]) begin
-        read_held_addr_q[e] <= read_addr[e];
+        read_held_addr_q[e][SLOTS == 1 ? 0 : read_addr[e][1:0]] <= read_addr[e];
       end
     end
   end
@@ -333,7 +373,7 @@ module payload_store #(
     end
   end
 
-  // read return, registered per engine and for the AXI side
+  // read return, registered per engine or per engine and bank, and for the AXI side
   always_comb begin
     return_valid = '0;
     return_data = '0;
@@ -355,18 +395,100 @@ module payload_store #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= '0;
       axi_read_ack <= 1'b0;
     end else begin
-      read_valid <= return_valid;
       axi_read_ack <= return_axi != '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (return_valid[e]) begin
-        read_data[e] <= return_data[e];
+  if (SLOTS == 1) begin : gen_single_read
+    assign read_grant = read_req & ~read_held_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_valid <= '0;
+      end else begin
+        read_valid <= return_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (return_valid[e]) begin
+          read_data[e] <= return_data[e];
+        end
+      end
+    end
+  end else begin : gen_bank_reads
+    // An engine has up to one read at each bank, from its grant until its word leaves for the
+    // engine. The words come back in bank order, so each is kept per engine and bank and handed
+    // on in the order of the grants, one a cycle.
+    logic [ENGINES-1:0][3:0] slot_busy_q;
+    logic [ENGINES-1:0][3:0] arrived_q;
+    logic [ENGINES-1:0][3:0][63:0] arrived_data_q;
+    logic [ENGINES-1:0][3:0][1:0] order_q;
+    logic [ENGINES-1:0][1:0] order_head_q;
+    logic [ENGINES-1:0][1:0] order_tail_q;
+    logic [ENGINES-1:0][1:0] head_bank;
+    logic [ENGINES-1:0] deliver;
+
+    always_comb begin
+      for (int e = 0; e < ENGINES; e++) begin
+        read_grant[e] = read_req[e] && !slot_busy_q[e][read_addr[e][1:0]];
+        head_bank[e] = order_q[e][order_head_q[e]];
+        deliver[e] = arrived_q[e][head_bank[e]];
+        read_valid[e] = deliver[e];
+        read_data[e] = arrived_data_q[e][head_bank[e]];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_busy_q <= '0;
+        arrived_q <= '0;
+        order_q <= '0;
+        order_head_q <= '0;
+        order_tail_q <= '0;
+      end else begin
+        for (int e = 0; e < ENGINES; e++) begin
+          for (int b = 0; b < 4; b++) begin
+            if (read_grant[e] && read_addr[e][1:0] == 2'(b)) begin
+              slot_busy_q[e][b] <= 1'b1;
+            end else if (deliver[e] && head_bank[e] == 2'(b)) begin
+              slot_busy_q[e][b] <= 1'b0;
+            end
+            if (return_engine[b][e]) begin
+              arrived_q[e][b] <= 1'b1;
+            end else if (deliver[e] && head_bank[e] == 2'(b)) begin
+              arrived_q[e][b] <= 1'b0;
+            end
+          end
+          if (read_grant[e]) begin
+            order_q[e][order_tail_q[e]] <= read_addr[e][1:0];
+            order_tail_q[e] <= order_tail_q[e] + 2'd1;
+          end
+          if (deliver[e]) begin
+            order_head_q[e] <= order_head_q[e] + 2'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (return_engine[b][e]) begin
+            arrived_data_q[e][b] <= bank_read_data[b];
+          end
+        end
+      end
+    end
+
+    // a word returns only to a read of its engine at its bank that has not yet returned
+    for (genvar e = 0; e < ENGINES; e++) begin : gen_return_check
+      for (genvar b = 0; b < 4; b++) begin : gen_bank
+        return_to_own_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                              return_engine[b][e] |-> slot_busy_q[e][b] && !arrived_q[e][b]);
       end
     end
   end
