@@ -252,7 +252,8 @@ module engine #(
 
   field_expander #(
     .REGION_WORDS(REGION_WORDS),
-    .TRANSMIT_WORDS(TRANSMIT_WORDS)
+    .TRANSMIT_WORDS(TRANSMIT_WORDS),
+    .PAYLOAD_DEPTH(bse_pkg::payload_depth(ENGINES))
   ) u_field_expander (
     .clk(gated_clk),
     .rst_n(rst_n),

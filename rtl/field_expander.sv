@@ -2,7 +2,8 @@ module field_expander
   import bse_pkg::*;
 #(
   parameter int REGION_WORDS = 256,
-  parameter int TRANSMIT_WORDS = 128
+  parameter int TRANSMIT_WORDS = 128,
+  parameter int PAYLOAD_DEPTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -56,7 +57,8 @@ module field_expander
 );
 
   localparam int RING_BITS = $clog2(TRANSMIT_WORDS);
-  localparam int PAYLOAD_DEPTH = 2;
+  localparam int COUNT_BITS = $clog2(PAYLOAD_DEPTH + 1);
+  localparam int SUM_BITS = COUNT_BITS + 1;
   localparam int SLOTS = 4;
   localparam int ITEMS = SLOTS + 1;
 
@@ -289,12 +291,12 @@ module field_expander
   logic [7:0] last_at;
   logic [7:0] fixed_bits;
 
-  logic [1:0] prefetch_left;
-  logic [1:0] unclaimed;
-  logic [1:0] present;
-  logic [1:0] first_skip;
-  logic [1:0] first_words;
-  logic [1:0] claimable;
+  logic [COUNT_BITS-1:0] prefetch_left;
+  logic [COUNT_BITS-1:0] unclaimed;
+  logic [COUNT_BITS-1:0] present;
+  logic [COUNT_BITS-1:0] first_skip;
+  logic [COUNT_BITS-1:0] first_words;
+  logic [COUNT_BITS-1:0] claimable;
   logic [RING_BITS-1:0] prefetch_addr;
   logic payload_command;
   logic rearm;
@@ -306,15 +308,15 @@ module field_expander
   logic [6:0] job_left;
   logic [RING_BITS-1:0] job_addr;
   logic [RING_BITS-1:0] request_addr;
-  logic [1:0] inflight;
-  logic [1:0] inflight_next;
+  logic [COUNT_BITS-1:0] inflight;
+  logic [COUNT_BITS-1:0] inflight_next;
   logic stale;
   logic read_taken;
   logic issue_prefetch;
   logic issue_job;
   logic issue;
   logic read_room;
-  logic [1:0] payload_count;
+  logic [COUNT_BITS-1:0] payload_count;
   logic [63:0] payload_word [PAYLOAD_DEPTH];
 
   // command buffer
@@ -387,8 +389,8 @@ module field_expander
 
   // the head of the read queue is the first word of a PAYLOAD; at a take it may still hold
   // unclaimed words of the frame before, which the take drops
-  assign payload_ready = payload_count > (frame_taken ? present : 2'd0);
-  assign next_reached = payload_on && !keep && payload_count != 2'd0;
+  assign payload_ready = payload_count > (frame_taken ? present : '0);
+  assign next_reached = payload_on && !keep && payload_count != '0;
 
   always_comb begin
     for (int k = 0; k < ITEMS; k++) begin
@@ -811,55 +813,72 @@ module field_expander
 
   assign idle = buffer_empty && current_left == 7'd0 && words_left == 7'd0 && !field_valid;
 
-  // prefetch of a frame's first two payload words
+  // prefetch of a frame's first payload words, PAYLOAD_DEPTH of them at most
   // They are read when the frame is taken and again once the reads of each PAYLOAD are issued,
   // so that the next PAYLOAD of the frame finds them. Words that no PAYLOAD has claimed are the
   // last in the read order, so they stand at the tail of the read queue. A release cancels
   // those not yet issued and drops the words of those still outstanding, and the next take
   // drops those already read.
-  logic [2:0] outstanding;
-  logic [1:0] discard;
+  logic [SUM_BITS-1:0] outstanding;
+  logic [COUNT_BITS-1:0] discard;
+  logic short_frame;
+  logic local_arm;
+  logic copying;
+  logic copy;
 
   assign payload_command = command_valid && command_kind == KIND_PAYLOAD;
-  assign first_words = command_words > 7'd1 ? 2'd2 : 2'(command_words);
+  assign first_words = command_words >= 7'(PAYLOAD_DEPTH) ? COUNT_BITS'(PAYLOAD_DEPTH) : COUNT_BITS'(command_words);
   assign releasing = frame_closing && !reader_busy;
 
-  // A PAYLOAD of one or two words needs no other read, so it rearms in the cycle in which it
-  // claims the words, and the first word is issued in that cycle. At eight lanes a frame of one
-  // word lasts as long as a read at free banks, so a later read leaves the lanes idle.
-  assign rearm = frame_held && !frame_closing && !frame_taken && prefetch_left == 2'd0 && jobs == 3'd0 && job_left == 7'd0
-                 && (unclaimed == 2'd0 ? command_words != 7'd0 : payload_command && command_words < 7'd3);
+  // A PAYLOAD of a frame that fits in the prefetch needs no other read, so it rearms in the cycle
+  // in which it claims the words, and the first word is issued in that cycle.
+  assign short_frame = command_words <= 7'(PAYLOAD_DEPTH);
+  assign rearm = frame_held && !frame_closing && !frame_taken && prefetch_left == '0 && jobs == 3'd0 && job_left == 7'd0
+                 && (unclaimed == '0 ? command_words != 7'd0 : payload_command && short_frame);
   assign arm = frame_taken || rearm;
   assign present = unclaimed - prefetch_left;
 
+  // A rearm of a short frame whose words are all in the queue, and nothing else, takes them from
+  // the queue: each word that the stream takes is written back at the tail. A re-read from the
+  // store at eight lanes has a single word's time to wait for its bank, which leaves the lanes idle
+  // whenever another engine reads the same bank first.
+  assign local_arm = rearm && short_frame && payload_count == COUNT_BITS'(command_words) && outstanding == '0;
+  assign copy = payload_take && (local_arm || (copying && prefetch_left != '0)) && !releasing;
+
   // a PAYLOAD in the cycle of an arm claims as many words as the arm reads
   assign claimable = arm ? first_words : unclaimed;
-  assign prefetch_addr = command_base + RING_BITS'(prefetch_left == 2'd1 && first_words == 2'd2);
+  assign prefetch_addr = command_base + RING_BITS'(prefetch_left != '0 ? first_words - prefetch_left : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
-      prefetch_left <= 2'd0;
-      unclaimed <= 2'd0;
-      first_skip <= 2'd0;
+      prefetch_left <= '0;
+      unclaimed <= '0;
+      first_skip <= '0;
+      copying <= 1'b0;
     end else begin
       if (releasing) begin
-        prefetch_left <= 2'd0;
+        prefetch_left <= '0;
       end else begin
-        prefetch_left <= (arm ? first_words : prefetch_left) - 2'(issue_prefetch);
+        prefetch_left <= (arm ? first_words : prefetch_left) - COUNT_BITS'(issue_prefetch || copy);
+      end
+      if (releasing) begin
+        copying <= 1'b0;
+      end else if (arm) begin
+        copying <= local_arm;
       end
 
       // a PAYLOAD that meets a rearm claims one set of first words and leaves the other unclaimed
       if (releasing) begin
-        unclaimed <= frame_taken ? 2'd0 : 2'(3'(present) - outstanding);
+        unclaimed <= frame_taken ? '0 : COUNT_BITS'(SUM_BITS'(present) - outstanding);
       end else if (payload_command && !rearm) begin
-        unclaimed <= 2'd0;
+        unclaimed <= '0;
       end else if (arm && !payload_command) begin
         unclaimed <= first_words;
       end
-      if (payload_command && claimable != 2'd0 && command_words > 7'(claimable)) begin
+      if (payload_command && claimable != '0 && command_words > 7'(claimable)) begin
         first_skip <= claimable;
       end else if (job_start) begin
-        first_skip <= 2'd0;
+        first_skip <= '0;
       end
     end
   end
@@ -867,10 +886,36 @@ module field_expander
   // payload reader: the words of each queued PAYLOAD that the prefetch has not read, at most
   // PAYLOAD_DEPTH words ahead. Every queued PAYLOAD is of the current frame, since FRAME and
   // RELEASE wait for the reader.
-  assign read_room = 3'(payload_count) + 3'(inflight) + 3'(read_req) < 3'(PAYLOAD_DEPTH) && (!read_req || read_grant);
-  assign job_start = jobs != 3'd0 && job_left == 7'd0 && prefetch_left == 2'd0;
-  assign issue_prefetch = (prefetch_left != 2'd0 || rearm) && !frame_taken && !releasing && read_room;
-  assign issue_job = job_left != 7'd0 && prefetch_left == 2'd0 && read_room;
+  logic [SUM_BITS-1:0] reads_ahead;
+  logic paced;
+
+  assign reads_ahead = SUM_BITS'(payload_count) + SUM_BITS'(inflight) + SUM_BITS'(read_req);
+  assign read_room = reads_ahead < SUM_BITS'(PAYLOAD_DEPTH) && (reads_ahead < SUM_BITS'(2) || paced) && (!read_req || read_grant);
+
+  // Beyond two words ahead, a read is issued at most once in eight cycles, the pace of a stream
+  // on eight lanes, to avoid holding every bank with the reads of engines that take frames
+  // together while the descriptor port waits for a free bank cycle.
+  if (PAYLOAD_DEPTH > 2) begin : gen_pace
+    logic [2:0] since_issue;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !run) begin
+        since_issue <= 3'd7;
+      end else if (issue) begin
+        since_issue <= 3'd0;
+      end else if (since_issue != 3'd7) begin
+        since_issue <= since_issue + 3'd1;
+      end
+    end
+
+    assign paced = since_issue == 3'd7;
+  end else begin : gen_unpaced
+    assign paced = 1'b1;
+  end
+
+  assign job_start = jobs != 3'd0 && job_left == 7'd0 && prefetch_left == '0;
+  assign issue_prefetch = ((prefetch_left != '0 && !copying) || (rearm && !local_arm)) && !frame_taken && !releasing && read_room;
+  assign issue_job = job_left != 7'd0 && prefetch_left == '0 && read_room;
   assign issue = issue_prefetch || issue_job;
 
   always_ff @(posedge clk) begin
@@ -902,26 +947,26 @@ module field_expander
   // do so after a restart, so they are counted through the stop and their words dropped. A
   // release drops in the same way the words of unclaimed reads that have not returned. Words
   // return in the order of their reads, so a count of the reads to drop is enough.
-  assign inflight_next = inflight + 2'(read_req && read_grant) - 2'(read_valid);
-  assign outstanding = 3'(inflight) + 3'(read_req);
+  assign inflight_next = inflight + COUNT_BITS'(read_req && read_grant) - COUNT_BITS'(read_valid);
+  assign outstanding = SUM_BITS'(inflight) + SUM_BITS'(read_req);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inflight <= 2'd0;
-      discard <= 2'd0;
+      inflight <= '0;
+      discard <= '0;
     end else begin
       inflight <= inflight_next;
       if (!run) begin
         discard <= inflight_next;
       end else if (releasing) begin
-        discard <= 2'(outstanding - 3'(read_valid));
+        discard <= COUNT_BITS'(outstanding - SUM_BITS'(read_valid));
       end else if (read_valid && stale) begin
-        discard <= discard - 2'd1;
+        discard <= discard - COUNT_BITS'(1);
       end
     end
   end
 
-  assign stale = discard != 2'd0;
+  assign stale = discard != '0;
   assign read_taken = read_valid && !stale && !releasing;
 
   assign read_addr = {1'b0, request_addr};
@@ -929,40 +974,55 @@ module field_expander
   // Claimed prefetch words are waited for like the words of a job. Unclaimed ones are not,
   // because the release cancels those not yet issued and drops the others as they return.
   // Unclaimed reads are the latest, so the outstanding reads beyond their count are claimed.
-  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || (prefetch_left != 2'd0 && unclaimed == 2'd0)
-                       || outstanding > 3'(present) || stale;
+  assign reader_busy = jobs != 3'd0 || job_left != 7'd0 || (prefetch_left != '0 && unclaimed == '0)
+                       || outstanding > SUM_BITS'(present) || stale;
 
   // read queue, head at index 0
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
-      payload_count <= 2'd0;
+      payload_count <= '0;
     end else begin
-      payload_count <= payload_count + 2'(read_taken) - 2'(payload_take) - (frame_taken ? present : 2'd0);
+      payload_count <= payload_count + COUNT_BITS'(read_taken || copy) - COUNT_BITS'(payload_take) - (frame_taken ? present : '0);
     end
   end
 
+  // a copied word goes back in at the tail in the cycle in which it leaves the head
   always_ff @(posedge clk) begin
-    if (payload_take) begin
-      payload_word[0] <= (read_taken && payload_count == 2'd1) ? read_data : payload_word[1];
-    end else if (read_taken && payload_count == 2'd0) begin
-      payload_word[0] <= read_data;
-    end
-    if (read_taken && payload_count == (payload_take ? 2'd2 : 2'd1)) begin
-      payload_word[1] <= read_data;
+    for (int i = 0; i < PAYLOAD_DEPTH; i++) begin
+      if (payload_take) begin
+        if (copy && payload_count == COUNT_BITS'(i + 1)) begin
+          payload_word[i] <= payload_word[0];
+        end else if (read_taken && payload_count == COUNT_BITS'(i + 1)) begin
+          payload_word[i] <= read_data;
+        end else if (i < PAYLOAD_DEPTH - 1) begin
+          payload_word[i] <= payload_word[i < PAYLOAD_DEPTH - 1 ? i + 1 : i];
+        end
+      end else if (read_taken && payload_count == COUNT_BITS'(i)) begin
+        payload_word[i] <= read_data;
+      end
     end
   end
 
   buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) buffer_push |-> buffer_count != 3'd4);
-  read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != 2'd0);
-  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) (read_taken) |-> (payload_count != 2'd2 || payload_take));
-  drops_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 3'(discard) <= outstanding);
+  read_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> inflight != '0);
+  payload_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1)
+                                        read_taken |-> (payload_count != COUNT_BITS'(PAYLOAD_DEPTH) || payload_take));
+  drops_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) SUM_BITS'(discard) <= outstanding);
   read_queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1 || stale)
-                                       3'(payload_count) + 3'(inflight) + 3'(read_req) <= 3'(PAYLOAD_DEPTH));
+                                       SUM_BITS'(payload_count) + SUM_BITS'(inflight) + SUM_BITS'(read_req) <= SUM_BITS'(PAYLOAD_DEPTH));
   unclaimed_accounted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1 || stale)
-                                        (unclaimed == 2'd0 || unclaimed >= prefetch_left) && 3'(unclaimed) <= 3'(prefetch_left) + 3'(payload_count) + 3'(inflight) + 3'(read_req));
+                                        (unclaimed == '0 || unclaimed >= prefetch_left)
+                                        && SUM_BITS'(unclaimed) <= SUM_BITS'(prefetch_left) + SUM_BITS'(payload_count) + SUM_BITS'(inflight) + SUM_BITS'(read_req));
   take_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1)
-                                     frame_taken |-> jobs == 3'd0 && job_left == 7'd0 && prefetch_left == 2'd0 && outstanding == 3'(discard));
+                                     frame_taken |-> jobs == 3'd0 && job_left == 7'd0 && prefetch_left == '0 && outstanding == SUM_BITS'(discard));
   drop_unclaimed_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) frame_taken |-> payload_count >= present && !(payload_take && payload_count == present));
   jobs_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1) payload_command |-> jobs != 3'd7);
+
+  // copies: while the prefetch copies, the queue holds exactly the frame's words and no read is outstanding
+  copy_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1)
+                               copying && prefetch_left != '0 |-> outstanding == '0 && !read_valid && short_frame && frame_held
+                                                                   && payload_count == COUNT_BITS'(command_words));
+  copy_at_tail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || run !== 1'b1)
+                                 copy |-> payload_count == COUNT_BITS'(command_words) && !read_taken && !frame_taken && !issue);
 
 endmodule
