@@ -824,6 +824,7 @@ module field_expander
   logic short_frame;
   logic local_arm;
   logic copying;
+  logic copy_on;
   logic copy;
 
   assign payload_command = command_valid && command_kind == KIND_PAYLOAD;
@@ -843,7 +844,8 @@ module field_expander
   // store at eight lanes has a single word's time to wait for its bank, which leaves the lanes idle
   // whenever another engine reads the same bank first.
   assign local_arm = rearm && short_frame && payload_count == COUNT_BITS'(command_words) && outstanding == '0;
-  assign copy = payload_take && (local_arm || (copying && prefetch_left != '0)) && !releasing;
+  assign copy_on = local_arm || (copying && prefetch_left != '0);
+  assign copy = payload_take && copy_on && !releasing;
 
   // a PAYLOAD in the cycle of an arm claims as many words as the arm reads
   assign claimable = arm ? first_words : unclaimed;
@@ -986,11 +988,13 @@ module field_expander
     end
   end
 
-  // a copied word goes back in at the tail in the cycle in which it leaves the head
+  // A copied word goes back in at the tail in the cycle in which it leaves the head. The select
+  // leaves out the take and the release, which only enable the registers, because an entry past
+  // the count is never read.
   always_ff @(posedge clk) begin
     for (int i = 0; i < PAYLOAD_DEPTH; i++) begin
       if (payload_take) begin
-        if (copy && payload_count == COUNT_BITS'(i + 1)) begin
+        if (copy_on && payload_count == COUNT_BITS'(i + 1)) begin
           payload_word[i] <= payload_word[0];
         end else if (read_taken && payload_count == COUNT_BITS'(i + 1)) begin
           payload_word[i] <= read_data;
