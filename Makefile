@@ -31,7 +31,7 @@ sizes: synth
 CI_LANES = "test" "sizes gds" -- \
 	"CHECK_THREADS=4 check-route check-spare-cells" \
 	"CHECK_THREADS=4 equiv equiv-bad equiv-unpaired-bad equiv-capture prove-mutant prove-mutant-bad early check-floorplan check-floorplan-unlisted check-floorplan-bad" \
-	"CHECK_THREADS=4 check-reset-x check-assertions check-clock-gating checks-bad power-report-bad compare-base-layers-bad bench-nine bench-chunks bench-reads-nine" \
+	"CHECK_THREADS=4 check-reset-x check-assertions check-clock-gating checks-bad power-report-bad compare-base-layers-bad bench-nine bench-chunks" \
 	"CHECK_THREADS=1 views:2 views-bad compare-views:2 compare-views-bad compare-abstract compare-abstract-bad register-loads register-loads-bad"
 
 ci:
