@@ -40,16 +40,12 @@ planted wires to the routed DEF, each under a comment.
      - No failed assertion
    * - ``bench-nine``
      - ``scripts/check_assertions.sh``
-     - Eight bench runs at 9 engines, among them ``room_nine``, on the RTL in four states
+     - Nine bench runs at 9 engines, among them ``room_nine`` and ``payload_nine``, on the RTL in four states
      - Every run passes
    * - ``bench-chunks``
      - ``scripts/check_assertions.sh``
      - The bench runs of a chunk over every queued stream word, on the RTL in four states
      - Every run passes, or fails while ``signoff/pending`` lists ``bench_chunks``
-   * - ``bench-reads-nine``
-     - ``scripts/check_assertions.sh``
-     - ``payload_nine`` at 9 engines, eight of them sending payloads at full load, on the RTL in four states
-     - Passes, or fails while ``signoff/pending`` lists ``bench_reads_nine``
    * - ``check-clock-gating``
      - ``scripts/check_clock_gating.sh``
      - Edges behind each of the 19 clock gates, and microcode SRAM accesses, on the RTL

@@ -305,6 +305,11 @@ order of priority:
 #. descriptor payload writes, from a two-entry buffer per bank
 #. AXI4-Lite reads of the payload window
 
+Above four engines an engine can have a read waiting at every bank, so the reads of all
+engines can fill a bank for up to ``2*ENGINES`` cycles. There, once the descriptor port has
+waited three cycles for a payload word whose bank write buffer is full, the oldest word of
+that buffer is written ahead of the engine reads at the next free bank cycle.
+
 Capture writes come first because the device cannot be stalled. Each engine holds up to
 two capture words. If both are full when another word completes, the word is lost and
 the engine's ``CAPTURE_LOST`` status bit is set.
@@ -385,7 +390,7 @@ Fields that an operation does not use are ignored.
      - Queues the current frame's payload: ``words`` words of 64 bits, word 0 first, each
        most significant bit first. ``cond[0]`` includes it in the transmit CRC. With no
        current frame, or ``words`` = 0, nothing is sent. Every ``PAYLOAD`` of a frame
-       follows the bits before it with no idle cycle once its first two words have been read
+       follows the bits before it with no idle cycle once its first words have been read
        (see Payload reads below).
    * - 4
      - ``CRC``
@@ -501,19 +506,26 @@ encoder register, lane output register).
 
 Payload reads
    An engine reads the payload words of its current frame from the payload store into a
-   queue of two words, in stream order and at most two words ahead of the stream. The first
-   two words of a frame are read when the frame is taken. After a ``PAYLOAD`` has taken
-   them, they are read again while the frame is held and no ``FRAME`` or ``RELEASE``
-   executes, so that the next ``PAYLOAD`` of the frame finds them as well: in the cycle of
-   the ``PAYLOAD`` when the frame has one or two words, else once every read of the frame's
-   queued ``PAYLOAD`` words has been requested. A ``PAYLOAD`` takes the two words if
-   they wait for one when it is queued, and its other words are read after them. A
-   ``PAYLOAD`` that is queued before that reads all its words after those of the one before
-   it. The first two words of the first ``PAYLOAD`` of a frame are therefore read after the
-   take, and those of a later one once the last two words of the ``PAYLOAD`` before it have
-   begun to be sent, because the queue has no room before. A read takes about nine cycles
-   from there when the banks are free, so a ``PAYLOAD`` that follows the one before it sooner
-   waits for its first word.
+   read queue of ``D`` words, in stream order and at most ``D`` words ahead of the stream.
+   ``D`` is 2 at up to four engines and 4 above. The first ``D`` words of a frame (all of
+   them for a frame of ``D`` words or fewer) are read when the frame is taken. After a
+   ``PAYLOAD`` has taken them, they are made ready again while the frame is held and no
+   ``FRAME`` or ``RELEASE`` executes, so that the next ``PAYLOAD`` of the frame finds them as
+   well: in the cycle of the ``PAYLOAD`` when the frame has ``D`` words or fewer, else once
+   every read of the frame's queued ``PAYLOAD`` words has been requested. A ``PAYLOAD`` takes
+   these words if they wait for one when it is queued, and its other words are read after
+   them. A ``PAYLOAD`` that is queued before that reads all its words after those of the one
+   before it.
+
+   For a frame of ``D`` words or fewer whose words are all in the read queue, and nothing
+   else, the words are made ready again without a read: each word that the ``PAYLOAD`` sends
+   is put back at the tail of the queue as it leaves the head. Every ``PAYLOAD`` of such a
+   frame after the first therefore follows the bits before it with no idle cycle, whatever
+   the other engines read. Otherwise the words are read from the store again. The first
+   words of the first ``PAYLOAD`` of a frame are read after the take, and those of a later one
+   once the last ``D`` words of the ``PAYLOAD`` before it have begun to be sent, because the
+   queue has no room before. A read takes about nine cycles from there when the banks are
+   free, so a ``PAYLOAD`` that follows the one before it sooner waits for its first word.
 
    The release of a frame, by ``FRAME`` or ``RELEASE``, waits until every word that a
    queued ``PAYLOAD`` of the frame sends has been requested from the payload store, and

@@ -333,20 +333,28 @@ point inside it, grew the expander by 56% and left the layout unroutable in the 
 (section RTL freeze), and two later designs did not fit it either (same section), so a word
 shorter than ``W`` that begins and ends inside one chunk still ends it.
 
-The first two payload words of a frame are read into the expander's two-word read queue when the
-frame is taken, and again each time a ``PAYLOAD`` of the frame has requested all its reads, in
-the ``PAYLOAD``'s own cycle for a frame of one or two words, so that every ``PAYLOAD`` of a held
-frame finds them, and each queued ``PAYLOAD`` reads its other
-words at most two words ahead of the stream. Two words last 16 cycles on eight lanes. A read
-reaches the read queue at most 2N + 7 cycles after its issue at N engines: 8 fixed cycles, up to
-2(N - 1) behind one read of every other engine at its bank, and one more while the engine's previous
-read holds its single request slot at the store. That is 15 cycles at four engines, so a payload
-follows the bits before it without a gap. From five engines on it is not covered, and the store takes
-one read of an engine at a time, so an engine completes one read in 2 + W cycles, W its bank wait, and
-a deeper read-ahead alone does not close the gap (``bench_reads_nine`` in ``signoff/pending``). A
-release cancels a read of the first words that no ``PAYLOAD`` took and that was not yet
-requested, drops the words of those requested as they return, and the next take drops those
-already read.
+The first payload words of a frame are read into the expander's read queue of ``D`` words when
+the frame is taken, ``D`` being 2 at up to four engines and 4 above, and again each time a
+``PAYLOAD`` of the frame has requested all its reads, so that every ``PAYLOAD`` of a held frame
+finds them. Each queued ``PAYLOAD`` reads its other words at most ``D`` words ahead of the
+stream, which lasts ``8D`` cycles on eight lanes. A read reaches the read queue at most
+2N + 7 cycles after its issue at N engines: 8 fixed cycles, up to 2(N - 1) behind one read of
+every other engine at its bank, and one more while the engine's previous read holds its
+request slot at the store. That is 15 cycles at four engines against 16. At five engines and
+more the store keeps one read of each engine at each bank and returns the words in the order
+of the grants, so ``D`` reads of an engine overlap, and 25 cycles at nine engines stand against
+32. Beyond two words ahead a read is issued at most once in eight cycles, the pace of eight
+lanes, so that engines that take frames together do not fill every bank at once. Where they
+still fill a bank, a port word that has waited three cycles has its buffer written ahead of
+the reads (Interface specification, section Payload store), which costs a read one cycle.
+
+A frame of ``D`` words or fewer needs no second read. When its words are all in the read
+queue, and nothing else, the ``PAYLOAD`` that takes them writes each one back at the tail as it
+leaves the head, so the next ``PAYLOAD`` finds them with no wait for a bank. A re-read had a
+single word's time (8 cycles at eight lanes) from its issue, which a free bank only just
+meets. A release cancels the copies and the reads of the first words that no ``PAYLOAD`` took,
+drops the words of those requested as they return, and the next take drops those already in
+the queue.
 
 Each lane of the line encoder stuffs its bits as they arrive and queues up to 32 line
 bits in a ring of flops (256 flops an engine). A lane of only ones, which takes a stuffed 0

@@ -426,16 +426,12 @@ figures, from run `signoff_1_1`:
   but misses setup by 0.185 ns and the power goal by 2.29 mW at sign-off and grows each engine by about 40,000 um2 against release 1.8
   (runs `chunk_w1`, `lanes_c1` and `signoff_c1`, `runs/chunk_every_word.rst`). The die is at the
   specification's die area goal, which fixes the outline of the RTL freeze.
-- At 9 engines, with eight engines sending payloads at full load, a payload word can come late inside a
-  payload, so the lanes of an engine idle for up to 27 cycles (`payload_nine` in `make bench-reads-nine`,
-  listed as `bench_reads_nine`). A read reaches the read queue up to 2N + 7 cycles after its issue at N
-  engines, which two words of read-ahead cover only up to four engines, and the payload store takes one
-  read of an engine at a time, so an engine completes one read in 2 + W cycles with a bank wait W of up to
-  2(N - 1). A store that keeps one read of each engine at each bank, with four words of read-ahead above
-  four engines, passed `payload_nine` on a branch, but the nine-engine `lines` run then held the
-  descriptor port 9 and 10 cycles against that run's limit of 8, and it changed the four-engine netlist,
-  so it is not in the release. At four engines an AXI4-Lite payload read at the same bank adds a cycle
-  to that bound, which by arithmetic can make a word one cycle late; no run covers it.
+- At four engines the read queue holds two payload words, and a read reaches it up to 15 cycles after
+  its issue against the 16 that two words last on eight lanes. An AXI4-Lite payload read at the same bank
+  adds a cycle to that bound, which by arithmetic can make a word one cycle late; no run covers it. Above
+  four engines the queue holds four words, the payload store keeps one read of each engine at each bank,
+  and `payload_nine` passes in `make bench-nine`. That design runs only in the bench and in synthesis,
+  not in a layout.
 - The `payload_nine` run's descriptor source lets the port hold a payload word for up to 24 cycles, where
   the other runs allow 8, because reads come first at a bank.
 - Setup at the slow corner has 211 ps to spare at sign-off and hold at the fast corner 44 ps (run `signoff_1_8`); the flow's own extraction reads +0.089 ns and +0.052 ns (run `lanes_k5`).
@@ -546,9 +542,8 @@ from `signoff` counts as signed off. Everything else is in this repository.
 | `make signoff` | the flow to GDS, the sign-off run, the project's own checks and the capture-cycle equivalence |
 | `make eco2` | at commit `fae2a12` only: ECO 2 on release 1.3's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them but the image; `eco2-prove-mutant` proves the surviving register decode mutant on ECO 2's RTL |
 | `make eco ECO=NAME` | an ECO, not run on releases 1.5 and 1.6: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
-| `make bench-nine` | eight bench runs at 9 engines with the RTL assertions on, `room_nine` among them |
+| `make bench-nine` | nine bench runs at 9 engines with the RTL assertions on, `room_nine` and `payload_nine` among them |
 | `make bench-chunks` | the bench runs that need a chunk over every queued stream word, with the RTL assertions on; it passes while they fail and `signoff/pending` lists `bench_chunks`, and fails if they pass with the row still listed |
-| `make bench-reads-nine` | `payload_nine` at 9 engines, eight of them sending payloads at full load, with the RTL assertions on; it passes while it fails and `signoff/pending` lists `bench_reads_nine`, and fails if it passes with the row still listed |
 | `make check-floorplan-unlisted` | the floorplan check on the placed layout without `signoff/pending`, which must fail on every floorplan item that the list holds |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
 | `make check-spare-cells` | count, mix, ties, placement and reach of the spare groups on the routed layout; with `SPARE_MAPPING`, an ECO's mapping, the used spares against it and the spares left in each group |
