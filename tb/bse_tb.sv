@@ -403,10 +403,35 @@ module bse_tb;
         run_fall_cycles[e].push_back(cycle);
     probe_run_before = probe_run;
   endfunction
+
+  // engine reads held at the store, and the bank of each, for the held frame run
+  logic [ENGINES-1:0] probe_read_held;
+  logic [ENGINES-1:0][1:0] probe_read_bank;
+
+  assign probe_read_held = dut.u_payload.read_held_q;
+  for (genvar e = 0; e < ENGINES; e++) begin : gen_read_probe
+    assign probe_read_bank[e] = dut.u_payload.read_held_addr_q[e][1:0];
+  end
+
+  // other engines whose held read is at the bank of engine e's held read
+  function automatic int probe_bank_meetings(int e);
+    int count;
+    count = 0;
+    if (probe_read_held[e] !== 1'b1)
+      return 0;
+    for (int k = 0; k < ENGINES; k++)
+      if (k != e && probe_read_held[k] === 1'b1 && probe_read_bank[k] === probe_read_bank[e])
+        count++;
+    return count;
+  endfunction
 `else
   localparam bit PROBES = 1'b0;
 
   function automatic void probe_sample();
+  endfunction
+
+  function automatic int probe_bank_meetings(int e);
+    return 0;
   endfunction
 `endif
 

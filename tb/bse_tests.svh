@@ -5528,6 +5528,316 @@
     end
   endtask
 
+  // a held frame sent by two PAYLOAD words in a row while the other engines read the same banks
+  // Engine e holds one frame of 1 to 3 words and sends it in groups of a FIELD 16 of ones and two
+  // PAYLOAD words, each group after the last bit of the one before. Every other sending engine loops
+  // over frames of 64 words of ones meanwhile, so that their reads meet engine e's at the banks. The
+  // frame is taken about 150 cycles before the first group, so each group must show its field and both
+  // sendings back to back, every lane compared in every cycle. In some cases engine e first takes a
+  // filler frame of 1 to 3 words and drops it, which moves the held frame's first word to another bank.
+  localparam int BUSY_CASES = 6;
+  localparam int BUSY_FRAMES = 12;
+  localparam int BUSY_LIMIT = 40000;
+  localparam int BUSY_NOTES = 6;
+
+  function automatic void busy_program(int groups, int filler, ref bit [47:0] m[$]);
+    int loop_start;
+    m.delete();
+    m.push_back(i_drive(8'hFF, 8'h00));
+    if (filler > 0)
+      m.push_back(i_frame());
+    m.push_back(i_frame());
+    pause(m, 75);
+    m.push_back(i_count(groups));
+    loop_start = m.size();
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_field(16, 32'hFFFF));
+    m.push_back(i_payload());
+    m.push_back(i_payload());
+    m.push_back(i_loop(8'(loop_start)));
+    m.push_back(i_nop());
+    m.push_back(i_wait(C_TX_IDLE));
+    m.push_back(i_release());
+    m.push_back(i_halt());
+  endfunction
+
+  task automatic held_busy_case(int n);
+    bit [47:0] m[$];
+    bit [47:0] loop_program[$];
+    bit [7:0] loop_chunks[$];
+    int loop_payload_start;
+    bit [7:0] chunks[$];
+    string parts[$];
+    int subjects[BUSY_CASES];
+    int idle_engines[BUSY_CASES];
+    int subject;
+    int words;
+    int groups;
+    int filler;
+    bit ones;
+    int idle_engine;
+    int senders[$];
+    int order[$];
+    int lane_of[ENGINES][8];
+    bit [15:0] mask;
+    int group_of;
+    frame_t f;
+    frame_t fill;
+    string what;
+    int room_waited;
+    longint start;
+
+    // the lane check
+    logic [7:0] seen;
+    logic [7:0] on;
+    int waited;
+    int quiet;
+    int position;
+    int group;
+    bit in_group;
+    bit reported;
+    longint anchor;
+    int gap;
+    longint gap_after;
+    string gap_part;
+    int gap_position;
+    int idle_groups;
+    int idle_cycles;
+    int longest_gap;
+    int longest_group;
+    int notes;
+    longint busy_cycles;
+    longint group_cycles;
+    longint meeting_cycles;
+
+    // cases: engine e, the engine that does not send at 9 engines, frame and filler words
+    if (ENGINES > 8) begin
+      subjects = '{0, 8, 4, 8, 5, 1};
+      idle_engines = '{8, 0, 2, 3, 6, 8};
+    end else begin
+      subjects = '{0, 3, 1, 2, 3, 0};
+      idle_engines = '{-1, -1, -1, -1, -1, -1};
+    end
+    subject = subjects[n];
+    idle_engine = idle_engines[n];
+    words = n / 2 + 1;
+    groups = (words == 1) ? 150 : (words == 2) ? 110 : 80;
+    filler = n % 4;
+    ones = (n % 2 == 0);
+    for (int k = 0; k < ENGINES; k++)
+      if (k != idle_engine)
+        senders.push_back(k);
+    for (int s = 0; s < senders.size(); s++) begin
+      int k;
+      k = senders[(s + n) % senders.size()];
+      if (k != subject) begin
+        if (n % 2 == 1)
+          order.push_front(k);
+        else
+          order.push_back(k);
+      end
+    end
+    what = $sformatf("payload held busy, case %0d, engine %0d, %0d of %0d engines sending, %0d %s %s, filler of %0d",
+                     n, subject, senders.size(), ENGINES, words, words == 1 ? "word" : "words",
+                     ones ? "of ones" : "of random bytes", filler);
+
+    // the held frame and the chunks of one group
+    f = make_frame(subject, words);
+    foreach (f.payload[i])
+      for (int q = 0; q < 8; q++)
+        f.payload[i][8 * q +: 8] = ones ? 8'hFF : 8'($urandom_range(255, 1));
+    chunks.push_back(8'hFF);
+    chunks.push_back(8'hFF);
+    parts.push_back("the field");
+    parts.push_back("the field");
+    for (int s = 1; s <= 2; s++)
+      foreach (f.payload[i])
+        for (int q = 0; q < 8; q++) begin
+          bit [7:0] chunk;
+          for (int l = 0; l < 8; l++)
+            chunk[l] = f.payload[i][63 - 8 * q - l];
+          chunks.push_back(chunk);
+          parts.push_back($sformatf("sending %0d, word %0d", s, i));
+        end
+
+    // each sending engine on a lane group of its own, with its lanes in an order of the case
+    power_on();
+    mask = 16'h0;
+    nine_program(0, loop_program, loop_chunks, loop_payload_start);
+    foreach (senders[s]) begin
+      int k;
+      k = senders[s];
+      mask[k] = 1'b1;
+      group_of = (5 * s + 3 * n) % 8;
+      for (int i = 0; i < 8; i++) begin
+        case (n % 3)
+          0: lane_of[k][i] = 8 * group_of + i;
+          1: lane_of[k][i] = 8 * group_of + 7 - i;
+          default: lane_of[k][i] = 8 * group_of + (i + 3) % 8;
+        endcase
+        map_lane(lane_of[k][i], 8 * k + i);
+      end
+      set_line(k, CODE_NRZ, 8);
+      if (k == subject) begin
+        busy_program(groups, filler, m);
+        load_program(k, m, 0, 0);
+      end else
+        load_program(k, loop_program, 0, 0);
+    end
+    if (ENGINES > 8)
+      desc_hold_limit = 24;
+    start = cycle;
+
+    fork
+      // the source: engine e's frames, then frames of 64 words to the others in turn, each once the
+      // port is idle and its engine has room; every engine starts once the others hold two frames
+      begin
+        if (filler > 0) begin
+          fill = make_frame(subject, filler);
+          send_frame(fill);
+        end
+        send_frame(f);
+        for (int j = 0; j < BUSY_FRAMES; j++)
+          foreach (order[k]) begin
+            frame_t other;
+            if (j == 2 && k == 0) begin
+              wait_desc_idle();
+              set_run(mask);
+              start = cycle;
+            end
+            room_waited = 0;
+            while ((desc_queue.size() != 0 || desc_offering || desc_room[order[k]] !== 1'b1) &&
+                   room_waited < BUSY_LIMIT) begin
+              tick();
+              room_waited++;
+            end
+            if (room_waited >= BUSY_LIMIT) begin
+              fail($sformatf("%s: desc_room[%0d] stayed 0 for %0d cycles before frame %0d", what, order[k],
+                             room_waited, j));
+              break;
+            end
+            other = make_frame(order[k], 64);
+            foreach (other.payload[i])
+              other.payload[i] = '1;
+            send_frame(other);
+          end
+      end
+
+      // engine e's lanes, group by group, each chunk in its own cycle
+      begin
+        waited = 0;
+        quiet = 0;
+        group = 0;
+        in_group = 1'b0;
+        reported = 1'b0;
+        idle_groups = 0;
+        idle_cycles = 0;
+        longest_gap = 0;
+        longest_group = -1;
+        notes = 0;
+        busy_cycles = 0;
+        group_cycles = 0;
+        meeting_cycles = 0;
+        while (waited < BUSY_LIMIT && !(group == groups && quiet >= 64)) begin
+          tick();
+          waited++;
+          for (int i = 0; i < 8; i++) begin
+            seen[i] = lane_data[lane_of[subject][i]];
+            on[i] = lane_enable[lane_of[subject][i]];
+          end
+
+          if (!in_group) begin
+            if (seen === 8'h00 && (on === 8'hFF || (group == 0 && on === 8'h00))) begin
+              quiet++;
+              continue;
+            end
+            if (seen[0] === 1'b1 && on === 8'hFF && group < groups) begin
+              in_group = 1'b1;
+              position = 0;
+              gap = 0;
+              anchor = cycle;
+            end else begin
+              if (!reported)
+                fail($sformatf("%s: engine lanes show %08b enable %08b in cycle %0d after group %0d of %0d, expected the idle level 0 with enable 1",
+                               what, seen, on, cycle, group, groups));
+              reported = 1'b1;
+              quiet = 0;
+              continue;
+            end
+          end
+
+          group_cycles++;
+          if (probe_bank_meetings(subject) > 0)
+            meeting_cycles++;
+          foreach (senders[s])
+            if (senders[s] != subject && lane_data[lane_of[senders[s]][0]] === 1'b1)
+              busy_cycles++;
+          if (seen === chunks[position] && on === 8'hFF)
+            position++;
+          else begin
+            if (!reported)
+              fail($sformatf("%s: group %0d, engine lanes show %08b enable %08b in cycle %0d (c+%0d), expected %08b with enable 1, chunk %0d of %0d (%s)",
+                             what, group, seen, on, cycle, cycle - anchor + 3, chunks[position], position,
+                             chunks.size(), parts[position]));
+            reported = 1'b1;
+            if (seen === 8'h00 && on === 8'hFF) begin
+              if (gap == 0) begin
+                gap_after = cycle - 1;
+                gap_part = parts[position];
+                gap_position = position;
+              end
+              gap++;
+            end else
+              position++;
+          end
+
+          if (position == chunks.size()) begin
+            if (gap > 0) begin
+              idle_groups++;
+              idle_cycles += gap;
+              if (gap > longest_gap) begin
+                longest_gap = gap;
+                longest_group = group;
+              end
+              if (notes < BUSY_NOTES)
+                note($sformatf("%s: group %0d idled in the %0d cycles after cycle %0d, before chunk %0d (%s)", what,
+                               group, gap, gap_after, gap_position, gap_part));
+              notes++;
+            end
+            in_group = 1'b0;
+            quiet = 0;
+            group++;
+          end
+        end
+      end
+    join
+    desc_hold_limit = 8;
+
+    note($sformatf("%s: %0d of %0d groups shown from cycle %0d, %0d idled inside, %0d idle cycles in all",
+                   what, group, groups, start, idle_groups, idle_cycles));
+    note($sformatf("%s: on average %0.2f other engines showed bits in each cycle of the groups", what,
+                   group_cycles == 0 ? 0.0 : real'(busy_cycles) / real'(group_cycles)));
+    if (PROBES)
+      note($sformatf("%s: in %0d cycles of the groups a held read of engine %0d waited beside another engine's held read at its bank",
+                     what, meeting_cycles, subject));
+    if (group != groups)
+      fail($sformatf("%s: engine %0d showed %0d of its %0d groups", what, subject, group, groups));
+    if (idle_groups != 0)
+      fail($sformatf("%s: %0d of %0d groups idled between the bits before a PAYLOAD and the PAYLOAD, at most %0d cycles (group %0d)",
+                     what, idle_groups, groups, longest_gap, longest_group));
+    wait_lanes_done(mask, 20000, what);
+    set_run(16'h0);
+    tick(20);
+  endtask
+
+  task automatic test_payload_held_busy();
+    for (int n = 0; n < BUSY_CASES; n++) begin
+      if (n > 0)
+        reset_both();
+      held_busy_case(n);
+    end
+  endtask
+
   // LINE.width lowered in the middle of a payload
   // Every bit of the payload and of the fields behind it is sent, on whichever lanes. Before the write
   // every lane below the old width carries the payload's ones in every cycle, and from eight cycles
@@ -5921,7 +6231,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 16;
+  localparam int RULE_PARTS = 17;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -6090,6 +6400,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[16]);
+      test_payload_held_busy();
+      rule_part_done[16] = 1'b1;
+      wait (!rule_part_start[16]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -6166,6 +6486,7 @@
       "payload_nine": test_rule_part(13);
       "width_lower": test_rule_part(14);
       "crc_width_change": test_rule_part(15);
+      "payload_held_busy": test_rule_part(16);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
