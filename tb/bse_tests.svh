@@ -5535,6 +5535,7 @@
   // frame is taken about 150 cycles before the first group, so each group must show its field and both
   // sendings back to back, every lane compared in every cycle. In some cases engine e first takes a
   // filler frame of 1 to 3 words and drops it, which moves the held frame's first word to another bank.
+  // Once engine e has shown its groups, the source stops and every engine is stopped.
   localparam int BUSY_CASES = 6;
   localparam int BUSY_FRAMES = 12;
   localparam int BUSY_LIMIT = 40000;
@@ -5586,6 +5587,8 @@
     string what;
     int room_waited;
     longint start;
+    bit subject_done;
+    int offered;
 
     // the lane check
     logic [7:0] seen;
@@ -5687,19 +5690,24 @@
     if (ENGINES > 8)
       desc_hold_limit = 24;
     start = cycle;
+    subject_done = 1'b0;
+    offered = 0;
 
     fork
       // the source: engine e's frames, then frames of 64 words to the others in turn, each once the
-      // port is idle and its engine has room; every engine starts once the others hold two frames
+      // port is idle and its engine has room, until engine e has shown its groups; every engine starts
+      // once the others hold two frames
       begin
         if (filler > 0) begin
           fill = make_frame(subject, filler);
           send_frame(fill);
         end
         send_frame(f);
-        for (int j = 0; j < BUSY_FRAMES; j++)
+        for (int j = 0; j < BUSY_FRAMES && !subject_done; j++)
           foreach (order[k]) begin
             frame_t other;
+            if (subject_done)
+              break;
             if (j == 2 && k == 0) begin
               wait_desc_idle();
               set_run(mask);
@@ -5707,10 +5715,12 @@
             end
             room_waited = 0;
             while ((desc_queue.size() != 0 || desc_offering || desc_room[order[k]] !== 1'b1) &&
-                   room_waited < BUSY_LIMIT) begin
+                   room_waited < BUSY_LIMIT && !subject_done) begin
               tick();
               room_waited++;
             end
+            if (subject_done)
+              break;
             if (room_waited >= BUSY_LIMIT) begin
               fail($sformatf("%s: desc_room[%0d] stayed 0 for %0d cycles before frame %0d", what, order[k],
                              room_waited, j));
@@ -5720,6 +5730,7 @@
             foreach (other.payload[i])
               other.payload[i] = '1;
             send_frame(other);
+            offered++;
           end
       end
 
@@ -5807,14 +5818,17 @@
             in_group = 1'b0;
             quiet = 0;
             group++;
+            if (group == groups)
+              subject_done = 1'b1;
           end
         end
+        subject_done = 1'b1;
       end
     join
     desc_hold_limit = 8;
 
-    note($sformatf("%s: %0d of %0d groups shown from cycle %0d, %0d idled inside, %0d idle cycles in all",
-                   what, group, groups, start, idle_groups, idle_cycles));
+    note($sformatf("%s: %0d of %0d groups shown from cycle %0d, %0d idled inside, %0d idle cycles in all, %0d frames of 64 words offered to the others",
+                   what, group, groups, start, idle_groups, idle_cycles, offered));
     note($sformatf("%s: on average %0.2f other engines showed bits in each cycle of the groups", what,
                    group_cycles == 0 ? 0.0 : real'(busy_cycles) / real'(group_cycles)));
     if (PROBES)
@@ -5825,7 +5839,7 @@
     if (idle_groups != 0)
       fail($sformatf("%s: %0d of %0d groups idled between the bits before a PAYLOAD and the PAYLOAD, at most %0d cycles (group %0d)",
                      what, idle_groups, groups, longest_gap, longest_group));
-    wait_lanes_done(mask, 20000, what);
+    wait_desc_idle();
     set_run(16'h0);
     tick(20);
   endtask
