@@ -40,7 +40,7 @@ planted wires to the routed DEF, each under a comment.
      - No failed assertion
    * - ``bench-nine``
      - ``scripts/check_assertions.sh``
-     - Nine bench runs at 9 engines, among them ``room_nine`` and ``payload_nine``, on the RTL in four states
+     - Ten bench runs at 9 engines, among them ``room_nine``, ``payload_nine`` and ``payload_held_busy``, on the RTL in four states
      - Every run passes
    * - ``bench-chunks``
      - ``scripts/check_assertions.sh``
@@ -354,14 +354,16 @@ evaluated. A run fails on a failed assertion, a non-zero exit or a missing ``BEN
 The sign-off command runs the bench at the default of 4 engines. ``make bench-nine`` builds the
 testbench, its model and the design at 9 engines, the top of the range and the only count whose engine
 region (192 words) is not a power of two, and runs ``room_nine``, ``descriptor``, ``lines``,
-``sequencer``, ``reset_bridge``, ``collisions``, ``reset_traffic`` and ``capture_clear`` with the
-assertions evaluated. In ``room_nine`` engine 8 holds each frame until its next ``FRAME``, and each of
+``sequencer``, ``reset_bridge``, ``collisions``, ``reset_traffic``, ``capture_clear`` and
+``payload_held_busy`` with the assertions evaluated. In ``room_nine`` engine 8 holds each frame until its next ``FRAME``, and each of
 four frames of 1 to 16 payload words is offered only once the frame before it is on the lanes and
 ``desc_room[8]`` is 1. The run fails when ``desc_room[8]`` stays 0 for 2,000 cycles, or when a frame is
-missing on the lanes. The other runs check the transmit and capture rings through the payload window
-and ``QUEUE`` at these region sizes. The runs ``workload``, ``axi``, ``retry`` and ``dispatch`` drive
+missing on the lanes. In ``payload_held_busy`` eight engines send, and one of them sends a held frame
+by two ``PAYLOAD`` words in a row while the other seven read the same banks for frames of 64 words.
+The other runs check the transmit and capture rings through the payload window and ``QUEUE`` at these
+region sizes. The runs ``workload``, ``axi``, ``retry`` and ``dispatch`` drive
 every engine through an identity lane map, which has no lanes for engine 8, and ``turnaround`` runs its
-eight line cases in batches of four engines, so they are left out. The eight runs take about 10 s.
+eight line cases in batches of four engines, so they are left out. The nine runs take about 14 s.
 
 
 Parasitics

@@ -542,7 +542,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 | `make signoff` | the flow to GDS, the sign-off run, the project's own checks and the capture-cycle equivalence |
 | `make eco2` | at commit `fae2a12` only: ECO 2 on release 1.3's routed layout, the metal-only stage, to GDS in `build/eco2/flow/results` (ECO 2 document); `make eco2-signoff`, `eco2-checks`, `eco2-base-layers`, `eco2-base-layers-bad`, `eco2-spare-cells-bad`, `eco2-equiv`, `eco2-equiv-capture`, `eco2-equiv-bad`, `eco2-views`, `eco2-compare-views`, `eco2-compare-abstract` and `eco2-image` run its steps, and `eco2-release` all of them but the image; `eco2-prove-mutant` proves the surviving register decode mutant on ECO 2's RTL |
 | `make eco ECO=NAME` | an ECO, not run on releases 1.5 and 1.6: `eco/NAME.patch` on a copy of the tree in `build/NAME/tree`, its synthesis, the cone comparison and the ECO stage on the release's routed DEF, to GDS, with the stage that places cells (ECO 1 document, section After release 1.1) or, for a name in `METAL_ECOS`, the metal-only stage; `make eco-checks`, `eco-views`, `eco-compare-views`, `eco-compare-abstract`, `eco-equiv`, `eco-equiv-capture`, `eco-equiv-bad`, `eco-spare-cells-bad`, `eco-image`, `eco-frozen` and `eco-signoff` with the same `ECO` |
-| `make bench-nine` | nine bench runs at 9 engines with the RTL assertions on, `room_nine` and `payload_nine` among them |
+| `make bench-nine` | ten bench runs at 9 engines with the RTL assertions on, `room_nine`, `payload_nine` and `payload_held_busy` among them |
 | `make bench-chunks` | the bench runs that need a chunk over every queued stream word, with the RTL assertions on; it passes while they fail and `signoff/pending` lists `bench_chunks`, and fails if they pass with the row still listed |
 | `make check-floorplan-unlisted` | the floorplan check on the placed layout without `signoff/pending`, which must fail on every floorplan item that the list holds |
 | `make checks` | the project's own checks on the routed layout and the RTL (scan shift against the scan chain definition, reset X, assertions, clock gating, clock transition, clock trunk, layout figures, route, spare cells) |
