@@ -5640,9 +5640,15 @@
           order.push_back(k);
       end
     end
-    what = $sformatf("payload held busy, case %0d, engine %0d, %0d of %0d engines sending, %0d %s %s, filler of %0d",
-                     n, subject, senders.size(), ENGINES, words, words == 1 ? "word" : "words",
-                     ones ? "of ones" : "of random bytes", filler);
+    what = $sformatf("payload held busy, case %0d, engine %0d, %0d of %0d engines sending, %0d word", n, subject,
+                     senders.size(), ENGINES, words);
+    if (words > 1)
+      what = {what, "s"};
+    if (ones)
+      what = {what, " of ones"};
+    else
+      what = {what, " of random bytes"};
+    what = {what, $sformatf(", filler of %0d", filler)};
 
     // the held frame and the chunks of one group
     f = make_frame(subject, words);
