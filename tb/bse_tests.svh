@@ -5273,10 +5273,12 @@
   // the frames to the engines in turn, each once its engine shows room. The engines start together once
   // each ring holds two frames. In the last round every engine waits for a match after its FRAME, and
   // one reply pulse that all of them read starts their payloads in the same cycle, so that their reads
-  // meet at one bank. A lane may idle before a frame and before its payload, whose first words are read
-  // after the take, but nowhere else: every other word is queued when the one before it is sent.
+  // meet at one bank. In the fifth round AXI4-Lite reads of the payload window, at the lowest priority
+  // of every bank, go on while the engines send. A lane may idle before a frame and before its payload,
+  // whose first words are read after the take, but nowhere else: every other word is queued when the
+  // one before it is sent.
   localparam int NINE_FRAMES = 6;
-  localparam int NINE_ROUNDS = 4;
+  localparam int NINE_ROUNDS = 5;
   localparam int NINE_LIMIT = 30000;
   localparam int NINE_PULSE_PERIOD = 600;
 
@@ -5348,20 +5350,25 @@
     string what;
     frame_t f;
     longint start;
+    int window_reads;
+    bit [31:0] low;
+    bit [31:0] high;
 
     case (round)
       0: order = '{0, 1, 2, 3, 4, 5, 6, 7};
       1: order = '{8, 3, 6, 1, 4, 7, 2, 5};
       2: order = '{5, 2, 7, 0, 3, 6, 1, 4};
-      default: order = '{3, 0, 5, 2, 7, 4, 1, 6};
+      3: order = '{3, 0, 5, 2, 7, 4, 1, 6};
+      default: order = '{4, 1, 6, 3, 8, 5, 2, 7};
     endcase
     case (round)
       2: what = ", value field and CRC word";
       3: what = ", payloads started together";
+      4: what = ", payload window reads";
       default: what = "";
     endcase
-    what = $sformatf("payload nine, round %0d, engines %0d to %0d%s", round, round == 1 ? 1 : 0, round == 1 ? 8 : 7,
-                     what);
+    what = $sformatf("payload nine, round %0d, engines %0d to %0d%s", round, (round == 1 || round == 4) ? 1 : 0,
+                     (round == 1 || round == 4) ? 8 : 7, what);
     nine_program(round, m, chunks, payload_start);
 
     // each engine on a lane group of its own, in a different order each round
@@ -5388,7 +5395,7 @@
       for (int i = 0; i < 8; i++) begin
         case (round)
           0: lane_of[e][i] = 8 * group + i;
-          1: lane_of[e][i] = 8 * group + 7 - i;
+          1, 4: lane_of[e][i] = 8 * group + 7 - i;
           2: lane_of[e][i] = 8 * group + (i + 3) % 8;
           default: lane_of[e][i] = 8 * group + i;
         endcase
@@ -5409,6 +5416,7 @@
     end
     start = cycle;
     sampled = 1'b0;
+    window_reads = 0;
 
     // Reads come first at a bank, so a payload word from the port waits while the engines read it in
     // turn, up to two cycles for each of eight reads.
@@ -5500,6 +5508,25 @@
           tick(NINE_PULSE_PERIOD);
         end
       end
+
+      // Every ring word holds ones once each ring holds two frames, so the window reads start a little
+      // after the engines, when the write buffers have drained, and go on until the lanes are sampled.
+      if (round == 4) begin
+        int k;
+        int w;
+        wait (engine_run == mask);
+        tick(100);
+        while (!sampled) begin
+          k = order[$urandom_range(7)];
+          w = $urandom_range(RING_WORDS - 1);
+          reg_read(payload_reg(payload_word(k, w)), low);
+          reg_read(payload_reg(payload_word(k, w)) + 4, high);
+          window_reads++;
+          if ({high, low} !== {64{1'b1}})
+            fail($sformatf("%s: transmit word %0d of engine %0d reads %08h_%08h in the payload window, expected ones",
+                           what, w, k, high, low));
+        end
+      end
     join
     desc_hold_limit = 8;
 
@@ -5511,6 +5538,8 @@
           note($sformatf("%s: engine %0d idled in %0d cycles inside its payloads", what, n, inside_idle[n]));
       end
     note($sformatf("%s: %0d frames of 64 words on 64 lanes in %0d cycles", what, 8 * NINE_FRAMES, cycle - start));
+    if (round == 4)
+      note($sformatf("%s: %0d payload words read through the window meanwhile", what, window_reads));
     wait_lanes_done(mask, 2000, what);
     set_run(16'h0);
     tick(20);
