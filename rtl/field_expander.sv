@@ -894,23 +894,25 @@ module field_expander
   assign reads_ahead = SUM_BITS'(payload_count) + SUM_BITS'(inflight) + SUM_BITS'(read_req);
   assign read_room = reads_ahead < SUM_BITS'(PAYLOAD_DEPTH) && (reads_ahead < SUM_BITS'(2) || paced) && (!read_req || read_grant);
 
-  // Beyond two words ahead, a read is issued at most once in eight cycles, the pace of a stream
-  // on eight lanes, to avoid holding every bank with the reads of engines that take frames
-  // together while the descriptor port waits for a free bank cycle.
+  // Beyond two words ahead, a read is issued at most once in four cycles, to avoid holding every
+  // bank with the reads of engines that take frames together while the descriptor port waits for
+  // a free bank cycle. The pace must stay faster than a stream on eight lanes takes words (one in
+  // eight cycles), or the queue never fills past two words and a read has 16 cycles, not 32, to
+  // return its word.
   if (PAYLOAD_DEPTH > 2) begin : gen_pace
-    logic [2:0] since_issue;
+    logic [1:0] since_issue;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !run) begin
-        since_issue <= 3'd7;
+        since_issue <= 2'd3;
       end else if (issue) begin
-        since_issue <= 3'd0;
-      end else if (since_issue != 3'd7) begin
-        since_issue <= since_issue + 3'd1;
+        since_issue <= 2'd0;
+      end else if (since_issue != 2'd3) begin
+        since_issue <= since_issue + 2'd1;
       end
     end
 
-    assign paced = since_issue == 3'd7;
+    assign paced = since_issue == 2'd3;
   end else begin : gen_unpaced
     assign paced = 1'b1;
   end
