@@ -118,9 +118,11 @@ module payload_store #(
       end
     end
 
+    // The wait count still stands at its limit in the cycle after an overdue write, when the
+    // port can already push, so a write ahead of the reads also needs the port to be held.
     always_comb begin
       for (int b = 0; b < 4; b++) begin
-        port_overdue[b] = port_wait_q == 2'(PORT_PATIENCE) && pw_addr[1:0] == 2'(b);
+        port_overdue[b] = port_wait_q == 2'(PORT_PATIENCE) && !pw_ready && pw_addr[1:0] == 2'(b);
       end
     end
   end else begin : gen_port_last
