@@ -343,6 +343,7 @@ module bse_tb;
   bit status_clear_lost_after[$];
   int probe_clear_before = -1;
   longint run_fall_cycles[ENGINES][$];
+  int probe_window_meets = 0;
 
   function automatic void forget_status_probes();
     status_writes.delete();
@@ -363,6 +364,21 @@ module bse_tb;
   logic [ENGINES-1:0] probe_run_before;
   logic [ENGINES-1:0] probe_clear;
   logic [ENGINES-1:0] probe_capture_lost;
+
+  // engine reads held at the store, and the bank of each, for the held frame run
+  logic [ENGINES-1:0] probe_read_held;
+  logic [ENGINES-1:0][1:0] probe_read_bank;
+
+  assign probe_read_held = dut.u_payload.read_held_q;
+  for (genvar e = 0; e < ENGINES; e++) begin : gen_read_probe
+    assign probe_read_bank[e] = dut.u_payload.read_held_addr_q[e][1:0];
+  end
+
+  // window reads as the store takes them
+  logic [3:0] probe_window_select;
+  bit [3:0] probe_window_before;
+
+  assign probe_window_select = dut.u_payload.axi_select;
 
   // a loss as the monitor decides it, and a STATUS write in the executor's write cycle
   for (genvar e = 0; e < ENGINES; e++) begin : gen_probe
@@ -402,16 +418,18 @@ module bse_tb;
       if (probe_run_before[e] === 1'b1 && probe_run[e] === 1'b0)
         run_fall_cycles[e].push_back(cycle);
     probe_run_before = probe_run;
+
+    // a window read at a bank, then an engine read held there in the next cycle
+    for (int b = 0; b < 4; b++)
+      if (probe_window_before[b]) begin
+        for (int e = 0; e < ENGINES; e++)
+          if (probe_read_held[e] === 1'b1 && probe_read_bank[e] === 2'(b)) begin
+            probe_window_meets++;
+            break;
+          end
+      end
+    probe_window_before = probe_window_select;
   endfunction
-
-  // engine reads held at the store, and the bank of each, for the held frame run
-  logic [ENGINES-1:0] probe_read_held;
-  logic [ENGINES-1:0][1:0] probe_read_bank;
-
-  assign probe_read_held = dut.u_payload.read_held_q;
-  for (genvar e = 0; e < ENGINES; e++) begin : gen_read_probe
-    assign probe_read_bank[e] = dut.u_payload.read_held_addr_q[e][1:0];
-  end
 
   // other engines whose held read is at the bank of engine e's held read
   function automatic int probe_bank_meetings(int e);

@@ -5557,6 +5557,314 @@
     end
   endtask
 
+  // payload reads of four engines at full load while the host reads the payload window
+  // Four engines send frames of 64 payload words of ones on eight lanes each, as in the nine-engine
+  // run, and AXI4-Lite reads of transmit ring words go on back to back meanwhile. A window read that
+  // takes a bank in the cycle before the engines' reads reach it holds every one of them for a cycle.
+  // Each window read therefore starts at a random cycle of a payload word of the first engine and is
+  // aimed at the bank of the word two or three words ahead of it, whose read the engines issue next,
+  // so that over a round every start cycle meets every bank. Engines started together by one ENGINE_RUN write soon read in turn, one a bank cycle
+  // apart, so round 1 starts them in turn and round 2 one cycle apart, and in rounds 3 and 4 one reply
+  // pulse that all engines wait for starts every payload in the same cycle, so that four reads reach
+  // one bank together for every word.
+  localparam int WINDOW_FRAMES = 8;
+  localparam int WINDOW_ROUNDS = 5;
+  localparam int WINDOW_LIMIT = 30000;
+  localparam int WINDOW_PULSE_PERIOD = 600;
+
+  task automatic payload_window_round(int round);
+    bit [47:0] m[$];
+    bit [47:0] shifted[$];
+    bit [7:0] chunks[$];
+    int payload_start;
+    int order[4];
+    int lane_of[ENGINES][8];
+    bit sending[ENGINES];
+    int position[ENGINES];
+    int frames_done[ENGINES];
+    int frames_offered[ENGINES];
+    int inside_idle[ENGINES];
+    bit reported[ENGINES];
+    bit [15:0] mask;
+    bit [15:0] running;
+    int group;
+    int waited;
+    int room_waited;
+    bit all_done;
+    bit sampled;
+    bit [7:0] seen;
+    int j;
+    int e;
+    string what;
+    frame_t f;
+    longint start;
+    int window_reads;
+    int aimed_reads;
+    int meets_before;
+
+    case (round)
+      0: order = '{0, 1, 2, 3};
+      1: order = '{3, 1, 2, 0};
+      2: order = '{2, 0, 3, 1};
+      3: order = '{1, 3, 0, 2};
+      default: order = '{2, 1, 3, 0};
+    endcase
+    case (round)
+      1: what = ", engines started in turn";
+      2: what = ", value field and CRC word, engines a cycle apart";
+      3: what = ", payloads started together";
+      4: what = ", value field and CRC word, payloads started together";
+      default: what = "";
+    endcase
+    what = $sformatf("payload window, round %0d%s", round, what);
+    case (round)
+      0, 1: nine_program(0, m, chunks, payload_start);
+      3: nine_program(3, m, chunks, payload_start);
+      default: nine_program(2, m, chunks, payload_start);
+    endcase
+
+    // the CRC frame waits for a match after its FRAME, as the plain frame does in round 3
+    if (round == 4) begin
+      m.insert(2, i_wait(C_MATCH));
+      m.insert(2, i_arm(1'b0, 0, 0));
+    end
+
+    // each engine on a lane group of its own, in a different order each round
+    power_on();
+    mask = 16'h0;
+    for (int n = 0; n < ENGINES; n++) begin
+      sending[n] = 1'b0;
+      position[n] = 0;
+      frames_done[n] = 0;
+      frames_offered[n] = 0;
+      inside_idle[n] = 0;
+      reported[n] = 1'b0;
+    end
+    foreach (order[k]) begin
+      e = order[k];
+      sending[e] = 1'b1;
+      mask[e] = 1'b1;
+      case (round)
+        0: group = e;
+        1: group = (5 * e + 2) % 8;
+        2: group = (3 * e + 1) % 8;
+        default: group = (7 * e + 3) % 8;
+      endcase
+      for (int i = 0; i < 8; i++) begin
+        case (round)
+          0: lane_of[e][i] = 8 * group + i;
+          1: lane_of[e][i] = 8 * group + 7 - i;
+          2: lane_of[e][i] = 8 * group + (i + 3) % 8;
+          default: lane_of[e][i] = 8 * group + (5 * i + 1) % 8;
+        endcase
+        map_lane(lane_of[e][i], 8 * e + i);
+      end
+      set_line(e, CODE_NRZ, 8);
+      if (round == 2 || round == 4)
+        set_crc(e, 32'h04C1_1DB7, 32, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      if (round >= 3) begin
+        reg_write(engine_reg(e, R_RX_PATTERN), 32'h1);
+        reg_write(engine_reg(e, R_RX_MASK), 32'h1);
+        for (int n = 0; n < WINDOW_FRAMES; n++)
+          engines[e].arm_outcomes.push_back(OUT_MATCH);
+      end
+      // In round 2 extra DRIVE words ahead of the loop start the engines one and two cycles later,
+      // so that their reads come in the other phase of the AXI4-Lite clock, where a window read can
+      // take a bank in the cycle before them.
+      shifted = m;
+      if (round == 2)
+        for (int s = 0; s <= k % 2; s++)
+          shifted.push_front(i_drive(8'hFF, 8'h00));
+      shifted[shifted.size() - 2] = i_jump(C_ALWAYS, 8'(shifted.size() - m.size() + 1));
+      load_program(e, shifted, 0, 0);
+    end
+    start = cycle;
+    sampled = 1'b0;
+    window_reads = 0;
+    aimed_reads = 0;
+    meets_before = probe_window_meets;
+
+    fork
+      // the source: frames in turn, each offered once the port is idle and its engine has room
+      for (int n = 0; n < WINDOW_FRAMES; n++)
+        foreach (order[k]) begin
+          if (n == 2 && k == 0) begin
+            wait_desc_idle();
+            if (round == 1) begin
+              running = 16'h0;
+              foreach (order[r]) begin
+                running[order[r]] = 1'b1;
+                set_run(running);
+                tick($urandom_range(5));
+              end
+            end else
+              set_run(mask);
+            start = cycle;
+          end
+          room_waited = 0;
+          while ((desc_queue.size() != 0 || desc_offering || desc_room[order[k]] !== 1'b1) &&
+                 room_waited < WINDOW_LIMIT) begin
+            tick();
+            room_waited++;
+          end
+          if (room_waited >= WINDOW_LIMIT) begin
+            fail($sformatf("%s: desc_room[%0d] stayed 0 for %0d cycles before frame %0d", what, order[k],
+                           room_waited, n));
+            break;
+          end
+          f = make_frame(order[k], 64);
+          f.value = 32'hFFFF_FFFF;
+          foreach (f.payload[i])
+            f.payload[i] = '1;
+          send_frame(f);
+          frames_offered[order[k]]++;
+        end
+
+      // the lanes of every sending engine, a chunk a cycle
+      begin
+        waited = 0;
+        do begin
+          tick();
+          waited++;
+          all_done = 1'b1;
+          for (int n = 0; n < ENGINES; n++) begin
+            if (!sending[n])
+              continue;
+            for (int i = 0; i < 8; i++)
+              seen[i] = lane_data[lane_of[n][i]];
+            j = position[n];
+            if (seen === chunks[j]) begin
+              j++;
+              if (j == chunks.size()) begin
+                j = 0;
+                frames_done[n]++;
+              end
+            end else if (seen === 8'h00 && (j == 0 || j == payload_start))
+              ;
+            else begin
+              if (seen === 8'h00 && j > payload_start && j < payload_start + 512)
+                inside_idle[n]++;
+              if (!reported[n]) begin
+                reported[n] = 1'b1;
+                if (j > payload_start && j < payload_start + 512)
+                  fail($sformatf("%s: engine %0d lanes show %08b in cycle %0d, %0d cycles into payload word %0d of frame %0d, expected all ones",
+                                 what, n, seen, cycle, (j - payload_start) % 8, (j - payload_start) / 8,
+                                 frames_done[n]));
+                else
+                  fail($sformatf("%s: engine %0d lanes show %08b in cycle %0d, chunk %0d of frame %0d, expected %08b",
+                                 what, n, seen, cycle, j, frames_done[n], chunks[j]));
+              end
+              if (seen !== 8'h00)
+                j++;
+              if (j == chunks.size()) begin
+                j = 0;
+                frames_done[n]++;
+              end
+            end
+            position[n] = j;
+            if (frames_done[n] < WINDOW_FRAMES)
+              all_done = 1'b0;
+          end
+        end while (!all_done && waited < WINDOW_LIMIT);
+        sampled = 1'b1;
+      end
+
+      // one pulse on lane 0 for every round of frames, from the start on, in cycles of either parity
+      if (round >= 3) begin
+        int pulses;
+        pulses = 0;
+        wait (engine_run == mask);
+        while (!sampled) begin
+          present(cycle + 2, 0, LEVEL_1);
+          present(cycle + 3, 0, LEVEL_0);
+          tick(WINDOW_PULSE_PERIOD + pulses % 2);
+          pulses++;
+        end
+      end
+
+      // window reads, each started at a chosen cycle of a payload word of the first engine
+      begin
+        int reference;
+        int offset;
+        int ahead;
+        int word;
+        int bank;
+        int k;
+        int frames;
+        int w;
+        int delay;
+        bit [31:0] data;
+        bit [1:0] resp;
+        bit ok;
+        bit half;
+        reference = order[0];
+        wait (engine_run == mask);
+        tick(100);
+        while (!sampled) begin
+          offset = $urandom_range(7);
+          ahead = $urandom_range(2, 3);
+          delay = 0;
+          while (!sampled && delay < 600 &&
+                 !(position[reference] >= payload_start && position[reference] < payload_start + 512 &&
+                   (position[reference] - payload_start) % 8 == offset)) begin
+            tick();
+            delay++;
+          end
+          if (sampled)
+            break;
+          word = (position[reference] - payload_start) / 8;
+          bank = delay < 600 ? (word + ahead) % 4 : $urandom_range(3);
+          if (delay < 600)
+            aimed_reads++;
+
+          // only ring words that a frame has filled, from the first frame on
+          k = order[$urandom_range(3)];
+          frames = frames_offered[k] - 1;
+          if (frames < 2)
+            frames = 2;
+          if (frames > RING_WORDS / 64)
+            frames = RING_WORDS / 64;
+          w = 4 * $urandom_range(16 * frames - 1) + bank;
+          half = $urandom_range(1);
+          axi_read(payload_reg(payload_word(k, w)) + 16'(4 * half), data, resp, ok, 2, -1);
+          window_reads++;
+          if (!ok || resp !== RESP_OKAY || data !== 32'hFFFF_FFFF)
+            fail($sformatf("%s: transmit word %0d of engine %0d, %s half, reads %08h with response %0d in the payload window, expected ones",
+                           what, w, k, half ? "high" : "low", data, resp));
+        end
+      end
+    join
+
+    for (int n = 0; n < ENGINES; n++)
+      if (sending[n]) begin
+        if (frames_done[n] != WINDOW_FRAMES)
+          fail($sformatf("%s: engine %0d sent %0d of its %0d frames", what, n, frames_done[n], frames_offered[n]));
+        if (inside_idle[n] != 0)
+          note($sformatf("%s: engine %0d idled in %0d cycles inside its payloads", what, n, inside_idle[n]));
+      end
+    note($sformatf("%s: %0d frames of 64 words on 32 lanes in %0d cycles", what, 4 * WINDOW_FRAMES, cycle - start));
+    note($sformatf("%s: %0d payload window reads, %0d of them aimed at a bank that the engines read next",
+                   what, window_reads, aimed_reads));
+    if (PROBES)
+      note($sformatf("%s: %0d window reads took a bank in the cycle before an engine read was held there",
+                     what, probe_window_meets - meets_before));
+    wait_lanes_done(mask, 2000, what);
+    set_run(16'h0);
+    tick(20);
+  endtask
+
+  task automatic test_payload_window();
+    if (ENGINES != 4) begin
+      fail($sformatf("payload_window needs a build at 4 engines, this one has %0d", ENGINES));
+      return;
+    end
+    for (int round = 0; round < WINDOW_ROUNDS; round++) begin
+      if (round > 0)
+        reset_both();
+      payload_window_round(round);
+    end
+  endtask
+
   // a held frame sent by two PAYLOAD words in a row while the other engines read the same banks
   // Engine e holds one frame of 1 to 3 words and sends it in groups of a FIELD 16 of ones and two
   // PAYLOAD words, each group after the last bit of the one before. Every other sending engine loops
@@ -6280,7 +6588,7 @@
   endtask
 
   // the parts above, each in a process of its own like the lane timing parts
-  localparam int RULE_PARTS = 17;
+  localparam int RULE_PARTS = 18;
   bit [RULE_PARTS-1:0] rule_part_start;
   bit [RULE_PARTS-1:0] rule_part_done;
 
@@ -6459,6 +6767,16 @@
     end
   end
 
+  initial begin
+    @(negedge clk_core);
+    forever begin
+      wait (rule_part_start[17]);
+      test_payload_window();
+      rule_part_done[17] = 1'b1;
+      wait (!rule_part_start[17]);
+    end
+  end
+
   task automatic test_rule_part(int part);
     rule_part_done[part] = 1'b0;
     rule_part_start[part] = 1'b1;
@@ -6536,6 +6854,7 @@
       "width_lower": test_rule_part(14);
       "crc_width_change": test_rule_part(15);
       "payload_held_busy": test_rule_part(16);
+      "payload_window": test_rule_part(17);
       default: test_capture_clear(name == "capture_clear" ? "" : name);
     endcase
   endtask
