@@ -65,7 +65,7 @@
       "+test=turnaround,rx_crc,crc_write,crc_start,crc_width_change",
       "+test=lines,width_lower",
       "+test=sequencer,lane_timing,payload_take0,payload_take1,payload_resend,payload_release,code_payload,payload_single,payload_held_busy",
-      "+test=axi",
+      "+test=axi,payload_window",
       "+test=retry",
       "+test=descriptor",
       "+test=reset_bridge",
