@@ -308,7 +308,8 @@ order of priority:
 Above four engines an engine can have a read waiting at every bank, so the reads of all
 engines can fill a bank for up to ``2*ENGINES`` cycles. There, once the descriptor port has
 waited three cycles for a payload word whose bank write buffer is full, the oldest word of
-that buffer is written ahead of the engine reads at the next free bank cycle.
+that buffer is written ahead of the engine reads at the next free bank cycle. One word is
+written in this way for each such wait.
 
 Capture writes come first because the device cannot be stalled. Each engine holds up to
 two capture words. If both are full when another word completes, the word is lost and
@@ -526,6 +527,13 @@ Payload reads
    once the last ``D`` words of the ``PAYLOAD`` before it have begun to be sent, because the
    queue has no room before. A read takes about nine cycles from there when the banks are
    free, so a ``PAYLOAD`` that follows the one before it sooner waits for its first word.
+
+   Above two words ahead, an engine issues at most one read in four cycles. Once its first
+   ``D`` words have been read, a ``PAYLOAD`` sends its words with no idle cycle between them
+   while the other engines send and the descriptor port writes. Above four engines this also
+   holds while the payload window is read. At four engines a window read can leave one lane
+   cycle idle inside a ``PAYLOAD``, but only where the reads of every engine at the banks meet
+   in one alignment (Design plan, section Units and pipeline). Capture writes are not covered.
 
    The release of a frame, by ``FRAME`` or ``RELEASE``, waits until every word that a
    queued ``PAYLOAD`` of the frame sends has been requested from the payload store, and

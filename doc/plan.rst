@@ -343,10 +343,23 @@ every other engine at its bank, and one more while the engine's previous read ho
 request slot at the store. That is 15 cycles at four engines against 16. At five engines and
 more the store keeps one read of each engine at each bank and returns the words in the order
 of the grants, so ``D`` reads of an engine overlap, and 25 cycles at nine engines stand against
-32. Beyond two words ahead a read is issued at most once in eight cycles, the pace of eight
-lanes, so that engines that take frames together do not fill every bank at once. Where they
-still fill a bank, a port word that has waited three cycles has its buffer written ahead of
-the reads (Interface specification, section Payload store), which costs a read one cycle.
+32. Beyond two words ahead a read is issued at most once in four cycles, so that engines that
+take frames together do not fill every bank at once. The pace must stay above the one word in
+eight cycles that eight lanes take, or the queue never fills past two words and a read has 16
+cycles instead of 32. Where the engines still fill a bank, a port word that has waited three
+cycles has its buffer written ahead of the reads, once for each wait (Interface specification,
+section Payload store). Each such write costs a read one cycle, and at most one in six cycles
+reaches a bank, so four at most fall in one read's wait. A payload window read, which a bank
+serves last, can take the bank in the cycle before an engine read is held there and delay that
+read by one cycle. At nine engines that gives 25 + 4 + 1 = 30 cycles against 32.
+
+At four engines the window read's cycle does not add to the request slot cycle of the same
+read, because the slot is held that long only by a previous read that itself used the whole
+bound. A word can come one cycle late only where the engine's reads use the whole bound one
+after another, each behind three reads of other engines that start in the cycle in which it is
+held, from one window read to the next, which comes 11 cycles later at the earliest. The
+payload window bench run has not produced that case. Capture writes, which come first at a
+bank, are outside these bounds.
 
 A frame of ``D`` words or fewer needs no second read. When its words are all in the read
 queue, and nothing else, the ``PAYLOAD`` that takes them writes each one back at the tail as it
