@@ -101,7 +101,7 @@ proc remove_chain {chain} {
 # a new chain takes the places of the old one first, then decap sites near it. Each net above a cell of
 # the chain is trunk and takes the trunk rule, and the last, into the gate, stays pin access at the
 # default rule as the tree left it.
-proc build_chain {loads masters x y places} {
+proc build_chain {loads masters x y places {trunk 1}} {
     global block db
     set net [[lindex $loads 0] getNet]
     foreach name $masters {
@@ -135,7 +135,7 @@ proc build_chain {loads masters x y places} {
         $cell setPlacementStatus FIRM
         [$cell findITerm A] connect $net
         [$cell findITerm X] connect $output
-        assign_ndr -ndr clock_trunk -net [$net getName]
+        if {$trunk} { assign_ndr -ndr clock_trunk -net [$net getName] }
         set net $output
         incr ::delays
     }
@@ -250,6 +250,8 @@ close $channel
 # chains below set their own groups the rest of the way.
 lassign [latency_range [clock_sinks [[$block findBTerm clk_core] getNet]]] low high
 set middle [expr {($low + $high) / 2.0}]
+set tree_top $high
+if {$high - $low > $balance_tree_window} { set middle [expr {$high - $balance_tree_window / 2.0}] }
 set plans {}
 foreach gate $gates {
     if {[upper_gate $gate] ne ""} continue
@@ -315,6 +317,84 @@ dict for {name plan} $plans {
     build_chain $loads $masters $x $y $places
 }
 close $channel
+# ungated branches
+# The routed ungated tree spreads wider than the estimates that built it (2.43 to 2.85 ns in run
+# lanes_m1). A branch whose registers all come earlier than the window below the latest ungated
+# register gets a delay chain at its input, taken at the highest buffer whose registers then stay
+# within the window, and no later than the setup slack of the paths that they launch leaves. Branches
+# that hold a clock gate are not delayed, because the chains above set their groups.
+proc tree_loads {inst} {
+    set loads {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [net_loads [$output getNet]] { lappend loads $iterm }
+    }
+    return $loads
+}
+proc branch_summary {inst} {
+    set values {}
+    set gated 0
+    set todo [list $inst]
+    set pins {}
+    while {[llength $todo]} {
+        set todo [lassign $todo cell]
+        foreach iterm [tree_loads $cell] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            set pin "[$load getName]/[[$iterm getMTerm] getName]"
+            if {$master eq "sg13g2_slgcp_1"} {
+                set gated 1
+            } elseif {[[$load getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
+                lappend values [get_property [get_pins $pin] arrival_max_rise]
+                lappend pins $pin
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                lappend todo $load
+            }
+        }
+    }
+    if {![llength $values]} { return [list 0 0 $gated {}] }
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $gated $pins
+}
+set tree_bottom [expr {$tree_top - $balance_tree_window}]
+set tree_plans {}
+set todo {}
+foreach iterm [net_loads [[$block findBTerm clk_core] getNet]] {
+    if {[regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { lappend todo [$iterm getInst] }
+}
+while {[llength $todo]} {
+    set todo [lassign $todo inst]
+    lassign [branch_summary $inst] least most gated pins
+    if {![llength $pins] || $least >= $tree_bottom} continue
+    set need [expr {$tree_bottom + $balance_tree_aim - $least}]
+    set children {}
+    foreach iterm [tree_loads $inst] {
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} { lappend children $load }
+    }
+    if {!$gated && ($most + $need <= $tree_top || ![llength $children])} {
+        set delay [expr {min($need, $tree_top - $most)}]
+        set paths [find_timing_paths -from [get_pins $pins] -path_delay max -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} { set delay [expr {min($delay, [[lindex $paths 0] slack] * 1e9 - $balance_setup_margin)}] }
+        if {$delay >= [tcl::mathfunc::min {*}[dict values $balance_cells]] / 2.0} {
+            lappend tree_plans [list $inst $delay $least $most]
+        }
+        continue
+    }
+    lappend todo {*}$children
+}
+set channel [open $::balance_report a]
+puts $channel [format "ungated window %.3f to %.3f ns, branches delayed: %d" $tree_bottom $tree_top [llength $tree_plans]]
+foreach plan $tree_plans {
+    lassign $plan inst delay least most
+    set masters [nearest_chain $delay {}]
+    if {![llength $masters]} continue
+    puts $channel [format "branch %s %.3f to %.3f ns, %.3f ns: %s" [$inst getName] $least $most $delay $masters]
+    lassign [$inst getLocation] x y
+    set ::gate $inst
+    build_chain [list [$inst findITerm A]] $masters $x $y {} 0
+}
+close $channel
+
 global_connect
 
 # the nets whose pins changed are routed again

@@ -73,7 +73,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_ebufn_* s
 # groups for metal-only changes, derived in the Design plan, section Spare cells. Each group is one row
 # of cells named spare_<group>_<role>, with its inputs on its own two tie cells and its outputs open.
 set spare_prefix spare_
-set spare_groups 151
+set spare_groups 153
 set spare_cells {
     tie_high sg13g2_tiehi
     tie_low sg13g2_tielo
@@ -150,6 +150,10 @@ set balance_slot_cell sg13g2_fill_8
 # which is that of the repair on the routed wires. At 0.15 ns engine 0's group, with 0.162 ns of launch
 # slack, took no chain and stayed 0.1 ns ahead of every other group, which set the skew (run lanes_f3).
 set balance_setup_margin 0.10
+# the ungated registers are held within this window below the latest of them, and a delayed branch's
+# earliest register is aimed this far inside it
+set balance_tree_window 0.30
+set balance_tree_aim 0.03
 
 # repair on the routed wires
 # the last repair reads each corner's capacitance as sign-off does. Within 0.5 ns of failing, the flow
