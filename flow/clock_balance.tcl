@@ -286,7 +286,7 @@ foreach gate $gates {
 # the tree builder's cells come back from the database as dont_touch, so the chains and their loads are
 # released first
 foreach inst [$block getInsts] {
-    if {[string match clock_gate_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match clkbuf_* [$inst getName]]} {
+    if {[regexp {^(clock_gate_|clkbuf_|clk_axi_delay)} [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         $inst setDoNotTouch 0
     }
 }
@@ -394,6 +394,42 @@ foreach plan $tree_plans {
     build_chain [list [$inst findITerm A]] $masters $x $y {} 0
 }
 close $channel
+
+# clk_axi tree
+# The clk_axi pin is driven in phase with clk_core, and its tree of about 120 registers came out 0.2 ns
+# ahead of the clk_core registers (run lanes_n1). A chain at its root centres it on the same middle as
+# the gated groups, within the setup slack of the paths that its registers launch, less the margin.
+set axi_loads [lmap iterm [net_loads [[$block findBTerm clk_axi] getNet]] {
+    expr {[regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+}]
+if {[llength $axi_loads] == 1} {
+    set root [[lindex $axi_loads 0] getInst]
+    while {[string match clock_gate_delay_* [$root getName]]} {
+        set root [[lindex [net_loads [[$root findITerm X] getNet]] 0] getInst]
+    }
+    set loads [list [$root findITerm A]]
+    set chain [chain_of $loads]
+    set delay [chain_delay $chain]
+    set axi_sinks [clock_sinks [[$root findITerm X] getNet]]
+    lassign [latency_range $axi_sinks] low high
+    set paths [find_timing_paths -from [get_pins $axi_sinks] -path_delay max -group_path_count 1 -sort_by_slack]
+    set room [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 - $balance_setup_margin : 1.0}]
+    set target [expr {max(0.0, $delay + min($middle - ($low + $high) / 2.0, $room))}]
+    set anchor $root
+    if {[llength $chain]} { set anchor [lindex $chain 0] }
+    set old_places [lmap inst $chain {list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]}]
+    set masters [nearest_chain $target $old_places]
+    set channel [open $::balance_report a]
+    puts $channel [format "chain clk_axi %.3f to %.3f ns, %.3f ns: %s for %s" $low $high $target \
+        [expr {[llength $masters] ? $masters : "none"}] [expr {[llength $chain] ? [lmap inst $chain {[$inst getMaster] getName}] : "none"}]]
+    close $channel
+    if {[lsort [lmap inst $chain {[$inst getMaster] getName}]] ne [lsort $masters]} {
+        lassign [$anchor getLocation] x y
+        set places [remove_chain $chain]
+        set ::gate $root
+        build_chain [list [$root findITerm A]] $masters $x $y $places 0
+    }
+}
 
 global_connect
 

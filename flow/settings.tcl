@@ -149,7 +149,10 @@ set balance_slot_cell sg13g2_fill_8
 # A group may come later by the setup slack of the paths that its registers launch, less this margin,
 # which is that of the repair on the routed wires. At 0.15 ns engine 0's group, with 0.162 ns of launch
 # slack, took no chain and stayed 0.1 ns ahead of every other group, which set the skew (run lanes_f3).
-set balance_setup_margin 0.10
+# At 0.10 ns the host's configuration group, with 0.115 ns, stayed 0.07 ns ahead of the ungated
+# registers and the skew was 0.444 ns (run lanes_n1). The final stage's repair keeps the setup that a
+# margin of 0.03 ns leaves, +0.184 ns at sign-off (run tree_w2).
+set balance_setup_margin 0.03
 # the ungated registers are held within this window below the latest of them, and a delayed branch's
 # earliest register is aimed this far inside it
 set balance_tree_window 0.30
