@@ -5566,9 +5566,13 @@
   // so that over a round every start cycle meets every bank. Engines started together by one ENGINE_RUN write soon read in turn, one a bank cycle
   // apart, so round 1 starts them in turn and round 2 one cycle apart, and in rounds 3 and 4 one reply
   // pulse that all engines wait for starts every payload in the same cycle, so that four reads reach
-  // one bank together for every word.
-  localparam int WINDOW_FRAMES = 8;
-  localparam int WINDOW_ROUNDS = 5;
+  // one bank together for every word. Engines started together by one write with no reply pulse read
+  // as in round 1 and took no window read in the cycle before a held engine read, so that start has no
+  // round of its own. The first wrong bit came in the first frame of a round wherever the bench caught
+  // a window read taking a bank ahead of the engines, and four frames a round keep two frames running
+  // after the two that are queued before the start.
+  localparam int WINDOW_FRAMES = 4;
+  localparam int WINDOW_ROUNDS = 4;
   localparam int WINDOW_LIMIT = 30000;
   localparam int WINDOW_PULSE_PERIOD = 600;
 
@@ -5603,7 +5607,6 @@
     int meets_before;
 
     case (round)
-      0: order = '{0, 1, 2, 3};
       1: order = '{3, 1, 2, 0};
       2: order = '{2, 0, 3, 1};
       3: order = '{1, 3, 0, 2};
@@ -5613,12 +5616,11 @@
       1: what = ", engines started in turn";
       2: what = ", value field and CRC word, engines a cycle apart";
       3: what = ", payloads started together";
-      4: what = ", value field and CRC word, payloads started together";
-      default: what = "";
+      default: what = ", value field and CRC word, payloads started together";
     endcase
     what = $sformatf("payload window, round %0d%s", round, what);
     case (round)
-      0, 1: nine_program(0, m, chunks, payload_start);
+      1: nine_program(0, m, chunks, payload_start);
       3: nine_program(3, m, chunks, payload_start);
       default: nine_program(2, m, chunks, payload_start);
     endcase
@@ -5645,14 +5647,12 @@
       sending[e] = 1'b1;
       mask[e] = 1'b1;
       case (round)
-        0: group = e;
         1: group = (5 * e + 2) % 8;
         2: group = (3 * e + 1) % 8;
         default: group = (7 * e + 3) % 8;
       endcase
       for (int i = 0; i < 8; i++) begin
         case (round)
-          0: lane_of[e][i] = 8 * group + i;
           1: lane_of[e][i] = 8 * group + 7 - i;
           2: lane_of[e][i] = 8 * group + (i + 3) % 8;
           default: lane_of[e][i] = 8 * group + (5 * i + 1) % 8;
@@ -5858,8 +5858,8 @@
       fail($sformatf("payload_window needs a build at 4 engines, this one has %0d", ENGINES));
       return;
     end
-    for (int round = 0; round < WINDOW_ROUNDS; round++) begin
-      if (round > 0)
+    for (int round = 1; round <= WINDOW_ROUNDS; round++) begin
+      if (round > 1)
         reset_both();
       payload_window_round(round);
     end
@@ -5961,7 +5961,10 @@
     subject = subjects[n];
     idle_engine = idle_engines[n];
     words = n / 2 + 1;
-    groups = (words == 1) ? 150 : (words == 2) ? 110 : 80;
+    // Forty groups of one word and 32 of two or three are enough because a design that read the held
+    // frame again at each PAYLOAD first idled by group 23 in every case that it failed, at four engines
+    // and at nine.
+    groups = (words == 1) ? 40 : 32;
     filler = n % 4;
     ones = (n % 2 == 0);
     for (int k = 0; k < ENGINES; k++)
