@@ -973,3 +973,50 @@ left as they were, and release 1.8 mends them with row R6-2.
      - none
      - No fault beyond the rows above, at 4 and 9 engines.
      - * review simulation (about 2,100 random and directed streams)
+
+Release 1.9 payload read mends
+------------------------------
+
+Rows R9-1 to R9-3 come from an independent review of the payload read mends of release 1.9 (four
+words read ahead and one read of each engine at each bank above four engines, a port word written
+ahead of the reads once it has waited three cycles there, and the words of a short held frame put
+back into the read queue), made on the RTL with the requirements, the Interface specification and
+the Design plan in hand. The reviewer worked each case in simulation at the ports, at 4, 5, 8 and 9
+engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R9-1
+     - A third ``PAYLOAD`` in a row of a held frame of two to four words, queued while the words of
+       the first are still being put back, reads its words from the store, where the
+       specification said that every later ``PAYLOAD`` of such a frame finds them ready. No idle
+       cycle was seen (a first read 19 cycles before its word was needed at 9 engines, against an
+       estimated bound of 22 of 25).
+     - low
+     - None in the RTL. The Interface specification, section Payload reads, now says that such a
+       ``PAYLOAD`` reads its words from the store, as those of a longer frame do.
+     - * review simulation (three and four ``PAYLOAD`` words in a row under load at 4, 8 and 9
+         engines)
+   * - R9-2
+     - The bench's reference model takes a ``FRAME`` that executed before an engine stop as not
+       taken when the lanes have not reached its stream position, so a stop or a ``FRAME`` of no
+       words that meets queued ``PAYLOAD`` words fails correct RTL (also on release 1.8's RTL).
+     - medium (testbench)
+     - None in this release. No committed run meets the case (Known limits).
+     - * none
+   * - R9-3
+     - Frames of 1 to 5 words of random data at widths 8, 4, 2 and 1, with a ``PAYLOAD`` in the
+       cycle after the ``FRAME``, three, four and eight ``PAYLOAD`` words in a row, a ``RELEASE`` or a
+       ``FRAME`` of another frame while words are put back, eight engines started by one reply pulse
+       with payload window reads.
+     - none
+     - No fault beyond the rows above.
+     - * review simulation, and the bench runs ``payload_held_busy``, ``payload_window`` and
+         ``payload_nine``

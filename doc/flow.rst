@@ -240,11 +240,18 @@ After the detailed route the layout check's extraction (``scripts/extract_layout
 parasitics of ``5_2_detail.def``, and the clock balance stage reads every group's latency range at the
 slow corner from them, without derates, and the setup slack of the paths that each group launches,
 under the derate. It sets each chain so that its group's range is centred on the ungated registers'
-range, unless that would take more than the slack less 0.10 ns, the setup margin of the repair on the
-routed wires (``5_3_balance.txt``). A chain of up to three cells is chosen from ``sg13g2_buf_1``,
+range, unless that would take more than the slack less 0.03 ns, which the repair on the routed wires
+recovers (``5_3_balance.txt``). The ungated tree itself comes out of the route wider than the tree
+builder's estimate (0.42 ns against 0.21 ns in run ``lanes_m1``), so an ungated branch whose registers
+all lie more than 0.30 ns below the latest ungated register gets a chain at the input of its highest
+buffer whose registers then stay within that window, and the gated groups are then centred on the
+window. The ``clk_axi`` tree, which the clock tree stage aligns with the bridge registers on placement
+estimates, came out 0.2 ns ahead of the ``clk_core`` registers after the route (run ``lanes_n1``), and
+gets a chain at its root that centres it in the same way. A chain of up to three cells is chosen from ``sg13g2_buf_1``,
 ``sg13g2_buf_2`` and ``sg13g2_buf_4``, with their delays in place at the slow corner. A new cell takes the place of an old chain cell, of one of the fill cells
 left for it, or of a decap cell within 4 um of its gate, so no other cell moves, and a removed cell
-leaves fill cells behind. Only the chains' nets are routed again, with the ``clock_trunk`` rule. A
+leaves fill cells behind. Only the chains' nets are routed again, those before the gates with the
+``clock_trunk`` rule. A
 second pass on the result, with its own extraction, corrects the delays that the first estimated
 (``5_4_balance.txt``).
 

@@ -342,7 +342,7 @@ block's sign-off timed it.
 Metal-only changes
 ------------------
 
-The block carries 150 groups of spare cells for a fix after tape-out that changes only the metal
+The block carries 153 groups of spare cells for a fix after tape-out that changes only the metal
 masks. A metal-only change may alter Metal1 to TopMetal2 and every via layer between them. The base
 layers, which it must leave alone, are all others: the wells, Activ, GatPoly, the implants,
 ThickGateOx, SalBlock, Cont and the SRAM macros' layers (Design plan, section Spare cells).

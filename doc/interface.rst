@@ -520,9 +520,11 @@ Payload reads
 
    For a frame of ``D`` words or fewer whose words are all in the read queue, and nothing
    else, the words are made ready again without a read: each word that the ``PAYLOAD`` sends
-   is put back at the tail of the queue as it leaves the head. Every ``PAYLOAD`` of such a
-   frame after the first therefore follows the bits before it with no idle cycle, whatever
-   the other engines read. Otherwise the words are read from the store again. The first
+   is put back at the tail of the queue as it leaves the head. The next ``PAYLOAD`` of such a
+   frame therefore follows the bits before it with no idle cycle, whatever the other engines
+   read. A ``PAYLOAD`` that is queued while the words are still being put back, such as the
+   third of three in a row, reads its words from the store again, as do those of a longer
+   frame. The first
    words of the first ``PAYLOAD`` of a frame are read after the take, and those of a later one
    once the last ``D`` words of the ``PAYLOAD`` before it have begun to be sent, because the
    queue has no room before. A read takes about nine cycles from there when the banks are

@@ -1251,8 +1251,8 @@ that unit has the most registers. The engines get 27 groups each at a pitch of 1
 host 13 at 228 um, the header queue 10, the payload store 7 and each crossbar 1. The reach caps a
 pitch at 250 um. Registers that sit among another unit's bins can still be out of reach, so a second
 grid over the whole core, at a quarter of that pitch, adds groups where they bring the most such
-registers within reach. In release 1.8 this brings 708 registers within reach with 11 groups, for 151
-groups, 1,359 cells and 20,000 um2 (1.08% of the logic area). A register that no point of that grid
+registers within reach. In release 1.9 this brings 469 registers within reach with 13 groups, for 153
+groups, 1,377 cells and about 20,300 um2 (1.08% of the logic area). A register that no point of that grid
 with room for a group reaches, such as one between the macro rows, also offers the nearest place on a
 row piece that holds a group. The flow stops if the grids give
 another count than the plan's, so that a changed netlist revises the plan with it.
