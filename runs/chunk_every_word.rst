@@ -83,3 +83,17 @@ Misses and what was not run
 * The rest of sign-off, equivalence, mutants and coverage were not run on this design, and its
   refit in the cycle after a width change has no bench case where the write meets a chunk with
   CRC bits.
+
+Layout again
+------------
+
+The design was laid out once more as commit ``a943697`` on release 1.8's tree, with the flow of that
+day (run ``lanes_m1``), and gave the DEF of ``lanes_c1`` byte for byte and the same sign-off timing
+(run ``signoff_m1``). The layout figures check reads 78.3% standard-cell utilization after the clock
+tree and the repairs, against the placement density of 72% and release 1.8's 69.5%: the repairs add
+343,000 um2 of cells here, 3,145 more ``sg13g2_buf_1`` and 1,300 more delay cells than in release
+1.8 among them, because the engines' paths are longer in the denser placement. Its power on the
+workload is 63.79 mW (run ``queue_base``), 6.79 mW of it in the lane queues' flops. A clock gate for
+each engine's lane queues took that design's layout to a congested global route that failed (run
+``queue_g1``). The release therefore keeps the chunk logic of release 1.8 again, and commit
+``a943697`` is reverted in the commit after it.

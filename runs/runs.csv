@@ -182,3 +182,17 @@ ci_1_8b,2026-12-28,continuous integration from a clean checkout of 55d904f with 
 ci_1_8,2026-12-28,continuous integration from a clean checkout of 2280a05 with an empty home folder beside the sign-off run (every stage passed in 1310 s; DEF rebuilt byte for byte as 831b0f6d; bench-chunks and bench-reads-nine with their listed open items),,,,,,,,,release_1_8.rst
 signoff_1_8b,2026-12-28,make signoff from a clean checkout of 55d904f (DEF of lanes_k5 rebuilt byte for byte; SIGNOFF FAIL with 28 passed and the record check failed alone on synth_cells 108762 against the 104790 recorded for release 1.7; DRC 0; LVS passed; setup +0.211 ns; hold +0.044 ns; power 61.293 mW; every project check passed but the layout figures on a skew of 0.430 ns; capture-cycle equivalence proved; make exit 1),sign-off,0.211,0.000,0.044,0,0,1937095,108762,release_1_8.rst
 record_1_8b,2026-12-28,sign-off group size with --record on the synthesis of 55d904f (synth_cells 108762 written to the record),sign-off,,,,,,,108762,release_1_8.rst
+lanes_m1,2026-12-29,whole flow on a943697 (third chunk design; DEF equal to lanes_c1),flow extraction,-0.292,-16.187,0.051,0,0,2181293,124286,release_1_9.rst
+signoff_m1,2026-12-29,sign-off slack and electrical groups on lanes_m1 (setup -0.18463 ns on 46 endpoints),sign-off,-0.185,,0.062,0,0,,124286,release_1_9.rst
+tree_b1,2026-12-29,lanes_m1 from the clock tree with sg13g2_buf_8 and sg13g2_buf_16 above the leaves (ungated spread 0.31 ns; all clock pins 0.556 ns),flow extraction,,,,0,,,124286,release_1_9.rst
+tree_w1,2026-12-29,lanes_m1 with the ungated window of the clock balance (ungated 0.295 ns before the final stage; all clock pins 0.484 ns),flow extraction,-0.174,-10.483,0.055,0,,,124286,release_1_9.rst
+lanes_n1,2026-12-29,whole flow on release 1.9's netlist with 153 spare groups and the ungated window (floorplan 68.0%; skew 0.444 ns clk_core and 0.497 ns both clocks),flow extraction,0.074,0.000,0.074,0,0,1938766,110141,release_1_9.rst
+signoff_n1,2026-12-29,sign-off slack electrical and power on lanes_n1 (power 60.851 mW; clock trunk check failed on clock_gate_trunk_0),sign-off,0.142,,0.089,0,0,,110141,release_1_9.rst
+gate_n1,2026-12-29,lanes_n1 netlist with the lane queue clock gates (skew 0.439 ns),flow extraction,-0.097,-0.806,0.056,0,0,,108701,release_1_9.rst
+tree_w2,2026-12-29,lanes_n1 from the clock balance with a launch slack margin of 0.03 ns (signoff_w2: setup +0.184 ns hold +0.066 ns),flow extraction,0.103,0.000,0.073,0,0,,110141,release_1_9.rst
+tree_w3,2026-12-29,tree_w2 with a chain at the clk_axi root (signoff_w3: setup +0.207 ns hold +0.064 ns; skew 0.390 ns both clocks; clock transition 0.327 ns; clock trunk check failed on one join),flow extraction,0.095,0.000,0.071,0,0,1951148,110141,release_1_9.rst
+tree_w4,2026-12-29,tree_w3 with the trunk rule on clock nets over the slew aim (final stage stopped at extraction on metal that reached no pin),final stage (stopped),,,,,,,110141,release_1_9.rst
+trunk_t1,2026-12-29,trunk repair on the layout of tree_w3 with 8 and 16 um of wire taken out around a piece left by the round before (the same jog came back),detailed route,,,,,,,110141,release_1_9.rst
+record_1_9,2026-12-29,sign-off groups that write the record with --record on the layout of tree_w3 (power 60.981 mW; synth_cells 110131),sign-off,0.207,0.000,0.064,0,,1951100,110131,release_1_9.rst
+queue_base,2026-12-29,whole flow at four threads on a943697 (DEF equal byte for byte to the eight-thread build; sign-off power alone 63.79 mW),clock tree repair estimate,0.002,0.000,0.150,3172 gcell edges over capacity with free tracks,,,124286,release_1_9.rst
+queue_g1,2026-12-29,global route (failed on congestion) with the lane queue clock gates,clock tree repair estimate,-0.421,-27.752,0.146,failed on congestion up to 145% near (1728 1094) um,,,124045,release_1_9.rst

@@ -15,14 +15,80 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.8 layout (run `lanes_k5`). Cells of engines 0 to 3 are green, yellow, cyan and
+The picture shows the release 1.9 layout (run `tree_w3`). Cells of engines 0 to 3 are green, yellow, cyan and
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
-drives only output ports are black, and the `clk_core` trunk is white. Each of the 151 spare cell groups
+drives only output ports are black, and the `clk_core` trunk is white. Each of the 153 spare cell groups
 is an orange square.
 
-**Release 1.8.** Release 1.8 mends three faults of the RTL, on a layout built anew by the whole flow in
+**Release 1.9.** Release 1.9 mends two faults of the payload reads, on a layout built anew by the
+whole flow in the same outline, pins and pin order, with the routed clock balanced anew
+(`runs/release_1_9.rst`). At 9 engines with eight engines sending at full load no payload word comes
+late inside a payload any more: above four engines the read queue holds four words, the payload store
+keeps one read of each engine at each bank, reads beyond two ahead are paced to one in four cycles,
+and a descriptor port word that has waited three cycles is written ahead of the reads
+(`payload_nine`, now in `make bench-nine`). A held frame of up to `D` words sent by `PAYLOAD` words in
+a row puts its words back into the read queue as they are sent, so the next `PAYLOAD` needs no read
+and follows with no idle cycle while other engines read the same banks, at four and nine engines
+(`payload_held_busy`). Four engines keep the store of release 1.8. The clock balance on the routed
+wires now also delays the early branches of the ungated tree into a window of 0.30 ns, spends launch
+slack down to 0.03 ns, and puts a chain at the root of the `clk_axi` tree, so the skew over both
+clocks is 0.390 ns (release 1.8: 0.430 ns on `clk_core` alone). A stream word shorter than `W` bits
+that begins and ends inside one chunk still ends the chunk: the third design of the chunk over every
+queued word, laid out again (run `lanes_m1`), holds 78.3% standard-cell utilization after the
+repairs against the placement density of 72%, misses setup by 0.185 ns and draws 63.79 mW, so it does
+not fit the fixed outline and stays in the history (`runs/chunk_every_word.rst`), listed as
+`bench_chunks`. `make signoff` from a clean checkout of `3572810` (run `signoff_1_9`) rebuilt the layout of run `tree_w3` byte for byte and gave SIGNOFF PASS with 30 checks passed, the record check among them, DRC 0 and LVS passed, setup +0.207 ns and hold +0.064 ns, power 60.98 mW and a skew of 0.382 ns by sign-off's own count. The clock trunk check fails on one join of `clock_gate_trunk_0`,
+and the worst clock transition is 0.327 ns against 0.32 ns (Known limits), so with the lane bit
+stream missed where a short word lies inside a chunk and the starting utilization of 68.0% against
+the specification's 62%, the requirements' end is not reached.
+
+## Targets and results (release 1.9)
+
+Figures are from run `signoff_1_9`, `make signoff` from a clean checkout of commit `3572810` on the
+layout that it rebuilt, the DEF of run `tree_w3` byte for byte, and from the project's checks in the
+same run, unless the row names another run. The later commits change documents, records and the
+layout picture only.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 60.98 (typical corner); release 1.8: 61.29 | signoff_1_9 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.207, `_typ_1p20V_25C_ns` +1.797, `_fast_1p32V_m40C_ns` +2.575 | signoff_1_9 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.182, `_typ_1p20V_25C_ns` +0.137, `_fast_1p32V_m40C_ns` +0.064 | signoff_1_9 |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_9 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.865; `hold_slack_shift_fast_1p32V_m40C_ns` +0.064; every chain shifts as the scan chain definition gives | signoff_1_9, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_9 (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_9 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`) | signoff_1_9 (goals) |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_9 (goals) |
+| Lane bit stream | one bit per cycle on each lane | **missed** where a stream word shorter than `W` begins and ends inside one chunk (`short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing`, `chunk_short` and three cases of `drive_chunk` fail in `make bench-chunks`); met at 9 engines with eight engines at full load, also with payload window reads (`payload_nine`), for a held frame sent by `PAYLOAD` words in a row while other engines read the same banks (`payload_held_busy`), at four engines at full load with payload window reads (`payload_window`), and by the runs of earlier releases; a `DRIVE` takes a cycle of its own | `make bench-chunks`, `make bench-nine`, signoff_1_9 (bench) |
+| Configuration writes | in use within three cycles of the write | `CRC_POLY` and `CRC_WIDTH` from the first engine edge after the write (`crc_write`, `crc_width_change`) | signoff_1_9 (bench) |
+| Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_9 |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_9 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner, as in releases 1.3 to 1.7 | 0.327 ns slow, within 0.4 ns but **over 0.32 ns** (release 1.8: 0.379 ns) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | **missed** on one join of `clock_gate_trunk_0`: two Metal5 pieces 0.20 um wide and one 0.26 um from `VDD` beside a grid via pad (Known limits) | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns | 0.390 ns over both clocks by the layout figures check (`clk_core` insertion 1.939 to 2.329 ns, `clk_axi` 2.017 to 2.039 ns); sign-off's `clock_skew_ns` 0.382; release 1.8: 0.430 ns on `clk_core` | layout figures check, signoff_1_9 |
+| Clock gating | one gate per engine | 4 engine gates and 15 more, every gate's edges as its rule gives | clock gating check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 153 groups of 9 cells (1,377 cells), 2,448 inputs tied, 1,224 outputs open, largest distance 239 um against 300 um | spare cell check |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_9 (goals) |
+| Starting utilization | 62% | **missed**: 68.0% at the floorplan (listed as `floorplan_utilization`); standard cells over the area left by the macros 60.7% synthesized and 70.0% after the tree and repairs, within the placement density of 72% | floorplan and layout figures checks |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_9, layout figures check |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.174% (2.08 mV) | signoff_1_9 |
+| Size | about 108,000 placed cells | 138,460 placed cells, of them 1,377 spare cells, 103,577 logic cells in sign-off's count, 10 SRAMs (Known limits) | signoff_1_9 |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_9 |
+| Router | no violation, no unrouted net | 0 violations, every net routed (routing check passed) | signoff_1_9, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off's equivalence check, 6 of 6 items) | signoff_1_9 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists, `payload_held_busy` and `payload_window` among them; every run passes with the RTL assertions on, and ten runs at 9 engines (`make bench-nine`), `payload_nine` and `payload_held_busy` among them; the seven runs of the chunk over every queued word (`make bench-chunks`) fail, listed | signoff_1_9, assertion check |
+| Coverage | 90% of lines and branches | 99.34% of lines, 98.77% of branches | signoff_1_9 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 26 of 30 (87%), control 20 of 20 (100%); the four survivors are listed in Known limits | signoff_1_9 |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | not run from a clean checkout of this release; CI of release 1.8 (`2280a05`, run `ci_1_8`) passed in 1,310 s | ci_1_8 |
+
+## Earlier releases
+
+### Release 1.8
+
+Release 1.8 mends three faults of the RTL, on a layout built anew by the whole flow in
 the same outline, pins and pin order (`runs/release_1_8.rst`). Lowering `LINE.width` while bits are
 queued no longer loses bits, since a chunk formed at the old width is dealt over as many cycles as the
 new width needs (`width_lower`). A `CRC_WIDTH` change keeps the low bits of the CRC at the new width, for
@@ -46,7 +112,6 @@ worst clock transition is 0.379 ns, so the requirements' end is not reached, wit
 missed where a short word lies inside a chunk and at 9 engines, and the starting utilization of 67.7%
 missing the specification's 62%.
 
-## Targets and results (release 1.8)
 
 Figures are from run `signoff_1_8b`, `make signoff` from a clean checkout of commit `55d904f` on the
 layout that it rebuilt, the DEF of run `lanes_k5` byte for byte, and from the project's checks in the
@@ -87,8 +152,6 @@ none of them the build.
 | Coverage | 90% of lines and branches | 99.34% of lines, 98.63% of branches | signoff_1_8b |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), control 20 of 20 (100%); the survivors are answered or listed (Known limits) | signoff_1_8b |
 | Continuous integration | about 30 minutes, at most the machine's 15 threads at once | 1,310 s, 22 minutes, from a clean checkout of `2280a05` with an empty home folder, beside the sign-off run; the DEF of `lanes_k5` (MD5 `831b0f6d`) rebuilt byte for byte | ci_1_8 |
-
-## Earlier releases
 
 ### Release 1.7
 
@@ -422,45 +485,65 @@ figures, from run `signoff_1_1`:
   `lanes_i1` and `lanes_b11`, `runs/release_1_6.rst`), the second, with short words packed at arrival
   (commits `11a9ce1` to `7e84654`), did not legalize in the placement at 71.2% (runs `chunk_s1` and
   `lanes_e1`, `runs/chunk_packing.rst`), and the third, which gathers the buffered words at departure
-  (commits `017af3a` to `64c9040`), meets the clock in synthesis and routes with no violation at 71.5%,
-  but misses setup by 0.185 ns and the power goal by 2.29 mW at sign-off and grows each engine by about 40,000 um2 against release 1.8
-  (runs `chunk_w1`, `lanes_c1` and `signoff_c1`, `runs/chunk_every_word.rst`). The die is at the
-  specification's die area goal, which fixes the outline of the RTL freeze.
+  (commits `017af3a` to `64c9040`, again as `a943697`), meets the clock in synthesis and routes with no
+  violation at 71.5%, but misses setup by 0.185 ns at sign-off, draws 63.79 mW against the goal of
+  61.5 mW, grows each engine by about 40,000 um2 against release 1.8, and after the repairs holds 78.3%
+  standard-cell utilization against the placement density of 72% (runs `chunk_w1`, `lanes_c1`,
+  `signoff_c1`, `lanes_m1`, `signoff_m1` and `queue_base`, `runs/chunk_every_word.rst`,
+  `runs/release_1_9.rst`). The die is at the specification's die area goal, which fixes the outline of
+  the RTL freeze.
 - At four engines the read queue holds two payload words, and a read reaches it up to 15 cycles after
-  its issue against the 16 that two words last on eight lanes. An AXI4-Lite payload read at the same bank
-  adds a cycle to that bound, which by arithmetic can make a word one cycle late; no run covers it. Above
-  four engines the queue holds four words, the payload store keeps one read of each engine at each bank,
-  and `payload_nine` passes in `make bench-nine`. That design runs only in the bench and in synthesis,
-  not in a layout.
+  its issue against the 16 that two words last on eight lanes. An AXI4-Lite payload window read can take
+  a bank in the cycle before an engine read is held there, and by arithmetic a word can then come one
+  cycle late where every engine's reads use the whole bound one after another from one window read to
+  the next (Design plan, section Units and pipeline). `payload_window` met such window reads 69 times
+  with no late word, and it fails on a store that serves window reads first, but no run has produced
+  that alignment. Serving no window read at a bank while an engine asks there would close it, at 1,231
+  more synthesized cells, and is not made. Capture writes come first at a bank and are outside the read
+  bounds; no run combines heavy capture with full-load sending. The store of five engines and more runs
+  only in the bench and in synthesis, not in a layout.
+- A third `PAYLOAD` in a row of a held frame of up to `D` words, queued while the words of the first are
+  still being put back, reads its words from the store (design review, row R9-1). No idle cycle was seen
+  under load at 4, 8 and 9 engines, but no run lines eight readers up at its bank.
 - The `payload_nine` run's descriptor source lets the port hold a payload word for up to 24 cycles, where
   the other runs allow 8, because reads come first at a bank.
-- Setup at the slow corner has 211 ps to spare at sign-off and hold at the fast corner 44 ps (run `signoff_1_8`); the flow's own extraction reads +0.089 ns and +0.052 ns (run `lanes_k5`).
-- The trunk repair routes its joins on Metal4 and Metal5 only through the layer hold of its layout tool
-  hook; without it the router joined both pins along Metal3 again (run `trunk_p6`, clock trunk repair
-  record). It has been run on the netlists of releases 1.6 and 1.8. Two tree buffers, `clkbuf_6_8_0_clk_core`
-  and `clkbuf_6_9_0_clk_core`, reach 0.31 ns at the slow corner in the flow's report, against the
-  flow's own aim of 0.30 ns and within the 0.32 ns of the clock transition target (0.307 ns by the
-  clock transition check).
-- The clock skew is 0.430 ns over every `clk_core` pin by the layout figures check, against 0.40 ns, and
-  sign-off's `clock_skew_ns` is 0.446 ns (release 1.7: 0.268 and 0.313 ns), so the skew target is missed.
-  Before the clock balance the ungated registers already span 2.047 to 2.457 ns, where the tree builder
-  estimated 131 ps and 77 ps more from routing; the earliest are the reply crossbar's engine registers,
-  and the latest the payload store's data registers behind the chains that the balance put before its
-  gates. The cause of the routed spread was not found. The worst clock transition is 0.379 ns at the slow
-  corner, within 0.4 ns but over the 0.32 ns of releases 1.3 to 1.7.
-- The starting utilization is 67.7% at the floorplan against the specification's 62% (listed as
+- Setup at the slow corner has 207 ps to spare at sign-off and hold at the fast corner 64 ps (run `signoff_1_9`); the flow's own extraction reads +0.095 ns and +0.071 ns (run `tree_w3`).
+- The clock trunk check fails on one join of `clock_gate_trunk_0`: a horizontal Metal5 piece at the
+  height of a row meets the Metal5 pad of a grid via stack at (1758.2, 1088.3) to (1762.2, 1089.0) um and
+  jogs round it 0.20 um wide, 0.26 um from `VDD` (runs `lanes_n1` and `tree_w3`). The trunk repair takes
+  the piece out and the router brings the same jog back in each of its three rounds, also with 8 and
+  16 um of wire around it taken out (run `trunk_t1`). The trunk repair routes its joins on Metal4 and
+  Metal5 only through the layer hold of its layout tool hook; without it the router joined both pins
+  along Metal3 again (run `trunk_p6`, clock trunk repair record).
+- The worst clock transition is 0.327 ns at the slow corner, at `clkbuf_4_0__f__000583_/A` behind the
+  payload buffer gate, within 0.4 ns but over the 0.32 ns of releases 1.3 to 1.7 (release 1.8: 0.379 ns).
+  The trunk rule on that net, routed again, left metal that reached no pin (run `tree_w4`).
+- The clock skew of 0.390 ns over both clocks leaves 10 ps against 0.40 ns. The routed ungated tree
+  spreads about twice as wide as the tree builder's estimate, which the clock balance corrects with
+  chains on the routed wires only within the launch slack of each group's paths (`runs/release_1_9.rst`).
+- The starting utilization is 68.0% at the floorplan against the specification's 62% (listed as
   `floorplan_utilization`). The outline was derived at 62% from release 1.2's netlist, the engines have
   grown since release 1.5, and the die is at the specification's die area goal.
-- The power goal is met by 0.21 mW (61.29 mW against 61.5), 1.45 mW above release 1.7; the clock network draws 15.6 mW (15.1 mW in release 1.7). The 32-bit lane queues add 1,152 flops that load on few cycles but whose clock pins toggle in every cycle while an engine runs; a clock gate for each engine's lane queues, with the explicit gates of the Design plan, section Power and clock gating, would take most of it back, and is not made.
+- The power goal is met by 0.52 mW (60.98 mW against 61.5); the clock network draws 15.1 mW. The
+  32-bit lane queues keep flops that load on few cycles on the engine clocks. A clock gate for each
+  engine's lane queues, tried on the third chunk design, where those flops drew 6.79 mW, passed every
+  check on the RTL, but its layouts stopped at the global route on that design (run `queue_g1`) and
+  left setup at -0.097 ns and a skew of 0.439 ns in the flow on this release's netlist (run `gate_n1`),
+  so it is not made.
 - A lane that is ahead waits for a stuffed lane once that lane holds more than 30 line bits. A lane of
   only ones falls one bit behind in six, so in a long stream the other lanes wait from about 150 data
   bits a lane on (Interface specification, section Bit stream and line codes). A deeper queue only moves
   that point.
-- A `PAYLOAD` right after its `FRAME`, or right after the `PAYLOAD` before it of a frame of three words or
-  more, waits for its first word to be read, about nine cycles when the banks are free. A frame of one
-  word is read again in the cycle of its `PAYLOAD`, and at eight lanes the read at free banks takes as
-  long as the word lasts, so a read of another engine ahead of it at the same bank leaves the lanes idle
-  between two sendings; no run covers that case.
+- A `PAYLOAD` right after its `FRAME`, or right after the `PAYLOAD` before it of a frame of more than
+  `D` words, waits for its first word to be read, about nine cycles when the banks are free.
+- The bench's reference model takes a `FRAME` that executed before an engine stop as not taken when the
+  lanes have not reached it, so a stop or a `FRAME` of no words that meets queued `PAYLOAD` words would
+  fail correct RTL; no committed run meets that case (design review, row R9-2).
+- `make register-loads` fails on this release's RTL: the registers that the payload store and the field
+  expander keep inside generate blocks are outside their modules' scope, where its binds look, so the
+  simulation does not compile. CI was not run from a clean checkout of this release.
+- The bench runs take 50 to 72 s in all in sign-off's simulator against the 40 s that it advises,
+  which lengthens its netlist and mutant runs.
 - A `DRIVE` takes a cycle of its own, in which no lane has a bit (design review, row R6-3).
 - `width_lower` turns the bench's lane model off for its engine, which cannot follow a width change in
   the middle of the stream, and checks the count of bits, the full lanes before the write and the new
@@ -471,25 +554,25 @@ figures, from run `signoff_1_1`:
 - The lane model of the bench judges a stop while the sequencer is ahead of the lanes across a `FRAME`
   by lane 0's position and would fail correct RTL there; no committed run meets that case (design
   review, row R6-7).
-- The placed design has 136,627 cells, of them 1,359 spare cells (102,359 logic cells in sign-off's count), against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
+- The placed design has 138,460 cells, of them 1,377 spare cells (103,577 logic cells in sign-off's count), against the planned 108,000, since the block stays at 4 engines, the fewest that the requirements accept.
 - `clear_sweep` places the loss exactly in the clear's cycle only in its build with `BENCH_PROBES`,
   which reaches inside the block and which sign-off's bench does not compile. From the ports alone a
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Three mutants survive in sign-off's count (run `signoff_1_8b`), and none in the control draw. The
-  register decode constant (survivor 20, survivor 19 of release 1.7) changes no output, which the
-  project's proof shows (`make prove-mutant`). Engine 3's clock gate held open (survivor 12) changes no
-  port, since every register keeps its own load condition, and the clock gating check fails on it
-  (`clock_gating_bad`). Survivor 18 inverts bit 17 of the upper copy of the value in engine 1's receive
-  CRC refit, which a refit from 12 to 32 bits shows; it survived because `crc_width_change` changed the
-  receive width on engine 0 alone. The run now has a case on engine 1, from 12 to 32 bits, which fails on
-  a copy of the CRC unit with that change in engine 1 alone and passes on the RTL; sign-off's mutant draw
-  has not been run with it. The
-  proof of release 1.7's control survivor 91 (engine 3's `grant_taken` held at 0 in the select of the
-  response monitor's second capture slot) still passes (`make prove-mutant`, run `ci_1_8`); it
-  compares `capture_data` only while `capture_valid` is set, a condition that rests on the payload
-  store's grant logic, which the proof does not include.
+- Four mutants survive in sign-off's count (run `signoff_1_9`). The register decode constant
+  (survivor 21, survivor 20 of release 1.8) changes no output, which the project's proof shows
+  (`make prove-mutant`). Engine 3's clock gate held open (survivor 12) changes no port, since every
+  register keeps its own load condition, and the clock gating check fails on it (`clock_gating_bad`).
+  Engine 0's microcode SRAM read enable held at 1 (survivor 16) is new in this draw; the sequencer takes
+  only the words that it asks for, so the extra reads are expected to change no port, which is not
+  proved. Survivor 18 inverts bit 17 of the upper copy of the value in engine 1's receive CRC refit and
+  survives again, although `crc_width_change` has a case on engine 1 from 12 to 32 bits that fails on
+  an RTL copy with that bit inverted in engine 1 alone; why sign-off's mutant of the netlist escapes
+  that case was not found. The proof of release 1.7's control survivor 91 (engine 3's `grant_taken`
+  held at 0 in the select of the response monitor's second capture slot) compares `capture_data` only
+  while `capture_valid` is set, a condition that rests on the payload store's grant logic, which the
+  proof does not include.
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
@@ -509,7 +592,7 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.8; `make signoff` and CI do not call them. The stage
+- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.9; `make signoff` and CI do not call them. The stage
   that places new cells stops with an error on an added register. The metal-only stage (ECO 2 document,
   section Metal-only stage) maps by distance and by the release's slack, not by timing the patch in
   place, and it routes a release net that the patch reads again whole, not as a branch.
@@ -536,7 +619,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check, without the list of open items and on its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines, those of the chunk over every word and the run of the payload reads at 9 engines, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
+| `make ci` | the test command of continuous integration (`scripts/ci.sh`), in two groups of lanes that run side by side, with each stage's time in `build/ci_times.txt`. First, lock, design, bench and mutants by the sign-off command beside synthesis at 4, 8 and 9 engines and the flow to a routed GDS. Then four lanes: the route check and the spare cell check; the equivalence check with its two bad inputs, the capture-cycle equivalence, the mutant proof with its bad input, `signoff run --early` on the placed DEF and the floorplan check, without the list of open items and on its bad input; the reset X, assertion and clock gating checks on the RTL, the bench runs at 9 engines and those of the chunk over every word, every project check on its bad input, the power report's bad inputs and the base-layer comparison's bad inputs; the hand-off views with their sanity check and its bad input, the comparison of the timing views and of the abstract with release 1.1's with their bad inputs, and the register load count with its bad inputs |
 | `make test` | lock, design, bench, coverage and mutants only |
 | `make gds` | synthesis, floorplan, power grid, placement, clock tree, decap, routing and the GDS, in `build/flow/results` |
 | `make signoff` | the flow to GDS, the sign-off run, the project's own checks and the capture-cycle equivalence |
@@ -647,7 +730,7 @@ mode and corner) take the most.
 
 ## Hand-off views
 
-`make views` writes the views of release 1.7, from one copy of the final layout, into
+`make views` writes the views of the release, from one copy of the final layout, into
 `build/flow/handoff`:
 
 | File | Contents |
