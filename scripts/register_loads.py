@@ -63,22 +63,74 @@ def assigned_names(body):
     return names
 
 
+def spans(body, pattern):
+    # each block that a pattern opens up to its begin, with the extent from that begin to its end
+    found = []
+    for opening in re.finditer(pattern, body):
+        start = opening.end() - len("begin")
+        end = block_end(body, start)
+        if end < 0:
+            return None
+        found.append((opening, start, end))
+    return found
+
+
+def generate_scopes(path, name, body):
+    # named generate blocks outside every procedure, each {name, start, end, loop, declared}
+    procedures = spans(body, r"\b(always_ff|always_comb|always_latch|always|initial|final)\b[^;]*?\bbegin\b")
+    if procedures is None:
+        fail(f"{path}: module {name}: a procedure without its end")
+    openings = r"\b(if\s*\((?:[^()]|\([^()]*\))*\)|else|for\s*\(\s*genvar\b[^)]*\))\s*begin\s*:\s*(\w+)"
+    scopes = []
+    for opening in re.finditer(openings, body):
+        if any(start <= opening.start() < end for _, start, end in procedures):
+            continue
+        start = body.find("begin", opening.start() + len(opening.group(1)))
+        end = block_end(body, start)
+        if end < 0:
+            fail(f"{path}: module {name}: generate block {opening.group(2)} without its end")
+        scopes.append({"name": opening.group(2), "start": start, "end": end,
+                       "loop": opening.group(1).startswith("for"), "declared": set()})
+    for scope in scopes:
+        text = body[scope["start"]:scope["end"]]
+        for inner in scopes:
+            if inner is not scope and scope["start"] < inner["start"] and inner["end"] <= scope["end"]:
+                text = text.replace(body[inner["start"]:inner["end"]], " ")
+        for declaration in re.finditer(r"^\s*(?:logic|reg|bit)\b([^;=]*);", text, re.M):
+            for item in declaration.group(1).split(","):
+                item = re.sub(r"\[[^\]]*\]", " ", item).split()
+                if item:
+                    scope["declared"].add(item[-1])
+    return scopes
+
+
 def register_variables(files):
+    # every register variable by module, a variable declared inside a named generate block under its
+    # scope's name (gen_block.variable), each with the generate scopes that it needs
     modules = OrderedDict()
     for path in files:
         text = strip_comments(read(path))
         for module in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
             name, body = module.group(1), module.group(2)
+            scopes = generate_scopes(path, name, body)
             variables = OrderedDict()
             for block in re.finditer(r"\balways_ff\s*@\s*\(\s*posedge\s+(\w+)\s*\)", body):
                 start = body.find("begin", block.end())
                 end = block_end(body, start)
                 if start < 0 or end < 0:
                     fail(f"{path}: module {name}: an always_ff block without its end")
+                enclosing = sorted((scope for scope in scopes if scope["start"] < start and end <= scope["end"]),
+                                   key=lambda scope: scope["start"])
                 for variable in assigned_names(body[start:end]):
-                    clock = variables.setdefault(variable, block.group(1))
+                    owners = [index for index, scope in enumerate(enclosing) if variable in scope["declared"]]
+                    chain = enclosing[:owners[-1] + 1] if owners else []
+                    if any(scope["loop"] for scope in chain):
+                        fail(f"{path}: module {name}: {variable} is declared inside the generate loop "
+                             f"{chain[-1]['name']}, whose copies the binds cannot name")
+                    scoped = ".".join([scope["name"] for scope in chain] + [variable])
+                    clock = variables.setdefault(scoped, block.group(1))
                     if clock != block.group(1):
-                        fail(f"{path}: module {name}: {variable} is assigned under {clock} and {block.group(1)}")
+                        fail(f"{path}: module {name}: {scoped} is assigned under {clock} and {block.group(1)}")
             if re.search(r"\balways_ff\s*@\s*\(\s*(?!posedge\s+\w+\s*\))", body):
                 fail(f"{path}: module {name}: an always_ff block on other than one rising edge")
             if variables:
@@ -93,6 +145,18 @@ def command_binds(arguments):
     bench = [os.path.join(tree, path) for path in design["bench"]["files"]]
     modules = register_variables(rtl)
     os.makedirs(arguments.out, exist_ok=True)
+
+    # A variable inside a conditional generate block exists only where its condition holds. The netlist,
+    # synthesized at the bench's configuration, shows which blocks are built: a scoped variable is bound
+    # only where the netlist holds its flip-flops.
+    flops = netlist_flops(arguments.netlist)
+    absent = []
+    for module, variables in modules.items():
+        for variable in [name for name in variables if "." in name]:
+            if not any(group == variable or group.endswith("." + variable) for group in flops):
+                absent.append(f"{module} {variable}")
+                del variables[variable]
+    modules = OrderedDict((module, variables) for module, variables in modules.items() if variables)
 
     # the bench's own list, with its paths made absolute
     listed = []
@@ -129,13 +193,15 @@ def command_binds(arguments):
         for module, variables in modules.items():
             for variable, clock in variables.items():
                 handle.write(f"bind {module} register_load #(.BITS($bits({variable})), .NAME(\"{variable}\")) "
-                             f"register_load_{variable} (.clk({clock}), .value({{>>{{{variable}}}}}));\n")
+                             f"register_load_{variable.replace('.', '__')} (.clk({clock}), .value({{>>{{{variable}}}}}));\n")
     with open(os.path.join(arguments.out, "register_variables.txt"), "w") as handle:
         for module, variables in modules.items():
             for variable, clock in variables.items():
                 handle.write(f"{module} {variable} {clock}\n")
     count = sum(len(variables) for variables in modules.values())
     print(f"register_loads: {count} register variables in {len(modules)} modules")
+    for entry in absent:
+        print(f"register_loads: {entry} is in a generate block that {arguments.netlist} does not build, not bound")
 
 
 def netlist_flops(path):
@@ -183,7 +249,7 @@ def command_table(arguments):
     prefix = "register_loads_top.tb.dut."
     groups = OrderedDict()
     seen = {}
-    for match in re.finditer(r"^REGISTER_LOAD (\S+) (\w+) (\d+) (\d+) (\d+) (\d+)$", log, re.M):
+    for match in re.finditer(r"^REGISTER_LOAD (\S+) ([\w.]+) (\d+) (\d+) (\d+) (\d+)$", log, re.M):
         scope, variable = match.group(1), match.group(2)
         if not scope.startswith(prefix):
             fail(f"a register monitor outside the design: {scope}")
@@ -247,6 +313,7 @@ def main():
     binds = commands.add_parser("binds")
     binds.add_argument("tree")
     binds.add_argument("out")
+    binds.add_argument("--netlist", required=True)
     table = commands.add_parser("table")
     table.add_argument("--log", required=True)
     table.add_argument("--variables", required=True)

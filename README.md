@@ -539,9 +539,7 @@ figures, from run `signoff_1_1`:
 - The bench's reference model takes a `FRAME` that executed before an engine stop as not taken when the
   lanes have not reached it, so a stop or a `FRAME` of no words that meets queued `PAYLOAD` words would
   fail correct RTL; no committed run meets that case (design review, row R9-2).
-- `make register-loads` fails on this release's RTL: the registers that the payload store and the field
-  expander keep inside generate blocks are outside their modules' scope, where its binds look, so the
-  simulation does not compile. CI was not run from a clean checkout of this release.
+- CI was not run from a clean checkout of this release.
 - The bench runs take 50 to 72 s in all in sign-off's simulator against the 40 s that it advises,
   which lengthens its netlist and mutant runs.
 - A `DRIVE` takes a cycle of its own, in which no lane has a bit (design review, row R6-3).
