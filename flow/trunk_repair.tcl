@@ -164,6 +164,67 @@ proc drop_pieces {net pieces} {
     return $dropped
 }
 
+# A narrow piece on Metal4 or Metal5 that comes back after it was routed again is a jog where a wide
+# wire changes track because another net holds the straight track, and the router squeezes the jog at
+# the default width beside a grid via pad (clock_gate_trunk_0 in run signoff_1_9, beside net13587 on
+# Metal5). The shorter wide wire along the layer's direction that meets the jog is taken out with it,
+# with the wide stubs across, and so is every other net's wire on that layer within a trunk width and
+# spacing of the jog's tracks along that wire, so that the router can take the straight track for the
+# trunk and move the other nets.
+proc jog_pieces {net box layer} {
+    set width [ord::microns_to_dbu $::trunk_width]
+    set horizontal [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
+    lassign $box bx0 by0 bx1 by1
+    set best ""
+    set across {}
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape shape_layer x0 y0 x1 y1 via
+        if {$via || $shape_layer ne $layer || min($x1 - $x0, $y1 - $y0) < $width} continue
+        if {$x0 > $bx1 || $x1 < $bx0 || $y0 > $by1 || $y1 < $by0} continue
+        if {($x1 - $x0 > $y1 - $y0) != $horizontal} {
+            lappend across [list $layer $x0 $y0 $x1 $y1]
+            continue
+        }
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $x0 $y0 $x1 $y1] }
+    }
+    if {$best eq ""} { return {} }
+    lassign $best length x0 y0 x1 y1
+    set margin [ord::microns_to_dbu [expr {$::trunk_width + $::trunk_spacing}]]
+    set wx0 [expr {min($x0, $bx0)}]
+    set wy0 [expr {min($y0, $by0)}]
+    set wx1 [expr {max($x1, $bx1)}]
+    set wy1 [expr {max($y1, $by1)}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set window [list $wx0 [expr {$wy0 - $margin}] $wx1 [expr {$wy1 + $margin}]]
+    } else {
+        set window [list [expr {$wx0 - $margin}] $wy0 [expr {$wx1 + $margin}] $wy1]
+    }
+    list [list [list $layer $x0 $y0 $x1 $y1] {*}$across] $window
+}
+
+# the wires of other nets than the trunk on a layer inside a window, by net
+proc window_pieces {layer window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set box [$wire getBBox]
+        if {[$box xMin] > $wx1 || [$box xMax] < $wx0 || [$box yMin] > $wy1 || [$box yMax] < $wy0} continue
+        foreach shape [wire_shapes $wire] {
+            lassign $shape shape_layer x0 y0 x1 y1 via
+            if {$via || $shape_layer ne $layer} continue
+            if {$x0 >= $wx1 || $x1 <= $wx0 || $y0 >= $wy1 || $y1 <= $wy0} continue
+            dict lappend found [$net getName] [list $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    return $found
+}
+
 # Trunk nets with pieces off the rule lose those pieces and are routed again from the wires that they
 # keep, held to the trunk layers but for the ways into their pins. Whole trunk nets routed again in a full
 # layout went down to Metal2 and Metal3 for hundreds of microns (runs lanes_r8 and trunk_p3), and held
@@ -171,20 +232,43 @@ proc drop_pieces {net pieces} {
 # trunk_p2).
 proc repair_trunk {report drc_report} {
     set channel [open $report w]
-    for {set round 1} {$round <= 3} {incr round} {
+    set before {}
+    for {set round 1} {$round <= 4} {incr round} {
         set pieces {}
+        set seen {}
+        set jogs {}
         foreach fault [trunk_faults] {
             lassign $fault net box layer
             if {$layer in {Metal4 Metal5} && [via_landing $net $box $layer]} continue
             dict lappend pieces [$net getName] [list $layer {*}$box]
+            set key [list [$net getName] $layer $box]
+            lappend seen $key
+            if {$layer in {Metal4 Metal5} && $key in $before} { lappend jogs [list $net $box $layer] }
             puts $channel [format "round %d: %s on %s at (%.2f, %.2f) to (%.2f, %.2f)" $round [$net getName] $layer \
                 {*}[lmap value $box {ord::dbu_to_microns $value}]]
         }
+        set before $seen
         if {![dict size $pieces]} break
         global_route -start_incremental
+        set others {}
+        foreach jog $jogs {
+            lassign $jog net box layer
+            lassign [jog_pieces $net $box $layer] wide window
+            if {$wide eq ""} continue
+            dict lappend pieces [$net getName] {*}$wide
+            puts $channel [format "round %d: jog of %s, its wire on %s at (%.2f, %.2f) to (%.2f, %.2f) taken out" $round \
+                [$net getName] $layer {*}[lmap value [lrange [lindex $wide 0] 1 end] {ord::dbu_to_microns $value}]]
+            dict for {name list} [window_pieces $layer $window] {
+                dict lappend others $name {*}$list
+            }
+        }
         set dropped 0
         dict for {name list} $pieces {
             incr dropped [drop_pieces [[ord::get_db_block] findNet $name] $list]
+        }
+        set cleared 0
+        dict for {name list} $others {
+            incr cleared [drop_pieces [[ord::get_db_block] findNet $name] $list]
         }
         set ::trunk_repair_nets [dict keys $pieces]
         if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/trunk_repair.tcl]} {
@@ -193,6 +277,9 @@ proc repair_trunk {report drc_report} {
         global_route -end_incremental
         detailed_route -output_drc $drc_report -verbose 1
         puts $channel "round $round: $dropped wire paths taken out of [dict size $pieces] nets and routed again"
+        if {[dict size $others]} {
+            puts $channel "round $round: $cleared wire paths of [dict size $others] other nets beside jogs ([join [dict keys $others] {, }]) routed again"
+        }
     }
     set left 0
     foreach fault [trunk_faults] {
