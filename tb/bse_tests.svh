@@ -563,6 +563,17 @@
                    e, c.crc_width, c.poly, c.init, c.residue, c.lanes, c.body.size(), c.good ? "good" : "bad"));
   endtask
 
+  // STATUS of a finished case: MATCH alone among the flags, and the HALT after the field of its outcome.
+  // The lanes alone can miss a wrong outcome, because idle cycles may fall inside a field, so a miss field
+  // can pass for the hit field.
+  function automatic bit [31:0] rx_crc_status(int e);
+    int halt;
+    halt = (rx_crc_cases[e].good ? rx_crc_cases[e].hit_target : rx_crc_cases[e].miss_target) + 1;
+    return 32'h0001_0000 | 32'(halt);
+  endfunction
+
+  localparam bit [31:0] RX_CRC_STATUS_MASK = 32'h0001_F0FF;
+
   task automatic test_rx_crc();
     longint marker[ENGINES];
     longint started;
@@ -605,7 +616,7 @@
       tick(10);
       for (int e = 0; e < engines_used; e++) begin
         check_status(e, "after the receive CRC");
-        reg_check(engine_reg(e, R_STATUS), 32'h0001_0000, 32'h0001_F000, "flags after the receive CRC");
+        reg_check(engine_reg(e, R_STATUS), rx_crc_status(e), RX_CRC_STATUS_MASK, "flags and HALT after the receive CRC");
       end
       set_run(16'h0);
       tick(10);
@@ -6562,7 +6573,7 @@
     wait_lanes_done(8'(1 << e), 4000, what);
     tick(10);
     check_status(e, {what, ", after the reply"});
-    reg_check(engine_reg(e, R_STATUS), 32'h0001_0000, 32'h0001_F000, {what, ", flags after the reply"});
+    reg_check(engine_reg(e, R_STATUS), rx_crc_status(e), RX_CRC_STATUS_MASK, {what, ", flags and HALT after the reply"});
     note($sformatf("%s: write launched in cycle %0d, body from cycle %0d, CRC %08h, residue %08h", what, launch,
                    last + 1, crc, c.residue));
     set_run(8'h00);
