@@ -32,11 +32,14 @@ changed=rtl/$changed
 echo "changed line: $(diff "$original" "$out/$changed" | grep '^>' | sed 's/^> *//')"
 
 # the netlist change that the source change stands for
-# A mutant inverts one bit of a constant (bit) or ties a pin to a constant (stuck). A module with
-# submodules names their files (files). An observation patch in the case folder (observe), applied to
-# both copies, masks an output at the times when the module's users do not read it.
-export MUTANT_STUCK="" MUTANT_FILES=""
+# A mutant inverts one bit of a constant (bit) or ties a pin to a constant (stuck), at a cell of the
+# given width or at an SRAM instance, which has no width. A module with submodules names their files
+# (files), and one with SRAMs their masters (models), whose kit models join the proof. An observation
+# patch in the case folder (observe), applied to both copies, masks an output at the times when the
+# module's users do not read it.
+export MUTANT_STUCK="" MUTANT_FILES="" MUTANT_MODELS="" MUTANT_CELL_WIDTH=""
 observe=""
+masters=""
 while read -r key value; do
     case $key in
         cell_type) export MUTANT_CELL_TYPE=$value ;;
@@ -46,12 +49,13 @@ while read -r key value; do
         bit) export MUTANT_BIT=$value ;;
         stuck) export MUTANT_STUCK=$value ;;
         files) MUTANT_FILES=$value ;;
+        models) masters=$value ;;
         observe) observe=$case_folder/$value ;;
         ''|'#'*) ;;
         *) fail "$case_folder/mutant.txt: unknown key $key" ;;
     esac
 done < "$case_folder/mutant.txt"
-for name in MUTANT_CELL_TYPE MUTANT_CELL_SRC MUTANT_CELL_WIDTH MUTANT_PORT; do
+for name in MUTANT_CELL_TYPE MUTANT_CELL_SRC MUTANT_PORT; do
     [ -n "${!name:-}" ] || fail "$case_folder/mutant.txt names no ${name#MUTANT_}"
 done
 [ -n "${MUTANT_BIT:-}" ] || [ -n "$MUTANT_STUCK" ] || fail "$case_folder/mutant.txt names neither a bit nor a stuck value"
@@ -61,7 +65,7 @@ if [ -n "$observe" ]; then
     patch -s -d "$out/original" -p1 < "$observe" || fail "the observation does not apply to the RTL"
     patch -s -d "$out" -p1 < "$observe" || fail "the observation does not apply to the changed RTL"
     original=$out/original/$changed
-    echo "observed: $(diff "$source_rtl/$(basename "$changed")" "$original" | grep '^>' | sed 's/^> *//')"
+    echo "observed: $(diff "$source_rtl/$(basename "$changed")" "$original" | grep '^>' | sed 's/^> *//' | paste -sd ' ')"
 fi
 files=""
 for file in $MUTANT_FILES; do
@@ -69,6 +73,17 @@ for file in $MUTANT_FILES; do
     files="$files $source_rtl/$file"
 done
 export MUTANT_FILES=${files# }
+sram_folder=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=""
+for master in $masters; do
+    ports=${master#RM_IHPSG13_}
+    core=$(ls "$sram_folder/RM_IHPSG13_${ports%%_*}"_core_behavioral_bm_bist*.v 2>/dev/null | head -1)
+    [ -r "$sram_folder/$master.v" ] || fail "the SRAM model $sram_folder/$master.v is missing"
+    [ -n "$core" ] || fail "the SRAM core model of $master is missing"
+    [[ " $models " == *" $core "* ]] || models="$models $core"
+    models="$models $sram_folder/$master.v"
+done
+export MUTANT_MODELS=${models# }
 export MUTANT_OUT=$out MUTANT_ORIGINAL=$original MUTANT_SOURCE=$out/$changed
 export MUTANT_MODULE=$(basename "$changed" .sv)
 

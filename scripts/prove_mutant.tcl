@@ -3,13 +3,27 @@ set module $::env(MUTANT_MODULE)
 set engines $::env(ENGINES)
 
 set extra_files $::env(MUTANT_FILES)
+set models $::env(MUTANT_MODELS)
 
-proc read_module {file} {
-  global module engines extra_files
+# The kit's SRAM models are read first, in their functional form without timing checks, because the
+# SystemVerilog reader keeps a cell-defined module as an empty box.
+proc read_sources {file} {
+  global module engines extra_files models
   yosys design -reset
+  if {$models ne ""} {
+    yosys read_verilog -D FUNCTIONAL {*}$models
+  }
   yosys read_slang --top $module -G ENGINES=$engines --ignore-assertions {*}$extra_files $file scripts/prove_mutant_clock_gate.sv
   yosys hierarchy -top $module
   yosys proc
+}
+
+proc read_module {file} {
+  read_sources $file
+  finish_module
+}
+
+proc finish_module {} {
   yosys flatten
   # the open gate leaves scan_en unread
   yosys delete -input w:scan_en
@@ -22,12 +36,20 @@ proc read_module {file} {
 
 # the mutant as the netlist gives it: one bit of a constant at one pin of one cell inverted, or one pin
 # tied to a constant
-read_module $::env(MUTANT_ORIGINAL)
-yosys wreduce
-yosys opt_clean
+# An SRAM instance is changed before it is flattened, at its own pin.
 set cell_type $::env(MUTANT_CELL_TYPE)
+set cell_width $::env(MUTANT_CELL_WIDTH)
+if {$cell_width eq ""} {
+  read_sources $::env(MUTANT_ORIGINAL)
+  set selection "t:$cell_type"
+} else {
+  read_module $::env(MUTANT_ORIGINAL)
+  yosys wreduce
+  yosys opt_clean
+  set selection "t:\\$cell_type r:WIDTH=$cell_width %i"
+}
 # the source place is matched at the end of the path, so that an ECO's patched copy of the RTL serves
-set selection "t:\\$cell_type a:src=*$::env(MUTANT_CELL_SRC) a:src=*$::env(MUTANT_CELL_SRC)|* %u %i r:WIDTH=$::env(MUTANT_CELL_WIDTH) %i"
+append selection " a:src=*$::env(MUTANT_CELL_SRC) a:src=*$::env(MUTANT_CELL_SRC)|* %u %i"
 yosys tee -q -o $out/cells.txt select -list {*}$selection
 set handle [open $out/cells.txt]
 set cells [string trim [read $handle]]
@@ -37,6 +59,7 @@ if {[llength [split $cells "\n"]] != 1 || $cells eq ""} {
   exit 1
 }
 set cell [lindex [split $cells /] 1]
+yosys cd [lindex [split $cells /] 0]
 yosys tee -q -o $out/cell.txt dump c:$cell
 set handle [open $out/cell.txt]
 set dump [read $handle]
@@ -59,6 +82,12 @@ if {$::env(MUTANT_STUCK) ne ""} {
   set flipped [string replace $bits $index $index [expr {1 - [string index $bits $index]}]]
   puts "netlist change: $cell pin $port from $width'b$bits to $width'b$flipped"
   yosys connect -port $cell $port $width'b$flipped
+}
+yosys cd ..
+if {$cell_width eq ""} {
+  finish_module
+  yosys wreduce
+  yosys opt_clean
 }
 yosys rename $module netlist_mutant
 yosys design -stash netlist
