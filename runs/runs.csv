@@ -196,3 +196,4 @@ trunk_t1,2026-12-29,trunk repair on the layout of tree_w3 with 8 and 16 um of wi
 record_1_9,2026-12-29,sign-off groups that write the record with --record on the layout of tree_w3 (power 60.981 mW; synth_cells 110131),sign-off,0.207,0.000,0.064,0,,1951100,110131,release_1_9.rst
 queue_base,2026-12-29,whole flow at four threads on a943697 (DEF equal byte for byte to the eight-thread build; sign-off power alone 63.79 mW),clock tree repair estimate,0.002,0.000,0.150,3172 gcell edges over capacity with free tracks,,,124286,release_1_9.rst
 queue_g1,2026-12-29,global route (failed on congestion) with the lane queue clock gates,clock tree repair estimate,-0.421,-27.752,0.146,failed on congestion up to 145% near (1728 1094) um,,,124045,release_1_9.rst
+mutants_16_18,2026-12-29,sign-off (design bench mutants) with the receive CRC cases checking the HALT address (27 of 30 caught; survivor 18 caught by the run with crc_width_change) and the mutant proof of survivor 16 (microcode SRAM A_REN tied to 1) with the kit's SRAM model (equal in 8 s over 12337 registers; the bad input with A_WEN tied to 1 differs),,,,,,,,,mutants_16_18.rst

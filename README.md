@@ -560,19 +560,22 @@ figures, from run `signoff_1_1`:
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Four mutants survive in sign-off's count (run `signoff_1_9`). The register decode constant
+- Four mutants survived in sign-off's count of run `signoff_1_9`, and three in run `mutants_16_18`
+  (`runs/mutants_16_18.rst`), 27 of 30 caught. The register decode constant
   (survivor 21, survivor 20 of release 1.8) changes no output, which the project's proof shows
   (`make prove-mutant`). Engine 3's clock gate held open (survivor 12) changes no port, since every
   register keeps its own load condition, and the clock gating check fails on it (`clock_gating_bad`).
-  Engine 0's microcode SRAM read enable held at 1 (survivor 16) is new in this draw; the sequencer takes
-  only the words that it asks for, so the extra reads are expected to change no port, which is not
-  proved. Survivor 18 inverts bit 17 of the upper copy of the value in engine 1's receive CRC refit and
-  survives again, although `crc_width_change` has a case on engine 1 from 12 to 32 bits that fails on
-  an RTL copy with that bit inverted in engine 1 alone; why sign-off's mutant of the netlist escapes
-  that case was not found. The proof of release 1.7's control survivor 91 (engine 3's `grant_taken`
-  held at 0 in the select of the response monitor's second capture slot) compares `capture_data` only
-  while `capture_valid` is set, a condition that rests on the payload store's grant logic, which the
-  proof does not include.
+  Engine 0's microcode SRAM read enable held at 1 (survivor 16) makes the macro give the written word
+  after a microcode write. `make prove-mutant` proves the SRAM wrapper with the change equal to the
+  original, with the kit's SRAM model and with the read data compared while the last access was a
+  read. That nothing reads the output after a write rests on the sequencer and the register file,
+  which the proof does not include. Survivor 18, bit 17 of the upper copy inverted in engine 1's
+  receive CRC refit, escaped `crc_width_change` because the lanes let the miss field pass for a hit
+  field drawn at random, with idle cycles inside it. The receive CRC cases now also check the `HALT`
+  address in `STATUS`, and sign-off catches the mutant. The proof of release 1.7's control survivor 91
+  (engine 3's `grant_taken` held at 0 in the select of the response monitor's second capture slot)
+  compares `capture_data` only while `capture_valid` is set, a condition that rests on the payload
+  store's grant logic, which the proof does not include.
 - The power figure holds for the workload's activity, taken from a gate-level simulation without cell
   delays, so glitch power is left out. A configuration that writes registers in every cycle or keeps
   capture on opens the gates more often. The SRAMs' share rests on the kit's typical Liberty views,
@@ -641,7 +644,7 @@ from `signoff` counts as signed off. Everything else is in this repository.
 | `make power-report SIGNOFF_DIR=...` | a sign-off run's power by cell group, unit and register group, in `build/power/report.rst` |
 | `make register-loads` | the cycles in which each register group takes a new value and its clock edges, on the workload |
 | `make correlation` | endpoint slack of the flow against sign-off, from the parasitics of the last `make signoff` |
-| `make prove-mutant` | the proofs that the surviving register decode mutant and capture slot mutant change no output that is read |
+| `make prove-mutant` | the proofs that the surviving register decode, capture slot and microcode read enable mutants change no output that is read |
 | `make image` | the layout picture `runs/bse_layout.png` |
 
 `build/` may be a link to a folder elsewhere. Each stage writes a DEF that the next one reads, so a
