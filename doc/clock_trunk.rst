@@ -3,12 +3,12 @@ Clock trunk record
 
 This page is written by ``scripts/check_clock_trunk.tcl`` from the final layout and is not edited by hand.
 The trunk is every ``clk_core`` net from the clock pin to the clock pin of a root-driven clock gate, through
-buffers and inverters. The ungated regions branch off these nets. The layout holds 28 trunk nets
+buffers and inverters. The ungated regions branch off these nets. The layout holds 21 trunk nets
 to 7 root-driven clock gates. The other 12 gates, the branch gates, take their clock through buffers
 from the output of a root-driven gate. Every net from that output down to the input of the buffer that
 drives a branch gate is branch trunk, held to the rules of the trunk, and must carry the ``clock_trunk``
 rule. The net from that buffer to the gate's clock pin is the gate's stub. The layout holds
-17 branch trunk nets.
+15 branch trunk nets.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -66,15 +66,9 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clknet_0_clk_core``
      - root
      - 7
-   * - ``clknet_1_0_0_clk_core``
+   * - ``clknet_1_0__f_clk_core``
      - root
-     - 7
-   * - ``clknet_2_0__f_clk_core``
-     - root
-     - 2
-   * - ``clknet_leaf_1_clk_core``
-     - root
-     - 1
+     - 3
    * - ``clock_gate_clock_0``
      - root
      - 1
@@ -90,37 +84,22 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clock_gate_clock_4``
      - root
      - 1
+   * - ``clock_gate_clock_5``
+     - root
+     - 1
    * - ``clock_gate_clock_6``
-     - root
-     - 1
-   * - ``clock_gate_delayed_34``
-     - root
-     - 1
-   * - ``clock_gate_delayed_45``
-     - root
-     - 1
-   * - ``clock_gate_delayed_56``
      - root
      - 1
    * - ``clock_gate_delayed_b0``
      - root
      - 1
-   * - ``clock_gate_delayed_b3``
+   * - ``clock_gate_delayed_b1``
+     - root
+     - 1
+   * - ``clock_gate_delayed_b4``
      - root
      - 1
    * - ``clock_gate_delayed_b5``
-     - root
-     - 1
-   * - ``clock_gate_delayed_b8``
-     - root
-     - 1
-   * - ``clock_gate_delayed_b9``
-     - root
-     - 1
-   * - ``clock_gate_delayed_b10``
-     - root
-     - 1
-   * - ``clock_gate_delayed_b11``
      - root
      - 1
    * - ``clock_gate_trunk_0``
@@ -183,16 +162,10 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
    * - ``clock_gate_branch_4``
      - branch
      - 1
-   * - ``clock_gate_clock_14``
+   * - ``clock_gate_clock_17``
      - branch
      - 1
-   * - ``clock_gate_clock_15``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_01``
-     - branch
-     - 1
-   * - ``clock_gate_delayed_12``
+   * - ``clock_gate_clock_18``
      - branch
      - 1
 
@@ -206,16 +179,16 @@ rule. The net from that buffer to the gate's clock pin is the gate's stub. The l
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 2485
+     - 4029
      - 0.40
      - 0.40
-     - 0.44
+     - 0.49
      - 0.42
    * - Metal5
-     - 5873
+     - 6187
      - 0.40
      - 0.40
-     - 0.44
+     - 0.47
      - 0.42
 
 The least width and spacing are twice those of the technology LEF. Vias are not counted as trunk
@@ -234,20 +207,20 @@ lies within 5.0 um of a pin of its own net, as the Clock trunk section of the Pr
      - Longest (um)
      - Nearest other metal (um)
    * - Metal2
-     - 42
-     - 3.36
+     - 45
+     - 3.78
      - not measured
    * - Metal3
-     - 63
-     - 11.52
+     - 44
+     - 14.85
      - not measured
    * - Metal4
-     - 1
-     - 0.08
-     - 0.49
+     - 3
+     - 0.21
+     - 0.53
 
 These nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``clock_gate_delayed_b0`` (8.1 um), ``clock_gate_clock_0`` (15.4 um), ``clock_gate_delayed_b3`` (8.9 um), ``clock_gate_clock_1`` (15.2 um), ``clock_gate_delayed_b5`` (7.2 um), ``clock_gate_clock_2`` (13.4 um), ``clock_gate_delayed_b9`` (3.1 um), ``clock_gate_delayed_b8`` (3.3 um), ``clock_gate_clock_3`` (13.4 um), ``clock_gate_clock_4`` (8.4 um), ``clock_gate_delayed_34`` (12.0 um), ``clock_gate_delayed_b11`` (6.9 um), ``clock_gate_delayed_b10`` (5.8 um), ``clock_gate_delayed_45`` (10.0 um), ``clock_gate_clock_6`` (8.4 um) and ``clock_gate_delayed_56`` (4.2 um).
+``clock_gate_clock_0`` (14.8 um), ``clock_gate_clock_1`` (14.8 um), ``clock_gate_delayed_b0`` (6.8 um), ``clock_gate_clock_2`` (13.4 um), ``clock_gate_delayed_b1`` (6.9 um), ``clock_gate_clock_3`` (13.4 um), ``clock_gate_delayed_b4`` (7.2 um), ``clock_gate_clock_4`` (13.1 um), ``clock_gate_clock_5`` (14.8 um), ``clock_gate_delayed_b5`` (6.9 um) and ``clock_gate_clock_6`` (16.4 um).
 
 Outside the pin access, every trunk segment lies on Metal4 or Metal5 at no less than the least width, and
 no metal of another net comes closer than the least spacing.
@@ -264,16 +237,16 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - Nearest other metal (um)
      - Least spacing (um)
    * - Metal4
-     - 4760
+     - 5273
      - 0.40
      - 0.40
-     - 0.44
+     - 0.49
      - 0.42
    * - Metal5
-     - 3960
+     - 4580
      - 0.40
      - 0.40
-     - 0.48
+     - 0.45
      - 0.42
 
 .. list-table:: Branch trunk pin access
@@ -289,11 +262,11 @@ The branch trunk is measured as the trunk is, with the same pin access.
      - not measured
    * - Metal3
      - 51
-     - 3.06
+     - 8.78
      - not measured
 
 These branch trunk nets join their pins by pin access alone, with no run on Metal4 or Metal5:
-``_000581_`` (2.9 um), ``clock_gate_delayed_01`` (1.4 um), ``clock_gate_delayed_12`` (1.4 um), ``_000580_`` (2.5 um), ``_000579_`` (2.5 um), ``clock_gate_clock_14`` (4.7 um), ``clock_gate_clock_15`` (4.7 um) and ``_000578_`` (2.9 um).
+``_000581_`` (2.5 um), ``_000580_`` (2.5 um), ``_000579_`` (2.9 um), ``_000578_`` (2.9 um), ``clock_gate_clock_17`` (4.7 um) and ``clock_gate_clock_18`` (4.7 um).
 
 A stub is a leaf net and may take any layer and width, but every part of it must lie within
 5.0 um of the output pin of its buffer or of the gate's clock pin, the reach of the pin access.
@@ -310,13 +283,13 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_7``
      - 2.94
    * - ``gen_engine[0].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b1``
-     - ``clock_gate_delay_b1``
-     - 3.91
+     - ``clock_gate_clock_8``
+     - ``clock_gate_feed_8``
+     - 2.94
    * - ``gen_engine[0].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_delayed_b2``
-     - ``clock_gate_delay_b2``
-     - 3.91
+     - ``clock_gate_clock_9``
+     - ``clock_gate_feed_9``
+     - 2.94
    * - ``gen_engine[1].u_engine.u_response_monitor.u_capture_gate.u_cell``
      - ``clock_gate_clock_10``
      - ``clock_gate_feed_10``
@@ -334,25 +307,25 @@ A stub is a leaf net and may take any layer and width, but every part of it must
      - ``clock_gate_feed_13``
      - 2.94
    * - ``gen_engine[2].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_b4``
-     - ``clock_gate_delay_b4``
-     - 2.38
+     - ``clock_gate_clock_14``
+     - ``clock_gate_feed_14``
+     - 2.94
    * - ``gen_engine[2].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_delayed_b6``
-     - ``clock_gate_delay_b6``
-     - 2.38
+     - ``clock_gate_clock_15``
+     - ``clock_gate_feed_15``
+     - 2.94
    * - ``gen_engine[3].u_engine.u_response_monitor.u_capture_gate.u_cell``
      - ``clock_gate_clock_16``
      - ``clock_gate_feed_16``
      - 2.94
    * - ``gen_engine[3].u_engine.u_response_monitor.u_window_gate.u_cell``
-     - ``clock_gate_delayed_23``
-     - ``clock_gate_feed_17``
-     - 4.86
+     - ``clock_gate_delayed_b2``
+     - ``clock_gate_delay_b2``
+     - 1.99
    * - ``gen_engine[3].u_engine.u_table_gate.u_cell``
-     - ``clock_gate_clock_18``
-     - ``clock_gate_feed_18``
-     - 2.94
+     - ``clock_gate_delayed_b3``
+     - ``clock_gate_delay_b3``
+     - 1.99
 
 Outside the pin access, every branch trunk segment lies on Metal4 or Metal5 at no less than the least
 width, no metal of another net comes closer than the least spacing, and every branch trunk net carries
@@ -373,40 +346,40 @@ own for each corner and mode. Its worst reading in each is given below, against 
      - Over the limit
    * - func
      - slow_1p08V_125C
-     - 18161
-     - 0.379
-     - ``clkbuf_4_3_0_clk_core/A``
+     - 18031
+     - 0.322
+     - ``clkbuf_2_1_0__000580_/A``
      - 0
    * - func
      - typ_1p20V_25C
-     - 18161
-     - 0.294
-     - ``clkbuf_4_3_0_clk_core/A``
+     - 18031
+     - 0.265
+     - ``clkbuf_4_0__f__000583_/A``
      - 0
    * - func
      - fast_1p32V_m40C
-     - 18161
-     - 0.236
-     - ``clkbuf_4_3_0_clk_core/A``
+     - 18031
+     - 0.225
+     - ``clkbuf_4_0__f__000583_/A``
      - 0
    * - shift
      - slow_1p08V_125C
-     - 18161
-     - 0.379
-     - ``clkbuf_4_3_0_clk_core/A``
+     - 18031
+     - 0.322
+     - ``clkbuf_2_1_0__000580_/A``
      - 0
    * - shift
      - typ_1p20V_25C
-     - 18161
-     - 0.294
-     - ``clkbuf_4_3_0_clk_core/A``
+     - 18031
+     - 0.265
+     - ``clkbuf_4_0__f__000583_/A``
      - 0
    * - shift
      - fast_1p32V_m40C
-     - 18161
-     - 0.236
-     - ``clkbuf_4_3_0_clk_core/A``
+     - 18031
+     - 0.225
+     - ``clkbuf_4_0__f__000583_/A``
      - 0
 
-The worst of the 6 readings is 0.379 ns at clkbuf_4_3_0_clk_core/A in func at slow_1p08V_125C, with
+The worst of the 6 readings is 0.322 ns at clkbuf_2_1_0__000580_/A in func at slow_1p08V_125C, with
 0 readings over the limit.

@@ -276,7 +276,16 @@ join its layer beyond that reach, and the router joins what is left again, held 
 but for the ways into the pins (``route_trunk_repair.txt``, ``5_3_balance_trunk_repair.txt``). A narrow
 piece that lies wholly inside its net's own via landing is left, as the trunk check counts it. Routed
 again whole, the two faulty nets of ``lanes_f3`` went down to Metal2 and Metal3 for 385 um in all (run
-``trunk_p3``).
+``trunk_p3``). The repair runs up to four rounds.
+
+A narrow Metal4 or Metal5 piece that comes back in the round after it was taken out is a jog: the wide
+wire changes track there because another net holds the straight track, and the router squeezes the
+change of track at the default width. In release 1.9 such a jog of ``clock_gate_trunk_0`` lay 0.26 um
+from the pad of a grid via stack on the row's rail, because ``net13587`` held the trunk's Metal5 track
+for 8 um east of the pad. From the second round on, such a jog is taken out with the shorter wide wire
+along the layer's direction that meets it, the wide stubs across, and every other net's wire on that
+layer within a trunk width and spacing (0.82 um) of the jog's two tracks along that wire. The trunk
+then runs straight and ``net13587`` moves to the free track (run ``trunk_a1``).
 
 The stages after the detailed route write the trunk's wires FIXED (``write_def_fixed_trunk`` in
 ``flow/read.tcl``), since the router reroutes existing nets around the nets that it routes again, and

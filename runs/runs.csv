@@ -197,3 +197,11 @@ record_1_9,2026-12-29,sign-off groups that write the record with --record on the
 queue_base,2026-12-29,whole flow at four threads on a943697 (DEF equal byte for byte to the eight-thread build; sign-off power alone 63.79 mW),clock tree repair estimate,0.002,0.000,0.150,3172 gcell edges over capacity with free tracks,,,124286,release_1_9.rst
 queue_g1,2026-12-29,global route (failed on congestion) with the lane queue clock gates,clock tree repair estimate,-0.421,-27.752,0.146,failed on congestion up to 145% near (1728 1094) um,,,124045,release_1_9.rst
 mutants_16_18,2026-12-29,sign-off (design bench mutants) with the receive CRC cases checking the HALT address (27 of 30 caught; survivor 18 caught by the run with crc_width_change) and the mutant proof of survivor 16 (microcode SRAM A_REN tied to 1) with the kit's SRAM model (equal in 8 s over 12337 registers; the bad input with A_WEN tied to 1 differs),,,,,,,,,mutants_16_18.rst
+trunk_a1,2026-12-29,whole flow on 7ed41ae with the trunk repair taking out a jog that comes back with the shorter wide wire and the other nets' wires on its tracks (clock trunk check passed; skew 0.385 ns both clocks; clock transition 0.322 ns; DEF 44450a50),flow extraction,0.118,0.000,0.071,0,0,1953191,110141,release_1_10.rst
+repeat_r1,2026-12-29,trunk_a1's route with a repeater halfway along the route of each clock load over 0.31 ns and the nets routed again whole (clock transition 0.314 ns; skew 0.615 ns and clock trunk check failed),flow extraction,,,,,,1940350,110141,release_1_10.rst
+repeat_r2,2026-12-29,repeat_r1 with the repeater nets held to Metal4 and Metal5 (engine 1's root net slower in the second pass: loads at 0.340 to 0.354 ns; balance skew 0.671 ns; checks not run),clock balance,,,,,,,110141,release_1_10.rst
+repeat_r3,2026-12-29,repeaters with the net's wires kept and loads with a clock gate below left alone (no repeater placed),clock balance,,,,,,,110141,release_1_10.rst
+record_t1,2026-12-29,sign-off groups that write the record with --record on the layout of trunk_a1 (power 60.997 mW; synth_cells 110131),sign-off,0.195,0.000,0.065,0,,1953190,110131,release_1_10.rst
+ci_t1,2026-12-29,continuous integration from a clean checkout of 7ed41ae with an empty home folder (every stage passed in 1151 s; register-loads among them),,,,,,,,,release_1_10.rst
+signoff_1_10,2026-12-30,make signoff from a clean checkout of 53d0b53 (SIGNOFF PASS 29 passed; DEF 44450a50 equal to trunk_a1; every project check passed; power 60.997 mW; mutants 27 of 30),sign-off,0.195,0.000,0.065,0,0,1953190,110131,release_1_10.rst
+ci_1_10,2026-12-30,continuous integration from a clean checkout of 53d0b53 with an empty home folder beside the sign-off run (every stage passed in 1450 s; DEF 44450a50),,,,,,,,,release_1_10.rst

@@ -15,14 +15,75 @@ SRAMs rather than the 14 of an eight-engine block.
 
 ![Layout of bse](runs/bse_layout.png)
 
-The picture shows the release 1.9 layout (run `tree_w3`). Cells of engines 0 to 3 are green, yellow, cyan and
+The picture shows the release 1.10 layout (run `trunk_a1`). Cells of engines 0 to 3 are green, yellow, cyan and
 magenta, of the payload store red, of the header queue dark green, of the host interface purple and of
 the crossbars blue, a logic cell taking the unit of the registers that it drives. Each SRAM is a darker
 shade of its unit, decap and fill are grey, the clock tree, the reset synchronizers and the logic that
 drives only output ports are black, and the `clk_core` trunk is white. Each of the 153 spare cell groups
 is an orange square.
 
-**Release 1.9.** Release 1.9 mends two faults of the payload reads, on a layout built anew by the
+**Release 1.10.** Release 1.10 keeps the RTL and netlist of release 1.9 and mends the one join of the
+clock trunk that failed its check (`runs/release_1_10.rst`). Where a narrow jog of a trunk wire comes
+back after the trunk repair took it out, the repair now also takes out the shorter wide wire that meets
+the jog and the other nets' wires that hold the straight track, so the trunk runs straight: every
+trunk and branch trunk piece outside the pin access is on Metal4 and Metal5 at the rule. The skew over
+both clocks is 0.385 ns. The worst clock transition is 0.322 ns at the slow corner, 2 ps over the
+0.32 ns target, on the root net of engine 1's gated tree. The bench now checks the `HALT` address after
+each receive CRC case, which catches mutant 18, `make prove-mutant` proves mutant 16 on the SRAM
+wrapper, and `make register-loads` binds the registers inside generate blocks. `make signoff` from a clean checkout of `53d0b53` (run `signoff_1_10`) rebuilt the layout of run
+`trunk_a1` byte for byte and gave SIGNOFF PASS with 29 checks passed, the record check among them, DRC 0
+and LVS passed, setup +0.195 ns and hold +0.065 ns and power 61.00 mW; every project check passed in the
+same run, the clock trunk, clock transition and layout figures checks among them, and CI passed from a
+clean checkout of the same commit (run `ci_1_10`). A stream
+word shorter than `W` bits that begins and ends inside one chunk still ends the chunk (`bench_chunks`,
+as in release 1.9), and the starting utilization is 68.0% against the specification's 62%, so with the
+clock transition over its target the requirements' end is not reached.
+
+## Targets and results (release 1.10)
+
+Figures are from run `signoff_1_10`, `make signoff` from a clean checkout of commit `53d0b53` on the
+layout that it rebuilt, the DEF of run `trunk_a1` byte for byte, and from the project's checks in the
+same run, unless the row names another run. The later commits change documents, records and the
+layout picture only.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 61.5 mW (the project's goal, 20% below release 1.1) | `power_mw` 61.00 (typical corner); release 1.9: 60.98 | signoff_1_10 (goals) |
+| Core clock, 1.13 late derate, OCV | 128 MHz, slack at least 0 | met; `setup_slack_func_slow_1p08V_125C_ns` +0.195, `_typ_1p20V_25C_ns` +1.827, `_fast_1p32V_m40C_ns` +2.612 | signoff_1_10 |
+| Hold, every corner | slack at least 0 | met; `hold_slack_func_slow_1p08V_125C_ns` +0.188, `_typ_1p20V_25C_ns` +0.140, `_fast_1p32V_m40C_ns` +0.065 | signoff_1_10 |
+| AXI4-Lite clock | 64 MHz, divided from the core clock, synchronous | timed with the core clock, met | signoff_1_10 |
+| Scan shift | 25 MHz, 8 chains | `setup_slack_shift_slow_1p08V_125C_ns` +15.891; `hold_slack_shift_fast_1p32V_m40C_ns` +0.065; every chain shifts as the scan chain definition gives | signoff_1_10, scan shift check |
+| Capture cycle | final netlist equal to the RTL with `test_mode` 1 and `scan_en` 0 | proved equal, 2,991 points | signoff_1_10 (`make equiv-capture`) |
+| `FRAME_READY` after a take, headers queued | at most `5 + 2*(ENGINES-1)` = 11 cycles | 11 cycles over every engine (`bench_max_frame_ready_gap_cycles`) | signoff_1_10 (goals) |
+| Reply input to dependent lane output | at most 9 core cycles | 9 (`bench_max_reply_to_lane_cycles`) | signoff_1_10 (goals) |
+| Lane throughput | measured over mapped lanes at least 0.95 | 32.0 of 32 lane bits per cycle, 1.00 | signoff_1_10 (goals) |
+| Lane bit stream | one bit per cycle on each lane | **missed** where a stream word shorter than `W` begins and ends inside one chunk (`short_words`, `short_crc`, `crc_span`, `word_entry`, `chunk_packing`, `chunk_short` and three cases of `drive_chunk` fail in `make bench-chunks`); met at 9 engines with eight engines at full load, also with payload window reads (`payload_nine`), for a held frame sent by `PAYLOAD` words in a row while other engines read the same banks (`payload_held_busy`), at four engines at full load with payload window reads (`payload_window`), and by the runs of earlier releases; a `DRIVE` takes a cycle of its own | `make bench-chunks`, `make bench-nine`, signoff_1_10 (bench) |
+| Configuration writes | in use within three cycles of the write | `CRC_POLY` and `CRC_WIDTH` from the first engine edge after the write (`crc_write`, `crc_width_change`) | signoff_1_10 (bench) |
+| Uncertainty, port budgets | 0.23 ns setup, 0.05 ns hold; lanes 3.1 ns out, replies 3.5 ns in, descriptor 3.1 / 3.5 ns, AXI4-Lite 7.8 ns | as specified (sdc check passed), all met | signoff_1_10 |
+| Data transition and load | at most 0.8 ns; Liberty's load limits, 0.064 pF at the SRAM read data | met (electrical check passed) | signoff_1_10 |
+| Clock transition at every clock-tree pin | at most 0.4 ns; at most 0.32 ns at the slow corner, as in releases 1.3 to 1.7 | 0.322 ns slow at `clkbuf_2_1_0__000580_/A`, within 0.4 ns but **over 0.32 ns** by 2 ps (release 1.9: 0.327 ns; Known limits) | clock transition check |
+| Clock trunks | Metal4 and Metal5, twice minimum width and spacing, from the root to every gate | met: every trunk and branch trunk piece outside the pin access on Metal4 and Metal5 at 0.40 um, other metal at least 0.45 um away (21 trunk nets, 15 branch trunk nets, `doc/clock_trunk.rst`); release 1.9 missed on one join of `clock_gate_trunk_0` | clock trunk check |
+| Clock skew and insertion delay | skew at most 0.4 ns | 0.385 ns over both clocks by the layout figures check (`clk_core` insertion 1.942 to 2.328 ns, `clk_axi` 2.017 to 2.038 ns); sign-off's `clock_skew_ns` 0.378; release 1.9: 0.390 ns | layout figures check, signoff_1_10 |
+| Clock gating | one gate per engine | 4 engine gates and 15 more, every gate's edges as its rule gives | clock gating check |
+| Spare cells | groups for metal-only changes, inputs tied, outputs open, in no scan chain, within reach of every register | 153 groups of 9 cells (1,377 cells), 2,448 inputs tied, 1,224 outputs open, largest distance 239 um against 300 um | spare cell check |
+| Outline, pins | rectangle at 1.5:1, long edge south, under 7 mm2; goal at most 4,511,000 um2; release 1.2's abstract | 2601.12 x 1734.18 um, `die_area_um2` 4,510,810; size, pin shapes and pin order as in release 1.1 | signoff_1_10 (goals) |
+| Starting utilization | 62% | **missed**: 68.0% at the floorplan (listed as `floorplan_utilization`); standard cells over the area left by the macros 60.7% synthesized and 70.1% after the tree and repairs, within the placement density of 72% | floorplan and layout figures checks |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met (no TopMetal2 shape) | signoff_1_10, layout figures check |
+| Static IR drop | at most 2% per rail | `ir_drop_pct` 0.167% (2.01 mV) | signoff_1_10 |
+| Size | about 108,000 placed cells | 138,575 placed cells, of them 1,377 spare cells, 103,577 logic cells in sign-off's count, 10 SRAMs (Known limits) | signoff_1_10 |
+| DRC and LVS | clean with the kit's decks, no waiver | 0 DRC violations, LVS passed | signoff_1_10 |
+| Router | no violation, no unrouted net | 0 violations, every net routed (routing check passed) | signoff_1_10, route check |
+| Equivalence | final netlist equal to the RTL | equal (sign-off's equivalence check, 6 of 6 items) | signoff_1_10 |
+| Testbench | every run passes on the RTL and both netlists | 12 runs pass on the RTL and on the synthesized and final netlists, `payload_held_busy` and `payload_window` among them; every run passes with the RTL assertions on, and ten runs at 9 engines (`make bench-nine`), `payload_nine` and `payload_held_busy` among them; the seven runs of the chunk over every queued word (`make bench-chunks`) fail, listed | signoff_1_10, assertion check |
+| Coverage | 90% of lines and branches | 99.34% of lines, 98.77% of branches | signoff_1_10 |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90%), control 20 of 20 (100%); the three survivors are listed in Known limits, 16 and 21 proved by `make prove-mutant` | signoff_1_10 |
+| Continuous integration | about 30 minutes, at most the machine's 15 threads at once | passed from a clean checkout of `53d0b53` with an empty home folder in 1,450 s beside the sign-off run (run `ci_1_10`), `make register-loads` among the stages | ci_1_10 |
+
+## Earlier releases
+
+### Release 1.9
+
+Release 1.9 mends two faults of the payload reads, on a layout built anew by the
 whole flow in the same outline, pins and pin order, with the routed clock balanced anew
 (`runs/release_1_9.rst`). At 9 engines with eight engines sending at full load no payload word comes
 late inside a payload any more: above four engines the read queue holds four words, the payload store
@@ -44,7 +105,7 @@ and the worst clock transition is 0.327 ns against 0.32 ns (Known limits), so wi
 stream missed where a short word lies inside a chunk and the starting utilization of 68.0% against
 the specification's 62%, the requirements' end is not reached.
 
-## Targets and results (release 1.9)
+#### Release 1.9: targets and results
 
 Figures are from run `signoff_1_9`, `make signoff` from a clean checkout of commit `3572810` on the
 layout that it rebuilt, the DEF of run `tree_w3` byte for byte, and from the project's checks in the
@@ -83,8 +144,6 @@ layout picture only.
 | Coverage | 90% of lines and branches | 99.34% of lines, 98.77% of branches | signoff_1_9 |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 26 of 30 (87%), control 20 of 20 (100%); the four survivors are listed in Known limits | signoff_1_9 |
 | Continuous integration | about 30 minutes, at most the machine's 15 threads at once | not run from a clean checkout of this release; CI of release 1.8 (`2280a05`, run `ci_1_8`) passed in 1,310 s | ci_1_8 |
-
-## Earlier releases
 
 ### Release 1.8
 
@@ -507,18 +566,17 @@ figures, from run `signoff_1_1`:
   under load at 4, 8 and 9 engines, but no run lines eight readers up at its bank.
 - The `payload_nine` run's descriptor source lets the port hold a payload word for up to 24 cycles, where
   the other runs allow 8, because reads come first at a bank.
-- Setup at the slow corner has 207 ps to spare at sign-off and hold at the fast corner 64 ps (run `signoff_1_9`); the flow's own extraction reads +0.095 ns and +0.071 ns (run `tree_w3`).
-- The clock trunk check fails on one join of `clock_gate_trunk_0`: a horizontal Metal5 piece at the
-  height of a row meets the Metal5 pad of a grid via stack at (1758.2, 1088.3) to (1762.2, 1089.0) um and
-  jogs round it 0.20 um wide, 0.26 um from `VDD` (runs `lanes_n1` and `tree_w3`). The trunk repair takes
-  the piece out and the router brings the same jog back in each of its three rounds, also with 8 and
-  16 um of wire around it taken out (run `trunk_t1`). The trunk repair routes its joins on Metal4 and
-  Metal5 only through the layer hold of its layout tool hook; without it the router joined both pins
-  along Metal3 again (run `trunk_p6`, clock trunk repair record).
-- The worst clock transition is 0.327 ns at the slow corner, at `clkbuf_4_0__f__000583_/A` behind the
-  payload buffer gate, within 0.4 ns but over the 0.32 ns of releases 1.3 to 1.7 (release 1.8: 0.379 ns).
-  The trunk rule on that net, routed again, left metal that reached no pin (run `tree_w4`).
-- The clock skew of 0.390 ns over both clocks leaves 10 ps against 0.40 ns. The routed ungated tree
+- Setup at the slow corner has 195 ps to spare at sign-off and hold at the fast corner 65 ps (run `signoff_1_10`); the flow's own extraction reads +0.118 ns and +0.071 ns (run `trunk_a1`).
+- The trunk repair routes its joins on Metal4 and Metal5 only through the layer hold of its layout tool
+  hook; without it the router joined both pins along Metal3 again (run `trunk_p6`, clock trunk repair
+  record). Its handling of a jog that comes back has met one case, `clock_gate_trunk_0` in run
+  `trunk_a1`, and moves the other nets' wires beside the jog, which the router then routes again.
+- The worst clock transition is 0.322 ns at the slow corner, at `clkbuf_2_1_0__000580_/A` on the root net
+  of engine 1's gated tree, within 0.4 ns but 2 ps over the 0.32 ns of releases 1.3 to 1.7 (release 1.9:
+  0.327 ns). The same net feeds `clock_gate_repeater_1` at 0.320 ns, ahead of engine 1's capture gate. A
+  repeater on that net moved the capture group 0.25 ns later and broke the skew (runs `repeat_r1` to
+  `repeat_r3`, `runs/release_1_10.rst`), so none is placed.
+- The clock skew of 0.385 ns over both clocks leaves 15 ps against 0.40 ns. The routed ungated tree
   spreads about twice as wide as the tree builder's estimate, which the clock balance corrects with
   chains on the routed wires only within the launch slack of each group's paths (`runs/release_1_9.rst`).
 - The starting utilization is 68.0% at the floorplan against the specification's 62% (listed as
@@ -539,8 +597,7 @@ figures, from run `signoff_1_1`:
 - The bench's reference model takes a `FRAME` that executed before an engine stop as not taken when the
   lanes have not reached it, so a stop or a `FRAME` of no words that meets queued `PAYLOAD` words would
   fail correct RTL; no committed run meets that case (design review, row R9-2).
-- CI was not run from a clean checkout of this release.
-- The bench runs take 50 to 72 s in all in sign-off's simulator against the 40 s that it advises,
+- The bench runs take 53 s in all in sign-off's simulator (run `signoff_1_10`) against the 40 s that it advises,
   which lengthens its netlist and mutant runs.
 - A `DRIVE` takes a cycle of its own, in which no lane has a bit (design review, row R6-3).
 - `width_lower` turns the bench's lane model off for its engine, which cannot follow a width change in
@@ -558,8 +615,7 @@ figures, from run `signoff_1_1`:
   clear that wins over a loss in its own cycle passes. Only engine 3 can be made to lose a word from the
   ports, so `clear_engines` shows that clearing engines 0 to 2 leaves engine 3's bit set, but not the
   reverse.
-- Four mutants survived in sign-off's count of run `signoff_1_9`, and three in run `mutants_16_18`
-  (`runs/mutants_16_18.rst`), 27 of 30 caught. The register decode constant
+- Three mutants survived in sign-off's count of run `signoff_1_10`, 27 of 30 caught (`runs/mutants_16_18.rst`). The register decode constant
   (survivor 21, survivor 20 of release 1.8) changes no output, which the project's proof shows
   (`make prove-mutant`). Engine 3's clock gate held open (survivor 12) changes no port, since every
   register keeps its own load condition, and the clock gating check fails on it (`clock_gating_bad`).
@@ -593,7 +649,7 @@ figures, from run `signoff_1_1`:
   the handshakes in test mode.
 - The functional equivalence check holds `scan_en` and `test_mode` at 0, the capture check holds them at
   0 and 1, and both leave glitches and clock crossings to sign-off.
-- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.9; `make signoff` and CI do not call them. The stage
+- The ECO stages run at release 1.4's commit `fae2a12` and have not been run on releases 1.5 to 1.10; `make signoff` and CI do not call them. The stage
   that places new cells stops with an error on an added register. The metal-only stage (ECO 2 document,
   section Metal-only stage) maps by distance and by the release's slack, not by timing the patch in
   place, and it routes a release net that the patch reads again whole, not as a branch.
@@ -682,6 +738,13 @@ stage's time in run `ci_y`, before the ECO 2 lane:
 | 2c | `check-reset-x` 1 s, `check-assertions` 9 s, `check-clock-gating` 1 s, `checks-bad` 79 s, `power-report-bad` 1 s, `compare-base-layers-bad` 154 s | 245 s |
 | 2d | `views` 121 s, `views-bad` 0 s, `compare-views` 214 s, `compare-views-bad` 2 s, `compare-abstract` 0 s, `compare-abstract-bad` 1 s, `register-loads` 2 s, `register-loads-bad` 0 s | 340 s |
 
+A run from a clean checkout of `53d0b53` (run `ci_1_10`), on release 1.10's code with an empty home
+folder and beside the sign-off run `signoff_1_10`, passed every stage in 1,450 s, 24 minutes. The first
+group's lanes took 520 s (`test`) and 672 s (`sizes` and `gds`), it rebuilt the DEF of run `trunk_a1`
+(MD5 `44450a50`) byte for byte, and `register-loads` took 3 s. A run of `7ed41ae` (run `ci_t1`), before
+the mutant proof's new case, passed every stage in 1,151 s and rebuilt the same DEF. Release 1.9 was
+not run in CI from a clean checkout, and `register-loads` failed on its RTL.
+
 A run from a clean checkout of `2280a05` (run `ci_1_8`), on release 1.8's code with an empty home
 folder and beside the sign-off run `signoff_1_8`, passed every stage in 1,310 s, 22 minutes. The first
 group's lanes took 446 s (`test`) and 564 s (`sizes` and `gds`), and it rebuilt the DEF of run `lanes_k5`
@@ -746,7 +809,7 @@ mode and corner) take the most.
 | `bse_pin_order.csv` | pin order and edges |
 | `bse_scan_chains.txt` | the scan chain definition, traced from the final layout |
 
-The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.7 layout. The Integration notes
+The clock trunk record is `doc/clock_trunk.rst`, generated by the trunk check on the release 1.10 layout (run `signoff_1_10`). The Integration notes
 give what the chip team needs beyond the views.
 
 ## Deliverables
